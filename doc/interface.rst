@@ -1,0 +1,812 @@
+Interface
+=========
+
+Mimulus-FTL is one quad of a CXL flash expander. The top, ``ftl_quad``, translates
+logical pages through a map cache and hands reads to four copies of the channel
+partition ``ftl_channel`` (``u_chan0`` to ``u_chan3``). This document gives every port
+of both levels and what is seen at them, closely enough to verify the block from.
+Register-level detail inside the block is in the specification.
+
+All ports are active high unless the name ends in ``_n`` or is ``presetn``. A
+valid/ready pair transfers on a rising clock edge where both are 1. A valid, once
+raised, stays up with its data unchanged until the transfer, as AXI4 requires of
+every valid/ready port here.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - value
+     - meaning
+   * - ``RQ_DEPTH``
+     - 24 (8 to 28 accepted)
+     - read-queue entries per die
+   * - ``SLOTS``
+     - 4
+     - program/erase slots per die
+   * - ``DIES``
+     - 8
+     - dies per channel
+   * - ``MSHRS``
+     - 16
+     - outstanding map-line fetches
+   * - ``PARK``
+     - 8
+     - park-buffer entries, and the most lookups in flight between edge 0 and edge 3
+   * - ``WAITERS``
+     - 4
+     - loads that can wait on one MSHR
+   * - ``WRITES``
+     - 8
+     - outstanding AXI4 writes
+   * - ``CPL_DEPTH``
+     - 32
+     - completion-queue entries at the top
+   * - ``PD_DEPTH``
+     - 16
+     - program-data FIFO words in a partition
+   * - ``CW_DEPTH``
+     - 16
+     - codeword FIFO words in a partition
+
+They live in the package ``ftl_pkg`` and are never overridden at an instance.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock (top)
+     - partition pin
+     - period, func
+     - period, shift
+     - reset (top)
+     - partition pin
+     - minimum reset
+   * - ``core_clk``
+     - ``core_clk``
+     - 0.909 ns
+     - 10 ns
+     - ``core_rst_n``
+     - ``core_rst_n``
+     - 200 ns
+   * - ``fl<n>_txclk``
+     - ``txclk``
+     - 1.25 ns
+     - 10 ns
+     - ``fl<n>_txrst_n``
+     - ``txrst_n``
+     - 40 ns
+   * - ``fl<n>_rclk``
+     - ``rclk``
+     - 1.25 ns
+     - 10 ns
+     - ``fl<n>_rxrst_n``
+     - ``rxrst_n``
+     - 40 ns
+   * - ``pclk``
+     - none
+     - 10 ns
+     - 10 ns
+     - ``presetn``
+     - none
+     - 200 ns
+   * - ``fl<n>_txclk_fwd`` (output)
+     - ``txclk_fwd``
+     - 1.25 ns
+     - 10 ns
+     - none
+     - none
+     - none
+
+Every pair of clocks is asynchronous. ``rclk`` is frequency-locked to ``txclk`` at
+an unknown phase, and we treat it as asynchronous as well. Every clock runs while
+any reset is asserted.
+
+Each reset is asserted asynchronously and released through a two-flop synchronizer
+in its own domain. A reset also reaches, through synchronizers, every domain that
+shares a FIFO or handshake with its domain, and there it resets that FIFO or
+handshake and aborts the work that depends on it (see `Resets`_). The minimum
+lengths above cover the slowest clock that each reset reaches (``pclk`` for
+``core_rst_n`` and ``presetn``, ``core_clk`` and ``txclk`` for the channel resets),
+two synchronizer stages and the handshakes that must clear, with margin. A shorter
+pulse is not supported.
+
+Top ports (``ftl_quad``)
+------------------------
+
+Request port
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``req_valid``
+     - in
+     - 1
+     - a read request is offered
+   * - ``req_ready``
+     - out
+     - 1
+     - the request is accepted on this edge
+   * - ``req_addr``
+     - in
+     - 46
+     - byte address. ``req_addr[45:12]`` is the logical page number (LPN); bits 11:0 are ignored
+   * - ``req_tag``
+     - in
+     - 16
+     - returned as ``dec_tag`` with every word of the page's codeword
+
+A request translates its LPN to a 32-bit physical address (PA) through the map
+cache and, on a miss, the map table in DRAM. The read is queued on die ``PA[29:27]``
+of channel ``PA[31:30]`` with in-die address ``PA[26:0]``. Its codeword later
+leaves on the decoder port under ``req_tag``. Tags need not be unique, but the
+bench uses unique tags to match codewords with requests.
+
+A request is accepted only when a park-buffer entry is free for it (see the
+specification, section Lookup pipeline), so ``req_ready`` can fall while the park
+buffer is full. It is also low during the invalidate sweep after a core reset and
+while ``CTRL.ENABLE`` is 0.
+
+Command port
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``cmd_valid``
+     - in
+     - 1
+     - a command is offered
+   * - ``cmd_ready``
+     - out
+     - 1
+     - the command is accepted on this edge
+   * - ``cmd_data``
+     - in
+     - 96
+     - the command, fields below
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - use
+   * - 95:92
+     - ``opcode``
+     - 1 program, 2 erase, 3 map update; every other value is illegal
+   * - 91:76
+     - ``tag``
+     - returned in the completion of a program or erase
+   * - 75:44
+     - ``pa``
+     - program: the page. Erase: the block (``pa[7:0]``, the page, is ignored). Map update: the new PA
+   * - 43:10
+     - ``lpn``
+     - map update only: the logical page to remap
+   * - 9:0
+     - reserved
+     - ignored
+
+Commands are taken in order. A map update enters the lookup pipeline and is
+written through to the DRAM map table. A program or erase goes to a slot of its
+die. An illegal opcode is accepted and dropped, and sets ``STATUS.CMD_ERROR``.
+
+An erase is held in the command router until every earlier map update has taken
+effect in the map cache and no earlier load translated to the erased die is still
+in the top (pipeline or park buffer). In the partition the erase is not granted
+before every read of its die that was queued ahead of it has finished its
+data-out. A load therefore never reads a block that an erase behind it removes.
+
+Program-data port
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``pd_valid``
+     - in
+     - 1
+     - a 64-bit beat of program data is offered
+   * - ``pd_ready``
+     - out
+     - 1
+     - the beat is accepted
+   * - ``pd_data``
+     - in
+     - 64
+     - data, first beat of a page first
+   * - ``pd_last``
+     - in
+     - 1
+     - last beat of a page
+
+Program data arrives in the order of the program commands, a whole page
+(``XFER_WORDS`` beats) for each. The beat with ``pd_last`` ends the page. The
+router steers each page to the channel of its program. A page whose length does
+not equal ``XFER_WORDS`` is an error of the sender, and the block is not required
+to recover from it. Data for a program may arrive before or after its command is
+accepted; the router holds beats whose command has not arrived (``pd_ready`` low).
+
+Decoder port
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``dec_valid``
+     - out
+     - 1
+     - a codeword word is offered
+   * - ``dec_ready``
+     - in
+     - 1
+     - the decoder takes it
+   * - ``dec_data``
+     - out
+     - 64
+     - raw data, four flash beats, the first beat in bits 15:0
+   * - ``dec_tag``
+     - out
+     - 16
+     - the request's tag
+   * - ``dec_last``
+     - out
+     - 1
+     - last word of this codeword
+   * - ``dec_status``
+     - out
+     - 2
+     - 0 good, 1 truncated by a receive reset, 2 aborted by a core-side or transmit reset, 3 unused
+
+A read delivers exactly ``XFER_WORDS`` words with status 0, the last with
+``dec_last``. The words of one codeword are in order. Words of different
+codewords (of any channel) may interleave, so the decoder sorts them by
+``dec_tag``. A read that is cut short ends with one word that carries
+``dec_last`` and status 1 or 2 (data unspecified). Its earlier words, if any, were
+good. The decoder may hold ``dec_ready`` low for any time; no word is lost or
+reordered.
+
+AXI4 master
+~~~~~~~~~~~
+
+128-bit data, 40-bit address, 4-bit ID. Only the signals below exist; the slave
+must treat the missing ones as their AXI4 defaults.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - ports
+     - values driven
+   * - read address
+     - ``axi_arvalid``, ``axi_arready``, ``axi_araddr[39:0]``, ``axi_arid[3:0]``, ``axi_arlen[7:0]``, ``axi_arsize[2:0]``, ``axi_arburst[1:0]``
+     - ARLEN 0, ARSIZE 4 (16 bytes), ARBURST INCR, ARID the MSHR number
+   * - read data
+     - ``axi_rvalid``, ``axi_rready``, ``axi_rdata[127:0]``, ``axi_rid[3:0]``, ``axi_rresp[1:0]``, ``axi_rlast``
+     - RREADY is 1 whenever the block is out of reset
+   * - write address
+     - ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[39:0]``, ``axi_awid[3:0]``, ``axi_awlen[7:0]``, ``axi_awsize[2:0]``, ``axi_awburst[1:0]``
+     - AWLEN 0, AWSIZE 2 (4 bytes), AWBURST INCR, AWID the write-tracking entry
+   * - write data
+     - ``axi_wvalid``, ``axi_wready``, ``axi_wdata[127:0]``, ``axi_wstrb[15:0]``, ``axi_wlast``
+     - the 32-bit PA in its byte lane, 4-byte strobe, WLAST 1
+   * - write response
+     - ``axi_bvalid``, ``axi_bready``, ``axi_bid[3:0]``, ``axi_bresp[1:0]``
+     - BREADY is 1 whenever the block is out of reset
+
+The map table is a flat array of 32-bit little-endian entries at ``MAP_BASE``
+(16-byte aligned), entry ``LPN`` at ``MAP_BASE + 4 * LPN``. A fill reads the 16-byte
+beat at ``MAP_BASE + 16 * LPN[33:2]``, which holds entries ``LPN[1:0]`` = 0 to 3, so
+both banks' lines of a set. Only the line of the bank that missed is filled; the
+other half of the beat is dropped. A sequential scan of LPNs therefore costs one
+AXI read for every two LPNs. A map update writes its entry with one single-beat
+write. An RRESP or BRESP other than OKAY sets ``STATUS.AXI_ERROR``; a fill with a
+bad RRESP still fills with the data given.
+
+No read of a 16-byte beat is issued while a write to that beat is unanswered.
+The block never issues more than ``MSHRS`` reads or ``WRITES`` writes at once. AW
+and W of one write may be offered in either order. Read data with an RID
+that has no outstanding read is a protocol error of the slave.
+
+APB
+~~~
+
+``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``,
+``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``, on
+``pclk`` (APB3). ``apb_irq`` is a level output on ``pclk``. Every access takes
+several ``pclk`` cycles, since the registers live in the core domain behind a
+request/acknowledge bridge. An access to an address not listed, or any access
+while the core domain is in reset, completes with ``apb_pslverr`` = 1 (reads
+return 0, writes have no effect).
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0 ``ENABLE``: the request, command and program-data ports may accept. Bit 1 ``CPL_IRQ_EN``
+   * - 0x004
+     - ``STATUS``
+     - RW1C / RO
+     - 0x1 after any reset
+     - bit 0 ``CORE_RESET`` (sticky, W1C, in the ``pclk`` domain), bit 1 ``CMD_ERROR`` (W1C), bit 2 ``AXI_ERROR`` (W1C), bit 8 ``SWEEP_DONE`` (RO), bit 9 ``CPL_NONEMPTY`` (RO)
+   * - 0x008
+     - ``MAP_BASE_LO``
+     - RW
+     - 0
+     - ``MAP_BASE[31:4]`` in bits 31:4; bits 3:0 read 0
+   * - 0x00C
+     - ``MAP_BASE_HI``
+     - RW
+     - 0
+     - ``MAP_BASE[39:32]`` in bits 7:0
+   * - 0x010
+     - ``T_READ``
+     - RW
+     - 0x0100
+     - array-read busy time in units of 64 core cycles, bits 15:0
+   * - 0x014
+     - ``T_PROG``
+     - RW
+     - 0x1000
+     - program busy time, same unit
+   * - 0x018
+     - ``T_ERASE``
+     - RW
+     - 0x8000
+     - erase busy time, same unit
+   * - 0x01C
+     - ``T_SUSPEND``
+     - RW
+     - 0x0010
+     - suspend and resume busy time, same unit
+   * - 0x020
+     - ``XFER_WORDS``
+     - RW
+     - 512
+     - 64-bit words in a page, a codeword and a program's data, bits 9:0, 4 to 512. Change only while idle
+   * - 0x024
+     - ``PROG_EVERY``
+     - RW
+     - 8
+     - program work is granted at least once in every ``PROG_EVERY`` grants of a channel, bits 3:0, 2 to 15
+   * - 0x028
+     - ``SUSPEND_MAX``
+     - RW
+     - 2
+     - most suspends of one program or erase, bits 1:0
+   * - 0x030
+     - ``CPL_POP``
+     - RO, read pops
+     - 0
+     - bit 31 valid, bits 25:24 status (0 pass, 1 fail, 2 aborted), bit 20 kind (0 program, 1 erase), bits 17:16 channel, bits 15:0 tag. Reads 0 when the queue is empty
+   * - 0x034
+     - ``CPL_COUNT``
+     - RO
+     - 0
+     - entries in the completion queue, bits 5:0
+
+``apb_irq`` = ``STATUS.CORE_RESET`` or ``CMD_ERROR`` or ``AXI_ERROR`` or
+(``CPL_NONEMPTY`` and ``CTRL.CPL_IRQ_EN``). ``CORE_RESET`` is set when ``core_rst_n``
+is asserted and also by ``presetn``, so software always sees that the core has been
+reset. A write to ``T_*``, ``XFER_WORDS``, ``PROG_EVERY`` or ``SUSPEND_MAX`` reaches
+the partitions within 8 core cycles of the APB write's completion.
+
+Flash channel ports (per channel, n = 0 to 3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``fl<n>_txclk``
+     - in
+     - 1
+     - transmit clock from the PHY PLL
+   * - ``fl<n>_txrst_n``
+     - in
+     - 1
+     - transmit-domain reset
+   * - ``fl<n>_tx_dq``
+     - out
+     - 16
+     - command, address and data-in beats, launched on ``txclk``
+   * - ``fl<n>_tx_ctrl``
+     - out
+     - 4
+     - bit 0 ``ce_n``, bit 1 ``cle``, bit 2 ``ale``, bit 3 ``re_req``
+   * - ``fl<n>_txclk_fwd``
+     - out
+     - 1
+     - forwarded clock; the outputs change within 100 ps of its rising edge at the pins
+   * - ``fl<n>_rclk``
+     - in
+     - 1
+     - read strobe from the PHY DLL, free-running
+   * - ``fl<n>_rxrst_n``
+     - in
+     - 1
+     - receive-domain reset
+   * - ``fl<n>_rx_dq``
+     - in
+     - 16
+     - data-out beats, stable 200 ps either side of the ``rclk`` rising edge at the pins
+   * - ``fl<n>_rx_dv``
+     - in
+     - 1
+     - the beat on ``rx_dq`` is valid, same timing
+
+One bus cycle is one ``txclk`` cycle, decoded from ``tx_ctrl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ce_n``
+     - ``cle``
+     - ``ale``
+     - ``re_req``
+     - cycle
+   * - 1
+     - x
+     - x
+     - 0
+     - idle; the bus is free
+   * - 0
+     - 1
+     - 0
+     - 0
+     - command byte on ``tx_dq[7:0]``
+   * - 0
+     - 0
+     - 1
+     - 0
+     - address byte on ``tx_dq[7:0]``
+   * - 0
+     - 1
+     - 1
+     - 0
+     - data-in beat on ``tx_dq[15:0]``
+   * - 0
+     - 0
+     - 0
+     - 1
+     - data-out request: the PHY toggles RE and one beat returns on ``rx_dq``
+   * - 0
+     - 0
+     - 0
+     - 0
+     - held; the bus stays with the selected die and nothing moves
+
+Every other code is never driven. ``tx_dq`` is 0 in cycles that carry nothing.
+Every data-out request returns exactly one beat with ``rx_dv`` = 1, in request
+order, after the PHY's latency (at most 32 ``rclk`` cycles, not fixed). ``rx_dv``
+is 0 in every other ``rclk`` cycle.
+
+Each operation is one bus sequence, starting with a volume select so that the die
+in ``PA[29:27]`` listens. Row address cycles carry the in-die address
+``PA[26:0]`` low byte first, the upper five bits of the fourth cycle 0. Column
+cycles are 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - operation
+     - bus sequence
+     - after it
+   * - volume select
+     - cmd E1h, addr ``die``
+     - (starts every sequence below)
+   * - array read
+     - cmd 00h, 2 column, 4 row, cmd 30h
+     - die busy ``T_READ``
+   * - data-out
+     - cmd 05h, 2 column, cmd E0h, then ``4 * XFER_WORDS`` data-out requests
+     - the page register is read
+   * - program
+     - cmd 80h, 2 column, 4 row, ``4 * XFER_WORDS`` data-in beats, cmd 10h
+     - die busy ``T_PROG``
+   * - erase
+     - cmd 60h, 4 row, cmd D0h
+     - die busy ``T_ERASE``
+   * - status read
+     - cmd 70h, then 4 data-out requests
+     - beat 0 bits 7:0 hold the status byte
+   * - suspend
+     - cmd B0h
+     - die busy ``T_SUSPEND``, then suspended
+   * - resume
+     - cmd B1h
+     - die busy ``T_SUSPEND``, then the program or erase goes on
+
+Status byte: bit 6 ready (no array operation and no suspend or resume running),
+bit 0 fail (the last program or erase failed). A status read is the only command
+allowed to a busy die. A die that is suspended takes array reads and data-outs,
+a status read and resume. Data-in and data-out beats may pause (held cycles),
+so the sequencer can wait for program data or for codeword FIFO space without
+breaking the operation. A die's busy times are those in the ``T_*`` registers
+converted to time at 1.1 GHz; the flash must not be slower than that.
+
+Scan and test ports
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``scan_en``
+     - in
+     - 1
+     - 1 in shift
+   * - ``test_mode``
+     - in
+     - 1
+     - 1 in test; opens every clock gate and holds the synchronized resets to the raw resets
+   * - ``scan_in``
+     - in
+     - 19
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 19
+     - chain outputs
+
+Chains 0 to 15 run through the partitions: chain ``4n + k`` is chain ``k`` of
+``u_chan<n>``. Chains 16 and 17 are the top's ``core_clk`` chains, chain 18 the
+``pclk`` chain. In functional mode ``scan_en`` and ``test_mode`` are 0; the RTL
+ties ``scan_out`` low and scan is stitched after placement.
+
+Partition ports (``ftl_channel``)
+---------------------------------
+
+The flash, clock and reset pins are the channel's top ports without the
+``fl<n>_`` prefix: ``txclk``, ``txrst_n``, ``tx_dq[15:0]``, ``tx_ctrl[3:0]``,
+``txclk_fwd``, ``rclk``, ``rxrst_n``, ``rx_dq[15:0]``, ``rx_dv``. ``core_clk`` and the raw
+``core_rst_n`` come from the top ports. Every core-side pin is registered on both
+sides of the boundary. They are valid-only streams with credits coming back, so no
+ready crosses the boundary combinationally.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - dir
+     - width
+     - description
+   * - ``rd_valid``
+     - in
+     - 1
+     - a translated read for a die queue
+   * - ``rd_die``
+     - in
+     - 3
+     - die
+   * - ``rd_addr``
+     - in
+     - 27
+     - in-die address ``PA[26:0]``
+   * - ``rd_tag``
+     - in
+     - 16
+     - request tag
+   * - ``pe_valid``
+     - in
+     - 1
+     - a program or erase for a slot
+   * - ``pe_erase``
+     - in
+     - 1
+     - 1 erase, 0 program
+   * - ``pe_die``
+     - in
+     - 3
+     - die
+   * - ``pe_addr``
+     - in
+     - 27
+     - in-die address
+   * - ``pe_tag``
+     - in
+     - 16
+     - command tag
+   * - ``pd_valid``
+     - in
+     - 1
+     - a program-data word
+   * - ``pd_data``
+     - in
+     - 64
+     - data
+   * - ``pd_last``
+     - in
+     - 1
+     - last word of the page
+   * - ``cw_valid``
+     - out
+     - 1
+     - a codeword word
+   * - ``cw_data``
+     - out
+     - 64
+     - data
+   * - ``cw_tag``
+     - out
+     - 16
+     - tag
+   * - ``cw_last``
+     - out
+     - 1
+     - last word of the codeword
+   * - ``cw_status``
+     - out
+     - 2
+     - as ``dec_status``
+   * - ``cw_credit``
+     - in
+     - 1
+     - the top freed one word of its codeword buffer for this channel
+   * - ``cpl_valid``
+     - out
+     - 1
+     - a program or erase completion
+   * - ``cpl_tag``
+     - out
+     - 16
+     - tag
+   * - ``cpl_erase``
+     - out
+     - 1
+     - kind
+   * - ``cpl_status``
+     - out
+     - 2
+     - 0 pass, 1 fail, 2 aborted
+   * - ``cpl_credit``
+     - in
+     - 1
+     - the top freed one completion entry for this channel
+   * - ``crd_rd_valid``
+     - out
+     - 1
+     - a read-queue entry of ``crd_rd_die`` was freed
+   * - ``crd_rd_die``
+     - out
+     - 3
+     - die
+   * - ``crd_pe_valid``
+     - out
+     - 1
+     - a program/erase slot of ``crd_pe_die`` was freed
+   * - ``crd_pe_die``
+     - out
+     - 3
+     - die
+   * - ``crd_pd_valid``
+     - out
+     - 1
+     - one program-data FIFO word was freed
+   * - ``cfg_t_read``, ``cfg_t_prog``, ``cfg_t_erase``, ``cfg_t_suspend``
+     - in
+     - 16 each
+     - busy times
+   * - ``cfg_xfer_words``
+     - in
+     - 10
+     - words a page
+   * - ``cfg_prog_every``
+     - in
+     - 4
+     - program-work grant interval
+   * - ``cfg_suspend_max``
+     - in
+     - 2
+     - most suspends
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - as at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 each
+     - chains 0 and 1 ``core_clk``, chain 2 ``txclk``, chain 3 ``rclk``
+
+Credits. After a core reset the top holds ``RQ_DEPTH`` read credits and ``SLOTS``
+slot credits for each die, and ``PD_DEPTH`` program-data credits for each channel.
+The partition holds ``CW_CREDITS`` = 8 codeword credits and 4 completion credits.
+A sender spends a credit for each word it sends and never sends without one. A
+``txclk`` or ``rclk`` reset does not touch credits at the boundary. The partition
+keeps its own accounting straight through them: slots freed by aborts return their
+credits, and program data that the partition flushes returns its credits.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - effect
+   * - ``core_rst_n``
+     - Everything but the ``pclk`` domain and ``STATUS.CORE_RESET`` is reset: the map cache sweeps all 256 sets of both banks to invalid after release (``SWEEP_DONE`` is 0 meanwhile), every MSHR, park entry, queue, slot, FIFO and credit is cleared, nothing already accepted completes, and the register file returns to its reset values, ``ENABLE`` 0 among them. The transmit and receive domains of every channel are reset too. AXI valids are 0 during reset. After release every die is unknown and is polled with status reads until ready before it gets any other operation.
+   * - ``fl<n>_txrst_n``
+     - The transmit domain of channel n is reset, and with it both sides of its operation, event and program-data FIFOs. Every operation of the channel that was granted and not finished completes as aborted: a program or erase with completion status 2, a read with one ``dec_`` word of status 2. Every program of the channel whose data had begun to arrive is aborted (status 2), and the partition drops the rest of that page up to ``pd_last``. Reads still in queues and slots not yet granted stay, and run after every die of the channel has been polled ready. Other channels and the map cache go on.
+   * - ``fl<n>_rxrst_n``
+     - The receive domain of channel n is reset, and with it both sides of its codeword FIFO. Each data-out and status read of the channel that was granted and not wholly received ends: a read with one ``dec_`` word of status 1 (after any good words already delivered), a status read by polling again. The sequencer stops its current data-out, and new data-outs wait until the receive side is out of reset. Nothing else of the channel is lost.
+   * - ``presetn``
+     - The APB bridge and the ``pclk`` domain are reset and ``STATUS.CORE_RESET`` is set. The core-side half of the bridge is reset too; the registers keep their values. An APB access in flight is lost.
+
+While a port's logic is in reset, or the logic on the other side of a crossing it
+feeds is, it accepts nothing: ``req_ready``, ``cmd_ready`` and ``pd_ready`` are 0
+during and after a core reset until ``ENABLE`` is set, and ``apb_pready`` is held
+0 while the bridge is in reset. An access in the first cycle after a reset ends
+is taken or refused by these rules, never half taken.
+
+Ordering
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+   * - two loads of one LPN
+     - both translate to the same PA (if no update comes between); their reads are queued in the order their translations finish
+   * - a load and a later map update of its LPN
+     - the load gets the old PA, if it was accepted before the update's command; loads accepted after the update's command is accepted get the new PA once the update has passed the lookup pipeline. The order between a load and an update accepted on the same edge: the update's command is later
+   * - a map update and a later load of its LPN
+     - the load gets the new PA, whether it hits, misses or waits on a fill
+   * - two map updates of one LPN
+     - the later one wins, in the cache and in DRAM
+   * - a map update during a fill of its line
+     - the fill merges the update over the DRAM data; the cache ends with the update
+   * - a fill and a lookup or update of the same set
+     - the pipeline orders them; each sees the other's write if it is later
+   * - loads to one die
+     - reads of one die leave its queue in queue order. A miss lets later hits to the same die pass it, so reads are queued in the order their translations finish, and a load parked for lack of credit lets no later load of that die pass it
+   * - loads to different dies
+     - free; the arbiter picks the oldest queue head, reads before program work
+   * - programs of one channel
+     - data-in in program-command order; program and erase slots of one die are granted in arrival order
+   * - erase and earlier loads of its die
+     - the erase waits for them, as above
+   * - program work against reads
+     - reads first, but program work gets at least one grant in every ``PROG_EVERY`` grants of the channel when it is waiting; a program or erase may be suspended for reads up to ``SUSPEND_MAX`` times
+   * - completions
+     - free across dies and channels; within one die in slot order
+   * - codeword words
+     - in order within a codeword; free across codewords

@@ -1,0 +1,482 @@
+Specification
+=============
+
+Mimulus-FTL is the flash translation and media scheduler quad of a CXL flash-memory
+expander. The expander has four quads for sixteen flash channels, and this block is
+one quad: a shared top, ``ftl_quad``, and four copies of the hardened channel
+partition ``ftl_channel``. The top turns each 4 KiB logical page of a read request
+into a physical address through a map cache, and each partition schedules eight dies
+of one ONFI NV-DDR3 channel and moves their data through a source-synchronous PHY.
+It is built on ASAP7 at 1.1 GHz, signed off at SS (0.63 V, 100 C) for setup and at
+SS and FF for hold.
+
+The ports and what is seen at them are in the interface document. This document
+describes how the block works inside, the decisions behind it, and the budgets that
+the layout must meet.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - unit
+     - clock
+     - module
+   * - top
+     - request slice
+     - core
+     - ``ftl_req_slice``
+   * - top
+     - lookup pipeline with park buffer and map-cache SRAMs
+     - core
+     - ``ftl_lookup``, ``ftl_park``, ``ftl_map_bank``
+   * - top
+     - miss unit (16 MSHRs, AXI4 read)
+     - core
+     - ``ftl_miss``
+   * - top
+     - write-through unit (AXI4 write, write tracking)
+     - core
+     - ``ftl_wthru``
+   * - top
+     - command router
+     - core
+     - ``ftl_cmd_router``
+   * - top
+     - program-data router
+     - core
+     - ``ftl_pd_router``
+   * - top
+     - codeword merge
+     - core
+     - ``ftl_cw_merge``
+   * - top
+     - APB block, bridge, completion queue
+     - pclk, core
+     - ``ftl_apb``, ``ftl_apb_bridge``, ``ftl_regs``, ``ftl_cpl_queue``
+   * - top
+     - clock and reset control
+     - all
+     - ``ftl_clkrst``
+   * - partition
+     - read queues
+     - core
+     - ``ch_read_queue``
+   * - partition
+     - program/erase slots
+     - core
+     - ``ch_slots``
+   * - partition
+     - die state, timers, suspend and resume
+     - core
+     - ``ch_die_ctrl``
+   * - partition
+     - die arbiter and age matrix
+     - core
+     - ``ch_arbiter``, ``ch_age_matrix``
+   * - partition
+     - operation, event, program-data and codeword FIFOs
+     - crossing
+     - ``ch_async_fifo`` (one module, four instances)
+   * - partition
+     - grant-order FIFO and codeword tagging
+     - core
+     - ``ch_cw_tagger``
+   * - partition
+     - completion path
+     - core
+     - ``ch_cpl``
+   * - partition
+     - ONFI sequencer
+     - txclk
+     - ``ch_sequencer``
+   * - partition
+     - transmit launch and forwarded clock
+     - txclk
+     - ``ch_tx_launch``
+   * - partition
+     - receive capture and packer
+     - rclk
+     - ``ch_rx_capture``
+   * - both
+     - SRAM, clock-gate and synchronizer wrappers
+     - any
+     - ``ftl_sram_tag``, ``ftl_sram_data``, ``ftl_clock_gate``, ``ftl_sync``, ``ftl_reset_sync``
+
+Module names are fixed here so that the floorplan, constraints and sign-off can find
+instances by query. Every module is in its own file under ``rtl/``.
+
+Map cache
+---------
+
+The logical page number (LPN) is ``req_addr[45:12]``. ``LPN[0]`` picks the half of a
+64-bit data word, ``LPN[1]`` the bank, ``LPN[9:2]`` the set, and ``LPN[33:10]`` is the
+24-bit tag. Each bank has four ways, and each way one ``fakeram7_256x34`` tag SRAM and
+one ``fakeram_256x64`` data SRAM, eight of each in the quad.
+
+.. list-table:: Tag word (34 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 23:0
+     - tag ``LPN[33:10]``
+   * - 24
+     - half 0 valid
+   * - 25
+     - half 1 valid
+   * - 26
+     - even parity over bits 25:0
+   * - 33:27
+     - 0
+
+A data word holds the PA of half 0 in bits 31:0 and of half 1 in bits 63:32. A
+way hits when its tag matches and the half's valid bit is set. A tag match with the
+half invalid is a "half miss": the line stays in its way, and the fill fetches
+both halves. Parity is written and checked; a parity error on a tag read makes the
+way miss (it is refetched), since the cache holds only copies of DRAM.
+
+The cache is written through, so eviction is silent. Replacement prefers the way
+already holding the tag, then an invalid way (both halves invalid), then the bank's
+round-robin pointer, which advances on every fill or allocation in that bank.
+
+The fakeram macros OR a write into the old contents in their simulation model, but
+the sign-off models correct this; the RTL always writes whole words.
+
+Lookup pipeline
+---------------
+
+A load that hits, and whose die has a credit, reaches its die queue within 7 core
+cycles of the edge that accepts it. The pipeline takes 6, which leaves one cycle for
+one SRAM write bubble.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - work
+   * - 0
+     - request accepted into the pin register; its bank and set bits drive the SRAM address mux directly
+   * - 1
+     - the four tag and four data SRAMs of one bank read
+   * - 2
+     - SRAM outputs into the four 24-bit compares; hit vector and the raw 4 x 64 data registered
+   * - 3
+     - way select, half select, channel and die decode, credit check, hazard bypass, park or miss decision
+   * - 4
+     - top output register beside the target partition's north edge; cache writes of fills and updates
+   * - 5
+     - partition input register
+   * - 6
+     - die queue write
+
+The compare at edge 2 cannot move later, so the SRAM wrappers add no logic on
+``rd_out``. Each operation in the pipeline is one of: lookup (new or replayed), map
+update, fill. A fill or update reads its set at edge 1, chooses its way at edge 3 and
+writes tag and data at edge 4.
+
+Write slot. Each bank's SRAMs are single-ported. A write at edge 4 and a read at
+edge 1 to the same bank in one cycle conflict. The write takes the bank unless the
+operation waiting at edge 0 for that bank has already waited one cycle; then the
+write waits one cycle in the write register and the lookup goes ahead. Waiting
+writes stay visible to the bypass.
+
+Bypass. An operation at edges 1 to 3 whose set and bank match a write at edge 4 (or
+a waiting write) takes the written tag and data word in place of the SRAM read, so
+it never sees a stale line.
+
+Input order. Each cycle edge 0 takes, in this priority: a fill whose AXI data has
+arrived, a map update from the command router, a replay from an MSHR's waiters, a
+replay from the park buffer, a new request. A new request is accepted only when a
+park entry can be reserved for it. The reservation holds until the lookup leaves
+edge 3 towards its die queue or becomes an MSHR waiter, so at most ``PARK`` new
+lookups are between edge 0 and edge 3 or parked at once. Replays keep the
+reservation of the load they carry. So requests stall only at the input, and fills,
+updates and replays always advance, which removes the hang in which a full park
+buffer blocks the fills that would empty it.
+
+Park buffer (``PARK`` = 8 entries). At edge 3 a lookup parks when it hits and its die
+has no credit, when it misses and finds no MSHR (none matching with a free waiter
+place, none free), or when its die already has a parked entry (so that a parked load
+lets no later load of that die pass it). A parked entry holds the request and why it
+waits. It replays, oldest first, when its die has a credit (the credit is reserved
+when the replay issues) or when an MSHR becomes free. A replay runs the whole
+pipeline again, so it sees every update since.
+
+Miss unit (``MSHRS`` = 16). A miss at edge 3 joins the MSHR of its line as a waiter,
+or allocates a free MSHR. An MSHR holds the line address (LPN[33:1]), up to
+``WAITERS`` = 4 waiting loads, and for each half the latest map update recorded
+since allocation. It issues one AXI read for its line, but only when no write of the
+same 16-byte beat is outstanding. The AXI data is merged with the recorded updates
+and enters the pipeline as a fill. Once the fill has written, the MSHR's waiters
+replay one at a time, each only when its die has a credit, reserved at issue, so a
+waiter never parks. The MSHR is freed after its last waiter has replayed.
+
+Map updates. An update enters the pipeline from the command router. At edge 3:
+
+- it hits: the half is written with the new PA at edge 4;
+- it misses and matches no MSHR: it allocates a way (same replacement rule) with only
+  its half valid, and writes the other half as 0 (invalid);
+- it matches an MSHR (hit or miss): it is recorded in that MSHR for its half, and
+  written to the cache if it hits.
+
+Every update is also written through to DRAM by the write-through unit, which holds
+``WRITES`` = 8 outstanding writes and a table of their beat addresses. The command
+router sends an update only when a write entry is free.
+
+These rules were checked in the map-cache models before the RTL; see the document
+on the map-cache models for what they hold and what they found.
+
+Channel decode and credits. The channel is ``PA[31:30]``, the die ``PA[29:27]``. The
+top holds ``RQ_DEPTH`` read credits for each of the 32 dies. A lookup at edge 3
+spends one; the partition returns it when the read leaves its queue (``crd_rd_*``).
+
+Command router
+--------------
+
+Commands are taken in order. Program and erase need a slot credit of their die; map
+updates need a free write entry and a free edge-0 slot. A program's channel is also
+pushed into the program-data router's order queue. An erase waits until no earlier
+update is in the pipeline and no load already translated to its die is still at
+edges 3 to 5 or parked. The router looks at a per-die count of such loads.
+
+Program-data router
+-------------------
+
+A queue of the channels of accepted program commands (32 entries) gives the order.
+The beats of each page, up to ``pd_last``, go to the channel at its head, as far as
+that channel's program-data credits allow. A slow channel holds the stream for all
+four; the stream then runs at that channel's data-in rate, which is 16 bits per
+``txclk`` cycle, or 1.6 GB/s, against 8.8 GB/s at the port.
+
+Codeword merge
+--------------
+
+Each channel's words arrive over ``cw_*`` into a buffer of 8 words for that channel,
+whose freed places go back as ``cw_credit``. A round-robin picks one channel's word
+each cycle for the ``dec_`` output register, skipping empty buffers. Four channels
+bring at most 0.8 words a core cycle together, so the merge keeps up whenever the
+decoder does.
+
+APB block
+---------
+
+The APB side lives on ``pclk``. An access is passed to the core domain by a
+request/acknowledge handshake, with a toggle synchronized each way, and the data held
+stable while the toggle crosses. The registers, the completion queue and the
+configuration outputs to the partitions are in the core domain. ``STATUS.CORE_RESET``
+is a ``pclk`` flop set by the core reset synchronized into ``pclk`` and by
+``presetn``. ``CPL_POP`` pops the completion queue (32 entries), which the four
+partitions fill over ``cpl_*``, each with its own 4 credits.
+
+Partition
+---------
+
+Die state. Each die has a state and a busy timer in units of 64 core cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - what the arbiter may grant
+     - next
+   * - unknown
+     - status poll
+     - ready, or unknown again (poll after 64 cycles) if the status says busy
+   * - idle
+     - array read (queue head), program (oldest program slot, if it is the channel's next program), erase (oldest erase slot, if no older read is queued)
+     - issuing
+   * - issuing
+     - nothing; the operation is in the FIFO or on the bus
+     - busy, when the sequencer's issue event returns
+   * - busy (read)
+     - nothing
+     - data ready when the timer expires
+   * - data ready
+     - data-out
+     - idle when its data phase is done
+   * - busy (program or erase)
+     - suspend, if reads wait for the die and the slot's suspend count is below ``SUSPEND_MAX``
+     - status pending when the timer expires
+   * - suspended
+     - array read and data-out as in idle, resume when no read waits
+     - busy again with the remaining time
+   * - status pending
+     - status read
+     - idle, completing the slot with pass or fail
+
+Die timers start from the sequencer's issue events, never from the grant, so an
+operation that waits in the FIFO behind a long data-out cannot make a data-out
+start on a busy die.
+
+Arbiter. Each core cycle it grants at most one operation of one die, into the
+operation FIFO. Reads come first: status polls, data-outs, array reads and suspends,
+ordered by the age matrix; then program work (program, erase, resume, status read of
+program or erase). Program work wins the grant when it has waited while
+``PROG_EVERY`` - 1 read grants went by. The decision is one core cycle from the
+die-state flops back to themselves. Age across dies comes from a registered 8 x 8
+age matrix built from the queue heads' arrival stamps, so that loop holds no stamp
+comparator. Reads within a die leave in queue order.
+
+Sequencer (``txclk``). It pops one operation at a time from the operation FIFO and
+drives its bus sequence. It pushes an issue event when the last command byte of an
+array read, program, erase, suspend or resume has gone, and a done event at the end
+of each data phase. During data-in it takes beats from the program-data FIFO and
+holds the bus when the FIFO is empty. During data-out it issues a word's four
+requests only when the codeword FIFO has room for that word counting every word
+already requested: it compares its own count of requested words with the count of
+words the core side has popped, brought over as a Gray count. So a decoder that
+stalls for any time pauses the flash and loses nothing.
+
+Receive capture (``rclk``). Sixteen DQ flops and one valid flop in the pads' shadow
+capture each beat; a packer collects four valid beats into a 64-bit word (first beat
+in bits 15:0) and writes it into the codeword FIFO. Every data-out and status read
+is a whole number of words, so a word never straddles two transfers.
+
+Grant-order FIFO. At each data-out and status-read grant the core side pushes the
+tag, the kind and the length in words. Words leaving the codeword FIFO are tagged
+from its head: codeword words go out on ``cw_*`` with ``cw_last`` on the last,
+status words go to the die control, which completes the slot or ends the poll.
+
+Transmit launch. The 16 DQ and 4 control outputs are launched by flops on one
+``txclk`` leaf net beside the south pins. The forwarded clock leaves through a clock
+gate on that same net followed by about 70 ps of buffering, which matches the
+launch flop's clock-to-output, so the outputs change within 100 ps of the forwarded
+edge at the pins.
+
+Resets inside the partition
+---------------------------
+
+The partition synchronizes its own resets. Each domain's reset is the AND of its
+own and the other domains' resets synchronized into it, for the FIFOs that the
+domains share:
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - reset by
+   * - core, whole
+     - ``core_rst_n``
+   * - core, operation/event/program-data FIFO sides, in-flight operations
+     - ``core_rst_n`` or ``txrst_n``
+   * - core, codeword FIFO side and grant-order FIFO
+     - ``core_rst_n`` or ``rxrst_n``
+   * - txclk
+     - ``txrst_n`` or ``core_rst_n``
+   * - rclk
+     - ``rxrst_n`` or ``core_rst_n``
+
+A ``txrst_n`` alone leaves the core side's queues and slots, aborts what was in
+flight and marks every die unknown. An ``rxrst_n`` alone ends the data-outs in
+flight as truncated, drains the grant-order FIFO with one status-1 word for each
+read (or a repeated poll for each status read), and brings the sequencer's word
+counts back to zero. The sequencer learns of the receive reset through a
+synchronizer, stops its data-out and holds new ones until the reset is released.
+Both sides of a crossing hold their valids and readies at 0 until both are out of
+reset.
+
+Every register but the synchronizers uses a synchronous reset, because no ASAP7 scan
+flop has an asynchronous one. Each domain's synchronized reset is ORed into every
+clock-gate enable of that domain, so gated registers see reset edges. In
+``test_mode`` the synchronizers are bypassed so that scan controls the resets.
+
+Clocking and power
+------------------
+
+Every tree has a clock gate at its root, inside the insertion limit, so that an idle
+block with its clocks running draws under 15% of its full-load standard-cell power.
+A domain's root gate stays open while any AXI transaction, FIFO entry, queue entry,
+slot or die operation of the domain is outstanding, or its reset is active. The port
+and boundary input registers and the enable logic of the root gates hang on an
+ungated branch, because a root gate's clock leads the registers by about 500 ps and
+could not open in the cycle a transfer arrives. Queue entries, slots and pipeline
+registers get their own gates below the roots. Clock gates are the kit's ICG cells
+behind ``ftl_clock_gate``, with the test enable tied to ``test_mode``.
+
+.. list-table:: Clock-tree targets
+   :header-rows: 1
+
+   * - tree
+     - insertion
+     - skew
+   * - ``core_clk``, port to every register and SRAM
+     - under 650 ps (about 250 at the top to the partition pins, 350 inside)
+     - 60 ps inside a partition, 120 ps over the hierarchy
+   * - ``txclk``, ``rclk``
+     - under 380 ps
+     - 60 ps
+
+Timing budgets
+--------------
+
+At 0.909 ns with 27 ps of setup uncertainty, an AXI input (500 ps outside) leaves
+382 ps inside the block and a decoder output (455 ps outside) 427 ps, both from the
+mean clock arrival. Each such path is therefore one register and a buffered wire. The
+request input keeps 472 ps and the command and program-data inputs 517 ps.
+
+A receive bit may change from 0.2 ns to 1.05 ns after an ``rclk`` edge. With 38 ps of
+setup and 8 ps of hold uncertainty, the scan flop's setup of about 32 ps and 5% OCV,
+each bit's data delay minus its capture flop's clock insertion must lie between about
+-175 ps and +100 ps at both corners. We centre the 17 values of a channel near
+-40 ps, within 80 ps of each other.
+
+The transmit flops' clock-to-output is about 118 ps at SS. The forwarded clock's gate
+and buffers give about 56 + 70 ps, so each output lies within -92 ps and +62 ps of the
+forwarded edge at the pins at SS and FF, inside the 100 ps window.
+
+Partition port budgets come from the top's. Every core-side pin is registered on
+both sides of the boundary, so a boundary path is a flop, a wire to the pin and the
+top's wire to the other flop. We give each side 40% of the period (364 ps) from or to
+the pin, against the mean clock arrival, and keep the remaining 20% for skew across
+the hierarchy.
+
+Floorplan
+---------
+
+The die is a wide rectangle. The four partitions sit in a row along the south edge
+with 8 um channels between them, each one's flash pins on the south edge inside its
+own span. The core-clock interfaces are on the north edge, APB and scan on the west.
+The SRAMs stand unrotated (R0 or MY) in one row along the north, bank 0 west and
+bank 1 east of the centre, in facing pairs so that each way's compare logic sits in
+the channel between its tag and data pins. The request and command pins lie above the
+lookup logic, the AXI pins above the miss unit, and the decoder pins above the
+codeword merge.
+
+From the estimates (65,000 cells and about 14,900 um2 a partition at 68%, 35,000
+cells and 8,618 um2 of SRAM at the top at 62%), a partition is about 85 um wide and
+175 um tall, and the die about 370 x 229 um with its core margins. Top utilization is
+the top's cells and SRAMs over the core area less the partitions, the channels
+counted. The north strip of about 50 um holds the 42 um SRAMs, their halos and a
+register row on each side. These figures are redone from the first synthesis, and
+the die area is fixed at RTL freeze.
+
+Partitions route on M1 to M5, with supply pins on M5 straps. The top routes signals
+on M1 to M7, and its grid runs M8 and M9 over the whole die, fed at bump points on a
+40 um pitch. It drops to the partitions' M5 pins through M6 and M7. The 3% static IR
+drop is shared as 1% inside a partition and 2% at the top, with 2 mW for each SRAM.
+
+Throughput
+----------
+
+The die queues hold 768 reads (32 dies at 24 entries) and four channels drain about
+1.4 reads per 1000 core cycles at 512 words a codeword, so one lookup per cycle can
+only be shown in a burst. The workload starts with empty queues and all four
+channels streaming codewords of reads issued before the window, then sends hits
+spread over the 32 dies, up to their queue capacity. ``lookups_per_kcycle`` is the
+hits accepted per 1000 core cycles in that window, and ``rx_beats_per_kcycle`` the
+least of the four channels' captured beats per 1000 ``rclk`` cycles in the same
+window. The flash-bound steady rate is one read per channel per
+``4 * XFER_WORDS`` + 7 bus cycles plus the array-read time where it cannot be hidden,
+about 1.4 reads per 1000 core cycles for the quad at the default settings.
+
+Verification
+------------
+
+A Python reference model (``model/ftl_ref.py``) computes the translation of each load
+and the expected outcome of the ordering rules from the interface document, and
+writes the bench's inputs into ``tests/cases/``. The self-checking top-level bench
+is written from this specification and the interface document; it tests each
+partition where it stands. The map-cache models are run by ``make model``.

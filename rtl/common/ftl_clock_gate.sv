@@ -1,0 +1,17 @@
+// Clock gate on the kit's integrated clock-gating cell. The caller ORs its
+// domain's reset into enable, so gated registers see reset edges.
+module ftl_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_en,
+  output logic gated_clk
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK(clk),
+    .ENA(enable),
+    .SE(test_en),
+    .GCLK(gated_clk)
+  );
+
+endmodule
