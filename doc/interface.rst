@@ -787,9 +787,9 @@ Ordering
    * - two loads of one LPN
      - both translate to the same PA (if no update comes between); their reads are queued in the order their translations finish
    * - a load and a later map update of its LPN
-     - the load gets the old PA, if it was accepted before the update's command; loads accepted after the update's command is accepted get the new PA once the update has passed the lookup pipeline. The order between a load and an update accepted on the same edge: the update's command is later
+     - a load accepted before the edge that accepts the update's command gets the old PA. A load accepted on that edge or in the 8 core cycles after it may get either PA (the order is free). A load accepted later gets the new PA
    * - a map update and a later load of its LPN
-     - the load gets the new PA, whether it hits, misses or waits on a fill
+     - a load accepted more than 8 core cycles after the update's command gets the new PA, whether it hits, misses or waits on a fill
    * - two map updates of one LPN
      - the later one wins, in the cache and in DRAM
    * - a map update during a fill of its line
