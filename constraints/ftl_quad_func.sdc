@@ -1,0 +1,105 @@
+# ftl_quad, functional mode. Times in ps, loads in fF.
+source /opt/signoff/sdc.tcl
+
+# clocks
+create_clock -name core_clk -period 909 [get_ports core_clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+foreach n {0 1 2 3} {
+  create_clock -name fl${n}_txclk -period 1250 [get_ports fl${n}_txclk]
+  create_clock -name fl${n}_rclk -period 1250 [get_ports fl${n}_rclk]
+  create_generated_clock -name fl${n}_txclk_fwd -source [get_ports fl${n}_txclk] -divide_by 1 [get_ports fl${n}_txclk_fwd]
+}
+
+set_clock_uncertainty -setup 27 [get_clocks core_clk]
+set_clock_uncertainty -setup 38 [get_clocks {pclk fl*_txclk fl*_rclk fl*_txclk_fwd}]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM views are typical only, so they carry a wider derate.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
+
+# test controls
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+set_load 4 [all_outputs]
+
+# request port
+set outside [at_mean_arrival core_clk]
+set request_in [get_ports {req_valid req_addr* req_tag*}]
+set_input_delay {*}$outside -max 410 $request_in
+set_input_delay {*}$outside -min 0 $request_in
+set_output_delay {*}$outside -max 410 [get_ports req_ready]
+set_output_delay {*}$outside -min 0 [get_ports req_ready]
+
+# command and program-data ports
+set command_in [get_ports {cmd_valid cmd_data* pd_valid pd_data* pd_last}]
+set_input_delay {*}$outside -max 365 $command_in
+set_input_delay {*}$outside -min 0 $command_in
+set_output_delay {*}$outside -max 365 [get_ports {cmd_ready pd_ready}]
+set_output_delay {*}$outside -min 0 [get_ports {cmd_ready pd_ready}]
+
+# decoder port
+set_input_delay {*}$outside -max 455 [get_ports dec_ready]
+set_input_delay {*}$outside -min 0 [get_ports dec_ready]
+set decoder_out [get_ports {dec_valid dec_data* dec_tag* dec_last dec_status*}]
+set_output_delay {*}$outside -max 455 $decoder_out
+set_output_delay {*}$outside -min 0 $decoder_out
+
+# AXI4 master
+set axi_in [get_ports {axi_arready axi_rvalid axi_rdata* axi_rid* axi_rresp* axi_rlast axi_awready axi_wready axi_bvalid axi_bid* axi_bresp*}]
+set axi_out [get_ports {axi_arvalid axi_araddr* axi_arid* axi_arlen* axi_arsize* axi_arburst* axi_rready axi_awvalid axi_awaddr* axi_awid* axi_awlen* axi_awsize* axi_awburst* axi_wvalid axi_wdata* axi_wstrb* axi_wlast axi_bready}]
+set_input_delay {*}$outside -max 500 $axi_in
+set_input_delay {*}$outside -min 0 $axi_in
+set_output_delay {*}$outside -max 500 $axi_out
+set_output_delay {*}$outside -min 0 $axi_out
+
+# APB
+set apb_outside [at_mean_arrival pclk]
+set apb_in [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set apb_out [get_ports {apb_prdata* apb_pready apb_pslverr apb_irq}]
+set_input_delay {*}$apb_outside -max 4000 $apb_in
+set_input_delay {*}$apb_outside -min 0 $apb_in
+set_output_delay {*}$apb_outside -max 4000 $apb_out
+set_output_delay {*}$apb_outside -min 0 $apb_out
+
+# flash channels
+foreach n {0 1 2 3} {
+  # Receive data is centre-aligned: stable 200 ps either side of the rclk edge at the pins.
+  set receive_in [get_ports "fl${n}_rx_dq* fl${n}_rx_dv"]
+  set_input_delay -clock fl${n}_rclk -min 200 $receive_in
+  set_input_delay -clock fl${n}_rclk -max 1050 $receive_in
+
+  # Transmit outputs must change within 100 ps of the forwarded edge at the pins, so
+  # data and forwarded clock are compared on the same edge: setup multicycle 0, hold -1.
+  set transmit_out [get_ports "fl${n}_tx_dq* fl${n}_tx_ctrl*"]
+  set_output_delay -clock fl${n}_txclk_fwd -max -100 $transmit_out
+  set_output_delay -clock fl${n}_txclk_fwd -min 100 $transmit_out
+  # Same-edge launch and forwarded clock, by the pin budget's definition.
+  set_multicycle_path 0 -setup -to $transmit_out
+  # Hold checked on the same edge as setup.
+  set_multicycle_path -1 -hold -to $transmit_out
+}
+
+# asynchronous resets
+# Each reset is released through synchronizers; the bound keeps its wire short.
+set_max_delay 800 -from [get_ports {core_rst_n presetn fl*_txrst_n fl*_rxrst_n}]
+# Assertion is asynchronous, so no hold relation exists.
+set_false_path -hold -from [get_ports {core_rst_n presetn fl*_txrst_n fl*_rxrst_n}]
+
+# clock-domain crossings
+# The APB bridge crosses between pclk and core_clk by toggles through synchronizers,
+# with the request and response words held stable while a toggle crosses. Each path
+# keeps a bound of one core period and has no hold relation.
+foreach {from to} {pclk core_clk core_clk pclk} {
+  # asynchronous pair, bounded
+  set_max_delay 800 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
+  # asynchronous pair, no hold relation
+  set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+}

@@ -1,0 +1,36 @@
+include = "signoff/ftl_quad.limits.toml"
+design = "designs/ftl_quad.json"
+
+[files]
+synth = "build/ftl_quad/synth/ftl_quad.v"
+def = "build/ftl_quad/final/ftl_quad.def"
+gds = "build/ftl_quad/final/ftl_quad.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ftl_quad_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ftl_quad_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/models/fakeram7_256x34.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "ftl_channel"
+lef = "build/ftl_channel/views/ftl_channel.lef"
+gds = "build/ftl_channel/final/ftl_channel.gds"
+lib = { slow = "build/ftl_channel/views/ftl_channel_slow.lib", fast = "build/ftl_channel/views/ftl_channel_fast.lib", typical = "build/ftl_channel/views/ftl_channel_typical.lib" }
+report = "build/signoff/ftl_channel/report.json"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after placement"
