@@ -1,0 +1,86 @@
+// One bank of the map cache: four tag and four data SRAMs and the way
+// compares behind them. The tag compare and parity check take the macro
+// outputs with no logic in front, and the hit vector, valid bits and raw data
+// words are registered at edge 2 for the decision stage.
+module ftl_map_bank
+  import ftl_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst_n,
+
+  // macro control
+  input  logic [3:0]                   chip_enable,
+  input  logic [3:0]                   write_enable,
+  input  logic [SET_W-1:0]             address,
+  input  logic [33:0]                  tag_write_data,
+  input  logic [63:0]                  data_write_data,
+
+  // compare of the lookup read at edge 1
+  input  logic                         capture,
+  input  logic [CACHE_TAG_W-1:0]       lookup_tag,
+  input  logic                         lookup_half,
+
+  // edge-2 registers
+  output logic [3:0]                   hit,
+  output logic [3:0]                   tag_match,
+  output logic [3:0]                   valid_low,
+  output logic [3:0]                   valid_high,
+  output logic [3:0]                   parity_good,
+  output logic [3:0][63:0]             data
+);
+
+  logic [3:0][33:0] tag_read;
+  logic [3:0][63:0] data_read;
+  logic [3:0]       compare_equal;
+  logic [3:0]       compare_parity;
+  logic [3:0]       compare_match;
+  logic [3:0]       compare_hit;
+
+  for (genvar way = 0; way < 4; way++) begin : g_way
+    ftl_sram_tag u_tag (
+      .clk(clk),
+      .chip_enable(chip_enable[way]),
+      .write_enable(write_enable[way]),
+      .address(address),
+      .write_data(tag_write_data),
+      .read_data(tag_read[way])
+    );
+
+    ftl_sram_data u_data (
+      .clk(clk),
+      .chip_enable(chip_enable[way]),
+      .write_enable(write_enable[way]),
+      .address(address),
+      .write_data(data_write_data),
+      .read_data(data_read[way])
+    );
+
+    // way compare
+    assign compare_equal[way] = tag_read[way][CACHE_TAG_W-1:0] == lookup_tag;
+    assign compare_parity[way] = ~^tag_read[way][26:0];
+    assign compare_match[way] = compare_equal[way] & compare_parity[way];
+    assign compare_hit[way] = compare_match[way] & (lookup_half ? tag_read[way][25] : tag_read[way][24]);
+  end
+
+  // edge 2
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hit <= '0;
+      tag_match <= '0;
+      valid_low <= '0;
+      valid_high <= '0;
+      parity_good <= '0;
+      data <= '0;
+    end else if (capture) begin
+      hit <= compare_hit;
+      tag_match <= compare_match;
+      parity_good <= compare_parity;
+      for (int way = 0; way < 4; way++) begin
+        valid_low[way] <= tag_read[way][24];
+        valid_high[way] <= tag_read[way][25];
+      end
+      data <= data_read;
+    end
+  end
+
+endmodule

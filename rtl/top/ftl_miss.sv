@@ -1,0 +1,397 @@
+// Miss unit. Each of the MSHRS entries fetches one map line (LPN[33:1]) with a
+// single-beat AXI4 read, whose ID is the entry number, keeps up to WAITERS
+// loads that wait for it, and records for each half the latest map update
+// seen since it was allocated. The read is held while a write of the same
+// beat is unanswered. Returned data becomes a fill operation of the lookup
+// pipeline, merged with the recorded updates at the fill's edge 3, and after
+// the fill the waiters replay one at a time, each with a read credit reserved.
+module ftl_miss
+  import ftl_pkg::*;
+(
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+  input  logic [AXI_ADDR_W-1:4]                 map_base,
+
+  // line of the operation at edge 2
+  input  logic [LPN_W-1:1]                      probe_line,
+  output logic [MSHRS-1:0]                      probe_match,
+  output logic                                  join_found,
+  output logic                                  alloc_found,
+  output logic                                  any_free,
+
+  // edge-3 actions
+  input  logic                                  join_valid,
+  input  logic                                  alloc_valid,
+  input  logic [TAG_W-1:0]                      waiter_tag,
+  input  logic                                  waiter_half,
+  input  logic                                  record_valid,
+  input  logic                                  record_half,
+  input  logic [PA_W-1:0]                       record_pa,
+  input  logic [$clog2(MSHRS)-1:0]              fill_read_index,
+  output logic [63:0]                           fill_read_data,
+  input  logic                                  fill_done_valid,
+  input  logic [$clog2(MSHRS)-1:0]              fill_done_index,
+  input  logic [63:0]                           fill_done_data,
+  input  logic                                  replay_done_valid,
+  input  logic                                  replay_back_valid,
+  input  logic                                  replay_refetch,
+  input  logic [$clog2(MSHRS)-1:0]              replay_mshr,
+  input  logic [$clog2(WAITERS)-1:0]            replay_waiter,
+
+  // fill candidate
+  output logic                                  fill_candidate_valid,
+  output logic [$clog2(MSHRS)-1:0]              fill_candidate_index,
+  output logic [LPN_W-1:1]                      fill_candidate_line,
+  input  logic                                  fill_issue,
+
+  // waiter replay candidate
+  input  logic [CHANNELS*DIES-1:0]              replay_ok,
+  output logic                                  replay_candidate_valid,
+  output logic [$clog2(MSHRS)-1:0]              replay_candidate_mshr,
+  output logic [$clog2(WAITERS)-1:0]            replay_candidate_waiter,
+  output logic [LPN_W-1:0]                      replay_candidate_lpn,
+  output logic [TAG_W-1:0]                      replay_candidate_tag,
+  output logic [4:0]                            replay_candidate_die,
+  input  logic                                  replay_issue,
+
+  // unanswered writes
+  input  logic [WRITES-1:0]                     write_valid,
+  input  logic [WRITES-1:0][LPN_W-3:0]          write_beat,
+  input  logic                                  write_alloc_valid,
+  input  logic [$clog2(WRITES)-1:0]             write_alloc_index,
+  input  logic [LPN_W-3:0]                      write_alloc_beat,
+  input  logic                                  write_answer_valid,
+  input  logic [$clog2(WRITES)-1:0]             write_answer_index,
+
+  // AXI4 read address
+  output logic                                  axi_arvalid,
+  input  logic                                  axi_arready,
+  output logic [AXI_ADDR_W-1:0]                 axi_araddr,
+  output logic [AXI_ID_W-1:0]                   axi_arid,
+  output logic [7:0]                            axi_arlen,
+  output logic [2:0]                            axi_arsize,
+  output logic [1:0]                            axi_arburst,
+
+  // AXI4 read data
+  input  logic                                  axi_rvalid,
+  output logic                                  axi_rready,
+  input  logic [AXI_DATA_W-1:0]                 axi_rdata,
+  input  logic [AXI_ID_W-1:0]                   axi_rid,
+  input  logic [1:0]                            axi_rresp,
+  input  logic                                  axi_rlast,
+
+  output logic                                  read_error,
+  output logic                                  busy
+);
+
+  localparam int MW = $clog2(MSHRS);
+  localparam int WW = $clog2(WAITERS);
+  localparam int BW = $clog2(WRITES);
+
+  typedef enum logic [2:0] {
+    PHASE_READ,
+    PHASE_SENT,
+    PHASE_DATA,
+    PHASE_FILL,
+    PHASE_DONE
+  } phase_t;
+
+  logic [MSHRS-1:0]                       valid;
+  phase_t                                 phase [MSHRS];
+  logic [MSHRS-1:0][LPN_W-1:1]            line;
+  logic [MSHRS-1:0][63:0]                 buffer;
+  logic [MSHRS-1:0][1:0]                  record_present;
+  logic [MSHRS-1:0][1:0][PA_W-1:0]        record_value;
+  logic [MSHRS-1:0][WRITES-1:0]           blocked;
+  logic [MSHRS-1:0][WAITERS-1:0]          waiter_valid;
+  logic [MSHRS-1:0][WAITERS-1:0]          waiter_flight;
+  logic [MSHRS-1:0][WAITERS-1:0]          waiter_half_bit;
+  logic [MSHRS-1:0][WAITERS-1:0][TAG_W-1:0] waiter_tag_value;
+
+  // current view of each line: recorded updates over the buffer
+  logic [MSHRS-1:0][1:0][PA_W-1:0]        current_pa;
+  logic [MSHRS-1:0][WAITERS-1:0][4:0]     waiter_die;
+  logic [MSHRS-1:0][WAITERS-1:0]          waiter_ready;
+  logic [MSHRS-1:0]                       mshr_ready;
+  logic [MSHRS-1:0][WW-1:0]               mshr_ready_waiter;
+  logic [MSHRS-1:0]                       mshr_has_place;
+  logic [MSHRS-1:0][WW-1:0]               mshr_place;
+  logic [MSHRS-1:0]                       join_request;
+  logic [MSHRS-1:0]                       read_ready;
+  logic [MSHRS-1:0]                       data_ready;
+  logic [MSHRS-1:0]                       phase_done;
+  logic [WRITES-1:0]                      init_blocked;
+  logic [MSHRS-1:0]                       alloc_beat_match;
+
+  logic [MW-1:0]                          join_index;
+  logic [WW-1:0]                          join_waiter;
+  logic [MW-1:0]                          alloc_index;
+  logic                                   replay_found;
+  logic [MW-1:0]                          replay_select;
+  logic                                   fill_found;
+  logic [MW-1:0]                          fill_select;
+  logic                                   read_found;
+  logic [MW-1:0]                          read_select;
+  logic                                   read_load;
+
+  // read data pin register
+  logic                                   response_valid;
+  logic [AXI_ID_W-1:0]                    response_id;
+  logic [AXI_DATA_W-1:0]                  response_data;
+  logic [1:0]                             response_code;
+  logic [MW-1:0]                          response_mshr;
+
+  for (genvar m = 0; m < MSHRS; m++) begin : g_mshr
+    assign current_pa[m][0] = record_present[m][0] ? record_value[m][0] : buffer[m][31:0];
+    assign current_pa[m][1] = record_present[m][1] ? record_value[m][1] : buffer[m][63:32];
+    assign probe_match[m] = valid[m] & (line[m] == probe_line);
+    assign join_request[m] = probe_match[m] & mshr_has_place[m];
+    assign read_ready[m] = valid[m] & (phase[m] == PHASE_READ) & ~|blocked[m];
+    assign data_ready[m] = valid[m] & (phase[m] == PHASE_DATA);
+    assign phase_done[m] = valid[m] & (phase[m] == PHASE_DONE);
+    assign alloc_beat_match[m] = valid[m] & (line[m][LPN_W-1:2] == write_alloc_beat);
+
+    for (genvar w = 0; w < WAITERS; w++) begin : g_waiter
+      assign waiter_die[m][w] = current_pa[m][waiter_half_bit[m][w]][31:27];
+      assign waiter_ready[m][w] = waiter_valid[m][w] & ~waiter_flight[m][w]
+                                & replay_ok[waiter_die[m][w]];
+    end
+
+    ftl_lookup_first #(.N(WAITERS)) u_waiter (
+      .request(waiter_ready[m]),
+      .found(mshr_ready[m]),
+      .index(mshr_ready_waiter[m])
+    );
+
+    ftl_lookup_first #(.N(WAITERS)) u_place (
+      .request(~waiter_valid[m]),
+      .found(mshr_has_place[m]),
+      .index(mshr_place[m])
+    );
+  end
+
+  // join and allocation targets
+  ftl_lookup_first #(.N(MSHRS)) u_join (
+    .request(join_request),
+    .found(join_found),
+    .index(join_index)
+  );
+  assign join_waiter = mshr_place[join_index];
+
+  ftl_lookup_first #(.N(MSHRS)) u_alloc (
+    .request(~valid),
+    .found(alloc_found),
+    .index(alloc_index)
+  );
+  assign any_free = alloc_found;
+
+  // writes that block the line being allocated
+  for (genvar b = 0; b < WRITES; b++) begin : g_write
+    assign init_blocked[b] = (write_valid[b] & ~(write_answer_valid & (write_answer_index == BW'(b)))
+                             & (write_beat[b] == probe_line[LPN_W-1:2]))
+                           | (write_alloc_valid & (write_alloc_index == BW'(b))
+                             & (write_alloc_beat == probe_line[LPN_W-1:2]));
+  end
+
+  assign fill_read_data = {current_pa[fill_read_index][1], current_pa[fill_read_index][0]};
+
+  // MSHR state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= '0;
+      for (int m = 0; m < MSHRS; m++) begin
+        phase[m] <= PHASE_READ;
+      end
+      line <= '0;
+      buffer <= '0;
+      record_present <= '0;
+      record_value <= '0;
+      blocked <= '0;
+      waiter_valid <= '0;
+      waiter_flight <= '0;
+      waiter_half_bit <= '0;
+      waiter_tag_value <= '0;
+    end else begin
+      // blocking writes
+      for (int m = 0; m < MSHRS; m++) begin
+        if (write_answer_valid) begin
+          blocked[m][write_answer_index] <= 1'b0;
+        end
+        if (write_alloc_valid) begin
+          blocked[m][write_alloc_index] <= alloc_beat_match[m];
+        end
+      end
+
+      // read issued
+      if (read_load) begin
+        phase[read_select] <= PHASE_SENT;
+      end
+
+      // read data returned
+      if (response_valid && valid[response_mshr] && (phase[response_mshr] == PHASE_SENT)) begin
+        phase[response_mshr] <= PHASE_DATA;
+        buffer[response_mshr] <= line[response_mshr][1] ? response_data[127:64] : response_data[63:0];
+      end
+
+      if (fill_issue) begin
+        phase[fill_candidate_index] <= PHASE_FILL;
+      end
+
+      if (fill_done_valid) begin
+        phase[fill_done_index] <= PHASE_DONE;
+        buffer[fill_done_index] <= fill_done_data;
+      end
+
+      // recorded updates
+      if (record_valid) begin
+        for (int m = 0; m < MSHRS; m++) begin
+          if (probe_match[m]) begin
+            record_present[m][record_half] <= 1'b1;
+            record_value[m][record_half] <= record_pa;
+          end
+        end
+      end
+
+      // waiters
+      if (replay_issue) begin
+        waiter_flight[replay_candidate_mshr][replay_candidate_waiter] <= 1'b1;
+      end
+      if (replay_done_valid) begin
+        waiter_valid[replay_mshr][replay_waiter] <= 1'b0;
+        waiter_flight[replay_mshr][replay_waiter] <= 1'b0;
+      end
+      if (replay_back_valid) begin
+        waiter_flight[replay_mshr][replay_waiter] <= 1'b0;
+        if (replay_refetch && (phase[replay_mshr] == PHASE_DONE)) begin
+          phase[replay_mshr] <= PHASE_READ;
+        end
+      end
+      if (join_valid) begin
+        waiter_valid[join_index][join_waiter] <= 1'b1;
+        waiter_flight[join_index][join_waiter] <= 1'b0;
+        waiter_half_bit[join_index][join_waiter] <= waiter_half;
+        waiter_tag_value[join_index][join_waiter] <= waiter_tag;
+      end
+
+      // free after the last waiter has replayed, unless a miss joins it now
+      for (int m = 0; m < MSHRS; m++) begin
+        if (phase_done[m] && (waiter_valid[m] == '0) && !(join_valid && (join_index == MW'(m)))) begin
+          valid[m] <= 1'b0;
+        end
+      end
+
+      if (alloc_valid) begin
+        valid[alloc_index] <= 1'b1;
+        phase[alloc_index] <= PHASE_READ;
+        line[alloc_index] <= probe_line;
+        record_present[alloc_index] <= '0;
+        blocked[alloc_index] <= init_blocked;
+        waiter_valid[alloc_index] <= WAITERS'(1);
+        waiter_flight[alloc_index] <= '0;
+        waiter_half_bit[alloc_index][0] <= waiter_half;
+        waiter_tag_value[alloc_index][0] <= waiter_tag;
+      end
+    end
+  end
+
+  // fill candidate
+  ftl_lookup_first #(.N(MSHRS)) u_fill (
+    .request(data_ready),
+    .found(fill_found),
+    .index(fill_select)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_candidate_valid <= 1'b0;
+      fill_candidate_index <= '0;
+    end else begin
+      fill_candidate_valid <= fill_found & ~fill_issue;
+      fill_candidate_index <= fill_select;
+    end
+  end
+
+  assign fill_candidate_line = line[fill_candidate_index];
+
+  // waiter replay candidate
+  ftl_lookup_first #(.N(MSHRS)) u_replay (
+    .request(mshr_ready & phase_done),
+    .found(replay_found),
+    .index(replay_select)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_candidate_valid <= 1'b0;
+      replay_candidate_mshr <= '0;
+      replay_candidate_waiter <= '0;
+      replay_candidate_die <= '0;
+    end else begin
+      replay_candidate_valid <= replay_found & ~replay_issue;
+      replay_candidate_mshr <= replay_select;
+      replay_candidate_waiter <= mshr_ready_waiter[replay_select];
+      replay_candidate_die <= waiter_die[replay_select][mshr_ready_waiter[replay_select]];
+    end
+  end
+
+  assign replay_candidate_lpn = {line[replay_candidate_mshr],
+                                 waiter_half_bit[replay_candidate_mshr][replay_candidate_waiter]};
+  assign replay_candidate_tag = waiter_tag_value[replay_candidate_mshr][replay_candidate_waiter];
+
+  // AXI4 read address
+  ftl_lookup_first #(.N(MSHRS)) u_read (
+    .request(read_ready),
+    .found(read_found),
+    .index(read_select)
+  );
+
+  assign read_load = read_found & (~axi_arvalid | axi_arready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      axi_arvalid <= 1'b0;
+      axi_araddr <= '0;
+      axi_arid <= '0;
+    end else begin
+      if (axi_arready) begin
+        axi_arvalid <= 1'b0;
+      end
+      if (read_load) begin
+        axi_arvalid <= 1'b1;
+        axi_araddr <= {map_base + (AXI_ADDR_W - 4)'(line[read_select][LPN_W-1:2]), 4'b0000};
+        axi_arid <= AXI_ID_W'(read_select);
+      end
+    end
+  end
+
+  assign axi_arlen = 8'd0;
+  assign axi_arsize = 3'd4;
+  assign axi_arburst = 2'b01;
+
+  // read data pin register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      axi_rready <= 1'b0;
+      response_valid <= 1'b0;
+      response_id <= '0;
+      response_data <= '0;
+      response_code <= '0;
+      read_error <= 1'b0;
+    end else begin
+      axi_rready <= 1'b1;
+      response_valid <= axi_rvalid & axi_rready;
+      response_id <= axi_rid;
+      response_data <= axi_rdata;
+      response_code <= axi_rresp;
+      read_error <= response_valid & (response_code != 2'b00);
+    end
+  end
+
+  assign response_mshr = MW'(response_id);
+
+  assign busy = |valid | axi_arvalid | response_valid;
+
+  logic unused;
+  assign unused = axi_rlast;
+
+endmodule

@@ -1,0 +1,177 @@
+// Park buffer. A lookup that cannot go on at edge 3 waits here, either for a
+// read credit of its die or for a free MSHR, and replays oldest first. An
+// entry stays held while its replay runs through the pipeline and is freed or
+// parked again at the replay's edge 3, so a die with a parked or replaying
+// load lets no later load of that die pass it. The replay candidate is
+// registered one cycle ahead of its issue.
+module ftl_park
+  import ftl_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  // park at edge 3
+  input  logic                          park_valid,
+  input  logic                          park_reuse,
+  input  logic [$clog2(PARK)-1:0]       park_reuse_index,
+  input  logic                          park_credit_wait,
+  input  logic [4:0]                    park_die,
+  input  logic [LPN_W-1:0]              park_lpn,
+  input  logic [TAG_W-1:0]              park_tag,
+  output logic                          park_full,
+
+  // replay left edge 3 towards its queue or an MSHR
+  input  logic                          release_valid,
+  input  logic [$clog2(PARK)-1:0]       release_index,
+
+  // replay eligibility
+  input  logic [CHANNELS*DIES-1:0]      credit_ok,
+  input  logic                          mshr_free,
+
+  // replay candidate
+  output logic                          candidate_valid,
+  output logic [$clog2(PARK)-1:0]       candidate_index,
+  output logic                          candidate_credit_wait,
+  output logic [4:0]                    candidate_die,
+  output logic [LPN_W-1:0]              candidate_lpn,
+  output logic [TAG_W-1:0]              candidate_tag,
+  input  logic                          issue,
+
+  output logic [CHANNELS*DIES-1:0]      die_parked,
+  output logic                          busy
+);
+
+  localparam int IW = $clog2(PARK);
+
+  logic [PARK-1:0]              valid;
+  logic [PARK-1:0]              replaying;
+  logic [PARK-1:0]              credit_wait;
+  logic [PARK-1:0][4:0]         die;
+  logic [PARK-1:0][LPN_W-1:0]   lpn;
+  logic [PARK-1:0][TAG_W-1:0]   tag;
+  // older[i][j]: entry i was parked before entry j
+  logic [PARK-1:0][PARK-1:0]    older;
+
+  logic                         free_found;
+  logic [IW-1:0]                free_index;
+  logic [IW-1:0]                target;
+  logic [PARK-1:0]              blocked;
+  logic [PARK-1:0]              eligible;
+  logic [PARK-1:0]              oldest;
+  logic                         select_found;
+  logic [IW-1:0]                select_index;
+
+  ftl_lookup_first #(.N(PARK)) u_free (
+    .request(~valid),
+    .found(free_found),
+    .index(free_index)
+  );
+
+  assign park_full = ~free_found;
+  assign target = park_reuse ? park_reuse_index : free_index;
+
+  // an older credit wait of the same die goes first
+  always_comb begin
+    for (int i = 0; i < PARK; i++) begin
+      blocked[i] = 1'b0;
+      for (int j = 0; j < PARK; j++) begin
+        if (j != i) begin
+          blocked[i] = blocked[i] | (valid[j] & credit_wait[j] & older[j][i] & (die[j] == die[i]));
+        end
+      end
+    end
+  end
+
+  for (genvar i = 0; i < PARK; i++) begin : g_eligible
+    assign eligible[i] = valid[i] & ~replaying[i]
+                       & (credit_wait[i] ? (credit_ok[die[i]] & ~blocked[i]) : mshr_free);
+  end
+
+  // oldest eligible entry
+  always_comb begin
+    for (int i = 0; i < PARK; i++) begin
+      oldest[i] = eligible[i];
+      for (int j = 0; j < PARK; j++) begin
+        if (j != i) begin
+          oldest[i] = oldest[i] & ~(eligible[j] & older[j][i]);
+        end
+      end
+    end
+  end
+
+  ftl_lookup_first #(.N(PARK)) u_select (
+    .request(oldest),
+    .found(select_found),
+    .index(select_index)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= '0;
+      replaying <= '0;
+      credit_wait <= '0;
+      die <= '0;
+      lpn <= '0;
+      tag <= '0;
+      older <= '0;
+    end else begin
+      if (issue) begin
+        replaying[candidate_index] <= 1'b1;
+      end
+      if (release_valid) begin
+        valid[release_index] <= 1'b0;
+        replaying[release_index] <= 1'b0;
+      end
+      if (park_valid) begin
+        valid[target] <= 1'b1;
+        replaying[target] <= 1'b0;
+        credit_wait[target] <= park_credit_wait;
+        die[target] <= park_die;
+        lpn[target] <= park_lpn;
+        tag[target] <= park_tag;
+        // a new entry is the youngest; a parked-again replay keeps its age
+        if (!park_reuse) begin
+          for (int j = 0; j < PARK; j++) begin
+            older[j][target] <= valid[j] & ~(release_valid & (release_index == IW'(j)));
+            older[target][j] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // candidate register, left empty in the cycle after an issue
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate_valid <= 1'b0;
+      candidate_index <= '0;
+    end else begin
+      candidate_valid <= select_found & ~issue;
+      candidate_index <= select_index;
+    end
+  end
+
+  assign candidate_credit_wait = credit_wait[candidate_index];
+  assign candidate_die = die[candidate_index];
+  assign candidate_lpn = lpn[candidate_index];
+  assign candidate_tag = tag[candidate_index];
+
+  always_comb begin
+    die_parked = '0;
+    for (int i = 0; i < PARK; i++) begin
+      if (valid[i] && credit_wait[i]) begin
+        die_parked[die[i]] = 1'b1;
+      end
+    end
+  end
+
+  assign busy = |valid;
+
+  // a reservation always leaves room
+  always_ff @(posedge clk) begin
+    if (rst_n && park_valid && !park_reuse) begin
+      assert (free_found);
+    end
+  end
+
+endmodule
