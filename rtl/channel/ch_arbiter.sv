@@ -1,0 +1,295 @@
+// Die arbiter. Each cycle it grants at most one operation of one die into
+// the operation register in front of the operation FIFO. Polls and aborted
+// reads of dies made unknown by a reset come first, then reads (data-outs,
+// array reads and suspends) in the order of the registered age matrix, then
+// program work (program, erase, resume and its status read) round-robin over
+// the dies. Program work wins instead once PROG_EVERY - 1 read grants have
+// gone by while it waited. Every input of the decision is a flop, so the loop
+// from the die-state flops back to themselves holds no stamp comparator.
+module ch_arbiter
+  import ftl_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+
+  // die state
+  input  logic [DIES-1:0]                   want_poll,
+  input  logic [DIES-1:0]                   want_abort,
+  input  logic [DIES-1:0]                   is_idle,
+  input  logic [DIES-1:0]                   is_suspended,
+  input  logic [DIES-1:0]                   want_dataout,
+  input  logic [DIES-1:0]                   can_suspend,
+  input  logic [DIES-1:0]                   want_status,
+  input  logic [DIES-1:0][TAG_W-1:0]        inflight_tag,
+
+  // queues and slots
+  input  logic [DIES-1:0]                   head_valid,
+  input  logic [DIES-1:0][DIE_ADDR_W-1:0]   head_addr,
+  input  logic [DIES-1:0]                   program_ready,
+  input  logic [DIES-1:0]                   erase_ready,
+  input  logic [DIES-1:0]                   suspend_allowed,
+  input  logic [DIES-1:0][DIE_ADDR_W-1:0]   active_addr,
+  input  logic [DIES-1:0][DIES-1:0]         older,
+
+  // holds
+  input  logic                              hold_all,
+  input  logic                              hold_receive,
+  input  logic                              order_full,
+
+  input  logic [XFER_W-1:0]                 cfg_xfer_words,
+  input  logic [3:0]                        cfg_prog_every,
+
+  // grant
+  output logic                              grant_poll,
+  output logic                              grant_abort,
+  output logic                              grant_read,
+  output logic                              grant_dataout,
+  output logic                              grant_suspend,
+  output logic                              grant_program,
+  output logic                              grant_erase,
+  output logic                              grant_resume,
+  output logic                              grant_status,
+  output logic [2:0]                        grant_die,
+
+  // grant-order FIFO push
+  output logic                              order_push_read,
+  output logic                              order_push_poll,
+  output logic                              order_push_status,
+  output logic                              order_push_abort,
+  output logic [TAG_W-1:0]                  order_tag,
+  output logic [XFER_W-1:0]                 order_words,
+
+  // operation register
+  output logic                              op_valid,
+  input  logic                              op_ready,
+  output logic [2:0]                        op_kind,
+  output logic [2:0]                        op_die,
+  output logic [DIE_ADDR_W-1:0]             op_addr,
+  output logic [XFER_W-1:0]                 op_words,
+  output logic                              op_holds_order
+);
+
+  localparam logic [2:0] KIND_STATUS = 3'd0;
+  localparam logic [2:0] KIND_READ = 3'd1;
+  localparam logic [2:0] KIND_DATAOUT = 3'd2;
+  localparam logic [2:0] KIND_PROGRAM = 3'd3;
+  localparam logic [2:0] KIND_ERASE = 3'd4;
+  localparam logic [2:0] KIND_SUSPEND = 3'd5;
+  localparam logic [2:0] KIND_RESUME = 3'd6;
+
+  logic                   op_free;
+  logic                   order_room;
+  logic                   prog_due;
+  logic [3:0]             reads_waited;
+  logic [3:0]             reads_waited_next;
+  logic [2:0]             round_robin;
+
+  logic [DIES-1:0]        request_poll;
+  logic [DIES-1:0]        request_abort;
+  logic [DIES-1:0]        request_dataout;
+  logic [DIES-1:0]        request_read;
+  logic [DIES-1:0]        request_suspend;
+  logic [DIES-1:0]        request_program;
+  logic [DIES-1:0]        request_erase;
+  logic [DIES-1:0]        request_resume;
+  logic [DIES-1:0]        request_status;
+
+  logic [DIES-1:0]        urgent;
+  logic [DIES-1:0]        reads;
+  logic [DIES-1:0]        work;
+  logic [DIES-1:0]        urgent_win;
+  logic [DIES-1:0]        read_win;
+  logic [DIES-1:0]        work_win;
+  logic [DIES-1:0]        winner;
+  logic                   pick_urgent;
+  logic                   pick_read;
+  logic                   pick_work;
+  logic                   any_grant;
+  logic                   work_waiting;
+
+  assign op_free = !op_valid || op_ready;
+  assign order_room = !order_full;
+
+  // requests
+  always_comb begin
+    for (int d = 0; d < DIES; d++) begin
+      logic open;
+      logic with_order;
+      open = !hold_all && op_free;
+      with_order = open && order_room && !hold_receive;
+      request_poll[d] = want_poll[d] && with_order;
+      request_abort[d] = want_abort[d] && !hold_all && order_room;
+      request_dataout[d] = want_dataout[d] && with_order;
+      request_read[d] = (is_idle[d] || is_suspended[d]) && head_valid[d] && open;
+      request_suspend[d] = can_suspend[d] && head_valid[d] && suspend_allowed[d] && open;
+      request_program[d] = is_idle[d] && program_ready[d] && open;
+      request_erase[d] = is_idle[d] && erase_ready[d] && open;
+      request_resume[d] = is_suspended[d] && (!head_valid[d] || prog_due) && open;
+      request_status[d] = want_status[d] && with_order;
+    end
+  end
+
+  assign urgent = request_poll | request_abort;
+  assign reads = request_dataout | request_read | request_suspend;
+  assign work = request_program | request_erase | request_resume | request_status;
+
+  // lowest die first for polls and aborts
+  always_comb begin
+    urgent_win = '0;
+    for (int d = DIES - 1; d >= 0; d--) begin
+      if (urgent[d]) begin
+        urgent_win = '0;
+        urgent_win[d] = 1'b1;
+      end
+    end
+  end
+
+  // oldest read
+  always_comb begin
+    for (int i = 0; i < DIES; i++) begin
+      logic beats_all;
+      beats_all = 1'b1;
+      for (int j = 0; j < DIES; j++) begin
+        if (j != i) begin
+          beats_all = beats_all && (!reads[j] || older[i][j]);
+        end
+      end
+      read_win[i] = reads[i] && beats_all;
+    end
+  end
+
+  // round-robin program work
+  always_comb begin
+    logic [2:0] index;
+    logic found;
+    work_win = '0;
+    found = 1'b0;
+    for (int k = 0; k < DIES; k++) begin
+      index = round_robin + 3'(k);
+      if (!found && work[index]) begin
+        work_win[index] = 1'b1;
+        found = 1'b1;
+      end
+    end
+  end
+
+  // class
+  assign pick_work = (work != '0) && (prog_due || ((urgent == '0) && (reads == '0)));
+  assign pick_urgent = !pick_work && (urgent != '0);
+  assign pick_read = !pick_work && !pick_urgent && (reads != '0);
+  assign any_grant = pick_work || pick_urgent || pick_read;
+
+  always_comb begin
+    winner = '0;
+    if (pick_work) begin
+      winner = work_win;
+    end else if (pick_urgent) begin
+      winner = urgent_win;
+    end else if (pick_read) begin
+      winner = read_win;
+    end
+  end
+
+  always_comb begin
+    grant_die = '0;
+    for (int d = 0; d < DIES; d++) begin
+      if (winner[d]) begin
+        grant_die = 3'(d);
+      end
+    end
+  end
+
+  // a suspended die can request a read and a resume at once
+  assign grant_poll = pick_urgent && |(urgent_win & request_poll);
+  assign grant_abort = pick_urgent && |(urgent_win & request_abort);
+  assign grant_dataout = pick_read && |(read_win & request_dataout);
+  assign grant_read = pick_read && |(read_win & request_read);
+  assign grant_suspend = pick_read && |(read_win & request_suspend);
+  assign grant_program = pick_work && |(work_win & request_program);
+  assign grant_erase = pick_work && |(work_win & request_erase);
+  assign grant_resume = pick_work && |(work_win & request_resume);
+  assign grant_status = pick_work && |(work_win & request_status);
+
+  // grant-order FIFO push
+  assign order_push_read = grant_dataout;
+  assign order_push_poll = grant_poll;
+  assign order_push_status = grant_status;
+  assign order_push_abort = grant_abort;
+  assign order_tag = (grant_dataout || grant_abort) ? inflight_tag[grant_die] : TAG_W'(grant_die);
+  assign order_words = grant_dataout ? cfg_xfer_words : XFER_W'(1);
+
+  // program-work interval; a suspended die counts as waiting work
+  assign work_waiting = (work != '0) || ((is_suspended != '0) && !hold_all);
+
+  always_comb begin
+    if (pick_work || !work_waiting) begin
+      reads_waited_next = '0;
+    end else if ((pick_urgent || pick_read) && (reads_waited != 4'hF)) begin
+      reads_waited_next = reads_waited + 1'b1;
+    end else begin
+      reads_waited_next = reads_waited;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reads_waited <= '0;
+      prog_due <= 1'b0;
+      round_robin <= '0;
+    end else begin
+      reads_waited <= reads_waited_next;
+      prog_due <= (5'(reads_waited_next) + 5'd1) >= 5'(cfg_prog_every);
+      if (pick_work) begin
+        round_robin <= grant_die + 1'b1;
+      end
+    end
+  end
+
+  // operation register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      op_valid <= 1'b0;
+      op_kind <= '0;
+      op_die <= '0;
+      op_addr <= '0;
+      op_words <= '0;
+    end else if (any_grant && !grant_abort) begin
+      op_valid <= 1'b1;
+      op_die <= grant_die;
+      if (grant_poll || grant_status) begin
+        op_kind <= KIND_STATUS;
+        op_addr <= '0;
+        op_words <= XFER_W'(1);
+      end else if (grant_read) begin
+        op_kind <= KIND_READ;
+        op_addr <= head_addr[grant_die];
+        op_words <= '0;
+      end else if (grant_dataout) begin
+        op_kind <= KIND_DATAOUT;
+        op_addr <= '0;
+        op_words <= cfg_xfer_words;
+      end else if (grant_program) begin
+        op_kind <= KIND_PROGRAM;
+        op_addr <= active_addr[grant_die];
+        op_words <= cfg_xfer_words;
+      end else if (grant_erase) begin
+        op_kind <= KIND_ERASE;
+        op_addr <= active_addr[grant_die];
+        op_words <= '0;
+      end else if (grant_suspend) begin
+        op_kind <= KIND_SUSPEND;
+        op_addr <= '0;
+        op_words <= '0;
+      end else begin
+        op_kind <= KIND_RESUME;
+        op_addr <= '0;
+        op_words <= '0;
+      end
+    end else if (op_ready) begin
+      op_valid <= 1'b0;
+    end
+  end
+
+  assign op_holds_order = op_valid && ((op_kind == KIND_STATUS) || (op_kind == KIND_DATAOUT));
+
+endmodule

@@ -1,0 +1,346 @@
+// Die state machines of the channel, one per die, with a busy timer counted
+// in units of 64 core cycles. Timers start from the sequencer's issue events,
+// never from the grant. Status words from the tagger end polls and complete
+// program and erase slots. A transmit reset aborts every operation in flight:
+// reads before their data-out wait in the abort state for one aborted word,
+// and every die becomes unknown, to be polled before anything else.
+module ch_die_ctrl
+  import ftl_pkg::*;
+#(
+  parameter int STAMP_W = 10
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  // grant of the arbiter
+  input  logic                          grant_poll,
+  input  logic                          grant_abort,
+  input  logic                          grant_read,
+  input  logic                          grant_dataout,
+  input  logic                          grant_suspend,
+  input  logic                          grant_program,
+  input  logic                          grant_erase,
+  input  logic                          grant_resume,
+  input  logic                          grant_status,
+  input  logic [2:0]                    grant_die,
+  input  logic [TAG_W-1:0]              grant_tag,
+  input  logic [STAMP_W-1:0]            grant_stamp,
+
+  // sequencer events
+  input  logic                          ev_valid,
+  input  logic [1:0]                    ev_kind,
+  input  logic [2:0]                    ev_die,
+
+  // status words from the tagger
+  input  logic                          status_valid,
+  input  logic [2:0]                    status_die,
+  input  logic [7:0]                    status_byte,
+  input  logic                          status_repeat,
+
+  input  logic                          tx_in_reset,
+
+  // configuration
+  input  logic [TIMER_W-1:0]            cfg_t_read,
+  input  logic [TIMER_W-1:0]            cfg_t_prog,
+  input  logic [TIMER_W-1:0]            cfg_t_erase,
+  input  logic [TIMER_W-1:0]            cfg_t_suspend,
+
+  // state seen by the arbiter
+  output logic [DIES-1:0]               want_poll,
+  output logic [DIES-1:0]               want_abort,
+  output logic [DIES-1:0]               is_idle,
+  output logic [DIES-1:0]               is_suspended,
+  output logic [DIES-1:0]               want_dataout,
+  output logic [DIES-1:0]               can_suspend,
+  output logic [DIES-1:0]               want_status,
+  output logic [DIES-1:0]               read_inflight,
+  output logic [DIES-1:0][TAG_W-1:0]    inflight_tag,
+  output logic [DIES-1:0][STAMP_W-1:0]  inflight_stamp,
+
+  // slot completions
+  output logic [DIES-1:0]               complete_valid,
+  output logic [DIES-1:0][1:0]          complete_status,
+
+  output logic                          busy
+);
+
+  typedef enum logic [4:0] {
+    UNKNOWN,
+    POLL,
+    POLL_WAIT,
+    ABORT,
+    IDLE,
+    READ_ISSUE,
+    READ_BUSY,
+    READ_READY,
+    READ_OUT,
+    WORK_ISSUE,
+    WORK_BUSY,
+    SUSPEND_ISSUE,
+    SUSPEND_BUSY,
+    SUSPENDED,
+    RESUME_ISSUE,
+    RESUME_BUSY,
+    STATUS_PENDING,
+    STATUS_WAIT
+  } die_state_t;
+
+  localparam logic [1:0] EV_ISSUED = 2'd0;
+  localparam logic [1:0] EV_DONE = 2'd1;
+
+  die_state_t [DIES-1:0]           state;
+  logic [DIES-1:0][TIMER_W-1:0]    units;
+  logic [DIES-1:0][5:0]            ticks;
+  logic [DIES-1:0][TIMER_W-1:0]    saved_units;
+  logic [DIES-1:0]                 suspended;
+  logic [DIES-1:0]                 work_erase;
+
+  for (genvar d = 0; d < DIES; d++) begin : g_die
+    logic granted;
+    logic issued;
+    logic done;
+    logic status_here;
+    logic status_ready;
+    logic status_fail;
+    logic expired;
+    logic timing;
+    logic load_timer;
+    logic [TIMER_W-1:0] load_value;
+    logic in_work;
+    die_state_t next_state;
+
+    assign granted = grant_die == 3'(d);
+    assign issued = ev_valid && (ev_kind == EV_ISSUED) && (ev_die == 3'(d));
+    assign done = ev_valid && (ev_kind == EV_DONE) && (ev_die == 3'(d));
+    assign status_here = status_valid && (status_die == 3'(d));
+    assign status_ready = status_byte[STATUS_READY_BIT];
+    assign status_fail = status_byte[STATUS_FAIL_BIT];
+    assign expired = units[d] == '0;
+
+    assign timing = (state[d] == READ_BUSY) || (state[d] == WORK_BUSY)
+                    || (state[d] == SUSPEND_ISSUE) || (state[d] == SUSPEND_BUSY)
+                    || (state[d] == RESUME_BUSY) || (state[d] == POLL_WAIT);
+
+    // a program or erase is open on this die
+    assign in_work = suspended[d]
+                     || (state[d] == WORK_ISSUE) || (state[d] == WORK_BUSY)
+                     || (state[d] == SUSPEND_ISSUE) || (state[d] == SUSPEND_BUSY)
+                     || (state[d] == SUSPENDED) || (state[d] == RESUME_ISSUE)
+                     || (state[d] == RESUME_BUSY) || (state[d] == STATUS_PENDING)
+                     || (state[d] == STATUS_WAIT);
+
+    // next state
+    always_comb begin
+      next_state = state[d];
+      load_timer = 1'b0;
+      load_value = '0;
+      complete_valid[d] = 1'b0;
+      complete_status[d] = CPL_PASS;
+
+      if (tx_in_reset) begin
+        complete_valid[d] = in_work;
+        complete_status[d] = CPL_ABORTED;
+        case (state[d])
+          READ_ISSUE, READ_BUSY, READ_READY, ABORT: next_state = ABORT;
+          default: next_state = UNKNOWN;
+        endcase
+      end else begin
+        case (state[d])
+          UNKNOWN: begin
+            if (granted && grant_poll) begin
+              next_state = POLL;
+            end
+          end
+          POLL: begin
+            if (status_here) begin
+              if (status_repeat) begin
+                next_state = UNKNOWN;
+              end else if (status_ready) begin
+                next_state = IDLE;
+              end else begin
+                next_state = POLL_WAIT;
+                load_timer = 1'b1;
+                load_value = TIMER_W'(1);
+              end
+            end
+          end
+          POLL_WAIT: begin
+            if (expired) begin
+              next_state = UNKNOWN;
+            end
+          end
+          ABORT: begin
+            if (granted && grant_abort) begin
+              next_state = UNKNOWN;
+            end
+          end
+          IDLE, SUSPENDED: begin
+            if (granted && grant_read) begin
+              next_state = READ_ISSUE;
+            end else if (granted && (grant_program || grant_erase)) begin
+              next_state = WORK_ISSUE;
+            end else if (granted && grant_resume) begin
+              next_state = RESUME_ISSUE;
+            end
+          end
+          READ_ISSUE: begin
+            if (issued) begin
+              next_state = READ_BUSY;
+              load_timer = 1'b1;
+              load_value = cfg_t_read;
+            end
+          end
+          READ_BUSY: begin
+            if (expired) begin
+              next_state = READ_READY;
+            end
+          end
+          READ_READY: begin
+            if (granted && grant_dataout) begin
+              next_state = READ_OUT;
+            end
+          end
+          READ_OUT: begin
+            if (done) begin
+              next_state = suspended[d] ? SUSPENDED : IDLE;
+            end
+          end
+          WORK_ISSUE: begin
+            if (issued) begin
+              next_state = WORK_BUSY;
+              load_timer = 1'b1;
+              load_value = work_erase[d] ? cfg_t_erase : cfg_t_prog;
+            end
+          end
+          WORK_BUSY: begin
+            if (granted && grant_suspend) begin
+              next_state = SUSPEND_ISSUE;
+            end else if (expired) begin
+              next_state = STATUS_PENDING;
+            end
+          end
+          SUSPEND_ISSUE: begin
+            if (issued) begin
+              next_state = SUSPEND_BUSY;
+              load_timer = 1'b1;
+              load_value = cfg_t_suspend;
+            end
+          end
+          SUSPEND_BUSY: begin
+            if (expired) begin
+              next_state = SUSPENDED;
+            end
+          end
+          RESUME_ISSUE: begin
+            if (issued) begin
+              next_state = RESUME_BUSY;
+              load_timer = 1'b1;
+              load_value = cfg_t_suspend;
+            end
+          end
+          RESUME_BUSY: begin
+            if (expired) begin
+              next_state = WORK_BUSY;
+              load_timer = 1'b1;
+              load_value = saved_units[d];
+            end
+          end
+          STATUS_PENDING: begin
+            if (granted && grant_status) begin
+              next_state = STATUS_WAIT;
+            end
+          end
+          STATUS_WAIT: begin
+            if (status_here) begin
+              if (status_repeat) begin
+                next_state = STATUS_PENDING;
+              end else if (status_ready) begin
+                next_state = IDLE;
+                complete_valid[d] = 1'b1;
+                complete_status[d] = status_fail ? CPL_FAIL : CPL_PASS;
+              end else begin
+                next_state = WORK_BUSY;
+                load_timer = 1'b1;
+                load_value = TIMER_W'(1);
+              end
+            end
+          end
+          default: next_state = UNKNOWN;
+        endcase
+      end
+    end
+
+    // state, timer and suspend bookkeeping
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        state[d] <= UNKNOWN;
+        units[d] <= '0;
+        ticks[d] <= '0;
+        saved_units[d] <= '0;
+        suspended[d] <= 1'b0;
+        work_erase[d] <= 1'b0;
+      end else begin
+        state[d] <= next_state;
+
+        if (load_timer) begin
+          units[d] <= load_value;
+          ticks[d] <= '0;
+        end else if (timing && !expired) begin
+          ticks[d] <= ticks[d] + 1'b1;
+          if (ticks[d] == 6'd63) begin
+            units[d] <= units[d] - 1'b1;
+          end
+        end
+
+        // The suspend keeps the whole units left; the part of a unit already
+        // run is given again, so the die is never polled early.
+        if ((state[d] == SUSPEND_ISSUE) && issued && !tx_in_reset) begin
+          saved_units[d] <= units[d];
+        end
+
+        if (tx_in_reset) begin
+          suspended[d] <= 1'b0;
+        end else if ((state[d] == SUSPEND_BUSY) && expired) begin
+          suspended[d] <= 1'b1;
+        end else if ((state[d] == SUSPENDED) && granted && grant_resume) begin
+          suspended[d] <= 1'b0;
+        end
+
+        if (granted && (grant_program || grant_erase) && !tx_in_reset) begin
+          work_erase[d] <= grant_erase;
+        end
+      end
+    end
+
+    // read in flight
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        inflight_tag[d] <= '0;
+        inflight_stamp[d] <= '0;
+      end else if (granted && grant_read && !tx_in_reset) begin
+        inflight_tag[d] <= grant_tag;
+        inflight_stamp[d] <= grant_stamp;
+      end
+    end
+
+    // arbiter view
+    assign want_poll[d] = state[d] == UNKNOWN;
+    assign want_abort[d] = state[d] == ABORT;
+    assign is_idle[d] = state[d] == IDLE;
+    assign is_suspended[d] = state[d] == SUSPENDED;
+    assign want_dataout[d] = state[d] == READ_READY;
+    assign can_suspend[d] = (state[d] == WORK_BUSY) && (units[d] > TIMER_W'(1));
+    assign want_status[d] = state[d] == STATUS_PENDING;
+    assign read_inflight[d] = (state[d] == READ_ISSUE) || (state[d] == READ_BUSY)
+                              || (state[d] == READ_READY) || (state[d] == READ_OUT)
+                              || (state[d] == ABORT);
+  end
+
+  always_comb begin
+    busy = 1'b0;
+    for (int d = 0; d < DIES; d++) begin
+      busy = busy || (state[d] != IDLE);
+    end
+  end
+
+endmodule

@@ -1,0 +1,309 @@
+// Program and erase slots, four per die. The slots of a die form a ring in
+// arrival order: new slots are taken at the allocation pointer, operations
+// are granted at the grant pointer and slots are freed at the free pointer
+// once their completion has gone out, so both grants and completions of a
+// die follow arrival order. A channel-wide program-order FIFO lets only the
+// channel's next program be granted, which keeps data-in in the order of the
+// program-data stream. After a transmit reset the programs whose data has
+// begun to arrive and that were not granted are popped and aborted here.
+module ch_slots
+  import ftl_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic                              test_mode,
+
+  // edge-5 input register
+  input  logic                              pe_valid,
+  input  logic                              pe_erase,
+  input  logic [2:0]                        pe_die,
+  input  logic [DIE_ADDR_W-1:0]             pe_addr,
+  input  logic [TAG_W-1:0]                  pe_tag,
+
+  // read queues
+  input  logic [DIES-1:0][4:0]              queued_next,
+  input  logic                              read_pop_valid,
+  input  logic [2:0]                        read_pop_die,
+
+  // program data
+  input  logic [5:0]                        begun_next,
+  input  logic                              tx_in_reset,
+  input  logic [1:0]                        cfg_suspend_max,
+
+  // grants
+  input  logic                              grant_program,
+  input  logic                              grant_erase,
+  input  logic                              grant_suspend,
+  input  logic [2:0]                        grant_die,
+
+  // completions of the active slot
+  input  logic [DIES-1:0]                   complete_valid,
+  input  logic [DIES-1:0][1:0]              complete_status,
+
+  // completion sent
+  input  logic                              free_valid,
+  input  logic [2:0]                        free_die,
+
+  // to the arbiter
+  output logic [DIES-1:0]                   program_ready,
+  output logic [DIES-1:0]                   erase_ready,
+  output logic [DIES-1:0]                   suspend_allowed,
+  output logic [DIES-1:0][DIE_ADDR_W-1:0]   active_addr,
+  output logic                              aborting,
+
+  // to the completion path
+  output logic [DIES-1:0]                   head_done,
+  output logic [DIES-1:0][TAG_W-1:0]        head_tag,
+  output logic [DIES-1:0]                   head_erase,
+  output logic [DIES-1:0][1:0]              head_status,
+
+  output logic                              busy
+);
+
+  localparam int TOTAL = DIES * SLOTS;
+  localparam int PAYLOAD_W = 1 + DIE_ADDR_W + TAG_W;
+  localparam int ORDER_DEPTH = TOTAL;
+
+  localparam logic [1:0] SLOT_FREE = 2'd0;
+  localparam logic [1:0] SLOT_WAIT = 2'd1;
+  localparam logic [1:0] SLOT_GRANTED = 2'd2;
+  localparam logic [1:0] SLOT_DONE = 2'd3;
+
+  // slot fields
+  logic [TOTAL-1:0][1:0]          slot_state;
+  logic [TOTAL-1:0][1:0]          slot_suspends;
+  logic [TOTAL-1:0][1:0]          slot_status;
+  logic [TOTAL-1:0][4:0]          slot_reads_ahead;
+  logic [PAYLOAD_W-1:0]           slot_payload [TOTAL];
+  logic                           slot_clk [TOTAL];
+
+  // per-die ring
+  logic [DIES-1:0][1:0]           alloc_ptr;
+  logic [DIES-1:0][1:0]           grant_ptr;
+  logic [DIES-1:0][1:0]           free_ptr;
+  logic [DIES-1:0][2:0]           pending_count;
+
+  // program order
+  logic [4:0]                     order_die_slot [ORDER_DEPTH];
+  logic [4:0]                     order_head;
+  logic [4:0]                     order_tail;
+  logic [5:0]                     order_count;
+  logic [4:0]                     order_first;
+  logic                           order_push;
+  logic                           order_pop;
+
+  logic [5:0]                     granted_count;
+  logic [5:0]                     granted_next;
+  logic [5:0]                     begun_q;
+  logic [5:0]                     abort_left;
+  logic                           abort_pop;
+
+  logic [PAYLOAD_W-1:0]           payload_masked;
+  logic [4:0]                     alloc_index;
+  logic [4:0]                     abort_index;
+  logic [DIES-1:0][4:0]           active_index;
+  logic [DIES-1:0][4:0]           oldest_index;
+  logic [DIES-1:0]                skip_done;
+
+  // slot indices
+  assign alloc_index = {pe_die, alloc_ptr[pe_die]};
+  assign abort_index = order_first;
+
+  for (genvar d = 0; d < DIES; d++) begin : g_index
+    assign active_index[d] = {3'(d), grant_ptr[d]};
+    assign oldest_index[d] = {3'(d), free_ptr[d]};
+  end
+
+  // payload written once per allocation; reset through the shared mask
+  assign payload_masked = rst_n ? {pe_erase, pe_addr, pe_tag} : '0;
+
+  for (genvar s = 0; s < TOTAL; s++) begin : g_payload
+    ftl_clock_gate u_slot_gate (
+      .clk(clk),
+      .enable((pe_valid && (alloc_index == 5'(s))) || !rst_n),
+      .test_en(test_mode),
+      .gated_clk(slot_clk[s])
+    );
+
+    logic [PAYLOAD_W-1:0] stored;
+
+    always_ff @(posedge slot_clk[s]) begin
+      stored <= payload_masked;
+    end
+
+    assign slot_payload[s] = stored;
+  end
+
+  // program order FIFO
+  assign order_first = order_die_slot[order_head];
+  assign order_push = pe_valid && !pe_erase;
+  assign abort_pop = (abort_left != '0) && (order_count != '0) && !grant_program;
+  assign order_pop = (grant_program || abort_pop) && (order_count != '0);
+  assign granted_next = granted_count + 6'(order_pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_head <= '0;
+      order_tail <= '0;
+      order_count <= '0;
+      for (int i = 0; i < ORDER_DEPTH; i++) begin
+        order_die_slot[i] <= '0;
+      end
+    end else begin
+      if (order_push) begin
+        order_die_slot[order_tail] <= alloc_index;
+        order_tail <= order_tail + 1'b1;
+      end
+      if (order_pop) begin
+        order_head <= order_head + 1'b1;
+      end
+      order_count <= order_count + 6'(order_push) - 6'(order_pop);
+    end
+  end
+
+  // programs granted against programs whose data has begun
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      granted_count <= '0;
+      begun_q <= '0;
+      abort_left <= '0;
+    end else begin
+      granted_count <= granted_next;
+      begun_q <= begun_next;
+      if (tx_in_reset) begin
+        abort_left <= begun_next - granted_next;
+      end else if (abort_pop) begin
+        abort_left <= abort_left - 1'b1;
+      end
+    end
+  end
+
+  assign aborting = abort_left != '0;
+
+  // per-die pointers
+  for (genvar d = 0; d < DIES; d++) begin : g_ring
+    logic allocate;
+    logic advance;
+
+    assign allocate = pe_valid && (pe_die == 3'(d));
+    assign skip_done[d] = (pending_count[d] != '0) && (slot_state[active_index[d]] == SLOT_DONE);
+    assign advance = complete_valid[d] || skip_done[d];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        alloc_ptr[d] <= '0;
+        grant_ptr[d] <= '0;
+        free_ptr[d] <= '0;
+        pending_count[d] <= '0;
+      end else begin
+        if (allocate) begin
+          alloc_ptr[d] <= alloc_ptr[d] + 1'b1;
+        end
+        if (advance) begin
+          grant_ptr[d] <= grant_ptr[d] + 1'b1;
+        end
+        if (free_valid && (free_die == 3'(d))) begin
+          free_ptr[d] <= free_ptr[d] + 1'b1;
+        end
+        pending_count[d] <= pending_count[d] + 3'(allocate) - 3'(advance);
+      end
+    end
+  end
+
+  // slot control fields
+  for (genvar s = 0; s < TOTAL; s++) begin : g_slot
+    localparam int D = s / SLOTS;
+    logic allocate;
+    logic grant;
+    logic complete;
+    logic abort;
+    logic free;
+    logic suspend;
+    logic read_pop;
+
+    assign allocate = pe_valid && (alloc_index == 5'(s));
+    assign grant = (grant_program || grant_erase) && (active_index[grant_die] == 5'(s));
+    assign complete = complete_valid[D] && (active_index[D] == 5'(s));
+    assign abort = abort_pop && (abort_index == 5'(s));
+    assign free = free_valid && (oldest_index[free_die] == 5'(s));
+    assign suspend = grant_suspend && (active_index[grant_die] == 5'(s));
+    assign read_pop = read_pop_valid && (read_pop_die == 3'(D));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_state[s] <= SLOT_FREE;
+        slot_suspends[s] <= '0;
+        slot_status[s] <= '0;
+        slot_reads_ahead[s] <= '0;
+      end else begin
+        if (allocate) begin
+          slot_state[s] <= SLOT_WAIT;
+          slot_suspends[s] <= '0;
+          slot_status[s] <= CPL_PASS;
+          slot_reads_ahead[s] <= queued_next[D];
+        end else begin
+          if (grant) begin
+            slot_state[s] <= SLOT_GRANTED;
+          end else if (complete) begin
+            slot_state[s] <= SLOT_DONE;
+            slot_status[s] <= complete_status[D];
+          end else if (abort) begin
+            slot_state[s] <= SLOT_DONE;
+            slot_status[s] <= CPL_ABORTED;
+          end else if (free) begin
+            slot_state[s] <= SLOT_FREE;
+          end
+          if (suspend) begin
+            slot_suspends[s] <= slot_suspends[s] + 1'b1;
+          end
+          if (read_pop && (slot_reads_ahead[s] != '0)) begin
+            slot_reads_ahead[s] <= slot_reads_ahead[s] - 1'b1;
+          end
+        end
+      end
+    end
+
+    always_comb begin
+      assert (!allocate || (slot_state[s] == SLOT_FREE) || !rst_n);
+      assert (!complete || (slot_state[s] == SLOT_GRANTED) || !rst_n);
+    end
+  end
+
+  // registered readiness; one cycle late is always the safe side
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      program_ready <= '0;
+      erase_ready <= '0;
+      suspend_allowed <= '0;
+    end else begin
+      for (int d = 0; d < DIES; d++) begin
+        logic waiting;
+        logic is_erase;
+        waiting = (pending_count[d] != '0) && (slot_state[active_index[d]] == SLOT_WAIT);
+        is_erase = slot_payload[active_index[d]][PAYLOAD_W-1];
+        program_ready[d] <= waiting && !is_erase && (order_count != '0)
+                            && (order_first == active_index[d])
+                            && (begun_q != granted_count) && !aborting;
+        erase_ready[d] <= waiting && is_erase && (slot_reads_ahead[active_index[d]] == '0);
+        suspend_allowed[d] <= slot_suspends[active_index[d]] < cfg_suspend_max;
+      end
+    end
+  end
+
+  // outputs
+  for (genvar d = 0; d < DIES; d++) begin : g_out
+    assign active_addr[d] = slot_payload[active_index[d]][TAG_W +: DIE_ADDR_W];
+    assign head_done[d] = slot_state[oldest_index[d]] == SLOT_DONE;
+    assign head_tag[d] = slot_payload[oldest_index[d]][TAG_W-1:0];
+    assign head_erase[d] = slot_payload[oldest_index[d]][PAYLOAD_W-1];
+    assign head_status[d] = slot_status[oldest_index[d]];
+  end
+
+  always_comb begin
+    busy = aborting;
+    for (int s = 0; s < TOTAL; s++) begin
+      busy = busy || (slot_state[s] != SLOT_FREE);
+    end
+  end
+
+endmodule
