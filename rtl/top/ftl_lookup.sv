@@ -177,6 +177,7 @@ module ftl_lookup
   logic [TAG_W-1:0]         replay_candidate_tag;
   logic [4:0]               replay_candidate_die;
   logic                     read_error;
+  logic [LPN_W-3:0]         read_beat;
   logic                     miss_busy;
 
   logic                     park_full;
@@ -800,6 +801,7 @@ module ftl_lookup
     .axi_arlen(axi_arlen),
     .axi_arsize(axi_arsize),
     .axi_arburst(axi_arburst),
+    .read_beat(read_beat),
     .axi_rvalid(axi_rvalid),
     .axi_rready(axi_rready),
     .axi_rdata(axi_rdata),
@@ -823,6 +825,8 @@ module ftl_lookup
     .entry_beat(write_beat),
     .answer_valid(write_answer_valid),
     .answer_index(write_answer_index),
+    .read_waiting(axi_arvalid),
+    .read_beat(read_beat),
     .axi_awvalid(axi_awvalid),
     .axi_awready(axi_awready),
     .axi_awaddr(axi_awaddr),

@@ -71,6 +71,7 @@ module ftl_miss
   output logic [7:0]                            axi_arlen,
   output logic [2:0]                            axi_arsize,
   output logic [1:0]                            axi_arburst,
+  output logic [LPN_W-3:0]                      read_beat,
 
   // AXI4 read data
   input  logic                                  axi_rvalid,
@@ -352,6 +353,7 @@ module ftl_miss
       axi_arvalid <= 1'b0;
       axi_araddr <= '0;
       axi_arid <= '0;
+      read_beat <= '0;
     end else begin
       if (axi_arready) begin
         axi_arvalid <= 1'b0;
@@ -360,6 +362,7 @@ module ftl_miss
         axi_arvalid <= 1'b1;
         axi_araddr <= {map_base + (AXI_ADDR_W - 4)'(line[read_select][LPN_W-1:2]), 4'b0000};
         axi_arid <= AXI_ID_W'(read_select);
+        read_beat <= line[read_select][LPN_W-1:2];
       end
     end
   end

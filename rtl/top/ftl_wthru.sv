@@ -3,7 +3,8 @@
 // 32-bit entry. Writes issue in allocation order, and a write waits while an
 // older write of the same entry is unanswered, so the later update wins in
 // DRAM. The table of unanswered beats goes to the miss unit, which holds back
-// any read of such a beat.
+// any read of such a beat, and a write in turn waits for a read of its beat
+// that is already offered on the read address channel.
 module ftl_wthru
   import ftl_pkg::*;
 (
@@ -23,6 +24,10 @@ module ftl_wthru
   output logic [WRITES-1:0][LPN_W-3:0]          entry_beat,
   output logic                                  answer_valid,
   output logic [$clog2(WRITES)-1:0]             answer_index,
+
+  // read waiting on the read address channel
+  input  logic                                  read_waiting,
+  input  logic [LPN_W-3:0]                      read_beat,
 
   // AXI4 write address
   output logic                                  axi_awvalid,
@@ -97,8 +102,11 @@ module ftl_wthru
 
   // issue of the oldest write
   assign head_index = order[order_head];
+  // a write waits for a read of its beat that is already offered, so that
+  // the read is never accepted while the write is unanswered
   assign head_ready = (order_count != '0) & ~|(depend[head_index]
-                    & ~(response_valid ? (WRITES'(1) << answer_index) : '0));
+                    & ~(response_valid ? (WRITES'(1) << answer_index) : '0))
+                    & ~(read_waiting & (lpn[head_index][LPN_W-1:2] == read_beat));
   assign channels_free = (~axi_awvalid | axi_awready) & (~axi_wvalid | axi_wready);
   assign issue = head_ready & channels_free;
   assign write_word_addr = {map_base, 2'b00} + (AXI_ADDR_W - 2)'(lpn[head_index]);

@@ -123,13 +123,18 @@ module tb_lookup;
   aw_t aws[$];
   logic [AXI_DATA_W-1:0] ws_data[$];
   logic [15:0] ws_strb[$];
-  typedef struct { logic [3:0] id; int due; logic [AXI_ADDR_W-1:0] addr; } b_t;
+  typedef struct { logic [3:0] id; int due; logic [AXI_ADDR_W-1:0] addr; logic [LPN_W-1:0] lpn; logic [31:0] value; } b_t;
   b_t bs[$];
   logic [3:0] ids_out[$];
 
   function automatic logic [LPN_W-1:0] beat_of(logic [AXI_ADDR_W-1:0] addr);
     return LPN_W'((addr - {MAP_BASE, 4'h0}) >> 4);
   endfunction
+
+  int ar_valid_since = 0;
+  always @(posedge clk) begin
+    if (!axi_arvalid || axi_arready) ar_valid_since <= cycle + 1;
+  end
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -149,13 +154,13 @@ module tb_lookup;
         end
         foreach (aws[i]) begin
           if (aws[i].addr[AXI_ADDR_W-1:4] == axi_araddr[AXI_ADDR_W-1:4]) begin
-            $display("ERROR %0d: read of beat %h while its write is unanswered", cycle, axi_araddr);
+            $display("ERROR %0d: read of beat %h while its write is unanswered (AR valid since %0d)", cycle, axi_araddr, ar_valid_since);
             errors++;
           end
         end
         foreach (bs[i]) begin
           if (bs[i].addr[AXI_ADDR_W-1:4] == axi_araddr[AXI_ADDR_W-1:4]) begin
-            $display("ERROR %0d: read of beat %h while its write is unanswered", cycle, axi_araddr);
+            $display("ERROR %0d: read of beat %h while its write is unanswered (AR valid since %0d)", cycle, axi_araddr, ar_valid_since);
             errors++;
           end
         end
@@ -226,7 +231,8 @@ module tb_lookup;
           $display("ERROR %0d: strobe %h for address %h", cycle, ws_strb[0], a.addr);
           errors++;
         end
-        dram[lpn] = ws_data[0][32 * lane +: 32];
+        b.lpn = lpn;
+        b.value = ws_data[0][32 * lane +: 32];
         void'(ws_data.pop_front());
         void'(ws_strb.pop_front());
         b.id = a.id;
@@ -234,12 +240,18 @@ module tb_lookup;
         b.addr = a.addr;
         bs.push_back(b);
       end
+      // writes of different IDs take effect and are answered in any order
       axi_bvalid <= 1'b0;
-      if (bs.size() > 0 && bs[0].due <= cycle) begin
-        axi_bvalid <= 1'b1;
-        axi_bid <= bs[0].id;
-        axi_bresp <= 2'b00;
-        void'(bs.pop_front());
+      if (bs.size() > 0) begin
+        int pick;
+        pick = $urandom % bs.size();
+        if (bs[pick].due <= cycle) begin
+          dram[bs[pick].lpn] = bs[pick].value;
+          axi_bvalid <= 1'b1;
+          axi_bid <= bs[pick].id;
+          axi_bresp <= 2'b00;
+          bs.delete(pick);
+        end
       end
     end
   end
@@ -591,6 +603,21 @@ module tb_lookup;
       if (($urandom % 2) == 0) @(posedge clk);
     end
     drain_rate = 30;
+    wait_idle(50000);
+
+    // back-to-back updates and loads of one set in each bank, so writes wait
+    // in the write registers while lookups of that set pass them
+    drain_rate = 40;
+    strict_values = 0;
+    for (int i = 0; i < 3000; i++) begin
+      logic [LPN_W-1:0] lpn;
+      lpn = 34'(($urandom % 6) << 10) | 34'(10'h40) | 34'($urandom % 4);
+      if (($urandom % 3) == 0) begin
+        update(lpn, $urandom);
+      end else begin
+        request(lpn);
+      end
+    end
     wait_idle(50000);
 
     // random traffic over a few sets with updates
