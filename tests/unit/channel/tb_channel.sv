@@ -144,6 +144,7 @@ module tb_channel;
   int failures = 0;
   int words_seen = 0;
   int aborted_words = 0;
+  int truncated_words = 0;
   int crd_rd_count = 0;
   int crd_pe_count = 0;
   int crd_pd_count = 0;
@@ -162,22 +163,32 @@ module tb_channel;
   endfunction
 
   // Stimulus changes on the falling edge, away from the sampling edge.
-  bit cw_credit_due = 0;
+  int cw_credits_owed = 0;
+  bit hold_credits = 0;
   bit cpl_credit_due = 0;
 
   always @(negedge core_clk) begin
-    cw_credit <= cw_credit_due;
+    if (!hold_credits && cw_credits_owed != 0) begin
+      cw_credit <= 1;
+      cw_credits_owed--;
+    end else begin
+      cw_credit <= 0;
+    end
     cpl_credit <= cpl_credit_due;
   end
 
   // codeword words, credits returned one cycle later
   always @(posedge core_clk) begin
-    cw_credit_due = cw_valid;
     if (cw_valid) begin
+      cw_credits_owed++;
       words_seen++;
       if (cw_status == CW_ABORTED) begin
         aborted_words++;
         check(cw_last, "aborted word without cw_last");
+        expected.delete(int'(cw_tag));
+      end else if (cw_status == CW_TRUNCATED) begin
+        truncated_words++;
+        check(cw_last, "truncated word without cw_last");
         expected.delete(int'(cw_tag));
       end else begin
         check(cw_status == CW_GOOD, $sformatf("tag %0h status %0d", cw_tag, cw_status));
@@ -331,11 +342,86 @@ module tb_channel;
     wait_quiet(20000);
     $display("transmit reset case done at %0t", $time);
 
+    // receive reset while data-outs wait for codeword credits
+    hold_credits = 1;
+    send_read(3'd0, 27'h000800, 16'h100B, 0, 0);
+    send_read(3'd1, 27'h000801, 16'h100C, 0, 0);
+    send_read(3'd2, 27'h000802, 16'h100D, 0, 0);
+    send_read(3'd3, 27'h000803, 16'h100E, 0, 0);
+    repeat (400) @(posedge core_clk);
+    @(negedge core_clk);
+    rxrst_n <= 0;
+    repeat (60) @(posedge core_clk);
+    @(negedge core_clk);
+    rxrst_n <= 1;
+    hold_credits = 0;
+    wait_quiet(40000);
+    check(truncated_words >= 1, "no truncated word after the receive reset");
+    send_read(3'd0, 27'h000900, 16'h100F, 0, 0);
+    wait_quiet(20000);
+    $display("receive reset case done at %0t: %0d truncated", $time, truncated_words);
+
+    // transmit reset in the middle of a program's page
+    send_work(0, 3'd5, 27'h000A00, 16'h2003, CPL_ABORTED);
+    for (int i = 0; i < 2; i++) begin
+      @(negedge core_clk);
+      pd_valid <= 1;
+      pd_data <= program_word(32'hCAFE0003, i);
+      pd_last <= 0;
+    end
+    @(negedge core_clk);
+    pd_valid <= 0;
+    repeat (100) @(posedge core_clk);
+    u_flash.cut_allowed = 1;
+    @(negedge core_clk);
+    txrst_n <= 0;
+    repeat (60) @(posedge core_clk);
+    @(negedge core_clk);
+    txrst_n <= 1;
+    for (int i = 2; i < XFER; i++) begin
+      @(negedge core_clk);
+      pd_valid <= 1;
+      pd_data <= program_word(32'hCAFE0003, i);
+      pd_last <= (i == XFER - 1);
+    end
+    @(negedge core_clk);
+    pd_valid <= 0;
+    pd_last <= 0;
+    wait_quiet(40000);
+    u_flash.cut_allowed = 0;
+    send_work(0, 3'd5, 27'h000A00, 16'h2004, CPL_PASS);
+    send_page(32'hCAFE0004);
+    wait_quiet(40000);
+    send_read(3'd5, 27'h000A00, 16'h1010, 1, 32'hCAFE0004);
+    wait_quiet(20000);
+    $display("program cut by a transmit reset done at %0t", $time);
+
+    // transmit reset with one program busy and the next one's page queued behind it
+    send_work(0, 3'd6, 27'h000B00, 16'h2005, CPL_ABORTED);
+    send_page(32'hCAFE0005);
+    send_work(0, 3'd6, 27'h000B01, 16'h2006, CPL_ABORTED);
+    send_page(32'hCAFE0006);
+    send_work(0, 3'd7, 27'h000B02, 16'h2007, CPL_PASS);
+    repeat (150) @(posedge core_clk);
+    u_flash.cut_allowed = 1;
+    @(negedge core_clk);
+    txrst_n <= 0;
+    repeat (60) @(posedge core_clk);
+    @(negedge core_clk);
+    txrst_n <= 1;
+    repeat (100) @(posedge core_clk);
+    send_page(32'hCAFE0007);
+    wait_quiet(40000);
+    u_flash.cut_allowed = 0;
+    send_read(3'd7, 27'h000B02, 16'h1011, 1, 32'hCAFE0007);
+    wait_quiet(20000);
+    $display("queued program aborted by a transmit reset done at %0t", $time);
+
     repeat (200) @(posedge core_clk);
-    check(crd_rd_count == 11, $sformatf("%0d read credits, expected 11", crd_rd_count));
+    check(crd_rd_count == 18, $sformatf("%0d read credits, expected 18", crd_rd_count));
     check(suspends >= 1, "no suspend granted");
-    check(crd_pe_count == 3, $sformatf("%0d slot credits, expected 3", crd_pe_count));
-    check(crd_pd_count == 2 * XFER, $sformatf("%0d data credits, expected %0d", crd_pd_count, 2 * XFER));
+    check(crd_pe_count == 8, $sformatf("%0d slot credits, expected 8", crd_pe_count));
+    check(crd_pd_count == 7 * XFER, $sformatf("%0d data credits, expected %0d", crd_pd_count, 7 * XFER));
     check(flash_errors == 0, $sformatf("%0d flash model errors", flash_errors));
     $display("words %0d completions %0d array reads %0d programs %0d erases %0d suspends %0d resumes %0d",
              words_seen, completions, array_reads, programs_done, erases_done, suspends, resumes);
