@@ -40,16 +40,13 @@ module ch_arbiter
   input  logic [3:0]                        cfg_prog_every,
 
   // grant
-  output logic                              grant_poll,
-  output logic                              grant_abort,
   output logic                              grant_read,
-  output logic                              grant_dataout,
   output logic                              grant_suspend,
   output logic                              grant_program,
   output logic                              grant_erase,
-  output logic                              grant_resume,
-  output logic                              grant_status,
   output logic [2:0]                        grant_die,
+  output logic [DIES-1:0]                   grant_onehot,
+  output logic                              grant_work,
 
   // grant-order FIFO push
   output logic                              order_push_read,
@@ -82,7 +79,8 @@ module ch_arbiter
   logic                   prog_due;
   logic [3:0]             reads_waited;
   logic [3:0]             reads_waited_next;
-  logic [2:0]             round_robin;
+  logic [DIES-1:0]        round_robin_mask;
+  logic [DIES-1:0]        work_masked;
 
   logic [DIES-1:0]        request_poll;
   logic [DIES-1:0]        request_abort;
@@ -106,6 +104,10 @@ module ch_arbiter
   logic                   pick_work;
   logic                   any_grant;
   logic                   work_waiting;
+  logic                   grant_poll;
+  logic                   grant_abort;
+  logic                   grant_dataout;
+  logic                   grant_status;
 
   assign op_free = !op_valid || op_ready;
   assign order_room = !order_full;
@@ -134,15 +136,16 @@ module ch_arbiter
   assign work = request_program | request_erase | request_resume | request_status;
 
   // lowest die first for polls and aborts
-  always_comb begin
-    urgent_win = '0;
-    for (int d = DIES - 1; d >= 0; d--) begin
-      if (urgent[d]) begin
-        urgent_win = '0;
-        urgent_win[d] = 1'b1;
-      end
+  function automatic logic [DIES-1:0] lowest(input logic [DIES-1:0] requests);
+    logic [DIES-1:0] below;
+    below[0] = 1'b0;
+    for (int d = 1; d < DIES; d++) begin
+      below[d] = below[d-1] || requests[d-1];
     end
-  end
+    return requests & ~below;
+  endfunction
+
+  assign urgent_win = lowest(urgent);
 
   // oldest read
   always_comb begin
@@ -158,20 +161,9 @@ module ch_arbiter
     end
   end
 
-  // round-robin program work
-  always_comb begin
-    logic [2:0] index;
-    logic found;
-    work_win = '0;
-    found = 1'b0;
-    for (int k = 0; k < DIES; k++) begin
-      index = round_robin + 3'(k);
-      if (!found && work[index]) begin
-        work_win[index] = 1'b1;
-        found = 1'b1;
-      end
-    end
-  end
+  // round-robin program work; the mask holds the dies at or after the pointer
+  assign work_masked = work & round_robin_mask;
+  assign work_win = (work_masked != '0) ? lowest(work_masked) : lowest(work);
 
   // class
   assign pick_work = (work != '0) && (prog_due || ((urgent == '0) && (reads == '0)));
@@ -190,6 +182,9 @@ module ch_arbiter
     end
   end
 
+  assign grant_onehot = winner;
+  assign grant_work = pick_work;
+
   always_comb begin
     grant_die = '0;
     for (int d = 0; d < DIES; d++) begin
@@ -207,7 +202,6 @@ module ch_arbiter
   assign grant_suspend = pick_read && |(read_win & request_suspend);
   assign grant_program = pick_work && |(work_win & request_program);
   assign grant_erase = pick_work && |(work_win & request_erase);
-  assign grant_resume = pick_work && |(work_win & request_resume);
   assign grant_status = pick_work && |(work_win & request_status);
 
   // grant-order FIFO push
@@ -235,12 +229,14 @@ module ch_arbiter
     if (!rst_n) begin
       reads_waited <= '0;
       prog_due <= 1'b0;
-      round_robin <= '0;
+      round_robin_mask <= '1;
     end else begin
       reads_waited <= reads_waited_next;
       prog_due <= (5'(reads_waited_next) + 5'd1) >= 5'(cfg_prog_every);
       if (pick_work) begin
-        round_robin <= grant_die + 1'b1;
+        for (int d = 0; d < DIES; d++) begin
+          round_robin_mask[d] <= d > int'(grant_die);
+        end
       end
     end
   end

@@ -12,17 +12,10 @@ module ch_die_ctrl
   input  logic                          clk,
   input  logic                          rst_n,
 
-  // grant of the arbiter
-  input  logic                          grant_poll,
-  input  logic                          grant_abort,
-  input  logic                          grant_read,
-  input  logic                          grant_dataout,
-  input  logic                          grant_suspend,
-  input  logic                          grant_program,
+  // grant of the arbiter; the die's state gives the kind within a class
+  input  logic [DIES-1:0]               grant_onehot,
+  input  logic                          grant_work,
   input  logic                          grant_erase,
-  input  logic                          grant_resume,
-  input  logic                          grant_status,
-  input  logic [2:0]                    grant_die,
   input  logic [TAG_W-1:0]              grant_tag,
   input  logic [STAMP_W-1:0]            grant_stamp,
 
@@ -109,7 +102,7 @@ module ch_die_ctrl
     logic in_work;
     die_state_t next_state;
 
-    assign granted = grant_die == 3'(d);
+    assign granted = grant_onehot[d];
     assign issued = ev_valid && (ev_kind == EV_ISSUED) && (ev_die == 3'(d));
     assign done = ev_valid && (ev_kind == EV_DONE) && (ev_die == 3'(d));
     assign status_here = status_valid && (status_die == 3'(d));
@@ -147,7 +140,7 @@ module ch_die_ctrl
       end else begin
         case (state[d])
           UNKNOWN: begin
-            if (granted && grant_poll) begin
+            if (granted) begin
               next_state = POLL;
             end
           end
@@ -170,16 +163,16 @@ module ch_die_ctrl
             end
           end
           ABORT: begin
-            if (granted && grant_abort) begin
+            if (granted) begin
               next_state = UNKNOWN;
             end
           end
           IDLE, SUSPENDED: begin
-            if (granted && grant_read) begin
+            if (granted && !grant_work) begin
               next_state = READ_ISSUE;
-            end else if (granted && (grant_program || grant_erase)) begin
+            end else if (granted && (state[d] == IDLE)) begin
               next_state = WORK_ISSUE;
-            end else if (granted && grant_resume) begin
+            end else if (granted) begin
               next_state = RESUME_ISSUE;
             end
           end
@@ -196,7 +189,7 @@ module ch_die_ctrl
             end
           end
           READ_READY: begin
-            if (granted && grant_dataout) begin
+            if (granted) begin
               next_state = READ_OUT;
             end
           end
@@ -213,7 +206,7 @@ module ch_die_ctrl
             end
           end
           WORK_BUSY: begin
-            if (granted && grant_suspend) begin
+            if (granted) begin
               next_state = SUSPEND_ISSUE;
             end else if (expired) begin
               next_state = STATUS_PENDING;
@@ -246,7 +239,7 @@ module ch_die_ctrl
             end
           end
           STATUS_PENDING: begin
-            if (granted && grant_status) begin
+            if (granted) begin
               next_state = STATUS_WAIT;
             end
           end
@@ -302,11 +295,11 @@ module ch_die_ctrl
           suspended[d] <= 1'b0;
         end else if ((state[d] == SUSPEND_BUSY) && expired) begin
           suspended[d] <= 1'b1;
-        end else if ((state[d] == SUSPENDED) && granted && grant_resume) begin
+        end else if ((state[d] == SUSPENDED) && granted && grant_work) begin
           suspended[d] <= 1'b0;
         end
 
-        if (granted && (grant_program || grant_erase) && !tx_in_reset) begin
+        if ((state[d] == IDLE) && granted && grant_work && !tx_in_reset) begin
           work_erase[d] <= grant_erase;
         end
       end
@@ -317,7 +310,8 @@ module ch_die_ctrl
       if (!rst_n) begin
         inflight_tag[d] <= '0;
         inflight_stamp[d] <= '0;
-      end else if (granted && grant_read && !tx_in_reset) begin
+      end else if (((state[d] == IDLE) || (state[d] == SUSPENDED)) && granted && !grant_work
+                   && !tx_in_reset) begin
         inflight_tag[d] <= grant_tag;
         inflight_stamp[d] <= grant_stamp;
       end

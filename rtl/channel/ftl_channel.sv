@@ -150,16 +150,13 @@ module ftl_channel
   logic [DIES-1:0][DIES-1:0]      older;
 
   // grants
-  logic                           grant_poll;
-  logic                           grant_abort;
   logic                           grant_read;
-  logic                           grant_dataout;
   logic                           grant_suspend;
   logic                           grant_program;
   logic                           grant_erase;
-  logic                           grant_resume;
-  logic                           grant_status;
   logic [2:0]                     grant_die;
+  logic [DIES-1:0]                grant_onehot;
+  logic                           grant_work;
   logic                           order_push_read;
   logic                           order_push_poll;
   logic                           order_push_status;
@@ -392,16 +389,9 @@ module ftl_channel
   ) u_die_ctrl (
     .clk(gated_clk),
     .rst_n(rst_n),
-    .grant_poll(grant_poll),
-    .grant_abort(grant_abort),
-    .grant_read(grant_read),
-    .grant_dataout(grant_dataout),
-    .grant_suspend(grant_suspend),
-    .grant_program(grant_program),
+    .grant_onehot(grant_onehot),
+    .grant_work(grant_work),
     .grant_erase(grant_erase),
-    .grant_resume(grant_resume),
-    .grant_status(grant_status),
-    .grant_die(grant_die),
     .grant_tag(head_tag[grant_die]),
     .grant_stamp(head_stamp[grant_die]),
     .ev_valid(ev_valid),
@@ -469,16 +459,13 @@ module ftl_channel
     .order_full(order_full),
     .cfg_xfer_words(cfg_xfer_words_q),
     .cfg_prog_every(cfg_prog_every_q),
-    .grant_poll(grant_poll),
-    .grant_abort(grant_abort),
     .grant_read(grant_read),
-    .grant_dataout(grant_dataout),
     .grant_suspend(grant_suspend),
     .grant_program(grant_program),
     .grant_erase(grant_erase),
-    .grant_resume(grant_resume),
-    .grant_status(grant_status),
     .grant_die(grant_die),
+    .grant_onehot(grant_onehot),
+    .grant_work(grant_work),
     .order_push_read(order_push_read),
     .order_push_poll(order_push_poll),
     .order_push_status(order_push_status),

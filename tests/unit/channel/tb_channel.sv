@@ -220,7 +220,7 @@ module tb_channel;
       end
     end
     if (u_dut.grant_suspend) suspends++;
-    if (u_dut.grant_resume) resumes++;
+    if (u_dut.grant_work && (u_dut.u_die_ctrl.state[u_dut.grant_die] == u_dut.u_die_ctrl.SUSPENDED)) resumes++;
     if (crd_rd_valid) crd_rd_count++;
     if (crd_pe_valid) crd_pe_count++;
     if (crd_pd_valid) crd_pd_count++;
