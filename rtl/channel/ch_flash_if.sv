@@ -195,6 +195,10 @@ module ch_flash_if
   logic                  cw_write_valid;
   logic                  cw_write_ready;
   logic [63:0]           cw_write_data;
+  logic                  cw_write_filler;
+  logic                  cw_read_valid;
+  logic                  cw_read_ready;
+  logic                  cw_read_filler;
   logic                  cw_write_active;
   logic                  cw_write_empty;
   logic [CW_PTR_W-1:0]   cw_write_read_gray;
@@ -270,20 +274,25 @@ module ch_flash_if
   );
 
   // codeword FIFO, rclk to core
-  ch_async_fifo #(.WIDTH(64), .DEPTH(CW_DEPTH)) u_cw_fifo (
+  // A filler word closes a word cut short by a transmit reset. It is popped
+  // here, so the word counts stay whole, and never reaches the core side.
+  assign cwf_valid = cw_read_valid & ~cw_read_filler;
+  assign cw_read_ready = cwf_ready | cw_read_filler;
+
+  ch_async_fifo #(.WIDTH(65), .DEPTH(CW_DEPTH)) u_cw_fifo (
     .wr_clk(rx_gated_clk),
     .wr_rst_n(rx_rst_n),
     .wr_valid(cw_write_valid),
     .wr_ready(cw_write_ready),
-    .wr_data(cw_write_data),
+    .wr_data({cw_write_filler, cw_write_data}),
     .wr_active(cw_write_active),
     .wr_empty(cw_write_empty),
     .wr_read_gray(cw_write_read_gray),
     .rd_clk(core_clk),
     .rd_rst_n(core_rx_rst_n),
-    .rd_valid(cwf_valid),
-    .rd_ready(cwf_ready),
-    .rd_data(cwf_data),
+    .rd_valid(cw_read_valid),
+    .rd_ready(cw_read_ready),
+    .rd_data({cw_read_filler, cwf_data}),
     .rd_active(cw_read_active),
     .rd_pointer_gray(cw_read_pointer_gray),
     .rd_write_gray(cw_read_write_gray)
@@ -373,7 +382,7 @@ module ch_flash_if
   assign busy = ~op_write_empty
               | ~pd_write_empty
               | ev_valid
-              | cwf_valid
+              | cw_read_valid
               | pdf_pop
               | pop_pending
               | flush_core
@@ -482,6 +491,7 @@ module ch_flash_if
     .word_valid(cw_write_valid),
     .word_ready(cw_write_ready),
     .word_data(cw_write_data),
+    .word_filler(cw_write_filler),
     .capture_valid(capture_valid),
     .settled(rx_settled),
     .busy(capture_busy)

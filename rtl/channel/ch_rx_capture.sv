@@ -2,9 +2,10 @@
 // beat on the ungated rclk; the packer, on the gated branch, collects four
 // valid beats into a word (first beat in bits 15:0) for the codeword FIFO.
 // A quiet counter drops beats for a while after reset, when they can only
-// answer requests made before it, and writes out a partial word once no beat
-// has come for longer than a word can take, which only happens when a
-// transmit reset cut a word's requests short.
+// answer requests made before it, and writes out a partial word as a filler
+// once no beat has come for longer than a word can take. That only happens
+// when a transmit reset cut a word's requests short; the filler keeps the
+// word count whole and is dropped on the core side.
 module ch_rx_capture (
   input  logic        rclk,
   input  logic        gated_clk,
@@ -18,6 +19,7 @@ module ch_rx_capture (
   output logic        word_valid,
   input  logic        word_ready,
   output logic [63:0] word_data,
+  output logic        word_filler,
 
   output logic        capture_valid,
   output logic        settled,
@@ -69,6 +71,7 @@ module ch_rx_capture (
   assign flush_partial = settled & quiet & ~capture_valid & (beat_count != 2'd0);
   assign word_valid = (accept & (beat_count == 2'd3)) | flush_partial;
   assign word_data = {accept ? capture_dq : 16'h0000, beat_store};
+  assign word_filler = flush_partial;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin

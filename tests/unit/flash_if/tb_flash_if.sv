@@ -597,7 +597,8 @@ module tb_flash_if;
     wait_idle(2000);
     count = words_received.size();
     $display("  transmit reset: %0d words before the status word", count - 1);
-    if (count < 11 || count > 13) fail($sformatf("%0d words reached the core side", count));
+    // words 0 to 9 are whole; the filler closing word 10 must not show
+    if (count != 11) fail($sformatf("%0d words reached the core side", count));
     check_words(3'd6, PAGE_A ^ 27'h111, 10, "words before the transmit reset");
     if (words_received[count - 1][15:0] != 16'h0040) fail("status word after the transmit reset");
     if (sequence_log.size() != 1 || sequence_log[0] != "status 0 requests 4") begin
