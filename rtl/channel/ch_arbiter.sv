@@ -4,7 +4,8 @@
 // array reads and suspends) in the order of the registered age matrix, then
 // program work (program, erase, resume and its status read) round-robin over
 // the dies. Program work wins instead once PROG_EVERY - 1 read grants have
-// gone by while it waited. Every input of the decision is a flop, so the loop
+// gone by while it waited. After a reset nothing but polls is granted until
+// every die of the channel has been polled ready. Every input of the decision is a flop, so the loop
 // from the die-state flops back to themselves holds no stamp comparator.
 module ch_arbiter
   import ftl_pkg::*;
@@ -33,6 +34,7 @@ module ch_arbiter
 
   // holds
   input  logic                              hold_all,
+  input  logic                              hold_polling,
   input  logic                              hold_receive,
   input  logic                              order_full,
 
@@ -117,9 +119,9 @@ module ch_arbiter
     for (int d = 0; d < DIES; d++) begin
       logic open;
       logic with_order;
-      open = !hold_all && op_free;
+      open = !hold_all && !hold_polling && op_free;
       with_order = open && order_room && !hold_receive;
-      request_poll[d] = want_poll[d] && with_order;
+      request_poll[d] = want_poll[d] && !hold_all && op_free && order_room && !hold_receive;
       request_abort[d] = want_abort[d] && !hold_all && order_room;
       request_dataout[d] = want_dataout[d] && with_order;
       request_read[d] = (is_idle[d] || is_suspended[d]) && head_valid[d] && open;
@@ -213,7 +215,9 @@ module ch_arbiter
   assign order_words = grant_dataout ? cfg_xfer_words : XFER_W'(1);
 
   // program-work interval; a suspended die counts as waiting work
-  assign work_waiting = (work != '0) || ((is_suspended != '0) && !hold_all);
+  // The count looks past the operation register and the holds, or a busy
+  // register would clear it at every grant and starve program work.
+  assign work_waiting = |((is_idle & (program_ready | erase_ready)) | want_status | is_suspended);
 
   always_comb begin
     if (pick_work || !work_waiting) begin

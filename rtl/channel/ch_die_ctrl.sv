@@ -47,6 +47,7 @@ module ch_die_ctrl
   output logic [DIES-1:0]               can_suspend,
   output logic [DIES-1:0]               want_status,
   output logic [DIES-1:0]               read_inflight,
+  output logic                          any_unknown,
   output logic [DIES-1:0][TAG_W-1:0]    inflight_tag,
   output logic [DIES-1:0][STAMP_W-1:0]  inflight_stamp,
 
@@ -328,6 +329,15 @@ module ch_die_ctrl
     assign read_inflight[d] = (state[d] == READ_ISSUE) || (state[d] == READ_BUSY)
                               || (state[d] == READ_READY) || (state[d] == READ_OUT)
                               || (state[d] == ABORT);
+  end
+
+  // a die not yet polled ready since the last reset
+  always_comb begin
+    any_unknown = 1'b0;
+    for (int d = 0; d < DIES; d++) begin
+      any_unknown = any_unknown || (state[d] == UNKNOWN) || (state[d] == POLL)
+                    || (state[d] == POLL_WAIT) || (state[d] == ABORT);
+    end
   end
 
   always_comb begin

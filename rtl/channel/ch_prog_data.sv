@@ -19,7 +19,6 @@ module ch_prog_data (
   output logic [63:0] pdf_data,
   output logic        pdf_last,
   input  logic        pdf_pop,
-  output logic        pdf_flush,
 
   input  logic        tx_in_reset,
 
@@ -47,7 +46,6 @@ module ch_prog_data (
   assign pdf_valid = pd_valid && !drop_word;
   assign pdf_data = pd_data;
   assign pdf_last = pd_last;
-  assign pdf_flush = tx_in_reset;
 
   assign begun_next = begun_count + 6'(first_word);
 

@@ -142,6 +142,7 @@ module ftl_channel
   logic [DIES-1:0]                can_suspend;
   logic [DIES-1:0]                want_status;
   logic [DIES-1:0]                read_inflight;
+  logic                           any_unknown;
   logic [DIES-1:0][TAG_W-1:0]     inflight_tag;
   logic [DIES-1:0][STAMP_W-1:0]   inflight_stamp;
   logic [DIES-1:0]                complete_valid;
@@ -414,6 +415,7 @@ module ftl_channel
     .can_suspend(can_suspend),
     .want_status(want_status),
     .read_inflight(read_inflight),
+    .any_unknown(any_unknown),
     .inflight_tag(inflight_tag),
     .inflight_stamp(inflight_stamp),
     .complete_valid(complete_valid),
@@ -455,6 +457,7 @@ module ftl_channel
     .active_addr(active_addr),
     .older(older),
     .hold_all(hold_all),
+    .hold_polling(any_unknown),
     .hold_receive(rx_in_reset),
     .order_full(order_full),
     .cfg_xfer_words(cfg_xfer_words_q),
@@ -526,7 +529,6 @@ module ftl_channel
     .pdf_data(pdf_data),
     .pdf_last(pdf_last),
     .pdf_pop(pdf_pop),
-    .pdf_flush(pdf_flush),
     .tx_in_reset(tx_in_reset),
     .begun_next(begun_next),
     .credit_valid(pd_credit),
@@ -601,6 +603,12 @@ module ftl_channel
       end
     end
   end
+
+  // The program-data FIFO is reset on both sides with the transmit domain,
+  // so the core side never asks for a flush; a flush would also hold the
+  // FIFO shut for a few cycles after tx_in_reset falls, when words the top
+  // sends against its credits must already be taken.
+  assign pdf_flush = 1'b0;
 
   // flash side
   ch_flash_if u_flash_if (

@@ -150,6 +150,8 @@ module tb_channel;
   int crd_pd_count = 0;
   int completions = 0;
   int suspends = 0;
+  int reads_while_work = 0;
+  int max_reads_while_work = 0;
   int resumes = 0;
   logic [63:0] expected [int][$];
   int word_index [int];
@@ -218,6 +220,19 @@ module tb_channel;
                         cpl_expected[int'(cpl_tag)]));
         cpl_expected.delete(int'(cpl_tag));
       end
+    end
+    // program work waits for at most PROG_EVERY - 1 read grants
+    if (u_dut.u_arbiter.work_waiting && u_dut.u_arbiter.any_grant) begin
+      if (u_dut.grant_work) begin
+        reads_while_work = 0;
+      end else begin
+        reads_while_work++;
+        max_reads_while_work = (reads_while_work > max_reads_while_work) ? reads_while_work
+                                                                         : max_reads_while_work;
+        check(reads_while_work <= 3, $sformatf("%0d read grants while program work waited", reads_while_work));
+      end
+    end else if (!u_dut.u_arbiter.work_waiting) begin
+      reads_while_work = 0;
     end
     if (u_dut.grant_suspend) suspends++;
     if (u_dut.grant_work && (u_dut.u_die_ctrl.state[u_dut.grant_die] == u_dut.u_die_ctrl.SUSPENDED)) resumes++;
@@ -342,6 +357,21 @@ module tb_channel;
     wait_quiet(20000);
     $display("transmit reset case done at %0t", $time);
 
+    // a read load on four dies with a program waiting
+    send_work(0, 3'd4, 27'h000C40, 16'h2008, CPL_PASS);
+    for (int i = 0; i < 2; i++) begin
+      for (int d = 0; d < 8; d++) begin
+        if (d != 4) begin
+          send_read(3'(d), 27'(24'h000C00 + 8 * i + d), 16'(16'h3000 + 8 * i + d), 0, 0);
+        end
+      end
+    end
+    repeat (140) @(posedge core_clk);
+    send_page(32'hCAFE0008);
+    wait_quiet(40000);
+    $display("read load with program work done at %0t, most reads while work waited %0d",
+             $time, max_reads_while_work);
+
     // receive reset while data-outs wait for codeword credits
     hold_credits = 1;
     send_read(3'd0, 27'h000800, 16'h100B, 0, 0);
@@ -418,10 +448,10 @@ module tb_channel;
     $display("queued program aborted by a transmit reset done at %0t", $time);
 
     repeat (200) @(posedge core_clk);
-    check(crd_rd_count == 18, $sformatf("%0d read credits, expected 18", crd_rd_count));
+    check(crd_rd_count == 32, $sformatf("%0d read credits, expected 32", crd_rd_count));
     check(suspends >= 1, "no suspend granted");
-    check(crd_pe_count == 8, $sformatf("%0d slot credits, expected 8", crd_pe_count));
-    check(crd_pd_count == 7 * XFER, $sformatf("%0d data credits, expected %0d", crd_pd_count, 7 * XFER));
+    check(crd_pe_count == 9, $sformatf("%0d slot credits, expected 9", crd_pe_count));
+    check(crd_pd_count == 8 * XFER, $sformatf("%0d data credits, expected %0d", crd_pd_count, 8 * XFER));
     check(flash_errors == 0, $sformatf("%0d flash model errors", flash_errors));
     $display("words %0d completions %0d array reads %0d programs %0d erases %0d suspends %0d resumes %0d",
              words_seen, completions, array_reads, programs_done, erases_done, suspends, resumes);
