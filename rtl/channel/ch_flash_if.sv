@@ -181,6 +181,10 @@ module ch_flash_if
   logic [EV_PTR_W-1:0]   ev_read_write_gray;
 
   logic                  pd_write_valid;
+  logic                  pd_write_open;
+  logic                  flush_core;
+  logic                  flush_seen_core;
+  logic                  flush_tx;
   logic                  pd_write_ready;
   logic                  pd_write_active;
   logic                  pd_write_empty;
@@ -251,8 +255,11 @@ module ch_flash_if
   );
 
   // program-data FIFO, core to txclk
-  assign pd_write_valid = pdf_valid & ~tx_in_reset;
-  assign pdf_ready = pd_write_ready & ~tx_in_reset;
+  // Words are refused until the txclk side has seen the flush end, so a
+  // flush never takes a word written after it.
+  assign pd_write_open = ~tx_in_reset & ~flush_core & ~flush_seen_core;
+  assign pd_write_valid = pdf_valid & pd_write_open;
+  assign pdf_ready = pd_write_ready & pd_write_open;
 
   ch_async_fifo #(.WIDTH(64), .DEPTH(PD_DEPTH)) u_pd_fifo (
     .wr_clk(core_clk),
@@ -306,7 +313,6 @@ module ch_flash_if
   logic [PD_PTR_W-1:0] pd_read_count;
   logic [PD_PTR_W-1:0] pop_seen;
   logic                pop_pending;
-  logic                flush_core;
   logic                tx_wake;
   logic [CW_PTR_W-1:0] requested_gray;
 
@@ -368,6 +374,13 @@ module ch_flash_if
     end
   end
 
+  ftl_sync u_flush_seen_sync (
+    .clk(core_clk),
+    .rst_n(core_tx_rst_n),
+    .d(flush_tx),
+    .q(flush_seen_core)
+  );
+
   // txclk wake-up
   always_ff @(posedge core_clk) begin
     if (!core_tx_rst_n) begin
@@ -386,6 +399,7 @@ module ch_flash_if
               | pdf_pop
               | pop_pending
               | flush_core
+              | flush_seen_core
               | tx_wake
               | tx_in_reset
               | rx_in_reset
@@ -396,7 +410,6 @@ module ch_flash_if
 
   logic                wake_tx;
   logic                epoch_tx;
-  logic                flush_tx;
   logic                rx_ready_tx;
   logic                rx_ready;
   logic [CW_PTR_W-1:0] popped_gray_tx;

@@ -550,6 +550,37 @@ module tb_flash_if;
     pdf_flush = 1'b0;
     wait_idle(500);
     if (pdf_pops != 3) fail($sformatf("flush popped %0d words", pdf_pops));
+
+    // a program whose data is offered as the flush ends keeps every word
+    @(negedge core_clk);
+    pdf_flush = 1'b1;
+    wait_core(40);
+    data_in_beats.delete();
+    pdf_pops = 0;
+    fork
+      begin
+        @(negedge core_clk);
+        pdf_flush = 1'b0;
+      end
+      push_op(3'd3, 3'd7, PAGE_A, 4);
+      for (int index = 0; index < 4; index++) begin
+        push_data(program_words[index] ^ 64'h1111, index == 3);
+      end
+    join
+    wait_events(7, 1, 1, 500);
+    wait_idle(500);
+    if (data_in_beats.size() != 16 || pdf_pops != 4) begin
+      fail($sformatf("program after a flush: %0d beats, %0d pops", data_in_beats.size(), pdf_pops));
+    end else begin
+      for (int index = 0; index < 16; index++) begin
+        logic [63:0] expected_word;
+        expected_word = program_words[index / 4] ^ 64'h1111;
+        if (data_in_beats[index] != expected_word[16 * (index % 4) +: 16]) begin
+          fail($sformatf("data-in beat %0d after a flush: %h, expected %h", index, data_in_beats[index], expected_word[16 * (index % 4) +: 16]));
+        end
+      end
+    end
+    check_log($sformatf("program 7 %h beats 16", PAGE_A));
     report("program-data flush");
 
     // receive reset in a data-out, with a second data-out queued behind it
