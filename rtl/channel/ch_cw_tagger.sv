@@ -268,8 +268,10 @@ module ch_cw_tagger
 
   assign busy = head_valid || settling;
 
-  always_comb begin
-    assert (!push || !full || !rst_n);
+  always_ff @(posedge clk) begin
+    if (rst_n && push) begin
+      order_overflow : assert (!full);
+    end
   end
 
 endmodule

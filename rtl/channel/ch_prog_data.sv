@@ -92,8 +92,10 @@ module ch_prog_data (
   assign busy = (fifo_count != '0) || (credits_owed != '0);
 
   // the top sends only against credits, so the FIFO has room out of reset
-  always_comb begin
-    assert (!pdf_valid || pdf_ready || !rst_n);
+  always_ff @(posedge clk) begin
+    if (rst_n && pdf_valid) begin
+      data_lost : assert (pdf_ready);
+    end
   end
 
 endmodule

@@ -144,8 +144,10 @@ module ch_read_queue
     assign head_stamp[d] = head_word[d][TAG_W + DIE_ADDR_W +: STAMP_W];
 
     // pop only a loaded head
-    always_comb begin
-      assert (!die_pop[d] || head_valid[d] || !rst_n);
+    always_ff @(posedge clk) begin
+      if (rst_n && die_pop[d]) begin
+        pop_empty : assert (head_valid[d]);
+      end
     end
   end
 

@@ -263,9 +263,13 @@ module ch_slots
       end
     end
 
-    always_comb begin
-      assert (!allocate || (slot_state[s] == SLOT_FREE) || !rst_n);
-      assert (!complete || (slot_state[s] == SLOT_GRANTED) || !rst_n);
+    always_ff @(posedge clk) begin
+      if (rst_n && allocate) begin
+        allocate_busy : assert (slot_state[s] == SLOT_FREE);
+      end
+      if (rst_n && complete) begin
+        complete_idle : assert (slot_state[s] == SLOT_GRANTED);
+      end
     end
   end
 
