@@ -551,7 +551,7 @@ module tb_flash_if;
     wait_idle(500);
     if (pdf_pops != 3) fail($sformatf("flush popped %0d words", pdf_pops));
 
-    // a program whose data is offered as the flush ends keeps every word
+    // program data offered as the flush ends, ahead of its program, is kept
     @(negedge core_clk);
     pdf_flush = 1'b1;
     wait_core(40);
@@ -562,11 +562,12 @@ module tb_flash_if;
         @(negedge core_clk);
         pdf_flush = 1'b0;
       end
-      push_op(3'd3, 3'd7, PAGE_A, 4);
       for (int index = 0; index < 4; index++) begin
         push_data(program_words[index] ^ 64'h1111, index == 3);
       end
     join
+    wait_core(100);
+    push_op(3'd3, 3'd7, PAGE_A, 4);
     wait_events(7, 1, 1, 500);
     wait_idle(500);
     if (data_in_beats.size() != 16 || pdf_pops != 4) begin
