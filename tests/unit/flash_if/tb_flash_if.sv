@@ -640,6 +640,31 @@ module tb_flash_if;
     words_received.delete();
     report("transmit reset in a data-out");
 
+    // core reset in a data-out with a program waiting for its data
+    push_op(3'd2, 3'd6, '0, 64);
+    push_op(3'd3, 3'd5, PAGE_B, 4);
+    wait_words(5, 5000);
+    core_rst_n = 1'b0;
+    #200000;
+    core_rst_n = 1'b1;
+    wait_idle(5000);
+    sequence_log.delete();
+    words_received.delete();
+    push_op(3'd0, 3'd2, '0, 0);
+    push_op(3'd2, 3'd6, '0, 8);
+    wait_words(3, 5000);
+    wait_idle(5000);
+    if (words_received.size() != 9 || words_received[0][15:0] != 16'h0040) begin
+      fail($sformatf("%0d words after the core reset", words_received.size()));
+    end else begin
+      void'(words_received.pop_front());
+      check_words(3'd6, PAGE_A ^ 27'h111, 8, "data-out after the core reset");
+    end
+    check_log("status 2 requests 4");
+    check_log("dataout 6 requests 32");
+    words_received.delete();
+    report("core reset in a data-out");
+
     // root gates closed once idle
     tx_gated_edges = 0;
     rx_gated_edges = 0;
