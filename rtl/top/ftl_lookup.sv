@@ -177,7 +177,8 @@ module ftl_lookup
   logic [TAG_W-1:0]         replay_candidate_tag;
   logic [4:0]               replay_candidate_die;
   logic                     read_error;
-  logic [LPN_W-3:0]         read_beat;
+  logic [1:0]               read_waiting;
+  logic [1:0][LPN_W-3:0]    read_beat;
   logic                     miss_busy;
 
   logic                     park_full;
@@ -345,6 +346,7 @@ module ftl_lookup
     ftl_map_bank u_bank (
       .clk(clk),
       .rst_n(rst_n),
+      .test_mode(test_mode),
       .chip_enable(chip_enable),
       .write_enable(write_enable),
       .address(address),
@@ -363,6 +365,23 @@ module ftl_lookup
   end
 
   //--------------------------------------------------------------------------
+  // edges 1 to 3 and the write registers run on their own gate
+
+  logic pipe_clk;
+  logic pipe_active;
+
+  assign pipe_active = stage0.valid | stage1.valid | stage2.valid | stage3_write.valid | stage3_go
+                     | stage3_spend | stage3_unreserve | stage3_release
+                     | held_write[0].valid | held_write[1].valid;
+
+  ftl_clock_gate u_pipe_gate (
+    .clk(clk),
+    .enable(pipe_active | ~rst_n),
+    .test_en(test_mode),
+    .gated_clk(pipe_clk)
+  );
+
+  //--------------------------------------------------------------------------
   // edges 1 and 2, with the write done during edge 1 kept for the bypass
 
   cache_write_t             stage1_seen;
@@ -373,7 +392,7 @@ module ftl_lookup
                       & (performed[stage1.lpn[1]].set == stage1.lpn[9:2]);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (!rst_n) begin
       stage1 <= '0;
       stage2 <= '0;
@@ -596,7 +615,7 @@ module ftl_lookup
     write_word = {7'd0, ^{write_valid_high, write_valid_low, tag2}, write_valid_high, write_valid_low, tag2};
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (!rst_n) begin
       stage3_write <= '0;
       stage3_go <= 1'b0;
@@ -632,7 +651,7 @@ module ftl_lookup
   end
 
   // write registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (!rst_n) begin
       held_write <= '0;
     end else begin
@@ -706,6 +725,7 @@ module ftl_lookup
   ftl_lookup_credit u_credit (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .spend_valid(stage3_spend),
     .spend_die(stage3_die),
     .reserve_valid(reserve_valid),
@@ -726,6 +746,8 @@ module ftl_lookup
   ftl_park u_park (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
+    .park_possible(is_lookup),
     .park_valid(park_now),
     .park_reuse(stage2.from_park),
     .park_reuse_index(stage2.park_index),
@@ -752,7 +774,9 @@ module ftl_lookup
   ftl_miss u_miss (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .map_base(map_base),
+    .probe_active(is_lookup),
     .probe_line(stage2.lpn[LPN_W-1:1]),
     .probe_match(probe_match),
     .join_found(join_found),
@@ -801,6 +825,7 @@ module ftl_lookup
     .axi_arlen(axi_arlen),
     .axi_arsize(axi_arsize),
     .axi_arburst(axi_arburst),
+    .read_waiting(read_waiting),
     .read_beat(read_beat),
     .axi_rvalid(axi_rvalid),
     .axi_rready(axi_rready),
@@ -815,6 +840,7 @@ module ftl_lookup
   ftl_wthru u_wthru (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .map_base(map_base),
     .entry_free(wthru_free),
     .alloc_valid(take_update),
@@ -825,7 +851,7 @@ module ftl_lookup
     .entry_beat(write_beat),
     .answer_valid(write_answer_valid),
     .answer_index(write_answer_index),
-    .read_waiting(axi_arvalid),
+    .read_waiting(read_waiting),
     .read_beat(read_beat),
     .axi_awvalid(axi_awvalid),
     .axi_awready(axi_awready),
@@ -881,7 +907,7 @@ module ftl_lookup
   end
 
   logic unused;
-  assign unused = test_mode | (|req_addr[11:0]) | override.is_update | override.bank | (|override.word[33:25])
+  assign unused = (|req_addr[11:0]) | override.is_update | override.bank | (|override.word[33:25])
                 | held2.valid | held2.is_update | held2.bank | (|override.set);
 
 endmodule

@@ -8,6 +8,7 @@ module ftl_lookup_credit
 (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               test_mode,
 
   input  logic                               spend_valid,
   input  logic [4:0]                         spend_die,
@@ -31,6 +32,15 @@ module ftl_lookup_credit
   logic [DC-1:0]      returned;
   logic [DC-1:0]      full;
 
+  logic count_clk;
+
+  ftl_clock_gate u_gate (
+    .clk(clk),
+    .enable(|return_valid | spend_valid | reserve_valid | unreserve_valid | ~rst_n),
+    .test_en(test_mode),
+    .gated_clk(count_clk)
+  );
+
   always_comb begin
     returned = '0;
     for (int ch = 0; ch < CHANNELS; ch++) begin
@@ -47,7 +57,7 @@ module ftl_lookup_credit
     assign replay_ok[d] = count[d] > (6'd2 + 6'(lookups_ahead) + 6'(pending[d]));
     assign full[d] = count[d] == 6'(RQ_DEPTH);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge count_clk) begin
       if (!rst_n) begin
         count[d] <= 6'(RQ_DEPTH);
       end else begin

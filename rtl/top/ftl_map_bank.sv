@@ -7,6 +7,7 @@ module ftl_map_bank
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         test_mode,
 
   // macro control
   input  logic [3:0]                   chip_enable,
@@ -62,8 +63,17 @@ module ftl_map_bank
     assign compare_hit[way] = compare_match[way] & (lookup_half ? tag_read[way][25] : tag_read[way][24]);
   end
 
-  // edge 2
-  always_ff @(posedge clk) begin
+  // edge 2, clocked only when this bank was read
+  logic compare_clk;
+
+  ftl_clock_gate u_gate (
+    .clk(clk),
+    .enable(capture | ~rst_n),
+    .test_en(test_mode),
+    .gated_clk(compare_clk)
+  );
+
+  always_ff @(posedge compare_clk) begin
     if (!rst_n) begin
       hit <= '0;
       tag_match <= '0;
@@ -71,7 +81,7 @@ module ftl_map_bank
       valid_high <= '0;
       parity_good <= '0;
       data <= '0;
-    end else if (capture) begin
+    end else begin
       hit <= compare_hit;
       tag_match <= compare_match;
       parity_good <= compare_parity;

@@ -10,9 +10,11 @@ module ftl_miss
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  test_mode,
   input  logic [AXI_ADDR_W-1:4]                 map_base,
 
   // line of the operation at edge 2
+  input  logic                                  probe_active,
   input  logic [LPN_W-1:1]                      probe_line,
   output logic [MSHRS-1:0]                      probe_match,
   output logic                                  join_found,
@@ -71,7 +73,8 @@ module ftl_miss
   output logic [7:0]                            axi_arlen,
   output logic [2:0]                            axi_arsize,
   output logic [1:0]                            axi_arburst,
-  output logic [LPN_W-3:0]                      read_beat,
+  output logic [1:0]                            read_waiting,
+  output logic [1:0][LPN_W-3:0]                 read_beat,
 
   // AXI4 read data
   input  logic                                  axi_rvalid,
@@ -133,7 +136,12 @@ module ftl_miss
   logic [MW-1:0]                          fill_select;
   logic                                   read_found;
   logic [MW-1:0]                          read_select;
-  logic                                   read_load;
+  logic                                   pick_load;
+  logic                                   address_load;
+  logic                                   pick_valid;
+  logic [MW-1:0]                          pick_index;
+  logic [LPN_W-3:0]                       pick_beat;
+  logic [LPN_W-3:0]                       address_beat;
 
   // read data pin register
   logic                                   response_valid;
@@ -141,6 +149,17 @@ module ftl_miss
   logic [AXI_DATA_W-1:0]                  response_data;
   logic [1:0]                             response_code;
   logic [MW-1:0]                          response_mshr;
+
+  // the entries run on their own gate, open while any is in use or the
+  // operation at edge 2 may allocate one
+  logic entry_clk;
+
+  ftl_clock_gate u_gate (
+    .clk(clk),
+    .enable(|valid | probe_active | ~rst_n),
+    .test_en(test_mode),
+    .gated_clk(entry_clk)
+  );
 
   for (genvar m = 0; m < MSHRS; m++) begin : g_mshr
     assign current_pa[m][0] = record_present[m][0] ? record_value[m][0] : buffer[m][31:0];
@@ -197,7 +216,7 @@ module ftl_miss
   assign fill_read_data = {current_pa[fill_read_index][1], current_pa[fill_read_index][0]};
 
   // MSHR state
-  always_ff @(posedge clk) begin
+  always_ff @(posedge entry_clk) begin
     if (!rst_n) begin
       valid <= '0;
       for (int m = 0; m < MSHRS; m++) begin
@@ -223,8 +242,8 @@ module ftl_miss
         end
       end
 
-      // read issued
-      if (read_load) begin
+      // read picked for the address channel
+      if (pick_load) begin
         phase[read_select] <= PHASE_SENT;
       end
 
@@ -302,7 +321,7 @@ module ftl_miss
     .index(fill_select)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge entry_clk) begin
     if (!rst_n) begin
       fill_candidate_valid <= 1'b0;
       fill_candidate_index <= '0;
@@ -321,7 +340,7 @@ module ftl_miss
     .index(replay_select)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge entry_clk) begin
     if (!rst_n) begin
       replay_candidate_valid <= 1'b0;
       replay_candidate_mshr <= '0;
@@ -346,26 +365,42 @@ module ftl_miss
     .index(read_select)
   );
 
-  assign read_load = read_found & (~axi_arvalid | axi_arready);
+  // the pick and the address add take one cycle each
+  assign address_load = pick_valid & (~axi_arvalid | axi_arready);
+  assign pick_load = read_found & (~pick_valid | address_load);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge entry_clk) begin
     if (!rst_n) begin
+      pick_valid <= 1'b0;
+      pick_index <= '0;
+      pick_beat <= '0;
       axi_arvalid <= 1'b0;
       axi_araddr <= '0;
       axi_arid <= '0;
-      read_beat <= '0;
+      address_beat <= '0;
     end else begin
+      if (address_load) begin
+        pick_valid <= 1'b0;
+      end
+      if (pick_load) begin
+        pick_valid <= 1'b1;
+        pick_index <= read_select;
+        pick_beat <= line[read_select][LPN_W-1:2];
+      end
       if (axi_arready) begin
         axi_arvalid <= 1'b0;
       end
-      if (read_load) begin
+      if (address_load) begin
         axi_arvalid <= 1'b1;
-        axi_araddr <= {map_base + (AXI_ADDR_W - 4)'(line[read_select][LPN_W-1:2]), 4'b0000};
-        axi_arid <= AXI_ID_W'(read_select);
-        read_beat <= line[read_select][LPN_W-1:2];
+        axi_araddr <= {map_base + (AXI_ADDR_W - 4)'(pick_beat), 4'b0000};
+        axi_arid <= AXI_ID_W'(pick_index);
+        address_beat <= pick_beat;
       end
     end
   end
+
+  assign read_waiting = {axi_arvalid, pick_valid};
+  assign read_beat = {address_beat, pick_beat};
 
   assign axi_arlen = 8'd0;
   assign axi_arsize = 3'd4;
@@ -392,7 +427,7 @@ module ftl_miss
 
   assign response_mshr = MW'(response_id);
 
-  assign busy = |valid | axi_arvalid | response_valid;
+  assign busy = |valid | pick_valid | axi_arvalid | response_valid;
 
   logic unused;
   assign unused = axi_rlast;

@@ -9,8 +9,10 @@ module ftl_park
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          test_mode,
 
   // park at edge 3
+  input  logic                          park_possible,
   input  logic                          park_valid,
   input  logic                          park_reuse,
   input  logic [$clog2(PARK)-1:0]       park_reuse_index,
@@ -61,6 +63,15 @@ module ftl_park
   logic                         select_found;
   logic [IW-1:0]                select_index;
 
+  logic entry_clk;
+
+  ftl_clock_gate u_gate (
+    .clk(clk),
+    .enable(|valid | park_possible | ~rst_n),
+    .test_en(test_mode),
+    .gated_clk(entry_clk)
+  );
+
   ftl_lookup_first #(.N(PARK)) u_free (
     .request(~valid),
     .found(free_found),
@@ -105,7 +116,7 @@ module ftl_park
     .index(select_index)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge entry_clk) begin
     if (!rst_n) begin
       valid <= '0;
       replaying <= '0;
@@ -141,7 +152,7 @@ module ftl_park
   end
 
   // candidate register, left empty in the cycle after an issue
-  always_ff @(posedge clk) begin
+  always_ff @(posedge entry_clk) begin
     if (!rst_n) begin
       candidate_valid <= 1'b0;
       candidate_index <= '0;

@@ -10,6 +10,7 @@ module ftl_wthru
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  test_mode,
   input  logic [AXI_ADDR_W-1:4]                 map_base,
 
   // allocation at edge 0
@@ -26,8 +27,8 @@ module ftl_wthru
   output logic [$clog2(WRITES)-1:0]             answer_index,
 
   // read waiting on the read address channel
-  input  logic                                  read_waiting,
-  input  logic [LPN_W-3:0]                      read_beat,
+  input  logic [1:0]                            read_waiting,
+  input  logic [1:0][LPN_W-3:0]                 read_beat,
 
   // AXI4 write address
   output logic                                  axi_awvalid,
@@ -60,6 +61,7 @@ module ftl_wthru
   logic [WRITES-1:0]              valid;
   logic [WRITES-1:0][LPN_W-1:0]   lpn;
   logic [WRITES-1:0][PA_W-1:0]    pa;
+  logic [WRITES-1:0][AXI_ADDR_W-1:2] word_addr;
   logic [WRITES-1:0][WRITES-1:0]  depend;
 
   // issue order
@@ -80,7 +82,15 @@ module ftl_wthru
   logic                           channels_free;
   logic                           issue;
   logic [WRITES-1:0]              alloc_depend;
-  logic [AXI_ADDR_W-1:2]          write_word_addr;
+
+  logic entry_clk;
+
+  ftl_clock_gate u_gate (
+    .clk(clk),
+    .enable(|valid | alloc_valid | ~rst_n),
+    .test_en(test_mode),
+    .gated_clk(entry_clk)
+  );
 
   ftl_lookup_first #(.N(WRITES)) u_free (
     .request(~valid),
@@ -106,16 +116,17 @@ module ftl_wthru
   // the read is never accepted while the write is unanswered
   assign head_ready = (order_count != '0) & ~|(depend[head_index]
                     & ~(response_valid ? (WRITES'(1) << answer_index) : '0))
-                    & ~(read_waiting & (lpn[head_index][LPN_W-1:2] == read_beat));
+                    & ~(read_waiting[0] & (lpn[head_index][LPN_W-1:2] == read_beat[0]))
+                    & ~(read_waiting[1] & (lpn[head_index][LPN_W-1:2] == read_beat[1]));
   assign channels_free = (~axi_awvalid | axi_awready) & (~axi_wvalid | axi_wready);
   assign issue = head_ready & channels_free;
-  assign write_word_addr = {map_base, 2'b00} + (AXI_ADDR_W - 2)'(lpn[head_index]);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge entry_clk) begin
     if (!rst_n) begin
       valid <= '0;
       lpn <= '0;
       pa <= '0;
+      word_addr <= '0;
       depend <= '0;
       order <= '0;
       order_head <= '0;
@@ -135,6 +146,7 @@ module ftl_wthru
         valid[free_index] <= 1'b1;
         lpn[free_index] <= alloc_lpn;
         pa[free_index] <= alloc_pa;
+        word_addr[free_index] <= {map_base, 2'b00} + (AXI_ADDR_W - 2)'(alloc_lpn);
         depend[free_index] <= alloc_depend;
         order[order_tail] <= free_index;
         order_tail <= order_tail + 1'b1;
@@ -148,7 +160,7 @@ module ftl_wthru
   end
 
   // AXI4 write address and data registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge entry_clk) begin
     if (!rst_n) begin
       axi_awvalid <= 1'b0;
       axi_awaddr <= '0;
@@ -165,7 +177,7 @@ module ftl_wthru
       end
       if (issue) begin
         axi_awvalid <= 1'b1;
-        axi_awaddr <= {write_word_addr, 2'b00};
+        axi_awaddr <= {word_addr[head_index], 2'b00};
         axi_awid <= AXI_ID_W'(head_index);
         axi_wvalid <= 1'b1;
         axi_wdata <= AXI_DATA_W'(pa[head_index]) << (32 * lpn[head_index][1:0]);

@@ -277,6 +277,17 @@ module tb_lookup;
   int latency_max = 0;
   int latency_checked = 0;
   int expect_fast = 0;
+  // loads that hit at their first pass and found a credit
+  bit direct_hit [logic [TAG_W-1:0]];
+  int direct_checked = 0;
+  int direct_max = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && dut.go && !dut.stage2.from_park && !dut.stage2.from_mshr) begin
+      direct_hit[dut.stage2.tag] = 1'b1;
+    end
+  end
+
   int strict_values = 1;
 
   always @(posedge clk) begin
@@ -316,6 +327,15 @@ module tb_lookup;
               $display("ERROR %0d: tag %h lpn %h got pa %h, never held since its acceptance", cycle,
                        edge5_tag[ch], accept_lpn[edge5_tag[ch]], pa);
               errors++;
+            end
+            if (direct_hit.exists(edge5_tag[ch])) begin
+              direct_checked++;
+              if (latency > direct_max) direct_max = latency;
+              if (latency > 7) begin
+                $display("ERROR %0d: hit tag %h with a credit took %0d cycles to its die queue", cycle, edge5_tag[ch], latency);
+                errors++;
+              end
+              direct_hit.delete(edge5_tag[ch]);
             end
             if (expect_fast) begin
               latency_checked++;
@@ -650,6 +670,7 @@ module tb_lookup;
       end
     end
     $display("test random: %0d translations, %0d AXI reads, %0d AXI writes", translations, ar_count, aw_count);
+    $display("hit latency: %0d hits with a credit, worst %0d cycles from acceptance to the die queue", direct_checked, direct_max);
 
     if (axi_error) begin
       errors++;
