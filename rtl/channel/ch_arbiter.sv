@@ -106,6 +106,8 @@ module ch_arbiter
   logic                   pick_work;
   logic                   any_grant;
   logic                   work_waiting;
+  logic [DIE_ADDR_W-1:0]  winner_head_addr;
+  logic [DIE_ADDR_W-1:0]  winner_active_addr;
   logic                   grant_poll;
   logic                   grant_abort;
   logic                   grant_dataout;
@@ -211,7 +213,21 @@ module ch_arbiter
   assign order_push_poll = grant_poll;
   assign order_push_status = grant_status;
   assign order_push_abort = grant_abort;
-  assign order_tag = (grant_dataout || grant_abort) ? inflight_tag[grant_die] : TAG_W'(grant_die);
+  // one-hot selects keep the encoder off these paths
+  always_comb begin
+    order_tag = (grant_dataout || grant_abort) ? '0 : TAG_W'(grant_die);
+    winner_head_addr = '0;
+    winner_active_addr = '0;
+    for (int d = 0; d < DIES; d++) begin
+      if (winner[d] && (grant_dataout || grant_abort)) begin
+        order_tag = order_tag | inflight_tag[d];
+      end
+      if (winner[d]) begin
+        winner_head_addr = winner_head_addr | head_addr[d];
+        winner_active_addr = winner_active_addr | active_addr[d];
+      end
+    end
+  end
   assign order_words = grant_dataout ? cfg_xfer_words : XFER_W'(1);
 
   // program-work interval; a suspended die counts as waiting work
@@ -262,7 +278,7 @@ module ch_arbiter
         op_words <= XFER_W'(1);
       end else if (grant_read) begin
         op_kind <= KIND_READ;
-        op_addr <= head_addr[grant_die];
+        op_addr <= winner_head_addr;
         op_words <= '0;
       end else if (grant_dataout) begin
         op_kind <= KIND_DATAOUT;
@@ -270,11 +286,11 @@ module ch_arbiter
         op_words <= cfg_xfer_words;
       end else if (grant_program) begin
         op_kind <= KIND_PROGRAM;
-        op_addr <= active_addr[grant_die];
+        op_addr <= winner_active_addr;
         op_words <= cfg_xfer_words;
       end else if (grant_erase) begin
         op_kind <= KIND_ERASE;
-        op_addr <= active_addr[grant_die];
+        op_addr <= winner_active_addr;
         op_words <= '0;
       end else if (grant_suspend) begin
         op_kind <= KIND_SUSPEND;

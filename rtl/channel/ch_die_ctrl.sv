@@ -16,8 +16,8 @@ module ch_die_ctrl
   input  logic [DIES-1:0]               grant_onehot,
   input  logic                          grant_work,
   input  logic                          grant_erase,
-  input  logic [TAG_W-1:0]              grant_tag,
-  input  logic [STAMP_W-1:0]            grant_stamp,
+  input  logic [DIES-1:0][TAG_W-1:0]   head_tag,
+  input  logic [DIES-1:0][STAMP_W-1:0] head_stamp,
 
   // sequencer events
   input  logic                          ev_valid,
@@ -313,8 +313,8 @@ module ch_die_ctrl
         inflight_stamp[d] <= '0;
       end else if (((state[d] == IDLE) || (state[d] == SUSPENDED)) && granted && !grant_work
                    && !tx_in_reset) begin
-        inflight_tag[d] <= grant_tag;
-        inflight_stamp[d] <= grant_stamp;
+        inflight_tag[d] <= head_tag[d];
+        inflight_stamp[d] <= head_stamp[d];
       end
     end
 

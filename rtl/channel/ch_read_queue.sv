@@ -21,7 +21,7 @@ module ch_read_queue
 
   // array-read grant
   input  logic                                pop_valid,
-  input  logic [2:0]                          pop_die,
+  input  logic [DIES-1:0]                     pop_onehot,
 
   // queue heads
   output logic [DIES-1:0]                     head_valid,
@@ -68,7 +68,7 @@ module ch_read_queue
 
   for (genvar d = 0; d < DIES; d++) begin : g_die
     assign die_write[d] = write_valid && (write_die == 3'(d));
-    assign die_pop[d] = pop_valid && (pop_die == 3'(d));
+    assign die_pop[d] = pop_valid && pop_onehot[d];
 
     // pointers and count
     always_ff @(posedge clk) begin

@@ -23,7 +23,7 @@ module ch_slots
   // read queues
   input  logic [DIES-1:0][4:0]              queued_next,
   input  logic                              read_pop_valid,
-  input  logic [2:0]                        read_pop_die,
+  input  logic [DIES-1:0]                   read_pop_onehot,
 
   // program data
   input  logic [5:0]                        begun_next,
@@ -34,7 +34,7 @@ module ch_slots
   input  logic                              grant_program,
   input  logic                              grant_erase,
   input  logic                              grant_suspend,
-  input  logic [2:0]                        grant_die,
+  input  logic [DIES-1:0]                   grant_onehot,
 
   // completions of the active slot
   input  logic [DIES-1:0]                   complete_valid,
@@ -222,12 +222,12 @@ module ch_slots
     logic read_pop;
 
     assign allocate = pe_valid && (alloc_index == 5'(s));
-    assign grant = (grant_program || grant_erase) && (active_index[grant_die] == 5'(s));
+    assign grant = (grant_program || grant_erase) && grant_onehot[D] && (grant_ptr[D] == 2'(s % SLOTS));
     assign complete = complete_valid[D] && (active_index[D] == 5'(s));
     assign abort = abort_pop && (abort_index == 5'(s));
     assign free = free_valid && (oldest_index[free_die] == 5'(s));
-    assign suspend = grant_suspend && (active_index[grant_die] == 5'(s));
-    assign read_pop = read_pop_valid && (read_pop_die == 3'(D));
+    assign suspend = grant_suspend && grant_onehot[D] && (grant_ptr[D] == 2'(s % SLOTS));
+    assign read_pop = read_pop_valid && read_pop_onehot[D];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
