@@ -112,6 +112,7 @@ module tb_channel;
     .scan_out(scan_out)
   );
 
+  logic fail_next_program = 0;
   int flash_errors;
   int beats_returned;
   int array_reads;
@@ -132,7 +133,7 @@ module tb_channel;
     .busy_suspend_ns(32'd50),
     .xfer_words(10'(XFER)),
     .phy_latency(6'd6),
-    .fail_next_program(1'b0),
+    .fail_next_program(fail_next_program),
     .errors(flash_errors),
     .beats_returned(beats_returned),
     .array_reads(array_reads),
@@ -372,6 +373,14 @@ module tb_channel;
     $display("read load with program work done at %0t, most reads while work waited %0d",
              $time, max_reads_while_work);
 
+    // a program that the flash reports as failed
+    fail_next_program = 1;
+    send_work(0, 3'd1, 27'h000D00, 16'h2009, CPL_FAIL);
+    send_page(32'hCAFE0009);
+    fail_next_program = 0;
+    wait_quiet(40000);
+    $display("failed program done at %0t", $time);
+
     // receive reset while data-outs wait for codeword credits
     hold_credits = 1;
     send_read(3'd0, 27'h000800, 16'h100B, 0, 0);
@@ -450,8 +459,8 @@ module tb_channel;
     repeat (200) @(posedge core_clk);
     check(crd_rd_count == 32, $sformatf("%0d read credits, expected 32", crd_rd_count));
     check(suspends >= 1, "no suspend granted");
-    check(crd_pe_count == 9, $sformatf("%0d slot credits, expected 9", crd_pe_count));
-    check(crd_pd_count == 8 * XFER, $sformatf("%0d data credits, expected %0d", crd_pd_count, 8 * XFER));
+    check(crd_pe_count == 10, $sformatf("%0d slot credits, expected 10", crd_pe_count));
+    check(crd_pd_count == 9 * XFER, $sformatf("%0d data credits, expected %0d", crd_pd_count, 9 * XFER));
     check(flash_errors == 0, $sformatf("%0d flash model errors", flash_errors));
     $display("words %0d completions %0d array reads %0d programs %0d erases %0d suspends %0d resumes %0d",
              words_seen, completions, array_reads, programs_done, erases_done, suspends, resumes);
