@@ -433,6 +433,28 @@ module tb_lookup;
     end
   endtask
 
+  // flips the parity bit of the tag word that holds lpn, if cached
+  function automatic int corrupt_parity(logic [LPN_W-1:0] lpn);
+    logic [7:0] set;
+    logic [23:0] tag;
+    int flipped;
+    set = lpn[9:2];
+    tag = lpn[33:10];
+    flipped = 0;
+    if (lpn[1] == 1'b0) begin
+      if (dut.g_bank[0].u_bank.g_way[0].u_tag.u_ram.mem[set][23:0] == tag && |dut.g_bank[0].u_bank.g_way[0].u_tag.u_ram.mem[set][25:24]) begin dut.g_bank[0].u_bank.g_way[0].u_tag.u_ram.mem[set][26] ^= 1'b1; flipped++; end
+      if (dut.g_bank[0].u_bank.g_way[1].u_tag.u_ram.mem[set][23:0] == tag && |dut.g_bank[0].u_bank.g_way[1].u_tag.u_ram.mem[set][25:24]) begin dut.g_bank[0].u_bank.g_way[1].u_tag.u_ram.mem[set][26] ^= 1'b1; flipped++; end
+      if (dut.g_bank[0].u_bank.g_way[2].u_tag.u_ram.mem[set][23:0] == tag && |dut.g_bank[0].u_bank.g_way[2].u_tag.u_ram.mem[set][25:24]) begin dut.g_bank[0].u_bank.g_way[2].u_tag.u_ram.mem[set][26] ^= 1'b1; flipped++; end
+      if (dut.g_bank[0].u_bank.g_way[3].u_tag.u_ram.mem[set][23:0] == tag && |dut.g_bank[0].u_bank.g_way[3].u_tag.u_ram.mem[set][25:24]) begin dut.g_bank[0].u_bank.g_way[3].u_tag.u_ram.mem[set][26] ^= 1'b1; flipped++; end
+    end else begin
+      if (dut.g_bank[1].u_bank.g_way[0].u_tag.u_ram.mem[set][23:0] == tag && |dut.g_bank[1].u_bank.g_way[0].u_tag.u_ram.mem[set][25:24]) begin dut.g_bank[1].u_bank.g_way[0].u_tag.u_ram.mem[set][26] ^= 1'b1; flipped++; end
+      if (dut.g_bank[1].u_bank.g_way[1].u_tag.u_ram.mem[set][23:0] == tag && |dut.g_bank[1].u_bank.g_way[1].u_tag.u_ram.mem[set][25:24]) begin dut.g_bank[1].u_bank.g_way[1].u_tag.u_ram.mem[set][26] ^= 1'b1; flipped++; end
+      if (dut.g_bank[1].u_bank.g_way[2].u_tag.u_ram.mem[set][23:0] == tag && |dut.g_bank[1].u_bank.g_way[2].u_tag.u_ram.mem[set][25:24]) begin dut.g_bank[1].u_bank.g_way[2].u_tag.u_ram.mem[set][26] ^= 1'b1; flipped++; end
+      if (dut.g_bank[1].u_bank.g_way[3].u_tag.u_ram.mem[set][23:0] == tag && |dut.g_bank[1].u_bank.g_way[3].u_tag.u_ram.mem[set][25:24]) begin dut.g_bank[1].u_bank.g_way[3].u_tag.u_ram.mem[set][26] ^= 1'b1; flipped++; end
+    end
+    return flipped;
+  endfunction
+
   task automatic check_pa(logic [LPN_W-1:0] lpn, logic [31:0] pa, string what);
     if (truth(lpn) != pa) begin
       $display("ERROR: %s: lpn %h truth %h expected %h", what, lpn, truth(lpn), pa);
@@ -546,6 +568,21 @@ module tb_lookup;
     if (dram_read(34'h105) != 32'h4123_4567) begin
       $display("ERROR: DRAM entry not written");
       errors++;
+    end
+
+    // a tag word with bad parity misses and its line is fetched again
+    begin
+      int flipped;
+      ar_before = ar_count;
+      flipped = corrupt_parity(34'h104);
+      request(34'h104);
+      request(34'h105);
+      wait_idle(2000);
+      $display("test parity: %0d tag word corrupted, %0d AXI reads after it", flipped, ar_count - ar_before);
+      if (flipped != 1 || ar_count - ar_before != 1) begin
+        $display("ERROR: parity error not refetched");
+        errors++;
+      end
     end
 
     // an update during the fill of its line: the read returns first with the
@@ -671,6 +708,49 @@ module tb_lookup;
     end
     $display("test random: %0d translations, %0d AXI reads, %0d AXI writes", translations, ar_count, aw_count);
     $display("hit latency: %0d hits with a credit, worst %0d cycles from acceptance to the die queue", direct_checked, direct_max);
+
+    // core reset in mid traffic: nothing is accepted until the sweep and
+    // ENABLE, and afterwards the cache starts empty with full credits
+    for (int i = 0; i < 200; i++) request(34'h8000 + 34'(i * 7));
+    repeat (60) @(posedge clk);
+    rst_n <= 1'b0;
+    ports_enable <= 1'b0;
+    repeat (3) @(posedge clk);
+    req_queue_lpn.delete();
+    upd_queue_lpn.delete();
+    upd_queue_pa.delete();
+    accept_cycle.delete();
+    direct_hit.delete();
+    reads.delete();
+    aws.delete();
+    ws_data.delete();
+    ws_strb.delete();
+    bs.delete();
+    ids_out.delete();
+    for (int d = 0; d < CHANNELS * DIES; d++) die_queue[d].delete();
+    repeat (3) @(posedge clk);
+    rst_n <= 1'b1;
+    repeat (2) @(posedge clk);
+    if (sweep_done || req_ready || upd_ready || axi_arvalid || axi_awvalid || axi_wvalid || |rd_valid) begin
+      $display("ERROR: outputs active right after reset");
+      errors++;
+    end
+    wait (sweep_done);
+    repeat (3) @(posedge clk);
+    if (req_ready) begin
+      $display("ERROR: req_ready before ENABLE after reset");
+      errors++;
+    end
+    ports_enable <= 1'b1;
+    ar_before = ar_count;
+    strict_values = 1;
+    for (int i = 0; i < WAITERS; i++) request(34'h105);
+    wait_idle(2000);
+    $display("test reset: %0d AXI reads for %0d loads of one cached LPN after reset", ar_count - ar_before, WAITERS);
+    if (ar_count - ar_before != 1) begin
+      $display("ERROR: the cache was not swept");
+      errors++;
+    end
 
     if (axi_error) begin
       errors++;
