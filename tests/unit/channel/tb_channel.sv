@@ -151,12 +151,20 @@ module tb_channel;
   int crd_pd_count = 0;
   int completions = 0;
   int suspends = 0;
+  int reads_sent = 0;
+  int work_sent = 0;
+  int words_sent = 0;
+  int reads_open [8];
+  int work_open [8];
+  int words_open = 0;
   int reads_while_work = 0;
   int max_reads_while_work = 0;
   int resumes = 0;
   logic [63:0] expected [int][$];
   int word_index [int];
   int cpl_expected [int];
+  logic [2:0] programmed_die [$];
+  logic [26:0] programmed_row [$];
 
   function automatic void check(input bit condition, input string message);
     if (!condition) begin
@@ -237,9 +245,18 @@ module tb_channel;
     end
     if (u_dut.grant_suspend) suspends++;
     if (u_dut.grant_work && (u_dut.u_die_ctrl.state[u_dut.grant_die] == u_dut.u_die_ctrl.SUSPENDED)) resumes++;
-    if (crd_rd_valid) crd_rd_count++;
-    if (crd_pe_valid) crd_pe_count++;
-    if (crd_pd_valid) crd_pd_count++;
+    if (crd_rd_valid) begin
+      crd_rd_count++;
+      reads_open[crd_rd_die]--;
+    end
+    if (crd_pe_valid) begin
+      crd_pe_count++;
+      work_open[crd_pe_die]--;
+    end
+    if (crd_pd_valid) begin
+      crd_pd_count++;
+      words_open--;
+    end
   end
 
   // stimulus
@@ -248,6 +265,9 @@ module tb_channel;
     for (int i = 0; i < XFER; i++) begin
       expected[int'(tag)].push_back(programmed ? program_word(seed, i) : page_word(CHANNEL, die, row, i));
     end
+    while (reads_open[die] >= RQ_DEPTH) @(negedge core_clk);
+    reads_sent++;
+    reads_open[die]++;
     @(negedge core_clk);
     rd_valid <= 1;
     rd_die <= die;
@@ -260,6 +280,9 @@ module tb_channel;
   task automatic send_work(input bit erase, input logic [2:0] die, input logic [26:0] row,
                            input logic [15:0] tag, input int status);
     cpl_expected[int'(tag)] = status;
+    while (work_open[die] >= SLOTS) @(negedge core_clk);
+    work_sent++;
+    work_open[die]++;
     @(negedge core_clk);
     pe_valid <= 1;
     pe_erase <= erase;
@@ -272,6 +295,12 @@ module tb_channel;
 
   task automatic send_page(input logic [31:0] seed);
     for (int i = 0; i < XFER; i++) begin
+      while (words_open >= PD_DEPTH) begin
+        @(negedge core_clk);
+        pd_valid <= 0;
+      end
+      words_sent++;
+      words_open++;
       @(negedge core_clk);
       pd_valid <= 1;
       pd_data <= program_word(seed, i);
@@ -324,6 +353,8 @@ module tb_channel;
     for (int i = 0; i < XFER; i++) begin
       expected[int'(16'h1007)].push_back(ERASED_WORD);
     end
+    reads_sent++;
+    reads_open[3]++;
     @(negedge core_clk);
     rd_valid <= 1;
     rd_die <= 3'd3;
@@ -403,6 +434,8 @@ module tb_channel;
     // transmit reset in the middle of a program's page
     send_work(0, 3'd5, 27'h000A00, 16'h2003, CPL_ABORTED);
     for (int i = 0; i < 2; i++) begin
+      words_sent++;
+      words_open++;
       @(negedge core_clk);
       pd_valid <= 1;
       pd_data <= program_word(32'hCAFE0003, i);
@@ -418,6 +451,8 @@ module tb_channel;
     @(negedge core_clk);
     txrst_n <= 1;
     for (int i = 2; i < XFER; i++) begin
+      words_sent++;
+      words_open++;
       @(negedge core_clk);
       pd_valid <= 1;
       pd_data <= program_word(32'hCAFE0003, i);
@@ -456,11 +491,39 @@ module tb_channel;
     wait_quiet(20000);
     $display("queued program aborted by a transmit reset done at %0t", $time);
 
+    // random mix against the credits: reads of pages never written, programs
+    // of fresh pages, erases of blocks never read
+    for (int i = 0; i < 400; i++) begin
+      int pick;
+      logic [2:0] die;
+      pick = $urandom_range(99);
+      die = 3'($urandom_range(7));
+      if (pick < 75) begin
+        send_read(die, 27'(32'h0100000 + $urandom_range(16'hFFFF)), 16'(16'h4000 + i), 0, 0);
+      end else if (pick < 92) begin
+        programmed_die.push_back(die);
+        programmed_row.push_back(27'(32'h0200000 + i));
+        send_work(0, die, 27'(32'h0200000 + i), 16'(16'h5000 + i), CPL_PASS);
+        send_page(32'(32'h10000 + i));
+      end else begin
+        send_work(1, die, 27'(32'h0400000 + (i << 8)), 16'(16'h6000 + i), CPL_PASS);
+      end
+      repeat ($urandom_range(4)) @(negedge core_clk);
+    end
+    wait_quiet(400000);
+    for (int k = 0; k < programmed_row.size(); k++) begin
+      send_read(programmed_die[k], programmed_row[k], 16'(16'h7000 + k), 1,
+                32'(32'h10000 + (programmed_row[k] - 27'h0200000)));
+    end
+    wait_quiet(100000);
+    $display("random mix done at %0t: %0d programs read back, most reads while work waited %0d",
+             $time, programmed_row.size(), max_reads_while_work);
+
     repeat (200) @(posedge core_clk);
-    check(crd_rd_count == 32, $sformatf("%0d read credits, expected 32", crd_rd_count));
+    check(crd_rd_count == reads_sent, $sformatf("%0d read credits, expected %0d", crd_rd_count, reads_sent));
     check(suspends >= 1, "no suspend granted");
-    check(crd_pe_count == 10, $sformatf("%0d slot credits, expected 10", crd_pe_count));
-    check(crd_pd_count == 9 * XFER, $sformatf("%0d data credits, expected %0d", crd_pd_count, 9 * XFER));
+    check(crd_pe_count == work_sent, $sformatf("%0d slot credits, expected %0d", crd_pe_count, work_sent));
+    check(crd_pd_count == words_sent, $sformatf("%0d data credits, expected %0d", crd_pd_count, words_sent));
     check(flash_errors == 0, $sformatf("%0d flash model errors", flash_errors));
     $display("words %0d completions %0d array reads %0d programs %0d erases %0d suspends %0d resumes %0d",
              words_seen, completions, array_reads, programs_done, erases_done, suspends, resumes);
@@ -473,7 +536,7 @@ module tb_channel;
   end
 
   initial begin
-    #200us;
+    #2ms;
     $display("FAIL tb_channel: timeout");
     $finish;
   end
