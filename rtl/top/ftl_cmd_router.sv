@@ -48,8 +48,10 @@ module ftl_cmd_router
   localparam int ENTRY_W = 86;
   localparam int INDEX_W = $clog2(DEPTH);
   localparam int COUNT_W = $clog2(DEPTH + 1);
-  // Two cycles cover a one-cycle lag in the lookup's flags; the third keeps
-  // a load accepted on the erase's own edge ahead of it in the die queue.
+  // The lookup's flags arrive a cycle late through their registers here, so
+  // an erase needs them clear for three cycles in a row: one for that lag,
+  // and two so that a load accepted on the erase's own edge, whose flag
+  // rises at edge 3, is seen before the erase leaves.
   localparam int ERASE_QUIET = 3;
 
   logic                     first_valid;
@@ -79,6 +81,8 @@ module ftl_cmd_router
   logic                     is_update;
   logic                     is_illegal;
   logic                     has_slot;
+  logic                     update_in_flight_q;
+  logic [CHANNELS*DIES-1:0] die_load_pending_q;
   logic                     erase_clear;
   logic [1:0]               erase_quiet;
   logic                     program_fire;
@@ -196,8 +200,19 @@ module ftl_cmd_router
 
   assign has_slot = slot_available[head_channel][head_die];
 
-  // erase hold
-  assign erase_clear = !update_in_flight && !die_load_pending[{head_channel, head_die}];
+  // erase hold; the lookup's flags come from deep edge-3 logic, so they are
+  // registered here and the quiet count absorbs the extra cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_in_flight_q <= 1'b0;
+      die_load_pending_q <= '0;
+    end else begin
+      update_in_flight_q <= update_in_flight;
+      die_load_pending_q <= die_load_pending;
+    end
+  end
+
+  assign erase_clear = !update_in_flight_q && !die_load_pending_q[{head_channel, head_die}];
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin

@@ -695,6 +695,28 @@ module tb_quad;
     apb_expect(12'h000, 32'hFFFF_FFFF, 32'h1);
     apb_expect(12'h010, 32'hFFFF_FFFF, 32'h55);
 
+    // core reset while an access waits on the core side
+    fork
+      begin
+        apb_access(1'b0, 12'h034, 32'h0, value, error_flag);
+        if (!error_flag || value != 0) begin
+          fail($sformatf("access cut by core reset: pslverr %0d data %h", error_flag, value));
+        end
+      end
+      begin
+        wait (u_dut.u_apb.waiting);
+        core_rst_n = 1'b0;
+        #300000;
+        core_rst_n = 1'b1;
+      end
+    join
+    repeat (4) @(negedge pclk);
+    if (!apb_irq) begin
+      fail("apb_irq low after core reset");
+    end
+    apb_expect(12'h004, 32'h0000_0001, 32'h1);
+    apb_expect(12'h010, 32'hFFFF_FFFF, 32'h0100);
+
     if (errors == 0) begin
       $display("PASS tb_quad");
     end else begin
