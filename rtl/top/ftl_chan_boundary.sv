@@ -108,6 +108,8 @@ module ftl_chan_boundary
   logic                       cpl_valid_second;
   logic [CPL_WORD_W-1:0]      cpl_word_first;
   logic [CPL_WORD_W-1:0]      cpl_word_second;
+  logic                       cpl_first_clk;
+  logic                       cpl_second_clk;
 
   logic                       crd_pe_valid_first;
   logic                       crd_pe_valid_second;
@@ -177,13 +179,42 @@ module ftl_chan_boundary
   assign cw_last = cw_word_second[64 + TAG_W];
   assign cw_status = cw_word_second[CW_WORD_W-1 -: 2];
 
-  // completions and credits, two stages
+  // completions, two stages
+  ftl_clock_gate u_cpl_first_gate (
+    .clk(clk),
+    .enable(chan_cpl_valid | !rst_n),
+    .test_en(test_mode),
+    .gated_clk(cpl_first_clk)
+  );
+
+  ftl_clock_gate u_cpl_second_gate (
+    .clk(clk),
+    .enable(cpl_valid_first | !rst_n),
+    .test_en(test_mode),
+    .gated_clk(cpl_second_clk)
+  );
+
+  always_ff @(posedge cpl_first_clk) begin
+    if (!rst_n) begin
+      cpl_word_first <= '0;
+    end else begin
+      cpl_word_first <= {chan_cpl_status, chan_cpl_erase, chan_cpl_tag};
+    end
+  end
+
+  always_ff @(posedge cpl_second_clk) begin
+    if (!rst_n) begin
+      cpl_word_second <= '0;
+    end else begin
+      cpl_word_second <= cpl_word_first;
+    end
+  end
+
+  // completion valids and credits, two stages
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cpl_valid_first <= 1'b0;
       cpl_valid_second <= 1'b0;
-      cpl_word_first <= '0;
-      cpl_word_second <= '0;
       crd_pe_valid_first <= 1'b0;
       crd_pe_valid_second <= 1'b0;
       crd_pe_die_first <= '0;
@@ -193,8 +224,6 @@ module ftl_chan_boundary
     end else begin
       cpl_valid_first <= chan_cpl_valid;
       cpl_valid_second <= cpl_valid_first;
-      cpl_word_first <= {chan_cpl_status, chan_cpl_erase, chan_cpl_tag};
-      cpl_word_second <= cpl_word_first;
       crd_pe_valid_first <= chan_crd_pe_valid;
       crd_pe_valid_second <= crd_pe_valid_first;
       crd_pe_die_first <= chan_crd_pe_die;
