@@ -1,6 +1,7 @@
 // Unit bench of one channel partition against the channel's flash model:
-// polls after reset, reads on several dies, a program read back, an erase,
-// credits, and a read cut by a transmit reset.
+// polls after reset, reads, a program read back, an erase behind a read,
+// suspend and resume, failed and aborted programs, transmit and receive
+// resets, and a random mix against the credits.
 `timescale 1ns/1ps
 module tb_channel;
   import ftl_pkg::*;
@@ -430,6 +431,25 @@ module tb_channel;
     send_read(3'd0, 27'h000900, 16'h100F, 0, 0);
     wait_quiet(20000);
     $display("receive reset case done at %0t: %0d truncated", $time, truncated_words);
+
+    // receive reset with data-outs stalled on the bus and held in the operation FIFO
+    hold_credits = 1;
+    for (int d = 0; d < 8; d++) begin
+      send_read(3'(d), 27'(24'h000E00 + d), 16'(16'h3100 + d), 0, 0);
+    end
+    repeat (600) @(posedge core_clk);
+    u_flash.cut_allowed = 1;
+    @(negedge core_clk);
+    rxrst_n <= 0;
+    repeat (60) @(posedge core_clk);
+    @(negedge core_clk);
+    rxrst_n <= 1;
+    hold_credits = 0;
+    wait_quiet(40000);
+    u_flash.cut_allowed = 0;
+    send_read(3'd2, 27'h000E10, 16'h3110, 0, 0);
+    wait_quiet(20000);
+    $display("receive reset with held data-outs done at %0t: %0d truncated", $time, truncated_words);
 
     // transmit reset in the middle of a program's page
     send_work(0, 3'd5, 27'h000A00, 16'h2003, CPL_ABORTED);
