@@ -136,8 +136,9 @@ module ftl_quad
   // The top takes requests into the lookup pipeline, routes commands and
   // program data to the four partitions against the credits it holds for
   // them, merges their codewords onto the decoder port and serves the
-  // registers over APB. Units other than the lookup and the pin and boundary
-  // input registers run below the core root gate.
+  // registers over APB. The lookup, the pin and boundary input stages, the
+  // error flags and the core half of the APB bridge run on the ungated core
+  // clock, and the rest of the top below the core root gate.
 
   // clocks and resets
   logic                                   core_rst_sync_n;
