@@ -146,6 +146,8 @@ module ftl_lookup
   // sweep and reservations
   logic [SET_W-1:0]         sweep_set;
   logic [PW:0]              reservations;
+  logic [PW:0]              reservations_next;
+  logic                     reservation_free;
   logic                     reserve_valid;
   logic [4:0]               reserve_die;
   logic [1:0]               round_robin [2];
@@ -243,7 +245,7 @@ module ftl_lookup
   assign take_park = sweep_done & slot_free & ~fill_candidate_valid & ~update_offered
                    & ~replay_candidate_valid & park_candidate_valid;
   assign req_ready = sweep_done & ports_enable & slot_free & ~fill_candidate_valid & ~update_offered
-                   & ~replay_candidate_valid & ~park_candidate_valid & (reservations < (PW + 1)'(PARK));
+                   & ~replay_candidate_valid & ~park_candidate_valid & reservation_free;
   assign take_request = req_valid & req_ready;
 
   always_comb begin
@@ -710,11 +712,15 @@ module ftl_lookup
   //--------------------------------------------------------------------------
   // reservations and credits
 
+  assign reservations_next = reservations + (PW + 1)'(take_request) - (PW + 1)'(stage3_release);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reservations <= '0;
+      reservation_free <= 1'b0;
     end else begin
-      reservations <= reservations + (PW + 1)'(take_request) - (PW + 1)'(stage3_release);
+      reservations <= reservations_next;
+      reservation_free <= reservations_next < (PW + 1)'(PARK);
     end
   end
 
@@ -793,7 +799,6 @@ module ftl_lookup
     .fill_read_data(fill_read_data),
     .fill_done_valid(is_fill),
     .fill_done_index(stage2.mshr),
-    .fill_done_data(fill_read_data),
     .replay_done_valid(go & stage2.from_mshr),
     .replay_back_valid(back_on_hit | back_on_miss),
     .replay_refetch(back_on_miss),

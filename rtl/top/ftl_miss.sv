@@ -33,7 +33,6 @@ module ftl_miss
   output logic [63:0]                           fill_read_data,
   input  logic                                  fill_done_valid,
   input  logic [$clog2(MSHRS)-1:0]              fill_done_index,
-  input  logic [63:0]                           fill_done_data,
   input  logic                                  replay_done_valid,
   input  logic                                  replay_back_valid,
   input  logic                                  replay_refetch,
@@ -103,17 +102,16 @@ module ftl_miss
   logic [MSHRS-1:0]                       valid;
   phase_t                                 phase [MSHRS];
   logic [MSHRS-1:0][LPN_W-1:1]            line;
-  logic [MSHRS-1:0][63:0]                 buffer;
+  // a recorded update is written into its half of the buffer at once, and
+  // read data then fills only the halves with no recorded update
+  logic [MSHRS-1:0][1:0][PA_W-1:0]        buffer;
   logic [MSHRS-1:0][1:0]                  record_present;
-  logic [MSHRS-1:0][1:0][PA_W-1:0]        record_value;
   logic [MSHRS-1:0][WRITES-1:0]           blocked;
   logic [MSHRS-1:0][WAITERS-1:0]          waiter_valid;
   logic [MSHRS-1:0][WAITERS-1:0]          waiter_flight;
   logic [MSHRS-1:0][WAITERS-1:0]          waiter_half_bit;
   logic [MSHRS-1:0][WAITERS-1:0][TAG_W-1:0] waiter_tag_value;
 
-  // current view of each line: recorded updates over the buffer
-  logic [MSHRS-1:0][1:0][PA_W-1:0]        current_pa;
   logic [MSHRS-1:0][WAITERS-1:0][4:0]     waiter_die;
   logic [MSHRS-1:0][WAITERS-1:0]          waiter_ready;
   logic [MSHRS-1:0]                       mshr_ready;
@@ -162,8 +160,6 @@ module ftl_miss
   );
 
   for (genvar m = 0; m < MSHRS; m++) begin : g_mshr
-    assign current_pa[m][0] = record_present[m][0] ? record_value[m][0] : buffer[m][31:0];
-    assign current_pa[m][1] = record_present[m][1] ? record_value[m][1] : buffer[m][63:32];
     assign probe_match[m] = valid[m] & (line[m] == probe_line);
     assign join_request[m] = probe_match[m] & mshr_has_place[m];
     assign read_ready[m] = valid[m] & (phase[m] == PHASE_READ) & ~|blocked[m];
@@ -172,7 +168,7 @@ module ftl_miss
     assign alloc_beat_match[m] = valid[m] & (line[m][LPN_W-1:2] == write_alloc_beat);
 
     for (genvar w = 0; w < WAITERS; w++) begin : g_waiter
-      assign waiter_die[m][w] = current_pa[m][waiter_half_bit[m][w]][31:27];
+      assign waiter_die[m][w] = buffer[m][waiter_half_bit[m][w]][31:27];
       assign waiter_ready[m][w] = waiter_valid[m][w] & ~waiter_flight[m][w]
                                 & replay_ok[waiter_die[m][w]];
     end
@@ -213,7 +209,7 @@ module ftl_miss
                              & (write_alloc_beat == probe_line[LPN_W-1:2]));
   end
 
-  assign fill_read_data = {current_pa[fill_read_index][1], current_pa[fill_read_index][0]};
+  assign fill_read_data = buffer[fill_read_index];
 
   // MSHR state
   always_ff @(posedge entry_clk) begin
@@ -225,7 +221,6 @@ module ftl_miss
       line <= '0;
       buffer <= '0;
       record_present <= '0;
-      record_value <= '0;
       blocked <= '0;
       waiter_valid <= '0;
       waiter_flight <= '0;
@@ -250,7 +245,11 @@ module ftl_miss
       // read data returned
       if (response_valid && valid[response_mshr] && (phase[response_mshr] == PHASE_SENT)) begin
         phase[response_mshr] <= PHASE_DATA;
-        buffer[response_mshr] <= line[response_mshr][1] ? response_data[127:64] : response_data[63:0];
+        for (int h = 0; h < 2; h++) begin
+          if (!record_present[response_mshr][h]) begin
+            buffer[response_mshr][h] <= response_data[64 * int'(line[response_mshr][1]) + 32 * h +: 32];
+          end
+        end
       end
 
       if (fill_issue) begin
@@ -259,7 +258,6 @@ module ftl_miss
 
       if (fill_done_valid) begin
         phase[fill_done_index] <= PHASE_DONE;
-        buffer[fill_done_index] <= fill_done_data;
       end
 
       // recorded updates
@@ -267,7 +265,7 @@ module ftl_miss
         for (int m = 0; m < MSHRS; m++) begin
           if (probe_match[m]) begin
             record_present[m][record_half] <= 1'b1;
-            record_value[m][record_half] <= record_pa;
+            buffer[m][record_half] <= record_pa;
           end
         end
       end
@@ -365,15 +363,22 @@ module ftl_miss
     .index(read_select)
   );
 
-  // the pick and the address add take one cycle each
-  assign address_load = pick_valid & (~axi_arvalid | axi_arready);
-  assign pick_load = read_found & (~pick_valid | address_load);
+  // The pick adds the low half of the address, and the address register the
+  // high half. The ready input only clears the address valid, so the AXI
+  // input path stays one gate deep.
+  localparam int LOW_W = 18;
+
+  logic [LOW_W:0]                         pick_low_sum;
+
+  assign address_load = pick_valid & ~axi_arvalid;
+  assign pick_load = read_found & ~pick_valid;
 
   always_ff @(posedge entry_clk) begin
     if (!rst_n) begin
       pick_valid <= 1'b0;
       pick_index <= '0;
       pick_beat <= '0;
+      pick_low_sum <= '0;
       axi_arvalid <= 1'b0;
       axi_araddr <= '0;
       axi_arid <= '0;
@@ -386,13 +391,16 @@ module ftl_miss
         pick_valid <= 1'b1;
         pick_index <= read_select;
         pick_beat <= line[read_select][LPN_W-1:2];
+        pick_low_sum <= (LOW_W + 1)'(map_base[LOW_W+3:4]) + (LOW_W + 1)'(line[read_select][LOW_W+1:2]);
       end
       if (axi_arready) begin
         axi_arvalid <= 1'b0;
       end
       if (address_load) begin
         axi_arvalid <= 1'b1;
-        axi_araddr <= {map_base + (AXI_ADDR_W - 4)'(pick_beat), 4'b0000};
+        axi_araddr <= {map_base[AXI_ADDR_W-1:LOW_W+4] + (AXI_ADDR_W - 4 - LOW_W)'(pick_beat[LPN_W-3:LOW_W])
+                         + (AXI_ADDR_W - 4 - LOW_W)'(pick_low_sum[LOW_W]),
+                       pick_low_sum[LOW_W-1:0], 4'b0000};
         axi_arid <= AXI_ID_W'(pick_index);
         address_beat <= pick_beat;
       end

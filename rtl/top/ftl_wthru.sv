@@ -57,11 +57,13 @@ module ftl_wthru
 );
 
   localparam int IW = $clog2(WRITES);
+  // the word address is added in two halves, the low one at allocation
+  localparam int LOW_W = 19;
 
   logic [WRITES-1:0]              valid;
   logic [WRITES-1:0][LPN_W-1:0]   lpn;
   logic [WRITES-1:0][PA_W-1:0]    pa;
-  logic [WRITES-1:0][AXI_ADDR_W-1:2] word_addr;
+  logic [WRITES-1:0][LOW_W:0]     low_sum;
   logic [WRITES-1:0][WRITES-1:0]  depend;
 
   // issue order
@@ -118,7 +120,9 @@ module ftl_wthru
                     & ~(response_valid ? (WRITES'(1) << answer_index) : '0))
                     & ~(read_waiting[0] & (lpn[head_index][LPN_W-1:2] == read_beat[0]))
                     & ~(read_waiting[1] & (lpn[head_index][LPN_W-1:2] == read_beat[1]));
-  assign channels_free = (~axi_awvalid | axi_awready) & (~axi_wvalid | axi_wready);
+  // the ready inputs only clear the valids, so the AXI input paths stay one
+  // gate deep, and a write issues into empty registers
+  assign channels_free = ~axi_awvalid & ~axi_wvalid;
   assign issue = head_ready & channels_free;
 
   always_ff @(posedge entry_clk) begin
@@ -126,7 +130,7 @@ module ftl_wthru
       valid <= '0;
       lpn <= '0;
       pa <= '0;
-      word_addr <= '0;
+      low_sum <= '0;
       depend <= '0;
       order <= '0;
       order_head <= '0;
@@ -146,7 +150,7 @@ module ftl_wthru
         valid[free_index] <= 1'b1;
         lpn[free_index] <= alloc_lpn;
         pa[free_index] <= alloc_pa;
-        word_addr[free_index] <= {map_base, 2'b00} + (AXI_ADDR_W - 2)'(alloc_lpn);
+        low_sum[free_index] <= (LOW_W + 1)'({map_base[LOW_W+1:4], 2'b00}) + (LOW_W + 1)'(alloc_lpn[LOW_W-1:0]);
         depend[free_index] <= alloc_depend;
         order[order_tail] <= free_index;
         order_tail <= order_tail + 1'b1;
@@ -177,7 +181,9 @@ module ftl_wthru
       end
       if (issue) begin
         axi_awvalid <= 1'b1;
-        axi_awaddr <= {word_addr[head_index], 2'b00};
+        axi_awaddr <= {map_base[AXI_ADDR_W-1:LOW_W+2] + (AXI_ADDR_W - 2 - LOW_W)'(lpn[head_index][LPN_W-1:LOW_W])
+                         + (AXI_ADDR_W - 2 - LOW_W)'(low_sum[head_index][LOW_W]),
+                       low_sum[head_index][LOW_W-1:0], 2'b00};
         axi_awid <= AXI_ID_W'(head_index);
         axi_wvalid <= 1'b1;
         axi_wdata <= AXI_DATA_W'(pa[head_index]) << (32 * lpn[head_index][1:0]);

@@ -6,7 +6,8 @@
 module tb_lookup;
   import ftl_pkg::*;
 
-  localparam logic [AXI_ADDR_W-1:4] MAP_BASE = 36'h0_1000_0000;
+  // low bits near all ones, so the address adds carry between their halves
+  localparam logic [AXI_ADDR_W-1:4] MAP_BASE = 36'h2_345F_FFF0;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -116,6 +117,12 @@ module tb_lookup;
   int hold_line_lpn = -1;     // reads of this beat wait while set
   int ar_count = 0;
   int aw_count = 0;
+  int bad_reads = 0;        // reads still to answer with SLVERR
+  int error_pulses = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && axi_error) error_pulses <= error_pulses + 1;
+  end
 
   typedef struct { logic [3:0] id; logic [AXI_ADDR_W-1:0] addr; int due; } read_t;
   read_t reads[$];
@@ -184,6 +191,10 @@ module tb_lookup;
           axi_rid <= reads[pick].id;
           axi_rlast <= 1'b1;
           axi_rresp <= 2'b00;
+          if (bad_reads > 0) begin
+            axi_rresp <= 2'b10;
+            bad_reads--;
+          end
           for (int e = 0; e < 4; e++) begin
             axi_rdata[32 * e +: 32] <= dram_read(base + LPN_W'(e));
           end
@@ -585,6 +596,18 @@ module tb_lookup;
       end
     end
 
+    // a read answered with SLVERR still fills, and raises one error pulse
+    bad_reads = 1;
+    request(34'h3000);
+    wait_idle(2000);
+    request(34'h3000);
+    wait_idle(2000);
+    $display("test read error: %0d error pulses", error_pulses);
+    if (error_pulses != 1) begin
+      $display("ERROR: expected one error pulse, saw %0d", error_pulses);
+      errors++;
+    end
+
     // an update during the fill of its line: the read returns first with the
     // old entry while the slave holds the write back
     hold_writes = 1;
@@ -752,9 +775,6 @@ module tb_lookup;
       errors++;
     end
 
-    if (axi_error) begin
-      errors++;
-    end
     if (errors == 0) begin
       $display("PASS");
     end else begin
