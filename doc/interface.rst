@@ -787,7 +787,7 @@ Ordering
    * - two loads of one LPN
      - both translate to the same PA (if no update comes between); their reads are queued in the order their translations finish
    * - a load and a later map update of its LPN
-     - a load accepted before the edge that accepts the update's command gets the old PA if it hits, and either PA if it misses, since a miss waiting on a fill of the line takes the update merged into the fill. A load accepted on that edge or in the 8 core cycles after it may get either PA (the order is free). A load accepted later gets the new PA
+     - a load accepted before the edge that accepts the update's command gets the old PA if it hits and its die has a credit, and may get either PA if it misses or parks, since a miss takes the update merged into its fill and a parked load is looked up again when it replays. A load accepted on that edge or in the 8 core cycles after it may get either PA (the order is free). A load accepted later gets the new PA
    * - a map update and a later load of its LPN
      - a load accepted more than 8 core cycles after the update's command gets the new PA, whether it hits, misses or waits on a fill
    * - two map updates of one LPN
