@@ -167,12 +167,34 @@ module ftl_park
   assign candidate_lpn = lpn[candidate_index];
   assign candidate_tag = tag[candidate_index];
 
+  // dies with a credit wait, registered from the entries' next state so the
+  // replay selections downstream start at a flop
+  logic [PARK-1:0]              keep;
+  logic [CHANNELS*DIES-1:0]     die_parked_next;
+
+  for (genvar i = 0; i < PARK; i++) begin : g_keep
+    assign keep[i] = valid[i] & credit_wait[i]
+                   & ~(release_valid & (release_index == IW'(i)))
+                   & ~(park_valid & (target == IW'(i)));
+  end
+
   always_comb begin
-    die_parked = '0;
+    die_parked_next = '0;
     for (int i = 0; i < PARK; i++) begin
-      if (valid[i] && credit_wait[i]) begin
-        die_parked[die[i]] = 1'b1;
+      if (keep[i]) begin
+        die_parked_next[die[i]] = 1'b1;
       end
+    end
+    if (park_valid && park_credit_wait) begin
+      die_parked_next[park_die] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge entry_clk) begin
+    if (!rst_n) begin
+      die_parked <= '0;
+    end else begin
+      die_parked <= die_parked_next;
     end
   end
 
