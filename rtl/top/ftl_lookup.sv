@@ -746,6 +746,25 @@ module ftl_lookup
     .outstanding(credits_outstanding)
   );
 
+  // A new write reaches the miss unit's blocking bits one cycle after its
+  // allocation, which keeps the update pins off the MSHR compares. A read of
+  // its beat picked in that cycle is accepted before the write issues.
+  logic                      write_taken;
+  logic [$clog2(WRITES)-1:0] write_taken_index;
+  logic [LPN_W-3:0]          write_taken_beat;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_taken <= 1'b0;
+      write_taken_index <= '0;
+      write_taken_beat <= '0;
+    end else begin
+      write_taken <= take_update;
+      write_taken_index <= write_alloc_index;
+      write_taken_beat <= upd_lpn[LPN_W-1:2];
+    end
+  end
+
   //--------------------------------------------------------------------------
   // units
 
@@ -818,9 +837,9 @@ module ftl_lookup
     .replay_issue(take_replay),
     .write_valid(write_valid),
     .write_beat(write_beat),
-    .write_alloc_valid(take_update),
-    .write_alloc_index(write_alloc_index),
-    .write_alloc_beat(upd_lpn[LPN_W-1:2]),
+    .write_alloc_valid(write_taken),
+    .write_alloc_index(write_taken_index),
+    .write_alloc_beat(write_taken_beat),
     .write_answer_valid(write_answer_valid),
     .write_answer_index(write_answer_index),
     .axi_arvalid(axi_arvalid),

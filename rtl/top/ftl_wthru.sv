@@ -65,6 +65,7 @@ module ftl_wthru
   logic [WRITES-1:0][PA_W-1:0]    pa;
   logic [WRITES-1:0][LOW_W:0]     low_sum;
   logic [WRITES-1:0][WRITES-1:0]  depend;
+  logic [WRITES-1:0]              fresh;
 
   // issue order
   logic [WRITES-1:0][IW-1:0]      order;
@@ -114,9 +115,11 @@ module ftl_wthru
 
   // issue of the oldest write
   assign head_index = order[order_head];
-  // a write waits for a read of its beat that is already offered, so that
-  // the read is never accepted while the write is unanswered
-  assign head_ready = (order_count != '0) & ~|(depend[head_index]
+  // A write waits for a read of its beat that is already offered, so that
+  // the read is never accepted while the write is unanswered. It also skips
+  // the cycle after its allocation, in which the miss unit may still pick a
+  // read of its beat before the new entry blocks it.
+  assign head_ready = (order_count != '0) & ~fresh[head_index] & ~|(depend[head_index]
                     & ~(response_valid ? (WRITES'(1) << answer_index) : '0))
                     & ~(read_waiting[0] & (lpn[head_index][LPN_W-1:2] == read_beat[0]))
                     & ~(read_waiting[1] & (lpn[head_index][LPN_W-1:2] == read_beat[1]));
@@ -132,6 +135,7 @@ module ftl_wthru
       pa <= '0;
       low_sum <= '0;
       depend <= '0;
+      fresh <= '0;
       order <= '0;
       order_head <= '0;
       order_tail <= '0;
@@ -146,7 +150,9 @@ module ftl_wthru
       end
 
       // allocation
+      fresh <= '0;
       if (alloc_valid) begin
+        fresh[free_index] <= 1'b1;
         valid[free_index] <= 1'b1;
         lpn[free_index] <= alloc_lpn;
         pa[free_index] <= alloc_pa;
