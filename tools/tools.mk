@@ -1,0 +1,163 @@
+# Tool commands and the flow's make targets (see README.rst beside this file)
+
+TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(TOOLS_DIR)/..)
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+SIMULATE ?= $(POPPY) sim
+EQUIVALENCE ?= $(EQCHECK) --config
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_THREADS ?= 8
+ORFS_EXTRA ?=
+BUILD_DIR ?= $(PROJECT_ROOT)/build
+SIGNOFF_SDC_DIR ?= /opt/signoff
+
+FLOW_LEVELS := ftl_channel ftl_quad
+PARTITION := ftl_channel
+$(foreach level,$(FLOW_LEVELS),$(eval SYNTH_NETLIST_$(level) = $(BUILD_DIR)/$(level)/synth/$(level).v))
+$(foreach level,$(FLOW_LEVELS),$(eval PLACED_DEF_$(level) = $(BUILD_DIR)/$(level)/placed.def))
+
+# kit files
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS := $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SRAM_MASTERS := fakeram7_256x34 fakeram_256x64
+SRAM_LEFS := $(foreach ram,$(SRAM_MASTERS),$(ASAP7_DIR)/lef/$(ram).lef)
+SRAM_LIBS := $(foreach ram,$(SRAM_MASTERS),$(ASAP7_DIR)/lib/NLDM/$(ram).lib)
+CELL_LIBS := $(wildcard $(foreach vt,L R SL,$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_SS_nldm_2*.lib*))
+
+# partition views for the top
+ABSTRACT_DIR := $(BUILD_DIR)/$(PARTITION)/abstract
+PARTITION_LEF := $(ABSTRACT_DIR)/$(PARTITION).lef
+PARTITION_SLOW_LIB := $(ABSTRACT_DIR)/$(PARTITION)_slow.lib
+PARTITION_FAST_LIB := $(ABSTRACT_DIR)/$(PARTITION)_fast.lib
+
+# per level
+SYNTH_MACRO_LIBS_ftl_channel ?=
+SYNTH_MACRO_LIBS_ftl_quad = $(SRAM_LIBS) $(PARTITION_SLOW_LIB)
+SYNTH_BLACKBOXES_ftl_channel :=
+SYNTH_BLACKBOXES_ftl_quad := $(PARTITION)
+FLOW_LEFS_ftl_channel ?=
+FLOW_LEFS_ftl_quad = $(SRAM_LEFS) $(PARTITION_LEF)
+FLOW_SLOW_LIBS_ftl_channel :=
+FLOW_SLOW_LIBS_ftl_quad = $(SRAM_LIBS) $(PARTITION_SLOW_LIB)
+FLOW_FAST_LIBS_ftl_channel :=
+FLOW_FAST_LIBS_ftl_quad = $(SRAM_LIBS) $(PARTITION_FAST_LIB)
+FLOORPLAN_ARGS_ftl_channel :=
+FLOORPLAN_ARGS_ftl_quad = --partition-plan $(BUILD_DIR)/$(PARTITION)/floorplan/floorplan.json
+PLACE_EXTRA_INPUTS_ftl_channel :=
+PLACE_EXTRA_INPUTS_ftl_quad = $(BUILD_DIR)/$(PARTITION)/floorplan/floorplan.json
+
+design_sdc = $(PROJECT_ROOT)/constraints/$(1)_func.sdc
+DESIGNS_DIR ?= $(PROJECT_ROOT)/designs
+design_json = $(DESIGNS_DIR)/$(1).json
+design_files = $(shell $(PYTHON) -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(d["files"]))' $(call design_json,$(1)) 2>/dev/null)
+design_includes = $(shell $(PYTHON) -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(d.get("inc", [])))' $(call design_json,$(1)) 2>/dev/null)
+include_files = $(foreach dir,$(call design_includes,$(1)),$(wildcard $(PROJECT_ROOT)/$(dir)/*))
+
+# Content stamps: a stage runs when the hash of its inputs and command differs
+# from the one stored beside its results, whatever the files' dates say.
+# $(1) stamp file, $(2) input files, $(3) command text, $(4) target name
+content_hash = { cat $(sort $(2)) /dev/null | sha256sum; echo '$(subst ','\'',$(3))' | sha256sum; } | sha256sum | cut -c1-64
+define run_if_changed
+	@mkdir -p $(dir $(1))
+	@hash=$$($(call content_hash,$(1),$(2),$(3))); \
+	if [ -f $(1) ] && [ "$$(cat $(1))" = "$$hash" ]; then \
+	  echo "$(4): inputs unchanged, up to date"; \
+	else \
+	  rm -f $(1); \
+	  $(3) && echo "$$hash" > $(1); \
+	fi
+endef
+
+# synthesis
+SYNTH_SCRIPT := $(TOOLS_DIR)/synth.tcl
+
+synth_dir = $(BUILD_DIR)/$(1)/synth
+synth_inputs = $(addprefix $(PROJECT_ROOT)/,$(call design_files,$(1))) $(call include_files,$(1)) \
+  $(call design_json,$(1)) $(call design_sdc,$(1)) $(SIGNOFF_SDC_DIR)/sdc.tcl $(SYNTH_SCRIPT) \
+  $(CELL_LIBS) $(SYNTH_MACRO_LIBS_$(1))
+synth_command = cd $(PROJECT_ROOT) && SYNTH_THREADS=$(FLOW_THREADS) SYNTH_BLACKBOXES='$(SYNTH_BLACKBOXES_$(1))' \
+  $(GATESYN) $(SYNTH_SCRIPT) $(1) $(call design_json,$(1)) $(call synth_dir,$(1)) $(SYNTH_MACRO_LIBS_$(1)) > $(call synth_dir,$(1))/synth.log 2>&1 \
+  || { tail -30 $(call synth_dir,$(1))/synth.log; exit 1; }
+
+.PHONY: $(addprefix synth-,$(FLOW_LEVELS))
+$(addprefix synth-,$(FLOW_LEVELS)): synth-%:
+	@test -f $(call design_json,$*) || { echo "synth-$*: designs/$*.json is missing"; exit 1; }
+	@test -f $(call design_sdc,$*) || { echo "synth-$*: constraints/$*_func.sdc is missing"; exit 1; }
+	@mkdir -p $(call synth_dir,$*)
+	$(call run_if_changed,$(call synth_dir,$*)/.stamp,$(call synth_inputs,$*),$(call synth_command,$*),$@)
+	@grep -h "FLOW-040" $(call synth_dir,$*)/synth.log || true
+
+synth-ftl_quad: abstract-$(PARTITION)
+
+# placement through the layout flow
+ORFS_VARIANT := base
+orfs_work = $(BUILD_DIR)/$(1)/orfs
+orfs_results = $(call orfs_work,$(1))/results/asap7/$(1)/$(ORFS_VARIANT)
+orfs_config = $(PROJECT_ROOT)/flow/$(1)/config.mk
+floorplan_dir = $(BUILD_DIR)/$(1)/floorplan
+
+# ORFS redoes every stage unless make is told that its synthesis outputs are current.
+orfs_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(call orfs_config,$(1)) \
+  WORK_HOME=$(call orfs_work,$(1)) FLOW_VARIANT=$(ORFS_VARIANT) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
+  SYNTH_NETLIST_FILES=$(call synth_dir,$(1))/$(1).v $(ORFS_EXTRA) \
+  -o $(call orfs_results,$(1))/1_2_yosys.v -o $(call orfs_results,$(1))/1_2_yosys.sdc
+
+place_inputs = $(call synth_dir,$(1))/.stamp $(call synth_dir,$(1))/$(1).v $(call design_sdc,$(1)) \
+  $(SIGNOFF_SDC_DIR)/sdc.tcl $(PROJECT_ROOT)/flow/floorplan.py $(PROJECT_ROOT)/flow/sync_instances.py \
+  $(wildcard $(PROJECT_ROOT)/flow/*.tcl $(PROJECT_ROOT)/flow/$(1)/*) $(TOOLS_DIR)/tools.mk $(TOOLS_DIR)/write_def.tcl \
+  $(FLOW_LEFS_$(1)) $(FLOW_SLOW_LIBS_$(1)) $(FLOW_FAST_LIBS_$(1)) $(PLACE_EXTRA_INPUTS_$(1))
+place_command = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) place-run-$(1)
+
+.PHONY: $(addprefix place-,$(FLOW_LEVELS)) $(addprefix place-run-,$(FLOW_LEVELS))
+$(addprefix place-,$(FLOW_LEVELS)): place-%: synth-%
+	$(call run_if_changed,$(BUILD_DIR)/$*/place/.stamp,$(call place_inputs,$*),$(call place_command,$*),$@)
+
+$(addprefix place-run-,$(FLOW_LEVELS)): place-run-%:
+	@mkdir -p $(BUILD_DIR)/$*/place $(call orfs_results,$*)
+	$(PYTHON) $(PROJECT_ROOT)/flow/floorplan.py $* --netlist $(call synth_dir,$*)/$*.v \
+	  --out $(call floorplan_dir,$*) $(addprefix --lef ,$(CELL_LEFS) $(FLOW_LEFS_$*)) $(FLOORPLAN_ARGS_$*)
+	cd $(PROJECT_ROOT) && $(PYTHON) flow/sync_instances.py $(call design_json,$*) $(call floorplan_dir,$*)/sync_instances.txt
+	rm -f $(call orfs_results,$*)/[123]_* $(BUILD_DIR)/$*/placed.odb $(BUILD_DIR)/$*/placed.def
+	cp $(call synth_dir,$*)/$*.v $(call orfs_results,$*)/1_2_yosys.v
+	cp $(call design_sdc,$*) $(call orfs_results,$*)/1_2_yosys.sdc
+	/usr/bin/time -f "place-$*: %e s, %M kB peak" -o $(BUILD_DIR)/$*/place/time.txt \
+	  $(call orfs_make,$*) place > $(BUILD_DIR)/$*/place/orfs.log 2>&1 \
+	  || { grep -E "ERROR|Error" $(BUILD_DIR)/$*/place/orfs.log | tail -20; exit 1; }
+	cp $(call orfs_results,$*)/3_place.odb $(BUILD_DIR)/$*/placed.odb
+	cd $(BUILD_DIR)/$* && $(LAYPNR) -exit -no_init $(TOOLS_DIR)/write_def.tcl > place/write_def.log 2>&1
+	@cat $(BUILD_DIR)/$*/place/time.txt
+	@$(PYTHON) $(TOOLS_DIR)/stage_times.py $(call orfs_work,$*)/logs/asap7/$*/$(ORFS_VARIANT) | tee $(BUILD_DIR)/$*/place/stage_times.txt
+
+# partition views from the placed database, one corner a session
+.PHONY: abstract-$(PARTITION)
+abstract-$(PARTITION): place-$(PARTITION)
+	$(call run_if_changed,$(ABSTRACT_DIR)/.stamp,$(BUILD_DIR)/$(PARTITION)/place/.stamp $(call orfs_config,$(PARTITION)) $(call design_sdc,$(PARTITION)),$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) abstract-run,$@)
+
+# The flow's own SDC names the slow library in set_driving_cell, which stops
+# the fast view, so the views read the constraints as written, without drivers.
+.PHONY: abstract-run
+abstract-run:
+	@mkdir -p $(ABSTRACT_DIR)
+	cp $(call orfs_results,$(PARTITION))/3_place.odb $(call orfs_results,$(PARTITION))/3_9_abstract.odb
+	cp $(call design_sdc,$(PARTITION)) $(call orfs_results,$(PARTITION))/3_9_abstract.sdc
+	for corner in slow fast; do \
+	  FTL_ABSTRACT_VIEW=1 $(call orfs_make,$(PARTITION)) ABSTRACT_SOURCE=3_9_abstract CORNERS=$$corner \
+	    do-generate_abstract > $(ABSTRACT_DIR)/$$corner.log 2>&1 || { tail -5 $(ABSTRACT_DIR)/$$corner.log; exit 1; }; \
+	done
+	cp $(call orfs_results,$(PARTITION))/$(PARTITION).lef $(call orfs_results,$(PARTITION))/$(PARTITION)_slow.lib \
+	  $(call orfs_results,$(PARTITION))/$(PARTITION)_fast.lib $(ABSTRACT_DIR)/
+
+# floorplan check on the placed levels, and on the kept bad case
+.PHONY: check-floorplan check-floorplan-bad
+check-floorplan:
+	$(PYTHON) $(PROJECT_ROOT)/flow/check_floorplan.py --build $(BUILD_DIR) $(FLOW_LEVELS)
+
+check-floorplan-bad:
+	! $(PYTHON) $(PROJECT_ROOT)/flow/check_floorplan.py --build $(PROJECT_ROOT)/tests/cases/floorplan_bad $(PARTITION)
