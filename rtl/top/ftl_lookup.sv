@@ -328,43 +328,65 @@ module ftl_lookup
   logic [1:0][3:0]          bank_parity_good;
   logic [1:0][3:0][63:0]    bank_data;
 
-  for (genvar b = 0; b < 2; b++) begin : g_bank
-    logic [3:0]       chip_enable;
-    logic [3:0]       write_enable;
-    logic [SET_W-1:0] address;
-    logic [33:0]      tag_write_data;
-    logic [63:0]      data_write_data;
+  logic [1:0][3:0]          chip_enable;
+  logic [1:0][3:0]          write_enable;
+  logic [1:0][SET_W-1:0]    address;
+  logic [1:0][33:0]         tag_write_data;
+  logic [1:0][63:0]         data_write_data;
+  logic [1:0]               capture;
 
-    always_comb begin
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
       for (int way = 0; way < 4; way++) begin
-        write_enable[way] = ~sweep_done | (write_now[b] & (performed[b].way == 2'(way)));
-        chip_enable[way] = write_enable[way] | read_wins[b];
+        write_enable[b][way] = ~sweep_done | (write_now[b] & (performed[b].way == 2'(way)));
+        chip_enable[b][way] = write_enable[b][way] | read_wins[b];
       end
-      address = ~sweep_done ? sweep_set : (write_now[b] ? performed[b].set : stage0.lpn[9:2]);
-      tag_write_data = sweep_done ? performed[b].word : '0;
-      data_write_data = sweep_done ? performed[b].data : '0;
+      address[b] = ~sweep_done ? sweep_set : (write_now[b] ? performed[b].set : stage0.lpn[9:2]);
+      tag_write_data[b] = sweep_done ? performed[b].word : '0;
+      data_write_data[b] = sweep_done ? performed[b].data : '0;
+      capture[b] = stage1.valid & (stage1.lpn[1] == 1'(b));
     end
-
-    ftl_map_bank u_bank (
-      .clk(clk),
-      .rst_n(rst_n),
-      .test_mode(test_mode),
-      .chip_enable(chip_enable),
-      .write_enable(write_enable),
-      .address(address),
-      .tag_write_data(tag_write_data),
-      .data_write_data(data_write_data),
-      .capture(stage1.valid & (stage1.lpn[1] == 1'(b))),
-      .lookup_tag(stage1.lpn[33:10]),
-      .lookup_half(stage1.lpn[0]),
-      .hit(bank_hit[b]),
-      .tag_match(bank_tag_match[b]),
-      .valid_low(bank_valid_low[b]),
-      .valid_high(bank_valid_high[b]),
-      .parity_good(bank_parity_good[b]),
-      .data(bank_data[b])
-    );
   end
+
+  ftl_map_bank u_bank0 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .chip_enable(chip_enable[0]),
+    .write_enable(write_enable[0]),
+    .address(address[0]),
+    .tag_write_data(tag_write_data[0]),
+    .data_write_data(data_write_data[0]),
+    .capture(capture[0]),
+    .lookup_tag(stage1.lpn[33:10]),
+    .lookup_half(stage1.lpn[0]),
+    .hit(bank_hit[0]),
+    .tag_match(bank_tag_match[0]),
+    .valid_low(bank_valid_low[0]),
+    .valid_high(bank_valid_high[0]),
+    .parity_good(bank_parity_good[0]),
+    .data(bank_data[0])
+  );
+
+  ftl_map_bank u_bank1 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .chip_enable(chip_enable[1]),
+    .write_enable(write_enable[1]),
+    .address(address[1]),
+    .tag_write_data(tag_write_data[1]),
+    .data_write_data(data_write_data[1]),
+    .capture(capture[1]),
+    .lookup_tag(stage1.lpn[33:10]),
+    .lookup_half(stage1.lpn[0]),
+    .hit(bank_hit[1]),
+    .tag_match(bank_tag_match[1]),
+    .valid_low(bank_valid_low[1]),
+    .valid_high(bank_valid_high[1]),
+    .parity_good(bank_parity_good[1]),
+    .data(bank_data[1])
+  );
 
   //--------------------------------------------------------------------------
   // edges 1 to 3 and the write registers run on their own gate

@@ -37,26 +37,80 @@ module ftl_map_bank
   logic [3:0]       compare_match;
   logic [3:0]       compare_hit;
 
-  for (genvar way = 0; way < 4; way++) begin : g_way
-    ftl_sram_tag u_tag (
-      .clk(clk),
-      .chip_enable(chip_enable[way]),
-      .write_enable(write_enable[way]),
-      .address(address),
-      .write_data(tag_write_data),
-      .read_data(tag_read[way])
-    );
+  ftl_sram_tag u_tag0 (
+    .clk(clk),
+    .chip_enable(chip_enable[0]),
+    .write_enable(write_enable[0]),
+    .address(address),
+    .write_data(tag_write_data),
+    .read_data(tag_read[0])
+  );
 
-    ftl_sram_data u_data (
-      .clk(clk),
-      .chip_enable(chip_enable[way]),
-      .write_enable(write_enable[way]),
-      .address(address),
-      .write_data(data_write_data),
-      .read_data(data_read[way])
-    );
+  ftl_sram_data u_data0 (
+    .clk(clk),
+    .chip_enable(chip_enable[0]),
+    .write_enable(write_enable[0]),
+    .address(address),
+    .write_data(data_write_data),
+    .read_data(data_read[0])
+  );
 
-    // way compare
+  ftl_sram_tag u_tag1 (
+    .clk(clk),
+    .chip_enable(chip_enable[1]),
+    .write_enable(write_enable[1]),
+    .address(address),
+    .write_data(tag_write_data),
+    .read_data(tag_read[1])
+  );
+
+  ftl_sram_data u_data1 (
+    .clk(clk),
+    .chip_enable(chip_enable[1]),
+    .write_enable(write_enable[1]),
+    .address(address),
+    .write_data(data_write_data),
+    .read_data(data_read[1])
+  );
+
+  ftl_sram_tag u_tag2 (
+    .clk(clk),
+    .chip_enable(chip_enable[2]),
+    .write_enable(write_enable[2]),
+    .address(address),
+    .write_data(tag_write_data),
+    .read_data(tag_read[2])
+  );
+
+  ftl_sram_data u_data2 (
+    .clk(clk),
+    .chip_enable(chip_enable[2]),
+    .write_enable(write_enable[2]),
+    .address(address),
+    .write_data(data_write_data),
+    .read_data(data_read[2])
+  );
+
+  ftl_sram_tag u_tag3 (
+    .clk(clk),
+    .chip_enable(chip_enable[3]),
+    .write_enable(write_enable[3]),
+    .address(address),
+    .write_data(tag_write_data),
+    .read_data(tag_read[3])
+  );
+
+  ftl_sram_data u_data3 (
+    .clk(clk),
+    .chip_enable(chip_enable[3]),
+    .write_enable(write_enable[3]),
+    .address(address),
+    .write_data(data_write_data),
+    .read_data(data_read[3])
+  );
+
+  // way compares
+  for (genvar way = 0; way < 4; way++) begin : g_compare
     assign compare_equal[way] = tag_read[way][CACHE_TAG_W-1:0] == lookup_tag;
     assign compare_parity[way] = ~^tag_read[way][26:0];
     assign compare_match[way] = compare_equal[way] & compare_parity[way];

@@ -453,15 +453,15 @@ module tb_lookup;
     tag = lpn[33:10];
     flipped = 0;
     if (lpn[1] == 1'b0) begin
-      if (dut.g_bank[0].u_bank.g_way[0].u_tag.u_ram.mem[set][23:0] == tag && |dut.g_bank[0].u_bank.g_way[0].u_tag.u_ram.mem[set][25:24]) begin dut.g_bank[0].u_bank.g_way[0].u_tag.u_ram.mem[set][26] ^= 1'b1; flipped++; end
-      if (dut.g_bank[0].u_bank.g_way[1].u_tag.u_ram.mem[set][23:0] == tag && |dut.g_bank[0].u_bank.g_way[1].u_tag.u_ram.mem[set][25:24]) begin dut.g_bank[0].u_bank.g_way[1].u_tag.u_ram.mem[set][26] ^= 1'b1; flipped++; end
-      if (dut.g_bank[0].u_bank.g_way[2].u_tag.u_ram.mem[set][23:0] == tag && |dut.g_bank[0].u_bank.g_way[2].u_tag.u_ram.mem[set][25:24]) begin dut.g_bank[0].u_bank.g_way[2].u_tag.u_ram.mem[set][26] ^= 1'b1; flipped++; end
-      if (dut.g_bank[0].u_bank.g_way[3].u_tag.u_ram.mem[set][23:0] == tag && |dut.g_bank[0].u_bank.g_way[3].u_tag.u_ram.mem[set][25:24]) begin dut.g_bank[0].u_bank.g_way[3].u_tag.u_ram.mem[set][26] ^= 1'b1; flipped++; end
+      if (dut.u_bank0.u_tag0.u_ram.mem[set][23:0] == tag && |dut.u_bank0.u_tag0.u_ram.mem[set][25:24]) begin dut.u_bank0.u_tag0.u_ram.mem[set][26] ^= 1'b1; flipped++; end
+      if (dut.u_bank0.u_tag1.u_ram.mem[set][23:0] == tag && |dut.u_bank0.u_tag1.u_ram.mem[set][25:24]) begin dut.u_bank0.u_tag1.u_ram.mem[set][26] ^= 1'b1; flipped++; end
+      if (dut.u_bank0.u_tag2.u_ram.mem[set][23:0] == tag && |dut.u_bank0.u_tag2.u_ram.mem[set][25:24]) begin dut.u_bank0.u_tag2.u_ram.mem[set][26] ^= 1'b1; flipped++; end
+      if (dut.u_bank0.u_tag3.u_ram.mem[set][23:0] == tag && |dut.u_bank0.u_tag3.u_ram.mem[set][25:24]) begin dut.u_bank0.u_tag3.u_ram.mem[set][26] ^= 1'b1; flipped++; end
     end else begin
-      if (dut.g_bank[1].u_bank.g_way[0].u_tag.u_ram.mem[set][23:0] == tag && |dut.g_bank[1].u_bank.g_way[0].u_tag.u_ram.mem[set][25:24]) begin dut.g_bank[1].u_bank.g_way[0].u_tag.u_ram.mem[set][26] ^= 1'b1; flipped++; end
-      if (dut.g_bank[1].u_bank.g_way[1].u_tag.u_ram.mem[set][23:0] == tag && |dut.g_bank[1].u_bank.g_way[1].u_tag.u_ram.mem[set][25:24]) begin dut.g_bank[1].u_bank.g_way[1].u_tag.u_ram.mem[set][26] ^= 1'b1; flipped++; end
-      if (dut.g_bank[1].u_bank.g_way[2].u_tag.u_ram.mem[set][23:0] == tag && |dut.g_bank[1].u_bank.g_way[2].u_tag.u_ram.mem[set][25:24]) begin dut.g_bank[1].u_bank.g_way[2].u_tag.u_ram.mem[set][26] ^= 1'b1; flipped++; end
-      if (dut.g_bank[1].u_bank.g_way[3].u_tag.u_ram.mem[set][23:0] == tag && |dut.g_bank[1].u_bank.g_way[3].u_tag.u_ram.mem[set][25:24]) begin dut.g_bank[1].u_bank.g_way[3].u_tag.u_ram.mem[set][26] ^= 1'b1; flipped++; end
+      if (dut.u_bank1.u_tag0.u_ram.mem[set][23:0] == tag && |dut.u_bank1.u_tag0.u_ram.mem[set][25:24]) begin dut.u_bank1.u_tag0.u_ram.mem[set][26] ^= 1'b1; flipped++; end
+      if (dut.u_bank1.u_tag1.u_ram.mem[set][23:0] == tag && |dut.u_bank1.u_tag1.u_ram.mem[set][25:24]) begin dut.u_bank1.u_tag1.u_ram.mem[set][26] ^= 1'b1; flipped++; end
+      if (dut.u_bank1.u_tag2.u_ram.mem[set][23:0] == tag && |dut.u_bank1.u_tag2.u_ram.mem[set][25:24]) begin dut.u_bank1.u_tag2.u_ram.mem[set][26] ^= 1'b1; flipped++; end
+      if (dut.u_bank1.u_tag3.u_ram.mem[set][23:0] == tag && |dut.u_bank1.u_tag3.u_ram.mem[set][25:24]) begin dut.u_bank1.u_tag3.u_ram.mem[set][26] ^= 1'b1; flipped++; end
     end
     return flipped;
   endfunction
