@@ -1,0 +1,54 @@
+export DESIGN_NAME = ftl_quad
+export DESIGN_NICKNAME = ftl_quad
+export PLATFORM = asap7
+
+# inputs
+export SDC_FILE = $(dir $(DESIGN_CONFIG))../../constraints/ftl_quad_func.sdc
+
+# libraries, with the SRAMs and the partition's own views
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x34.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(WORK_HOME)/../../ftl_channel/abstract/ftl_channel.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(WORK_HOME)/../../ftl_channel/abstract/ftl_channel_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
+                        $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib \
+                        $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                        $(WORK_HOME)/../../ftl_channel/abstract/ftl_channel_fast.lib
+
+# The platform sets this list after the design's settings, so it is overridden.
+# DFFHQx4 and DFFLQx4 have no scan twin, and scan flops come only from the swap.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
+
+# floorplan, from flow/floorplan.py
+include $(WORK_HOME)/../floorplan/floorplan.mk
+export FOOTPRINT_TCL = $(WORK_HOME)/../floorplan/pins.tcl
+export MACRO_PLACEMENT_TCL = $(WORK_HOME)/../floorplan/macros.tcl
+export PLACE_SITE = asap7sc7p5t
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(dir $(DESIGN_CONFIG))pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.66
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 0
+export SKIP_REPORT_METRICS = 1
+
+# clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 0.010
+export SETUP_SLACK_MARGIN = 0.000
+
+# hooks
+export POST_FLOORPLAN_TCL = $(dir $(DESIGN_CONFIG))../scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(dir $(DESIGN_CONFIG))scan.tcl
+export PRE_FINAL_REPORT_TCL = $(dir $(DESIGN_CONFIG))layer_rc.tcl
