@@ -1,0 +1,214 @@
+Implementation flow
+===================
+
+Both levels go through the same stages, the partition ``ftl_channel`` first and
+then the top ``ftl_quad``, which places four copies of the partition from its own
+LEF and Liberty views. Synthesis writes a flat netlist, and the layout runs in
+OpenROAD-flow-scripts (ORFS) from that netlist, with our own floorplan, power grid
+and scan scripts in its hooks. The tool commands and make targets are described in
+the README of ``tools/``.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - what it does
+   * - synthesis
+     - ``tools/synth.tcl``
+     - reads the level's RTL list from ``designs/NAME.json`` and the functional
+       SDC, maps to the LVT, RVT and SLVT cells at the slow corner, keeps every
+       register under its own name and polarity and keeps the RTL's clock gates;
+       at the top the partition is a black box
+   * - floorplan
+     - ``flow/floorplan.py``
+     - sizes the core from the netlist's area, places the pins by port name
+       and the macros by master name, and writes ``floorplan.mk``, ``pins.tcl``
+       and ``macros.tcl`` for the flow
+   * - scan swap
+     - ``flow/scan_swap.tcl``
+     - after the floorplan, turns each ``DFFHQNx1..3`` into the ``SDFHx1..3`` of
+       the same threshold and ties its SE pin to ``scan_en``
+   * - power grid
+     - ``flow/NAME/pdn.tcl``
+     - rails and straps of each level, with macro grids for SRAMs and partitions
+   * - global placement
+     - flow
+     - routability-driven placement at the level's density
+   * - scan stitch
+     - ``flow/NAME/scan.tcl``, ``flow/scan_stitch.tcl``
+     - after global placement, orders the scan flops of each clock by location
+       and joins them from ``scan_in[k]`` to ``scan_out[k]``
+   * - repair and detailed placement
+     - flow
+     - buffers long and heavily loaded nets (``scan_en`` among them) and
+       legalizes
+   * - partition views
+     - flow
+     - the partition's LEF and its slow and fast Liberty from the placed
+       database, each corner in a session of its own
+   * - floorplan check
+     - ``flow/check_floorplan.py``
+     - holds the placed DEF and the flow's settings to the floorplan and scan
+       targets of the specification
+
+Floorplan
+---------
+
+The partition's core gets the area of its scan netlist over 68%. Flops are
+counted at the size of their scan twins, and 3% is added for taps, tie cells and
+repair buffers, which is what the first placements added. The aspect ratio is
+that of the planned 85 x 175 um, and the core margin is 2.16 um. Flash pins
+(``rx_*``, ``tx_*``, the clocks and resets of the flash side) are on the south
+edge, and the core-side, scan and test pins on the north edge, all on M5 inside
+the margin, so that they stay clear of the M5 supply straps.
+
+The top's core is as wide as the row of partitions with 8 um channels and a
+2.16 um gap at each end. Its height follows from 62% utilization, counted as the
+specification defines it. That is the top's cells (grown by 12%, as measured in
+the first top placement) and SRAMs over the core area less the partitions. The
+partitions sit in R0 on the core's south edge. The sixteen SRAMs stand in one
+row along the north edge, in facing pairs. Each way's tag SRAM is mirrored (MY),
+so its pins face east, and its data SRAM stays in R0, so its pins face west,
+with a 12 um channel between them for the compare. Bank 0 is west of the centre
+and bank 1 east. The north pins are assigned by prefix to stretches of the edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - share of the north edge, from the west
+     - logic below
+   * - ``axi_*``
+     - 0.04 to 0.40
+     - miss and write-through units
+   * - ``core_clk``, ``core_rst_n``
+     - 0.40 to 0.44
+     - clock and reset control
+   * - ``req_*``, ``cmd_*``
+     - 0.44 to 0.68
+     - lookup pipeline and command router
+   * - ``pd_*``
+     - 0.68 to 0.78
+     - program-data router
+   * - ``dec_*``
+     - 0.78 to 0.96
+     - codeword merge
+
+The flash pins ``fl<n>_*`` lie on the south edge within the span of
+``u_chan<n>``, and APB, scan and test pins on the west edge. A port that no
+prefix names stops the floorplan.
+
+Macros get a 2 um halo, which the tap insertion also keeps free of rows. The
+SRAMs are found by master name, and bank and way come from their instance paths.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layers
+     - straps
+   * - partition
+     - M1 and M2 rails, M5
+     - 0.12 um pairs on a 2.16 um pitch; the M5 straps are the supply pins
+   * - top
+     - M1 and M2 rails, M5, M6, M7
+     - 0.12 um on M5 (4.32 um pitch), 0.288 um on M6 (5.4 um), 0.544 um on M7
+       (10.8 um)
+   * - top
+     - M8, M9
+     - 1.6 um over the whole die, each net every 40 um on the bump pitch
+   * - top, over partitions
+     - M6, M7
+     - down to the partitions' M5 straps
+   * - top, over SRAMs
+     - M5
+     - across the SRAMs' M4 supply bars, joined to M6
+
+The vias between M6 and M7 and between M8 and M9 get an explicit cut pitch,
+because the default arrays break the kit's cut spacing. M8 and M9 get the
+resistance of the extraction rules before the final report, since the platform
+leaves it at zero.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chain
+     - clock
+   * - ``ftl_channel``
+     - 0, 1
+     - ``core_clk``
+   * - ``ftl_channel``
+     - 2
+     - ``txclk``
+   * - ``ftl_channel``
+     - 3
+     - ``rclk``
+   * - ``ftl_quad``
+     - 4n + k
+     - chain k of ``u_chan<n>``
+   * - ``ftl_quad``
+     - 16, 17
+     - ``core_clk``
+   * - ``ftl_quad``
+     - 18
+     - ``pclk``
+
+The clock of a flop is found by tracing its clock pin back through clock gates
+and buffers to a port. The flops of a clock with two chains are cut into a west
+and an east strip, and each chain runs north to south in rows, turning at each
+end. Since ``SDFHx1`` has only QN, data is inverted at every stage of a chain.
+Synchronizer flops (instances of modules with ``sync`` as a word of their name)
+keep their plain flops and stay out of the chains, so no chain ends on a first
+synchronizer stage. Flops with an asynchronous reset have no scan twin and stay
+as they are too. The tie cells that the RTL puts on ``scan_out`` are removed
+when the chains are joined.
+
+First runs
+----------
+
+The first full runs of both levels, on the RTL of the day and 8 threads, gave
+the figures below. Timing was not judged at this stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - synthesized cells
+     - registers
+     - placed cell area
+     - utilization
+     - die
+     - synthesis
+     - placement
+   * - ``ftl_channel``
+     - 38,822
+     - 17,110
+     - 8,919 um2
+     - 68.1%
+     - 84.2 x 168.5 um
+     - 12 s
+     - 45 s
+   * - ``ftl_quad``
+     - 59,459 with the partitions and SRAMs
+     - 14,787
+     - 11,457 um2 and 8,618 um2 of SRAM
+     - 66.1%
+     - 374.1 x 247.3 um
+     - 12 s
+     - 47 s
+
+The top's cell area grew by 12% in placement against the 3% of the partition,
+so its utilization came out at 66% with the partition's allowance. The
+allowance is now 12% at the top, which will size its next floorplan closer to
+62%.
