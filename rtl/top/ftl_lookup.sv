@@ -304,6 +304,19 @@ module ftl_lookup
   end
 
   //--------------------------------------------------------------------------
+  // local copy of the map base, so the address adds start at a flop
+
+  logic [AXI_ADDR_W-1:4]    map_base_copy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      map_base_copy <= '0;
+    end else begin
+      map_base_copy <= map_base;
+    end
+  end
+
+  //--------------------------------------------------------------------------
   // sweep after reset
 
   always_ff @(posedge clk) begin
@@ -822,7 +835,7 @@ module ftl_lookup
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
-    .map_base(map_base),
+    .map_base(map_base_copy),
     .probe_active(is_lookup),
     .probe_line(stage2.lpn[LPN_W-1:1]),
     .probe_match(probe_match),
@@ -887,7 +900,7 @@ module ftl_lookup
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
-    .map_base(map_base),
+    .map_base(map_base_copy),
     .entry_free(wthru_free),
     .alloc_valid(take_update),
     .alloc_lpn(upd_lpn),

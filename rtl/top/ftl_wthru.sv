@@ -57,7 +57,7 @@ module ftl_wthru
 );
 
   localparam int IW = $clog2(WRITES);
-  // the word address is added in two halves, the low one at allocation
+  // the word address is added in two halves, the low one after allocation
   localparam int LOW_W = 19;
 
   logic [WRITES-1:0]              valid;
@@ -66,6 +66,7 @@ module ftl_wthru
   logic [WRITES-1:0][LOW_W:0]     low_sum;
   logic [WRITES-1:0][WRITES-1:0]  depend;
   logic [WRITES-1:0]              fresh;
+  logic [IW-1:0]                  fresh_index;
 
   // issue order
   logic [WRITES-1:0][IW-1:0]      order;
@@ -136,6 +137,7 @@ module ftl_wthru
       low_sum <= '0;
       depend <= '0;
       fresh <= '0;
+      fresh_index <= '0;
       order <= '0;
       order_head <= '0;
       order_tail <= '0;
@@ -149,14 +151,19 @@ module ftl_wthru
         end
       end
 
+      // low half of the address, in the cycle after allocation
+      if (|fresh) begin
+        low_sum[fresh_index] <= (LOW_W + 1)'({map_base[LOW_W+1:4], 2'b00}) + (LOW_W + 1)'(lpn[fresh_index][LOW_W-1:0]);
+      end
+
       // allocation
       fresh <= '0;
       if (alloc_valid) begin
         fresh[free_index] <= 1'b1;
+        fresh_index <= free_index;
         valid[free_index] <= 1'b1;
         lpn[free_index] <= alloc_lpn;
         pa[free_index] <= alloc_pa;
-        low_sum[free_index] <= (LOW_W + 1)'({map_base[LOW_W+1:4], 2'b00}) + (LOW_W + 1)'(alloc_lpn[LOW_W-1:0]);
         depend[free_index] <= alloc_depend;
         order[order_tail] <= free_index;
         order_tail <= order_tail + 1'b1;
