@@ -30,14 +30,14 @@ proc place_partition {name x y} {
   fix_at $inst $x $y R0
 }
 
-# SRAMs carry their bank and way in the instance path (bank<b> and way<w>, in
-# either order); without them they are taken in name order, bank 0 first.
+# SRAMs carry their bank and way in the instance path, as in u_bank1.u_tag2 or
+# g_bank[1].g_way[2]; without them they are taken in name order, bank 0 first.
 proc place_sram {master_name bank way x y orientation} {
   set insts [macros_of $master_name]
   set chosen {}
   foreach inst $insts {
     set name [string tolower [$inst getName]]
-    if {[regexp {bank_?(\d)} $name -> b] && [regexp {way_?(\d)} $name -> w] && $b == $bank && $w == $way} {
+    if {[regexp {bank\W*(\d)} $name -> b] && [regexp {(?:way|tag|data)\W*(\d)} $name -> w] && $b == $bank && $w == $way} {
       lappend chosen $inst
     }
   }
