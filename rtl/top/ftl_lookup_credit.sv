@@ -2,7 +2,9 @@
 // given back are applied one cycle after they are decided, so the checks
 // subtract the decrements still in flight. A replay is offered only when its
 // die keeps a credit for every unreserved lookup ahead of it and a margin of
-// two, because its candidate is chosen one cycle before it issues.
+// four: the offer is registered, and the candidate built from it is
+// registered again before it issues, and in each of those two cycles one new
+// lookup and one other replay may take a credit.
 module ftl_lookup_credit
   import ftl_pkg::*;
 (
@@ -31,6 +33,7 @@ module ftl_lookup_credit
   logic [DC-1:0][1:0] pending;
   logic [DC-1:0]      returned;
   logic [DC-1:0]      full;
+  logic [DC-1:0]      replay_enough;
 
   logic count_clk;
 
@@ -54,7 +57,7 @@ module ftl_lookup_credit
     assign pending[d] = 2'((spend_valid & (spend_die == 5'(d))))
                       + 2'((reserve_valid & (reserve_die == 5'(d))));
     assign spend_ok[d] = count[d] > 6'(pending[d]);
-    assign replay_ok[d] = count[d] > (6'd2 + 6'(lookups_ahead) + 6'(pending[d]));
+    assign replay_enough[d] = count[d] > (6'd4 + 6'(lookups_ahead) + 6'(pending[d]));
     assign full[d] = count[d] == 6'(RQ_DEPTH);
 
     always_ff @(posedge count_clk) begin
@@ -73,6 +76,14 @@ module ftl_lookup_credit
         assert (count[d] >= 6'(pending[d]));
         assert (count[d] <= 6'(RQ_DEPTH));
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_ok <= '0;
+    end else begin
+      replay_ok <= replay_enough;
     end
   end
 
