@@ -15,6 +15,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DF
 
 # inputs
 export SDC_FILE = $(dir $(DESIGN_CONFIG))../../constraints/ftl_channel_func.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
 
 # floorplan, from flow/floorplan.py
 include $(WORK_HOME)/../floorplan/floorplan.mk
@@ -42,3 +43,4 @@ export SETUP_SLACK_MARGIN = 0.000
 # hooks
 export POST_FLOORPLAN_TCL = $(dir $(DESIGN_CONFIG))../scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(dir $(DESIGN_CONFIG))scan.tcl
+export POST_CTS_TCL = $(dir $(DESIGN_CONFIG))../post_cts.tcl

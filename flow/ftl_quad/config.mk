@@ -4,6 +4,7 @@ export PLATFORM = asap7
 
 # inputs
 export SDC_FILE = $(dir $(DESIGN_CONFIG))../../constraints/ftl_quad_func.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
 
 # libraries, with the SRAMs and the partition's own views
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -51,4 +52,5 @@ export SETUP_SLACK_MARGIN = 0.000
 # hooks
 export POST_FLOORPLAN_TCL = $(dir $(DESIGN_CONFIG))../scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(dir $(DESIGN_CONFIG))scan.tcl
+export POST_CTS_TCL = $(dir $(DESIGN_CONFIG))../post_cts.tcl
 export PRE_FINAL_REPORT_TCL = $(dir $(DESIGN_CONFIG))layer_rc.tcl
