@@ -46,6 +46,11 @@ Stages
      - flow
      - buffers long and heavily loaded nets (``scan_en`` among them) and
        legalizes
+   * - after the clock tree
+     - ``flow/post_cts.tcl``
+     - reads the constraints again once the tree exists, since the port budgets
+       count from the mean clock arrival, then repairs timing and legalizes;
+       the flow's own repair at this step is off
    * - partition views
      - flow
      - the partition's LEF and its slow and fast Liberty from the placed
@@ -207,6 +212,12 @@ the figures below. Timing was not judged at this stage.
      - 374.1 x 247.3 um
      - 12 s
      - 47 s
+
+On the partition, the clock tree step with the repair after it took 40 s.
+Its estimate at the slow corner went from -398 ps of worst setup slack before
+the repair to +2 ps after it, with 528 hold buffers. The ``core_clk`` tree had
+308 to 321 ps of insertion. These are placement estimates, not sign-off
+figures.
 
 The top's cell area grew by 12% in placement against the 3% of the partition,
 so its utilization came out at 66% with the partition's allowance. The
