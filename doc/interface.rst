@@ -22,7 +22,7 @@ Parameters
      - value
      - meaning
    * - ``RQ_DEPTH``
-     - 24 (8 to 28 accepted)
+     - 28 (8 to 28 accepted)
      - read-queue entries per die
    * - ``SLOTS``
      - 4

@@ -461,7 +461,7 @@ drop is shared as 1% inside a partition and 2% at the top, with 2 mW for each SR
 Throughput
 ----------
 
-The die queues hold 768 reads (32 dies at 24 entries) and four channels drain about
+The die queues hold 896 reads (32 dies at 28 entries) and four channels drain about
 1.4 reads per 1000 core cycles at 512 words a codeword, so one lookup per cycle can
 only be shown in a burst. The workload starts with empty queues and all four
 channels streaming codewords of reads issued before the window, then sends hits

@@ -217,7 +217,7 @@ dies never programmed.
    * - ``conflict.hex``
      - loads one at a time into one set: four lines read twice cost 4 reads, then five lines read twice cost 10 more
    * - ``spread.hex``
-     - 768 map updates, then 768 loads that hit, 24 for each die (the throughput workload); no AXI read
+     - 896 map updates, then 896 loads that hit, 28 for each die (the throughput workload); no AXI read
    * - ``ordering.hex``
      - loads against map updates of their LPN, an update during a fill, two updates of one LPN, and a half miss
    * - ``program.hex``

@@ -8,6 +8,8 @@ import sys
 MASK64 = (1 << 64) - 1
 ERASED_WORD = MASK64
 UPDATE_WINDOW = 8
+RQ_DEPTH = 28
+DIES_TOTAL = 32
 WAYS = 4
 SETS = 256
 BANKS = 2
@@ -288,18 +290,18 @@ def build_cases():
     cases["conflict"] = writer.text("loads one at a time into one set: 4 reads for 4 lines read twice, "
                                     "then 10 for 5 lines read twice")
 
-    # 768 hits spread over the 32 dies, after map updates that allocate their lines
+    # hits spread over the 32 dies up to their queue capacity, after map updates that allocate their lines
     spread_base = 0x80000
     writer = CaseWriter("spread", table)
-    for index in range(768):
+    for index in range(DIES_TOTAL * RQ_DEPTH):
         writer.update(spread_base + index, spread_pa(index, 0x30000))
     writer.barrier()
-    for index in range(768):
+    for index in range(DIES_TOTAL * RQ_DEPTH):
         writer.load(spread_base + index)
     writer.barrier()
     assert writer.cache.reads == 0
     writer.expect_reads(0)
-    cases["spread"] = writer.text("768 map updates, then 768 loads that hit, 24 for each die")
+    cases["spread"] = writer.text(f"{DIES_TOTAL * RQ_DEPTH} map updates, then {DIES_TOTAL * RQ_DEPTH} loads that hit, {RQ_DEPTH} for each die")
 
     # loads against map updates of the same LPN
     order_lpns = [0x9000 + index for index in range(8)]

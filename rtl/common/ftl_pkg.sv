@@ -1,7 +1,7 @@
 package ftl_pkg;
 
   // sizes
-  localparam int RQ_DEPTH = 24;
+  localparam int RQ_DEPTH = 28;
   localparam int SLOTS = 4;
   localparam int DIES = 8;
   localparam int CHANNELS = 4;
