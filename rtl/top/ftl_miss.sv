@@ -332,10 +332,20 @@ module ftl_miss
   assign fill_candidate_line = line[fill_candidate_index];
 
   // waiter replay candidate
-  ftl_lookup_first #(.N(MSHRS)) u_replay (
+  // die of each MSHR's first ready waiter, carried through the pick
+  logic [MSHRS-1:0][WW+4:0]               replay_payload;
+  logic [WW+4:0]                          replay_chosen;
+
+  for (genvar m = 0; m < MSHRS; m++) begin : g_payload
+    assign replay_payload[m] = {mshr_ready_waiter[m], waiter_die[m][mshr_ready_waiter[m]]};
+  end
+
+  ftl_lookup_pick #(.N(MSHRS), .P(WW + 5)) u_replay (
     .request(mshr_ready & phase_done),
+    .payload(replay_payload),
     .found(replay_found),
-    .index(replay_select)
+    .index(replay_select),
+    .chosen(replay_chosen)
   );
 
   always_ff @(posedge entry_clk) begin
@@ -347,8 +357,8 @@ module ftl_miss
     end else begin
       replay_candidate_valid <= replay_found & ~replay_issue;
       replay_candidate_mshr <= replay_select;
-      replay_candidate_waiter <= mshr_ready_waiter[replay_select];
-      replay_candidate_die <= waiter_die[replay_select][mshr_ready_waiter[replay_select]];
+      replay_candidate_waiter <= replay_chosen[WW+4:5];
+      replay_candidate_die <= replay_chosen[4:0];
     end
   end
 
