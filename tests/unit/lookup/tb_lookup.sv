@@ -90,7 +90,8 @@ module tb_lookup;
   endfunction
 
   // the translations a load may legally get: values of its LPN from its
-  // acceptance on (updates may be seen by loads that wait, see the report)
+  // acceptance on, since a load that parks or waits on a fill replays and sees
+  // the updates accepted meanwhile
   logic [31:0] cache_truth [logic [LPN_W-1:0]];
   logic [31:0] history [logic [LPN_W-1:0]][$];
   int accept_history [logic [TAG_W-1:0]];
