@@ -244,7 +244,9 @@ module ftl_lookup
                      & replay_candidate_valid;
   assign take_park = sweep_done & slot_free & ~fill_candidate_valid & ~update_offered
                    & ~replay_candidate_valid & park_candidate_valid;
-  assign req_ready = sweep_done & ports_enable & slot_free & ~fill_candidate_valid & ~update_offered
+  // A new request waits behind any update offered, also one that waits for a
+  // write entry, so that loads accepted after an update see it.
+  assign req_ready = sweep_done & ports_enable & slot_free & ~fill_candidate_valid & ~upd_valid
                    & ~replay_candidate_valid & ~park_candidate_valid & reservation_free;
   assign take_request = req_valid & req_ready;
 

@@ -382,6 +382,7 @@ module tb_lookup;
   logic [LPN_W-1:0] upd_queue_lpn[$];
   logic [31:0] upd_queue_pa[$];
   logic [TAG_W-1:0] next_tag = 16'h0001;
+  bit upd_presented = 1'b0;
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -392,11 +393,17 @@ module tb_lookup;
         accept_history[req_tag] = history.exists(req_addr[45:12]) ? history[req_addr[45:12]].size() : 0;
         void'(req_queue_lpn.pop_front());
       end
-      if (upd_valid && upd_ready) begin
+      // An update counts from the first edge that sees it offered, as the
+      // command router's acceptance; loads accepted later must see it.
+      if (upd_valid && !upd_presented) begin
         cache_truth[upd_lpn] = upd_pa;
         history[upd_lpn].push_back(upd_pa);
+        upd_presented = 1'b1;
+      end
+      if (upd_valid && upd_ready) begin
         void'(upd_queue_lpn.pop_front());
         void'(upd_queue_pa.pop_front());
+        upd_presented = 1'b0;
       end
       // updates are accepted after loads of the same edge
       if (req_valid && req_ready) begin
@@ -609,6 +616,18 @@ module tb_lookup;
       errors++;
     end
 
+    // an update that waits for a write entry holds back later loads of its LPN
+    hold_writes = 1;
+    for (int i = 0; i < WRITES; i++) update(34'h5000 + 34'(i * 64), 32'h1000_0000 + 32'(i));
+    repeat (40) @(posedge clk);
+    update(34'h105, 32'h2222_3333);
+    repeat (5) @(posedge clk);
+    for (int i = 0; i < 6; i++) request(34'h105);
+    repeat (60) @(posedge clk);
+    hold_writes = 0;
+    wait_idle(4000);
+    $display("test update waiting for a write entry: done");
+
     // an update during the fill of its line: the read returns first with the
     // old entry while the slave holds the write back
     hold_writes = 1;
@@ -743,6 +762,7 @@ module tb_lookup;
     req_queue_lpn.delete();
     upd_queue_lpn.delete();
     upd_queue_pa.delete();
+    upd_presented = 1'b0;
     accept_cycle.delete();
     direct_hit.delete();
     reads.delete();
