@@ -3,23 +3,24 @@
   "files": [
     "rtl/common/ftl_pkg.sv",
     "rtl/common/ftl_clock_gate.sv",
-    "rtl/common/ftl_sync.sv",
     "rtl/common/ftl_reset_sync.sv",
-    "rtl/common/ftl_sram_tag.sv",
     "rtl/common/ftl_sram_data.sv",
-    "rtl/channel/ch_async_fifo.sv",
-    "rtl/channel/ch_sequencer.sv",
-    "rtl/channel/ch_tx_launch.sv",
-    "rtl/channel/ch_rx_capture.sv",
-    "rtl/channel/ch_flash_if.sv",
-    "rtl/channel/ch_clkrst.sv",
-    "rtl/channel/ch_read_queue.sv",
-    "rtl/channel/ch_slots.sv",
-    "rtl/channel/ch_die_ctrl.sv",
+    "rtl/common/ftl_sram_tag.sv",
+    "rtl/common/ftl_sync.sv",
     "rtl/channel/ch_age_matrix.sv",
     "rtl/channel/ch_arbiter.sv",
-    "rtl/channel/ch_cw_tagger.sv",
+    "rtl/channel/ch_async_fifo.sv",
+    "rtl/channel/ch_clkrst.sv",
     "rtl/channel/ch_cpl.sv",
+    "rtl/channel/ch_cw_tagger.sv",
+    "rtl/channel/ch_die_ctrl.sv",
+    "rtl/channel/ch_flash_if.sv",
+    "rtl/channel/ch_prog_data.sv",
+    "rtl/channel/ch_read_queue.sv",
+    "rtl/channel/ch_rx_capture.sv",
+    "rtl/channel/ch_sequencer.sv",
+    "rtl/channel/ch_slots.sv",
+    "rtl/channel/ch_tx_launch.sv",
     "rtl/channel/ftl_channel.sv"
   ],
   "inc": [],
@@ -60,20 +61,23 @@
   "bench": {
     "top": "ftl_quad_tb",
     "files": [
-      "rtl/top/ftl_park.sv",
+      "rtl/top/ftl_apb.sv",
+      "rtl/top/ftl_apb_bridge.sv",
+      "rtl/top/ftl_chan_boundary.sv",
+      "rtl/top/ftl_clkrst.sv",
+      "rtl/top/ftl_cmd_router.sv",
+      "rtl/top/ftl_cpl_queue.sv",
+      "rtl/top/ftl_cw_merge.sv",
+      "rtl/top/ftl_lookup.sv",
+      "rtl/top/ftl_lookup_credit.sv",
+      "rtl/top/ftl_lookup_first.sv",
+      "rtl/top/ftl_lookup_pick.sv",
       "rtl/top/ftl_map_bank.sv",
       "rtl/top/ftl_miss.sv",
-      "rtl/top/ftl_wthru.sv",
-      "rtl/top/ftl_lookup.sv",
-      "rtl/top/ftl_cmd_router.sv",
+      "rtl/top/ftl_park.sv",
       "rtl/top/ftl_pd_router.sv",
-      "rtl/top/ftl_cw_merge.sv",
-      "rtl/top/ftl_apb_bridge.sv",
-      "rtl/top/ftl_apb.sv",
       "rtl/top/ftl_regs.sv",
-      "rtl/top/ftl_cpl_queue.sv",
-      "rtl/top/ftl_clkrst.sv",
-      "rtl/top/ftl_chan_boundary.sv",
+      "rtl/top/ftl_wthru.sv",
       "rtl/top/ftl_quad.sv",
       "tb/models/fakeram7_256x34.sv",
       "tb/models/fakeram_256x64.sv",

@@ -1,0 +1,68 @@
+include tools/tools.mk
+
+LEVELS := ftl_channel ftl_quad
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
+RTL_COMMON := rtl/common/ftl_pkg.sv $(filter-out rtl/common/ftl_pkg.sv,$(wildcard rtl/common/*.sv))
+
+.PHONY: all lint cases cases-check model bench bench-% synth place early early-% \
+  ci ci-summary signoff signoff-% clean
+
+all: place
+
+# RTL lint, whole quad
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM $(RTL_COMMON) tb/models/*.sv \
+	  rtl/channel/*.sv rtl/top/*.sv --top-module ftl_quad
+
+# bench inputs from the reference model
+cases:
+	$(PYTHON) model/ftl_ref.py --write-cases tests/cases
+
+cases-check:
+	$(PYTHON) model/ftl_ref.py --self-test
+	rm -rf $(BUILD_DIR)/cases && mkdir -p $(BUILD_DIR)/cases
+	$(PYTHON) model/ftl_ref.py --write-cases $(BUILD_DIR)/cases > /dev/null
+	diff -r -x '*.md' tests/cases $(BUILD_DIR)/cases > /dev/null || \
+	  { echo "cases-check: tests/cases differs from the reference model's output"; exit 1; }
+
+# map-cache models, outside CI
+model:
+	$(MAKE) -C model
+
+# bench and design checks of each level
+bench: $(addprefix bench-,$(LEVELS))
+bench-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/$*.bench
+
+# layout through placement
+synth: $(addprefix synth-,$(LEVELS))
+place: $(addprefix place-,$(LEVELS))
+
+# constraints and taps on the placed levels
+early: $(addprefix early-,$(LEVELS))
+early-%: place-%
+	$(SIGNOFF) run signoff/$*.toml --early $(BUILD_DIR)/$*/placed.def -j $(SIGNOFF_CORES)
+
+# everything CI runs
+ci:
+	@rm -f $(BUILD_DIR)/ci-results.txt
+	@for step in cases-check bench-ftl_channel bench-ftl_quad place-ftl_channel place-ftl_quad \
+	  early-ftl_channel early-ftl_quad check-floorplan check-floorplan-bad; do \
+	  if $(MAKE) --no-print-directory $$step; then echo "pass $$step" >> $(BUILD_DIR)/ci-results.txt; \
+	  else echo "fail $$step" >> $(BUILD_DIR)/ci-results.txt; fi; \
+	done
+	@$(MAKE) --no-print-directory ci-summary
+
+ci-summary:
+	@cat $(BUILD_DIR)/ci-results.txt
+	@echo "ci: $$(grep -c '^pass' $(BUILD_DIR)/ci-results.txt) passed, $$(grep -c '^fail' $(BUILD_DIR)/ci-results.txt) failed"
+	@! grep -q '^fail' $(BUILD_DIR)/ci-results.txt
+
+# whole sign-off, partition first
+signoff: signoff-ftl_channel signoff-ftl_quad
+signoff-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES)
+
+clean:
+	rm -rf $(BUILD_DIR)/*
