@@ -182,8 +182,9 @@ when the chains are joined.
 First runs
 ----------
 
-The first full runs of both levels, on the RTL of the day and 8 threads, gave
-the figures below. Timing was not judged at this stage.
+A full run of both levels from an empty build folder, on the RTL of the day
+and 8 threads, took 2.5 minutes and gave the figures below. Synthesis time is
+CPU time. Timing was not judged at this stage.
 
 .. list-table::
    :header-rows: 1
@@ -197,21 +198,21 @@ the figures below. Timing was not judged at this stage.
      - synthesis
      - placement
    * - ``ftl_channel``
-     - 38,822
-     - 17,110
-     - 8,919 um2
-     - 68.1%
-     - 84.2 x 168.5 um
-     - 12 s
-     - 45 s
+     - 42,812
+     - 18,806
+     - 9,774 um2
+     - 68.0%
+     - 87.9 x 176.6 um
+     - 19 s
+     - 37 s
    * - ``ftl_quad``
-     - 59,459 with the partitions and SRAMs
-     - 14,787
-     - 11,457 um2 and 8,618 um2 of SRAM
-     - 66.1%
-     - 374.1 x 247.3 um
-     - 12 s
-     - 47 s
+     - 56,589 with the partitions and SRAMs
+     - 13,786
+     - 10,966 um2 and 8,618 um2 of SRAM
+     - 63.6%
+     - 388.8 x 253.3 um
+     - 24 s
+     - 51 s
 
 On the partition, the clock tree step with the repair after it took 40 s.
 Its estimate at the slow corner went from -398 ps of worst setup slack before
@@ -219,7 +220,7 @@ the repair to +2 ps after it, with 528 hold buffers. The ``core_clk`` tree had
 308 to 321 ps of insertion. These are placement estimates, not sign-off
 figures.
 
-The top's cell area grew by 12% in placement against the 3% of the partition,
-so its utilization came out at 66% with the partition's allowance. The
-allowance is now 12% at the top, which will size its next floorplan closer to
-62%.
+The top's cell area grows by about 12% in placement, against 3% in the
+partition. Repair puts some 16,000 buffers on the long nets between the SRAM
+row, the north pins and the partitions. With the partition's allowance the top
+came out at 66% in an earlier run.
