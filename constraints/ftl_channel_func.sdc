@@ -16,7 +16,9 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # test controls
+# Functional mode holds scan shift off.
 set_case_analysis 0 [get_ports scan_en]
+# Functional mode keeps the clock gates and reset synchronizers in use.
 set_case_analysis 0 [get_ports test_mode]
 
 # drivers and loads
@@ -37,6 +39,21 @@ set_input_delay {*}$outside -max 364 $core_in
 set_input_delay {*}$outside -min 0 $core_in
 set_output_delay {*}$outside -max 364 $core_out
 set_output_delay {*}$outside -min 0 $core_out
+
+# scan ports
+# In functional mode a chain's ends are ordinary ports of its domain.
+proc scan_budget {clock budget chains} {
+  set outside [at_mean_arrival $clock]
+  foreach chain $chains {
+    set_input_delay {*}$outside -max $budget [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$outside -max $budget [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
+  }
+}
+scan_budget core_clk 364 {0 1}
+scan_budget txclk 500 {2}
+scan_budget rclk 500 {3}
 
 # flash receive
 # The top adds up to 10 ps of wire between its pins and ours, taken from the pin window.

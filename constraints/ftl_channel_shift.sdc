@@ -16,7 +16,9 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # test controls
+# Shift mode: every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
+# Test mode opens every clock gate and passes the raw resets.
 set_case_analysis 1 [get_ports test_mode]
 
 # drivers and loads

@@ -23,7 +23,9 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
 
 # test controls
+# Functional mode holds scan shift off.
 set_case_analysis 0 [get_ports scan_en]
+# Functional mode keeps the clock gates and reset synchronizers in use.
 set_case_analysis 0 [get_ports test_mode]
 
 # drivers and loads
@@ -85,6 +87,25 @@ foreach n {0 1 2 3} {
   set_multicycle_path 0 -setup -to $transmit_out
   # Hold checked on the same edge as setup.
   set_multicycle_path -1 -hold -to $transmit_out
+}
+
+# scan ports
+# In functional mode a chain's ends are ordinary ports of its domain, with the
+# partition boundary's 40% of the period outside the block.
+proc scan_budget {clock budget chains} {
+  set outside [at_mean_arrival $clock]
+  foreach chain $chains {
+    set_input_delay {*}$outside -max $budget [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$outside -max $budget [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
+  }
+}
+scan_budget core_clk 364 {0 1 4 5 8 9 12 13 16 17}
+scan_budget pclk 4000 {18}
+foreach n {0 1 2 3} {
+  scan_budget fl${n}_txclk 500 [expr {4 * $n + 2}]
+  scan_budget fl${n}_rclk 500 [expr {4 * $n + 3}]
 }
 
 # asynchronous resets

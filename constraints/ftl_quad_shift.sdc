@@ -23,7 +23,9 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
 
 # test controls
+# Shift mode: every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
+# Test mode opens every clock gate and passes the raw resets.
 set_case_analysis 1 [get_ports test_mode]
 
 # drivers and loads
