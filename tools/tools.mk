@@ -161,3 +161,14 @@ check-floorplan:
 
 check-floorplan-bad:
 	! $(PYTHON) $(PROJECT_ROOT)/flow/check_floorplan.py --build $(PROJECT_ROOT)/tests/cases/floorplan_bad $(PARTITION)
+
+# placement timing at the slow corner, ideal clocks
+TIMING_LIBS_ftl_channel = $(CELL_LIBS)
+TIMING_LIBS_ftl_quad = $(CELL_LIBS) $(SRAM_LIBS) $(PARTITION_SLOW_LIB)
+.PHONY: $(addprefix timing-,$(FLOW_LEVELS))
+$(addprefix timing-,$(FLOW_LEVELS)): timing-%: place-%
+	cd $(BUILD_DIR)/$* && LEVEL=$* DATABASE=placed.odb SLOW_LIBS="$(TIMING_LIBS_$*)" \
+	  SDC=$(call design_sdc,$*) REPORT_DIR=$(BUILD_DIR)/$*/timing_placed \
+	  $(LAYPNR) -exit -no_init $(PROJECT_ROOT)/flow/placed_timing.tcl > $(BUILD_DIR)/$*/timing_placed.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/$*/timing_placed.log; exit 1; }
+	@cat $(BUILD_DIR)/$*/timing_placed/summary.txt
