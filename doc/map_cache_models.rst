@@ -11,9 +11,10 @@ builds and runs every check below and writes its results and logs to
 ``build/model``. The runs are not part of CI.
 
 Each rule that the models had to add to the plan is listed under "Rules for
-the RTL", and each counterexample is written up as a bench test. Every rule is
-a constant in its model, and the Makefile runs one variant with the rule
-switched off, so the check that catches its counterexample is seen to fail.
+the RTL", and each counterexample is written up as a bench test. Each rule that
+a counterexample supports is a constant in its model, and the Makefile runs
+one variant with that rule switched off, so the check that catches the
+counterexample is seen to fail.
 
 Message model
 -------------
