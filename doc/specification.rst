@@ -226,8 +226,33 @@ Every update is also written through to DRAM by the write-through unit, which ho
 ``WRITES`` = 8 outstanding writes and a table of their beat addresses. The command
 router sends an update only when a write entry is free.
 
-These rules were checked in the map-cache models before the RTL; see the document
-on the map-cache models for what they hold and what they found.
+Model results. The rules above were checked in two Murphi models of the map cache
+before the RTL was written (see the document on the map-cache models for their
+size, what they leave out and their traces). They confirmed recording an update in
+the MSHR when it hits, the fill's preference for the way already holding its tag,
+and reserving the park entry at edge 0. They added these rules, which the RTL
+follows:
+
+- an update hits when a way holds its tag, even with its own half invalid, and
+  writes that half valid;
+- the edge-1 read also takes a word waiting in the write slot, not only the word
+  written at edge 4;
+- an MSHR waiter does not replay while a hit to its die is parked, and parked hits
+  of one die replay oldest first;
+- a die counts as parked until the replay of its parked entry has written the
+  die queue;
+- two map-table writes of one LPN never travel together. The models gave each write
+  one AXI ID; the RTL holds a write while an older write of the same LPN is
+  unanswered, which keeps the same order with an ID for each entry.
+
+Two rules differ between the models and the RTL. In the models a waiter replays
+with its address from the merged fill word and a parked hit keeps its translated
+address, so neither reads the cache again. In the RTL both replays run the whole
+pipeline and read the cache again, so they see every update since, and a waiter
+whose line was evicted again stays a waiter and the line is fetched once more. The
+interface allows either address for such loads. The models do not cover the RTL's
+re-read, so a waiter that loses its line repeatedly under adversarial traffic is
+an open liveness question that no model or test has settled.
 
 Channel decode and credits. The channel is ``PA[31:30]``, the die ``PA[29:27]``. The
 top holds ``RQ_DEPTH`` read credits for each of the 32 dies. A lookup at edge 3
