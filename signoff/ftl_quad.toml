@@ -29,6 +29,15 @@ gds = "build/ftl_channel/final/ftl_channel.gds"
 lib = { slow = "build/ftl_channel/views/ftl_channel_slow.lib", fast = "build/ftl_channel/views/ftl_channel_fast.lib", typical = "build/ftl_channel/views/ftl_channel_typical.lib" }
 report = "build/signoff/ftl_channel/report.json"
 
+# scan ports in functional mode: the partition boundary's 40% of the core period
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.364]
+output_ns = [0.0, 0.364]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
