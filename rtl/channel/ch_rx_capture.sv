@@ -35,14 +35,12 @@ module ch_rx_capture (
   logic        flush_partial;
 
   // capture flops, no gate in front
+  // They have no reset, so no gate stands between pin and flop: a beat
+  // reaches the packer only through accept, which the reset term of settled
+  // holds low until the quiet counter has run after reset.
   always_ff @(posedge rclk) begin
-    if (!rst_n) begin
-      capture_dq <= '0;
-      capture_valid <= 1'b0;
-    end else begin
-      capture_dq <= rx_dq;
-      capture_valid <= rx_dv;
-    end
+    capture_dq <= rx_dq;
+    capture_valid <= rx_dv;
   end
 
   // quiet counter
