@@ -1,12 +1,13 @@
-// Die arbiter. Each cycle it grants at most one operation of one die into
-// the operation register in front of the operation FIFO. Polls and aborted
-// reads of dies made unknown by a reset come first, then reads (data-outs,
-// array reads and suspends) in the order of the registered age matrix, then
-// program work (program, erase, resume and its status read) round-robin over
-// the dies. Program work wins instead once PROG_EVERY - 1 read grants have
-// gone by while it waited. After a reset nothing but polls is granted until
-// every die of the channel has been polled ready. Every input of the decision is a flop, so the loop
-// from the die-state flops back to themselves holds no stamp comparator.
+// Die arbiter. Each cycle it grants at most one operation of one die. Polls
+// and aborted reads of dies made unknown by a reset come first, then reads
+// (data-outs, array reads and suspends) in the order of the registered age
+// matrix, then program work (program, erase, resume and its status read)
+// round-robin over the dies. Program work wins instead once PROG_EVERY - 1
+// read grants have gone by while it waited. After a reset nothing but polls
+// is granted until every die of the channel has been polled ready. The
+// decision goes straight back to the die states; everything else (operation
+// register, queue pop, slots, grant-order FIFO) acts on the grant register
+// one cycle later, which the decision allows for.
 module ch_arbiter
   import ftl_pkg::*;
 (
@@ -41,14 +42,17 @@ module ch_arbiter
   input  logic [XFER_W-1:0]                 cfg_xfer_words,
   input  logic [3:0]                        cfg_prog_every,
 
-  // grant
-  output logic                              grant_read,
-  output logic                              grant_suspend,
-  output logic                              grant_program,
-  output logic                              grant_erase,
-  output logic [2:0]                        grant_die,
+  // decision, to the die states
   output logic [DIES-1:0]                   grant_onehot,
   output logic                              grant_work,
+
+  // grant register, one cycle after the decision
+  output logic                              issue_read,
+  output logic                              issue_suspend,
+  output logic                              issue_program,
+  output logic                              issue_erase,
+  output logic [2:0]                        issue_die,
+  output logic [DIES-1:0]                   issue_onehot,
 
   // grant-order FIFO push
   output logic                              order_push_read,
@@ -111,9 +115,29 @@ module ch_arbiter
   logic                   grant_poll;
   logic                   grant_abort;
   logic                   grant_dataout;
+  logic                   grant_read;
+  logic                   grant_suspend;
+  logic                   grant_program;
+  logic                   grant_erase;
   logic                   grant_status;
+  logic [2:0]             grant_die;
 
-  assign op_free = !op_valid || op_ready;
+  // grant register
+  logic                   issue_poll;
+  logic                   issue_abort;
+  logic                   issue_dataout;
+  logic                   issue_status;
+  logic                   issue_resume;
+  logic                   issue_op;
+  logic                   prog_due_reset;
+  logic                   prog_due_hold;
+  logic                   prog_due_step;
+
+  // An operation is granted only when the operation register is empty and
+  // the grant register holds none, so the register is free when the grant
+  // reaches it. Operations take several bus cycles each, so the cycles this
+  // costs never limit the channel.
+  assign op_free = !op_valid && !issue_op;
   assign order_room = !order_full;
 
   // requests
@@ -141,12 +165,11 @@ module ch_arbiter
 
   // lowest die first for polls and aborts
   function automatic logic [DIES-1:0] lowest(input logic [DIES-1:0] requests);
-    logic [DIES-1:0] below;
-    below[0] = 1'b0;
-    for (int d = 1; d < DIES; d++) begin
-      below[d] = below[d-1] || requests[d-1];
+    logic [DIES-1:0] result;
+    for (int d = 0; d < DIES; d++) begin
+      result[d] = requests[d] && ((requests & ((DIES'(1) << d) - 1'b1)) == '0);
     end
-    return requests & ~below;
+    return result;
   endfunction
 
   assign urgent_win = lowest(urgent);
@@ -208,27 +231,58 @@ module ch_arbiter
   assign grant_erase = pick_work && |(work_win & request_erase);
   assign grant_status = pick_work && |(work_win & request_status);
 
+  // grant register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_poll <= 1'b0;
+      issue_abort <= 1'b0;
+      issue_dataout <= 1'b0;
+      issue_read <= 1'b0;
+      issue_suspend <= 1'b0;
+      issue_program <= 1'b0;
+      issue_erase <= 1'b0;
+      issue_status <= 1'b0;
+      issue_resume <= 1'b0;
+      issue_op <= 1'b0;
+      issue_die <= '0;
+      issue_onehot <= '0;
+    end else begin
+      issue_poll <= grant_poll;
+      issue_abort <= grant_abort;
+      issue_dataout <= grant_dataout;
+      issue_read <= grant_read;
+      issue_suspend <= grant_suspend;
+      issue_program <= grant_program;
+      issue_erase <= grant_erase;
+      issue_status <= grant_status;
+      issue_resume <= pick_work && !grant_program && !grant_erase && !grant_status;
+      issue_op <= any_grant && !grant_abort;
+      issue_die <= grant_die;
+      issue_onehot <= winner;
+    end
+  end
+
   // grant-order FIFO push
-  assign order_push_read = grant_dataout;
-  assign order_push_poll = grant_poll;
-  assign order_push_status = grant_status;
-  assign order_push_abort = grant_abort;
+  assign order_push_read = issue_dataout;
+  assign order_push_poll = issue_poll;
+  assign order_push_status = issue_status;
+  assign order_push_abort = issue_abort;
   // one-hot selects keep the encoder off these paths
   always_comb begin
-    order_tag = (grant_dataout || grant_abort) ? '0 : TAG_W'(grant_die);
+    order_tag = (issue_dataout || issue_abort) ? '0 : TAG_W'(issue_die);
     winner_head_addr = '0;
     winner_active_addr = '0;
     for (int d = 0; d < DIES; d++) begin
-      if (winner[d] && (grant_dataout || grant_abort)) begin
+      if (issue_onehot[d] && (issue_dataout || issue_abort)) begin
         order_tag = order_tag | inflight_tag[d];
       end
-      if (winner[d]) begin
+      if (issue_onehot[d]) begin
         winner_head_addr = winner_head_addr | head_addr[d];
         winner_active_addr = winner_active_addr | active_addr[d];
       end
     end
   end
-  assign order_words = grant_dataout ? cfg_xfer_words : XFER_W'(1);
+  assign order_words = issue_dataout ? cfg_xfer_words : XFER_W'(1);
 
   // program-work interval; a suspended die counts as waiting work
   // The count looks past the operation register and the holds, or a busy
@@ -245,6 +299,13 @@ module ch_arbiter
     end
   end
 
+  // The due flag of each outcome comes from the count alone, so the class
+  // pick only selects among them.
+  assign prog_due_reset = 5'd1 >= 5'(cfg_prog_every);
+  assign prog_due_hold = (5'(reads_waited) + 5'd1) >= 5'(cfg_prog_every);
+  assign prog_due_step = (reads_waited == 4'hF) ? prog_due_hold
+                                                 : ((5'(reads_waited) + 5'd2) >= 5'(cfg_prog_every));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reads_waited <= '0;
@@ -252,16 +313,23 @@ module ch_arbiter
       round_robin_mask <= '1;
     end else begin
       reads_waited <= reads_waited_next;
-      prog_due <= (5'(reads_waited_next) + 5'd1) >= 5'(cfg_prog_every);
+      if (pick_work || !work_waiting) begin
+        prog_due <= prog_due_reset;
+      end else if (pick_urgent || pick_read) begin
+        prog_due <= prog_due_step;
+      end else begin
+        prog_due <= prog_due_hold;
+      end
+      // the dies after the winner
       if (pick_work) begin
         for (int d = 0; d < DIES; d++) begin
-          round_robin_mask[d] <= d > int'(grant_die);
+          round_robin_mask[d] <= (work_win & ((DIES'(1) << d) - 1'b1)) != '0;
         end
       end
     end
   end
 
-  // operation register
+  // operation register, loaded from the grant register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       op_valid <= 1'b0;
@@ -269,30 +337,30 @@ module ch_arbiter
       op_die <= '0;
       op_addr <= '0;
       op_words <= '0;
-    end else if (any_grant && !grant_abort) begin
+    end else if (issue_op) begin
       op_valid <= 1'b1;
-      op_die <= grant_die;
-      if (grant_poll || grant_status) begin
+      op_die <= issue_die;
+      if (issue_poll || issue_status) begin
         op_kind <= KIND_STATUS;
         op_addr <= '0;
         op_words <= XFER_W'(1);
-      end else if (grant_read) begin
+      end else if (issue_read) begin
         op_kind <= KIND_READ;
         op_addr <= winner_head_addr;
         op_words <= '0;
-      end else if (grant_dataout) begin
+      end else if (issue_dataout) begin
         op_kind <= KIND_DATAOUT;
         op_addr <= '0;
         op_words <= cfg_xfer_words;
-      end else if (grant_program) begin
+      end else if (issue_program) begin
         op_kind <= KIND_PROGRAM;
         op_addr <= winner_active_addr;
         op_words <= cfg_xfer_words;
-      end else if (grant_erase) begin
+      end else if (issue_erase) begin
         op_kind <= KIND_ERASE;
         op_addr <= winner_active_addr;
         op_words <= '0;
-      end else if (grant_suspend) begin
+      end else if (issue_suspend) begin
         op_kind <= KIND_SUSPEND;
         op_addr <= '0;
         op_words <= '0;
@@ -307,5 +375,15 @@ module ch_arbiter
   end
 
   assign op_holds_order = op_valid && ((op_kind == KIND_STATUS) || (op_kind == KIND_DATAOUT));
+
+  // the operation register is empty whenever the grant register loads it
+  always_ff @(posedge clk) begin
+    if (rst_n && issue_op) begin
+      op_overrun : assert (!op_valid);
+    end
+    if (rst_n && issue_resume) begin
+      resume_alone : assert (issue_op && !issue_poll && !issue_read && !issue_suspend);
+    end
+  end
 
 endmodule

@@ -97,7 +97,9 @@ module ch_cw_tagger
                    : push_poll ? KIND_POLL
                    : KIND_READ;
   assign push_word_masked = rst_n ? {push_kind, push_die, push_tag, push_words} : '0;
-  assign full = count == (PTR_W + 1)'(DEPTH);
+  // The arbiter's grant register pushes one cycle after its decision, so
+  // the last place counts as taken while a push is under way.
+  assign full = (count == (PTR_W + 1)'(DEPTH)) || ((count == (PTR_W + 1)'(DEPTH - 1)) && push);
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     ftl_clock_gate u_entry_gate (
@@ -270,7 +272,7 @@ module ch_cw_tagger
 
   always_ff @(posedge clk) begin
     if (rst_n && push) begin
-      order_overflow : assert (!full);
+      order_overflow : assert (count != (PTR_W + 1)'(DEPTH));
     end
   end
 

@@ -12,10 +12,15 @@ module ch_die_ctrl
   input  logic                          clk,
   input  logic                          rst_n,
 
-  // grant of the arbiter; the die's state gives the kind within a class
+  // decision of the arbiter; the die's state gives the kind within a class
   input  logic [DIES-1:0]               grant_onehot,
   input  logic                          grant_work,
-  input  logic                          grant_erase,
+
+  // grant register of the arbiter, one cycle later
+  input  logic                          issue_read,
+  input  logic                          issue_program,
+  input  logic                          issue_erase,
+  input  logic [DIES-1:0]               issue_onehot,
   input  logic [DIES-1:0][TAG_W-1:0]   head_tag,
   input  logic [DIES-1:0][STAMP_W-1:0] head_stamp,
 
@@ -88,6 +93,8 @@ module ch_die_ctrl
   logic [DIES-1:0][TIMER_W-1:0]    saved_units;
   logic [DIES-1:0]                 suspended;
   logic [DIES-1:0]                 work_erase;
+  logic [DIES-1:0]                 units_above_one;
+  logic [DIES-1:0]                 unknown;
 
   for (genvar d = 0; d < DIES; d++) begin : g_die
     logic granted;
@@ -100,7 +107,12 @@ module ch_die_ctrl
     logic timing;
     logic load_timer;
     logic [TIMER_W-1:0] load_value;
+    logic [TIMER_W-1:0] units_next;
     logic in_work;
+    logic polled_ready;
+    die_state_t free_state;
+    die_state_t read_state;
+    die_state_t work_state;
     die_state_t next_state;
 
     assign granted = grant_onehot[d];
@@ -123,9 +135,9 @@ module ch_die_ctrl
                      || (state[d] == RESUME_BUSY) || (state[d] == STATUS_PENDING)
                      || (state[d] == STATUS_WAIT);
 
-    // next state
+    // next state without a grant
     always_comb begin
-      next_state = state[d];
+      free_state = state[d];
       load_timer = 1'b0;
       load_value = '0;
       complete_valid[d] = 1'b0;
@@ -135,24 +147,22 @@ module ch_die_ctrl
         complete_valid[d] = in_work;
         complete_status[d] = CPL_ABORTED;
         case (state[d])
-          READ_ISSUE, READ_BUSY, READ_READY, ABORT: next_state = ABORT;
-          default: next_state = UNKNOWN;
+          READ_ISSUE, READ_BUSY, READ_READY, ABORT: free_state = ABORT;
+          default: free_state = UNKNOWN;
         endcase
       end else begin
         case (state[d])
-          UNKNOWN: begin
-            if (granted) begin
-              next_state = POLL;
-            end
+          UNKNOWN, ABORT, IDLE, SUSPENDED, READ_READY, STATUS_PENDING: begin
+            free_state = state[d];
           end
           POLL: begin
             if (status_here) begin
               if (status_repeat) begin
-                next_state = UNKNOWN;
+                free_state = UNKNOWN;
               end else if (status_ready) begin
-                next_state = IDLE;
+                free_state = IDLE;
               end else begin
-                next_state = POLL_WAIT;
+                free_state = POLL_WAIT;
                 load_timer = 1'b1;
                 load_value = TIMER_W'(1);
               end
@@ -160,109 +170,141 @@ module ch_die_ctrl
           end
           POLL_WAIT: begin
             if (expired) begin
-              next_state = UNKNOWN;
-            end
-          end
-          ABORT: begin
-            if (granted) begin
-              next_state = UNKNOWN;
-            end
-          end
-          IDLE, SUSPENDED: begin
-            if (granted && !grant_work) begin
-              next_state = READ_ISSUE;
-            end else if (granted && (state[d] == IDLE)) begin
-              next_state = WORK_ISSUE;
-            end else if (granted) begin
-              next_state = RESUME_ISSUE;
+              free_state = UNKNOWN;
             end
           end
           READ_ISSUE: begin
             if (issued) begin
-              next_state = READ_BUSY;
+              free_state = READ_BUSY;
               load_timer = 1'b1;
               load_value = cfg_t_read;
             end
           end
           READ_BUSY: begin
             if (expired) begin
-              next_state = READ_READY;
-            end
-          end
-          READ_READY: begin
-            if (granted) begin
-              next_state = READ_OUT;
+              free_state = READ_READY;
             end
           end
           READ_OUT: begin
             if (done) begin
-              next_state = suspended[d] ? SUSPENDED : IDLE;
+              free_state = suspended[d] ? SUSPENDED : IDLE;
             end
           end
           WORK_ISSUE: begin
             if (issued) begin
-              next_state = WORK_BUSY;
+              free_state = WORK_BUSY;
               load_timer = 1'b1;
               load_value = work_erase[d] ? cfg_t_erase : cfg_t_prog;
             end
           end
           WORK_BUSY: begin
-            if (granted) begin
-              next_state = SUSPEND_ISSUE;
-            end else if (expired) begin
-              next_state = STATUS_PENDING;
+            if (expired) begin
+              free_state = STATUS_PENDING;
             end
           end
           SUSPEND_ISSUE: begin
             if (issued) begin
-              next_state = SUSPEND_BUSY;
+              free_state = SUSPEND_BUSY;
               load_timer = 1'b1;
               load_value = cfg_t_suspend;
             end
           end
           SUSPEND_BUSY: begin
             if (expired) begin
-              next_state = SUSPENDED;
+              free_state = SUSPENDED;
             end
           end
           RESUME_ISSUE: begin
             if (issued) begin
-              next_state = RESUME_BUSY;
+              free_state = RESUME_BUSY;
               load_timer = 1'b1;
               load_value = cfg_t_suspend;
             end
           end
           RESUME_BUSY: begin
             if (expired) begin
-              next_state = WORK_BUSY;
+              free_state = WORK_BUSY;
               load_timer = 1'b1;
               load_value = saved_units[d];
-            end
-          end
-          STATUS_PENDING: begin
-            if (granted) begin
-              next_state = STATUS_WAIT;
             end
           end
           STATUS_WAIT: begin
             if (status_here) begin
               if (status_repeat) begin
-                next_state = STATUS_PENDING;
+                free_state = STATUS_PENDING;
               end else if (status_ready) begin
-                next_state = IDLE;
+                free_state = IDLE;
                 complete_valid[d] = 1'b1;
                 complete_status[d] = status_fail ? CPL_FAIL : CPL_PASS;
               end else begin
-                next_state = WORK_BUSY;
+                free_state = WORK_BUSY;
                 load_timer = 1'b1;
                 load_value = TIMER_W'(1);
               end
             end
           end
-          default: next_state = UNKNOWN;
+          default: free_state = UNKNOWN;
         endcase
       end
     end
+
+    // State after a read-class or work-class grant, from the state alone.
+    // The arbiter grants a die only in the states listed here, and never
+    // during a transmit reset.
+    always_comb begin
+      read_state = free_state;
+      work_state = free_state;
+      case (state[d])
+        UNKNOWN: begin
+          read_state = POLL;
+        end
+        ABORT: begin
+          read_state = UNKNOWN;
+        end
+        IDLE: begin
+          read_state = READ_ISSUE;
+          work_state = WORK_ISSUE;
+        end
+        SUSPENDED: begin
+          read_state = READ_ISSUE;
+          work_state = RESUME_ISSUE;
+        end
+        READ_READY: begin
+          read_state = READ_OUT;
+        end
+        WORK_BUSY: begin
+          read_state = SUSPEND_ISSUE;
+        end
+        STATUS_PENDING: begin
+          work_state = STATUS_WAIT;
+        end
+        default: begin
+          read_state = free_state;
+          work_state = free_state;
+        end
+      endcase
+    end
+
+    // the decision comes last
+    always_comb begin
+      if (granted) begin
+        next_state = grant_work ? work_state : read_state;
+      end else begin
+        next_state = free_state;
+      end
+    end
+
+    always_comb begin
+      if (load_timer) begin
+        units_next = load_value;
+      end else if (timing && !expired && (ticks[d] == 6'd63)) begin
+        units_next = units[d] - 1'b1;
+      end else begin
+        units_next = units[d];
+      end
+    end
+
+    assign polled_ready = (state[d] == POLL) && status_here && !status_repeat && status_ready;
 
     // state, timer and suspend bookkeeping
     always_ff @(posedge clk) begin
@@ -273,17 +315,24 @@ module ch_die_ctrl
         saved_units[d] <= '0;
         suspended[d] <= 1'b0;
         work_erase[d] <= 1'b0;
+        units_above_one[d] <= 1'b0;
+        unknown[d] <= 1'b1;
       end else begin
         state[d] <= next_state;
 
+        units[d] <= units_next;
+        units_above_one[d] <= units_next > TIMER_W'(1);
         if (load_timer) begin
-          units[d] <= load_value;
           ticks[d] <= '0;
         end else if (timing && !expired) begin
           ticks[d] <= ticks[d] + 1'b1;
-          if (ticks[d] == 6'd63) begin
-            units[d] <= units[d] - 1'b1;
-          end
+        end
+
+        // every way into the polling states passes a transmit reset
+        if (tx_in_reset) begin
+          unknown[d] <= 1'b1;
+        end else if (polled_ready) begin
+          unknown[d] <= 1'b0;
         end
 
         // The suspend keeps the whole units left; the part of a unit already
@@ -300,8 +349,8 @@ module ch_die_ctrl
           suspended[d] <= 1'b0;
         end
 
-        if ((state[d] == IDLE) && granted && grant_work && !tx_in_reset) begin
-          work_erase[d] <= grant_erase;
+        if ((issue_program || issue_erase) && issue_onehot[d]) begin
+          work_erase[d] <= issue_erase;
         end
       end
     end
@@ -311,8 +360,8 @@ module ch_die_ctrl
       if (!rst_n) begin
         inflight_tag[d] <= '0;
         inflight_stamp[d] <= '0;
-      end else if (((state[d] == IDLE) || (state[d] == SUSPENDED)) && granted && !grant_work
-                   && !tx_in_reset) begin
+      end else if (issue_read && issue_onehot[d]) begin
+        // the queue pops this head at the same edge
         inflight_tag[d] <= head_tag[d];
         inflight_stamp[d] <= head_stamp[d];
       end
@@ -324,7 +373,7 @@ module ch_die_ctrl
     assign is_idle[d] = state[d] == IDLE;
     assign is_suspended[d] = state[d] == SUSPENDED;
     assign want_dataout[d] = state[d] == READ_READY;
-    assign can_suspend[d] = (state[d] == WORK_BUSY) && (units[d] > TIMER_W'(1));
+    assign can_suspend[d] = (state[d] == WORK_BUSY) && units_above_one[d];
     assign want_status[d] = state[d] == STATUS_PENDING;
     assign read_inflight[d] = (state[d] == READ_ISSUE) || (state[d] == READ_BUSY)
                               || (state[d] == READ_READY) || (state[d] == READ_OUT)
@@ -332,11 +381,17 @@ module ch_die_ctrl
   end
 
   // a die not yet polled ready since the last reset
-  always_comb begin
-    any_unknown = 1'b0;
+  assign any_unknown = |unknown;
+
+  always_ff @(posedge clk) begin
     for (int d = 0; d < DIES; d++) begin
-      any_unknown = any_unknown || (state[d] == UNKNOWN) || (state[d] == POLL)
-                    || (state[d] == POLL_WAIT) || (state[d] == ABORT);
+      if (rst_n && grant_onehot[d]) begin
+        grant_in_reset : assert (!tx_in_reset);
+      end
+      if (rst_n) begin
+        unknown_state : assert (unknown[d] == ((state[d] == UNKNOWN) || (state[d] == POLL)
+                                               || (state[d] == POLL_WAIT) || (state[d] == ABORT)));
+      end
     end
   end
 

@@ -242,11 +242,13 @@ module ch_slots
           slot_status[s] <= CPL_PASS;
           slot_reads_ahead[s] <= queued_next[D];
         end else begin
-          if (grant) begin
-            slot_state[s] <= SLOT_GRANTED;
-          end else if (complete) begin
+          // The grant arrives a cycle after the die state moved, so a
+          // transmit reset can complete the slot at the same edge.
+          if (complete) begin
             slot_state[s] <= SLOT_DONE;
             slot_status[s] <= complete_status[D];
+          end else if (grant) begin
+            slot_state[s] <= SLOT_GRANTED;
           end else if (abort) begin
             slot_state[s] <= SLOT_DONE;
             slot_status[s] <= CPL_ABORTED;
@@ -268,7 +270,7 @@ module ch_slots
         allocate_busy : assert (slot_state[s] == SLOT_FREE);
       end
       if (rst_n && complete) begin
-        complete_idle : assert (slot_state[s] == SLOT_GRANTED);
+        complete_idle : assert ((slot_state[s] == SLOT_GRANTED) || grant);
       end
     end
   end

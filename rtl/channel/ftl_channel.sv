@@ -150,14 +150,15 @@ module ftl_channel
   logic                           dies_busy;
   logic [DIES-1:0][DIES-1:0]      older;
 
-  // grants
-  logic                           grant_read;
-  logic                           grant_suspend;
-  logic                           grant_program;
-  logic                           grant_erase;
-  logic [2:0]                     grant_die;
+  // grants: the decision, and the grant register one cycle later
   logic [DIES-1:0]                grant_onehot;
   logic                           grant_work;
+  logic                           issue_read;
+  logic                           issue_suspend;
+  logic                           issue_program;
+  logic                           issue_erase;
+  logic [2:0]                     issue_die;
+  logic [DIES-1:0]                issue_onehot;
   logic                           order_push_read;
   logic                           order_push_poll;
   logic                           order_push_status;
@@ -338,8 +339,8 @@ module ftl_channel
     .write_die(rd_die_q),
     .write_addr(rd_addr_q),
     .write_tag(rd_tag_q),
-    .pop_valid(grant_read),
-    .pop_onehot(grant_onehot),
+    .pop_valid(issue_read),
+    .pop_onehot(issue_onehot),
     .head_valid(head_valid),
     .head_addr(head_addr),
     .head_tag(head_tag),
@@ -359,15 +360,15 @@ module ftl_channel
     .pe_addr(pe_addr_q),
     .pe_tag(pe_tag_q),
     .queued_next(queued_next),
-    .read_pop_valid(grant_read),
-    .read_pop_onehot(grant_onehot),
+    .read_pop_valid(issue_read),
+    .read_pop_onehot(issue_onehot),
     .begun_next(begun_next),
     .tx_in_reset(tx_in_reset),
     .cfg_suspend_max(cfg_suspend_max_q),
-    .grant_program(grant_program),
-    .grant_erase(grant_erase),
-    .grant_suspend(grant_suspend),
-    .grant_onehot(grant_onehot),
+    .grant_program(issue_program),
+    .grant_erase(issue_erase),
+    .grant_suspend(issue_suspend),
+    .grant_onehot(issue_onehot),
     .complete_valid(complete_valid),
     .complete_status(complete_status),
     .free_valid(cpl_emit),
@@ -392,7 +393,10 @@ module ftl_channel
     .rst_n(rst_n),
     .grant_onehot(grant_onehot),
     .grant_work(grant_work),
-    .grant_erase(grant_erase),
+    .issue_read(issue_read),
+    .issue_program(issue_program),
+    .issue_erase(issue_erase),
+    .issue_onehot(issue_onehot),
     .head_tag(head_tag),
     .head_stamp(head_stamp),
     .ev_valid(ev_valid),
@@ -462,13 +466,14 @@ module ftl_channel
     .order_full(order_full),
     .cfg_xfer_words(cfg_xfer_words_q),
     .cfg_prog_every(cfg_prog_every_q),
-    .grant_read(grant_read),
-    .grant_suspend(grant_suspend),
-    .grant_program(grant_program),
-    .grant_erase(grant_erase),
-    .grant_die(grant_die),
     .grant_onehot(grant_onehot),
     .grant_work(grant_work),
+    .issue_read(issue_read),
+    .issue_suspend(issue_suspend),
+    .issue_program(issue_program),
+    .issue_erase(issue_erase),
+    .issue_die(issue_die),
+    .issue_onehot(issue_onehot),
     .order_push_read(order_push_read),
     .order_push_poll(order_push_poll),
     .order_push_status(order_push_status),
@@ -493,7 +498,7 @@ module ftl_channel
     .push_poll(order_push_poll),
     .push_status(order_push_status),
     .push_abort(order_push_abort),
-    .push_die(grant_die),
+    .push_die(issue_die),
     .push_tag(order_tag),
     .push_words(order_words),
     .full(order_full),
@@ -596,10 +601,10 @@ module ftl_channel
       crd_rd_die <= '0;
       crd_pd_valid <= 1'b0;
     end else begin
-      crd_rd_valid <= grant_read;
+      crd_rd_valid <= issue_read;
       crd_pd_valid <= pd_credit;
-      if (grant_read) begin
-        crd_rd_die <= grant_die;
+      if (issue_read) begin
+        crd_rd_die <= issue_die;
       end
     end
   end

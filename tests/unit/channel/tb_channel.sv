@@ -244,8 +244,8 @@ module tb_channel;
     end else if (!u_dut.u_arbiter.work_waiting) begin
       reads_while_work = 0;
     end
-    if (u_dut.grant_suspend) suspends++;
-    if (u_dut.grant_work && (u_dut.u_die_ctrl.state[u_dut.grant_die] == u_dut.u_die_ctrl.SUSPENDED)) resumes++;
+    if (u_dut.u_arbiter.grant_suspend) suspends++;
+    if (u_dut.grant_work && (u_dut.u_die_ctrl.state[u_dut.u_arbiter.grant_die] == u_dut.u_die_ctrl.SUSPENDED)) resumes++;
     if (crd_rd_valid) begin
       crd_rd_count++;
       reads_open[crd_rd_die]--;
