@@ -108,6 +108,13 @@ module ch_arbiter
   logic                   pick_urgent;
   logic                   pick_read;
   logic                   pick_work;
+  logic                   any_urgent;
+  logic                   any_reads;
+  logic                   any_work;
+  logic                   open;
+  logic                   order_open;
+  logic                   poll_open;
+  logic                   abort_open;
   logic                   any_grant;
   logic                   work_waiting;
   logic [DIE_ADDR_W-1:0]  winner_head_addr;
@@ -140,22 +147,26 @@ module ch_arbiter
   assign op_free = !op_valid && !issue_op;
   assign order_room = !order_full;
 
+  // holds
+  // Reads and program work share one hold, so their winners are chosen
+  // among the unheld requests and the hold enters at the class pick.
+  assign order_open = order_room && !hold_receive;
+  assign open = !hold_all && !hold_polling && op_free;
+  assign poll_open = !hold_all && op_free && order_open;
+  assign abort_open = !hold_all && order_room;
+
   // requests
   always_comb begin
     for (int d = 0; d < DIES; d++) begin
-      logic open;
-      logic with_order;
-      open = !hold_all && !hold_polling && op_free;
-      with_order = open && order_room && !hold_receive;
-      request_poll[d] = want_poll[d] && !hold_all && op_free && order_room && !hold_receive;
-      request_abort[d] = want_abort[d] && !hold_all && order_room;
-      request_dataout[d] = want_dataout[d] && with_order;
-      request_read[d] = (is_idle[d] || is_suspended[d]) && head_valid[d] && open;
-      request_suspend[d] = can_suspend[d] && head_valid[d] && suspend_allowed[d] && open;
-      request_program[d] = is_idle[d] && program_ready[d] && open;
-      request_erase[d] = is_idle[d] && erase_ready[d] && open;
-      request_resume[d] = is_suspended[d] && (!head_valid[d] || prog_due) && open;
-      request_status[d] = want_status[d] && with_order;
+      request_poll[d] = want_poll[d] && poll_open;
+      request_abort[d] = want_abort[d] && abort_open;
+      request_dataout[d] = want_dataout[d] && order_open;
+      request_read[d] = (is_idle[d] || is_suspended[d]) && head_valid[d];
+      request_suspend[d] = can_suspend[d] && head_valid[d] && suspend_allowed[d];
+      request_program[d] = is_idle[d] && program_ready[d];
+      request_erase[d] = is_idle[d] && erase_ready[d];
+      request_resume[d] = is_suspended[d] && (!head_valid[d] || prog_due);
+      request_status[d] = want_status[d] && order_open;
     end
   end
 
@@ -193,9 +204,12 @@ module ch_arbiter
   assign work_win = (work_masked != '0) ? lowest(work_masked) : lowest(work);
 
   // class
-  assign pick_work = (work != '0) && (prog_due || ((urgent == '0) && (reads == '0)));
-  assign pick_urgent = !pick_work && (urgent != '0);
-  assign pick_read = !pick_work && !pick_urgent && (reads != '0);
+  assign any_urgent = urgent != '0;
+  assign any_reads = open && (reads != '0);
+  assign any_work = open && (work != '0);
+  assign pick_work = any_work && (prog_due || (!any_urgent && !any_reads));
+  assign pick_urgent = !pick_work && any_urgent;
+  assign pick_read = !pick_work && !any_urgent && any_reads;
   assign any_grant = pick_work || pick_urgent || pick_read;
 
   always_comb begin

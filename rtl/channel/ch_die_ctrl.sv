@@ -87,6 +87,32 @@ module ch_die_ctrl
   localparam logic [1:0] EV_ISSUED = 2'd0;
   localparam logic [1:0] EV_DONE = 2'd1;
 
+  // what the arbiter and the age matrix see of a state, kept in flops
+  typedef struct packed {
+    logic poll;
+    logic aborted;
+    logic idle;
+    logic suspended;
+    logic dataout;
+    logic status;
+    logic work_busy;
+    logic inflight;
+  } die_view_t;
+
+  function automatic die_view_t view_of(input die_state_t s);
+    die_view_t view;
+    view.poll = s == UNKNOWN;
+    view.aborted = s == ABORT;
+    view.idle = s == IDLE;
+    view.suspended = s == SUSPENDED;
+    view.dataout = s == READ_READY;
+    view.status = s == STATUS_PENDING;
+    view.work_busy = s == WORK_BUSY;
+    view.inflight = (s == READ_ISSUE) || (s == READ_BUSY) || (s == READ_READY)
+                    || (s == READ_OUT) || (s == ABORT);
+    return view;
+  endfunction
+
   die_state_t [DIES-1:0]           state;
   logic [DIES-1:0][TIMER_W-1:0]    units;
   logic [DIES-1:0][5:0]            ticks;
@@ -95,6 +121,16 @@ module ch_die_ctrl
   logic [DIES-1:0]                 work_erase;
   logic [DIES-1:0]                 units_above_one;
   logic [DIES-1:0]                 unknown;
+  die_view_t [DIES-1:0]            view;
+  logic                            read_above_one;
+  logic                            prog_above_one;
+  logic                            erase_above_one;
+  logic                            suspend_above_one;
+
+  assign read_above_one = cfg_t_read > TIMER_W'(1);
+  assign prog_above_one = cfg_t_prog > TIMER_W'(1);
+  assign erase_above_one = cfg_t_erase > TIMER_W'(1);
+  assign suspend_above_one = cfg_t_suspend > TIMER_W'(1);
 
   for (genvar d = 0; d < DIES; d++) begin : g_die
     logic granted;
@@ -108,6 +144,10 @@ module ch_die_ctrl
     logic load_timer;
     logic [TIMER_W-1:0] load_value;
     logic [TIMER_W-1:0] units_next;
+    logic load_above_one;
+    logic count_down;
+    logic above_one_next;
+    die_view_t view_next;
     logic in_work;
     logic polled_ready;
     die_state_t free_state;
@@ -140,6 +180,7 @@ module ch_die_ctrl
       free_state = state[d];
       load_timer = 1'b0;
       load_value = '0;
+      load_above_one = 1'b0;
       complete_valid[d] = 1'b0;
       complete_status[d] = CPL_PASS;
 
@@ -178,6 +219,7 @@ module ch_die_ctrl
               free_state = READ_BUSY;
               load_timer = 1'b1;
               load_value = cfg_t_read;
+              load_above_one = read_above_one;
             end
           end
           READ_BUSY: begin
@@ -195,6 +237,7 @@ module ch_die_ctrl
               free_state = WORK_BUSY;
               load_timer = 1'b1;
               load_value = work_erase[d] ? cfg_t_erase : cfg_t_prog;
+              load_above_one = work_erase[d] ? erase_above_one : prog_above_one;
             end
           end
           WORK_BUSY: begin
@@ -207,6 +250,7 @@ module ch_die_ctrl
               free_state = SUSPEND_BUSY;
               load_timer = 1'b1;
               load_value = cfg_t_suspend;
+              load_above_one = suspend_above_one;
             end
           end
           SUSPEND_BUSY: begin
@@ -219,6 +263,7 @@ module ch_die_ctrl
               free_state = RESUME_BUSY;
               load_timer = 1'b1;
               load_value = cfg_t_suspend;
+              load_above_one = suspend_above_one;
             end
           end
           RESUME_BUSY: begin
@@ -226,6 +271,7 @@ module ch_die_ctrl
               free_state = WORK_BUSY;
               load_timer = 1'b1;
               load_value = saved_units[d];
+              load_above_one = saved_units[d] > TIMER_W'(1);
             end
           end
           STATUS_WAIT: begin
@@ -289,18 +335,27 @@ module ch_die_ctrl
     always_comb begin
       if (granted) begin
         next_state = grant_work ? work_state : read_state;
+        view_next = grant_work ? view_of(work_state) : view_of(read_state);
       end else begin
         next_state = free_state;
+        view_next = view_of(free_state);
       end
     end
+
+    // The suspend test reads units above one from a flop; its next value
+    // comes from compares made before the timer's own mux.
+    assign count_down = timing && !expired && (ticks[d] == 6'd63);
 
     always_comb begin
       if (load_timer) begin
         units_next = load_value;
-      end else if (timing && !expired && (ticks[d] == 6'd63)) begin
+        above_one_next = load_above_one;
+      end else if (count_down) begin
         units_next = units[d] - 1'b1;
+        above_one_next = units[d] > TIMER_W'(2);
       end else begin
         units_next = units[d];
+        above_one_next = units_above_one[d];
       end
     end
 
@@ -317,11 +372,13 @@ module ch_die_ctrl
         work_erase[d] <= 1'b0;
         units_above_one[d] <= 1'b0;
         unknown[d] <= 1'b1;
+        view[d] <= view_of(UNKNOWN);
       end else begin
         state[d] <= next_state;
+        view[d] <= view_next;
 
         units[d] <= units_next;
-        units_above_one[d] <= units_next > TIMER_W'(1);
+        units_above_one[d] <= above_one_next;
         if (load_timer) begin
           ticks[d] <= '0;
         end else if (timing && !expired) begin
@@ -345,7 +402,7 @@ module ch_die_ctrl
           suspended[d] <= 1'b0;
         end else if ((state[d] == SUSPEND_BUSY) && expired) begin
           suspended[d] <= 1'b1;
-        end else if ((state[d] == SUSPENDED) && granted && grant_work) begin
+        end else if (view[d].suspended && granted && grant_work) begin
           suspended[d] <= 1'b0;
         end
 
@@ -368,16 +425,14 @@ module ch_die_ctrl
     end
 
     // arbiter view
-    assign want_poll[d] = state[d] == UNKNOWN;
-    assign want_abort[d] = state[d] == ABORT;
-    assign is_idle[d] = state[d] == IDLE;
-    assign is_suspended[d] = state[d] == SUSPENDED;
-    assign want_dataout[d] = state[d] == READ_READY;
-    assign can_suspend[d] = (state[d] == WORK_BUSY) && units_above_one[d];
-    assign want_status[d] = state[d] == STATUS_PENDING;
-    assign read_inflight[d] = (state[d] == READ_ISSUE) || (state[d] == READ_BUSY)
-                              || (state[d] == READ_READY) || (state[d] == READ_OUT)
-                              || (state[d] == ABORT);
+    assign want_poll[d] = view[d].poll;
+    assign want_abort[d] = view[d].aborted;
+    assign is_idle[d] = view[d].idle;
+    assign is_suspended[d] = view[d].suspended;
+    assign want_dataout[d] = view[d].dataout;
+    assign can_suspend[d] = view[d].work_busy && units_above_one[d];
+    assign want_status[d] = view[d].status;
+    assign read_inflight[d] = view[d].inflight;
   end
 
   // a die not yet polled ready since the last reset
@@ -389,6 +444,8 @@ module ch_die_ctrl
         grant_in_reset : assert (!tx_in_reset);
       end
       if (rst_n) begin
+        view_state : assert (view[d] == view_of(state[d]));
+        above_one_units : assert (units_above_one[d] == (units[d] > TIMER_W'(1)));
         unknown_state : assert (unknown[d] == ((state[d] == UNKNOWN) || (state[d] == POLL)
                                                || (state[d] == POLL_WAIT) || (state[d] == ABORT)));
       end
