@@ -87,7 +87,15 @@ module ch_read_queue
       end
     end
 
-    assign queued_next[d] = count[d] + 5'(die_write[d]) - 5'(die_pop[d]);
+    always_comb begin
+      if (die_write[d] && !die_pop[d]) begin
+        queued_next[d] = count[d] + 1'b1;
+      end else if (die_pop[d] && !die_write[d]) begin
+        queued_next[d] = count[d] - 1'b1;
+      end else begin
+        queued_next[d] = count[d];
+      end
+    end
 
     // entries
     for (genvar e = 0; e < RQ_DEPTH; e++) begin : g_entry
@@ -119,12 +127,10 @@ module ch_read_queue
 
     logic [WORD_W-1:0] head_stored;
 
+    // The head gate opens in reset, when the read pointer is at zero and the
+    // entries are being cleared, so the head is cleared through them too.
     always_ff @(posedge head_clk[d]) begin
-      if (!rst_n) begin
-        head_stored <= '0;
-      end else begin
-        head_stored <= entry_word[d][read_ptr[d]];
-      end
+      head_stored <= entry_word[d][read_ptr[d]];
     end
 
     assign head_word[d] = head_stored;
