@@ -85,9 +85,9 @@ module ch_slots
 
   // program order
   logic [4:0]                     order_die_slot [ORDER_DEPTH];
-  logic [4:0]                     order_head;
-  logic [4:0]                     order_tail;
+  logic [4:0]                     order_shifted [ORDER_DEPTH];
   logic [5:0]                     order_count;
+  logic [5:0]                     order_write;
   logic [4:0]                     order_first;
   logic                           order_push;
   logic                           order_pop;
@@ -135,27 +135,36 @@ module ch_slots
   end
 
   // program order FIFO
-  assign order_first = order_die_slot[order_head];
+  // The oldest program stays in entry 0, so the next program's slot comes
+  // straight from flops; a pop moves every entry down by one.
+  assign order_first = order_die_slot[0];
   assign order_push = pe_valid && !pe_erase;
   assign abort_pop = (abort_left != '0) && (order_count != '0) && !grant_program;
   assign order_pop = (grant_program || abort_pop) && (order_count != '0);
   assign granted_next = granted_count + 6'(order_pop);
+  assign order_write = order_pop ? order_count - 1'b1 : order_count;
+
+  for (genvar i = 0; i < ORDER_DEPTH; i++) begin : g_order
+    if (i < ORDER_DEPTH - 1) begin : g_shift
+      assign order_shifted[i] = order_die_slot[i + 1];
+    end else begin : g_last
+      assign order_shifted[i] = '0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      order_head <= '0;
-      order_tail <= '0;
       order_count <= '0;
       for (int i = 0; i < ORDER_DEPTH; i++) begin
         order_die_slot[i] <= '0;
       end
     end else begin
-      if (order_push) begin
-        order_die_slot[order_tail] <= alloc_index;
-        order_tail <= order_tail + 1'b1;
-      end
-      if (order_pop) begin
-        order_head <= order_head + 1'b1;
+      for (int i = 0; i < ORDER_DEPTH; i++) begin
+        if (order_push && (order_write == 6'(i))) begin
+          order_die_slot[i] <= alloc_index;
+        end else if (order_pop) begin
+          order_die_slot[i] <= order_shifted[i];
+        end
       end
       order_count <= order_count + 6'(order_push) - 6'(order_pop);
     end
