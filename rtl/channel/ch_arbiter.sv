@@ -86,7 +86,6 @@ module ch_arbiter
   logic [3:0]             reads_waited;
   logic [3:0]             reads_waited_next;
   logic [DIES-1:0]        round_robin_mask;
-  logic [DIES-1:0]        work_masked;
 
   logic [DIES-1:0]        request_poll;
   logic [DIES-1:0]        request_abort;
@@ -98,9 +97,10 @@ module ch_arbiter
   logic [DIES-1:0]        request_resume;
   logic [DIES-1:0]        request_status;
 
-  logic [DIES-1:0]        urgent;
-  logic [DIES-1:0]        reads;
-  logic [DIES-1:0]        work;
+  logic [DIES-1:0]        reads_free;
+  logic [DIES-1:0]        reads_all;
+  logic [DIES-1:0]        work_free;
+  logic [DIES-1:0]        work_all;
   logic [DIES-1:0]        urgent_win;
   logic [DIES-1:0]        read_win;
   logic [DIES-1:0]        work_win;
@@ -148,8 +148,9 @@ module ch_arbiter
   assign order_room = !order_full;
 
   // holds
-  // Reads and program work share one hold, so their winners are chosen
-  // among the unheld requests and the hold enters at the class pick.
+  // The holds enter after the per-die choice: each class picks its winner
+  // with and without the requests that need a place in the grant-order FIFO,
+  // and the holds only select among the results.
   assign order_open = order_room && !hold_receive;
   assign open = !hold_all && !hold_polling && op_free;
   assign poll_open = !hold_all && op_free && order_open;
@@ -158,21 +159,22 @@ module ch_arbiter
   // requests
   always_comb begin
     for (int d = 0; d < DIES; d++) begin
-      request_poll[d] = want_poll[d] && poll_open;
-      request_abort[d] = want_abort[d] && abort_open;
-      request_dataout[d] = want_dataout[d] && order_open;
+      request_poll[d] = want_poll[d];
+      request_abort[d] = want_abort[d];
+      request_dataout[d] = want_dataout[d];
       request_read[d] = (is_idle[d] || is_suspended[d]) && head_valid[d];
       request_suspend[d] = can_suspend[d] && head_valid[d] && suspend_allowed[d];
       request_program[d] = is_idle[d] && program_ready[d];
       request_erase[d] = is_idle[d] && erase_ready[d];
       request_resume[d] = is_suspended[d] && (!head_valid[d] || prog_due);
-      request_status[d] = want_status[d] && order_open;
+      request_status[d] = want_status[d];
     end
   end
 
-  assign urgent = request_poll | request_abort;
-  assign reads = request_dataout | request_read | request_suspend;
-  assign work = request_program | request_erase | request_resume | request_status;
+  assign reads_free = request_read | request_suspend;
+  assign reads_all = reads_free | request_dataout;
+  assign work_free = request_program | request_erase | request_resume;
+  assign work_all = work_free | request_status;
 
   // lowest die first for polls and aborts
   function automatic logic [DIES-1:0] lowest(input logic [DIES-1:0] requests);
@@ -183,30 +185,43 @@ module ch_arbiter
     return result;
   endfunction
 
-  assign urgent_win = lowest(urgent);
-
   // oldest read
-  always_comb begin
+  function automatic logic [DIES-1:0] oldest(input logic [DIES-1:0] requests,
+                                             input logic [DIES-1:0][DIES-1:0] order);
+    logic [DIES-1:0] result;
     for (int i = 0; i < DIES; i++) begin
       logic beats_all;
       beats_all = 1'b1;
       for (int j = 0; j < DIES; j++) begin
         if (j != i) begin
-          beats_all = beats_all && (!reads[j] || older[i][j]);
+          beats_all = beats_all && (!requests[j] || order[i][j]);
         end
       end
-      read_win[i] = reads[i] && beats_all;
+      result[i] = requests[i] && beats_all;
     end
-  end
+    return result;
+  endfunction
 
-  // round-robin program work; the mask holds the dies at or after the pointer
-  assign work_masked = work & round_robin_mask;
-  assign work_win = (work_masked != '0) ? lowest(work_masked) : lowest(work);
+  // round-robin program work; the mask holds the dies after the last winner
+  function automatic logic [DIES-1:0] next_in_turn(input logic [DIES-1:0] requests,
+                                                   input logic [DIES-1:0] mask);
+    logic [DIES-1:0] masked;
+    masked = requests & mask;
+    return (masked != '0) ? lowest(masked) : lowest(requests);
+  endfunction
+
+  // a poll may go wherever an abort may
+  assign urgent_win = poll_open ? lowest(request_poll | request_abort)
+                    : abort_open ? lowest(request_abort)
+                    : '0;
+  assign read_win = order_open ? oldest(reads_all, older) : oldest(reads_free, older);
+  assign work_win = order_open ? next_in_turn(work_all, round_robin_mask)
+                               : next_in_turn(work_free, round_robin_mask);
 
   // class
-  assign any_urgent = urgent != '0;
-  assign any_reads = open && (reads != '0);
-  assign any_work = open && (work != '0);
+  assign any_urgent = (poll_open && (request_poll != '0)) || (abort_open && (request_abort != '0));
+  assign any_reads = open && (order_open ? (reads_all != '0) : (reads_free != '0));
+  assign any_work = open && (order_open ? (work_all != '0) : (work_free != '0));
   assign pick_work = any_work && (prog_due || (!any_urgent && !any_reads));
   assign pick_urgent = !pick_work && any_urgent;
   assign pick_read = !pick_work && !any_urgent && any_reads;
