@@ -3,7 +3,11 @@
 // arrival counts compared modulo 2**STAMP_W, so a die whose front has waited
 // for more than half that many arrivals can be ordered as younger for a
 // while. That changes only the order across dies, which is free, and never
-// holds a die for longer than another half turn of the counter.
+// holds a die for longer than another half turn of the counter. The front
+// stamps are registered before the compare, so the matrix follows a change
+// of front two cycles later; a die's front changes only when its read is
+// granted or when its head is loaded, and its order in those cycles is free
+// as well.
 module ch_age_matrix
   import ftl_pkg::*;
 #(
@@ -20,8 +24,14 @@ module ch_age_matrix
   logic [DIES-1:0][STAMP_W-1:0] front_stamp;
   logic [DIES-1:0][DIES-1:0]    older_next;
 
-  for (genvar d = 0; d < DIES; d++) begin : g_front
-    assign front_stamp[d] = inflight_valid[d] ? inflight_stamp[d] : head_stamp[d];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      front_stamp <= '0;
+    end else begin
+      for (int d = 0; d < DIES; d++) begin
+        front_stamp[d] <= inflight_valid[d] ? inflight_stamp[d] : head_stamp[d];
+      end
+    end
   end
 
   // pairwise compare, ties to the lower die
