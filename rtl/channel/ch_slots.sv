@@ -87,7 +87,6 @@ module ch_slots
   logic [4:0]                     order_die_slot [ORDER_DEPTH];
   logic [4:0]                     order_shifted [ORDER_DEPTH];
   logic [5:0]                     order_count;
-  logic [5:0]                     order_write;
   logic [4:0]                     order_first;
   logic                           order_push;
   logic                           order_pop;
@@ -142,7 +141,6 @@ module ch_slots
   assign abort_pop = (abort_left != '0) && (order_count != '0) && !grant_program;
   assign order_pop = (grant_program || abort_pop) && (order_count != '0);
   assign granted_next = granted_count + 6'(order_pop);
-  assign order_write = order_pop ? order_count - 1'b1 : order_count;
 
   for (genvar i = 0; i < ORDER_DEPTH; i++) begin : g_order
     if (i < ORDER_DEPTH - 1) begin : g_shift
@@ -159,8 +157,9 @@ module ch_slots
         order_die_slot[i] <= '0;
       end
     end else begin
+      // the push lands behind the last entry, one lower when a pop shifts
       for (int i = 0; i < ORDER_DEPTH; i++) begin
-        if (order_push && (order_write == 6'(i))) begin
+        if (order_push && (order_pop ? (order_count == 6'(i + 1)) : (order_count == 6'(i)))) begin
           order_die_slot[i] <= alloc_index;
         end else if (order_pop) begin
           order_die_slot[i] <= order_shifted[i];
