@@ -1,6 +1,104 @@
 Verification
 ============
 
+The top-level bench ``ftl_quad_tb`` tests the quad, and its four partitions where they
+stand, from the ports alone. Each run is chosen with ``+test=NAME`` and ends with
+``BENCH PASS`` or ``BENCH FAIL`` on its last line. The models below stand for the flash
+channels and the DRAM; the bench holds the stimulus, the scoreboard and the checks of
+the ports' own rules.
+
+Bench structure
+---------------
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+``core_clk`` takes its period from ``+period_ns`` (0.909 ns when it is absent). The
+four ``txclk`` run at 1.25 ns in phase with each other, and each channel's ``rclk``
+runs at the same frequency with its own offset (0.156 ns plus a quarter period per
+channel). ``pclk`` runs at 10 ns. Every clock runs through every reset. At power-up
+all resets are asserted together, the channel resets for 40 ns and ``core_rst_n`` and
+``presetn`` for 200 ns, which are the minimum lengths of the interface document. We
+keep the number of distinct edge times small on purpose: the simulation time of the
+quad grows with it.
+
+Stimulus
+~~~~~~~~
+
+The request, command and program-data ports are fed from three queues. The bench
+samples every core-clock port at the rising edge and changes its inputs at the
+falling edge, so no input races a gated clock of the block. A valid stays up with
+its data until the transfer, except when a core reset drops it. The decoder port
+takes words always, at random (a percentage), or not at all for a set time. APB
+accesses are serialized, and a background task pops ``CPL_POP`` whenever an operation
+is outstanding.
+
+Every load, program and erase has a tag of its own in a run. Program data is
+``program_word(tag, word)`` from ``tb_flash_pkg``.
+
+Scoreboard
+~~~~~~~~~~
+
+The bench keeps a map of its own: the DRAM contents (from the case map table, or for
+other LPNs a hash that spreads them over the 32 dies, written into the memory model
+before first use) with every accepted map update applied on its accept edge. For
+each load it keeps the set of PAs that the ordering table of the interface document
+allows. That is the map's PA, the PA before any update of the LPN accepted in the 8
+core cycles before the load, and the PA of a later update while the load has not
+delivered a word, unless the test knows the load hits with a credit. It also keeps the
+page state of each candidate at the accept edge: blank (``page_word``), programmed
+(``program_word`` of the program's tag), erased (all ones), or unknown while a program
+or erase of that page or block is outstanding, and after one that failed or was
+aborted.
+
+Each decoder word is checked for a known tag, its index within its codeword, its
+data against the candidates still alive, ``dec_last`` on word ``XFER_WORDS - 1`` and
+no other, and a status that the run allows. A status 1 or 2 must come with
+``dec_last``. While ``dec_valid`` waits, the word must not change. At the end no load
+may be left without its codeword.
+
+Each completion popped over APB must carry a known tag, its kind and channel, an
+allowed status (pass, or fail for a program made to fail), and must be the oldest
+outstanding operation of its die.
+
+Port checks
+~~~~~~~~~~~
+
+The bench checks the AXI port on its own, beside the memory model: field values,
+ARID and AWID reuse, the outstanding limits, no read of a beat while a write of it is
+unanswered, RREADY and BREADY out of reset, and no valid in reset. Each AXI write must
+carry one accepted map update (its LPN from the address, its PA from the lane, the
+strobe of the lane), and by the end of a run every update must have been written.
+``req_ready``, ``cmd_ready`` and ``pd_ready`` must be 0 from the second edge after a
+core reset is asserted until software sets ``ENABLE``.
+
+A monitor on each channel decodes the bus at the falling edge of ``txclk_fwd``, as
+the flash model does, into array reads (die and row), data-outs, programs, erases,
+status reads, suspends and resumes. The runs use it to time hits, to count suspends
+against ``SUSPEND_MAX`` and to find a status read between two codewords. It also
+counts the beats captured with ``rx_dv`` and the ``rclk`` cycles of each channel.
+
+Resets in the scoreboard
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A channel's transmit reset lets every outstanding load of that channel end with one
+status-2 word and every outstanding program or erase of it complete with status 2. A
+receive reset lets the channel's outstanding loads end with one status-1 word. A core
+reset drops everything outstanding, since nothing accepted completes. A word on the
+decoder port after it is an error. A map update that had not been written to DRAM at
+the core reset leaves its LPN with two allowed PAs until a later load shows which one
+DRAM holds. The flash model is told (``cut_allowed``) that a sequence may be cut
+during a reset and for 300 ns after it.
+
+Run control
+~~~~~~~~~~~
+
+A run ends after its test and a final drain. It then checks the error counters of
+the models and ``STATUS.AXI_ERROR`` and prints a summary and ``BENCH PASS`` or
+``BENCH FAIL``. A watchdog ends a run with ``BENCH FAIL`` at 150 us of simulated time
+(``+watchdog_ns`` changes it), and a run stops early after 40 errors. The models stop
+the simulation at their first ``$error``.
+
 Flash channel model
 -------------------
 
@@ -295,3 +393,141 @@ The smoke benches of both models and the self-test run with
      - 7 faults, as expected (one transfer breaks two rules)
    * - reference self-test, and with a wrong expectation
      - 21 checks pass; the wrong one fails with exit code 1
+
+Runs
+----
+
+The bench has eleven runs. Most use 8-word pages and the shortest busy times, so that
+all of them together stay within the simulation budget of the sign-off bench check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it does and checks
+     - design review
+   * - ``workload``
+     - 512-word pages. Map updates put 64 LPNs in the cache, two a die. Two reads a
+       channel start all four channels streaming, then 888 hits go round robin over
+       the 32 dies, which fills every die queue. Prints ``lookups_per_kcycle`` (hits
+       accepted per 1000 core cycles from the first to the last hit),
+       ``rx_beats_per_kcycle`` (the least of the four channels' captured beats per
+       1000 ``rclk`` cycles in that window), ``load_start_ns`` and ``load_end_ns``.
+       Every word delivered is checked. After eight whole codewords a core reset ends
+       the rest, which checks that nothing accepted completes. The block is brought up
+       again and left idle for 2 us with every clock running (``idle_start_ns``,
+       ``idle_end_ns``), then two loads must still work
+     - R5
+   * - ``mapcache``
+     - Register reset values, PSLVERR on an unlisted address, ``CMD_ERROR`` and
+       ``apb_irq`` on two illegal opcodes. The reference model's ``conflict.hex`` and
+       ``ordering.hex``, each after a core reset. A scan of 32 fresh LPNs must cost 16
+       AXI reads. A hit accepted 0 to 3 cycles before an update of its LPN gets the old
+       PA. A miss and an update of its LPN 0 to 3 cycles later, with the memory model
+       answering the read before taking the write, then loads that must get the new
+       PA. An update of LPN 0 that misses, its write answered, a load of LPN 1 that
+       misses, an update of LPN 0 that hits before the fill, and a load of LPN 0 that
+       must get the newer PA (and two more pairs with other delays). Four lines of one
+       set placed by updates, a fifth that misses, and an update of one of the four
+       issued 0 to 5 cycles after the fill's read data, then loads of all five.
+       ``RQ_DEPTH`` + 2 hits to one die, then 30 hits to other dies that must pass
+       them, with the first die's codewords in accept order
+     - R1, R2, R5, R16
+   * - ``latency``
+     - Hits to idle dies of channel 0, first with nothing else in the pipeline, then
+       with a miss (a fill) and two map updates around each. Each hit's time from its
+       accept edge to its array read on the bus (row and die checked) must not exceed
+       the largest quiet time by more than one core cycle. Prints the times
+     - R6
+   * - ``flash``
+     - 16-word pages. The model's ``program.hex``. A program on a third die between
+       reads of two dies of channel 1, with a status read required between two
+       codewords. A read granted while another die's data-out runs, with the flash
+       model rejecting any access to a busy die. Programs on channels 2 and 3 under a
+       steady read load on channel 2, and reads arriving during a long program, which
+       must suspend it, never more than ``SUSPEND_MAX`` times. A program made to fail
+       completes with status 1. Every programmed page is read back. Loads of a page,
+       a map update of its LPN and an erase of its block: the loads ahead of the erase
+       read the old data, and the erased page then reads all ones
+     - R3, R4, R15
+   * - ``stall_idle``
+     - 128-word pages. The decoder holds ``dec_ready`` low for 2 us in the middle of
+       four codewords, then takes words 30% of the time; no word is lost, reordered or
+       changed while waiting. Then, after 200 idle cycles each, a hit, a program with its
+       data (data first on two channels), a miss and a map update for each partition
+     - R9
+   * - ``park``
+     - The memory model holds every AW for 200 cycles while twelve updates, 32 misses
+       to distinct lines, 32 hits to one die and 32 loads spread over all dies arrive.
+       ``req_ready`` must stay low for at least 20 cycles at some point (the park buffer
+       is full), and every load must finish
+     - R5
+   * - ``reset_core``
+     - A core reset while a die erases and traffic runs. An APB access during the reset
+       gets PSLVERR and 0. A request, a program and its data are offered from the last
+       cycle of the reset on and must not be taken before ``ENABLE``; then a read to the
+       die that was erasing, which the flash model checks is polled first. A second
+       core reset at a random point of traffic, then traffic that must finish
+     - R7, R10, R11
+   * - ``reset_tx``
+     - A transmit reset of channel 1 during a program's data-in, which must abort at
+       least one program, and a read of the channel offered right after it. The reset
+       swept over eight consecutive core cycles after the first program-data beat is
+       accepted, on each channel in turn; each program must pass with its own data or
+       abort, and the next program of the channel must read back exactly its own data.
+       Each channel's transmit reset alone in mid-traffic
+     - R7, R10
+   * - ``reset_rx``
+     - 32-word pages. A receive reset in the middle of a codeword, with that codeword
+       alone in flight: it must end with one status-1 word carrying ``dec_last``, and
+       the codewords after it keep their tags and data. The reset swept over eight
+       consecutive core cycles around the end of a codeword. Each channel's receive
+       reset alone in mid-traffic
+     - R7
+   * - ``reset_apb``
+     - ``presetn`` three times during traffic and an APB access in flight. The first
+       access after the release must complete with the right data, ``CORE_RESET`` must
+       be set, ``ENABLE`` and the other registers kept, and traffic must go on. A
+       completion whose pop was lost with the access is let go
+     - R11
+   * - ``reset_min``
+     - Six rounds of random traffic, each ended by a random reset choice at its
+       minimum length: one channel's transmit or receive reset, three channel resets
+       together, or every reset together, which is followed by a fresh bring-up.
+       ``+seed=N`` picks the rounds
+     - R7, R8
+
+Hit latency at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 7-cycle rule runs from the accept edge to the die-queue write inside a partition,
+which no port shows. The nearest event at the ports is the hit's array read on the
+flash bus, and that time also holds the partition's arbiter, the operation FIFO's
+crossing into ``txclk`` and the volume select, which the rule does not cover. So the
+``latency`` run does not measure the 7 cycles. It measures the accept-to-bus time of
+hits to idle dies with nothing else in the pipeline, and then holds every hit that
+meets fills and updates to at most one core cycle (the write bubble) above the worst
+quiet time. A hit delayed by a fill or an update by more than one cycle fails; a
+pipeline that takes 8 cycles for every hit alike does not.
+
+What the bench does not check
+-----------------------------
+
+- The 7-cycle hit latency itself (see above), the park and MSHR occupancy, the
+  credit counts and anything else inside the block.
+- The PA that a load missing or parking before an update of its LPN gets: either is
+  accepted. The bench does not model the cache, so only loads that it knows to hit get
+  the strict rule.
+- Whether the DRAM map table ends with the later of two updates of one LPN, beyond the
+  ``A`` records of the reference model's cases: the bench checks that every update is
+  written, not the order in which two writes of one entry land.
+- The data of a page whose program or erase failed, was aborted or was still running
+  when the page was read.
+- The arbiter's age order across dies, ``PROG_EVERY`` as a count of grants, and the
+  completion order across dies; only the order within a die is checked.
+- Gate-level behaviour from random or all-ones starts, the scan chains and the
+  ``test_mode`` and ``scan_en`` paths, which are held at 0.
+- ``apb_pslverr`` on writes to read-only registers and the ``CPL_IRQ_EN`` part of
+  ``apb_irq``.
+- Electrical timing of the flash pins: in zero-delay simulation the forwarded clock
+  and the outputs change on the same edge.

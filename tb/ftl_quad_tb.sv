@@ -1,0 +1,2885 @@
+`timescale 1ns/1ps
+
+// Top-level testbench of ftl_quad; +test=NAME picks the run
+module ftl_quad_tb;
+  import tb_flash_pkg::*;
+
+  // register map
+  localparam logic [11:0] REG_CTRL = 12'h000;
+  localparam logic [11:0] REG_STATUS = 12'h004;
+  localparam logic [11:0] REG_MAP_BASE_LO = 12'h008;
+  localparam logic [11:0] REG_MAP_BASE_HI = 12'h00C;
+  localparam logic [11:0] REG_T_READ = 12'h010;
+  localparam logic [11:0] REG_T_PROG = 12'h014;
+  localparam logic [11:0] REG_T_ERASE = 12'h018;
+  localparam logic [11:0] REG_T_SUSPEND = 12'h01C;
+  localparam logic [11:0] REG_XFER_WORDS = 12'h020;
+  localparam logic [11:0] REG_PROG_EVERY = 12'h024;
+  localparam logic [11:0] REG_SUSPEND_MAX = 12'h028;
+  localparam logic [11:0] REG_CPL_POP = 12'h030;
+  localparam logic [11:0] REG_CPL_COUNT = 12'h034;
+
+  localparam logic [39:0] MAP_BASE = 40'h12_3456_7890;
+  localparam int RQ_DEPTH = 28;
+
+  // minimum reset lengths from the interface
+  localparam real CORE_RESET_NS = 200.0;
+  localparam real PCLK_RESET_NS = 200.0;
+  localparam real CHANNEL_RESET_NS = 40.0;
+
+  localparam real TXCLK_HALF_NS = 0.625;
+  localparam real PCLK_HALF_NS = 5.0;
+
+  // completion status masks
+  localparam int ALLOW_PASS = 1;
+  localparam int ALLOW_FAIL = 2;
+  localparam int ALLOW_ABORT = 4;
+
+  // page states kept by the scoreboard
+  localparam int PAGE_BLANK = 0;
+  localparam int PAGE_ERASED = -1;
+  localparam int PAGE_UNKNOWN = -2;
+
+  // ---------------------------------------------------------------------------
+  // ports
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+
+  logic req_valid = 1'b0;
+  logic req_ready;
+  logic [45:0] req_addr = '0;
+  logic [15:0] req_tag = '0;
+
+  logic cmd_valid = 1'b0;
+  logic cmd_ready;
+  logic [95:0] cmd_data = '0;
+
+  logic pd_valid = 1'b0;
+  logic pd_ready;
+  logic [63:0] pd_data = '0;
+  logic pd_last = 1'b0;
+
+  logic dec_valid;
+  logic dec_ready = 1'b0;
+  logic [63:0] dec_data;
+  logic [15:0] dec_tag;
+  logic dec_last;
+  logic [1:0] dec_status;
+
+  logic axi_arvalid;
+  logic axi_arready;
+  logic [39:0] axi_araddr;
+  logic [3:0] axi_arid;
+  logic [7:0] axi_arlen;
+  logic [2:0] axi_arsize;
+  logic [1:0] axi_arburst;
+  logic axi_rvalid;
+  logic axi_rready;
+  logic [127:0] axi_rdata;
+  logic [3:0] axi_rid;
+  logic [1:0] axi_rresp;
+  logic axi_rlast;
+  logic axi_awvalid;
+  logic axi_awready;
+  logic [39:0] axi_awaddr;
+  logic [3:0] axi_awid;
+  logic [7:0] axi_awlen;
+  logic [2:0] axi_awsize;
+  logic [1:0] axi_awburst;
+  logic axi_wvalid;
+  logic axi_wready;
+  logic [127:0] axi_wdata;
+  logic [15:0] axi_wstrb;
+  logic axi_wlast;
+  logic axi_bvalid;
+  logic axi_bready;
+  logic [3:0] axi_bid;
+  logic [1:0] axi_bresp;
+
+  logic pclk = 1'b0;
+  logic presetn = 1'b0;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic apb_irq;
+
+  logic [3:0] txclk = '0;
+  logic [3:0] txrst_n = '0;
+  logic [3:0] rclk = '0;
+  logic [3:0] rxrst_n = '0;
+  logic [3:0] txclk_fwd;
+  logic [15:0] tx_dq [4];
+  logic [3:0] tx_ctrl [4];
+  logic [15:0] rx_dq [4];
+  logic [3:0] rx_dv;
+
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [18:0] scan_in = '0;
+  logic [18:0] scan_out;
+
+  // ---------------------------------------------------------------------------
+  // run settings
+  string test_name = "workload";
+  real core_period = 0.909;
+  real core_half = 0.4545;
+  int seed = 1;
+  int errors = 0;
+  longint unsigned core_cycle = 0;
+
+  int xfer_words = 8;
+  int t_read = 1;
+  int t_prog = 2;
+  int t_erase = 3;
+  int t_suspend = 1;
+  int prog_every = 8;
+  int suspend_max = 2;
+
+  logic [31:0] busy_read_ns = 32'd50;
+  logic [31:0] busy_prog_ns = 32'd100;
+  logic [31:0] busy_erase_ns = 32'd150;
+  logic [31:0] busy_suspend_ns = 32'd50;
+  logic [9:0] model_xfer_words = 10'd8;
+  logic [5:0] phy_latency [4];
+  logic [3:0] fail_next_program = '0;
+  int flash_errors [4];
+  int beats_returned [4];
+  int array_reads [4];
+  int programs_done [4];
+  int erases_done [4];
+
+  logic axi_read_before_write = 1'b0;
+  logic [31:0] axi_stall_aw = '0;
+  int axi_errors;
+  int axi_reads_issued;
+  int axi_writes_issued;
+  int axi_unwritten_reads;
+
+  // ---------------------------------------------------------------------------
+  // clocks
+  initial begin
+    if ($value$plusargs("period_ns=%f", core_period)) begin
+      core_half = core_period / 2.0;
+    end
+    forever begin
+      #(core_half);
+      core_clk = ~core_clk;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    core_cycle <= core_cycle + 1;
+  end
+
+  initial begin
+    forever begin
+      #(PCLK_HALF_NS);
+      pclk = ~pclk;
+    end
+  end
+
+  // txclk phases differ per channel; rclk is frequency-locked to its txclk
+  // with a channel's own phase offset
+  // The channels' txclks run in phase and the rclk offsets are a quarter
+  // period apart, so that the edges fall on few distinct times; this keeps
+  // the simulation fast.
+  initial begin
+    forever begin
+      #(TXCLK_HALF_NS);
+      txclk = ~txclk;
+    end
+  end
+
+  for (genvar n = 0; n < 4; n++) begin : g_clocks
+    initial begin
+      #(0.15625 + 0.3125 * n);
+      forever begin
+        #(TXCLK_HALF_NS);
+        rclk[n] = ~rclk[n];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // design and models
+  ftl_quad dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req_addr(req_addr),
+    .req_tag(req_tag),
+    .cmd_valid(cmd_valid),
+    .cmd_ready(cmd_ready),
+    .cmd_data(cmd_data),
+    .pd_valid(pd_valid),
+    .pd_ready(pd_ready),
+    .pd_data(pd_data),
+    .pd_last(pd_last),
+    .dec_valid(dec_valid),
+    .dec_ready(dec_ready),
+    .dec_data(dec_data),
+    .dec_tag(dec_tag),
+    .dec_last(dec_last),
+    .dec_status(dec_status),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_araddr(axi_araddr),
+    .axi_arid(axi_arid),
+    .axi_arlen(axi_arlen),
+    .axi_arsize(axi_arsize),
+    .axi_arburst(axi_arburst),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .axi_rdata(axi_rdata),
+    .axi_rid(axi_rid),
+    .axi_rresp(axi_rresp),
+    .axi_rlast(axi_rlast),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_awaddr(axi_awaddr),
+    .axi_awid(axi_awid),
+    .axi_awlen(axi_awlen),
+    .axi_awsize(axi_awsize),
+    .axi_awburst(axi_awburst),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_wlast(axi_wlast),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_bid(axi_bid),
+    .axi_bresp(axi_bresp),
+    .pclk(pclk),
+    .presetn(presetn),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .apb_irq(apb_irq),
+    .fl0_txclk(txclk[0]),
+    .fl0_txrst_n(txrst_n[0]),
+    .fl0_tx_dq(tx_dq[0]),
+    .fl0_tx_ctrl(tx_ctrl[0]),
+    .fl0_txclk_fwd(txclk_fwd[0]),
+    .fl0_rclk(rclk[0]),
+    .fl0_rxrst_n(rxrst_n[0]),
+    .fl0_rx_dq(rx_dq[0]),
+    .fl0_rx_dv(rx_dv[0]),
+    .fl1_txclk(txclk[1]),
+    .fl1_txrst_n(txrst_n[1]),
+    .fl1_tx_dq(tx_dq[1]),
+    .fl1_tx_ctrl(tx_ctrl[1]),
+    .fl1_txclk_fwd(txclk_fwd[1]),
+    .fl1_rclk(rclk[1]),
+    .fl1_rxrst_n(rxrst_n[1]),
+    .fl1_rx_dq(rx_dq[1]),
+    .fl1_rx_dv(rx_dv[1]),
+    .fl2_txclk(txclk[2]),
+    .fl2_txrst_n(txrst_n[2]),
+    .fl2_tx_dq(tx_dq[2]),
+    .fl2_tx_ctrl(tx_ctrl[2]),
+    .fl2_txclk_fwd(txclk_fwd[2]),
+    .fl2_rclk(rclk[2]),
+    .fl2_rxrst_n(rxrst_n[2]),
+    .fl2_rx_dq(rx_dq[2]),
+    .fl2_rx_dv(rx_dv[2]),
+    .fl3_txclk(txclk[3]),
+    .fl3_txrst_n(txrst_n[3]),
+    .fl3_tx_dq(tx_dq[3]),
+    .fl3_tx_ctrl(tx_ctrl[3]),
+    .fl3_txclk_fwd(txclk_fwd[3]),
+    .fl3_rclk(rclk[3]),
+    .fl3_rxrst_n(rxrst_n[3]),
+    .fl3_rx_dq(rx_dq[3]),
+    .fl3_rx_dv(rx_dv[3]),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  for (genvar n = 0; n < 4; n++) begin : g_flash
+    tb_flash_channel u_flash (
+      .txclk_fwd(txclk_fwd[n]),
+      .tx_dq(tx_dq[n]),
+      .tx_ctrl(tx_ctrl[n]),
+      .rclk(rclk[n]),
+      .rx_dq(rx_dq[n]),
+      .rx_dv(rx_dv[n]),
+      .channel(2'(n)),
+      .busy_read_ns(busy_read_ns),
+      .busy_prog_ns(busy_prog_ns),
+      .busy_erase_ns(busy_erase_ns),
+      .busy_suspend_ns(busy_suspend_ns),
+      .xfer_words(model_xfer_words),
+      .phy_latency(phy_latency[n]),
+      .fail_next_program(fail_next_program[n]),
+      .errors(flash_errors[n]),
+      .beats_returned(beats_returned[n]),
+      .array_reads(array_reads[n]),
+      .programs_done(programs_done[n]),
+      .erases_done(erases_done[n])
+    );
+  end
+
+  tb_axi_dram u_dram (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_araddr(axi_araddr),
+    .axi_arid(axi_arid),
+    .axi_arlen(axi_arlen),
+    .axi_arsize(axi_arsize),
+    .axi_arburst(axi_arburst),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .axi_rdata(axi_rdata),
+    .axi_rid(axi_rid),
+    .axi_rresp(axi_rresp),
+    .axi_rlast(axi_rlast),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_awaddr(axi_awaddr),
+    .axi_awid(axi_awid),
+    .axi_awlen(axi_awlen),
+    .axi_awsize(axi_awsize),
+    .axi_awburst(axi_awburst),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_wlast(axi_wlast),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_bid(axi_bid),
+    .axi_bresp(axi_bresp),
+    .read_before_write(axi_read_before_write),
+    .stall_aw(axi_stall_aw),
+    .errors(axi_errors),
+    .reads_issued(axi_reads_issued),
+    .writes_issued(axi_writes_issued),
+    .unwritten_reads(axi_unwritten_reads)
+  );
+
+  // ---------------------------------------------------------------------------
+  // error reporting
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40) begin
+      $display("[%0t] BENCH ERROR: %s", $realtime, message);
+    end
+  endfunction
+
+  // a run with many errors stops early
+  always @(posedge pclk) begin
+    if (errors > 40) begin
+      $display("too many errors");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // address helpers
+  function automatic logic [31:0] make_pa(int channel, int die, int row);
+    return {channel[1:0], die[2:0], row[26:0]};
+  endfunction
+
+  function automatic int pa_die_index(logic [31:0] pa);
+    return int'(pa[31:27]);
+  endfunction
+
+  // program data is seeded by the program's tag
+  function automatic logic [63:0] prog_word(int program_id, int index);
+    return program_word(32'(program_id), index);
+  endfunction
+
+  function automatic logic [63:0] expected_word(logic [31:0] pa, int state, int index);
+    if (state > 0) begin
+      return prog_word(state, index);
+    end
+    if (state == PAGE_ERASED) begin
+      return '1;
+    end
+    return page_word(pa[31:30], pa[29:27], pa[26:0], index);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // map shadow: the PA that DRAM or the latest accepted update gives an LPN
+  logic [31:0] map_current [longint];
+  logic [31:0] map_alternative [longint];
+
+  typedef struct {
+    longint lpn;
+    longint unsigned cycle;
+    logic [31:0] old_pa;
+  } update_log_t;
+  update_log_t update_log [$];
+
+  // DRAM contents before any update: a hash spreads the LPNs over the dies.
+  // Each beat is written into the memory model before its first use.
+  bit dram_defined [longint];
+  logic [31:0] case_map [longint];
+  bit case_map_loaded = 1'b0;
+
+  function automatic logic [31:0] map_initial(longint lpn);
+    logic [63:0] hashed;
+    if (case_map.exists(lpn)) begin
+      return case_map[lpn];
+    end
+    hashed = mix64({30'h2A5A_5A5A, 34'(lpn)});
+    return {hashed[31:27], 8'd0, hashed[18:0]};
+  endfunction
+
+  function automatic void dram_define(longint lpn);
+    longint beat;
+    beat = lpn >> 2;
+    if (!dram_defined.exists(beat)) begin
+      dram_defined[beat] = 1'b1;
+      for (int lane = 0; lane < 4; lane++) begin
+        u_dram.write_map_entry(MAP_BASE, 34'(beat * 4 + lane), map_initial(beat * 4 + lane));
+      end
+    end
+  endfunction
+
+  function automatic logic [31:0] map_lookup(longint lpn);
+    if (map_current.exists(lpn)) begin
+      return map_current[lpn];
+    end
+    return map_initial(lpn);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // page shadow: which data a read of a page returns
+  int page_state [logic [31:0]];
+  int block_state [logic [23:0]];
+  int page_pending [logic [31:0]];
+  int block_pending [logic [23:0]];
+  int next_program_id = 1;
+  logic [63:0] program_data [int][$];
+
+  function automatic int page_lookup(logic [31:0] pa);
+    if (page_pending.exists(pa) || block_pending.exists(pa[31:8])) begin
+      return PAGE_UNKNOWN;
+    end
+    if (page_state.exists(pa)) begin
+      return page_state[pa];
+    end
+    if (block_state.exists(pa[31:8])) begin
+      return block_state[pa[31:8]];
+    end
+    return PAGE_BLANK;
+  endfunction
+
+  function automatic void block_mark(logic [23:0] block, int state);
+    logic [31:0] key;
+    block_state[block] = state;
+    if (page_state.first(key)) begin
+      do begin
+        if (key[31:8] == block) begin
+          page_state.delete(key);
+        end
+      end while (page_state.next(key));
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // load scoreboard
+  typedef struct {
+    longint lpn;
+    int count;
+    logic [31:0] pa [4];
+    int state [4];
+    bit alive [4];
+    int xfer;
+    int index;
+    int allow_status;
+    longint unsigned accept_cycle;
+    realtime accept_time;
+    int channel;
+    bit reported;
+    bit expect_hit;
+  } load_t;
+
+  load_t loads [int];
+  bit loads_expect_hit = 1'b0;
+  int loads_accepted = 0;
+  int codewords_good = 0;
+  int codewords_cut = 0;
+  int words_checked = 0;
+  int next_tag = 1;
+
+  // per channel, tags in the order their first word left
+  int codeword_order [4][$];
+
+  function automatic void add_candidate(ref load_t entry, input logic [31:0] pa);
+    for (int k = 0; k < entry.count; k++) begin
+      if (entry.pa[k] == pa) begin
+        return;
+      end
+    end
+    if (entry.count < 4) begin
+      entry.pa[entry.count] = pa;
+      entry.state[entry.count] = page_lookup(pa);
+      entry.alive[entry.count] = 1'b1;
+      entry.count++;
+    end
+  endfunction
+
+  function automatic void on_request_accept(logic [45:0] addr, logic [15:0] tag, longint unsigned cycle);
+    load_t entry;
+    longint lpn;
+    lpn = longint'(addr[45:12]);
+    entry.lpn = lpn;
+    entry.count = 0;
+    entry.xfer = xfer_words;
+    entry.index = 0;
+    entry.allow_status = 1;
+    entry.accept_cycle = cycle;
+    entry.accept_time = $realtime;
+    entry.reported = 1'b0;
+    entry.expect_hit = loads_expect_hit;
+    add_candidate(entry, map_lookup(lpn));
+    foreach (update_log[k]) begin
+      if (update_log[k].lpn == lpn && cycle <= update_log[k].cycle + 8) begin
+        add_candidate(entry, update_log[k].old_pa);
+      end
+    end
+    if (map_alternative.exists(lpn)) begin
+      add_candidate(entry, map_alternative[lpn]);
+    end
+    entry.channel = int'(entry.pa[0][31:30]);
+    if (loads.exists(int'(tag))) begin
+      fail($sformatf("bench reused tag %0d", tag));
+    end
+    loads[int'(tag)] = entry;
+    loads_accepted++;
+  endfunction
+
+  function automatic void on_decoder_word(logic [63:0] data, logic [15:0] tag, logic last, logic [1:0] status);
+    load_t entry;
+    int alive_count;
+    int key;
+    key = int'(tag);
+    if (!loads.exists(key)) begin
+      fail($sformatf("decoder word with unknown tag %0d", tag));
+      return;
+    end
+    entry = loads[key];
+    if (entry.index == 0) begin
+      codeword_order[entry.channel].push_back(key);
+    end
+    if (status != 2'd0) begin
+      if (!last) begin
+        fail($sformatf("tag %0d: status %0d without dec_last", tag, status));
+      end
+      if (status == 2'd3 || (entry.allow_status & (1 << status)) == 0) begin
+        fail($sformatf("tag %0d: status %0d not allowed here (word %0d)", tag, status, entry.index));
+      end
+      codewords_cut++;
+      loads.delete(key);
+      return;
+    end
+    alive_count = 0;
+    for (int k = 0; k < entry.count; k++) begin
+      if (entry.alive[k] && entry.state[k] != PAGE_UNKNOWN) begin
+        if (expected_word(entry.pa[k], entry.state[k], entry.index) !== data) begin
+          entry.alive[k] = 1'b0;
+        end
+      end
+      if (entry.alive[k]) begin
+        alive_count++;
+      end
+    end
+    if (alive_count == 0 && !entry.reported) begin
+      entry.reported = 1'b1;
+      fail($sformatf("tag %0d LPN %0h word %0d: data %h matches none of %0d PAs (first %h expects %h)%s",
+                     tag, entry.lpn, entry.index, data, entry.count, entry.pa[0],
+                     expected_word(entry.pa[0], entry.state[0], entry.index),
+                     (expected_word(map_lookup(entry.lpn), page_lookup(map_lookup(entry.lpn)), entry.index) === data) ?
+                     $sformatf(", but matches the LPN's current PA %h", map_lookup(entry.lpn)) : ""));
+    end
+    if (alive_count == 0) begin
+      for (int k = 0; k < entry.count; k++) begin
+        entry.alive[k] = 1'b1;
+      end
+    end
+    words_checked++;
+    if (last != (entry.index == entry.xfer - 1)) begin
+      fail($sformatf("tag %0d: dec_last %0d on word %0d of %0d", tag, last, entry.index, entry.xfer));
+    end
+    entry.index++;
+    if (last || entry.index >= entry.xfer) begin
+      if (alive_count == 1 && map_alternative.exists(entry.lpn)) begin
+        for (int k = 0; k < entry.count; k++) begin
+          if (entry.alive[k]) begin
+            map_current[entry.lpn] = entry.pa[k];
+          end
+        end
+        map_alternative.delete(entry.lpn);
+      end
+      codewords_good++;
+      loads.delete(key);
+    end else begin
+      loads[key] = entry;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // command scoreboard
+  typedef struct {
+    bit erase;
+    int channel;
+    int die;
+    logic [31:0] pa;
+    int allow_status;
+    int program_id;
+    realtime accept_time;
+  } operation_t;
+
+  operation_t operations [int];
+  int die_order [32][$];
+  int completions_checked = 0;
+  int completions_by_status [4];
+  int map_updates_accepted = 0;
+  int illegal_commands = 0;
+  int fail_next_tag = -1;
+
+  typedef struct {
+    longint lpn;
+    logic [31:0] pa;
+  } pending_update_t;
+  pending_update_t pending_updates [$];
+
+  function automatic logic [95:0] command_word(logic [3:0] opcode, int tag, logic [31:0] pa, longint lpn);
+    return {opcode, 16'(tag), pa, 34'(lpn), 10'd0};
+  endfunction
+
+  function automatic void on_command_accept(logic [95:0] data, longint unsigned cycle);
+    logic [3:0] opcode;
+    int tag;
+    logic [31:0] pa;
+    longint lpn;
+    operation_t entry;
+    update_log_t record;
+    opcode = data[95:92];
+    tag = int'(data[91:76]);
+    pa = data[75:44];
+    lpn = longint'(data[43:10]);
+    case (opcode)
+      4'd3: begin
+        record.lpn = lpn;
+        record.cycle = cycle;
+        record.old_pa = map_lookup(lpn);
+        update_log.push_back(record);
+        if (update_log.size() > 64) begin
+          void'(update_log.pop_front());
+        end
+        map_current[lpn] = pa;
+        // a load that missed or parked may take the update
+        foreach (loads[key]) begin
+          if (loads[key].lpn == lpn && loads[key].index == 0 && !loads[key].expect_hit) begin
+            load_t waiting;
+            waiting = loads[key];
+            add_candidate(waiting, pa);
+            loads[key] = waiting;
+          end
+        end
+        pending_updates.push_back('{lpn: lpn, pa: pa});
+        map_updates_accepted++;
+      end
+      4'd1, 4'd2: begin
+        entry.erase = (opcode == 4'd2);
+        entry.channel = int'(pa[31:30]);
+        entry.die = int'(pa[29:27]);
+        entry.pa = entry.erase ? {pa[31:8], 8'd0} : pa;
+        entry.allow_status = (tag == fail_next_tag) ? ALLOW_FAIL : ALLOW_PASS;
+        entry.program_id = 0;
+        entry.accept_time = $realtime;
+        if (entry.erase) begin
+          block_mark(pa[31:8], PAGE_ERASED);
+          block_pending[pa[31:8]] = block_pending.exists(pa[31:8]) ? block_pending[pa[31:8]] + 1 : 1;
+        end else begin
+          entry.program_id = tag;
+          page_state[pa] = tag;
+          page_pending[pa] = page_pending.exists(pa) ? page_pending[pa] + 1 : 1;
+        end
+        if (operations.exists(tag)) begin
+          fail($sformatf("bench reused command tag %0d", tag));
+        end
+        operations[tag] = entry;
+        die_order[pa_die_index(pa)].push_back(tag);
+      end
+      default: begin
+        illegal_commands++;
+      end
+    endcase
+  endfunction
+
+  function automatic void release_pending(operation_t entry);
+    if (entry.erase) begin
+      if (block_pending.exists(entry.pa[31:8])) begin
+        block_pending[entry.pa[31:8]]--;
+        if (block_pending[entry.pa[31:8]] <= 0) begin
+          block_pending.delete(entry.pa[31:8]);
+        end
+      end
+    end else begin
+      if (page_pending.exists(entry.pa)) begin
+        page_pending[entry.pa]--;
+        if (page_pending[entry.pa] <= 0) begin
+          page_pending.delete(entry.pa);
+        end
+      end
+    end
+  endfunction
+
+  function automatic void on_completion(logic [31:0] word);
+    int tag;
+    int status;
+    operation_t entry;
+    int die_index;
+    tag = int'(word[15:0]);
+    status = int'(word[25:24]);
+    if (!operations.exists(tag)) begin
+      fail($sformatf("completion %h with unknown tag %0d", word, tag));
+      return;
+    end
+    entry = operations[tag];
+    if (word[20] != entry.erase) begin
+      fail($sformatf("completion of tag %0d: kind %0d, expected %0d", tag, word[20], entry.erase));
+    end
+    if (int'(word[17:16]) != entry.channel) begin
+      fail($sformatf("completion of tag %0d: channel %0d, expected %0d", tag, word[17:16], entry.channel));
+    end
+    if (status > 2 || (entry.allow_status & (1 << status)) == 0) begin
+      fail($sformatf("completion of tag %0d: status %0d, allowed mask %0d", tag, status, entry.allow_status));
+    end
+    die_index = entry.channel * 8 + entry.die;
+    if (die_order[die_index].size() == 0 || die_order[die_index][0] != tag) begin
+      fail($sformatf("completion of tag %0d out of slot order on die %0d", tag, die_index));
+    end
+    foreach (die_order[die_index][k]) begin
+      if (die_order[die_index][k] == tag) begin
+        die_order[die_index].delete(k);
+        break;
+      end
+    end
+    release_pending(entry);
+    if (status != 0) begin
+      if (entry.erase) begin
+        block_mark(entry.pa[31:8], PAGE_UNKNOWN);
+      end else if (page_state.exists(entry.pa) && page_state[entry.pa] == tag) begin
+        page_state[entry.pa] = PAGE_UNKNOWN;
+      end
+    end
+    if (status <= 3) begin
+      completions_by_status[status]++;
+    end
+    completions_checked++;
+    operations.delete(tag);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // stimulus queues
+  typedef struct {
+    logic [45:0] addr;
+    logic [15:0] tag;
+  } request_t;
+  request_t request_queue [$];
+  logic [95:0] command_queue [$];
+  logic [64:0] data_queue [$];
+
+  bit enable_written = 1'b0;
+  bit requests_held = 1'b0;
+  longint unsigned last_request_cycle = 0;
+  longint unsigned first_request_cycle = 0;
+  int requests_taken = 0;
+  int commands_taken = 0;
+  int data_taken = 0;
+  longint unsigned request_stall_cycles = 0;
+  longint unsigned request_stall_run = 0;
+  longint unsigned request_stall_longest = 0;
+  longint unsigned last_command_cycle = 0;
+  longint unsigned last_data_cycle = 0;
+
+  // ready may not rise before software sets ENABLE after a core reset
+  int reset_grace = 0;
+  bit ready_reported = 1'b0;
+
+  // A ready may stay 1 at the first edge after the asynchronous assertion,
+  // since the ready registers reset synchronously; never after it.
+  localparam int READY_RESET_EDGES = 1;
+
+  task automatic check_ready_rules();
+    reset_grace = core_rst_n ? 0 : reset_grace + 1;
+    if (reset_grace == 1) begin
+      ready_reported = 1'b0;
+    end
+    if ((req_ready === 1'b1 || cmd_ready === 1'b1 || pd_ready === 1'b1) && !ready_reported &&
+        ((!core_rst_n && reset_grace > READY_RESET_EDGES) || (core_rst_n && !enable_written))) begin
+      ready_reported = 1'b1;
+      fail($sformatf("a ready is 1 %s (req %b cmd %b pd %b)", core_rst_n ? "before ENABLE" : "in core reset",
+                     req_ready, cmd_ready, pd_ready));
+    end
+    if (!core_rst_n && ready_reported && reset_grace > 1 && req_ready !== 1'b1 && cmd_ready !== 1'b1 &&
+        pd_ready !== 1'b1 && reset_grace < 1000) begin
+      $display("[%0t] the readies fell %0d edges after the core reset was asserted", $realtime, reset_grace);
+      reset_grace = 1000;
+    end
+  endtask
+
+  always begin
+    bit request_fire;
+    bit command_fire;
+    bit data_fire;
+    @(posedge core_clk);
+    check_ready_rules();
+    request_fire = req_valid && req_ready === 1'b1;
+    command_fire = cmd_valid && cmd_ready === 1'b1;
+    data_fire = pd_valid && pd_ready === 1'b1;
+    if (request_fire) begin
+      on_request_accept(req_addr, req_tag, core_cycle);
+      if (requests_taken == 0) begin
+        first_request_cycle = core_cycle;
+      end
+      last_request_cycle = core_cycle;
+      requests_taken++;
+      request_stall_run = 0;
+    end else if (req_valid) begin
+      request_stall_cycles++;
+      request_stall_run++;
+      if (request_stall_run > request_stall_longest) begin
+        request_stall_longest = request_stall_run;
+      end
+    end
+    if (command_fire) begin
+      on_command_accept(cmd_data, core_cycle);
+      last_command_cycle = core_cycle;
+      commands_taken++;
+    end
+    if (data_fire) begin
+      last_data_cycle = core_cycle;
+      data_taken++;
+    end
+    @(negedge core_clk);
+    if (request_fire) begin
+      void'(request_queue.pop_front());
+    end
+    if (command_fire) begin
+      void'(command_queue.pop_front());
+    end
+    if (data_fire) begin
+      void'(data_queue.pop_front());
+    end
+    if (!req_valid || request_fire) begin
+      if (request_queue.size() > 0 && !requests_held) begin
+        req_valid = 1'b1;
+        req_addr = request_queue[0].addr;
+        req_tag = request_queue[0].tag;
+      end else begin
+        req_valid = 1'b0;
+      end
+    end
+    if (!cmd_valid || command_fire) begin
+      cmd_valid = command_queue.size() > 0;
+      if (command_queue.size() > 0) begin
+        cmd_data = command_queue[0];
+      end
+    end
+    if (!pd_valid || data_fire) begin
+      pd_valid = data_queue.size() > 0;
+      if (data_queue.size() > 0) begin
+        pd_data = data_queue[0][63:0];
+        pd_last = data_queue[0][64];
+      end
+    end
+  end
+
+  function automatic void flush_stimulus();
+    request_queue.delete();
+    command_queue.delete();
+    data_queue.delete();
+  endfunction
+
+  task automatic drop_valids();
+    req_valid = 1'b0;
+    cmd_valid = 1'b0;
+    pd_valid = 1'b0;
+  endtask
+
+  function automatic int new_tag();
+    int tag;
+    tag = next_tag;
+    next_tag++;
+    if (next_tag > 16'hFFF0) begin
+      next_tag = 1;
+    end
+    return tag;
+  endfunction
+
+  function automatic int load(longint lpn);
+    int tag;
+    tag = new_tag();
+    dram_define(lpn);
+    request_queue.push_back('{addr: {34'(lpn), 12'h5A5}, tag: 16'(tag)});
+    return tag;
+  endfunction
+
+  function automatic void map_update(longint lpn, logic [31:0] pa);
+    dram_define(lpn);
+    command_queue.push_back(command_word(4'd3, 16'hFFFF, pa, lpn));
+  endfunction
+
+  function automatic int program_page(logic [31:0] pa, bit data_first);
+    int tag;
+    tag = new_tag();
+    program_data[tag] = {};
+    for (int i = 0; i < xfer_words; i++) begin
+      program_data[tag].push_back(prog_word(tag, i));
+    end
+    if (data_first) begin
+      push_program_data(tag);
+    end
+    command_queue.push_back(command_word(4'd1, tag, pa, 0));
+    if (!data_first) begin
+      push_program_data(tag);
+    end
+    return tag;
+  endfunction
+
+  function automatic void push_program_data(int tag);
+    for (int i = 0; i < xfer_words; i++) begin
+      data_queue.push_back({i == xfer_words - 1, prog_word(tag, i)});
+    end
+  endfunction
+
+  function automatic int erase_block(logic [31:0] pa);
+    int tag;
+    tag = new_tag();
+    command_queue.push_back(command_word(4'd2, tag, pa, 0));
+    return tag;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // decoder sink
+  int decoder_mode = 0;
+  int decoder_ready_percent = 100;
+  bit decoder_hold = 1'b0;
+  bit decoder_seen_valid = 1'b0;
+  logic [82:0] decoder_last_word;
+  longint unsigned decoder_words = 0;
+  bit decoder_ignore = 1'b0;
+
+  always begin
+    bit fire;
+    @(posedge core_clk);
+    fire = dec_valid === 1'b1 && dec_ready;
+    if (core_rst_n && !decoder_ignore) begin
+      if (decoder_seen_valid && dec_valid !== 1'b1) begin
+        fail("dec_valid fell before its transfer");
+      end
+      if (decoder_seen_valid && dec_valid === 1'b1 &&
+          {dec_status, dec_data, dec_tag, dec_last} !== decoder_last_word) begin
+        fail("decoder word changed while dec_valid waited");
+      end
+      if (fire) begin
+        on_decoder_word(dec_data, dec_tag, dec_last, dec_status);
+        decoder_words++;
+      end
+    end
+    decoder_seen_valid = core_rst_n && dec_valid === 1'b1 && !dec_ready;
+    decoder_last_word = {dec_status, dec_data, dec_tag, dec_last};
+    @(negedge core_clk);
+    if (decoder_hold) begin
+      dec_ready = 1'b0;
+    end else if (decoder_ready_percent >= 100) begin
+      dec_ready = 1'b1;
+    end else begin
+      dec_ready = ($urandom_range(99) < decoder_ready_percent);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // AXI port checks
+  typedef struct {
+    logic [39:0] addr;
+    logic [3:0] id;
+  } axi_write_t;
+  axi_write_t write_addresses [$];
+  logic [127:0] write_data [$];
+  logic [15:0] write_strobes [$];
+  bit [15:0] read_outstanding = '0;
+  bit [15:0] write_outstanding = '0;
+  logic [35:0] write_beat [16];
+  int axi_reads_seen = 0;
+  int axi_writes_seen = 0;
+  int axi_fills_seen = 0;
+  int core_reset_cycles = 0;
+  event axi_read_data_event;
+
+  function automatic int count_bits(bit [15:0] value);
+    int total;
+    total = 0;
+    for (int k = 0; k < 16; k++) begin
+      total += value[k];
+    end
+    return total;
+  endfunction
+
+  function automatic void match_update_write();
+    axi_write_t address;
+    logic [127:0] data;
+    logic [15:0] strobe;
+    longint lpn;
+    logic [31:0] pa;
+    logic [39:0] offset;
+    bit found;
+    address = write_addresses.pop_front();
+    data = write_data.pop_front();
+    strobe = write_strobes.pop_front();
+    offset = address.addr - MAP_BASE;
+    if (address.addr < MAP_BASE || offset[1:0] != 2'd0) begin
+      fail($sformatf("AXI write to %h is not a map entry", address.addr));
+      return;
+    end
+    lpn = longint'(offset >> 2);
+    if (strobe != (16'hF << (4 * lpn[1:0]))) begin
+      fail($sformatf("AXI write to %h: strobe %h", address.addr, strobe));
+    end
+    pa = data[32 * lpn[1:0] +: 32];
+    found = 1'b0;
+    foreach (pending_updates[k]) begin
+      if (pending_updates[k].lpn == lpn && pending_updates[k].pa == pa) begin
+        pending_updates.delete(k);
+        found = 1'b1;
+        break;
+      end
+    end
+    if (!found) begin
+      fail($sformatf("AXI write of LPN %0h PA %h matches no accepted map update", lpn, pa));
+    end
+  endfunction
+
+  always begin
+    @(posedge core_clk);
+    if (!core_rst_n) begin
+      core_reset_cycles++;
+      if (core_reset_cycles > 2 && (axi_arvalid === 1'b1 || axi_awvalid === 1'b1 || axi_wvalid === 1'b1)) begin
+        fail("AXI valid high during core reset");
+      end
+      read_outstanding = '0;
+      write_outstanding = '0;
+      write_addresses.delete();
+      write_data.delete();
+      write_strobes.delete();
+    end else begin
+      core_reset_cycles = 0;
+      if (axi_rready !== 1'b1 || axi_bready !== 1'b1) begin
+        if (enable_written) begin
+          fail("RREADY or BREADY low out of reset");
+        end
+      end
+      if (axi_arvalid === 1'b1 && axi_arready === 1'b1) begin
+        axi_reads_seen++;
+        if (axi_arlen != 8'd0 || axi_arsize != 3'd4 || axi_arburst != 2'd1 || axi_araddr[3:0] != 4'd0) begin
+          fail($sformatf("AR fields: len %0d size %0d burst %0d addr %h", axi_arlen, axi_arsize, axi_arburst, axi_araddr));
+        end
+        if (axi_araddr < MAP_BASE) begin
+          fail($sformatf("AR address %h below the map base", axi_araddr));
+        end
+        if (read_outstanding[axi_arid]) begin
+          fail($sformatf("ARID %0d reused while outstanding", axi_arid));
+        end
+        read_outstanding[axi_arid] = 1'b1;
+        for (int k = 0; k < 16; k++) begin
+          if (write_outstanding[k] && write_beat[k] == axi_araddr[39:4]) begin
+            fail($sformatf("AR of beat %h while a write of it is unanswered", axi_araddr));
+          end
+        end
+        foreach (write_addresses[k]) begin
+          if (write_addresses[k].addr[39:4] == axi_araddr[39:4]) begin
+            fail($sformatf("AR of beat %h while a write of it is offered", axi_araddr));
+          end
+        end
+        if (count_bits(read_outstanding) > 16) begin
+          fail("more than MSHRS reads outstanding");
+        end
+      end
+      if (axi_rvalid === 1'b1 && axi_rready === 1'b1) begin
+        axi_fills_seen++;
+        read_outstanding[axi_rid] = 1'b0;
+        -> axi_read_data_event;
+      end
+      if (axi_awvalid === 1'b1 && axi_awready === 1'b1) begin
+        axi_writes_seen++;
+        if (axi_awlen != 8'd0 || axi_awsize != 3'd2 || axi_awburst != 2'd1 || axi_awaddr[1:0] != 2'd0) begin
+          fail($sformatf("AW fields: len %0d size %0d burst %0d addr %h", axi_awlen, axi_awsize, axi_awburst, axi_awaddr));
+        end
+        if (write_outstanding[axi_awid]) begin
+          fail($sformatf("AWID %0d reused while outstanding", axi_awid));
+        end
+        write_outstanding[axi_awid] = 1'b1;
+        write_beat[axi_awid] = axi_awaddr[39:4];
+        write_addresses.push_back('{addr: axi_awaddr, id: axi_awid});
+        if (count_bits(write_outstanding) > 8) begin
+          fail("more than WRITES writes outstanding");
+        end
+      end
+      if (axi_wvalid === 1'b1 && axi_wready === 1'b1) begin
+        if (axi_wlast !== 1'b1) begin
+          fail("WLAST 0 on a single-beat write");
+        end
+        write_data.push_back(axi_wdata);
+        write_strobes.push_back(axi_wstrb);
+      end
+      while (write_addresses.size() > 0 && write_data.size() > 0) begin
+        match_update_write();
+      end
+      if (axi_bvalid === 1'b1 && axi_bready === 1'b1) begin
+        write_outstanding[axi_bid] = 1'b0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // flash bus monitor: decodes each channel's bus cycles at the falling
+  // forwarded edge, half a cycle after the outputs change
+  typedef struct {
+    int kind;
+    int die;
+    int row;
+    realtime time_ns;
+  } bus_event_t;
+
+  localparam int EVENT_ARRAY_READ = 0;
+  localparam int EVENT_DATA_OUT = 1;
+  localparam int EVENT_PROGRAM = 2;
+  localparam int EVENT_ERASE = 3;
+  localparam int EVENT_STATUS = 4;
+  localparam int EVENT_SUSPEND = 5;
+  localparam int EVENT_RESUME = 6;
+  localparam int EVENT_DATA_IN = 7;
+
+  bus_event_t bus_events [4][$];
+  int bus_event_count [4][8];
+  int data_in_beats [4];
+  int data_out_requests [4];
+  int suspends_since_confirm [32];
+  bit monitor_record = 1'b0;
+  int status_between_codewords [4];
+
+  for (genvar n = 0; n < 4; n++) begin : g_bus_monitor
+    logic [7:0] address_bytes [$];
+    int selected_die = 0;
+    int last_kind = -1;
+    bit last_was_data_out = 1'b0;
+    bit status_after_data_out = 1'b0;
+
+    function automatic int row_from(int first);
+      if (address_bytes.size() < first + 4) begin
+        return -1;
+      end
+      return {address_bytes[first + 3][2:0], address_bytes[first + 2], address_bytes[first + 1], address_bytes[first]};
+    endfunction
+
+    task automatic note(int kind, int die, int row);
+      bus_event_count[n][kind]++;
+      if (monitor_record) begin
+        bus_events[n].push_back('{kind: kind, die: die, row: row, time_ns: $realtime});
+      end
+    endtask
+
+    always @(negedge txclk_fwd[n]) begin
+      logic [3:0] ctrl;
+      logic [7:0] byte_value;
+      ctrl = tx_ctrl[n];
+      byte_value = tx_dq[n][7:0];
+      if (ctrl[0] == 1'b0) begin
+        if (ctrl[1] && !ctrl[2]) begin
+          case (byte_value)
+            8'h30: note(EVENT_ARRAY_READ, selected_die, row_from(2));
+            8'hE0: begin
+              note(EVENT_DATA_OUT, selected_die, 0);
+              if (status_after_data_out) begin
+                status_between_codewords[n]++;
+              end
+              last_was_data_out = 1'b1;
+              status_after_data_out = 1'b0;
+            end
+            8'h10: begin
+              note(EVENT_PROGRAM, selected_die, row_from(2));
+              suspends_since_confirm[n * 8 + selected_die] = 0;
+            end
+            8'hD0: begin
+              note(EVENT_ERASE, selected_die, row_from(0));
+              suspends_since_confirm[n * 8 + selected_die] = 0;
+            end
+            8'h70: begin
+              note(EVENT_STATUS, selected_die, 0);
+              if (last_was_data_out) begin
+                status_after_data_out = 1'b1;
+              end
+            end
+            8'hB0: begin
+              note(EVENT_SUSPEND, selected_die, 0);
+              suspends_since_confirm[n * 8 + selected_die]++;
+              if (suspends_since_confirm[n * 8 + selected_die] > suspend_max) begin
+                fail($sformatf("channel %0d die %0d suspended more than SUSPEND_MAX times", n, selected_die));
+              end
+            end
+            8'hB1: note(EVENT_RESUME, selected_die, 0);
+            default: begin
+            end
+          endcase
+          address_bytes.delete();
+          last_kind = int'(byte_value);
+        end else if (!ctrl[1] && ctrl[2]) begin
+          if (last_kind == 8'hE1) begin
+            selected_die = int'(byte_value[2:0]);
+          end
+          address_bytes.push_back(byte_value);
+        end else if (ctrl[1] && ctrl[2]) begin
+          data_in_beats[n]++;
+        end else if (ctrl[3]) begin
+          data_out_requests[n]++;
+        end
+      end
+    end
+  end
+
+  // captured beats and rclk cycles per channel
+  longint unsigned rx_beats [4];
+  longint unsigned rclk_cycles [4];
+  for (genvar n = 0; n < 4; n++) begin : g_rx_count
+    always @(posedge rclk[n]) begin
+      rclk_cycles[n]++;
+      if (rx_dv[n] === 1'b1) begin
+        rx_beats[n]++;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // APB master
+  bit apb_busy = 1'b0;
+  bit apb_abort = 1'b0;
+  bit apb_pop_in_flight = 1'b0;
+  int apb_pops_lost = 0;
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit slverr, output bit done);
+    int waited;
+    while (apb_busy) begin
+      @(posedge pclk);
+    end
+    apb_busy = 1'b1;
+    done = 1'b0;
+    rdata = '0;
+    slverr = 1'b0;
+    @(negedge pclk);
+    if (presetn) begin
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = write;
+      apb_paddr = address;
+      apb_pwdata = wdata;
+      if (write && address == REG_CTRL && wdata[0]) begin
+        enable_written = 1'b1;
+      end
+      @(negedge pclk);
+      apb_penable = 1'b1;
+      waited = 0;
+      while (!done && !apb_abort) begin
+        @(posedge pclk);
+        if (!presetn) begin
+          break;
+        end
+        if (apb_pready === 1'b1) begin
+          rdata = apb_prdata;
+          slverr = apb_pslverr;
+          done = 1'b1;
+        end else begin
+          waited++;
+          if (waited > 400) begin
+            fail($sformatf("APB access to %h never completed", address));
+            apb_abort = 1'b1;
+          end
+        end
+      end
+      @(negedge pclk);
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+    end
+    apb_busy = 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] wdata);
+    logic [31:0] rdata;
+    bit slverr;
+    bit done;
+    apb_access(1'b1, address, wdata, rdata, slverr, done);
+    if (done && slverr && core_rst_n) begin
+      fail($sformatf("APB write to %h gave PSLVERR", address));
+    end
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] rdata);
+    bit slverr;
+    bit done;
+    apb_access(1'b0, address, '0, rdata, slverr, done);
+    if (done && slverr && core_rst_n) begin
+      fail($sformatf("APB read of %h gave PSLVERR", address));
+    end
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value, input string what);
+    logic [31:0] rdata;
+    apb_read(address, rdata);
+    if ((rdata & mask) !== (value & mask)) begin
+      fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, rdata, value, mask));
+    end
+  endtask
+
+  // completion poller
+  bit poll_completions = 1'b0;
+
+  initial begin
+    logic [31:0] word;
+    bit slverr;
+    bit done;
+    forever begin
+      if (poll_completions && core_rst_n && presetn && operations.size() > 0) begin
+        apb_pop_in_flight = 1'b1;
+        apb_access(1'b0, REG_CPL_POP, '0, word, slverr, done);
+        apb_pop_in_flight = 1'b0;
+        if (!done) begin
+          apb_pops_lost++;
+        end else if (slverr) begin
+          if (core_rst_n) begin
+            fail("CPL_POP gave PSLVERR");
+          end
+        end else if (word[31]) begin
+          on_completion(word);
+        end else begin
+          #(100.0);
+        end
+      end else begin
+        #(50.0);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // configuration
+  function automatic int busy_ns(int units);
+    real period;
+    period = (core_period < 0.909) ? core_period : 0.909;
+    return int'($floor(units * 64.0 * period * 0.97));
+  endfunction
+
+  task automatic set_model_times();
+    busy_read_ns = 32'(busy_ns(t_read));
+    busy_prog_ns = 32'(busy_ns(t_prog));
+    busy_erase_ns = 32'(busy_ns(t_erase));
+    busy_suspend_ns = 32'(busy_ns(t_suspend));
+    model_xfer_words = 10'(xfer_words);
+  endtask
+
+  task automatic configure();
+    set_model_times();
+    apb_write(REG_MAP_BASE_LO, {MAP_BASE[31:4], 4'd0});
+    apb_write(REG_MAP_BASE_HI, {24'd0, MAP_BASE[39:32]});
+    apb_write(REG_T_READ, 32'(t_read));
+    apb_write(REG_T_PROG, 32'(t_prog));
+    apb_write(REG_T_ERASE, 32'(t_erase));
+    apb_write(REG_T_SUSPEND, 32'(t_suspend));
+    apb_write(REG_XFER_WORDS, 32'(xfer_words));
+    apb_write(REG_PROG_EVERY, 32'(prog_every));
+    apb_write(REG_SUSPEND_MAX, 32'(suspend_max));
+  endtask
+
+  task automatic wait_sweep();
+    logic [31:0] status;
+    int tries;
+    tries = 0;
+    do begin
+      bit slverr;
+      bit done;
+      // refused with PSLVERR while the core side is still in reset
+      apb_access(1'b0, REG_STATUS, '0, status, slverr, done);
+      if (!done || slverr) begin
+        status = '0;
+      end
+      tries++;
+      if (tries > 100) begin
+        fail("STATUS.SWEEP_DONE never set after a core reset");
+        break;
+      end
+    end while (!status[8]);
+  endtask
+
+  task automatic enable();
+    apb_write(REG_CTRL, 32'h3);
+  endtask
+
+  task automatic set_xfer(int words);
+    xfer_words = words;
+    model_xfer_words = 10'(words);
+    apb_write(REG_XFER_WORDS, 32'(words));
+    repeat (12) @(posedge core_clk);
+  endtask
+
+  task automatic clear_status();
+    apb_write(REG_STATUS, 32'h7);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // resets
+  bit [3:0] tx_reset_pending = '0;
+
+  task automatic core_reset_begin();
+    core_rst_n = 1'b0;
+    enable_written = 1'b0;
+    flush_stimulus();
+    drop_valids();
+    loads.delete();
+    foreach (operations[tag]) begin
+      release_pending(operations[tag]);
+      if (operations[tag].erase) begin
+        block_mark(operations[tag].pa[31:8], PAGE_UNKNOWN);
+      end else begin
+        page_state[operations[tag].pa] = PAGE_UNKNOWN;
+      end
+    end
+    operations.delete();
+    foreach (die_order[k]) begin
+      die_order[k].delete();
+    end
+    foreach (pending_updates[k]) begin
+      map_alternative[pending_updates[k].lpn] = pending_updates[k].pa;
+      foreach (update_log[j]) begin
+        if (update_log[j].lpn == pending_updates[k].lpn) begin
+          map_current[pending_updates[k].lpn] = update_log[j].old_pa;
+          break;
+        end
+      end
+    end
+    pending_updates.delete();
+    update_log.delete();
+  endtask
+
+  // channel resets widen what outstanding work may end with
+  function automatic void allow_channel_reset(int channel, int load_status);
+    foreach (loads[tag]) begin
+      for (int k = 0; k < loads[tag].count; k++) begin
+        if (int'(loads[tag].pa[k][31:30]) == channel) begin
+          loads[tag].allow_status |= (1 << load_status);
+        end
+      end
+    end
+    if (load_status == 2) begin
+      foreach (operations[tag]) begin
+        if (operations[tag].channel == channel) begin
+          operations[tag].allow_status |= ALLOW_ABORT;
+        end
+      end
+    end
+  endfunction
+
+  // A reset cuts the bus sequence in flight; the flash model is told so
+  // until the channel has had time to start afresh.
+  int cut_windows [4];
+
+  function automatic void flash_cut(int channel, bit allowed);
+    case (channel)
+      0: g_flash[0].u_flash.cut_allowed = allowed;
+      1: g_flash[1].u_flash.cut_allowed = allowed;
+      2: g_flash[2].u_flash.cut_allowed = allowed;
+      default: g_flash[3].u_flash.cut_allowed = allowed;
+    endcase
+  endfunction
+
+  task automatic open_cut_window(int channel, real length_ns);
+    cut_windows[channel]++;
+    flash_cut(channel, 1'b1);
+    fork
+      begin
+        #(length_ns + 300.0);
+        cut_windows[channel]--;
+        if (cut_windows[channel] == 0) begin
+          flash_cut(channel, 1'b0);
+        end
+      end
+    join_none
+  endtask
+
+  task automatic pulse_core_reset(real length_ns);
+    $display("[%0t] core reset for %0.1f ns", $realtime, length_ns);
+    for (int n = 0; n < 4; n++) begin
+      open_cut_window(n, length_ns);
+    end
+    core_reset_begin();
+    #(length_ns);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_tx_reset(int channel, real length_ns);
+    $display("[%0t] tx reset of channel %0d for %0.1f ns", $realtime, channel, length_ns);
+    open_cut_window(channel, length_ns);
+    allow_channel_reset(channel, 2);
+    txrst_n[channel] = 1'b0;
+    #(length_ns);
+    allow_channel_reset(channel, 2);
+    txrst_n[channel] = 1'b1;
+  endtask
+
+  task automatic pulse_rx_reset(int channel, real length_ns);
+    $display("[%0t] rx reset of channel %0d for %0.1f ns", $realtime, channel, length_ns);
+    open_cut_window(channel, length_ns);
+    allow_channel_reset(channel, 1);
+    rxrst_n[channel] = 1'b0;
+    #(length_ns);
+    allow_channel_reset(channel, 1);
+    rxrst_n[channel] = 1'b1;
+  endtask
+
+  task automatic pulse_apb_reset(real length_ns);
+    $display("[%0t] APB reset for %0.1f ns", $realtime, length_ns);
+    presetn = 1'b0;
+    if (apb_pop_in_flight) begin
+      apb_pops_lost++;
+    end
+    #(length_ns);
+    presetn = 1'b1;
+  endtask
+
+  // power-up: every reset at its minimum length, all asserted together
+  task automatic power_up();
+    core_reset_begin();
+    presetn = 1'b0;
+    txrst_n = '0;
+    rxrst_n = '0;
+    #(CHANNEL_RESET_NS);
+    txrst_n = '1;
+    rxrst_n = '1;
+    #(CORE_RESET_NS - CHANNEL_RESET_NS);
+    core_rst_n = 1'b1;
+    presetn = 1'b1;
+  endtask
+
+  // after a core reset: sweep, registers, enable
+  task automatic bring_up();
+    wait_sweep();
+    apb_expect(REG_STATUS, 32'h1, 32'h1, "CORE_RESET after reset");
+    if (apb_irq !== 1'b1) begin
+      fail("apb_irq low while STATUS.CORE_RESET is set");
+    end
+    clear_status();
+    apb_expect(REG_STATUS, 32'h7, 32'h0, "STATUS after W1C");
+    configure();
+    enable();
+    poll_completions = 1'b1;
+    repeat (20) @(posedge core_clk);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // waits
+  function automatic bit all_done();
+    return loads.size() == 0 && operations.size() == 0 && request_queue.size() == 0 &&
+           command_queue.size() == 0 && data_queue.size() == 0 && !req_valid && !cmd_valid && !pd_valid;
+  endfunction
+
+  task automatic drain(real limit_ns, string what);
+    realtime start;
+    start = $realtime;
+    while (!all_done() && $realtime - start < limit_ns) begin
+      #(50.0);
+    end
+    if (!all_done()) begin
+      fail($sformatf("%s: work left after %0.0f ns: %0d loads, %0d operations, %0d requests, %0d commands, %0d data beats",
+                     what, limit_ns, loads.size(), operations.size(), request_queue.size(),
+                     command_queue.size(), data_queue.size()));
+      begin
+        int shown;
+        shown = 0;
+        foreach (loads[tag]) begin
+          if (shown < 4) begin
+            $display("  outstanding load tag %0d LPN %0h PA %h (channel %0d die %0d) word %0d, accepted at %0.1f ns",
+                     tag, loads[tag].lpn, loads[tag].pa[0], loads[tag].pa[0][31:30], loads[tag].pa[0][29:27],
+                     loads[tag].index, loads[tag].accept_time);
+          end
+          shown++;
+        end
+      end
+      foreach (operations[tag]) begin
+        $display("  outstanding %s tag %0d PA %h", operations[tag].erase ? "erase" : "program", tag, operations[tag].pa);
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_queues(real limit_ns);
+    realtime start;
+    start = $realtime;
+    while ((request_queue.size() > 0 || command_queue.size() > 0 || req_valid || cmd_valid) &&
+           $realtime - start < limit_ns) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_bus_event(int channel, int kind, int baseline, real limit_ns, string what);
+    realtime start;
+    start = $realtime;
+    while (bus_event_count[channel][kind] <= baseline && $realtime - start < limit_ns) begin
+      @(posedge core_clk);
+    end
+    if (bus_event_count[channel][kind] <= baseline) begin
+      fail($sformatf("%s: bus event %0d never seen on channel %0d", what, kind, channel));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // LPN helpers
+  longint lpn_base = 64'h100000;
+
+  // an LPN whose DRAM entry points at the given channel and die
+  function automatic longint find_lpn(int channel, int die);
+    logic [31:0] pa;
+    for (int k = 0; k < 100000; k++) begin
+      pa = map_initial(lpn_base);
+      lpn_base++;
+      if (!map_current.exists(lpn_base - 1) && int'(pa[31:30]) == channel && int'(pa[29:27]) == die) begin
+        return lpn_base - 1;
+      end
+    end
+    fail("find_lpn found no LPN for the die");
+    return 0;
+  endfunction
+
+  function automatic longint fresh_lpns(int count);
+    longint first;
+    first = (lpn_base + 63) & ~longint'(63);
+    lpn_base = first + count;
+    return first;
+  endfunction
+
+  int next_row = 16;
+  function automatic logic [31:0] fresh_pa(int channel, int die);
+    next_row += 257;
+    return make_pa(channel, die, next_row & 27'h7FF_FFFF);
+  endfunction
+
+  // map updates put LPNs into the cache with known PAs; the loads that follow hit
+  task automatic warm(longint first, int count, int channel_mask, logic [31:0] pas []);
+    int slot;
+    slot = 0;
+    for (int k = 0; k < count; k++) begin
+      map_update(first + k, pas[k]);
+    end
+    wait_queues(20000.0);
+    cycles(40);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // case files of the reference model
+  localparam string CASE_DIRECTORY = "tests/cases";
+
+  // The map table of the cases goes into the DRAM model and into the bench's
+  // own map, so both agree on every LPN the cases use.
+  task automatic load_case_map(bit required);
+    logic [31:0] entries [bit [35:0]];
+    string path;
+    int handle;
+    path = {CASE_DIRECTORY, "/map_table.hex"};
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      if (required) begin
+        fail($sformatf("case file %s is missing", path));
+      end
+      return;
+    end
+    $fclose(handle);
+    $readmemh(path, entries);
+    if (entries.size() == 0) begin
+      fail($sformatf("case file %s is empty", path));
+      return;
+    end
+    u_dram.load_map_table(path, MAP_BASE);
+    foreach (entries[lpn]) begin
+      case_map[longint'(lpn)] = entries[lpn];
+      dram_defined[longint'(lpn) >> 2] = 1'b1;
+    end
+    case_map_loaded = 1'b1;
+  endtask
+
+  task automatic replay_case(string name);
+    logic [159:0] records [0:4095];
+    string path;
+    int index;
+    int reads_at_start;
+    int highest_tag;
+    int loads_in_case;
+    path = {CASE_DIRECTORY, "/", name};
+    foreach (records[k]) begin
+      records[k] = '1;
+    end
+    $readmemh(path, records);
+    if (records[0] === '1 || $isunknown(records[0])) begin
+      fail($sformatf("case file %s is missing or empty", path));
+      return;
+    end
+    reads_at_start = axi_reads_seen;
+    highest_tag = 0;
+    loads_in_case = 0;
+    index = 0;
+    while (index < 4096 && records[index][159:156] != 4'hF && !$isunknown(records[index])) begin
+      logic [159:0] record;
+      longint lpn;
+      int tag;
+      logic [31:0] pa;
+      logic [31:0] alternative;
+      record = records[index];
+      lpn = longint'(record[155:120]);
+      tag = int'(record[119:104]);
+      pa = record[103:72];
+      alternative = record[71:40];
+      highest_tag = (tag > highest_tag) ? tag : highest_tag;
+      case (record[159:156])
+        4'h1: begin
+          dram_define(lpn);
+          request_queue.push_back('{addr: {34'(lpn), 12'h000}, tag: 16'(tag)});
+          wait_queues(20000.0);
+          if (loads.exists(tag)) begin
+            bit agreed;
+            int state;
+            agreed = 1'b0;
+            for (int k = 0; k < loads[tag].count; k++) begin
+              agreed |= (loads[tag].pa[k] == pa || loads[tag].pa[k] == alternative);
+            end
+            if (!agreed) begin
+              fail($sformatf("%s record %0d: the model expects PA %h or %h for LPN %0h, the bench %h",
+                             name, index, pa, alternative, lpn, loads[tag].pa[0]));
+            end
+            state = page_lookup(pa);
+            if ((record[39:36] == 4'd0 && state != PAGE_BLANK) ||
+                (record[39:36] == 4'd1 && state != int'(record[35:20])) ||
+                (record[39:36] == 4'd2 && state != PAGE_ERASED)) begin
+              if (state != PAGE_UNKNOWN) begin
+                fail($sformatf("%s record %0d: page state %0d, the model expects data kind %0d",
+                               name, index, state, record[39:36]));
+              end
+            end
+          end
+          loads_in_case++;
+        end
+        4'h2: begin
+          map_update(lpn, pa);
+          wait_queues(20000.0);
+        end
+        4'h3: begin
+          if (record[19:16] == 4'd1) begin
+            fail_next_tag = tag;
+            fail_next_program[pa[31:30]] = 1'b1;
+          end
+          program_data[tag] = {};
+          command_queue.push_back(command_word(4'd1, tag, pa, 0));
+          for (int i = 0; i < xfer_words; i++) begin
+            data_queue.push_back({i == xfer_words - 1, prog_word(tag, i)});
+          end
+          wait_queues(20000.0);
+          fail_next_program = '0;
+        end
+        4'h4: begin
+          command_queue.push_back(command_word(4'd2, tag, pa, 0));
+          wait_queues(20000.0);
+        end
+        4'h8: begin
+          drain(40000.0, $sformatf("%s barrier at record %0d", name, index));
+          fail_next_tag = -1;
+          cycles(16);
+        end
+        4'h9: begin
+          drain(40000.0, $sformatf("%s before record %0d", name, index));
+          if (axi_reads_seen - reads_at_start != int'(record[15:0])) begin
+            fail($sformatf("%s record %0d: %0d AXI reads, the model expects %0d", name, index,
+                           axi_reads_seen - reads_at_start, record[15:0]));
+          end
+        end
+        4'hA: begin
+          drain(40000.0, $sformatf("%s before record %0d", name, index));
+          while (pending_updates.size() > 0) begin
+            cycles(10);
+          end
+          cycles(60);
+          if (u_dram.read_map_entry(MAP_BASE, 34'(lpn)) !== pa) begin
+            fail($sformatf("%s record %0d: DRAM entry of LPN %0h is %h, expected %h", name, index, lpn,
+                           u_dram.read_map_entry(MAP_BASE, 34'(lpn)), pa));
+          end
+        end
+        default: begin
+          fail($sformatf("%s record %0d: unknown kind %h", name, index, record[159:156]));
+        end
+      endcase
+      index++;
+    end
+    drain(40000.0, $sformatf("end of %s", name));
+    fail_next_tag = -1;
+    if (next_tag <= highest_tag) begin
+      next_tag = highest_tag + 1;
+    end
+    $display("case %s: %0d records, %0d loads", name, index, loads_in_case);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // tests
+
+  // sustained workload and idle stretch
+  task automatic test_workload();
+    longint warm_first;
+    logic [31:0] pas [];
+    int burst_tags [$];
+    longint unsigned window_first;
+    longint unsigned window_last;
+    realtime window_start;
+    realtime window_end;
+    longint unsigned beats_start [4];
+    longint unsigned cycles_start [4];
+    longint unsigned least_beats;
+    real lookups_per_kcycle;
+    real least_rate;
+    int per_die;
+    int primed;
+    int requests_before;
+
+    xfer_words = 512;
+    t_read = 1;
+    bring_up();
+
+    // two cached LPNs a die, PAs spread over the 32 dies
+    warm_first = fresh_lpns(128);
+    pas = new[72];
+    for (int k = 0; k < 64; k++) begin
+      pas[k] = fresh_pa((k % 32) / 8, k % 8);
+    end
+    for (int k = 64; k < 72; k++) begin
+      pas[k] = fresh_pa((k - 64) / 2, (k - 64) % 2);
+    end
+    warm(warm_first, 72, 15, pas);
+
+    // one long codeword a channel streams before the window, a second one queued
+    for (int k = 64; k < 72; k++) begin
+      void'(load(warm_first + k));
+    end
+    wait_queues(5000.0);
+    for (int n = 0; n < 4; n++) begin
+      while (rx_beats[n] < 64) begin
+        @(posedge core_clk);
+      end
+    end
+
+    // burst of hits, round robin over the dies, up to the queue capacity
+    requests_before = requests_taken;
+    for (int round = 0; round < RQ_DEPTH; round++) begin
+      for (int d = 0; d < 32; d++) begin
+        if (round < RQ_DEPTH - 1 || (d % 8) >= 2) begin
+          burst_tags.push_back(load(warm_first + d + 32 * (round % 2)));
+        end
+      end
+    end
+    while (!req_valid) begin
+      @(posedge core_clk);
+    end
+    while (requests_taken == requests_before) begin
+      @(posedge core_clk);
+    end
+    window_first = last_request_cycle;
+    window_start = $realtime;
+    for (int n = 0; n < 4; n++) begin
+      beats_start[n] = rx_beats[n];
+      cycles_start[n] = rclk_cycles[n];
+    end
+    $display("FIGURE load_start_ns %0.1f", window_start);
+    wait_queues(100000.0);
+    window_last = last_request_cycle;
+    window_end = $realtime;
+    $display("FIGURE load_end_ns %0.1f", window_end);
+    lookups_per_kcycle = 1000.0 * burst_tags.size() / real'(window_last - window_first + 1);
+    least_rate = 1.0e9;
+    for (int n = 0; n < 4; n++) begin
+      real rate;
+      rate = 1000.0 * real'(rx_beats[n] - beats_start[n]) / real'(rclk_cycles[n] - cycles_start[n] + 1);
+      if (rate < least_rate) begin
+        least_rate = rate;
+      end
+    end
+    $display("FIGURE lookups_per_kcycle %0.1f", lookups_per_kcycle);
+    $display("FIGURE rx_beats_per_kcycle %0.1f", least_rate);
+    if (requests_taken - requests_before != burst_tags.size()) begin
+      fail("burst not wholly accepted");
+    end
+
+    // two more codewords a channel are checked word by word; the core reset
+    // then ends the rest, which the interface allows for accepted work
+    while (codewords_good < 8 && $realtime - window_end < 20000.0) begin
+      #(100.0);
+    end
+    if (codewords_good < 8) begin
+      fail($sformatf("only %0d codewords finished after the burst", codewords_good));
+    end
+    $display("workload: %0d codewords and %0d words checked before the core reset", codewords_good, words_checked);
+    pulse_core_reset(CORE_RESET_NS);
+    cycles(4);
+    xfer_words = 8;
+    bring_up();
+
+    // idle stretch, every clock running
+    cycles(500);
+    $display("FIGURE idle_start_ns %0.1f", $realtime);
+    #(2000.0);
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+    if (dec_valid === 1'b1) begin
+      fail("decoder word after the core reset");
+    end
+
+    // the block still works
+    void'(load(warm_first));
+    void'(load(warm_first + 40));
+    drain(20000.0, "workload after idle");
+  endtask
+
+  // map cache: registers, illegal commands, scan, update and fill races
+  task automatic test_mapcache();
+    logic [31:0] value;
+    longint first;
+    int scan_reads;
+    logic [31:0] pas [];
+    int tags_a [$];
+    int order_index;
+    int die_d_tags [$];
+    int other_tags [$];
+    longint die_d_lpns;
+    longint other_lpns;
+    realtime last_other;
+    int position;
+    int fills_before;
+    realtime start;
+
+    // register reset values
+    wait_sweep();
+    apb_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL reset value");
+    apb_expect(REG_T_READ, 32'hFFFF, 32'h0100, "T_READ reset value");
+    apb_expect(REG_T_PROG, 32'hFFFF, 32'h1000, "T_PROG reset value");
+    apb_expect(REG_T_ERASE, 32'hFFFF, 32'h8000, "T_ERASE reset value");
+    apb_expect(REG_T_SUSPEND, 32'hFFFF, 32'h0010, "T_SUSPEND reset value");
+    apb_expect(REG_XFER_WORDS, 32'h3FF, 32'd512, "XFER_WORDS reset value");
+    apb_expect(REG_PROG_EVERY, 32'hF, 32'd8, "PROG_EVERY reset value");
+    apb_expect(REG_SUSPEND_MAX, 32'h3, 32'd2, "SUSPEND_MAX reset value");
+    apb_expect(REG_CPL_COUNT, 32'h3F, 32'd0, "CPL_COUNT reset value");
+    apb_expect(REG_CPL_POP, 32'hFFFF_FFFF, 32'd0, "CPL_POP when empty");
+    begin
+      bit slverr;
+      bit done;
+      apb_access(1'b0, 12'h3F0, '0, value, slverr, done);
+      if (!done || !slverr || value != 0) begin
+        fail("read of an unlisted address did not give PSLVERR and 0");
+      end
+    end
+    t_read = 1;
+    bring_up();
+    apb_expect(REG_MAP_BASE_LO, 32'hFFFF_FFFF, {MAP_BASE[31:4], 4'd0}, "MAP_BASE_LO");
+    apb_expect(REG_MAP_BASE_HI, 32'hFF, {24'd0, MAP_BASE[39:32]}, "MAP_BASE_HI");
+
+    // the reference model's cases, each from a fresh start
+    if (!case_map_loaded) begin
+      fail("the case map table is missing");
+    end
+    replay_case("conflict.hex");
+    pulse_core_reset(CORE_RESET_NS);
+    bring_up();
+    replay_case("ordering.hex");
+
+    // illegal opcodes are dropped and flagged
+    command_queue.push_back(command_word(4'd0, 5, 32'h0, 0));
+    command_queue.push_back(command_word(4'd7, 6, 32'h0, 0));
+    wait_queues(2000.0);
+    cycles(10);
+    apb_expect(REG_STATUS, 32'h2, 32'h2, "CMD_ERROR after illegal opcodes");
+    if (apb_irq !== 1'b1) begin
+      fail("apb_irq low with CMD_ERROR set");
+    end
+    clear_status();
+    apb_expect(REG_STATUS, 32'h6, 32'h0, "STATUS after clearing CMD_ERROR");
+
+    // R16: a sequential scan of 32 LPNs costs 16 AXI reads
+    first = fresh_lpns(32);
+    scan_reads = axi_reads_seen;
+    for (int k = 0; k < 32; k++) begin
+      void'(load(first + k));
+    end
+    drain(20000.0, "sequential scan");
+    if (axi_reads_seen - scan_reads != 16) begin
+      fail($sformatf("sequential scan of 32 LPNs issued %0d AXI reads, expected 16", axi_reads_seen - scan_reads));
+    end
+    $display("FIGURE scan_axi_reads_per_32_lpns %0d", axi_reads_seen - scan_reads);
+
+    // a hit accepted before an update of its LPN gets the old PA
+    for (int delay = 0; delay < 4; delay++) begin
+      longint lpn;
+      lpn = fresh_lpns(4);
+      map_update(lpn, fresh_pa(delay, 3));
+      wait_queues(1000.0);
+      cycles(30);
+      loads_expect_hit = 1'b1;
+      void'(load(lpn));
+      wait_queues(1000.0);
+      loads_expect_hit = 1'b0;
+      cycles(delay);
+      map_update(lpn, fresh_pa(delay, 4));
+      wait_queues(1000.0);
+      cycles(12);
+      void'(load(lpn));
+    end
+    drain(10000.0, "hit before an update");
+
+    // R2: update during the fill of its line, read answered before the write
+    axi_read_before_write = 1'b1;
+    for (int delay = 0; delay < 4; delay++) begin
+      longint lpn;
+      lpn = find_lpn(delay % 4, delay % 8);
+      void'(load(lpn));
+      wait_queues(1000.0);
+      cycles(delay);
+      map_update(lpn, fresh_pa((delay + 1) % 4, (delay + 3) % 8));
+      wait_queues(1000.0);
+      cycles(12);
+      void'(load(lpn));
+      void'(load(lpn ^ 1));
+    end
+    drain(20000.0, "update during fill");
+    axi_read_before_write = 1'b0;
+
+    // update of LPN 0 that misses, a fill of its line by LPN 1, and an update
+    // of LPN 0 that hits before that fill returns
+    for (int delay = 0; delay < 3; delay++) begin
+      longint pair;
+      pair = (delay == 0) ? 0 : fresh_lpns(4);
+      map_update(pair, fresh_pa(delay % 4, 1));
+      wait_queues(1000.0);
+      cycles(80);
+      void'(load(pair + 1));
+      wait_queues(1000.0);
+      cycles(delay);
+      map_update(pair, fresh_pa((delay + 2) % 4, 2));
+      wait_queues(1000.0);
+      cycles(10);
+      void'(load(pair));
+      drain(10000.0, "update before fill");
+      void'(load(pair));
+    end
+    drain(10000.0, "update before fill");
+
+    // R1: update of a cached line and a fill to the same set, a few cycles apart
+    for (int delay = 0; delay < 6; delay++) begin
+      longint set_base;
+      longint victim;
+      set_base = (fresh_lpns(8192) + 1023) & ~longint'(1023);
+      start = $realtime;
+      // four ways of one set and bank hold lines put there by updates
+      for (int way = 0; way < 4; way++) begin
+        map_update(set_base + 1024 * way, fresh_pa(way, delay));
+      end
+      wait_queues(1000.0);
+      cycles(60);
+      // a fifth line of that set misses and fills
+      victim = set_base + 4096;
+      fills_before = axi_fills_seen;
+      void'(load(victim + 1));
+      wait_queues(1000.0);
+      while (axi_fills_seen == fills_before && $realtime - start < 5000.0) begin
+        @(posedge core_clk);
+      end
+      cycles(delay);
+      map_update(set_base + 1024 * (delay % 4), fresh_pa((delay + 1) % 4, 7));
+      wait_queues(1000.0);
+      cycles(20);
+      for (int way = 0; way < 4; way++) begin
+        void'(load(set_base + 1024 * way));
+      end
+      void'(load(victim + 1));
+      drain(20000.0, "update and fill in one set");
+    end
+
+    // R5: more hits to one die than its queue holds, then hits to other dies pass them
+    die_d_lpns = fresh_lpns(64);
+    pas = new[32];
+    for (int k = 0; k < 32; k++) begin
+      pas[k] = (k < 2) ? fresh_pa(0, 5) : fresh_pa(1 + k % 3, k % 8);
+    end
+    warm(die_d_lpns, 32, 15, pas);
+    for (int k = 0; k < RQ_DEPTH + 2; k++) begin
+      die_d_tags.push_back(load(die_d_lpns + (k % 2)));
+    end
+    for (int k = 2; k < 32; k++) begin
+      other_tags.push_back(load(die_d_lpns + k));
+    end
+    wait_queues(5000.0);
+    if (request_stall_longest > 40) begin
+      fail($sformatf("requests stalled %0d cycles behind a die without credit", request_stall_longest));
+    end
+    drain(40000.0, "hits behind a full die");
+    position = 0;
+    foreach (codeword_order[0][k]) begin
+      if (position < die_d_tags.size() && codeword_order[0][k] == die_d_tags[position]) begin
+        position++;
+      end
+    end
+    if (position != die_d_tags.size()) begin
+      fail($sformatf("reads of one die left out of accept order (%0d of %0d in order)", position, die_d_tags.size()));
+    end
+  endtask
+
+  // R6: hit latency, measured at the ports
+  task automatic test_latency();
+    longint hits;
+    logic [31:0] pas [];
+    real quiet [$];
+    real busy [$];
+    real quiet_min;
+    real quiet_max;
+    real busy_max;
+    real bound;
+    longint miss_lpns [$];
+
+    t_read = 1;
+    bring_up();
+    hits = fresh_lpns(16);
+    pas = new[16];
+    for (int k = 0; k < 16; k++) begin
+      pas[k] = fresh_pa(0, k % 8);
+    end
+    warm(hits, 16, 1, pas);
+    for (int k = 0; k < 24; k++) begin
+      miss_lpns.push_back(find_lpn(3, k % 8));
+    end
+    monitor_record = 1'b1;
+
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int k = 0; k < 12; k++) begin
+        int baseline;
+        int tag;
+        realtime accepted;
+        realtime seen;
+        if (phase == 1) begin
+          // fills and updates in the pipeline around the hit
+          void'(load(miss_lpns[k]));
+          map_update(fresh_lpns(2), fresh_pa(2, k % 8));
+          map_update(fresh_lpns(2) + 1, fresh_pa(2, k % 8));
+        end
+        cycles(k % 3);
+        baseline = bus_event_count[0][EVENT_ARRAY_READ];
+        bus_events[0].delete();
+        tag = load(hits + k);
+        wait_queues(2000.0);
+        accepted = loads.exists(tag) ? loads[tag].accept_time : $realtime;
+        wait_bus_event(0, EVENT_ARRAY_READ, baseline, 2000.0, "hit latency");
+        seen = $realtime;
+        foreach (bus_events[0][j]) begin
+          if (bus_events[0][j].kind == EVENT_ARRAY_READ) begin
+            seen = bus_events[0][j].time_ns;
+            if (bus_events[0][j].row != int'(pas[k][26:0]) || bus_events[0][j].die != int'(pas[k][29:27])) begin
+              fail($sformatf("array read of die %0d row %h, expected die %0d row %h", bus_events[0][j].die,
+                             bus_events[0][j].row, pas[k][29:27], pas[k][26:0]));
+            end
+            break;
+          end
+        end
+        if (phase == 0) begin
+          quiet.push_back(seen - accepted);
+        end else begin
+          busy.push_back(seen - accepted);
+        end
+        drain(5000.0, "hit latency");
+        cycles(20);
+      end
+    end
+    monitor_record = 1'b0;
+    quiet_min = 1.0e9;
+    quiet_max = 0.0;
+    busy_max = 0.0;
+    foreach (quiet[k]) begin
+      quiet_min = (quiet[k] < quiet_min) ? quiet[k] : quiet_min;
+      quiet_max = (quiet[k] > quiet_max) ? quiet[k] : quiet_max;
+    end
+    // one write bubble of one core cycle on top of the quiet spread
+    bound = quiet_max + core_period + 0.05;
+    foreach (busy[k]) begin
+      busy_max = (busy[k] > busy_max) ? busy[k] : busy_max;
+      if (busy[k] > bound) begin
+        fail($sformatf("hit %0d with fills and updates took %0.3f ns to the bus, bound %0.3f ns", k, busy[k], bound));
+      end
+    end
+    $display("FIGURE hit_to_bus_quiet_min_ns %0.3f", quiet_min);
+    $display("FIGURE hit_to_bus_quiet_max_ns %0.3f", quiet_max);
+    $display("FIGURE hit_to_bus_busy_max_ns %0.3f", busy_max);
+    $display("FIGURE hit_to_bus_quiet_min_cycles %0.2f", quiet_min / core_period);
+  endtask
+
+  // flash scheduling: status reads between codewords, timers, suspend,
+  // programs on two channels, erase behind a map update
+  task automatic test_flash();
+    longint lpns;
+    logic [31:0] pas [];
+    int program_tags [$];
+    logic [31:0] program_pas [$];
+    longint erase_lpn;
+    logic [31:0] erase_pa;
+    longint readback;
+    int fail_tag;
+    int baseline;
+
+    xfer_words = 16;
+    t_read = 1;
+    t_prog = 6;
+    t_erase = 8;
+    t_suspend = 1;
+    prog_every = 4;
+    suspend_max = 2;
+    bring_up();
+    if (!case_map_loaded) begin
+      fail("the case map table is missing");
+    end
+    replay_case("program.hex");
+
+    // R3, R4: reads of two dies of channel 1 around a program on a third die
+    lpns = fresh_lpns(64);
+    pas = new[16];
+    for (int k = 0; k < 16; k++) begin
+      pas[k] = fresh_pa(1, k % 2);
+    end
+    warm(lpns, 16, 2, pas);
+    program_pas.push_back(fresh_pa(1, 2));
+    program_tags.push_back(program_page(program_pas[0], 1'b0));
+    for (int k = 0; k < 12; k++) begin
+      void'(load(lpns + k));
+    end
+    drain(20000.0, "status read between codewords");
+    if (status_between_codewords[1] == 0) begin
+      fail("no status read fell between two codewords of channel 1");
+    end
+
+    // R15: programs on channels 2 and 3 under a steady read load on channel 2
+    pas = new[16];
+    for (int k = 0; k < 16; k++) begin
+      pas[k] = fresh_pa(2, 4 + k % 4);
+    end
+    lpns = fresh_lpns(64);
+    warm(lpns, 16, 4, pas);
+    baseline = bus_event_count[2][EVENT_SUSPEND];
+    for (int k = 0; k < 6; k++) begin
+      program_pas.push_back(fresh_pa(2 + k % 2, 4 + k % 2));
+      program_tags.push_back(program_page(program_pas[program_pas.size() - 1], k % 2));
+    end
+    for (int round = 0; round < 2; round++) begin
+      for (int k = 0; k < 16; k++) begin
+        void'(load(lpns + k));
+      end
+      wait_queues(20000.0);
+      cycles(50);
+    end
+    drain(60000.0, "programs under read load");
+
+    // reads that arrive while a long program runs suspend it
+    t_prog = 24;
+    set_model_times();
+    apb_write(REG_T_PROG, 32'(t_prog));
+    cycles(10);
+    begin
+      int events;
+      events = bus_event_count[2][EVENT_PROGRAM];
+      void'(program_page(fresh_pa(2, 6), 1'b0));
+      wait_bus_event(2, EVENT_PROGRAM, events, 5000.0, "long program");
+    end
+    cycles(20);
+    for (int k = 0; k < 4; k++) begin
+      void'(load(lpns + 2 + 4 * k));
+    end
+    drain(20000.0, "reads during a long program");
+    t_prog = 6;
+    set_model_times();
+    apb_write(REG_T_PROG, 32'(t_prog));
+    if (bus_event_count[2][EVENT_SUSPEND] == baseline) begin
+      fail("no suspend on channel 2 under the read load");
+    end
+    $display("FIGURE suspends_channel2 %0d", bus_event_count[2][EVENT_SUSPEND] - baseline);
+
+    // a failing program completes with status 1
+    fail_tag = next_tag;
+    fail_next_tag = fail_tag;
+    fail_next_program[3] = 1'b1;
+    void'(program_page(fresh_pa(3, 6), 1'b0));
+    baseline = bus_event_count[3][EVENT_PROGRAM];
+    wait_bus_event(3, EVENT_PROGRAM, baseline, 5000.0, "failing program");
+    fail_next_program[3] = 1'b0;
+    drain(10000.0, "failing program");
+    fail_next_tag = -1;
+    if (completions_by_status[1] == 0) begin
+      fail("no completion with status 1");
+    end
+
+    // programmed pages read back with their own data
+    readback = fresh_lpns(16);
+    foreach (program_pas[k]) begin
+      map_update(readback + k, program_pas[k]);
+    end
+    wait_queues(2000.0);
+    cycles(20);
+    foreach (program_pas[k]) begin
+      void'(load(readback + k));
+    end
+    drain(20000.0, "program read-back");
+
+    // erase after a map update: loads ahead of it read the old page first
+    erase_lpn = fresh_lpns(4);
+    erase_pa = fresh_pa(0, 3);
+    map_update(erase_lpn, erase_pa);
+    wait_queues(1000.0);
+    cycles(20);
+    for (int k = 0; k < 6; k++) begin
+      void'(load(erase_lpn));
+    end
+    map_update(erase_lpn, fresh_pa(0, 4));
+    void'(erase_block(erase_pa));
+    for (int k = 0; k < 4; k++) begin
+      void'(load(erase_lpn));
+    end
+    drain(20000.0, "erase behind loads");
+    map_update(erase_lpn + 1, erase_pa);
+    wait_queues(1000.0);
+    cycles(20);
+    void'(load(erase_lpn + 1));
+    drain(10000.0, "read of the erased page");
+  endtask
+
+  // long decoder stall and work that meets an idle block
+  task automatic test_stall_idle();
+    longint lpns;
+    logic [31:0] pas [];
+    int baseline;
+
+    xfer_words = 128;
+    t_read = 1;
+    bring_up();
+    lpns = fresh_lpns(16);
+    pas = new[8];
+    for (int k = 0; k < 8; k++) begin
+      pas[k] = fresh_pa(k % 2, k);
+    end
+    warm(lpns, 8, 3, pas);
+    for (int k = 0; k < 4; k++) begin
+      void'(load(lpns + k));
+    end
+    while (decoder_words < 20) begin
+      @(posedge core_clk);
+    end
+    decoder_hold = 1'b1;
+    #(2000.0);
+    decoder_hold = 1'b0;
+    decoder_ready_percent = 30;
+    drain(20000.0, "decoder stall");
+    decoder_ready_percent = 100;
+    $display("FIGURE stalled_codeword_words %0d", words_checked);
+
+    // R9: each port meets an idle block
+    set_xfer(8);
+    lpns = fresh_lpns(16);
+    pas = new[8];
+    for (int k = 0; k < 8; k++) begin
+      pas[k] = fresh_pa(k % 4, 6);
+    end
+    warm(lpns, 8, 15, pas);
+    for (int n = 0; n < 4; n++) begin
+      cycles(200);
+      void'(load(lpns + n));
+      cycles(200);
+      void'(program_page(fresh_pa(n, 7), n % 2));
+      cycles(200);
+      void'(load(find_lpn(n, 1)));
+      cycles(200);
+      map_update(fresh_lpns(2), fresh_pa(n, 2));
+      drain(10000.0, "work after idle");
+    end
+  endtask
+
+  // full park buffer with every MSHR busy and AXI data returning
+  task automatic test_park();
+    longint lpns;
+    logic [31:0] pas [];
+    longint unsigned stall_before;
+
+    t_read = 3;
+    bring_up();
+    lpns = fresh_lpns(8);
+    pas = new[2];
+    pas[0] = fresh_pa(2, 2);
+    pas[1] = fresh_pa(2, 2);
+    warm(lpns, 2, 4, pas);
+
+    stall_before = request_stall_cycles;
+    axi_stall_aw = 32'd200;
+    for (int k = 0; k < 12; k++) begin
+      map_update(fresh_lpns(4), fresh_pa(k % 4, k % 8));
+    end
+    // more misses than MSHRs and waiters, then hits to a die without credit
+    for (int k = 0; k < 32; k++) begin
+      void'(load(fresh_lpns(4)));
+    end
+    for (int k = 0; k < 32; k++) begin
+      void'(load(lpns + k % 2));
+    end
+    for (int k = 0; k < 32; k++) begin
+      void'(load(find_lpn(k % 4, k % 8)));
+    end
+    cycles(300);
+    axi_stall_aw = '0;
+    drain(60000.0, "full park buffer");
+    if (request_stall_longest < 20) begin
+      fail($sformatf("req_ready never stayed low 20 cycles (longest %0d): the park buffer was not filled",
+                     request_stall_longest));
+    end
+    $display("FIGURE park_longest_stall_cycles %0d", request_stall_longest);
+  endtask
+
+  // traffic used around resets
+  task automatic background_traffic(int reads, int programs, longint lpns);
+    for (int k = 0; k < reads; k++) begin
+      void'(load(lpns + k % 32));
+    end
+    for (int k = 0; k < programs; k++) begin
+      void'(program_page(fresh_pa(k % 4, 4 + k % 4), k % 2));
+    end
+  endtask
+
+  task automatic warm_spread(output longint lpns);
+    logic [31:0] pas [];
+    lpns = fresh_lpns(64);
+    pas = new[32];
+    for (int k = 0; k < 32; k++) begin
+      pas[k] = fresh_pa(k % 4, (k / 4) % 8);
+    end
+    warm(lpns, 32, 15, pas);
+  endtask
+
+  // core reset in mid-traffic, a die erasing through it, access in the first cycle after
+  task automatic test_reset_core();
+    longint lpns;
+    logic [31:0] value;
+    int baseline;
+    int tag;
+    bit slverr;
+    bit done;
+    realtime reset_start;
+    int requests_before;
+    int commands_before;
+
+    t_erase = 40;
+    bring_up();
+    warm_spread(lpns);
+    background_traffic(48, 6, lpns);
+    void'(erase_block(fresh_pa(0, 3)));
+    baseline = bus_event_count[0][EVENT_ERASE];
+    wait_bus_event(0, EVENT_ERASE, baseline, 20000.0, "erase before the core reset");
+    cycles(30);
+
+    // R10, R11: core reset while die 3 of channel 0 erases
+    for (int n = 0; n < 4; n++) begin
+      open_cut_window(n, CORE_RESET_NS);
+    end
+    $display("[%0t] core reset for %0.1f ns, access at release", $realtime, CORE_RESET_NS);
+    core_reset_begin();
+    requests_before = requests_taken;
+    commands_before = commands_taken;
+    reset_start = $realtime;
+    #(15.0);
+    apb_access(1'b0, REG_T_READ, '0, value, slverr, done);
+    if (!done || $realtime - reset_start > CORE_RESET_NS - 10.0) begin
+      fail("APB access during a core reset did not complete within the reset");
+    end else if (!slverr || value != 0) begin
+      fail("APB access while the core is in reset did not give PSLVERR and 0");
+    end
+    while ($realtime - reset_start < CORE_RESET_NS - 5.0) begin
+      #(1.0);
+    end
+    // requests, commands and data waiting at the first cycle after release
+    tag = load(lpns);
+    void'(program_page(fresh_pa(1, 1), 1'b1));
+    #(5.0);
+    core_rst_n = 1'b1;
+    cycles(400);
+    if (dec_valid === 1'b1) begin
+      fail("decoder word after a core reset");
+    end
+    if (requests_taken != requests_before || commands_taken != commands_before) begin
+      fail("a request or command was taken before ENABLE");
+    end
+    bring_up();
+    apb_expect(REG_T_READ, 32'hFFFF, 32'(t_read), "T_READ after reconfiguration");
+    // a read to the die that was erasing: it must be polled first
+    void'(load(find_lpn(0, 3)));
+    drain(20000.0, "after a core reset");
+
+    // mid-traffic again, with reads on every channel
+    background_traffic(32, 4, lpns);
+    cycles(300 + $urandom_range(300));
+    pulse_core_reset(CORE_RESET_NS);
+    cycles(100);
+    if (dec_valid === 1'b1) begin
+      fail("decoder word after a core reset");
+    end
+    bring_up();
+    background_traffic(32, 4, lpns);
+    drain(30000.0, "traffic after a core reset");
+    apb_expect(REG_CPL_COUNT, 32'h3F, 32'd0, "CPL_COUNT at the end");
+  endtask
+
+  // program data of the aborted page must not reach the next program
+  task automatic tx_reset_during_data(int channel, int offset);
+    int tag;
+    int next;
+    logic [31:0] pa;
+    logic [31:0] next_pa;
+    int beats_before;
+    longint readback;
+
+    pa = fresh_pa(channel, 2);
+    next_pa = fresh_pa(channel, 2);
+    beats_before = data_taken;
+    tag = program_page(pa, offset % 2);
+    while (data_taken == beats_before) begin
+      @(posedge core_clk);
+    end
+    cycles(offset);
+    pulse_tx_reset(channel, CHANNEL_RESET_NS);
+    next = program_page(next_pa, 1'b0);
+    drain(20000.0, "programs around a tx reset");
+    readback = fresh_lpns(2);
+    map_update(readback, pa);
+    map_update(readback + 1, next_pa);
+    wait_queues(1000.0);
+    cycles(20);
+    void'(load(readback));
+    void'(load(readback + 1));
+    drain(10000.0, "read-back after a tx reset");
+  endtask
+
+  task automatic test_reset_tx();
+    longint lpns;
+    int aborted_before;
+    int baseline;
+
+    t_prog = 3;
+    bring_up();
+    warm_spread(lpns);
+
+    // mid-traffic, during a program's data-in
+    background_traffic(48, 8, lpns);
+    baseline = data_in_beats[1];
+    while (data_in_beats[1] < baseline + 8) begin
+      @(posedge core_clk);
+    end
+    aborted_before = completions_by_status[2];
+    pulse_tx_reset(1, CHANNEL_RESET_NS);
+    // a read to the channel in the first cycle after release
+    void'(load(lpns + 1));
+    drain(40000.0, "traffic around a tx reset");
+    if (completions_by_status[2] == aborted_before) begin
+      fail("tx reset during a program's data-in aborted no program");
+    end
+
+    // the reset swept over eight core cycles of a program-data transfer
+    for (int offset = 0; offset < 8; offset++) begin
+      tx_reset_during_data(offset % 4, offset);
+    end
+
+    // each channel alone, with reads in flight on all of them
+    for (int n = 0; n < 4; n++) begin
+      background_traffic(12, 1, lpns);
+      cycles(150 + 97 * n);
+      pulse_tx_reset(n, CHANNEL_RESET_NS);
+      drain(30000.0, "tx reset of one channel");
+    end
+  endtask
+
+  task automatic test_reset_rx();
+    longint lpns;
+    logic [31:0] pas [];
+    int tag;
+    int baseline;
+    int cut_before;
+
+    xfer_words = 32;
+    bring_up();
+    lpns = fresh_lpns(16);
+    pas = new[8];
+    for (int k = 0; k < 8; k++) begin
+      pas[k] = fresh_pa(2, k);
+    end
+    warm(lpns, 8, 4, pas);
+
+    // one codeword in flight, the reset in its middle
+    for (int k = 0; k < 3; k++) begin
+      longint unsigned beats;
+      cut_before = codewords_cut;
+      tag = load(lpns + k);
+      beats = rx_beats[2];
+      while (rx_beats[2] < beats + 20 + 30 * k) begin
+        @(posedge core_clk);
+      end
+      loads[tag].allow_status |= 2;
+      pulse_rx_reset(2, CHANNEL_RESET_NS);
+      drain(10000.0, "codeword cut by an rx reset");
+      if (codewords_cut != cut_before + 1) begin
+        fail("the interrupted codeword did not end with status 1");
+      end
+      // later codewords keep their tags
+      void'(load(lpns + k + 4));
+      void'(load(lpns + k));
+      drain(10000.0, "codewords after an rx reset");
+    end
+
+    // the reset swept over eight core cycles around the end of a codeword
+    for (int offset = 0; offset < 8; offset++) begin
+      longint unsigned beats;
+      tag = load(lpns + offset);
+      void'(load(lpns + (offset + 1) % 8));
+      beats = rx_beats[2];
+      while (rx_beats[2] < beats + 4 * xfer_words - 3) begin
+        @(posedge core_clk);
+      end
+      cycles(offset);
+      pulse_rx_reset(2, CHANNEL_RESET_NS);
+      drain(10000.0, "rx reset at a codeword's end");
+      void'(load(lpns + offset));
+      drain(10000.0, "codeword after an rx reset");
+    end
+
+    // mid-traffic on all channels
+    for (int n = 0; n < 4; n++) begin
+      longint spread;
+      warm_spread(spread);
+      background_traffic(8, 1, spread);
+      cycles(150);
+      pulse_rx_reset(n, CHANNEL_RESET_NS);
+      drain(30000.0, "rx reset in traffic");
+    end
+  endtask
+
+  task automatic test_reset_apb();
+    longint lpns;
+    logic [31:0] value;
+    int lost_before;
+
+    bring_up();
+    warm_spread(lpns);
+    for (int round = 0; round < 3; round++) begin
+      background_traffic(24, 6, lpns);
+      cycles(200 + 150 * round);
+      // in the middle of a completion pop or a register access
+      fork
+        begin
+          logic [31:0] ignored;
+          apb_read(REG_T_PROG, ignored);
+        end
+      join_none
+      #(12.0 + 7.0 * round);
+      pulse_apb_reset(PCLK_RESET_NS);
+      // an access in the first pclk cycle after release
+      apb_expect(REG_T_READ, 32'hFFFF, 32'(t_read), "first access after presetn");
+      apb_expect(REG_STATUS, 32'h1, 32'h1, "CORE_RESET after presetn");
+      apb_expect(REG_CTRL, 32'h1, 32'h1, "CTRL keeps ENABLE through presetn");
+      clear_status();
+      if (apb_pops_lost > 0) begin
+        // a completion popped by a lost access is gone
+        foreach (operations[tag]) begin
+          break;
+        end
+      end
+      drain_with_lost_pops(30000.0);
+    end
+  endtask
+
+  task automatic drain_with_lost_pops(real limit_ns);
+    realtime start;
+    start = $realtime;
+    while (!(loads.size() == 0 && request_queue.size() == 0 && command_queue.size() == 0 &&
+             operations.size() <= apb_pops_lost) && $realtime - start < limit_ns) begin
+      #(50.0);
+    end
+    if (operations.size() > apb_pops_lost || loads.size() > 0) begin
+      fail($sformatf("presetn: %0d loads and %0d operations left, %0d pops lost", loads.size(), operations.size(), apb_pops_lost));
+    end
+    #(500.0);
+    operations.delete();
+    foreach (die_order[k]) begin
+      die_order[k].delete();
+    end
+    apb_pops_lost = 0;
+  endtask
+
+  // resets at their minimum length, alone and together, from random points of traffic
+  task automatic test_reset_min();
+    longint lpns;
+    int choice;
+
+    bring_up();
+    warm_spread(lpns);
+    for (int round = 0; round < 6; round++) begin
+      background_traffic(12 + $urandom_range(12), $urandom_range(3), lpns);
+      cycles(100 + $urandom_range(400));
+      choice = (round == 5) ? 9 : $urandom_range(9);
+      if (choice < 4) begin
+        pulse_tx_reset(choice, CHANNEL_RESET_NS);
+      end else if (choice < 8) begin
+        pulse_rx_reset(choice - 4, CHANNEL_RESET_NS);
+      end else if (choice == 8) begin
+        fork
+          pulse_tx_reset(round % 4, CHANNEL_RESET_NS);
+          pulse_rx_reset((round + 1) % 4, CHANNEL_RESET_NS);
+          pulse_rx_reset((round + 2) % 4, CHANNEL_RESET_NS);
+        join
+      end else begin
+        // every reset together
+        fork
+          pulse_core_reset(CORE_RESET_NS);
+          pulse_apb_reset(PCLK_RESET_NS);
+          for (int n = 0; n < 4; n++) begin
+            automatic int channel = n;
+            fork
+              pulse_tx_reset(channel, CHANNEL_RESET_NS);
+              pulse_rx_reset(channel, CHANNEL_RESET_NS);
+            join_none
+          end
+        join
+        cycles(20);
+        bring_up();
+        warm_spread(lpns);
+      end
+      drain(10000.0, $sformatf("reset round %0d (choice %0d)", round, choice));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // watchdog and run control
+  // about twice each run's simulated time on a working block
+  real watchdog_ns = 0.0;
+
+  function automatic real default_watchdog(string name);
+    case (name)
+      "workload": return 25000.0;
+      "mapcache": return 45000.0;
+      "latency": return 20000.0;
+      "flash": return 40000.0;
+      "stall_idle": return 20000.0;
+      "park": return 30000.0;
+      "reset_apb": return 15000.0;
+      default: return 40000.0;
+    endcase
+  endfunction
+
+  initial begin
+    #(1.0);
+    void'($value$plusargs("test=%s", test_name));
+    if (!$value$plusargs("watchdog_ns=%f", watchdog_ns)) begin
+      watchdog_ns = default_watchdog(test_name);
+    end
+    #(watchdog_ns);
+    fail($sformatf("watchdog: run %s still going at %0.0f ns", test_name, $realtime));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  task automatic finish_run();
+    logic [31:0] status;
+    int flash_total;
+    for (int n = 0; n < 4; n++) begin
+      if (flash_errors[n] != 0) begin
+        fail($sformatf("flash model of channel %0d counted %0d errors", n, flash_errors[n]));
+      end
+    end
+    if (axi_errors != 0) begin
+      fail($sformatf("AXI model counted %0d errors", axi_errors));
+    end
+    if (pending_updates.size() != 0) begin
+      fail($sformatf("%0d map updates never written to DRAM", pending_updates.size()));
+    end
+    if (core_rst_n) begin
+      apb_read(REG_STATUS, status);
+      if (status[2]) begin
+        fail("STATUS.AXI_ERROR set");
+      end
+    end
+    $display("summary: %0d loads, %0d good and %0d cut codewords, %0d words, %0d completions, %0d map updates, %0d AXI reads, %0d AXI writes",
+             loads_accepted, codewords_good, codewords_cut, words_checked, completions_checked, map_updates_accepted,
+             axi_reads_seen, axi_writes_seen);
+    $display("FIGURE codewords_checked %0d", codewords_good + codewords_cut);
+    $display("FIGURE cycles %0d", core_cycle);
+    if (loads_accepted == 0 && test_name != "none") begin
+      fail("no load was accepted in this run");
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    phy_latency[0] = 6'd5;
+    phy_latency[1] = 6'd11;
+    phy_latency[2] = 6'd19;
+    phy_latency[3] = 6'd31;
+    set_model_times();
+    load_case_map(test_name == "mapcache" || test_name == "flash");
+    $display("run %s, core period %0.3f ns, seed %0d", test_name, core_period, seed);
+    power_up();
+    case (test_name)
+      "workload": test_workload();
+      "mapcache": test_mapcache();
+      "latency": test_latency();
+      "flash": test_flash();
+      "stall_idle": test_stall_idle();
+      "park": test_park();
+      "reset_core": test_reset_core();
+      "reset_tx": test_reset_tx();
+      "reset_rx": test_reset_rx();
+      "reset_apb": test_reset_apb();
+      "reset_min": test_reset_min();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    drain(50000.0, "end of run");
+    finish_run();
+  end
+
+endmodule
