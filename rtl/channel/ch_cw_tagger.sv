@@ -68,12 +68,15 @@ module ch_cw_tagger
   logic [DEPTH-1:0]         entry_aborted;
 
   logic [PTR_W-1:0]         head;
+  logic [DEPTH-1:0]         head_onehot;
   logic [PTR_W-1:0]         tail;
   logic [PTR_W:0]           count;
   logic                     push;
   logic                     pop;
   logic [1:0]               push_kind;
   logic [ENTRY_W-1:0]       push_word_masked;
+  logic                     status_take;
+  logic                     status_take_repeat;
 
   logic [1:0]               head_kind;
   logic [2:0]               head_die;
@@ -86,6 +89,7 @@ module ch_cw_tagger
   logic                     last_word;
 
   logic [3:0]               credits;
+  logic                     aborted_any;
   logic                     receive_seen;
   logic                     receive_start;
   logic [PTR_W-1:0]         op_entry;
@@ -97,9 +101,9 @@ module ch_cw_tagger
                    : push_poll ? KIND_POLL
                    : KIND_READ;
   assign push_word_masked = rst_n ? {push_kind, push_die, push_tag, push_words} : '0;
-  // The arbiter's grant register pushes one cycle after its decision, so
-  // the last place counts as taken while a push is under way.
-  assign full = (count == (PTR_W + 1)'(DEPTH)) || ((count == (PTR_W + 1)'(DEPTH - 1)) && push);
+  // The arbiter's grant register pushes one cycle after its decision, so the
+  // last place is kept for a push under way.
+  assign full = count >= (PTR_W + 1)'(DEPTH - 1);
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     ftl_clock_gate u_entry_gate (
@@ -120,9 +124,17 @@ module ch_cw_tagger
 
   // head entry
   assign head_valid = count != '0;
-  assign {head_kind, head_die, head_tag, head_words} = entry_word[head];
-  assign head_lost = entry_lost[head];
-  assign head_aborted = entry_aborted[head];
+  // read through a one-hot copy of the head pointer, with no decoder
+  always_comb begin
+    logic [ENTRY_W-1:0] word;
+    word = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      word = word | (head_onehot[e] ? entry_word[e] : '0);
+    end
+    {head_kind, head_die, head_tag, head_words} = word;
+  end
+  assign head_lost = |(head_onehot & entry_lost);
+  assign head_aborted = |(head_onehot & entry_aborted);
   assign last_word = (word_count + 1'b1) >= head_words;
 
   // head processing
@@ -134,8 +146,8 @@ module ch_cw_tagger
     cw_emit_tag = head_tag;
     cw_emit_last = 1'b0;
     cw_emit_status = CW_GOOD;
-    status_valid = 1'b0;
-    status_repeat = 1'b0;
+    status_take = 1'b0;
+    status_take_repeat = 1'b0;
 
     if (head_valid) begin
       if (head_kind == KIND_ABORT) begin
@@ -154,8 +166,8 @@ module ch_cw_tagger
             pop = 1'b1;
           end
         end else begin
-          status_valid = 1'b1;
-          status_repeat = 1'b1;
+          status_take = 1'b1;
+          status_take_repeat = 1'b1;
           pop = 1'b1;
         end
       end else if (head_aborted && !cwf_valid && !tx_in_reset) begin
@@ -180,20 +192,34 @@ module ch_cw_tagger
         end else begin
           // a status word of an aborted status read is dropped
           cwf_ready = 1'b1;
-          status_valid = !head_aborted;
+          status_take = !head_aborted;
           pop = 1'b1;
         end
       end
     end
   end
 
-  assign status_die = head_die;
-  assign status_byte = cwf_data[7:0];
+  // Status words reach the die control one cycle after they leave the
+  // FIFO; the die waits in a state that only the status word ends.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_valid <= 1'b0;
+      status_repeat <= 1'b0;
+      status_die <= '0;
+      status_byte <= '0;
+    end else begin
+      status_valid <= status_take;
+      status_repeat <= status_take_repeat;
+      status_die <= head_die;
+      status_byte <= cwf_data[7:0];
+    end
+  end
 
   // pointers and word count
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head <= '0;
+      head_onehot <= DEPTH'(1);
       tail <= '0;
       count <= '0;
       word_count <= '0;
@@ -203,8 +229,13 @@ module ch_cw_tagger
       end
       if (pop) begin
         head <= head + 1'b1;
+        head_onehot <= {head_onehot[DEPTH-2:0], head_onehot[DEPTH-1]};
       end
-      count <= count + (PTR_W + 1)'(push) - (PTR_W + 1)'(pop);
+      if (push && !pop) begin
+        count <= count + 1'b1;
+      end else if (pop && !push) begin
+        count <= count - 1'b1;
+      end
       if (pop) begin
         word_count <= '0;
       end else if (cwf_ready) begin
@@ -242,7 +273,7 @@ module ch_cw_tagger
           entry_valid[e] <= 1'b1;
           entry_lost[e] <= 1'b0;
           entry_aborted[e] <= 1'b0;
-        end else if (pop && (head == PTR_W'(e))) begin
+        end else if (pop && head_onehot[e]) begin
           entry_valid[e] <= 1'b0;
         end else begin
           if (receive_start && entry_valid[e]
@@ -257,7 +288,17 @@ module ch_cw_tagger
     end
   end
 
-  assign settling = tx_in_reset || |(entry_valid & entry_aborted);
+  // Aborted entries are seen one cycle late, which only holds the arbiter one
+  // cycle longer; the reset itself counts at once.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aborted_any <= 1'b0;
+    end else begin
+      aborted_any <= tx_in_reset || |(entry_valid & entry_aborted);
+    end
+  end
+
+  assign settling = tx_in_reset || aborted_any;
 
   // codeword credits
   always_ff @(posedge clk) begin
@@ -271,6 +312,9 @@ module ch_cw_tagger
   assign busy = head_valid || settling;
 
   always_ff @(posedge clk) begin
+    if (rst_n) begin
+      head_copy : assert (head_onehot == (DEPTH'(1) << head));
+    end
     if (rst_n && push) begin
       order_overflow : assert (count != (PTR_W + 1)'(DEPTH));
     end
