@@ -23,6 +23,9 @@ TOP_EDGE_GAP = 2.16
 SRAM_HALO = 2.0
 SRAM_PAIR_CHANNEL = 12.0
 NORTH_STRIP = 52.0
+# The channels between the partitions are blocked, so the top's cells must fit
+# into the rows of the north strip at about this density.
+STRIP_DENSITY = 0.75
 
 # Taps, tie and repair buffers grow the cell area of the scan netlist in
 # placement: by 3% in the partition and 12% at the top, whose wires are longer,
@@ -176,7 +179,15 @@ def top_plan(args, sizes):
     # utilization counts top cells and SRAMs over the core less the partitions.
     partition_area = PARTITION_COUNT * part_width * part_height
     core_area = partition_area + (cells + sram_area) / args.utilization
-    core_height = max(core_area / core_width, part_height + NORTH_STRIP)
+    # The strip holds the SRAM row with its halos and, below it, a band of rows
+    # for the logic that the rows beside the SRAMs cannot take.
+    tag_width, tag_height = sizes[TAG_MASTER]
+    data_width, data_height = sizes[DATA_MASTER]
+    sram_row_height = max(tag_height, data_height) + 2 * SRAM_HALO
+    sram_row_free = (core_width - 8 * (tag_width + data_width + 4 * SRAM_HALO)) * sram_row_height
+    band = max(0.0, (cells / STRIP_DENSITY - sram_row_free) / core_width)
+    strip = max(NORTH_STRIP, SRAM_HALO + band + sram_row_height)
+    core_height = max(core_area / core_width, part_height + strip)
     core_height = snap(core_height, ROW_HEIGHT * 2)
     x0 = TOP_MARGIN
     y0 = TOP_MARGIN
@@ -195,8 +206,6 @@ def top_plan(args, sizes):
 
     # SRAMs in one row along the north edge, in facing pairs per bank and way:
     # tag mirrored (pins east), data unmirrored (pins west), compare between.
-    tag_width, tag_height = sizes[TAG_MASTER]
-    data_width, data_height = sizes[DATA_MASTER]
     pair_width = tag_width + SRAM_PAIR_CHANNEL + data_width
     bank_width = 4 * pair_width + 3 * 2 * SRAM_HALO
     centre = (core[0] + core[2]) / 2

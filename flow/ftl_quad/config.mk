@@ -39,9 +39,12 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(dir $(DESIGN_CONFIG))pdn.tcl
 
 # placement
-export PLACE_DENSITY = 0.66
+export PLACE_DENSITY = 0.75
 export GPL_ROUTABILITY_DRIVEN = 1
-export GPL_TIMING_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
+# Flash pins face their partition's pins across the core margin, and a port
+# buffer there could only be placed in a far row.
+export DONT_BUFFER_PORTS = 1
 export SKIP_REPORT_METRICS = 1
 
 # clock tree and repair
@@ -51,6 +54,7 @@ export SETUP_SLACK_MARGIN = 0.000
 
 # hooks
 export POST_FLOORPLAN_TCL = $(dir $(DESIGN_CONFIG))../scan_swap.tcl
+export PRE_GLOBAL_PLACE_TCL = $(dir $(DESIGN_CONFIG))place_regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(dir $(DESIGN_CONFIG))scan.tcl
 export POST_CTS_TCL = $(dir $(DESIGN_CONFIG))../post_cts.tcl
 export PRE_FINAL_REPORT_TCL = $(dir $(DESIGN_CONFIG))layer_rc.tcl

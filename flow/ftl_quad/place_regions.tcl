@@ -1,0 +1,55 @@
+# Placement areas of the top, found from the placed partitions.
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+
+# partitions, west to east
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ftl_channel"} {
+    set box [$inst getBBox]
+    lappend partitions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set partitions [lsort -integer -index 0 $partitions]
+
+# channels beside the partitions, up to their north edge
+set channels {}
+set west [$core xMin]
+foreach box $partitions {
+  lassign $box x0 y0 x1 y1
+  if {$x0 > $west} {
+    lappend channels [list $west [$core yMin] $x0 $y1]
+  }
+  set west $x1
+}
+if {$west < [$core xMax]} {
+  lappend channels [list $west [$core yMin] [$core xMax] $y1]
+}
+
+proc inside {box channel} {
+  lassign $channel x0 y0 x1 y1
+  expr {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1}
+}
+
+# The channels lie far from every unit of the top, and cells placed there
+# stretched its paths across the die, so they are blocked. The well taps and
+# end caps in them are removed, since no cell needs them there and the
+# legalizer refuses fixed cells under a blockage.
+foreach channel $channels {
+  odb::dbBlockage_create $block {*}$channel
+}
+set removed 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isEndCap] && [[$inst getMaster] getType] ne "CORE_WELLTAP"} {
+    continue
+  }
+  foreach channel $channels {
+    if {[inside [$inst getBBox] $channel]} {
+      odb::dbInst_destroy $inst
+      incr removed
+      break
+    }
+  }
+}
+utl::info FLW 910 "blocked [llength $channels] channels and removed $removed taps and end caps in them"
