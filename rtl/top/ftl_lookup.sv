@@ -199,6 +199,37 @@ module ftl_lookup
   logic [1:0]               lookups_ahead;
 
   //--------------------------------------------------------------------------
+  // unit resets
+
+  // Each part of the lookup takes the synchronized reset through a register
+  // of its own, placed with that part, so that no reset wire crosses the
+  // strip within a cycle. The units of the top release on the same edge.
+  logic                     pipe_rst_n;
+  logic [1:0]               bank_rst_n;
+  logic                     credit_rst_n;
+  logic                     park_rst_n;
+  logic                     miss_rst_n;
+  logic                     wthru_rst_n;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pipe_rst_n <= 1'b0;
+      bank_rst_n <= '0;
+      credit_rst_n <= 1'b0;
+      park_rst_n <= 1'b0;
+      miss_rst_n <= 1'b0;
+      wthru_rst_n <= 1'b0;
+    end else begin
+      pipe_rst_n <= 1'b1;
+      bank_rst_n <= '1;
+      credit_rst_n <= 1'b1;
+      park_rst_n <= 1'b1;
+      miss_rst_n <= 1'b1;
+      wthru_rst_n <= 1'b1;
+    end
+  end
+
+  //--------------------------------------------------------------------------
   // bank ports: write slot against the edge-1 read
 
   logic [1:0]               stage3_write_here;
@@ -288,7 +319,7 @@ module ftl_lookup
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!pipe_rst_n) begin
       stage0 <= '0;
       stage0_waited <= 1'b0;
       reserve_valid <= 1'b0;
@@ -311,7 +342,7 @@ module ftl_lookup
   logic [AXI_ADDR_W-1:4]    map_base_copy;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!pipe_rst_n) begin
       map_base_copy <= '0;
     end else begin
       map_base_copy <= map_base;
@@ -322,7 +353,7 @@ module ftl_lookup
   // sweep after reset
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!pipe_rst_n) begin
       sweep_set <= '0;
       sweep_done <= 1'b0;
     end else if (!sweep_done) begin
@@ -365,7 +396,7 @@ module ftl_lookup
 
   ftl_map_bank u_bank0 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(bank_rst_n[0]),
     .test_mode(test_mode),
     .chip_enable(chip_enable[0]),
     .write_enable(write_enable[0]),
@@ -385,7 +416,7 @@ module ftl_lookup
 
   ftl_map_bank u_bank1 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(bank_rst_n[1]),
     .test_mode(test_mode),
     .chip_enable(chip_enable[1]),
     .write_enable(write_enable[1]),
@@ -415,7 +446,7 @@ module ftl_lookup
 
   ftl_clock_gate u_pipe_gate (
     .clk(clk),
-    .enable(pipe_active | ~rst_n),
+    .enable(pipe_active | ~pipe_rst_n),
     .test_en(test_mode),
     .gated_clk(pipe_clk)
   );
@@ -432,7 +463,7 @@ module ftl_lookup
   end
 
   always_ff @(posedge pipe_clk) begin
-    if (!rst_n) begin
+    if (!pipe_rst_n) begin
       stage1 <= '0;
       stage2 <= '0;
       override <= '0;
@@ -655,7 +686,7 @@ module ftl_lookup
   end
 
   always_ff @(posedge pipe_clk) begin
-    if (!rst_n) begin
+    if (!pipe_rst_n) begin
       stage3_write <= '0;
       stage3_go <= 1'b0;
       stage3_die <= '0;
@@ -691,7 +722,7 @@ module ftl_lookup
 
   // write registers
   always_ff @(posedge pipe_clk) begin
-    if (!rst_n) begin
+    if (!pipe_rst_n) begin
       held_write <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
@@ -710,7 +741,7 @@ module ftl_lookup
   // edge 4: read ports
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!pipe_rst_n) begin
       rd_valid <= '0;
       rd_die <= '0;
       rd_addr <= '0;
@@ -752,7 +783,7 @@ module ftl_lookup
   assign reservations_next = reservations + (PW + 1)'(take_request) - (PW + 1)'(stage3_release);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!pipe_rst_n) begin
       reservations <= '0;
       reservation_free <= 1'b0;
     end else begin
@@ -767,7 +798,7 @@ module ftl_lookup
 
   ftl_lookup_credit u_credit (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(credit_rst_n),
     .test_mode(test_mode),
     .spend_valid(stage3_spend),
     .spend_die(stage3_die),
@@ -791,7 +822,7 @@ module ftl_lookup
   logic [LPN_W-3:0]          write_taken_beat;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!pipe_rst_n) begin
       write_taken <= 1'b0;
       write_taken_index <= '0;
       write_taken_beat <= '0;
@@ -807,7 +838,7 @@ module ftl_lookup
 
   ftl_park u_park (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(park_rst_n),
     .test_mode(test_mode),
     .park_possible(is_lookup),
     .park_valid(park_now),
@@ -835,7 +866,7 @@ module ftl_lookup
 
   ftl_miss u_miss (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(miss_rst_n),
     .test_mode(test_mode),
     .map_base(map_base_copy),
     .probe_active(is_lookup),
@@ -900,7 +931,7 @@ module ftl_lookup
 
   ftl_wthru u_wthru (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(wthru_rst_n),
     .test_mode(test_mode),
     .map_base(map_base_copy),
     .entry_free(wthru_free),
@@ -938,7 +969,7 @@ module ftl_lookup
   // status
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!pipe_rst_n) begin
       axi_error <= 1'b0;
     end else begin
       axi_error <= read_error | write_error;
@@ -959,7 +990,7 @@ module ftl_lookup
 
   // checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (pipe_rst_n) begin
       // a lookup that holds a reservation finds a park entry
       assert (!(park_now && !stage2.from_park && park_full));
       // only a lookup with a reservation parks

@@ -308,6 +308,36 @@ module ftl_quad
                    | bridge_core_busy
                    | (|boundary_busy);
 
+  // unit resets
+  // Each unit takes the synchronized core reset through a register of its own,
+  // placed with the unit, so that no reset wire crosses the die within a cycle.
+  // The lookup holds its own such registers, and all units release on the same
+  // edge, one after the synchronizer.
+  logic                                   router_rst_n;
+  logic                                   pd_rst_n;
+  logic                                   merge_rst_n;
+  logic                                   cpl_rst_n;
+  logic                                   regs_rst_n;
+  logic [CHANNELS-1:0]                    bound_rst_n;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n) begin
+      router_rst_n <= 1'b0;
+      pd_rst_n <= 1'b0;
+      merge_rst_n <= 1'b0;
+      cpl_rst_n <= 1'b0;
+      regs_rst_n <= 1'b0;
+      bound_rst_n <= '0;
+    end else begin
+      router_rst_n <= 1'b1;
+      pd_rst_n <= 1'b1;
+      merge_rst_n <= 1'b1;
+      cpl_rst_n <= 1'b1;
+      regs_rst_n <= 1'b1;
+      bound_rst_n <= '1;
+    end
+  end
+
   // Each side of the bridge is held in reset while either domain is
   assign core_bridge_rst_n = core_rst_sync_n & core_presetn_n;
   assign pclk_bridge_rst_n = pclk_rst_sync_n & pclk_core_rst_n;
@@ -375,7 +405,7 @@ module ftl_quad
   ftl_cmd_router u_cmd_router (
     .clk(core_clk),
     .gated_clk(core_gated_clk),
-    .rst_n(core_rst_sync_n),
+    .rst_n(router_rst_n),
     .test_mode(test_mode),
     .clock_on(core_clock_on),
     .ports_open(ports_open),
@@ -405,7 +435,7 @@ module ftl_quad
   ftl_pd_router u_pd_router (
     .clk(core_clk),
     .gated_clk(core_gated_clk),
-    .rst_n(core_rst_sync_n),
+    .rst_n(pd_rst_n),
     .test_mode(test_mode),
     .ports_open(ports_open),
     .pd_valid(pd_valid),
@@ -425,7 +455,7 @@ module ftl_quad
   // codeword merge
   ftl_cw_merge u_cw_merge (
     .clk(core_gated_clk),
-    .rst_n(core_rst_sync_n),
+    .rst_n(merge_rst_n),
     .test_mode(test_mode),
     .cw_valid(cw_valid),
     .cw_data(cw_data),
@@ -445,7 +475,7 @@ module ftl_quad
   // completion queue
   ftl_cpl_queue u_cpl_queue (
     .clk(core_gated_clk),
-    .rst_n(core_rst_sync_n),
+    .rst_n(cpl_rst_n),
     .test_mode(test_mode),
     .cpl_valid(cpl_valid),
     .cpl_tag(cpl_tag),
@@ -466,7 +496,7 @@ module ftl_quad
   ftl_regs u_regs (
     .clk(core_clk),
     .gated_clk(core_gated_clk),
-    .rst_n(core_rst_sync_n),
+    .rst_n(regs_rst_n),
     .access_valid(access_valid),
     .access_write(access_write),
     .access_addr(access_addr),
@@ -544,7 +574,7 @@ module ftl_quad
   ftl_chan_boundary u_bound0 (
     .clk(core_clk),
     .gated_clk(core_gated_clk),
-    .rst_n(core_rst_sync_n),
+    .rst_n(bound_rst_n[0]),
     .test_mode(test_mode),
     .chan_cw_valid(chan_cw_valid[0]),
     .chan_cw_data(chan_cw_data[0]),
@@ -614,7 +644,7 @@ module ftl_quad
   ftl_chan_boundary u_bound1 (
     .clk(core_clk),
     .gated_clk(core_gated_clk),
-    .rst_n(core_rst_sync_n),
+    .rst_n(bound_rst_n[1]),
     .test_mode(test_mode),
     .chan_cw_valid(chan_cw_valid[1]),
     .chan_cw_data(chan_cw_data[1]),
@@ -684,7 +714,7 @@ module ftl_quad
   ftl_chan_boundary u_bound2 (
     .clk(core_clk),
     .gated_clk(core_gated_clk),
-    .rst_n(core_rst_sync_n),
+    .rst_n(bound_rst_n[2]),
     .test_mode(test_mode),
     .chan_cw_valid(chan_cw_valid[2]),
     .chan_cw_data(chan_cw_data[2]),
@@ -754,7 +784,7 @@ module ftl_quad
   ftl_chan_boundary u_bound3 (
     .clk(core_clk),
     .gated_clk(core_gated_clk),
-    .rst_n(core_rst_sync_n),
+    .rst_n(bound_rst_n[3]),
     .test_mode(test_mode),
     .chan_cw_valid(chan_cw_valid[3]),
     .chan_cw_data(chan_cw_data[3]),
