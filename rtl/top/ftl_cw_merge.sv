@@ -38,10 +38,14 @@ module ftl_cw_merge
   logic [CHANNELS-1:0][INDEX_W-1:0]  read_index;
   logic [CHANNELS-1:0][COUNT_W-1:0]  buffer_count;
   logic [CHANNELS-1:0]               buffer_nonempty;
+  logic [CHANNELS-1:0]               nonempty_next;
 
   logic [1:0]                        last_channel;
+  logic [1:0]                        last_next;
   logic                              pick_valid;
   logic [1:0]                        pick_channel;
+  logic                              pick_valid_next;
+  logic [1:0]                        pick_channel_next;
   logic [WORD_W-1:0]                 pick_word;
   logic                              move;
 
@@ -79,7 +83,9 @@ module ftl_cw_merge
         write_index[channel] <= '0;
         read_index[channel] <= '0;
         buffer_count[channel] <= '0;
+        buffer_nonempty[channel] <= 1'b0;
       end else begin
+        buffer_nonempty[channel] <= nonempty_next[channel];
         if (cw_valid[channel]) begin
           write_index[channel] <= write_index[channel] + 1'b1;
         end
@@ -94,7 +100,10 @@ module ftl_cw_merge
       end
     end
 
-    assign buffer_nonempty[channel] = buffer_count[channel] != '0;
+    // a pop needs a word, so a buffer that receives one stays non-empty
+    assign nonempty_next[channel] = cw_valid[channel]
+                                  | (buffer_count[channel] > COUNT_W'(1))
+                                  | (buffer_nonempty[channel] & !pop);
     assign head_word[channel] = buffer[read_index[channel]];
     assign cw_credit[channel] = pop;
 
@@ -106,14 +115,16 @@ module ftl_cw_merge
     end
   end
 
-  // round-robin pick, starting after the last channel served
+  // Round-robin pick, starting after the last channel served. It is taken
+  // from the next buffer state and registered, so that the word select starts
+  // at a flop and the count compare stays off the decoder data path.
   always_comb begin
-    pick_valid = 1'b0;
-    pick_channel = last_channel;
+    pick_valid_next = 1'b0;
+    pick_channel_next = last_next;
     for (int step = CHANNELS; step >= 1; step--) begin
-      if (buffer_nonempty[2'(last_channel + 2'(step))]) begin
-        pick_valid = 1'b1;
-        pick_channel = 2'(last_channel + 2'(step));
+      if (nonempty_next[2'(last_next + 2'(step))]) begin
+        pick_valid_next = 1'b1;
+        pick_channel_next = 2'(last_next + 2'(step));
       end
     end
   end
@@ -122,12 +133,17 @@ module ftl_cw_merge
 
   // A word moves only while the output stage holds at most one word
   assign move = pick_valid && !(out_valid && skid_valid);
+  assign last_next = move ? pick_channel : last_channel;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_channel <= '0;
-    end else if (move) begin
-      last_channel <= pick_channel;
+      pick_valid <= 1'b0;
+      pick_channel <= '0;
+    end else begin
+      last_channel <= last_next;
+      pick_valid <= pick_valid_next;
+      pick_channel <= pick_channel_next;
     end
   end
 
