@@ -1,5 +1,6 @@
-// Top-side boundary of one partition: the registers beside its pins and the
-// slot and program-data credits that the top holds for it. Words coming out
+// Top-side boundary of one partition: the registers beside its pins, which
+// also pass the partition's slot and program-data credits on to the routers
+// that count them. Words coming out
 // of the partition pass two ungated stages, because the root gate opens two
 // edges after the first stage's valid raises busy; the second stage is taken
 // by the gated units on that edge. Outputs to the partition leave gated
@@ -72,13 +73,14 @@ module ftl_chan_boundary
   input  logic [2:0]                  pe_die,
   input  logic [DIE_ADDR_W-1:0]       pe_addr,
   input  logic [TAG_W-1:0]            pe_tag,
-  output logic [DIES-1:0]             slot_available,
+  output logic                        slot_return_valid,
+  output logic [2:0]                  slot_return_die,
 
   // program data from the router
   input  logic                        pd_send,
   input  logic [63:0]                 pd_data,
   input  logic                        pd_last,
-  output logic                        pd_available,
+  output logic                        pd_return,
 
   // configuration
   input  logic [TIMER_W-1:0]          cfg_t_read,
@@ -94,8 +96,6 @@ module ftl_chan_boundary
 
   localparam int CW_WORD_W = 64 + TAG_W + 1 + 2;
   localparam int CPL_WORD_W = TAG_W + 1 + 2;
-  localparam int SLOT_COUNT_W = $clog2(SLOTS + 1);
-  localparam int PD_COUNT_W = $clog2(PD_DEPTH + 1);
 
   logic                       cw_valid_first;
   logic                       cw_valid_second;
@@ -117,9 +117,6 @@ module ftl_chan_boundary
   logic [2:0]                 crd_pe_die_second;
   logic                       crd_pd_valid_first;
   logic                       crd_pd_valid_second;
-
-  logic [DIES-1:0][SLOT_COUNT_W-1:0] slot_credit;
-  logic [PD_COUNT_W-1:0]             pd_credit;
 
   // read credits, one stage
   always_ff @(posedge clk) begin
@@ -238,41 +235,10 @@ module ftl_chan_boundary
   assign cpl_erase = cpl_word_second[TAG_W];
   assign cpl_status = cpl_word_second[CPL_WORD_W-1 -: 2];
 
-  // slot credits
-  always_ff @(posedge gated_clk) begin
-    if (!rst_n) begin
-      for (int die = 0; die < DIES; die++) begin
-        slot_credit[die] <= SLOT_COUNT_W'(SLOTS);
-      end
-    end else begin
-      for (int die = 0; die < DIES; die++) begin
-        if ((pe_send && pe_die == 3'(die)) && !(crd_pe_valid_second && crd_pe_die_second == 3'(die))) begin
-          slot_credit[die] <= slot_credit[die] - 1'b1;
-        end else if (!(pe_send && pe_die == 3'(die)) && (crd_pe_valid_second && crd_pe_die_second == 3'(die))) begin
-          slot_credit[die] <= slot_credit[die] + 1'b1;
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    for (int die = 0; die < DIES; die++) begin
-      slot_available[die] = slot_credit[die] != '0;
-    end
-  end
-
-  // program-data credits
-  always_ff @(posedge gated_clk) begin
-    if (!rst_n) begin
-      pd_credit <= PD_COUNT_W'(PD_DEPTH);
-    end else if (pd_send && !crd_pd_valid_second) begin
-      pd_credit <= pd_credit - 1'b1;
-    end else if (!pd_send && crd_pd_valid_second) begin
-      pd_credit <= pd_credit + 1'b1;
-    end
-  end
-
-  assign pd_available = pd_credit != '0;
+  // credits to the routers, on the edge that the gated units take
+  assign slot_return_valid = crd_pe_valid_second;
+  assign slot_return_die = crd_pe_die_second;
+  assign pd_return = crd_pd_valid_second;
 
   // outputs to the partition
   always_ff @(posedge gated_clk) begin
@@ -292,16 +258,14 @@ module ftl_chan_boundary
       chan_pd_valid <= pd_send;
       chan_cw_credit <= cw_credit;
       chan_cpl_credit <= cpl_credit;
-      if (pe_send) begin
-        chan_pe_erase <= pe_erase;
-        chan_pe_die <= pe_die;
-        chan_pe_addr <= pe_addr;
-        chan_pe_tag <= pe_tag;
-      end
-      if (pd_send) begin
-        chan_pd_data <= pd_data;
-        chan_pd_last <= pd_last;
-      end
+      // The partition reads the words only with their valid, so they load on
+      // every edge and the send decisions reach only the valid registers.
+      chan_pe_erase <= pe_erase;
+      chan_pe_die <= pe_die;
+      chan_pe_addr <= pe_addr;
+      chan_pe_tag <= pe_tag;
+      chan_pd_data <= pd_data;
+      chan_pd_last <= pd_last;
     end
   end
 
@@ -338,14 +302,5 @@ module ftl_chan_boundary
               | chan_pd_valid
               | chan_cw_credit
               | chan_cpl_credit;
-
-  // credit bounds
-  always_ff @(posedge gated_clk) begin
-    if (rst_n) begin
-      assert (!(pe_send && slot_credit[pe_die] == '0));
-      assert (!(pd_send && pd_credit == '0));
-      assert (!(crd_pd_valid_second && !pd_send && pd_credit == PD_COUNT_W'(PD_DEPTH)));
-    end
-  end
 
 endmodule

@@ -75,8 +75,11 @@ module ftl_clkrst (
     .gated_clk(core_gated_clk)
   );
 
-  // Ungated logic hands work to the gated tree only on edges that reach it
-  assign core_clock_on = core_gate_enable | test_mode;
+  // Ungated logic hands work to the gated tree only on edges that reach it.
+  // The units that read this are themselves in reset while the reset term
+  // holds the gate open, so it is left out, which keeps the synchronizer off
+  // their dispatch paths.
+  assign core_clock_on = core_enable_q | test_mode;
 
   // pclk root gate
   always_ff @(posedge pclk) begin

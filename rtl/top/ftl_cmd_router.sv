@@ -20,7 +20,8 @@ module ftl_cmd_router
   input  logic [95:10]                     cmd_data,
 
   // programs and erases to the partition boundaries
-  input  logic [CHANNELS-1:0][DIES-1:0]    slot_available,
+  input  logic [CHANNELS-1:0]              slot_return_valid,
+  input  logic [CHANNELS-1:0][2:0]         slot_return_die,
   output logic [CHANNELS-1:0]              pe_send,
   output logic                             pe_erase,
   output logic [2:0]                       pe_die,
@@ -48,6 +49,7 @@ module ftl_cmd_router
   localparam int ENTRY_W = 86;
   localparam int INDEX_W = $clog2(DEPTH);
   localparam int COUNT_W = $clog2(DEPTH + 1);
+  localparam int SLOT_COUNT_W = $clog2(SLOTS + 1);
   // The lookup's flags arrive a cycle late through their registers here, so
   // an erase needs them clear for three cycles in a row: one for that lag,
   // and two so that a load accepted on the erase's own edge, whose flag
@@ -81,6 +83,9 @@ module ftl_cmd_router
   logic                     is_update;
   logic                     is_illegal;
   logic                     has_slot;
+  logic [CHANNELS-1:0][DIES-1:0][SLOT_COUNT_W-1:0] slot_credit;
+  logic [CHANNELS-1:0][DIES-1:0][SLOT_COUNT_W-1:0] slot_next;
+  logic [CHANNELS-1:0][DIES-1:0] slot_available;
   logic                     update_in_flight_q;
   logic [CHANNELS*DIES-1:0] die_load_pending_q;
   logic                     erase_clear;
@@ -200,6 +205,42 @@ module ftl_cmd_router
 
   assign has_slot = slot_available[head_channel][head_die];
 
+  // Slot credits of every die are counted here, beside the dispatch that
+  // spends them, and come back from the partition boundaries. The available
+  // bits are registered from the next count, so a dispatch reads a flop.
+  always_comb begin
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      for (int die = 0; die < DIES; die++) begin
+        slot_next[channel][die] = slot_credit[channel][die];
+        if ((pe_send[channel] && pe_die == 3'(die))
+            && !(slot_return_valid[channel] && slot_return_die[channel] == 3'(die))) begin
+          slot_next[channel][die] = slot_credit[channel][die] - 1'b1;
+        end else if (!(pe_send[channel] && pe_die == 3'(die))
+                     && (slot_return_valid[channel] && slot_return_die[channel] == 3'(die))) begin
+          slot_next[channel][die] = slot_credit[channel][die] + 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        for (int die = 0; die < DIES; die++) begin
+          slot_credit[channel][die] <= SLOT_COUNT_W'(SLOTS);
+          slot_available[channel][die] <= 1'b1;
+        end
+      end
+    end else begin
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        for (int die = 0; die < DIES; die++) begin
+          slot_credit[channel][die] <= slot_next[channel][die];
+          slot_available[channel][die] <= slot_next[channel][die] != '0;
+        end
+      end
+    end
+  end
+
   // erase hold; the lookup's flags come from deep edge-3 logic, so they are
   // registered here and the quiet count absorbs the extra cycle
   always_ff @(posedge clk) begin
@@ -256,6 +297,9 @@ module ftl_cmd_router
   always_ff @(posedge gated_clk) begin
     if (rst_n) begin
       assert (!(second_valid && !pop && queue_count == COUNT_W'(DEPTH)));
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        assert (!(pe_send[channel] && slot_credit[channel][pe_die] == '0));
+      end
     end
   end
 

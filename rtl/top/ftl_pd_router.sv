@@ -24,7 +24,7 @@ module ftl_pd_router
   output logic                             order_room,
 
   // beats to the partition boundaries
-  input  logic [CHANNELS-1:0]              pd_available,
+  input  logic [CHANNELS-1:0]              pd_return,
   output logic [CHANNELS-1:0]              pd_send,
   output logic [63:0]                      pd_word_data,
   output logic                             pd_word_last,
@@ -39,6 +39,7 @@ module ftl_pd_router
   localparam int ORDER_DEPTH = 32;
   localparam int ORDER_INDEX_W = $clog2(ORDER_DEPTH);
   localparam int ORDER_COUNT_W = $clog2(ORDER_DEPTH + 1);
+  localparam int PD_COUNT_W = $clog2(PD_DEPTH + 1);
 
   logic                     first_valid;
   logic [BEAT_W-1:0]        first_beat;
@@ -58,6 +59,9 @@ module ftl_pd_router
   logic [ORDER_INDEX_W-1:0] order_write;
   logic [ORDER_INDEX_W-1:0] order_read;
   logic [ORDER_COUNT_W-1:0] order_count;
+  logic [CHANNELS-1:0][PD_COUNT_W-1:0] pd_credit;
+  logic [CHANNELS-1:0][PD_COUNT_W-1:0] pd_next;
+  logic [CHANNELS-1:0]      pd_available;
   logic [1:0]               order_head;
 
   logic [BEAT_W-1:0]        head;
@@ -195,6 +199,34 @@ module ftl_pd_router
     end
   end
 
+  // Program-data credits of each partition are counted here, beside the
+  // steering that spends them, and the available bits are registered from
+  // the next count.
+  always_comb begin
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      pd_next[channel] = pd_credit[channel];
+      if (pd_send[channel] && !pd_return[channel]) begin
+        pd_next[channel] = pd_credit[channel] - 1'b1;
+      end else if (!pd_send[channel] && pd_return[channel]) begin
+        pd_next[channel] = pd_credit[channel] + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        pd_credit[channel] <= PD_COUNT_W'(PD_DEPTH);
+      end
+      pd_available <= '1;
+    end else begin
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        pd_credit[channel] <= pd_next[channel];
+        pd_available[channel] <= pd_next[channel] != '0;
+      end
+    end
+  end
+
   assign pd_word_data = head[63:0];
   assign pd_word_last = head[64];
 
@@ -204,6 +236,10 @@ module ftl_pd_router
     if (rst_n) begin
       assert (!(second_valid && !send && queue_count == COUNT_W'(DEPTH)));
       assert (!(order_push && !order_pop && !order_room));
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        assert (!(pd_send[channel] && pd_credit[channel] == '0));
+        assert (!(pd_return[channel] && !pd_send[channel] && pd_credit[channel] == PD_COUNT_W'(PD_DEPTH)));
+      end
     end
   end
 

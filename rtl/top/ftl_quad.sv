@@ -174,7 +174,8 @@ module ftl_quad
   logic                                   ports_open;
 
   // command router
-  logic [CHANNELS-1:0][DIES-1:0]          slot_available;
+  logic [CHANNELS-1:0]                    slot_return_valid;
+  logic [CHANNELS-1:0][2:0]               slot_return_die;
   logic [CHANNELS-1:0]                    pe_send;
   logic                                   pe_erase;
   logic [2:0]                             pe_die;
@@ -187,7 +188,7 @@ module ftl_quad
   logic                                   cmd_busy;
 
   // program-data router
-  logic [CHANNELS-1:0]                    pd_available;
+  logic [CHANNELS-1:0]                    pd_return;
   logic [CHANNELS-1:0]                    pd_send;
   logic [63:0]                            pd_word_data;
   logic                                   pd_word_last;
@@ -412,7 +413,8 @@ module ftl_quad
     .cmd_valid(cmd_valid),
     .cmd_ready(cmd_ready),
     .cmd_data(cmd_data[95:10]),
-    .slot_available(slot_available),
+    .slot_return_valid(slot_return_valid),
+    .slot_return_die(slot_return_die),
     .pe_send(pe_send),
     .pe_erase(pe_erase),
     .pe_die(pe_die),
@@ -445,7 +447,7 @@ module ftl_quad
     .order_push(order_push),
     .order_channel(order_channel),
     .order_room(order_room),
-    .pd_available(pd_available),
+    .pd_return(pd_return),
     .pd_send(pd_send),
     .pd_word_data(pd_word_data),
     .pd_word_last(pd_word_last),
@@ -625,11 +627,12 @@ module ftl_quad
     .pe_die(pe_die),
     .pe_addr(pe_addr),
     .pe_tag(pe_tag),
-    .slot_available(slot_available[0]),
+    .slot_return_valid(slot_return_valid[0]),
+    .slot_return_die(slot_return_die[0]),
     .pd_send(pd_send[0]),
     .pd_data(pd_word_data),
     .pd_last(pd_word_last),
-    .pd_available(pd_available[0]),
+    .pd_return(pd_return[0]),
     .cfg_t_read(cfg_t_read),
     .cfg_t_prog(cfg_t_prog),
     .cfg_t_erase(cfg_t_erase),
@@ -695,11 +698,12 @@ module ftl_quad
     .pe_die(pe_die),
     .pe_addr(pe_addr),
     .pe_tag(pe_tag),
-    .slot_available(slot_available[1]),
+    .slot_return_valid(slot_return_valid[1]),
+    .slot_return_die(slot_return_die[1]),
     .pd_send(pd_send[1]),
     .pd_data(pd_word_data),
     .pd_last(pd_word_last),
-    .pd_available(pd_available[1]),
+    .pd_return(pd_return[1]),
     .cfg_t_read(cfg_t_read),
     .cfg_t_prog(cfg_t_prog),
     .cfg_t_erase(cfg_t_erase),
@@ -765,11 +769,12 @@ module ftl_quad
     .pe_die(pe_die),
     .pe_addr(pe_addr),
     .pe_tag(pe_tag),
-    .slot_available(slot_available[2]),
+    .slot_return_valid(slot_return_valid[2]),
+    .slot_return_die(slot_return_die[2]),
     .pd_send(pd_send[2]),
     .pd_data(pd_word_data),
     .pd_last(pd_word_last),
-    .pd_available(pd_available[2]),
+    .pd_return(pd_return[2]),
     .cfg_t_read(cfg_t_read),
     .cfg_t_prog(cfg_t_prog),
     .cfg_t_erase(cfg_t_erase),
@@ -835,11 +840,12 @@ module ftl_quad
     .pe_die(pe_die),
     .pe_addr(pe_addr),
     .pe_tag(pe_tag),
-    .slot_available(slot_available[3]),
+    .slot_return_valid(slot_return_valid[3]),
+    .slot_return_die(slot_return_die[3]),
     .pd_send(pd_send[3]),
     .pd_data(pd_word_data),
     .pd_last(pd_word_last),
-    .pd_available(pd_available[3]),
+    .pd_return(pd_return[3]),
     .cfg_t_read(cfg_t_read),
     .cfg_t_prog(cfg_t_prog),
     .cfg_t_erase(cfg_t_erase),

@@ -1,5 +1,5 @@
 // Port rates of the codeword merge, the program-data router and the command
-// router with every credit available, on an ungated clock.
+// router with every credit returned on the next edge, on an ungated clock.
 module tb_rates;
   import ftl_pkg::*;
 
@@ -101,6 +101,16 @@ module tb_rates;
   logic                           pd_busy;
   int unsigned                    pd_beats;
   int unsigned                    pd_sent;
+  logic [CHANNELS-1:0]            pd_return;
+
+  // partitions that return each credit on the next edge
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      pd_return <= '0;
+    end else begin
+      pd_return <= pd_send;
+    end
+  end
 
   ftl_pd_router u_pd_router (
     .clk(clk),
@@ -115,7 +125,7 @@ module tb_rates;
     .order_push(order_push),
     .order_channel(order_channel),
     .order_room(order_room),
-    .pd_available('1),
+    .pd_return(pd_return),
     .pd_send(pd_send),
     .pd_word_data(pd_word_data),
     .pd_word_last(pd_word_last),
@@ -152,6 +162,20 @@ module tb_rates;
   logic                           cmd_busy;
   int unsigned                    commands;
   logic [3:0]                     command_opcode;
+  logic [CHANNELS-1:0]            slot_return_valid;
+  logic [CHANNELS-1:0][2:0]       slot_return_die;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      slot_return_valid <= '0;
+      slot_return_die <= '0;
+    end else begin
+      slot_return_valid <= pe_send;
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        slot_return_die[channel] <= pe_die;
+      end
+    end
+  end
 
   ftl_cmd_router u_cmd_router (
     .clk(clk),
@@ -163,7 +187,8 @@ module tb_rates;
     .cmd_valid(cmd_valid),
     .cmd_ready(cmd_ready),
     .cmd_data({command_opcode, 16'(commands), 2'(commands), 30'h0, 34'h0}),
-    .slot_available('1),
+    .slot_return_valid(slot_return_valid),
+    .slot_return_die(slot_return_die),
     .pe_send(pe_send),
     .pe_erase(pe_erase),
     .pe_die(pe_die),
