@@ -1,7 +1,8 @@
 // One bank of the map cache: four tag and four data SRAMs and the way
 // compares behind them. The tag compare and parity check take the macro
 // outputs with no logic in front, and the hit vector, valid bits and raw data
-// words are registered at edge 2 for the decision stage.
+// words are registered at edge 2 for the decision stage. Each way compares
+// against its own copy of the lookup tag, taken at edge 1 beside its SRAMs.
 module ftl_map_bank
   import ftl_pkg::*;
 (
@@ -16,10 +17,10 @@ module ftl_map_bank
   input  logic [33:0]                  tag_write_data,
   input  logic [63:0]                  data_write_data,
 
-  // compare of the lookup read at edge 1
+  // compare of the lookup read at edge 1, tag and half taken at that edge
   input  logic                         capture,
-  input  logic [CACHE_TAG_W-1:0]       lookup_tag,
-  input  logic                         lookup_half,
+  input  logic [CACHE_TAG_W-1:0]       next_tag,
+  input  logic                         next_half,
 
   // edge-2 registers
   output logic [3:0]                   hit,
@@ -36,6 +37,23 @@ module ftl_map_bank
   logic [3:0]       compare_parity;
   logic [3:0]       compare_match;
   logic [3:0]       compare_hit;
+  logic [3:0][CACHE_TAG_W-1:0] lookup_tag;
+  logic [3:0]       lookup_half;
+
+  // Tag copies at edge 1, one a way, which spares the compares a wire from
+  // the pipeline register across the SRAM row. They load on every edge, and
+  // the edge-2 registers take them only for a lookup read in this bank.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_tag <= '0;
+      lookup_half <= '0;
+    end else begin
+      for (int way = 0; way < 4; way++) begin
+        lookup_tag[way] <= next_tag;
+        lookup_half[way] <= next_half;
+      end
+    end
+  end
 
   ftl_sram_tag u_tag0 (
     .clk(clk),
@@ -111,10 +129,10 @@ module ftl_map_bank
 
   // way compares
   for (genvar way = 0; way < 4; way++) begin : g_compare
-    assign compare_equal[way] = tag_read[way][CACHE_TAG_W-1:0] == lookup_tag;
+    assign compare_equal[way] = tag_read[way][CACHE_TAG_W-1:0] == lookup_tag[way];
     assign compare_parity[way] = ~^tag_read[way][26:0];
     assign compare_match[way] = compare_equal[way] & compare_parity[way];
-    assign compare_hit[way] = compare_match[way] & (lookup_half ? tag_read[way][25] : tag_read[way][24]);
+    assign compare_hit[way] = compare_match[way] & (lookup_half[way] ? tag_read[way][25] : tag_read[way][24]);
   end
 
   // edge 2, clocked only when this bank was read

@@ -2,8 +2,10 @@
 // read credit of its die or for a free MSHR, and replays oldest first. An
 // entry stays held while its replay runs through the pipeline and is freed or
 // parked again at the replay's edge 3, so a die with a parked or replaying
-// load lets no later load of that die pass it. The replay candidate is
-// registered one cycle ahead of its issue.
+// load lets no later load of that die pass it. An entry is written one edge
+// after the edge-3 decision, from a write register beside the decision logic,
+// while the dies with a credit wait are registered from the decision itself.
+// The replay candidate is registered one cycle ahead of its issue.
 module ftl_park
   import ftl_pkg::*;
 (
@@ -62,18 +64,36 @@ module ftl_park
   logic [PARK-1:0]              oldest;
   logic                         select_found;
   logic [IW-1:0]                select_index;
+  logic [PARK-1:0]              pending;
+
+  // write register
+  logic                         write_valid;
+  logic                         write_reuse;
+  logic [IW-1:0]                write_target;
+  logic                         write_credit_wait;
+  logic [4:0]                   write_die;
+  logic [LPN_W-1:0]             write_lpn;
+  logic [TAG_W-1:0]             write_tag;
 
   logic entry_clk;
 
   ftl_clock_gate u_gate (
     .clk(clk),
-    .enable(|valid | park_possible | ~rst_n),
+    .enable(|valid | park_possible | write_valid | ~rst_n),
     .test_en(test_mode),
     .gated_clk(entry_clk)
   );
 
+  // an entry with its write pending is taken
+  always_comb begin
+    pending = '0;
+    if (write_valid) begin
+      pending[write_target] = 1'b1;
+    end
+  end
+
   ftl_lookup_first #(.N(PARK)) u_free (
-    .request(~valid),
+    .request(~valid & ~pending),
     .found(free_found),
     .index(free_index)
   );
@@ -118,6 +138,26 @@ module ftl_park
 
   always_ff @(posedge entry_clk) begin
     if (!rst_n) begin
+      write_valid <= 1'b0;
+      write_reuse <= 1'b0;
+      write_target <= '0;
+      write_credit_wait <= 1'b0;
+      write_die <= '0;
+      write_lpn <= '0;
+      write_tag <= '0;
+    end else begin
+      write_valid <= park_valid;
+      write_reuse <= park_reuse;
+      write_target <= target;
+      write_credit_wait <= park_credit_wait;
+      write_die <= park_die;
+      write_lpn <= park_lpn;
+      write_tag <= park_tag;
+    end
+  end
+
+  always_ff @(posedge entry_clk) begin
+    if (!rst_n) begin
       valid <= '0;
       replaying <= '0;
       credit_wait <= '0;
@@ -133,18 +173,18 @@ module ftl_park
         valid[release_index] <= 1'b0;
         replaying[release_index] <= 1'b0;
       end
-      if (park_valid) begin
-        valid[target] <= 1'b1;
-        replaying[target] <= 1'b0;
-        credit_wait[target] <= park_credit_wait;
-        die[target] <= park_die;
-        lpn[target] <= park_lpn;
-        tag[target] <= park_tag;
+      if (write_valid) begin
+        valid[write_target] <= 1'b1;
+        replaying[write_target] <= 1'b0;
+        credit_wait[write_target] <= write_credit_wait;
+        die[write_target] <= write_die;
+        lpn[write_target] <= write_lpn;
+        tag[write_target] <= write_tag;
         // a new entry is the youngest; a parked-again replay keeps its age
-        if (!park_reuse) begin
+        if (!write_reuse) begin
           for (int j = 0; j < PARK; j++) begin
-            older[j][target] <= valid[j] & ~(release_valid & (release_index == IW'(j)));
-            older[target][j] <= 1'b0;
+            older[j][write_target] <= valid[j] & ~(release_valid & (release_index == IW'(j)));
+            older[write_target][j] <= 1'b0;
           end
         end
       end
@@ -167,14 +207,16 @@ module ftl_park
   assign candidate_lpn = lpn[candidate_index];
   assign candidate_tag = tag[candidate_index];
 
-  // dies with a credit wait, registered from the entries' next state so the
-  // replay selections downstream start at a flop
+  // dies with a credit wait, registered from the entries' next state, the
+  // pending write and the decision at edge 3, so the replay selections
+  // downstream start at a flop and a later load of the die sees it at once
   logic [PARK-1:0]              keep;
   logic [CHANNELS*DIES-1:0]     die_parked_next;
 
   for (genvar i = 0; i < PARK; i++) begin : g_keep
     assign keep[i] = valid[i] & credit_wait[i]
                    & ~(release_valid & (release_index == IW'(i)))
+                   & ~(write_valid & (write_target == IW'(i)))
                    & ~(park_valid & (target == IW'(i)));
   end
 
@@ -184,6 +226,9 @@ module ftl_park
       if (keep[i]) begin
         die_parked_next[die[i]] = 1'b1;
       end
+    end
+    if (write_valid && write_credit_wait) begin
+      die_parked_next[write_die] = 1'b1;
     end
     if (park_valid && park_credit_wait) begin
       die_parked_next[park_die] = 1'b1;
@@ -198,7 +243,7 @@ module ftl_park
     end
   end
 
-  assign busy = |valid;
+  assign busy = |valid | write_valid;
 
   // a reservation always leaves room
   always_ff @(posedge clk) begin
