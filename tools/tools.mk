@@ -28,6 +28,7 @@ SRAM_MASTERS := fakeram7_256x34 fakeram_256x64
 SRAM_LEFS := $(foreach ram,$(SRAM_MASTERS),$(ASAP7_DIR)/lef/$(ram).lef)
 SRAM_LIBS := $(foreach ram,$(SRAM_MASTERS),$(ASAP7_DIR)/lib/NLDM/$(ram).lib)
 CELL_LIBS := $(wildcard $(foreach vt,L R SL,$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_SS_nldm_2*.lib*))
+TYPICAL_CELL_LIBS := $(wildcard $(foreach vt,L R SL,$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_TT_nldm_2*.lib*))
 
 # partition views for the top
 ABSTRACT_DIR := $(BUILD_DIR)/$(PARTITION)/abstract
@@ -147,12 +148,14 @@ abstract-run:
 	@mkdir -p $(ABSTRACT_DIR)
 	cp $(call orfs_results,$(PARTITION))/3_place.odb $(call orfs_results,$(PARTITION))/3_9_abstract.odb
 	cp $(call design_sdc,$(PARTITION)) $(call orfs_results,$(PARTITION))/3_9_abstract.sdc
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 	  FTL_ABSTRACT_VIEW=1 $(call orfs_make,$(PARTITION)) ABSTRACT_SOURCE=3_9_abstract CORNERS=$$corner \
+	    TYPICAL_LIB_FILES='$(TYPICAL_CELL_LIBS)' \
 	    do-generate_abstract > $(ABSTRACT_DIR)/$$corner.log 2>&1 || { tail -5 $(ABSTRACT_DIR)/$$corner.log; exit 1; }; \
 	done
 	cp $(call orfs_results,$(PARTITION))/$(PARTITION).lef $(call orfs_results,$(PARTITION))/$(PARTITION)_slow.lib \
-	  $(call orfs_results,$(PARTITION))/$(PARTITION)_fast.lib $(ABSTRACT_DIR)/
+	  $(call orfs_results,$(PARTITION))/$(PARTITION)_fast.lib $(call orfs_results,$(PARTITION))/$(PARTITION)_typical.lib \
+	  $(ABSTRACT_DIR)/
 
 # floorplan check on the placed levels, and on the kept bad case
 .PHONY: check-floorplan check-floorplan-bad
