@@ -40,9 +40,13 @@ synth: $(addprefix synth-,$(LEVELS))
 place: $(addprefix place-,$(LEVELS))
 
 # constraints and taps on the placed levels
+# The top is judged against the placed partition's views.
 early: $(addprefix early-,$(LEVELS))
-early-%: place-%
-	$(SIGNOFF) run signoff/$*.toml --early $(BUILD_DIR)/$*/placed.def -j $(SIGNOFF_CORES)
+early-ftl_channel: place-ftl_channel
+	$(SIGNOFF) run signoff/ftl_channel.toml --early $(BUILD_DIR)/ftl_channel/placed.def -j $(SIGNOFF_CORES)
+early-ftl_quad: place-ftl_quad abstract-ftl_channel
+	$(SIGNOFF) run signoff/ftl_quad.toml --early $(BUILD_DIR)/ftl_quad/placed.def \
+	  -D views=build/ftl_channel/abstract -j $(SIGNOFF_CORES)
 
 # everything CI runs
 ci:

@@ -1,6 +1,11 @@
 include = "signoff/ftl_quad.limits.toml"
 design = "designs/ftl_quad.json"
 
+# the partition's views: build/ftl_channel/views from the routed partition, or
+# build/ftl_channel/abstract from the placed one in an early run
+[vars]
+views = "build/ftl_channel/views"
+
 [files]
 synth = "build/ftl_quad/synth/ftl_quad.v"
 def = "build/ftl_quad/final/ftl_quad.def"
@@ -24,9 +29,9 @@ model = ["tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "ftl_channel"
-lef = "build/ftl_channel/views/ftl_channel.lef"
+lef = "$views/ftl_channel.lef"
 gds = "build/ftl_channel/final/ftl_channel.gds"
-lib = { slow = "build/ftl_channel/views/ftl_channel_slow.lib", fast = "build/ftl_channel/views/ftl_channel_fast.lib", typical = "build/ftl_channel/views/ftl_channel_typical.lib" }
+lib = { slow = "$views/ftl_channel_slow.lib", fast = "$views/ftl_channel_fast.lib", typical = "$views/ftl_channel_typical.lib" }
 report = "build/signoff/ftl_channel/report.json"
 
 # scan ports in functional mode: the partition boundary's 40% of the core period
