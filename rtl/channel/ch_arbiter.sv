@@ -42,9 +42,9 @@ module ch_arbiter
   input  logic [XFER_W-1:0]                 cfg_xfer_words,
   input  logic [3:0]                        cfg_prog_every,
 
-  // decision, to the die states
-  output logic [DIES-1:0]                   grant_onehot,
-  output logic                              grant_work,
+  // decision, to the die states, by class
+  output logic [DIES-1:0]                   grant_read_onehot,
+  output logic [DIES-1:0]                   grant_work_onehot,
 
   // grant register, one cycle after the decision
   output logic                              issue_read,
@@ -97,10 +97,8 @@ module ch_arbiter
   logic [DIES-1:0]        request_resume;
   logic [DIES-1:0]        request_status;
 
-  logic [DIES-1:0]        reads_free;
-  logic [DIES-1:0]        reads_all;
-  logic [DIES-1:0]        work_free;
-  logic [DIES-1:0]        work_all;
+  logic [DIES-1:0]        reads;
+  logic [DIES-1:0]        work;
   logic [DIES-1:0]        urgent_win;
   logic [DIES-1:0]        read_win;
   logic [DIES-1:0]        work_win;
@@ -148,9 +146,9 @@ module ch_arbiter
   assign order_room = !order_full;
 
   // holds
-  // The holds enter after the per-die choice: each class picks its winner
-  // with and without the requests that need a place in the grant-order FIFO,
-  // and the holds only select among the results.
+  // The holds shared by a class enter at the class pick, after the winners
+  // are chosen; the grant-order hold comes from flops and gates data-outs and
+  // status reads directly.
   assign order_open = order_room && !hold_receive;
   assign open = !hold_all && !hold_polling && op_free;
   assign poll_open = !hold_all && op_free && order_open;
@@ -161,20 +159,18 @@ module ch_arbiter
     for (int d = 0; d < DIES; d++) begin
       request_poll[d] = want_poll[d];
       request_abort[d] = want_abort[d];
-      request_dataout[d] = want_dataout[d];
+      request_dataout[d] = want_dataout[d] && order_open;
       request_read[d] = (is_idle[d] || is_suspended[d]) && head_valid[d];
       request_suspend[d] = can_suspend[d] && head_valid[d] && suspend_allowed[d];
       request_program[d] = is_idle[d] && program_ready[d];
       request_erase[d] = is_idle[d] && erase_ready[d];
       request_resume[d] = is_suspended[d] && (!head_valid[d] || prog_due);
-      request_status[d] = want_status[d];
+      request_status[d] = want_status[d] && order_open;
     end
   end
 
-  assign reads_free = request_read | request_suspend;
-  assign reads_all = reads_free | request_dataout;
-  assign work_free = request_program | request_erase | request_resume;
-  assign work_all = work_free | request_status;
+  assign reads = request_dataout | request_read | request_suspend;
+  assign work = request_program | request_erase | request_resume | request_status;
 
   // lowest die first for polls and aborts
   function automatic logic [DIES-1:0] lowest(input logic [DIES-1:0] requests);
@@ -214,14 +210,13 @@ module ch_arbiter
   assign urgent_win = poll_open ? lowest(request_poll | request_abort)
                     : abort_open ? lowest(request_abort)
                     : '0;
-  assign read_win = order_open ? oldest(reads_all, older) : oldest(reads_free, older);
-  assign work_win = order_open ? next_in_turn(work_all, round_robin_mask)
-                               : next_in_turn(work_free, round_robin_mask);
+  assign read_win = oldest(reads, older);
+  assign work_win = next_in_turn(work, round_robin_mask);
 
   // class
   assign any_urgent = (poll_open && (request_poll != '0)) || (abort_open && (request_abort != '0));
-  assign any_reads = open && (order_open ? (reads_all != '0) : (reads_free != '0));
-  assign any_work = open && (order_open ? (work_all != '0) : (work_free != '0));
+  assign any_reads = open && (reads != '0);
+  assign any_work = open && (work != '0);
   assign pick_work = any_work && (prog_due || (!any_urgent && !any_reads));
   assign pick_urgent = !pick_work && any_urgent;
   assign pick_read = !pick_work && !any_urgent && any_reads;
@@ -238,8 +233,9 @@ module ch_arbiter
     end
   end
 
-  assign grant_onehot = winner;
-  assign grant_work = pick_work;
+  // polls and aborts move a die as a read grant does
+  assign grant_read_onehot = (pick_read ? read_win : '0) | (pick_urgent ? urgent_win : '0);
+  assign grant_work_onehot = pick_work ? work_win : '0;
 
   always_comb begin
     grant_die = '0;

@@ -101,9 +101,16 @@ module ch_cw_tagger
                    : push_poll ? KIND_POLL
                    : KIND_READ;
   assign push_word_masked = rst_n ? {push_kind, push_die, push_tag, push_words} : '0;
-  // The arbiter's grant register pushes one cycle after its decision, so the
-  // last place is kept for a push under way.
-  assign full = count >= (PTR_W + 1)'(DEPTH - 1);
+  // The arbiter's grant register pushes one cycle after its decision, and
+  // full comes from a flop, one cycle old: the count grows by at most one a
+  // cycle, so two places are kept back.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      full <= 1'b0;
+    end else begin
+      full <= count >= (PTR_W + 1)'(DEPTH - 2);
+    end
+  end
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     ftl_clock_gate u_entry_gate (

@@ -11,10 +11,11 @@ module ch_die_ctrl
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          test_mode,
 
-  // decision of the arbiter; the die's state gives the kind within a class
-  input  logic [DIES-1:0]               grant_onehot,
-  input  logic                          grant_work,
+  // decision of the arbiter by class; the die's state gives the kind
+  input  logic [DIES-1:0]               grant_read_onehot,
+  input  logic [DIES-1:0]               grant_work_onehot,
 
   // grant register of the arbiter, one cycle later
   input  logic                          issue_read,
@@ -25,9 +26,9 @@ module ch_die_ctrl
   input  logic [DIES-1:0][STAMP_W-1:0] head_stamp,
 
   // sequencer events
-  input  logic                          ev_valid,
-  input  logic [1:0]                    ev_kind,
-  input  logic [2:0]                    ev_die,
+  input  logic                          event_valid,
+  input  logic [1:0]                    event_kind,
+  input  logic [2:0]                    event_die,
 
   // status words from the tagger
   input  logic                          status_valid,
@@ -97,6 +98,7 @@ module ch_die_ctrl
     logic status;
     logic work_busy;
     logic inflight;
+    logic timing;
   } die_view_t;
 
   function automatic die_view_t view_of(input die_state_t s);
@@ -110,6 +112,8 @@ module ch_die_ctrl
     view.work_busy = s == WORK_BUSY;
     view.inflight = (s == READ_ISSUE) || (s == READ_BUSY) || (s == READ_READY)
                     || (s == READ_OUT) || (s == ABORT);
+    view.timing = (s == READ_BUSY) || (s == WORK_BUSY) || (s == SUSPEND_ISSUE)
+                  || (s == SUSPEND_BUSY) || (s == RESUME_BUSY) || (s == POLL_WAIT);
     return view;
   endfunction
 
@@ -120,20 +124,51 @@ module ch_die_ctrl
   logic [DIES-1:0]                 suspended;
   logic [DIES-1:0]                 work_erase;
   logic [DIES-1:0]                 units_above_one;
+  logic [DIES-1:0]                 units_zero;
+  logic                            read_zero;
+  logic                            prog_zero;
+  logic                            erase_zero;
+  logic                            suspend_zero;
   logic [DIES-1:0]                 unknown;
   die_view_t [DIES-1:0]            view;
+  logic [DIES-1:0]                 units_clk;
+  logic [DIES-1:0]                 polled_ready_any;
+  logic [DIES-1:0]                 ticks_clk;
+  logic                            ev_valid;
+  logic [1:0]                      ev_kind;
+  logic [2:0]                      ev_die;
   logic                            read_above_one;
   logic                            prog_above_one;
   logic                            erase_above_one;
   logic                            suspend_above_one;
 
+  // Events act one cycle after they leave the FIFO. A die waits for its
+  // issue or done event in a state that nothing else ends but a transmit
+  // reset, which ends it the same way with or without the event.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ev_valid <= 1'b0;
+      ev_kind <= '0;
+      ev_die <= '0;
+    end else begin
+      ev_valid <= event_valid;
+      ev_kind <= event_kind;
+      ev_die <= event_die;
+    end
+  end
+
+  assign read_zero = cfg_t_read == '0;
+  assign prog_zero = cfg_t_prog == '0;
+  assign erase_zero = cfg_t_erase == '0;
+  assign suspend_zero = cfg_t_suspend == '0;
   assign read_above_one = cfg_t_read > TIMER_W'(1);
   assign prog_above_one = cfg_t_prog > TIMER_W'(1);
   assign erase_above_one = cfg_t_erase > TIMER_W'(1);
   assign suspend_above_one = cfg_t_suspend > TIMER_W'(1);
 
   for (genvar d = 0; d < DIES; d++) begin : g_die
-    logic granted;
+    logic read_granted;
+    logic work_granted;
     logic issued;
     logic done;
     logic status_here;
@@ -143,10 +178,9 @@ module ch_die_ctrl
     logic timing;
     logic load_timer;
     logic [TIMER_W-1:0] load_value;
-    logic [TIMER_W-1:0] units_next;
     logic load_above_one;
+    logic load_zero;
     logic count_down;
-    logic above_one_next;
     die_view_t view_next;
     logic in_work;
     logic polled_ready;
@@ -155,17 +189,15 @@ module ch_die_ctrl
     die_state_t work_state;
     die_state_t next_state;
 
-    assign granted = grant_onehot[d];
+    assign read_granted = grant_read_onehot[d];
+    assign work_granted = grant_work_onehot[d];
     assign issued = ev_valid && (ev_kind == EV_ISSUED) && (ev_die == 3'(d));
     assign done = ev_valid && (ev_kind == EV_DONE) && (ev_die == 3'(d));
     assign status_here = status_valid && (status_die == 3'(d));
     assign status_ready = status_byte[STATUS_READY_BIT];
     assign status_fail = status_byte[STATUS_FAIL_BIT];
-    assign expired = units[d] == '0;
-
-    assign timing = (state[d] == READ_BUSY) || (state[d] == WORK_BUSY)
-                    || (state[d] == SUSPEND_ISSUE) || (state[d] == SUSPEND_BUSY)
-                    || (state[d] == RESUME_BUSY) || (state[d] == POLL_WAIT);
+    assign expired = units_zero[d];
+    assign timing = view[d].timing;
 
     // a program or erase is open on this die
     assign in_work = suspended[d]
@@ -181,6 +213,7 @@ module ch_die_ctrl
       load_timer = 1'b0;
       load_value = '0;
       load_above_one = 1'b0;
+      load_zero = 1'b0;
       complete_valid[d] = 1'b0;
       complete_status[d] = CPL_PASS;
 
@@ -220,6 +253,7 @@ module ch_die_ctrl
               load_timer = 1'b1;
               load_value = cfg_t_read;
               load_above_one = read_above_one;
+              load_zero = read_zero;
             end
           end
           READ_BUSY: begin
@@ -238,6 +272,7 @@ module ch_die_ctrl
               load_timer = 1'b1;
               load_value = work_erase[d] ? cfg_t_erase : cfg_t_prog;
               load_above_one = work_erase[d] ? erase_above_one : prog_above_one;
+              load_zero = work_erase[d] ? erase_zero : prog_zero;
             end
           end
           WORK_BUSY: begin
@@ -251,6 +286,7 @@ module ch_die_ctrl
               load_timer = 1'b1;
               load_value = cfg_t_suspend;
               load_above_one = suspend_above_one;
+              load_zero = suspend_zero;
             end
           end
           SUSPEND_BUSY: begin
@@ -264,6 +300,7 @@ module ch_die_ctrl
               load_timer = 1'b1;
               load_value = cfg_t_suspend;
               load_above_one = suspend_above_one;
+              load_zero = suspend_zero;
             end
           end
           RESUME_BUSY: begin
@@ -272,6 +309,7 @@ module ch_die_ctrl
               load_timer = 1'b1;
               load_value = saved_units[d];
               load_above_one = saved_units[d] > TIMER_W'(1);
+              load_zero = saved_units[d] == '0;
             end
           end
           STATUS_WAIT: begin
@@ -333,9 +371,12 @@ module ch_die_ctrl
 
     // the decision comes last
     always_comb begin
-      if (granted) begin
-        next_state = grant_work ? work_state : read_state;
-        view_next = grant_work ? view_of(work_state) : view_of(read_state);
+      if (work_granted) begin
+        next_state = work_state;
+        view_next = view_of(work_state);
+      end else if (read_granted) begin
+        next_state = read_state;
+        view_next = view_of(read_state);
       end else begin
         next_state = free_state;
         view_next = view_of(free_state);
@@ -346,44 +387,73 @@ module ch_die_ctrl
     // comes from compares made before the timer's own mux.
     assign count_down = timing && !expired && (ticks[d] == 6'd63);
 
-    always_comb begin
-      if (load_timer) begin
-        units_next = load_value;
-        above_one_next = load_above_one;
-      end else if (count_down) begin
-        units_next = units[d] - 1'b1;
-        above_one_next = units[d] > TIMER_W'(2);
+    // The timer is clocked only when it is loaded or counts, through gates
+    // of its own, so its registers need no hold path.
+    ftl_clock_gate u_units_gate (
+      .clk(clk),
+      .enable(load_timer || count_down || !rst_n),
+      .test_en(test_mode),
+      .gated_clk(units_clk[d])
+    );
+
+    ftl_clock_gate u_ticks_gate (
+      .clk(clk),
+      .enable(load_timer || (timing && !expired) || !rst_n),
+      .test_en(test_mode),
+      .gated_clk(ticks_clk[d])
+    );
+
+    logic [TIMER_W-1:0] timer_units;
+    logic               timer_above_one;
+    logic               timer_zero;
+    logic [5:0]         timer_ticks;
+
+    always_ff @(posedge units_clk[d]) begin
+      if (!rst_n) begin
+        timer_units <= '0;
+        timer_above_one <= 1'b0;
+        timer_zero <= 1'b1;
+      end else if (load_timer) begin
+        timer_units <= load_value;
+        timer_above_one <= load_above_one;
+        timer_zero <= load_zero;
       end else begin
-        units_next = units[d];
-        above_one_next = units_above_one[d];
+        timer_units <= timer_units - 1'b1;
+        timer_above_one <= timer_units > TIMER_W'(2);
+        timer_zero <= timer_units == TIMER_W'(1);
       end
     end
 
+    always_ff @(posedge ticks_clk[d]) begin
+      if (!rst_n) begin
+        timer_ticks <= '0;
+      end else if (load_timer) begin
+        timer_ticks <= '0;
+      end else begin
+        timer_ticks <= timer_ticks + 1'b1;
+      end
+    end
+
+    assign units[d] = timer_units;
+    assign units_above_one[d] = timer_above_one;
+    assign units_zero[d] = timer_zero;
+    assign ticks[d] = timer_ticks;
+
     assign polled_ready = (state[d] == POLL) && status_here && !status_repeat && status_ready;
+    assign polled_ready_any[d] = polled_ready;
 
     // state, timer and suspend bookkeeping
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         state[d] <= UNKNOWN;
-        units[d] <= '0;
-        ticks[d] <= '0;
         saved_units[d] <= '0;
         suspended[d] <= 1'b0;
         work_erase[d] <= 1'b0;
-        units_above_one[d] <= 1'b0;
         unknown[d] <= 1'b1;
         view[d] <= view_of(UNKNOWN);
       end else begin
         state[d] <= next_state;
         view[d] <= view_next;
-
-        units[d] <= units_next;
-        units_above_one[d] <= above_one_next;
-        if (load_timer) begin
-          ticks[d] <= '0;
-        end else if (timing && !expired) begin
-          ticks[d] <= ticks[d] + 1'b1;
-        end
 
         // every way into the polling states passes a transmit reset
         if (tx_in_reset) begin
@@ -402,7 +472,7 @@ module ch_die_ctrl
           suspended[d] <= 1'b0;
         end else if ((state[d] == SUSPEND_BUSY) && expired) begin
           suspended[d] <= 1'b1;
-        end else if (view[d].suspended && granted && grant_work) begin
+        end else if (view[d].suspended && work_granted) begin
           suspended[d] <= 1'b0;
         end
 
@@ -435,17 +505,25 @@ module ch_die_ctrl
     assign read_inflight[d] = view[d].inflight;
   end
 
-  // a die not yet polled ready since the last reset
-  assign any_unknown = |unknown;
+  // a die not yet polled ready since the last reset, from a flop
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      any_unknown <= 1'b1;
+    end else begin
+      any_unknown <= tx_in_reset || |(unknown & ~polled_ready_any);
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int d = 0; d < DIES; d++) begin
-      if (rst_n && grant_onehot[d]) begin
+      if (rst_n && (grant_read_onehot[d] || grant_work_onehot[d])) begin
         grant_in_reset : assert (!tx_in_reset);
       end
       if (rst_n) begin
         view_state : assert (view[d] == view_of(state[d]));
         above_one_units : assert (units_above_one[d] == (units[d] > TIMER_W'(1)));
+        zero_units : assert (units_zero[d] == (units[d] == '0));
+        any_unknown_state : assert (any_unknown == |unknown);
         unknown_state : assert (unknown[d] == ((state[d] == UNKNOWN) || (state[d] == POLL)
                                                || (state[d] == POLL_WAIT) || (state[d] == ABORT)));
       end

@@ -15,7 +15,7 @@ module ch_read_queue
 
   // edge-5 input register
   input  logic                                write_valid,
-  input  logic [2:0]                          write_die,
+  input  logic [DIES-1:0]                     write_onehot,
   input  logic [DIE_ADDR_W-1:0]               write_addr,
   input  logic [TAG_W-1:0]                    write_tag,
 
@@ -67,7 +67,7 @@ module ch_read_queue
   assign write_word_masked = rst_n ? write_word : '0;
 
   for (genvar d = 0; d < DIES; d++) begin : g_die
-    assign die_write[d] = write_valid && (write_die == 3'(d));
+    assign die_write[d] = write_onehot[d];
     assign die_pop[d] = pop_valid && pop_onehot[d];
 
     // pointers and count
@@ -158,5 +158,11 @@ module ch_read_queue
   end
 
   assign busy = |count;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      write_one : assert ($onehot0(write_onehot) && ((write_onehot != '0) == write_valid));
+    end
+  end
 
 endmodule

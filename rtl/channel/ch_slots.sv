@@ -15,6 +15,7 @@ module ch_slots
 
   // edge-5 input register
   input  logic                              pe_valid,
+  input  logic [DIES-1:0]                   pe_onehot,
   input  logic                              pe_erase,
   input  logic [2:0]                        pe_die,
   input  logic [DIE_ADDR_W-1:0]             pe_addr,
@@ -119,7 +120,7 @@ module ch_slots
   for (genvar s = 0; s < TOTAL; s++) begin : g_payload
     ftl_clock_gate u_slot_gate (
       .clk(clk),
-      .enable((pe_valid && (alloc_index == 5'(s))) || !rst_n),
+      .enable((pe_onehot[s / SLOTS] && (alloc_ptr[s / SLOTS] == 2'(s % SLOTS))) || !rst_n),
       .test_en(test_mode),
       .gated_clk(slot_clk[s])
     );
@@ -193,7 +194,7 @@ module ch_slots
     logic allocate;
     logic advance;
 
-    assign allocate = pe_valid && (pe_die == 3'(d));
+    assign allocate = pe_onehot[d];
     assign skip_done[d] = (pending_count[d] != '0) && (slot_state[active_index[d]] == SLOT_DONE);
     assign advance = complete_valid[d] || skip_done[d];
 
@@ -229,7 +230,7 @@ module ch_slots
     logic suspend;
     logic read_pop;
 
-    assign allocate = pe_valid && (alloc_index == 5'(s));
+    assign allocate = pe_onehot[D] && (alloc_ptr[D] == 2'(s % SLOTS));
     assign grant = (grant_program || grant_erase) && grant_onehot[D] && (grant_ptr[D] == 2'(s % SLOTS));
     assign complete = complete_valid[D] && (active_index[D] == 5'(s));
     assign abort = abort_pop && (abort_index == 5'(s));

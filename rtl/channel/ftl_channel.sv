@@ -89,10 +89,11 @@ module ftl_channel
 
   // input registers
   logic                           rd_valid_q;
-  logic [2:0]                     rd_die_q;
+  logic [DIES-1:0]                rd_onehot_q;
   logic [DIE_ADDR_W-1:0]          rd_addr_q;
   logic [TAG_W-1:0]               rd_tag_q;
   logic                           pe_valid_q;
+  logic [DIES-1:0]                pe_onehot_q;
   logic                           pe_erase_q;
   logic [2:0]                     pe_die_q;
   logic [DIE_ADDR_W-1:0]          pe_addr_q;
@@ -151,8 +152,8 @@ module ftl_channel
   logic [DIES-1:0][DIES-1:0]      older;
 
   // grants: the decision, and the grant register one cycle later
-  logic [DIES-1:0]                grant_onehot;
-  logic                           grant_work;
+  logic [DIES-1:0]                grant_read_onehot;
+  logic [DIES-1:0]                grant_work_onehot;
   logic                           issue_read;
   logic                           issue_suspend;
   logic                           issue_program;
@@ -258,13 +259,20 @@ module ftl_channel
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       rd_valid_q <= 1'b0;
+      rd_onehot_q <= '0;
       pe_valid_q <= 1'b0;
+      pe_onehot_q <= '0;
       pd_valid_q <= 1'b0;
       cw_credit_q <= 1'b0;
       cpl_credit_q <= 1'b0;
     end else begin
       rd_valid_q <= rd_valid;
       pe_valid_q <= pe_valid;
+      // decoded here, so the queue write and the slot allocation start at flops
+      for (int d = 0; d < DIES; d++) begin
+        rd_onehot_q[d] <= rd_valid && (rd_die == 3'(d));
+        pe_onehot_q[d] <= pe_valid && (pe_die == 3'(d));
+      end
       pd_valid_q <= pd_valid;
       cw_credit_q <= cw_credit;
       cpl_credit_q <= cpl_credit;
@@ -273,11 +281,9 @@ module ftl_channel
 
   always_ff @(posedge rd_clk) begin
     if (!rst_n) begin
-      rd_die_q <= '0;
       rd_addr_q <= '0;
       rd_tag_q <= '0;
     end else begin
-      rd_die_q <= rd_die;
       rd_addr_q <= rd_addr;
       rd_tag_q <= rd_tag;
     end
@@ -336,7 +342,7 @@ module ftl_channel
     .rst_n(rst_n),
     .test_mode(test_mode),
     .write_valid(rd_valid_q),
-    .write_die(rd_die_q),
+    .write_onehot(rd_onehot_q),
     .write_addr(rd_addr_q),
     .write_tag(rd_tag_q),
     .pop_valid(issue_read),
@@ -355,6 +361,7 @@ module ftl_channel
     .rst_n(rst_n),
     .test_mode(test_mode),
     .pe_valid(pe_valid_q),
+    .pe_onehot(pe_onehot_q),
     .pe_erase(pe_erase_q),
     .pe_die(pe_die_q),
     .pe_addr(pe_addr_q),
@@ -391,17 +398,18 @@ module ftl_channel
   ) u_die_ctrl (
     .clk(gated_clk),
     .rst_n(rst_n),
-    .grant_onehot(grant_onehot),
-    .grant_work(grant_work),
+    .test_mode(test_mode),
+    .grant_read_onehot(grant_read_onehot),
+    .grant_work_onehot(grant_work_onehot),
     .issue_read(issue_read),
     .issue_program(issue_program),
     .issue_erase(issue_erase),
     .issue_onehot(issue_onehot),
     .head_tag(head_tag),
     .head_stamp(head_stamp),
-    .ev_valid(ev_valid),
-    .ev_kind(ev_kind),
-    .ev_die(ev_die),
+    .event_valid(ev_valid),
+    .event_kind(ev_kind),
+    .event_die(ev_die),
     .status_valid(status_valid),
     .status_die(status_die),
     .status_byte(status_byte),
@@ -466,8 +474,8 @@ module ftl_channel
     .order_full(order_full),
     .cfg_xfer_words(cfg_xfer_words_q),
     .cfg_prog_every(cfg_prog_every_q),
-    .grant_onehot(grant_onehot),
-    .grant_work(grant_work),
+    .grant_read_onehot(grant_read_onehot),
+    .grant_work_onehot(grant_work_onehot),
     .issue_read(issue_read),
     .issue_suspend(issue_suspend),
     .issue_program(issue_program),

@@ -233,7 +233,7 @@ module tb_channel;
     end
     // program work waits for at most PROG_EVERY - 1 read grants
     if (u_dut.u_arbiter.work_waiting && u_dut.u_arbiter.any_grant) begin
-      if (u_dut.grant_work) begin
+      if (u_dut.u_arbiter.pick_work) begin
         reads_while_work = 0;
       end else begin
         reads_while_work++;
@@ -245,7 +245,7 @@ module tb_channel;
       reads_while_work = 0;
     end
     if (u_dut.u_arbiter.grant_suspend) suspends++;
-    if (u_dut.grant_work && (u_dut.u_die_ctrl.state[u_dut.u_arbiter.grant_die] == u_dut.u_die_ctrl.SUSPENDED)) resumes++;
+    if (u_dut.u_arbiter.pick_work && (u_dut.u_die_ctrl.state[u_dut.u_arbiter.grant_die] == u_dut.u_die_ctrl.SUSPENDED)) resumes++;
     if (crd_rd_valid) begin
       crd_rd_count++;
       reads_open[crd_rd_die]--;
