@@ -32,7 +32,7 @@ export PDN_TCL = $(dir $(DESIGN_CONFIG))pdn.tcl
 # placement
 export PLACE_DENSITY = 0.72
 export GPL_ROUTABILITY_DRIVEN = 1
-export GPL_TIMING_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
 
 # clock tree and repair
