@@ -224,3 +224,68 @@ The top's cell area grows by about 12% in placement, against 3% in the
 partition. Repair puts some 16,000 buffers on the long nets between the SRAM
 row, the north pins and the partitions. With the partition's allowance the top
 came out at 66% in an earlier run.
+
+Partition timing at placement
+-----------------------------
+
+We judge the partition after detailed placement at the slow corner, with ideal
+clocks, placement parasitics, the scan flops and clock gates in, 5% OCV and the
+uncertainty of the specification's section Timing budgets. The transmit outputs
+(group ``txclk_fwd``) are left out, since they are timed against the forwarded
+clock, whose own latency is missing while clocks are ideal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL and placement
+     - ``core_clk``
+     - ``rclk``
+     - ``txclk``
+     - cells, registers
+     - utilization
+   * - first RTL, routability-driven placement
+     - -508 ps
+     - -43 ps
+     - +155 ps
+     - 42,812, 18,806
+     - 67.9%
+   * - first RTL, timing-driven placement
+     - +32 ps
+     - +60 ps
+     - +306 ps
+     - 42,812, 18,806
+     - 68.5%
+   * - RTL below, routability-driven placement
+     - -169 ps
+     - +93 ps
+     - +274 ps
+     - 42,439, 19,037
+     - 67.9%
+   * - RTL below, timing-driven placement
+     - +85 ps
+     - +88 ps
+     - +363 ps
+     - 42,439, 19,037
+     - 68.3%
+
+Slack is the worst setup slack of each clock. With routability-driven placement
+alone, the last four versions of the RTL read between -88 and -237 ps: the
+arbiter's decision loop spread over the block and crossed it up to four times.
+Most of the first run's deficit came from placement, and the partition's global
+placement is now timing-driven as well.
+
+The RTL shortens the worst cones. The arbiter's grant goes straight back to the
+die states, and the operation register, queue pop, slot updates, grant-order
+push and read credit act on a grant register one cycle later. The die states,
+the holds, the grant-order room and the timer flags that the decision reads come
+from flops, and the die timer runs on leaf clock gates. Status words and
+sequencer events reach the die control one cycle after they leave their FIFOs,
+the completion pick is registered, the program order of the slots shifts so that
+its head is a flop, and the age matrix registers the front stamps before the
+compare.
+
+The 17 receive capture flops have no reset, so nothing stands between pin and
+flop, and a placement hook puts them, the 20 launch flops and the forwarded-clock
+gate under their pins after global placement. Each receive bit's data delay is
+then 3 to 25 ps, so the ``rclk`` insertion at the capture flops must stay near
+50 ps for the window of the specification's section Timing budgets.
