@@ -162,7 +162,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=mapcache",
+      "+test=latency",
+      "+test=flash",
+      "+test=stall_idle",
+      "+test=park",
+      "+test=reset_core",
+      "+test=reset_tx",
+      "+test=reset_rx",
+      "+test=reset_apb",
+      "+test=reset_min +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -552,7 +552,11 @@ cycles are 0.
      - die busy ``T_SUSPEND``, then the program or erase goes on
 
 Status byte: bit 6 ready (no array operation and no suspend or resume running),
-bit 0 fail (the last program or erase failed). A status read is the only command
+bit 2 suspended (a program or erase is suspended), bit 0 fail (the last program or
+erase failed). After a core or transmit reset the block does not know what a die
+was doing, so it polls every die. A die that reads ready with the suspended bit set
+gets a resume and is polled again until it reads ready and not suspended; the
+result of the operation that was resumed is discarded. A status read is the only command
 allowed to a busy die. A die that is suspended takes array reads and data-outs,
 a status read and resume. Data-in and data-out beats may pause (held cycles),
 so the sequencer can wait for program data or for codeword FIFO space without
@@ -772,8 +776,11 @@ Resets
 
 While a port's logic is in reset, or the logic on the other side of a crossing it
 feeds is, it accepts nothing: ``req_ready``, ``cmd_ready`` and ``pd_ready`` are 0
-during and after a core reset until ``ENABLE`` is set, and ``apb_pready`` is held
-0 while the bridge is in reset. An access in the first cycle after a reset ends
+from the sixth ``core_clk`` rising edge after ``core_rst_n`` falls until ``ENABLE``
+is set after the reset, and ``apb_pready`` is held 0 while the bridge is in reset.
+The ready registers reset synchronously behind the reset synchronizer and its
+local copies, so a transfer may still be accepted in the first five edges; the
+reset then discards it. An access in the first cycle after a reset ends
 is taken or refused by these rules, never half taken.
 
 Ordering
