@@ -44,3 +44,13 @@ export SETUP_SLACK_MARGIN = 0.000
 export POST_FLOORPLAN_TCL = $(dir $(DESIGN_CONFIG))../scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(dir $(DESIGN_CONFIG))global_place.tcl
 export POST_CTS_TCL = $(dir $(DESIGN_CONFIG))../post_cts.tcl
+
+# clock tree, routing and final
+# The tree's own skew stays under 40 ps of the 60 ps budget, leaving the rest
+# for routing, and its register pins aim at 65 ps of slew at the slow corner.
+export CTS_ARGS = -max_skew 40 -max_slew 65
+export PRE_CTS_TCL = $(dir $(DESIGN_CONFIG))cts.tcl
+# Flash clock leaves and forwarded-clock buffers come before the common re-read and repair.
+export POST_CTS_TCL = $(dir $(DESIGN_CONFIG))cts_post.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 40 -verbose
+export POST_GLOBAL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))../route_report.tcl

@@ -58,3 +58,14 @@ export PRE_GLOBAL_PLACE_TCL = $(dir $(DESIGN_CONFIG))place_regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(dir $(DESIGN_CONFIG))scan.tcl
 export POST_CTS_TCL = $(dir $(DESIGN_CONFIG))../post_cts.tcl
 export PRE_FINAL_REPORT_TCL = $(dir $(DESIGN_CONFIG))layer_rc.tcl
+
+# clock tree, routing and final
+# The tree's own skew stays under 40 ps, leaving the rest for routing, and its
+# register pins aim at 65 ps of slew at the slow corner.
+export CTS_ARGS = -max_skew 40 -max_slew 65
+export PRE_CTS_TCL = $(dir $(DESIGN_CONFIG))cts.tcl
+# SRAM clock pins go back on the register tree before the common re-read and repair.
+export POST_CTS_TCL = $(dir $(DESIGN_CONFIG))cts_post.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 40 -verbose
+export POST_GLOBAL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))../route_report.tcl
+export ADDITIONAL_GDS = $(WORK_HOME)/../../ftl_channel/final/ftl_channel.gds
