@@ -85,7 +85,9 @@ module ftl_cmd_router
   logic                     has_slot;
   logic [CHANNELS-1:0][DIES-1:0][SLOT_COUNT_W-1:0] slot_credit;
   logic [CHANNELS-1:0][DIES-1:0][SLOT_COUNT_W-1:0] slot_next;
-  logic [CHANNELS-1:0][DIES-1:0] slot_available;
+  logic [DEPTH-1:0][4:0]    entry_die;
+  logic [DEPTH-1:0]         entry_slot_next;
+  logic [DEPTH-1:0]         entry_slot;
   logic                     update_in_flight_q;
   logic [CHANNELS*DIES-1:0] die_load_pending_q;
   logic                     erase_clear;
@@ -203,11 +205,10 @@ module ftl_cmd_router
   assign is_update = head_valid && head_opcode == OP_MAP_UPDATE;
   assign is_illegal = head_valid && !(head_opcode == OP_PROGRAM || head_opcode == OP_ERASE || head_opcode == OP_MAP_UPDATE);
 
-  assign has_slot = slot_available[head_channel][head_die];
+  assign has_slot = entry_slot[read_index];
 
   // Slot credits of every die are counted here, beside the dispatch that
-  // spends them, and come back from the partition boundaries. The available
-  // bits are registered from the next count, so a dispatch reads a flop.
+  // spends them, and come back from the partition boundaries.
   always_comb begin
     for (int channel = 0; channel < CHANNELS; channel++) begin
       for (int die = 0; die < DIES; die++) begin
@@ -228,16 +229,41 @@ module ftl_cmd_router
       for (int channel = 0; channel < CHANNELS; channel++) begin
         for (int die = 0; die < DIES; die++) begin
           slot_credit[channel][die] <= SLOT_COUNT_W'(SLOTS);
-          slot_available[channel][die] <= 1'b1;
         end
       end
     end else begin
       for (int channel = 0; channel < CHANNELS; channel++) begin
         for (int die = 0; die < DIES; die++) begin
           slot_credit[channel][die] <= slot_next[channel][die];
-          slot_available[channel][die] <= slot_next[channel][die] != '0;
         end
       end
+    end
+  end
+
+  // A slot bit for each queue entry, registered for the entry as it stands
+  // after the edge, so that a dispatch reads a flop. The die of an entry is
+  // known early, and the dispatch of this cycle only decides between a count
+  // of one and more.
+  always_comb begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (second_valid && write_index == INDEX_W'(entry)) begin
+        entry_die[entry] = second_entry[65:61];
+      end else begin
+        entry_die[entry] = queue[entry][65:61];
+      end
+      entry_slot_next[entry] = (slot_return_valid[entry_die[entry][4:3]]
+                                && slot_return_die[entry_die[entry][4:3]] == entry_die[entry][2:0])
+                             || slot_credit[entry_die[entry][4:3]][entry_die[entry][2:0]] > SLOT_COUNT_W'(1)
+                             || (slot_credit[entry_die[entry][4:3]][entry_die[entry][2:0]] == SLOT_COUNT_W'(1)
+                                 && !(pe_send[entry_die[entry][4:3]] && pe_die == entry_die[entry][2:0]));
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      entry_slot <= '1;
+    end else begin
+      entry_slot <= entry_slot_next;
     end
   end
 
@@ -300,6 +326,7 @@ module ftl_cmd_router
       for (int channel = 0; channel < CHANNELS; channel++) begin
         assert (!(pe_send[channel] && slot_credit[channel][pe_die] == '0));
       end
+      assert (!head_valid || has_slot == (slot_credit[head_channel][head_die] != '0));
     end
   end
 

@@ -63,6 +63,7 @@ module ftl_pd_router
   logic [CHANNELS-1:0][PD_COUNT_W-1:0] pd_next;
   logic [CHANNELS-1:0]      pd_available;
   logic [1:0]               order_head;
+  logic [ORDER_INDEX_W-1:0] order_head_index;
 
   logic [BEAT_W-1:0]        head;
   logic                     head_valid;
@@ -185,7 +186,19 @@ module ftl_pd_router
   end
 
   assign order_room = order_count != ORDER_COUNT_W'(ORDER_DEPTH);
-  assign order_head = order[order_read];
+  // The head's channel is registered for the entry that heads the queue
+  // after the edge, so the steering starts at a flop.
+  assign order_head_index = order_pop ? order_read + 1'b1 : order_read;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      order_head <= '0;
+    end else if (order_push && order_write == order_head_index) begin
+      order_head <= order_channel;
+    end else begin
+      order_head <= order[order_head_index];
+    end
+  end
 
   // steering
   assign head = queue[read_index];
@@ -222,7 +235,10 @@ module ftl_pd_router
     end else begin
       for (int channel = 0; channel < CHANNELS; channel++) begin
         pd_credit[channel] <= pd_next[channel];
-        pd_available[channel] <= pd_next[channel] != '0;
+        // the send of this cycle only decides between a count of one and more
+        pd_available[channel] <= pd_return[channel]
+                               || pd_credit[channel] > PD_COUNT_W'(1)
+                               || (pd_credit[channel] == PD_COUNT_W'(1) && !pd_send[channel]);
       end
     end
   end
@@ -236,6 +252,7 @@ module ftl_pd_router
     if (rst_n) begin
       assert (!(second_valid && !send && queue_count == COUNT_W'(DEPTH)));
       assert (!(order_push && !order_pop && !order_room));
+      assert (order_count == '0 || order_head == order[order_read]);
       for (int channel = 0; channel < CHANNELS; channel++) begin
         assert (!(pd_send[channel] && pd_credit[channel] == '0));
         assert (!(pd_return[channel] && !pd_send[channel] && pd_credit[channel] == PD_COUNT_W'(PD_DEPTH)));
