@@ -141,6 +141,12 @@ module ftl_miss
   logic [LPN_W-3:0]                       pick_beat;
   logic [LPN_W-3:0]                       address_beat;
 
+  // waiter tag write, one edge after the edge-3 join or allocation
+  logic                                   tag_write_valid;
+  logic [MW-1:0]                          tag_write_mshr;
+  logic [WW-1:0]                          tag_write_waiter;
+  logic [TAG_W-1:0]                       tag_write_value;
+
   // read data pin register
   logic                                   response_valid;
   logic [AXI_ID_W-1:0]                    response_id;
@@ -225,7 +231,6 @@ module ftl_miss
       waiter_valid <= '0;
       waiter_flight <= '0;
       waiter_half_bit <= '0;
-      waiter_tag_value <= '0;
     end else begin
       // blocking writes
       for (int m = 0; m < MSHRS; m++) begin
@@ -288,7 +293,6 @@ module ftl_miss
         waiter_valid[join_index][join_waiter] <= 1'b1;
         waiter_flight[join_index][join_waiter] <= 1'b0;
         waiter_half_bit[join_index][join_waiter] <= waiter_half;
-        waiter_tag_value[join_index][join_waiter] <= waiter_tag;
       end
 
       // free after the last waiter has replayed, unless a miss joins it now
@@ -307,7 +311,28 @@ module ftl_miss
         waiter_valid[alloc_index] <= WAITERS'(1);
         waiter_flight[alloc_index] <= '0;
         waiter_half_bit[alloc_index][0] <= waiter_half;
-        waiter_tag_value[alloc_index][0] <= waiter_tag;
+      end
+    end
+  end
+
+  // The waiter tags are written one edge after the join or allocation, from
+  // a register beside the edge-3 logic. A tag is read only by a replay
+  // issued from the candidate register, which is loaded on that edge at the
+  // earliest, so the replay finds it written.
+  always_ff @(posedge entry_clk) begin
+    if (!rst_n) begin
+      tag_write_valid <= 1'b0;
+      tag_write_mshr <= '0;
+      tag_write_waiter <= '0;
+      tag_write_value <= '0;
+      waiter_tag_value <= '0;
+    end else begin
+      tag_write_valid <= join_valid | alloc_valid;
+      tag_write_mshr <= join_valid ? join_index : alloc_index;
+      tag_write_waiter <= join_valid ? join_waiter : '0;
+      tag_write_value <= waiter_tag;
+      if (tag_write_valid) begin
+        waiter_tag_value[tag_write_mshr][tag_write_waiter] <= tag_write_value;
       end
     end
   end
@@ -445,7 +470,14 @@ module ftl_miss
 
   assign response_mshr = MW'(response_id);
 
-  assign busy = |valid | pick_valid | axi_arvalid | response_valid;
+  assign busy = |valid | pick_valid | axi_arvalid | response_valid | tag_write_valid;
+
+  // a replay never reads a tag whose write is pending
+  always_ff @(posedge clk) begin
+    if (rst_n && replay_issue && tag_write_valid) begin
+      assert (!(tag_write_mshr == replay_candidate_mshr && tag_write_waiter == replay_candidate_waiter));
+    end
+  end
 
   logic unused;
   assign unused = axi_rlast;

@@ -102,7 +102,28 @@ module ftl_wthru
     .index(free_index)
   );
 
-  assign entry_free = free_found;
+  // The free flag is registered for the entries as they stand after the
+  // edge, so that the update input of the lookup starts at a flop. An
+  // allocation of this cycle only decides between one free entry and more.
+  logic [$clog2(WRITES + 1)-1:0]  free_count;
+
+  always_comb begin
+    free_count = '0;
+    for (int entry = 0; entry < WRITES; entry++) begin
+      free_count = free_count + ($clog2(WRITES + 1))'(~valid[entry]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_free <= 1'b1;
+    end else begin
+      entry_free <= response_valid
+                  || free_count > ($clog2(WRITES + 1))'(1)
+                  || (free_found && !alloc_valid);
+    end
+  end
+
   assign alloc_index = free_index;
   assign entry_valid = valid;
   assign answer_valid = response_valid;
@@ -231,5 +252,12 @@ module ftl_wthru
   assign unused = ^response_id[AXI_ID_W-1:IW];
 
   assign busy = |valid | axi_awvalid | axi_wvalid | response_valid;
+
+  // the registered flag follows the entries
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (entry_free == free_found);
+    end
+  end
 
 endmodule
