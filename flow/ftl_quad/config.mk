@@ -55,6 +55,7 @@ export SETUP_SLACK_MARGIN = 0.000
 # hooks
 export POST_FLOORPLAN_TCL = $(dir $(DESIGN_CONFIG))../scan_swap.tcl
 export PRE_GLOBAL_PLACE_TCL = $(dir $(DESIGN_CONFIG))place_regions.tcl
+export POST_RESIZE_TCL = $(dir $(DESIGN_CONFIG))place_repair.tcl
 export POST_GLOBAL_PLACE_TCL = $(dir $(DESIGN_CONFIG))scan.tcl
 export POST_CTS_TCL = $(dir $(DESIGN_CONFIG))../post_cts.tcl
 export PRE_FINAL_REPORT_TCL = $(dir $(DESIGN_CONFIG))layer_rc.tcl
