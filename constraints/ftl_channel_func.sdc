@@ -77,6 +77,10 @@ set_multicycle_path -1 -hold -to $transmit_out
 set_max_delay 800 -from [get_ports {core_rst_n txrst_n rxrst_n}]
 # Assertion is asynchronous, so no hold relation exists.
 set_false_path -hold -from [get_ports {core_rst_n txrst_n rxrst_n}]
+# Assertion is asynchronous and held for the minimum reset length, so its passage
+# through a synchronizer's asynchronous clear is no single-cycle path. Release is
+# timed from the synchronizer's own clock edge.
+set_disable_timing -from RESETN -to QN [get_cells -hierarchical -filter "ref_name =~ DFFASRHQN*"]
 
 # clock-domain crossings
 # Operation, event, program-data and codeword FIFOs cross with Gray pointers through

@@ -113,6 +113,10 @@ foreach n {0 1 2 3} {
 set_max_delay 800 -from [get_ports {core_rst_n presetn fl*_txrst_n fl*_rxrst_n}]
 # Assertion is asynchronous, so no hold relation exists.
 set_false_path -hold -from [get_ports {core_rst_n presetn fl*_txrst_n fl*_rxrst_n}]
+# Assertion is asynchronous and held for the minimum reset length, so its passage
+# through a synchronizer's asynchronous clear is no single-cycle path. Release is
+# timed from the synchronizer's own clock edge.
+set_disable_timing -from RESETN -to QN [get_cells -hierarchical -filter "ref_name =~ DFFASRHQN*"]
 
 # clock-domain crossings
 # The APB bridge crosses between pclk and core_clk by toggles through synchronizers,

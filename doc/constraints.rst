@@ -117,6 +117,9 @@ argument behind each.
    * - ``set_max_delay 800`` and ``set_false_path -hold`` from the reset ports
      - func
      - each reset is asserted asynchronously and released through synchronizers in every domain it reaches; the bound keeps the raw reset's wire short
+   * - ``set_disable_timing -from RESETN -to QN`` on the flops with an asynchronous reset (the synchronizers)
+     - func
+     - a reset's assertion reaches the logic behind a synchronizer through its asynchronous clear, and the reset is held for its minimum length (tens of cycles of every clock it reaches), so that passage is no single-cycle path. Without this the bound from the reset port ran through every synchronous reset of the level. Release is still timed: it starts at the synchronizer's clock edge
 
 No exception lies inside one clock except the transmit multicycle above, which is
 the interface's own definition, and no path is declared false within a clock.
