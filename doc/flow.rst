@@ -289,3 +289,86 @@ flop, and a placement hook puts them, the 20 launch flops and the forwarded-cloc
 gate under their pins after global placement. Each receive bit's data delay is
 then 3 to 25 ps, so the ``rclk`` insertion at the capture flops must stay near
 50 ps for the window of the specification's section Timing budgets.
+
+Top timing at placement
+-----------------------
+
+We judge the top the same way as the partition, on the partition's placed
+views. Two kinds of ``core_clk`` endpoint are reported apart, because the top
+cannot settle them with ideal clocks and placement-time views: the
+partitions' ``core_rst_n`` pins, where the view asks 700 to 950 ps of setup
+inside the 800 ps bound of the port, and the scan ports of chains that run
+through the partitions, where the partition's view spends about 300 ps from the
+clock to its ``scan_out`` pin and the 350 um wire from the east partition to
+the west edge needs about 400 ps more, against 518 ps in all. The transmit outputs and the partitions' receive pins are
+left out as in the partition's table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL, placement and partition view
+     - ``core_clk``, top logic
+     - ``core_clk``, all
+     - violating endpoints
+     - cells, registers
+     - utilization
+   * - first RTL, routability-driven placement over the whole free area
+     - -1590 ps
+     - -1590 ps
+     - over 3,000
+     - 56,835, 13,786
+     - not measured
+   * - first RTL, channels kept clear, timing-driven placement
+     - -286 ps
+     - -603 ps
+     - 1,888
+     - 56,835, 13,786
+     - not measured
+   * - RTL below, same placement settings
+     - -206 ps
+     - -550 ps
+     - 768
+     - 56,041, 14,104
+     - not measured
+   * - RTL below, setup repair at placement
+     - -13 ps
+     - -402 ps
+     - 39
+     - 56,041, 14,104
+     - 61.6%
+   * - the same on a newer partition view
+     - -44 ps
+     - -179 ps
+     - 47
+     - 56,177, 14,104
+     - 62.2%
+
+In the first run the placer spread the top's cells over the whole north strip
+and down the 8 um channels between the partitions, and repair strung up to 33
+buffers along a path. The channels are now blocked, and the north strip is sized
+so that the top's cells fill its rows, the channels excluded, to about 75% at the
+same 62% utilization as the specification counts it. Placement is timing-driven
+at a density of 0.75, the ports get no buffers (a flash pin's buffer could only
+stand in a far row), and a setup repair with the wire estimate of this report
+runs before legalization.
+
+The RTL takes the longest cones apart. Each unit takes the synchronized core
+reset through a register of its own, one edge later for every unit, so reset no
+longer crosses the die inside a cycle. The slot and program-data credits are
+counted in the routers, which spend them, with a registered slot bit for each
+command queue entry and a registered channel for the program order head. The
+boundaries load the partition words on every edge, so the send decisions reach
+only their valid registers. The codeword merge registers its round-robin pick.
+Park entries and waiter tags are written one edge after the edge-3 decision from
+registers beside it, each way compares against its own copy of the lookup tag,
+and the write-through unit's free flag is a flop. The hit latency is unchanged,
+since the edge-4 read registers still take the decision directly.
+
+The first four rows share one partition view. The second row kept the channels
+clear by removing their rows, which the check of utilization reads as the core,
+so the channels are now blocked instead. Placement results moved
+by up to 250 ps between netlists that differed in one unit, so single figures
+are no finer than that. The remaining top-logic misses are the edge-3 decision
+into the park buffer's credit-wait dies (-44 ps), which is the whole
+decision in one cycle, and the miss unit's replay pick (-30 ps). Global routing
+was not run for these figures.
