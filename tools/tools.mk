@@ -30,11 +30,14 @@ SRAM_LIBS := $(foreach ram,$(SRAM_MASTERS),$(ASAP7_DIR)/lib/NLDM/$(ram).lib)
 CELL_LIBS := $(wildcard $(foreach vt,L R SL,$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_SS_nldm_2*.lib*))
 TYPICAL_CELL_LIBS := $(wildcard $(foreach vt,L R SL,$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_TT_nldm_2*.lib*))
 
-# partition views for the top
+# partition views for the top: those of the routed partition once they
+# exist, else those of the placed one
 ABSTRACT_DIR := $(BUILD_DIR)/$(PARTITION)/abstract
-PARTITION_LEF := $(ABSTRACT_DIR)/$(PARTITION).lef
-PARTITION_SLOW_LIB := $(ABSTRACT_DIR)/$(PARTITION)_slow.lib
-PARTITION_FAST_LIB := $(ABSTRACT_DIR)/$(PARTITION)_fast.lib
+VIEWS_DIR := $(BUILD_DIR)/$(PARTITION)/views
+PARTITION_VIEW_DIR = $(if $(wildcard $(VIEWS_DIR)/.stamp),$(VIEWS_DIR),$(ABSTRACT_DIR))
+PARTITION_LEF = $(PARTITION_VIEW_DIR)/$(PARTITION).lef
+PARTITION_SLOW_LIB = $(PARTITION_VIEW_DIR)/$(PARTITION)_slow.lib
+PARTITION_FAST_LIB = $(PARTITION_VIEW_DIR)/$(PARTITION)_fast.lib
 
 # per level
 SYNTH_MACRO_LIBS_ftl_channel ?=
@@ -102,12 +105,18 @@ orfs_results = $(call orfs_work,$(1))/results/asap7/$(1)/$(ORFS_VARIANT)
 orfs_config = $(PROJECT_ROOT)/flow/$(1)/config.mk
 floorplan_dir = $(BUILD_DIR)/$(1)/floorplan
 
+# The top's configuration names the placed partition's views; these words
+# put the current ones in their place.
+ORFS_VIEWS_ftl_quad = ADDITIONAL_LEFS='$(SRAM_LEFS) $(PARTITION_LEF)' \
+  ADDITIONAL_LIBS='$(SRAM_LIBS) $(PARTITION_SLOW_LIB)' \
+  FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PARTITION_FAST_LIB)'
+
 # ORFS redoes every stage unless make is told that its synthesis outputs are current.
 orfs_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(call orfs_config,$(1)) \
   WORK_HOME=$(call orfs_work,$(1)) FLOW_VARIANT=$(ORFS_VARIANT) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
-  SYNTH_NETLIST_FILES=$(call synth_dir,$(1))/$(1).v $(ORFS_EXTRA) \
+  SYNTH_NETLIST_FILES=$(call synth_dir,$(1))/$(1).v $(ORFS_VIEWS_$(1)) $(ORFS_EXTRA) \
   -o $(call orfs_results,$(1))/1_2_yosys.v -o $(call orfs_results,$(1))/1_2_yosys.sdc
 
 place_inputs = $(call synth_dir,$(1))/.stamp $(call synth_dir,$(1))/$(1).v $(call design_sdc,$(1)) \
@@ -175,3 +184,98 @@ $(addprefix timing-,$(FLOW_LEVELS)): timing-%: place-%
 	  $(LAYPNR) -exit -no_init $(PROJECT_ROOT)/flow/placed_timing.tcl > $(BUILD_DIR)/$*/timing_placed.log 2>&1 \
 	  || { tail -20 $(BUILD_DIR)/$*/timing_placed.log; exit 1; }
 	@cat $(BUILD_DIR)/$*/timing_placed/summary.txt
+
+# Clock tree, routing and final stages through the layout flow. Each stage
+# starts from the results of the one before it in the level's flow folder,
+# keeps a stamp of its inputs, and ends with a timing report of its own.
+SET_RC_TCL := $(ASAP7_DIR)/setRC.tcl
+RCX_RULES := $(ASAP7_DIR)/rcx_patterns.rules
+FAST_CELL_LIBS := $(wildcard $(foreach vt,L R SL,$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_FF_nldm_2*.lib*))
+TIMING_FAST_LIBS_ftl_channel = $(FAST_CELL_LIBS)
+TIMING_FAST_LIBS_ftl_quad = $(FAST_CELL_LIBS) $(SRAM_LIBS) $(PARTITION_FAST_LIB)
+flow_scripts = $(wildcard $(PROJECT_ROOT)/flow/*.tcl $(PROJECT_ROOT)/flow/$(1)/*) $(TOOLS_DIR)/tools.mk $(call design_sdc,$(1))
+
+# $(1) level, $(2) database, $(3) placement or extracted, $(4) report folder
+stage_timing = cd $(BUILD_DIR)/$(1) && for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(TIMING_LIBS_$(1))"; else libs="$(TIMING_FAST_LIBS_$(1))"; fi; \
+	  DATABASE=$(2) LIBS="$$libs" SDC=$(call design_sdc,$(1)) REPORT_DIR=$(4) CORNER=$$corner PARASITICS=$(3) \
+	    SET_RC_TCL=$(SET_RC_TCL) RCX_RULES=$(RCX_RULES) \
+	    $(LAYPNR) -threads $(FLOW_THREADS) -exit -no_init $(PROJECT_ROOT)/flow/stage_timing.tcl > $(4)_$$corner.log 2>&1 \
+	    || { tail -20 $(4)_$$corner.log; exit 1; }; \
+	done; cat $(4)/summary_slow.txt $(4)/summary_fast.txt
+
+# clock tree, with the constraints read again and timing repaired after it
+.PHONY: $(addprefix cts-,$(FLOW_LEVELS)) $(addprefix cts-run-,$(FLOW_LEVELS))
+$(addprefix cts-,$(FLOW_LEVELS)): cts-%: place-%
+	$(call run_if_changed,$(BUILD_DIR)/$*/cts/.stamp,$(BUILD_DIR)/$*/place/.stamp $(call flow_scripts,$*) $(call orfs_config,$*),$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) cts-run-$*,$@)
+
+$(addprefix cts-run-,$(FLOW_LEVELS)): cts-run-%:
+	@mkdir -p $(BUILD_DIR)/$*/cts
+	rm -f $(call orfs_results,$*)/[456]_* $(BUILD_DIR)/$*/cts.odb
+	/usr/bin/time -f "cts-$*: %e s, %M kB peak" -o $(BUILD_DIR)/$*/cts/time.txt \
+	  $(call orfs_make,$*) do-cts > $(BUILD_DIR)/$*/cts/orfs.log 2>&1 \
+	  || { grep -E "ERROR|Error" $(BUILD_DIR)/$*/cts/orfs.log | tail -20; exit 1; }
+	cp $(call orfs_results,$*)/4_cts.odb $(BUILD_DIR)/$*/cts.odb
+	@cat $(BUILD_DIR)/$*/cts/time.txt
+	$(call stage_timing,$*,cts.odb,placement,$(BUILD_DIR)/$*/timing_cts)
+
+# Global route, judged before detailed route: any overflow stops the stage.
+.PHONY: $(addprefix route-,$(FLOW_LEVELS)) $(addprefix route-run-,$(FLOW_LEVELS))
+$(addprefix route-,$(FLOW_LEVELS)): route-%: cts-%
+	$(call run_if_changed,$(BUILD_DIR)/$*/route/.stamp,$(BUILD_DIR)/$*/cts/.stamp $(call flow_scripts,$*) $(call orfs_config,$*),$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) route-run-$*,$@)
+
+$(addprefix route-run-,$(FLOW_LEVELS)): route-run-%:
+	@mkdir -p $(BUILD_DIR)/$*/route
+	rm -f $(call orfs_results,$*)/5_* $(call orfs_results,$*)/6_* $(BUILD_DIR)/$*/routed.odb
+	ROUTE_REPORT_DIR=$(BUILD_DIR)/$*/route /usr/bin/time -f "global route $*: %e s, %M kB peak" -o $(BUILD_DIR)/$*/route/time_global.txt \
+	  $(call orfs_make,$*) do-5_1_grt > $(BUILD_DIR)/$*/route/global.log 2>&1 \
+	  || { grep -E "ERROR|Error|overflow" $(BUILD_DIR)/$*/route/global.log | tail -20; exit 1; }
+	@cat $(BUILD_DIR)/$*/route/time_global.txt $(BUILD_DIR)/$*/route/summary_global.txt
+	/usr/bin/time -f "detailed route $*: %e s, %M kB peak" -o $(BUILD_DIR)/$*/route/time_detailed.txt \
+	  $(call orfs_make,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(BUILD_DIR)/$*/route/detailed.log 2>&1 \
+	  || { grep -E "ERROR|Error" $(BUILD_DIR)/$*/route/detailed.log | tail -20; exit 1; }
+	cp $(call orfs_results,$*)/5_route.odb $(BUILD_DIR)/$*/routed.odb
+	@cat $(BUILD_DIR)/$*/route/time_detailed.txt
+	@echo "router violations: $$(grep -c '^violation type' $(call orfs_work,$*)/reports/asap7/$*/$(ORFS_VARIANT)/5_route_drc.rpt 2>/dev/null || echo 0)"
+
+# final database, GDS and timing with extracted parasitics
+final_dir = $(BUILD_DIR)/$(1)/final
+.PHONY: $(addprefix final-,$(FLOW_LEVELS)) $(addprefix final-run-,$(FLOW_LEVELS))
+$(addprefix final-,$(FLOW_LEVELS)): final-%: route-%
+	$(call run_if_changed,$(call final_dir,$*)/.stamp,$(BUILD_DIR)/$*/route/.stamp $(call flow_scripts,$*) $(call orfs_config,$*),$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) final-run-$*,$@)
+
+final-ftl_quad: final-$(PARTITION)
+
+$(addprefix final-run-,$(FLOW_LEVELS)): final-run-%:
+	@mkdir -p $(call final_dir,$*)
+	rm -f $(call orfs_results,$*)/6_* $(call final_dir,$*)/$*.*
+	/usr/bin/time -f "final-$*: %e s, %M kB peak" -o $(call final_dir,$*)/time.txt \
+	  $(call orfs_make,$*) do-finish do-gds > $(call final_dir,$*)/orfs.log 2>&1 \
+	  || { grep -E "ERROR|Error" $(call final_dir,$*)/orfs.log | tail -20; exit 1; }
+	cp $(call orfs_results,$*)/6_final.odb $(call final_dir,$*)/$*.odb
+	cp $(call orfs_results,$*)/6_final.def $(call final_dir,$*)/$*.def
+	cp $(call orfs_results,$*)/6_final.v $(call final_dir,$*)/$*.v
+	cp $(call orfs_results,$*)/6_final.spef $(call final_dir,$*)/$*.spef
+	cp $(call orfs_results,$*)/6_final.gds $(call final_dir,$*)/$*.gds
+	@cat $(call final_dir,$*)/time.txt
+	$(call stage_timing,$*,final/$*.odb,extracted,$(BUILD_DIR)/$*/timing_final)
+
+# Partition views from the routed database, one corner a session, from the
+# constraints without drivers, as the placed views are written.
+.PHONY: views-$(PARTITION) views-run
+views-$(PARTITION): final-$(PARTITION)
+	$(call run_if_changed,$(VIEWS_DIR)/.stamp,$(call final_dir,$(PARTITION))/.stamp $(call orfs_config,$(PARTITION)) $(call design_sdc,$(PARTITION)),$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-run,$@)
+
+views-run:
+	@mkdir -p $(VIEWS_DIR)
+	cp $(call orfs_results,$(PARTITION))/6_final.odb $(call orfs_results,$(PARTITION))/6_9_views.odb
+	cp $(call orfs_results,$(PARTITION))/6_final.spef $(call orfs_results,$(PARTITION))/6_9_views.spef
+	cp $(call design_sdc,$(PARTITION)) $(call orfs_results,$(PARTITION))/6_9_views.sdc
+	for corner in slow fast typical; do \
+	  FTL_ABSTRACT_VIEW=1 $(call orfs_make,$(PARTITION)) ABSTRACT_SOURCE=6_9_views CORNERS=$$corner \
+	    TYPICAL_LIB_FILES='$(TYPICAL_CELL_LIBS)' \
+	    do-generate_abstract > $(VIEWS_DIR)/$$corner.log 2>&1 || { tail -5 $(VIEWS_DIR)/$$corner.log; exit 1; }; \
+	done
+	cp $(call orfs_results,$(PARTITION))/$(PARTITION).lef $(call orfs_results,$(PARTITION))/$(PARTITION)_slow.lib \
+	  $(call orfs_results,$(PARTITION))/$(PARTITION)_fast.lib $(call orfs_results,$(PARTITION))/$(PARTITION)_typical.lib \
+	  $(VIEWS_DIR)/
