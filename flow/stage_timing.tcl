@@ -1,6 +1,6 @@
 # Timing of a layout stage at one corner, in a session of its own
 # Environment: DATABASE, LIBS (list), SDC, REPORT_DIR, CORNER (slow or fast),
-# PARASITICS (placement or extracted), SET_RC_TCL, RCX_RULES.
+# PARASITICS (placement, or the SPEF of an extracted layout), SET_RC_TCL.
 
 foreach lib $::env(LIBS) {
   read_liberty $lib
@@ -11,9 +11,8 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 source $::env(SET_RC_TCL)
-if {$::env(PARASITICS) eq "extracted"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+if {[string match *.spef $::env(PARASITICS)]} {
+  read_spef $::env(PARASITICS)
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
@@ -27,6 +26,8 @@ set summary [open $::env(REPORT_DIR)/summary_$corner.txt w]
 
 source [file join [file dirname [info script]] timing_summary.tcl]
 timing_summary $summary $check $kind
+clock_summary $summary
+flash_summary $summary $check
 close $summary
 
 report_checks -path_delay $check -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $::env(REPORT_DIR)/${kind}_paths_$corner.rpt

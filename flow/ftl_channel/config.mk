@@ -54,3 +54,4 @@ export PRE_CTS_TCL = $(dir $(DESIGN_CONFIG))cts.tcl
 export POST_CTS_TCL = $(dir $(DESIGN_CONFIG))cts_post.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 40 -verbose
 export POST_GLOBAL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))../route_report.tcl
+export POST_DETAIL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))../route_repair.tcl
