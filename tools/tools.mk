@@ -189,17 +189,17 @@ $(addprefix timing-,$(FLOW_LEVELS)): timing-%: place-%
 # starts from the results of the one before it in the level's flow folder,
 # keeps a stamp of its inputs, and ends with a timing report of its own.
 SET_RC_TCL := $(ASAP7_DIR)/setRC.tcl
-RCX_RULES := $(ASAP7_DIR)/rcx_patterns.rules
-FAST_CELL_LIBS := $(wildcard $(foreach vt,L R SL,$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_FF_nldm_2*.lib*))
+# The kit has a second, later SIMPLE RVT fast view that the flow does not read.
+FAST_CELL_LIBS := $(filter-out %_250407.lib.gz,$(wildcard $(foreach vt,L R SL,$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_FF_nldm_2*.lib*)))
 TIMING_FAST_LIBS_ftl_channel = $(FAST_CELL_LIBS)
 TIMING_FAST_LIBS_ftl_quad = $(FAST_CELL_LIBS) $(SRAM_LIBS) $(PARTITION_FAST_LIB)
 flow_scripts = $(wildcard $(PROJECT_ROOT)/flow/*.tcl $(PROJECT_ROOT)/flow/$(1)/*) $(TOOLS_DIR)/tools.mk $(call design_sdc,$(1))
 
-# $(1) level, $(2) database, $(3) placement or extracted, $(4) report folder
+# $(1) level, $(2) database, $(3) placement or a SPEF file, $(4) report folder
 stage_timing = cd $(BUILD_DIR)/$(1) && for corner in slow fast; do \
 	  if [ $$corner = slow ]; then libs="$(TIMING_LIBS_$(1))"; else libs="$(TIMING_FAST_LIBS_$(1))"; fi; \
 	  DATABASE=$(2) LIBS="$$libs" SDC=$(call design_sdc,$(1)) REPORT_DIR=$(4) CORNER=$$corner PARASITICS=$(3) \
-	    SET_RC_TCL=$(SET_RC_TCL) RCX_RULES=$(RCX_RULES) \
+	    SET_RC_TCL=$(SET_RC_TCL) \
 	    $(LAYPNR) -threads $(FLOW_THREADS) -exit -no_init $(PROJECT_ROOT)/flow/stage_timing.tcl > $(4)_$$corner.log 2>&1 \
 	    || { tail -20 $(4)_$$corner.log; exit 1; }; \
 	done; cat $(4)/summary_slow.txt $(4)/summary_fast.txt
@@ -236,7 +236,8 @@ $(addprefix route-run-,$(FLOW_LEVELS)): route-run-%:
 	  || { grep -E "ERROR|Error" $(BUILD_DIR)/$*/route/detailed.log | tail -20; exit 1; }
 	cp $(call orfs_results,$*)/5_route.odb $(BUILD_DIR)/$*/routed.odb
 	@cat $(BUILD_DIR)/$*/route/time_detailed.txt
-	@echo "router violations: $$(grep -c '^violation type' $(call orfs_work,$*)/reports/asap7/$*/$(ORFS_VARIANT)/5_route_drc.rpt 2>/dev/null || echo 0)"
+	@grep "Number of violations" $(call orfs_work,$*)/logs/asap7/$*/$(ORFS_VARIANT)/5_2_route.log | tail -1 \
+	  | sed 's/.*= */router violations: /' | tee $(BUILD_DIR)/$*/route/violations.txt
 
 # final database, GDS and timing with extracted parasitics
 final_dir = $(BUILD_DIR)/$(1)/final
@@ -258,7 +259,7 @@ $(addprefix final-run-,$(FLOW_LEVELS)): final-run-%:
 	cp $(call orfs_results,$*)/6_final.spef $(call final_dir,$*)/$*.spef
 	cp $(call orfs_results,$*)/6_final.gds $(call final_dir,$*)/$*.gds
 	@cat $(call final_dir,$*)/time.txt
-	$(call stage_timing,$*,final/$*.odb,extracted,$(BUILD_DIR)/$*/timing_final)
+	$(call stage_timing,$*,final/$*.odb,final/$*.spef,$(BUILD_DIR)/$*/timing_final)
 
 # Partition views from the routed database, one corner a session, from the
 # constraints without drivers, as the placed views are written.
