@@ -33,6 +33,7 @@ module ch_flash_if
   input  logic [63:0]           pdf_data,
   input  logic                  pdf_last,
   output logic                  pdf_pop,
+  output logic                  pdf_active,
   input  logic                  pdf_flush,
 
   // codeword FIFO, core side
@@ -260,6 +261,7 @@ module ch_flash_if
   assign pd_write_open = ~tx_in_reset & ~flush_core & ~flush_seen_core;
   assign pd_write_valid = pdf_valid & pd_write_open;
   assign pdf_ready = pd_write_ready & pd_write_open;
+  assign pdf_active = pd_write_active;
 
   ch_async_fifo #(.WIDTH(64), .DEPTH(PD_DEPTH)) u_pd_fifo (
     .wr_clk(core_clk),

@@ -19,6 +19,7 @@ module ch_prog_data (
   output logic [63:0] pdf_data,
   output logic        pdf_last,
   input  logic        pdf_pop,
+  input  logic        pdf_active,
 
   input  logic        tx_in_reset,
 
@@ -40,8 +41,10 @@ module ch_prog_data (
   logic [5:0] credits_added;
 
   // keep or drop
+  // The FIFO's write side goes down one edge before tx_in_reset rises, so a
+  // word in that cycle is dropped as in the reset itself.
   assign first_word = pd_valid && !page_active;
-  assign drop_word = pd_valid && (tx_in_reset || (page_active && page_drop));
+  assign drop_word = pd_valid && (tx_in_reset || !pdf_active || (page_active && page_drop));
 
   assign pdf_valid = pd_valid && !drop_word;
   assign pdf_data = pd_data;

@@ -185,6 +185,7 @@ module ftl_channel
   logic [63:0]                    pdf_data;
   logic                           pdf_last;
   logic                           pdf_pop;
+  logic                           pdf_active;
   logic                           pdf_flush;
   logic                           cwf_valid;
   logic                           cwf_ready;
@@ -542,6 +543,7 @@ module ftl_channel
     .pdf_data(pdf_data),
     .pdf_last(pdf_last),
     .pdf_pop(pdf_pop),
+    .pdf_active(pdf_active),
     .tx_in_reset(tx_in_reset),
     .begun_next(begun_next),
     .credit_valid(pd_credit),
@@ -646,6 +648,7 @@ module ftl_channel
     .pdf_data(pdf_data),
     .pdf_last(pdf_last),
     .pdf_pop(pdf_pop),
+    .pdf_active(pdf_active),
     .pdf_flush(pdf_flush),
     .cwf_valid(cwf_valid),
     .cwf_ready(cwf_ready),

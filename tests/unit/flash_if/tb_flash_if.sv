@@ -46,6 +46,7 @@ module tb_flash_if;
   logic [63:0]           pdf_data = '0;
   logic                  pdf_last = 1'b0;
   logic                  pdf_pop;
+  logic                  pdf_active;
   logic                  pdf_flush = 1'b0;
   logic                  cwf_valid;
   logic                  cwf_ready;
@@ -81,6 +82,7 @@ module tb_flash_if;
     .pdf_data(pdf_data),
     .pdf_last(pdf_last),
     .pdf_pop(pdf_pop),
+    .pdf_active(pdf_active),
     .pdf_flush(pdf_flush),
     .cwf_valid(cwf_valid),
     .cwf_ready(cwf_ready),
@@ -332,6 +334,7 @@ module tb_flash_if;
   // no valid or ready on a FIFO side while the other side is in reset
   always @(negedge core_clk) begin
     if (!dut.tx_rst_n && (op_ready || pdf_ready || ev_valid)) fail("core side open while txclk side in reset");
+    if (pdf_ready && !pdf_active) fail("program-data FIFO ready while its write side is down");
     if (!dut.rx_rst_n && cwf_valid) fail("core side open while rclk side in reset");
   end
 
