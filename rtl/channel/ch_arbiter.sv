@@ -38,6 +38,7 @@ module ch_arbiter
   input  logic                              hold_polling,
   input  logic                              hold_receive,
   input  logic                              order_full,
+  input  logic                              tx_in_reset,
 
   input  logic [XFER_W-1:0]                 cfg_xfer_words,
   input  logic [3:0]                        cfg_prog_every,
@@ -355,6 +356,8 @@ module ch_arbiter
   end
 
   // operation register, loaded from the grant register
+  // A transmit reset empties it: the operation was granted before the reset,
+  // the die control aborts it, and it must not reach the new sequencer.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       op_valid <= 1'b0;
@@ -362,6 +365,8 @@ module ch_arbiter
       op_die <= '0;
       op_addr <= '0;
       op_words <= '0;
+    end else if (tx_in_reset) begin
+      op_valid <= 1'b0;
     end else if (issue_op) begin
       op_valid <= 1'b1;
       op_die <= issue_die;

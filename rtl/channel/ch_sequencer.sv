@@ -105,6 +105,7 @@ module ch_sequencer
   logic [CW_PTR_W-1:0]   popped;
   logic [CW_PTR_W-1:0]   outstanding_next;
   logic                  request_word;
+  logic                  request_sent;
   logic                  room;
   logic                  rx_alive;
   logic                  rx_up;
@@ -349,8 +350,20 @@ module ch_sequencer
     return binary;
   endfunction
 
+  // A word counts as requested when its first request enters the launch
+  // flops. A transmit reset clears the launch flops and this register, so a
+  // word whose requests never reach the pins is never counted; one cut after
+  // its first request is closed by a filler word on the receive side.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_sent <= 1'b0;
+    end else begin
+      request_sent <= request_word;
+    end
+  end
+
   assign popped = gray_to_binary(popped_gray);
-  assign requested_next = requested + CW_PTR_W'(request_word);
+  assign requested_next = requested + CW_PTR_W'(request_sent & rst_n);
   assign outstanding_next = requested_next - popped;
 
   // These counts belong to the receive path, so a transmit reset leaves

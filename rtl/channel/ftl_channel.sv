@@ -473,6 +473,7 @@ module ftl_channel
     .hold_polling(any_unknown),
     .hold_receive(rx_in_reset),
     .order_full(order_full),
+    .tx_in_reset(tx_in_reset),
     .cfg_xfer_words(cfg_xfer_words_q),
     .cfg_prog_every(cfg_prog_every_q),
     .grant_read_onehot(grant_read_onehot),

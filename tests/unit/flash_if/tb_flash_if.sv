@@ -643,6 +643,35 @@ module tb_flash_if;
     words_received.delete();
     report("transmit reset in a data-out");
 
+    // transmit reset at each request of a word; a word whose requests never
+    // reach the pins must not be counted, or tx_in_reset never falls
+    for (int phase = 0; phase < 4; phase++) begin
+      int done_before;
+      done_before = events_done[0];
+      request_index = 0;
+      reset_at_request = 4 * 11 + phase;
+      push_op(3'd2, 3'd6, '0, 64);
+      wait (txrst_n == 1'b0);
+      reset_at_request = -1;
+      push_op(3'd0, 3'd0, '0, 0);
+      wait_events(0, 0, done_before + 1, 2000);
+      wait_idle(2000);
+      count = words_received.size();
+      $display("  transmit reset at request %0d: %0d words before the status word", 4 * 11 + phase, count - 1);
+      if (count < 11 || count > 14) begin
+        fail($sformatf("%0d words reached the core side", count));
+      end else begin
+        check_words(3'd6, PAGE_A ^ 27'h111, count - 1, "words before the transmit reset");
+        if (words_received[count - 1][15:0] != 16'h0040) fail("status word after the transmit reset");
+      end
+      if (sequence_log.size() != 1 || sequence_log[0] != "status 0 requests 4") begin
+        fail($sformatf("%0d sequences after the transmit reset", sequence_log.size()));
+      end
+      sequence_log.delete();
+      words_received.delete();
+    end
+    report("transmit reset at each request");
+
     // core reset in a data-out with a program waiting for its data
     push_op(3'd2, 3'd6, '0, 64);
     push_op(3'd3, 3'd5, PAGE_B, 4);
