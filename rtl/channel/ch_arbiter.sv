@@ -3,11 +3,12 @@
 // (data-outs, array reads and suspends) in the order of the registered age
 // matrix, then program work (program, erase, resume and its status read)
 // round-robin over the dies. Program work wins instead once PROG_EVERY - 1
-// read grants have gone by while it waited. After a reset nothing but polls
-// is granted until every die of the channel has been polled ready. The
-// decision goes straight back to the die states; everything else (operation
-// register, queue pop, slots, grant-order FIFO) acts on the grant register
-// one cycle later, which the decision allows for.
+// read grants have gone by while it waited. After a reset nothing but polls,
+// and the resumes of dies that they find suspended, is granted until every
+// die of the channel has been polled ready. The decision goes straight back
+// to the die states; everything else (operation register, queue pop, slots,
+// grant-order FIFO) acts on the grant register one cycle later, which the
+// decision allows for.
 module ch_arbiter
   import ftl_pkg::*;
 (
@@ -17,6 +18,7 @@ module ch_arbiter
   // die state
   input  logic [DIES-1:0]                   want_poll,
   input  logic [DIES-1:0]                   want_abort,
+  input  logic [DIES-1:0]                   want_recover,
   input  logic [DIES-1:0]                   is_idle,
   input  logic [DIES-1:0]                   is_suspended,
   input  logic [DIES-1:0]                   want_dataout,
@@ -90,6 +92,7 @@ module ch_arbiter
 
   logic [DIES-1:0]        request_poll;
   logic [DIES-1:0]        request_abort;
+  logic [DIES-1:0]        request_recover;
   logic [DIES-1:0]        request_dataout;
   logic [DIES-1:0]        request_read;
   logic [DIES-1:0]        request_suspend;
@@ -160,6 +163,7 @@ module ch_arbiter
     for (int d = 0; d < DIES; d++) begin
       request_poll[d] = want_poll[d];
       request_abort[d] = want_abort[d];
+      request_recover[d] = want_recover[d];
       request_dataout[d] = want_dataout[d] && order_open;
       request_read[d] = (is_idle[d] || is_suspended[d]) && head_valid[d];
       request_suspend[d] = can_suspend[d] && head_valid[d] && suspend_allowed[d];
@@ -207,15 +211,17 @@ module ch_arbiter
     return (masked != '0) ? lowest(masked) : lowest(requests);
   endfunction
 
-  // a poll may go wherever an abort may
-  assign urgent_win = poll_open ? lowest(request_poll | request_abort)
+  // a poll may go wherever an abort may; the resume of a die found
+  // suspended after a reset goes with the polls
+  assign urgent_win = poll_open ? lowest(request_poll | request_abort | request_recover)
                     : abort_open ? lowest(request_abort)
                     : '0;
   assign read_win = oldest(reads, older);
   assign work_win = next_in_turn(work, round_robin_mask);
 
   // class
-  assign any_urgent = (poll_open && (request_poll != '0)) || (abort_open && (request_abort != '0));
+  assign any_urgent = (poll_open && ((request_poll | request_recover) != '0))
+                      || (abort_open && (request_abort != '0));
   assign any_reads = open && (reads != '0);
   assign any_work = open && (work != '0);
   assign pick_work = any_work && (prog_due || (!any_urgent && !any_reads));

@@ -3,7 +3,9 @@
 // never from the grant. Status words from the tagger end polls and complete
 // program and erase slots. A transmit reset aborts every operation in flight:
 // reads before their data-out wait in the abort state for one aborted word,
-// and every die becomes unknown, to be polled before anything else.
+// and every die becomes unknown, to be polled before anything else. A poll
+// that finds a die ready but suspended resumes it and polls it again, since
+// the die must run out the resumed operation before it takes new work.
 module ch_die_ctrl
   import ftl_pkg::*;
 #(
@@ -47,6 +49,7 @@ module ch_die_ctrl
   // state seen by the arbiter
   output logic [DIES-1:0]               want_poll,
   output logic [DIES-1:0]               want_abort,
+  output logic [DIES-1:0]               want_recover,
   output logic [DIES-1:0]               is_idle,
   output logic [DIES-1:0]               is_suspended,
   output logic [DIES-1:0]               want_dataout,
@@ -82,8 +85,13 @@ module ch_die_ctrl
     RESUME_ISSUE,
     RESUME_BUSY,
     STATUS_PENDING,
-    STATUS_WAIT
+    STATUS_WAIT,
+    RECOVER,
+    RECOVER_ISSUE
   } die_state_t;
+
+  // suspended bit of the status byte
+  localparam int STATUS_SUSPENDED_BIT = 2;
 
   localparam logic [1:0] EV_ISSUED = 2'd0;
   localparam logic [1:0] EV_DONE = 2'd1;
@@ -92,6 +100,7 @@ module ch_die_ctrl
   typedef struct packed {
     logic poll;
     logic aborted;
+    logic recover;
     logic idle;
     logic suspended;
     logic dataout;
@@ -105,6 +114,7 @@ module ch_die_ctrl
     die_view_t view;
     view.poll = s == UNKNOWN;
     view.aborted = s == ABORT;
+    view.recover = s == RECOVER;
     view.idle = s == IDLE;
     view.suspended = s == SUSPENDED;
     view.dataout = s == READ_READY;
@@ -173,6 +183,7 @@ module ch_die_ctrl
     logic done;
     logic status_here;
     logic status_ready;
+    logic status_suspended;
     logic status_fail;
     logic expired;
     logic timing;
@@ -195,6 +206,7 @@ module ch_die_ctrl
     assign done = ev_valid && (ev_kind == EV_DONE) && (ev_die == 3'(d));
     assign status_here = status_valid && (status_die == 3'(d));
     assign status_ready = status_byte[STATUS_READY_BIT];
+    assign status_suspended = status_byte[STATUS_SUSPENDED_BIT];
     assign status_fail = status_byte[STATUS_FAIL_BIT];
     assign expired = units_zero[d];
     assign timing = view[d].timing;
@@ -226,13 +238,15 @@ module ch_die_ctrl
         endcase
       end else begin
         case (state[d])
-          UNKNOWN, ABORT, IDLE, SUSPENDED, READ_READY, STATUS_PENDING: begin
+          UNKNOWN, ABORT, RECOVER, IDLE, SUSPENDED, READ_READY, STATUS_PENDING: begin
             free_state = state[d];
           end
           POLL: begin
             if (status_here) begin
               if (status_repeat) begin
                 free_state = UNKNOWN;
+              end else if (status_ready && status_suspended) begin
+                free_state = RECOVER;
               end else if (status_ready) begin
                 free_state = IDLE;
               end else begin
@@ -245,6 +259,16 @@ module ch_die_ctrl
           POLL_WAIT: begin
             if (expired) begin
               free_state = UNKNOWN;
+            end
+          end
+          // poll again once the resume has had its busy time
+          RECOVER_ISSUE: begin
+            if (issued) begin
+              free_state = POLL_WAIT;
+              load_timer = 1'b1;
+              load_value = cfg_t_suspend;
+              load_above_one = suspend_above_one;
+              load_zero = suspend_zero;
             end
           end
           READ_ISSUE: begin
@@ -345,6 +369,9 @@ module ch_die_ctrl
         ABORT: begin
           read_state = UNKNOWN;
         end
+        RECOVER: begin
+          read_state = RECOVER_ISSUE;
+        end
         IDLE: begin
           read_state = READ_ISSUE;
           work_state = WORK_ISSUE;
@@ -439,7 +466,8 @@ module ch_die_ctrl
     assign units_zero[d] = timer_zero;
     assign ticks[d] = timer_ticks;
 
-    assign polled_ready = (state[d] == POLL) && status_here && !status_repeat && status_ready;
+    assign polled_ready = (state[d] == POLL) && status_here && !status_repeat && status_ready
+                          && !status_suspended;
     assign polled_ready_any[d] = polled_ready;
 
     // state, timer and suspend bookkeeping
@@ -497,6 +525,7 @@ module ch_die_ctrl
     // arbiter view
     assign want_poll[d] = view[d].poll;
     assign want_abort[d] = view[d].aborted;
+    assign want_recover[d] = view[d].recover;
     assign is_idle[d] = view[d].idle;
     assign is_suspended[d] = view[d].suspended;
     assign want_dataout[d] = view[d].dataout;
@@ -525,7 +554,8 @@ module ch_die_ctrl
         zero_units : assert (units_zero[d] == (units[d] == '0));
         any_unknown_state : assert (any_unknown == |unknown);
         unknown_state : assert (unknown[d] == ((state[d] == UNKNOWN) || (state[d] == POLL)
-                                               || (state[d] == POLL_WAIT) || (state[d] == ABORT)));
+                                               || (state[d] == POLL_WAIT) || (state[d] == ABORT)
+                                               || (state[d] == RECOVER) || (state[d] == RECOVER_ISSUE)));
       end
     end
   end

@@ -137,6 +137,7 @@ module ftl_channel
   // die control
   logic [DIES-1:0]                want_poll;
   logic [DIES-1:0]                want_abort;
+  logic [DIES-1:0]                want_recover;
   logic [DIES-1:0]                is_idle;
   logic [DIES-1:0]                is_suspended;
   logic [DIES-1:0]                want_dataout;
@@ -422,6 +423,7 @@ module ftl_channel
     .cfg_t_suspend(cfg_t_suspend_q),
     .want_poll(want_poll),
     .want_abort(want_abort),
+    .want_recover(want_recover),
     .is_idle(is_idle),
     .is_suspended(is_suspended),
     .want_dataout(want_dataout),
@@ -456,6 +458,7 @@ module ftl_channel
     .rst_n(rst_n),
     .want_poll(want_poll),
     .want_abort(want_abort),
+    .want_recover(want_recover),
     .is_idle(is_idle),
     .is_suspended(is_suspended),
     .want_dataout(want_dataout),

@@ -161,6 +161,7 @@ module tb_channel;
   int reads_while_work = 0;
   int max_reads_while_work = 0;
   int resumes = 0;
+  int recover_resumes = 0;
   logic [63:0] expected [int][$];
   int word_index [int];
   int cpl_expected [int];
@@ -246,6 +247,7 @@ module tb_channel;
     end
     if (u_dut.u_arbiter.grant_suspend) suspends++;
     if (u_dut.u_arbiter.pick_work && (u_dut.u_die_ctrl.state[u_dut.u_arbiter.grant_die] == u_dut.u_die_ctrl.SUSPENDED)) resumes++;
+    if (u_dut.u_arbiter.pick_urgent && (u_dut.u_die_ctrl.state[u_dut.u_arbiter.grant_die] == u_dut.u_die_ctrl.RECOVER)) recover_resumes++;
     if (crd_rd_valid) begin
       crd_rd_count++;
       reads_open[crd_rd_die]--;
@@ -389,6 +391,31 @@ module tb_channel;
     send_read(3'd6, 27'h000701, 16'h100A, 0, 0);
     wait_quiet(20000);
     $display("transmit reset case done at %0t", $time);
+
+    // Transmit reset while a program is suspended: the die stays suspended in
+    // the flash, so the polls after the reset must resume it before the next
+    // program, which the flash model would refuse.
+    send_work(0, 3'd4, 27'h000F00, 16'h2010, CPL_ABORTED);
+    send_page(32'hCAFE0010);
+    repeat (150) @(posedge core_clk);
+    send_read(3'd4, 27'h000F10, 16'h1012, 0, 0);
+    wait (u_flash.suspended[4]);
+    u_flash.cut_allowed = 1;
+    @(negedge core_clk);
+    txrst_n <= 0;
+    repeat (60) @(posedge core_clk);
+    @(negedge core_clk);
+    txrst_n <= 1;
+    wait_quiet(40000);
+    u_flash.cut_allowed = 0;
+    check(recover_resumes == 1, $sformatf("%0d resumes after the reset, expected 1", recover_resumes));
+    send_work(0, 3'd4, 27'h000F01, 16'h2011, CPL_PASS);
+    send_page(32'hCAFE0011);
+    wait_quiet(40000);
+    send_read(3'd4, 27'h000F01, 16'h1013, 1, 32'hCAFE0011);
+    wait_quiet(20000);
+    check(!u_flash.suspended[4], "die 4 still suspended");
+    $display("transmit reset of a suspended program done at %0t", $time);
 
     // a read load on four dies with a program waiting
     send_work(0, 3'd4, 27'h000C40, 16'h2008, CPL_PASS);
