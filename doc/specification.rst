@@ -309,7 +309,10 @@ Die state. Each die has a state and a busy timer in units of 64 core cycles.
      - next
    * - unknown
      - status poll
-     - ready, or unknown again (poll after 64 cycles) if the status says busy
+     - ready, or unknown again (poll after 64 cycles) if the status says busy, or recovering if it reads ready and suspended
+   * - recovering (after a reset found the die suspended)
+     - resume
+     - unknown after ``T_SUSPEND``; the resumed operation's result is discarded
    * - idle
      - array read (queue head), program (oldest program slot, if it is the channel's next program), erase (oldest erase slot, if no older read is queued)
      - issuing
