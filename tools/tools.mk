@@ -106,8 +106,10 @@ orfs_config = $(PROJECT_ROOT)/flow/$(1)/config.mk
 floorplan_dir = $(BUILD_DIR)/$(1)/floorplan
 
 # The top's configuration names the placed partition's views; these words
-# put the current ones in their place.
-ORFS_VIEWS_ftl_quad = ADDITIONAL_LEFS='$(SRAM_LEFS) $(PARTITION_LEF)' \
+# put the current ones in their place. A value given on make's command line
+# also drops what the platform appends to ADDITIONAL_LEFS, the LEFs of the
+# thresholds after the first (LVT), so they are named here.
+ORFS_VIEWS_ftl_quad = ADDITIONAL_LEFS='$(SRAM_LEFS) $(PARTITION_LEF) $(filter-out %_L_1x_220121a.lef,$(CELL_LEFS))' \
   ADDITIONAL_LIBS='$(SRAM_LIBS) $(PARTITION_SLOW_LIB)' \
   FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PARTITION_FAST_LIB)'
 
