@@ -1,10 +1,14 @@
 include = "signoff/ftl_channel.limits.toml"
 design = "designs/ftl_channel.json"
 
+# the build folder, which a trial may point elsewhere
+[vars]
+build = "build"
+
 [files]
-synth = "build/ftl_channel/synth/ftl_channel.v"
-def = "build/ftl_channel/final/ftl_channel.def"
-gds = "build/ftl_channel/final/ftl_channel.gds"
+synth = "$build/ftl_channel/synth/ftl_channel.v"
+def = "$build/ftl_channel/final/ftl_channel.def"
+gds = "$build/ftl_channel/final/ftl_channel.gds"
 
 [[mode]]
 name = "func"

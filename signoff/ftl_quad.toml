@@ -4,12 +4,13 @@ design = "designs/ftl_quad.json"
 # the partition's views: build/ftl_channel/views from the routed partition, or
 # build/ftl_channel/abstract from the placed one in an early run
 [vars]
+build = "build"
 views = "build/ftl_channel/views"
 
 [files]
-synth = "build/ftl_quad/synth/ftl_quad.v"
-def = "build/ftl_quad/final/ftl_quad.def"
-gds = "build/ftl_quad/final/ftl_quad.gds"
+synth = "$build/ftl_quad/synth/ftl_quad.v"
+def = "$build/ftl_quad/final/ftl_quad.def"
+gds = "$build/ftl_quad/final/ftl_quad.gds"
 
 [[mode]]
 name = "func"
@@ -30,7 +31,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 [[macro]]
 name = "ftl_channel"
 lef = "$views/ftl_channel.lef"
-gds = "build/ftl_channel/final/ftl_channel.gds"
+gds = "$build/ftl_channel/final/ftl_channel.gds"
 lib = { slow = "$views/ftl_channel_slow.lib", fast = "$views/ftl_channel_fast.lib", typical = "$views/ftl_channel_typical.lib" }
 report = "build/signoff/ftl_channel/report.json"
 
