@@ -221,7 +221,8 @@ $(addprefix cts-run-,$(FLOW_LEVELS)): cts-run-%:
 	@cat $(BUILD_DIR)/$*/cts/time.txt
 	$(call stage_timing,$*,cts.odb,placement,$(BUILD_DIR)/$*/timing_cts)
 
-# Global route, judged before detailed route: any overflow stops the stage.
+# Global route, judged before detailed route: overflow over the router's
+# adjusted capacity at the end of the last global route stops the stage.
 .PHONY: $(addprefix route-,$(FLOW_LEVELS)) $(addprefix route-run-,$(FLOW_LEVELS))
 $(addprefix route-,$(FLOW_LEVELS)): route-%: cts-%
 	$(call run_if_changed,$(BUILD_DIR)/$*/route/.stamp,$(BUILD_DIR)/$*/cts/.stamp $(call flow_scripts,$*) $(call orfs_config,$*),$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) route-run-$*,$@)
@@ -233,6 +234,8 @@ $(addprefix route-run-,$(FLOW_LEVELS)): route-run-%:
 	  $(call orfs_make,$*) do-5_1_grt > $(BUILD_DIR)/$*/route/global.log 2>&1 \
 	  || { grep -E "ERROR|Error|overflow" $(BUILD_DIR)/$*/route/global.log | tail -20; exit 1; }
 	@cat $(BUILD_DIR)/$*/route/time_global.txt $(BUILD_DIR)/$*/route/summary_global.txt
+	$(PYTHON) $(TOOLS_DIR)/route_overflow.py $(BUILD_DIR)/$*/route/global.log > $(BUILD_DIR)/$*/route/overflow.txt; \
+	  status=$$?; cat $(BUILD_DIR)/$*/route/overflow.txt; exit $$status
 	/usr/bin/time -f "detailed route $*: %e s, %M kB peak" -o $(BUILD_DIR)/$*/route/time_detailed.txt \
 	  $(call orfs_make,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(BUILD_DIR)/$*/route/detailed.log 2>&1 \
 	  || { grep -E "ERROR|Error" $(BUILD_DIR)/$*/route/detailed.log | tail -20; exit 1; }
