@@ -1,10 +1,8 @@
-# Global route judged before detailed route
-# The router stops on overflow, so a run that reaches this point has none.
-# Timing here uses global-route parasitics with both corners loaded: setup
-# is the slow corner's, and hold the worse of the two.
+# Timing at global route, judged before detailed route
+# Global-route parasitics with both corners loaded: setup is the slow
+# corner's, and hold the worse of the two.
 source [file join [file dirname [info script]] timing_summary.tcl]
 set summary [open $::env(ROUTE_REPORT_DIR)/summary_global.txt w]
-puts $summary "overflow 0"
 timing_summary $summary max setup
 timing_summary $summary min hold
 close $summary
