@@ -372,3 +372,154 @@ are no finer than that. The remaining top-logic misses are the edge-3 decision
 into the park buffer's credit-wait dies (-44 ps), which is the whole
 decision in one cycle, and the miss unit's replay pick (-30 ps). Global routing
 was not run for these figures.
+
+Clock tree and routing
+----------------------
+
+After placement each level goes through the clock tree (``cts-NAME``), global
+and detailed routing (``route-NAME``) and the final stage (``final-NAME``),
+each in the flow with our own hooks. Each stage ends with a timing report at
+the slow corner for setup and at the fast corner for hold, each corner in a
+session of its own, with placement estimates after the tree and the flow's
+extracted SPEF at the end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - what it does
+   * - clock tree
+     - ``flow/NAME/cts.tcl``, then the tree builder
+     - estimates clock wires on M5 and builds every tree with 40 ps of skew
+       of its own and a slew aim of 65 ps at the slow corner. The design's
+       clock gates stay where they are, so each root gate stays at the root
+       of its tree
+   * - after the tree
+     - ``flow/NAME/cts_post.tcl``, then ``flow/post_cts.tcl``
+     - partition: puts the flash flops on leaves of their own and buffers the
+       forwarded clock; top: hangs the SRAM clock pins on the register tree.
+       Then the constraints are read again and timing is repaired
+   * - global route
+     - ``flow/route_report.tcl``
+     - routes with up to 40 rounds against congestion and stops on any
+       overflow. The flow repairs on global-route parasitics, and the report
+       judges the result before detailed routing starts
+   * - detailed route
+     - ``flow/route_repair.tcl``
+     - after the router, extracts and repairs hold 4 ps above zero, then
+       routes the changed nets again
+   * - final
+     - flow
+     - fill, the final database, DEF, netlist and SPEF, and the GDS merged
+       by KLayout from the kit's cell GDS (and at the top the partition's)
+   * - partition views
+     - flow
+     - LEF and slow, fast and typical Liberty of the routed partition, each
+       corner in a session of its own, from the constraints without driving
+       cells; the top reads them in place of the placed views once they exist
+
+The receive capture flops and the transmit launch flops want almost no clock
+insertion, while the gated branches of ``rclk`` and ``txclk`` sit behind root
+gates far from the south pins. Left to itself, the tree builder balances the
+17 capture flops against the gated branch, which put them near 260 ps and the
+receive bits far outside their window. After the tree we take these flops off
+it and hang them on a buffer of their own (``rx_capture_leaf`` and
+``tx_launch_leaf``), placed beside their pins and fed from the clock port,
+and remove the tree cells that this leaves idle. The launch leaf also drives
+the forwarded-clock gate, so all 20 launch flops and the gate share one leaf
+net. Three ``BUFx2`` follow the gate, which puts each transmit bit near the
+middle of its window. The flash leaves are clocked earlier than the rest of
+their domain on purpose (about 190 ps on ``rclk`` and 115 ps on ``txclk`` at
+the slow corner). The paths from them into the packer and sequencer get hold
+buffers, and the skew figures below count them apart.
+
+At the top the SRAM clock pins are taken off before the tree and hung after it
+on the leaf net of the ungated ``core_clk`` tree whose driver lies nearest,
+so that each SRAM is clocked with the registers around it rather than on a
+macro tree of its own.
+
+The flow's repairs before detailed routing see estimates with both corners
+loaded. On the first routed partition, timing one corner at a time with
+extracted parasitics found one hold miss that the flow had not seen, the path
+from ``scan_in[0]`` to the first flop of its chain (-5.3 ps). The repair after
+detailed routing now aims hold at 4 ps and reroutes only the changed nets.
+That added 1,050 hold buffers (1,924 at an aim of 10 ps) and left setup at
++61.7 ps.
+
+Partition results
+~~~~~~~~~~~~~~~~~
+
+Figures of ``ftl_channel`` on the RTL of the day, 8 threads. Setup is the
+worst slack at the slow corner and hold at the fast corner. Insertion is the
+latest arrival at register clock pins at the slow corner, from the clock port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS
+     - hold WNS
+     - routing
+     - run time
+   * - clock tree (placement estimate)
+     - +63.5 ps
+     - +3.5 ps
+     - not routed
+     - 26 s
+   * - global route (both corners loaded)
+     - +57.3 ps
+     - +5.4 ps
+     - no overflow
+     - 8 s
+   * - detailed route and final (extracted)
+     - +61.7 ps
+     - +8.7 ps
+     - no router violations
+     - 13 s and 16 s
+
+No endpoint fails setup or hold at any of these stages, so every TNS is zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - insertion, slow corner
+     - skew, slow corner
+     - insertion, fast corner
+   * - ``core_clk``
+     - 328 to 363 ps
+     - 35 ps
+     - 195 to 215 ps
+   * - ``rclk``, tree
+     - 252 to 256 ps
+     - 4 ps
+     - 161 to 164 ps
+   * - ``rclk``, capture leaf
+     - 64 to 66 ps
+     - 2 ps
+     - 33 to 35 ps
+   * - ``txclk``, tree
+     - 185 to 195 ps
+     - 10 ps
+     - 115 to 120 ps
+   * - ``txclk``, launch leaf
+     - 72 to 74 ps
+     - 2 ps
+     - 37 to 39 ps
+
+Each receive bit's data delay less its capture flop's insertion lies between
+-63.6 and -29.7 ps at the slow corner (mean -53.5 ps, spread 34 ps) and
+between -28.1 and -11.1 ps at the fast corner (mean -23.0 ps), inside the
+-175 to +100 ps of the specification's section Timing budgets. The transmit
+outputs keep 61.7 ps of setup and 58.2 ps of hold slack against the forwarded
+clock in the partition's ±90 ps window. The routed partition has 10,239 um2
+of cells at 71% utilization, 1,345 clock buffers and 303 clock gates (as in
+the netlist), with no router violations and no antenna violations. The worst
+slew at a register clock pin is 48.5 ps at the typical corner.
+
+Both flash leaves end a scan chain: chain 2 ends on ``tx_ctrl[0]`` and chain 3
+on ``capture_dq[3]``. Their ``scan_out`` ports are timed from the mean
+arrival of a domain whose flash leaves are 115 to 190 ps early, and at the
+top the path from ``u_chan3/scan_out[3]`` to ``scan_out[15]`` misses setup
+by 70 ps. The chains should begin and end on flops of the tree.
