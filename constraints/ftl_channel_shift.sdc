@@ -20,6 +20,8 @@ set_timing_derate -late 1.05
 set_case_analysis 1 [get_ports scan_en]
 # Test mode opens every clock gate and passes the raw resets.
 set_case_analysis 1 [get_ports test_mode]
+# The tester holds every reset released while the chains shift.
+set_case_analysis 1 [get_ports {core_rst_n txrst_n rxrst_n}]
 
 # drivers and loads
 if {![info exists ::env(FTL_ABSTRACT_VIEW)]} {
@@ -36,9 +38,9 @@ proc shift_budget {clock inputs outputs} {
   set_output_delay {*}$outside -min 0 $outputs
 }
 
-shift_budget core_clk [get_ports {core_rst_n rd_* pe_* pd_* cw_credit cpl_credit cfg_* scan_in[0] scan_in[1]}] [get_ports {cw_valid cw_data* cw_tag* cw_last cw_status* cpl_valid cpl_tag* cpl_erase cpl_status* crd_* scan_out[0] scan_out[1]}]
-shift_budget txclk [get_ports {txrst_n scan_in[2]}] [get_ports {tx_dq* tx_ctrl* scan_out[2]}]
-shift_budget rclk [get_ports {rxrst_n rx_dq* rx_dv scan_in[3]}] [get_ports {scan_out[3]}]
+shift_budget core_clk [get_ports {rd_* pe_* pd_* cw_credit cpl_credit cfg_* scan_in[0] scan_in[1]}] [get_ports {cw_valid cw_data* cw_tag* cw_last cw_status* cpl_valid cpl_tag* cpl_erase cpl_status* crd_* scan_out[0] scan_out[1]}]
+shift_budget txclk [get_ports {scan_in[2]}] [get_ports {tx_dq* tx_ctrl* scan_out[2]}]
+shift_budget rclk [get_ports {rx_dq* rx_dv scan_in[3]}] [get_ports {scan_out[3]}]
 
 # clock-domain crossings
 # FIFOs with Gray pointers and held words, and resets through synchronizers. Each

@@ -27,6 +27,8 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
 set_case_analysis 1 [get_ports scan_en]
 # Test mode opens every clock gate and passes the raw resets.
 set_case_analysis 1 [get_ports test_mode]
+# The tester holds every reset released while the chains shift.
+set_case_analysis 1 [get_ports {core_rst_n presetn fl*_txrst_n fl*_rxrst_n}]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
@@ -45,7 +47,7 @@ proc shift_budget {clock inputs outputs} {
   }
 }
 
-set core_in [get_ports {core_rst_n req_valid req_addr* req_tag* cmd_valid cmd_data* pd_valid pd_data* pd_last dec_ready axi_arready axi_rvalid axi_rdata* axi_rid* axi_rresp* axi_rlast axi_awready axi_wready axi_bvalid axi_bid* axi_bresp*}]
+set core_in [get_ports {req_valid req_addr* req_tag* cmd_valid cmd_data* pd_valid pd_data* pd_last dec_ready axi_arready axi_rvalid axi_rdata* axi_rid* axi_rresp* axi_rlast axi_awready axi_wready axi_bvalid axi_bid* axi_bresp*}]
 set core_out [get_ports {req_ready cmd_ready pd_ready dec_valid dec_data* dec_tag* dec_last dec_status* axi_arvalid axi_araddr* axi_arid* axi_arlen* axi_arsize* axi_arburst* axi_rready axi_awvalid axi_awaddr* axi_awid* axi_awlen* axi_awsize* axi_awburst* axi_wvalid axi_wdata* axi_wstrb* axi_wlast axi_bready}]
 set core_chains {0 1 4 5 8 9 12 13 16 17}
 foreach chain $core_chains {
@@ -54,13 +56,13 @@ foreach chain $core_chains {
 }
 shift_budget core_clk $core_in $core_out
 
-shift_budget pclk [get_ports {presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in[18]}] [get_ports {apb_prdata* apb_pready apb_pslverr apb_irq scan_out[18]}]
+shift_budget pclk [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in[18]}] [get_ports {apb_prdata* apb_pready apb_pslverr apb_irq scan_out[18]}]
 
 foreach n {0 1 2 3} {
   set tx_chain [expr {4 * $n + 2}]
   set rx_chain [expr {4 * $n + 3}]
-  shift_budget fl${n}_txclk [get_ports "fl${n}_txrst_n scan_in\[$tx_chain\]"] [get_ports "fl${n}_tx_dq* fl${n}_tx_ctrl* scan_out\[$tx_chain\]"]
-  shift_budget fl${n}_rclk [get_ports "fl${n}_rxrst_n fl${n}_rx_dq* fl${n}_rx_dv scan_in\[$rx_chain\]"] [get_ports "scan_out\[$rx_chain\]"]
+  shift_budget fl${n}_txclk [get_ports "scan_in\[$tx_chain\]"] [get_ports "fl${n}_tx_dq* fl${n}_tx_ctrl* scan_out\[$tx_chain\]"]
+  shift_budget fl${n}_rclk [get_ports "fl${n}_rx_dq* fl${n}_rx_dv scan_in\[$rx_chain\]"] [get_ports "scan_out\[$rx_chain\]"]
 }
 
 # clock-domain crossings

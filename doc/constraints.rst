@@ -108,6 +108,9 @@ argument behind each.
    * - ``set_case_analysis`` on ``scan_en`` and ``test_mode``
      - every SDC
      - these are the mode definitions: 0 and 0 in func, 1 and 1 in shift
+   * - ``set_case_analysis 1`` on the reset ports
+     - shift
+     - the tester holds every reset released while the chains shift; in test mode a reset passes straight to the logic, and reset is applied only outside shift
    * - ``set_multicycle_path 0 -setup`` and ``-1 -hold`` to ``tx_*``
      - func, both levels
      - the interface requires each transmit output to change within 100 ps of the forwarded clock's edge that the same ``txclk`` edge produces. Comparing launch and forwarded clock on the same edge is that requirement written as a check; with the default edges the tool would compare against the next edge, which is not the interface. No path is relaxed by it: the window is checked on both sides
