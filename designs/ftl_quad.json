@@ -172,7 +172,8 @@
       "+test=reset_tx",
       "+test=reset_rx",
       "+test=reset_apb",
-      "+test=reset_min +seed=1"
+      "+test=reset_min +seed=1",
+      "+test=cache_order"
     ],
     "timescale": "1ns/1ps"
   },

@@ -573,6 +573,10 @@ module ftl_quad_tb;
     int alive_count;
     int key;
     key = int'(tag);
+    if (discarded_loads.exists(key)) begin
+      fail($sformatf("decoder word of tag %0d, a load taken in the edges after a core reset fell", tag));
+      return;
+    end
     if (!loads.exists(key)) begin
       fail($sformatf("decoder word with unknown tag %0d", tag));
       return;
@@ -753,6 +757,10 @@ module ftl_quad_tb;
     int die_index;
     tag = int'(word[15:0]);
     status = int'(word[25:24]);
+    if (discarded_operations.exists(tag)) begin
+      fail($sformatf("completion %h of tag %0d, taken in the edges after a core reset fell", word, tag));
+      return;
+    end
     if (!operations.exists(tag)) begin
       fail($sformatf("completion %h with unknown tag %0d", word, tag));
       return;
@@ -819,9 +827,19 @@ module ftl_quad_tb;
   int reset_grace = 0;
   bit ready_reported = 1'b0;
 
-  // A ready may stay 1 at the first edge after the asynchronous assertion,
-  // since the ready registers reset synchronously; never after it.
-  localparam int READY_RESET_EDGES = 1;
+  // The ready registers reset synchronously behind the reset synchronizer,
+  // so a ready may stay 1 for the first five edges after core_rst_n falls
+  // and must be 0 from the sixth. A transfer taken in those edges is
+  // discarded by the reset.
+  localparam int READY_RESET_EDGES = 5;
+
+  // the valids stay up for this many edges after core_rst_n falls
+  int reset_valid_edges = READY_RESET_EDGES + 1;
+  bit reset_flushed = 1'b1;
+  int reset_edge_transfers = 0;
+  int reset_edge_offers = 0;
+  bit discarded_loads [int];
+  bit discarded_operations [int];
 
   task automatic check_ready_rules();
     reset_grace = core_rst_n ? 0 : reset_grace + 1;
@@ -850,7 +868,21 @@ module ftl_quad_tb;
     request_fire = req_valid && req_ready === 1'b1;
     command_fire = cmd_valid && cmd_ready === 1'b1;
     data_fire = pd_valid && pd_ready === 1'b1;
-    if (request_fire) begin
+    if ((req_valid || cmd_valid || pd_valid) && !core_rst_n && reset_grace <= READY_RESET_EDGES) begin
+      reset_edge_offers++;
+    end
+    if ((request_fire || command_fire || data_fire) && !core_rst_n) begin
+      reset_edge_transfers++;
+      $display("[%0t] transfer taken %0d edges after the core reset fell (req %b cmd %b pd %b)", $realtime,
+               reset_grace, request_fire, command_fire, data_fire);
+      if (request_fire) begin
+        discarded_loads[int'(req_tag)] = 1'b1;
+      end
+      if (command_fire && cmd_data[95:92] inside {4'd1, 4'd2}) begin
+        discarded_operations[int'(cmd_data[91:76])] = 1'b1;
+      end
+    end
+    if (request_fire && core_rst_n) begin
       on_request_accept(req_addr, req_tag, core_cycle);
       if (requests_taken == 0) begin
         first_request_cycle = core_cycle;
@@ -865,16 +897,25 @@ module ftl_quad_tb;
         request_stall_longest = request_stall_run;
       end
     end
-    if (command_fire) begin
+    if (command_fire && core_rst_n) begin
       on_command_accept(cmd_data, core_cycle);
       last_command_cycle = core_cycle;
       commands_taken++;
     end
-    if (data_fire) begin
+    if (data_fire && core_rst_n) begin
       last_data_cycle = core_cycle;
       data_taken++;
     end
     @(negedge core_clk);
+    // the stimulus offered at the reset is withdrawn once its edges are over
+    if (!core_rst_n && !reset_flushed && reset_grace >= reset_valid_edges) begin
+      reset_flushed = 1'b1;
+      flush_stimulus();
+      drop_valids();
+      request_fire = 1'b0;
+      command_fire = 1'b0;
+      data_fire = 1'b0;
+    end
     if (request_fire) begin
       void'(request_queue.pop_front());
     end
@@ -1024,6 +1065,7 @@ module ftl_quad_tb;
   bit [15:0] read_outstanding = '0;
   bit [15:0] write_outstanding = '0;
   logic [35:0] write_beat [16];
+  logic [39:0] write_entry [16];
   int axi_reads_seen = 0;
   int axi_writes_seen = 0;
   int axi_fills_seen = 0;
@@ -1131,8 +1173,17 @@ module ftl_quad_tb;
         if (write_outstanding[axi_awid]) begin
           fail($sformatf("AWID %0d reused while outstanding", axi_awid));
         end
+        // writes of different IDs may land in any order, so a second write
+        // of one entry must wait for the answer to the first
+        for (int k = 0; k < 16; k++) begin
+          if (write_outstanding[k] && write_entry[k] == axi_awaddr &&
+              !(axi_bvalid === 1'b1 && axi_bready === 1'b1 && axi_bid == 4'(k))) begin
+            fail($sformatf("AW of entry %h while write ID %0d of it is unanswered", axi_awaddr, k));
+          end
+        end
         write_outstanding[axi_awid] = 1'b1;
         write_beat[axi_awid] = axi_awaddr[39:4];
+        write_entry[axi_awid] = axi_awaddr;
         write_addresses.push_back('{addr: axi_awaddr, id: axi_awid});
         if (count_bits(write_outstanding) > 8) begin
           fail("more than WRITES writes outstanding");
@@ -1450,11 +1501,22 @@ module ftl_quad_tb;
   // resets
   bit [3:0] tx_reset_pending = '0;
 
+  // The valids stay up for reset_valid_edges edges after the fall, so that
+  // the edges in which the readies may still be 1 are tried.
   task automatic core_reset_begin();
+    // clear of both core_clk edges, so that the edges after the fall are counted alike by block and bench
+    if ($realtime > 0) begin
+      @(posedge core_clk);
+      #(core_period * 0.3);
+    end
     core_rst_n = 1'b0;
     enable_written = 1'b0;
-    flush_stimulus();
-    drop_valids();
+    reset_flushed = 1'b0;
+    if (reset_valid_edges == 0) begin
+      reset_flushed = 1'b1;
+      flush_stimulus();
+      drop_valids();
+    end
     loads.delete();
     foreach (operations[tag]) begin
       release_pending(operations[tag]);
@@ -1509,6 +1571,33 @@ module ftl_quad_tb;
       1: g_flash[1].u_flash.cut_allowed = allowed;
       2: g_flash[2].u_flash.cut_allowed = allowed;
       default: g_flash[3].u_flash.cut_allowed = allowed;
+    endcase
+  endfunction
+
+  function automatic int flash_suspended(int channel);
+    case (channel)
+      0: return g_flash[0].u_flash.dies_suspended();
+      1: return g_flash[1].u_flash.dies_suspended();
+      2: return g_flash[2].u_flash.dies_suspended();
+      default: return g_flash[3].u_flash.dies_suspended();
+    endcase
+  endfunction
+
+  function automatic bit flash_die_suspended(int channel, int die);
+    case (channel)
+      0: return g_flash[0].u_flash.suspended[die];
+      1: return g_flash[1].u_flash.suspended[die];
+      2: return g_flash[2].u_flash.suspended[die];
+      default: return g_flash[3].u_flash.suspended[die];
+    endcase
+  endfunction
+
+  function automatic int flash_resumes(int channel);
+    case (channel)
+      0: return g_flash[0].u_flash.resumes;
+      1: return g_flash[1].u_flash.resumes;
+      2: return g_flash[2].u_flash.resumes;
+      default: return g_flash[3].u_flash.resumes;
     endcase
   endfunction
 
@@ -1864,9 +1953,8 @@ module ftl_quad_tb;
     longint unsigned least_beats;
     real lookups_per_kcycle;
     real least_rate;
-    int per_die;
-    int primed;
     int requests_before;
+    int data_outs_start [4];
 
     xfer_words = 512;
     t_read = 1;
@@ -1874,18 +1962,20 @@ module ftl_quad_tb;
 
     // two cached LPNs a die, PAs spread over the 32 dies
     warm_first = fresh_lpns(128);
-    pas = new[72];
+    pas = new[68];
     for (int k = 0; k < 64; k++) begin
       pas[k] = fresh_pa((k % 32) / 8, k % 8);
     end
-    for (int k = 64; k < 72; k++) begin
-      pas[k] = fresh_pa((k - 64) / 2, (k - 64) % 2);
+    for (int k = 64; k < 68; k++) begin
+      pas[k] = fresh_pa(k - 64, 0);
     end
-    warm(warm_first, 72, 15, pas);
+    warm(warm_first, 68, 15, pas);
 
-    // one long codeword a channel streams before the window, a second one queued
-    for (int k = 64; k < 72; k++) begin
-      void'(load(warm_first + k));
+    // One read a channel, the four offered together, so that the four
+    // data-outs start within a few cycles of each other. Each is 2048 beats
+    // long and covers the whole burst, which starts once all four stream.
+    for (int n = 0; n < 4; n++) begin
+      void'(load(warm_first + 64 + n));
     end
     wait_queues(5000.0);
     for (int n = 0; n < 4; n++) begin
@@ -1893,14 +1983,16 @@ module ftl_quad_tb;
         @(posedge core_clk);
       end
     end
+    for (int n = 0; n < 4; n++) begin
+      data_outs_start[n] = bus_event_count[n][EVENT_DATA_OUT];
+    end
 
-    // burst of hits, round robin over the dies, up to the queue capacity
+    // burst of hits, round robin over the dies, up to the queue capacity;
+    // the streaming reads have already left their queues
     requests_before = requests_taken;
     for (int round = 0; round < RQ_DEPTH; round++) begin
       for (int d = 0; d < 32; d++) begin
-        if (round < RQ_DEPTH - 1 || (d % 8) >= 2) begin
-          burst_tags.push_back(load(warm_first + d + 32 * (round % 2)));
-        end
+        burst_tags.push_back(load(warm_first + d + 32 * (round % 2)));
       end
     end
     while (!req_valid) begin
@@ -1924,9 +2016,14 @@ module ftl_quad_tb;
     least_rate = 1.0e9;
     for (int n = 0; n < 4; n++) begin
       real rate;
-      rate = 1000.0 * real'(rx_beats[n] - beats_start[n]) / real'(rclk_cycles[n] - cycles_start[n] + 1);
+      rate = 1000.0 * real'(rx_beats[n] - beats_start[n]) / real'(rclk_cycles[n] - cycles_start[n]);
+      $display("workload: channel %0d captured %0d beats in %0d rclk cycles of the window", n,
+               rx_beats[n] - beats_start[n], rclk_cycles[n] - cycles_start[n]);
       if (rate < least_rate) begin
         least_rate = rate;
+      end
+      if (bus_event_count[n][EVENT_DATA_OUT] != data_outs_start[n]) begin
+        fail($sformatf("workload: a data-out started on channel %0d inside the window", n));
       end
     end
     $display("FIGURE lookups_per_kcycle %0.1f", lookups_per_kcycle);
@@ -2153,6 +2250,234 @@ module ftl_quad_tb;
     if (position != die_d_tags.size()) begin
       fail($sformatf("reads of one die left out of accept order (%0d of %0d in order)", position, die_d_tags.size()));
     end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // counterexamples of the map-cache models, each as a port-level test
+  task automatic wait_writes(real limit_ns, string what);
+    realtime start;
+    start = $realtime;
+    while ((pending_updates.size() > 0 || u_dram.pending_writes() > 0) && $realtime - start < limit_ns) begin
+      cycles(10);
+    end
+    if (pending_updates.size() > 0 || u_dram.pending_writes() > 0) begin
+      fail($sformatf("%s: map-table writes still unanswered after %0.0f ns", what, limit_ns));
+    end
+  endtask
+
+  task automatic wait_axi_read(int reads_before, string what);
+    realtime start;
+    start = $realtime;
+    while (axi_reads_seen == reads_before && $realtime - start < 2000.0) begin
+      @(posedge core_clk);
+    end
+    if (axi_reads_seen == reads_before) begin
+      fail($sformatf("%s: no AXI read was issued", what));
+    end
+  endtask
+
+  // the DRAM entry of a fresh LPN, set before its beat is first used
+  function automatic void define_entry(longint lpn, logic [31:0] pa);
+    case_map[lpn] = pa;
+  endfunction
+
+  function automatic void expect_dram(longint lpn, logic [31:0] pa, string what);
+    logic [31:0] entry;
+    entry = u_dram.read_map_entry(MAP_BASE, 34'(lpn));
+    if (entry !== pa) begin
+      fail($sformatf("%s: DRAM entry of LPN %0h is %h, expected %h", what, lpn, entry, pa));
+    end
+  endfunction
+
+  // 1: an update that hits the line while its fill is outstanding. The
+  // model's trace updates the missing half; case (b) updates the half that
+  // the first update allocated. The slave answers the read with the data
+  // from before the update, since the update's AW waits.
+  task automatic update_during_held_fill(bit same_half, int channel);
+    longint pair;
+    longint target;
+    logic [31:0] newer;
+    int reads_before;
+
+    pair = fresh_lpns(4) + 2;
+    newer = fresh_pa(channel, 2);
+    map_update(pair + 1, fresh_pa(channel, 1));
+    wait_queues(1000.0);
+    wait_writes(2000.0, "allocating update");
+    cycles(10);
+    u_dram.hold_reads = 1'b1;
+    reads_before = axi_reads_seen;
+    void'(load(pair));
+    wait_axi_read(reads_before, "half miss");
+    target = same_half ? pair + 1 : pair;
+    axi_stall_aw = 32'd400;
+    map_update(target, newer);
+    wait_queues(1000.0);
+    cycles(20);
+    u_dram.hold_reads = 1'b0;
+    cycles(60);
+    axi_stall_aw = '0;
+    void'(load(target));
+    void'(load(pair + (same_half ? 0 : 1)));
+    drain(5000.0, "update during a held fill");
+    wait_writes(2000.0, "update during a held fill");
+    expect_dram(target, newer, "update during a held fill");
+  endtask
+
+  // 2: a fill of a line whose other half an update allocated joins that way
+  task automatic fill_after_allocating_update(int channel);
+    longint pair;
+    int reads_before;
+
+    pair = fresh_lpns(4) + 2;
+    map_update(pair + 1, fresh_pa(channel, 3));
+    wait_queues(1000.0);
+    wait_writes(2000.0, "allocating update");
+    cycles(10);
+    reads_before = axi_reads_seen;
+    void'(load(pair));
+    drain(5000.0, "fill after an allocating update");
+    map_update(pair, fresh_pa(channel, 4));
+    wait_queues(1000.0);
+    cycles(20);
+    void'(load(pair));
+    map_update(pair + 1, fresh_pa(channel, 5));
+    wait_queues(1000.0);
+    cycles(20);
+    void'(load(pair + 1));
+    drain(5000.0, "updates after the fill");
+    if (axi_reads_seen - reads_before != 1) begin
+      fail($sformatf("a line with both halves filled cost %0d AXI reads, expected 1", axi_reads_seen - reads_before));
+    end
+  endtask
+
+  // 3: an allocating update of another line of the set, the held fill and
+  // an update of the missed LPN reach the bank on consecutive cycles, with
+  // a stream of lookups of that LPN from the update's accept edge on
+  task automatic lookups_behind_deferred_write(int release_delay, int channel);
+    longint line;
+    logic [31:0] newer;
+    int reads_before;
+    int commands_before;
+    realtime start;
+
+    // a set of its own for each round
+    line = ((fresh_lpns(4096) + 1023) & ~longint'(1023)) + 64 * (channel + 1);
+    define_entry(line, fresh_pa(channel, 6));
+    newer = fresh_pa(channel, 7);
+    u_dram.hold_reads = 1'b1;
+    reads_before = axi_reads_seen;
+    void'(load(line));
+    wait_axi_read(reads_before, "miss before a deferred write");
+    commands_before = commands_taken;
+    map_update(line + 1024, fresh_pa(channel, 5));
+    map_update(line, newer);
+    start = $realtime;
+    while (commands_taken == commands_before && $realtime - start < 1000.0) begin
+      @(posedge core_clk);
+    end
+    cycles(release_delay);
+    u_dram.hold_reads = 1'b0;
+    while (commands_taken < commands_before + 2 && $realtime - start < 1000.0) begin
+      @(posedge core_clk);
+    end
+    for (int k = 0; k < 14; k++) begin
+      void'(load(line));
+    end
+    wait_queues(2000.0);
+    cycles(40);
+  endtask
+
+  // 4 and 6: hits to a die without credit fill the park buffer, then a miss
+  // to that die; the miss's waiter must not pass a parked hit, req_ready
+  // falls while the buffer is full, and every load finishes once credits return
+  task automatic waiter_behind_parked_hits(int channel, int die);
+    longint lpns;
+    logic [31:0] pas [];
+    int hit_tags [$];
+    int miss_tag;
+    int position;
+    bit miss_seen;
+
+    lpns = fresh_lpns(4);
+    pas = new[2];
+    pas[0] = fresh_pa(channel, die);
+    pas[1] = fresh_pa(channel, die);
+    warm(lpns, 2, 1 << channel, pas);
+    request_stall_longest = 0;
+    for (int k = 0; k < RQ_DEPTH + 10; k++) begin
+      hit_tags.push_back(load(lpns + k % 2));
+    end
+    miss_tag = load(find_lpn(channel, die));
+    drain(20000.0, "hits and a miss behind a die without credit");
+    if (request_stall_longest < 50) begin
+      fail($sformatf("req_ready fell for at most %0d cycles with hits parked for a die without credit",
+                     request_stall_longest));
+    end
+    $display("FIGURE parked_hits_longest_stall_cycles %0d", request_stall_longest);
+    position = 0;
+    miss_seen = 1'b0;
+    foreach (codeword_order[channel][k]) begin
+      if (codeword_order[channel][k] == miss_tag) begin
+        miss_seen = 1'b1;
+        if (position != hit_tags.size()) begin
+          fail($sformatf("the miss's read passed %0d of the hits to its die that were accepted before it",
+                         hit_tags.size() - position));
+        end
+      end else if (position < hit_tags.size() && codeword_order[channel][k] == hit_tags[position]) begin
+        position++;
+      end
+    end
+    if (!miss_seen || position != hit_tags.size()) begin
+      fail($sformatf("reads of one die out of order: %0d of %0d hits in accept order, miss seen %0d",
+                     position, hit_tags.size(), miss_seen));
+    end
+  endtask
+
+  task automatic test_cache_order();
+    xfer_words = 4;
+    t_read = 1;
+    bring_up();
+
+    // 7: two updates of one LPN, with a slave that lands writes in response order
+    u_dram.apply_at_response = 1'b1;
+    begin
+      longint lpns;
+      logic [31:0] last [4];
+      lpns = fresh_lpns(8);
+      for (int k = 0; k < 4; k++) begin
+        last[k] = fresh_pa(k, 1);
+        map_update(lpns + 2 * k, fresh_pa(k, 0));
+        map_update(lpns + 2 * k, last[k]);
+      end
+      wait_queues(2000.0);
+      wait_writes(4000.0, "updates of one LPN");
+      for (int k = 0; k < 4; k++) begin
+        expect_dram(lpns + 2 * k, last[k], "two updates of one LPN");
+        void'(load(lpns + 2 * k));
+      end
+      drain(5000.0, "two updates of one LPN");
+    end
+    u_dram.apply_at_response = 1'b0;
+
+    // 1 and case (b)
+    for (int k = 0; k < 2; k++) begin
+      update_during_held_fill(k % 2, 2 * k);
+    end
+
+    // 2
+    for (int k = 0; k < 2; k++) begin
+      fill_after_allocating_update(k);
+    end
+
+    // 3, the fill released 0 to 2 cycles after the allocating update is
+    // taken, on channels 0, 2 and 3; their reads go on during the next test
+    for (int k = 0; k < 3; k++) begin
+      lookups_behind_deferred_write(k, (k == 0) ? 0 : k + 1);
+    end
+
+    // 4 and 6, on channel 1
+    waiter_behind_parked_hits(1, 3);
   endtask
 
   // R6: hit latency, measured at the ports
@@ -2486,6 +2811,75 @@ module ftl_quad_tb;
     warm(lpns, 32, 15, pas);
   endtask
 
+  // A die suspended when a reset comes stays suspended in the flash. The
+  // block must find it by its status byte and resume it before the die
+  // gets a program or erase, which the flash model would reject.
+  task automatic suspend_through_reset(int channel, bit core);
+    longint lpns;
+    logic [31:0] pas [];
+    int die;
+    int events;
+    int resumes_before;
+    realtime start;
+    string kind;
+
+    die = 6;
+    kind = "transmit";
+    if (core) begin
+      kind = "core";
+    end
+    t_prog = 8;
+    set_model_times();
+    apb_write(REG_T_PROG, 32'(t_prog));
+    lpns = fresh_lpns(8);
+    pas = new[4];
+    for (int k = 0; k < 4; k++) begin
+      pas[k] = fresh_pa(channel, die);
+    end
+    warm(lpns, 4, 1 << channel, pas);
+    events = bus_event_count[channel][EVENT_PROGRAM];
+    void'(program_page(fresh_pa(channel, die), 1'b0));
+    wait_bus_event(channel, EVENT_PROGRAM, events, 5000.0, "program before a suspend");
+    cycles(20);
+    for (int k = 0; k < 8; k++) begin
+      void'(load(lpns + k % 4));
+    end
+    start = $realtime;
+    while (!flash_die_suspended(channel, die) && $realtime - start < 3000.0) begin
+      @(posedge core_clk);
+    end
+    if (!flash_die_suspended(channel, die)) begin
+      fail($sformatf("die %0d of channel %0d was never suspended under reads", die, channel));
+      return;
+    end
+    cycles(30);
+    resumes_before = flash_resumes(channel);
+    $display("[%0t] die %0d of channel %0d is suspended, %s reset", $realtime, die, channel, kind);
+    if (core) begin
+      pulse_core_reset(CORE_RESET_NS);
+      bring_up();
+    end else begin
+      pulse_tx_reset(channel, CHANNEL_RESET_NS);
+    end
+    if (!flash_die_suspended(channel, die) && flash_resumes(channel) == resumes_before) begin
+      fail("the die left its suspended state without a resume");
+    end
+    // a program to the suspended die and a read of it
+    void'(program_page(fresh_pa(channel, die), 1'b0));
+    void'(load(lpns));
+    drain(20000.0, "work on a die suspended through a reset");
+    if (flash_resumes(channel) == resumes_before) begin
+      fail($sformatf("die %0d of channel %0d, suspended through a %s reset, was never resumed", die, channel, kind));
+    end
+    if (flash_die_suspended(channel, die)) begin
+      fail($sformatf("die %0d of channel %0d still suspended after a %s reset", die, channel, kind));
+    end
+    $display("suspended through a %s reset: %0d resumes since", kind, flash_resumes(channel) - resumes_before);
+    t_prog = 2;
+    set_model_times();
+    apb_write(REG_T_PROG, 32'(t_prog));
+  endtask
+
   // core reset in mid-traffic, a die erasing through it, access in the first cycle after
   task automatic test_reset_core();
     longint lpns;
@@ -2544,9 +2938,11 @@ module ftl_quad_tb;
     void'(load(find_lpn(0, 3)));
     drain(20000.0, "after a core reset");
 
-    // mid-traffic again, with reads on every channel
+    // mid-traffic again, with reads on every channel and fresh stimulus
+    // waiting at the ports when the reset falls
     background_traffic(32, 4, lpns);
     cycles(300 + $urandom_range(300));
+    background_traffic(16, 2, lpns);
     pulse_core_reset(CORE_RESET_NS);
     cycles(100);
     if (dec_valid === 1'b1) begin
@@ -2556,6 +2952,12 @@ module ftl_quad_tb;
     background_traffic(32, 4, lpns);
     drain(30000.0, "traffic after a core reset");
     apb_expect(REG_CPL_COUNT, 32'h3F, 32'd0, "CPL_COUNT at the end");
+    if (reset_edge_offers == 0) begin
+      fail("no transfer was offered in the edges after a core reset fell");
+    end
+
+    // a die suspended through a core reset
+    suspend_through_reset(3, 1'b1);
   endtask
 
   // program data of the aborted page must not reach the next program
@@ -2624,6 +3026,9 @@ module ftl_quad_tb;
       pulse_tx_reset(n, CHANNEL_RESET_NS);
       drain(30000.0, "tx reset of one channel");
     end
+
+    // a die suspended through a transmit reset
+    suspend_through_reset(2, 1'b0);
   endtask
 
   task automatic test_reset_rx();
@@ -2797,6 +3202,7 @@ module ftl_quad_tb;
       "flash": return 40000.0;
       "stall_idle": return 20000.0;
       "park": return 30000.0;
+      "cache_order": return 25000.0;
       "reset_apb": return 15000.0;
       default: return 40000.0;
     endcase
@@ -2817,6 +3223,23 @@ module ftl_quad_tb;
   task automatic finish_run();
     logic [31:0] status;
     int flash_total;
+    realtime start;
+
+    // with no read waiting, every suspended die must have been resumed
+    start = $realtime;
+    while ((flash_suspended(0) + flash_suspended(1) + flash_suspended(2) + flash_suspended(3)) != 0 &&
+           $realtime - start < 5000.0) begin
+      #(50.0);
+    end
+    for (int n = 0; n < 4; n++) begin
+      if (flash_suspended(n) != 0) begin
+        fail($sformatf("%0d dies of channel %0d left suspended at the end of the run", flash_suspended(n), n));
+      end
+    end
+    if (reset_edge_offers != 0) begin
+      $display("%0d transfers taken in %0d offers in the edges after a core reset fell", reset_edge_transfers,
+               reset_edge_offers);
+    end
     for (int n = 0; n < 4; n++) begin
       if (flash_errors[n] != 0) begin
         fail($sformatf("flash model of channel %0d counted %0d errors", n, flash_errors[n]));
@@ -2876,6 +3299,7 @@ module ftl_quad_tb;
       "reset_rx": test_reset_rx();
       "reset_apb": test_reset_apb();
       "reset_min": test_reset_min();
+      "cache_order": test_cache_order();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain(50000.0, "end of run");

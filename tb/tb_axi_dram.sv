@@ -68,6 +68,12 @@ module tb_axi_dram #(
   int slverr_writes = 0;
   int message_limit = 50;
 
+  // While hold_reads is 1 no read is answered. While apply_at_response is 1
+  // a write reaches memory when its response is sent, and responses of
+  // different IDs are picked at random, so writes may land out of order.
+  bit hold_reads = 0;
+  bit apply_at_response = 0;
+
   // cycles in which a due read waited for an earlier write
   int read_wait_cycles = 0;
 
@@ -276,7 +282,9 @@ module tb_axi_dram #(
     writes[index].data = beat_data.data[32 * lane +: 32];
     writes[index].strobe = beat_data.strobe;
     writes[index].due = cycle + latency(WRITE_LATENCY_MIN, WRITE_LATENCY_MAX);
-    words[writes[index].address[39:2]] = writes[index].data;
+    if (!apply_at_response) begin
+      words[writes[index].address[39:2]] = writes[index].data;
+    end
     writes_issued++;
   endfunction
 
@@ -343,7 +351,7 @@ module tb_axi_dram #(
 
   // responses
   function automatic bit read_may_answer(input int index);
-    if (reads[index].sent || reads[index].due > cycle) begin
+    if (reads[index].sent || reads[index].due > cycle || hold_reads) begin
       return 0;
     end
     if (read_before_write) begin
@@ -513,6 +521,9 @@ module tb_axi_dram #(
         chosen = pick_write();
         if (chosen >= 0) begin
           writes[chosen].sent = 1;
+          if (apply_at_response) begin
+            words[writes[chosen].address[39:2]] = writes[chosen].data;
+          end
           axi_bvalid <= 1'b1;
           axi_bid <= writes[chosen].id;
           if (slverr_writes > 0) begin

@@ -35,6 +35,7 @@ module tb_flash_channel
   int sequences_cut = 0;
   int status_reads = 0;
   int late_suspends = 0;
+  int resumes = 0;
 
   // bus cycle codes of tx_ctrl
   localparam logic [3:0] CYCLE_COMMAND = 4'b0010;
@@ -380,8 +381,20 @@ module tb_flash_channel
     else begin
       suspended[die] = 0;
       page_loaded[die] = 0;
+      resumes++;
       start_work(int'(die), WORK_RESUME, busy_suspend_ns);
     end
+  endfunction
+
+  // A reset of the block leaves the dies as they are, so a die suspended
+  // at that moment stays suspended until the block resumes it.
+  function automatic int dies_suspended();
+    int count;
+    count = 0;
+    for (int d = 0; d < 8; d++) begin
+      count += suspended[d];
+    end
+    return count;
   endfunction
 
   function automatic void confirm(input logic [7:0] value);
@@ -581,6 +594,7 @@ module tb_flash_channel
           refresh(int'(die));
           status_byte = '0;
           status_byte[STATUS_READY] = !busy[die];
+          status_byte[STATUS_SUSPENDED] = suspended[die];
           status_byte[STATUS_FAIL] = fail_status[die];
           if (!busy[die]) begin
             done_unpolled[die] = 0;

@@ -6,6 +6,7 @@ package tb_flash_pkg;
 
   // status byte bits
   localparam int STATUS_FAIL = 0;
+  localparam int STATUS_SUSPENDED = 2;
   localparam int STATUS_READY = 6;
 
   // 64-bit finalizer of splitmix64; it is a bijection, so distinct keys give distinct words
