@@ -22,27 +22,27 @@ First review
      - An update reads set 5 and hits way 2; a fill of another line takes way 2 the next cycle outside the pipeline; the update then writes its merged word into way 2, which now holds the new tag with the old line's addresses.
      - serious
      - Fills are pipeline operations with one write slot and one bypass.
-     - bench ``test=cache_order`` (update and fill to one set 1 to 3 cycles apart); the pipeline model
+     - bench ``test=mapcache`` (an update of a cached line 0 to 5 cycles after the fill of another line of its set); ``test=cache_order`` (counterexamples 2 and 3); the pipeline model
    * - R2
      - A miss sends its AR at cycle 20; an update of the same entry misses at cycle 40 and goes out only as an AXI write; the read, unordered against the write, brings the old address.
      - serious
      - Updates that match an MSHR are recorded there and merged over the fill; no read of a beat is issued while a write of it is unanswered.
-     - the message model; bench ``test=cache_order`` with the AXI model answering the read before taking the write
+     - the message model; bench ``test=mapcache`` with the AXI model answering the read before taking the write; ``test=cache_order`` (counterexample 1, the read answered with the data from before the update)
    * - R3
      - The receive packer has no tag or length, and a one-beat status read shifts every later codeword word by 16 bits.
      - serious
      - A core-side grant-order FIFO tags words and finds status words; every data-out, status reads too, is a whole number of 64-bit words.
-     - bench ``test=channel_order`` (status read between two codewords on one channel)
+     - bench ``test=flash`` (status read between two codewords on one channel)
    * - R4
      - Die timers start at the grant; a read granted behind a 2.56 us data-out waits in the FIFO while its timer runs, so its data-out starts on a busy die.
      - serious
      - A txclk-to-core event FIFO starts the timers from the issue events.
-     - bench ``test=channel_order`` (read granted during another die's long data-out, the flash model flagging any access to a busy die)
+     - bench ``test=flash`` (read granted during another die's data-out) and ``test=workload`` (array reads granted during 2048-beat data-outs on every channel), the flash model flagging any access to a busy die
    * - R5
      - One lookup per cycle cannot show in a sustained window, since the queues hold 768 reads and the channels drain 1.4 per 1000 cycles, and one full die held the whole pipeline.
      - serious
      - An 8-entry park buffer lets later lookups pass; the figure is measured in a burst of hits from empty queues while all four channels stream.
-     - bench ``test=workload`` (both FIGURE lines); ``test=park`` (25 hits to one die, then hits to others)
+     - bench ``test=workload`` (both FIGURE lines); ``test=mapcache`` (``RQ_DEPTH`` + 2 hits to one die, then 30 hits to others that must pass them); ``test=park``
    * - R6
      - Seven stages took all seven cycles of the hit rule, so one fill bubble or hold broke it.
      - serious
@@ -52,7 +52,7 @@ First review
      - A txclk reset alone returns the read pointer to 0 while the core write pointer stays at 5, and five operations, an erase among them, run again.
      - serious
      - Either side's reset resets both sides of a crossing, and both hold valid and ready low until both are out of reset.
-     - bench ``test=reset_alone`` and ``test=reset_sweep``
+     - bench ``test=reset_tx`` and ``test=reset_rx`` (each reset alone, and swept over eight core cycles of a transfer); ``test=reset_min``
    * - R8
      - Synchronous reset needs clock edges that closed gates withhold, so a slot behind a closed gate keeps a stale program through reset.
      - serious
@@ -62,17 +62,17 @@ First review
      - A root gate's clock leads the registers by about 500 ps, so a request arriving 410 ps after the edge cannot open it in time, and a read sent to an idle partition is lost.
      - serious
      - Port and boundary input registers and the gate-enable logic are ungated; roots stay open while work is outstanding.
-     - bench ``test=idle_wake`` (request, command, AXI response and read to each idle partition in the first cycle after idle)
+     - bench ``test=stall_idle`` (a hit, a program with its data, a miss with its AXI response and a map update to each partition after 200 idle cycles)
    * - R10
      - After a core reset a die still erasing is taken as idle and gets a read; after a txclk reset mid data-in, a program that never ran completes as passed.
      - serious
      - Every die is unknown and polled before any grant, and in-flight operations complete as aborted.
-     - bench ``test=reset_alone`` (flash model rejects commands to a busy die; completion status checked)
+     - bench ``test=reset_core`` (a die erasing and a die suspended through a core reset) and ``test=reset_tx`` (aborted programs, a die suspended through a transmit reset); the flash model rejects commands to a busy die and programs to a suspended one; completion status checked
    * - R11
      - Ready rises at release with the map base at 0 and tags left from before the reset, and random tags at power-up give false hits.
      - serious
      - The invalidate sweep after every core reset, readies held low until software sets ``ENABLE``, a sticky reset status raising ``apb_irq``, the AXI side reset with ``core_rst_n``.
-     - bench ``test=reset_alone`` (access in the first cycle after each reset); gate simulation from random starts
+     - bench ``test=reset_core`` (APB during the reset, requests, commands and data offered from the last cycle of the reset), ``test=reset_apb`` (access in the first ``pclk`` cycle after ``presetn``), ``test=reset_tx`` (a read in the first cycle after the release); gate simulation from random starts
    * - R12
      - The forwarded clock through a bare gate leads the data by more than 62 ps at SS (118 ps clock-to-output against 56 ps through the gate).
      - serious
@@ -92,12 +92,12 @@ First review
      - One slow channel's programs hold the program stream for all four.
      - minor
      - The specification states the stream rate; program work is granted at least once in every ``PROG_EVERY`` grants.
-     - bench ``test=programs`` (programs on two channels under a steady read load on one)
+     - bench ``test=flash`` (programs on two channels under a steady read load on one)
    * - R16
      - Half of each AXI map read is dropped, since a 128-bit beat holds both banks' lines of a set.
      - minor
      - Left as it is: only the missed bank's line is filled, and the interface says so.
-     - bench ``test=scan`` (sequential scan counting AXI reads)
+     - bench ``test=mapcache`` (a scan of 32 LPNs costs 16 AXI reads, and the reference model's ``conflict.hex``)
 
 Second review
 -------------
@@ -115,29 +115,29 @@ Second review
      - A decoder that holds ``dec_ready`` low for 1 us during a 512-word codeword lets 200 words arrive at a partition that holds far fewer; words are lost and later codewords are shifted under wrong tags.
      - serious
      - The sequencer requests a word only when the codeword FIFO has room for it, counting every word requested and not yet popped.
-     - bench ``test=decoder_stall``
+     - bench ``test=stall_idle`` (``dec_ready`` low for 2 us during four 128-word codewords)
    * - S2
      - A load translated to page X waits behind 20 reads; software remaps its LPN and erases X's block; the erase is granted first and the load reads an erased page.
      - serious
      - An erase waits in the command router for earlier updates and translated loads of its die, and in the partition for the reads queued ahead of it.
-     - bench ``test=erase_order``
+     - bench ``test=flash`` (loads of a page, a map update of its LPN and an erase of its block)
    * - S3
      - With all MSHRs busy and the park buffer full, one more miss holds the pipeline, and the fills that would free an MSHR cannot pass it.
      - serious
      - Each new lookup reserves a park entry at the input; fills, updates and replays always advance; waiters replay only with a die credit.
-     - bench ``test=park``; the pipeline model
+     - bench ``test=park`` and ``test=cache_order`` (counterexample 6); the pipeline model
    * - S4
      - An update of LPN 0 to B hits half 0 while a fill of the line (fetched for LPN 1) is outstanding; the fill writes the older A over B.
      - serious
      - Every update that matches an MSHR, hit or miss, is recorded there and merged into the fill.
-     - bench ``test=cache_order``; the pipeline model
+     - bench ``test=mapcache`` (update before the fill, three delays) and ``test=cache_order`` (counterexample 1 in both orders); the pipeline model
    * - S5
      - After a txclk reset in the middle of a program's data, the rest of its page is taken as the start of the next program's page.
      - serious
      - The reset aborts every program whose data had begun to arrive, and the partition drops the rest of that page up to ``pd_last``.
-     - bench ``test=reset_alone``
+     - bench ``test=reset_tx`` (the reset swept over eight core cycles after the first program-data beat, then the next program read back)
    * - S6
      - An rclk reset alone leaves the grant-order FIFO expecting the rest of the interrupted codeword, so every later codeword is misaligned.
      - serious
      - The interrupted read ends with one word of status 1, the grant-order FIFO and packer are cleared, and the sequencer's counts restart.
-     - bench ``test=reset_alone``
+     - bench ``test=reset_rx`` (a reset in mid-codeword and swept around a codeword's end, later codewords checked)

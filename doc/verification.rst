@@ -28,10 +28,10 @@ Stimulus
 The request, command and program-data ports are fed from three queues. The bench
 samples every core-clock port at the rising edge and changes its inputs at the
 falling edge, so no input races a gated clock of the block. A valid stays up with
-its data until the transfer, except when a core reset drops it. The decoder port
-takes words always, at random (a percentage), or not at all for a set time. APB
-accesses are serialized, and a background task pops ``CPL_POP`` whenever an operation
-is outstanding.
+its data until the transfer, except that a core reset withdraws it six edges after
+the fall (see Port checks). The decoder port takes words always, at random (a
+percentage), or not at all for a set time. APB accesses are serialized, and a
+background task pops ``CPL_POP`` whenever an operation is outstanding.
 
 Every load, program and erase has a tag of its own in a run. Program data is
 ``program_word(tag, word)`` from ``tb_flash_pkg``.
@@ -66,11 +66,20 @@ Port checks
 
 The bench checks the AXI port on its own, beside the memory model: field values,
 ARID and AWID reuse, the outstanding limits, no read of a beat while a write of it is
-unanswered, RREADY and BREADY out of reset, and no valid in reset. Each AXI write must
-carry one accepted map update (its LPN from the address, its PA from the lane, the
-strobe of the lane), and by the end of a run every update must have been written.
-``req_ready``, ``cmd_ready`` and ``pd_ready`` must be 0 from the second edge after a
-core reset is asserted until software sets ``ENABLE``.
+unanswered, no write of a map entry while an earlier write of that entry is
+unanswered, RREADY and BREADY out of reset, and no valid in reset. The entry rule
+follows from the interface's "the later one wins in DRAM", since a slave may answer
+writes of different IDs in any order. Each AXI write must carry one accepted map
+update (its LPN from the address, its PA from the lane, the strobe of the lane), and
+by the end of a run every update must have been written.
+
+``req_ready``, ``cmd_ready`` and ``pd_ready`` may still be 1 in the first five
+``core_clk`` rising edges after ``core_rst_n`` falls, and must be 0 from the sixth
+until software sets ``ENABLE``. The bench asserts the core reset 0.3 of a period after
+a rising edge, so that the block and the bench count the same edges, and keeps its
+valids up for six edges after it (``reset_valid_edges``). A transfer taken in those
+edges is discarded by the reset: it is not required to complete, and a codeword word
+or a completion of it is an error. The run prints how many were offered and taken.
 
 A monitor on each channel decodes the bus at the falling edge of ``txclk_fwd``, as
 the flash model does, into array reads (die and row), data-outs, programs, erases,
@@ -85,19 +94,22 @@ A channel's transmit reset lets every outstanding load of that channel end with 
 status-2 word and every outstanding program or erase of it complete with status 2. A
 receive reset lets the channel's outstanding loads end with one status-1 word. A core
 reset drops everything outstanding, since nothing accepted completes. A word on the
-decoder port after it is an error. A map update that had not been written to DRAM at
-the core reset leaves its LPN with two allowed PAs until a later load shows which one
-DRAM holds. The flash model is told (``cut_allowed``) that a sequence may be cut
+decoder port after it is an error, and so are words and completions of transfers
+taken in the edges after the fall (see Port checks). A map update that had not been
+written to DRAM at the core reset leaves its LPN with two allowed PAs until a later
+load shows which one DRAM holds. The flash model is told (``cut_allowed``) that a sequence may be cut
 during a reset and for 300 ns after it.
 
 Run control
 ~~~~~~~~~~~
 
-A run ends after its test and a final drain. It then checks the error counters of
-the models and ``STATUS.AXI_ERROR`` and prints a summary and ``BENCH PASS`` or
-``BENCH FAIL``. A watchdog ends a run with ``BENCH FAIL`` at 150 us of simulated time
-(``+watchdog_ns`` changes it), and a run stops early after 40 errors. The models stop
-the simulation at their first ``$error``.
+A run ends after its test and a final drain. It then waits up to 5 us for every die
+that the flash models hold suspended to be resumed (no read waits by then, so the
+block must have resumed them), checks the error counters of the models and
+``STATUS.AXI_ERROR``, and prints a summary and ``BENCH PASS`` or ``BENCH FAIL``. A
+watchdog ends a run with ``BENCH FAIL`` at about twice the run's simulated time on a
+working block (``+watchdog_ns`` changes it), and a run stops early after 40 errors.
+The models stop the simulation at their first ``$error``.
 
 Flash channel model
 -------------------
@@ -178,9 +190,13 @@ was. ``program_word(seed, word)`` in the same package is the pattern the bench d
 as program data. Both functions pass a key through the splitmix64 finalizer, which is
 a bijection, so different channels, dies, rows and words never share a word.
 
-The status byte has bit 6 ready (no array operation and no suspend or resume running)
-and bit 0 fail (the last program or erase failed). It is sampled at the first of the
-four status requests and sent in bits 7:0 of beat 0; beats 1 to 3 are 0.
+The status byte has bit 6 ready (no array operation and no suspend or resume running),
+bit 2 suspended (a program or erase is suspended) and bit 0 fail (the last program or
+erase failed). It is sampled at the first of the four status requests and sent in bits
+7:0 of beat 0; beats 1 to 3 are 0. The model is never reset, so a die that is
+suspended when the block is reset stays suspended, and a resume to it is taken once it
+is not busy. ``resumes`` counts the resumes taken and ``dies_suspended()`` gives the
+dies suspended at the moment; the bench reads both by hierarchical reference.
 
 These are counted as faults: a ``tx_ctrl`` code the interface does not list, a
 nonzero ``tx_dq`` in an idle, held or data-out request cycle, an unknown command byte,
@@ -251,6 +267,14 @@ address divided by 4, and counts in ``unwritten_reads``.
      - variable
      - 0
      - the next N read or write responses carry SLVERR
+   * - ``hold_reads``
+     - variable
+     - 0
+     - while 1, no read is answered
+   * - ``apply_at_response``
+     - variable
+     - 0
+     - while 1, a write reaches memory when its response is sent, and responses are picked at random, so writes of different IDs may land out of order
    * - ``message_limit``
      - variable
      - 50
@@ -397,8 +421,10 @@ The smoke benches of both models and the self-test run with
 Runs
 ----
 
-The bench has eleven runs. Most use 8-word pages and the shortest busy times, so that
+The bench has twelve runs. Most use 8-word pages and the shortest busy times, so that
 all of them together stay within the simulation budget of the sign-off bench check.
+Together they simulate about 138 us, which took 37.6 s one after the other on one
+thread of the build machine while it was shared.
 
 .. list-table::
    :header-rows: 1
@@ -407,17 +433,21 @@ all of them together stay within the simulation budget of the sign-off bench che
      - what it does and checks
      - design review
    * - ``workload``
-     - 512-word pages. Map updates put 64 LPNs in the cache, two a die. Two reads a
-       channel start all four channels streaming, then 888 hits go round robin over
-       the 32 dies, which fills every die queue. Prints ``lookups_per_kcycle`` (hits
-       accepted per 1000 core cycles from the first to the last hit),
-       ``rx_beats_per_kcycle`` (the least of the four channels' captured beats per
-       1000 ``rclk`` cycles in that window), ``load_start_ns`` and ``load_end_ns``.
-       Every word delivered is checked. After eight whole codewords a core reset ends
-       the rest, which checks that nothing accepted completes. The block is brought up
-       again and left idle for 2 us with every clock running (``idle_start_ns``,
+     - 512-word pages. Map updates put 64 LPNs in the cache, two a die. One read a
+       channel, the four offered together, starts all four channels streaming, so
+       that their data-outs begin within a few cycles of each other. Once every
+       channel has captured 64 beats, 896 hits go round robin over the 32 dies, which
+       fills every die queue. Prints ``lookups_per_kcycle`` (hits accepted per 1000
+       core cycles from the first to the last hit), ``rx_beats_per_kcycle`` (the least
+       of the four channels' captured beats per 1000 ``rclk`` cycles in that window),
+       ``load_start_ns`` and ``load_end_ns``, and each channel's beats and cycles. A
+       data-out that starts on any channel inside the window fails the run, so the
+       window lies inside one 2048-beat data-out on every channel. Every word
+       delivered is checked. After eight whole codewords a core reset ends the rest,
+       which checks that nothing accepted completes. The block is brought up again and
+       left idle for 2 us with every clock running (``idle_start_ns``,
        ``idle_end_ns``), then two loads must still work
-     - R5
+     - R4, R5
    * - ``mapcache``
      - Register reset values, PSLVERR on an unlisted address, ``CMD_ERROR`` and
        ``apb_irq`` on two illegal opcodes. The reference model's ``conflict.hex`` and
@@ -432,7 +462,15 @@ all of them together stay within the simulation budget of the sign-off bench che
        issued 0 to 5 cycles after the fill's read data, then loads of all five.
        ``RQ_DEPTH`` + 2 hits to one die, then 30 hits to other dies that must pass
        them, with the first die's codewords in accept order
-     - R1, R2, R5, R16
+     - R1, R2, R5, R16, S4
+   * - ``cache_order``
+     - 4-word pages. The counterexamples of the map-cache models as port-level tests
+       (see below): two updates of one LPN with a slave that lands writes out of
+       order; an update during a held fill, of the missing half and of the allocated
+       half; a fill after an allocating update of the other half; a stream of lookups
+       behind an allocating update, the released fill and an update of the missed
+       LPN; hits that fill a die queue and the park buffer, then a miss to the same die
+     - R1, R2, S3, S4
    * - ``latency``
      - Hits to idle dies of channel 0, first with nothing else in the pipeline, then
        with a miss (a fill) and two map updates around each. Each hit's time from its
@@ -449,25 +487,30 @@ all of them together stay within the simulation budget of the sign-off bench che
        completes with status 1. Every programmed page is read back. Loads of a page,
        a map update of its LPN and an erase of its block: the loads ahead of the erase
        read the old data, and the erased page then reads all ones
-     - R3, R4, R15
+     - R3, R4, R15, S2
    * - ``stall_idle``
      - 128-word pages. The decoder holds ``dec_ready`` low for 2 us in the middle of
        four codewords, then takes words 30% of the time; no word is lost, reordered or
        changed while waiting. Then, after 200 idle cycles each, a hit, a program with its
        data (data first on two channels), a miss and a map update for each partition
-     - R9
+     - R9, S1
    * - ``park``
      - The memory model holds every AW for 200 cycles while twelve updates, 32 misses
        to distinct lines, 32 hits to one die and 32 loads spread over all dies arrive.
        ``req_ready`` must stay low for at least 20 cycles at some point (the park buffer
        is full), and every load must finish
-     - R5
+     - R5, S3
    * - ``reset_core``
-     - A core reset while a die erases and traffic runs. An APB access during the reset
-       gets PSLVERR and 0. A request, a program and its data are offered from the last
-       cycle of the reset on and must not be taken before ``ENABLE``; then a read to the
-       die that was erasing, which the flash model checks is polled first. A second
-       core reset at a random point of traffic, then traffic that must finish
+     - A core reset while a die erases and traffic runs, with the valids kept up for
+       six edges after the fall. An APB access during the reset gets PSLVERR and 0. A
+       request, a program and its data are offered from the last cycle of the reset on
+       and must not be taken before ``ENABLE``; then a read to the die that was
+       erasing, which the flash model checks is polled first. A second core reset at a
+       random point of traffic, then traffic that must finish. At least one transfer
+       must have been offered in the five edges after a fall. Then a program on a die
+       of channel 3 is suspended by reads, and a core reset comes while the die is
+       suspended: the block must resume it (the flash model counts the resume) before
+       a new program of that die, which the model would reject on a suspended die
      - R7, R10, R11
    * - ``reset_tx``
      - A transmit reset of channel 1 during a program's data-in, which must abort at
@@ -475,15 +518,16 @@ all of them together stay within the simulation budget of the sign-off bench che
        swept over eight consecutive core cycles after the first program-data beat is
        accepted, on each channel in turn; each program must pass with its own data or
        abort, and the next program of the channel must read back exactly its own data.
-       Each channel's transmit reset alone in mid-traffic
-     - R7, R10
+       Each channel's transmit reset alone in mid-traffic. Then a die of channel 2
+       suspended through a transmit reset, checked as in ``reset_core``
+     - R7, R10, R11, S5
    * - ``reset_rx``
      - 32-word pages. A receive reset in the middle of a codeword, with that codeword
        alone in flight: it must end with one status-1 word carrying ``dec_last``, and
        the codewords after it keep their tags and data. The reset swept over eight
        consecutive core cycles around the end of a codeword. Each channel's receive
        reset alone in mid-traffic
-     - R7
+     - R7, S6
    * - ``reset_apb``
      - ``presetn`` three times during traffic and an APB access in flight. The first
        access after the release must complete with the right data, ``CORE_RESET`` must
@@ -496,6 +540,62 @@ all of them together stay within the simulation budget of the sign-off bench che
        together, or every reset together, which is followed by a fresh bring-up.
        ``+seed=N`` picks the rounds
      - R7, R8
+
+Map-cache counterexamples
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each counterexample of the map-cache models (see the document on those models) is a
+test in ``cache_order``. A model LPN pair is an even LPN and the next one, and the
+model's second line of the set is the LPN 1024 higher, which has the same bank and set
+and another tag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - counterexample
+     - bench test
+     - expected at the ports
+   * - 1, ``update_hit_during_fill``
+     - An update allocates half 1 and its write is answered. A load of half 0 misses
+       and its AXI read is held (``hold_reads``). An update of half 0, or in the case
+       (b) order of half 1, is accepted while the AW of its write waits, then the read
+       is answered with the data from before the update. One round of each order
+     - A load 80 cycles after the update gets the update's PA, and so does the DRAM entry
+   * - 2, ``fill_joins_allocated_way``
+     - An update allocates one half, a load of the other half fills the line, then an
+       update of each half is followed by a load of it. Two rounds
+     - Each load gets its update's PA, and the line costs exactly one AXI read
+   * - 3, ``read_behind_deferred_write``
+     - A miss on LPN 0 with its read held, then an allocating update of the other line
+       of the set and an update of LPN 0 back to back; the read is released 0, 1 or 2
+       cycles after the first update is taken, and 14 lookups of LPN 0 follow the second
+       update on consecutive cycles. Three rounds, on channels 0, 2 and 3, whose reads
+       run on during the next test
+     - Every lookup accepted more than 8 cycles after the update gets its PA
+   * - 4, ``waiter_passes_parked_hit``
+     - ``RQ_DEPTH`` + 10 hits to one die, which fill its queue and park, then a miss to
+       that die; the die frees one entry per read
+     - The miss's codeword comes after every hit accepted before it, and the hits
+       leave in accept order
+   * - 5, ``lookup_passes_replay``
+     - The same hits; two credits cannot return within a few cycles, see below
+     - The hits of the die leave in accept order
+   * - 6, ``park_full_hold``
+     - The same hits, more than the queue and the park buffer hold
+     - ``req_ready`` stays low for at least 50 cycles, and every load finishes
+   * - 7, ``write_reorder``
+     - Two updates of one LPN back to back, four LPNs, with ``apply_at_response`` so
+       that the slave lands writes in the order of its random responses
+     - No AW of an entry while a write of it is unanswered, the DRAM entry ends with
+       the later PA, and a load gets it
+
+Counterexample 5 needs two credits of one die to return within two cycles of each
+other. A die frees one queue entry per array read, and its reads are at least the
+read busy time and one data-out apart, so the ports cannot produce that trace; the
+run checks only that the die's hits stay in order. The stale lookup of
+counterexample 3 is accepted a few cycles after the update's accept edge, where the
+interface lets a load take either PA, so the bench catches a stale lookup only when it
+was accepted more than 8 cycles after the update.
 
 Hit latency at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -518,9 +618,13 @@ What the bench does not check
 - The PA that a load missing or parking before an update of its LPN gets: either is
   accepted. The bench does not model the cache, so only loads that it knows to hit get
   the strict rule.
-- Whether the DRAM map table ends with the later of two updates of one LPN, beyond the
-  ``A`` records of the reference model's cases: the bench checks that every update is
-  written, not the order in which two writes of one entry land.
+- Whether the DRAM map table ends with the later of two updates of one LPN in runs
+  other than ``cache_order``. Everywhere the bench checks that every update is written
+  and that no two writes of one entry are outstanding together.
+- The exact traces of counterexamples 3 and 5 (see Map-cache counterexamples).
+- The AXI valids in the first two edges after ``core_rst_n`` falls. The interface
+  says that they are 0 during reset, and the bench ignores those two edges, since the
+  valid registers reset behind the synchronizer like the readies.
 - The data of a page whose program or erase failed, was aborted or was still running
   when the page was read.
 - The arbiter's age order across dies, ``PROG_EVERY`` as a count of grants, and the
