@@ -28,6 +28,9 @@ source [file join [file dirname [info script]] timing_summary.tcl]
 timing_summary $summary $check $kind
 clock_summary $summary
 flash_summary $summary $check
+if {$corner eq "slow"} {
+  area_summary $summary
+}
 close $summary
 
 report_checks -path_delay $check -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $::env(REPORT_DIR)/${kind}_paths_$corner.rpt

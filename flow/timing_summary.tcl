@@ -77,3 +77,29 @@ proc flash_summary {summary check} {
     puts $summary [format "tx    worst %s slack to the forwarded clock %6.1f ps" [expr {$check eq "max" ? "setup" : "hold"}] $worst]
   }
 }
+
+# Standard-cell area without fill, taps and end caps, and over the core
+proc area_summary {summary} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set cells 0
+  set area 0.0
+  set macros 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set type [$master getType]
+    if {[string match CORE_SPACER* $type] || [string match CORE_WELLTAP* $type] || [string match ENDCAP* $type] || [$master isFiller]} {
+      continue
+    }
+    set size [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $size}]
+    } else {
+      incr cells
+      set area [expr {$area + $size}]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  puts $summary [format "area  %d cells %.0f um2, macros %.0f um2, core %.0f um2" $cells $area $macros $core_area]
+}
