@@ -1,7 +1,12 @@
 # SRAM clock pins onto the register tree
-# Each SRAM takes the leaf net of its own clock's tree whose driver lies
-# nearest its clock pin. Leaves behind an odd number of inverters, and
-# branches behind clock gates, are passed over.
+# Each SRAM gets a driver of its own beside its clock pin, fed from the same
+# net as the leaf driver of its clock's tree that lies nearest, so that the
+# SRAM is clocked with the registers of that leaf. Hung on the leaf net itself,
+# the SRAM's 25 fF clock pin and the wire to it slowed the whole leaf, and a
+# copy of the leaf's own small driver reached the pin 50 ps late with 160 ps
+# of slew, so the driver is a strong cell of the same kind and threshold.
+# Leaves behind an odd number of inverters, and branches behind clock gates,
+# are passed over.
 
 proc pin_center {iterm} {
   set box [$iterm getBBox]
@@ -50,7 +55,7 @@ proc tree_leaves {root_name} {
     if {$registers && !$inverted} {
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
-          lappend leaves [list $name {*}[pin_center $iterm]]
+          lappend leaves [list [[$iterm getInst] getName] {*}[pin_center $iterm]]
         }
       }
     }
@@ -80,8 +85,24 @@ foreach {inst_name net_name} $::sram_clocks {
       set best_distance $distance
     }
   }
-  $pin connect [$block findNet $best]
-  utl::info FLW 953 "$inst_name clock on $best, driver [format %.1f [expr {$best_distance / 1000.0}]] um away"
+  set driver [$block findInst $best]
+  set source [[$driver findITerm A] getNet]
+  set leaf_master [[$driver getMaster] getName]
+  regexp {_ASAP7_75t_(\w+)$} $leaf_master -> threshold
+  set kind [expr {[string match *INV* $leaf_master] ? "CKINVDCx8" : "BUFx6f"}]
+  set master [[ord::get_db] findMaster ${kind}_ASAP7_75t_$threshold]
+  set buffer_name ${inst_name}_clock_buffer
+  set buffer [odb::dbInst_create $block $master $buffer_name]
+  set net [odb::dbNet_create $block ${buffer_name}_clk]
+  $net setSigType CLOCK
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  set_dont_touch [get_cells $buffer_name]
+  set_dont_touch [get_nets ${buffer_name}_clk]
+  utl::info FLW 953 "$inst_name clock from [$master getName] beside it, fed as $best, whose output is [format %.1f [expr {$best_distance / 1000.0}]] um away"
 }
 
 estimate_parasitics -placement
