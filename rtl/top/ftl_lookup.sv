@@ -455,11 +455,28 @@ module ftl_lookup
   // edges 1 and 2, with the write done during edge 1 kept for the bypass
 
   cache_write_t             stage1_seen;
+  cache_write_t             held_source;
+  logic                     ahead_line_equal;
+  logic                     ahead_tag_equal;
+  logic                     held_line_equal;
+  logic                     held_tag_equal_early;
 
   always_comb begin
     stage1_seen = performed[stage1.lpn[1]];
     stage1_seen.valid = stage1.valid & write_now[stage1.lpn[1]]
                       & (performed[stage1.lpn[1]].set == stage1.lpn[9:2]);
+  end
+
+  // The bypass compares of edge 3 are taken one edge early. The operation at
+  // edge 2 writes the next edge-4 register, and the write register of the
+  // bank takes that register or keeps its own, as in its update below.
+  always_comb begin
+    if (stage3_write_here[stage1.lpn[1]]
+        && !(write_now[stage1.lpn[1]] && !held_write[stage1.lpn[1]].valid)) begin
+      held_source = stage3_write;
+    end else begin
+      held_source = held_write[stage1.lpn[1]];
+    end
   end
 
   always_ff @(posedge pipe_clk) begin
@@ -468,11 +485,19 @@ module ftl_lookup
       stage2 <= '0;
       override <= '0;
       override_tag_equal <= 1'b0;
+      ahead_line_equal <= 1'b0;
+      ahead_tag_equal <= 1'b0;
+      held_line_equal <= 1'b0;
+      held_tag_equal_early <= 1'b0;
     end else begin
       stage1 <= stage0_advance ? stage0 : '0;
       stage2 <= stage1;
       override <= stage1_seen;
       override_tag_equal <= stage1_seen.word[CACHE_TAG_W-1:0] == stage1.lpn[33:10];
+      ahead_line_equal <= stage2.lpn[9:1] == stage1.lpn[9:1];
+      ahead_tag_equal <= stage2.lpn[33:10] == stage1.lpn[33:10];
+      held_line_equal <= held_source.set == stage1.lpn[9:2];
+      held_tag_equal_early <= held_source.word[CACHE_TAG_W-1:0] == stage1.lpn[33:10];
     end
   end
 
@@ -498,10 +523,10 @@ module ftl_lookup
   assign tag2 = stage2.lpn[33:10];
   assign half2 = stage2.lpn[0];
   assign held2 = held_write[bank2];
-  assign stage3_same = stage3_write.valid & (stage3_write.bank == bank2) & (stage3_write.set == stage2.lpn[9:2]);
-  assign held_same = held2.valid & (held2.set == stage2.lpn[9:2]);
-  assign stage3_tag_equal = stage3_write.word[CACHE_TAG_W-1:0] == tag2;
-  assign held_tag_equal = held2.word[CACHE_TAG_W-1:0] == tag2;
+  assign stage3_same = stage3_write.valid & ahead_line_equal;
+  assign held_same = held2.valid & held_line_equal;
+  assign stage3_tag_equal = ahead_tag_equal;
+  assign held_tag_equal = held_tag_equal_early;
 
   // newest first: edge 4, write register, write seen during edge 1, SRAM
   always_comb begin
@@ -990,6 +1015,14 @@ module ftl_lookup
 
   // checks
   always_ff @(posedge clk) begin
+    if (pipe_rst_n && stage2.valid) begin
+      // the early bypass compares match the registers they stand for
+      assert (stage3_same == (stage3_write.valid && stage3_write.bank == bank2
+                              && stage3_write.set == stage2.lpn[9:2]));
+      assert (stage3_tag_equal == (stage3_write.word[CACHE_TAG_W-1:0] == tag2));
+      assert (held_same == (held2.valid && held2.set == stage2.lpn[9:2]));
+      assert (held_tag_equal == (held2.word[CACHE_TAG_W-1:0] == tag2));
+    end
     if (pipe_rst_n) begin
       // a lookup that holds a reservation finds a park entry
       assert (!(park_now && !stage2.from_park && park_full));
@@ -1000,6 +1033,8 @@ module ftl_lookup
 
   logic unused;
   assign unused = (|req_addr[11:0]) | override.is_update | override.bank | (|override.word[33:25])
-                | held2.valid | held2.is_update | held2.bank | (|override.set);
+                | held2.valid | held2.is_update | held2.bank | (|override.set)
+                | held_source.valid | (|held_source.way) | held_source.is_update | held_source.bank
+                | (|held_source.word[33:24]) | (|held_source.data);
 
 endmodule
