@@ -342,6 +342,12 @@ left out as in the partition's table.
      - 47
      - 56,177, 14,104
      - 62.2%
+   * - edge-3 bypass compares one edge early, newer partition view
+     - -29 ps
+     - -177 ps
+     - 19
+     - 55,418, 14,108
+     - 62.0%
 
 In the first run the placer spread the top's cells over the whole north strip
 and down the 8 um channels between the partitions, and repair strung up to 33
@@ -361,17 +367,18 @@ boundaries load the partition words on every edge, so the send decisions reach
 only their valid registers. The codeword merge registers its round-robin pick.
 Park entries and waiter tags are written one edge after the edge-3 decision from
 registers beside it, each way compares against its own copy of the lookup tag,
-and the write-through unit's free flag is a flop. The hit latency is unchanged,
+the bypass compares of edge 3 are taken at edge 2, and the write-through unit's
+free flag is a flop. The hit latency is unchanged,
 since the edge-4 read registers still take the decision directly.
 
 The first four rows share one partition view. The second row kept the channels
 clear by removing their rows, which the check of utilization reads as the core,
 so the channels are now blocked instead. Placement results moved
 by up to 250 ps between netlists that differed in one unit, so single figures
-are no finer than that. The remaining top-logic misses are the edge-3 decision
-into the park buffer's credit-wait dies (-44 ps), which is the whole
-decision in one cycle, and the miss unit's replay pick (-30 ps). Global routing
-was not run for these figures.
+are no finer than that. The remaining top-logic misses are the miss unit's
+replay pick (-29 ps) and the write-through unit's issue (-28 ps). The
+top-level testbench passed all eleven runs on the last RTL. Global routing was
+not run for these figures.
 
 Clock tree and routing
 ----------------------
