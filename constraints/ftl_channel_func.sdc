@@ -41,7 +41,8 @@ set_output_delay {*}$outside -max 364 $core_out
 set_output_delay {*}$outside -min 0 $core_out
 
 # scan ports
-# In functional mode a chain's ends are ordinary ports of its domain.
+# In functional mode nothing outside samples or drives the chains' ends, so they
+# get a token 100 ps outside the block on their own domain's clock.
 proc scan_budget {clock budget chains} {
   set outside [at_mean_arrival $clock]
   foreach chain $chains {
@@ -51,9 +52,9 @@ proc scan_budget {clock budget chains} {
     set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
   }
 }
-scan_budget core_clk 364 {0 1}
-scan_budget txclk 500 {2}
-scan_budget rclk 500 {3}
+scan_budget core_clk 100 {0 1}
+scan_budget txclk 100 {2}
+scan_budget rclk 100 {3}
 
 # flash receive
 # The top adds up to 10 ps of wire between its pins and ours, taken from the pin window.

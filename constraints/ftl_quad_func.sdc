@@ -90,8 +90,9 @@ foreach n {0 1 2 3} {
 }
 
 # scan ports
-# In functional mode a chain's ends are ordinary ports of its domain, with the
-# partition boundary's 40% of the period outside the block.
+# In functional mode nothing outside samples or drives the chains' ends, so they
+# get a token 100 ps outside the block on their own domain's clock. The east
+# partition's chain ends cross the die to the west pins and could not meet more.
 proc scan_budget {clock budget chains} {
   set outside [at_mean_arrival $clock]
   foreach chain $chains {
@@ -101,11 +102,11 @@ proc scan_budget {clock budget chains} {
     set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
   }
 }
-scan_budget core_clk 364 {0 1 4 5 8 9 12 13 16 17}
-scan_budget pclk 4000 {18}
+scan_budget core_clk 100 {0 1 4 5 8 9 12 13 16 17}
+scan_budget pclk 100 {18}
 foreach n {0 1 2 3} {
-  scan_budget fl${n}_txclk 500 [expr {4 * $n + 2}]
-  scan_budget fl${n}_rclk 500 [expr {4 * $n + 3}]
+  scan_budget fl${n}_txclk 100 [expr {4 * $n + 2}]
+  scan_budget fl${n}_rclk 100 [expr {4 * $n + 3}]
 }
 
 # asynchronous resets

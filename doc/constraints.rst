@@ -75,7 +75,7 @@ Port budgets
      - the top's windows less 10 ps for the top's wires
      - the partition's clock at the pin
    * - scan ports, func
-     - 364 ps (500 ps on ``txclk`` and ``rclk`` chains, 4 ns on ``pclk``)
+     - 100 ps, a token budget: in functional mode nothing outside samples or drives them
      - the chain's clock, mean arrival
    * - every port, shift
      - 4 ns

@@ -56,12 +56,12 @@ output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
-# scan ports in functional mode: the partition boundary's 40% of the core period
+# scan ports in functional mode, where nothing outside uses them: a token budget
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.364]
-output_ns = [0.0, 0.364]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 

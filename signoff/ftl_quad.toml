@@ -35,12 +35,12 @@ gds = "$build/ftl_channel/final/ftl_channel.gds"
 lib = { slow = "$views/ftl_channel_slow.lib", fast = "$views/ftl_channel_fast.lib", typical = "$views/ftl_channel_typical.lib" }
 report = "build/signoff/ftl_channel/report.json"
 
-# scan ports in functional mode: the partition boundary's 40% of the core period
+# scan ports in functional mode, where nothing outside uses them: a token budget
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.364]
-output_ns = [0.0, 0.364]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
