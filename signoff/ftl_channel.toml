@@ -65,6 +65,13 @@ output_ns = [0.0, 0.1]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
+# The 17 receive capture flops and the 20 transmit launch flops sit on short leaves
+# of their own beside the pins, so that the pin windows of the flash interface hold;
+# the rest of each domain is clocked later.
+[[timing.offset]]
+name = ["u_flash_if.u_rx_capture.capture_*", "u_flash_if.u_tx_launch.tx_*"]
+reason = "source-synchronous capture and launch flops clocked apart for pin timing"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
