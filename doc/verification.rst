@@ -610,6 +610,20 @@ meets fills and updates to at most one core cycle (the write bubble) above the w
 quiet time. A hit delayed by a fill or an update by more than one cycle fails; a
 pipeline that takes 8 cycles for every hit alike does not.
 
+Checks seen to fail
+-------------------
+
+Two of the checks added with ``cache_order`` and the reset-edge rule were tried on
+bench variants built outside the repository. With the burst started at beat 1900 of
+the streaming data-outs, ``workload`` failed on a data-out inside the window on every
+channel (557 beats in 652 ``rclk`` cycles). With a flash model whose resume leaves the
+die suspended, ``flash`` failed on a die left suspended at the end of the run. Without
+the discard rule, the two loads that the block took in the reset edges of
+``reset_core`` were never delivered, so the run failed on work left. The checks on
+words and completions of discarded transfers, on a second write of one map entry and
+on a die that leaves its suspended state without a resume have not been seen to fail,
+since the block under test has not broken them.
+
 What the bench does not check
 -----------------------------
 
