@@ -613,9 +613,9 @@ pipeline that takes 8 cycles for every hit alike does not.
 Checks seen to fail
 -------------------
 
-Two of the checks added with ``cache_order`` and the reset-edge rule were tried on
-bench variants built outside the repository. With the burst started at beat 1900 of
-the streaming data-outs, ``workload`` failed on a data-out inside the window on every
+Two of the new checks, and the need for the discard rule, were tried on bench
+variants built outside the repository. With the burst started at beat 1900 of the
+streaming data-outs, ``workload`` failed on a data-out inside the window on every
 channel (557 beats in 652 ``rclk`` cycles). With a flash model whose resume leaves the
 die suspended, ``flash`` failed on a die left suspended at the end of the run. Without
 the discard rule, the two loads that the block took in the reset edges of
