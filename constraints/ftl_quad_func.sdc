@@ -110,8 +110,9 @@ foreach n {0 1 2 3} {
 }
 
 # asynchronous resets
-# Each reset is released through synchronizers; the bound keeps its wire short.
-set_max_delay 800 -from [get_ports {core_rst_n presetn fl*_txrst_n fl*_rxrst_n}]
+# Each reset is released through synchronizers; the bound, under one core period,
+# keeps its wire and the reset gating in front of the synchronizers short.
+set_max_delay 900 -from [get_ports {core_rst_n presetn fl*_txrst_n fl*_rxrst_n}]
 # Assertion is asynchronous, so no hold relation exists.
 set_false_path -hold -from [get_ports {core_rst_n presetn fl*_txrst_n fl*_rxrst_n}]
 # Assertion is asynchronous and held for the minimum reset length, so its passage
