@@ -229,7 +229,8 @@ $(addprefix route-,$(FLOW_LEVELS)): route-%: cts-%
 
 $(addprefix route-run-,$(FLOW_LEVELS)): route-run-%:
 	@mkdir -p $(BUILD_DIR)/$*/route
-	rm -f $(call orfs_results,$*)/5_* $(call orfs_results,$*)/6_* $(BUILD_DIR)/$*/routed.odb
+	rm -f $(call orfs_results,$*)/5_* $(call orfs_results,$*)/6_* $(BUILD_DIR)/$*/routed.odb \
+	  $(BUILD_DIR)/$*/route/*.txt $(BUILD_DIR)/$*/route/*.rpt
 	ROUTE_REPORT_DIR=$(BUILD_DIR)/$*/route /usr/bin/time -f "global route $*: %e s, %M kB peak" -o $(BUILD_DIR)/$*/route/time_global.txt \
 	  $(call orfs_make,$*) do-5_1_grt > $(BUILD_DIR)/$*/route/global.log 2>&1 \
 	  || { grep -E "ERROR|Error|overflow" $(BUILD_DIR)/$*/route/global.log | tail -20; exit 1; }
