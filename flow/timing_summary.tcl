@@ -19,8 +19,10 @@ proc timing_summary {summary check kind} {
 }
 
 # Insertion and skew of each clock's register and macro clock pins, from
-# late arrivals; registers on the flash leaves are counted apart.
+# late arrivals; registers on the flash leaves and macro pins are counted
+# apart, since both are meant to differ from the tree.
 proc clock_summary {summary} {
+  set block [ord::get_db_block]
   foreach clock [all_clocks] {
     set name [get_name $clock]
     set groups {}
@@ -30,14 +32,21 @@ proc clock_summary {summary} {
         continue
       }
       set net [get_name [get_nets -of_objects $pin]]
-      set group [expr {[string match *_leaf_clk $net] ? "leaf" : "tree"}]
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+        set group macro
+      } elseif {[string match *_leaf_clk $net]} {
+        set group leaf
+      } else {
+        set group tree
+      }
       dict lappend groups $group $arrival
     }
     dict for {group arrivals} $groups {
       set arrivals [lsort -real $arrivals]
       set least [lindex $arrivals 0]
       set most [lindex $arrivals end]
-      puts $summary [format "clock %-12s %-4s %6d pins  insertion %6.1f to %6.1f ps  skew %5.1f ps" \
+      puts $summary [format "clock %-12s %-5s %6d pins  insertion %6.1f to %6.1f ps  skew %5.1f ps" \
         $name $group [llength $arrivals] $least $most [expr {$most - $least}]]
     }
   }
