@@ -530,3 +530,47 @@ on ``capture_dq[3]``. Their ``scan_out`` ports are timed from the mean
 arrival of a domain whose flash leaves are 115 to 190 ps early, and at the
 top the path from ``u_chan3/scan_out[3]`` to ``scan_out[15]`` misses setup
 by 70 ps. The chains should begin and end on flops of the tree.
+
+Top results
+~~~~~~~~~~~
+
+The top was built on the routed partition's views. Its clock tree meets the
+plan: at the slow corner by placement estimate the top's registers see 520
+to 554 ps of ``core_clk`` insertion (34 ps of skew), the partitions'
+``core_clk`` pins 172 to 176 ps, ahead of the 336 to 383 ps inside each
+partition by its view, and the SRAMs 530 to 550 ps. The top does not route
+yet. The runs below stopped at global route, each for the reason given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - clock tree, setup / hold
+     - global route
+     - cause
+   * - as placed
+     - -139 ps / +0.4 ps
+     - stopped at pin access (``DRT-0073``)
+     - the SRAMs stand at y = 209.250 um, off the M4 track grid (pitch
+       0.048 um), so none of their 1,688 pins has an access point
+   * - SRAMs at y = 209.232 um (a trial placement file)
+     - -131 ps / 0.0 ps
+     - 5,712 tracks over the adjusted capacity after the first route, 27,626
+       after the flow's repairs; setup -365 ps (TNS -223 ns), hold -165 ps
+     - crowding below the SRAM row, up to 142% of what detailed routing can
+       fill near (223, 204) um, and thousands of repair buffers on the long
+       top-level wires
+   * - as above, SRAM clock drivers of their own, clock nets on M5 to M7
+     - -135 ps / -6.5 ps
+     - 4,961 tracks over after the first route; the repairs (12,356 buffers,
+       6,587 of them for hold) then overflowed and the router stopped
+       (``GRT-0232``)
+     - as above, up to 186% near (169, 176) um
+
+The first detailed route of the second run, started before the overflow was
+judged, left over 62,000 violations after two passes and was stopped. The
+top needs its SRAMs on the M4 track grid and a placement with room below the
+SRAM row before its routing can be judged. Its timing at global route also
+shows far more than placement estimates did (setup -979 ps before repair), so
+the placement figures of the top are optimistic by several hundred
+picoseconds on its long wires.
