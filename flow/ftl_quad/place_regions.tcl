@@ -52,4 +52,16 @@ foreach inst [$block getInsts] {
     }
   }
 }
-utl::info FLW 910 "blocked [llength $channels] channels and removed $removed taps and end caps in them"
+# Rows left in the channels hold no taps, and sign-off counts every row that lies
+# over 30 um from a tap, so those row pieces go too.
+set rows_removed 0
+foreach row [$block getRows] {
+  foreach channel $channels {
+    if {[inside [$row getBBox] $channel]} {
+      odb::dbRow_destroy $row
+      incr rows_removed
+      break
+    }
+  }
+}
+utl::info FLW 910 "blocked [llength $channels] channels and removed $removed taps and end caps and $rows_removed rows in them"
