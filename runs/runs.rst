@@ -1,0 +1,82 @@
+Runs
+====
+
+One row per run that reached a stage worth recording, newest last. Slack is the
+worst setup slack of ``core_clk`` at the slow corner unless noted; placement runs
+use ideal clocks and placement parasitics, routed runs the extracted ones. "judged"
+leaves out what a stage cannot judge (the forwarded-clock outputs with ideal
+clocks). Records of the runs that decided something are beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage
+     - WNS
+     - TNS
+     - hold (FF)
+     - overflow
+     - DRC
+     - area, utilization
+     - record
+   * - first synthesis
+     - both
+     - synthesis
+     - not judged
+     -
+     -
+     -
+     -
+     - 42,812 and 56,589 cells
+     - 01
+   * - first placement
+     - ``ftl_channel``
+     - placement
+     - -508 ps
+     - -160 ns
+     - not run
+     - not run
+     - not run
+     - 9,774 um2, 68.0%
+     - 02
+   * - first placement
+     - ``ftl_quad``
+     - placement
+     - -1590 ps
+     - -5,414 ns
+     - not run
+     - not run
+     - not run
+     - 10,966 um2 + 8,618 um2 SRAM, 63.6%
+     - 02
+   * - partition closure, run 11
+     - ``ftl_channel``
+     - placement
+     - +85 ps
+     - -0.36 ns (all groups)
+     - not run
+     - not run
+     - not run
+     - 68.3%
+     - 05
+   * - top closure, run 9
+     - ``ftl_quad``
+     - placement
+     - -29 ps (top logic), -177 ps (all)
+     - -3.7 ns (run 7b)
+     - not run
+     - not run
+     - not run
+     - 62.0%
+     - 05
+   * - routed partition, trial
+     - ``ftl_channel``
+     - detailed route, GDS
+     - +61.5 ps (func); shift failed
+     - func 0
+     - +8.4 ps (func)
+     - 0
+     - 0 router violations
+     - 10,174 um2, 70.5%
+     - 04
