@@ -6,7 +6,7 @@ SIGNOFF_CORES ?= 8
 RTL_COMMON := rtl/common/ftl_pkg.sv $(filter-out rtl/common/ftl_pkg.sv,$(wildcard rtl/common/*.sv))
 
 .PHONY: all lint cases cases-check model bench bench-% synth place early early-% \
-  ci ci-summary signoff signoff-% clean
+  ci ci-summary signoff signoff-% picture clean
 
 all: place
 
@@ -67,6 +67,14 @@ ci-summary:
 signoff: signoff-ftl_channel signoff-ftl_quad
 signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES)
+
+# layout picture of the placed top, for the README
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(KIT_LEF)/fakeram7_256x34.lef $(KIT_LEF)/fakeram_256x64.lef $(BUILD_DIR)/ftl_channel/abstract/ftl_channel.lef
+picture: place-ftl_quad
+	QT_QPA_PLATFORM=offscreen LEFS="$(PICTURE_LEFS)" DEF=$(BUILD_DIR)/ftl_quad/placed.def \
+	  IMAGE=$(CURDIR)/doc/images/ftl_quad_placed.png WIDTH=900 openroad -exit -no_init flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
 
 clean:
 	rm -rf $(BUILD_DIR)/*
