@@ -74,9 +74,10 @@ set_multicycle_path 0 -setup -to $transmit_out
 set_multicycle_path -1 -hold -to $transmit_out
 
 # asynchronous resets
-# Each reset is released through synchronizers; the bound, under one core period,
-# keeps its wire and the reset gating in front of the synchronizers short.
-set_max_delay 900 -from [get_ports {core_rst_n txrst_n rxrst_n}]
+# Each reset is released through synchronizers. The top bounds a reset at 900 ps
+# from its port, and its wire to the east partition takes about 200 ps of that, so
+# the partition keeps 500 ps for its own reset gating in front of the synchronizers.
+set_max_delay 500 -from [get_ports {core_rst_n txrst_n rxrst_n}]
 # Assertion is asynchronous, so no hold relation exists.
 set_false_path -hold -from [get_ports {core_rst_n txrst_n rxrst_n}]
 # Assertion is asynchronous and held for the minimum reset length, so its passage

@@ -119,7 +119,7 @@ argument behind each.
      - every pair of clocks is asynchronous. Each crossing goes through a two-flop synchronizer (resets, toggles of the APB bridge, Gray pointers of the FIFOs), or is data held stable in flops while its qualifying pointer or toggle crosses. The bound of 800 ps keeps each such wire short, and hold has no meaning between unrelated clocks
    * - ``set_max_delay 900`` and ``set_false_path -hold`` from the reset ports
      - func
-     - each reset is asserted asynchronously and released through synchronizers in every domain it reaches; the bound, under one core period, keeps the raw reset's wire and the reset gating in front of the synchronizers short. At the top it covers the wire to the east partition (about 210 ps) and the partition's own reset gating (about 620 ps in its timing view)
+     - each reset is asserted asynchronously and released through synchronizers in every domain it reaches; the bound, under one core period, keeps the raw reset's wire and the reset gating in front of the synchronizers short. At the top it covers the wire to the east partition (about 200 ps) and the partition's own reset gating, which the partition bounds at 500 ps (its timing view had asked up to 800 ps before that bound)
    * - ``set_disable_timing -from RESETN -to QN`` on the flops with an asynchronous reset (the synchronizers)
      - func
      - a reset's assertion reaches the logic behind a synchronizer through its asynchronous clear, and the reset is held for its minimum length (tens of cycles of every clock it reaches), so that passage is no single-cycle path. Without this the bound from the reset port ran through every synchronous reset of the level. Release is still timed: it starts at the synchronizer's clock edge
