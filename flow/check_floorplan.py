@@ -167,8 +167,9 @@ def check_level(level, build, lefs):
     sizes = lef_sizes(lefs)
 
     # utilization
-    core = [min(row[0] for row in layout.rows), min(row[1] for row in layout.rows),
-            max(row[2] for row in layout.rows), max(row[3] for row in layout.rows)] if layout.rows else plan["core"]
+    # The core is the floorplan's, since rows are cut under macros and in the
+    # blocked channels.
+    core = plan["core"]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     cell_area = 0.0
     macro_area = 0.0
