@@ -525,6 +525,16 @@ of cells at 71% utilization, 1,345 clock buffers and 303 clock gates (as in
 the netlist), with no router violations and no antenna violations. The worst
 slew at a register clock pin is 48.5 ps at the typical corner.
 
+We ran the sign-off checks placement, routing, clocks, electrical and slack on
+this layout. Placement, routing and clocks passed; clocks lists the 37 flash
+flops as timed at the pins rather than against the mean arrival. Sign-off read
++57.4 ps of setup slack, and functional hold passed at every corner. Three
+items failed. In shift mode the 20 transmit outputs miss hold by up to 43 ps,
+since shift mode times them from the mean ``txclk`` arrival while their flops
+sit on the early launch leaf. The scan-enable pins of three capture flops see
+329 ps of slew against a limit of 320 ps. Ten receive ports reach their
+capture flops with no buffer between, as the placement left them.
+
 Both flash leaves end a scan chain: chain 2 ends on ``tx_ctrl[0]`` and chain 3
 on ``capture_dq[3]``. Their ``scan_out`` ports are timed from the mean
 arrival of a domain whose flash leaves are 115 to 190 ps early, and at the
