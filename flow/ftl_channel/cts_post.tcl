@@ -1,10 +1,13 @@
 # Flash clock leaves after the tree
 # The receive capture flops, and the transmit launch flops with the
 # forwarded-clock gate, are taken off the tree and hung on a buffer of their
-# own beside their pins, fed straight from the clock port. The tree balances
-# them against the gated branches, whose insertion is several times what the
-# receive window allows at the capture flops. The launch flops and the gate
-# then share one leaf net, as the transmit budget asks.
+# own beside their pins. The tree balances the capture flops against the
+# gated branches, whose insertion is several times what the receive window
+# allows, so their buffer is fed straight from the clock port. The launch
+# flops keep the tree's insertion, which the shift-mode port budgets count
+# from: their buffer is fed from the net that fed the tree's own leaf for
+# most of them. The launch flops and the gate then share one leaf net, as
+# the transmit budget asks.
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -62,10 +65,9 @@ proc remove_idle_drivers {names} {
   return $removed
 }
 
-proc flash_leaf {name port insts} {
+proc flash_leaf {name source insts} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set source [[$block findBTerm $port] getNet]
   set master [[ord::get_db] findMaster $::flash_leaf_master]
   set sum_x 0
   set min_y ""
@@ -96,7 +98,7 @@ proc flash_leaf {name port insts} {
   set removed [remove_idle_drivers [lsort -unique $old_nets]]
   set_dont_touch [get_cells $name]
   set_dont_touch [get_nets ${name}_clk]
-  utl::info FLW 941 "$name: [llength $insts] sinks on $port, $removed tree cells left idle removed"
+  utl::info FLW 941 "$name: [llength $insts] sinks on [$source getName], $removed tree cells left idle removed"
 }
 
 # receive capture flops
@@ -108,7 +110,7 @@ set capture [lsort -unique $capture]
 if {[llength $capture] != 17} {
   utl::error FLW 942 "found [llength $capture] receive capture flops, not 17"
 }
-flash_leaf rx_capture_leaf rclk $capture
+flash_leaf rx_capture_leaf [[$block findBTerm rclk] getNet] $capture
 
 # transmit launch flops and the forwarded-clock gate
 set launch {}
@@ -132,7 +134,33 @@ if {$gate eq "NULL"} {
   utl::error FLW 944 "no clock gate behind txclk_fwd"
 }
 lappend launch $gate
-flash_leaf tx_launch_leaf txclk $launch
+# net that fed the tree's leaf driver of most launch flops
+set drivers {}
+foreach inst $launch {
+  set net [[clock_iterm $inst] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict incr drivers [[$iterm getInst] getName]
+    }
+  }
+}
+set leaf_driver ""
+dict for {driver count} $drivers {
+  if {$leaf_driver eq "" || $count > [dict get $drivers $leaf_driver]} {
+    set leaf_driver $driver
+  }
+}
+if {$leaf_driver eq ""} {
+  set launch_source [[$block findBTerm txclk] getNet]
+} else {
+  set leaf_driver [$block findInst $leaf_driver]
+  set leaf_kind [[$leaf_driver getMaster] getName]
+  if {![string match BUF* $leaf_kind]} {
+    utl::error FLW 945 "launch flops' tree leaf is driven by $leaf_kind, not a buffer"
+  }
+  set launch_source [[$leaf_driver findITerm A] getNet]
+}
+flash_leaf tx_launch_leaf $launch_source $launch
 
 # Forwarded-clock buffers
 # The forwarded clock leaves the gate through a short chain that stands for
