@@ -431,15 +431,18 @@ insertion, while the gated branches of ``rclk`` and ``txclk`` sit behind root
 gates far from the south pins. Left to itself, the tree builder balances the
 17 capture flops against the gated branch, which put them near 260 ps and the
 receive bits far outside their window. After the tree we take these flops off
-it and hang them on a buffer of their own (``rx_capture_leaf`` and
-``tx_launch_leaf``), placed beside their pins and fed from the clock port,
-and remove the tree cells that this leaves idle. The launch leaf also drives
-the forwarded-clock gate, so all 20 launch flops and the gate share one leaf
-net. Three ``BUFx2`` follow the gate, which puts each transmit bit near the
-middle of its window. The flash leaves are clocked earlier than the rest of
-their domain on purpose (about 190 ps on ``rclk`` and 115 ps on ``txclk`` at
-the slow corner). The paths from them into the packer and sequencer get hold
-buffers, and the skew figures below count them apart.
+it and hang them on a buffer of their own (``rx_capture_leaf``), placed beside
+their pins and fed from the clock port, and remove the tree cells that this
+leaves idle. The capture flops are clocked about 190 ps before the rest of
+``rclk`` at the slow corner on purpose, and the paths from them into the
+packer get hold buffers. The 20 launch flops and the forwarded-clock gate go
+the same way onto one leaf net (``tx_launch_leaf``), but its buffer is fed
+from the net that fed the tree's own leaf for most of them, so they keep the
+tree's insertion. Fed from the port instead, they were clocked 115 ps before
+the rest of ``txclk``, and sign-off found the transmit outputs 43 ps short of
+hold in shift mode, where they are timed from the mean clock arrival. Three
+``BUFx2`` follow the gate, which puts each transmit bit near the middle of its
+window. The skew figures below count the flash leaves apart.
 
 At the top the SRAM clock pins are taken off before the tree and hung after it
 on the leaf net of the ungated ``core_clk`` tree whose driver lies nearest,
@@ -457,9 +460,10 @@ That added 1,050 hold buffers (1,924 at an aim of 10 ps) and left setup at
 Partition results
 ~~~~~~~~~~~~~~~~~
 
-Figures of ``ftl_channel`` on the RTL of the day, 8 threads. Setup is the
-worst slack at the slow corner and hold at the fast corner. Insertion is the
-latest arrival at register clock pins at the slow corner, from the clock port.
+Figures of ``ftl_channel`` from one run of ``make views-ftl_channel`` on the
+RTL of the day (42,230 synthesized cells), 8 threads. Setup is the worst slack
+at the slow corner and hold at the fast corner. Insertion is the latest
+arrival at register clock pins from the clock port.
 
 .. list-table::
    :header-rows: 1
@@ -470,22 +474,23 @@ latest arrival at register clock pins at the slow corner, from the clock port.
      - routing
      - run time
    * - clock tree (placement estimate)
-     - +63.5 ps
-     - +3.5 ps
+     - +34.8 ps
+     - +1.6 ps
      - not routed
-     - 26 s
+     - 29 s
    * - global route (both corners loaded)
-     - +57.3 ps
-     - +5.4 ps
-     - no overflow
+     - +40.1 ps
+     - +1.9 ps
+     - no overflow (one track over the adjusted capacity, free tracks left)
      - 8 s
    * - detailed route and final (extracted)
-     - +61.7 ps
-     - +8.7 ps
+     - +55.3 ps
+     - +7.3 ps
      - no router violations
-     - 13 s and 16 s
+     - 12 s and 18 s
 
 No endpoint fails setup or hold at any of these stages, so every TNS is zero.
+The repair after detailed routing added 1,098 hold buffers.
 
 .. list-table::
    :header-rows: 1
@@ -495,51 +500,55 @@ No endpoint fails setup or hold at any of these stages, so every TNS is zero.
      - skew, slow corner
      - insertion, fast corner
    * - ``core_clk``
-     - 328 to 363 ps
-     - 35 ps
-     - 195 to 215 ps
+     - 335 to 368 ps
+     - 34 ps
+     - 178 to 219 ps
    * - ``rclk``, tree
-     - 252 to 256 ps
+     - 251 to 255 ps
      - 4 ps
-     - 161 to 164 ps
+     - 151 to 163 ps
    * - ``rclk``, capture leaf
-     - 64 to 66 ps
+     - 56 to 58 ps
      - 2 ps
-     - 33 to 35 ps
+     - 29 to 32 ps
    * - ``txclk``, tree
-     - 185 to 195 ps
-     - 10 ps
-     - 115 to 120 ps
+     - 189 to 192 ps
+     - 3 ps
+     - 116 to 123 ps
    * - ``txclk``, launch leaf
-     - 72 to 74 ps
-     - 2 ps
-     - 37 to 39 ps
+     - 212 to 213 ps
+     - 1 ps
+     - 133 to 134 ps
 
 Each receive bit's data delay less its capture flop's insertion lies between
--63.6 and -29.7 ps at the slow corner (mean -53.5 ps, spread 34 ps) and
-between -28.1 and -11.1 ps at the fast corner (mean -23.0 ps), inside the
+-54.3 and -24.7 ps at the slow corner (mean -34.4 ps, spread 30 ps) and
+between -24.7 and -12.2 ps at the fast corner (mean -16.7 ps), inside the
 -175 to +100 ps of the specification's section Timing budgets. The transmit
-outputs keep 61.7 ps of setup and 58.2 ps of hold slack against the forwarded
-clock in the partition's ±90 ps window. The routed partition has 10,239 um2
-of cells at 71% utilization, 1,345 clock buffers and 303 clock gates (as in
-the netlist), with no router violations and no antenna violations. The worst
-slew at a register clock pin is 48.5 ps at the typical corner.
+outputs keep 55.3 ps of setup and 61.1 ps of hold slack against the forwarded
+clock in the partition's ±90 ps window. The routed partition has 51,857 cells
+of 10,583 um2 (fill and taps left out) in 14,474 um2 of core, 73%, with no
+router violations and no antenna violations. On the layout before the
+launch-leaf change the worst slew at a register clock pin was 48.5 ps at the
+typical corner.
 
 We ran the sign-off checks placement, routing, clocks, electrical and slack on
-this layout. Placement, routing and clocks passed; clocks lists the 37 flash
+the layout before the launch-leaf change (49,968 cells, setup +61.7 ps and
+hold +8.7 ps by our own report). Placement, routing and clocks passed; clocks lists the 37 flash
 flops as timed at the pins rather than against the mean arrival. Sign-off read
 +57.4 ps of setup slack, and functional hold passed at every corner. Three
-items failed. In shift mode the 20 transmit outputs miss hold by up to 43 ps,
-since shift mode times them from the mean ``txclk`` arrival while their flops
-sit on the early launch leaf. The scan-enable pins of three capture flops see
+items failed. In shift mode the 20 transmit outputs missed hold by up to 43 ps,
+since shift mode times them from the mean ``txclk`` arrival and their flops
+then sat on a launch leaf fed from the port. With the leaf fed from the tree
+as described above, our own session at the fast corner with the shift
+constraints reads +27.4 ps there; sign-off has not been run again on it. The
+scan-enable pins of three capture flops see
 329 ps of slew against a limit of 320 ps. Ten receive ports reach their
 capture flops with no buffer between, as the placement left them.
 
-Both flash leaves end a scan chain: chain 2 ends on ``tx_ctrl[0]`` and chain 3
-on ``capture_dq[3]``. Their ``scan_out`` ports are timed from the mean
-arrival of a domain whose flash leaves are 115 to 190 ps early, and at the
-top the path from ``u_chan3/scan_out[3]`` to ``scan_out[15]`` misses setup
-by 70 ps. The chains should begin and end on flops of the tree.
+Chain 3 ends on the capture flop ``capture_dq[3]``, whose clock is 190 ps
+early, and at the top the path from ``u_chan3/scan_out[3]`` to
+``scan_out[15]`` missed setup by 70 ps. Chains should begin and end on flops
+of the tree.
 
 Top results
 ~~~~~~~~~~~
