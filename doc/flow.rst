@@ -409,9 +409,10 @@ extracted SPEF at the end.
        Then the constraints are read again and timing is repaired
    * - global route
      - ``flow/route_report.tcl``
-     - routes with up to 40 rounds against congestion and stops on any
-       overflow. The flow repairs on global-route parasitics, and the report
-       judges the result before detailed routing starts
+     - routes with up to 40 rounds against congestion, and the flow repairs
+       on global-route parasitics. The report judges timing, and the stage
+       stops on overflow (gcell edges with no free track, or crowding that
+       detailed routing cannot fill) before detailed routing starts
    * - detailed route
      - ``flow/route_repair.tcl``
      - after the router, extracts and repairs hold 4 ps above zero, then
@@ -426,9 +427,8 @@ extracted SPEF at the end.
        corner in a session of its own, from the constraints without driving
        cells; the top reads them in place of the placed views once they exist
 
-The receive capture flops and the transmit launch flops want almost no clock
-insertion, while the gated branches of ``rclk`` and ``txclk`` sit behind root
-gates far from the south pins. Left to itself, the tree builder balances the
+The receive capture flops want almost no clock insertion, while the gated
+branch of ``rclk`` sits behind its root gate far from the south pins. Left to itself, the tree builder balances the
 17 capture flops against the gated branch, which put them near 260 ps and the
 receive bits far outside their window. After the tree we take these flops off
 it and hang them on a buffer of their own (``rx_capture_leaf``), placed beside
@@ -444,10 +444,12 @@ hold in shift mode, where they are timed from the mean clock arrival. Three
 ``BUFx2`` follow the gate, which puts each transmit bit near the middle of its
 window. The skew figures below count the flash leaves apart.
 
-At the top the SRAM clock pins are taken off before the tree and hung after it
-on the leaf net of the ungated ``core_clk`` tree whose driver lies nearest,
-so that each SRAM is clocked with the registers around it rather than on a
-macro tree of its own.
+At the top the SRAM clock pins are taken off before the tree, so that the
+builder puts them on no macro tree of their own. After it each SRAM gets a
+``BUFx6f`` beside its clock pin, fed from the same net as the nearest leaf
+driver of the ungated ``core_clk`` tree, so that it is clocked with the
+registers of that leaf. Hung on the leaf net itself, the SRAMs' 25 fF clock
+pins slowed whole leaves.
 
 The flow's repairs before detailed routing see estimates with both corners
 loaded. On the first routed partition, timing one corner at a time with
