@@ -221,11 +221,11 @@ $(addprefix cts-run-,$(FLOW_LEVELS)): cts-run-%:
 	@cat $(BUILD_DIR)/$*/cts/time.txt
 	$(call stage_timing,$*,cts.odb,placement,$(BUILD_DIR)/$*/timing_cts)
 
-# Global route, judged before detailed route: overflow over the router's
-# adjusted capacity at the end of the last global route stops the stage.
+# Global route, judged before detailed route: overflow at the end of the last
+# global route (route_overflow.py) stops the stage.
 .PHONY: $(addprefix route-,$(FLOW_LEVELS)) $(addprefix route-run-,$(FLOW_LEVELS))
 $(addprefix route-,$(FLOW_LEVELS)): route-%: cts-%
-	$(call run_if_changed,$(BUILD_DIR)/$*/route/.stamp,$(BUILD_DIR)/$*/cts/.stamp $(call flow_scripts,$*) $(call orfs_config,$*),$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) route-run-$*,$@)
+	$(call run_if_changed,$(BUILD_DIR)/$*/route/.stamp,$(BUILD_DIR)/$*/cts/.stamp $(call flow_scripts,$*) $(call orfs_config,$*) $(TOOLS_DIR)/route_overflow.py,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) route-run-$*,$@)
 
 $(addprefix route-run-,$(FLOW_LEVELS)): route-run-%:
 	@mkdir -p $(BUILD_DIR)/$*/route
@@ -243,7 +243,7 @@ $(addprefix route-run-,$(FLOW_LEVELS)): route-run-%:
 	cp $(call orfs_results,$*)/5_route.odb $(BUILD_DIR)/$*/routed.odb
 	@cat $(BUILD_DIR)/$*/route/time_detailed.txt
 	@grep "Number of violations" $(call orfs_work,$*)/logs/asap7/$*/$(ORFS_VARIANT)/5_2_route.log | tail -1 \
-	  | sed 's/.*= */router violations: /' | tee $(BUILD_DIR)/$*/route/violations.txt
+	  | sed 's/.*= *\([0-9]*\).*/router violations: \1/' | tee $(BUILD_DIR)/$*/route/violations.txt
 
 # final database, GDS and timing with extracted parasitics
 final_dir = $(BUILD_DIR)/$(1)/final
