@@ -1,5 +1,12 @@
 include tools/tools.mk
 
+# The project's own sign-off checks (checks/checks.mk) and the tool layer's
+# verification steps (tools/verify.mk) add their targets to these lists.
+CI_STEPS_EXTRA :=
+OWN_CHECKS :=
+-include checks/checks.mk
+-include tools/verify.mk
+
 LEVELS := ftl_channel ftl_quad
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
@@ -52,7 +59,7 @@ early-ftl_quad: place-ftl_quad abstract-ftl_channel
 ci:
 	@rm -f $(BUILD_DIR)/ci-results.txt
 	@for step in cases-check bench-ftl_channel bench-ftl_quad place-ftl_channel place-ftl_quad \
-	  early-ftl_channel early-ftl_quad check-floorplan check-floorplan-bad; do \
+	  early-ftl_channel early-ftl_quad check-floorplan check-floorplan-bad $(CI_STEPS_EXTRA); do \
 	  if $(MAKE) --no-print-directory $$step; then echo "pass $$step" >> $(BUILD_DIR)/ci-results.txt; \
 	  else echo "fail $$step" >> $(BUILD_DIR)/ci-results.txt; fi; \
 	done
@@ -63,8 +70,20 @@ ci-summary:
 	@echo "ci: $$(grep -c '^pass' $(BUILD_DIR)/ci-results.txt) passed, $$(grep -c '^fail' $(BUILD_DIR)/ci-results.txt) failed"
 	@! grep -q '^fail' $(BUILD_DIR)/ci-results.txt
 
-# whole sign-off, partition first
+# whole sign-off, partition first, then the project's own checks
 signoff: signoff-ftl_channel signoff-ftl_quad
+	$(MAKE) --no-print-directory own-checks
+
+.PHONY: own-checks
+own-checks:
+	@test -n "$(strip $(OWN_CHECKS))" || { echo "own-checks: no checks are defined"; exit 1; }
+	@rm -f $(BUILD_DIR)/own-checks.txt
+	@for step in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$step; then echo "pass $$step" >> $(BUILD_DIR)/own-checks.txt; \
+	  else echo "fail $$step" >> $(BUILD_DIR)/own-checks.txt; fi; \
+	done
+	@cat $(BUILD_DIR)/own-checks.txt
+	@! grep -q '^fail' $(BUILD_DIR)/own-checks.txt
 signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES)
 
