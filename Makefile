@@ -1,11 +1,10 @@
 include tools/tools.mk
 
-# The project's own sign-off checks (checks/checks.mk) and the tool layer's
-# verification steps (tools/verify.mk) add their targets to these lists.
+# The project's own sign-off checks and the verification steps add their
+# targets to these lists from their own make includes in the tool layer.
 CI_STEPS_EXTRA :=
 OWN_CHECKS :=
--include checks/checks.mk
--include tools/verify.mk
+-include tools/own_checks.mk tools/sim_checks.mk tools/verify.mk
 
 LEVELS := ftl_channel ftl_quad
 SIGNOFF ?= signoff
