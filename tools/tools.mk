@@ -113,17 +113,21 @@ ORFS_VIEWS_ftl_quad = ADDITIONAL_LEFS='$(SRAM_LEFS) $(PARTITION_LEF) $(filter-ou
   ADDITIONAL_LIBS='$(SRAM_LIBS) $(PARTITION_SLOW_LIB)' \
   FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PARTITION_FAST_LIB)'
 
+# The top's own settings of laypnr, from the floorplan on (top_settings.tcl).
+TOOL_SETTINGS_ftl_quad := $(TOOLS_DIR)/top_settings.tcl
+ORFS_TOOL_ftl_quad = POST_TAPCELL_TCL=$(TOOL_SETTINGS_ftl_quad)
+
 # ORFS redoes every stage unless make is told that its synthesis outputs are current.
 orfs_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(call orfs_config,$(1)) \
   WORK_HOME=$(call orfs_work,$(1)) FLOW_VARIANT=$(ORFS_VARIANT) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
-  SYNTH_NETLIST_FILES=$(call synth_dir,$(1))/$(1).v $(ORFS_VIEWS_$(1)) $(ORFS_EXTRA) \
+  SYNTH_NETLIST_FILES=$(call synth_dir,$(1))/$(1).v $(ORFS_VIEWS_$(1)) $(ORFS_TOOL_$(1)) $(ORFS_EXTRA) \
   -o $(call orfs_results,$(1))/1_2_yosys.v -o $(call orfs_results,$(1))/1_2_yosys.sdc
 
 place_inputs = $(call synth_dir,$(1))/.stamp $(call synth_dir,$(1))/$(1).v $(call design_sdc,$(1)) \
   $(SIGNOFF_SDC_DIR)/sdc.tcl $(PROJECT_ROOT)/flow/floorplan.py $(PROJECT_ROOT)/flow/sync_instances.py \
-  $(wildcard $(PROJECT_ROOT)/flow/*.tcl $(PROJECT_ROOT)/flow/$(1)/*) $(TOOLS_DIR)/tools.mk $(TOOLS_DIR)/write_def.tcl \
+  $(wildcard $(PROJECT_ROOT)/flow/*.tcl $(PROJECT_ROOT)/flow/$(1)/*) $(TOOLS_DIR)/tools.mk $(TOOLS_DIR)/write_def.tcl $(TOOL_SETTINGS_$(1)) \
   $(FLOW_LEFS_$(1)) $(FLOW_SLOW_LIBS_$(1)) $(FLOW_FAST_LIBS_$(1)) $(PLACE_EXTRA_INPUTS_$(1))
 place_command = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) place-run-$(1)
 
