@@ -10,6 +10,7 @@ import sys
 
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.270
+M4_PITCH = 0.048
 PROCS = os.path.dirname(os.path.abspath(__file__))
 
 PARTITION = "ftl_channel"
@@ -210,7 +211,9 @@ def top_plan(args, sizes):
     bank_width = 4 * pair_width + 3 * 2 * SRAM_HALO
     centre = (core[0] + core[2]) / 2
     sram_top = core[3] - SRAM_HALO
-    sram_y = snap(sram_top - max(tag_height, data_height), ROW_HEIGHT, up=False)
+    # The SRAM pins lie on M4 at 0.048 um steps from the macro's origin, so the
+    # origin goes on that track grid, or the router finds no access to them.
+    sram_y = snap(sram_top - max(tag_height, data_height), M4_PITCH, up=False)
     slots = []
     for bank in range(2):
         if bank == 0:
