@@ -199,7 +199,7 @@ SET_RC_TCL := $(ASAP7_DIR)/setRC.tcl
 FAST_CELL_LIBS := $(filter-out %_250407.lib.gz,$(wildcard $(foreach vt,L R SL,$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_FF_nldm_2*.lib*)))
 TIMING_FAST_LIBS_ftl_channel = $(FAST_CELL_LIBS)
 TIMING_FAST_LIBS_ftl_quad = $(FAST_CELL_LIBS) $(SRAM_LIBS) $(PARTITION_FAST_LIB)
-flow_scripts = $(wildcard $(PROJECT_ROOT)/flow/*.tcl $(PROJECT_ROOT)/flow/$(1)/*) $(TOOLS_DIR)/tools.mk $(call design_sdc,$(1))
+flow_scripts = $(wildcard $(PROJECT_ROOT)/flow/*.tcl $(PROJECT_ROOT)/flow/$(1)/*) $(TOOLS_DIR)/tools.mk $(TOOLS_DIR)/route_repair.tcl $(call design_sdc,$(1))
 
 # $(1) level, $(2) database, $(3) placement or a SPEF file, $(4) report folder
 stage_timing = cd $(BUILD_DIR)/$(1) && for corner in slow fast; do \
