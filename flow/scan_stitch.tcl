@@ -107,6 +107,40 @@ proc scan_order {insts count band} {
   return $strips
 }
 
+# Keeps flops whose names match ::scan_inner (flops clocked apart from their
+# tree, such as the flash capture and launch flops) off the ends of a chain:
+# they are taken out of the walk and put back before its last few flops, so
+# that every chain begins and ends on a flop of its clock's tree and the
+# chain ports are timed against the tree's arrival.
+proc scan_keep_inside {strip patterns} {
+  set normal {}
+  set inner {}
+  foreach inst $strip {
+    set name [$inst getName]
+    set match 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set match 1
+        break
+      }
+    }
+    if {$match} {
+      lappend inner $inst
+    } else {
+      lappend normal $inst
+    }
+  }
+  if {[llength $inner] == 0} {
+    return $strip
+  }
+  if {[llength $normal] < 2} {
+    utl::error FLW 925 "a chain holds [llength $inner] flops kept inside and only [llength $normal] others"
+  }
+  set keep [expr {min(4, [llength $normal] - 1)}]
+  set split [expr {[llength $normal] - $keep}]
+  return [concat [lrange $normal 0 [expr {$split - 1}]] $inner [lrange $normal $split end]]
+}
+
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set clock_ports {}
@@ -147,6 +181,9 @@ foreach clock $clock_ports {
   }
   set strips [scan_order [dict get $by_clock $clock] [llength $indexes] [expr {round(4.32 * $dbu)}]]
   foreach index $indexes strip $strips {
+    if {[info exists ::scan_inner] && [llength $::scan_inner]} {
+      set strip [scan_keep_inside $strip $::scan_inner]
+    }
     set net [[scan_bterm $block "scan_in\[$index\]"] getNet]
     foreach inst $strip {
       set si [$inst findITerm SI]

@@ -38,6 +38,9 @@ export SKIP_REPORT_METRICS = 1
 # clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.010
+# Sign-off's extraction read the scan-enable tree's slew about 20% above the
+# flow's estimate, so slew repair aims 20% under the limit at every stage.
+export SLEW_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0.000
 
 # hooks
@@ -54,4 +57,4 @@ export PRE_CTS_TCL = $(dir $(DESIGN_CONFIG))cts.tcl
 export POST_CTS_TCL = $(dir $(DESIGN_CONFIG))cts_post.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 40 -verbose
 export POST_GLOBAL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))../route_report.tcl
-export POST_DETAIL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))../route_repair.tcl
+export POST_DETAIL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))../../tools/route_repair.tcl

@@ -122,6 +122,15 @@ proc flash_place_flops {patterns} {
     if {![llength $chain]} {
       utl::error FLW 930 "no flop found behind port $name"
     }
+    # The port's own buffer stays, so that repair cannot leave the pin
+    # driving the capture flop directly: sign-off wants a buffer at every
+    # digital port.
+    if {[$bterm getIoType] eq "INPUT"} {
+      if {[llength $chain] < 2} {
+        utl::error FLW 932 "port $name drives its flop with no buffer between"
+      }
+      [lindex $chain 0] setDoNotTouch 1
+    }
     set box [$bterm getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set row 0

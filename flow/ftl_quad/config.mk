@@ -69,5 +69,5 @@ export PRE_CTS_TCL = $(dir $(DESIGN_CONFIG))cts.tcl
 export POST_CTS_TCL = $(dir $(DESIGN_CONFIG))cts_post.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 40 -verbose
 export POST_GLOBAL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))../route_report.tcl
-export POST_DETAIL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))../route_repair.tcl
+export POST_DETAIL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))../../tools/route_repair.tcl
 export ADDITIONAL_GDS = $(WORK_HOME)/../../ftl_channel/final/ftl_channel.gds
