@@ -1,0 +1,56 @@
+# Receive bits of each channel: data delay from the pin less the capture flop's
+# clock insertion, and its spread over the channel's capture flops
+# Environment: as load_layout.tcl, and CORNER, REPORT_DIR, RX_BITS,
+# RX_SPREAD_LIMIT (ps) and CHANNELS (port prefixes; unset for the partition).
+
+source [file join [file dirname [info script]] load_layout.tcl]
+
+set corner [need CORNER]
+set bits [need RX_BITS]
+set limit [need RX_SPREAD_LIMIT]
+file mkdir [need REPORT_DIR]
+set summary [open $::env(REPORT_DIR)/rx_window_$corner.txt w]
+set table [open $::env(REPORT_DIR)/rx_window_$corner.tsv w]
+puts $table "channel\tport\tcapture pin\tdata delay ps\tinsertion ps\tdifference ps"
+
+# Late arrivals at the slow corner and early ones at the fast corner, since
+# those bound the setup and the hold side of the window.
+set side [expr {$corner eq "slow" ? "max" : "min"}]
+set pick [expr {$corner eq "slow" ? "max" : "min"}]
+
+set prefixes [expr {[info exists ::env(CHANNELS)] ? $::env(CHANNELS) : ""}]
+if {![llength $prefixes]} {
+  set prefixes [list ""]
+}
+foreach prefix $prefixes {
+  set channel [expr {$prefix eq "" ? "partition" : [string trimright $prefix _]}]
+  set values {}
+  foreach port [get_ports -quiet "${prefix}rx_dq* ${prefix}rx_dv"] {
+    set start [tcl::mathfunc::$pick [get_property $port arrival_${side}_rise] [get_property $port arrival_${side}_fall]]
+    # The walk starts from the port's net, since from a port it stops at the
+    # first level of hierarchy.
+    foreach data [get_pins -quiet [get_fanout -from [get_nets -of_objects $port] -endpoints_only]] {
+      set cell [get_cells -of_objects $data]
+      set clock [get_pins -of_objects $cell -filter "is_register_clock"]
+      set arrival [tcl::mathfunc::$pick [get_property $data arrival_${side}_rise] [get_property $data arrival_${side}_fall]]
+      set delay [expr {$arrival - $start}]
+      set insertion [get_property $clock arrival_${side}_rise]
+      lappend values [expr {$delay - $insertion}]
+      puts $table [format "%s\t%s\t%s\t%.1f\t%.1f\t%.1f" $channel [get_full_name $port] [get_full_name $data] $delay $insertion [expr {$delay - $insertion}]]
+    }
+  }
+  if {[llength $values] != $bits} {
+    result $summary 0 "$channel $corner: [llength $values] capture flops found, $bits expected"
+    continue
+  }
+  set values [lsort -real $values]
+  set least [lindex $values 0]
+  set most [lindex $values end]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  result $summary [expr {$most - $least < $limit}] \
+    [format "%s %s: %d bits, data delay less insertion %.1f to %.1f ps, mean %.1f ps, spread %.1f ps (limit %s)" \
+      $channel $corner [llength $values] $least $most $mean [expr {$most - $least}] $limit]
+}
+close $table
+close $summary
+exit [expr {$::failures ? 1 : 0}]

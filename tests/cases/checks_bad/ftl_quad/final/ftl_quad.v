@@ -1,0 +1,38 @@
+// bad case of the own checks, written by make_case.py
+module ftl_quad (core_clk, core_in, core_out, fl0_rclk, fl0_txclk, fl0_rx_dq, fl0_rx_dv, fl0_tx_dq, fl0_tx_ctrl, fl0_txclk_fwd, fl1_rclk, fl1_txclk, fl1_rx_dq, fl1_rx_dv, fl1_tx_dq, fl1_tx_ctrl, fl1_txclk_fwd, fl2_rclk, fl2_txclk, fl2_rx_dq, fl2_rx_dv, fl2_tx_dq, fl2_tx_ctrl, fl2_txclk_fwd, fl3_rclk, fl3_txclk, fl3_rx_dq, fl3_rx_dv, fl3_tx_dq, fl3_tx_ctrl, fl3_txclk_fwd);
+  input core_clk;
+  input core_in;
+  output [3:0] core_out;
+  input fl0_rclk;
+  input fl0_txclk;
+  input [15:0] fl0_rx_dq;
+  input fl0_rx_dv;
+  output [15:0] fl0_tx_dq;
+  output [3:0] fl0_tx_ctrl;
+  output fl0_txclk_fwd;
+  input fl1_rclk;
+  input fl1_txclk;
+  input [15:0] fl1_rx_dq;
+  input fl1_rx_dv;
+  output [15:0] fl1_tx_dq;
+  output [3:0] fl1_tx_ctrl;
+  output fl1_txclk_fwd;
+  input fl2_rclk;
+  input fl2_txclk;
+  input [15:0] fl2_rx_dq;
+  input fl2_rx_dv;
+  output [15:0] fl2_tx_dq;
+  output [3:0] fl2_tx_ctrl;
+  output fl2_txclk_fwd;
+  input fl3_rclk;
+  input fl3_txclk;
+  input [15:0] fl3_rx_dq;
+  input fl3_rx_dv;
+  output [15:0] fl3_tx_dq;
+  output [3:0] fl3_tx_ctrl;
+  output fl3_txclk_fwd;
+  ftl_channel u_chan0(.core_clk(core_clk), .core_in(core_in), .core_out(core_out[0]), .rclk(fl0_rclk), .txclk(fl0_txclk), .rx_dq(fl0_rx_dq), .rx_dv(fl0_rx_dv), .tx_dq(fl0_tx_dq), .tx_ctrl(fl0_tx_ctrl), .txclk_fwd(fl0_txclk_fwd));
+  ftl_channel u_chan1(.core_clk(core_clk), .core_in(core_in), .core_out(core_out[1]), .rclk(fl1_rclk), .txclk(fl1_txclk), .rx_dq(fl1_rx_dq), .rx_dv(fl1_rx_dv), .tx_dq(fl1_tx_dq), .tx_ctrl(fl1_tx_ctrl), .txclk_fwd(fl1_txclk_fwd));
+  ftl_channel u_chan2(.core_clk(core_clk), .core_in(core_in), .core_out(core_out[2]), .rclk(fl2_rclk), .txclk(fl2_txclk), .rx_dq(fl2_rx_dq), .rx_dv(fl2_rx_dv), .tx_dq(fl2_tx_dq), .tx_ctrl(fl2_tx_ctrl), .txclk_fwd(fl2_txclk_fwd));
+  ftl_channel u_chan3(.core_clk(core_clk), .core_in(core_in), .core_out(core_out[3]), .rclk(fl3_rclk), .txclk(fl3_txclk), .rx_dq(fl3_rx_dq), .rx_dv(fl3_rx_dv), .tx_dq(fl3_tx_dq), .tx_ctrl(fl3_tx_ctrl), .txclk_fwd(fl3_txclk_fwd));
+endmodule
