@@ -98,8 +98,11 @@ and every ready of the outside is held at 0. Data, tags, ``rx_dq`` and the scan
 inputs stay unknown throughout, so that none of them can make a control output
 known.
 
-From the last release on, for 2 us, each control output is sampled between the
-edges of its own clock: the readies and valids of the core-clock ports at the
+The power-up is followed by each reset alone at its minimum length, with 1 us
+after each: ``core_rst_n``, ``presetn``, then the transmit and receive reset of
+each channel in turn. From the end of the power-up reset to the end of the run
+(12.9 us), through the later resets as well, each control output is sampled
+between the edges of its own clock: the readies and valids of the core-clock ports at the
 falling edge of ``core_clk``, the APB outputs at the falling edge of ``pclk``,
 and each channel's outputs while ``txclk`` is high, where a forwarded-clock
 gate with an unknown enable would show. The run fails if any sample is X or Z.
@@ -131,12 +134,18 @@ gate with an unknown enable would show. The run fails if any sample is X or Z.
    * - RTL
      - ``reset-x-rtl``
      - 96
-     - 154,782
+     - 984,402
      - none
    * - RTL top, four routed partitions
      - ``reset-x-partitions``
      - 96
-     - 154,782
+     - 984,402
+     - none
+   * - synthesized top, four routed partitions (build of the top's layout,
+       partition of a later commit than c5a7a73)
+     - ``reset-x-netlist`` with ``SIM_NETLIST_ftl_quad`` set to the synthesized netlist
+     - 96
+     - 984,402
      - none
    * - routed top and partitions
      - ``reset-x-netlist``
@@ -235,7 +244,7 @@ partition, and the reset case is a patch applied to a copy of the RTL.
      - the trace of chain 3 stops at flop 99, whose output feeds no chain element
    * - ``reset_x_bready_no_reset.patch``: ``axi_bready`` without reset, holding its value
      - ``reset-x-rtl``
-     - ``axi_bready`` unknown in 2,198 samples from 200.2 ns
+     - ``axi_bready`` unknown in 13,978 samples from 200.2 ns
    * - ``idle_window_missing.log``: a workload transcript without an idle window
      - ``idle-power-partitions``
      - no ``idle_start_ns`` in the run

@@ -1,7 +1,8 @@
 `timescale 1ns/1ps
 
-// Four-state power-up of ftl_quad: every control output must be 0 or 1 once
-// the resets have ended. Runs on the RTL and on netlists alike.
+// Four-state power-up of ftl_quad, then each reset alone: every control
+// output must be 0 or 1 from the end of the power-up reset on. Runs on the RTL
+// and on netlists alike.
 module reset_x_tb;
 
   // reset lengths and clocks as the interface gives them
@@ -277,9 +278,31 @@ module reset_x_tb;
     #(CORE_RESET_NS - CHANNEL_RESET_NS);
     core_rst_n = 1'b1;
     presetn = 1'b1;
-    $display("resets released at %0.1f ns; outputs checked until %0.1f ns", $realtime, $realtime + window_ns);
+    $display("resets released at %0.1f ns", $realtime);
     checking = 1'b1;
     #(window_ns);
+
+    // then each reset alone at its minimum length, the outputs still sampled
+    // through the reset and after it
+    core_rst_n = 1'b0;
+    #(CORE_RESET_NS);
+    core_rst_n = 1'b1;
+    #(window_ns / 2.0);
+    presetn = 1'b0;
+    #(CORE_RESET_NS);
+    presetn = 1'b1;
+    #(window_ns / 2.0);
+    for (int n = 0; n < 4; n++) begin
+      txrst_n[n] = 1'b0;
+      #(CHANNEL_RESET_NS);
+      txrst_n[n] = 1'b1;
+      #(window_ns / 2.0);
+      rxrst_n[n] = 1'b0;
+      #(CHANNEL_RESET_NS);
+      rxrst_n[n] = 1'b1;
+      #(window_ns / 2.0);
+    end
+    $display("outputs checked until %0.1f ns", $realtime);
     checking = 1'b0;
     report();
     $finish;
