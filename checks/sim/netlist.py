@@ -4,7 +4,6 @@ import re
 
 TOKEN = re.compile(r"\\\S+|\w+(?:\[\d+\])?|\S")
 PORT_DECL = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\\\S+|\w+)\s*;", re.M)
-MODEL_MODULE = re.compile(r"^module\s+(\w+)\s*\((.*?)\);(.*?)^endmodule", re.M | re.S)
 
 
 def clean(name):
@@ -67,12 +66,15 @@ class Netlist:
         return net
 
 
-def model_outputs(path):
-    """Output pins of every cell model in a model file."""
+def model_outputs(paths):
+    """Output pins of every module in model files, in either port style."""
     outputs = {}
-    for name, _, body in MODEL_MODULE.findall(open(path).read()):
-        pins = set()
-        for line in re.findall(r"^\s*output\s+([^;]+);", body, re.M):
-            pins.update(part.strip() for part in line.split(","))
-        outputs[name] = pins
+    for path in paths:
+        text = open(path).read()
+        for match in re.finditer(r"^module\s+(\w+)(.*?)^endmodule", text, re.M | re.S):
+            header, _, body = match.group(2).partition(");")
+            pins = set(re.findall(r"\boutput\s+(?:logic|wire|reg)?\s*(?:\[[^\]]*\]\s*)?(\w+)\s*[,)]", header + ")"))
+            for line in re.findall(r"^\s*output\s+([^;]+);", body, re.M):
+                pins.update(part.strip() for part in line.split(","))
+            outputs[match.group(1)] = pins
     return outputs

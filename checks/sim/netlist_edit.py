@@ -12,7 +12,7 @@ from scan_chains import Tracer
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
-    parser.add_argument("--models", required=True)
+    parser.add_argument("--models", required=True, nargs="+")
     parser.add_argument("--edit", required=True, help="lines 'chain C flop N pin P tie 0|1'")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()

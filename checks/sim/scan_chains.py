@@ -126,7 +126,7 @@ def chain_ports(netlist):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
-    parser.add_argument("--models", required=True, help="cell model file, for pin directions")
+    parser.add_argument("--models", required=True, nargs="+", help="cell and macro model files, for pin directions")
     parser.add_argument("--block", action="append", default=[], help="JSON written by this script for a hardened block")
     parser.add_argument("--out", required=True, help="JSON of the chains")
     args = parser.parse_args()
