@@ -53,10 +53,10 @@ scan-shift-ftl_channel: $(call sim_layout_dep,ftl_channel)
 scan-shift-ftl_quad: $(call sim_layout_dep,ftl_quad)
 $(addprefix scan-shift-,$(FLOW_LEVELS)): scan-shift-%: $(SIM_CELL_MODELS)
 	@rm -rf $(SIM_DIR)/scan_$* && mkdir -p $(SIM_DIR)/scan_$*
-	$(if $(SCAN_BLOCKS_$*),$(PYTHON) $(SIM_CHECKS_DIR)/scan_chains.py $(SIM_NETLIST_ftl_channel) --models $(SIM_CELL_MODELS) \
+	$(if $(SCAN_BLOCKS_$*),$(PYTHON) $(SIM_CHECKS_DIR)/scan_chains.py $(SIM_NETLIST_ftl_channel) --models $(SIM_CELL_MODELS) $(SRAM_MODELS) \
 	  --out $(SIM_DIR)/scan_$*/ftl_channel.json > $(SIM_DIR)/scan_$*/ftl_channel_chains.txt \
 	  || { cat $(SIM_DIR)/scan_$*/ftl_channel_chains.txt; exit 1; })
-	$(PYTHON) $(SIM_CHECKS_DIR)/scan_chains.py $(SIM_NETLIST_$*) --models $(SIM_CELL_MODELS) $(SCAN_BLOCKS_$*) \
+	$(PYTHON) $(SIM_CHECKS_DIR)/scan_chains.py $(SIM_NETLIST_$*) --models $(SIM_CELL_MODELS) $(SRAM_MODELS) $(SCAN_BLOCKS_$*) \
 	  --out $(SIM_DIR)/scan_$*/chains.json > $(SIM_DIR)/scan_$*/chains.txt; \
 	  status=$$?; cat $(SIM_DIR)/scan_$*/chains.txt; exit $$status
 	printf '%s\n' -nospecify $(SIM_CELL_MODELS) $(SCAN_FILES_$*) $(GATE_TB_DIR)/scan_driver.sv \
@@ -170,10 +170,10 @@ endef
 .PHONY: sim-checks-bad
 sim-checks-bad: $(SIM_CELL_MODELS) $(call sim_layout_dep,ftl_channel)
 	@rm -rf $(BUILD_DIR)/sim/cases && mkdir -p $(BUILD_DIR)/sim/cases
-	$(PYTHON) $(SIM_CHECKS_DIR)/netlist_edit.py $(SIM_NETLIST_ftl_channel) --models $(SIM_CELL_MODELS) \
+	$(PYTHON) $(SIM_CHECKS_DIR)/netlist_edit.py $(SIM_NETLIST_ftl_channel) --models $(SIM_CELL_MODELS) $(SRAM_MODELS) \
 	  --edit $(SIM_BAD_DIR)/scan_enable_cut.edit --out $(BUILD_DIR)/sim/cases/scan_enable_cut.v
 	$(call expect_failure,scan_enable_cut,scan-shift-ftl_channel SIM_NETLIST_ftl_channel=$(BUILD_DIR)/sim/cases/scan_enable_cut.v,$(call sim_case_dir,scan_enable_cut)/scan_ftl_channel/report.txt,error: chain 2: )
-	$(PYTHON) $(SIM_CHECKS_DIR)/netlist_edit.py $(SIM_NETLIST_ftl_channel) --models $(SIM_CELL_MODELS) \
+	$(PYTHON) $(SIM_CHECKS_DIR)/netlist_edit.py $(SIM_NETLIST_ftl_channel) --models $(SIM_CELL_MODELS) $(SRAM_MODELS) \
 	  --edit $(SIM_BAD_DIR)/scan_chain_cut.edit --out $(BUILD_DIR)/sim/cases/scan_chain_cut.v
 	$(call expect_failure,scan_chain_cut,scan-shift-ftl_channel SIM_NETLIST_ftl_channel=$(BUILD_DIR)/sim/cases/scan_chain_cut.v,$(call sim_case_dir,scan_chain_cut)/scan_ftl_channel/chains.txt,chain 3: net .* feeds 0 chain elements)
 	mkdir -p $(BUILD_DIR)/sim/cases/reset_x_rtl && cp -r $(PROJECT_ROOT)/rtl $(BUILD_DIR)/sim/cases/reset_x_rtl/
