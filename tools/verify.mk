@@ -1,0 +1,35 @@
+# Equivalence, coverage and mutants (see README.rst beside this file)
+
+EQ_THREADS ?= 4
+EQ_WALL_S ?= 1800
+VERIFY_CORES ?= 4
+EQ_JOB_DIR := $(TOOLS_DIR)/eq
+EQ_LIBS_ftl_channel = $(CELL_LIBS)
+EQ_LIBS_ftl_quad = $(CELL_LIBS) $(SRAM_LIBS)
+EQ_BLACKBOXES_ftl_channel :=
+EQ_BLACKBOXES_ftl_quad := $(PARTITION)
+
+# $(1) level, $(2) stage (last or a stage name), $(3) work folder, $(4) further words
+equivalence = cd $(PROJECT_ROOT) && $(PYTHON) $(TOOLS_DIR)/equivalence.py --root $(PROJECT_ROOT) \
+  --level $(1) --stage $(2) --build $(BUILD_DIR) --out $(3) --design designs/$(1).json \
+  --job $(EQ_JOB_DIR)/$(1).yaml --findings $(EQ_JOB_DIR)/$(1).findings \
+  $(addprefix --lib ,$(EQ_LIBS_$(1))) $(addprefix --blackbox ,$(EQ_BLACKBOXES_$(1))) --remove-port scan_out \
+  --threads $(EQ_THREADS) --wall $(EQ_WALL_S) --gatesyn $(GATESYN) --laypnr $(LAYPNR) --eqcheck $(EQCHECK) $(4)
+
+# The last netlist that the flow left at each level, against the RTL. The
+# flow's own targets build it; this step only judges what is there.
+.PHONY: eq $(addprefix eq-,$(FLOW_LEVELS)) $(addprefix eq-synth-,$(FLOW_LEVELS)) eq-bad
+eq: $(addprefix eq-,$(FLOW_LEVELS))
+$(addprefix eq-,$(FLOW_LEVELS)): eq-%:
+	$(call equivalence,$*,last,$(BUILD_DIR)/$*/eq)
+
+# the synthesized netlist alone, built if needed
+$(addprefix eq-synth-,$(FLOW_LEVELS)): eq-synth-%: synth-%
+	$(call equivalence,$*,synth,$(BUILD_DIR)/$*/eq_synth)
+
+# bad case: the synthesized partition against RTL with one bit inverted
+eq-bad: synth-$(PARTITION)
+	$(call equivalence,$(PARTITION),synth,$(BUILD_DIR)/$(PARTITION)/eq_bad,\
+	  --rtl-patch $(PROJECT_ROOT)/tests/cases/eq_bad/ch_cpl_erase.patch --expect-difference)
+
+CI_STEPS_EXTRA += eq-ftl_channel eq-ftl_quad eq-bad
