@@ -113,9 +113,10 @@ ORFS_VIEWS_ftl_quad = ADDITIONAL_LEFS='$(SRAM_LEFS) $(PARTITION_LEF) $(filter-ou
   ADDITIONAL_LIBS='$(SRAM_LIBS) $(PARTITION_SLOW_LIB)' \
   FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PARTITION_FAST_LIB)'
 
-# The top's own settings of laypnr, from the floorplan on (top_settings.tcl).
-TOOL_SETTINGS_ftl_quad := $(TOOLS_DIR)/top_settings.tcl
-ORFS_TOOL_ftl_quad = POST_TAPCELL_TCL=$(TOOL_SETTINGS_ftl_quad)
+# The top's own settings of laypnr, from the floorplan on (top_settings.tcl),
+# and its estimates from the extraction rules in every step (top_estimates.tcl).
+TOOL_SETTINGS_ftl_quad := $(TOOLS_DIR)/top_settings.tcl $(TOOLS_DIR)/top_estimates.tcl
+ORFS_TOOL_ftl_quad = POST_TAPCELL_TCL=$(TOOLS_DIR)/top_settings.tcl PLATFORM_TCL=$(TOOLS_DIR)/top_estimates.tcl
 
 # ORFS redoes every stage unless make is told that its synthesis outputs are current.
 orfs_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
