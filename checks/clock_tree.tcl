@@ -83,8 +83,11 @@ foreach {pattern insertion_limit skew_limit} [need CLOCK_LIMITS] {
     if {[llength $leaves]} {
       judge $summary $name "$corner flash leaf" $leaves $insertion_limit $skew_limit
     }
-    dict for {instance arrivals} $copies {
-      judge $summary $name "$corner $instance" $arrivals $insertion_limit $::env(BLOCK_SKEW_LIMIT)
+    # a clock that reaches more than one copy is judged inside each as well
+    if {[dict size $copies] > 1} {
+      dict for {instance arrivals} $copies {
+        judge $summary $name "$corner $instance" $arrivals $insertion_limit $::env(BLOCK_SKEW_LIMIT)
+      }
     }
   }
 }

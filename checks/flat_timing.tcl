@@ -40,7 +40,7 @@ foreach check $checks {
   set worst [worst_slack -$check]
   result $summary [expr {$worst >= 0}] \
     [format "%s %s %s wns %.1f ps, tns %.1f ps, %d failing endpoints" $mode $corner $kind $worst $total [llength $failing]]
-  report_checks -path_delay $check -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 \
+  report_checks -path_delay $check -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -fields {fanout cap slew} -digits 1 \
     > $::env(REPORT_DIR)/flat_${mode}_${corner}_${kind}.rpt
 }
 close $summary

@@ -1,5 +1,6 @@
 # Static IR drop of each supply net of one level's final layout
-# Environment: LIBS (typical corner), SUPPLY (volts), DATABASE, SDC, SPEF, SET_RC_TCL, ACTIVITY
+# Environment: LIBS (typical corner), SUPPLY (volts), DATABASE, SDC, SPEF,
+# SET_RC_TCL and LAYER_RC_TCL (the level's own layer values, optional), ACTIVITY
 # (transitions a cycle on data nets), SOURCES (straps, or bumps with BUMP_PITCH
 # in um), MACRO_POWER (pairs of master and watts) and BLOCK_REPORTS (pairs of
 # master and the ir_drop.txt of that block, whose power each copy draws),
@@ -20,6 +21,9 @@ set ::clock_tree_built 1
 read_sdc [need SDC]
 set_propagated_clock [all_clocks]
 source [need SET_RC_TCL]
+if {[info exists ::env(LAYER_RC_TCL)] && $::env(LAYER_RC_TCL) ne ""} {
+  source $::env(LAYER_RC_TCL)
+}
 read_spef [need SPEF]
 
 set block [ord::get_db_block]
@@ -43,6 +47,7 @@ if {[info exists ::env(BLOCK_REPORTS)]} {
   }
 }
 set drawn {}
+set macros 0.0
 foreach {master watts} $fixed {
   set copies 0
   foreach inst [$block getInsts] {
@@ -55,11 +60,18 @@ foreach {master watts} $fixed {
     error "no instance of $master"
   }
   lappend drawn "$copies x $master at [format %.2f [expr {$watts * 1000}]] mW"
+  set macros [expr {$macros + $copies * $watts}]
 }
 
+# standard cells alone, since the macros' power is set above
 with_output_to_variable power_text { report_power }
-if {![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+([0-9.eE+-]+)} $power_text -> cells]} {
-  error "report_power gave no total"
+puts $power_text
+set cells 0.0
+foreach group {Sequential Combinational Clock} {
+  if {![regexp -line "^$group\\s+\\S+\\s+\\S+\\s+\\S+\\s+(\\S+)" $power_text -> watts]} {
+    error "report_power gave no $group power"
+  }
+  set cells [expr {$cells + $watts}]
 }
 
 # Sources: the top's bumps stand on a square pitch, one for each net and pitch
@@ -112,9 +124,8 @@ proc nearer {middle a b} {
 
 file mkdir [need REPORT_DIR]
 set summary [open $::env(REPORT_DIR)/ir_drop.txt w]
-puts $summary [format "power  %s %.6g W  cells %.6g W, activity %s, %s" $level \
-  [expr {$cells + [tcl::mathop::+ 0 {*}[lmap {master watts} $fixed { set watts }]]}] $cells $::env(ACTIVITY) \
-  [expr {[llength $drawn] ? [join $drawn ", "] : "no macros"}]]
+puts $summary [format "power  %s %.6g W  cells %.6g W, activity %s, %s" $level [expr {$cells + $macros}] $cells \
+  $::env(ACTIVITY) [expr {[llength $drawn] ? [join $drawn ", "] : "no macros"}]]
 set supply [need SUPPLY]
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0
