@@ -105,7 +105,7 @@ own-ir-drop-ftl_channel:
 
 own-ir-drop-ftl_quad: own-ir-drop-ftl_channel
 	@mkdir -p $(CHECKS_OUT)/ftl_quad
-	$(call ir_session,ftl_quad,$(SRAM_LIBS),SOURCES=bumps BUMP_PITCH=$(BUMP_PITCH) \
+	$(call ir_session,ftl_quad,$(SRAM_LIBS),SOURCES=bumps BUMP_PITCH=$(BUMP_PITCH) LAYER_RC_TCL=$(PROJECT_ROOT)/flow/ftl_quad/layer_rc.tcl \
 	  MACRO_POWER='$(foreach ram,$(SRAM_MASTERS),$(ram) $(SRAM_POWER_W))' \
 	  BLOCK_REPORTS='ftl_channel $(CHECKS_OUT)/ftl_channel/ir/ir_drop.txt')
 	@cat $(CHECKS_OUT)/ftl_quad/ir/ir_drop.txt
