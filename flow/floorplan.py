@@ -11,6 +11,7 @@ import sys
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.270
 M4_PITCH = 0.048
+M5_PITCH = 0.048
 PROCS = os.path.dirname(os.path.abspath(__file__))
 
 PARTITION = "ftl_channel"
@@ -82,6 +83,30 @@ def lef_sizes(paths):
     return sizes
 
 
+def lef_pins(paths, macro_name):
+    """Centre and layer of each pin of one macro, from the first rectangle of its port."""
+    pins = {}
+    for path in paths:
+        macro = pin = layer = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif macro != macro_name:
+                    continue
+                elif len(words) >= 2 and words[0] == "PIN":
+                    pin = words[1]
+                elif pin and len(words) >= 2 and words[0] == "LAYER":
+                    layer = words[1]
+                elif pin and len(words) >= 5 and words[0] == "RECT" and pin not in pins:
+                    x0, y0, x1, y1 = (float(word) for word in words[1:5])
+                    pins[pin] = (layer, (x0 + x1) / 2, (y0 + y1) / 2, x1 - x0, y1 - y0)
+                elif pin and words[:2] == ["END", pin]:
+                    pin = None
+    return pins
+
+
 def netlist_masters(path):
     """Instance count per master in a flat structural netlist."""
     counts = {}
@@ -92,6 +117,25 @@ def netlist_masters(path):
             if found and found.group(1) not in ("module", "input", "output", "wire", "inout"):
                 counts[found.group(1)] = counts.get(found.group(1), 0) + 1
     return counts
+
+
+def top_ports(path, prefix):
+    """Port bits of a flat netlist's module whose names begin with prefix."""
+    ports = set()
+    pattern = re.compile(r"^\s*(input|output|inout)\s+(\[(\d+):(\d+)\]\s+)?([\w$]+)\s*;")
+    with open(path) as handle:
+        for line in handle:
+            found = pattern.match(line)
+            if not found or not found.group(5).startswith(prefix):
+                continue
+            name = found.group(5)
+            if found.group(2):
+                high, low = int(found.group(3)), int(found.group(4))
+                for bit in range(min(high, low), max(high, low) + 1):
+                    ports.add(f"{name}[{bit}]")
+            else:
+                ports.add(name)
+    return ports
 
 
 def area_of(counts, sizes, growth, skip=()):
@@ -174,7 +218,14 @@ def top_plan(args, sizes):
             sys.exit(f"floorplan: expected 8 instances of {master}")
     sram_area = sum(count * width * height for count, width, height in macros.values())
 
-    row_width = PARTITION_COUNT * part_width + (PARTITION_COUNT - 1) * PARTITION_CHANNEL
+    # Each partition's origin lies on the site grid and on the M5 track grid,
+    # so that its M5 pins lie on the top's tracks. Off those tracks the router
+    # reached the pins of three partitions only through some 300 spacing
+    # violations each along their north edges.
+    partition_step = math.lcm(round(SITE_WIDTH * 4 * 1000), round(M5_PITCH * 1000)) / 1000
+    partition_pitch = snap(part_width + PARTITION_CHANNEL, partition_step)
+    channel = round(partition_pitch - part_width, 3)
+    row_width = PARTITION_COUNT * part_width + (PARTITION_COUNT - 1) * channel
     core_width = snap(row_width + 2 * TOP_EDGE_GAP, SITE_WIDTH * 4)
     # The partitions and their channels are not the top's to fill, so the
     # utilization counts top cells and SRAMs over the core less the partitions.
@@ -199,11 +250,11 @@ def top_plan(args, sizes):
 
     # partitions in a row on the south edge
     spans = []
-    x = snap(x0 + (core_width - row_width) / 2, SITE_WIDTH * 4)
+    x = snap(x0 + (core_width - row_width) / 2, partition_step, up=False)
     for index in range(PARTITION_COUNT):
         macro_lines.append(f"place_partition u_chan{index} {x:.3f} {y0:.3f}")
         spans.append((x, x + part_width))
-        x = round(x + part_width + PARTITION_CHANNEL, 3)
+        x = round(x + partition_pitch, 3)
 
     # SRAMs in one row along the north edge, in facing pairs per bank and way:
     # tag mirrored (pins east), data unmirrored (pins west), compare between.
@@ -237,7 +288,18 @@ def top_plan(args, sizes):
         "",
         "# flash pins inside each partition's span",
     ]
+    # Each flash pin stands straight below the partition pin that it feeds,
+    # on the same M5 track, so that its wire crosses the core margin without
+    # a jog; the partition's flash pins lie 0.096 um apart.
+    partition_pins = lef_pins(args.lef, PARTITION)
     for index, (left, right) in enumerate(spans):
+        for port in sorted(top_ports(args.netlist, f"fl{index}_")):
+            name = port[len(f"fl{index}_"):]
+            base = name.split("[")[0]
+            if name not in partition_pins or base not in PARTITION_SOUTH:
+                continue
+            layer, pin_x, _, width, height = partition_pins[name]
+            pins.append(f"fix_pin {{{port}}} bottom {layer} {left + pin_x:.3f} {width:.3f} {height:.3f}")
         pins.append(f"add_side {{fl{index}_*}} bottom {left + 1:.3f} {right - 1:.3f}")
     pins += ["", "# core-clock interfaces"]
     for prefix, start, end in TOP_NORTH:
@@ -259,7 +321,7 @@ def top_plan(args, sizes):
         "partition_area": round(partition_area, 1),
         "partition_size": [part_width, part_height],
         "partition_spans": [[round(left, 3), round(right, 3)] for left, right in spans],
-        "channel": PARTITION_CHANNEL,
+        "channel": channel,
         "utilization": args.utilization,
         "pins": {"south": [f"fl{index}_" for index in range(PARTITION_COUNT)],
                  "north": [prefix for prefix, _, _ in TOP_NORTH],

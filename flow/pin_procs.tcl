@@ -22,6 +22,13 @@ proc add_side {pattern side {start ""} {end ""}} {
   set_io_pin_constraint -pin_names $names -region $region
 }
 
+# One pin at a given x on the south edge, fixed, so place_pins leaves it
+proc fix_pin {name side layer x width height} {
+  place_pin -pin_name $name -layer $layer -location [list $x [expr {$height / 2}]] \
+    -pin_size [list $width $height] -force_to_die_boundary
+  dict set ::pins_assigned $name $side
+}
+
 # A port that no pattern names would land anywhere, so it stops the flow.
 proc check_sides_complete {} {
   set missing {}
