@@ -16,8 +16,14 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # test controls
-# Functional mode holds scan shift off.
-set_case_analysis 0 [get_ports scan_en]
+# Functional mode holds scan shift off. The layout flow reads these
+# constraints with FTL_SCAN_FREE set and leaves scan_en free, since a constant
+# net has no slew: its repair then builds the scan-enable tree to the slew
+# limit and repairs hold on the scan paths. Sign-off and the timing views
+# read the case analysis.
+if {![info exists ::env(FTL_SCAN_FREE)] || [info exists ::env(FTL_ABSTRACT_VIEW)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 # Functional mode keeps the clock gates and reset synchronizers in use.
 set_case_analysis 0 [get_ports test_mode]
 

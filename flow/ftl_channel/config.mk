@@ -41,6 +41,8 @@ export HOLD_SLACK_MARGIN = 0.010
 # Sign-off's extraction read the scan-enable tree's slew about 20% above the
 # flow's estimate, so slew repair aims 20% under the limit at every stage.
 export SLEW_MARGIN = 20
+# The flow's constraints leave scan_en free (see the functional SDC).
+export FTL_SCAN_FREE = 1
 export SETUP_SLACK_MARGIN = 0.000
 
 # hooks

@@ -96,6 +96,30 @@ proc flash_chain_out {bterm} {
   return {}
 }
 
+# A buffer between an input port and its loads, where the flow left none.
+proc flash_port_buffer {bterm} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  if {$master eq "NULL"} {
+    utl::error FLW 933 "no BUFx2_ASAP7_75t_R for the flash input ports"
+  }
+  set name [$bterm getName]
+  regsub -all {[\[\]]} $name _ name
+  set buffer [odb::dbInst_create $block $master "${name}port_buffer"]
+  set port_net [$bterm getNet]
+  set load_net [odb::dbNet_create $block "${name}port_buffer_net"]
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $load_net
+    }
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $load_net
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 proc flash_place_flops {patterns} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -127,7 +151,7 @@ proc flash_place_flops {patterns} {
     # digital port.
     if {[$bterm getIoType] eq "INPUT"} {
       if {[llength $chain] < 2} {
-        utl::error FLW 932 "port $name drives its flop with no buffer between"
+        set chain [linsert $chain 0 [flash_port_buffer $bterm]]
       }
       [lindex $chain 0] setDoNotTouch 1
     }
