@@ -65,6 +65,30 @@ proc scan_drive_port {block bterm net} {
       }
     }
   }
+  # A chain's last flop may also feed logic; the port then gets a buffer of
+  # its own, since sign-off wants one at every digital port.
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads > 0} {
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+    if {$master eq "NULL"} {
+      utl::error FLW 926 "no BUFx2_ASAP7_75t_R for the scan output ports"
+    }
+    set name "[$bterm getName]_buffer"
+    regsub -all {[\[\]]} $name _ name
+    set buffer [odb::dbInst_create [$bterm getBlock] $master $name]
+    [$buffer findITerm A] connect $net
+    set port_net [odb::dbNet_create [$bterm getBlock] "${name}_net"]
+    [$buffer findITerm Y] connect $port_net
+    set box [$bterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    set net $port_net
+  }
   $bterm connect $net
 }
 
