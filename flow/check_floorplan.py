@@ -125,7 +125,8 @@ def trace_chain(layout, start_net, end_pin):
     net = start_net
     seen = set()
     while net and net not in seen:
-        # the next scan element on this net or behind buffers on it
+        # the next scan element on this net or behind buffers and inverters
+        # on it (repair puts inverter pairs on long scan wires)
         frontier = [net]
         step = None
         while frontier and not step:
@@ -140,7 +141,7 @@ def trace_chain(layout, start_net, end_pin):
                     step = (inst, output_net.get((inst, "QN")))
                 elif found and master == floorplan.PARTITION:
                     step = (inst, output_net.get((inst, f"scan_out[{found.group(1)}]")))
-                elif master.startswith(("BUF", "HB")) and pin == "A":
+                elif master.startswith(("BUF", "HB", "INV")) and pin == "A":
                     following = output_net.get((inst, "Y"))
                     if following and following not in seen:
                         frontier.append(following)
