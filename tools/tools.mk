@@ -30,11 +30,13 @@ SRAM_LIBS := $(foreach ram,$(SRAM_MASTERS),$(ASAP7_DIR)/lib/NLDM/$(ram).lib)
 CELL_LIBS := $(wildcard $(foreach vt,L R SL,$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_SS_nldm_2*.lib*))
 TYPICAL_CELL_LIBS := $(wildcard $(foreach vt,L R SL,$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_TT_nldm_2*.lib*))
 
-# partition views for the top: those of the routed partition once they
-# exist, else those of the placed one
+# Partition views for the top: those of the routed partition. The placed
+# partition's views carry no clock tree (0 ps of insertion), so a top built
+# on them clocks the partitions' pins as if they were registers, while the
+# routed partition adds about 400 ps behind each pin.
 ABSTRACT_DIR := $(BUILD_DIR)/$(PARTITION)/abstract
 VIEWS_DIR := $(BUILD_DIR)/$(PARTITION)/views
-PARTITION_VIEW_DIR = $(if $(wildcard $(VIEWS_DIR)/.stamp),$(VIEWS_DIR),$(ABSTRACT_DIR))
+PARTITION_VIEW_DIR = $(VIEWS_DIR)
 PARTITION_LEF = $(PARTITION_VIEW_DIR)/$(PARTITION).lef
 PARTITION_SLOW_LIB = $(PARTITION_VIEW_DIR)/$(PARTITION)_slow.lib
 PARTITION_FAST_LIB = $(PARTITION_VIEW_DIR)/$(PARTITION)_fast.lib
@@ -96,7 +98,7 @@ $(addprefix synth-,$(FLOW_LEVELS)): synth-%:
 	$(call run_if_changed,$(call synth_dir,$*)/.stamp,$(call synth_inputs,$*),$(call synth_command,$*),$@)
 	@grep -h "FLOW-040" $(call synth_dir,$*)/synth.log || true
 
-synth-ftl_quad: abstract-$(PARTITION)
+synth-ftl_quad: views-$(PARTITION)
 
 # placement through the layout flow
 ORFS_VARIANT := base
