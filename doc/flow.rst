@@ -71,15 +71,18 @@ that of the planned 85 x 175 um, and the core margin is 2.16 um. Flash pins
 edge, and the core-side, scan and test pins on the north edge, all on M5 inside
 the margin, so that they stay clear of the M5 supply straps.
 
-The top's core is as wide as the row of partitions with 8 um channels and a
-2.16 um gap at each end. Its height follows from 62% utilization, counted as the
+The top's core is as wide as the row of partitions with their channels and a
+2.16 um gap at each end. Each partition's origin lies on the site grid and on
+the M5 track grid (a multiple of 0.432 um), so that its M5 pins lie on the
+top's tracks, and the channels come out at 8.424 um. Its height follows from 62% utilization, counted as the
 specification defines it. That is the top's cells (grown by 12%, as measured in
 the first top placement) and SRAMs over the core area less the partitions. The
 partitions sit in R0 on the core's south edge. The sixteen SRAMs stand in one
 row along the north edge, in facing pairs. Each way's tag SRAM is mirrored (MY),
 so its pins face east, and its data SRAM stays in R0, so its pins face west,
 with a 12 um channel between them for the compare. Bank 0 is west of the centre
-and bank 1 east. The north pins are assigned by prefix to stretches of the edge:
+and bank 1 east. The SRAM pins lie on M4 at steps of 0.048 um from the macro's
+origin, so the row's y origin is a multiple of that M4 track pitch (208.704 um). The north pins are assigned by prefix to stretches of the edge:
 
 .. list-table::
    :header-rows: 1
@@ -103,8 +106,9 @@ and bank 1 east. The north pins are assigned by prefix to stretches of the edge:
      - 0.78 to 0.96
      - codeword merge
 
-The flash pins ``fl<n>_*`` lie on the south edge within the span of
-``u_chan<n>``, and APB, scan and test pins on the west edge. A port that no
+Each flash pin ``fl<n>_*`` is fixed on the south edge straight below the pin
+of ``u_chan<n>`` that it feeds, on the same M5 track, so that its wire crosses
+the core margin without a jog. APB, scan and test pins are on the west edge. A port that no
 prefix names stops the floorplan.
 
 Macros get a 2 um halo, which the tap insertion also keeps free of rows. The
@@ -414,9 +418,10 @@ extracted SPEF at the end.
        stops on overflow (gcell edges with no free track, or crowding that
        detailed routing cannot fill) before detailed routing starts
    * - detailed route
-     - ``flow/route_repair.tcl``
-     - after the router, extracts and repairs hold 4 ps above zero, then
-       routes the changed nets again
+     - ``tools/route_repair.tcl``
+     - after the router, extracts and repairs hold 4 ps above zero, and slew
+       and capacitance 20% under their limits, then routes the changed nets
+       again
    * - final
      - flow
      - fill, the final database, DEF, netlist and SPEF, and the GDS merged
@@ -555,12 +560,109 @@ of the tree.
 Top results
 ~~~~~~~~~~~
 
-The top was built on the routed partition's views. Its clock tree meets the
-plan: at the slow corner by placement estimate the top's registers see 520
-to 554 ps of ``core_clk`` insertion (34 ps of skew), the partitions'
-``core_clk`` pins 172 to 176 ps, ahead of the 336 to 383 ps inside each
-partition by its view, and the SRAMs 530 to 550 ps. The top does not route
-yet. The runs below stopped at global route, each for the reason given.
+The top reaches GDS with timing met. The figures below come from one run of
+``make views-ftl_channel final-ftl_quad`` at commit 69df083, 6 threads, in a
+build folder of its own (runs record 06). Setup is the worst slack at the
+slow corner and hold at the fast corner. Placement figures use ideal clocks,
+those of the clock tree placement estimates, global route its own estimates
+with both corners loaded, and the final stage the extracted SPEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS / TNS
+     - hold WNS / TNS
+     - routing
+     - cells, standard-cell area
+     - run time
+   * - placement
+     - ``core_clk`` +67.8 ps / 0
+     - not judged
+     - not routed
+     - about 63,300
+     - 68 s
+   * - clock tree
+     - +24.2 ps / 0
+     - +6.4 ps / 0
+     - not routed
+     - 66,331, 10,362 um2
+     - 46 s
+   * - global route
+     - +24.8 ps / 0
+     - +9.6 ps / 0
+     - no overflow: 1,543 tracks over the adjusted capacity on 1,495 gcell
+       edges, all with free tracks; the tightest gcells at 109% of what
+       detailed routing can fill, 0.9% of the die over 100%
+     - not counted
+     - 34 s
+   * - detailed route
+     - +25.1 ps / 0
+     - +11.1 ps / 0
+     - no router violations after 11 passes
+     - not counted
+     - 40 s
+   * - final
+     - +25.1 ps / 0 (``core_clk`` +35.3 ps)
+     - +11.1 ps / 0
+     - no router violations
+     - 68,739, 10,576 um2
+     - 41 s
+
+The worst setup slack at the end is that of the transmit outputs against
+their forwarded clocks. Utilization by the specification's count is 57.4%
+after placement and 58.6% at the end, against 62%. Repairs inserted 2,842
+hold buffers after the tree, 2,244 at global route and 89 after detailed
+route. Of these 5,175, 3,383 sit on scan inputs of flops fed by a
+neighbouring flop of their chain, and 992 on the AXI read data, command and
+program-data inputs, whose input delay is 0 ps from the mean clock arrival.
+Only 43 sit on SRAM inputs and 160 on the paths between the partitions and
+the top's boundary registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``core_clk`` at the final stage
+     - slow corner
+     - fast corner
+   * - top registers, insertion and skew
+     - 510.4 to 545.7 ps, 35.3 ps
+     - 309.4 to 336.3 ps, 26.9 ps
+   * - SRAM clock pins
+     - 530.5 to 538.7 ps
+     - not measured
+   * - partitions' ``core_clk`` pins
+     - 121.5 to 123.0 ps
+     - not measured
+
+Over the hierarchy, with each partition's extracted wires in place, the
+project's clock check (``make own-clock-tree-ftl_quad`` on the same build)
+reads ``core_clk`` at 510.4 to 563.1 ps with 52.7 ps of skew at the slow
+corner and 309.4 to 342.2 ps with 32.8 ps at the fast corner, against 650 ps
+and 120 ps. Every flash clock passes it too.
+
+Four changes took the top from global route to GDS:
+
+- The SRAM row's y origin is a multiple of the M4 track pitch. Off that grid,
+  none of the 1,688 SRAM pins had an access point (``DRT-0073``).
+- The router's own repairs no longer buffer against crosstalk. Without that
+  setting they buffer the inputs of blocks, resets and wires over the
+  partitions, which no limit of the specification asks for, and the earlier
+  runs carried over 12,000 repair buffers into the crowded rows below the
+  SRAM row. The setting is in the tool layer.
+- Wire estimates foretell extraction at the top. Without this the estimate
+  from global routes read the clock tree 50 to 60 ps slower at the fast
+  corner than placement did, 40 ps more toward the partitions' clock pins
+  than toward the top's registers, and hold repair at global route added
+  5,756 buffers, 673 of them on one partition's codeword outputs. With it,
+  2,244.
+- The partitions stand on the M5 track grid, and each flash pin stands
+  straight below its partition pin. With three partitions off that grid,
+  detailed routing stalled at about 840 violations after five passes, some
+  300 along the north edge of each of those partitions (M6 spacing and V6
+  cut spacing), and none along the one on the grid.
+
+The earlier runs, before these changes, stopped at global route:
 
 .. list-table::
    :header-rows: 1
@@ -572,26 +674,21 @@ yet. The runs below stopped at global route, each for the reason given.
    * - as placed
      - -139 ps / +0.4 ps
      - stopped at pin access (``DRT-0073``)
-     - the SRAMs stand at y = 209.250 um, off the M4 track grid (pitch
-       0.048 um), so none of their 1,688 pins has an access point
+     - SRAMs off the M4 track grid
    * - SRAMs at y = 209.232 um (a trial placement file)
      - -131 ps / 0.0 ps
-     - 5,712 tracks over the adjusted capacity after the first route, 27,626
-       after the flow's repairs; setup -365 ps (TNS -223 ns), hold -165 ps
-     - crowding below the SRAM row, up to 142% of what detailed routing can
-       fill near (223, 204) um, and thousands of repair buffers on the long
-       top-level wires
+     - 27,626 tracks over after the flow's repairs; setup -365 ps, hold -165 ps
+     - crowding below the SRAM row (up to 142% of what detailed routing can
+       fill) and thousands of repair buffers on the long top-level wires
    * - as above, SRAM clock drivers of their own, clock nets on M5 to M7
      - -135 ps / -6.5 ps
-     - 4,961 tracks over after the first route; the repairs (12,356 buffers,
-       6,587 of them for hold) then overflowed and the router stopped
+     - the repairs (12,356 buffers, 6,587 of them for hold) overflowed
        (``GRT-0232``)
-     - as above, up to 186% near (169, 176) um
+     - as above, up to 186%
 
-The first detailed route of the second run, started before the overflow was
-judged, left over 62,000 violations after two passes and was stopped. The
-top needs its SRAMs on the M4 track grid and a placement with room below the
-SRAM row before its routing can be judged. Its timing at global route also
-shows far more than placement estimates did (setup -979 ps before repair), so
-the placement figures of the top are optimistic by several hundred
-picoseconds on its long wires.
+Flat timing over the hierarchy (``make own-flat-timing``, the top with the
+four routed partitions and their SPEF) reads setup +25.6 ps at SS and hold
++13.2 ps at SS and +3.6 ps at FF in functional mode, and setup +115.9 ps and
+hold +3.6 ps in shift mode, with no failing endpoint. Hold inside a partition
+reads 4 to 6 ps worse flat than alone, so the 3.6 ps is thin. Sign-off has not
+been run on the routed top, nor its DRC and LVS decks.
