@@ -80,3 +80,23 @@ clocks). Records of the runs that decided something are beside this file.
      - 0 router violations
      - 10,174 um2, 70.5%
      - 04
+   * - top, crosstalk cures off, SRAMs on the M4 grid
+     - ``ftl_quad``
+     - detailed route, stopped
+     - +20.1 ps (global route)
+     - 0
+     - +0.1 ps (global route, both corners)
+     - none (1,870 tracks over adjusted capacity, free tracks left)
+     - about 840 router violations, stalled
+     - 67,121 cells at the tree
+     - 06
+   * - top, partitions on the M5 grid, estimates by the extraction rules
+     - ``ftl_quad``
+     - final, GDS
+     - +25.1 ps (``core_clk`` +35.3 ps)
+     - 0
+     - +11.1 ps
+     - none (1,543 tracks over adjusted capacity, free tracks left)
+     - 0 router violations
+     - 10,576 um2, 58.6%
+     - 06

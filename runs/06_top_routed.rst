@@ -1,0 +1,105 @@
+Top from placement to GDS
+=========================
+
+The top had stopped at global route in every earlier run (see the
+implementation flow document, section Top results). Three runs in a build
+folder of their own, each from placement on the routed partition's views,
+found the remaining causes. Each run is ``make route-ftl_quad`` or
+``make final-ftl_quad`` at 6 threads.
+
+Run 1: crosstalk cures off, SRAMs on the M4 grid
+------------------------------------------------
+
+Commits e9e71ce (tool layer) and 371f31f. The router's repairs had buffered
+the inputs of blocks, resets and wires over the partitions against switching
+neighbours, which no limit asks for; ``help set_signoff_parts`` says these
+cures run unless ``-noise_cures 0`` is set. With them off the tree stage
+inserted 2,835 hold buffers, against 6,587 in the last earlier run::
+
+   [INFO RSZ-0032] Inserted 2835 hold buffers.
+
+Global route passed without overflow (1,870 tracks over the adjusted capacity
+on 1,771 edges, all with free tracks), but its repair added 5,756 more hold
+buffers, 673 of them on ``u_bound3.cw_word_first``. Detailed routing then
+stalled::
+
+   [INFO DRT-9993] 838 violations give way slowly: the die is routed as a hard one from here.
+
+Of the violations, 611 were M6 spacing and 293 V6 cut spacing, about 300 along
+the north edge of each of ``u_chan0`` to ``u_chan2`` and none along
+``u_chan3``. Only ``u_chan3`` had its origin on the M5 track grid (x / 0.048
+um = 139.5, 2146.7, 4153.8 and 6161.0), so the other three partitions' M5
+pins lay between the top's tracks. The run was stopped in the fifth pass.
+
+A session on the tree's database at the fast corner showed where the hold
+buffers at global route came from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - estimate
+     - ``u_chan3/core_clk``
+     - ``u_bound3`` registers
+     - worst hold
+   * - placement, clock wires at the M5 figure
+     - 100.3 ps
+     - 312.1 to 313.0 ps
+     - -15.5 ps
+   * - global routes, no extraction rules
+     - 122.6 ps
+     - 372.7 to 376.2 ps
+     - -36.6 ps
+   * - global routes, extraction rules read
+     - 102.9 ps
+     - 322.9 to 324.2 ps
+     - -16.4 ps
+
+Run 2: partitions on the track grid, pins under pins, estimates by the rules
+---------------------------------------------------------------------------
+
+Commits 2d0b250 (tool layer) and the floorplan change committed as 69df083.
+The partitions' origins are multiples of 0.432 um (channels 8.424 um), each
+flash pin is fixed on M5 below its partition pin, and the top's estimates read
+the kit's extraction rules. Detailed routing ended with no violations after
+eleven passes in 33 s. Global route added 2,244 hold buffers.
+
+Run 3: the same from committed scripts
+--------------------------------------
+
+``make views-ftl_channel final-ftl_quad`` at 69df083 in a clean checkout gave
+the same figures as run 2 up to detailed route, and the final stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 1 (earlier runs)
+     - run 3
+   * - hold buffers after the tree / at global route / after detailed route
+     - 2,835 / 5,756 / not reached (6,587 in all before)
+     - 2,842 / 2,244 / 89
+   * - global route
+     - no overflow, 1,870 tracks over adjusted capacity
+     - no overflow, 1,543 tracks over adjusted capacity
+   * - router violations
+     - about 840, stopped
+     - 0
+   * - setup at SS, extracted
+     - not reached
+     - +25.1 ps (``core_clk`` +35.3 ps), TNS 0
+   * - hold at FF, extracted
+     - not reached
+     - +11.1 ps, TNS 0
+   * - ``core_clk`` over the hierarchy at SS (own clock check)
+     - not reached
+     - 510.4 to 563.1 ps, skew 52.7 ps
+   * - cells, standard-cell area, utilization
+     - 67,121 at the tree
+     - 68,739, 10,576 um2, 58.6%
+
+The floorplan check read 15 of the top's 19 scan chains as open, since repair
+had put inverter pairs on the scan-in wires and the check followed buffers
+only; it now follows inverters too (8bc5c86), and all 19 pass.
+
+Not run: sign-off of the routed top, its DRC and LVS decks, and the shift-mode
+constraints at the top.
