@@ -70,7 +70,9 @@ At the top the partition's internal crossings (``core_clk`` with ``txclk`` and
 ``rclk``) are not named in the top's constraints. ``checks/ftl_quad_crossings.sdc``
 restates the partition's own bound for them under the top's clock names, 800 ps
 with no hold relation, for the reasons given in the constraints document's
-section Exceptions. Nothing else is added to the top's constraints.
+section Exceptions. Nothing else is added to the top's constraints. Since the
+partitions are timed as netlists, the mean clock arrival that the port budgets
+refer to is taken over every register of the quad, the partitions' included.
 
 Receive window
 ~~~~~~~~~~~~~~
@@ -162,58 +164,70 @@ reports, since a grid cannot be written by hand in a useful size.
 Results
 -------
 
-Partition
-~~~~~~~~~
-
-The figures below come from the own checks on the main build's routed partition
-at commit c5a7a73 (final stage of 24 December, 00:56), run with each make target
-above and ``CHECKS_INPUT`` set to that build.
+The figures below come from one run of the checks above, with ``CHECKS_INPUT``
+set to a build of commit 69df083 whose partition and top passed their final
+stage at 01:22 and 01:27 on 24 December. The slow corner comes first and the
+fast one in brackets. The four channels of the top gave the same figures to
+0.1 ps, since their copies and pin wires are alike.
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - slow corner
-     - fast corner
+     - ``ftl_channel``
+     - ``ftl_quad``
      - verdict
+   * - flat timing, func
+     - not run (timed by the sign-off)
+     - setup +25.6 ps, hold +13.2 ps (+3.6 ps)
+     - pass
+   * - flat timing, shift
+     - not run (timed by the sign-off)
+     - setup +115.9 ps, hold +13.2 ps (+3.6 ps)
+     - pass
    * - receive window, data delay less insertion
-     - -54.3 to -24.7 ps, spread 29.6 ps
-     - -24.7 to -12.7 ps, spread 12.0 ps
+     - -37.1 to 2.1 ps, spread 39.2 ps (-17.7 to -1.3 ps, 16.3 ps)
+     - -37.6 to 2.7 ps, spread 40.3 ps (-17.8 to -1.0 ps, 16.8 ps)
      - pass
-   * - transmit skew at the partition's pins
-     - -23.0 to -18.7 ps
-     - -13.2 to -10.9 ps
+   * - transmit outputs against the forwarded edge
+     - -23.5 to -16.2 ps (-13.3 to -8.7 ps)
+     - -23.3 to -15.3 ps (-13.1 to -8.3 ps)
      - pass
-   * - ``core_clk`` insertion, skew
-     - 334.9 to 368.4 ps, 33.5 ps
-     - 177.8 to 219.1 ps, 41.3 ps
+   * - ``core_clk`` insertion and skew
+     - 402.5 to 443.1 ps, 40.6 ps (233.3 to 257.0 ps, 23.6 ps)
+     - 510.4 to 563.1 ps, 52.7 ps over the quad and 40.6 ps in each copy
+       (309.4 to 342.2 ps, 32.8 ps and 23.6 ps)
      - pass
-   * - ``txclk`` tree, flash leaf
-     - 188.8 to 191.5 ps, 212.0 to 213.4 ps
-     - 116.1 to 122.5 ps, 132.6 to 134.2 ps
+   * - ``txclk`` tree and flash leaf insertion
+     - 267.4 to 271.0 ps, 282.7 to 284.7 ps
+     - 269.3 to 272.9 ps, 284.6 to 286.6 ps
      - pass
-   * - ``rclk`` tree, flash leaf
-     - 250.6 to 254.9 ps, 55.9 to 57.8 ps
-     - 151.3 to 162.9 ps, 29.4 to 31.5 ps
+   * - ``rclk`` tree and flash leaf insertion
+     - 320.5 to 325.5 ps, 61.4 to 63.0 ps
+     - 322.4 to 327.4 ps, 63.3 to 64.9 ps
      - pass
-   * - utilization
-     - 73.6% (10,648 um2 of cells and taps over 14,474 um2)
-     -
-     - fail, 0.6% over the band
+   * - utilization, channels
+     - 74.7% (10,810 um2 of cells and taps over 14,474 um2)
+     - 59.1%, channels of 8.42 um
+     - the partition fails
    * - SLVT share
-     - 1.9% (1,000 of 51,857 cells)
-     -
+     - 0.5% (243 of 53,452 cells)
+     - 4.9% (3,372 of 68,739), 1.5% over the quad (4,344 of 282,547)
      - pass
-   * - static IR drop, ``VDD`` and ``VSS``
-     - 0.27% and 0.26% at 57.5 mW (typical)
-     -
+   * - static IR drop on ``VDD`` and ``VSS``
+     - 0.264% and 0.256% at 58.5 mW
+     - 1.557% and 1.471% at 317 mW, 1.82% and 1.73% with the partition's
      - pass
 
-By the same rule the placed partition of that build reads 69.8% (10,110 um2).
-The cells added between placement and the final stage, by the clock tree and
-the timing repairs, take it 0.6% past the band.
+The worst hold path over the hierarchy runs from the codeword merge's output
+register to ``dec_data[24]`` (+3.6 ps at the fast corner), where the top's own
+final timing report, against the partition's view, reads +11.1 ps. The port
+budgets count from a mean that lies later once the partitions' registers are in
+it.
 
-Top
-~~~
-
-Not run yet: the top has no routed layout in the main build.
+The partition fails the utilization band in both builds that were checked. The
+main build's partition at commit c5a7a73 (final stage at 00:56) read 73.6%
+against 69.8% for its placement, and passed every other check with a receive
+spread of 29.6 ps, transmit outputs from -23.0 to -18.7 ps, a ``core_clk`` skew
+of 33.5 ps, 1.9% SLVT and 0.27% of IR drop. The cells added after placement by
+the clock tree and the timing repairs take it past the band.
