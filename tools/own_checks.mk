@@ -62,7 +62,8 @@ define checks_sessions
 	@status=0; for mode in $(3); do for corner in $(CHECKS_CORNERS); do \
 	  if $(call checks_session,$(1),$${corner},$${mode},$(2),$(4)); then :; else status=1; \
 	    grep -E "^(Error|\[ERROR)" $(CHECKS_OUT)/$(1)/$(basename $(2))_$${mode}_$$corner.log | tail -3; fi; \
-	  grep -E "^(pass|FAIL)  " $(CHECKS_OUT)/$(1)/$(basename $(2))_$${mode}_$$corner.log; \
+	  grep -E "^(pass|FAIL)  " $(CHECKS_OUT)/$(1)/$(basename $(2))_$${mode}_$$corner.log \
+	    || { echo "$(1) $$mode $$corner: no verdict in the session's log"; status=1; }; \
 	done; done; exit $$status
 endef
 
