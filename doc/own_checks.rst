@@ -168,7 +168,9 @@ The figures below come from one run of the checks above, with ``CHECKS_INPUT``
 set to a build of commit 69df083 whose partition and top passed their final
 stage at 01:22 and 01:27 on 24 December. The slow corner comes first and the
 fast one in brackets. The four channels of the top gave the same figures to
-0.1 ps, since their copies and pin wires are alike.
+0.1 ps, since their copies and pin wires are alike. The whole set took about
+eight minutes on four threads; a flat session of the top takes about 35 s and
+1.7 GB.
 
 .. list-table::
    :header-rows: 1
