@@ -57,8 +57,9 @@ early-ftl_quad: place-ftl_quad abstract-ftl_channel
 # everything CI runs
 ci:
 	@rm -f $(BUILD_DIR)/ci-results.txt
-	@for step in cases-check bench-ftl_channel bench-ftl_quad place-ftl_channel place-ftl_quad \
-	  early-ftl_channel early-ftl_quad check-floorplan check-floorplan-bad $(CI_STEPS_EXTRA); do \
+	@for step in cases-check bench-ftl_channel bench-ftl_quad final-ftl_channel final-ftl_quad \
+	  early-ftl_channel early-ftl_quad check-floorplan check-floorplan-bad check-routed check-routed-bad \
+	  $(CI_STEPS_EXTRA); do \
 	  if $(MAKE) --no-print-directory $$step; then echo "pass $$step" >> $(BUILD_DIR)/ci-results.txt; \
 	  else echo "fail $$step" >> $(BUILD_DIR)/ci-results.txt; fi; \
 	done
@@ -68,6 +69,15 @@ ci-summary:
 	@cat $(BUILD_DIR)/ci-results.txt
 	@echo "ci: $$(grep -c '^pass' $(BUILD_DIR)/ci-results.txt) passed, $$(grep -c '^fail' $(BUILD_DIR)/ci-results.txt) failed"
 	@! grep -q '^fail' $(BUILD_DIR)/ci-results.txt
+
+# Routed levels: no router violation and no negative slack at the final
+# stage, unless signoff/pending lists it; and the kept bad case.
+.PHONY: check-routed check-routed-bad
+check-routed:
+	$(PYTHON) flow/check_routed.py --build $(BUILD_DIR) --pending signoff/pending $(LEVELS)
+
+check-routed-bad:
+	! $(PYTHON) flow/check_routed.py --build tests/cases/routed_bad --pending /dev/null ftl_channel
 
 # whole sign-off, partition first, then the project's own checks
 signoff: signoff-ftl_channel signoff-ftl_quad
