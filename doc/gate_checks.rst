@@ -42,49 +42,68 @@ inverted for an inverting chain, in every cycle from L on, with no unknown
 value. It also searches the delay at which input and output agree, which must
 be L.
 
-.. list-table:: Scan shift of the routed partition (``make scan-shift-ftl_channel``
-   at commit ffc8d25, on the main build's partition of commit c5a7a73)
+The table gives the chains of the routed top and partitions from one build of
+commit 39f9afc (``make scan-shift-ftl_channel scan-shift-ftl_quad`` at commit
+a3f5681, 11 s and 36 s). Chain ``4n + k`` of the top is chain ``k`` of
+``u_chan<n>``, and each of the 16 shifted exactly as the partition's own
+chain does alone.
+
+.. list-table:: Scan shift of the routed layouts
    :header-rows: 1
 
-   * - chain
+   * - chains
      - clock
-     - flops
+     - flops each
      - data
      - delay seen
-     - cycles checked
      - result
-   * - 0
+   * - partition 0, top 0, 4, 8, 12
      - ``core_clk``
      - 8,803
      - inverted
      - 8,803
-     - 256
      - pass
-   * - 1
+   * - partition 1, top 1, 5, 9, 13
      - ``core_clk``
      - 8,803
      - inverted
      - 8,803
-     - 256
      - pass
-   * - 2
+   * - partition 2, top 2, 6, 10, 14
      - ``txclk``
      - 193
      - inverted
      - 193
-     - 8,866
      - pass
-   * - 3
+   * - partition 3, top 3, 7, 11, 15
      - ``rclk``
      - 1,126
      - as shifted in
      - 1,126
-     - 7,933
+     - pass
+   * - top 16
+     - ``core_clk``
+     - 7,004
+     - as shifted in
+     - 7,004
+     - pass
+   * - top 17
+     - ``core_clk``
+     - 7,005
+     - inverted
+     - 7,005
+     - pass
+   * - top 18
+     - ``pclk``
+     - 85
+     - inverted
+     - 85
      - pass
 
-The four chains hold all 18,925 scan flops of the partition. The run took 14 s.
-The top's 19 chains have not been shifted yet, because its routed layout does
-not exist yet.
+The partition's four chains hold all its 18,925 scan flops, and the top's three
+own chains all 14,094 of the top. Every shift ran 9,059 cycles, so the longest
+chains were compared for 256 cycles and the shortest for 8,974. The partition
+of the main build of commit c5a7a73 gave the same lengths.
 
 Four-state reset
 ----------------
@@ -122,8 +141,8 @@ gate with an unknown enable would show. The run fails if any sample is X or Z.
        ``re_req``), and ``fl<n>_tx_dq[15:0]``, which the interface holds at 0 in
        cycles that carry nothing
 
-.. list-table:: Four-state power-up (at commit ffc8d25; partitions of the main build
-   of commit c5a7a73)
+.. list-table:: Four-state power-up and single resets (at commit 6b0da8c; layouts
+   of one build of commit 39f9afc)
    :header-rows: 1
 
    * - design
@@ -141,17 +160,16 @@ gate with an unknown enable would show. The run fails if any sample is X or Z.
      - 96
      - 984,402
      - none
-   * - synthesized top, four routed partitions (build of the top's layout,
-       partition of a later commit than c5a7a73)
+   * - synthesized top, four routed partitions
      - ``reset-x-netlist`` with ``SIM_NETLIST_ftl_quad`` set to the synthesized netlist
      - 96
      - 984,402
      - none
    * - routed top and partitions
      - ``reset-x-netlist``
-     - not run: no routed top yet
-     -
-     -
+     - 96
+     - 984,402
+     - none
 
 Idle power
 ----------
@@ -180,47 +198,53 @@ levels of idle power over the sum of full-load power.
 
 Zero-delay simulation gives no glitches, so combinational power is somewhat
 low in both windows. The typical corner is used because the target is a ratio
-of the block's own powers. Figures at the top level will include the top's
-cells, which are not in the table below.
+of the block's own powers. The SRAMs (49.6 mW at full load and 49.4 mW idle by
+their views) are macros and not counted. Their clock pins hang on the ungated
+``core_clk`` tree, so they are clocked in the idle window too.
 
-.. list-table:: Standard-cell power at the typical corner (``make
-   idle-power-partitions`` at commit ffc8d25; partitions of the main build of
-   commit c5a7a73, top in RTL)
+.. list-table:: Standard-cell power at the typical corner (``make idle-power-quad``
+   at commit a3f5681; routed top and partitions of one build of commit 39f9afc)
    :header-rows: 1
 
    * - instance
      - full load
      - idle
      - idle share
+   * - top
+     - 19.40 mW
+     - 2.83 mW
+     - 14.6%
    * - ``u_chan0``
-     - 10.21 mW
+     - 10.77 mW
      - 3.00 mW
-     - 29.4%
-   * - ``u_chan1``
-     - 10.26 mW
+     - 27.9%
+   * - ``u_chan1`` to ``u_chan3``, each
+     - 10.78 to 10.81 mW
      - 3.00 mW
-     - 29.3%
-   * - ``u_chan2``
-     - 10.22 mW
-     - 3.00 mW
-     - 29.4%
-   * - ``u_chan3``
-     - 10.25 mW
-     - 3.00 mW
-     - 29.3%
-   * - four partitions
-     - 40.94 mW
-     - 12.02 mW
-     - 29.4%, over the specification's 15%
+     - 27.8%
+   * - quad
+     - 62.55 mW
+     - 14.84 mW
+     - 23.7%, over the specification's 15%
 
-In the idle window only the ungated parts of the clock trees and the forwarded
-clocks toggle, and every root gate of the partition stays closed. Of the partition's idle 3.00 mW,
-2.04 mW is the clock pins of the 1,403 flops on the ungated ``core_clk``
-branch and 0.96 mW the trees. Those flops are mostly the write side of the
-program-data FIFO (1,046 flops, ``u_flash_if.u_pd_fifo``) and of the operation
-FIFO (190, ``u_flash_if.u_op_fifo``), then the configuration and boundary
-registers. Gating the FIFO storage by its write would take most of them off the
-ungated branch.
+The workload run on the routed netlists passed and printed the same windows as
+on the RTL. ``make idle-power-partitions``, with the top in RTL, gives the same
+partition figures (27.8% over the four). The partition of the main build of
+commit c5a7a73 read 10.21 mW and 3.00 mW (29.4%).
+
+In the idle window only the ungated parts of the clock trees, the forwarded
+clocks and the AXI readies that the memory model drives at random toggle, and
+every root gate stays closed. Of a partition's idle
+3.00 mW, 2.04 mW is the clock pins of the 1,403 flops on the ungated
+``core_clk`` branch and 0.96 mW the trees. Those flops are mostly the write
+side of the program-data FIFO (1,046 flops, ``u_flash_if.u_pd_fifo``) and of the
+operation FIFO (190, ``u_flash_if.u_op_fifo``), then the configuration and
+boundary registers. The top has 959 flops on its ungated ``core_clk`` and
+``pclk`` branches, spread over the lookup pipeline's pin and bank registers,
+the miss unit and the bridge, and its idle 2.83 mW is 1.33 mW of flops and
+1.45 mW of trees. Gating the partition's FIFO storage by its write would take
+most of its ungated flops off the ungated branch, which is where most of the
+excess lies.
 
 Bad inputs
 ----------
@@ -230,7 +254,8 @@ bad input in ``tests/cases/sim_bad`` and names the fault. The scan cases are
 edits that ``checks/sim/netlist_edit.py`` applies to a copy of the routed
 partition, and the reset case is a patch applied to a copy of the RTL.
 
-.. list-table:: Bad inputs (at commit ffc8d25, 85 s in all)
+.. list-table:: Bad inputs (``make sim-checks-bad`` at commit a3f5681 on the partition of one
+   build of commit 39f9afc, about 90 s in all)
    :header-rows: 1
 
    * - input
@@ -250,7 +275,8 @@ partition, and the reset case is a patch applied to a copy of the RTL.
      - no ``idle_start_ns`` in the run
    * - ``idle_window_busy.log``: the idle window moved into the streaming after the burst
      - ``idle-power-partitions``
-     - idle power 93.6% of full load
+     - idle power 90.2% of full load (93.6% on the main build's partition of
+       commit c5a7a73)
 
 Note that the idle-power check fails on the real design as well, so the busy
 window shows only that the judgement follows the windows it is given.
@@ -263,8 +289,6 @@ What is not checked
 - Power-up from random or all-ones register states; every start here is
   unknown, which four-state simulation treats pessimistically in the gates and
   optimistically in RTL ``if`` statements.
-- The top's routed layout, for all three checks: it did not exist when these
-  figures were taken.
 - Glitch power, and power at the slow and fast corners.
 
 The bench run in four states prints ``BENCH PASS`` but fails 92 immediate
