@@ -28,7 +28,8 @@ of chains is the number of ``scan_in`` ports, and a chain whose trace forks,
 stops or ends anywhere but its ``scan_out`` fails the check, as does a scan flop
 on no chain or on two. The trace gives each chain's length and polarity:
 ``SDFHx1`` to ``SDFHx3`` have only ``QN``, so every stage inverts, and a chain
-of odd length inverts its data.
+inverts its data when its flops and the inverters on its path add up to an odd
+number.
 
 The harness (``tb/gate/scan_shift_channel_tb.sv`` or ``scan_shift_quad_tb.sv``)
 holds the level in shift mode as the shift constraints do: ``scan_en`` and
@@ -297,5 +298,5 @@ its resets low from time 0 without an edge, so the reset synchronizers never
 see an asynchronous assertion, and at the first ``core_clk`` edge the units'
 reset registers read the still unknown synchronized reset as released for one
 cycle. The power check accepts assertion failures inside the first 200 ns and
-fails on any later one. The reset harness above asserts its resets with an
+fails on any later one. The run on the routed top and partitions has none. The reset harness above asserts its resets with an
 edge and sees none.
