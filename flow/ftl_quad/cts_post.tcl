@@ -107,3 +107,29 @@ foreach {inst_name net_name} $::sram_clocks {
 
 estimate_parasitics -placement
 source [file join [file dirname [info script]] .. post_cts.tcl]
+
+# Output hold against the hierarchy's mean clock arrival
+# Output budgets count from the register nearest the mean clock arrival. Timed
+# flat, as sign-off times the top, the partitions' registers count in that
+# mean, which then lies about 15 ps later at the fast corner than the top
+# alone sees, and core-clock outputs launched from early port registers missed
+# hold by up to 11.6 ps. These outputs are repaired here against 20 ps more
+# hold, and the constraints are read again after.
+set core_outputs {}
+foreach port [all_outputs] {
+  set name [get_name $port]
+  foreach pattern {req_ready cmd_ready pd_ready dec_* axi_*} {
+    if {[string match $pattern $name]} {
+      lappend core_outputs $port
+      break
+    }
+  }
+}
+set reference [at_mean_arrival core_clk]
+set_output_delay {*}$reference -min -20 $core_outputs
+repair_timing -hold -verbose
+set_output_delay {*}$reference -min 0 $core_outputs
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+detailed_placement
+check_placement -verbose
