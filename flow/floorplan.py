@@ -34,6 +34,14 @@ STRIP_DENSITY = 0.75
 # in the first placements of both levels.
 PLACEMENT_GROWTH = {"ftl_channel": 1.03, "ftl_quad": 1.12}
 
+# After placement the clock trees, the scan-enable tree and hold repair add
+# about 7% to the partition's cell area (69.8% placed and 74.7% routed at the
+# same core, in the runs of the routed partition before this setting). The
+# partition's core is made taller by this much, its width kept, so that the
+# routed partition, which the specification's utilization describes, lands
+# near its target; its pins and the top's channels stay where they were.
+PARTITION_ROUTED_GROWTH = 1.07
+
 # Utilization targets of the specification
 UTILIZATION = {"ftl_channel": 0.68, "ftl_quad": 0.62}
 
@@ -168,7 +176,7 @@ def partition_plan(args, sizes):
     macro_area = sum(count * width * height for count, width, height in macros.values())
     core_area = (cells + macro_area) / args.utilization
     width = snap(math.sqrt(core_area / PARTITION_ASPECT), SITE_WIDTH * 4)
-    height = snap(core_area / width, ROW_HEIGHT * 2)
+    height = snap(core_area * PARTITION_ROUTED_GROWTH / width, ROW_HEIGHT * 2)
     die_width = round(width + 2 * PARTITION_MARGIN, 3)
     die_height = round(height + 2 * PARTITION_MARGIN, 3)
     plan = {
