@@ -421,7 +421,11 @@ slot or die operation of the domain is outstanding, or its reset is active. The 
 and boundary input registers and the enable logic of the root gates hang on an
 ungated branch, because a root gate's clock leads the registers by about 500 ps and
 could not open in the cycle a transfer arrives. Queue entries, slots and pipeline
-registers get their own gates below the roots. Clock gates are the kit's ICG cells
+registers get their own gates below the roots. The entries of each dual-clock FIFO
+sit behind a gate of their own on the write clock, open only for a write or during
+the write side's reset, since the write sides of the operation and program-data
+FIFOs hang on the partition's ungated core branch (1,236 of the 1,403 flops there).
+Clock gates are the kit's ICG cells
 behind ``ftl_clock_gate``, with the test enable tied to ``test_mode``.
 
 .. list-table:: Clock-tree targets

@@ -2,6 +2,8 @@
 // stays cleared, with its valid or ready at 0, until it sees the other side
 // out of reset, so a reset of either side empties both. The entries are
 // flops written on the write clock and read through a mux on the read clock.
+// They sit behind a clock gate of their own that opens only for a write or
+// during the write side's reset, so an idle FIFO's entries take no clock.
 // DEPTH must be a power of two, at least 4, for the Gray full test.
 module ch_async_fifo #(
   parameter int WIDTH = 8,
@@ -9,6 +11,8 @@ module ch_async_fifo #(
   localparam int ADDR_W = $clog2(DEPTH),
   localparam int PTR_W = ADDR_W + 1
 ) (
+  input  logic             test_mode,
+
   // write side
   input  logic             wr_clk,
   input  logic             wr_rst_n,
@@ -38,6 +42,7 @@ module ch_async_fifo #(
   logic             read_side_up;
   logic             full;
   logic             write_enable;
+  logic             entry_clk;
 
   logic [PTR_W-1:0] read_pointer;
   logic [PTR_W-1:0] read_pointer_next;
@@ -95,7 +100,14 @@ module ch_async_fifo #(
     end
   end
 
-  always_ff @(posedge wr_clk) begin
+  ftl_clock_gate u_entry_gate (
+    .clk(wr_clk),
+    .enable(write_enable | !wr_rst_n),
+    .test_en(test_mode),
+    .gated_clk(entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
     if (!wr_rst_n) begin
       for (int index = 0; index < DEPTH; index++) begin
         entries[index] <= '0;

@@ -217,6 +217,7 @@ module ch_flash_if
   assign op_ready = op_write_ready & ~tx_in_reset;
 
   ch_async_fifo #(.WIDTH(OP_W), .DEPTH(OP_DEPTH)) u_op_fifo (
+    .test_mode(test_mode),
     .wr_clk(core_clk),
     .wr_rst_n(core_tx_rst_n),
     .wr_valid(op_write_valid),
@@ -237,6 +238,7 @@ module ch_flash_if
 
   // event FIFO, txclk to core; the core side takes every event at once
   ch_async_fifo #(.WIDTH(EV_W), .DEPTH(EV_DEPTH)) u_ev_fifo (
+    .test_mode(test_mode),
     .wr_clk(tx_gated_clk),
     .wr_rst_n(tx_rst_n),
     .wr_valid(ev_write_valid),
@@ -264,6 +266,7 @@ module ch_flash_if
   assign pdf_active = pd_write_active;
 
   ch_async_fifo #(.WIDTH(64), .DEPTH(PD_DEPTH)) u_pd_fifo (
+    .test_mode(test_mode),
     .wr_clk(core_clk),
     .wr_rst_n(core_tx_rst_n),
     .wr_valid(pd_write_valid),
@@ -289,6 +292,7 @@ module ch_flash_if
   assign cw_read_ready = cwf_ready | cw_read_filler;
 
   ch_async_fifo #(.WIDTH(65), .DEPTH(CW_DEPTH)) u_cw_fifo (
+    .test_mode(test_mode),
     .wr_clk(rx_gated_clk),
     .wr_rst_n(rx_rst_n),
     .wr_valid(cw_write_valid),
