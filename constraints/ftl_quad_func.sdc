@@ -23,13 +23,23 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
 
 # test controls
-# Functional mode holds scan shift off.
-set_case_analysis 0 [get_ports scan_en]
+# Functional mode holds scan shift off. The layout flow reads these
+# constraints with FTL_SCAN_FREE set and leaves scan_en free, since a constant
+# net has no slew: its repair then builds the scan-enable tree to the slew
+# limit and repairs hold on the scan paths. Sign-off and the hand-off views
+# read the case analysis.
+if {![info exists ::env(FTL_SCAN_FREE)] || [info exists ::env(FTL_ABSTRACT_VIEW)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 # Functional mode keeps the clock gates and reset synchronizers in use.
 set_case_analysis 0 [get_ports test_mode]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+# Hand-off timing views are written without the driving cell, which would
+# otherwise be counted into every arc of the view.
+if {![info exists ::env(FTL_ABSTRACT_VIEW)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # request port

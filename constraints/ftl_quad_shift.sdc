@@ -31,7 +31,9 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports {core_rst_n presetn fl*_txrst_n fl*_rxrst_n}]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+if {![info exists ::env(FTL_ABSTRACT_VIEW)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # ports by domain, 40% of the shift period outside the block

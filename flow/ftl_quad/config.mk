@@ -50,6 +50,9 @@ export SKIP_REPORT_METRICS = 1
 # clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.010
+# The flow's constraints leave scan_en free (see the functional SDC), so that
+# repair sees the scan-enable tree's slew.
+export FTL_SCAN_FREE = 1
 export SETUP_SLACK_MARGIN = 0.000
 
 # hooks
