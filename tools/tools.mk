@@ -293,3 +293,25 @@ views-run:
 	cp $(call orfs_results,$(PARTITION))/$(PARTITION).lef $(call orfs_results,$(PARTITION))/$(PARTITION)_slow.lib \
 	  $(call orfs_results,$(PARTITION))/$(PARTITION)_fast.lib $(call orfs_results,$(PARTITION))/$(PARTITION)_typical.lib \
 	  $(VIEWS_DIR)/
+
+# The top's own hand-off views from its routed database, one corner a
+# session, from the constraints without drivers, as the partition's are.
+TOP_VIEWS_DIR := $(BUILD_DIR)/ftl_quad/views
+TOP_TYPICAL_LIBS = $(TYPICAL_CELL_LIBS) $(SRAM_LIBS) $(PARTITION_VIEW_DIR)/$(PARTITION)_typical.lib
+.PHONY: views-ftl_quad views-run-ftl_quad
+views-ftl_quad: final-ftl_quad
+	$(call run_if_changed,$(TOP_VIEWS_DIR)/.stamp,$(call final_dir,ftl_quad)/.stamp $(call orfs_config,ftl_quad) $(call design_sdc,ftl_quad),$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-run-ftl_quad,$@)
+
+views-run-ftl_quad:
+	@mkdir -p $(TOP_VIEWS_DIR)
+	cp $(call orfs_results,ftl_quad)/6_final.odb $(call orfs_results,ftl_quad)/6_9_views.odb
+	cp $(call orfs_results,ftl_quad)/6_final.spef $(call orfs_results,ftl_quad)/6_9_views.spef
+	cp $(call design_sdc,ftl_quad) $(call orfs_results,ftl_quad)/6_9_views.sdc
+	for corner in slow fast typical; do \
+	  FTL_ABSTRACT_VIEW=1 $(call orfs_make,ftl_quad) ABSTRACT_SOURCE=6_9_views CORNERS=$$corner \
+	    TYPICAL_LIB_FILES='$(TOP_TYPICAL_LIBS)' \
+	    do-generate_abstract > $(TOP_VIEWS_DIR)/$$corner.log 2>&1 || { tail -5 $(TOP_VIEWS_DIR)/$$corner.log; exit 1; }; \
+	done
+	cp $(call orfs_results,ftl_quad)/ftl_quad.lef $(call orfs_results,ftl_quad)/ftl_quad_slow.lib \
+	  $(call orfs_results,ftl_quad)/ftl_quad_fast.lib $(call orfs_results,ftl_quad)/ftl_quad_typical.lib \
+	  $(TOP_VIEWS_DIR)/
