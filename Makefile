@@ -11,7 +11,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 RTL_COMMON := rtl/common/ftl_pkg.sv $(filter-out rtl/common/ftl_pkg.sv,$(wildcard rtl/common/*.sv))
 
-.PHONY: all lint cases cases-check model bench bench-% synth place early early-% \
+.PHONY: all lint cases cases-check model bench bench-% synth place early early-% handoff \
   ci ci-summary signoff signoff-% picture clean
 
 all: place
@@ -95,6 +95,21 @@ own-checks:
 	@! grep -q '^fail' $(BUILD_DIR)/own-checks.txt
 signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES)
+
+# Hand-off views of both levels in build/handoff/NAME: GDS, LEF, Liberty at
+# the slow, fast and typical corners, netlist, DEF, SPEF, and the SDC of both
+# modes.
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+.PHONY: handoff
+handoff: views-ftl_channel views-ftl_quad
+	@for level in $(LEVELS); do \
+	  out=$(HANDOFF_DIR)/$$level; rm -rf $$out; mkdir -p $$out; \
+	  for ext in gds v def spef; do cp $(BUILD_DIR)/$$level/final/$$level.$$ext $$out/ || exit 1; done; \
+	  for file in $$level.lef $${level}_slow.lib $${level}_fast.lib $${level}_typical.lib; do \
+	    cp $(BUILD_DIR)/$$level/views/$$file $$out/ || exit 1; done; \
+	  for mode in func shift; do cp constraints/$${level}_$$mode.sdc $$out/ || exit 1; done; \
+	  echo "handoff: $$out: $$(ls $$out | tr '\n' ' ')"; \
+	done
 
 # layout picture of the placed top, for the README
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
