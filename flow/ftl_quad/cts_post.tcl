@@ -105,6 +105,168 @@ foreach {inst_name net_name} $::sram_clocks {
   utl::info FLW 953 "$inst_name clock from [$master getName] beside it, fed as $best, whose output is [format %.1f [expr {$best_distance / 1000.0}]] um away"
 }
 
+# Partitions against the top's registers
+# The tree builder lines up each partition's latest register with the top's
+# latest, while the top's registers spread over some 60 ps below that. The
+# partitions' registers, four fifths of all, then sat 26 ps after the top's on
+# average, and timed flat, as sign-off times the top, the mean clock arrival
+# that the port budgets count from moved 21 ps later than the top alone sees
+# (inputs missed setup by 12.7 ps, outputs hold by 6.3 ps). The top's branch
+# is therefore delayed below the net where it parts from the partitions' until
+# the means agree. A partition's mean comes from its slow view: midway between
+# its earliest and latest clock tree paths, taken without the constraints' 5%
+# derates and given the late one back, as the top's registers are timed late,
+# at 40 ps of slew on the partition's clock pin.
+proc view_tree_paths {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  set start [string first {pin("core_clk")} $text]
+  set paths {}
+  foreach kind {min max} {
+    set at [string first "timing_type : ${kind}_clock_tree_path" $text $start]
+    regexp -start $at {values\("([^"]*)"\)} $text -> values
+    lappend paths [lindex [split $values ,] 4]
+  }
+  return $paths
+}
+
+proc arrival {pin} {
+  get_property $pin arrival_max_rise
+}
+
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# nets from a clock pin up to the port, through buffers and clock gates
+proc nets_above {iterm} {
+  set nets {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    lappend nets $net
+    set driver [clock_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match BUF* $master]} {
+      set net [[[$driver getInst] findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      set net [[[$driver getInst] findITerm CLK] getNet]
+    } else {
+      break
+    }
+  }
+  return $nets
+}
+
+set block [ord::get_db_block]
+set view [lsearch -inline -glob $::env(ADDITIONAL_LIBS) *ftl_channel_slow.lib]
+lassign [view_tree_paths $view] earliest latest
+set inside [expr {1.05 * ($latest + $earliest / 0.95) / 2}]
+set partition_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ftl_channel"} {
+    lappend partition_pins [$inst findITerm core_clk]
+  }
+}
+set top_pins {}
+foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match *DFF* $master] || [string match SDF* $master]} {
+    lappend top_pins $pin
+  }
+}
+
+proc mean_gap {partition_pins top_pins inside} {
+  set partition 0.0
+  foreach iterm $partition_pins {
+    set partition [expr {$partition + [arrival [get_pins [[$iterm getInst] getName]/core_clk]] + $inside}]
+  }
+  set top 0.0
+  foreach pin $top_pins {
+    set top [expr {$top + [arrival $pin]}]
+  }
+  expr {$partition / [llength $partition_pins] - $top / [llength $top_pins]}
+}
+
+# the net where the top's branch parts from the partitions'
+set partition_nets {}
+foreach iterm $partition_pins {
+  foreach net [nets_above $iterm] {
+    dict set partition_nets [$net getName] 1
+  }
+}
+set parting ""
+foreach inst [$block getInsts] {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || ![is_register_clock $clock] || [$clock getNet] eq "NULL"} {
+    continue
+  }
+  foreach net [nets_above $clock] {
+    if {[dict exists $partition_nets [$net getName]]} {
+      set parting $net
+      break
+    }
+  }
+  if {$parting ne ""} {
+    break
+  }
+}
+
+estimate_parasitics -placement
+set gap [mean_gap $partition_pins $top_pins $inside]
+utl::info FLW 960 "partitions' registers [format %.1f $gap] ps after the top's on average (partition tree [format %.1f $inside] ps inside)"
+set added 0
+while {$parting ne "" && $gap > 6.0 && $added < 4} {
+  set top_side {}
+  foreach iterm [$parting getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set output [[$iterm getInst] findITerm Y]
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [dict exists $partition_nets [[$output getNet] getName]]} {
+      continue
+    }
+    lappend top_side $iterm
+  }
+  if {![llength $top_side]} {
+    break
+  }
+  set name top_branch_delay_$added
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  lassign [pin_center [lindex $top_side 0]] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parting
+  foreach iterm $top_side {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm Y] connect $net
+  set_dont_touch [get_cells $name]
+  set_dont_touch [get_nets ${name}_clk]
+  set parting $net
+  incr added
+  estimate_parasitics -placement
+  set before $gap
+  set gap [mean_gap $partition_pins $top_pins $inside]
+  if {$gap < 0 && -$gap > $before} {
+    utl::info FLW 962 "a further delay would overshoot; the last one stays at [format %.1f $gap] ps"
+    break
+  }
+  utl::info FLW 961 "$name on the top's branch: partitions [format %.1f $gap] ps after the top's registers"
+}
+
 estimate_parasitics -placement
 source [file join [file dirname [info script]] .. post_cts.tcl]
 
