@@ -107,16 +107,17 @@ foreach {inst_name net_name} $::sram_clocks {
 
 # Partitions against the top's registers
 # The tree builder lines up each partition's latest register with the top's
-# latest, while the top's registers spread over some 60 ps below that. The
-# partitions' registers, four fifths of all, then sat 26 ps after the top's on
-# average, and timed flat, as sign-off times the top, the mean clock arrival
-# that the port budgets count from moved 21 ps later than the top alone sees
-# (inputs missed setup by 12.7 ps, outputs hold by 6.3 ps). The top's branch
-# is therefore delayed below the net where it parts from the partitions' until
-# the means agree. A partition's mean comes from its slow view: midway between
-# its earliest and latest clock tree paths, taken without the constraints' 5%
-# derates and given the late one back, as the top's registers are timed late,
-# at 40 ps of slew on the partition's clock pin.
+# latest, while the top's registers may spread well below that. The
+# partitions' registers, four fifths of all, once sat 26 ps after the top's
+# on average, and timed flat, as sign-off times the top, the mean clock
+# arrival that the port budgets count from moved 21 ps later than the top
+# alone sees (inputs missed setup by 12.7 ps, outputs hold by 6.3 ps). With
+# another partition the partitions came out 23 ps early instead. So the later
+# of the two branches is delayed below the net where they part, until the
+# means agree within a buffer's delay. A partition's mean comes from its slow
+# view: midway between its earliest and latest clock tree paths at 40 ps of
+# slew, taken without the constraints' 5% derates and given the late one
+# back, as the top's registers are timed late.
 proc view_tree_paths {path} {
   set handle [open $path]
   set text [read $handle]
@@ -223,48 +224,78 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 set gap [mean_gap $partition_pins $top_pins $inside]
 utl::info FLW 960 "partitions' registers [format %.1f $gap] ps after the top's on average (partition tree [format %.1f $inside] ps inside)"
-set added 0
-while {$parting ne "" && $gap > 6.0 && $added < 4} {
-  set top_side {}
+# Delay cells in series in front of each load of the later side, beside it,
+# so that the long wires stay on the tree's own drivers
+proc insert_delays {block parting loads count} {
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+  set made {}
+  foreach iterm $loads {
+    lassign [pin_center $iterm] x y
+    set source $parting
+    for {set index 0} {$index < $count} {incr index} {
+      set name branch_delay_[llength $made]
+      set buffer [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block ${name}_clk]
+      $net setSigType CLOCK
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm Y] connect $net
+      lappend made $name
+      set source $net
+    }
+    $iterm disconnect
+    $iterm connect $source
+  }
+  return $made
+}
+
+proc remove_delays {block parting loads made} {
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $parting
+  }
+  foreach name $made {
+    set net [$block findNet ${name}_clk]
+    odb::dbInst_destroy [$block findInst $name]
+    odb::dbNet_destroy $net
+  }
+}
+
+if {$parting ne "" && abs($gap) > 6.0} {
+  # the later side gets the delay
+  set later_partitions [expr {$gap > 0 ? 0 : 1}]
+  set later {}
   foreach iterm [$parting getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
     }
     set output [[$iterm getInst] findITerm Y]
-    if {$output ne "NULL" && [$output getNet] ne "NULL" && [dict exists $partition_nets [[$output getNet] getName]]} {
-      continue
+    set to_partition [expr {$output ne "NULL" && [$output getNet] ne "NULL" && [dict exists $partition_nets [[$output getNet] getName]]}]
+    if {$to_partition == $later_partitions} {
+      lappend later $iterm
     }
-    lappend top_side $iterm
   }
-  if {![llength $top_side]} {
-    break
+  set best_count 0
+  set best_gap $gap
+  foreach count {1 2 3} {
+    set made [insert_delays $block $parting $later $count]
+    estimate_parasitics -placement
+    set trial [mean_gap $partition_pins $top_pins $inside]
+    utl::info FLW 961 "[llength $made] delay cells on the [expr {$later_partitions ? {partitions'} : {top's}}] branch: partitions' registers [format %.1f $trial] ps after the top's"
+    remove_delays $block $parting $later $made
+    if {abs($trial) < abs($best_gap)} {
+      set best_count $count
+      set best_gap $trial
+    }
   }
-  set name top_branch_delay_$added
-  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
-  set buffer [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block ${name}_clk]
-  $net setSigType CLOCK
-  lassign [pin_center [lindex $top_side 0]] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $parting
-  foreach iterm $top_side {
-    $iterm disconnect
-    $iterm connect $net
+  if {$best_count} {
+    foreach name [insert_delays $block $parting $later $best_count] {
+      set_dont_touch [get_cells $name]
+      set_dont_touch [get_nets ${name}_clk]
+    }
   }
-  [$buffer findITerm Y] connect $net
-  set_dont_touch [get_cells $name]
-  set_dont_touch [get_nets ${name}_clk]
-  set parting $net
-  incr added
-  estimate_parasitics -placement
-  set before $gap
-  set gap [mean_gap $partition_pins $top_pins $inside]
-  if {$gap < 0 && -$gap > $before} {
-    utl::info FLW 962 "a further delay would overshoot; the last one stays at [format %.1f $gap] ps"
-    break
-  }
-  utl::info FLW 961 "$name on the top's branch: partitions [format %.1f $gap] ps after the top's registers"
+  utl::info FLW 962 "kept $best_count delay cells in front of each load: partitions' registers [format %.1f $best_gap] ps after the top's"
 }
 
 estimate_parasitics -placement
