@@ -655,6 +655,9 @@ module ftl_quad_tb;
 
   operation_t operations [int];
   int die_order [32][$];
+  // programs and erases taken for each die since the last core reset; the
+  // partition fills its slot ring in this order
+  int slot_allocations [32];
   int completions_checked = 0;
   int completions_by_status [4];
   int map_updates_accepted = 0;
@@ -725,6 +728,7 @@ module ftl_quad_tb;
         end
         operations[tag] = entry;
         die_order[pa_die_index(pa)].push_back(tag);
+        slot_allocations[pa_die_index(pa)]++;
       end
       default: begin
         illegal_commands++;
@@ -961,9 +965,29 @@ module ftl_quad_tb;
     pd_valid = 1'b0;
   endtask
 
+  // Tags are a bijection of a count, so that every tag bit toggles. Values
+  // below 16'h0800 stay free for the case files' tags, and 16'hFFFF is the
+  // map updates' tag.
+  function automatic int tag_value(int count);
+    return int'(16'(count * 16'h9E37 + 16'h5A3C));
+  endfunction
+
+  function automatic int tag_count_after(int count);
+    while (tag_value(count) < 16'h0800 || tag_value(count) == 16'hFFFF) begin
+      count++;
+    end
+    return count;
+  endfunction
+
+  // the tag that the next new_tag gives
+  function automatic int peek_tag();
+    return tag_value(tag_count_after(next_tag));
+  endfunction
+
   function automatic int new_tag();
     int tag;
-    tag = next_tag;
+    next_tag = tag_count_after(next_tag);
+    tag = tag_value(next_tag);
     next_tag++;
     if (next_tag > 16'hFFF0) begin
       next_tag = 1;
@@ -1238,6 +1262,15 @@ module ftl_quad_tb;
     int last_kind = -1;
     bit last_was_data_out = 1'b0;
     bit status_after_data_out = 1'b0;
+    bit need_poll [8] = '{8{1'b1}};
+
+    // After a core or transmit reset every die is polled before any other
+    // operation reaches it.
+    always @(negedge core_rst_n or negedge txrst_n[n]) begin
+      for (int d = 0; d < 8; d++) begin
+        need_poll[d] = 1'b1;
+      end
+    end
 
     function automatic int row_from(int first);
       if (address_bytes.size() < first + 4) begin
@@ -1248,6 +1281,14 @@ module ftl_quad_tb;
 
     task automatic note(int kind, int die, int row);
       bus_event_count[n][kind]++;
+      if (core_rst_n === 1'b1 && txrst_n[n] === 1'b1) begin
+        if (kind == EVENT_STATUS) begin
+          need_poll[die] = 1'b0;
+        end else if (need_poll[die]) begin
+          fail($sformatf("channel %0d die %0d: operation %0d before a status poll after a reset", n, die, kind));
+          need_poll[die] = 1'b0;
+        end
+      end
       if (monitor_record) begin
         bus_events[n].push_back('{kind: kind, die: die, row: row, time_ns: $realtime});
       end
@@ -1510,6 +1551,12 @@ module ftl_quad_tb;
       #(core_period * 0.3);
     end
     core_rst_n = 1'b0;
+    for (int n = 0; n < 4; n++) begin
+      flash_forget(n);
+    end
+    for (int d = 0; d < 32; d++) begin
+      slot_allocations[d] = 0;
+    end
     enable_written = 1'b0;
     reset_flushed = 1'b0;
     if (reset_valid_edges == 0) begin
@@ -1592,6 +1639,27 @@ module ftl_quad_tb;
     endcase
   endfunction
 
+  // After a reset the block does not know the dies of the channel.
+  function automatic void flash_forget(int channel);
+    for (int d = 0; d < 8; d++) begin
+      case (channel)
+        0: g_flash[0].u_flash.die_known[d] = 1'b0;
+        1: g_flash[1].u_flash.die_known[d] = 1'b0;
+        2: g_flash[2].u_flash.die_known[d] = 1'b0;
+        default: g_flash[3].u_flash.die_known[d] = 1'b0;
+      endcase
+    end
+  endfunction
+
+  function automatic int flash_busy_polls(int channel);
+    case (channel)
+      0: return g_flash[0].u_flash.busy_status_reads;
+      1: return g_flash[1].u_flash.busy_status_reads;
+      2: return g_flash[2].u_flash.busy_status_reads;
+      default: return g_flash[3].u_flash.busy_status_reads;
+    endcase
+  endfunction
+
   function automatic int flash_resumes(int channel);
     case (channel)
       0: return g_flash[0].u_flash.resumes;
@@ -1627,6 +1695,7 @@ module ftl_quad_tb;
 
   task automatic pulse_tx_reset(int channel, real length_ns);
     $display("[%0t] tx reset of channel %0d for %0.1f ns", $realtime, channel, length_ns);
+    flash_forget(channel);
     open_cut_window(channel, length_ns);
     allow_channel_reset(channel, 2);
     txrst_n[channel] = 1'b0;
@@ -1637,6 +1706,7 @@ module ftl_quad_tb;
 
   task automatic pulse_rx_reset(int channel, real length_ns);
     $display("[%0t] rx reset of channel %0d for %0.1f ns", $realtime, channel, length_ns);
+    flash_forget(channel);
     open_cut_window(channel, length_ns);
     allow_channel_reset(channel, 1);
     rxrst_n[channel] = 1'b0;
@@ -2655,7 +2725,7 @@ module ftl_quad_tb;
     $display("FIGURE suspends_channel2 %0d", bus_event_count[2][EVENT_SUSPEND] - baseline);
 
     // a failing program completes with status 1
-    fail_tag = next_tag;
+    fail_tag = peek_tag();
     fail_next_tag = fail_tag;
     fail_next_program[3] = 1'b1;
     void'(program_page(fresh_pa(3, 6), 1'b0));
@@ -2700,6 +2770,138 @@ module ftl_quad_tb;
     cycles(20);
     void'(load(erase_lpn + 1));
     drain(10000.0, "read of the erased page");
+
+    slot_sweep();
+  endtask
+
+  // Every read-queue entry and every program/erase slot of each die, through
+  // grants, suspends, erases behind reads and aborts. The partitions share
+  // one RTL, so most of it spreads the dies over the channels: channel n
+  // takes dies 2n and 2n + 1, and the four cover all eight.
+  function automatic int sweep_die(int index);
+    return 2 * (index % 4) + (index / 4) % 2;
+  endfunction
+
+  task automatic slot_sweep();
+    longint reads;
+    longint erase_lpns;
+    logic [31:0] pas [];
+    int baseline [4];
+
+    set_xfer(4);
+    t_prog = 2;
+    t_erase = 1;
+    set_model_times();
+    apb_write(REG_T_PROG, 32'(t_prog));
+    apb_write(REG_T_ERASE, 32'(t_erase));
+    cycles(10);
+
+    // one read more than a queue holds to each die, so that every entry takes one
+    reads = fresh_lpns(64);
+    pas = new[8];
+    for (int k = 0; k < 8; k++) begin
+      pas[k] = fresh_pa(k % 4, sweep_die(k));
+    end
+    warm(reads, 8, 15, pas);
+    for (int round = 0; round < RQ_DEPTH + 1; round++) begin
+      for (int k = 0; k < 8; k++) begin
+        void'(load(reads + k));
+      end
+    end
+    drain(20000.0, "read-queue sweep");
+
+    // Per die and round: an erase behind a load of its block, then two
+    // programs that reads suspend. Three slots a round and four rounds put
+    // each kind in each slot of the ring.
+    erase_lpns = fresh_lpns(64);
+    for (int round = 0; round < 4; round++) begin
+      logic [31:0] erase_pas [8];
+      for (int k = 0; k < 8; k++) begin
+        erase_pas[k] = fresh_pa(k % 4, sweep_die(k));
+        map_update(erase_lpns + 8 * round + k, erase_pas[k]);
+      end
+      wait_queues(2000.0);
+      cycles(20);
+      // reads of another page first, so that the erase finds the load of its
+      // block still queued
+      for (int k = 0; k < 8; k++) begin
+        void'(load(reads + k));
+        void'(load(reads + k));
+      end
+      for (int k = 0; k < 8; k++) begin
+        void'(load(erase_lpns + 8 * round + k));
+      end
+      wait_queues(2000.0);
+      for (int k = 0; k < 8; k++) begin
+        void'(erase_block(erase_pas[k]));
+      end
+      for (int k = 0; k < 16; k++) begin
+        void'(program_page(fresh_pa(k % 4, sweep_die(k % 8)), k % 2));
+      end
+      cycles(150);
+      for (int k = 0; k < 8; k++) begin
+        void'(load(reads + k));
+      end
+      drain(20000.0, "slot sweep");
+    end
+
+    // Per round a transmit reset on every channel while a program of die r
+    // is in data-in or busy and the next has its data in the partition. Erases
+    // first turn the ring so that channel n aborts slot (n + r) mod 4, and the
+    // four channels between them abort each slot of each die.
+    for (int round = 0; round < 8; round++) begin
+      for (int n = 0; n < 4; n++) begin
+        int fillers;
+        fillers = ((n + round - 1 - slot_allocations[8 * n + round]) % 4 + 4) % 4;
+        for (int k = 0; k < fillers; k++) begin
+          void'(erase_block(fresh_pa(n, round)));
+        end
+      end
+      for (int n = 0; n < 4; n++) begin
+        baseline[n] = data_in_beats[n];
+      end
+      for (int k = 0; k < 12; k++) begin
+        void'(program_page(fresh_pa(k % 4, round), 1'b0));
+      end
+      fork
+        begin
+          for (int n = 0; n < 4; n++) begin
+            automatic int channel = n;
+            fork
+              begin
+                realtime start;
+                start = $realtime;
+                while (data_in_beats[channel] < baseline[channel] + 4 * xfer_words &&
+                       $realtime - start < 5000.0) begin
+                  @(posedge core_clk);
+                end
+                pulse_tx_reset(channel, CHANNEL_RESET_NS);
+              end
+            join_none
+          end
+          wait fork;
+        end
+      join
+      drain(20000.0, "aborts of the slot sweep");
+    end
+
+    // busy times of zero: reads, and a program and an erase on every die
+    t_read = 0;
+    t_prog = 0;
+    t_erase = 0;
+    set_model_times();
+    apb_write(REG_T_READ, 32'(t_read));
+    apb_write(REG_T_PROG, 32'(t_prog));
+    apb_write(REG_T_ERASE, 32'(t_erase));
+    cycles(10);
+    for (int k = 0; k < 32; k++) begin
+      void'(program_page(fresh_pa(k % 4, k / 4), 1'b0));
+      void'(erase_block(fresh_pa(k % 4, k / 4)));
+    end
+    for (int k = 0; k < 8; k++) begin
+      void'(load(reads + k));
+    end
+    drain(20000.0, "busy times of zero");
   endtask
 
   // long decoder stall and work that meets an idle block
@@ -3199,7 +3401,7 @@ module ftl_quad_tb;
       "workload": return 25000.0;
       "mapcache": return 45000.0;
       "latency": return 20000.0;
-      "flash": return 40000.0;
+      "flash": return 70000.0;
       "stall_idle": return 20000.0;
       "park": return 30000.0;
       "cache_order": return 25000.0;
@@ -3247,6 +3449,13 @@ module ftl_quad_tb;
     end
     if (axi_errors != 0) begin
       fail($sformatf("AXI model counted %0d errors", axi_errors));
+    end
+    begin
+      int busy_polls;
+      busy_polls = flash_busy_polls(0) + flash_busy_polls(1) + flash_busy_polls(2) + flash_busy_polls(3);
+      if (busy_polls != 0) begin
+        fail($sformatf("%0d status polls found a die busy that an earlier poll had found ready", busy_polls));
+      end
     end
     if (pending_updates.size() != 0) begin
       fail($sformatf("%0d map updates never written to DRAM", pending_updates.size()));

@@ -34,6 +34,10 @@ module tb_flash_channel
   // extra counters
   int sequences_cut = 0;
   int status_reads = 0;
+  // Status reads that find a die busy after a poll had found it ready. The
+  // bench clears die_known at each reset, after which the block polls blind.
+  int busy_status_reads = 0;
+  bit die_known [8] = '{8{1'b1}};
   int late_suspends = 0;
   int resumes = 0;
 
@@ -598,6 +602,11 @@ module tb_flash_channel
           status_byte[STATUS_FAIL] = fail_status[die];
           if (!busy[die]) begin
             done_unpolled[die] = 0;
+          end else if (die_known[die]) begin
+            busy_status_reads++;
+          end
+          if (!busy[die] && !suspended[die]) begin
+            die_known[die] = 1;
           end
           status_reads++;
           push_return({8'd0, status_byte});
