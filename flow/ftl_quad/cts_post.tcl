@@ -111,12 +111,13 @@ foreach {inst_name net_name} $::sram_clocks {
 # partitions' registers, four fifths of all, once sat 26 ps after the top's
 # on average, and timed flat, as sign-off times the top, the mean clock
 # arrival that the port budgets count from moved 21 ps later than the top
-# alone sees (inputs missed setup by 12.7 ps, outputs hold by 6.3 ps). With
-# another partition the partitions came out 23 ps early instead. So the later
-# of the two branches is delayed below the net where they part, until the
-# means agree within a buffer's delay. A partition's mean comes from its slow
-# view: midway between its earliest and latest clock tree paths at 40 ps of
-# slew, taken without the constraints' 5% derates and given the late one
+# alone sees (inputs missed setup by 12.7 ps, outputs hold by 6.3 ps). In
+# that case the top's branch gets delay cells where the two branches part,
+# as many as bring the two means closest. Partitions that come out early are
+# left so: with them 23 ps early, flat timing passed, and delaying them would
+# move the mean later and take output hold. A partition's mean comes from its
+# slow view: midway between its earliest and latest clock tree paths at 40 ps
+# of slew, taken without the constraints' 5% derates and given the late one
 # back, as the top's registers are timed late.
 proc view_tree_paths {path} {
   set handle [open $path]
@@ -262,9 +263,8 @@ proc remove_delays {block parting loads made} {
   }
 }
 
-if {$parting ne "" && abs($gap) > 6.0} {
-  # the later side gets the delay
-  set later_partitions [expr {$gap > 0 ? 0 : 1}]
+if {$parting ne "" && $gap > 6.0} {
+  set later_partitions 0
   set later {}
   foreach iterm [$parting getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -282,7 +282,7 @@ if {$parting ne "" && abs($gap) > 6.0} {
     set made [insert_delays $block $parting $later $count]
     estimate_parasitics -placement
     set trial [mean_gap $partition_pins $top_pins $inside]
-    utl::info FLW 961 "[llength $made] delay cells on the [expr {$later_partitions ? {partitions'} : {top's}}] branch: partitions' registers [format %.1f $trial] ps after the top's"
+    utl::info FLW 961 "[llength $made] delay cells on the top's branch: partitions' registers [format %.1f $trial] ps after the top's"
     remove_delays $block $parting $later $made
     if {abs($trial) < abs($best_gap)} {
       set best_count $count
@@ -306,8 +306,9 @@ source [file join [file dirname [info script]] .. post_cts.tcl]
 # flat, as sign-off times the top, the partitions' registers count in that
 # mean, which then lies about 15 ps later at the fast corner than the top
 # alone sees, and core-clock outputs launched from early port registers missed
-# hold by up to 11.6 ps. These outputs are repaired here against 20 ps more
-# hold, and the constraints are read again after.
+# hold by up to 11.6 ps. These outputs are repaired here against 30 ps more
+# hold, and the constraints are read again after; at 20 ps the flat margin
+# came out at 0.1 ps.
 set core_outputs {}
 foreach port [all_outputs] {
   set name [get_name $port]
@@ -319,7 +320,7 @@ foreach port [all_outputs] {
   }
 }
 set reference [at_mean_arrival core_clk]
-set_output_delay {*}$reference -min -20 $core_outputs
+set_output_delay {*}$reference -min -30 $core_outputs
 repair_timing -hold -verbose
 set_output_delay {*}$reference -min 0 $core_outputs
 read_sdc $::env(FLOW_SDC_FILE)
