@@ -77,3 +77,19 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement"
+
+# Clock-domain crossings (doc/specification.rst, section Clocks and resets)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_flash_if.core_epoch", "u_flash_if.rx_ready", "u_flash_if.tx_wake", "u_flash_if.u_cw_fifo.rd_pointer_gray", "u_flash_if.u_cw_fifo.write_pointer_gray", "u_flash_if.u_ev_fifo.rd_pointer_gray", "u_flash_if.u_ev_fifo.write_pointer_gray", "u_flash_if.u_op_fifo.rd_pointer_gray", "u_flash_if.u_op_fifo.write_pointer_gray", "u_flash_if.u_pd_fifo.rd_pointer_gray", "u_flash_if.u_pd_fifo.write_pointer_gray", "u_flash_if.u_sequencer.requested_gray"]
+reason = "Gray-coded pointers of the four dual-clock FIFOs and the sequencer's count of requested words, and the single-bit levels core_epoch, rx_ready and tx_wake, each through a two-stage ftl_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rxrst_n", "txrst_n", "u_clkrst.u_core_reset.stage2", "u_flash_if.flush_core", "u_flash_if.u_core_rx_reset_sync.stage2", "u_flash_if.u_core_tx_reset_sync.stage2", "u_flash_if.u_rx_reset_sync.stage2", "u_flash_if.u_tx_control_sync.stage2[1]", "u_flash_if.u_tx_reset_sync.stage2"]
+reason = "resets assert at once and release through two-stage reset synchronizers (ftl_reset_sync) in every domain they reach"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_flash_if.u_pd_fifo.entries", "u_flash_if.u_op_fifo.entries", "u_flash_if.u_ev_fifo.entries", "u_flash_if.u_cw_fifo.entries"]
+reason = "dual-clock FIFO words, written on the write clock and read through a mux whose select is the read pointer, with the read valid from the synchronized Gray write pointer"

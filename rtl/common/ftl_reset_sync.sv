@@ -20,6 +20,21 @@ module ftl_reset_sync (
     end
   end
 
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  // The bypass is the kit's AO22 cell, kept as instantiated, so that the raw
+  // reset reaches the output only through the term that test_mode enables.
+  // Left to synthesis, the mux was merged with its consensus term (stage2 or
+  // rst_in_n), through which the raw reset reached the partition's logic
+  // with test_mode held at 0.
+  logic test_mode_n;
+
+  assign test_mode_n = !test_mode;
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1(test_mode),
+    .A2(rst_in_n),
+    .B1(test_mode_n),
+    .B2(stage2),
+    .Y(rst_out_n)
+  );
 
 endmodule
