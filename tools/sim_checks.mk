@@ -22,7 +22,7 @@ SIM_NETLIST_ftl_quad ?= $(SIM_LAYOUT_DIR)/ftl_quad/final/ftl_quad.v
 SIM_CELL_MODELS = $(BUILD_DIR)/sim/models/asap7_cells.v
 KIT_CELL_MODELS := $(ASAP7_DIR)/verilog/stdcell
 SRAM_MODELS := $(PROJECT_ROOT)/tb/models/fakeram7_256x34.sv $(PROJECT_ROOT)/tb/models/fakeram_256x64.sv
-RTL_GATE_MODEL := $(PROJECT_ROOT)/tb/models/ICGx1_ASAP7_75t_R.sv
+RTL_GATE_MODEL := $(PROJECT_ROOT)/tb/models/ICGx1_ASAP7_75t_R.sv $(PROJECT_ROOT)/tb/models/AO22x1_ASAP7_75t_R.sv
 
 # RTL of the quad, and of the top alone around routed partitions
 SIM_RTL_ROOT ?= $(PROJECT_ROOT)
