@@ -107,7 +107,14 @@ argument behind each.
      - why it is true
    * - ``set_case_analysis`` on ``scan_en`` and ``test_mode``
      - every SDC
-     - these are the mode definitions: 0 and 0 in func, 1 and 1 in shift
+     - these are the mode definitions: 0 and 0 in func, 1 and 1 in shift. The
+       layout flow alone reads the functional constraints with ``scan_en`` left
+       free (environment variable ``FTL_SCAN_FREE`` in each level's flow
+       configuration): a constant net has no slew in static timing, so with the
+       case analysis no repair saw the scan-enable tree, which sign-off read at up
+       to 386 ps against the 320 ps limit in the partition. Left free, the tree is
+       built to the limit and the scan paths get hold repair. Sign-off, the stage
+       reports and the timing views keep the case analysis
    * - ``set_case_analysis 1`` on the reset ports
      - shift
      - the tester holds every reset released while the chains shift; in test mode a reset passes straight to the logic, and reset is applied only outside shift
