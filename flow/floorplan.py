@@ -26,8 +26,10 @@ SRAM_HALO = 2.0
 SRAM_PAIR_CHANNEL = 12.0
 NORTH_STRIP = 52.0
 # The channels between the partitions are blocked, so the top's cells must fit
-# into the rows of the north strip at about this density.
-STRIP_DENSITY = 0.75
+# into the rows of the north strip at about this density. At 0.75 the strip,
+# not the 62% target, set the core's height, and with the taller partition the
+# top's utilization read 56.7% at placement, under the lower bound of 57%.
+STRIP_DENSITY = 0.80
 
 # Taps, tie and repair buffers grow the cell area of the scan netlist in
 # placement: by 3% in the partition and 12% at the top, whose wires are longer,
