@@ -24,6 +24,11 @@ TOP_MARGIN = 4.32
 TOP_EDGE_GAP = 2.16
 SRAM_HALO = 2.0
 SRAM_PAIR_CHANNEL = 12.0
+# the top's core M5 supply straps (flow/ftl_quad/pdn.tcl), and where the first
+# of them should fall inside the rows of an SRAM pair's channel
+M5_STRAP_PITCH = 4.32
+M5_STRAP_OFFSET = 1.08
+CHANNEL_STRAP_INSET = 1.9
 NORTH_STRIP = 52.0
 # The channels between the partitions are blocked, so the top's cells must fit
 # into the rows of the north strip at about this density. At 0.75 the strip,
@@ -268,8 +273,14 @@ def top_plan(args, sizes):
 
     # SRAMs in one row along the north edge, in facing pairs per bank and way:
     # tag mirrored (pins east), data unmirrored (pins west), compare between.
+    # The rows in each pair's channel are fed only by the core's M5 supply
+    # straps that fall inside them, on a 4.32 um pitch, so every pair stands
+    # at the same phase of that pitch, with a strap about 1.9 um inside each
+    # end of the rows. With one strap in the middle, the rows' far ends read
+    # 2.6% of static drop at the top against its 2% share.
     pair_width = tag_width + SRAM_PAIR_CHANNEL + data_width
-    bank_width = 4 * pair_width + 3 * 2 * SRAM_HALO
+    pair_pitch = snap(pair_width + 2 * SRAM_HALO, M5_STRAP_PITCH)
+    bank_width = 3 * pair_pitch + pair_width
     centre = (core[0] + core[2]) / 2
     sram_top = core[3] - SRAM_HALO
     # The SRAM pins lie on M4 at 0.048 um steps from the macro's origin, so the
@@ -281,8 +292,11 @@ def top_plan(args, sizes):
             start = centre - SRAM_PAIR_CHANNEL / 2 - bank_width
         else:
             start = centre + SRAM_PAIR_CHANNEL / 2
+        rows_start = start + tag_width + SRAM_HALO
+        phase = (rows_start + CHANNEL_STRAP_INSET - core[0] - M5_STRAP_OFFSET) % M5_STRAP_PITCH
+        start -= phase if phase < M5_STRAP_PITCH / 2 else phase - M5_STRAP_PITCH
         for way in range(4):
-            left = start + way * (pair_width + 2 * SRAM_HALO)
+            left = start + way * pair_pitch
             tag_x = snap(left, SITE_WIDTH * 4)
             data_x = snap(left + tag_width + SRAM_PAIR_CHANNEL, SITE_WIDTH * 4)
             slots.append((bank, way, tag_x, data_x))
