@@ -560,12 +560,14 @@ of the tree.
 Top results
 ~~~~~~~~~~~
 
-The top reaches GDS with timing met. The figures below come from one run of
-``make views-ftl_channel final-ftl_quad`` at commit 69df083, 6 threads, in a
-build folder of its own (runs record 06). Setup is the worst slack at the
-slow corner and hold at the fast corner. Placement figures use ideal clocks,
-those of the clock tree placement estimates, global route its own estimates
-with both corners loaded, and the final stage the extracted SPEF.
+The top reaches GDS with timing met, alone and flat over the hierarchy. The
+figures below come from ``make final-ftl_quad`` at commit 7b097dc, 6 threads,
+in a build folder of its own that was first filled from empty at 39f9afc and
+in which every stage of both levels ran again at 7b097dc (runs record 06).
+Setup is the worst slack at the slow corner and hold at the fast corner.
+Placement figures use ideal clocks, those of the clock tree placement
+estimates, global route its own estimates with both corners loaded, and the
+final stage the extracted SPEF.
 
 .. list-table::
    :header-rows: 1
@@ -577,71 +579,73 @@ with both corners loaded, and the final stage the extracted SPEF.
      - cells, standard-cell area
      - run time
    * - placement
-     - ``core_clk`` +67.8 ps / 0
+     - ``core_clk`` +78.3 ps / 0
      - not judged
      - not routed
-     - about 63,300
-     - 68 s
+     - 65,996 without taps
+     - 62 s
    * - clock tree
-     - +24.2 ps / 0
-     - +6.4 ps / 0
+     - +23.1 ps / 0
+     - +0.2 ps / 0
      - not routed
-     - 66,331, 10,362 um2
-     - 46 s
+     - 71,138, 10,591 um2
+     - 53 s
    * - global route
-     - +24.8 ps / 0
-     - +9.6 ps / 0
-     - no overflow: 1,543 tracks over the adjusted capacity on 1,495 gcell
-       edges, all with free tracks; the tightest gcells at 109% of what
-       detailed routing can fill, 0.9% of the die over 100%
+     - -5.8 ps / -5.8 ps
+     - 0.0 ps / 0
+     - no overflow: 2,792 tracks over the adjusted capacity on 2,726 gcell
+       edges, all with free tracks; the tightest gcells at 116% of what
+       detailed routing can fill, 1.1% of the die over 100%
      - not counted
-     - 34 s
-   * - detailed route
-     - +25.1 ps / 0
-     - +11.1 ps / 0
-     - no router violations after 11 passes
-     - not counted
-     - 40 s
-   * - final
-     - +25.1 ps / 0 (``core_clk`` +35.3 ps)
-     - +11.1 ps / 0
-     - no router violations
-     - 68,739, 10,576 um2
      - 41 s
+   * - detailed route and final
+     - +12.4 ps / 0
+     - +4.1 ps / 0
+     - no router violations
+     - 72,985, 10,742 um2
+     - 51 s and 29 s
 
-The worst setup slack at the end is that of the transmit outputs against
-their forwarded clocks. Utilization by the specification's count is 57.4%
-after placement and 58.6% at the end, against 62%. Repairs inserted 2,842
-hold buffers after the tree, 2,244 at global route and 89 after detailed
-route. Of these 5,175, 3,383 sit on scan inputs of flops fed by a
-neighbouring flop of their chain, and 992 on the AXI read data, command and
-program-data inputs, whose input delay is 0 ps from the mean clock arrival.
-Only 43 sit on SRAM inputs and 160 on the paths between the partitions and
-the top's boundary registers.
+The repair after detailed routing closed the 5.8 ps left at global route.
+Utilization by the specification's count is 58.5% after placement, against
+62% +- 5%. Repairs inserted 4,470 hold buffers at the clock tree stage (483
+of them for the outputs' margin below), 1,228 at global route and 450 after
+detailed route. In an earlier run of the same
+flow (commit 69df083), 3,383 of 5,175 sat on scan inputs fed by a
+neighbouring flop of their chain and 992 on the AXI read data, command and
+program-data inputs, whose input delay is 0 ps from the mean clock arrival;
+only 43 sat on SRAM inputs.
+
+The project's own checks on the same build:
 
 .. list-table::
    :header-rows: 1
 
-   * - ``core_clk`` at the final stage
+   * - check
      - slow corner
      - fast corner
-   * - top registers, insertion and skew
-     - 510.4 to 545.7 ps, 35.3 ps
-     - 309.4 to 336.3 ps, 26.9 ps
-   * - SRAM clock pins
-     - 530.5 to 538.7 ps
-     - not measured
-   * - partitions' ``core_clk`` pins
-     - 121.5 to 123.0 ps
+   * - flat timing, functional mode (``make own-flat-timing``)
+     - setup +12.4 ps, hold +16.9 ps
+     - hold +4.0 ps
+   * - flat timing, shift mode
+     - setup +114.2 ps, hold +16.9 ps
+     - hold +4.0 ps
+   * - ``core_clk`` over the hierarchy (``make own-clock-tree-ftl_quad``)
+     - 504.9 to 581.0 ps, skew 76.1 ps
+     - 311.0 to 375.7 ps, skew 64.7 ps
+   * - ``core_clk`` at the top's registers (stage timing)
+     - 538.7 to 581.0 ps, skew 42.3 ps
+     - 316.3 to 375.7 ps, skew 59.4 ps
+   * - static drop (``make own-ir-drop``, bumps on the 40 um pitch)
+     - top 1.60% on VDD, 1.84% on VSS against its 2% share; with the
+       partition's, 1.85% and 2.07% against 3%
      - not measured
 
-Over the hierarchy, with each partition's extracted wires in place, the
-project's clock check (``make own-clock-tree-ftl_quad`` on the same build)
-reads ``core_clk`` at 510.4 to 563.1 ps with 52.7 ps of skew at the slow
-corner and 309.4 to 342.2 ps with 32.8 ps at the fast corner, against 650 ps
-and 120 ps. Every flash clock passes it too.
+The limits are 650 ps of insertion and 120 ps of skew over the hierarchy, and
+every flash clock passes its own. The flat hold of 4.0 ps is that of the
+partition alone. Sign-off has not been run on the routed top, nor its DRC and
+LVS decks.
 
-Four changes took the top from global route to GDS:
+These changes took the top from global route to GDS:
 
 - The SRAM row's y origin is a multiple of the M4 track pitch. Off that grid,
   none of the 1,688 SRAM pins had an access point (``DRT-0073``).
@@ -655,12 +659,35 @@ Four changes took the top from global route to GDS:
   corner than placement did, 40 ps more toward the partitions' clock pins
   than toward the top's registers, and hold repair at global route added
   5,756 buffers, 673 of them on one partition's codeword outputs. With it,
-  2,244.
+  2,244 in the same run.
 - The partitions stand on the M5 track grid, and each flash pin stands
   straight below its partition pin. With three partitions off that grid,
   detailed routing stalled at about 840 violations after five passes, some
   300 along the north edge of each of those partitions (M6 spacing and V6
   cut spacing), and none along the one on the grid.
+- The top is built on the routed partition's views. The placed partition's
+  views have no clock tree, so a top built on them, as an empty build folder
+  did before, clocks the partitions' pins as if they were registers.
+
+Three more changes keep the top's port budgets true when timed flat, as
+sign-off times it. The budgets count from the register nearest the mean clock
+arrival, and flat, the partitions' registers, four fifths of all, count in
+that mean. With one version of the partition the tree put them 26 ps after
+the top's registers on average, so the mean lay 21 ps later than the top alone
+saw, and flat timing failed input setup by 12.7 ps and output hold by 11.6 ps
+on 144 outputs, while the top alone met both. Now the clock tree stage delays
+the top's branch where it parts from the partitions' when the partitions come
+out late (estimated from the partition's slow view), repairs the core-clock
+outputs against 30 ps more hold than their budget, and the strip above the
+partitions is sized for 80% density, since with the taller partition the
+top's utilization had fallen to 56.7%.
+
+That denser strip moved the SRAM row, and the own drop check then read the top
+at 2.11% on VDD and 2.64% on VSS, worst at the far ends of the rows in an
+SRAM pair's channel, which only one pair of M5 supply straps reached. The
+SRAM pairs now stand on a 43.2 um pitch at one phase of the 4.32 um strap
+pitch, so two straps fall about 1.9 um inside the ends of every channel's
+rows.
 
 The earlier runs, before these changes, stopped at global route:
 
@@ -685,10 +712,3 @@ The earlier runs, before these changes, stopped at global route:
      - the repairs (12,356 buffers, 6,587 of them for hold) overflowed
        (``GRT-0232``)
      - as above, up to 186%
-
-Flat timing over the hierarchy (``make own-flat-timing``, the top with the
-four routed partitions and their SPEF) reads setup +25.6 ps at SS and hold
-+13.2 ps at SS and +3.6 ps at FF in functional mode, and setup +115.9 ps and
-hold +3.6 ps in shift mode, with no failing endpoint. Hold inside a partition
-reads 4 to 6 ps worse flat than alone, so the 3.6 ps is thin. Sign-off has not
-been run on the routed top, nor its DRC and LVS decks.
