@@ -100,3 +100,13 @@ clocks). Records of the runs that decided something are beside this file.
      - 0 router violations
      - 10,576 um2, 58.6%
      - 06
+   * - top, flat timing and drop closed, from committed scripts (7b097dc)
+     - ``ftl_quad``
+     - final, GDS
+     - +12.4 ps (flat +12.4 ps)
+     - 0
+     - +4.1 ps (flat +4.0 ps)
+     - none (2,792 tracks over adjusted capacity, free tracks left)
+     - 0 router violations
+     - 10,742 um2, 58.5% at placement
+     - 06
