@@ -102,7 +102,7 @@ had put inverter pairs on the scan-in wires and the check followed buffers
 only; it now follows inverters too (8bc5c86), and all 19 pass.
 
 Runs 4 to 9: flat timing and drop over the hierarchy
--------------------------------------------
+----------------------------------------------------
 
 From an empty build folder at 39f9afc (the top now built on the routed
 partition's views), with a newer partition, the top alone met timing (setup
