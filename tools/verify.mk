@@ -33,3 +33,25 @@ eq-bad: synth-$(PARTITION)
 	  --rtl-patch $(PROJECT_ROOT)/tests/cases/eq_bad/ch_cpl_erase.patch --expect-difference)
 
 CI_STEPS_EXTRA += eq-ftl_channel eq-ftl_quad eq-bad
+
+# Coverage and mutants of each level, by the sign-off's own checks, each run
+# in a folder of its own. They build the bench apart, so function-checks runs
+# the four at once, VERIFY_CORES cores each.
+VERIFY_CORES ?= 2
+.PHONY: function-checks $(addprefix coverage-,$(FLOW_LEVELS)) $(addprefix mutants-,$(FLOW_LEVELS))
+$(addprefix coverage-,$(FLOW_LEVELS)): coverage-%:
+	@mkdir -p $(BUILD_DIR)/signoff
+	/usr/bin/time -f "coverage-$*: %e s" $(SIGNOFF) run signoff/$*.toml --only coverage -j $(VERIFY_CORES) \
+	  --out $(BUILD_DIR)/signoff/$*.coverage > $(BUILD_DIR)/signoff/$*.coverage.log 2>&1; \
+	  status=$$?; cat $(BUILD_DIR)/signoff/$*.coverage.log; exit $$status
+
+$(addprefix mutants-,$(FLOW_LEVELS)): mutants-%:
+	@mkdir -p $(BUILD_DIR)/signoff
+	/usr/bin/time -f "mutants-$*: %e s" $(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants -j $(VERIFY_CORES) \
+	  --out $(BUILD_DIR)/signoff/$*.mutants > $(BUILD_DIR)/signoff/$*.mutants.log 2>&1; \
+	  status=$$?; cat $(BUILD_DIR)/signoff/$*.mutants.log; exit $$status
+
+function-checks:
+	$(MAKE) --no-print-directory -k -j 4 $(addprefix coverage-,$(FLOW_LEVELS)) $(addprefix mutants-,$(FLOW_LEVELS))
+
+CI_STEPS_EXTRA += function-checks
