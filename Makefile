@@ -119,5 +119,12 @@ picture: place-ftl_quad
 	QT_QPA_PLATFORM=offscreen LEFS="$(PICTURE_LEFS)" DEF=$(BUILD_DIR)/ftl_quad/placed.def \
 	  IMAGE=$(CURDIR)/doc/images/ftl_quad_placed.png WIDTH=900 openroad -exit -no_init flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
 
+# layout picture of the routed top, drawn from its final DEF
+ROUTED_PICTURE_LEFS := $(filter-out %/ftl_channel.lef,$(PICTURE_LEFS)) $(BUILD_DIR)/ftl_channel/views/ftl_channel.lef
+.PHONY: picture-routed
+picture-routed: views-ftl_channel final-ftl_quad
+	QT_QPA_PLATFORM=offscreen LEFS="$(ROUTED_PICTURE_LEFS)" DEF=$(BUILD_DIR)/ftl_quad/final/ftl_quad.def \
+	  IMAGE=$(CURDIR)/doc/images/ftl_quad_routed.png WIDTH=900 openroad -exit -no_init flow/picture.tcl > $(BUILD_DIR)/picture_routed.log 2>&1
+
 clean:
 	rm -rf $(BUILD_DIR)/*
