@@ -49,3 +49,27 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement"
+
+# Clock-domain crossings of the top (doc/specification.rst, section Clocks and
+# resets); those inside the partitions are listed in the partition's own
+# configuration.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.acknowledge_toggle", "u_bridge.request_toggle", "u_regs.core_irq"]
+reason = "APB bridge request and acknowledge toggles, and the interrupt level into the pclk domain, each through a two-stage ftl_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fl*_txrst_n", "fl*_rxrst_n"]
+to = ["u_chan*.core_rst_n", "u_chan*.txrst_n", "u_chan*.rxrst_n"]
+reason = "raw resets pass to the partitions, which assert them at once and release them through reset synchronizers in each of their domains (the partition's own crossing entries)"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "presetn"]
+reason = "resets assert at once and release through two-stage reset synchronizers (ftl_reset_sync) in each top domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.response", "u_bridge.held_addr", "u_bridge.held_wdata", "u_bridge.held_write"]
+reason = "APB bridge: the held request and response words are taken on the other clock only after the request or acknowledge toggle has passed its two-stage synchronizer, and are held until the toggle returns"
