@@ -467,9 +467,10 @@ That added 1,050 hold buffers (1,924 at an aim of 10 ps) and left setup at
 Partition results
 ~~~~~~~~~~~~~~~~~
 
-Figures of ``ftl_channel`` from one run of ``make views-ftl_channel`` on the
-RTL of the day (42,230 synthesized cells), 8 threads. Setup is the worst slack
-at the slow corner and hold at the fast corner. Insertion is the latest
+Figures of ``ftl_channel`` from one run of ``make views-ftl_channel`` at
+commit 427da1d (43,117 synthesized cells), 6 threads, from an empty build
+folder; a second run at commit 39e5e71 gave the same DEF. Setup is the worst
+slack at the slow corner and hold at the fast corner. Insertion is the latest
 arrival at register clock pins from the clock port.
 
 .. list-table::
@@ -481,23 +482,23 @@ arrival at register clock pins from the clock port.
      - routing
      - run time
    * - clock tree (placement estimate)
-     - +34.8 ps
-     - +1.6 ps
+     - +57.0 ps
+     - -0.6 ps
      - not routed
-     - 29 s
+     - 31 s
    * - global route (both corners loaded)
-     - +40.1 ps
-     - +1.9 ps
-     - no overflow (one track over the adjusted capacity, free tracks left)
-     - 8 s
+     - +53.2 ps
+     - not reported
+     - no overflow
+     - 7 s
    * - detailed route and final (extracted)
-     - +55.3 ps
-     - +7.3 ps
+     - +57.8 ps
+     - +4.0 ps
      - no router violations
-     - 12 s and 18 s
+     - 14 s and 14 s
 
-No endpoint fails setup or hold at any of these stages, so every TNS is zero.
-The repair after detailed routing added 1,098 hold buffers.
+No endpoint fails setup at any of these stages; the one hold miss of the clock
+tree's estimate (-0.6 ps) is repaired by the later stages.
 
 .. list-table::
    :header-rows: 1
@@ -507,55 +508,50 @@ The repair after detailed routing added 1,098 hold buffers.
      - skew, slow corner
      - insertion, fast corner
    * - ``core_clk``
-     - 335 to 368 ps
-     - 34 ps
-     - 178 to 219 ps
+     - 370 to 416 ps
+     - 47 ps
+     - 218 to 246 ps
    * - ``rclk``, tree
-     - 251 to 255 ps
-     - 4 ps
-     - 151 to 163 ps
+     - 259 to 265 ps
+     - 6 ps
+     - 163 to 169 ps
    * - ``rclk``, capture leaf
-     - 56 to 58 ps
-     - 2 ps
-     - 29 to 32 ps
-   * - ``txclk``, tree
-     - 189 to 192 ps
-     - 3 ps
-     - 116 to 123 ps
-   * - ``txclk``, launch leaf
-     - 212 to 213 ps
+     - 67 to 68 ps
      - 1 ps
-     - 133 to 134 ps
+     - 35 to 36 ps
+   * - ``txclk``, tree
+     - 200 to 210 ps
+     - 10 ps
+     - 123 to 130 ps
+   * - ``txclk``, launch leaf
+     - 221 to 222 ps
+     - 1 ps
+     - 141 to 143 ps
 
 Each receive bit's data delay less its capture flop's insertion lies between
--54.3 and -24.7 ps at the slow corner (mean -34.4 ps, spread 30 ps) and
-between -24.7 and -12.2 ps at the fast corner (mean -16.7 ps), inside the
+-47.9 and -31.4 ps at the slow corner (mean -38.0 ps, spread 16.6 ps) and
+between -20.4 and -14.0 ps at the fast corner (spread 6.5 ps), inside the
 -175 to +100 ps of the specification's section Timing budgets. The transmit
-outputs keep 55.3 ps of setup and 61.1 ps of hold slack against the forwarded
-clock in the partition's ±90 ps window. The routed partition has 51,857 cells
-of 10,583 um2 (fill and taps left out) in 14,474 um2 of core, 73%, with no
-router violations and no antenna violations. On the layout before the
-launch-leaf change the worst slew at a register clock pin was 48.5 ps at the
-typical corner.
+outputs keep 57.8 ps of setup and 58.6 ps of hold slack against the forwarded
+clock in the partition's +-90 ps window. The routed partition has 53,127 cells
+of 10,380 um2 (fill and taps left out) in 15,518 um2 of core, 66.9%.
 
-We ran the sign-off checks placement, routing, clocks, electrical and slack on
-the layout before the launch-leaf change (49,968 cells, setup +61.7 ps and
-hold +8.7 ps by our own report). Placement, routing and clocks passed; clocks lists the 37 flash
-flops as timed at the pins rather than against the mean arrival. Sign-off read
-+57.4 ps of setup slack, and functional hold passed at every corner. Three
-items failed. In shift mode the 20 transmit outputs missed hold by up to 43 ps,
-since shift mode times them from the mean ``txclk`` arrival and their flops
-then sat on a launch leaf fed from the port. With the leaf fed from the tree
-as described above, our own session at the fast corner with the shift
-constraints reads +27.4 ps there; sign-off has not been run again on it. The
-scan-enable pins of three capture flops see
-329 ps of slew against a limit of 320 ps. Ten receive ports reach their
-capture flops with no buffer between, as the placement left them.
+The insertion of the trees moves between runs by up to 75 ps (``core_clk``
+290 to 456 ps in the side builds of runs record 07) with the cells that the
+tree builder picks: in the runs with the later trees it took LVT buffers where
+the others took SLVT. Every run stayed inside the 380 ps and, with the top's
+share, the 650 ps limits; the top's tree stage balances against the views of
+the partition that it is given.
 
-Chain 3 ends on the capture flop ``capture_dq[3]``, whose clock is 190 ps
-early, and at the top the path from ``u_chan3/scan_out[3]`` to
-``scan_out[15]`` missed setup by 70 ps. Chains should begin and end on flops
-of the tree.
+Sign-off's slack, electrical and clocks checks on the partition routed before
+runs record 07 found the scan-enable tree up to 66 ps over the 320 ps slew
+limit, because both modes hold ``scan_en`` constant and no repair had seen its
+slew, and five receive ports without a buffer. Runs record 07 gives the
+diagnosis; the flow now leaves ``scan_en`` free (constraints document, section Exceptions), keeps a
+buffer at every receive port and at every ``scan_out`` port whose flop also
+feeds logic, ends no chain on a flash flop, and makes the core 7% taller for
+the cells added after placement. On a side build with these changes all three
+checks passed (36, 13 and 22 items).
 
 Top results
 ~~~~~~~~~~~
