@@ -37,7 +37,7 @@ CI_STEPS_EXTRA += eq-ftl_channel eq-ftl_quad eq-bad
 # Coverage and mutants of each level, by the sign-off's own checks, each run
 # in a folder of its own. They build the bench apart, so function-checks runs
 # the four at once, VERIFY_CORES cores each.
-VERIFY_CORES ?= 2
+VERIFY_CORES ?= 3
 .PHONY: function-checks $(addprefix coverage-,$(FLOW_LEVELS)) $(addprefix mutants-,$(FLOW_LEVELS))
 $(addprefix coverage-,$(FLOW_LEVELS)): coverage-%:
 	@mkdir -p $(BUILD_DIR)/signoff
