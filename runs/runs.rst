@@ -110,3 +110,23 @@ clocks). Records of the runs that decided something are beside this file.
      - 0 router violations
      - 10,742 um2, 58.5% at placement
      - 06
+   * - partition, scan-enable tree and port buffers (side build, 1308801)
+     - ``ftl_channel``
+     - final, GDS
+     - +58.1 ps
+     - 0
+     - +6.0 ps
+     - none
+     - 0 router violations; sign-off slack, electrical, clocks pass
+     - 10,488 um2, 72.5%
+     - 07
+   * - partition, 7% taller core, FIFO entry gates, AO22 reset bypass (427da1d)
+     - ``ftl_channel``
+     - final, GDS
+     - +57.8 ps
+     - 0
+     - +4.0 ps
+     - none
+     - 0 router violations
+     - 10,380 um2, 66.9% (own check 67.3%)
+     - 07
