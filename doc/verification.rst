@@ -33,8 +33,10 @@ the fall (see Port checks). The decoder port takes words always, at random (a
 percentage), or not at all for a set time. APB accesses are serialized, and a
 background task pops ``CPL_POP`` whenever an operation is outstanding.
 
-Every load, program and erase has a tag of its own in a run. Program data is
-``program_word(tag, word)`` from ``tb_flash_pkg``.
+Every load, program and erase has a tag of its own in a run. The tags are a count
+passed through a bijection of 16 bits (times 0x9E37 plus 0x5A3C), so that every tag
+bit toggles in a run; values below 0x0800 are left to the case files and 0xFFFF to
+map updates. Program data is ``program_word(tag, word)`` from ``tb_flash_pkg``.
 
 Scoreboard
 ~~~~~~~~~~
@@ -86,6 +88,15 @@ the flash model does, into array reads (die and row), data-outs, programs, erase
 status reads, suspends and resumes. The runs use it to time hits, to count suspends
 against ``SUSPEND_MAX`` and to find a status read between two codewords. It also
 counts the beats captured with ``rx_dv`` and the ``rclk`` cycles of each channel.
+After each core reset, and after a transmit reset of its channel, every die must
+get a status read before any other operation, as the interface's reset table
+requires.
+
+The die timers run from the block's issue events and are longer than the flash's
+busy times, so a status read should never find busy a die that an earlier status
+read found ready. The flash model counts such reads (``busy_status_reads``); at
+each reset the bench marks the channel's dies unknown (``die_known``) until a status
+read finds each ready and not suspended, and the run fails on any count above 0.
 
 Resets in the scoreboard
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -177,9 +188,12 @@ A few variables are set or read by hierarchical reference:
    * - ``message_limit``
      - 50
      - faults printed before the rest are only counted
-   * - ``sequences_cut``, ``status_reads``, ``late_suspends``
+   * - ``sequences_cut``, ``status_reads``, ``late_suspends``, ``busy_status_reads``
      - 0
      - counters
+   * - ``die_known[8]``
+     - all 1
+     - cleared by the bench at a reset; set by a status read that finds the die ready and not suspended
 
 The dies keep their contents in the model. A page never programmed returns
 ``page_word(channel, die, row, word)`` from the package ``tb_flash_pkg``, which the
@@ -423,8 +437,9 @@ Runs
 
 The bench has twelve runs. Most use 8-word pages and the shortest busy times, so that
 all of them together stay within the simulation budget of the sign-off bench check.
-Together they simulate about 138 us, which took 37.6 s one after the other on one
-thread of the build machine while it was shared.
+Together they simulate about 168 us. In the bench check of ``make
+mutants-ftl_quad`` on 058e0d6 they took 29.8 s of CPU together, 8.6 s of it in
+``flash``, against the sign-off's budget of 40 s.
 
 .. list-table::
    :header-rows: 1
@@ -486,7 +501,8 @@ thread of the build machine while it was shared.
        must suspend it, never more than ``SUSPEND_MAX`` times. A program made to fail
        completes with status 1. Every programmed page is read back. Loads of a page,
        a map update of its LPN and an erase of its block: the loads ahead of the erase
-       read the old data, and the erased page then reads all ones
+       read the old data, and the erased page then reads all ones. Then the slot
+       sweep (below), with 4-word pages
      - R3, R4, R15, S2
    * - ``stall_idle``
      - 128-word pages. The decoder holds ``dec_ready`` low for 2 us in the middle of
@@ -624,6 +640,30 @@ words and completions of discarded transfers, on a second write of one map entry
 on a die that leaves its suspended state without a resume have not been seen to fail,
 since the block under test has not broken them.
 
+Slot sweep
+~~~~~~~~~~
+
+Mutants that survived the first runs (see Mutants) sat in single read-queue
+entries and single program/erase slots of one die, which the runs never filled.
+The ``flash`` run therefore ends by taking every entry and slot through its work.
+The partitions share one RTL, so most steps spread the dies over the channels:
+channel n takes dies 2n and 2n + 1.
+
+- Each die gets one read more than its queue holds (``RQ_DEPTH`` + 1), so that
+  every entry carries a read whose data is checked.
+- Four rounds give each die an erase behind a queued load of its block, with two
+  loads of another page ahead of that so the load is still queued when the erase
+  arrives, then two programs and a read that may suspend them. Three slots a
+  round put each kind of operation in each slot of the ring.
+- Eight rounds put three programs on die r of every channel and reset each
+  channel's transmit side once the first program's data-in has passed. Before
+  each round, erases turn the ring, from the bench's count of programs and erases
+  taken for the die, so that channel n aborts slot (n + r) mod 4 and the four
+  channels between them abort every slot of every die.
+- With every busy time at 0, a program and an erase on each of the 32 dies.
+
+The sweep adds 30 us to the run, which now simulates 48 us instead of 18 us.
+
 What the bench does not check
 -----------------------------
 
@@ -643,9 +683,312 @@ What the bench does not check
   when the page was read.
 - The arbiter's age order across dies, ``PROG_EVERY`` as a count of grants, and the
   completion order across dies; only the order within a die is checked.
+- The die timers beyond the rule that no poll finds busy a die known to be ready:
+  a timer that runs long, or a resume that waits too long, passes.
 - Gate-level behaviour from random or all-ones starts, the scan chains and the
   ``test_mode`` and ``scan_en`` paths, which are held at 0.
 - ``apb_pslverr`` on writes to read-only registers and the ``CPL_IRQ_EN`` part of
   ``apb_irq``.
 - Electrical timing of the flash pins: in zero-delay simulation the forwarded clock
   and the outputs change on the same edge.
+
+Equivalence
+-----------
+
+The last netlist that the flow leaves at each level is proved equal to the RTL by
+the equivalence checker (``make eq-ftl_channel``, ``make eq-ftl_quad``, both in
+CI). The last netlist is that of the latest stage that finished: the final
+netlist once a level is routed, else the netlist of its latest database
+(placement or clock tree), else the synthesized one. The README of ``tools/``
+gives the commands and the job files.
+
+The reference is the RTL as synthesis reads it. At the top the partition is a
+black box, so the top's proof compares the four partitions and the sixteen SRAMs
+at their pins, and the partition's own proof covers its inside. The registers
+are matched by their behaviour, not their names, and every state the netlist can
+power up in must act as one the RTL can power up in. The scan chains are stitched
+in both netlists, so ``scan_en`` is held at 0 and the ``scan_out`` ports are left
+out on both sides; ``test_mode`` stays free, so the functional logic is proved in
+test mode too. The proof leaves out three things, each named on its pass line:
+
+- glitches on clocks, clears and crossings (``control_rule: off``), which a
+  proof over several asynchronous clocks cannot judge; the crossings have their
+  own check;
+- the value of a read past the end of two queues, which the RTL leaves as x:
+  the read queue's head read in the partition (28 entries, a 5-bit index) and
+  the program-data queue's head read at the top (6 entries, a 3-bit index).
+  Both pointers wrap before the end, so no reachable state reads there. Any
+  other x or undriven net in the reference stops the check;
+- the shift path of the scan flops, since ``scan_en`` is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - netlist
+     - run
+     - result
+     - eqcheck time
+   * - ``ftl_channel``
+     - routed, final
+     - ``make eq-ftl_channel`` on a build of 058e0d6 (RTL of 427da1d)
+     - equivalent
+     - 19 s
+   * - ``ftl_quad``
+     - synthesized
+     - ``make eq-synth-ftl_quad`` on the same build
+     - equivalent, 20 boxes
+     - 19 s
+   * - ``ftl_quad``
+     - routed, final
+     - ``tools/equivalence.py`` (last stage: final) on a top build of the RTL of c224593
+     - equivalent, 20 boxes
+     - 21 s
+   * - ``ftl_channel``
+     - synthesized; clock tree; routed
+     - ``tools/equivalence.py --stage`` on the main build of the RTL of c224593
+     - equivalent
+     - 16 s; 18 s; 16 s
+   * - ``ftl_quad``
+     - synthesized; placed; clock tree
+     - the same on a top build of the RTL of c224593
+     - equivalent, 20 boxes
+     - 12 s; 18 s; 17 s
+
+Times are eqcheck's own wall time on the shared build machine, with 2 threads in
+the first three rows and 4 in the others; the reference and the netlist copy add
+about a second. At the clock tree the 2,236 tap cells of the partition (4,667 at
+the top) are dropped as cells without function. Two attempts ended with no answer
+and are recorded because they set the job: the placed top, before the synthesis
+stages carried the partition's box (87 s, the stages could not be read), and the
+synthesized partition with ``golden_x: free`` (319 s). Neither is a pass.
+
+``make eq-bad``, also in CI, checks the check: the partition's RTL with the
+completion's erase bit inverted (``tests/cases/eq_bad``) must be found different
+from the synthesized netlist. It was, at ``cpl_erase``, in 130 s with 2 threads
+(``make eq-bad`` on the build of 058e0d6).
+
+Coverage
+--------
+
+The sign-off's coverage check measures the RTL's lines and branches over all
+twelve runs, in Verilator, at each level (``make coverage-NAME``, in CI through
+``make function-checks``). At the top every module counts once, however many
+instances it has; at the partition level only the partition's modules count. No
+exclusion is configured, and no coverage pragma is used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+     - run
+   * - ``ftl_quad``
+     - 98.28% (2,340 of 2,381)
+     - 96.80% (878 of 907)
+     - ``signoff run signoff/ftl_quad.toml --only coverage``, bench of e5ecb98, RTL of c224593
+   * - ``ftl_quad``
+     - 98.28% (2,339 of 2,380)
+     - 96.80% (876 of 905)
+     - ``make coverage-ftl_quad`` on 058e0d6 (bench of 25629d8, RTL of 427da1d), 1,229 s
+   * - ``ftl_channel``
+     - 97.26% (1,136 of 1,168)
+     - 95.51% (447 of 468)
+     - ``signoff run signoff/ftl_channel.toml --only coverage``, bench of e5ecb98
+
+The specification's bar is 90% of each. What the runs miss is listed in the
+check's ``coverage/uncovered.txt``; the larger groups are:
+
+- the codeword tagger's and die control's arms for a word or status that is lost
+  or aborted while the decoder holds its credits, and a status read that must be
+  repeated (``ch_cw_tagger``, ``ch_die_ctrl``);
+- the sequencer's held cycles while the event FIFO is full, and its ``default``
+  arms (``ch_sequencer``);
+- the RTL of c224593 also missed the reset synchronizer's ``test_mode`` arm,
+  since every run holds ``test_mode`` at 0; that mux is a kit cell since 427da1d;
+- a program whose data-in a transmit reset cuts while the page is still arriving
+  (``ch_prog_data``), and a replayed miss that must fetch again (``ftl_miss``);
+- the decrement of ``abort_left`` in ``ch_slots`` after a transmit reset has
+  ended (line 184): the programs to abort are popped one a cycle while the reset
+  lasts, and no run has more of them than a minimum-length reset has cycles;
+
+The slot sweep added no line or branch at the top: it repeats paths that other
+runs already take, on entries and slots that they did not use, which is what the
+mutants showed missing and what line coverage cannot see.
+
+Mutants
+-------
+
+The sign-off's mutant check draws 30 mutants over all modules and 20 more in
+control logic, and the bench must catch 85% and 70% of them (``make
+mutants-NAME``, in CI through ``make function-checks``). At the partition level a
+mutant changes the module in all four partitions; at the top it changes one
+instance. The draw follows each expression's text, so the same mutants come back
+while the RTL stays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - bench
+     - all modules
+     - control logic
+     - run
+   * - ``ftl_channel``
+     - of e5ecb98
+     - 14 of 30 (46.7%)
+     - 15 of 20 (75%)
+     - ``signoff run signoff/ftl_channel.toml --only lock,design,bench,mutants``, RTL of c224593
+   * - ``ftl_channel``
+     - of 25629d8
+     - 19 of 30 (63.3%)
+     - 15 of 20 (75%)
+     - ``make mutants-ftl_channel`` on 058e0d6 (RTL of 427da1d)
+   * - ``ftl_quad``
+     - of e5ecb98
+     - 17 of 30 (56.7%)
+     - 13 of 20 (65%)
+     - ``signoff run signoff/ftl_quad.toml --only lock,design,bench,mutants``, RTL of c224593
+   * - ``ftl_quad``
+     - of 25629d8
+     - 21 of 30 (70%)
+     - 13 of 20 (65%)
+     - ``make mutants-ftl_quad`` on 058e0d6 (RTL of 427da1d)
+
+Neither level meets the bars, and both stand in ``signoff/pending`` with these
+figures. The first runs' survivors sat mostly in single read-queue entries and
+single slots of one die, in tag bits above those that the runs used, and in the
+paths after a reset. Four changes to the bench (commit 25629d8) answer them: the
+slot sweep, tags that toggle every bit, the status poll required after a reset,
+and the busy-poll count (see Bench structure and Slot sweep). Tried one by one
+on the partition's drawn mutants in the ``flash`` run, they caught seven that had
+survived: a read-queue entry's clock gate (entry 18 of die 1), tag bit 10 of the
+arbiter's grant order, the grant of slot 3 and slot 12, the free of slot 24, the
+abort match of slot 19 and the read count ahead of the erase in slot 18.
+
+The partition's survivors, and why each is left:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - what it changes
+     - why no run catches it
+   * - ``ch_age_matrix.sv:44``, bit 4 of the stamp difference
+     - two queue heads whose stamps differ by exactly 16 count as equally old
+     - the order of reads to different dies is free at the ports (interface
+       document, section Ordering), so the bench does not check age order across
+       dies
+   * - ``ch_async_fifo.sv:94``, event FIFO write pointer leaves reset at 1
+     - each event reaches the core side one event late
+     - die timers start later and polls come later; nothing at the ports goes
+       wrong, and the bench does not bound the time to a poll
+   * - ``ch_die_ctrl.sv:495``, ``saved_units`` taken in every state
+     - the busy time left at a suspend is recorded again later
+     - the resumed operation is polled later, never early, so the busy-poll
+       check passes
+   * - ``ch_die_ctrl.sv:507`` (control), erase and program busy times swapped
+       for a grant
+     - a program is timed with the erase time or the reverse
+     - the same: with ``T_ERASE`` above ``T_PROG`` in every run, the wrong timer
+       makes no poll early enough to find a die busy. Not tried with
+       ``T_PROG`` above ``T_ERASE``
+   * - ``ch_rx_capture.sv:78``, bit 46 of the beat store set while no beat arrives
+     - a paused beat store gains a 1 in its third beat
+     - the sequencer pauses data-out only between 64-bit words, so the stored beat
+       is written again before it is used
+   * - ``ftl_sync.sv:16``, first stage of a synchronizer never reset;
+       ``ch_clkrst.sv:35``, the root gate's reset term; ``ch_die_ctrl.sv:475``,
+       ``work_erase`` never reset
+     - a register keeps its value through reset, or the gate opens one edge
+       later in reset
+     - each reset lasts long enough for the stage to take its input, for the
+       registered enable (reset to 1) to open the gate, and ``work_erase`` is
+       written before it is read; redundant under the specification's reset
+       lengths
+   * - ``ch_die_ctrl.sv:428`` (control), the tick counter's clock gate left open
+     - power only
+     - no output changes
+   * - ``ch_flash_if.sv:362``, receive reset sense inverted in ``core_epoch``;
+       ``ch_die_ctrl.sv:124`` and ``:245``, die 5's view after an abort and its
+       repeated poll
+     - the core's view of a die or of the receive side after a receive or
+       transmit reset
+     - not found yet: the reset runs do not meet these states on die 5, or with
+       a status read cut by a receive reset. Open
+   * - ``ch_slots.sv:236``, ``:261``, ``:238``, ``:270`` (slots 30, 29, 26 and 4)
+     - an abort matched to the next slot, an abort lost, a suspend counted on the
+       wrong slot, a read counted off an erase's wait when none left
+     - not found yet. The abort rounds may abort only the program in flight when
+       the second has not begun, and no run suspends one operation more than
+       ``SUSPEND_MAX`` times on those slots; an erase made ready early still
+       loses to the reads ahead of it, since reads go first. ``PROG_EVERY`` at 2
+       during the erase rounds, tried in the ``flash`` run, did not catch the
+       slot 4 mutant either. Open: more begun programs at each reset, and longer
+       programs under repeated reads
+
+At the top the new bench caught, among the first run's survivors, the zero-time
+load of a die timer (``ch_die_ctrl.sv:299``, caught by the busy times of zero), a
+completion matched to slot 17 of channel 1, the command router's erase hold
+entry, and the completion queue's landing gate. Its survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no run catches it
+   * - ``ftl_clkrst.sv:69`` and ``:87``, ``ch_clkrst.sv:29`` (channel 3),
+       ``ch_flash_if.sv:401`` (channel 1, in both draws), ``ch_async_fifo.sv:105``
+       (channel 0's codeword FIFO)
+     - a clock gate's enable or a busy flag that only keeps a gate open or lets it
+       close a cycle later; power only. The proof that would set them aside did
+       not finish on the whole top
+   * - ``ch_cpl.sv:49`` (channel 1), round-robin start of the completion pick
+     - completions of different dies may leave in any order (interface document,
+       section Ordering)
+   * - ``ftl_sync.sv:16``, first stage of the APB bridge's acknowledge inverted
+     - the bridge's handshake toggles, so an inverted stage still passes each
+       toggle; it differs only before the first access after a reset. Open
+   * - ``ch_arbiter.sv:172`` (channel 0), ``:229`` and ``:349`` (channel 1)
+     - the resume decision and the ``PROG_EVERY`` count of the arbiter, which the
+       bench does not check as a count of grants (see What the bench does not
+       check). Open
+   * - ``ftl_lookup_credit.sv:84``, replay credit of die 31; ``ftl_lookup_first.sv:24``,
+       MSHR 12's free-entry search; ``ch_cw_tagger.sv:244`` (channel 3), bit 4
+       of the grant-order count; ``ftl_cmd_router.sv:217``, slot credit return;
+       ``ch_slots.sv:239`` (channel 3, slot 5)
+     - states the runs do not reach on that one instance: a replay to die 31
+       short of credit, MSHR 12 with the upper MSHRs taken, 16 data-outs in
+       channel 3's grant order at once, an erase of channel 3's die 1 in slot 1
+       behind queued reads (the sweep spreads dies over channels). Open
+
+Each run took long on the shared machine (2 cores each, both levels together):
+``make mutants-ftl_channel`` 3,462 s, of which the bench check 2,326 s and the
+mutants 3,459 s partly beside it, and ``make mutants-ftl_quad`` 5,348 s (bench
+1,234 s, mutants 5,347 s). The build of the bench, one large C++ file, takes
+about 10 minutes of one core in each.
+
+Verification steps in CI
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - what it runs
+     - time measured
+   * - ``eq-ftl_channel``, ``eq-ftl_quad``
+     - the proof of each level's last netlist
+     - about 20 s each, with the reference and the netlist copy
+   * - ``eq-bad``
+     - the proof that must fail
+     - 141 s with 2 threads
+   * - ``function-checks``
+     - coverage and mutants of both levels, four sign-off runs at once
+     - set by the top's mutant run: 5,348 s with 2 cores on the shared machine;
+       the top's coverage run took 1,229 s
+
+The mutant runs put CI well past its aim of 30 minutes, though within its limit
+of 180. Each of the four runs builds the bench on its own, in about 10 minutes
+of one core, and the top's mutants take most of the rest.
