@@ -2,7 +2,6 @@
 
 EQ_THREADS ?= 4
 EQ_WALL_S ?= 1800
-VERIFY_CORES ?= 4
 EQ_JOB_DIR := $(TOOLS_DIR)/eq
 EQ_LIBS_ftl_channel = $(CELL_LIBS)
 EQ_LIBS_ftl_quad = $(CELL_LIBS) $(SRAM_LIBS)
