@@ -795,7 +795,11 @@ exclusion is configured, and no coverage pragma is used.
    * - ``ftl_channel``
      - 97.26% (1,136 of 1,168)
      - 95.51% (447 of 468)
-     - ``signoff run signoff/ftl_channel.toml --only coverage``, bench of e5ecb98
+     - ``signoff run signoff/ftl_channel.toml --only coverage``, bench of e5ecb98, RTL of c224593
+   * - ``ftl_channel``
+     - 97.26% (1,135 of 1,167)
+     - 95.49% (445 of 466)
+     - ``make coverage-ftl_channel`` on 058e0d6 (bench of 25629d8, RTL of 427da1d), 1,328 s
 
 The specification's bar is 90% of each. What the runs miss is listed in the
 check's ``coverage/uncovered.txt``; the larger groups are:
@@ -813,7 +817,7 @@ check's ``coverage/uncovered.txt``; the larger groups are:
   ended (line 184): the programs to abort are popped one a cycle while the reset
   lasts, and no run has more of them than a minimum-length reset has cycles;
 
-The slot sweep added no line or branch at the top: it repeats paths that other
+The slot sweep added no line or branch at either level: it repeats paths that other
 runs already take, on entries and slots that they did not use, which is what the
 mutants showed missing and what line coverage cannot see.
 
@@ -987,7 +991,7 @@ Verification steps in CI
    * - ``function-checks``
      - coverage and mutants of both levels, four sign-off runs at once
      - set by the top's mutant run: 5,348 s with 2 cores on the shared machine;
-       the top's coverage run took 1,229 s
+       the coverage runs took 1,229 s (top) and 1,328 s (partition)
 
 The mutant runs put CI well past its aim of 30 minutes, though within its limit
 of 180. Each of the four runs builds the bench on its own, in about 10 minutes
