@@ -54,10 +54,11 @@ early-ftl_quad: place-ftl_quad abstract-ftl_channel
 	$(SIGNOFF) run signoff/ftl_quad.toml --early $(BUILD_DIR)/ftl_quad/placed.def \
 	  -D views=build/ftl_channel/abstract -j $(SIGNOFF_CORES)
 
-# everything CI runs
+# everything CI runs; sign-off's lock, design and bench checks of each level
+# run inside function-checks (tools/verify.mk), beside its mutants and coverage
 ci:
 	@rm -f $(BUILD_DIR)/ci-results.txt
-	@for step in cases-check bench-ftl_channel bench-ftl_quad final-ftl_channel final-ftl_quad \
+	@for step in cases-check final-ftl_channel final-ftl_quad \
 	  early-ftl_channel early-ftl_quad check-floorplan check-floorplan-bad check-routed check-routed-bad \
 	  $(CI_STEPS_EXTRA); do \
 	  if $(MAKE) --no-print-directory $$step; then echo "pass $$step" >> $(BUILD_DIR)/ci-results.txt; \
