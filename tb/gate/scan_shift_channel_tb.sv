@@ -16,7 +16,9 @@ module scan_shift_channel_tb #(
   );
 
   // Shift mode: every domain on the shift clock, test_mode and scan_en at 1,
-  // resets held released, functional inputs at 0.
+  // resets held released, functional inputs at 0, and the flash receive
+  // inputs unknown: every capture flop must take its scan input, so an
+  // unknown there may reach no chain (the shift constraints rest on this).
   ftl_channel dut (
     .core_clk(clock),
     .core_rst_n(1'b1),
@@ -27,8 +29,8 @@ module scan_shift_channel_tb #(
     .txclk_fwd(),
     .rclk(clock),
     .rxrst_n(1'b1),
-    .rx_dq(16'h0),
-    .rx_dv(1'b0),
+    .rx_dq(16'hx),
+    .rx_dv(1'bx),
     .rd_valid(1'b0),
     .rd_die(3'h0),
     .rd_addr(27'h0),

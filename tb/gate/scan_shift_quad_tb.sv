@@ -16,7 +16,9 @@ module scan_shift_quad_tb #(
   );
 
   // Shift mode: every domain on the shift clock, test_mode and scan_en at 1,
-  // resets held released, functional inputs at 0.
+  // resets held released, functional inputs at 0, and the flash receive
+  // inputs unknown: every capture flop must take its scan input, so an
+  // unknown there may reach no chain (the shift constraints rest on this).
   ftl_quad dut (
     .core_clk(clock),
     .core_rst_n(1'b1),
@@ -84,8 +86,8 @@ module scan_shift_quad_tb #(
     .fl0_txclk_fwd(),
     .fl0_rclk(clock),
     .fl0_rxrst_n(1'b1),
-    .fl0_rx_dq(16'h0),
-    .fl0_rx_dv(1'b0),
+    .fl0_rx_dq(16'hx),
+    .fl0_rx_dv(1'bx),
     .fl1_txclk(clock),
     .fl1_txrst_n(1'b1),
     .fl1_tx_dq(),
@@ -93,8 +95,8 @@ module scan_shift_quad_tb #(
     .fl1_txclk_fwd(),
     .fl1_rclk(clock),
     .fl1_rxrst_n(1'b1),
-    .fl1_rx_dq(16'h0),
-    .fl1_rx_dv(1'b0),
+    .fl1_rx_dq(16'hx),
+    .fl1_rx_dv(1'bx),
     .fl2_txclk(clock),
     .fl2_txrst_n(1'b1),
     .fl2_tx_dq(),
@@ -102,8 +104,8 @@ module scan_shift_quad_tb #(
     .fl2_txclk_fwd(),
     .fl2_rclk(clock),
     .fl2_rxrst_n(1'b1),
-    .fl2_rx_dq(16'h0),
-    .fl2_rx_dv(1'b0),
+    .fl2_rx_dq(16'hx),
+    .fl2_rx_dv(1'bx),
     .fl3_txclk(clock),
     .fl3_txrst_n(1'b1),
     .fl3_tx_dq(),
@@ -111,8 +113,8 @@ module scan_shift_quad_tb #(
     .fl3_txclk_fwd(),
     .fl3_rclk(clock),
     .fl3_rxrst_n(1'b1),
-    .fl3_rx_dq(16'h0),
-    .fl3_rx_dv(1'b0),
+    .fl3_rx_dq(16'hx),
+    .fl3_rx_dv(1'bx),
     .scan_en(1'b1),
     .test_mode(1'b1),
     .scan_in(scan_in),
