@@ -67,20 +67,6 @@ foreach n {0 1 2 3} {
   shift_budget fl${n}_rclk [get_ports "fl${n}_rx_dq* fl${n}_rx_dv scan_in\[$rx_chain\]"] [get_ports "scan_out\[$rx_chain\]"]
 }
 
-# Flash receive inputs carry no data in shift mode: scan_en holds every
-# receive capture flop of the partitions on its scan input, so nothing the
-# flash drives is captured while the chains shift (the scan-shift check holds
-# these inputs unknown through every shift and finds each chain's data
-# intact). Their budget counts from the mean rclk arrival, which at the top is
-# the partitions' clock pins, while the capture flops sit on a leaf clocked
-# about 190 ps before the rest of rclk for the receive window of functional
-# mode; hold from them would be checked against a capture that does not
-# happen.
-foreach n {0 1 2 3} {
-  # receive data, no capture in shift
-  set_false_path -hold -from [get_ports "fl${n}_rx_dq* fl${n}_rx_dv"]
-}
-
 # clock-domain crossings
 # The APB bridge crosses between pclk and core_clk by toggles through synchronizers,
 # with the words held stable while a toggle crosses. Each path keeps a bound and has

@@ -73,3 +73,15 @@ reason = "resets assert at once and release through two-stage reset synchronizer
 scheme = "qualified"
 from = ["u_bridge.response", "u_bridge.held_addr", "u_bridge.held_wdata", "u_bridge.held_write"]
 reason = "APB bridge: the held request and response words are taken on the other clock only after the request or acknowledge toggle has passed its two-stage synchronizer, and are held until the toggle returns"
+
+# Ports that the interface fixes or leaves unread (doc/interface.rst, sections
+# Request, Command and AXI4)
+[[allow]]
+what = "constant_output"
+names = ["axi_arlen", "axi_arsize", "axi_arburst", "axi_awlen", "axi_awsize", "axi_awburst", "axi_wlast"]
+reason = "every map read is one 16-byte INCR beat (ARLEN 0, ARSIZE 4) and every map write one 4-byte INCR beat (AWLEN 0, AWSIZE 2, WLAST 1), as the interface fixes them"
+
+[[allow]]
+what = "unread_input"
+names = ["req_addr[0]", "req_addr[1]", "req_addr[2]", "req_addr[3]", "req_addr[4]", "req_addr[5]", "req_addr[6]", "req_addr[7]", "req_addr[8]", "req_addr[9]", "req_addr[10]", "req_addr[11]", "cmd_data[0]", "cmd_data[1]", "cmd_data[2]", "cmd_data[3]", "cmd_data[4]", "cmd_data[5]", "cmd_data[6]", "cmd_data[7]", "cmd_data[8]", "cmd_data[9]", "axi_rlast", "axi_bid[3]"]
+reason = "req_addr[11:0] is the offset inside a 4 KiB page and cmd_data[9:0] is reserved, both ignored by the interface; every map read is a single beat, so RLAST carries nothing; the write-tracking unit has eight entries, so AWID[3] is always 0 and BID[3] is not read"
