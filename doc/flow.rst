@@ -644,7 +644,7 @@ LVS decks.
 These changes took the top from global route to GDS:
 
 - The SRAM row's y origin is a multiple of the M4 track pitch. Off that grid,
-  none of the 1,688 SRAM pins had an access point (``DRT-0073``).
+  none of the 1,688 SRAM pins had an access point.
 - The router's own repairs no longer buffer against crosstalk. Without that
   setting they buffer the inputs of blocks, resets and wires over the
   partitions, which no limit of the specification asks for, and the earlier
@@ -696,7 +696,7 @@ The earlier runs, before these changes, stopped at global route:
      - cause
    * - as placed
      - -139 ps / +0.4 ps
-     - stopped at pin access (``DRT-0073``)
+     - stopped at pin access
      - SRAMs off the M4 track grid
    * - SRAMs at y = 209.232 um (a trial placement file)
      - -131 ps / 0.0 ps
@@ -706,5 +706,5 @@ The earlier runs, before these changes, stopped at global route:
    * - as above, SRAM clock drivers of their own, clock nets on M5 to M7
      - -135 ps / -6.5 ps
      - the repairs (12,356 buffers, 6,587 of them for hold) overflowed
-       (``GRT-0232``)
+       and the router stopped
      - as above, up to 186%

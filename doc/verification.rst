@@ -728,7 +728,7 @@ test mode too. The proof leaves out three things, each named on its pass line:
      - netlist
      - run
      - result
-     - eqcheck time
+     - proof time
    * - ``ftl_channel``
      - routed, final
      - ``make eq-ftl_channel`` on a build of 058e0d6 (RTL of 427da1d)
@@ -755,7 +755,7 @@ test mode too. The proof leaves out three things, each named on its pass line:
      - equivalent, 20 boxes
      - 12 s; 18 s; 17 s
 
-Times are eqcheck's own wall time on the shared build machine, with 2 threads in
+Times are the equivalence checker's own wall time on the shared build machine, with 2 threads in
 the first three rows and 4 in the others; the reference and the netlist copy add
 about a second. At the clock tree the 2,236 tap cells of the partition (4,667 at
 the top) are dropped as cells without function. Two attempts ended with no answer

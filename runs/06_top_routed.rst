@@ -12,18 +12,16 @@ Run 1: crosstalk cures off, SRAMs on the M4 grid
 
 Commits e9e71ce (tool layer) and 371f31f. The router's repairs had buffered
 the inputs of blocks, resets and wires over the partitions against switching
-neighbours, which no limit asks for; ``help set_signoff_parts`` says these
-cures run unless ``-noise_cures 0`` is set. With them off the tree stage
-inserted 2,835 hold buffers, against 6,587 in the last earlier run::
-
-   [INFO RSZ-0032] Inserted 2835 hold buffers.
+neighbours, which no limit asks for; the router's own help says these cures
+run unless they are turned off (the tool layer's README gives the setting).
+With them off the tree stage inserted 2,835 hold buffers, against 6,587 in the
+last earlier run (log excerpt in the tool layer, ``tools/logs/``).
 
 Global route passed without overflow (1,870 tracks over the adjusted capacity
 on 1,771 edges, all with free tracks), but its repair added 5,756 more hold
 buffers, 673 of them on ``u_bound3.cw_word_first``. Detailed routing then
-stalled::
-
-   [INFO DRT-9993] 838 violations give way slowly: the die is routed as a hard one from here.
+stalled at 838 violations, which the router reported as giving way slowly (log
+excerpt in the tool layer, ``tools/logs/``).
 
 Of the violations, 611 were M6 spacing and 293 V6 cut spacing, about 300 along
 the north edge of each of ``u_chan0`` to ``u_chan2`` and none along
