@@ -708,3 +708,36 @@ The earlier runs, before these changes, stopped at global route:
      - the repairs (12,356 buffers, 6,587 of them for hold) overflowed
        and the router stopped
      - as above, up to 186%
+
+Sign-off items at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's timing groups on the top built at 39e5e71 (the figures above) found
+three items, each mended or left open as below. The figures come from
+``signoff run --only`` on side builds, each named by its commit.
+
+- Port buffers: 434 ports met logic with no buffer between, since the top set
+  the flow's port buffering off (a flash pin's buffer could only stand in a far
+  row). Each core-side, APB and test port now gets a kept ``BUFx2`` before
+  global placement (``flow/ftl_quad/port_buffers.tcl``, 786 ports); 164 ports
+  still fail, all flash and scan ports that run straight to the partitions'
+  pins, behind which each partition has buffers of its own. No standard-cell
+  row lies between the die's south edge and the partitions, so a top-level
+  buffer for them would stand over 100 um away. This stays open.
+- Test-mode nets: the clock-gate test enables and the reset synchronizers'
+  bypass cells were up to 428 ps of slew against 320 ps, on nets that the flow
+  held constant and so never repaired. The flow now leaves ``test_mode`` free at
+  the top as it leaves ``scan_en`` (constraints document, section Exceptions).
+- Shift-mode hold at the flash receive inputs: 68 inputs missed hold by up to
+  74 ps (SS) and 43 ps (FF) at the partitions' pins. In shift mode their budget
+  counts from the mean ``rclk`` arrival, which at the top is the partitions'
+  clock pins, while the receive capture flops inside are clocked about 190 ps
+  before the rest of ``rclk`` for the functional receive window. Those flops
+  take their scan inputs while the chains shift, so no data is lost, but a
+  hold exception on these inputs is refused by sign-off's check of constrained
+  ports. The fix that remains is in the partition: gate the capture flops'
+  data with ``test_mode``, so that no path from these pins exists in shift
+  mode. This stays open.
+
+With the first two changes the top built at 8528234 routes with setup
++0.5 ps at SS and hold +2.3 ps at FF (72,413 cells, no router violations).
