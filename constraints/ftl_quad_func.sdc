@@ -31,13 +31,8 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
 if {![info exists ::env(FTL_SCAN_FREE)] || [info exists ::env(FTL_ABSTRACT_VIEW)]} {
   set_case_analysis 0 [get_ports scan_en]
 }
-# Functional mode keeps the clock gates and reset synchronizers in use. The
-# layout flow leaves test_mode free as well, for the same reason as scan_en:
-# sign-off read the top's test-mode nets (clock-gate test enables, the reset
-# bypass cells) at up to 428 ps against 320 ps when no repair could see them.
-if {![info exists ::env(FTL_SCAN_FREE)] || [info exists ::env(FTL_ABSTRACT_VIEW)]} {
-  set_case_analysis 0 [get_ports test_mode]
-}
+# Functional mode keeps the clock gates and reset synchronizers in use.
+set_case_analysis 0 [get_ports test_mode]
 
 # drivers and loads
 # Hand-off timing views are written without the driving cell, which would

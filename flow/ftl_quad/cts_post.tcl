@@ -327,4 +327,3 @@ read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 detailed_placement
 check_placement -verbose
-

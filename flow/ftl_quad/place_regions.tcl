@@ -65,4 +65,3 @@ foreach row [$block getRows] {
   }
 }
 utl::info FLW 910 "blocked [llength $channels] channels and removed $removed taps and end caps and $rows_removed rows in them"
-source [file join [file dirname [info script]] port_buffers.tcl]
