@@ -712,32 +712,35 @@ The earlier runs, before these changes, stopped at global route:
 Sign-off items at the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's timing groups on the top built at 39e5e71 (the figures above) found
-three items, each mended or left open as below. The figures come from
-``signoff run --only`` on side builds, each named by its commit.
+Sign-off's timing groups on the top built at 39e5e71 (the figures above, and
+the flow at the commit of this text) found three items. Two fixes were tried
+in side builds and taken back, because the project's flat timing check failed
+on them; all three stay open in ``signoff/pending``.
 
-- Port buffers: 434 ports met logic with no buffer between, since the top set
+- Port buffers: 434 ports meet logic with no buffer between, since the top sets
   the flow's port buffering off (a flash pin's buffer could only stand in a far
-  row). Each core-side, APB and test port now gets a kept ``BUFx2`` before
-  global placement (``flow/ftl_quad/port_buffers.tcl``, 786 ports); 164 ports
-  still fail, all flash and scan ports that run straight to the partitions'
-  pins, behind which each partition has buffers of its own. No standard-cell
-  row lies between the die's south edge and the partitions, so a top-level
-  buffer for them would stand over 100 um away. This stays open.
+  row). A kept ``BUFx2`` on each core-side, APB and test port before global
+  placement (786 ports) left 164 failing, all flash and scan ports that run
+  straight to the partitions' pins; no standard-cell row lies between the
+  die's south edge and the partitions. That build (285c474) routed with setup
+  +17.1 ps and hold +5.4 ps alone, but timed flat it missed setup by 34.5 ps at
+  ``req_ready``: each core output gained a buffer, and its tree came out later.
 - Test-mode nets: the clock-gate test enables and the reset synchronizers'
-  bypass cells were up to 428 ps of slew against 320 ps, on nets that the flow
-  held constant and so never repaired. The flow now leaves ``test_mode`` free at
-  the top as it leaves ``scan_en`` (constraints document, section Exceptions).
-- Shift-mode hold at the flash receive inputs: 68 inputs missed hold by up to
+  bypass cells see up to 384 ps of slew against 320 ps, on nets that the flow
+  holds constant and so never repairs. With ``test_mode`` left free in the
+  flow as well (8528234), the flow timed the raw reset through the bypass
+  cells and strung inverters along the reset wire: timed flat, setup -180.5 ps
+  on a partition's reset bypass, hold -40.5 ps, and ``core_clk`` skew over the
+  hierarchy 125 ps. A repair of that net alone after the tree did not hold
+  through routing (428 ps). What remains to try is a buffer tree for the
+  test-mode nets built by script after the tree and kept from repair.
+- Shift-mode hold at the flash receive inputs: 68 inputs miss hold by up to
   74 ps (SS) and 43 ps (FF) at the partitions' pins. In shift mode their budget
   counts from the mean ``rclk`` arrival, which at the top is the partitions'
   clock pins, while the receive capture flops inside are clocked about 190 ps
   before the rest of ``rclk`` for the functional receive window. Those flops
-  take their scan inputs while the chains shift, so no data is lost, but a
-  hold exception on these inputs is refused by sign-off's check of constrained
-  ports. The fix that remains is in the partition: gate the capture flops'
-  data with ``test_mode``, so that no path from these pins exists in shift
-  mode. This stays open.
-
-With the first two changes the top built at 8528234 routes with setup
-+0.5 ps at SS and hold +2.3 ps at FF (72,413 cells, no router violations).
+  take their scan inputs while the chains shift (the scan-shift check holds
+  these inputs unknown and every chain shifts intact), but a hold exception on
+  these inputs is refused by sign-off's check of constrained ports. The fix
+  that remains is in the partition: gate the capture flops' data with
+  ``test_mode``, so that no path from these pins exists in shift mode.
