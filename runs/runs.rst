@@ -130,3 +130,23 @@ clocks). Records of the runs that decided something are beside this file.
      - 0 router violations
      - 10,380 um2, 66.9% (own check 67.3%)
      - 07
+   * - top with port buffers (side build, 285c474)
+     - ``ftl_quad``
+     - final, GDS
+     - +17.1 ps; flat -34.5 ps
+     - -123.6 ps (flat)
+     - +5.4 ps
+     - none
+     - 0 router violations
+     - 10,750 um2
+     - 08
+   * - top with port buffers and test_mode free (side build, 8528234)
+     - ``ftl_quad``
+     - final, GDS
+     - +0.5 ps; flat -180.5 ps
+     - -673.2 ps (flat)
+     - +2.3 ps; flat -40.5 ps
+     - none
+     - 0 router violations
+     - 10,736 um2
+     - 08
