@@ -36,7 +36,9 @@ Trials
      - 434 ports, 6 slew pins
      - setup +12.4 ps, hold +4.0 ps; all own checks pass
    * - 285c474
-     - a kept ``BUFx2`` on each core-side, APB and test port
+     - a kept ``BUFx2`` on each core-side, APB and test port, and a repair of
+       the test-mode net after the tree with its case analysis lifted (in the
+       working tree only, taken out in 8528234)
      - +17.1 / +5.4 ps
      - 164 ports (flash and scan to the partitions), 15 slew pins (428 ps)
      - setup -34.5 ps at ``req_ready``

@@ -130,7 +130,7 @@ clocks). Records of the runs that decided something are beside this file.
      - 0 router violations
      - 10,380 um2, 66.9% (own check 67.3%)
      - 07
-   * - top with port buffers (side build, 285c474)
+   * - top with port buffers and a test-mode repair after the tree (side build, 285c474 and an uncommitted hook)
      - ``ftl_quad``
      - final, GDS
      - +17.1 ps; flat -34.5 ps
