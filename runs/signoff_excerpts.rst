@@ -1,0 +1,123 @@
+Sign-off report excerpts
+========================
+
+Short excerpts of the sign-off's own output, as it printed them; the lines
+about each check's notes are left out except where they qualify a result.
+
+``ftl_channel``, whole run, main build at 427da1d
+--------------------------------------------------
+
+Run: ``signoff run signoff/ftl_channel.toml --record -j 4``, 2.5 hours on
+this machine, before the gate-level simulation row was added to the pending
+list (with it the verdict would read the same: the mutants row was listed and
+gatesim was not).
+
+::
+
+   signoff 1.6d: ftl_channel (block, asap7); logs in /var/cache/mimulus-build/signoff/ftl_channel
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   N/A   macros       the layout holds no macro
+   PASS  placement    4 of 4 items passed, 21 s
+   PASS  size         2 of 2 items passed, 27 s
+           note: the design has 43111 of the 130000 cells planned
+   PASS  structure    6 of 6 items passed, 30 s
+   PASS  design       14 of 14 items passed, 86 s
+   PASS  lvs          7 of 7 items passed, 172 s
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+   PASS  crossings    5 of 5 items passed, 180 s
+   PASS  equiv        5 of 5 items passed, 228 s
+           note: compared only with scan_en = 0, test_mode = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3]
+   PASS  rtl          5 of 5 items passed, 312 s
+           note: compared only with scan_en = 0, test_mode = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3]
+   PASS  grid         7 of 7 items passed, 450 s
+   PASS  parasitics   3 of 3 items passed, 5300 s
+   PASS  electrical   13 of 13 items passed, 5301 s
+           note: neither Liberty nor the SDC limits fanout
+   PASS  slack        36 of 36 items passed, 5303 s
+   PASS  corners      11 of 11 items passed, 5303 s
+   PASS  routing      5 of 5 items passed, 7707 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  power        5 of 5 items passed, 7948 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+   PASS  bench        17 of 17 items passed, 8090 s
+           note: tested through a level above, as ftl_quad_tb.dut.u_chan0, ftl_quad_tb.dut.u_chan1, ftl_quad_tb.dut.u_chan2, ftl_quad_tb.dut.u_chan3
+   PASS  coverage     3 of 3 items passed, 8126 s
+   PASS  ir           2 of 2 items passed, 8267 s
+           note: static, with ideal supplies: VDD over its 39 pin shapes on M5; VSS over its 39 pin shapes on M5
+   FAIL  gatesim      0 of 24 items passed, 8321 s
+   PASS  drc          3 of 3 items passed, 8337 s
+           note: the deck ran on 36 of the die's 171 windows; --seed draws others
+           note: 26843 markers lie in 11 rules that stock blocks break too, and are not judged
+   PASS  constrained  19 of 19 items passed, 8454 s
+           note: timed by set_max_delay alone, with no port budget: core_rst_n, rxrst_n, txrst_n
+   PASS  exceptions   3 of 3 items passed, 8455 s
+           note: paths through the arcs disabled at constraints/ftl_channel_func.sdc:92 are not timed
+           note: not proved here, and so in need of the project's proof or assertion: the multicycle paths, or false paths inside one clock, at constraints/ftl_channel_func.sdc:78, constraints/ftl_cha
+   PASS  clocks       22 of 22 items passed, 8455 s
+           note: 37 listed registers are not held to the mean arrival
+   PASS  sdc          24 of 24 items passed, 8456 s
+   FAIL  mutants      1 of 2 items passed, 9076 s
+           fail all: 63.333 % (at least 85), 19 of 30 caught (0 others proved equivalent, 1 set aside); see /var/cache/mimulus-build/signoff/ftl_channel/mutants/mutants.csv
+           note: all: set aside by rule, without proof, and redrawn: 12. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       31 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL ftl_channel (not signed off): 24 passed; failed: mutants, gatesim; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The surviving mutants are listed in the verification document, section
+Mutants.
+
+``ftl_quad``, ``--only`` run, side build at 39e5e71 (the flow of HEAD)
+-----------------------------------------------------------------------
+
+Run: ``signoff run signoff/ftl_quad.toml --only lock,design,size,structure,
+crossings,placement,macros,grid,lvs,rtl,equiv,slack,clocks,electrical,sdc,
+constrained,exceptions,corners,parasitics --record -j 5``; the lines printed
+before this record was written.
+
+::
+
+   signoff 1.6d: ftl_quad (block, asap7); logs in /var/cache/mimulus-final/signoff/ftl_quad
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    4 of 4 items passed, 38 s
+   PASS  size         2 of 2 items passed, 48 s
+           note: cells inside ftl_channel are not counted
+   PASS  grid         7 of 7 items passed, 50 s
+   PASS  structure    7 of 7 items passed, 52 s
+           note: constant outputs that are listed: 27
+           note: unread inputs that are listed: 24
+   PASS  design       14 of 14 items passed, 87 s
+   PASS  crossings    6 of 6 items passed, 167 s
+           note: crossings inside ftl_channel, which takes unrelated clocks, are not seen
+           note: listed with a reason, and not verified: other/core_rst_n
+   PASS  equiv        6 of 6 items passed, 530 s
+           note: compared only with scan_en = 0, test_mode = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 14 more
+   PASS  macros       15 of 15 items passed, 534 s
+   PASS  rtl          6 of 6 items passed, 534 s
+           note: compared only with scan_en = 0, test_mode = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 14 more
+   PASS  lvs          7 of 7 items passed, 745 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_256x34, fakeram_256x64
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+           note: traced to their pins, and not checked inside: ftl_channel
+   FAIL  electrical   10 of 13 items passed, 874 s
+           fail slew/func/SS: 6 pins over; worst _081945_/B 0.3835 ns (at most 0.32), u_clkrst.u_core_reset.u_bypass/B1 0.3707 ns (at most 0.32)
+           fail slew/shift/SS: 6 pins over; worst _081945_/B 0.3835 ns (at most 0.32), u_clkrst.u_core_reset.u_bypass/B1 0.3707 ns (at most 0.32)
+           fail port_buffers: 434 ports meet logic with no buffer or pad between: apb_paddr[0], apb_paddr[10], apb_paddr[11], apb_paddr[1], apb_paddr[2] and 429 more
+           note: neither Liberty nor the SDC limits fanout
+   PASS  parasitics   3 of 3 items passed, 874 s
+   FAIL  slack        39 of 42 items passed, 877 s
+           fail hold/shift/SS: -0.07449 ns (at least 0), fl2_rx_dq[2] to u_chan2/rx_dq[2]; 68 of 30212 endpoints miss, by 4.372 ns in all
+           fail hold/shift/TT: -0.054542 ns (at least 0), fl2_rx_dq[2] to u_chan2/rx_dq[2]; 68 of 30212 endpoints miss, by 3.328 ns in all
+           fail hold/shift/FF: -0.043219 ns (at least 0), fl2_rx_dq[2] to u_chan2/rx_dq[2]; 68 of 30212 endpoints miss, by 2.741 ns in all
+           note: paths that touch fakeram7_256x34, fakeram_256x64 are estimates: the timing views are typical only
+           note: timed by the project's Liberty views as given, not flat: ftl_channel
+           note: the worst paths are in /var/cache/mimulus-final/signoff/ftl_quad/timing/MODE/CORNER/setup.rpt and hold.rpt
+   PASS  corners      11 of 11 items passed, 877 s
