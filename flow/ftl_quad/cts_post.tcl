@@ -298,6 +298,9 @@ if {$parting ne "" && $gap > 6.0} {
   utl::info FLW 962 "kept $best_count delay cells in front of each load: partitions' registers [format %.1f $best_gap] ps after the top's"
 }
 
+# test-mode nets, which no later repair sees
+source [file join [file dirname [info script]] test_mode_nets.tcl]
+
 estimate_parasitics -placement
 source [file join [file dirname [info script]] .. post_cts.tcl]
 
