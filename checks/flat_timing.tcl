@@ -32,6 +32,19 @@ foreach check $checks {
       puts $summary [format "      %s %s %s %-14s wns %8.1f ps" $mode $corner $kind $name $worst]
     }
   }
+  # The flash receive inputs, one line a channel: sign-off reads the partitions
+  # by their views and counts these inputs' shift budget from the ideal clock
+  # edge, so this flat figure is the one that stands for them (README).
+  foreach n {0 1 2 3} {
+    set rx_paths [find_timing_paths -from [get_ports "fl${n}_rx_*"] -path_delay $check -group_path_count 1]
+    if {![llength $rx_paths]} {
+      result $summary 0 "$mode $corner $kind: no timed path from fl${n}_rx_*"
+      continue
+    }
+    set rx_worst [get_property [lindex $rx_paths 0] slack]
+    result $summary [expr {$rx_worst >= 0}] [format "%s %s %s from fl%d_rx_* wns %.1f ps, to %s" \
+      $mode $corner $kind $n $rx_worst [get_full_name [get_property [lindex $rx_paths 0] endpoint]]]
+  }
   set failing [find_timing_paths -path_delay $check -group_path_count 100000 -endpoint_path_count 1 -slack_max -0.001]
   set total 0.0
   foreach path $failing {
