@@ -172,6 +172,22 @@ module ftl_quad_tb;
     end
   end
 
+  // The design's checks wait out the first edges of the power-up reset. The
+  // simulator may start every register at an arbitrary value (the gate-level
+  // runs fill them at random or with ones), and a reset that is low from time
+  // 0 brings no falling edge, so the reset synchronizers clear only at their
+  // first clock edge; until then a unit's reset register and a partition's
+  // outputs may read anything. After 16 core-clock edges every unit and
+  // partition is held in reset, and the checks run from there on.
+  initial begin
+    $assertoff;
+    repeat (16) @(posedge core_clk);
+    if (core_rst_n !== 1'b0) begin
+      $fatal(1, "the power-up reset ended before the design's checks were turned on");
+    end
+    $asserton;
+  end
+
   always_ff @(posedge core_clk) begin
     core_cycle <= core_cycle + 1;
   end
