@@ -21,6 +21,7 @@ module ftl_quad_tb;
 
   localparam logic [39:0] MAP_BASE = 40'h12_3456_7890;
   localparam int RQ_DEPTH = 28;
+  localparam int DIE_SLOTS = 4;
 
   // minimum reset lengths from the interface
   localparam real CORE_RESET_NS = 200.0;
@@ -667,6 +668,9 @@ module ftl_quad_tb;
     int allow_status;
     int program_id;
     realtime accept_time;
+    bit confirmed;
+    bit polled;
+    bit keep;
   } operation_t;
 
   operation_t operations [int];
@@ -731,6 +735,9 @@ module ftl_quad_tb;
         entry.allow_status = (tag == fail_next_tag) ? ALLOW_FAIL : ALLOW_PASS;
         entry.program_id = 0;
         entry.accept_time = $realtime;
+        entry.confirmed = 1'b0;
+        entry.polled = 1'b0;
+        entry.keep = 1'b0;
         if (entry.erase) begin
           block_mark(pa[31:8], PAGE_ERASED);
           block_pending[pa[31:8]] = block_pending.exists(pa[31:8]) ? block_pending[pa[31:8]] + 1 : 1;
@@ -766,6 +773,41 @@ module ftl_quad_tb;
         if (page_pending[entry.pa] <= 0) begin
           page_pending.delete(entry.pa);
         end
+      end
+    end
+  endfunction
+
+  // The bus shows which operation a die runs: its confirm command marks the
+  // oldest waiting operation of that kind and row, and a status read of the
+  // die after it means the block has gone on to finish it.
+  function automatic bit confirm_matches(operation_t entry, bit erase, int row);
+    if (entry.erase != erase) begin
+      return 1'b0;
+    end
+    if (erase) begin
+      return entry.pa[26:8] == 19'(row >> 8);
+    end
+    return entry.pa[26:0] == 27'(row);
+  endfunction
+
+  function automatic void on_confirm(int channel, int die, bit erase, int row);
+    foreach (die_order[channel * 8 + die][k]) begin
+      int tag;
+      tag = die_order[channel * 8 + die][k];
+      if (operations.exists(tag) && !operations[tag].confirmed && confirm_matches(operations[tag], erase, row)) begin
+        operations[tag].confirmed = 1'b1;
+        operations[tag].polled = 1'b0;
+        break;
+      end
+    end
+  endfunction
+
+  function automatic void on_status_read(int channel, int die);
+    foreach (die_order[channel * 8 + die][k]) begin
+      int tag;
+      tag = die_order[channel * 8 + die][k];
+      if (operations.exists(tag) && operations[tag].confirmed) begin
+        operations[tag].polled = 1'b1;
       end
     end
   endfunction
@@ -1264,6 +1306,8 @@ module ftl_quad_tb;
   localparam int EVENT_RESUME = 6;
   localparam int EVENT_DATA_IN = 7;
 
+  bit trace_bus = 1'b0;
+  initial trace_bus = $test$plusargs("trace_bus");
   bus_event_t bus_events [4][$];
   int bus_event_count [4][8];
   int data_in_beats [4];
@@ -1272,6 +1316,145 @@ module ftl_quad_tb;
   bit monitor_record = 1'b0;
   int status_between_codewords [4];
 
+  // PROG_EVERY: while program work waits, it gets one grant in every
+  // PROG_EVERY grants of the channel. Grants reach the bus in grant order,
+  // so the bus shows them. A die seen suspended waits for its resume once
+  // the suspend time and its timer's rounding have passed, and only while it
+  // is not reading: from its array read to the end of its data-out the
+  // resume cannot be granted. Grants already in the operation register and
+  // FIFO (OP_GRANTS_IN_FLIGHT) may still come first.
+  localparam int OP_GRANTS_IN_FLIGHT = 7;
+  realtime suspended_since [32];
+  realtime resumable_at [32];
+  bit die_reading [32];
+  int reads_while_work_waits [4];
+  int program_interval_misses = 0;
+
+  function automatic void check_program_interval(int channel, int kind, int die);
+    bit waiting;
+    int index;
+    index = channel * 8 + die;
+    if (kind == EVENT_SUSPEND) begin
+      suspended_since[index] = $realtime;
+      resumable_at[index] = $realtime + ((t_suspend + 2) * 64 + 30) * core_period;
+    end else if (kind == EVENT_RESUME) begin
+      suspended_since[index] = 0.0;
+    end else if (kind == EVENT_ARRAY_READ || kind == EVENT_DATA_OUT) begin
+      die_reading[index] = 1'b1;
+    end
+    if (kind == EVENT_PROGRAM || kind == EVENT_ERASE || kind == EVENT_RESUME || kind == EVENT_STATUS
+        || (suspended_since[index] > 0.0 && die_reading[index])) begin
+      reads_while_work_waits[channel] = 0;
+      return;
+    end
+    waiting = 1'b0;
+    for (int d = 0; d < 8; d++) begin
+      if (suspended_since[channel * 8 + d] > 0.0 && !die_reading[channel * 8 + d]
+          && $realtime > resumable_at[channel * 8 + d]) begin
+        waiting = 1'b1;
+      end
+    end
+    if (!waiting) begin
+      reads_while_work_waits[channel] = 0;
+      return;
+    end
+    reads_while_work_waits[channel]++;
+    if (reads_while_work_waits[channel] > prog_every - 1 + OP_GRANTS_IN_FLIGHT) begin
+      fail($sformatf("channel %0d: %0d read grants in a row while a suspended die waits for its resume (PROG_EVERY %0d)",
+                     channel, reads_while_work_waits[channel], prog_every));
+      program_interval_misses++;
+      reads_while_work_waits[channel] = 0;
+    end
+  endfunction
+
+  // a die's data-out ends with its last request; the block sees it a few
+  // cycles later
+  function automatic void end_of_data_out(int channel, int die);
+    die_reading[channel * 8 + die] = 1'b0;
+    if (suspended_since[channel * 8 + die] > 0.0) begin
+      realtime settled;
+      settled = $realtime + 30 * core_period;
+      if (settled > resumable_at[channel * 8 + die]) begin
+        resumable_at[channel * 8 + die] = settled;
+      end
+    end
+  endfunction
+
+  // Die timers: a program or erase is polled when its busy time, counted
+  // from the issue event in units of 64 core cycles, has run out, so the
+  // block must not leave the die unpolled past that time with its channel's
+  // bus idle. The deadline allows two units for the timer's rounding and
+  // the issue event's crossing; after a resume it allows the suspend time and
+  // the whole busy time again. The bus may stay idle longer only while the
+  // decoder holds words back or a receive reset holds status reads.
+  localparam int POLL_IDLE_CYCLES = 60;
+  realtime work_deadline [32];
+  bit work_pending [32];
+  int work_units [32];
+  realtime bus_active_at [4];
+  realtime status_hold_at [4];
+  int late_polls = 0;
+
+  function automatic void track_work_timer(int channel, int kind, int die);
+    int index;
+    index = channel * 8 + die;
+    case (kind)
+      EVENT_PROGRAM, EVENT_ERASE: begin
+        work_units[index] = (kind == EVENT_ERASE) ? t_erase : t_prog;
+        work_pending[index] = 1'b1;
+        work_deadline[index] = $realtime + ((work_units[index] + 2) * 64 + 20) * core_period;
+      end
+      EVENT_SUSPEND: work_deadline[index] = 0.0;
+      EVENT_RESUME: begin
+        if (work_pending[index]) begin
+          work_deadline[index] = $realtime + ((t_suspend + work_units[index] + 3) * 64 + 20) * core_period;
+        end
+      end
+      EVENT_STATUS: begin
+        work_pending[index] = 1'b0;
+        work_deadline[index] = 0.0;
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  for (genvar n = 0; n < 4; n++) begin : g_poll_deadline
+    always @(negedge rxrst_n[n] or posedge rxrst_n[n]) begin
+      status_hold_at[n] = $realtime;
+    end
+
+    always @(posedge core_clk) begin
+      realtime quiet_from;
+      if (tx_ctrl[n][0] !== 1'b1) begin
+        bus_active_at[n] = $realtime;
+      end
+      if (dec_valid === 1'b1 && dec_ready !== 1'b1) begin
+        status_hold_at[n] = $realtime;
+      end
+      if (rxrst_n[n] !== 1'b1 || txrst_n[n] !== 1'b1 || core_rst_n !== 1'b1) begin
+        status_hold_at[n] = $realtime;
+      end
+      for (int d = 0; d < 8; d++) begin
+        if (work_deadline[n * 8 + d] > 0.0 && $realtime > work_deadline[n * 8 + d]) begin
+          quiet_from = work_deadline[n * 8 + d];
+          if (bus_active_at[n] > quiet_from) begin
+            quiet_from = bus_active_at[n];
+          end
+          if (status_hold_at[n] > quiet_from) begin
+            quiet_from = status_hold_at[n];
+          end
+          if ($realtime - quiet_from > POLL_IDLE_CYCLES * core_period) begin
+            fail($sformatf("channel %0d die %0d: program or erase (%0d units) not polled by its busy time, bus idle",
+                           n, d, work_units[n * 8 + d]));
+            late_polls++;
+            work_deadline[n * 8 + d] = 0.0;
+          end
+        end
+      end
+    end
+  end
+
   for (genvar n = 0; n < 4; n++) begin : g_bus_monitor
     logic [7:0] address_bytes [$];
     int selected_die = 0;
@@ -1279,12 +1462,21 @@ module ftl_quad_tb;
     bit last_was_data_out = 1'b0;
     bit status_after_data_out = 1'b0;
     bit need_poll [8] = '{8{1'b1}};
+    int data_out_left = 0;
+    int data_out_die = 0;
 
     // After a core or transmit reset every die is polled before any other
     // operation reaches it.
     always @(negedge core_rst_n or negedge txrst_n[n]) begin
       for (int d = 0; d < 8; d++) begin
         need_poll[d] = 1'b1;
+        suspended_since[n * 8 + d] = 0.0;
+        die_reading[n * 8 + d] = 1'b0;
+      end
+      reads_while_work_waits[n] = 0;
+      for (int d = 0; d < 8; d++) begin
+        work_deadline[n * 8 + d] = 0.0;
+        work_pending[n * 8 + d] = 1'b0;
       end
     end
 
@@ -1297,6 +1489,9 @@ module ftl_quad_tb;
 
     task automatic note(int kind, int die, int row);
       bus_event_count[n][kind]++;
+      if (trace_bus) begin
+        $display("[%0t] bus %0d die %0d event %0d row %h", $realtime, n, die, kind, row);
+      end
       if (core_rst_n === 1'b1 && txrst_n[n] === 1'b1) begin
         if (kind == EVENT_STATUS) begin
           need_poll[die] = 1'b0;
@@ -1304,6 +1499,15 @@ module ftl_quad_tb;
           fail($sformatf("channel %0d die %0d: operation %0d before a status poll after a reset", n, die, kind));
           need_poll[die] = 1'b0;
         end
+        case (kind)
+          EVENT_PROGRAM: on_confirm(n, die, 1'b0, row);
+          EVENT_ERASE: on_confirm(n, die, 1'b1, row);
+          EVENT_STATUS: on_status_read(n, die);
+          default: begin
+          end
+        endcase
+        check_program_interval(n, kind, die);
+        track_work_timer(n, kind, die);
       end
       if (monitor_record) begin
         bus_events[n].push_back('{kind: kind, die: die, row: row, time_ns: $realtime});
@@ -1321,6 +1525,8 @@ module ftl_quad_tb;
             8'h30: note(EVENT_ARRAY_READ, selected_die, row_from(2));
             8'hE0: begin
               note(EVENT_DATA_OUT, selected_die, 0);
+              data_out_left = 4 * xfer_words;
+              data_out_die = selected_die;
               if (status_after_data_out) begin
                 status_between_codewords[n]++;
               end
@@ -1363,6 +1569,12 @@ module ftl_quad_tb;
           data_in_beats[n]++;
         end else if (ctrl[3]) begin
           data_out_requests[n]++;
+          if (data_out_left > 0) begin
+            data_out_left--;
+            if (data_out_left == 0) begin
+              end_of_data_out(n, data_out_die);
+            end
+          end
         end
       end
     end
@@ -1617,8 +1829,28 @@ module ftl_quad_tb;
     end
     if (load_status == 2) begin
       foreach (operations[tag]) begin
-        if (operations[tag].channel == channel) begin
+        if (operations[tag].channel == channel && !operations[tag].keep) begin
           operations[tag].allow_status |= ALLOW_ABORT;
+        end
+      end
+    end
+  endfunction
+
+  // At a transmit reset, an operation the die runs (confirmed on the bus and
+  // not yet polled) must end aborted. An erase whose die the flash model
+  // holds busy, suspended or unpolled with other work cannot have been
+  // granted, so it stays and must not end aborted. Everything else may abort.
+  function automatic void tx_reset_rule(int channel);
+    allow_channel_reset(channel, 2);
+    foreach (operations[tag]) begin
+      if (operations[tag].channel == channel) begin
+        operations[tag].keep = 1'b0;
+        if (operations[tag].confirmed && !operations[tag].polled) begin
+          operations[tag].allow_status = ALLOW_ABORT;
+        end else if (operations[tag].erase && !operations[tag].confirmed
+                     && flash_die_occupied(channel, operations[tag].die)) begin
+          operations[tag].allow_status &= ~ALLOW_ABORT;
+          operations[tag].keep = 1'b1;
         end
       end
     end
@@ -1652,6 +1884,15 @@ module ftl_quad_tb;
       1: return g_flash[1].u_flash.suspended[die];
       2: return g_flash[2].u_flash.suspended[die];
       default: return g_flash[3].u_flash.suspended[die];
+    endcase
+  endfunction
+
+  function automatic bit flash_die_occupied(int channel, int die);
+    case (channel)
+      0: return g_flash[0].u_flash.die_occupied(die);
+      1: return g_flash[1].u_flash.die_occupied(die);
+      2: return g_flash[2].u_flash.die_occupied(die);
+      default: return g_flash[3].u_flash.die_occupied(die);
     endcase
   endfunction
 
@@ -1713,7 +1954,7 @@ module ftl_quad_tb;
     $display("[%0t] tx reset of channel %0d for %0.1f ns", $realtime, channel, length_ns);
     flash_forget(channel);
     open_cut_window(channel, length_ns);
-    allow_channel_reset(channel, 2);
+    tx_reset_rule(channel);
     txrst_n[channel] = 1'b0;
     #(length_ns);
     allow_channel_reset(channel, 2);
@@ -2732,6 +2973,44 @@ module ftl_quad_tb;
       void'(load(lpns + 2 + 4 * k));
     end
     drain(20000.0, "reads during a long program");
+
+    // The same on every channel: a read of die 6 suspends its program, then
+    // reads of the seven other dies keep some read ready to grant in every
+    // cycle, then one more read of die 6. Once die 6 is suspended with
+    // nothing to read, its resume is program work and must win a grant
+    // within PROG_EVERY grants (check_program_interval).
+    begin
+      longint spread;
+      logic [31:0] spread_pas [];
+      int events [4];
+      int other [7] = '{0, 1, 2, 3, 4, 5, 7};
+      spread = fresh_lpns(32);
+      spread_pas = new[32];
+      for (int k = 0; k < 32; k++) begin
+        spread_pas[k] = fresh_pa(k % 4, k / 4);
+      end
+      warm(spread, 32, 15, spread_pas);
+      for (int n = 0; n < 4; n++) begin
+        events[n] = bus_event_count[n][EVENT_PROGRAM];
+        void'(program_page(fresh_pa(n, 6), 1'b0));
+      end
+      for (int n = 0; n < 4; n++) begin
+        wait_bus_event(n, EVENT_PROGRAM, events[n], 5000.0, "long program on each channel");
+      end
+      cycles(20);
+      for (int n = 0; n < 4; n++) begin
+        void'(load(spread + 24 + n));
+      end
+      for (int k = 0; k < 21; k++) begin
+        for (int n = 0; n < 4; n++) begin
+          void'(load(spread + 4 * other[k % 7] + n));
+        end
+      end
+      for (int n = 0; n < 4; n++) begin
+        void'(load(spread + 24 + n));
+      end
+      drain(30000.0, "reads during long programs on every channel");
+    end
     t_prog = 6;
     set_model_times();
     apb_write(REG_T_PROG, 32'(t_prog));
@@ -2801,8 +3080,10 @@ module ftl_quad_tb;
   task automatic slot_sweep();
     longint reads;
     longint erase_lpns;
+    longint die_lpns;
     logic [31:0] pas [];
     int baseline [4];
+    int confirms [4];
 
     set_xfer(4);
     t_prog = 2;
@@ -2861,11 +3142,23 @@ module ftl_quad_tb;
       drain(20000.0, "slot sweep");
     end
 
-    // Per round a transmit reset on every channel while a program of die r
-    // is in data-in or busy and the next has its data in the partition. Erases
-    // first turn the ring so that channel n aborts slot (n + r) mod 4, and the
-    // four channels between them abort each slot of each die.
+    // Per round a transmit reset on every channel once a program of die r
+    // has gone busy and the next has its data in the partition. Erases first
+    // turn the ring so that channel n aborts slot (n + r) mod 4, and the four
+    // channels between them abort each slot of each die. The ring-turning
+    // erases wait behind reads of their die, and one more erase follows the
+    // programs: it was never granted, so the reset must leave it to pass.
+    die_lpns = fresh_lpns(32);
+    pas = new[32];
+    for (int k = 0; k < 32; k++) begin
+      pas[k] = fresh_pa(k % 4, k / 4);
+    end
+    warm(die_lpns, 32, 15, pas);
     for (int round = 0; round < 8; round++) begin
+      for (int k = 0; k < 8; k++) begin
+        void'(load(die_lpns + 4 * round + k % 4));
+      end
+      wait_queues(2000.0);
       for (int n = 0; n < 4; n++) begin
         int fillers;
         fillers = ((n + round - 1 - slot_allocations[8 * n + round]) % 4 + 4) % 4;
@@ -2873,11 +3166,18 @@ module ftl_quad_tb;
           void'(erase_block(fresh_pa(n, round)));
         end
       end
+      // with the ring turned and its slots free, the programs and the erase
+      // after them all reach their slots before the resets
+      drain(20000.0, "erases that turn the ring");
       for (int n = 0; n < 4; n++) begin
         baseline[n] = data_in_beats[n];
+        confirms[n] = bus_event_count[n][EVENT_PROGRAM];
       end
       for (int k = 0; k < 12; k++) begin
         void'(program_page(fresh_pa(k % 4, round), 1'b0));
+      end
+      for (int n = 0; n < 4; n++) begin
+        void'(erase_block(fresh_pa(n, round)));
       end
       fork
         begin
@@ -2887,7 +3187,8 @@ module ftl_quad_tb;
               begin
                 realtime start;
                 start = $realtime;
-                while (data_in_beats[channel] < baseline[channel] + 4 * xfer_words &&
+                while ((data_in_beats[channel] < baseline[channel] + 4 * xfer_words ||
+                        bus_event_count[channel][EVENT_PROGRAM] == confirms[channel]) &&
                        $realtime - start < 5000.0) begin
                   @(posedge core_clk);
                 end
@@ -2918,6 +3219,37 @@ module ftl_quad_tb;
       void'(load(reads + k));
     end
     drain(20000.0, "busy times of zero");
+
+    // More erases to each die than it has slots, back to back, while other
+    // dies of the channel complete theirs: the top may send a die no more
+    // than its slot credits allow
+    t_erase = 1;
+    set_model_times();
+    apb_write(REG_T_ERASE, 32'(t_erase));
+    cycles(10);
+    for (int d = 0; d < 8; d++) begin
+      for (int n = 0; n < 4; n++) begin
+        for (int k = 0; k < DIE_SLOTS + 1; k++) begin
+          void'(erase_block(fresh_pa(n, d)));
+        end
+      end
+    end
+    drain(20000.0, "erases beyond the slots of a die");
+
+    // A program right after an erase of its die, with no read between, is
+    // timed with the program's busy time: a long erase time must not delay
+    // its poll (the poll deadline check)
+    t_prog = 1;
+    t_erase = 6;
+    set_model_times();
+    apb_write(REG_T_PROG, 32'(t_prog));
+    apb_write(REG_T_ERASE, 32'(t_erase));
+    cycles(10);
+    for (int n = 0; n < 4; n++) begin
+      void'(erase_block(fresh_pa(n, 3)));
+      void'(program_page(fresh_pa(n, 3), n % 2));
+    end
+    drain(20000.0, "a program after an erase");
   endtask
 
   // long decoder stall and work that meets an idle block
@@ -3296,7 +3628,8 @@ module ftl_quad_tb;
         @(posedge core_clk);
       end
       cycles(offset);
-      pulse_rx_reset(2, CHANNEL_RESET_NS);
+      // odd offsets hold the reset one core cycle longer than the minimum
+      pulse_rx_reset(2, CHANNEL_RESET_NS + (offset % 2) * core_period);
       drain(10000.0, "rx reset at a codeword's end");
       void'(load(lpns + offset));
       drain(10000.0, "codeword after an rx reset");
@@ -3308,7 +3641,7 @@ module ftl_quad_tb;
       warm_spread(spread);
       background_traffic(8, 1, spread);
       cycles(150);
-      pulse_rx_reset(n, CHANNEL_RESET_NS);
+      pulse_rx_reset(n, CHANNEL_RESET_NS + (n % 2) * core_period);
       drain(30000.0, "rx reset in traffic");
     end
   endtask
@@ -3417,7 +3750,7 @@ module ftl_quad_tb;
       "workload": return 25000.0;
       "mapcache": return 45000.0;
       "latency": return 20000.0;
-      "flash": return 70000.0;
+      "flash": return 110000.0;
       "stall_idle": return 20000.0;
       "park": return 30000.0;
       "cache_order": return 25000.0;

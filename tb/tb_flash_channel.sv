@@ -243,6 +243,13 @@ module tb_flash_channel
     end
   endfunction
 
+  // busy, suspended, or finished and not yet polled: the block cannot have
+  // granted the die another program or erase
+  function automatic bit die_occupied(input int d);
+    refresh(d);
+    return busy[d] || suspended[d] || done_unpolled[d];
+  endfunction
+
   function automatic void start_work(input int d, input work_t work, input logic [31:0] duration_ns);
     busy[d] = 1;
     busy_work[d] = work;
