@@ -3143,11 +3143,12 @@ module ftl_quad_tb;
     end
 
     // Per round a transmit reset on every channel once a program of die r
-    // has gone busy and the next has its data in the partition. Erases first
-    // turn the ring so that channel n aborts slot (n + r) mod 4, and the four
-    // channels between them abort each slot of each die. The ring-turning
-    // erases wait behind reads of their die, and one more erase follows the
-    // programs: it was never granted, so the reset must leave it to pass.
+    // has gone busy and the two after it have their data in the partition.
+    // Erases first turn the ring so that channel n aborts slot (n + r) mod 4,
+    // and the four channels between them abort each slot of each die. The
+    // ring-turning erases wait behind reads of their die. An erase sits in
+    // the slot between the busy program and the two begun ones: it was never
+    // granted, so the reset must leave it to pass.
     die_lpns = fresh_lpns(32);
     pas = new[32];
     for (int k = 0; k < 32; k++) begin
@@ -3173,11 +3174,14 @@ module ftl_quad_tb;
         baseline[n] = data_in_beats[n];
         confirms[n] = bus_event_count[n][EVENT_PROGRAM];
       end
-      for (int k = 0; k < 12; k++) begin
-        void'(program_page(fresh_pa(k % 4, round), 1'b0));
+      for (int n = 0; n < 4; n++) begin
+        void'(program_page(fresh_pa(n, round), 1'b0));
       end
       for (int n = 0; n < 4; n++) begin
         void'(erase_block(fresh_pa(n, round)));
+      end
+      for (int k = 0; k < 8; k++) begin
+        void'(program_page(fresh_pa(k % 4, round), 1'b0));
       end
       fork
         begin
