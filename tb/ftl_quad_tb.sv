@@ -44,7 +44,11 @@ module ftl_quad_tb;
   // ---------------------------------------------------------------------------
   // ports
   logic core_clk = 1'b0;
-  logic core_rst_n = 1'b0;
+  // Every reset starts released and falls at time 0 in power_up, so that the
+  // synchronizers' asynchronous clear sees a falling edge, as a reset that is
+  // asserted while the supply comes up clears them at once. Held low from the
+  // start, it would reach them only at their first clock edge.
+  logic core_rst_n = 1'b1;
 
   logic req_valid = 1'b0;
   logic req_ready;
@@ -98,7 +102,7 @@ module ftl_quad_tb;
   logic [1:0] axi_bresp;
 
   logic pclk = 1'b0;
-  logic presetn = 1'b0;
+  logic presetn = 1'b1;
   logic apb_psel = 1'b0;
   logic apb_penable = 1'b0;
   logic apb_pwrite = 1'b0;
@@ -110,9 +114,9 @@ module ftl_quad_tb;
   logic apb_irq;
 
   logic [3:0] txclk = '0;
-  logic [3:0] txrst_n = '0;
+  logic [3:0] txrst_n = '1;
   logic [3:0] rclk = '0;
-  logic [3:0] rxrst_n = '0;
+  logic [3:0] rxrst_n = '1;
   logic [3:0] txclk_fwd;
   logic [15:0] tx_dq [4];
   logic [3:0] tx_ctrl [4];
