@@ -602,6 +602,19 @@ final stage the extracted SPEF.
      - 51 s and 29 s
 
 The repair after detailed routing closed the 5.8 ps left at global route.
+
+The flow of e9e8220 adds the repair of the test-mode nets after the tree (see
+Sign-off items at the top). Built from an empty folder's stamps on the main
+build (6 threads, partition unchanged): clock tree +6.1 ps / hold +0.1 ps,
+global route -17.8 ps with no overflow (2,365 tracks over the adjusted capacity
+on 2,276 gcell edges), final +2.0 ps / hold +7.7 ps with no router violations,
+73,751 cells and 11,005 um2. Timed flat over the hierarchy (own check): setup
++1.5 ps and hold +3.1 ps at SS, hold +4.0 ps at FF in functional mode; setup
++96.0 ps in shift mode. The worst endpoints are registers of the miss unit
+(``waiter_flight[1]`` +2.0 ps, ``axi_araddr[39]`` +3.5 ps), on paths inside the
+lookup that no test-mode net touches; the 10 ps against 39e5e71 came with the
+placement and repairs that followed the cone's 4 buffers, and were not traced
+further.
 Utilization by the specification's count is 58.5% after placement, against
 62% +- 5%. Repairs inserted 4,470 hold buffers at the clock tree stage (483
 of them for the outputs' margin below), 1,228 at global route and 450 after
@@ -712,10 +725,9 @@ The earlier runs, before these changes, stopped at global route:
 Sign-off items at the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's timing groups on the top built at 39e5e71 (the figures above, and
-the flow at the commit of this text) found three items. Two fixes were tried
-in side builds and taken back, because the project's flat timing check failed
-on them; all three stay open in ``signoff/pending``.
+Sign-off's timing groups on the top built at 39e5e71 found three items (runs
+record 08). The flow of e9e8220 mends the second; the other two stand in
+``signoff/pending``, the third as an item of the sign-off itself.
 
 - Port buffers: 434 ports meet logic with no buffer between, since the top sets
   the flow's port buffering off (a flash pin's buffer could only stand in a far
@@ -725,22 +737,34 @@ on them; all three stay open in ``signoff/pending``.
   die's south edge and the partitions. That build (285c474) routed with setup
   +17.1 ps and hold +5.4 ps alone, but timed flat it missed setup by 34.5 ps at
   ``req_ready``: each core output gained a buffer, and its tree came out later.
-- Test-mode nets: the clock-gate test enables and the reset synchronizers'
-  bypass cells see up to 384 ps of slew against 320 ps, on nets that the flow
-  holds constant and so never repairs. With ``test_mode`` left free in the
-  flow as well (8528234), the flow timed the raw reset through the bypass
-  cells and strung inverters along the reset wire: timed flat, setup -180.5 ps
-  on a partition's reset bypass, hold -40.5 ps, and ``core_clk`` skew over the
-  hierarchy 125 ps. A repair of that net alone after the tree did not hold
-  through routing (428 ps). What remains to try is a buffer tree for the
-  test-mode nets built by script after the tree and kept from repair.
-- Shift-mode hold at the flash receive inputs: 68 inputs miss hold by up to
-  74 ps (SS) and 43 ps (FF) at the partitions' pins. In shift mode their budget
-  counts from the mean ``rclk`` arrival, which at the top is the partitions'
-  clock pins, while the receive capture flops inside are clocked about 190 ps
-  before the rest of ``rclk`` for the functional receive window. Those flops
-  take their scan inputs while the chains shift (the scan-shift check holds
-  these inputs unknown and every chain shifts intact), but a hold exception on
-  these inputs is refused by sign-off's check of constrained ports. The fix
-  that remains is in the partition: gate the capture flops' data with
-  ``test_mode``, so that no path from these pins exists in shift mode.
+  What remains: a band of rows between the core's south edge and the
+  partitions for the flash ports' buffers, and output buffers sized for the
+  port's load and placed at the pin, judged by flat timing. Open.
+- Test-mode nets (mended): the clock-gate test enables and the reset
+  synchronizers' bypass cells saw up to 384 ps of slew against 320 ps, on nets
+  that both modes hold constant, so that no repair step sees them. Leaving
+  ``test_mode`` free in the whole flow (8528234) made the flow time the raw
+  reset through the bypass cells (flat setup -180.5 ps), and one repair of the
+  inverted net alone after the tree did not hold through routing (428 ps).
+  ``flow/ftl_quad/test_mode_nets.tcl``, run after the tree, lifts the case
+  analysis, holds every net outside the test-mode cone (the port's net and the
+  nets behind its buffers and inverters) from the design repair, repairs the
+  cone against 45% of the slew limit at the placement estimate, and keeps its
+  drivers and nets from later repair. On the build of e9e8220: 3 of 11 nets
+  over 200 ps before (worst 414 ps), none after (worst 169 ps), with 4 buffers
+  and 3 resized cells; routed, the cone's worst load reads 267 ps with the
+  flow's extraction (runs record 09).
+- Shift-mode hold at the flash receive inputs: 68 inputs read up to 74.5 ps
+  short of hold at SS. At the top every register of an ``fl<n>_rclk`` domain
+  lies inside a partition, which sign-off reads by its Liberty view, so the
+  mean clock arrival from which a port budget counts finds no register, and
+  the constraints as read time these inputs from the ideal ``rclk`` edge
+  (no reference pin), about 220 ps before the partitions' registers. Timed flat
+  over the hierarchy, where the budget counts from the registers' mean arrival
+  as the specification's budget does, the same inputs hold by 147.6 ps (SS) and
+  97.3 ps (FF) (``own-flat-timing``, which reports them per channel). Gating
+  the capture flops' data with ``test_mode`` in the partition, the fix
+  considered before, would not change what sign-off reads: the partition's
+  view is one for all modes, so its hold arc from these pins stays. The item is
+  pending as one of the sign-off (its reason starts with "tool:"), and the flat
+  check stands in for it; the design is unchanged.

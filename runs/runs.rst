@@ -150,3 +150,13 @@ clocks). Records of the runs that decided something are beside this file.
      - 0 router violations
      - 10,736 um2
      - 08
+   * - top with the test-mode nets repaired after the tree (main build, e9e8220)
+     - ``ftl_quad``
+     - final, GDS
+     - +2.0 ps; flat +1.5 ps
+     - 0
+     - +7.7 ps; flat +4.0 ps
+     - none
+     - 0 router violations
+     - 11,005 um2, 60.8%
+     - 09

@@ -4,6 +4,63 @@ Sign-off report excerpts
 Short excerpts of the sign-off's own output, as it printed them; the lines
 about each check's notes are left out except where they qualify a result.
 
+``ftl_quad``, whole run, main build at e9e8220
+----------------------------------------------
+
+Run: ``signoff run signoff/ftl_quad.toml --record -j 8``, about two hours on
+this machine (09:48 to about 11:50; its drc alone 6,438 s), with the partition's
+views of the same build. The verdict lines and the failing items, shortened to
+220 characters; the pending list then still held the test-mode slew row, which
+electrical asked to remove, and the top's gate-level and levels rows were added
+after this run.
+
+::
+
+   signoff 1.6d: ftl_quad (block, asap7); logs in /var/cache/mimulus-build/signoff/ftl_quad
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 40 s
+   PASS  grid         7 of 7 items passed, 50 s
+   PASS  size         2 of 2 items passed, 51 s
+   PASS  structure    7 of 7 items passed, 61 s
+   PASS  design       14 of 14 items passed, 102 s
+   PASS  crossings    6 of 6 items passed, 170 s
+   PASS  lvs          7 of 7 items passed, 743 s
+   PASS  equiv        6 of 6 items passed, 1561 s
+   PASS  rtl          6 of 6 items passed, 1617 s
+   PASS  macros       15 of 15 items passed, 1625 s
+   PASS  coverage     3 of 3 items passed, 4490 s
+   PASS  bench        24 of 24 items passed, 4498 s
+   PASS  routing      5 of 5 items passed, 4693 s
+   PASS  power        12 of 12 items passed, 4798 s
+   FAIL  electrical   12 of 14 items passed, 4876 s
+           fail pending/slew/*: nothing fails under the pending row ftl_quad:electrical:slew/*: remove the row
+           fail port_buffers: 428 ports meet logic with no buffer or pad between: apb_paddr[0], apb_paddr[10], apb_paddr[11], apb_paddr[1], apb_paddr[2] and 423 more [open: 434 ports meet logic with no buffer between: the t
+   PASS  parasitics   3 of 3 items passed, 4877 s
+   PASS  corners      11 of 11 items passed, 4880 s
+   OPEN  slack        39 of 42 items passed, 4880 s
+           fail hold/shift/SS: -0.07449 ns (at least 0), fl2_rx_dq[2] to u_chan2/rx_dq[2]; 68 of 30212 endpoints miss, by 4.372 ns in all [open: 68 flash receive inputs miss hold in shift mode by up to 74.5 ps (SS), 54.5 ps
+           fail hold/shift/TT: -0.054542 ns (at least 0), fl2_rx_dq[2] to u_chan2/rx_dq[2]; 68 of 30212 endpoints miss, by 3.328 ns in all [open: 68 flash receive inputs miss hold in shift mode by up to 74.5 ps (SS), 54.5 p
+           fail hold/shift/FF: -0.043219 ns (at least 0), fl2_rx_dq[2] to u_chan2/rx_dq[2]; 68 of 30212 endpoints miss, by 2.741 ns in all [open: 68 flash receive inputs miss hold in shift mode by up to 74.5 ps (SS), 54.5 p
+   FAIL  gatesim      0 of 24 items passed, 4936 s
+           fail synth/test=workload: fails from seed1, seed2, seed3, ones: %Error: ch_cw_tagger.sv:323: Assertion failed in ftl_quad_tb.dut.u_u_chan1.u_cw_tagger.head_copy: 'assert' failed.; see /var/cache/mimulus-build/sig
+           fail synth/test=mapcache: fails from seed1, seed2, seed3, ones: %Error: ch_cw_tagger.sv:323: Assertion failed in ftl_quad_tb.dut.u_u_chan1.u_cw_tagger.head_copy: 'assert' failed.; see /var/cache/mimulus-build/sig
+           fail synth/test=latency: fails from seed1, seed2, seed3, ones: %Error: ch_cw_tagger.sv:323: Assertion failed in ftl_quad_tb.dut.u_u_chan1.u_cw_tagger.head_copy: 'assert' failed.; see /var/cache/mimulus-build/sign
+   PASS  ir           2 of 2 items passed, 4937 s
+   PASS  drc          3 of 3 items passed, 6438 s
+   PASS  exceptions   3 of 3 items passed, 6843 s
+   PASS  clocks       16 of 16 items passed, 6843 s
+   PASS  constrained  19 of 19 items passed, 6843 s
+   PASS  sdc          31 of 31 items passed, 6844 s
+   OPEN  mutants      1 of 2 items passed, 7106 s
+   FAIL  levels       0 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       31 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL ftl_quad (not signed off): 24 passed; failed: gatesim, electrical, levels; open: mutants, slack; not applicable: frozen, antenna, rebuilt, faults, record
+
 ``ftl_channel``, whole run, main build at 427da1d
 --------------------------------------------------
 
