@@ -98,12 +98,38 @@ read found ready. The flash model counts such reads (``busy_status_reads``); at
 each reset the bench marks the channel's dies unknown (``die_known``) until a status
 read finds each ready and not suspended, and the run fails on any count above 0.
 
+A timer must not run long either. Once a program or erase has been confirmed on the
+bus, its die must be polled by its busy time plus two units (128 core cycles for
+the timer's rounding and the issue event's crossing) and 20 cycles. After a
+resume the bound is the suspend time and the whole busy time again, plus three
+units. The run fails when the die is still unpolled 60 core cycles past that
+bound with its channel's bus idle all that time. A busy bus, a decoder that holds
+words back, or a reset of the channel restarts the 60 cycles, since each of them
+can hold a status read back legally. An operation suspended on the bus has no
+bound until its resume.
+
+The interface's ``PROG_EVERY`` rule is checked from the bus as well. Grants reach
+the bus in grant order, one bus sequence each, so the monitor counts read-class
+sequences (array reads, data-outs, suspends) in a row on each channel. Any
+program-work sequence (program, erase, resume, status read) ends the count. The
+count runs only while the channel holds a die that is suspended on the bus for
+longer than ``T_SUSPEND`` plus two units and that is not reading, from its own
+array read to the end of its data-out, since its resume cannot be granted then.
+More than ``PROG_EVERY`` - 1 + 7 such sequences in a row fail the run, where 7
+covers the grants already in the operation register, the operation FIFO and the
+sequencer.
+
 Resets in the scoreboard
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A channel's transmit reset lets every outstanding load of that channel end with one
-status-2 word and every outstanding program or erase of it complete with status 2. A
-receive reset lets the channel's outstanding loads end with one status-1 word. A core
+status-2 word and most outstanding programs and erases of it complete with status 2.
+Two kinds are held to the interface's reset table more strictly. A program or erase
+whose confirm command the bus monitor has seen, with no status read of its die
+since, was granted and not finished, so it must complete with status 2 and nothing
+else. An erase that has not been confirmed, on a die that the flash model holds
+busy, suspended or finished and not yet polled when the reset comes, cannot have
+been granted, so it stays and must not complete with status 2. A receive reset lets the channel's outstanding loads end with one status-1 word. A core
 reset drops everything outstanding, since nothing accepted completes. A word on the
 decoder port after it is an error, and so are words and completions of transfers
 taken in the edges after the fall (see Port checks). A map update that had not been
@@ -437,9 +463,10 @@ Runs
 
 The bench has twelve runs. Most use 8-word pages and the shortest busy times, so that
 all of them together stay within the simulation budget of the sign-off bench check.
-Together they simulate about 168 us. In the bench check of ``make
-mutants-ftl_quad`` on 058e0d6 they took 29.8 s of CPU together, 8.6 s of it in
-``flash``, against the sign-off's budget of 40 s.
+Together they simulate about 192 us, 72 us of it in ``flash``. In the bench check of ``make
+mutants-ftl_quad`` on 058e0d6 (bench of 25629d8) they took 29.8 s of CPU together,
+8.6 s of it in ``flash``, against the sign-off's budget of 40 s; the figure for the
+bench of 4358997 is given under Mutants.
 
 .. list-table::
    :header-rows: 1
@@ -498,7 +525,10 @@ mutants-ftl_quad`` on 058e0d6 they took 29.8 s of CPU together, 8.6 s of it in
        codewords. A read granted while another die's data-out runs, with the flash
        model rejecting any access to a busy die. Programs on channels 2 and 3 under a
        steady read load on channel 2, and reads arriving during a long program, which
-       must suspend it, never more than ``SUSPEND_MAX`` times. A program made to fail
+       must suspend it, never more than ``SUSPEND_MAX`` times. The same on every
+       channel with reads of all eight dies, so that a read is ready to grant in
+       nearly every cycle while die 6 waits suspended for its resume (the
+       ``PROG_EVERY`` check). A program made to fail
        completes with status 1. Every programmed page is read back. Loads of a page,
        a map update of its LPN and an erase of its block: the loads ahead of the erase
        read the old data, and the erased page then reads all ones. Then the slot
@@ -541,8 +571,9 @@ mutants-ftl_quad`` on 058e0d6 they took 29.8 s of CPU together, 8.6 s of it in
      - 32-word pages. A receive reset in the middle of a codeword, with that codeword
        alone in flight: it must end with one status-1 word carrying ``dec_last``, and
        the codewords after it keep their tags and data. The reset swept over eight
-       consecutive core cycles around the end of a codeword. Each channel's receive
-       reset alone in mid-traffic
+       consecutive core cycles around the end of a codeword, held one core cycle
+       longer than the minimum at every other offset. Each channel's receive
+       reset alone in mid-traffic, channels 1 and 3 one cycle longer
      - R7, S6
    * - ``reset_apb``
      - ``presetn`` three times during traffic and an APB access in flight. The first
@@ -655,14 +686,25 @@ channel n takes dies 2n and 2n + 1.
   loads of another page ahead of that so the load is still queued when the erase
   arrives, then two programs and a read that may suspend them. Three slots a
   round put each kind of operation in each slot of the ring.
-- Eight rounds put three programs on die r of every channel and reset each
-  channel's transmit side once the first program's data-in has passed. Before
-  each round, erases turn the ring, from the bench's count of programs and erases
-  taken for the die, so that channel n aborts slot (n + r) mod 4 and the four
-  channels between them abort every slot of every die.
+- Eight rounds put three programs and then an erase on die r of every channel,
+  and reset each channel's transmit side once the first program's data-in has
+  passed and its confirm is on the bus. Before each round, erases turn the ring,
+  from the bench's count of programs and erases taken for the die, so that channel
+  n aborts slot (n + r) mod 4 and the four channels between them abort every slot
+  of every die. These erases are taken while two reads of their die are queued,
+  so that they wait behind reads in every slot, and the round waits for them to
+  finish before the programs. The erase after the programs was never granted: it
+  must survive the reset and pass (see Resets in the scoreboard).
 - With every busy time at 0, a program and an erase on each of the 32 dies.
+- Five erases to each of the 32 dies back to back, one more than a die has slots,
+  while the dies before it on the channel finish theirs, so that the top's slot
+  credits are spent and returned in the same cycles.
+- An erase and then a program on die 3 of each channel, with ``T_ERASE`` 6 and
+  ``T_PROG`` 1, so that a program timed with the erase's busy time misses its poll
+  deadline.
 
-The sweep adds 30 us to the run, which now simulates 48 us instead of 18 us.
+The sweep adds about 50 us to the run, which now simulates 72 us instead of 18 us
+before the sweep.
 
 What the bench does not check
 -----------------------------
@@ -681,10 +723,12 @@ What the bench does not check
   valid registers reset behind the synchronizer like the readies.
 - The data of a page whose program or erase failed, was aborted or was still running
   when the page was read.
-- The arbiter's age order across dies, ``PROG_EVERY`` as a count of grants, and the
-  completion order across dies; only the order within a die is checked.
-- The die timers beyond the rule that no poll finds busy a die known to be ready:
-  a timer that runs long, or a resume that waits too long, passes.
+- The arbiter's age order across dies and the completion order across dies; only
+  the order within a die is checked. ``PROG_EVERY`` is checked only for a resume
+  that waits (see Port checks), not for programs, erases and status reads that
+  wait.
+- A poll that comes late while the channel's bus is busy, and a late poll by less
+  than the deadline's margin of two units and 80 cycles.
 - Gate-level behaviour from random or all-ones starts, the scan chains and the
   ``test_mode`` and ``scan_en`` paths, which are held at 0.
 - ``apb_pslverr`` on writes to read-only registers and the ``CPL_IRQ_EN`` part of
@@ -859,19 +903,50 @@ while the RTL stays.
      - 21 of 30 (70%)
      - 13 of 20 (65%)
      - ``make mutants-ftl_quad`` on 058e0d6 (RTL of 427da1d)
+   * - ``ftl_channel``
+     - of c27d5de
+     - 20 of 30 (66.7%)
+     - 15 of 20 (75%)
+     - ``make mutants-ftl_channel`` on c27d5de, 3,617 s (bench check 32.3 s of CPU)
+   * - ``ftl_quad``
+     - of c27d5de
+     - 21 of 30 (70%)
+     - 14 of 20 (70%)
+     - ``make mutants-ftl_quad`` on c27d5de, 4,645 s (bench check 29.3 s of CPU)
 
-Neither level meets the bars, and both stand in ``signoff/pending`` with these
-figures. The first runs' survivors sat mostly in single read-queue entries and
-single slots of one die, in tag bits above those that the runs used, and in the
-paths after a reset. Four changes to the bench (commit 25629d8) answer them: the
-slot sweep, tags that toggle every bit, the status poll required after a reset,
-and the busy-poll count (see Bench structure and Slot sweep). Tried one by one
-on the partition's drawn mutants in the ``flash`` run, they caught seven that had
-survived: a read-queue entry's clock gate (entry 18 of die 1), tag bit 10 of the
-arbiter's grant order, the grant of slot 3 and slot 12, the free of slot 24, the
-abort match of slot 19 and the read count ahead of the erase in slot 18.
+With the bench of c27d5de the partition also catches ``ch_slots.sv:236`` (slot 30),
+and the top catches ``ch_slots.sv:239`` (control), which meets the top's control bar.
+The partition's other survivors and the top's below stay; the ``PROG_EVERY`` check
+did not catch ``ch_arbiter.sv:172``, ``:229`` or ``:349``. Neither level meets the
+bar over all modules.
 
-The partition's survivors, and why each is left:
+The first runs' survivors sat mostly in single read-queue entries and single slots
+of one die, in tag bits above those that the runs used, and in the paths after a
+reset. Four changes to the bench (commit 25629d8) answer them: the slot sweep, tags
+that toggle every bit, the status poll required after a reset, and the busy-poll
+count (see Bench structure and Slot sweep). Tried one by one on the partition's
+drawn mutants in the ``flash`` run, they caught seven that had survived: a
+read-queue entry's clock gate (entry 18 of die 1), tag bit 10 of the arbiter's
+grant order, the grant of slot 3 and slot 12, the free of slot 24, the abort match
+of slot 19 and the read count ahead of the erase in slot 18.
+
+The bench of 4358997 and c27d5de adds checks for the rules of the interface
+document that the survivors of 25629d8 broke or might break: the ``PROG_EVERY``
+interval and the poll deadline at the bus (see Port checks), and the transmit
+reset's split between operations that must end aborted and erases that must stay
+(see Resets in the scoreboard). The slot sweep gained erases behind reads in every
+slot, a never-granted erase between a busy program and two begun ones, five
+erases per die back to back, and a program right after an erase; ``flash``
+gained long programs under reads of all eight dies of every channel; receive
+resets are held one core cycle longer at every other offset. Before the sign-off
+run, each survivor of 25629d8 was tried in the run that should catch it, on a
+private build of the bench around the mutated netlist of the earlier draw (the
+mutant is chosen at run time). On those builds the bench of 4358997 caught the
+top's mutant in ``ch_slots.sv:239`` (channel 3, slot 5: an erase behind reads that
+never leaves) and none of the others listed below; the last change (c27d5de) was
+made after that and was tried only in the sign-off run.
+
+The partition's survivors of 25629d8, and why each is left:
 
 .. list-table::
    :header-rows: 1
@@ -879,25 +954,29 @@ The partition's survivors, and why each is left:
    * - mutant
      - what it changes
      - why no run catches it
-   * - ``ch_age_matrix.sv:44``, bit 4 of the stamp difference
-     - two queue heads whose stamps differ by exactly 16 count as equally old
-     - the order of reads to different dies is free at the ports (interface
-       document, section Ordering), so the bench does not check age order across
-       dies
+   * - ``ch_age_matrix.sv:44``, bit 4 of the stamp difference; ``ch_die_ctrl.sv:124``,
+       die 5's in-flight view
+     - two queue heads whose stamps differ by exactly 16 count as equally old; die 5's
+       front stamp is taken from its in-flight read in every state
+     - both change only the age order of reads to different dies, which is free at
+       the ports (interface document, section Ordering)
    * - ``ch_async_fifo.sv:94``, event FIFO write pointer leaves reset at 1
-     - each event reaches the core side one event late
-     - die timers start later and polls come later; nothing at the ports goes
-       wrong, and the bench does not bound the time to a poll
+     - the first event after each reset is preceded by the cleared entry 0, an issue
+       event of die 0
+     - after every reset die 0 is being polled, and a poll takes no issue event, so
+       die 0 ignores it
    * - ``ch_die_ctrl.sv:495``, ``saved_units`` taken in every state
-     - the busy time left at a suspend is recorded again later
-     - the resumed operation is polled later, never early, so the busy-poll
-       check passes
-   * - ``ch_die_ctrl.sv:507`` (control), erase and program busy times swapped
-       for a grant
-     - a program is timed with the erase time or the reverse
-     - the same: with ``T_ERASE`` above ``T_PROG`` in every run, the wrong timer
-       makes no poll early enough to find a die busy. Not tried with
-       ``T_PROG`` above ``T_ERASE``
+     - the busy time left at a suspend may be written again at a later issue event
+     - tried: a long program on channel 2, suspended for four array reads of its
+       die, was polled 1,476 ns after its resume, the same time as on the RTL
+       (suspend time and the units left). No run shows a difference
+   * - ``ch_die_ctrl.sv:507`` (control), ``issue_program`` inverted in the update of
+       ``work_erase``
+     - ``work_erase`` is written at every grant to the die except a program's
+     - every program follows a status read of its die (the previous operation's, or
+       the poll after a reset), whose grant writes ``work_erase`` to 0, so a program is
+       never timed with the erase time. Tried with ``T_ERASE`` 6 and ``T_PROG`` 1 and
+       an erase just before the program: polled after one unit, as on the RTL
    * - ``ch_rx_capture.sv:78``, bit 46 of the beat store set while no beat arrives
      - a paused beat store gains a 1 in its third beat
      - the sequencer pauses data-out only between 64-bit words, so the stored beat
@@ -914,58 +993,72 @@ The partition's survivors, and why each is left:
    * - ``ch_die_ctrl.sv:428`` (control), the tick counter's clock gate left open
      - power only
      - no output changes
-   * - ``ch_flash_if.sv:362``, receive reset sense inverted in ``core_epoch``;
-       ``ch_die_ctrl.sv:124`` and ``:245``, die 5's view after an abort and its
-       repeated poll
-     - the core's view of a die or of the receive side after a receive or
-       transmit reset
-     - not found yet: the reset runs do not meet these states on die 5, or with
-       a status read cut by a receive reset. Open
-   * - ``ch_slots.sv:236``, ``:261``, ``:238``, ``:270`` (slots 30, 29, 26 and 4)
+   * - ``ch_flash_if.sv:362``, receive reset sense inverted in ``core_epoch``
+     - the epoch bit toggles on every cycle of a receive reset instead of once
+     - not found yet: the receive resets of one and of one more core cycle than
+       the minimum, with a second read queued behind the cut codeword, left the
+       ports as on the RTL. Open
+   * - ``ch_die_ctrl.sv:245``, die 5's repeated poll
+     - the timer is loaded on the way back to unknown after a poll cut by a receive
+       reset
+     - not tried: needs a status read of die 5 cut by a receive reset, and the timer
+       is not read in the unknown state
+   * - ``ch_slots.sv:236`` (slot 30), ``:261`` (control, slot 29), ``:238`` (control,
+       slot 26), ``:270`` (control, slot 4)
      - an abort matched to the next slot, an abort lost, a suspend counted on the
        wrong slot, a read counted off an erase's wait when none left
-     - not found yet. The abort rounds may abort only the program in flight when
-       the second has not begun, and no run suspends one operation more than
-       ``SUSPEND_MAX`` times on those slots; an erase made ready early still
-       loses to the reads ahead of it, since reads go first. ``PROG_EVERY`` at 2
-       during the erase rounds, tried in the ``flash`` run, did not catch the
-       slot 4 mutant either. Open: more begun programs at each reset, and longer
-       programs under repeated reads
+     - the abort match only meets begun programs: c27d5de puts a never-granted erase
+       just before them in the ring, which the transmit-reset rule refuses to see
+       aborted (result under the figures). The others not found yet
 
-At the top the new bench caught, among the first run's survivors, the zero-time
-load of a die timer (``ch_die_ctrl.sv:299``, caught by the busy times of zero), a
-completion matched to slot 17 of channel 1, the command router's erase hold
-entry, and the completion queue's landing gate. Its survivors:
+At the top, the bench of 25629d8 had caught, among the first run's survivors, the
+zero-time load of a die timer (``ch_die_ctrl.sv:299``), a completion matched to
+slot 17 of channel 1, the command router's erase hold entry, and the completion
+queue's landing gate. The survivors of 25629d8:
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - why no run catches it
-   * - ``ftl_clkrst.sv:69`` and ``:87``, ``ch_clkrst.sv:29`` (channel 3),
+   * - ``ftl_clkrst.sv:69`` (control) and ``:87``, ``ch_clkrst.sv:29`` (channel 3),
        ``ch_flash_if.sv:401`` (channel 1, in both draws), ``ch_async_fifo.sv:105``
        (channel 0's codeword FIFO)
-     - a clock gate's enable or a busy flag that only keeps a gate open or lets it
-       close a cycle later; power only. The proof that would set them aside did
-       not finish on the whole top
+     - a clock gate's enable or a busy flag that only keeps a gate open, lets it close
+       a cycle later, or opens it one cycle later after a reset, when no work can
+       reach the partition; power only
    * - ``ch_cpl.sv:49`` (channel 1), round-robin start of the completion pick
      - completions of different dies may leave in any order (interface document,
        section Ordering)
-   * - ``ftl_sync.sv:16``, first stage of the APB bridge's acknowledge inverted
-     - the bridge's handshake toggles, so an inverted stage still passes each
-       toggle; it differs only before the first access after a reset. Open
-   * - ``ch_arbiter.sv:172`` (channel 0), ``:229`` and ``:349`` (channel 1)
-     - the resume decision and the ``PROG_EVERY`` count of the arbiter, which the
-       bench does not check as a count of grants (see What the bench does not
-       check). Open
-   * - ``ftl_lookup_credit.sv:84``, replay credit of die 31; ``ftl_lookup_first.sv:24``,
-       MSHR 12's free-entry search; ``ch_cw_tagger.sv:244`` (channel 3), bit 4
-       of the grant-order count; ``ftl_cmd_router.sv:217``, slot credit return;
-       ``ch_slots.sv:239`` (channel 3, slot 5)
-     - states the runs do not reach on that one instance: a replay to die 31
-       short of credit, MSHR 12 with the upper MSHRs taken, 16 data-outs in
-       channel 3's grant order at once, an erase of channel 3's die 1 in slot 1
-       behind queued reads (the sweep spreads dies over channels). Open
+   * - ``ftl_sync.sv:16`` (control), first stage of the APB bridge's acknowledge
+       inverted
+     - the inverted stage makes the ``pclk`` side see its acknowledge one cycle early
+       after every request. The core side answers within three ``core_clk`` cycles,
+       under a third of a ``pclk`` cycle at the specified clocks, so the response
+       register already holds the answer when ``apb_pready`` rises; the interface
+       states no number of wait states
+   * - ``ch_cw_tagger.sv:244`` (channel 3), bit 4 of the grant-order count
+     - the count never reaches 16: data-outs and status reads are granted only
+       while it is below 14 (``order_full``), and the count's own assertion holds it
+       below 16, so bit 4 is always 0
+   * - ``ftl_lookup_credit.sv:84``, reset value of die 31's replay credit flag
+     - the flag is recomputed on the first edge after reset, and the park buffer is
+       empty then
+   * - ``ftl_lookup_first.sv:24``, MSHR 12's free-waiter search misses waiter 3
+     - a fourth load on MSHR 12's line finds no place, parks and replays after the
+       fill; only its latency changes, which the interface does not bound for a miss
+   * - ``ch_arbiter.sv:172`` (channel 0), ``:229`` and ``:349`` (control, channel 1)
+     - the resume decision and the ``PROG_EVERY`` count. With reads of four dies of
+       a channel the arbiter found cycles without a read to grant, so program work
+       won anyway; the reads of all eight dies in 4358997 keep a read ready, and
+       the ``PROG_EVERY`` check counts the grants (result under the figures)
+   * - ``ftl_cmd_router.sv:217`` (control), slot credit return
+     - a die sent to in the cycle another die of its channel returns a slot keeps its
+       credit. Five erases per die back to back did not make a die exceed its slots
+       on the private build; open
+   * - ``ch_slots.sv:239`` (control, channel 3, slot 5)
+     - caught by the bench of 4358997 on the private build (an erase behind reads in
+       that slot)
 
 Each run took long on the shared machine (2 cores each, both levels together):
 ``make mutants-ftl_channel`` 3,462 s, of which the bench check 2,326 s and the
