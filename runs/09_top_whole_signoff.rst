@@ -68,3 +68,33 @@ Decision
 
 The flow of e9e8220 stays. Port buffers, mutants, the gate-level runs at
 aabad78 and a new whole run of the partition remain.
+
+Trial after this record: port buffers with a band of rows
+---------------------------------------------------------
+
+On the local branch ``trial-port-buffers`` (commit 7c6d1f7, not in main), the
+partitions were lifted by 2.16 um (four row pairs), so that each of the 160
+flash ports gets a kept buffer in the band below its partition pin. The 757
+core-side and APB ports and the 35 scan ports also get kept buffers. The
+APB, scan and test pins moved beside the north strip.
+
+One build (6 threads) gave these results:
+
+- Top alone: setup -8.3 ps at ``axi_rdata[18]`` (its port buffer plus three
+  hold buffers) and hold +4.1 ps.
+- 8 router shorts, between the VSS rail of the band's top row and the
+  partitions' rails. Commit 770fbae, which cuts that row, was not built.
+- Flat timing: setup +8.1 ps at ``req_ready``, but hold -4.7 ps at SS. The
+  top's registers came out 22.5 ps after the partitions' on average, and the
+  step after the clock tree delays only the top's branch, when the partitions
+  are late.
+- The rx-window check found none of the capture flops, because its walk stops
+  at the new port buffer.
+
+No sign-off ran on this build. What remains before this trial can land:
+
+1. Build 770fbae and confirm the shorts are gone.
+2. Let the alignment after the tree delay either branch.
+3. Let the rx-window walk pass through buffers; its kept bad input must still
+   fail afterwards.
+4. Run sign-off's electrical and slack checks on the result.
