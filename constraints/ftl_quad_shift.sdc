@@ -64,7 +64,13 @@ foreach n {0 1 2 3} {
   set tx_chain [expr {4 * $n + 2}]
   set rx_chain [expr {4 * $n + 3}]
   shift_budget fl${n}_txclk [get_ports "scan_in\[$tx_chain\]"] [get_ports "fl${n}_tx_dq* fl${n}_tx_ctrl* scan_out\[$tx_chain\]"]
-  shift_budget fl${n}_rclk [get_ports "fl${n}_rx_dq* fl${n}_rx_dv scan_in\[$rx_chain\]"] [get_ports "scan_out\[$rx_chain\]"]
+  shift_budget fl${n}_rclk [get_ports "scan_in\[$rx_chain\]"] [get_ports "scan_out\[$rx_chain\]"]
+
+  # Receive data keeps the interface's own window at the pins while the chains
+  # shift, as in functional mode, since the PHY drives it the same way.
+  set receive_in [get_ports "fl${n}_rx_dq* fl${n}_rx_dv"]
+  set_input_delay -clock fl${n}_rclk -min 200 $receive_in
+  set_input_delay -clock fl${n}_rclk -max 4000 $receive_in
 }
 
 # clock-domain crossings

@@ -42,3 +42,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.038]
+
+# outline fixed at RTL freeze, sized for 68% utilization (88.34 x 189.00 um)
+[[goal]]
+figure = "die_area_um2"
+max = 16697

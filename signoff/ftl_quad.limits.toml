@@ -115,6 +115,16 @@ against = "pin"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
+# flash receive in scan shift: the interface's window at the pins, as in
+# functional mode; the capture flops take their scan inputs while shifting
+[[timing.port]]
+name = "fl*_rx_*"
+modes = ["shift"]
+input_ns = [0.2, 4.0]
+against = "pin"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
 # scan shift: 40% of the shift period outside the block
 [[timing.port]]
 name = "*"
@@ -135,3 +145,8 @@ min = 1000
 [[goal]]
 figure = "bench_rx_beats_per_kcycle"
 min = 1000
+
+# outline fixed at RTL freeze, sized for 62% utilization (391.61 x 267.30 um)
+[[goal]]
+figure = "die_area_um2"
+max = 104678
