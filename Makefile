@@ -3,6 +3,7 @@ include tools/tools.mk
 # The project's own sign-off checks and the verification steps add their
 # targets to these lists from their own make includes in the tool layer.
 CI_STEPS_EXTRA :=
+CI_BACKGROUND_STEPS :=
 OWN_CHECKS :=
 -include tools/own_checks.mk tools/sim_checks.mk tools/verify.mk
 
@@ -54,16 +55,26 @@ early-ftl_quad: place-ftl_quad abstract-ftl_channel
 	$(SIGNOFF) run signoff/ftl_quad.toml --early $(BUILD_DIR)/ftl_quad/placed.def \
 	  -D views=build/ftl_channel/abstract -j $(SIGNOFF_CORES)
 
-# everything CI runs; sign-off's lock, design and bench checks of each level
-# run inside function-checks (tools/verify.mk), beside its mutants and coverage
+# everything CI runs; sign-off's lock, design, bench, coverage and mutant
+# checks of each level run inside function-checks (tools/verify.mk), which
+# needs only the sources and so runs beside the flow's steps. Each step's
+# time goes into ci-results.txt.
+CI_STEPS := cases-check final-ftl_channel final-ftl_quad early-ftl_channel early-ftl_quad \
+  check-floorplan check-floorplan-bad check-routed check-routed-bad
 ci:
-	@rm -f $(BUILD_DIR)/ci-results.txt
-	@for step in cases-check final-ftl_channel final-ftl_quad \
-	  early-ftl_channel early-ftl_quad check-floorplan check-floorplan-bad check-routed check-routed-bad \
-	  $(CI_STEPS_EXTRA); do \
-	  if $(MAKE) --no-print-directory $$step; then echo "pass $$step" >> $(BUILD_DIR)/ci-results.txt; \
-	  else echo "fail $$step" >> $(BUILD_DIR)/ci-results.txt; fi; \
-	done
+	@mkdir -p $(BUILD_DIR) && rm -f $(BUILD_DIR)/ci-results.txt
+	@for step in $(CI_BACKGROUND_STEPS); do \
+	  ( start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step > $(BUILD_DIR)/ci-$$step.log 2>&1; then result=pass; else result=fail; fi; \
+	    echo "$$result $$step $$(( $$(date +%s) - start )) s" >> $(BUILD_DIR)/ci-results.txt ) & \
+	done; \
+	for step in $(CI_STEPS) $(CI_STEPS_EXTRA); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then result=pass; else result=fail; fi; \
+	  echo "$$result $$step $$(( $$(date +%s) - start )) s" >> $(BUILD_DIR)/ci-results.txt; \
+	done; \
+	wait; \
+	for step in $(CI_BACKGROUND_STEPS); do echo "== $$step"; tail -60 $(BUILD_DIR)/ci-$$step.log; done
 	@$(MAKE) --no-print-directory ci-summary
 
 ci-summary:
@@ -80,9 +91,24 @@ check-routed:
 check-routed-bad:
 	! $(PYTHON) flow/check_routed.py --build tests/cases/routed_bad --pending /dev/null ftl_channel
 
-# whole sign-off, partition first, then the project's own checks
-signoff: signoff-ftl_channel signoff-ftl_quad
-	$(MAKE) --no-print-directory own-checks
+# Whole sign-off on one build. Both levels are built to their views first,
+# then the partition is judged and the top after it, since the top's levels
+# check reads the partition's run on the same GDS. The own checks follow.
+# SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
+.PHONY: signoff-build
+signoff-build: views-ftl_channel views-ftl_quad
+
+signoff: signoff-build
+	@rm -f $(BUILD_DIR)/signoff-results.txt
+	@for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > $(BUILD_DIR)/signoff-$$level.log 2>&1; \
+	  status=$$?; tail -40 $(BUILD_DIR)/signoff-$$level.log; \
+	  echo "$$level: exit $$status, $$(grep '^SIGNOFF ' $(BUILD_DIR)/signoff-$$level.log | tail -1)" >> $(BUILD_DIR)/signoff-results.txt; \
+	done
+	@$(MAKE) --no-print-directory own-checks; echo "own-checks: exit $$?" >> $(BUILD_DIR)/signoff-results.txt
+	@cat $(BUILD_DIR)/signoff-results.txt
+	@test $$(grep -c 'SIGNOFF PASS' $(BUILD_DIR)/signoff-results.txt) -eq 2 && grep -q 'own-checks: exit 0' $(BUILD_DIR)/signoff-results.txt
 
 .PHONY: own-checks
 own-checks:
