@@ -128,9 +128,15 @@ orfs_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(call synth_dir,$(1))/$(1).v $(ORFS_VIEWS_$(1)) $(ORFS_TOOL_$(1)) $(ORFS_EXTRA) \
   -o $(call orfs_results,$(1))/1_2_yosys.v -o $(call orfs_results,$(1))/1_2_yosys.sdc
 
+# layout scripts that both levels source; the report and picture scripts in
+# flow/ are left out, so that editing them rebuilds nothing
+FLOW_COMMON_SCRIPTS := $(addprefix $(PROJECT_ROOT)/flow/,macro_procs.tcl pin_procs.tcl post_cts.tcl \
+  route_report.tcl timing_summary.tcl placed_timing.tcl stage_timing.tcl scan_stitch.tcl scan_swap.tcl \
+  scan_reorder.tcl)
+
 place_inputs = $(call synth_dir,$(1))/.stamp $(call synth_dir,$(1))/$(1).v $(call design_sdc,$(1)) \
   $(SIGNOFF_SDC_DIR)/sdc.tcl $(PROJECT_ROOT)/flow/floorplan.py $(PROJECT_ROOT)/flow/sync_instances.py \
-  $(wildcard $(PROJECT_ROOT)/flow/*.tcl $(PROJECT_ROOT)/flow/$(1)/*) $(TOOLS_DIR)/tools.mk $(TOOLS_DIR)/write_def.tcl $(TOOL_SETTINGS_$(1)) \
+  $(FLOW_COMMON_SCRIPTS) $(wildcard $(PROJECT_ROOT)/flow/$(1)/*) $(TOOLS_DIR)/tools.mk $(TOOLS_DIR)/write_def.tcl $(TOOL_SETTINGS_$(1)) \
   $(FLOW_LEFS_$(1)) $(FLOW_SLOW_LIBS_$(1)) $(FLOW_FAST_LIBS_$(1)) $(PLACE_EXTRA_INPUTS_$(1))
 place_command = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) place-run-$(1)
 
@@ -202,7 +208,7 @@ SET_RC_TCL := $(ASAP7_DIR)/setRC.tcl
 FAST_CELL_LIBS := $(filter-out %_250407.lib.gz,$(wildcard $(foreach vt,L R SL,$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_FF_nldm_2*.lib*)))
 TIMING_FAST_LIBS_ftl_channel = $(FAST_CELL_LIBS)
 TIMING_FAST_LIBS_ftl_quad = $(FAST_CELL_LIBS) $(SRAM_LIBS) $(PARTITION_FAST_LIB)
-flow_scripts = $(wildcard $(PROJECT_ROOT)/flow/*.tcl $(PROJECT_ROOT)/flow/$(1)/*) $(TOOLS_DIR)/tools.mk $(TOOLS_DIR)/route_repair.tcl $(call design_sdc,$(1))
+flow_scripts = $(FLOW_COMMON_SCRIPTS) $(wildcard $(PROJECT_ROOT)/flow/$(1)/*) $(TOOLS_DIR)/tools.mk $(TOOLS_DIR)/route_repair.tcl $(call design_sdc,$(1))
 
 # $(1) level, $(2) database, $(3) placement or a SPEF file, $(4) report folder
 stage_timing = cd $(BUILD_DIR)/$(1) && for corner in slow fast; do \

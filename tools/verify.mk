@@ -53,4 +53,4 @@ $(addprefix mutants-,$(FLOW_LEVELS)): mutants-%:
 function-checks:
 	$(MAKE) --no-print-directory -k -j 4 $(addprefix coverage-,$(FLOW_LEVELS)) $(addprefix mutants-,$(FLOW_LEVELS))
 
-CI_STEPS_EXTRA += function-checks
+CI_BACKGROUND_STEPS += function-checks
