@@ -77,7 +77,10 @@ Port budgets
    * - scan ports, func
      - 100 ps, a token budget: in functional mode nothing outside samples or drives them
      - the chain's clock, mean arrival
-   * - every port, shift
+   * - ``fl<n>_rx_*``, shift
+     - data changes 200 ps to 4 ns after the edge
+     - ``fl<n>_rclk`` at the pin
+   * - every other port, shift
      - 4 ns
      - the port's domain clock, mean arrival
 
@@ -92,6 +95,11 @@ The receive window at the top pins is data stable 200 ps either side of the
 pins sit right behind the top pins on the south edge, so the partition takes the
 same window widened by 10 ps each way (190 ps to 1060 ps). The transmit outputs are
 treated the same way, ±90 ps in the partition for ±100 ps at the top.
+
+The PHY drives the receive pins the same way while the chains shift, so in
+shift mode the top's receive inputs keep the window at the pins, with the shift
+budget of 4 ns as its late end. A budget from the mean ``rclk`` arrival would
+find no register at the top, since every capture flop lies inside a partition.
 
 Exceptions
 ----------
