@@ -179,5 +179,8 @@ for {set index 0} {$index < $forward_count} {incr index} {
 }
 set_dont_touch $forward_buffers
 
+# scan chains in leaf order, ahead of hold repair
+source [file join [file dirname [info script]] .. scan_reorder.tcl]
+
 estimate_parasitics -placement
 source [file join [file dirname [info script]] .. post_cts.tcl]

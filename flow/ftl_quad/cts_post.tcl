@@ -298,6 +298,9 @@ if {$parting ne "" && $gap > 6.0} {
   utl::info FLW 962 "kept $best_count delay cells in front of each load: partitions' registers [format %.1f $best_gap] ps after the top's"
 }
 
+# scan chains in leaf order, ahead of hold repair
+source [file join [file dirname [info script]] .. scan_reorder.tcl]
+
 # test-mode nets, which no later repair sees
 source [file join [file dirname [info script]] test_mode_nets.tcl]
 
