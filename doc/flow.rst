@@ -183,6 +183,15 @@ synchronizer stage. Flops with an asynchronous reset have no scan twin and stay
 as they are too. The tie cells that the RTL puts on ``scan_out`` are removed
 when the chains are joined.
 
+Once the clock tree is built, ``flow/scan_reorder.tcl`` regroups each chain so
+that the flops of one leaf net follow each other, ahead of hold repair. A chain
+keeps its flops, its first flop and its last four; the leaves follow in the
+order of their flops' mean place in the old chain, so the walk by location
+stays. In the location order three of every four shift paths joined two leaves,
+and every hold buffer on a shift path sat on such a pair, since two flops of one
+leaf see the same clock edge. After the change a chain of 8,803 flops crosses
+between leaves about 610 times instead of about 6,900 (runs record 13).
+
 First runs
 ----------
 
