@@ -4,7 +4,7 @@ include tools/tools.mk
 # targets to these lists from their own make includes in the tool layer.
 CI_STEPS_EXTRA :=
 OWN_CHECKS :=
--include tools/own_checks.mk tools/sim_checks.mk tools/verify.mk
+-include tools/own_checks.mk tools/sim_checks.mk tools/verify.mk tools/handoff.mk
 
 LEVELS := ftl_channel ftl_quad
 SIGNOFF ?= signoff
@@ -98,19 +98,58 @@ signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES)
 
 # Hand-off views of both levels in build/handoff/NAME: GDS, LEF, Liberty at
-# the slow, fast and typical corners, netlist, DEF, SPEF, and the SDC of both
-# modes.
-HANDOFF_DIR := $(BUILD_DIR)/handoff
-.PHONY: handoff
-handoff: views-ftl_channel views-ftl_quad
-	@for level in $(LEVELS); do \
-	  out=$(HANDOFF_DIR)/$$level; rm -rf $$out; mkdir -p $$out; \
-	  for ext in gds v def spef; do cp $(BUILD_DIR)/$$level/final/$$level.$$ext $$out/ || exit 1; done; \
-	  for file in $$level.lef $${level}_slow.lib $${level}_fast.lib $${level}_typical.lib; do \
-	    cp $(BUILD_DIR)/$$level/views/$$file $$out/ || exit 1; done; \
-	  for mode in func shift; do cp constraints/$${level}_$$mode.sdc $$out/ || exit 1; done; \
-	  echo "handoff: $$out: $$(ls $$out | tr '\n' ' ')"; \
-	done
+# the slow, fast and typical corners, netlist, DEF, SPEF and the SDC of both
+# modes at each of those corners, with a manifest. The top's set also holds
+# the partition's LEF and Liberty that it was built with. Each view is a
+# variable, so that a test can point one at a bad file.
+HANDOFF_DIR ?= $(BUILD_DIR)/handoff
+HANDOFF_CORNERS := slow fast typical
+HANDOFF_MODES := func shift
+define handoff_level_views
+HANDOFF_GDS_$(1) ?= $(BUILD_DIR)/$(1)/final/$(1).gds
+HANDOFF_NETLIST_$(1) ?= $(BUILD_DIR)/$(1)/final/$(1).v
+HANDOFF_DEF_$(1) ?= $(BUILD_DIR)/$(1)/final/$(1).def
+HANDOFF_SPEF_$(1) ?= $(BUILD_DIR)/$(1)/final/$(1).spef
+HANDOFF_LEF_$(1) ?= $(BUILD_DIR)/$(1)/views/$(1).lef
+$(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIB_$(corner)_$(1) ?= $(BUILD_DIR)/$(1)/views/$(1)_$(corner).lib
+)
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),HANDOFF_SDC_$(mode)_$(corner)_$(1) ?= $(BUILD_DIR)/$(1)/handoff_sdc/$(1)_$(mode)_$(corner).sdc
+))
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_level_views,$(level))))
+
+# $(1) set, $(2) level: the packer's words for that level's abstract views
+handoff_abstract = --view $(1) $(2) lef - $(HANDOFF_LEF_$(2)) \
+  $(foreach corner,$(HANDOFF_CORNERS),--view $(1) $(2) liberty $(corner) $(HANDOFF_LIB_$(corner)_$(2)))
+handoff_set = --view $(1) $(1) gds - $(HANDOFF_GDS_$(1)) --view $(1) $(1) netlist - $(HANDOFF_NETLIST_$(1)) \
+  --view $(1) $(1) def - $(HANDOFF_DEF_$(1)) --view $(1) $(1) spef - $(HANDOFF_SPEF_$(1)) \
+  $(call handoff_abstract,$(1),$(1)) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),--view $(1) $(1) sdc $(mode)/$(corner) $(HANDOFF_SDC_$(mode)_$(corner)_$(1))))
+HANDOFF_STAMPS := $(foreach level,$(LEVELS),--stamp $(level)/final $(BUILD_DIR)/$(level)/final/.stamp \
+  --stamp $(level)/views $(BUILD_DIR)/$(level)/views/.stamp)
+
+.PHONY: handoff handoff-pack handoff-bad
+handoff: $(addprefix views-,$(LEVELS)) $(addprefix handoff-sdc-,$(LEVELS))
+	$(MAKE) --no-print-directory handoff-pack
+
+handoff-pack:
+	@$(PYTHON) flow/handoff.py --out $(HANDOFF_DIR) --root $(CURDIR) --build $(BUILD_DIR) $(HANDOFF_STAMPS) \
+	  $(foreach level,$(LEVELS),$(call handoff_set,$(level))) $(call handoff_abstract,ftl_quad,ftl_channel)
+	@cat $(HANDOFF_DIR)/MANIFEST.txt
+
+# An empty fast Liberty of the partition must stop the packer, and leave no set.
+HANDOFF_BAD := tests/cases/handoff_bad
+handoff-bad:
+	@rm -rf $(BUILD_DIR)/handoff_bad
+	@if $(MAKE) --no-print-directory handoff-pack HANDOFF_DIR=$(BUILD_DIR)/handoff_bad \
+	  HANDOFF_LIB_fast_ftl_channel=$(HANDOFF_BAD)/empty.lib > $(BUILD_DIR)/handoff_bad.log 2>&1; then \
+	  echo "handoff-bad: the packer took an empty view"; exit 1; fi
+	@grep -Eq -f $(HANDOFF_BAD)/expected $(BUILD_DIR)/handoff_bad.log || \
+	  { echo "handoff-bad: the packer failed, but not on the empty view"; tail -5 $(BUILD_DIR)/handoff_bad.log; exit 1; }
+	@test ! -e $(BUILD_DIR)/handoff_bad || { echo "handoff-bad: a set was written"; exit 1; }
+	@echo "handoff-bad: the empty view stopped the packer, as expected"
+
+CI_STEPS_EXTRA += handoff-bad
 
 # layout picture of the placed top, for the README
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
