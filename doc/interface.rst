@@ -327,9 +327,24 @@ write. An RRESP or BRESP other than OKAY sets ``STATUS.AXI_ERROR``; a fill with 
 bad RRESP still fills with the data given.
 
 No read of a 16-byte beat is issued while a write to that beat is unanswered.
-The block never issues more than ``MSHRS`` reads or ``WRITES`` writes at once. AW
+A write, however, may be issued while a read of its beat is outstanding (its
+address already taken), and that read may return the entry before or after the
+write. The block does not depend on it: an update of the line being fetched is
+recorded in the line's MSHR and merged over the returned data, and an entry of
+the other bank's line is dropped. Two writes of one entry are never outstanding
+together, since a write waits until the earlier write of its entry is answered.
+Writes are issued in the order of their updates. Reads and writes with
+different IDs may be answered in any order.
+
+A line has one read outstanding while at most ``WAITERS`` loads wait for it. A
+further load that misses on the same line while every waiter place is taken
+allocates a second MSHR, which reads the same beat again. Both record every
+update of the line and fill it with the same merged entries. The block never
+issues more than ``MSHRS`` reads or ``WRITES`` writes at once. AW
 and W of one write may be offered in either order. Read data with an RID
-that has no outstanding read is a protocol error of the slave.
+that has no outstanding read is a protocol error of the slave. The slave is
+reset with ``core_rst_n``, so no response to a transaction from before a core
+reset arrives after it.
 
 APB
 ~~~
@@ -421,6 +436,26 @@ return 0, writes have no effect).
 is asserted and also by ``presetn``, so software always sees that the core has been
 reset. A write to ``T_*``, ``XFER_WORDS``, ``PROG_EVERY`` or ``SUSPEND_MAX`` reaches
 the partitions within 8 core cycles of the APB write's completion.
+
+Register accesses meet core traffic on these registers, with these outcomes:
+
+- A write that clears ``CMD_ERROR`` or ``AXI_ERROR`` on the edge where the same
+  flag is set again leaves it set. ``CORE_RESET`` stays set when a core reset or
+  ``presetn`` arrives while it is being cleared.
+- A ``CPL_POP`` read returns the head and removes it on one core edge. A
+  completion that arrives on that edge joins the queue behind it, so none is
+  lost or read twice. A pop of an empty queue reads 0 and changes nothing.
+- A new ``MAP_BASE`` applies to map-table reads issued and writes allocated
+  after the write reaches the core domain. Those already outstanding keep the
+  old base, and the map cache keeps the lines that it holds, so the base should
+  change only while ``ENABLE`` is 0 and no miss or write is outstanding.
+- A new ``T_READ``, ``T_PROG``, ``T_ERASE`` or ``T_SUSPEND`` applies to operations
+  whose issue event comes after it reaches the partition. A die that is already
+  busy keeps the time that it started with.
+- A write to ``CTRL`` takes effect in the core domain before the APB access
+  completes. Once a write that clears ``ENABLE`` has completed, the request,
+  command and program-data ports accept nothing more, and every transfer that
+  they had accepted completes as usual.
 
 Flash channel ports (per channel, n = 0 to 3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -550,6 +585,12 @@ cycles are 0.
    * - resume
      - cmd B1h
      - die busy ``T_SUSPEND``, then the program or erase goes on
+
+The channel's bus carries one operation's sequence at a time, in the order in
+which the operations were granted, and two sequences never interleave. Held
+cycles keep the bus with the die that the sequence selected. Several dies can be
+busy with array operations at once, since only command, address and data cycles
+need the bus.
 
 Status byte: bit 6 ready (no array operation and no suspend or resume running),
 bit 2 suspended (a program or erase is suspended), bit 0 fail (the last program or
@@ -766,13 +807,13 @@ Resets
    * - reset alone
      - effect
    * - ``core_rst_n``
-     - Everything but the ``pclk`` domain and ``STATUS.CORE_RESET`` is reset: the map cache sweeps all 256 sets of both banks to invalid after release (``SWEEP_DONE`` is 0 meanwhile), every MSHR, park entry, queue, slot, FIFO and credit is cleared, nothing already accepted completes, and the register file returns to its reset values, ``ENABLE`` 0 among them. The transmit and receive domains of every channel are reset too. AXI valids are 0 during reset. After release every die is unknown and is polled with status reads until ready before it gets any other operation.
+     - Everything but the ``pclk`` domain and ``STATUS.CORE_RESET`` is reset: the map cache sweeps all 256 sets of both banks to invalid after release (``SWEEP_DONE`` is 0 meanwhile), every MSHR, park entry, queue, slot, FIFO and credit is cleared, nothing already accepted completes, and the register file returns to its reset values, ``ENABLE`` 0 among them. The transmit and receive domains of every channel are reset too. AXI valids are 0 during reset, and the AXI4 slave is reset with it. An APB access that waits for the core domain completes with ``apb_pslverr`` = 1. After release every die is unknown and is polled with status reads until ready before it gets any other operation.
    * - ``fl<n>_txrst_n``
      - The transmit domain of channel n is reset, and with it both sides of its operation, event and program-data FIFOs. Every operation of the channel that was granted and not finished completes as aborted: a program or erase with completion status 2, a read with one ``dec_`` word of status 2. Every program of the channel whose data had begun to arrive is aborted (status 2), and the partition drops the rest of that page up to ``pd_last``. Reads still in queues and slots not yet granted stay, and run after every die of the channel has been polled ready. Other channels and the map cache go on.
    * - ``fl<n>_rxrst_n``
      - The receive domain of channel n is reset, and with it both sides of its codeword FIFO. Each data-out and status read of the channel that was granted and not wholly received ends: a read with one ``dec_`` word of status 1 (after any good words already delivered), a status read by polling again. The sequencer stops its current data-out, and new data-outs wait until the receive side is out of reset. Nothing else of the channel is lost.
    * - ``presetn``
-     - The APB bridge and the ``pclk`` domain are reset and ``STATUS.CORE_RESET`` is set. The core-side half of the bridge is reset too; the registers keep their values. An APB access in flight is lost.
+     - The APB bridge and the ``pclk`` domain are reset and ``STATUS.CORE_RESET`` is set. The core-side half of the bridge is reset too; the registers keep their values. An APB access in flight gets no response. If it had already reached the core domain it has taken effect: a write has changed its register, and a ``CPL_POP`` read has removed its entry, which is then lost.
 
 While a port's logic is in reset, or the logic on the other side of a crossing it
 feeds is, it accepts nothing: ``req_ready``, ``cmd_ready`` and ``pd_ready`` are 0
@@ -817,3 +858,11 @@ Ordering
      - free across dies and channels; within one die in slot order
    * - codeword words
      - in order within a codeword; free across codewords
+   * - loads that miss on one line
+     - up to ``WAITERS`` of them share one map-table read; a further one reads the beat again (see AXI4 master). Their reads are queued as under loads to one die
+   * - a map-table write and a read of its beat
+     - the read waits while the write is unanswered; a write may be issued while a read of its beat is outstanding, and the entry that read returns is not used (see AXI4 master)
+   * - register accesses and core traffic
+     - as listed under APB
+   * - a reset and transfers in flight
+     - as listed under Resets
