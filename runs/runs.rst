@@ -160,3 +160,23 @@ clocks). Records of the runs that decided something are beside this file.
      - 0 router violations
      - 11,005 um2, 60.8%
      - 09
+   * - hand-off build, frozen outlines (a289093, flow of e49742d, 3 threads, from empty)
+     - ``ftl_channel``
+     - final, GDS, views
+     - +63.9 ps
+     - 0
+     - +8.0 ps
+     - none
+     - 0 router violations
+     - 10,306 um2, 66.9%
+     - 11
+   * - hand-off build, frozen outlines (a289093, flow of e49742d, 3 threads, from empty)
+     - ``ftl_quad``
+     - final, GDS, views
+     - +29.2 ps; flat -5.1 ps
+     - 0; flat -5.1 ps
+     - +5.4 ps; flat -3.5 ps
+     - none
+     - 0 router violations
+     - 10,908 um2, 61.1%
+     - 11

@@ -1,0 +1,593 @@
+Integration notes
+=================
+
+Mimulus-FTL is one quad of the expander's flash translation layer: the top
+``ftl_quad`` with its map cache in 16 SRAMs, and four copies of the hardened
+channel partition ``ftl_channel`` (``u_chan0`` to ``u_chan3``) along its south
+edge, each driving one ONFI NV-DDR3 channel. The expander places four quads for
+its 16 channels. This document is for the engineer who places them. The ports
+and what is seen at them are in the interface document, and the budgets behind
+the figures below in the specification and the constraints document.
+
+Two builds are named here:
+
+- build H, the hand-off build: this repository at commit a289093 (main's flow
+  of e49742d, with the frozen outlines), built from an empty build folder with
+  3 threads by ``make handoff``, and the project's own checks run on it;
+- build I, the integrator's main build with the flow of e9e8220 (6 threads),
+  whose figures the README and runs record 09 give.
+
+Figures are those of build H unless a table says otherwise. The top's port
+buffers, the request port and the arbiter are being changed on other branches,
+so each topic has its own short table, and a new build refreshes it with the
+commands under Rebuilding.
+
+Every figure that depends on the SRAMs' timing or power is an estimate, because
+the kit gives the SRAMs a typical view only (paths through them carry a 10%
+derate each way). Such figures are marked *est.*
+
+Outline and pins
+----------------
+
+The outlines are frozen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outline
+     - core
+     - routing layers inside
+     - orientation
+   * - ``ftl_quad``
+     - 391.608 x 267.300 um
+     - 4.32 um margin on every side
+     - M1 to M7 signals, M8 and M9 power
+     - R0 (the partitions are laid for it)
+   * - ``ftl_channel``
+     - 88.340 x 189.000 um
+     - 2.16 um margin
+     - M1 to M5
+     - R0, four copies at x = 6.480, 103.248, 200.016 and 296.784 um, y = 4.32 um
+
+Every signal pin lies on the outline. Pins on the north and south edges are on
+M5 (vertical), those on the west edge on M4 (horizontal). The east edge has no
+pins. Positions below are from the origin, counted from the final DEF of build H.
+
+.. list-table:: Pins of ``ftl_quad``
+   :header-rows: 1
+
+   * - edge, layer
+     - pins
+     - span
+   * - north, M5
+     - ``axi_*`` (410)
+     - x 19.692 to 157.452 um
+   * - north, M5
+     - ``core_rst_n``, ``core_clk``
+     - x 157.548, 168.108 um
+   * - north, M5
+     - ``req_*`` (64), ``cmd_*`` (98)
+     - x 172.908 to 264.684 um
+   * - north, M5
+     - ``pd_*`` (67)
+     - x 292.716 to 302.988 um
+   * - north, M5
+     - ``dec_*`` (85)
+     - x 341.676 to 371.916 um
+   * - south, M5
+     - ``fl0_*`` to ``fl3_*`` (42 each)
+     - x 16.476 to 86.652, 113.244 to 183.420, 210.012 to 280.188, 306.780 to 376.956 um
+   * - west, M4
+     - ``scan_out[18:0]``
+     - y 137.100 to 153.996 um
+   * - west, M4
+     - ``scan_in[15:0]``
+     - y 192.588 to 194.028 um
+   * - west, M4
+     - ``apb_*`` (82), ``pclk``, ``presetn``, ``test_mode``, ``scan_en``
+     - y 198.924 to 217.548 um
+   * - west, M4
+     - ``scan_in[16]``, ``scan_in[17]``, ``scan_in[18]``
+     - y 0.972, 0.876 and 0.780 um, at the south-west corner
+
+Each flash pin stands straight below the partition pin that it feeds, on the
+same M5 track, so the four channels' pins repeat with the partitions' 96.768 um
+pitch. The chip's PHY for channel n belongs south of the span of ``fl<n>_*``.
+The three top-level scan inputs at the south-west corner were placed there by
+the pin placer, away from the other west pins; their wires run up the west
+margin to the scan logic at y = 195 um.
+
+The top's LEF obstructs M1 to M9 over the whole outline, so the chip routes
+nothing across a quad in the kit's nine metal layers. The quad's own M8 and M9
+straps are its supply pins (see Power). The partition's LEF obstructs M1 to M5,
+and the top routes over the partitions on M6 and M7.
+
+Keep-outs inside the quad, which its LEF covers: no cells within the 4.32 um
+margin, placement blockages on the four channels between partitions (8.428 um
+each) and on the strips at both ends of the partition row, and a 2 um halo
+around each SRAM. Outside the outline the quad needs room for its pin wires on
+M4 and M5 on the north, south and west edges.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - layers
+     - straps
+   * - supply pins of ``ftl_quad``
+     - M8 (horizontal), M9 (vertical)
+     - 1.6 um wide, each net every 20 um: VDD at 11.72 + 20k um, VSS at 8.52 + 20k um,
+       13 M8 and 19 M9 straps per net over the core box
+   * - inside the top
+     - M1, M2 rails; M5, M6, M7
+     - 0.12 um on a 4.32 um pitch, 0.288 um on 5.4 um, 0.544 um on 10.8 um
+   * - over the partitions
+     - M6, M7
+     - down to the partitions' M5 straps
+   * - supply pins of ``ftl_channel``
+     - M5
+     - 39 straps per net, 0.12 um wide on a 2.16 um pitch
+
+The top grid is meant to be fed at bumps on a 40 um pitch, one of each net in
+every 40 um square at a crossing of that net's M8 and M9 straps, which is how
+the drop below was solved. Supply names are ``VDD`` and ``VSS``, one domain,
+0.7 V typical.
+
+The specification's 3% static drop is the quad's own, from the bump to the
+cells, shared as 1% inside a partition and 2% in the top. Everything above the
+bumps is the chip's. Of the 3%, the quad uses the figures below, so 0.97% of it
+is unused on the worse rail; that margin is the quad's, not a share already
+given to the chip.
+
+.. list-table:: Static drop, typical corner, activity 0.2, 2 mW per SRAM (``make own-ir-drop``, build H)
+   :header-rows: 1
+
+   * - level
+     - power
+     - VDD
+     - VSS
+     - share
+   * - ``ftl_channel``
+     - 55.9 mW
+     - 0.224%
+     - 0.273%
+     - 1%
+   * - ``ftl_quad`` (top, 70 bumps)
+     - 308.3 mW *est.*
+     - 1.600% *est.*
+     - 1.757% *est.*
+     - 2%
+   * - together
+     -
+     - 1.824% *est.*
+     - 2.030% *est.*
+     - 3%
+
+Clocks
+------
+
+Every clock has a clock gate at the root of its tree. The insertion below is from
+the top's clock pin to the clock pins of the registers and SRAMs, late
+arrivals. For ``core_clk`` this is the window that the chip balances against the
+decoder and the transaction layer, whose interfaces it times.
+
+.. list-table:: Insertion from the quad's pins (``make own-clock-tree-ftl_quad``, build H)
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - FF
+     - skew, SS
+     - limit
+   * - ``core_clk``, all 84,687 pins of the quad
+     - 525.0 to 630.2 ps
+     - 307.9 to 381.5 ps
+     - 105.1 ps
+     - 650 ps, skew 120 ps
+   * - ``core_clk``, top registers alone (final stage)
+     - 591.6 to 630.2 ps
+     - 333.8 to 381.5 ps
+     - 38.5 ps
+     -
+   * - ``pclk`` (final stage)
+     - 189.0 to 199.2 ps
+     - 112.8 to 120.4 ps
+     - 10.2 ps
+     -
+   * - ``fl<n>_txclk``, tree / launch leaf
+     - 235.6 to 240.1 / 245.7 to 249.6 ps
+     - 137.0 to 142.8 / 152.0 to 156.1 ps
+     - 4.5 / 3.8 ps
+     - 380 ps, skew 60 ps
+   * - ``fl<n>_rclk``, tree / capture leaf
+     - 318.8 to 330.6 / 63.0 to 63.7 ps
+     - 186.9 to 195.3 / 33.3 to 34.0 ps
+     - 11.8 / 0.7 ps
+     - 380 ps, skew 60 ps
+
+The receive capture flops are clocked about 260 ps before the rest of ``rclk``
+on purpose (flow document, section Clock tree and routing), so they have their
+own line.
+
+.. list-table:: Root clock gates
+   :header-rows: 1
+
+   * - clock
+     - gate
+     - open while
+   * - ``core_clk``, top
+     - ``u_clkrst.u_core_root_gate``
+     - any unit of the top reports work, or the core reset is active
+   * - ``pclk``
+     - ``u_clkrst.u_pclk_root_gate``
+     - an APB access or bridge transfer is in progress, or ``presetn`` or the core reset is active
+   * - ``core_clk``, partition
+     - ``u_chan<n>/u_clkrst.u_root_gate``
+     - any input valid, input register, unit or flash-side status holds work, or the reset is active
+   * - ``txclk``, ``rclk``
+     - ``u_chan<n>/u_flash_if.u_tx_root_gate``, ``u_rx_root_gate``
+     - the sequencer or the receive side has work, or its reset is active
+   * - ``txclk_fwd``
+     - ``u_chan<n>/u_flash_if.u_tx_launch.u_forward_gate``
+     - always: its enable is tied high, and the gate only matches the launch
+       flops' clock path, so the forwarded clock runs in reset and when idle
+
+The ``core_clk`` and ``pclk`` root gates open one edge after their registered
+enable, and the port registers and
+gate-enable logic hang on ungated branches, so a transfer that arrives on an
+idle block is taken in its first cycle. The SRAM clock pins are on the ungated
+``core_clk`` branch. With ``test_mode`` = 1 every clock gate is open and every
+reset synchronizer passes its raw reset through, so scan controls the resets.
+
+Idle and full-load standard-cell power, the second of the delivered figures
+below, come from the bench's ``workload`` run on the routed netlists of both
+levels.
+
+Resets
+------
+
+Each domain has its own active-low reset, asserted asynchronously and released
+through a two-flop synchronizer in that domain. The interface document, section
+Resets, gives what each does alone; in short:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - alone, it
+   * - ``core_rst_n``
+     - 200 ns
+     - clears the map cache (a sweep of 256 sets after release), every queue, slot, MSHR and credit, the registers (``ENABLE`` 0) and every channel's transmit and receive domains; sets ``STATUS.CORE_RESET``
+   * - ``presetn``
+     - 200 ns
+     - resets the APB bridge and the ``pclk`` domain, sets ``STATUS.CORE_RESET``; registers keep their values
+   * - ``fl<n>_txrst_n``
+     - 40 ns
+     - resets channel n's transmit domain; operations in flight complete as aborted, queued reads and slots stay
+   * - ``fl<n>_rxrst_n``
+     - 40 ns
+     - resets channel n's receive domain; reads in their data-out end with status 1
+
+No port accepts a transfer while the logic behind it is in reset. Power-up, as
+the project's four-state reset check runs it (``reset-x-*``, documented in the
+gate-level checks):
+
+1. Run every clock. Assert all resets together before the first clock edge.
+2. Release the eight channel resets after at least 40 ns, ``core_rst_n`` and
+   ``presetn`` after at least 200 ns, in any order.
+3. Wait for ``STATUS.SWEEP_DONE``, write ``MAP_BASE``, the busy times and
+   ``XFER_WORDS``, clear ``STATUS.CORE_RESET``, then set ``CTRL.ENABLE``.
+
+Every die is polled with status reads before its first operation, so the first
+reads on a channel start only after its dies answer ready.
+
+Port budgets
+------------
+
+The constraints document gives the budgets; the specification's section Timing
+budgets derives them. Each core-clock and APB budget is the time outside the
+quad, counted from the mean clock arrival at the quad's registers, which lies
+inside the insertion window above. The hand-off SDC names the register nearest
+that mean at each corner (``set_input_delay -reference_pin``), so the chip times
+the port from that register's clock pin. In build H these are
+``u_lookup.u_wthru.axi_wdata[0]`` at SS and ``u_lookup.u_credit.count[126]`` at
+FF for ``core_clk``, and ``u_apb.apb_prdata[14]`` for ``pclk``, in the netlist's
+flat names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outside the quad
+     - reference
+   * - ``req_*``
+     - 410 ps
+     - ``core_clk``, mean arrival
+   * - ``cmd_*``, ``pd_*``
+     - 365 ps
+     - ``core_clk``, mean arrival
+   * - ``dec_*``
+     - 455 ps
+     - ``core_clk``, mean arrival
+   * - ``axi_*``
+     - 500 ps each way
+     - ``core_clk``, mean arrival
+   * - ``apb_*``
+     - 4 ns
+     - ``pclk``, mean arrival
+   * - scan ports, functional mode
+     - 100 ps (nothing outside uses them)
+     - the chain's clock
+   * - every port in shift
+     - 4 ns
+     - the port's domain clock
+
+The ready outputs count in their interface's budget. Every core-clock port has a
+register at the pin, but the top's ports have no buffer between pin and logic
+(see Known limitations), so the chip drives and loads them as the constraints
+assume: a ``BUFx2`` driver and 4 fF.
+
+.. list-table:: Slack of the quad's own side (build H, final stage and flat timing)
+   :header-rows: 1
+
+   * - check
+     - top alone
+     - over the hierarchy (``own-flat-timing``)
+   * - setup, SS, functional
+     - +29.2 ps *est.*
+     - -5.1 ps at ``req_ready`` *est.*
+   * - hold, FF, functional
+     - +5.4 ps *est.*
+     - -3.5 ps from ``dec_ready`` *est.*
+   * - setup, SS, shift
+     - +151.4 ps
+     - +151.4 ps
+   * - hold, FF, shift
+     - +6.5 ps
+     - -3.5 ps
+
+Flash pins
+----------
+
+Each channel's flash pins are timed against its own clocks at the quad's pins.
+Received data (``fl<n>_rx_dq``, ``fl<n>_rx_dv``) must be stable from 200 ps
+before to 200 ps after each rising edge of ``fl<n>_rclk`` at the pins. Driven
+outputs (``fl<n>_tx_dq``, ``fl<n>_tx_ctrl``) change within 100 ps of the rising
+edge of ``fl<n>_txclk_fwd`` at its pin, which the quad drives from ``txclk``
+through a clock gate and buffers beside the launch flops. The PHY sees each
+channel's pins as one source-synchronous group, and the chip must keep the
+group's wires matched between the quad's pins and the PHY.
+
+.. list-table:: Flash pins, per channel (build H; the four channels agree to 0.1 ps)
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+     - limit
+   * - receive: data delay less capture-clock insertion, 17 bits
+     - -42.3 to -24.5 ps
+     - -18.3 to -11.3 ps
+     - -175 to +100 ps
+   * - receive: setup / hold slack from the pins, flat
+     - +150.5 / +132.0 ps
+     - hold +160.1 ps
+     - no negative slack
+   * - transmit: 20 outputs against the forwarded edge at the pins
+     - -30.5 to -27.9 ps
+     - -17.5 to -14.8 ps
+     - within 100 ps
+
+Delivered figures
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - build H (commit a289093)
+     - build I (flow of e9e8220)
+     - check
+   * - rx spread per channel, SS / FF
+     - 80 ps
+     - 17.8 / 6.9 ps, each channel
+     - 17.8 / 6.9 ps, each channel
+     - ``make own-rx-window-ftl_quad``
+   * - tx against the forwarded clock at the pins, per channel, SS / FF
+     - 100 ps
+     - -30.5 to -27.9 / -17.5 to -14.8 ps, each channel
+     - -28.0 to -21.0 / -15.1 to -11.8 ps, each channel
+     - ``make own-tx-skew-ftl_quad``
+   * - idle over full-load standard-cell power, typical corner
+     - 15%
+     - 12.2% (6.00 of 49.09 mW)
+     - 12.7% (6.19 of 48.77 mW)
+     - ``make idle-power-quad``
+
+The idle ratio takes full load from the workload run's load window, 1860.5 to
+2674.9 ns, in which 896 hits arrive at one a core cycle while all four channels
+stream codewords, and idle from its idle window, 8973.1 to 10973.1 ns, 2 us with
+every clock running and no traffic after the block has been reset and enabled
+again (bench ``+test=workload``, seed 1, on the routed netlists of both levels).
+SRAM power is left out of both.
+
+Scan and test
+-------------
+
+In shift every clock runs at 100 MHz, ``scan_en`` and ``test_mode`` are 1, every
+reset is held released, and each domain shifts its own chains on its own clock.
+In functional mode ``scan_en`` and ``test_mode`` are 0. Data enter at
+``scan_in[k]`` and leave at ``scan_out[k]``.
+
+.. list-table:: Chains (``make scan-shift-ftl_quad``, build H)
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+     - data at ``scan_out``
+   * - 0, 1 of ``u_chan<n>`` (top 4n, 4n + 1)
+     - ``core_clk``
+     - 8,803
+     - inverted
+   * - 2 of ``u_chan<n>`` (top 4n + 2)
+     - ``fl<n>_txclk``
+     - 193
+     - inverted
+   * - 3 of ``u_chan<n>`` (top 4n + 3)
+     - ``fl<n>_rclk``
+     - 1,126
+     - as shifted in
+   * - 16
+     - ``core_clk``
+     - 7,004
+     - as shifted in
+   * - 17
+     - ``core_clk``
+     - 7,005
+     - inverted
+   * - 18
+     - ``pclk``
+     - 85
+     - inverted
+
+All 19 chains shifted random data through exactly their length in the routed
+netlists. Synchronizer flops and the flops with an asynchronous reset are on no
+chain. The longest chain needs 8,803 shift cycles, 88 us at 100 MHz.
+
+Views
+-----
+
+``make handoff`` writes the set into ``build/handoff/ftl_channel`` and
+``build/handoff/ftl_quad``, with ``build/handoff/MANIFEST.txt`` listing each file
+with its level, view, corner or mode, size, SHA-256, the commit and whether the
+tree was clean, and the content stamps of the stages that made it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files, per level
+     - made from
+   * - layout
+     - ``NAME.gds``, ``NAME.def``
+     - the final database; the top's GDS holds the partition's
+   * - abstract
+     - ``NAME.lef``
+     - the routed database
+   * - timing
+     - ``NAME_slow.lib``, ``NAME_fast.lib``, ``NAME_typical.lib``
+     - the routed database with its SPEF, each corner in a session of its own,
+       from the functional constraints without driving cells
+   * - netlist, parasitics
+     - ``NAME.v``, ``NAME.spef``
+     - the final stage; one extraction, since ASAP7 has one set of rules
+   * - constraints
+     - ``NAME_func_CORNER.sdc``, ``NAME_shift_CORNER.sdc``, CORNER slow, fast, typical
+     - the mode's constraints read on the final layout at that corner and written out
+   * - the partition's views in the top's set
+     - ``ftl_channel.lef``, ``ftl_channel_*.lib``
+     - the views that the top was built with
+
+The corners are SS (0.63 V, 100 C) for setup, FF for hold and TT for power. The
+SDC is written per corner because each port budget refers to the register
+nearest the mean clock arrival of that corner. Written once with both corners
+loaded, one register served both and the top's ``core_clk`` hold at FF read
+3.3 ps more than the final stage.
+
+``make handoff-read`` reads every view back in fresh sessions, from the
+hand-off folder alone, into ``build/handoff_read/summary.txt``. Results on build H:
+
+.. list-table:: Read-back (build H)
+   :header-rows: 1
+
+   * - what was read
+     - result
+   * - the top's netlist and SPEF with the partition's LEF and Liberty, the
+       project's functional constraints
+     - setup +29.2 ps (SS), hold +5.4 ps (FF) *est.*, equal to the final stage
+       in all 15 clock groups
+   * - the same with the hand-off SDC, func, SS / FF / TT
+     - setup +29.2 ps, hold +5.4 ps, equal to the final stage; TT setup +46.2,
+       hold +11.6 ps *est.*
+   * - the same, shift, SS / FF
+     - setup +151.4 ps, hold +20.8 ps (SS) and +6.5 ps (FF)
+   * - the partition's netlist, SPEF and hand-off SDC, func, SS / FF
+     - setup +63.9 ps, hold +8.0 ps, equal to the final stage in all 5 groups
+   * - the same, shift, SS / FF
+     - setup +183.1 ps, hold +22.1 ps (SS) and +8.0 ps (FF)
+   * - every session
+     - no error, no loaded net without parasitics
+   * - each LEF with its three Liberty files
+     - ``ftl_quad`` 1,018 signal pins and ``ftl_channel`` 410, the same in the
+       LEF and every Liberty
+   * - ``ftl_channel.gds`` in KLayout
+     - top cell ``ftl_channel``, 227 cells, extent 0 to 88.340 x 189.000 um,
+       equal to the LEF outline
+   * - ``ftl_quad.gds`` in KLayout
+     - top cell ``ftl_quad``, 302 cells, extent 0 to 391.608 x 267.300 um,
+       equal to the outline; ``ftl_channel`` placed 4 times; the SRAM cells
+       ``fakeram7_256x34`` and ``fakeram_256x64`` are empty
+
+Sign-off status
+---------------
+
+**The quad is not signed off.** The README gives the last whole runs: the
+partition at 427da1d and the top on build I, both SIGNOFF FAIL with 24 checks
+passing. The open items stand in ``signoff/pending``: mutants (20 of 30 at each
+level against a bar of 85%), gate-level simulation (the bench changes that
+answer it have not been run at either level), 428 top ports without a buffer,
+the shift-mode hold at the flash receive inputs (an item of the sign-off itself,
+which the flat check covers), and the levels check on the partition's rewritten
+GDS.
+
+Build H adds one more. On main's flow of e49742d the flat timing check fails
+where build I passed: functional setup -5.1 ps at ``req_ready`` and hold -3.5 ps
+at FF on nine paths from ``dec_ready`` into the codeword merge. The top's
+registers now sit 591.6 to 630.2 ps down the tree against 525.0 to 587.6 ps for
+the partitions' (SS), so the mean arrival from which the budgets count lies
+earlier than the top's own registers. The top alone meets both (+29.2 and
++5.4 ps). Sign-off has not been run on build H.
+
+Rebuilding
+----------
+
+From a clean checkout, with the tools named in the README of ``tools/``::
+
+   make handoff FLOW_THREADS=3       # both levels to GDS, views, SDC and manifest
+   make handoff-read FLOW_THREADS=3  # read-back into build/handoff_read
+   make own-rx-window-ftl_quad own-tx-skew-ftl_quad idle-power-quad
+   make own-clock-tree-ftl_quad own-flat-timing own-ir-drop scan-shift-ftl_quad
+
+On build H, ``make handoff`` took 10.3 minutes from an empty build folder at 3
+threads, and ``make handoff-read`` under a minute. ``make handoff-bad`` checks that an empty view stops the packer. Runs
+repeat exactly only at the same thread count. Each table above names the target
+that refreshes it.
+
+Known limitations
+-----------------
+
+- Not signed off; see Sign-off status and the README's open items.
+- The SRAMs have typical views only, so timing through them and the drop are
+  estimates, and the GDS holds them as empty cells: the chip's layout must
+  take the SRAM macros' own layouts by their cell names.
+- The three Liberty files of a level share one library name (``ftl_channel``,
+  ``ftl_quad``), so a session that loads several corners must load them as
+  separate corners.
+- The top's ports have no buffer between pin and logic (428 ports), so their
+  timing depends on the driver and load that the constraints assume.
+- Flat timing fails on build H by 5.1 ps of setup and 3.5 ps of hold, as above.
+- Three scan inputs lie at the south-west corner, apart from the other west
+  pins.
+- A waiter whose map line is evicted again before it replays fetches the line
+  once more; whether that can repeat without bound under adversarial traffic is
+  open (specification, section Lookup pipeline).
+- A suspended die counts as waiting program work only while it is suspended,
+  so a steady stream of reads to that die can hold its resume without bound
+  (README, open items).
