@@ -128,7 +128,7 @@ handoff_set = --view $(1) $(1) gds - $(HANDOFF_GDS_$(1)) --view $(1) $(1) netlis
 HANDOFF_STAMPS := $(foreach level,$(LEVELS),--stamp $(level)/final $(BUILD_DIR)/$(level)/final/.stamp \
   --stamp $(level)/views $(BUILD_DIR)/$(level)/views/.stamp)
 
-.PHONY: handoff handoff-pack handoff-bad
+.PHONY: handoff handoff-pack handoff-bad handoff-read-bad
 handoff: $(addprefix views-,$(LEVELS)) $(addprefix handoff-sdc-,$(LEVELS))
 	$(MAKE) --no-print-directory handoff-pack
 
@@ -149,7 +149,20 @@ handoff-bad:
 	@test ! -e $(BUILD_DIR)/handoff_bad || { echo "handoff-bad: a set was written"; exit 1; }
 	@echo "handoff-bad: the empty view stopped the packer, as expected"
 
-CI_STEPS_EXTRA += handoff-bad
+# The read-back's judgement on the summaries of the first hand-off SDC, written
+# at the slow corner alone, whose FF core_clk hold read 3.3 ps over the final stage.
+HANDOFF_READ_BAD := tests/cases/handoff_read_bad
+handoff-read-bad:
+	@mkdir -p $(BUILD_DIR)
+	@if $(PYTHON) checks/handoff_compare.py --read $(HANDOFF_READ_BAD)/read --build $(HANDOFF_READ_BAD)/build \
+	  --levels ftl_channel ftl_quad --modes func shift --corners slow fast --also ftl_quad func typical \
+	  --summary $(BUILD_DIR)/handoff_read_bad.txt > $(BUILD_DIR)/handoff_read_bad.log 2>&1; then \
+	  echo "handoff-read-bad: the read-back passed the bad case"; exit 1; fi
+	@grep -Eq -f $(HANDOFF_READ_BAD)/expected $(BUILD_DIR)/handoff_read_bad.log || \
+	  { echo "handoff-read-bad: the read-back failed, but not on the kept difference"; tail -5 $(BUILD_DIR)/handoff_read_bad.log; exit 1; }
+	@echo "handoff-read-bad: the 3.3 ps difference failed the read-back, as expected"
+
+CI_STEPS_EXTRA += handoff-bad handoff-read-bad
 
 # layout picture of the placed top, for the README
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef

@@ -32,6 +32,7 @@ def main():
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--also", nargs=3, action="append", default=[], metavar=("LEVEL", "MODE", "CORNER"),
                         help="a further session, reported but not compared")
+    parser.add_argument("--summary", help="where the judgement goes; READ/summary.txt by default")
     parser.add_argument("--tolerance", type=float, default=0.05, help="ps")
     args = parser.parse_args()
 
@@ -110,7 +111,7 @@ def main():
                     lines.append(f"FAIL  {name}: Liberty and LEF pins differ")
                     failures += 1
 
-    with open(os.path.join(args.read, "summary.txt"), "w") as out:
+    with open(args.summary or os.path.join(args.read, "summary.txt"), "w") as out:
         out.write("\n".join(lines) + "\n")
     print("\n".join(lines))
     print(f"handoff-read: {'FAIL, ' + str(failures) + ' faults' if failures else 'pass'}")
