@@ -566,11 +566,11 @@ From a clean checkout, with the tools named in the README of ``tools/``::
    make own-clock-tree-ftl_quad own-flat-timing own-ir-drop scan-shift-ftl_quad
 
 On build H, ``make handoff`` took 10.3 minutes from an empty build folder at 3
-threads, and ``make handoff-read`` under a minute. ``make handoff-bad`` checks that an empty view stops the packer, and ``make
-handoff-read-bad`` that the read-back fails on the summaries of the first
-hand-off SDC, whose FF hold differed from the final stage by 3.3 ps. CI runs both. Runs
-repeat exactly only at the same thread count. Each table above names the target
-that refreshes it.
+threads, and ``make handoff-read`` under a minute. ``make handoff-bad`` checks
+that an empty view stops the packer, and ``make handoff-read-bad`` that the
+read-back fails on the summaries of the first hand-off SDC, whose FF hold
+differed from the final stage by 3.3 ps. CI runs both. Runs repeat exactly only
+at the same thread count. Each table above names the target that refreshes it.
 
 Known limitations
 -----------------
