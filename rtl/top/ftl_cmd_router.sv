@@ -320,17 +320,8 @@ module ftl_cmd_router
 
   assign busy = first_valid | second_valid | head_valid;
 
-  // The checks below wait until the unit has been in reset: from an arbitrary
-  // power-up state the registered reset can read released before the reset
-  // has reached it. Only the checks read this flag, so synthesis drops it.
-  bit reset_seen;
-  initial reset_seen = 1'b0;
-  always_ff @(posedge clk) begin
-    if (!rst_n) reset_seen <= 1'b1;
-  end
-
   always_ff @(posedge gated_clk) begin
-    if (rst_n && reset_seen) begin
+    if (rst_n) begin
       assert (!(second_valid && !pop && queue_count == COUNT_W'(DEPTH)));
       for (int channel = 0; channel < CHANNELS; channel++) begin
         assert (!(pe_send[channel] && slot_credit[channel][pe_die] == '0));

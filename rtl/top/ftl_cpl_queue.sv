@@ -101,18 +101,9 @@ module ftl_cpl_queue
     assign landing_head[channel] = landing[landing_read];
     assign cpl_credit[channel] = landing_pop;
 
-    // The checks below wait until the unit has been in reset: from an arbitrary
-    // power-up state the registered reset can read released before the reset
-    // has reached it. Only the checks read this flag, so synthesis drops it.
-    bit reset_seen;
-    initial reset_seen = 1'b0;
-    always_ff @(posedge clk) begin
-      if (!rst_n) reset_seen <= 1'b1;
-    end
-
     // The partition sends only against credits
     always_ff @(posedge clk) begin
-      if (rst_n && reset_seen) begin
+      if (rst_n) begin
         assert (!(cpl_valid[channel] && !landing_pop && landing_count == LANDING_COUNT_W'(CPL_CREDITS)));
       end
     end

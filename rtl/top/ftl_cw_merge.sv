@@ -107,18 +107,9 @@ module ftl_cw_merge
     assign head_word[channel] = buffer[read_index[channel]];
     assign cw_credit[channel] = pop;
 
-    // The checks below wait until the unit has been in reset: from an arbitrary
-    // power-up state the registered reset can read released before the reset
-    // has reached it. Only the checks read this flag, so synthesis drops it.
-    bit reset_seen;
-    initial reset_seen = 1'b0;
-    always_ff @(posedge clk) begin
-      if (!rst_n) reset_seen <= 1'b1;
-    end
-
     // The partition sends only against credits
     always_ff @(posedge clk) begin
-      if (rst_n && reset_seen) begin
+      if (rst_n) begin
         assert (!(cw_valid[channel] && !pop && buffer_count[channel] == COUNT_W'(CW_CREDITS)));
       end
     end

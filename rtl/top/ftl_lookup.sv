@@ -1013,18 +1013,9 @@ module ftl_lookup
               | |rd_valid | |shadow_valid | park_busy | miss_busy | wthru_busy
               | credits_outstanding | axi_error;
 
-  // The checks below wait until the unit has been in reset: from an arbitrary
-  // power-up state the registered reset can read released before the reset
-  // has reached it. Only the checks read this flag, so synthesis drops it.
-  bit reset_seen;
-  initial reset_seen = 1'b0;
-  always_ff @(posedge clk) begin
-    if (!pipe_rst_n) reset_seen <= 1'b1;
-  end
-
   // checks
   always_ff @(posedge clk) begin
-    if (pipe_rst_n && reset_seen && stage2.valid) begin
+    if (pipe_rst_n && stage2.valid) begin
       // the early bypass compares match the registers they stand for
       assert (stage3_same == (stage3_write.valid && stage3_write.bank == bank2
                               && stage3_write.set == stage2.lpn[9:2]));
@@ -1032,7 +1023,7 @@ module ftl_lookup
       assert (held_same == (held2.valid && held2.set == stage2.lpn[9:2]));
       assert (held_tag_equal == (held2.word[CACHE_TAG_W-1:0] == tag2));
     end
-    if (pipe_rst_n && reset_seen) begin
+    if (pipe_rst_n) begin
       // a lookup that holds a reservation finds a park entry
       assert (!(park_now && !stage2.from_park && park_full));
       // only a lookup with a reservation parks

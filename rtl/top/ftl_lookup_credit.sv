@@ -70,18 +70,9 @@ module ftl_lookup_credit
       end
     end
 
-    // The checks below wait until the unit has been in reset: from an arbitrary
-    // power-up state the registered reset can read released before the reset
-    // has reached it. Only the checks read this flag, so synthesis drops it.
-    bit reset_seen;
-    initial reset_seen = 1'b0;
-    always_ff @(posedge clk) begin
-      if (!rst_n) reset_seen <= 1'b1;
-    end
-
     // never spend a credit that is not there, never return more than were given
     always_ff @(posedge clk) begin
-      if (rst_n && reset_seen) begin
+      if (rst_n) begin
         assert (count[d] >= 6'(pending[d]));
         assert (count[d] <= 6'(RQ_DEPTH));
       end

@@ -472,18 +472,9 @@ module ftl_miss
 
   assign busy = |valid | pick_valid | axi_arvalid | response_valid | tag_write_valid;
 
-  // The checks below wait until the unit has been in reset: from an arbitrary
-  // power-up state the registered reset can read released before the reset
-  // has reached it. Only the checks read this flag, so synthesis drops it.
-  bit reset_seen;
-  initial reset_seen = 1'b0;
-  always_ff @(posedge clk) begin
-    if (!rst_n) reset_seen <= 1'b1;
-  end
-
   // a replay never reads a tag whose write is pending
   always_ff @(posedge clk) begin
-    if (rst_n && reset_seen && replay_issue && tag_write_valid) begin
+    if (rst_n && replay_issue && tag_write_valid) begin
       assert (!(tag_write_mshr == replay_candidate_mshr && tag_write_waiter == replay_candidate_waiter));
     end
   end

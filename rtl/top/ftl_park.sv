@@ -245,18 +245,9 @@ module ftl_park
 
   assign busy = |valid | write_valid;
 
-  // The checks below wait until the unit has been in reset: from an arbitrary
-  // power-up state the registered reset can read released before the reset
-  // has reached it. Only the checks read this flag, so synthesis drops it.
-  bit reset_seen;
-  initial reset_seen = 1'b0;
-  always_ff @(posedge clk) begin
-    if (!rst_n) reset_seen <= 1'b1;
-  end
-
   // a reservation always leaves room
   always_ff @(posedge clk) begin
-    if (rst_n && reset_seen && park_valid && !park_reuse) begin
+    if (rst_n && park_valid && !park_reuse) begin
       assert (free_found);
     end
   end

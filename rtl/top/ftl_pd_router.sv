@@ -248,17 +248,8 @@ module ftl_pd_router
 
   assign busy = first_valid | second_valid | head_valid;
 
-  // The checks below wait until the unit has been in reset: from an arbitrary
-  // power-up state the registered reset can read released before the reset
-  // has reached it. Only the checks read this flag, so synthesis drops it.
-  bit reset_seen;
-  initial reset_seen = 1'b0;
-  always_ff @(posedge clk) begin
-    if (!rst_n) reset_seen <= 1'b1;
-  end
-
   always_ff @(posedge gated_clk) begin
-    if (rst_n && reset_seen) begin
+    if (rst_n) begin
       assert (!(second_valid && !send && queue_count == COUNT_W'(DEPTH)));
       assert (!(order_push && !order_pop && !order_room));
       assert (order_count == '0 || order_head == order[order_read]);

@@ -253,18 +253,9 @@ module ftl_wthru
 
   assign busy = |valid | axi_awvalid | axi_wvalid | response_valid;
 
-  // The checks below wait until the unit has been in reset: from an arbitrary
-  // power-up state the registered reset can read released before the reset
-  // has reached it. Only the checks read this flag, so synthesis drops it.
-  bit reset_seen;
-  initial reset_seen = 1'b0;
-  always_ff @(posedge clk) begin
-    if (!rst_n) reset_seen <= 1'b1;
-  end
-
   // the registered flag follows the entries
   always_ff @(posedge clk) begin
-    if (rst_n && reset_seen) begin
+    if (rst_n) begin
       assert (entry_free == free_found);
     end
   end
