@@ -338,7 +338,9 @@ APB
 ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``, on
 ``pclk`` (APB3). ``apb_irq`` is a level output on ``pclk``. Every access takes
 several ``pclk`` cycles, since the registers live in the core domain behind a
-request/acknowledge bridge. An access to an address not listed, or any access
+request/acknowledge bridge. The bridge waits for the core side's acknowledge,
+so an access returns its register's value at any ratio of ``pclk`` to
+``core_clk``, also with ``pclk`` the faster clock. An access to an address not listed, or any access
 while the core domain is in reset, completes with ``apb_pslverr`` = 1 (reads
 return 0, writes have no effect).
 

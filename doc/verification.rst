@@ -706,6 +706,76 @@ channel n takes dies 2n and 2n + 1.
 The sweep adds about 50 us to the run, which now simulates 72 us instead of 18 us
 before the sweep.
 
+Resets
+------
+
+The requirements ask for four kinds of reset test. The table gives, for each reset,
+the run and step that covers each kind; "added" marks the steps of this revision
+of the bench. Every run also starts with all resets asserted together at their
+minimum lengths (see Clocks and resets), and the sign-off's gate-level check runs
+every run from three random register states and from all ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - ``core_rst_n``
+     - ``fl<n>_txrst_n``
+     - ``fl<n>_rxrst_n``
+     - ``presetn``
+   * - alone, in mid-traffic
+     - ``reset_core``: during an erase with traffic on every channel, and again
+       at a random point of traffic
+     - ``reset_tx``: channel 1 during a program's data-in, then each channel
+       with reads in flight on all four
+     - ``reset_rx``: each channel with reads in flight on all four
+     - ``reset_apb``: three times during traffic, with an access in flight
+   * - an access in the first cycle after the reset ends
+     - ``reset_core``: a request, a program and its data offered from the last
+       cycle of the reset on, not taken before ``ENABLE``; an APB access at each
+       release of the bridge sweep below, refused with PSLVERR
+     - ``reset_tx``: a read of the channel offered at the release, and the next
+       program of each swept reset
+     - ``reset_rx``: a read of the channel offered at each release of the sweep
+       (added)
+     - ``reset_apb``: a register read in the first ``pclk`` cycle after every
+       release
+   * - minimum length, alone
+     - ``reset_core`` (200 ns)
+     - ``reset_tx`` and ``flash`` (40 ns)
+     - ``reset_rx`` (40 ns, and one core cycle longer at every other offset)
+     - ``reset_apb`` (200 ns)
+   * - minimum length, together
+     - ``reset_min``: every reset together (the last round, and any round that
+       draws it), then a fresh bring-up
+     - ``reset_min``: as for the core, and one transmit and two receive resets
+       of three channels together
+     - ``reset_min``: as for transmit
+     - ``reset_min``: every reset together
+   * - minimum length, from a random start state
+     - ``reset_min``: a random reset choice after random traffic, ``+seed=N``
+       picks them; ``reset_core``'s second reset at a random point
+     - ``reset_min``
+     - ``reset_min``
+     - ``reset_min``: presetn alone after random traffic (added); before, only
+       with every other reset
+   * - in each cycle of a transfer between clocks
+     - ``reset_core``: eight resets, each one core cycle later into an APB
+       access, over the bridge's synchronizer, access and acknowledge (added).
+       Not swept over the transfers to ``txclk`` and ``rclk``
+     - ``reset_tx``: eight consecutive core cycles after a program's first data
+       beat (program-data FIFO). Not swept over the operation and event FIFOs
+     - ``reset_rx``: eight consecutive core cycles around a codeword's end
+       (codeword FIFO)
+     - ``reset_apb``: six resets, each one ``pclk`` cycle later into an access
+       (added)
+
+The added core-reset sweep runs without traffic and brings the block up once
+after its last reset. Each access in it must complete, either with its data or
+with PSLVERR and 0. The ``presetn`` sweep requires the access across the reset to
+be lost or to complete with its data, and the next access to complete with its
+data.
+
 What the bench does not check
 -----------------------------
 

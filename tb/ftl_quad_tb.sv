@@ -197,9 +197,12 @@ module ftl_quad_tb;
     core_cycle <= core_cycle + 1;
   end
 
+  // pclk_half changes only in reset_apb's fast-pclk step
+  real pclk_half = PCLK_HALF_NS;
+
   initial begin
     forever begin
-      #(PCLK_HALF_NS);
+      #(pclk_half);
       pclk = ~pclk;
     end
   end
@@ -2467,6 +2470,8 @@ module ftl_quad_tb;
     end
     $display("FIGURE scan_axi_reads_per_32_lpns %0d", axi_reads_seen - scan_reads);
 
+    mshr_waiters_held();
+
     // a hit accepted before an update of its LPN gets the old PA
     for (int delay = 0; delay < 4; delay++) begin
       longint lpn;
@@ -2580,6 +2585,46 @@ module ftl_quad_tb;
     end
     if (position != die_d_tags.size()) begin
       fail($sformatf("reads of one die left out of accept order (%0d of %0d in order)", position, die_d_tags.size()));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // MSHR waiters
+  // Fifteen fresh lines, each missed by WAITERS loads (both halves twice)
+  // while the memory holds every read. The loads of a line join its MSHR, so
+  // each line costs one read. One MSHR is left free: a load that found no
+  // waiter place would take it and read its line a second time.
+  localparam int MSHR_LINES = 15;
+  localparam int MSHR_WAITERS = 4;
+
+  task automatic mshr_waiters_held();
+    longint first;
+    int reads_before;
+    realtime start;
+
+    first = fresh_lpns(2 * MSHR_LINES);
+    cycles(20);
+    reads_before = axi_reads_seen;
+    u_dram.hold_reads = 1'b1;
+    for (int k = 0; k < MSHR_WAITERS; k++) begin
+      for (int line = 0; line < MSHR_LINES; line++) begin
+        void'(load(first + 2 * line + k % 2));
+      end
+    end
+    start = $realtime;
+    while (request_queue.size() > 0 && $realtime - start < 5000.0) begin
+      @(posedge core_clk);
+    end
+    cycles(40);
+    if (axi_reads_seen - reads_before != MSHR_LINES) begin
+      fail($sformatf("%0d lines missed by %0d loads each issued %0d AXI reads, expected %0d",
+                     MSHR_LINES, MSHR_WAITERS, axi_reads_seen - reads_before, MSHR_LINES));
+    end
+    u_dram.hold_reads = 1'b0;
+    drain(20000.0, "MSHR waiters");
+    if (axi_reads_seen - reads_before != MSHR_LINES) begin
+      fail($sformatf("MSHR waiters: %0d AXI reads after the fills, expected %0d",
+                     axi_reads_seen - reads_before, MSHR_LINES));
     end
   endtask
 
@@ -3514,8 +3559,51 @@ module ftl_quad_tb;
       fail("no transfer was offered in the edges after a core reset fell");
     end
 
+    core_reset_across_access();
+
     // a die suspended through a core reset
     suspend_through_reset(3, 1'b1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // core reset in each core cycle of a bridge access
+  // Eight resets back to back, each falling one core cycle later into an
+  // access than the one before: the access completes, with its data or with
+  // PSLVERR and 0, and never hangs. One bring-up follows the last.
+  task automatic core_reset_across_access();
+    logic [31:0] expected;
+
+    expected = {MAP_BASE[31:4], 4'd0};
+    poll_completions = 1'b0;
+    wait_queues(2000.0);
+    for (int offset = 0; offset < 8; offset++) begin
+      // the bridge leaves reset a few pclk cycles after the core
+      #(100.0);
+      fork
+        begin
+          bit done;
+          bit slverr;
+          logic [31:0] value;
+          apb_access(1'b0, REG_MAP_BASE_LO, '0, value, slverr, done);
+          if (!done) begin
+            fail($sformatf("access across a core reset at core cycle %0d never completed", offset));
+          end else if (slverr ? value != 0 : value != expected) begin
+            fail($sformatf("access across a core reset at core cycle %0d read %h, PSLVERR %0d", offset, value, slverr));
+          end
+        end
+        begin
+          @(posedge core_clk);
+          while (apb_penable !== 1'b1) begin
+            @(posedge core_clk);
+          end
+          repeat (offset) @(posedge core_clk);
+          pulse_core_reset(CORE_RESET_NS);
+        end
+      join
+      expected = '0;
+    end
+    bring_up();
+    drain(10000.0, "after the core resets across an access");
   endtask
 
   // program data of the aborted page must not reach the next program
@@ -3638,6 +3726,8 @@ module ftl_quad_tb;
       cycles(offset);
       // odd offsets hold the reset one core cycle longer than the minimum
       pulse_rx_reset(2, CHANNEL_RESET_NS + (offset % 2) * core_period);
+      // a load of the channel offered in the first cycle after the release
+      void'(load(lpns + (offset + 2) % 8));
       drain(10000.0, "rx reset at a codeword's end");
       void'(load(lpns + offset));
       drain(10000.0, "codeword after an rx reset");
@@ -3686,6 +3776,65 @@ module ftl_quad_tb;
       end
       drain_with_lost_pops(30000.0);
     end
+
+    apb_reset_across_access();
+    apb_fast_pclk();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // presetn in each pclk cycle of a bridge access
+  // The access is lost or completes with its data; the first access after
+  // the release completes with its data.
+  task automatic apb_reset_across_access();
+    for (int offset = 0; offset < 6; offset++) begin
+      fork
+        begin
+          bit done;
+          bit slverr;
+          logic [31:0] value;
+          apb_access(1'b0, REG_T_PROG, '0, value, slverr, done);
+          if (done && (slverr || value[15:0] != 16'(t_prog))) begin
+            fail($sformatf("access across presetn at pclk cycle %0d read %h, PSLVERR %0d", offset, value, slverr));
+          end
+        end
+        begin
+          @(posedge pclk);
+          #(2.0 * PCLK_HALF_NS * offset + 3.0);
+          pulse_apb_reset(PCLK_RESET_NS);
+        end
+      join
+      apb_expect(REG_T_READ, 32'hFFFF, 32'(t_read), "first access after presetn across an access");
+    end
+    apb_expect(REG_STATUS, 32'h1, 32'h1, "CORE_RESET after presetn across an access");
+    clear_status();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // pclk faster than core_clk
+  // The bridge is a full handshake, so accesses keep their data at any clock
+  // ratio. At 0.7 ns the core side's synchronizer and access take several
+  // pclk cycles, so an acknowledge seen early returns the previous response.
+  task automatic apb_fast_pclk();
+    logic [31:0] value;
+
+    @(posedge pclk);
+    pclk_half = 0.35;
+    repeat (4) @(posedge pclk);
+    for (int round = 0; round < 2; round++) begin
+      apb_expect(REG_MAP_BASE_LO, 32'hFFFF_FFF0, {MAP_BASE[31:4], 4'd0}, "MAP_BASE_LO with a fast pclk");
+      apb_expect(REG_T_READ, 32'hFFFF, 32'(t_read), "T_READ with a fast pclk");
+      apb_expect(REG_MAP_BASE_HI, 32'hFF, 32'(MAP_BASE[39:32]), "MAP_BASE_HI with a fast pclk");
+      apb_expect(REG_T_PROG, 32'hFFFF, 32'(t_prog), "T_PROG with a fast pclk");
+      apb_expect(REG_PROG_EVERY, 32'hF, 32'(prog_every), "PROG_EVERY with a fast pclk");
+      apb_expect(REG_XFER_WORDS, 32'h3FF, 32'(xfer_words), "XFER_WORDS with a fast pclk");
+    end
+    apb_write(REG_T_SUSPEND, 32'h5A5);
+    apb_expect(REG_T_SUSPEND, 32'hFFFF, 32'h5A5, "T_SUSPEND written with a fast pclk");
+    apb_write(REG_T_SUSPEND, 32'(t_suspend));
+    apb_expect(REG_T_SUSPEND, 32'hFFFF, 32'(t_suspend), "T_SUSPEND restored with a fast pclk");
+    @(posedge pclk);
+    pclk_half = PCLK_HALF_NS;
+    repeat (4) @(posedge pclk);
   endtask
 
   task automatic drain_with_lost_pops(real limit_ns);
@@ -3746,6 +3895,14 @@ module ftl_quad_tb;
       end
       drain(10000.0, $sformatf("reset round %0d (choice %0d)", round, choice));
     end
+
+    // presetn alone at its minimum length, at a random point of traffic
+    background_traffic(12 + $urandom_range(12), $urandom_range(3), lpns);
+    cycles(100 + $urandom_range(400));
+    pulse_apb_reset(PCLK_RESET_NS);
+    apb_expect(REG_T_READ, 32'hFFFF, 32'(t_read), "first access after presetn alone");
+    clear_status();
+    drain_with_lost_pops(10000.0);
   endtask
 
   // ---------------------------------------------------------------------------
