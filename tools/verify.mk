@@ -33,6 +33,24 @@ eq-bad: synth-$(PARTITION)
 
 CI_STEPS_EXTRA += eq-ftl_channel eq-ftl_quad eq-bad
 
+# Mutants of the top's sign-off draw that change no output: each patch in
+# tests/cases/mutants applied to the RTL must prove equal to the synthesized
+# top, which eq-synth-ftl_quad proves equal to the RTL. Run by hand (not in
+# CI); MUTANT_EQ_BUILD may name another build that holds the netlist.
+MUTANT_EQ_BUILD ?= $(BUILD_DIR)
+MUTANT_PATCHES := $(sort $(wildcard $(PROJECT_ROOT)/tests/cases/mutants/*.patch))
+.PHONY: eq-mutants-ftl_quad
+eq-mutants-ftl_quad:
+	@status=0; for patch in $(MUTANT_PATCHES); do \
+	  name=$$(basename $$patch .patch); \
+	  cd $(PROJECT_ROOT) && $(PYTHON) $(TOOLS_DIR)/equivalence.py --root $(PROJECT_ROOT) \
+	    --level ftl_quad --stage synth --build $(MUTANT_EQ_BUILD) --out $(BUILD_DIR)/ftl_quad/eq_mutants/$$name \
+	    --design designs/ftl_quad.json --job $(EQ_JOB_DIR)/ftl_quad.yaml --findings $(EQ_JOB_DIR)/ftl_quad.findings \
+	    $(addprefix --lib ,$(EQ_LIBS_ftl_quad)) $(addprefix --blackbox ,$(EQ_BLACKBOXES_ftl_quad)) --remove-port scan_out \
+	    --rtl-patch $$patch --threads $(EQ_THREADS) --wall $(EQ_WALL_S) \
+	    --gatesyn $(GATESYN) --laypnr $(LAYPNR) --eqcheck $(EQCHECK) || status=1; \
+	done; exit $$status
+
 # Coverage and mutants of each level, by the sign-off's own checks, each run
 # in a folder of its own. They build the bench apart, so function-checks runs
 # the four at once, VERIFY_CORES cores each.
