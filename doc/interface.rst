@@ -757,6 +757,15 @@ A sender spends a credit for each word it sends and never sends without one. A
 keeps its own accounting straight through them: slots freed by aborts return their
 credits, and program data that the partition flushes returns its credits.
 
+Outputs between transfers. Each output payload travels with one valid:
+``cw_data``, ``cw_tag``, ``cw_last`` and ``cw_status`` with ``cw_valid``;
+``cpl_tag``, ``cpl_erase`` and ``cpl_status`` with ``cpl_valid``; ``crd_rd_die``
+with ``crd_rd_valid``; ``crd_pe_die`` with ``crd_pe_valid``. A payload changes
+only on an edge after which its valid is 1, so in every other cycle it holds the
+last transfer. From the first ``core_clk`` rising edge after ``core_rst_n`` falls
+until the reset ends, every one of these outputs and ``crd_pd_valid`` is 0, also
+when the partition was idle with its clocks gated.
+
 Resets
 ------
 

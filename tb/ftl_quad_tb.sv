@@ -2899,6 +2899,38 @@ module ftl_quad_tb;
 
   // flash scheduling: status reads between codewords, timers, suspend,
   // programs on two channels, erase behind a map update
+  // ---------------------------------------------------------------------------
+  // suspended programs of dies 0 to 3
+  // A long program is suspended for two reads of its own die and resumed.
+  // The busy time left at the suspend must survive the reads in between: a
+  // die polled early after its resume reads busy (busy_status_reads).
+  // Channel n takes die (n + 2) mod 4, so the four channels cover dies 0 to
+  // 3; the runs above cover dies 4 to 6 the same way.
+  task automatic suspended_reads_per_die();
+    longint lpns;
+    logic [31:0] pas [];
+    int events [4];
+
+    lpns = fresh_lpns(8);
+    pas = new[8];
+    for (int k = 0; k < 8; k++) begin
+      pas[k] = fresh_pa(k / 2, (k / 2 + 2) % 4);
+    end
+    warm(lpns, 8, 15, pas);
+    for (int n = 0; n < 4; n++) begin
+      events[n] = bus_event_count[n][EVENT_PROGRAM];
+      void'(program_page(fresh_pa(n, (n + 2) % 4), 1'b0));
+    end
+    for (int n = 0; n < 4; n++) begin
+      wait_bus_event(n, EVENT_PROGRAM, events[n], 5000.0, "long program of dies 0 to 3");
+    end
+    cycles(20);
+    for (int k = 0; k < 8; k++) begin
+      void'(load(lpns + k));
+    end
+    drain(30000.0, "reads of dies 0 to 3 during their long programs");
+  endtask
+
   task automatic test_flash();
     longint lpns;
     logic [31:0] pas [];
@@ -3015,6 +3047,7 @@ module ftl_quad_tb;
       end
       drain(30000.0, "reads during long programs on every channel");
     end
+    suspended_reads_per_die();
     t_prog = 6;
     set_model_times();
     apb_write(REG_T_PROG, 32'(t_prog));
@@ -3439,6 +3472,21 @@ module ftl_quad_tb;
   endtask
 
   // core reset in mid-traffic, a die erasing through it, access in the first cycle after
+  // ---------------------------------------------------------------------------
+  // core reset of idle partitions
+  // Every partition output must be 0 from the first core_clk edge of a core
+  // reset (tb_channel_ports). An idle partition has its root clock gate
+  // closed, while its payload outputs still hold the last transfer.
+  task automatic core_reset_when_idle();
+    longint lpns;
+    warm_spread(lpns);
+    background_traffic(8, 0, lpns);
+    drain(20000.0, "reads before an idle core reset");
+    cycles(50);
+    pulse_core_reset(CORE_RESET_NS);
+    bring_up();
+  endtask
+
   task automatic test_reset_core();
     longint lpns;
     logic [31:0] value;
@@ -3452,6 +3500,7 @@ module ftl_quad_tb;
 
     t_erase = 40;
     bring_up();
+    core_reset_when_idle();
     warm_spread(lpns);
     background_traffic(48, 6, lpns);
     void'(erase_block(fresh_pa(0, 3)));
@@ -3589,6 +3638,52 @@ module ftl_quad_tb;
     suspend_through_reset(2, 1'b0);
   endtask
 
+  // ---------------------------------------------------------------------------
+  // receive side: latency jitter and a receive reset behind a program
+
+  function automatic void flash_jitter(int channel, int jitter);
+    case (channel)
+      0: g_flash[0].u_flash.latency_jitter = jitter;
+      1: g_flash[1].u_flash.latency_jitter = jitter;
+      2: g_flash[2].u_flash.latency_jitter = jitter;
+      default: g_flash[3].u_flash.latency_jitter = jitter;
+    endcase
+  endfunction
+
+  // A data-out granted before a receive reset must end unsent, also when
+  // the sequencer reaches it only after the reset because a program's
+  // data-in holds the bus through the whole reset. The read's array read
+  // goes first, then the program; the reset starts once the read's busy
+  // time has passed, so that its data-out waits behind the data-in.
+  task automatic rx_reset_behind_program(int channel, int die, longint lpn, int extra_cycles);
+    int baseline;
+    int beats_before;
+    realtime read_time;
+
+    baseline = bus_event_count[channel][EVENT_ARRAY_READ];
+    void'(load(lpn));
+    wait_bus_event(channel, EVENT_ARRAY_READ, baseline, 5000.0, "array read ahead of a program");
+    read_time = $realtime;
+    beats_before = data_in_beats[channel];
+    void'(program_page(fresh_pa(channel, (die + 4) % 8), 1'b1));
+    while (data_in_beats[channel] == beats_before && $realtime - read_time < 5000.0) begin
+      @(posedge core_clk);
+    end
+    while ($realtime - read_time < real'(busy_ns(t_read)) + 30.0) begin
+      @(posedge core_clk);
+    end
+    pulse_rx_reset(channel, CHANNEL_RESET_NS + extra_cycles * core_period);
+    cycles(12);
+    if (trace_bus) begin
+      $display("[%0t] rx reset behind a program: %0d of %0d data-in beats when the reset ended",
+               $realtime, data_in_beats[channel] - beats_before, 4 * xfer_words);
+    end
+    drain(10000.0, "rx reset behind a program");
+    // the next codeword of the channel keeps its words
+    void'(load(lpn));
+    drain(10000.0, "codeword after an rx reset behind a program");
+  endtask
+
   task automatic test_reset_rx();
     longint lpns;
     logic [31:0] pas [];
@@ -3598,6 +3693,9 @@ module ftl_quad_tb;
 
     xfer_words = 32;
     bring_up();
+    for (int n = 0; n < 4; n++) begin
+      flash_jitter(n, 12);
+    end
     lpns = fresh_lpns(16);
     pas = new[8];
     for (int k = 0; k < 8; k++) begin
@@ -3641,6 +3739,12 @@ module ftl_quad_tb;
       drain(10000.0, "rx reset at a codeword's end");
       void'(load(lpns + offset));
       drain(10000.0, "codeword after an rx reset");
+    end
+
+    // a data-out waiting behind a program's data-in, the reset one core
+    // cycle longer each time
+    for (int k = 0; k < 4; k++) begin
+      rx_reset_behind_program(2, k, lpns + k, k);
     end
 
     // mid-traffic on all channels

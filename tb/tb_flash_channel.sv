@@ -31,6 +31,15 @@ module tb_flash_channel
   bit cut_allowed = 0;
   int message_limit = 50;
 
+  // latency jitter
+  // The PHY's latency is not fixed, so while latency_jitter is above 0 each
+  // beat waits up to that many rclk cycles more (32 at most in all), from a
+  // hash of the beat count (mix64) rather than $urandom, so the bench's own random
+  // sequence stays as it was. Beats keep their order, so a longer wait
+  // leaves a gap between two beats of one word.
+  int latency_jitter = 0;
+  longint unsigned jitter_count = 0;
+
   // extra counters
   int sequences_cut = 0;
   int status_reads = 0;
@@ -580,6 +589,13 @@ module tb_flash_channel
     beat_t beat;
     int latency;
     latency = int'(phy_latency);
+    if (latency_jitter > 0) begin
+      jitter_count++;
+      latency += int'(mix64(64'(jitter_count)) % 64'(latency_jitter + 1));
+      if (latency > 32) begin
+        latency = 32;
+      end
+    end
     if (latency < 1) begin
       latency = 1;
     end
