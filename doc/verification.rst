@@ -220,6 +220,9 @@ A few variables are set or read by hierarchical reference:
    * - ``die_known[8]``
      - all 1
      - cleared by the bench at a reset; set by a status read that finds the die ready and not suspended
+   * - ``latency_jitter``
+     - 0
+     - while above 0, each beat waits up to that many ``rclk`` cycles more than ``phy_latency`` (32 at most in all), from a hash of the beat count, so that the bench's random sequence stays the same. Beats keep their order, so a longer wait leaves a gap between two beats of one word, which the interface allows since the PHY's latency is not fixed
 
 The dies keep their contents in the model. A page never programmed returns
 ``page_word(channel, die, row, word)`` from the package ``tb_flash_pkg``, which the
@@ -528,7 +531,10 @@ bench of 4358997 is given under Mutants.
        must suspend it, never more than ``SUSPEND_MAX`` times. The same on every
        channel with reads of all eight dies, so that a read is ready to grant in
        nearly every cycle while die 6 waits suspended for its resume (the
-       ``PROG_EVERY`` check). A program made to fail
+       ``PROG_EVERY`` check). Then a long program on die 2, 3, 0 and 1 of channels
+       0 to 3, each suspended for two reads of its own die and resumed, so that the
+       busy time left at the suspend has to survive the reads: a die polled early
+       after its resume reads busy. A program made to fail
        completes with status 1. Every programmed page is read back. Loads of a page,
        a map update of its LPN and an erase of its block: the loads ahead of the erase
        read the old data, and the erased page then reads all ones. Then the slot
@@ -568,11 +574,17 @@ bench of 4358997 is given under Mutants.
        suspended through a transmit reset, checked as in ``reset_core``
      - R7, R10, R11, S5
    * - ``reset_rx``
-     - 32-word pages. A receive reset in the middle of a codeword, with that codeword
+     - 32-word pages, with up to 12 ``rclk`` cycles of latency jitter on every
+       channel (``latency_jitter``), so that beats of one word arrive with gaps.
+       A receive reset in the middle of a codeword, with that codeword
        alone in flight: it must end with one status-1 word carrying ``dec_last``, and
        the codewords after it keep their tags and data. The reset swept over eight
        consecutive core cycles around the end of a codeword, held one core cycle
-       longer than the minimum at every other offset. Each channel's receive
+       longer than the minimum at every other offset. Four times a read of
+       channel 2 whose data-out waits behind another die's program data-in, with
+       a receive reset during the data-in that is one core cycle longer each time:
+       the data-out was granted before the reset and must end unsent, and the next
+       codeword of the channel must keep its words. Each channel's receive
        reset alone in mid-traffic, channels 1 and 3 one cycle longer
      - R7, S6
    * - ``reset_apb``

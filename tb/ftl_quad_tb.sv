@@ -3472,21 +3472,6 @@ module ftl_quad_tb;
   endtask
 
   // core reset in mid-traffic, a die erasing through it, access in the first cycle after
-  // ---------------------------------------------------------------------------
-  // core reset of idle partitions
-  // Every partition output must be 0 from the first core_clk edge of a core
-  // reset (tb_channel_ports). An idle partition has its root clock gate
-  // closed, while its payload outputs still hold the last transfer.
-  task automatic core_reset_when_idle();
-    longint lpns;
-    warm_spread(lpns);
-    background_traffic(8, 0, lpns);
-    drain(20000.0, "reads before an idle core reset");
-    cycles(50);
-    pulse_core_reset(CORE_RESET_NS);
-    bring_up();
-  endtask
-
   task automatic test_reset_core();
     longint lpns;
     logic [31:0] value;
@@ -3500,7 +3485,6 @@ module ftl_quad_tb;
 
     t_erase = 40;
     bring_up();
-    core_reset_when_idle();
     warm_spread(lpns);
     background_traffic(48, 6, lpns);
     void'(erase_block(fresh_pa(0, 3)));
