@@ -466,10 +466,12 @@ Runs
 
 The bench has twelve runs. Most use 8-word pages and the shortest busy times, so that
 all of them together stay within the simulation budget of the sign-off bench check.
-Together they simulate about 192 us, 72 us of it in ``flash``. In the bench check of ``make
-mutants-ftl_quad`` on 058e0d6 (bench of 25629d8) they took 29.8 s of CPU together,
-8.6 s of it in ``flash``, against the sign-off's budget of 40 s; the figure for the
-bench of 4358997 is given under Mutants.
+Together they simulate about 198 us, 74 us of it in ``flash`` and 16 us in
+``reset_rx``. In the sign-off's bench check on fd5123e (``signoff run
+signoff/NAME.toml --only lock,design,bench -j 3``, both passing) they took 29.6 s
+of CPU together at the partition level and 31.9 s at the top, 11.5 s and 12.4 s
+of it in ``flash``, against the sign-off's budget of 40 s. The bench of 25629d8
+took 29.8 s at the top (``make mutants-ftl_quad`` on 058e0d6).
 
 .. list-table::
    :header-rows: 1
@@ -683,6 +685,14 @@ words and completions of discarded transfers, on a second write of one map entry
 on a die that leaves its suspended state without a resume have not been seen to fail,
 since the block under test has not broken them.
 
+The tests added in fd5123e (see Mutants) add no check of their own: latency
+jitter and the receive reset behind a program are stimulus for the codeword data
+check, the work-left check and the watchdog, and the long programs of dies 0 to
+3 are stimulus for the count of busy polls. Each was seen to fail on the mutant
+that it was written for. A check of the partition's outputs bound to
+``ftl_channel`` failed as it should on ``ch_clkrst.sv:35`` (af7eaf3) and was
+then taken out, since the sign-off's bench check refuses the bind.
+
 Slot sweep
 ~~~~~~~~~~
 
@@ -735,6 +745,10 @@ What the bench does not check
   valid registers reset behind the synchronizer like the readies.
 - The data of a page whose program or erase failed, was aborted or was still running
   when the page was read.
+- The partition's outputs between transfers and in the first cycles of a core
+  reset (interface document, section Partition ports). No port of the top shows
+  them, and the sign-off's bench check refuses a bind or reference to a
+  partition's pins.
 - The arbiter's age order across dies and the completion order across dies; only
   the order within a die is checked. ``PROG_EVERY`` is checked only for a resume
   that waits (see Port checks), not for programs, erases and status reads that
@@ -925,6 +939,22 @@ while the RTL stays.
      - 21 of 30 (70%)
      - 14 of 20 (70%)
      - ``make mutants-ftl_quad`` on c27d5de, 4,645 s (bench check 29.3 s of CPU)
+   * - ``ftl_channel``
+     - of fd5123e
+     - 23 of 30 (76.7%)
+     - 15 of 20 (75%)
+     - ``make mutants-ftl_channel VERIFY_CORES=3`` on fd5123e, 4,039 s (bench check 36.7 s of CPU on the loaded machine)
+
+With the bench of fd5123e the partition catches ``ch_flash_if.sv:362`` and
+``ch_rx_capture.sv:78`` in ``reset_rx`` and ``ch_die_ctrl.sv:495`` in ``flash``,
+the three that the private build caught (see the table of survivors of c27d5de
+below); the other seven survivors over all modules and the five in control
+logic stay, and the level still misses the bar over all modules. The figure is
+provisional: a change of ``ch_arbiter.sv`` redraws the mutants inside it. The
+top was not run again with this bench; its survivors in the partition's
+modules (``ch_flash_if.sv:401``, ``ch_cw_tagger.sv:244``, ``ch_async_fifo.sv:105``,
+``ch_cpl.sv:49``, ``ch_clkrst.sv:29``) are answered by none of the new tests,
+for the reasons in the top's table below.
 
 With the bench of c27d5de the partition also catches ``ch_slots.sv:236`` (slot 30),
 and the top catches ``ch_slots.sv:239`` (control), which meets the top's control bar.
@@ -957,6 +987,80 @@ mutant is chosen at run time). On those builds the bench of 4358997 caught the
 top's mutant in ``ch_slots.sv:239`` (channel 3, slot 5: an erase behind reads that
 never leaves) and none of the others listed below; the last change (c27d5de) was
 made after that and was tried only in the sign-off run.
+
+The bench of fd5123e answers the partition's survivors of c27d5de with three
+tests: latency jitter in ``reset_rx``, a receive reset while a granted data-out
+waits behind a program's data-in (also in ``reset_rx``), and long programs of
+dies 0 to 3 suspended for reads of their own die in ``flash``. Each was tried
+before the sign-off run on a private build of the bench around the mutant
+netlist of the partition's last sign-off draw (the same draw, since the
+partition's RTL has not changed), compiled at ``-O0`` so that it builds in two
+minutes, with the mutant chosen by ``+signoff_mutant=N`` as the sign-off's
+``runs/N.log.cmd`` does. Every changed run passes there with no mutant on.
+
+.. list-table:: Partition survivors of c27d5de, with the bench of fd5123e
+   :header-rows: 1
+
+   * - mutant
+     - result
+     - how, or why not
+   * - ``ch_rx_capture.sv:78``, bit 46 of the beat store set while no beat arrives
+     - caught, ``reset_rx`` (also in the sign-off run)
+     - with latency jitter the beats of one word arrive with gaps, and the beat
+       stored over a gap gains bit 14: the first codeword word is wrong at 1.6 us
+       (``matches none of 1 PAs``)
+   * - ``ch_flash_if.sv:362``, receive reset sense inverted in ``core_epoch``
+     - caught, ``reset_rx`` (also in the sign-off run)
+     - the epoch toggled in every cycle of the reset, so a data-out that the
+       sequencer saw during the reset was still dropped; behind a program's
+       data-in it is seen only after the reset, with the epoch of the wrong
+       parity at two of the four lengths. It then runs on the bus, and the
+       channel's next codeword never completes (work left at 20.8 us, watchdog)
+   * - ``ch_die_ctrl.sv:495``, ``saved_units`` taken at every issue event (die 2)
+     - caught, ``flash`` (also in the sign-off run)
+     - the mutated compare is die 2's, which no run suspended before. Reads of a
+       suspended die overwrite the busy time left with the read timer's 0, so the
+       die is polled while the resumed program runs: 14 polls found a die busy
+       that an earlier poll had found ready
+   * - ``ch_clkrst.sv:35``, the root gate's reset term
+     - open
+     - with the partition idle and its root gate closed, the gated registers
+       miss the first edge of a core reset, so the outputs keep the last
+       transfer's payload for one cycle. A check bound to the partition's pins
+       caught it in ``reset_core`` (af7eaf3), but the sign-off's bench check
+       refuses a bind into ``ftl_channel`` and references to its pins through
+       ``dut`` alike (``bench/inside``), so the check was taken out (fd5123e).
+       At the top's ports nothing shows, since the boundary registers are in
+       reset in the same cycles
+   * - ``ch_age_matrix.sv:44`` (bit 4 of the stamp difference) and
+       ``ch_die_ctrl.sv:124`` (die 5's in-flight view)
+     - open
+     - both change only the age order of reads to different dies. They need a
+       check of that order at the bus, with two queue heads 16 stamps apart
+       for the first and a waiting head of die 5 for the second; the bench has
+       no such check yet
+   * - ``ch_die_ctrl.sv:245``, die 5's timer loaded at a repeated poll
+     - open
+     - the timer is read only in the timing states, and each is entered through
+       a load (or, for the suspend, from a loaded busy state), so no output
+       changes. The module-level proof (``tools/mutant_eq.sh``, see the README
+       of ``tools/``) ended with no answer after 836 s, so it is not proved
+   * - ``ch_async_fifo.sv:94``, event FIFO write pointer leaves reset at 1
+     - open
+     - the spurious event is an issue event of die 0 that arrives just before
+       the first event after a reset, which is the end of a poll; no die can
+       have left polling by then, and a polling die ignores issue events
+   * - ``ftl_sync.sv:16`` (``u_flash_if.u_popped_sync``, first stage never reset)
+       and ``ch_die_ctrl.sv:475`` (``work_erase`` never reset)
+     - open
+     - the stage takes its input, already 0, at the first ``txclk`` edge of any
+       receive or core reset, and ``work_erase`` is written at every program or
+       erase grant before it is read
+   * - control: ``ch_die_ctrl.sv:428`` and ``:507``, ``ch_slots.sv:238``,
+       ``:261`` and ``:270``
+     - open
+     - caught by no run of the sign-off run on fd5123e; the reasons in the table
+       below stand
 
 The partition's survivors of 25629d8, and why each is left:
 
