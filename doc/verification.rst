@@ -951,10 +951,12 @@ the three that the private build caught (see the table of survivors of c27d5de
 below); the other seven survivors over all modules and the five in control
 logic stay, and the level still misses the bar over all modules. The figure is
 provisional: a change of ``ch_arbiter.sv`` redraws the mutants inside it. The
-top was not run again with this bench; its survivors in the partition's
-modules (``ch_flash_if.sv:401``, ``ch_cw_tagger.sv:244``, ``ch_async_fifo.sv:105``,
-``ch_cpl.sv:49``, ``ch_clkrst.sv:29``) are answered by none of the new tests,
-for the reasons in the top's table below.
+top's mutant check was not run again with this bench. Its survivors in the
+partition's modules (``ch_flash_if.sv:401``, ``ch_cw_tagger.sv:244``,
+``ch_async_fifo.sv:105``, ``ch_cpl.sv:49``, ``ch_clkrst.sv:29``) all pass
+``reset_rx`` on a private build of the bench of fd5123e around the top's mutant
+netlist of its last draw, and none of the other new steps reaches them, for the
+reasons in the top's table below.
 
 With the bench of c27d5de the partition also catches ``ch_slots.sv:236`` (slot 30),
 and the top catches ``ch_slots.sv:239`` (control), which meets the top's control bar.
@@ -1044,7 +1046,7 @@ minutes, with the mutant chosen by ``+signoff_mutant=N`` as the sign-off's
      - the timer is read only in the timing states, and each is entered through
        a load (or, for the suspend, from a loaded busy state), so no output
        changes. The module-level proof (``tools/mutant_eq.sh``, see the README
-       of ``tools/``) ended with no answer after 836 s, so it is not proved
+       of ``tools/``) ended with no answer after 809 s, so it is not proved
    * - ``ch_async_fifo.sv:94``, event FIFO write pointer leaves reset at 1
      - open
      - the spurious event is an issue event of die 0 that arrives just before
@@ -1060,7 +1062,8 @@ minutes, with the mutant chosen by ``+signoff_mutant=N`` as the sign-off's
        ``:261`` and ``:270``
      - open
      - caught by no run of the sign-off run on fd5123e; the reasons in the table
-       below stand
+       below stand. For ``:428`` (die 2's tick gate open while its timer has
+       expired) the module-level proof ended with no answer after 621 s
 
 The partition's survivors of 25629d8, and why each is left:
 
