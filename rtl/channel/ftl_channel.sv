@@ -86,6 +86,7 @@ module ftl_channel
   logic                           rst_n;
   logic                           gated_clk;
   logic                           work_pending;
+  logic                           pins_pending;
 
   // input registers
   logic                           rd_valid_q;
@@ -221,6 +222,7 @@ module ftl_channel
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .test_mode(test_mode),
+    .pins_pending(pins_pending),
     .work_pending(work_pending),
     .rst_n(rst_n),
     .gated_clk(gated_clk)
@@ -229,8 +231,8 @@ module ftl_channel
   // Everything that can change gated state next cycle keeps the root open.
   // Events and pops from the flash side need no ready, so the units' busy
   // covers every operation they can come for.
-  assign work_pending = rd_valid || pe_valid || pd_valid || cw_credit || cpl_credit
-                        || rd_valid_q || pe_valid_q || pd_valid_q || cw_credit_q || cpl_credit_q
+  assign pins_pending = rd_valid || pe_valid || pd_valid || cw_credit || cpl_credit;
+  assign work_pending = rd_valid_q || pe_valid_q || pd_valid_q || cw_credit_q || cpl_credit_q
                         || queue_busy || slots_busy || dies_busy || tagger_busy || prog_data_busy
                         || op_valid || cw_valid || cpl_valid
                         || crd_rd_valid || crd_pe_valid || crd_pd_valid

@@ -2,7 +2,8 @@
 // bridge, and the slave waits for the core side with pready low; an
 // unlisted address, or any access while the core is in reset, completes at
 // once with pslverr. STATUS.CORE_RESET and the interrupt output live here.
-// The interrupt synchronizer takes the pclk reset asynchronously.
+// The inputs are registered at the pins, and the interrupt synchronizer
+// takes the pclk reset asynchronously.
 /* verilator lint_off SYNCASYNCNET */
 module ftl_apb (
   input  logic        pclk,
@@ -45,16 +46,45 @@ module ftl_apb (
   logic        core_reset_clear;
   logic        core_irq_in_pclk;
 
-  // listed addresses: 0x000 to 0x028, 0x030 and 0x034
-  assign mapped = apb_paddr[1:0] == 2'b00
-               && (apb_paddr[11:2] <= 10'd10 || apb_paddr[11:2] == 10'd12 || apb_paddr[11:2] == 10'd13);
+  // Pin registers on the ungated clock. Every APB input reaches a flop
+  // directly, and the access is decoded one pclk cycle later. The copy taken
+  // in the cycle that apb_pready was 1 still shows the access just ended, so
+  // it starts nothing.
+  logic        psel_q;
+  logic        penable_q;
+  logic        pwrite_q;
+  logic [11:0] paddr_q;
+  logic [31:0] pwdata_q;
+  logic        ended_q;
 
-  assign access = apb_psel && apb_penable && !apb_pready && !waiting;
+  always_ff @(posedge pclk) begin
+    if (!pclk_rst_n) begin
+      psel_q <= 1'b0;
+      penable_q <= 1'b0;
+      pwrite_q <= 1'b0;
+      paddr_q <= '0;
+      pwdata_q <= '0;
+      ended_q <= 1'b0;
+    end else begin
+      psel_q <= apb_psel;
+      penable_q <= apb_penable;
+      pwrite_q <= apb_pwrite;
+      paddr_q <= apb_paddr;
+      pwdata_q <= apb_pwdata;
+      ended_q <= apb_pready;
+    end
+  end
+
+  // listed addresses: 0x000 to 0x028, 0x030 and 0x034
+  assign mapped = paddr_q[1:0] == 2'b00
+               && (paddr_q[11:2] <= 10'd10 || paddr_q[11:2] == 10'd12 || paddr_q[11:2] == 10'd13);
+
+  assign access = psel_q && penable_q && !apb_pready && !ended_q && !waiting;
 
   assign bridge_start = access && mapped && pclk_core_rst_n;
-  assign bridge_write = apb_pwrite;
-  assign bridge_addr = apb_paddr;
-  assign bridge_wdata = apb_pwdata;
+  assign bridge_write = pwrite_q;
+  assign bridge_addr = paddr_q;
+  assign bridge_wdata = pwdata_q;
 
   // access state and response
   always_ff @(posedge pclk_gated) begin
@@ -81,7 +111,7 @@ module ftl_apb (
         waiting <= 1'b0;
         apb_pready <= 1'b1;
         apb_prdata <= bridge_rdata;
-        if (apb_paddr == ADDR_STATUS) begin
+        if (paddr_q == ADDR_STATUS) begin
           apb_prdata[0] <= core_reset_flag;
         end
       end
@@ -90,7 +120,7 @@ module ftl_apb (
 
   // sticky core reset flag
   assign core_reset_clear = waiting && pclk_core_rst_n && bridge_done
-                         && apb_pwrite && apb_paddr == ADDR_STATUS && apb_pwdata[0];
+                         && pwrite_q && paddr_q == ADDR_STATUS && pwdata_q[0];
 
   always_ff @(posedge pclk_gated) begin
     if (!pclk_rst_n) begin
@@ -118,6 +148,6 @@ module ftl_apb (
     end
   end
 
-  assign busy = apb_psel || waiting || apb_pready || !pclk_core_rst_n;
+  assign busy = psel_q || waiting || apb_pready || ended_q || !pclk_core_rst_n;
 
 endmodule

@@ -53,7 +53,6 @@ module ftl_cw_merge
   logic [WORD_W-1:0]                 out_word;
   logic                              skid_valid;
   logic [WORD_W-1:0]                 skid_word;
-  logic                              out_taken;
 
   // buffers
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_buffer
@@ -156,8 +155,35 @@ module ftl_cw_merge
     end
   end
 
-  // output stage
-  assign out_taken = out_valid && dec_ready;
+  // Output stage. Its next state is formed for the two cases, the pin word
+  // leaving (or absent) and the pin word staying, and dec_ready picks one of
+  // them at the registers, so that it reaches them through a single select.
+  logic                              leave_out_valid;
+  logic [WORD_W-1:0]                 leave_out_word;
+  logic                              leave_skid_valid;
+  logic [WORD_W-1:0]                 leave_skid_word;
+  logic                              stay_out_valid;
+  logic [WORD_W-1:0]                 stay_out_word;
+  logic                              stay_skid_valid;
+  logic [WORD_W-1:0]                 stay_skid_word;
+
+  always_comb begin
+    leave_out_valid = skid_valid | move;
+    leave_out_word = skid_valid ? skid_word : (move ? pick_word : out_word);
+    leave_skid_valid = skid_valid & move;
+    leave_skid_word = (skid_valid & move) ? pick_word : skid_word;
+    if (out_valid) begin
+      stay_out_valid = 1'b1;
+      stay_out_word = out_word;
+      stay_skid_valid = skid_valid | move;
+      stay_skid_word = move ? pick_word : skid_word;
+    end else begin
+      stay_out_valid = leave_out_valid;
+      stay_out_word = leave_out_word;
+      stay_skid_valid = leave_skid_valid;
+      stay_skid_word = leave_skid_word;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -165,23 +191,11 @@ module ftl_cw_merge
       out_word <= '0;
       skid_valid <= 1'b0;
       skid_word <= '0;
-    end else if (!out_valid || out_taken) begin
-      if (skid_valid) begin
-        out_valid <= 1'b1;
-        out_word <= skid_word;
-        skid_valid <= move;
-        if (move) begin
-          skid_word <= pick_word;
-        end
-      end else begin
-        out_valid <= move;
-        if (move) begin
-          out_word <= pick_word;
-        end
-      end
-    end else if (move) begin
-      skid_valid <= 1'b1;
-      skid_word <= pick_word;
+    end else begin
+      out_valid <= dec_ready ? leave_out_valid : stay_out_valid;
+      out_word <= dec_ready ? leave_out_word : stay_out_word;
+      skid_valid <= dec_ready ? leave_skid_valid : stay_skid_valid;
+      skid_word <= dec_ready ? leave_skid_word : stay_skid_word;
     end
   end
 

@@ -1,11 +1,13 @@
 // Lookup pipeline of the map cache. Edge 0 takes one operation a cycle (fill,
-// map update, MSHR replay, park replay or new request, in that order) into the
+// map update, MSHR replay, park replay or request, in that order) into the
 // request pin register, which addresses the bank's SRAMs for the read at edge
-// 1. Edge 2 registers the way compares, edge 3 decides hit, park, miss, fill
-// and update writes, and edge 4 drives the partition read ports and the SRAM
-// write. One write register per bank lets a lookup that already waited a cycle
-// go ahead of a write, and a bypass from that register and from edge 4 keeps
-// every operation at edges 1 to 3 on the newest line.
+// 1. A request taken at the pins while edge 0 holds waits in a one-entry skid,
+// so req_ready comes from a flop. Edge 2 registers the way compares, edge 3
+// decides hit, park, miss, fill and update writes, and edge 4 drives the
+// partition read ports and the SRAM write. One write register per bank lets a
+// lookup that already waited a cycle go ahead of a write, and a bypass from
+// that register and from edge 4 keeps every operation at edges 1 to 3 on the
+// newest line.
 module ftl_lookup
   import ftl_pkg::*;
 (
@@ -266,6 +268,19 @@ module ftl_lookup
   logic                     take_request;
   logic                     update_offered;
   operation_t               incoming;
+  operation_t               stage0_kept;
+  operation_t               pin_request;
+
+  // request skid entry and the ready register
+  logic                     request_ready;
+  logic                     request_turn;
+  logic                     pin_select;
+  logic                     skid_select;
+  logic                     skid_load;
+  logic                     skid_valid;
+  logic                     skid_valid_next;
+  logic [LPN_W-1:0]         skid_lpn;
+  logic [TAG_W-1:0]         skid_tag;
 
   assign update_offered = upd_valid & wthru_free;
   assign take_fill = sweep_done & slot_free & fill_candidate_valid;
@@ -275,11 +290,38 @@ module ftl_lookup
                      & replay_candidate_valid;
   assign take_park = sweep_done & slot_free & ~fill_candidate_valid & ~update_offered
                    & ~replay_candidate_valid & park_candidate_valid;
-  // A new request waits behind any update offered, also one that waits for a
-  // write entry, so that loads accepted after an update see it.
-  assign req_ready = sweep_done & ports_enable & slot_free & ~fill_candidate_valid & ~upd_valid
-                   & ~replay_candidate_valid & ~park_candidate_valid & reservation_free;
-  assign take_request = req_valid & req_ready;
+
+  // A request waits behind any update offered, also one that waits for a
+  // write entry, so that loads accepted after an update see it. The skid
+  // entry has the request's place in this order, and the pins come in only
+  // while it is empty.
+  assign request_turn = sweep_done & slot_free & ~fill_candidate_valid & ~upd_valid
+                      & ~replay_candidate_valid & ~park_candidate_valid & reservation_free;
+  assign skid_select = request_turn & skid_valid;
+  assign pin_select = request_turn & ~skid_valid & request_ready;
+  assign skid_load = request_ready & ~pin_select;
+  assign take_request = skid_select | (pin_select & req_valid);
+
+  // The request pins meet only the last select of each edge-0 register, so
+  // that every request input reaches a flop through one or two gates.
+  assign skid_valid_next = (skid_valid & ~skid_select) | (skid_load & req_valid);
+  assign req_ready = request_ready;
+
+  always_ff @(posedge clk) begin
+    if (!pipe_rst_n) begin
+      request_ready <= 1'b0;
+      skid_valid <= 1'b0;
+      skid_lpn <= '0;
+      skid_tag <= '0;
+    end else begin
+      request_ready <= sweep_done & ports_enable & ~skid_valid_next;
+      skid_valid <= skid_valid_next;
+      if (skid_load) begin
+        skid_lpn <= req_addr[45:12];
+        skid_tag <= req_tag;
+      end
+    end
+  end
 
   always_comb begin
     incoming = '0;
@@ -311,12 +353,23 @@ module ftl_lookup
       incoming.reserved_die = park_candidate_die;
     end else begin
       incoming.kind = KIND_LOOKUP;
-      incoming.lpn = req_addr[45:12];
-      incoming.tag = req_tag;
+      incoming.lpn = skid_lpn;
+      incoming.tag = skid_tag;
       incoming.holds_reservation = 1'b1;
     end
-    incoming.valid = take_fill | take_update | take_replay | take_park | take_request;
+    incoming.valid = take_fill | take_update | take_replay | take_park | skid_select;
   end
+
+  always_comb begin
+    pin_request = '0;
+    pin_request.valid = req_valid;
+    pin_request.kind = KIND_LOOKUP;
+    pin_request.lpn = req_addr[45:12];
+    pin_request.tag = req_tag;
+    pin_request.holds_reservation = 1'b1;
+  end
+
+  assign stage0_kept = slot_free ? incoming : stage0;
 
   always_ff @(posedge clk) begin
     if (!pipe_rst_n) begin
@@ -325,12 +378,8 @@ module ftl_lookup
       reserve_valid <= 1'b0;
       reserve_die <= '0;
     end else begin
-      if (slot_free) begin
-        stage0 <= incoming;
-        stage0_waited <= 1'b0;
-      end else begin
-        stage0_waited <= 1'b1;
-      end
+      stage0 <= pin_select ? pin_request : stage0_kept;
+      stage0_waited <= ~slot_free;
       reserve_valid <= take_replay | (take_park & park_candidate_credit_wait);
       reserve_die <= take_replay ? replay_candidate_die : park_candidate_die;
     end
@@ -805,15 +854,22 @@ module ftl_lookup
   //--------------------------------------------------------------------------
   // reservations and credits
 
-  assign reservations_next = reservations + (PW + 1)'(take_request) - (PW + 1)'(stage3_release);
+  // The count takes a new request one edge late, from a flop, so that the
+  // request valid meets only the last select of the free flag.
+  logic                     request_counted;
+
+  assign reservations_next = reservations + (PW + 1)'(request_counted) - (PW + 1)'(stage3_release);
 
   always_ff @(posedge clk) begin
     if (!pipe_rst_n) begin
       reservations <= '0;
+      request_counted <= 1'b0;
       reservation_free <= 1'b0;
     end else begin
       reservations <= reservations_next;
-      reservation_free <= reservations_next < (PW + 1)'(PARK);
+      request_counted <= take_request;
+      reservation_free <= take_request ? (reservations_next < (PW + 1)'(PARK - 1))
+                                       : (reservations_next < (PW + 1)'(PARK));
     end
   end
 
@@ -1009,7 +1065,8 @@ module ftl_lookup
                           | (held_write[1].valid & held_write[1].is_update);
 
   assign busy = ~sweep_done | stage0.valid | stage1.valid | stage2.valid | stage3_write.valid
-              | stage3_go | held_write[0].valid | held_write[1].valid | (reservations != '0)
+              | stage3_go | held_write[0].valid | held_write[1].valid | (reservations != '0) | request_counted
+              | skid_valid
               | |rd_valid | |shadow_valid | park_busy | miss_busy | wthru_busy
               | credits_outstanding | axi_error;
 
