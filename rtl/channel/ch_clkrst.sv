@@ -1,10 +1,10 @@
 // Core reset synchronizer and the partition's core root clock gate. The gate
-// opens one edge after a registered OR of every source of work: the raw input
-// valids, the input registers, the units' busy outputs and the flash side's
-// status. That order lets the gated registers take a word in the cycle after
-// it lands in an input register on the ungated branch. The raw input valids
-// have an enable register of their own, so that each pin reaches a flop
-// through a small OR rather than the whole tree.
+// opens one edge after a registered OR of every source of work (the input
+// registers, the units' busy outputs and the flash side's status), and in the
+// cycle after a word lands in an input register on the ungated branch, from
+// that register itself. The input registers hold the raw input valids one
+// edge later, which the registered OR used to take, so the gate opens on the
+// same edges while each pin reaches its register rather than the whole tree.
 module ch_clkrst (
   input  logic core_clk,
   input  logic core_rst_n,
@@ -15,7 +15,6 @@ module ch_clkrst (
   output logic gated_clk
 );
 
-  logic pins_enable_q;
   logic enable_q;
   logic gate_enable;
 
@@ -30,15 +29,13 @@ module ch_clkrst (
   // registered root enable, ungated
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      pins_enable_q <= 1'b1;
       enable_q <= 1'b1;
     end else begin
-      pins_enable_q <= pins_pending;
       enable_q <= work_pending;
     end
   end
 
-  assign gate_enable = pins_enable_q | enable_q | !rst_n;
+  assign gate_enable = pins_pending | enable_q | !rst_n;
 
   // root gate
   ftl_clock_gate u_root_gate (

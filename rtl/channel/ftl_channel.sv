@@ -231,7 +231,7 @@ module ftl_channel
   // Everything that can change gated state next cycle keeps the root open.
   // Events and pops from the flash side need no ready, so the units' busy
   // covers every operation they can come for.
-  assign pins_pending = rd_valid || pe_valid || pd_valid || cw_credit || cpl_credit;
+  assign pins_pending = rd_valid_q || pe_valid_q || pd_valid_q || cw_credit_q || cpl_credit_q;
   assign work_pending = rd_valid_q || pe_valid_q || pd_valid_q || cw_credit_q || cpl_credit_q
                         || queue_busy || slots_busy || dies_busy || tagger_busy || prog_data_busy
                         || op_valid || cw_valid || cpl_valid

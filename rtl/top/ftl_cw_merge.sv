@@ -158,14 +158,15 @@ module ftl_cw_merge
   // Output stage. Its next state is formed for the two cases, the pin word
   // leaving (or absent) and the pin word staying, and dec_ready picks one of
   // them at the registers, so that it reaches them through a single select.
-  logic                              leave_out_valid;
-  logic [WORD_W-1:0]                 leave_out_word;
-  logic                              leave_skid_valid;
-  logic [WORD_W-1:0]                 leave_skid_word;
-  logic                              stay_out_valid;
-  logic [WORD_W-1:0]                 stay_out_word;
-  logic                              stay_skid_valid;
-  logic [WORD_W-1:0]                 stay_skid_word;
+  // The two cases are kept as nets, or synthesis folds dec_ready into them.
+  (* keep *) logic                   leave_out_valid;
+  (* keep *) logic [WORD_W-1:0]      leave_out_word;
+  (* keep *) logic                   leave_skid_valid;
+  (* keep *) logic [WORD_W-1:0]      leave_skid_word;
+  (* keep *) logic                   stay_out_valid;
+  (* keep *) logic [WORD_W-1:0]      stay_out_word;
+  (* keep *) logic                   stay_skid_valid;
+  (* keep *) logic [WORD_W-1:0]      stay_skid_word;
 
   always_comb begin
     leave_out_valid = skid_valid | move;

@@ -268,15 +268,15 @@ module ftl_lookup
   logic                     take_request;
   logic                     update_offered;
   operation_t               incoming;
-  operation_t               stage0_kept;
+  (* keep *) operation_t    stage0_kept;
   operation_t               pin_request;
 
   // request skid entry and the ready register
   logic                     request_ready;
   logic                     request_turn;
-  logic                     pin_select;
-  logic                     skid_select;
-  logic                     skid_load;
+  (* keep *) logic          pin_select;
+  (* keep *) logic          skid_select;
+  (* keep *) logic          skid_load;
   logic                     skid_valid;
   logic                     skid_valid_next;
   logic [LPN_W-1:0]         skid_lpn;
@@ -303,7 +303,8 @@ module ftl_lookup
   assign take_request = skid_select | (pin_select & req_valid);
 
   // The request pins meet only the last select of each edge-0 register, so
-  // that every request input reaches a flop through one or two gates.
+  // that every request input reaches a flop through one or two gates. The
+  // selects are kept as nets, or synthesis folds them into the pin paths.
   assign skid_valid_next = (skid_valid & ~skid_select) | (skid_load & req_valid);
   assign req_ready = request_ready;
 
@@ -855,10 +856,18 @@ module ftl_lookup
   // reservations and credits
 
   // The count takes a new request one edge late, from a flop, so that the
-  // request valid meets only the last select of the free flag.
+  // request valid meets only the last gate of the free flag. A pin request
+  // is taken only while the skid entry is empty, and a count under PARK - 1
+  // is also under PARK, so the flag is the one without a pin request, cleared
+  // by a pin request when the count would reach PARK.
   logic                     request_counted;
+  (* keep *) logic          free_without_pins;
+  (* keep *) logic          pin_fills_park;
 
   assign reservations_next = reservations + (PW + 1)'(request_counted) - (PW + 1)'(stage3_release);
+  assign free_without_pins = skid_select ? (reservations_next < (PW + 1)'(PARK - 1))
+                                         : (reservations_next < (PW + 1)'(PARK));
+  assign pin_fills_park = pin_select & ~(reservations_next < (PW + 1)'(PARK - 1));
 
   always_ff @(posedge clk) begin
     if (!pipe_rst_n) begin
@@ -868,8 +877,7 @@ module ftl_lookup
     end else begin
       reservations <= reservations_next;
       request_counted <= take_request;
-      reservation_free <= take_request ? (reservations_next < (PW + 1)'(PARK - 1))
-                                       : (reservations_next < (PW + 1)'(PARK));
+      reservation_free <= free_without_pins & ~(pin_fills_park & req_valid);
     end
   end
 
