@@ -3,6 +3,7 @@
 // Top-level testbench of ftl_quad; +test=NAME picks the run
 module ftl_quad_tb;
   import tb_flash_pkg::*;
+  import tb_read_port_pkg::*;
 
   // register map
   localparam logic [11:0] REG_CTRL = 12'h000;
@@ -532,6 +533,10 @@ module ftl_quad_tb;
     int channel;
     bit reported;
     bit expect_hit;
+    int generation;
+    bit entered;
+    bit hit_checked;
+    bit seen_at_pins;
   } load_t;
 
   load_t loads [int];
@@ -559,6 +564,69 @@ module ftl_quad_tb;
     end
   endfunction
 
+  // ---------------------------------------------------------------------------
+  // Hit latency at the partitions' rd_ pins. A load is accepted on the edge
+  // that writes it into the pipeline's pin register: the edge that takes it
+  // at the port if req_ready is 1 after that edge, else the edge on which its
+  // skid entry leaves, after which req_ready is 1 again. A load that the
+  // cache model below calls a hit, and whose die has a queue credit, must be
+  // at its partition's rd_ pins by the edge HIT_PIN_CYCLES after that edge;
+  // the partition writes the die queue one edge later, within 7 cycles. The
+  // pin events come from the probe that make bench-hit-latency runs beside
+  // the bench, since sign-off's bench may not look inside the design.
+  localparam int HIT_PIN_CYCLES = 6;
+  localparam int CACHE_WAYS = 4;
+
+  // The cache model. A line is known to be cached when a map update of it was
+  // written through with no load of the line outstanding (so no fill can
+  // still merge it), and no more than CACHE_WAYS lines of its bank and set
+  // were touched since the core reset, so that none can have been evicted.
+  int model_generation = 0;
+  logic [31:0] cache_placed [longint];
+  bit line_touched [longint];
+  int set_lines [int];
+  int line_outstanding [longint];
+  int die_sent [int];
+  int die_freed [int];
+  int die_hits_in_flight [int];
+  int die_others_in_flight [int];
+  int hit_checks = 0;
+  int hit_pin_cycles_max = 0;
+  bit request_waiting = 1'b0;
+  int request_waiting_tag;
+  realtime previous_edge_time = 0.0;
+  longint unsigned previous_edge_cycle = 0;
+
+  function automatic void touch_line(longint lpn);
+    longint line;
+    line = lpn >>> 1;
+    if (!line_touched.exists(line)) begin
+      line_touched[line] = 1'b1;
+      set_lines[int'(lpn & 64'h3FE)] = (set_lines.exists(int'(lpn & 64'h3FE)) ? set_lines[int'(lpn & 64'h3FE)] : 0) + 1;
+    end
+  endfunction
+
+  function automatic int count_of(ref int counts [int], input int key);
+    return counts.exists(key) ? counts[key] : 0;
+  endfunction
+
+  function automatic int pa_die(logic [31:0] pa);
+    return 8 * int'(pa[31:30]) + int'(pa[29:27]);
+  endfunction
+
+  function automatic void hit_model_reset();
+    model_generation++;
+    cache_placed.delete();
+    line_touched.delete();
+    set_lines.delete();
+    line_outstanding.delete();
+    die_sent.delete();
+    die_freed.delete();
+    die_hits_in_flight.delete();
+    die_others_in_flight.delete();
+    request_waiting = 1'b0;
+  endfunction
+
   function automatic void on_request_accept(logic [45:0] addr, logic [15:0] tag, longint unsigned cycle);
     load_t entry;
     longint lpn;
@@ -572,6 +640,11 @@ module ftl_quad_tb;
     entry.accept_time = $realtime;
     entry.reported = 1'b0;
     entry.expect_hit = loads_expect_hit;
+    entry.generation = model_generation;
+    entry.entered = 1'b0;
+    entry.hit_checked = 1'b0;
+    entry.seen_at_pins = 1'b0;
+    touch_line(lpn);
     add_candidate(entry, map_lookup(lpn));
     foreach (update_log[k]) begin
       if (update_log[k].lpn == lpn && cycle <= update_log[k].cycle + 8) begin
@@ -719,6 +792,7 @@ module ftl_quad_tb;
           void'(update_log.pop_front());
         end
         map_current[lpn] = pa;
+        touch_line(lpn);
         // a load that missed or parked may take the update
         foreach (loads[key]) begin
           if (loads[key].lpn == lpn && loads[key].index == 0 && !loads[key].expect_hit) begin
@@ -897,6 +971,133 @@ module ftl_quad_tb;
   // so a ready may stay 1 for the first five edges after core_rst_n falls
   // and must be 0 from the sixth. A transfer taken in those edges is
   // discarded by the reset.
+  // hit-latency model, per load and per edge
+  function automatic bit update_unwritten(longint lpn);
+    foreach (pending_updates[k]) begin
+      if (pending_updates[k].lpn == lpn) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void on_update_written(longint lpn, logic [31:0] pa);
+    longint line;
+    line = lpn >>> 1;
+    if (cache_placed.exists(lpn) || !line_outstanding.exists(line) || line_outstanding[line] == 0) begin
+      cache_placed[lpn] = pa;
+    end
+  endfunction
+
+  // The accepting edge: the candidates are taken again as of that edge, and
+  // the load is sorted into a checked hit or not.
+  function automatic void on_request_enter(int tag, longint unsigned cycle, realtime edge_time);
+    load_t entry;
+    longint lpn;
+    int die;
+    if (!loads.exists(tag)) begin
+      return;
+    end
+    entry = loads[tag];
+    lpn = entry.lpn;
+    entry.count = 0;
+    add_candidate(entry, map_lookup(lpn));
+    foreach (update_log[k]) begin
+      if (update_log[k].lpn == lpn && cycle <= update_log[k].cycle + 8) begin
+        add_candidate(entry, update_log[k].old_pa);
+      end
+    end
+    if (map_alternative.exists(lpn)) begin
+      add_candidate(entry, map_alternative[lpn]);
+    end
+    entry.channel = int'(entry.pa[0][31:30]);
+    entry.accept_cycle = cycle;
+    entry.accept_time = edge_time;
+    entry.entered = 1'b1;
+    die = pa_die(entry.pa[0]);
+    entry.hit_checked = entry.count == 1 && cache_placed.exists(lpn) && cache_placed[lpn] == entry.pa[0]
+                        && count_of(set_lines, int'(lpn & 64'h3FE)) <= CACHE_WAYS && !update_unwritten(lpn)
+                        && count_of(die_others_in_flight, die) == 0
+                        && count_of(die_sent, die) - count_of(die_freed, die) + count_of(die_hits_in_flight, die)
+                           <= RQ_DEPTH - 4;
+    if (entry.hit_checked) begin
+      die_hits_in_flight[die] = count_of(die_hits_in_flight, die) + 1;
+    end else begin
+      for (int k = 0; k < entry.count; k++) begin
+        die_others_in_flight[pa_die(entry.pa[k])] = count_of(die_others_in_flight, pa_die(entry.pa[k])) + 1;
+      end
+    end
+    line_outstanding[lpn >>> 1] = (line_outstanding.exists(lpn >>> 1) ? line_outstanding[lpn >>> 1] : 0) + 1;
+    loads[tag] = entry;
+  endfunction
+
+  function automatic void on_read_port_event(read_port_event_t event_record);
+    load_t entry;
+    int die;
+    int taken_cycles;
+    die = 8 * event_record.channel + event_record.die;
+    if (event_record.credit) begin
+      die_freed[die] = count_of(die_freed, die) + 1;
+      return;
+    end
+    die_sent[die] = count_of(die_sent, die) + 1;
+    if (!loads.exists(event_record.tag)) begin
+      return;
+    end
+    entry = loads[event_record.tag];
+    if (entry.generation != model_generation || !entry.entered || entry.seen_at_pins) begin
+      return;
+    end
+    entry.seen_at_pins = 1'b1;
+    line_outstanding[entry.lpn >>> 1]--;
+    if (entry.hit_checked) begin
+      die_hits_in_flight[pa_die(entry.pa[0])]--;
+      taken_cycles = int'((event_record.time_ns - entry.accept_time) / core_period);
+      hit_checks++;
+      if (taken_cycles > hit_pin_cycles_max) begin
+        hit_pin_cycles_max = taken_cycles;
+      end
+      if (taken_cycles > HIT_PIN_CYCLES) begin
+        fail($sformatf("hit of tag %0d (LPN %0h) reached the rd_ pins of channel %0d %0d cycles after its accepting edge, %0d at most",
+                       event_record.tag, entry.lpn, event_record.channel, taken_cycles, HIT_PIN_CYCLES));
+      end
+    end else begin
+      for (int k = 0; k < entry.count; k++) begin
+        die_others_in_flight[pa_die(entry.pa[k])]--;
+      end
+    end
+    loads[event_record.tag] = entry;
+  endfunction
+
+  // per edge, before the transfers of that edge are taken
+  function automatic void request_port_edge(longint unsigned cycle);
+    if (!core_rst_n) begin
+      hit_model_reset();
+    end else if (request_waiting && req_ready === 1'b1) begin
+      on_request_enter(request_waiting_tag, previous_edge_cycle, previous_edge_time);
+      request_waiting = 1'b0;
+    end
+    while (read_port_events.size() > 0) begin
+      on_read_port_event(read_port_events.pop_front());
+    end
+    previous_edge_time = $realtime;
+    previous_edge_cycle = cycle;
+  endfunction
+
+  function automatic void check_hits_done();
+    foreach (loads[tag]) begin
+      if (loads[tag].generation == model_generation && loads[tag].hit_checked && !loads[tag].seen_at_pins) begin
+        fail($sformatf("hit of tag %0d never reached the rd_ pins", tag));
+      end
+    end
+    if (read_port_probes == 0) begin
+      $display("note: no probe on the partitions' rd_ pins, so hits are not timed here; make bench-hit-latency times them");
+      return;
+    end
+    $display("FIGURE hit_checks %0d", hit_checks);
+    $display("FIGURE hit_to_rd_pins_max_cycles %0d", hit_pin_cycles_max);
+  endfunction
+
   localparam int READY_RESET_EDGES = 5;
 
   // the valids stay up for this many edges after core_rst_n falls
@@ -931,6 +1132,7 @@ module ftl_quad_tb;
     bit data_fire;
     @(posedge core_clk);
     check_ready_rules();
+    request_port_edge(core_cycle);
     request_fire = req_valid && req_ready === 1'b1;
     command_fire = cmd_valid && cmd_ready === 1'b1;
     data_fire = pd_valid && pd_ready === 1'b1;
@@ -950,6 +1152,8 @@ module ftl_quad_tb;
     end
     if (request_fire && core_rst_n) begin
       on_request_accept(req_addr, req_tag, core_cycle);
+      request_waiting = 1'b1;
+      request_waiting_tag = int'(req_tag);
       if (requests_taken == 0) begin
         first_request_cycle = core_cycle;
       end
@@ -1192,6 +1396,7 @@ module ftl_quad_tb;
     foreach (pending_updates[k]) begin
       if (pending_updates[k].lpn == lpn && pending_updates[k].pa == pa) begin
         pending_updates.delete(k);
+        on_update_written(lpn, pa);
         found = 1'b1;
         break;
       end
@@ -2822,6 +3027,7 @@ module ftl_quad_tb;
     real busy_max;
     real bound;
     longint miss_lpns [$];
+    int checks_before;
 
     t_read = 1;
     bring_up();
@@ -2835,6 +3041,7 @@ module ftl_quad_tb;
       miss_lpns.push_back(find_lpn(3, k % 8));
     end
     monitor_record = 1'b1;
+    checks_before = hit_checks;
 
     for (int phase = 0; phase < 2; phase++) begin
       for (int k = 0; k < 12; k++) begin
@@ -2876,6 +3083,23 @@ module ftl_quad_tb;
       end
     end
     monitor_record = 1'b0;
+
+    // A map update of the hit's bank, sent 0 to 7 cycles ahead of the hit, so
+    // that at some offset its cache write meets the hit's read and the hit
+    // takes the one write bubble that the 7 cycles allow.
+    for (int offset = 0; offset < 8; offset++) begin
+      map_update(fresh_lpns(4) + ((hits + offset) & 2), fresh_pa(2, offset));
+      cycles(offset);
+      void'(load(hits + offset));
+      wait_queues(2000.0);
+      drain(5000.0, "hit latency beside an update");
+      cycles(20);
+    end
+
+    // every hit was held to the rd_ pin bound
+    if (read_port_probes != 0 && hit_checks - checks_before < 32) begin
+      fail($sformatf("latency: %0d of the 32 hits were checked at the rd_ pins", hit_checks - checks_before));
+    end
     quiet_min = 1.0e9;
     quiet_max = 0.0;
     busy_max = 0.0;
@@ -3826,6 +4050,7 @@ module ftl_quad_tb;
     $display("summary: %0d loads, %0d good and %0d cut codewords, %0d words, %0d completions, %0d map updates, %0d AXI reads, %0d AXI writes",
              loads_accepted, codewords_good, codewords_cut, words_checked, completions_checked, map_updates_accepted,
              axi_reads_seen, axi_writes_seen);
+    check_hits_done();
     $display("FIGURE codewords_checked %0d", codewords_good + codewords_cut);
     $display("FIGURE cycles %0d", core_cycle);
     if (loads_accepted == 0 && test_name != "none") begin
