@@ -183,3 +183,35 @@ sim-checks-bad: $(SIM_CELL_MODELS) $(call sim_layout_dep,ftl_channel)
 	$(call expect_failure,idle_window_busy,idle-power-partitions IDLE_WINDOWS_LOG=$(SIM_BAD_DIR)/idle_window_busy.log,$(call sim_case_dir,idle_window_busy)/idle_power_partitions/report.txt,error: idle power is)
 
 CI_STEPS_EXTRA += sim-checks-bad
+
+# ---------------------------------------------------------------------------
+# Hit latency at the partitions' rd_ pins: the bench's runs with the probe of
+# those pins beside it (tb/gate/read_port_probe.sv). A run passes when the
+# bench passes and has timed some hits. The bad case adds a cycle before the
+# top's read-port registers, and the latency run must fail on the bound.
+HIT_LATENCY_RUNS ?= latency workload
+HIT_LATENCY_BAD := $(PROJECT_ROOT)/tests/cases/hit_latency_bad
+
+.PHONY: bench-hit-latency bench-hit-latency-bad
+bench-hit-latency:
+	@rm -rf $(SIM_DIR)/hit_latency && mkdir -p $(SIM_DIR)/hit_latency
+	printf '%s\n' +timescale+1ns/1ps $(RTL_GATE_MODEL) $(quad_rtl) $(bench_files) $(GATE_TB_DIR)/read_port_probe.sv \
+	  > $(SIM_DIR)/hit_latency/files.f
+	@status=0; for run in $(HIT_LATENCY_RUNS); do \
+	  log=$(SIM_DIR)/hit_latency/$$run.log; \
+	  (cd $(PROJECT_ROOT) && $(call sim_run,$(SIM_DIR)/hit_latency/files.f,ftl_quad_tb read_port_probe) +test=$$run) \
+	    > $$log 2>&1; \
+	  grep -E "^FIGURE hit_|hit of tag|latency: " $$log | head -5; \
+	  if grep -q "^BENCH PASS" $$log && grep -Eq "^FIGURE hit_checks [1-9]" $$log; then \
+	    echo "bench-hit-latency: $$run passes"; \
+	  else echo "bench-hit-latency: $$run fails"; tail -5 $$log; status=1; fi; \
+	done; exit $$status
+
+bench-hit-latency-bad:
+	@rm -rf $(BUILD_DIR)/sim/cases/read_port_late $(BUILD_DIR)/sim/cases/read_port_late_rtl
+	@mkdir -p $(BUILD_DIR)/sim/cases/read_port_late_rtl
+	cp -r $(PROJECT_ROOT)/rtl $(BUILD_DIR)/sim/cases/read_port_late_rtl/
+	cd $(BUILD_DIR)/sim/cases/read_port_late_rtl && patch -s -p1 < $(HIT_LATENCY_BAD)/read_port_late.patch
+	$(call expect_failure,read_port_late,bench-hit-latency SIM_RTL_ROOT=$(BUILD_DIR)/sim/cases/read_port_late_rtl HIT_LATENCY_RUNS=latency,$(call sim_case_dir,read_port_late)/hit_latency/latency.log,reached the rd_ pins of channel 0 7 cycles)
+
+CI_STEPS_EXTRA += bench-hit-latency bench-hit-latency-bad
