@@ -80,6 +80,43 @@ check-routed:
 check-routed-bad:
 	! $(PYTHON) flow/check_routed.py --build tests/cases/routed_bad --pending /dev/null ftl_channel
 
+# Port audit of the synthesized netlists: every output of the listed
+# interfaces from a flop, every input into flops through at most
+# PORT_AUDIT_LEVELS logic levels (the flow adds the port buffer); and the kept
+# bad case, whose two faults it must flag.
+.PHONY: port-audit port-audit-ftl_channel port-audit-ftl_quad port-audit-bad
+PORT_AUDIT_DIR := $(BUILD_DIR)/port_audit
+PORT_AUDIT_LEVELS := 2
+PORT_AUDIT_LIBS_ftl_channel = $(CELL_LIBS)
+PORT_AUDIT_LIBS_ftl_quad = $(CELL_LIBS) $(SRAM_LIBS) $(PARTITION_SLOW_LIB)
+PORT_AUDIT_ARGS_ftl_quad := --ports 'req_*' --ports 'cmd_*' --ports 'pd_*' --ports 'dec_*' \
+  --ports 'axi_*' --ports 'apb_*' --ports 'scan_*' --ports test_mode \
+  --constant 'axi_arlen' --constant 'axi_arsize' --constant 'axi_arburst' --constant 'axi_awlen' \
+  --constant 'axi_awsize' --constant 'axi_awburst' --constant 'axi_wlast' \
+  --unread 'req_addr[[0-9]]' --unread 'req_addr[1[01]]' --unread 'cmd_data[[0-9]]' --unread 'axi_rlast' \
+  --unread 'axi_bid[3]' --stitched 'scan_in[1[678]]' --stitched 'scan_out' --static test_mode
+PORT_AUDIT_ARGS_ftl_channel := --ports 'rd_*' --ports 'pe_*' --ports 'pd_*' --ports 'cw_*' --ports 'cpl_*' \
+  --ports 'crd_*' --ports 'cfg_*' --ports 'scan_*' --ports test_mode \
+  --stitched 'scan_in' --stitched 'scan_out' --stitched 'scan_en' --static test_mode
+
+port-audit: port-audit-ftl_channel port-audit-ftl_quad
+port-audit-ftl_channel port-audit-ftl_quad: port-audit-%: synth-%
+	@mkdir -p $(PORT_AUDIT_DIR)
+	$(PYTHON) checks/port_audit.py --netlist $(BUILD_DIR)/$*/synth/$*.v --top $* \
+	  $(addprefix --lib ,$(PORT_AUDIT_LIBS_$*)) $(PORT_AUDIT_ARGS_$*) --max-levels $(PORT_AUDIT_LEVELS) \
+	  --report $(PORT_AUDIT_DIR)/$*.txt --summary $(PORT_AUDIT_DIR)/$*_ports.txt
+
+port-audit-bad:
+	@mkdir -p $(PORT_AUDIT_DIR)
+	! $(PYTHON) checks/port_audit.py --netlist tests/cases/port_audit_bad/ftl_quad.v --top ftl_quad \
+	  $(addprefix --lib ,$(CELL_LIBS)) --ports 'req_*' --ports 'dec_*' --ports 'axi_*' --constant 'axi_arlen' \
+	  --max-levels $(PORT_AUDIT_LEVELS) --report $(PORT_AUDIT_DIR)/bad.txt
+	@while IFS= read -r line; do grep -qF "$$line" $(PORT_AUDIT_DIR)/bad.txt \
+	  || { echo "port-audit-bad: no line '$$line'"; exit 1; }; done < tests/cases/port_audit_bad/expected.txt
+	@echo "port-audit-bad: fails as it must, on req_ready and req_valid"
+
+CI_STEPS_EXTRA += port-audit port-audit-bad
+
 # whole sign-off, partition first, then the project's own checks
 signoff: signoff-ftl_channel signoff-ftl_quad
 	$(MAKE) --no-print-directory own-checks

@@ -163,10 +163,15 @@ def main():
     parser.add_argument("--ports", action="append", default=[], help="glob of port names to audit")
     parser.add_argument("--static", action="append", default=[],
                         help="glob of mode inputs, constant in each mode, reported but not judged")
-    parser.add_argument("--tied", action="append", default=[],
-                        help="glob of outputs tied in the RTL and driven only after scan stitching")
+    parser.add_argument("--stitched", action="append", default=[],
+                        help="glob of scan ports, tied or open until the chains are stitched after placement")
+    parser.add_argument("--constant", action="append", default=[],
+                        help="glob of outputs that the interface fixes to a constant")
+    parser.add_argument("--unread", action="append", default=[],
+                        help="glob of inputs that the interface leaves unread")
     parser.add_argument("--max-levels", type=int, default=2, help="logic levels allowed before the first flop")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--summary", help="one line a port: its worst bit")
     arguments = parser.parse_args()
 
     cells = {}
@@ -215,6 +220,13 @@ def main():
         return any(fnmatch.fnmatchcase(port_base(name), pattern) or fnmatch.fnmatchcase(name, pattern)
                    for pattern in patterns)
 
+    def constant_output(name):
+        if selected(name, arguments.stitched):
+            return "tied until the chains are stitched", True
+        if selected(name, arguments.constant):
+            return "constant, as the interface gives it", True
+        return "constant", False
+
     rows = []
     failures = 0
 
@@ -230,10 +242,7 @@ def main():
                 good = False
                 break
             if re.fullmatch(r"\d+'[bh][0-9a-fA-F]+", net) or net not in drivers:
-                source = "constant" if net not in drivers else net
-                good = selected(name, arguments.tied)
-                if good:
-                    source = "tied, stitched after placement"
+                source, good = constant_output(name)
                 break
             index, pin = drivers[net]
             cell_kind = kind(index)
@@ -246,10 +255,7 @@ def main():
                 source = f"from a flop ({master}.{pin})"
                 good = True
             elif cell_kind == "tie":
-                source = "tie cell"
-                good = selected(name, arguments.tied)
-                if good:
-                    source = "tied, stitched after placement"
+                source, good = constant_output(name)
             else:
                 source = f"from logic ({master})"
                 good = False
@@ -294,10 +300,14 @@ def main():
         logic_levels = max(logic_depth.values(), default=0)
         if selected(name, arguments.static):
             good = True
-            source = f"mode input, {logic_levels} logic levels, {len(cone)} cells (not judged)"
+            source = f"mode input, {logic_levels} logic levels and {len(cone)} cells (not judged)"
         elif reached == 0 and not feedthrough:
-            good = False
-            source = "reaches no flop"
+            if selected(name, arguments.stitched):
+                good, source = True, "open until the chains are stitched"
+            elif selected(name, arguments.unread):
+                good, source = True, "unread, as the interface gives it"
+            else:
+                good, source = False, "reaches no flop"
         else:
             good = logic_levels <= arguments.max_levels and not feedthrough
             source = f"to flops through {logic_levels} logic levels ({cells_levels} cells deep, {len(cone)} cells)"
@@ -313,6 +323,20 @@ def main():
         for port, direction, source, good in rows:
             handle.write(f"{'pass' if good else 'FAIL'}\t{port}\t{direction}\t{source}\n")
         handle.write(f"# {len(rows)} port bits, {failures} fail\n")
+    if arguments.summary:
+        ports_seen = {}
+        for port, direction, source, good in rows:
+            base = port_base(port)
+            levels = re.search(r"through (\d+) logic levels", source)
+            rank = (0 if good else 1, int(levels.group(1)) if levels else -1)
+            if base not in ports_seen or rank > ports_seen[base][0]:
+                ports_seen[base] = (rank, direction, source, good)
+        with open(arguments.summary, "w") as handle:
+            handle.write(f"# worst bit of each port of {arguments.top}, {arguments.netlist}\n")
+            for base, (_, direction, source, good) in ports_seen.items():
+                short = re.sub(r" \(.*?\)", "", source)
+                short = re.sub(r", \d+ buffer or inverter", "", short)
+                handle.write(f"{'pass' if good else 'FAIL'}\t{base}\t{direction}\t{short}\n")
     print(f"port_audit {arguments.top}: {len(rows)} port bits, {failures} fail ({arguments.report})")
     return 1 if failures else 0
 
