@@ -95,6 +95,8 @@ module ftl_channel
   logic [TAG_W-1:0]               rd_tag_q;
   logic                           pe_valid_q;
   logic [DIES-1:0]                pe_onehot_q;
+  (* keep *) logic [DIES-1:0]     rd_die_match;
+  (* keep *) logic [DIES-1:0]     pe_die_match;
   logic                           pe_erase_q;
   logic [2:0]                     pe_die_q;
   logic [DIE_ADDR_W-1:0]          pe_addr_q;
@@ -260,6 +262,13 @@ module ftl_channel
     .gated_clk(pd_clk)
   );
 
+  // The die decodes are kept as nets, so that each valid meets only the last
+  // gate before its one-hot register.
+  for (genvar d = 0; d < DIES; d++) begin : g_die_match
+    assign rd_die_match[d] = rd_die == 3'(d);
+    assign pe_die_match[d] = pe_die == 3'(d);
+  end
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       rd_valid_q <= 1'b0;
@@ -274,8 +283,8 @@ module ftl_channel
       pe_valid_q <= pe_valid;
       // decoded here, so the queue write and the slot allocation start at flops
       for (int d = 0; d < DIES; d++) begin
-        rd_onehot_q[d] <= rd_valid && (rd_die == 3'(d));
-        pe_onehot_q[d] <= pe_valid && (pe_die == 3'(d));
+        rd_onehot_q[d] <= rd_valid && rd_die_match[d];
+        pe_onehot_q[d] <= pe_valid && pe_die_match[d];
       end
       pd_valid_q <= pd_valid;
       cw_credit_q <= cw_credit;
