@@ -93,8 +93,9 @@ PORT_AUDIT_ARGS_ftl_quad := --ports 'req_*' --ports 'cmd_*' --ports 'pd_*' --por
   --ports 'axi_*' --ports 'apb_*' --ports 'scan_*' --ports test_mode \
   --constant 'axi_arlen' --constant 'axi_arsize' --constant 'axi_arburst' --constant 'axi_awlen' \
   --constant 'axi_awsize' --constant 'axi_awburst' --constant 'axi_wlast' \
-  --unread 'req_addr[[0-9]]' --unread 'req_addr[1[01]]' --unread 'cmd_data[[0-9]]' --unread 'axi_rlast' \
-  --unread 'axi_bid[3]' --stitched 'scan_in[1[678]]' --stitched 'scan_out' --static test_mode
+  --unread 'req_addr[[][0-9][]]' --unread 'req_addr[[]1[01][]]' --unread 'cmd_data[[][0-9][]]' \
+  --unread 'axi_rlast' --unread 'axi_bid[[]3[]]' --stitched 'scan_in[[]1[678][]]' --stitched 'scan_out' \
+  --static test_mode
 PORT_AUDIT_ARGS_ftl_channel := --ports 'rd_*' --ports 'pe_*' --ports 'pd_*' --ports 'cw_*' --ports 'cpl_*' \
   --ports 'crd_*' --ports 'cfg_*' --ports 'scan_*' --ports test_mode \
   --stitched 'scan_in' --stitched 'scan_out' --stitched 'scan_en' --static test_mode

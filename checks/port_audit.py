@@ -310,7 +310,8 @@ def main():
                 good, source = False, "reaches no flop"
         else:
             good = logic_levels <= arguments.max_levels and not feedthrough
-            source = f"to flops through {logic_levels} logic levels ({cells_levels} cells deep, {len(cone)} cells)"
+            plural = "" if logic_levels == 1 else "s"
+            source = f"to flops through {logic_levels} logic level{plural} ({cells_levels} cells deep, {len(cone)} cells)"
             if feedthrough:
                 source += ", reaches an output port"
         rows.append((name, "in", source, good))
@@ -327,7 +328,7 @@ def main():
         ports_seen = {}
         for port, direction, source, good in rows:
             base = port_base(port)
-            levels = re.search(r"through (\d+) logic levels", source)
+            levels = re.search(r"through (\d+) logic level", source)
             rank = (0 if good else 1, int(levels.group(1)) if levels else -1)
             if base not in ports_seen or rank > ports_seen[base][0]:
                 ports_seen[base] = (rank, direction, source, good)
