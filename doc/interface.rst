@@ -119,6 +119,14 @@ pulse is not supported.
 Top ports (``ftl_quad``)
 ------------------------
 
+Every core-side, AXI4, APB and scan port has a register at the pin. The column "at
+the pin" of each port table gives what the port audit (``make port-audit``) finds in
+the synthesized netlist: an output comes from a flop (through at most the inverter
+of the flop's inverted output), and an input reaches its flops through the logic
+levels given, before the port buffer that the layout flow adds. Constant outputs,
+unread inputs and the scan ports before stitching are named as such. The figures
+are of commit daa366e.
+
 Request port
 ~~~~~~~~~~~~
 
@@ -129,22 +137,27 @@ Request port
      - dir
      - width
      - description
+     - at the pin
    * - ``req_valid``
      - in
      - 1
      - a read request is offered
+     - through 2 levels
    * - ``req_ready``
      - out
      - 1
-     - the request is accepted on this edge
+     - the request is taken on this edge; a register, 1 exactly when the skid entry is empty
+     - from a flop
    * - ``req_addr``
      - in
      - 46
      - byte address. ``req_addr[45:12]`` is the logical page number (LPN); bits 11:0 are ignored
+     - through 1 level
    * - ``req_tag``
      - in
      - 16
      - returned as ``dec_tag`` with every word of the page's codeword
+     - through 1 level
 
 A request translates its LPN to a 32-bit physical address (PA) through the map
 cache and, on a miss, the map table in DRAM. The read is queued on die ``PA[29:27]``
@@ -152,10 +165,26 @@ of channel ``PA[31:30]`` with in-die address ``PA[26:0]``. Its codeword later
 leaves on the decoder port under ``req_tag``. Tags need not be unique, but the
 bench uses unique tags to match codewords with requests.
 
-A request is accepted only when a park-buffer entry is free for it (see the
-specification, section Lookup pipeline), so ``req_ready`` can fall while the park
-buffer is full. It is also low during the invalidate sweep after a core reset and
-while ``CTRL.ENABLE`` is 0.
+A request is taken on an edge where ``req_valid`` and ``req_ready`` are both 1. It
+is accepted on the edge that writes it into the lookup pipeline's pin register. That
+is the edge that takes it when the pipeline takes a request on that edge. Otherwise
+the request waits in a one-entry skid register and is accepted on the edge that
+moves it into the pin register. ``req_ready`` comes from a register and is 1 exactly
+when the skid entry is empty, the invalidate sweep after a core reset is done and
+``CTRL.ENABLE`` is 1. So, with ``ENABLE`` set, the accepting edge of a request is the
+last edge, at or after the one that takes it, before ``req_ready`` is 1 again. For
+example, a request taken at edge n while the pipeline holds goes into the skid
+entry and ``req_ready`` is 0 after edge n. If ``req_ready`` is 1 again after edge
+n + 2, the request was accepted at edge n + 2. A request waits in the skid entry
+behind fills, map updates offered by the command router, replays, and a park-buffer
+reservation (see the specification, section Lookup pipeline), so it can wait there
+while the park buffer is full. A core reset discards a request in the skid entry,
+as it discards an accepted one.
+
+Every timing and ordering rule of this document that names the edge that accepts a
+load means this accepting edge. A load that hits, and whose die has a queue credit,
+is sampled at its partition's ``rd_`` pins within 6 core cycles of its accepting
+edge and is written into its die queue on the next edge, within 7.
 
 Command port
 ~~~~~~~~~~~~
@@ -167,18 +196,22 @@ Command port
      - dir
      - width
      - description
+     - at the pin
    * - ``cmd_valid``
      - in
      - 1
      - a command is offered
+     - through 1 level
    * - ``cmd_ready``
      - out
      - 1
      - the command is accepted on this edge
+     - from a flop
    * - ``cmd_data``
      - in
      - 96
      - the command, fields below
+     - through 1 level
 
 .. list-table::
    :header-rows: 1
@@ -222,22 +255,27 @@ Program-data port
      - dir
      - width
      - description
+     - at the pin
    * - ``pd_valid``
      - in
      - 1
      - a 64-bit beat of program data is offered
+     - through 1 level
    * - ``pd_ready``
      - out
      - 1
      - the beat is accepted
+     - from a flop
    * - ``pd_data``
      - in
      - 64
      - data, first beat of a page first
+     - through 1 level
    * - ``pd_last``
      - in
      - 1
      - last beat of a page
+     - through 1 level
 
 Program data arrives in the order of the program commands, a whole page
 (``XFER_WORDS`` beats) for each. The beat with ``pd_last`` ends the page. The
@@ -256,30 +294,37 @@ Decoder port
      - dir
      - width
      - description
+     - at the pin
    * - ``dec_valid``
      - out
      - 1
      - a codeword word is offered
+     - from a flop
    * - ``dec_ready``
      - in
      - 1
      - the decoder takes it
+     - through 2 levels
    * - ``dec_data``
      - out
      - 64
      - raw data, four flash beats, the first beat in bits 15:0
+     - from a flop
    * - ``dec_tag``
      - out
      - 16
      - the request's tag
+     - from a flop
    * - ``dec_last``
      - out
      - 1
      - last word of this codeword
+     - from a flop
    * - ``dec_status``
      - out
      - 2
      - 0 good, 1 truncated by a receive reset, 2 aborted by a core-side or transmit reset, 3 unused
+     - from a flop
 
 A read delivers exactly ``XFER_WORDS`` words with status 0, the last with
 ``dec_last``. The words of one codeword are in order. Words of different
@@ -317,6 +362,20 @@ must treat the missing ones as their AXI4 defaults.
      - ``axi_bvalid``, ``axi_bready``, ``axi_bid[3:0]``, ``axi_bresp[1:0]``
      - BREADY is 1 whenever the block is out of reset
 
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - at the pin
+   * - ``axi_arvalid``, ``axi_araddr``, ``axi_arid``, ``axi_rready``, ``axi_awvalid``, ``axi_awaddr``, ``axi_awid``, ``axi_wvalid``, ``axi_wdata``, ``axi_wstrb``, ``axi_bready``
+     - from a flop
+   * - ``axi_arlen``, ``axi_arsize``, ``axi_arburst``, ``axi_awlen``, ``axi_awsize``, ``axi_awburst``, ``axi_wlast``
+     - constant, as the table above gives them
+   * - ``axi_arready``, ``axi_rvalid``, ``axi_rdata``, ``axi_rid``, ``axi_rresp``, ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_bid[2:0]``, ``axi_bresp``
+     - through 1 level
+   * - ``axi_rlast``, ``axi_bid[3]``
+     - unread: every read is a single beat, and write IDs use 3 bits
+
 The map table is a flat array of 32-bit little-endian entries at ``MAP_BASE``
 (16-byte aligned), entry ``LPN`` at ``MAP_BASE + 4 * LPN``. A fill reads the 16-byte
 beat at ``MAP_BASE + 16 * LPN[33:2]``, which holds entries ``LPN[1:0]`` = 0 to 3, so
@@ -341,6 +400,11 @@ several ``pclk`` cycles, since the registers live in the core domain behind a
 request/acknowledge bridge. An access to an address not listed, or any access
 while the core domain is in reset, completes with ``apb_pslverr`` = 1 (reads
 return 0, writes have no effect).
+
+The APB inputs are registered at the pins on the ungated ``pclk`` and decoded one
+``pclk`` cycle later. ``apb_prdata``, ``apb_pready``, ``apb_pslverr`` and
+``apb_irq`` come from flops, and ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+``apb_paddr`` and ``apb_pwdata`` reach them through 1 level.
 
 .. list-table::
    :header-rows: 1
@@ -573,22 +637,27 @@ Scan and test ports
      - dir
      - width
      - description
+     - at the pin
    * - ``scan_en``
      - in
      - 1
      - 1 in shift
+     - through 0 levels
    * - ``test_mode``
      - in
      - 1
      - 1 in test; opens every clock gate and holds the synchronized resets to the raw resets
+     - mode input, constant in each mode
    * - ``scan_in``
      - in
      - 19
      - chain inputs
+     - through 0 levels
    * - ``scan_out``
      - out
      - 19
      - chain outputs
+     - tied until the chains are stitched
 
 Chains 0 to 15 run through the partitions: chain ``4n + k`` is chain ``k`` of
 ``u_chan<n>``. Chains 16 and 17 are the top's ``core_clk`` chains, chain 18 the
@@ -612,142 +681,177 @@ ready crosses the boundary combinationally.
      - dir
      - width
      - description
+     - at the pin
    * - ``rd_valid``
      - in
      - 1
      - a translated read for a die queue
+     - through 2 levels
    * - ``rd_die``
      - in
      - 3
      - die
+     - through 2 levels
    * - ``rd_addr``
      - in
      - 27
      - in-die address ``PA[26:0]``
+     - through 1 level
    * - ``rd_tag``
      - in
      - 16
      - request tag
+     - through 1 level
    * - ``pe_valid``
      - in
      - 1
      - a program or erase for a slot
+     - through 2 levels
    * - ``pe_erase``
      - in
      - 1
      - 1 erase, 0 program
+     - through 1 level
    * - ``pe_die``
      - in
      - 3
      - die
+     - through 2 levels
    * - ``pe_addr``
      - in
      - 27
      - in-die address
+     - through 1 level
    * - ``pe_tag``
      - in
      - 16
      - command tag
+     - through 1 level
    * - ``pd_valid``
      - in
      - 1
      - a program-data word
+     - through 1 level
    * - ``pd_data``
      - in
      - 64
      - data
+     - through 1 level
    * - ``pd_last``
      - in
      - 1
      - last word of the page
+     - through 1 level
    * - ``cw_valid``
      - out
      - 1
      - a codeword word
+     - from a flop
    * - ``cw_data``
      - out
      - 64
      - data
+     - from a flop
    * - ``cw_tag``
      - out
      - 16
      - tag
+     - from a flop
    * - ``cw_last``
      - out
      - 1
      - last word of the codeword
+     - from a flop
    * - ``cw_status``
      - out
      - 2
      - as ``dec_status``
+     - from a flop
    * - ``cw_credit``
      - in
      - 1
      - the top freed one word of its codeword buffer for this channel
+     - through 1 level
    * - ``cpl_valid``
      - out
      - 1
      - a program or erase completion
+     - from a flop
    * - ``cpl_tag``
      - out
      - 16
      - tag
+     - from a flop
    * - ``cpl_erase``
      - out
      - 1
      - kind
+     - from a flop
    * - ``cpl_status``
      - out
      - 2
      - 0 pass, 1 fail, 2 aborted
+     - from a flop
    * - ``cpl_credit``
      - in
      - 1
      - the top freed one completion entry for this channel
+     - through 1 level
    * - ``crd_rd_valid``
      - out
      - 1
      - a read-queue entry of ``crd_rd_die`` was freed
+     - from a flop
    * - ``crd_rd_die``
      - out
      - 3
      - die
+     - from a flop
    * - ``crd_pe_valid``
      - out
      - 1
      - a program/erase slot of ``crd_pe_die`` was freed
+     - from a flop
    * - ``crd_pe_die``
      - out
      - 3
      - die
+     - from a flop
    * - ``crd_pd_valid``
      - out
      - 1
      - one program-data FIFO word was freed
+     - from a flop
    * - ``cfg_t_read``, ``cfg_t_prog``, ``cfg_t_erase``, ``cfg_t_suspend``
      - in
      - 16 each
      - busy times
+     - through 1 level
    * - ``cfg_xfer_words``
      - in
      - 10
      - words a page
+     - through 1 level
    * - ``cfg_prog_every``
      - in
      - 4
      - program-work grant interval
+     - through 1 level
    * - ``cfg_suspend_max``
      - in
      - 2
      - most suspends
+     - through 1 level
    * - ``scan_en``, ``test_mode``
      - in
      - 1 each
      - as at the top
+     - ``scan_en`` open until the chains are stitched, ``test_mode`` a mode input
    * - ``scan_in``, ``scan_out``
      - in, out
      - 4 each
      - chains 0 and 1 ``core_clk``, chain 2 ``txclk``, chain 3 ``rclk``
+     - open until the chains are stitched
 
 Credits. After a core reset the top holds ``RQ_DEPTH`` read credits and ``SLOTS``
 slot credits for each die, and ``PD_DEPTH`` program-data credits for each channel.
@@ -803,6 +907,10 @@ Ordering
      - the fill merges the update over the DRAM data; the cache ends with the update
    * - a fill and a lookup or update of the same set
      - the pipeline orders them; each sees the other's write if it is later
+   * - a load in the skid entry and a map update of its LPN
+     - the update goes first if the command router offers it before the load's accepting edge, and the load then gets the new PA. The rows above, which count from the accepting edge, give the outcome
+   * - a load in the skid entry and a fill of its line
+     - a fill offered before the load's accepting edge goes first, and the load hits the written line (through the bypass or the SRAM) with the filled PA, any update merged into the fill included. A fill that arrives later finds the load in the pipeline or among the MSHR's waiters, and it gets the same PA
    * - loads to one die
      - reads of one die leave its queue in queue order. A miss lets later hits to the same die pass it, so reads are queued in the order their translations finish, and a load parked for lack of credit lets no later load of that die pass it
    * - loads to different dies

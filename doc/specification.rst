@@ -152,6 +152,21 @@ A load that hits, and whose die has a credit, reaches its die queue within 7 cor
 cycles of the edge that accepts it. The pipeline takes 6, which leaves one cycle for
 one SRAM write bubble.
 
+The edge that accepts a request is the edge that writes it into the pin register
+(edge 0 below). A request is taken at the port on an edge where ``req_valid`` and
+``req_ready`` are both 1. If edge 0 takes a request on that edge, it goes straight
+into the pin register and is accepted on that edge. Otherwise it waits in a
+one-entry skid register beside the pins, and is accepted on the edge that moves it
+from there into the pin register. ``req_ready`` is a register that is 1 exactly when
+the skid entry is empty (with ``CTRL.ENABLE`` set and the invalidate sweep done), so
+the port shows the accepting edge: it is the last edge before ``req_ready`` is 1
+again. For example, a request taken while a fill holds edge 0 goes into the skid
+entry, and ``req_ready`` is 0 in the next cycle. If the fill leaves on the next edge,
+that edge moves the request into the pin register and accepts it, and ``req_ready``
+is 1 after it. Because ``req_ready`` falls for one cycle after the skid entry fills,
+a stream of requests loses one cycle for each time edge 0 holds a request, and none
+while edge 0 takes one every cycle.
+
 .. list-table::
    :header-rows: 1
 
@@ -189,8 +204,16 @@ it never sees a stale line.
 
 Input order. Each cycle edge 0 takes, in this priority: a fill whose AXI data has
 arrived, a map update from the command router, a replay from an MSHR's waiters, a
-replay from the park buffer, a new request. A new request is accepted only when a
-park entry can be reserved for it. The reservation holds until the lookup leaves
+replay from the park buffer, a new request. The new request is the skid entry when
+it holds one, else the request at the pins. It waits behind any map update that the
+command router offers, also one that waits for a write-tracking entry. So a request
+in the skid entry and a map update of the same LPN are ordered by the edge that
+accepts the request: an update that reaches edge 0 before it goes first, and the
+request sees its PA. A fill of the request's line also goes first, and the request
+then hits the filled line through the bypass or the SRAM. A fill that arrives after
+the request's accepting edge finds the request at edges 1 to 3 or in the MSHR's
+waiters, and the request gets the filled PA either way. A new request is accepted
+only when a park entry can be reserved for it. The reservation holds until the lookup leaves
 edge 3 towards its die queue or becomes an MSHR waiter, so at most ``PARK`` new
 lookups are between edge 0 and edge 3 or parked at once. Replays keep the
 reservation of the load they carry. So requests stall only at the input, and fills,

@@ -647,15 +647,59 @@ was accepted more than 8 cycles after the update.
 Hit latency at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The 7-cycle rule runs from the accept edge to the die-queue write inside a partition,
-which no port shows. The nearest event at the ports is the hit's array read on the
-flash bus, and that time also holds the partition's arbiter, the operation FIFO's
-crossing into ``txclk`` and the volume select, which the rule does not cover. So the
-``latency`` run does not measure the 7 cycles. It measures the accept-to-bus time of
-hits to idle dies with nothing else in the pipeline, and then holds every hit that
-meets fills and updates to at most one core cycle (the write bubble) above the worst
-quiet time. A hit delayed by a fill or an update by more than one cycle fails; a
-pipeline that takes 8 cycles for every hit alike does not.
+The 7-cycle rule runs from the accepting edge to the die-queue write inside a
+partition. The bench takes the accepting edge from ``req_ready``: a load is
+accepted on the edge that takes it if ``req_ready`` is 1 after that edge, else on
+the last edge before ``req_ready`` is 1 again (the edge on which its skid entry
+leaves). It takes each load's candidate PAs as of that edge.
+
+The rule is checked at each partition's own ``rd_`` pins, where the partition's
+input registers take the read one edge before the die-queue write. A probe beside
+the bench (``tb/gate/read_port_probe.sv``) samples ``rd_valid``, ``rd_die``,
+``rd_tag``, ``crd_rd_valid`` and ``crd_rd_die`` of the four partitions. Sign-off's
+design check refuses a bind or any reference into ``dut`` in the bench, so the probe
+is not in the bench's file list. ``make bench-hit-latency`` runs the ``latency`` and
+``workload`` runs in the simulator with the probe as a second top, and sign-off's
+runs print that hits are not timed there.
+
+The bench knows which loads must hit from its own model of the cache. An LPN is
+cached once its map update is written to DRAM while no load of its line is
+outstanding (so no fill can still be merging the update), and it stays cached while
+at most four lines of its bank and set have been touched by loads and updates since
+the core reset, so that none can have been evicted. A load of such an LPN is timed
+when its PA is not in doubt (no update of the LPN unwritten or within the 8-cycle
+window), no other load of its die is between its accepting edge and the ``rd_``
+pins unless it is timed too, and its die's queue, counted from the reads and credits
+seen at the pins plus the timed hits in flight, has 4 entries to spare. Each timed
+hit must reach the ``rd_`` pins within 6 core cycles of its accepting edge. The
+quiet pipeline takes 5 and a write bubble 6. The ``latency`` run also sends a map
+update of the hit's bank 0 to 7 cycles ahead of eight hits, so that one of them takes
+the bubble, and fails if fewer than its 32 hits were timed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (``make bench-hit-latency``, commit 67bc846)
+     - hits timed
+     - most cycles from the accepting edge to the ``rd_`` pins
+   * - ``latency``
+     - 32
+     - 6
+   * - ``workload``
+     - 824
+     - 5
+
+Kept bad input: ``tests/cases/hit_latency_bad/read_port_late.patch`` adds a
+register in front of the top's read-port registers. ``make bench-hit-latency-bad``
+applies it to a copy of the RTL and the ``latency`` run must fail with the hit that
+took the bubble at 7 cycles. It does (tag 35760, LPN 100006). One extra cycle alone
+keeps quiet hits at 6 cycles, within the rule, so only a hit that also takes the
+bubble breaks it.
+
+The run still measures the accept-to-bus time of hits on the flash bus, which adds
+the partition's arbiter, the operation FIFO's crossing into ``txclk`` and the volume
+select, and holds every hit that meets fills and updates to at most one core cycle
+above the worst quiet time.
 
 Checks seen to fail
 -------------------
@@ -709,8 +753,9 @@ before the sweep.
 What the bench does not check
 -----------------------------
 
-- The 7-cycle hit latency itself (see above), the park and MSHR occupancy, the
-  credit counts and anything else inside the block.
+- The 7-cycle hit latency in sign-off's runs, which have no probe (see Hit latency
+  at the ports), the park and MSHR occupancy, the credit counts and anything else
+  inside the block.
 - The PA that a load missing or parking before an update of its LPN gets: either is
   accepted. The bench does not model the cache, so only loads that it knows to hit get
   the strict rule.
@@ -1081,6 +1126,12 @@ Verification steps in CI
    * - ``eq-bad``
      - the proof that must fail
      - 141 s with 2 threads
+   * - ``bench-hit-latency``, ``bench-hit-latency-bad``
+     - the ``latency`` and ``workload`` runs with the ``rd_`` probe, and the late read-port patch that must fail
+     - under 3 s each in the simulator
+   * - ``port-audit``, ``port-audit-bad``
+     - the port audit of both synthesized netlists (see the interface document), and its kept bad netlist
+     - about 10 s each
    * - ``function-checks``
      - coverage and mutants of both levels, four sign-off runs at once
      - set by the top's mutant run: 5,348 s with 2 cores on the shared machine;

@@ -160,3 +160,13 @@ clocks). Records of the runs that decided something are beside this file.
      - 0 router violations
      - 11,005 um2, 60.8%
      - 09
+   * - req_ready from a flop, ports through at most 2 levels (this build, daa366e)
+     - ``ftl_quad``
+     - placement
+     - +70.8 ps
+     - -2.9 ns (all groups)
+     - not run
+     - not run
+     - not run
+     - not measured
+     - 10
