@@ -180,3 +180,13 @@ clocks). Records of the runs that decided something are beside this file.
      - 0 router violations
      - 10,908 um2, 61.1%
      - 11
+   * - req_ready from a flop, ports through at most 2 levels (this build, daa366e)
+     - ``ftl_quad``
+     - placement
+     - +70.8 ps
+     - -2.9 ns (all groups)
+     - not run
+     - not run
+     - not run
+     - not measured
+     - 10

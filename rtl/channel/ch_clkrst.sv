@@ -1,12 +1,15 @@
 // Core reset synchronizer and the partition's core root clock gate. The gate
-// opens one edge after a registered OR of every source of work: the raw input
-// valids, the input registers, the units' busy outputs and the flash side's
-// status. That order lets the gated registers take a word in the cycle after
-// it lands in an input register on the ungated branch.
+// opens one edge after a registered OR of every source of work (the input
+// registers, the units' busy outputs and the flash side's status), and in the
+// cycle after a word lands in an input register on the ungated branch, from
+// that register itself. The input registers hold the raw input valids one
+// edge later, which the registered OR used to take, so the gate opens on the
+// same edges while each pin reaches its register rather than the whole tree.
 module ch_clkrst (
   input  logic core_clk,
   input  logic core_rst_n,
   input  logic test_mode,
+  input  logic pins_pending,
   input  logic work_pending,
   output logic rst_n,
   output logic gated_clk
@@ -32,7 +35,7 @@ module ch_clkrst (
     end
   end
 
-  assign gate_enable = enable_q | !rst_n;
+  assign gate_enable = pins_pending | enable_q | !rst_n;
 
   // root gate
   ftl_clock_gate u_root_gate (
