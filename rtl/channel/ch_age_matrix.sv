@@ -1,13 +1,14 @@
 // Registered age matrix over the eight dies. Each die's front stamp is the
-// arrival stamp of its read in flight, or else of its queue head. Stamps are
-// arrival counts compared modulo 2**STAMP_W, so a die whose front has waited
-// for more than half that many arrivals can be ordered as younger for a
-// while. That changes only the order across dies, which is free, and never
-// holds a die for longer than another half turn of the counter. The front
-// stamps are registered before the compare, so the matrix follows a change
-// of front two cycles later; a die's front changes only when its read is
-// granted or when its head is loaded, and its order in those cycles is free
-// as well.
+// arrival stamp of its read in flight, or else of its queue head; the
+// program-work matrix has no reads in flight and takes the stamp of each
+// die's oldest open slot. Stamps are arrival counts compared modulo
+// 2**STAMP_W, so a die whose front has waited for more than half that many
+// arrivals can be ordered as younger for a while. That never holds a die for
+// longer than another half turn of the counter. The front stamps are
+// registered before the compare, so the matrix follows a change of front two
+// cycles later. A die's read front changes only when its read is granted or
+// its head is loaded; the slots give their next front a cycle early, so the
+// program-work matrix is current whenever a die can request work.
 module ch_age_matrix
   import ftl_pkg::*;
 #(

@@ -1,14 +1,15 @@
 // Die arbiter. Each cycle it grants at most one operation of one die. Polls
 // and aborted reads of dies made unknown by a reset come first, then reads
-// (data-outs, array reads and suspends) in the order of the registered age
-// matrix, then program work (program, erase, resume and its status read)
-// round-robin over the dies. Program work wins instead once PROG_EVERY - 1
-// read grants have gone by while it waited. After a reset nothing but polls,
-// and the resumes of dies that they find suspended, is granted until every
-// die of the channel has been polled ready. The decision goes straight back
-// to the die states; everything else (operation register, queue pop, slots,
-// grant-order FIFO) acts on the grant register one cycle later, which the
-// decision allows for.
+// (data-outs, array reads and suspends) in the order of the registered read
+// age matrix, then program work (program, erase, resume and its status read)
+// in the order of the registered work age matrix. Program work wins instead
+// once PROG_EVERY - 1 read grants have gone by while it waited; a die whose
+// program or erase is suspended counts as waiting work while it reads. After
+// a reset nothing but polls, and the resumes of dies that they find
+// suspended, is granted until every die of the channel has been polled ready.
+// The decision goes straight back to the die states; everything else
+// (operation register, queue pop, slots, grant-order FIFO) acts on the grant
+// register one cycle later, which the decision allows for.
 module ch_arbiter
   import ftl_pkg::*;
 (
@@ -21,6 +22,7 @@ module ch_arbiter
   input  logic [DIES-1:0]                   want_recover,
   input  logic [DIES-1:0]                   is_idle,
   input  logic [DIES-1:0]                   is_suspended,
+  input  logic [DIES-1:0]                   work_suspended,
   input  logic [DIES-1:0]                   want_dataout,
   input  logic [DIES-1:0]                   can_suspend,
   input  logic [DIES-1:0]                   want_status,
@@ -34,6 +36,7 @@ module ch_arbiter
   input  logic [DIES-1:0]                   suspend_allowed,
   input  logic [DIES-1:0][DIE_ADDR_W-1:0]   active_addr,
   input  logic [DIES-1:0][DIES-1:0]         older,
+  input  logic [DIES-1:0][DIES-1:0]         older_work,
 
   // holds
   input  logic                              hold_all,
@@ -88,7 +91,6 @@ module ch_arbiter
   logic                   prog_due;
   logic [3:0]             reads_waited;
   logic [3:0]             reads_waited_next;
-  logic [DIES-1:0]        round_robin_mask;
 
   logic [DIES-1:0]        request_poll;
   logic [DIES-1:0]        request_abort;
@@ -186,7 +188,7 @@ module ch_arbiter
     return result;
   endfunction
 
-  // oldest read
+  // oldest request by an age matrix
   function automatic logic [DIES-1:0] oldest(input logic [DIES-1:0] requests,
                                              input logic [DIES-1:0][DIES-1:0] order);
     logic [DIES-1:0] result;
@@ -203,21 +205,13 @@ module ch_arbiter
     return result;
   endfunction
 
-  // round-robin program work; the mask holds the dies after the last winner
-  function automatic logic [DIES-1:0] next_in_turn(input logic [DIES-1:0] requests,
-                                                   input logic [DIES-1:0] mask);
-    logic [DIES-1:0] masked;
-    masked = requests & mask;
-    return (masked != '0) ? lowest(masked) : lowest(requests);
-  endfunction
-
   // a poll may go wherever an abort may; the resume of a die found
   // suspended after a reset goes with the polls
   assign urgent_win = poll_open ? lowest(request_poll | request_abort | request_recover)
                     : abort_open ? lowest(request_abort)
                     : '0;
   assign read_win = oldest(reads, older);
-  assign work_win = next_in_turn(work, round_robin_mask);
+  assign work_win = oldest(work, older_work);
 
   // class
   assign any_urgent = (poll_open && ((request_poll | request_recover) != '0))
@@ -316,10 +310,13 @@ module ch_arbiter
   end
   assign order_words = issue_dataout ? cfg_xfer_words : XFER_W'(1);
 
-  // program-work interval; a suspended die counts as waiting work
+  // program-work interval
   // The count looks past the operation register and the holds, or a busy
-  // register would clear it at every grant and starve program work.
-  assign work_waiting = |((is_idle & (program_ready | erase_ready)) | want_status | is_suspended);
+  // register would clear it at every grant and starve program work. A die
+  // with a suspended program or erase counts while it reads as well, or a
+  // steady stream of reads to it would clear the count at each of its reads
+  // and its resume could wait without bound.
+  assign work_waiting = |((is_idle & (program_ready | erase_ready)) | want_status | work_suspended);
 
   always_comb begin
     if (pick_work || !work_waiting) begin
@@ -342,7 +339,6 @@ module ch_arbiter
     if (!rst_n) begin
       reads_waited <= '0;
       prog_due <= 1'b0;
-      round_robin_mask <= '1;
     end else begin
       reads_waited <= reads_waited_next;
       if (pick_work || !work_waiting) begin
@@ -351,12 +347,6 @@ module ch_arbiter
         prog_due <= prog_due_step;
       end else begin
         prog_due <= prog_due_hold;
-      end
-      // the dies after the winner
-      if (pick_work) begin
-        for (int d = 0; d < DIES; d++) begin
-          round_robin_mask[d] <= (work_win & ((DIES'(1) << d) - 1'b1)) != '0;
-        end
       end
     end
   end

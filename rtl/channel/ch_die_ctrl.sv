@@ -52,6 +52,7 @@ module ch_die_ctrl
   output logic [DIES-1:0]               want_recover,
   output logic [DIES-1:0]               is_idle,
   output logic [DIES-1:0]               is_suspended,
+  output logic [DIES-1:0]               work_suspended,
   output logic [DIES-1:0]               want_dataout,
   output logic [DIES-1:0]               can_suspend,
   output logic [DIES-1:0]               want_status,
@@ -528,6 +529,7 @@ module ch_die_ctrl
     assign want_recover[d] = view[d].recover;
     assign is_idle[d] = view[d].idle;
     assign is_suspended[d] = view[d].suspended;
+    assign work_suspended[d] = suspended[d];
     assign want_dataout[d] = view[d].dataout;
     assign can_suspend[d] = view[d].work_busy && units_above_one[d];
     assign want_status[d] = view[d].status;

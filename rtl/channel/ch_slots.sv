@@ -6,9 +6,13 @@
 // channel's next program be granted, which keeps data-in in the order of the
 // program-data stream. After a transmit reset the programs whose data has
 // begun to arrive and that were not granted are popped and aborted here.
+// Each slot keeps the arrival stamp of its command, and the front stamp of a
+// die (its oldest open slot) goes to the program-work age matrix.
 module ch_slots
   import ftl_pkg::*;
-(
+#(
+  parameter int STAMP_W = 8
+) (
   input  logic                              clk,
   input  logic                              rst_n,
   input  logic                              test_mode,
@@ -50,6 +54,7 @@ module ch_slots
   output logic [DIES-1:0]                   erase_ready,
   output logic [DIES-1:0]                   suspend_allowed,
   output logic [DIES-1:0][DIE_ADDR_W-1:0]   active_addr,
+  output logic [DIES-1:0][STAMP_W-1:0]      front_stamp_next,
   output logic                              aborting,
 
   // to the completion path
@@ -76,6 +81,9 @@ module ch_slots
   logic [TOTAL-1:0][1:0]          slot_status;
   logic [TOTAL-1:0][4:0]          slot_reads_ahead;
   logic [PAYLOAD_W-1:0]           slot_payload [TOTAL];
+  logic [STAMP_W-1:0]             slot_stamp [TOTAL];
+  logic [STAMP_W-1:0]             arrival_stamp;
+  logic [STAMP_W-1:0]             stamp_masked;
   logic                           slot_clk [TOTAL];
 
   // per-die ring
@@ -114,8 +122,18 @@ module ch_slots
     assign oldest_index[d] = {3'(d), free_ptr[d]};
   end
 
+  // arrival stamp, one count per command at the pe_ pins
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrival_stamp <= '0;
+    end else if (pe_valid) begin
+      arrival_stamp <= arrival_stamp + 1'b1;
+    end
+  end
+
   // payload written once per allocation; reset through the shared mask
   assign payload_masked = rst_n ? {pe_erase, pe_addr, pe_tag} : '0;
+  assign stamp_masked = rst_n ? arrival_stamp : '0;
 
   for (genvar s = 0; s < TOTAL; s++) begin : g_payload
     ftl_clock_gate u_slot_gate (
@@ -126,12 +144,15 @@ module ch_slots
     );
 
     logic [PAYLOAD_W-1:0] stored;
+    logic [STAMP_W-1:0]   stored_stamp;
 
     always_ff @(posedge slot_clk[s]) begin
       stored <= payload_masked;
+      stored_stamp <= stamp_masked;
     end
 
     assign slot_payload[s] = stored;
+    assign slot_stamp[s] = stored_stamp;
   end
 
   // program order FIFO
@@ -193,10 +214,18 @@ module ch_slots
   for (genvar d = 0; d < DIES; d++) begin : g_ring
     logic allocate;
     logic advance;
+    logic [1:0] front_ptr;
 
     assign allocate = pe_onehot[d];
     assign skip_done[d] = (pending_count[d] != '0) && (slot_state[active_index[d]] == SLOT_DONE);
     assign advance = complete_valid[d] || skip_done[d];
+
+    // The front after this edge, so that the age matrix registers it in the
+    // same edge as the slot state that the readiness flops follow. A command
+    // written into the front slot at this edge has the arrival count's stamp.
+    assign front_ptr = advance ? grant_ptr[d] + 1'b1 : grant_ptr[d];
+    assign front_stamp_next[d] = (allocate && (alloc_ptr[d] == front_ptr)) ? arrival_stamp
+                                                                           : slot_stamp[{3'(d), front_ptr}];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

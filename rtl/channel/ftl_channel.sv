@@ -81,6 +81,7 @@ module ftl_channel
   // leaves from a register on the gated core clock.
 
   localparam int STAMP_W = 10;
+  localparam int WORK_STAMP_W = 8;
 
   // clocks and resets
   logic                           rst_n;
@@ -147,6 +148,9 @@ module ftl_channel
   logic                           any_unknown;
   logic [DIES-1:0][TAG_W-1:0]     inflight_tag;
   logic [DIES-1:0][STAMP_W-1:0]   inflight_stamp;
+  logic [DIES-1:0][WORK_STAMP_W-1:0] work_front_stamp;
+  logic [DIES-1:0][DIES-1:0]      older_work;
+  logic [DIES-1:0]                work_suspended;
   logic [DIES-1:0]                complete_valid;
   logic [DIES-1:0][1:0]           complete_status;
   logic                           dies_busy;
@@ -358,7 +362,9 @@ module ftl_channel
   );
 
   // program and erase slots
-  ch_slots u_slots (
+  ch_slots #(
+    .STAMP_W(WORK_STAMP_W)
+  ) u_slots (
     .clk(gated_clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
@@ -386,6 +392,7 @@ module ftl_channel
     .erase_ready(erase_ready),
     .suspend_allowed(suspend_allowed),
     .active_addr(active_addr),
+    .front_stamp_next(work_front_stamp),
     .aborting(slots_aborting),
     .head_done(slot_head_done),
     .head_tag(slot_head_tag),
@@ -426,6 +433,7 @@ module ftl_channel
     .want_recover(want_recover),
     .is_idle(is_idle),
     .is_suspended(is_suspended),
+    .work_suspended(work_suspended),
     .want_dataout(want_dataout),
     .can_suspend(can_suspend),
     .want_status(want_status),
@@ -450,6 +458,19 @@ module ftl_channel
     .older(older)
   );
 
+  // program-work age matrix over the dies' front slots; the slots give the
+  // next front, so the matrix is current when the readiness flops are
+  ch_age_matrix #(
+    .STAMP_W(WORK_STAMP_W)
+  ) u_work_age_matrix (
+    .clk(gated_clk),
+    .rst_n(rst_n),
+    .inflight_valid('0),
+    .inflight_stamp('0),
+    .head_stamp(work_front_stamp),
+    .older(older_work)
+  );
+
   // arbiter
   assign hold_all = settling || slots_aborting;
 
@@ -461,6 +482,7 @@ module ftl_channel
     .want_recover(want_recover),
     .is_idle(is_idle),
     .is_suspended(is_suspended),
+    .work_suspended(work_suspended),
     .want_dataout(want_dataout),
     .can_suspend(can_suspend),
     .want_status(want_status),
@@ -472,6 +494,7 @@ module ftl_channel
     .suspend_allowed(suspend_allowed),
     .active_addr(active_addr),
     .older(older),
+    .older_work(older_work),
     .hold_all(hold_all),
     .hold_polling(any_unknown),
     .hold_receive(rx_in_reset),
