@@ -1320,70 +1320,6 @@ module ftl_quad_tb;
   bit monitor_record = 1'b0;
   int status_between_codewords [4];
 
-  // PROG_EVERY: while program work waits, it gets one grant in every
-  // PROG_EVERY grants of the channel. Grants reach the bus in grant order,
-  // so the bus shows them. A die seen suspended waits for its resume once
-  // the suspend time and its timer's rounding have passed, and only while it
-  // is not reading: from its array read to the end of its data-out the
-  // resume cannot be granted. Grants already in the operation register and
-  // FIFO (OP_GRANTS_IN_FLIGHT) may still come first.
-  localparam int OP_GRANTS_IN_FLIGHT = 7;
-  realtime suspended_since [32];
-  realtime resumable_at [32];
-  bit die_reading [32];
-  int reads_while_work_waits [4];
-  int program_interval_misses = 0;
-
-  function automatic void check_program_interval(int channel, int kind, int die);
-    bit waiting;
-    int index;
-    index = channel * 8 + die;
-    if (kind == EVENT_SUSPEND) begin
-      suspended_since[index] = $realtime;
-      resumable_at[index] = $realtime + ((t_suspend + 2) * 64 + 30) * core_period;
-    end else if (kind == EVENT_RESUME) begin
-      suspended_since[index] = 0.0;
-    end else if (kind == EVENT_ARRAY_READ || kind == EVENT_DATA_OUT) begin
-      die_reading[index] = 1'b1;
-    end
-    if (kind == EVENT_PROGRAM || kind == EVENT_ERASE || kind == EVENT_RESUME || kind == EVENT_STATUS
-        || (suspended_since[index] > 0.0 && die_reading[index])) begin
-      reads_while_work_waits[channel] = 0;
-      return;
-    end
-    waiting = 1'b0;
-    for (int d = 0; d < 8; d++) begin
-      if (suspended_since[channel * 8 + d] > 0.0 && !die_reading[channel * 8 + d]
-          && $realtime > resumable_at[channel * 8 + d]) begin
-        waiting = 1'b1;
-      end
-    end
-    if (!waiting) begin
-      reads_while_work_waits[channel] = 0;
-      return;
-    end
-    reads_while_work_waits[channel]++;
-    if (reads_while_work_waits[channel] > prog_every - 1 + OP_GRANTS_IN_FLIGHT) begin
-      fail($sformatf("channel %0d: %0d read grants in a row while a suspended die waits for its resume (PROG_EVERY %0d)",
-                     channel, reads_while_work_waits[channel], prog_every));
-      program_interval_misses++;
-      reads_while_work_waits[channel] = 0;
-    end
-  endfunction
-
-  // a die's data-out ends with its last request; the block sees it a few
-  // cycles later
-  function automatic void end_of_data_out(int channel, int die);
-    die_reading[channel * 8 + die] = 1'b0;
-    if (suspended_since[channel * 8 + die] > 0.0) begin
-      realtime settled;
-      settled = $realtime + 30 * core_period;
-      if (settled > resumable_at[channel * 8 + die]) begin
-        resumable_at[channel * 8 + die] = settled;
-      end
-    end
-  endfunction
-
   // Die timers: a program or erase is polled when its busy time, counted
   // from the issue event in units of 64 core cycles, has run out, so the
   // block must not leave the die unpolled past that time with its channel's
@@ -1459,6 +1395,592 @@ module ftl_quad_tb;
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Arbiter order, from the partition's own pins and the bus. A probe bound
+  // into each partition reports reads and commands as they arrive at the rd_
+  // and pe_ pins, the first word of each page at pd_, each freed read-queue
+  // entry at crd_rd_ (which the partition returns a fixed three edges after
+  // the decision that grants the array read) and each completion at cpl_. The
+  // arrival counts of reads and commands are the ages of the interface's
+  // Ordering table. Grants reach the bus in grant order, one bus sequence
+  // each. At any grant at most GRANTS_AHEAD earlier grants are still in the
+  // operation register, the FIFO or the sequencer, so a grant came after the
+  // bus sequence GRANTS_AHEAD places before its own.
+  localparam int GRANTS_AHEAD = 7;
+  localparam int READ_WINDOW = 512;
+  localparam int WORK_WINDOW = 128;
+  // pin to queue head and age matrix
+  localparam int HEAD_CYCLES = 6;
+  // pin to slot readiness and age matrix
+  localparam int SLOT_CYCLES = 12;
+  // last data-out request on the bus to the die idle and its matrix row current
+  localparam int DONE_CYCLES = 16;
+  // a decoder hold or receive reset to the grant-order FIFO having room again
+  localparam int HOLD_CYCLES = 400;
+  localparam realtime NEVER = 1.0e15;
+
+  typedef struct {
+    int tag;
+    int die;
+    bit erase;
+    longint stamp;
+    realtime arrived;
+    bit certain;
+    bit granted;
+    longint reads_ahead;
+    longint rank;
+  } slot_entry_t;
+
+  typedef struct {
+    longint stamp;
+    realtime arrived;
+  } read_entry_t;
+
+  slot_entry_t open_slots [4][$];
+  longint command_arrivals [4];
+  longint program_arrivals [4];
+  longint programs_granted [4];
+  realtime program_granted_at [4];
+  realtime page_begun_at [4][$];
+  bit programs_unsure [4];
+
+  read_entry_t queued_reads [32][$];
+  longint read_arrivals [4];
+  longint reads_popped [32];
+  longint reads_ended [32];
+  realtime popped_at [32];
+  realtime read_ended_at [32];
+  realtime completed_at [32];
+  bit die_polled [32];
+
+  realtime sequence_notes [4][$];
+  realtime epoch_start [4];
+  realtime urgent_at [4];
+  bit order_off [4];
+
+  longint inflight_read [32];
+  realtime array_read_at [32];
+  bit data_out_seen [32];
+  longint data_outs_noted [32];
+
+  typedef struct {
+    int die;
+    longint stamp;
+    int older_die;
+    longint older_stamp;
+    longint older_data_outs;
+  } data_out_check_t;
+
+  data_out_check_t data_out_checks [4][$];
+
+  realtime suspended_since [32];
+  realtime suspend_settled_at [32];
+  realtime resumable_at [32];
+  bit die_reading [32];
+
+  bit trace_order = 1'b0;
+  initial trace_order = $test$plusargs("trace_order");
+  int read_order_pairs = 0;
+  int work_order_pairs = 0;
+  int read_order_misses = 0;
+  int work_order_misses = 0;
+  int program_interval_misses = 0;
+
+  function automatic realtime later(realtime a, realtime b);
+    return (a > b) ? a : b;
+  endfunction
+
+  function automatic int first_slot(int channel, int die);
+    foreach (open_slots[channel][k]) begin
+      if (open_slots[channel][k].die == die) begin
+        return k;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int first_waiting_slot(int channel, int die);
+    foreach (open_slots[channel][k]) begin
+      if (open_slots[channel][k].die == die && !open_slots[channel][k].granted) begin
+        return k;
+      end
+    end
+    return -1;
+  endfunction
+
+  // the earliest time that the grant of the bus sequence now seen can have
+  // been made: after the sequence GRANTS_AHEAD places before it, after the
+  // reset and after the last poll, which every read and work grant waits for
+  function automatic realtime grant_bound(int channel);
+    realtime bound;
+    bound = later(epoch_start[channel], urgent_at[channel]);
+    if (sequence_notes[channel].size() >= GRANTS_AHEAD) begin
+      bound = later(bound, sequence_notes[channel][sequence_notes[channel].size() - GRANTS_AHEAD]);
+    end
+    return bound;
+  endfunction
+
+  // Time from which a die surely requests its front program work (before
+  // the holds that a whole class shares), or NEVER. With any_head the resume
+  // of a die that has reads queued counts too, as it does once PROG_EVERY is
+  // due; without it only a resume with no read queued does.
+  function automatic realtime work_request_since(int channel, int die, bit any_head);
+    int index;
+    int k;
+    realtime since;
+    slot_entry_t entry;
+    index = channel * 8 + die;
+    k = first_slot(channel, die);
+    if (k < 0 || order_off[channel] || !die_polled[index]) begin
+      return NEVER;
+    end
+    entry = open_slots[channel][k];
+    if (!entry.certain) begin
+      return NEVER;
+    end
+    if (entry.granted) begin
+      if (suspended_since[index] > 0.0) begin
+        if (die_reading[index] || reads_popped[index] != reads_ended[index]) begin
+          return NEVER;
+        end
+        since = resumable_at[index];
+        if (!any_head) begin
+          if (queued_reads[index].size() > 0) begin
+            return NEVER;
+          end
+          since = later(since, popped_at[index] + HEAD_CYCLES * core_period);
+        end
+        return since;
+      end
+      if (work_deadline[index] > 0.0) begin
+        return later(work_deadline[index], status_hold_at[channel] + HOLD_CYCLES * core_period);
+      end
+      return NEVER;
+    end
+    if (reads_popped[index] != reads_ended[index]) begin
+      return NEVER;
+    end
+    since = later(entry.arrived + SLOT_CYCLES * core_period, read_ended_at[index] + DONE_CYCLES * core_period);
+    since = later(since, completed_at[index] + SLOT_CYCLES * core_period);
+    if (entry.erase) begin
+      if (reads_popped[index] < entry.reads_ahead) begin
+        return NEVER;
+      end
+    end else begin
+      if (programs_unsure[channel] || entry.rank != programs_granted[channel]
+          || page_begun_at[channel].size() <= entry.rank) begin
+        return NEVER;
+      end
+      since = later(since, page_begun_at[channel][entry.rank] + SLOT_CYCLES * core_period);
+      since = later(since, program_granted_at[channel] + SLOT_CYCLES * core_period);
+    end
+    return since;
+  endfunction
+
+  // Reads: at each array-read grant, no other idle die may hold an older
+  // queue head whose place in the read age matrix was settled. A die with
+  // any slot open is left out, since a program-work grant to it may still
+  // be on its way to the bus. No other die may have had its data-out ready
+  // for an older read either: such a data-out must reach the bus before
+  // this array read does, which the bus shows (check_data_out_order).
+  function automatic void check_read_order(int channel, int die, realtime freed);
+    int index;
+    realtime decision;
+    realtime settled;
+    read_entry_t winner;
+    index = channel * 8 + die;
+    if (order_off[channel] || queued_reads[index].size() == 0) begin
+      return;
+    end
+    decision = freed - 3.0 * core_period;
+    winner = queued_reads[index][0];
+    settled = later(read_ended_at[index] + DONE_CYCLES * core_period,
+                    later(winner.arrived, popped_at[index]) + HEAD_CYCLES * core_period);
+    if (trace_order) begin
+      $display("[%0t] order %0d: read of die %0d (%0d) freed, decision %0.1f, settled %0.1f", $realtime, channel,
+               die, winner.stamp, decision, settled);
+      for (int d = 0; d < 8; d++) begin
+        $display("    die %0d: %0d queued, slot %0d, polled %0d, popped %0d, ended %0d", d,
+                 queued_reads[channel * 8 + d].size(), first_slot(channel, d), die_polled[channel * 8 + d],
+                 reads_popped[channel * 8 + d], reads_ended[channel * 8 + d]);
+      end
+    end
+    if (settled > decision || !die_polled[index]) begin
+      return;
+    end
+    for (int d = 0; d < 8; d++) begin
+      int other;
+      realtime ready;
+      other = channel * 8 + d;
+      if (d == die || reads_popped[other] != reads_ended[other] + 1 || array_read_at[other] == 0.0
+          || data_out_seen[other] || !die_polled[other]) begin
+        continue;
+      end
+      ready = later(array_read_at[other] + ((t_read + 2) * 64 + 20) * core_period,
+                    status_hold_at[channel] + HOLD_CYCLES * core_period);
+      if (ready <= decision - 2.0 * core_period && inflight_read[other] < winner.stamp
+          && winner.stamp - inflight_read[other] < READ_WINDOW) begin
+        data_out_checks[channel].push_back('{die: die, stamp: winner.stamp, older_die: d,
+                                             older_stamp: inflight_read[other],
+                                             older_data_outs: data_outs_noted[other]});
+      end
+    end
+    for (int d = 0; d < 8; d++) begin
+      int other;
+      read_entry_t head;
+      other = channel * 8 + d;
+      if (d == die || queued_reads[other].size() == 0 || first_slot(channel, d) >= 0 || !die_polled[other]
+          || reads_popped[other] != reads_ended[other]) begin
+        continue;
+      end
+      head = queued_reads[other][0];
+      settled = later(read_ended_at[other] + DONE_CYCLES * core_period,
+                      later(head.arrived, popped_at[other]) + HEAD_CYCLES * core_period);
+      settled = later(settled, completed_at[other] + SLOT_CYCLES * core_period);
+      if (trace_order) begin
+        $display("[%0t] order %0d: read of die %0d (%0d) against die %0d (%0d), settled %0.1f", $realtime, channel,
+                 die, winner.stamp, d, head.stamp, settled);
+      end
+      if (settled > decision || winner.stamp - head.stamp >= READ_WINDOW) begin
+        continue;
+      end
+      if (head.stamp < winner.stamp) begin
+        fail($sformatf("channel %0d: the read of die %0d (arrival %0d) was granted before the older read of die %0d (arrival %0d)",
+                       channel, die, winner.stamp, d, head.stamp));
+        read_order_misses++;
+      end else begin
+        read_order_pairs++;
+      end
+    end
+  endfunction
+
+  function automatic void check_data_out_order(int channel, int die);
+    for (int k = data_out_checks[channel].size() - 1; k >= 0; k--) begin
+      data_out_check_t entry;
+      entry = data_out_checks[channel][k];
+      if (entry.die == die) begin
+        if (data_outs_noted[channel * 8 + entry.older_die] == entry.older_data_outs) begin
+          fail($sformatf("channel %0d: the array read of die %0d (arrival %0d) was granted before the data-out of the older read of die %0d (arrival %0d)",
+                         channel, die, entry.stamp, entry.older_die, entry.older_stamp));
+          read_order_misses++;
+        end else begin
+          read_order_pairs++;
+        end
+        data_out_checks[channel].delete(k);
+      end
+    end
+  endfunction
+
+  // Program work: at each program, erase, resume or status read of program
+  // work on the bus, no other die may have had older program work requested
+  // since before the earliest time of this grant.
+  function automatic void check_work_order(int channel, int die, int kind, longint stamp);
+    realtime bound;
+    bound = grant_bound(channel);
+    for (int d = 0; d < 8; d++) begin
+      int k;
+      realtime since;
+      longint other_stamp;
+      if (d == die) begin
+        continue;
+      end
+      k = first_slot(channel, d);
+      if (k < 0) begin
+        continue;
+      end
+      since = work_request_since(channel, d, 1'b0);
+      other_stamp = open_slots[channel][k].stamp;
+      if (trace_order) begin
+        $display("[%0t] order %0d: work %0d of die %0d (%0d) against die %0d (%0d), since %0.1f, bound %0.1f", $realtime,
+                 channel, kind, die, stamp, d, other_stamp, since, bound);
+      end
+      if (since > bound || stamp - other_stamp >= WORK_WINDOW) begin
+        continue;
+      end
+      if (other_stamp < stamp) begin
+        fail($sformatf("channel %0d: program work %0d of die %0d (command %0d) was granted before the older program work of die %0d (command %0d)",
+                       channel, kind, die, stamp, d, other_stamp));
+        work_order_misses++;
+      end else begin
+        work_order_pairs++;
+      end
+    end
+  endfunction
+
+  // PROG_EVERY: while program work waits, it gets one grant in every
+  // PROG_EVERY grants of the channel. A die whose program or erase is
+  // suspended waits from the end of the suspend, also while it reads. The
+  // count of read-class sequences runs while some die surely waits, so that
+  // every sequence after the first GRANTS_AHEAD was granted while the
+  // block's own count ran. Once PROG_EVERY - 1 of those have gone by, a
+  // read-class grant fails if program work was surely requested at its
+  // earliest time.
+  int reads_while_work_waits [4];
+
+  function automatic bit work_waits(int channel);
+    for (int d = 0; d < 8; d++) begin
+      int index;
+      index = channel * 8 + d;
+      if (suspended_since[index] > 0.0 && $realtime > suspend_settled_at[index] && !order_off[channel]) begin
+        return 1'b1;
+      end
+      if (work_request_since(channel, d, 1'b1) <= $realtime) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void check_program_interval(int channel);
+    realtime bound;
+    reads_while_work_waits[channel]++;
+    if (reads_while_work_waits[channel] <= prog_every - 1 + GRANTS_AHEAD) begin
+      return;
+    end
+    bound = grant_bound(channel);
+    for (int d = 0; d < 8; d++) begin
+      if (work_request_since(channel, d, 1'b1) <= bound) begin
+        fail($sformatf("channel %0d: %0d read grants in a row while program work of die %0d waits (PROG_EVERY %0d)",
+                       channel, reads_while_work_waits[channel], d, prog_every));
+        program_interval_misses++;
+        reads_while_work_waits[channel] = 0;
+        return;
+      end
+    end
+  endfunction
+
+  // The same at an array-read grant, which the pins time exactly: once the
+  // count has run out, no array read may be granted while program work is
+  // surely requested.
+  function automatic void check_interval_at_read(int channel, int die, realtime decision);
+    if (reads_while_work_waits[channel] <= prog_every - 1 + GRANTS_AHEAD) begin
+      return;
+    end
+    for (int d = 0; d < 8; d++) begin
+      if (work_request_since(channel, d, 1'b1) <= decision) begin
+        fail($sformatf("channel %0d: an array read of die %0d granted after %0d read grants in a row while program work of die %0d waits (PROG_EVERY %0d)",
+                       channel, die, reads_while_work_waits[channel], d, prog_every));
+        program_interval_misses++;
+        reads_while_work_waits[channel] = 0;
+        return;
+      end
+    end
+  endfunction
+
+  for (genvar n = 0; n < 4; n++) begin : g_work_waits
+    always @(negedge core_clk) begin
+      if (!work_waits(n)) begin
+        reads_while_work_waits[n] = 0;
+      end
+    end
+  end
+
+  // One bus sequence of a channel, in bus order. A resume counts as program
+  // work when it resumes an operation that the bench saw suspended, and a
+  // status read when its die runs a program or erase; polls and the resumes
+  // of recovery are not program work.
+  function automatic void arbiter_bus_event(int channel, int kind, int die);
+    int index;
+    int k;
+    index = channel * 8 + die;
+    case (kind)
+      EVENT_ARRAY_READ, EVENT_DATA_OUT, EVENT_SUSPEND: begin
+        if (kind == EVENT_ARRAY_READ) begin
+          check_data_out_order(channel, die);
+          array_read_at[index] = $realtime;
+          data_out_seen[index] = 1'b0;
+        end else if (kind == EVENT_DATA_OUT) begin
+          data_out_seen[index] = 1'b1;
+          data_outs_noted[index]++;
+        end
+        if (kind == EVENT_SUSPEND) begin
+          suspended_since[index] = $realtime;
+          suspend_settled_at[index] = $realtime + ((t_suspend + 2) * 64 + 30) * core_period;
+          resumable_at[index] = suspend_settled_at[index];
+        end else begin
+          die_reading[index] = 1'b1;
+        end
+        if (work_waits(channel)) begin
+          check_program_interval(channel);
+        end else begin
+          reads_while_work_waits[channel] = 0;
+        end
+      end
+      EVENT_PROGRAM, EVENT_ERASE: begin
+        k = first_waiting_slot(channel, die);
+        if (k >= 0) begin
+          check_work_order(channel, die, kind, open_slots[channel][k].stamp);
+          open_slots[channel][k].granted = 1'b1;
+          if (kind == EVENT_PROGRAM) begin
+            programs_granted[channel]++;
+            program_granted_at[channel] = $realtime;
+          end
+        end
+        reads_while_work_waits[channel] = 0;
+      end
+      EVENT_RESUME, EVENT_STATUS: begin
+        k = first_slot(channel, die);
+        if (k >= 0 && open_slots[channel][k].granted
+            && ((kind == EVENT_RESUME) == (suspended_since[index] > 0.0))) begin
+          if (open_slots[channel][k].certain) begin
+            check_work_order(channel, die, kind, open_slots[channel][k].stamp);
+          end
+          reads_while_work_waits[channel] = 0;
+        end else begin
+          urgent_at[channel] = $realtime;
+        end
+        if (kind == EVENT_RESUME) begin
+          suspended_since[index] = 0.0;
+        end
+      end
+      default: begin
+      end
+    endcase
+    sequence_notes[channel].push_back($realtime);
+    if (sequence_notes[channel].size() > GRANTS_AHEAD) begin
+      void'(sequence_notes[channel].pop_front());
+    end
+  endfunction
+
+  // a die's data-out ends with its last request; the block sees it a few
+  // cycles later
+  function automatic void end_of_data_out(int channel, int die);
+    int index;
+    index = channel * 8 + die;
+    die_reading[index] = 1'b0;
+    reads_ended[index]++;
+    read_ended_at[index] = $realtime;
+    if (suspended_since[index] > 0.0) begin
+      resumable_at[index] = later(resumable_at[index], $realtime + DONE_CYCLES * core_period);
+    end
+  endfunction
+
+  // events at the partitions' pins
+  function automatic void on_pin_event(int channel, tb_probe_pkg::pin_event_t pin);
+    int index;
+    index = channel * 8 + pin.die;
+    case (pin.kind)
+      tb_probe_pkg::PIN_READ: begin
+        queued_reads[index].push_back('{stamp: read_arrivals[channel], arrived: pin.time_ns});
+        read_arrivals[channel]++;
+      end
+      tb_probe_pkg::PIN_WORK: begin
+        open_slots[channel].push_back('{tag: pin.tag, die: pin.die, erase: pin.erase,
+                                        stamp: command_arrivals[channel], arrived: pin.time_ns,
+                                        certain: 1'b1, granted: 1'b0,
+                                        reads_ahead: reads_popped[index] + queued_reads[index].size(),
+                                        rank: pin.erase ? -1 : program_arrivals[channel]});
+        command_arrivals[channel]++;
+        if (!pin.erase) begin
+          program_arrivals[channel]++;
+        end
+      end
+      tb_probe_pkg::PIN_PAGE: begin
+        page_begun_at[channel].push_back(pin.time_ns);
+      end
+      tb_probe_pkg::PIN_READ_FREED: begin
+        check_read_order(channel, pin.die, pin.time_ns);
+        check_interval_at_read(channel, pin.die, pin.time_ns - 3.0 * core_period);
+        if (queued_reads[index].size() > 0) begin
+          inflight_read[index] = queued_reads[index][0].stamp;
+          void'(queued_reads[index].pop_front());
+        end
+        array_read_at[index] = 0.0;
+        data_out_seen[index] = 1'b0;
+        reads_popped[index]++;
+        popped_at[index] = pin.time_ns;
+      end
+      tb_probe_pkg::PIN_COMPLETION: begin
+        foreach (open_slots[channel][k]) begin
+          if (open_slots[channel][k].tag == pin.tag) begin
+            completed_at[channel * 8 + open_slots[channel][k].die] = pin.time_ns;
+            open_slots[channel].delete(k);
+            break;
+          end
+        end
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  always @(negedge core_clk) begin
+    for (int n = 0; n < 4; n++) begin
+      while (tb_probe_pkg::pin_events[n].size() > 0) begin
+        on_pin_event(n, tb_probe_pkg::pin_events[n].pop_front());
+      end
+    end
+  end
+
+  // A core reset clears the channel's queues and slots. A transmit reset
+  // ends the reads in flight and aborts the operations granted; the slots
+  // still waiting stay, but some of them may abort too, so they are left out
+  // of the checks. A receive reset cuts data-outs that the bus does not
+  // show, so the order checks of that channel stop until the next core reset.
+  function automatic void arbiter_channel_reset(int channel, bit core);
+    for (int d = 0; d < 8; d++) begin
+      int index;
+      index = channel * 8 + d;
+      die_polled[index] = 1'b0;
+      array_read_at[index] = 0.0;
+      suspended_since[index] = 0.0;
+      die_reading[index] = 1'b0;
+      if (core) begin
+        queued_reads[index].delete();
+        reads_popped[index] = 0;
+        reads_ended[index] = 0;
+      end else begin
+        reads_ended[index] = reads_popped[index];
+      end
+      read_ended_at[index] = $realtime;
+    end
+    if (core) begin
+      open_slots[channel].delete();
+      page_begun_at[channel].delete();
+      program_arrivals[channel] = 0;
+      programs_granted[channel] = 0;
+      programs_unsure[channel] = 1'b0;
+      order_off[channel] = 1'b0;
+    end else begin
+      for (int k = open_slots[channel].size() - 1; k >= 0; k--) begin
+        if (!open_slots[channel][k].erase) begin
+          programs_unsure[channel] = 1'b1;
+        end
+        if (open_slots[channel][k].granted) begin
+          open_slots[channel].delete(k);
+        end else begin
+          open_slots[channel][k].certain = 1'b0;
+        end
+      end
+      if (page_begun_at[channel].size() != programs_granted[channel]) begin
+        programs_unsure[channel] = 1'b1;
+      end
+    end
+    sequence_notes[channel].delete();
+    data_out_checks[channel].delete();
+    epoch_start[channel] = $realtime;
+    reads_while_work_waits[channel] = 0;
+  endfunction
+
+  for (genvar n = 0; n < 4; n++) begin : g_arbiter_resets
+    always @(negedge core_rst_n) begin
+      arbiter_channel_reset(n, 1'b1);
+    end
+    always @(negedge txrst_n[n]) begin
+      if (core_rst_n === 1'b1) begin
+        arbiter_channel_reset(n, 1'b0);
+      end
+    end
+    always @(posedge core_rst_n or posedge txrst_n[n]) begin
+      epoch_start[n] = $realtime;
+    end
+    always @(negedge rxrst_n[n]) begin
+      if (core_rst_n === 1'b1 && $realtime > 0.0) begin
+        order_off[n] = 1'b1;
+      end
+    end
+  end
+
   for (genvar n = 0; n < 4; n++) begin : g_bus_monitor
     logic [7:0] address_bytes [$];
     int selected_die = 0;
@@ -1510,7 +2032,10 @@ module ftl_quad_tb;
           default: begin
           end
         endcase
-        check_program_interval(n, kind, die);
+        arbiter_bus_event(n, kind, die);
+        if (kind == EVENT_STATUS) begin
+          die_polled[n * 8 + die] = 1'b1;
+        end
         track_work_timer(n, kind, die);
       end
       if (monitor_record) begin
@@ -2978,11 +3503,12 @@ module ftl_quad_tb;
     end
     drain(20000.0, "reads during a long program");
 
-    // The same on every channel: a read of die 6 suspends its program, then
-    // reads of the seven other dies keep some read ready to grant in every
-    // cycle, then one more read of die 6. Once die 6 is suspended with
-    // nothing to read, its resume is program work and must win a grant
-    // within PROG_EVERY grants (check_program_interval).
+    // The same on every channel: eight reads of die 6 suspend its program,
+    // then reads of the seven other dies keep some read ready to grant in
+    // every cycle. Die 6's reads are the oldest, so it reads steadily while
+    // it is suspended, and its resume, program work that waits all that
+    // time, must still win a grant within PROG_EVERY grants
+    // (check_program_interval).
     begin
       longint spread;
       logic [31:0] spread_pas [];
@@ -3002,8 +3528,10 @@ module ftl_quad_tb;
         wait_bus_event(n, EVENT_PROGRAM, events[n], 5000.0, "long program on each channel");
       end
       cycles(20);
-      for (int n = 0; n < 4; n++) begin
-        void'(load(spread + 24 + n));
+      for (int k = 0; k < 8; k++) begin
+        for (int n = 0; n < 4; n++) begin
+          void'(load(spread + 24 + n));
+        end
       end
       for (int k = 0; k < 21; k++) begin
         for (int n = 0; n < 4; n++) begin
@@ -3014,6 +3542,52 @@ module ftl_quad_tb;
         void'(load(spread + 24 + n));
       end
       drain(30000.0, "reads during long programs on every channel");
+
+      // Program work in age order. A transmit reset of every channel holds
+      // all grants but polls until each die has been polled, and meanwhile
+      // erases and programs arrive on the eight dies in an order of their
+      // own on each channel, so that all of them wait together once the
+      // polls are done. Two reads of each die, in another order, then suspend
+      // them, and their resumes and status reads meet the reads of the other
+      // dies (check_work_order, check_read_order).
+      begin
+        int work_order [4][8] = '{'{5, 2, 7, 0, 3, 6, 1, 4}, '{3, 6, 0, 5, 1, 7, 4, 2},
+                                   '{6, 1, 4, 7, 2, 0, 5, 3}, '{2, 5, 0, 7, 4, 1, 6, 3}};
+        int read_order [8] = '{4, 1, 6, 3, 0, 7, 2, 5};
+        t_erase = 24;
+        set_model_times();
+        apb_write(REG_T_ERASE, 32'(t_erase));
+        cycles(10);
+        for (int n = 0; n < 4; n++) begin
+          fork
+            automatic int channel = n;
+            pulse_tx_reset(channel, CHANNEL_RESET_NS);
+          join_none
+        end
+        #(CHANNEL_RESET_NS + 2.0);
+        for (int p = 0; p < 8; p++) begin
+          for (int n = 0; n < 4; n++) begin
+            if (p % 2 == n % 2) begin
+              void'(erase_block(fresh_pa(n, work_order[n][p])));
+            end else begin
+              void'(program_page(fresh_pa(n, work_order[n][p]), 1'b1));
+            end
+          end
+        end
+        wait_queues(5000.0);
+        cycles(400);
+        for (int round = 0; round < 2; round++) begin
+          for (int k = 0; k < 8; k++) begin
+            for (int n = 0; n < 4; n++) begin
+              void'(load(spread + 4 * read_order[(k + 3 * round) % 8] + n));
+            end
+          end
+        end
+        drain(40000.0, "program work in age order");
+        t_erase = 8;
+        set_model_times();
+        apb_write(REG_T_ERASE, 32'(t_erase));
+      end
     end
     t_prog = 6;
     set_model_times();
@@ -3826,6 +4400,8 @@ module ftl_quad_tb;
     $display("summary: %0d loads, %0d good and %0d cut codewords, %0d words, %0d completions, %0d map updates, %0d AXI reads, %0d AXI writes",
              loads_accepted, codewords_good, codewords_cut, words_checked, completions_checked, map_updates_accepted,
              axi_reads_seen, axi_writes_seen);
+    $display("arbiter order: %0d pairs of reads and %0d of program work seen in age order, %0d and %0d out of it, %0d PROG_EVERY misses",
+             read_order_pairs, work_order_pairs, read_order_misses, work_order_misses, program_interval_misses);
     $display("FIGURE codewords_checked %0d", codewords_good + codewords_cut);
     $display("FIGURE cycles %0d", core_cycle);
     if (loads_accepted == 0 && test_name != "none") begin
