@@ -80,6 +80,21 @@ check-routed:
 check-routed-bad:
 	! $(PYTHON) flow/check_routed.py --build tests/cases/routed_bad --pending /dev/null ftl_channel
 
+# The bench's arbiter checks on their bad inputs: each patch of
+# tests/cases/bench_bad on a copy of rtl/ must make its run fail.
+BENCH_BAD_JOBS ?= 2
+.PHONY: bench-bad bench-arbiter
+bench-bad:
+	checks/sim/bench_bad.sh $(CURDIR) $(BUILD_DIR)/bench_bad $(BENCH_BAD_JOBS)
+
+# The flash run with the partition-pin probe bound, which sign-off's bench
+# cannot have: the arbiter's order checks run only here.
+bench-arbiter:
+	checks/sim/bench_build.sh $(CURDIR) $(CURDIR) $(BUILD_DIR)/bench_arbiter $(BENCH_BAD_JOBS)
+	$(BUILD_DIR)/bench_arbiter/obj/bench +test=flash +period_ns=0.909 > $(BUILD_DIR)/bench_arbiter/flash.log 2>&1; \
+	  grep "^arbiter order" $(BUILD_DIR)/bench_arbiter/flash.log; tail -1 $(BUILD_DIR)/bench_arbiter/flash.log | grep -q . ; \
+	  grep -q "^BENCH PASS" $(BUILD_DIR)/bench_arbiter/flash.log
+
 # whole sign-off, partition first, then the project's own checks
 signoff: signoff-ftl_channel signoff-ftl_quad
 	$(MAKE) --no-print-directory own-checks

@@ -84,7 +84,7 @@
       "tb/tb_flash_pkg.sv",
       "tb/tb_flash_channel.sv",
       "tb/tb_axi_dram.sv",
-      "tb/tb_channel_probe.sv",
+      "tb/tb_probe_pkg.sv",
       "tb/ftl_quad_tb.sv"
     ],
     "inc": [],

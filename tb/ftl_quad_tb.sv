@@ -4400,6 +4400,9 @@ module ftl_quad_tb;
     $display("summary: %0d loads, %0d good and %0d cut codewords, %0d words, %0d completions, %0d map updates, %0d AXI reads, %0d AXI writes",
              loads_accepted, codewords_good, codewords_cut, words_checked, completions_checked, map_updates_accepted,
              axi_reads_seen, axi_writes_seen);
+    if (!tb_probe_pkg::probe_bound) begin
+      $display("arbiter order: no partition-pin probe at this level; the PROG_EVERY check runs on the bus alone");
+    end
     $display("arbiter order: %0d pairs of reads and %0d of program work seen in age order, %0d and %0d out of it, %0d PROG_EVERY misses",
              read_order_pairs, work_order_pairs, read_order_misses, work_order_misses, program_interval_misses);
     $display("FIGURE codewords_checked %0d", codewords_good + codewords_cut);
