@@ -805,14 +805,24 @@ Ordering
      - the pipeline orders them; each sees the other's write if it is later
    * - loads to one die
      - reads of one die leave its queue in queue order. A miss lets later hits to the same die pass it, so reads are queued in the order their translations finish, and a load parked for lack of credit lets no later load of that die pass it
-   * - loads to different dies
-     - free; the arbiter picks the oldest queue head, reads before program work
+   * - reads of different dies of one channel
+     - oldest first, by arrival at the partition's ``rd_`` pins: an array read or a suspend has the age of its die's queue head, a data-out that of the read it returns. Free only where the specification (section Arbiter) leaves it free: a request in its first two cycles, and one older than the 512 latest reads of the channel
+   * - reads of different channels
+     - free; each channel has its own arbiter and bus
+   * - program work of different dies of one channel
+     - oldest first, by arrival at the partition's ``pe_`` pins, which is command order within a channel. A resume and a status read of a program or erase have the age of that program or erase. Free only for a command older than the 128 latest commands of the channel
    * - programs of one channel
      - data-in in program-command order; program and erase slots of one die are granted in arrival order
    * - erase and earlier loads of its die
      - the erase waits for them, as above
    * - program work against reads
-     - reads first, but program work gets at least one grant in every ``PROG_EVERY`` grants of the channel when it is waiting; a program or erase may be suspended for reads up to ``SUSPEND_MAX`` times
+     - reads first, but program work wins a grant once ``PROG_EVERY`` - 1 read grants of the channel have gone by while it waited, so it gets at least one grant in every ``PROG_EVERY`` grants. A die whose program or erase is suspended waits from the end of the suspend, also while it reads; its resume then comes with the first grant after its data-out. A program or erase may be suspended for reads up to ``SUSPEND_MAX`` times
+   * - a read and program work of one die
+     - the read first, as a suspend when the die runs a program or erase, unless program work is due as above; an erase waits for the reads queued ahead of it. A suspended die takes its reads before its resume unless the resume is due
+   * - polls after a reset
+     - before any read or program work of the channel, lowest die first, with the resumes of dies found suspended and the aborted words of reads in flight
+   * - operations on one channel's bus
+     - one at a time, in grant order
    * - completions
      - free across dies and channels; within one die in slot order
    * - codeword words

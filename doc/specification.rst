@@ -340,13 +340,76 @@ operation that waits in the FIFO behind a long data-out cannot make a data-out
 start on a busy die.
 
 Arbiter. Each core cycle it grants at most one operation of one die, into the
-operation FIFO. Reads come first: status polls, data-outs, array reads and suspends,
-ordered by the age matrix; then program work (program, erase, resume, status read of
-program or erase). Program work wins the grant when it has waited while
-``PROG_EVERY`` - 1 read grants went by. The decision is one core cycle from the
-die-state flops back to themselves. Age across dies comes from a registered 8 x 8
-age matrix built from the queue heads' arrival stamps, so that loop holds no stamp
-comparator. Reads within a die leave in queue order.
+operation FIFO, and only while the operation register is free. Its requests fall
+into three classes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - requests
+     - order within the class
+   * - urgent
+     - status polls, the aborted word of a read cut by a transmit reset, the resume
+       of a die that a poll found suspended (recovery)
+     - lowest die first
+   * - reads
+     - data-outs, array reads, suspends
+     - oldest first, by the age of the read served
+   * - program work
+     - programs, erases, resumes, status reads of a program or erase
+     - oldest first, by the age of the program or erase served
+
+After a core or transmit reset only urgent requests are granted, until every die of
+the channel has been polled ready. From then on reads win over program work, except
+that program work wins once ``PROG_EVERY`` - 1 read-class or urgent grants have gone
+by while program work waited. Program work waits while some die has a program or
+erase ready to grant and is idle, has a status read pending, or has a program or
+erase suspended. A suspended die waits also while it reads, from its array read to
+the end of its data-out, although its resume cannot be granted then: once the count
+has run out, the resume wins the first decision after the data-out ends, so a steady
+stream of reads to that die cannot hold the resume back. The grant of any program
+work restarts the count, and so does a cycle in which no program work waits.
+
+Ages are arrival order at the partition's own pins, so that the bench can check them
+there:
+
+- A read's age is its place in the order of transfers at the ``rd_`` pins. A
+  data-out has the age of the die's read in flight; an array read and a suspend have
+  that of the die's queue head.
+- A command's age is its place in the order of transfers at the ``pe_`` pins, which
+  is command order for one channel. Program work of a die has the age of the die's
+  oldest open slot: the program or erase that the die runs, has suspended or is
+  polling for, else its oldest waiting one. A resume and a status read therefore
+  have the age of the program or erase they serve.
+
+The pins take at most one read and one command a cycle, so no two requests of one
+class have the same age, and no rule for ties is needed. A request that is not ready
+does not take part. A program is ready only when it is the channel's next program and
+its data has begun to arrive, an erase only when every read queued ahead of it on its
+die has left the queue and the die is idle, a resume only when no read is queued for
+the die (or once the count has run out), and a data-out or a status read only while
+the grant-order FIFO has room and no receive reset holds the channel.
+
+The order is free in these cases, and only in these:
+
+- Ages are kept as arrival counts modulo 1024 for reads and 256 for commands. A
+  request that has waited while more than 512 later reads, or 128 later commands, of
+  its channel arrived may be ordered as younger than those.
+- A die's read-class request may be granted ahead of older ones in its first two
+  cycles, counted from the cycle in which its queue head is loaded or in which the
+  die becomes idle or suspended again after a data-out, because the read age matrix
+  follows a die's change of front two cycles late.
+
+The decision is one core cycle from the die-state flops back to themselves. Age
+across dies comes from two registered 8 x 8 age matrices, so that loop holds no stamp
+comparator. The read matrix is built from the arrival stamps of the dies' reads in
+flight or queue heads. The program-work matrix is built from the arrival stamps that
+each slot keeps, taken from the die's oldest open slot. The slots give the matrix the
+front that a die will have after each edge, so the matrix changes at the same edge as
+the registered readiness of the slots and is current whenever a die can request
+program work. Reads within a die leave in queue order, and the slots of a die are
+granted in arrival order.
 
 Sequencer (``txclk``). It pops one operation at a time from the operation FIFO and
 drives its bus sequence. It pushes an issue event when the last command byte of an

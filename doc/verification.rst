@@ -108,16 +108,66 @@ words back, or a reset of the channel restarts the 60 cycles, since each of them
 can hold a status read back legally. An operation suspended on the bus has no
 bound until its resume.
 
-The interface's ``PROG_EVERY`` rule is checked from the bus as well. Grants reach
-the bus in grant order, one bus sequence each, so the monitor counts read-class
-sequences (array reads, data-outs, suspends) in a row on each channel. Any
-program-work sequence (program, erase, resume, status read) ends the count. The
-count runs only while the channel holds a die that is suspended on the bus for
-longer than ``T_SUSPEND`` plus two units and that is not reading, from its own
-array read to the end of its data-out, since its resume cannot be granted then.
-More than ``PROG_EVERY`` - 1 + 7 such sequences in a row fail the run, where 7
-covers the grants already in the operation register, the operation FIFO and the
-sequencer.
+The arbiter's rules (specification, section Arbiter) are checked at the
+partitions' own pins and on the bus. A probe module, ``tb_channel_probe``, watches
+each partition's core-side pins from ``ftl_quad`` and reports each read at the
+``rd_`` pins, each command at ``pe_``, the first word of each page at ``pd_``, each
+freed read-queue entry at ``crd_rd_`` and each completion at ``cpl_``. The
+sign-off's design check refuses any ``bind`` into a module of the design, at either
+level, so the sign-off bench is built without the probe: the order checks and the
+pin-based ``PROG_EVERY`` checks run only in the project's own Verilator build of the
+same bench (``checks/sim/bench_build.sh``, which binds four probes into
+``ftl_quad``), through ``make bench-arbiter`` (the ``flash`` run, which must pass)
+and ``make bench-bad``. In the sign-off bench no command or read is known to the
+arbiter model, so only the bus part of the ``PROG_EVERY`` check runs there, for
+suspended dies, and the run says so (``arbiter order: no partition-pin probe``). Arrival order at ``rd_`` and ``pe_``
+gives the ages. ``crd_rd_valid`` rises three core cycles after the decision that
+grants an array read, so those grants are timed exactly; every other grant is seen
+only when its sequence reaches the bus. Grants reach the bus in grant order, and at
+any grant at most seven earlier grants are not yet through the grant and operation
+registers, the operation FIFO and the sequencer, so a grant was made after the bus
+sequence seven places before it, after the last poll and after the last reset of
+its channel. From these events the bench keeps each die's queued reads and read in
+flight and each channel's open slots.
+
+Read order. At each array-read grant, the run fails if another die of the channel
+had a settled request for an older read: an idle die (no read in flight, no slot
+open) with an older queue head, or a die whose data-out for an older read was ready
+and does not reach the bus before this array read. A queue head is settled 6
+cycles after its read arrived or after its die's previous pop, 16 cycles after the
+die's last data-out request on the bus and 12 cycles after its last completion at
+``cpl_``. A data-out is taken as ready the read time plus two units and 20 cycles
+after its array read on the bus, and 400 cycles after the decoder last held words
+back. The winner must be settled as well. These margins hold the specification's
+two free cycles and the crossing of the sequencer's done event.
+
+Program-work order. At each program, erase, resume or status read of a program or
+erase on the bus, the run fails if another die of the channel had older program
+work surely requested before the earliest time of this grant. That is a program
+or erase at the head of its die's slots on an idle die, 12 cycles after its
+command, its die's last completion and, for a program, the first word of its page
+and the grant of the channel's previous program, with its reads ahead gone for an
+erase; a resume of a die suspended for ``T_SUSPEND`` plus two units, not reading
+and with no read queued; or a status read past the poll deadline's bound (busy time
+plus two units), 400 cycles after the decoder last held words back. The resume of a
+die that a poll found suspended is recovery, not program work.
+
+``PROG_EVERY``. The monitor counts the read-class sequences (array reads,
+data-outs, suspends) in a row on each channel while some program work surely waits,
+as above or as a die suspended for ``T_SUSPEND`` plus two units, also while that die
+reads. Program work on the bus, or a cycle in which nothing surely waits, restarts
+the count. Each sequence after the first ``PROG_EVERY`` - 1 + 7 fails the run if
+some program work was surely requested before the earliest time of its grant: the
+first 7 may have been granted before the waiting began, so the block's own count had
+run out by then, and the grant should have been program work. The same holds at an
+array-read grant, which ``crd_rd_`` times exactly: once the count has run out, an
+array read granted while program work was surely requested fails the run. That is
+how the resume of a suspended die that reads steadily is caught, since its own next
+read is granted within a few cycles of its data-out's end, before the bus could
+show that the resume was due.
+
+The runs print the number of pairs of requests found in age order and out of it,
+and the ``PROG_EVERY`` misses (``arbiter order:``).
 
 Resets in the scoreboard
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -527,8 +577,12 @@ bench of 4358997 is given under Mutants.
        steady read load on channel 2, and reads arriving during a long program, which
        must suspend it, never more than ``SUSPEND_MAX`` times. The same on every
        channel with reads of all eight dies, so that a read is ready to grant in
-       nearly every cycle while die 6 waits suspended for its resume (the
-       ``PROG_EVERY`` check). A program made to fail
+       nearly every cycle, and a read of die 6 in every other round, so that die 6
+       reads steadily while it waits suspended for its resume (the ``PROG_EVERY``
+       check). A transmit reset of every channel, with erases and programs on all
+       eight dies arriving in an order of each channel's own while the dies are
+       polled, then two rounds of reads of every die in another order, which
+       suspend them (the age-order checks). A program made to fail
        completes with status 1. Every programmed page is read back. Loads of a page,
        a map update of its LPN and an erase of its block: the loads ahead of the erase
        read the old data, and the erased page then reads all ones. Then the slot
@@ -587,6 +641,17 @@ bench of 4358997 is given under Mutants.
        together, or every reset together, which is followed by a fresh bring-up.
        ``+seed=N`` picks the rounds
      - R7, R8
+
+Arbiter checks on bad RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make bench-bad`` applies each patch of ``tests/cases/bench_bad`` to a copy of
+``rtl/``, builds the bench around it with the probe and runs ``flash``, which must fail with the
+message of the check that the patch breaks. The patches count a suspended die as
+waiting program work only in the suspended state, as before the fix
+(``PROG_EVERY``), grant program work round-robin over the dies (program-work
+order), and grant reads to the lowest die (read order). The results are under
+Mutants.
 
 Map-cache counterexamples
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -723,10 +788,22 @@ What the bench does not check
   valid registers reset behind the synchronizer like the readies.
 - The data of a page whose program or erase failed, was aborted or was still running
   when the page was read.
-- The arbiter's age order across dies and the completion order across dies; only
-  the order within a die is checked. ``PROG_EVERY`` is checked only for a resume
-  that waits (see Port checks), not for programs, erases and status reads that
-  wait.
+- The completion order across dies; only the order within a die is checked.
+- The age order of suspends, and of data-outs against data-outs: reads are compared
+  only at array-read grants, the one kind of grant that a pin times. A die with a
+  slot open is never the older die of a read comparison, and a request inside the
+  margins of Port checks is not compared. After a receive reset a channel's order
+  checks stop until the next core reset; after a transmit reset the slots that
+  arrived before it are left out, and so are the channel's programs if one was
+  outstanding.
+- A program-work or ``PROG_EVERY`` miss whose grant may have come within seven bus
+  sequences of the time the waiting work became sure, and by age the resume of a
+  die with reads queued, which is requested only once ``PROG_EVERY`` is due.
+- The two free cycles and the stamp windows of the specification's age order.
+- The age order and the pin-based ``PROG_EVERY`` checks in sign-off's own bench
+  runs, its gate-level runs and its mutant runs, which build the bench without the
+  probe (see Port checks); they run in ``make bench-arbiter`` and ``make bench-bad``
+  only.
 - A poll that comes late while the channel's bus is busy, and a late poll by less
   than the deadline's margin of two units and 80 cycles.
 - Gate-level behaviour from random or all-ones starts, the scan chains and the
@@ -919,6 +996,17 @@ and the top catches ``ch_slots.sv:239`` (control), which meets the top's control
 The partition's other survivors and the top's below stay; the ``PROG_EVERY`` check
 did not catch ``ch_arbiter.sv:172``, ``:229`` or ``:349``. Neither level meets the
 bar over all modules.
+
+The arbiter change of fcf0541 (program work in age order, the resume counted while
+its die reads) rewrote expressions in ``ch_arbiter.sv``, ``ch_slots.sv``,
+``ch_die_ctrl.sv``, ``ch_age_matrix.sv`` and ``ftl_channel.sv``, so the draw there
+is new and the figures above, and the survivors listed below for those files, are
+of the earlier RTL. No mutant run has been made on fcf0541 yet. The arbiter
+survivors ``ch_arbiter.sv:172``, ``:229`` and ``:349`` were the resume decision and
+the ``PROG_EVERY`` count. The new checks of both run only with the probe, outside
+the sign-off's bench (see Port checks), so the sign-off's mutant run cannot count
+them; their bad inputs (Arbiter checks on bad RTL) break the same count and the
+work and read order.
 
 The first runs' survivors sat mostly in single read-queue entries and single slots
 of one die, in tag bits above those that the runs used, and in the paths after a

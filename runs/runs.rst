@@ -160,3 +160,13 @@ clocks). Records of the runs that decided something are beside this file.
      - 0 router violations
      - 11,005 um2, 60.8%
      - 09
+   * - partition with the program-work age matrix and the resume count (fcf0541)
+     - ``ftl_channel``
+     - final, GDS
+     - +58.5 ps (``core_clk`` +77.7 ps)
+     - 0
+     - +8.3 ps
+     - none
+     - 0 router violations
+     - 10,544 um2, 67.9%
+     - 10
