@@ -650,8 +650,13 @@ Arbiter checks on bad RTL
 message of the check that the patch breaks. The patches count a suspended die as
 waiting program work only in the suspended state, as before the fix
 (``PROG_EVERY``), grant program work round-robin over the dies (program-work
-order), and grant reads to the lowest die (read order). The results are under
-Mutants.
+order), and grant reads to the lowest die (read order). On aee1b87, with the probe
+then bound into each partition, ``resume_not_counted`` failed as it must: "channel
+0: an array read of die 2 granted after 17 read grants in a row while program work
+of die 4 waits (PROG_EVERY 4)", at 21.6 us, in the transmit-reset step. The other
+two patches have not been run yet, nor has ``make bench-arbiter`` on the probe bound
+into ``ftl_quad``; the same ``flash`` run with the probe passed on fcf0541 (30 read
+and 40 program-work pairs in age order, none out of it).
 
 Map-cache counterexamples
 ~~~~~~~~~~~~~~~~~~~~~~~~~
