@@ -18,6 +18,32 @@ puts $table "channel\tport\tcapture pin\tdata delay ps\tinsertion ps\tdifference
 set side [expr {$corner eq "slow" ? "max" : "min"}]
 set pick [expr {$corner eq "slow" ? "max" : "min"}]
 
+# The walk starts from a net, since from a port, or from a cell's output, it
+# stops at the first level of hierarchy. The top's port buffers are passed
+# one at a time, up to the net that enters the partition.
+proc past_buffers {net} {
+  set seen {}
+  while {[lsearch -exact $seen [get_full_name $net]] < 0} {
+    lappend seen [get_full_name $net]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] != 1} {
+      break
+    }
+    set cell [get_cells -quiet -of_objects $loads]
+    if {![llength $cell] || [get_property $cell is_hierarchical]
+        || ![regexp {^(BUF|HB|INV)} [get_property $cell ref_name]]} {
+      break
+    }
+    set output [get_pins -quiet -of_objects $cell -filter "direction == output"]
+    set following [get_nets -quiet -of_objects $output]
+    if {![llength $following]} {
+      break
+    }
+    set net $following
+  }
+  return $net
+}
+
 set prefixes [expr {[info exists ::env(CHANNELS)] ? $::env(CHANNELS) : ""}]
 if {![llength $prefixes]} {
   set prefixes [list ""]
@@ -27,9 +53,8 @@ foreach prefix $prefixes {
   set values {}
   foreach port [get_ports -quiet "${prefix}rx_dq* ${prefix}rx_dv"] {
     set start [tcl::mathfunc::$pick [get_property $port arrival_${side}_rise] [get_property $port arrival_${side}_fall]]
-    # The walk starts from the port's net, since from a port it stops at the
-    # first level of hierarchy.
-    foreach data [get_pins -quiet [get_fanout -from [get_nets -of_objects $port] -endpoints_only]] {
+    set net [past_buffers [get_nets -of_objects $port]]
+    foreach data [get_pins -quiet [get_fanout -from $net -endpoints_only]] {
       set cell [get_cells -of_objects $data]
       set clock [get_pins -of_objects $cell -filter "is_register_clock"]
       set arrival [tcl::mathfunc::$pick [get_property $data arrival_${side}_rise] [get_property $data arrival_${side}_fall]]

@@ -7,6 +7,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 FLOP = "DFFHQNx1_ASAP7_75t_SL"
 BUFFER = "BUFx2_ASAP7_75t_SL"
 INVERTER = "INVx1_ASAP7_75t_SL"
+TOP_BUFFER = "BUFx2_ASAP7_75t_R"
 CHAIN = 10
 CHANNELS = 4
 
@@ -153,11 +154,15 @@ def quad():
         for direction, name, width in CHANNEL_PORTS:
             if not name.startswith("core"):
                 netlist.port(direction, f"fl{n}_{name}", width)
+    # Each rx_dv passes a port buffer at the top, as in the layout, so that
+    # the receive walk must cross it to find all 17 capture flops.
     for n in range(CHANNELS):
         pins = {"core_clk": "core_clk", "core_in": "core_in", "core_out": f"core_out[{n}]"}
         for direction, name, width in CHANNEL_PORTS:
             if not name.startswith("core"):
                 pins[name] = f"fl{n}_{name}"
+        netlist.cell(TOP_BUFFER, {"A": f"fl{n}_rx_dv", "Y": f"fl{n}_rx_dv_buffered"}, f"top_buffer{n}")
+        pins["rx_dv"] = f"fl{n}_rx_dv_buffered"
         netlist.cell("ftl_channel", pins, f"u_chan{n}")
     return netlist
 
@@ -191,7 +196,7 @@ def main():
     cells = [(name, master, 2.16 + 0.5 * index, 2.16) for index, (master, name, _) in enumerate(part.cells)]
     write(os.path.join(HERE, "ftl_channel", "final", "ftl_channel.def"), def_file("ftl_channel", (40.0, 20.0), cells))
     blocks = [(f"u_chan{n}", "ftl_channel", 2.16 + n * (40.0 + 14.0), 2.16) for n in range(CHANNELS)]
-    logic = [(f"top_buffer{index}", "BUFx2_ASAP7_75t_R", 10.0 + index, 30.0) for index in range(4)]
+    logic = [(f"top_buffer{index}", TOP_BUFFER, 10.0 + index, 30.0) for index in range(4)]
     write(os.path.join(HERE, "ftl_quad", "final", "ftl_quad.def"), def_file("ftl_quad", (220.0, 40.0), blocks + logic))
 
 

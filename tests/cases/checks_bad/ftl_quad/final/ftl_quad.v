@@ -31,8 +31,16 @@ module ftl_quad (core_clk, core_in, core_out, fl0_rclk, fl0_txclk, fl0_rx_dq, fl
   output [15:0] fl3_tx_dq;
   output [3:0] fl3_tx_ctrl;
   output fl3_txclk_fwd;
-  ftl_channel u_chan0(.core_clk(core_clk), .core_in(core_in), .core_out(core_out[0]), .rclk(fl0_rclk), .txclk(fl0_txclk), .rx_dq(fl0_rx_dq), .rx_dv(fl0_rx_dv), .tx_dq(fl0_tx_dq), .tx_ctrl(fl0_tx_ctrl), .txclk_fwd(fl0_txclk_fwd));
-  ftl_channel u_chan1(.core_clk(core_clk), .core_in(core_in), .core_out(core_out[1]), .rclk(fl1_rclk), .txclk(fl1_txclk), .rx_dq(fl1_rx_dq), .rx_dv(fl1_rx_dv), .tx_dq(fl1_tx_dq), .tx_ctrl(fl1_tx_ctrl), .txclk_fwd(fl1_txclk_fwd));
-  ftl_channel u_chan2(.core_clk(core_clk), .core_in(core_in), .core_out(core_out[2]), .rclk(fl2_rclk), .txclk(fl2_txclk), .rx_dq(fl2_rx_dq), .rx_dv(fl2_rx_dv), .tx_dq(fl2_tx_dq), .tx_ctrl(fl2_tx_ctrl), .txclk_fwd(fl2_txclk_fwd));
-  ftl_channel u_chan3(.core_clk(core_clk), .core_in(core_in), .core_out(core_out[3]), .rclk(fl3_rclk), .txclk(fl3_txclk), .rx_dq(fl3_rx_dq), .rx_dv(fl3_rx_dv), .tx_dq(fl3_tx_dq), .tx_ctrl(fl3_tx_ctrl), .txclk_fwd(fl3_txclk_fwd));
+  wire fl0_rx_dv_buffered;
+  wire fl1_rx_dv_buffered;
+  wire fl2_rx_dv_buffered;
+  wire fl3_rx_dv_buffered;
+  BUFx2_ASAP7_75t_R top_buffer0(.A(fl0_rx_dv), .Y(fl0_rx_dv_buffered));
+  ftl_channel u_chan0(.core_clk(core_clk), .core_in(core_in), .core_out(core_out[0]), .rclk(fl0_rclk), .txclk(fl0_txclk), .rx_dq(fl0_rx_dq), .rx_dv(fl0_rx_dv_buffered), .tx_dq(fl0_tx_dq), .tx_ctrl(fl0_tx_ctrl), .txclk_fwd(fl0_txclk_fwd));
+  BUFx2_ASAP7_75t_R top_buffer1(.A(fl1_rx_dv), .Y(fl1_rx_dv_buffered));
+  ftl_channel u_chan1(.core_clk(core_clk), .core_in(core_in), .core_out(core_out[1]), .rclk(fl1_rclk), .txclk(fl1_txclk), .rx_dq(fl1_rx_dq), .rx_dv(fl1_rx_dv_buffered), .tx_dq(fl1_tx_dq), .tx_ctrl(fl1_tx_ctrl), .txclk_fwd(fl1_txclk_fwd));
+  BUFx2_ASAP7_75t_R top_buffer2(.A(fl2_rx_dv), .Y(fl2_rx_dv_buffered));
+  ftl_channel u_chan2(.core_clk(core_clk), .core_in(core_in), .core_out(core_out[2]), .rclk(fl2_rclk), .txclk(fl2_txclk), .rx_dq(fl2_rx_dq), .rx_dv(fl2_rx_dv_buffered), .tx_dq(fl2_tx_dq), .tx_ctrl(fl2_tx_ctrl), .txclk_fwd(fl2_txclk_fwd));
+  BUFx2_ASAP7_75t_R top_buffer3(.A(fl3_rx_dv), .Y(fl3_rx_dv_buffered));
+  ftl_channel u_chan3(.core_clk(core_clk), .core_in(core_in), .core_out(core_out[3]), .rclk(fl3_rclk), .txclk(fl3_txclk), .rx_dq(fl3_rx_dq), .rx_dv(fl3_rx_dv_buffered), .tx_dq(fl3_tx_dq), .tx_ctrl(fl3_tx_ctrl), .txclk_fwd(fl3_txclk_fwd));
 endmodule
