@@ -37,13 +37,14 @@ export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(dir $(DESIGN_CONFIG))pdn.tcl
+export PRE_TAPCELL_TCL = $(dir $(DESIGN_CONFIG))partition_halo.tcl
 
 # placement
 export PLACE_DENSITY = 0.75
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
-# Flash pins face their partition's pins across the core margin, and a port
-# buffer there could only be placed in a far row.
+# Every port that switches gets a fixed buffer of its own beside its pin
+# (port_buffers.tcl), so the flow's own port buffering stays off.
 export DONT_BUFFER_PORTS = 1
 export SKIP_REPORT_METRICS = 1
 

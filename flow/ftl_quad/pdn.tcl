@@ -5,14 +5,17 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard cells: rails, local straps on M5 to M7, and the die-wide M8 and M9
-# mesh. Each rail of the mesh comes every 40 um, on the bump pitch.
+# mesh. Each rail of the mesh comes every 40 um, on the bump pitch. Offsets
+# count from the core's corner, and the core's south edge lies 2.16 um lower
+# than the partitions' (the band of flash port buffers), so the M6 and M8
+# offsets carry those 2.16 um and the straps keep their place on the die.
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.08
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 3.24
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 7.16
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

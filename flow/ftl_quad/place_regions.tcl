@@ -65,3 +65,12 @@ foreach row [$block getRows] {
   }
 }
 utl::info FLW 910 "blocked [llength $channels] channels and removed $removed taps and end caps and $rows_removed rows in them"
+
+# Port buffers, then the band below the partitions kept from global
+# placement, which would spread the top's logic into its free rows. The
+# band is opened again after global placement (scan.tcl), since the legalizer
+# refuses fixed cells under a blockage.
+source [file join [file dirname [info script]] port_buffers.tcl]
+port_buffers_insert
+set band_top [lindex [lindex $partitions 0] 1]
+set ::band_blockage [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] $band_top]

@@ -7,3 +7,8 @@ set ::scan_chains {
 }
 set ::scan_partitions {ftl_channel 4}
 source [file join [file dirname [info script]] .. scan_stitch.tcl]
+
+# port buffers: inputs sized for their placed loads, then the scan ports'
+port_buffers_size
+port_buffers_scan
+odb::dbBlockage_destroy $::band_blockage
