@@ -38,6 +38,11 @@ Stages
    * - global placement
      - flow
      - routability-driven placement at the level's density
+   * - port buffers (top)
+     - ``flow/ftl_quad/port_buffers.tcl``
+     - before global placement, a kept buffer at every port that switches,
+       fixed on the free site nearest its pin; after it, input buffers sized
+       for their placed loads and the scan ports' buffers
    * - scan stitch
      - ``flow/NAME/scan.tcl``, ``flow/scan_stitch.tcl``
      - after global placement, orders the scan flops of each clock by location
@@ -77,7 +82,10 @@ the M5 track grid (a multiple of 0.432 um), so that its M5 pins lie on the
 top's tracks, and the channels come out at 8.424 um. Its height follows from 62% utilization, counted as the
 specification defines it. That is the top's cells (grown by 12%, as measured in
 the first top placement) and SRAMs over the core area less the partitions. The
-partitions sit in R0 on the core's south edge. The sixteen SRAMs stand in one
+partitions sit in R0 4.32 um above the die's south edge. The core reaches 2.16
+um lower, so that a band of eight rows lies under the partitions for the flash
+ports' buffers (section Port buffers); the row right under each partition is
+cut, since its upper rail would touch the partition's own rails. The sixteen SRAMs stand in one
 row along the north edge, in facing pairs. Each way's tag SRAM is mirrored (MY),
 so its pins face east, and its data SRAM stays in R0, so its pins face west,
 with a 12 um channel between them for the compare. Bank 0 is west of the centre
@@ -108,11 +116,56 @@ origin, so the row's y origin is a multiple of that M4 track pitch (208.704 um).
 
 Each flash pin ``fl<n>_*`` is fixed on the south edge straight below the pin
 of ``u_chan<n>`` that it feeds, on the same M5 track, so that its wire crosses
-the core margin without a jog. APB, scan and test pins are on the west edge. A port that no
-prefix names stops the floorplan.
+the core margin without a jog. APB, scan and test pins are on the west edge
+above the partitions, beside the rows of the north strip that hold their
+buffers. A port that no prefix names stops the floorplan.
 
 Macros get a 2 um halo, which the tap insertion also keeps free of rows. The
 SRAMs are found by master name, and bank and way come from their instance paths.
+
+Port buffers
+------------
+
+Sign-off wants a buffer or pad between every port that switches and the logic
+it meets, and a partition's pin counts as logic. The flow's own port buffering
+stays off, since it would put a flash port's buffer wherever a row is free.
+Our script inserts one kept buffer per port before global placement and fixes
+it on the free site nearest its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - buffer
+     - where
+   * - flash data, control, resets and clocks (``fl<n>_*``, 168)
+     - ``BUFx2``, the same for data and clocks
+     - in the band under the partition, straight above the port, at most
+       0.26 um off the pin's track
+   * - core-clock, APB and test inputs
+     - ``BUFx2`` to ``BUFx6f``, sized after global placement for the wire to
+       their loads
+     - on the site nearest the pin; along the north edge this is often the
+       mouth of an SRAM pair's channel, up to 23 um from the pin
+   * - core-clock and APB outputs
+     - ``BUFx2``, which drives only the port's 4 fF
+     - as the inputs
+   * - ``scan_in``, ``scan_out``
+     - as the other inputs and outputs, once the chains are joined
+     - beside the west pins
+
+``core_clk`` and ``pclk`` feed their trees, and ``scan_en`` and ``test_mode``
+are constant in both modes, so they get none. The flash clocks need none for
+sign-off but get one anyway: each receive bit then passes the same cell as
+``rclk``, and the receive window of the partition holds at the top. The
+forwarded clock passes the same cell as the transmit bits.
+
+The band is blocked during global placement, so that the top's logic does not
+spread into it, and opened again afterwards, because the legalizer refuses
+fixed cells under a blockage. The macro placer may add soft blockages of the
+2 um placement halo around fixed macros when it expects crowded wires. Around
+a partition that blockage covers the band, so it is removed with the row halo
+script (``flow/ftl_quad/partition_halo.tcl``).
 
 Power grid
 ----------
@@ -140,7 +193,9 @@ Power grid
      - M5
      - across the SRAMs' M4 supply bars, joined to M6
 
-The vias between M6 and M7 and between M8 and M9 get an explicit cut pitch,
+The top's M6 and M8 offsets count from the core's south edge, 2.16 um below
+the partitions, so the straps stand where they stood before the band was
+added. The vias between M6 and M7 and between M8 and M9 get an explicit cut pitch,
 because the default arrays break the kit's cut spacing. M8 and M9 get the
 resistance of the extraction rules before the final report, since the platform
 leaves it at zero.
@@ -358,8 +413,8 @@ and down the 8 um channels between the partitions, and repair strung up to 33
 buffers along a path. The channels are now blocked, and the north strip is sized
 so that the top's cells fill its rows, the channels excluded, to about 75% at the
 same 62% utilization as the specification counts it. Placement is timing-driven
-at a density of 0.75, the ports get no buffers (a flash pin's buffer could only
-stand in a far row), and a setup repair with the wire estimate of this report
+at a density of 0.75, the ports get their buffers from our own script
+rather than the flow's (section Port buffers), and a setup repair with the wire estimate of this report
 runs before legalization.
 
 The RTL takes the longest cones apart. Each unit takes the synchronized core
@@ -409,8 +464,10 @@ extracted SPEF at the end.
    * - after the tree
      - ``flow/NAME/cts_post.tcl``, then ``flow/post_cts.tcl``
      - partition: puts the flash flops on leaves of their own and buffers the
-       forwarded clock; top: hangs the SRAM clock pins on the register tree.
-       Then the constraints are read again and timing is repaired
+       forwarded clock; top: hangs the SRAM clock pins on the register tree
+       and lines up the two sides' clock arrivals
+       (``flow/ftl_quad/clock_align.tcl``). Then the constraints are read
+       again and timing is repaired
    * - global route
      - ``flow/route_report.tcl``
      - routes with up to 40 rounds against congestion, and the flow repairs
@@ -463,6 +520,59 @@ from ``scan_in[0]`` to the first flop of its chain (-5.3 ps). The repair after
 detailed routing now aims hold at 4 ps and reroutes only the changed nets.
 That added 1,050 hold buffers (1,924 at an aim of 10 ps) and left setup at
 +61.7 ps.
+
+Clock alignment at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Timed flat, the partitions' registers, four fifths of all, set the mean clock
+arrival from which the port budgets count, while the top alone counts from its
+own registers. After the tree we estimate both means, the partitions' as the
+arrival at their ``core_clk`` pins plus the midpoint of the tree paths in
+their slow view, and delay whichever side is later. The top's side gets
+``BUFx4`` cells in front of its loads on the net where the two branches part.
+The partitions get one cell at a time in front of their clock pins, the
+earliest partition first, so the mean moves in steps of about 4 ps and the
+partitions come closer to each other. The estimate at this stage missed the
+routed gap by up to 13 ps in either direction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - estimate after the tree
+     - flat, routed (own measurement)
+     - delay cells kept
+   * - main, e9e8220
+     - partitions 18.2 ps early
+     - 14.9 ps early
+     - none (the flow delayed only the top)
+   * - port-buffer trial, partitions lifted
+     - 9.7 ps early
+     - 22.5 ps early
+     - none
+   * - f4cb64e
+     - 21.6 ps early, 0.1 ps after 4 cells
+     - 2.0 ps early
+     - 4, one on each partition
+
+Lined-up means do not make the top alone and flat timing agree on port paths.
+Flat, the register nearest the mean lies in a partition, whose clock path
+parts from the top's at the root, while the top alone picks one of its own
+registers, which shares the path down to the root gate with the port
+registers. The top alone so credits about 10% of that path (270 ps at SS,
+160 ps at FF) as reconvergence pessimism. On f4cb64e ``req_ready`` read
++32.7 ps alone and -6.7 ps flat, and the AXI response inputs held by 0.0 ps
+flat at FF. Two fixes were tried on top of f4cb64e and taken back
+(runs record 10). Repairing the core outputs against 30 ps more setup and the
+inputs against 15 ps more hold after the tree ran as a whole setup repair,
+which resized some 37,000 cells and removed 1,622 buffers; the output hold
+repair after it put slow hold buffers on weakened AXI write-data paths, which
+then missed flat setup by up to 36.1 ps. Moving ``req_ready``'s enable
+register to the middle of its loads after global placement moved it 1.5 um,
+since its loads at that point are two gates beside it, and in that build the
+tree builder put the top's registers some 80 ps later (``core_clk`` up to
+720.5 ps over the hierarchy), for reasons not traced. Both items stay open:
+the repair that fits them is one that sees the flat reference.
 
 Partition results
 ~~~~~~~~~~~~~~~~~
@@ -615,6 +725,18 @@ on 2,276 gcell edges), final +2.0 ps / hold +7.7 ps with no router violations,
 lookup that no test-mode net touches; the 10 ps against 39e5e71 came with the
 placement and repairs that followed the cone's 4 buffers, and were not traced
 further.
+The flow of f4cb64e adds the port buffers and the two-way clock alignment.
+Built at 4 threads from an empty folder (partition 51,649 cells, setup
++63.9 ps, hold +8.0 ps): clock tree setup -9.5 ps and hold +5.7 ps, global
+route -38.2 ps with no overflow (3,817 tracks over the adjusted capacity on
+3,666 gcell edges), final +9.5 ps and hold +4.7 ps with no router violations,
+73,761 cells and 10,746 um2, 4,054 hold buffers and 960 port buffers in the
+final netlist. The worst path alone is ``axi_araddr[39]`` (+9.5 ps), a ripple
+of 17 ``FAx1`` cells from ``map_base_copy`` that takes about 600 of its
+810 ps; ``waiter_flight`` is no longer among the worst. Flat (own check):
+setup -6.7 ps at ``req_ready``, hold +13.2 ps at SS and 0.0 ps at FF, shift
+setup +102.7 ps.
+
 Utilization by the specification's count is 58.5% after placement, against
 62% +- 5%. Repairs inserted 4,470 hold buffers at the clock tree stage (483
 of them for the outputs' margin below), 1,228 at global route and 450 after
@@ -684,9 +806,8 @@ arrival, and flat, the partitions' registers, four fifths of all, count in
 that mean. With one version of the partition the tree put them 26 ps after
 the top's registers on average, so the mean lay 21 ps later than the top alone
 saw, and flat timing failed input setup by 12.7 ps and output hold by 11.6 ps
-on 144 outputs, while the top alone met both. Now the clock tree stage delays
-the top's branch where it parts from the partitions' when the partitions come
-out late (estimated from the partition's slow view), repairs the core-clock
+on 144 outputs, while the top alone met both. Now the clock tree stage lines
+up the two sides' means (section Clock alignment at the top), repairs the core-clock
 outputs against 30 ps more hold than their budget, and the strip above the
 partitions is sized for 80% density, since with the taller partition the
 top's utilization had fallen to 56.7%.
@@ -726,20 +847,20 @@ Sign-off items at the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off's timing groups on the top built at 39e5e71 found three items (runs
-record 08). The flow of e9e8220 mends the second; the other two stand in
-``signoff/pending``, the third as an item of the sign-off itself.
+record 08). The flow of e9e8220 mends the second and that of f4cb64e the
+first; the third stands in ``signoff/pending`` as an item of the sign-off
+itself.
 
-- Port buffers: 434 ports meet logic with no buffer between, since the top sets
-  the flow's port buffering off (a flash pin's buffer could only stand in a far
-  row). A kept ``BUFx2`` on each core-side, APB and test port before global
-  placement (786 ports) left 164 failing, all flash and scan ports that run
-  straight to the partitions' pins; no standard-cell row lies between the
-  die's south edge and the partitions. That build (285c474) routed with setup
-  +17.1 ps and hold +5.4 ps alone, but timed flat it missed setup by 34.5 ps at
-  ``req_ready``: each core output gained a buffer, and its tree came out later.
-  What remains: a band of rows between the core's south edge and the
-  partitions for the flash ports' buffers, and output buffers sized for the
-  port's load and placed at the pin, judged by flat timing. Open.
+- Port buffers (mended at f4cb64e): 434 ports met logic with no buffer
+  between, since the top set the flow's port buffering off. A kept ``BUFx2``
+  on each core-side, APB and test port alone (285c474) left the flash and scan
+  ports and cost 34.5 ps of flat setup at ``req_ready``. Every port that
+  switches now has a kept buffer at its pin, the flash ports' in a band of
+  rows in the south core margin (section Port buffers), and the two sides'
+  clock means are lined up after the tree. Sign-off on that build: electrical
+  finds 0 ports without a buffer, slack passes 42 of 42. Flat timing still
+  misses setup at ``req_ready`` by 6.7 ps and holds the AXI response inputs by
+  0.0 ps at FF (section Clock alignment at the top).
 - Test-mode nets (mended): the clock-gate test enables and the reset
   synchronizers' bypass cells saw up to 384 ps of slew against 320 ps, on nets
   that both modes hold constant, so that no repair step sees them. Leaving

@@ -160,3 +160,13 @@ clocks). Records of the runs that decided something are beside this file.
      - 0 router violations
      - 11,005 um2, 60.8%
      - 09
+   * - top with a buffer at every port and two-way clock alignment (f4cb64e)
+     - ``ftl_quad``
+     - final, GDS
+     - +9.5 ps; flat -6.7 ps
+     - 0; flat -6.7 ps
+     - +4.7 ps; flat 0.0 ps
+     - none
+     - 0 router violations
+     - 10,746 um2, 59.1%
+     - 10
