@@ -86,4 +86,4 @@ Flat timing on this build (``make own-flat-timing``) missed: setup -21.4 ps at
 and hold -8.9 ps at FF on ``axi_rdata`` inputs, where the top's registers come
 out about 67 ps after the flat mean arrival. Neither path is a shift path; the
 request port and the alignment of the top's tree are changed separately
-(runs records 10 and later). No sign-off ran on this build.
+(runs records 10 and 15). No sign-off ran on this build.

@@ -189,6 +189,7 @@ clocks). Records of the runs that decided something are beside this file.
      - not run
      - not run
      - not measured
+     - 10
    * - partition with the program-work age matrix and the resume count (fcf0541)
      - ``ftl_channel``
      - final, GDS
@@ -198,4 +199,14 @@ clocks). Records of the runs that decided something are beside this file.
      - none
      - 0 router violations
      - 10,544 um2, 67.9%
-     - 10
+     - 14
+   * - top with a buffer at every port and two-way clock alignment (f4cb64e)
+     - ``ftl_quad``
+     - final, GDS
+     - +9.5 ps; flat -6.7 ps
+     - 0; flat -6.7 ps
+     - +4.7 ps; flat 0.0 ps
+     - none
+     - 0 router violations
+     - 10,746 um2, 59.1%
+     - 15

@@ -1,4 +1,4 @@
-Run 10: partition with program work in age order
+Run 14: partition with program work in age order
 ================================================
 
 The arbiter now grants program work oldest first from a second registered age
