@@ -141,3 +141,55 @@ Second review
      - serious
      - The interrupted read ends with one word of status 1, the grant-order FIFO and packer are cleared, and the sequencer's counts restart.
      - bench ``test=reset_rx`` (a reset in mid-codeword and swept around a codeword's end, later codewords checked)
+
+Review of the request-port change
+---------------------------------
+
+The change that takes ``req_ready`` from a flop, with a one-entry skid register at
+the request pins, was reviewed from the requirements and the changed
+specification and interface documents alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A hit load is taken at the pins at edge n while a fill holds edge 0, waits in the skid entry behind three map updates, and reaches its die queue at n + 10. The 7-cycle rule holds only from the internal accepting edge, which no port shows.
+     - serious
+     - Open. The proposed fix is a predictive ``req_ready``, 1 only when no fill, update, replay or reservation will claim edge 0 at the next edge, so that the handshake edge is the accepting edge. Not built.
+     - ``make bench-hit-latency`` checks 6 cycles from the accepting edge to the ``rd_`` pins (worst 6 in ``latency``, 5 in ``workload``); nothing checks from the handshake edge
+   * - P2
+     - Eight map updates take every write-tracking entry, and the ninth waits for a write response. Every request waits behind it, so a steady stream of updates at the write-through rate holds lookups near zero.
+     - serious
+     - Open, and not new with this change: the earlier combinational ``req_ready`` also fell while an update was offered. Holding only requests of the waiting update's LPN would keep the ordering rule. Not built.
+     - none; the ``workload`` run carries no map updates during its measured window
+   * - P3
+     - An update taken behind an erase that waits in the command router is not offered, so a hit load of its LPN accepted nine cycles later gets the old PA, while the ordering table counts eight cycles from the command.
+     - moderate
+     - Open: the ordering rows for commands still count from the handshake. A predictive ``cmd_ready`` or an accepting edge for commands is the proposed fix.
+     - none
+   * - P4
+     - ``CTRL.ENABLE`` is cleared while a request sits in the skid entry; whether it drains, and when software may change ``MAP_BASE``, is not stated.
+     - moderate
+     - Open in the documents. The RTL drains the skid entry whatever ``ENABLE`` says, since ``ENABLE`` only gates ``req_ready``.
+     - none
+   * - P5
+     - A decoder that waits for ``dec_valid`` before it raises ``dec_ready`` would never see a word if the output stage loaded only on ``dec_ready``.
+     - serious
+     - No fault in the RTL: with ``dec_valid`` at 0 the stage's "stay" case equals its "leave" case (``rtl/top/ftl_cw_merge.sv``), so the stage loads whatever ``dec_ready`` is. The interface now states that ``dec_valid`` never waits for ``dec_ready``.
+     - bench ``test=stall_idle`` (``dec_ready`` low while words are waiting)
+   * - P6
+     - A load in the skid entry behind an update, which then parks and replays after a second update of its LPN, gets the second PA, while the new row says it gets the first.
+     - moderate
+     - Open in the documents: the row should say either PA for a load that parks or is fetched again.
+     - the bench accepts either PA for a load that misses or parks (verification document, What the bench does not check)
+   * - P7
+     - Wording: "``req_ready`` falls for one cycle", "accepted" still meaning the handshake in places, scan ports said to have a register at the pin, ``axi_awid[3]`` listed as from a flop although constant.
+     - minor
+     - Open.
+     - none

@@ -332,7 +332,8 @@ codewords (of any channel) may interleave, so the decoder sorts them by
 ``dec_tag``. A read that is cut short ends with one word that carries
 ``dec_last`` and status 1 or 2 (data unspecified). Its earlier words, if any, were
 good. The decoder may hold ``dec_ready`` low for any time; no word is lost or
-reordered.
+reordered. ``dec_valid`` never waits for ``dec_ready``, so a decoder may wait for
+``dec_valid`` before it raises ``dec_ready``.
 
 AXI4 master
 ~~~~~~~~~~~
