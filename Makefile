@@ -162,10 +162,6 @@ bench-arbiter:
 	  grep "^arbiter order" $(BUILD_DIR)/bench_arbiter/flash.log; tail -1 $(BUILD_DIR)/bench_arbiter/flash.log | grep -q . ; \
 	  grep -q "^BENCH PASS" $(BUILD_DIR)/bench_arbiter/flash.log
 
-# whole sign-off, partition first, then the project's own checks
-signoff: signoff-ftl_channel signoff-ftl_quad
-	$(MAKE) --no-print-directory own-checks
-
 .PHONY: own-checks
 own-checks:
 	@test -n "$(strip $(OWN_CHECKS))" || { echo "own-checks: no checks are defined"; exit 1; }

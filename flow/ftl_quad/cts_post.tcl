@@ -135,10 +135,28 @@ foreach port [all_outputs] {
     }
   }
 }
+
+# Core-clock inputs get the same treatment against 25 ps more hold. Timed flat,
+# the reference register lies inside a partition and shares no clock path with
+# the top's capture flops, so the top alone takes about 16 ps (FF) to 30 ps (SS)
+# of reconvergence credit that sign-off and flat timing do not; dec_ready into
+# the decoder output stage missed hold flat by 22 ps at SS without this.
+set core_inputs {}
+foreach port [all_inputs] {
+  set name [get_name $port]
+  foreach pattern {req_valid req_addr* req_tag* cmd_valid cmd_data* pd_valid pd_data* pd_last dec_ready axi_*} {
+    if {[string match $pattern $name]} {
+      lappend core_inputs $port
+      break
+    }
+  }
+}
 set reference [at_mean_arrival core_clk]
 set_output_delay {*}$reference -min -30 $core_outputs
+set_input_delay {*}$reference -min -25 $core_inputs
 repair_timing -hold -verbose
 set_output_delay {*}$reference -min 0 $core_outputs
+set_input_delay {*}$reference -min 0 $core_inputs
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 detailed_placement
