@@ -3,8 +3,10 @@
 // (data-outs, array reads and suspends) in the order of the registered read
 // age matrix, then program work (program, erase, resume and its status read)
 // in the order of the registered work age matrix. Program work wins instead
-// once PROG_EVERY - 1 read grants have gone by while it waited; a die whose
-// program or erase is suspended counts as waiting work while it reads. After
+// once PROG_EVERY - 1 other grants have gone by while it waited, and then the
+// die of the oldest waiting program work takes no array read or suspend until
+// that work is granted, which alone restarts the count. Waiting work is work
+// whose turn has come, also while its die reads. After
 // a reset nothing but polls, and the resumes of dies that they find
 // suspended, is granted until every die of the channel has been polled ready.
 // The decision goes straight back to the die states; everything else
@@ -121,6 +123,13 @@ module ch_arbiter
   logic                   abort_open;
   logic                   any_grant;
   logic                   work_waiting;
+  logic [DIES-1:0]        work_pending;
+  logic [DIES-1:0]        work_front_next;
+  logic [DIES-1:0]        work_front;
+  logic [DIES-1:0]        front_blocked;
+  logic                   issue_work;
+  logic                   front_served;
+  logic                   count_restart;
   logic [DIE_ADDR_W-1:0]  winner_head_addr;
   logic [DIE_ADDR_W-1:0]  winner_active_addr;
   logic                   grant_poll;
@@ -140,7 +149,7 @@ module ch_arbiter
   logic                   issue_status;
   logic                   issue_resume;
   logic                   issue_op;
-  logic                   prog_due_reset;
+  logic                   prog_due_read;
   logic                   prog_due_hold;
   logic                   prog_due_step;
 
@@ -167,8 +176,8 @@ module ch_arbiter
       request_abort[d] = want_abort[d];
       request_recover[d] = want_recover[d];
       request_dataout[d] = want_dataout[d] && order_open;
-      request_read[d] = (is_idle[d] || is_suspended[d]) && head_valid[d];
-      request_suspend[d] = can_suspend[d] && head_valid[d] && suspend_allowed[d];
+      request_read[d] = (is_idle[d] || is_suspended[d]) && head_valid[d] && !front_blocked[d];
+      request_suspend[d] = can_suspend[d] && head_valid[d] && suspend_allowed[d] && !front_blocked[d];
       request_program[d] = is_idle[d] && program_ready[d];
       request_erase[d] = is_idle[d] && erase_ready[d];
       request_resume[d] = is_suspended[d] && (!head_valid[d] || prog_due);
@@ -312,14 +321,46 @@ module ch_arbiter
 
   // program-work interval
   // The count looks past the operation register and the holds, or a busy
-  // register would clear it at every grant and starve program work. A die
-  // with a suspended program or erase counts while it reads as well, or a
-  // steady stream of reads to it would clear the count at each of its reads
-  // and its resume could wait without bound.
-  assign work_waiting = |((is_idle & (program_ready | erase_ready)) | want_status | work_suspended);
+  // register would clear it at every grant and starve program work. Work
+  // waits from its turn on, whatever its die does: a die that reads steadily
+  // would otherwise clear the count at each of its reads, and its erase,
+  // program or resume could wait without bound.
+  assign work_pending = program_ready | erase_ready | want_status | work_suspended;
+  assign work_waiting = |work_pending;
+
+  // The front is the die of the oldest waiting work, registered so that no
+  // age reduction enters the decision loop. Stamps that wrap can leave no
+  // oldest or two, so the lowest such die stands in.
+  always_comb begin
+    work_front_next = lowest(oldest(work_pending, older_work));
+    if (work_front_next == '0) begin
+      work_front_next = lowest(work_pending);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      work_front <= '0;
+    end else begin
+      work_front <= work_front_next;
+    end
+  end
+
+  // Once the count has run out, the front takes no further read, so it
+  // comes to its work within one operation.
+  assign front_blocked = prog_due ? work_front : '0;
+
+  // Only a grant of the front restarts the count. It is taken from the grant
+  // register, one cycle after the decision, in which no other operation can
+  // be granted, so the count loses nothing and the loop gains no term.
+  assign issue_work = issue_program || issue_erase || issue_status || issue_resume;
+  assign front_served = issue_work && ((issue_onehot & work_front) != '0);
+  assign count_restart = front_served || !work_waiting;
 
   always_comb begin
-    if (pick_work || !work_waiting) begin
+    if (count_restart && (pick_urgent || pick_read)) begin
+      reads_waited_next = 4'd1;
+    end else if (count_restart) begin
       reads_waited_next = '0;
     end else if ((pick_urgent || pick_read) && (reads_waited != 4'hF)) begin
       reads_waited_next = reads_waited + 1'b1;
@@ -328,11 +369,13 @@ module ch_arbiter
     end
   end
 
-  // The due flag of each outcome comes from the count alone, so the class
-  // pick only selects among them.
-  assign prog_due_reset = 5'd1 >= 5'(cfg_prog_every);
-  assign prog_due_hold = (5'(reads_waited) + 5'd1) >= 5'(cfg_prog_every);
-  assign prog_due_step = (reads_waited == 4'hF) ? prog_due_hold
+  // The due flag of each outcome comes from the count and the restart,
+  // both from flops, so the class pick only selects among them. Writes of
+  // PROG_EVERY below 2 are taken as 2, so a restart never leaves it due.
+  assign prog_due_read = count_restart ? (5'd2 >= 5'(cfg_prog_every)) : prog_due_step;
+  assign prog_due_hold = count_restart ? (5'd1 >= 5'(cfg_prog_every))
+                                       : ((5'(reads_waited) + 5'd1) >= 5'(cfg_prog_every));
+  assign prog_due_step = (reads_waited == 4'hF) ? ((5'(reads_waited) + 5'd1) >= 5'(cfg_prog_every))
                                                  : ((5'(reads_waited) + 5'd2) >= 5'(cfg_prog_every));
 
   always_ff @(posedge clk) begin
@@ -341,10 +384,8 @@ module ch_arbiter
       prog_due <= 1'b0;
     end else begin
       reads_waited <= reads_waited_next;
-      if (pick_work || !work_waiting) begin
-        prog_due <= prog_due_reset;
-      end else if (pick_urgent || pick_read) begin
-        prog_due <= prog_due_step;
+      if (pick_urgent || pick_read) begin
+        prog_due <= prog_due_read;
       end else begin
         prog_due <= prog_due_hold;
       end
@@ -409,6 +450,11 @@ module ch_arbiter
     end
     if (rst_n && issue_resume) begin
       resume_alone : assert (issue_op && !issue_poll && !issue_read && !issue_suspend);
+    end
+    // at most one die per decision, also if stamps were to wrap
+    if (rst_n) begin
+      grant_onehot : assert ($onehot0(winner));
+      front_onehot : assert ($onehot0(work_front));
     end
   end
 
