@@ -1975,6 +1975,76 @@ module ftl_quad_tb;
     end
   endfunction
 
+  // Starvation: once the count has run out, the die of the oldest waiting
+  // program work takes no further array read until that work is granted.
+  // From the ports and the bus, the oldest open program or erase of a
+  // channel, in the order that the command port took them, may see at most
+  // PROG_EVERY + GRANTS_AHEAD array reads of its own die while it surely
+  // waits: a suspended one from the end of its suspend, an erase from
+  // SLOT_CYCLES after it was taken. An erase also lets pass the reads queued
+  // ahead of it when it reached its slot, at most a full queue, since the
+  // command router holds it while loads of its die are being translated.
+  int front_tag [32];
+  int front_reads [32];
+  int front_misses = 0;
+
+  function automatic int oldest_operation(int channel);
+    int oldest;
+    realtime since;
+    oldest = -1;
+    since = NEVER;
+    foreach (operations[tag]) begin
+      if (operations[tag].channel == channel && operations[tag].accept_time < since) begin
+        oldest = tag;
+        since = operations[tag].accept_time;
+      end
+    end
+    return oldest;
+  endfunction
+
+  function automatic void check_front_read(int channel, int die);
+    int index;
+    int tag;
+    int limit;
+    bit suspended;
+    bit erase_waits;
+    string what;
+    index = channel * 8 + die;
+    tag = oldest_operation(channel);
+    if (tag < 0 || order_off[channel] || !die_polled[index]) begin
+      front_reads[index] = 0;
+      return;
+    end
+    if (operations[tag].die != die) begin
+      front_reads[index] = 0;
+      return;
+    end
+    if (front_tag[index] != tag) begin
+      front_tag[index] = tag;
+      front_reads[index] = 0;
+    end
+    suspended = suspended_since[index] > 0.0 && $realtime > suspend_settled_at[index];
+    erase_waits = operations[tag].erase && !operations[tag].confirmed
+                  && $realtime > operations[tag].accept_time + SLOT_CYCLES * core_period;
+    if (!suspended && !erase_waits) begin
+      front_reads[index] = 0;
+      return;
+    end
+    front_reads[index]++;
+    limit = prog_every + GRANTS_AHEAD;
+    what = "suspended operation";
+    if (!suspended) begin
+      limit += RQ_DEPTH;
+      what = "erase";
+    end
+    if (front_reads[index] > limit) begin
+      fail($sformatf("channel %0d: %0d array reads of die %0d while its %s, the oldest program work, waits (PROG_EVERY %0d)",
+                     channel, front_reads[index], die, what, prog_every));
+      front_misses++;
+      front_reads[index] = 0;
+    end
+  endfunction
+
   for (genvar n = 0; n < 4; n++) begin : g_work_waits
     always @(negedge core_clk) begin
       if (!work_waits(n)) begin
@@ -1995,6 +2065,7 @@ module ftl_quad_tb;
       EVENT_ARRAY_READ, EVENT_DATA_OUT, EVENT_SUSPEND: begin
         if (kind == EVENT_ARRAY_READ) begin
           check_data_out_order(channel, die);
+          check_front_read(channel, die);
           array_read_at[index] = $realtime;
           data_out_seen[index] = 1'b0;
         end else if (kind == EVENT_DATA_OUT) begin
@@ -2015,6 +2086,7 @@ module ftl_quad_tb;
         end
       end
       EVENT_PROGRAM, EVENT_ERASE: begin
+        front_reads[index] = 0;
         k = first_waiting_slot(channel, die);
         if (k >= 0) begin
           check_work_order(channel, die, kind, open_slots[channel][k].stamp);
@@ -2027,6 +2099,7 @@ module ftl_quad_tb;
         reads_while_work_waits[channel] = 0;
       end
       EVENT_RESUME, EVENT_STATUS: begin
+        front_reads[index] = 0;
         k = first_slot(channel, die);
         if (k >= 0 && open_slots[channel][k].granted
             && ((kind == EVENT_RESUME) == (suspended_since[index] > 0.0))) begin
@@ -2130,6 +2203,7 @@ module ftl_quad_tb;
       int index;
       index = channel * 8 + d;
       die_polled[index] = 1'b0;
+      front_reads[index] = 0;
       array_read_at[index] = 0.0;
       suspended_since[index] = 0.0;
       die_reading[index] = 1'b0;
@@ -3725,6 +3799,55 @@ module ftl_quad_tb;
     drain(30000.0, "reads of dies 0 to 3 during their long programs");
   endtask
 
+  // The oldest program work of a channel under a steady read load of its own
+  // die (check_front_read). On channel 0 an erase of die 5 reaches its slot
+  // while the die reads, and 48 reads of the die follow it. On channel 1 die
+  // 6 suspends a long erase for 32 reads while 21 programs of the seven other
+  // dies arrive between them.
+  task automatic oldest_work_under_reads();
+    longint lpns;
+    logic [31:0] pas [];
+    int baseline;
+    int others [7] = '{0, 1, 2, 3, 4, 5, 7};
+    lpns = fresh_lpns(8);
+    pas = new[8];
+    for (int k = 0; k < 4; k++) begin
+      pas[k] = fresh_pa(0, 5);
+      pas[4 + k] = fresh_pa(1, 6);
+    end
+    warm(lpns, 8, 3, pas);
+    drain(20000.0, "before the oldest program work under reads");
+
+    baseline = bus_event_count[0][EVENT_ARRAY_READ];
+    void'(load(lpns));
+    wait_bus_event(0, EVENT_ARRAY_READ, baseline, 5000.0, "first read of die 5");
+    void'(erase_block(fresh_pa(0, 5)));
+    cycles(40);
+    for (int k = 0; k < 48; k++) begin
+      void'(load(lpns + k % 4));
+    end
+    drain(30000.0, "erase due under reads of its die");
+
+    t_erase = 24;
+    set_model_times();
+    apb_write(REG_T_ERASE, 32'(t_erase));
+    cycles(10);
+    baseline = bus_event_count[1][EVENT_ERASE];
+    void'(erase_block(fresh_pa(1, 6)));
+    wait_bus_event(1, EVENT_ERASE, baseline, 5000.0, "long erase of die 6");
+    cycles(20);
+    for (int k = 0; k < 32; k++) begin
+      void'(load(lpns + 4 + k % 4));
+      if (k < 21) begin
+        void'(program_page(fresh_pa(1, others[k % 7]), 1'b0));
+      end
+    end
+    drain(40000.0, "resume under reads of its die while other dies program");
+    t_erase = 8;
+    set_model_times();
+    apb_write(REG_T_ERASE, 32'(t_erase));
+  endtask
+
   task automatic test_flash();
     longint lpns;
     logic [31:0] pas [];
@@ -3894,6 +4017,7 @@ module ftl_quad_tb;
     t_prog = 6;
     set_model_times();
     apb_write(REG_T_PROG, 32'(t_prog));
+    oldest_work_under_reads();
     if (bus_event_count[2][EVENT_SUSPEND] == baseline) begin
       fail("no suspend on channel 2 under the read load");
     end
@@ -4801,7 +4925,7 @@ module ftl_quad_tb;
       "workload": return 25000.0;
       "mapcache": return 45000.0;
       "latency": return 20000.0;
-      "flash": return 110000.0;
+      "flash": return 130000.0;
       "stall_idle": return 20000.0;
       "park": return 30000.0;
       "cache_order": return 25000.0;
@@ -4873,8 +4997,9 @@ module ftl_quad_tb;
     if (!tb_probe_pkg::probe_bound) begin
       $display("arbiter order: no partition-pin probe at this level; the PROG_EVERY check runs on the bus alone");
     end
-    $display("arbiter order: %0d pairs of reads and %0d of program work seen in age order, %0d and %0d out of it, %0d PROG_EVERY misses",
-             read_order_pairs, work_order_pairs, read_order_misses, work_order_misses, program_interval_misses);
+    $display("arbiter order: %0d pairs of reads and %0d of program work seen in age order, %0d and %0d out of it, %0d PROG_EVERY misses, %0d of them at the oldest program work",
+             read_order_pairs, work_order_pairs, read_order_misses, work_order_misses,
+             program_interval_misses + front_misses, front_misses);
     $display("FIGURE codewords_checked %0d", codewords_good + codewords_cut);
     $display("FIGURE cycles %0d", core_cycle);
     if (loads_accepted == 0 && test_name != "none") begin
