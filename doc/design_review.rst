@@ -141,3 +141,55 @@ Second review
      - serious
      - The interrupted read ends with one word of status 1, the grant-order FIFO and packer are cleared, and the sequencer's counts restart.
      - bench ``test=reset_rx`` (a reset in mid-codeword and swept around a codeword's end, later codewords checked)
+
+Review of the arbiter change
+----------------------------
+
+The change that grants program work oldest first across dies, from a second age
+matrix, had a review of its own. The rows give its findings and what the arbiter of
+a292ec9 and the bench of 9f8c539 do about them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - Die A is idle with an erase ready and reads of A keep arriving. A's read wins, A is busy in the next cycle, no die is idle with program work ready, and the count restarts, so it is 0 again at A's next decision. The erase, or a program and every later program of the channel, waits without bound.
+     - high
+     - Program work waits from its turn on, whatever its die does. The count restarts only when the oldest waiting work (the front, registered) is granted, or when nothing waits. Once due, the front's die takes no array read or suspend.
+     - bench ``test=flash`` (an erase of die 5 of channel 0 with 48 reads of die 5 behind it) and the oldest-work check; the arbiter of b8dff29 fails it (``oldest_work_starves``)
+   * - A2
+     - ``PROG_EVERY`` = 8, die A suspended with reads streaming in, dies B to H programming. The count runs out while A reads, the due grant goes to B's program or C's status read and restarts the count, and A's next read beats its resume, for ever.
+     - high
+     - As A1: only a grant of the front restarts the count, and the front's die takes no read once the count has run out, so its resume wins its next decision.
+     - bench ``test=flash`` (die 6 of channel 1 suspended under 32 reads while 21 programs arrive) passes, but it passes on the arbiter of b8dff29 too, so no run shows the fault. Open as a miss of the bench
+   * - A3
+     - Stamps 0, 400 and 800 (mod 1024) each rank older than the next, and no read wins; stamps 1024 apart compare equal, and both win. The same for command stamps.
+     - high
+     - The front falls back to the lowest waiting die. The arbiter asserts that each decision grants at most one die and that the front is one-hot. The read and work picks have no fallback and no aged bit.
+     - open; the specification (section Arbiter) states the case and the bound under which it cannot occur. No run holds a request that long
+   * - A4
+     - Only die A is active, suspended, with ``PROG_EVERY`` = 2. Its resume cannot be granted while A reads; if program work that is due blocks reads, nothing is granted.
+     - medium
+     - When program work is due and none is ready, the oldest ready read is granted and the count holds (specification, section Arbiter).
+     - the ``PROG_EVERY`` and oldest-work checks of ``test=flash`` pass with it; no run has a single active die at ``PROG_EVERY`` = 2
+   * - A5
+     - ``PROG_EVERY`` 0 underflows ``PROG_EVERY`` - 1 and 1 starves reads.
+     - medium
+     - Writes below 2 are taken as 2, as the register block already did; the register table of the interface document says so.
+     - open: no run writes 0 or 1
+   * - A6
+     - The specification counts read-class or urgent grants and the interface read grants; neither says what a reset does to the count, and a status read repeated after a receive reset has no class.
+     - medium
+     - One text in the specification (section Arbiter), which the interface's Ordering table follows: the count counts every grant that is not program work, a core reset clears it and the front, a transmit or receive reset alone leaves them, a repeated status read of a program or erase is program work with its age, a repeated poll is urgent.
+     - documents only
+   * - A7
+     - Readiness depends on internal latencies, so the bench cannot check the stated order exactly from the ports.
+     - medium
+     - The specification adds the case that the front's block makes free. Bounds from bus events to readiness are not stated.
+     - open; the bench's own margins (verification document, Port checks) stand in

@@ -480,7 +480,7 @@ The APB inputs are registered at the pins on the ungated ``pclk`` and decoded on
      - ``PROG_EVERY``
      - RW
      - 8
-     - program work is granted at least once in every ``PROG_EVERY`` grants of a channel, bits 3:0, 2 to 15
+     - the ``PROG_EVERY`` count of each channel's arbiter (specification, section Arbiter), bits 3:0, 2 to 15. A write of 0 or 1 is taken as 2
    * - 0x028
      - ``SUSPEND_MAX``
      - RW
@@ -976,11 +976,13 @@ Ordering
    * - erase and earlier loads of its die
      - the erase waits for them, as above
    * - program work against reads
-     - reads first, but program work wins a grant once ``PROG_EVERY`` - 1 read grants of the channel have gone by while it waited, so it gets at least one grant in every ``PROG_EVERY`` grants. A die whose program or erase is suspended waits from the end of the suspend, also while it reads; its resume then comes with the first grant after its data-out. A program or erase may be suspended for reads up to ``SUSPEND_MAX`` times
+     - reads first, until program work is due: once ``PROG_EVERY`` - 1 grants that are not program work (reads, suspends, data-outs, polls, aborts) have gone by while program work waited, program work wins every decision in which some is ready, and the die of the oldest waiting program work gets no further array read or suspend. When none is ready, the oldest read is granted and the count holds. Only a grant of that oldest waiting work restarts the count (or a time with none waiting). Program work waits from its turn on, also while its die reads, and a suspended program or erase from the end of its suspend. A core reset clears the count; a transmit or receive reset alone leaves it. A program or erase may be suspended for reads up to ``SUSPEND_MAX`` times
    * - a read and program work of one die
-     - the read first, as a suspend when the die runs a program or erase, unless program work is due as above; an erase waits for the reads queued ahead of it. A suspended die takes its reads before its resume unless the resume is due
+     - the read first, as a suspend when the die runs a program or erase, unless program work is due and this die's work is the oldest waiting; an erase waits for the reads queued ahead of it. A suspended die takes its reads before its resume, unless program work is due, once the count has run out
    * - polls after a reset
      - before any read or program work of the channel, lowest die first, with the resumes of dies found suspended and the aborted words of reads in flight
+   * - a status read cut by a receive reset
+     - repeated. The repeat of a status read of a program or erase is program work with the age of that program or erase; the repeat of a poll is urgent, as its die is unknown again
    * - operations on one channel's bus
      - one at a time, in grant order
    * - completions

@@ -352,7 +352,7 @@ Die state. Each die has a state and a busy timer in units of 64 core cycles.
      - suspend, if reads wait for the die and the slot's suspend count is below ``SUSPEND_MAX``
      - status pending when the timer expires
    * - suspended
-     - array read and data-out as in idle, resume when no read waits
+     - array read and data-out as in idle, resume when no read waits or program work is due
      - busy again with the remaining time
    * - status pending
      - status read
@@ -385,14 +385,46 @@ into three classes:
 
 After a core or transmit reset only urgent requests are granted, until every die of
 the channel has been polled ready. From then on reads win over program work, except
-that program work wins once ``PROG_EVERY`` - 1 read-class or urgent grants have gone
-by while program work waited. Program work waits while some die has a program or
-erase ready to grant and is idle, has a status read pending, or has a program or
-erase suspended. A suspended die waits also while it reads, from its array read to
-the end of its data-out, although its resume cannot be granted then: once the count
-has run out, the resume wins the first decision after the data-out ends, so a steady
-stream of reads to that die cannot hold the resume back. The grant of any program
-work restarts the count, and so does a cycle in which no program work waits.
+while program work is due.
+
+Program work waits from the moment its turn comes, whatever its die is doing: a
+program once it is the channel's next program and its data has begun to arrive, an
+erase once every read queued ahead of it on its die has left the queue, a status
+read of a program or erase once it is pending, and a suspended program or erase from
+the end of its suspend until its resume is granted. The die whose waiting program
+work is oldest, by the ages below, is the front. The ``PROG_EVERY`` count counts
+every grant that is not program work (array reads, data-outs, suspends, polls and
+aborts) while some program work waits. It restarts when the front's program work is
+granted and when no program work waits; a grant of other program work leaves it as
+it is. Once it reaches ``PROG_EVERY`` - 1, program work is due:
+
+- Program work wins every decision in which some program work is ready, the oldest
+  ready first.
+- The front's die takes no array read and no suspend, so it comes to its own work
+  within the operation that it is running (a read and its data-out at most).
+- When no program work is ready, the oldest ready read is granted and the count
+  holds.
+
+For example, with ``PROG_EVERY`` = 4, an erase of die 5 whose turn has come while
+die 5 reads steadily is the front if no older program work waits. After three grants
+of other requests the count has run out, die 5 gets no further array read, and the
+erase is granted at die 5's first decision after its data-out. Each waiting program
+work is granted within ``PROG_EVERY`` - 1 other grants and one operation of its own
+die once it is the front, so within that bound for each older waiting program work
+of the channel. Writes of ``PROG_EVERY`` below 2 are taken as 2 (see the register
+table of the interface document).
+
+The count and the front are core-domain registers. A core reset clears them. A
+transmit or receive reset alone leaves them as they are: the program work that a
+transmit reset aborts stops waiting, and the count restarts once nothing waits. A
+status read repeated after a receive reset is program work with the age of its
+program or erase, as the first one was; a poll repeated after a receive reset is
+urgent, since its die is unknown again.
+
+The front is registered from the program-work matrix, one cycle behind the
+readiness of the slots, and the count restarts from the grant register in the cycle
+after the decision, in which no operation can be granted. Neither adds a term to the
+decision loop.
 
 Ages are arrival order at the partition's own pins, so that the bench can check them
 there:
@@ -410,8 +442,8 @@ The pins take at most one read and one command a cycle, so no two requests of on
 class have the same age, and no rule for ties is needed. A request that is not ready
 does not take part. A program is ready only when it is the channel's next program and
 its data has begun to arrive, an erase only when every read queued ahead of it on its
-die has left the queue and the die is idle, a resume only when no read is queued for
-the die (or once the count has run out), and a data-out or a status read only while
+die has left the queue and the die is idle, a resume only when its die is suspended
+and idle and either no read is queued for the die or program work is due, and a data-out or a status read only while
 the grant-order FIFO has room and no receive reset holds the channel.
 
 The order is free in these cases, and only in these:
@@ -419,10 +451,22 @@ The order is free in these cases, and only in these:
 - Ages are kept as arrival counts modulo 1024 for reads and 256 for commands. A
   request that has waited while more than 512 later reads, or 128 later commands, of
   its channel arrived may be ordered as younger than those.
+- Once program work is due, the front's die takes no array read or suspend, so a
+  younger read of another die may go ahead of its queue head.
 - A die's read-class request may be granted ahead of older ones in its first two
   cycles, counted from the cycle in which its queue head is loaded or in which the
   die becomes idle or suspended again after a data-out, because the read age matrix
   follows a die's change of front two cycles late.
+
+Stamps that wrap are not handled beyond that bound. Three requests whose stamps lie
+more than a third of the range apart can each rank older than the next, so that none
+wins, and two stamps a whole range apart compare equal, so that both win. It takes a
+request that waits while a whole range of later reads (1024) or commands (256) of its
+channel arrives, for example the queue head of a die held behind a long program with
+``SUSPEND_MAX`` = 0 while the other dies read. The front falls back to the lowest
+waiting die when it finds no oldest die or two, and the arbiter asserts in
+simulation that each decision grants at most one die, but the read and work picks
+have no fallback. This is open.
 
 The decision is one core cycle from the die-state flops back to themselves. Age
 across dies comes from two registered 8 x 8 age matrices, so that loop holds no stamp

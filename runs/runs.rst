@@ -199,3 +199,13 @@ clocks). Records of the runs that decided something are beside this file.
      - 0 router violations
      - 10,544 um2, 67.9%
      - 10
+   * - partition with the program-work front (a292ec9)
+     - ``ftl_channel``
+     - final, GDS
+     - +67.6 ps (``core_clk`` +80.3 ps)
+     - 0
+     - +7.6 ps
+     - none
+     - 0 router violations
+     - 10,499 um2, 67.7%
+     - 14
