@@ -208,4 +208,4 @@ clocks). Records of the runs that decided something are beside this file.
      - none
      - 0 router violations
      - 10,499 um2, 67.7%
-     - 14
+     - 17

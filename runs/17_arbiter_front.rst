@@ -1,4 +1,4 @@
-Run 14: partition with the program-work front
+Run 17: partition with the program-work front
 =============================================
 
 The review of the arbiter change found that the ``PROG_EVERY`` bound did not hold
@@ -17,7 +17,7 @@ parasitics, hold at FF:
    :header-rows: 1
 
    * - figure
-     - fcf0541 (run 10)
+     - fcf0541 (age-order run)
      - a292ec9
    * - setup, all groups
      - +58.5 ps (``txclk_fwd``)
@@ -44,7 +44,7 @@ parasitics, hold at FF:
 The worst path into the die-state flops runs from ``u_die_ctrl.ev_valid`` (the
 sequencer event register) through the request terms, the class pick and the winner
 to ``u_die_ctrl.view[60]``: 17 cells, 729 ps from the clock pin, 99.8 ps of slack.
-That is 22 ps more than in run 10, but the two builds differ in placement, so we do
+That is 22 ps more than in the age-order run, but the two builds differ in placement, so we do
 not count it as a gain of the change; the loop is no longer the worst ``core_clk``
 path. The endpoint figures of the count and the front come from a report of the
 final database at SS with the extracted parasitics, outside the flow.
