@@ -210,7 +210,6 @@ clocks). Records of the runs that decided something are beside this file.
      - 0 router violations
      - 10,746 um2, 59.1%
      - 15
-     - 10
    * - partition with the program-work front (a292ec9)
      - ``ftl_channel``
      - final, GDS
@@ -221,3 +220,13 @@ clocks). Records of the runs that decided something are beside this file.
      - 0 router violations
      - 10,499 um2, 67.7%
      - 17
+   * - both levels with every change of the day (5935046)
+     - both
+     - final, GDS
+     - +67.6 ps / +12.9 ps; flat -13.9 ps
+     - 0 / 0; flat -17.6 ps
+     - +7.6 ps / +5.7 ps; flat +5.7 ps
+     - none
+     - 0 router violations
+     - 10,569 um2, 68.1% / 10,869 um2, 58.9%
+     - 18
