@@ -821,6 +821,14 @@ outputs against 30 ps more hold than their budget, and the strip above the
 partitions is sized for 80% density, since with the taller partition the
 top's utilization had fallen to 56.7%.
 
+With the port buffers the core-clock inputs are also repaired against 25 ps
+more hold than their budget. Timed flat, the reference register of a budget
+lies inside a partition and shares no clock path with the top's capture
+flops, so the top alone takes about 16 ps (FF) to 30 ps (SS) of reconvergence
+credit that flat timing and sign-off do not. Without the margin ``dec_ready``
+missed hold into the decoder output stage by 22 ps flat and by 7.4 ps in
+sign-off's own check (runs record 18).
+
 That denser strip moved the SRAM row, and the own drop check then read the top
 at 2.11% on VDD and 2.64% on VSS, worst at the far ends of the rows in an
 SRAM pair's channel, which only one pair of M5 supply straps reached. The
