@@ -278,7 +278,6 @@ module ftl_lookup
   (* keep *) logic          skid_select;
   (* keep *) logic          skid_load;
   logic                     skid_valid;
-  logic                     skid_valid_next;
   logic [LPN_W-1:0]         skid_lpn;
   logic [TAG_W-1:0]         skid_tag;
 
@@ -305,18 +304,29 @@ module ftl_lookup
   // The request pins meet only the last select of each edge-0 register, so
   // that every request input reaches a flop through one or two gates. The
   // selects are kept as nets, or synthesis folds them into the pin paths.
-  assign skid_valid_next = (skid_valid & ~skid_select) | (skid_load & req_valid);
+  // The two flags take req_valid through one gate each: what each would be
+  // without a pin request, and whether a pin request fills the skid entry,
+  // are kept as nets, the reset folded in.
   assign req_ready = request_ready;
+
+  (* keep *) logic          skid_stays;
+  (* keep *) logic          skid_fills;
+  (* keep *) logic          ready_without_pins;
+
+  assign skid_stays = pipe_rst_n & skid_valid & ~skid_select;
+  assign skid_fills = pipe_rst_n & skid_load;
+  assign ready_without_pins = pipe_rst_n & sweep_done & ports_enable & ~(skid_valid & ~skid_select);
+
+  always_ff @(posedge clk) begin
+    request_ready <= ready_without_pins & ~(skid_fills & req_valid);
+    skid_valid <= skid_stays | (skid_fills & req_valid);
+  end
 
   always_ff @(posedge clk) begin
     if (!pipe_rst_n) begin
-      request_ready <= 1'b0;
-      skid_valid <= 1'b0;
       skid_lpn <= '0;
       skid_tag <= '0;
     end else begin
-      request_ready <= sweep_done & ports_enable & ~skid_valid_next;
-      skid_valid <= skid_valid_next;
       if (skid_load) begin
         skid_lpn <= req_addr[45:12];
         skid_tag <= req_tag;
