@@ -162,7 +162,7 @@ specification and interface documents alone.
      - A hit load is taken at the pins at edge n while a fill holds edge 0, waits in the skid entry behind three map updates, and reaches its die queue at n + 10. The 7-cycle rule holds only from the internal accepting edge, which no port shows.
      - serious
      - Open. The proposed fix is a predictive ``req_ready``, 1 only when no fill, update, replay or reservation will claim edge 0 at the next edge, so that the handshake edge is the accepting edge. Not built.
-     - ``make bench-hit-latency`` checks 6 cycles from the accepting edge to the ``rd_`` pins (worst 6 in ``latency``, 5 in ``workload``); nothing checks from the handshake edge
+     - ``make bench-hit-latency`` checks 6 cycles from the accepting edge to the ``rd_`` pins (worst 6 in ``latency``, 5 in ``workload``). The map-cache unit bench (``tests/unit/lookup/run.sh``) checks from the handshake edge and fails on 579cc96: hits with a credit up to 3,748 cycles, a third of the skid entry's waiting behind updates that wait for a write entry (P2)
    * - P2
      - Eight map updates take every write-tracking entry, and the ninth waits for a write response. Every request waits behind it, so a steady stream of updates at the write-through rate holds lookups near zero.
      - serious

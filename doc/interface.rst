@@ -125,7 +125,7 @@ the synthesized netlist: an output comes from a flop (through at most the invert
 of the flop's inverted output), and an input reaches its flops through the logic
 levels given, before the port buffer that the layout flow adds. Constant outputs,
 unread inputs and the scan ports before stitching are named as such. The figures
-are of commit daa366e.
+are of commit 579cc96 (both levels' netlists of ``make port-audit``).
 
 Request port
 ~~~~~~~~~~~~
@@ -152,7 +152,7 @@ Request port
      - in
      - 46
      - byte address. ``req_addr[45:12]`` is the logical page number (LPN); bits 11:0 are ignored
-     - through 1 level
+     - through 2 levels
    * - ``req_tag``
      - in
      - 16
