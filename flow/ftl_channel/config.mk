@@ -47,6 +47,7 @@ export SETUP_SLACK_MARGIN = 0.000
 
 # hooks
 export POST_FLOORPLAN_TCL = $(dir $(DESIGN_CONFIG))../scan_swap.tcl
+export PRE_GLOBAL_PLACE_TCL = $(dir $(DESIGN_CONFIG))rclk_region.tcl
 export POST_GLOBAL_PLACE_TCL = $(dir $(DESIGN_CONFIG))global_place.tcl
 export POST_CTS_TCL = $(dir $(DESIGN_CONFIG))../post_cts.tcl
 
