@@ -884,7 +884,7 @@ itself.
   ``test_mode`` free in the whole flow (8528234) made the flow time the raw
   reset through the bypass cells (flat setup -180.5 ps), and one repair of the
   inverted net alone after the tree did not hold through routing (428 ps).
-  ``flow/ftl_quad/test_mode_nets.tcl``, run after the tree, lifts the case
+  ``flow/test_mode_nets.tcl``, run after the tree at both levels, lifts the case
   analysis, holds every net outside the test-mode cone (the port's net and the
   nets behind its buffers and inverters) from the design repair, repairs the
   cone against 45% of the slew limit at the placement estimate, and keeps its

@@ -182,5 +182,8 @@ set_dont_touch $forward_buffers
 # scan chains in leaf order, ahead of hold repair
 source [file join [file dirname [info script]] .. scan_reorder.tcl]
 
+# test-mode nets, which no later repair sees
+source [file join [file dirname [info script]] .. test_mode_nets.tcl]
+
 estimate_parasitics -placement
 source [file join [file dirname [info script]] .. post_cts.tcl]

@@ -112,7 +112,7 @@ source [file join [file dirname [info script]] clock_align.tcl]
 source [file join [file dirname [info script]] .. scan_reorder.tcl]
 
 # test-mode nets, which no later repair sees
-source [file join [file dirname [info script]] test_mode_nets.tcl]
+source [file join [file dirname [info script]] .. test_mode_nets.tcl]
 
 estimate_parasitics -placement
 source [file join [file dirname [info script]] .. post_cts.tcl]

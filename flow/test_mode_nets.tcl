@@ -2,9 +2,11 @@
 # Both modes hold test_mode by case analysis (0 in func, 1 in shift), so no
 # repair step ever sees the nets behind it: the port's net, the inverted copy
 # that feeds the reset synchronizers' bypass cells, and the buffers that carry
-# it to the clock gates' test enables and the partitions. Sign-off measures
-# slew on them all the same, and found the inverted copy, one INVx1 driving
-# four bypass cells and a gate 100 um away, at 383 ps against 320.
+# it to the clock gates' test enables (and, at the top, to the partitions).
+# Sign-off measures slew on them all the same. At the top it found the
+# inverted copy, one INVx1 driving four bypass cells and a gate 100 um away,
+# at 383 ps against 320; in the partition, the forwarded-clock gate's test
+# enable beside the south pins at 340 ps. Both levels source this script.
 #
 # Here, after the tree, the case analysis is lifted and the design repair is
 # run with every net outside that cone (through buffers and inverters, delay cells too) kept
