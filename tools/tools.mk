@@ -132,7 +132,7 @@ orfs_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # flow/ are left out, so that editing them rebuilds nothing
 FLOW_COMMON_SCRIPTS := $(addprefix $(PROJECT_ROOT)/flow/,macro_procs.tcl pin_procs.tcl post_cts.tcl \
   route_report.tcl timing_summary.tcl placed_timing.tcl stage_timing.tcl scan_stitch.tcl scan_swap.tcl \
-  scan_reorder.tcl)
+  scan_reorder.tcl test_mode_nets.tcl)
 
 place_inputs = $(call synth_dir,$(1))/.stamp $(call synth_dir,$(1))/$(1).v $(call design_sdc,$(1)) \
   $(SIGNOFF_SDC_DIR)/sdc.tcl $(PROJECT_ROOT)/flow/floorplan.py $(PROJECT_ROOT)/flow/sync_instances.py \
