@@ -5,7 +5,9 @@
 # north rows. The tree then ran 150 um north before its root gate and reached
 # the FIFO 380 ps after the port. Here every register and clock gate behind
 # rclk, but the capture flops, is held in a region at the south edge above
-# the port, and only the FIFO's read mux and the core side stay free.
+# the port for global placement, and the FIFO's read mux and the core side
+# stay free. global_place.tcl lifts the region again, since as a fence it
+# kept the tree's buffers out of the box, onto its edges.
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
