@@ -35,6 +35,11 @@ Stages
    * - power grid
      - ``flow/NAME/pdn.tcl``
      - rails and straps of each level, with macro grids for SRAMs and partitions
+   * - receive-clock region (partition)
+     - ``flow/ftl_channel/rclk_region.tcl``
+     - before global placement, holds every register and clock gate behind
+       ``rclk`` (but the capture flops) in a box above the ``rclk`` port; the
+       box is lifted again after global placement
    * - global placement
      - flow
      - routability-driven placement at the level's density
@@ -475,8 +480,9 @@ extracted SPEF at the end.
      - partition: puts the flash flops on leaves of their own and buffers the
        forwarded clock; top: hangs the SRAM clock pins on the register tree
        and lines up the two sides' clock arrivals
-       (``flow/ftl_quad/clock_align.tcl``). Then the constraints are read
-       again and timing is repaired
+       (``flow/ftl_quad/clock_align.tcl``). At both levels the test-mode nets
+       are then repaired alone (``flow/test_mode_nets.tcl``), and the
+       constraints are read again and timing is repaired
    * - global route
      - ``flow/route_report.tcl``
      - routes with up to 40 rounds against congestion, and the flow repairs
@@ -514,6 +520,43 @@ the rest of ``txclk``, and sign-off found the transmit outputs 43 ps short of
 hold in shift mode, where they are timed from the mean clock arrival. Three
 ``BUFx2`` follow the gate, which puts each transmit bit near the middle of its
 window. The skew figures below count the flash leaves apart.
+
+Receive-clock placement
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``rclk`` domain of the partition is small (1,123 tree registers, 1,040 of
+them the codeword FIFO's entries, and two clock gates), but its FIFO is read
+on the core side, and the ``cw_`` pins are on the north edge. Left free, the
+placer put the FIFO entries, the packer and both gates at the north edge
+(y = 150 to 186 um) while the ``rclk`` port is on the south edge (y = 0). On
+the build of 5935046 the tree then ran about 150 um north through five
+buffers (170 to 190 ps at the slow corner) before the root gate, and the root gate,
+the FIFO's entry gate and four more levels came on top. The ungated ``rclk``
+registers beside them got a chain of ``BUFx4`` to match. Insertion read 382
+to 387 ps against the specification's 380 ps, and 409 to 414 ps at the top.
+One merge earlier the same placement read 277 to 289 ps. There the tree
+builder had taken SLVT buffers for every tree, where it now took LVT (see
+Partition results), and the trunk had three buffers. The choice of threshold
+is the tree builder's own, so the flow mends the placement.
+
+Before global placement, ``flow/ftl_channel/rclk_region.tcl`` now finds every
+register and clock gate behind the ``rclk`` port (through gates, buffers and
+inverters) and puts them in a group with a region 36 um wide above the port,
+from the third row up and sized so that they fill 55% of it. The 17 capture
+flops stay out of it, since they go under their own pins. The FIFO's read
+mux and its core-side logic are left free, so the placer puts them between
+the entries and the core logic. The region holds only during global
+placement. Kept as a region, it also kept the clock tree's own buffers out
+of the box, so the leaf buffers stood on its edges. That gave 291 to 303 ps
+at the tree's estimate. Once it is lifted, the legalizer and the tree can mix
+their cells in, and the tree reaches the FIFO in 6 to 7 levels. On the build
+of 08fe660 ``rclk`` reads 185 to 203 ps at the slow corner, routed, and
+``fl<n>_rclk`` 212 to 231 ps at the top (runs record 19). The
+paths from the FIFO entries into the core side, which the constraints bound
+by a maximum delay as crossings, keep 148 ps of slack. The test-mode
+net into the receive reset synchronizer's bypass cell now runs from the north
+pin to the south (482 ps at the estimate before its repair), which the
+test-mode repair after the tree mends.
 
 At the top the SRAM clock pins are taken off before the tree, so that the
 builder puts them on no macro tree of their own. After it each SRAM gets a

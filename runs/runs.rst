@@ -230,3 +230,13 @@ clocks). Records of the runs that decided something are beside this file.
      - 0 router violations
      - 10,569 um2, 68.1% / 10,869 um2, 58.9%
      - 18
+   * - receive-clock domain at its port, partition's test-mode repair (08fe660)
+     - both
+     - final, GDS
+     - +29.4 ps / +5.8 ps; flat not run
+     - 0 / 0
+     - +10.8 ps / -0.4 ps
+     - none
+     - 0 router violations
+     - 10,396 um2, 67.0% / 10,804 um2
+     - 19
