@@ -152,9 +152,73 @@ foreach port [all_inputs] {
   }
 }
 set reference [at_mean_arrival core_clk]
+set reference_pin [lindex $reference 3]
+
+# Port setup as flat timing sees it
+# Timed flat, the register nearest the mean clock arrival lies inside a
+# partition, and its clock path leaves the top's tree where the partitions'
+# branch parts from the top's. A port register then gets only the credit for
+# the tree above that point (9 ps at SS), where the top alone, timed against a
+# top register on the same branch, took up to 30 ps: axi_wdata[17] passed here
+# at +12.9 ps and missed flat by 13.9 ps. So for setup these ports are timed
+# from a partition's clock pin, which gives flat timing's credit, and each
+# budget is moved by that pin's slow-corner distance from the top's reference
+# register, which keeps the mean's latency. The 15 ps on top cover the flat
+# reference's own place among the partitions' registers (8.5 ps earlier there).
+proc slow_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
+  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    utl::error FLW 990 "no slow-corner core_clk arrival at [get_full_name $pin]"
+  }
+  list $early $late
+}
+
+# the partition pin whose clock path shares least with the reference's
+set reference_iterm [[$block findInst [get_full_name [get_cells -of_objects $reference_pin]]] findITerm CLK]
+set reference_nets [lmap net [nets_above $reference_iterm] {$net getName}]
+set partition_pin ""
+foreach iterm $partition_pins {
+  set shared 0
+  foreach net [nets_above $iterm] {
+    incr shared [expr {[$net getName] in $reference_nets}]
+  }
+  if {$partition_pin eq "" || $shared < $fewest} {
+    set partition_pin [get_pins [[$iterm getInst] getName]/core_clk]
+    set fewest $shared
+  }
+}
+lassign [slow_arrival $reference_pin] reference_early reference_late
+lassign [slow_arrival $partition_pin] partition_early partition_late
+set flat_margin 15.0
+set output_shift [expr {$flat_margin - ($reference_early - $partition_early)}]
+set input_shift [expr {$flat_margin + ($reference_late - $partition_late)}]
+utl::info FLW 991 "port setup from [get_full_name $partition_pin]: outputs [format %+.1f $output_shift] ps, inputs [format %+.1f $input_shift] ps on their budgets"
+
+# each port's budget as read
+set sdc_copy [file join $::env(RESULTS_DIR) 4_1_cts_budgets.sdc]
+write_sdc $sdc_copy
+set handle [open $sdc_copy]
+set budgets {}
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{core_clk\}\] -max .*\[get_ports \{(.*)\}\]$} $line -> kind value port]} {
+    dict set budgets $port $value
+  }
+}
+close $handle
+file delete $sdc_copy
+foreach port $core_outputs {
+  set value [expr {[dict get $budgets [get_name $port]] + $output_shift}]
+  set_output_delay -clock core_clk -reference_pin $partition_pin -max $value $port
+}
+foreach port $core_inputs {
+  set value [expr {[dict get $budgets [get_name $port]] + $input_shift}]
+  set_input_delay -clock core_clk -reference_pin $partition_pin -max $value $port
+}
+
+# port hold with its margins, and setup again, in one repair
 set_output_delay {*}$reference -min -30 $core_outputs
 set_input_delay {*}$reference -min -25 $core_inputs
-repair_timing -hold -verbose
+repair_timing -verbose
 set_output_delay {*}$reference -min 0 $core_outputs
 set_input_delay {*}$reference -min 0 $core_inputs
 read_sdc $::env(FLOW_SDC_FILE)
