@@ -4,6 +4,17 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Partition halos off
+# The halos only cut the rows around the partitions, which is done by now.
+# Left in place, they also keep the straps 2 um away, and the rows along the
+# partitions' north edge reached M6 and M7 only 4 to 6 um further north, where
+# the top's VSS drop peaked (14.2 mV, 2.03%).
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "ftl_channel" && [$inst getHalo] ne "NULL"} {
+    odb::dbBox_destroy [$inst getHalo]
+  }
+}
+
 # Standard cells: rails, local straps on M5 to M7, and the die-wide M8 and M9
 # mesh. Each rail of the mesh comes every 40 um, on the bump pitch. Offsets
 # count from the core's corner, and the core's south edge lies 2.16 um lower
@@ -12,7 +23,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
+# M5 comes every 2.16 um, as in the partitions. The rows reach it through one
+# stack of single vias at each crossing, and twice the crossings took the VSS
+# drop from 1.84% to 1.61% (halos already off).
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 3.24
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 7.16
