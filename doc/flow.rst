@@ -181,7 +181,7 @@ Power grid
      - 0.12 um pairs on a 2.16 um pitch; the M5 straps are the supply pins
    * - top
      - M1 and M2 rails, M5, M6, M7
-     - 0.12 um on M5 (4.32 um pitch), 0.288 um on M6 (5.4 um), 0.544 um on M7
+     - 0.12 um on M5 (2.16 um pitch), 0.288 um on M6 (5.4 um), 0.544 um on M7
        (10.8 um)
    * - top
      - M8, M9
@@ -199,6 +199,15 @@ added. The vias between M6 and M7 and between M8 and M9 get an explicit cut pitc
 because the default arrays break the kit's cut spacing. M8 and M9 get the
 resistance of the extraction rules before the final report, since the platform
 leaves it at zero.
+
+The partitions' 2 um halos cut the rows around them in the tap step, and the
+grid script removes them before the grid is built. The grid generator keeps
+its straps out of a halo too, so with the halos left in place the rows along
+the partitions' north edge reached M6 and M7 only 4 to 6 um further north.
+That is where the top's VSS drop peaked on the build of 5935046 (14.2 mV,
+2.029% against the top's 2.0% share). With the straps down to 0.9 um from
+the partitions' edge the same layout read 1.843%, and with the M5 straps at
+the partitions' 2.16 um pitch in place of 4.32 um, 1.614% (runs record 19).
 
 Scan
 ----
@@ -582,6 +591,23 @@ since its loads at that point are two gates beside it, and in that build the
 tree builder put the top's registers some 80 ps later (``core_clk`` up to
 720.5 ps over the hierarchy), for reasons not traced. Both items stay open:
 the repair that fits them is one that sees the flat reference.
+
+That repair now runs after the tree, in one pass with the ports' hold
+margins. Flat, the reference register's clock path passes a partition's
+``core_clk`` pin, so the repair times the core-clock ports for setup from
+that pin. The reconvergence credit is then flat timing's. Each budget is moved
+by the pin's slow-corner distance from the top's own reference register, early
+arrivals for the outputs and late ones for the inputs, so that the budgets
+still count from the mean arrival, and by 15 ps more. On the build of 5935046
+``axi_wdata[17]`` read +12.9 ps alone and -13.9 ps flat. Of the 26.8 ps
+between them, 20.8 ps was credit (30.1 ps alone, 9.3 ps flat) and 8.5 ps the
+flat reference's earlier clock, and a weak inverter after the launching flop
+had been left in place because the top alone saw the path met. Timed from
+``u_chan2/core_clk`` with the latency of the top's reference kept, the same
+path read -5.4 ps in the top alone, and the 8.5 ps left to flat are what the
+15 ps cover. The hold repair in the same pass keeps the
+setup that this view sees, so it no longer slows those paths again, as it did
+in the trial of runs record 15 (runs record 19).
 
 Partition results
 ~~~~~~~~~~~~~~~~~
