@@ -13,9 +13,11 @@
 # nets are then kept from later repair, and the case analysis comes back with
 # the constraints that post_cts.tcl reads next. The margin leaves room for
 # routed wires against the placement estimate used here: the inverted copy
-# read 315 ps at this estimate and 383 ps at sign-off.
+# read 315 ps at this estimate and 383 ps at sign-off, and on 579cc96 one
+# branch to two clock gates and a partition, 154 ps here, routed 176 um long
+# and read 336 ps at sign-off at a margin of 45%.
 
-set ::test_mode_slew_margin 45
+set ::test_mode_slew_margin 60
 set ::test_mode_slew_ps 200.0
 
 proc tm_pin_name {iterm} {
