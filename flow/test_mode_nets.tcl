@@ -16,10 +16,14 @@
 # the constraints that post_cts.tcl reads next. The margin leaves room for
 # routed wires against the placement estimate used here: the inverted copy
 # read 315 ps at this estimate and 383 ps at sign-off, and on 579cc96 one
-# branch to two clock gates and a partition, 154 ps here, routed 176 um long
-# and read 336 ps at sign-off at a margin of 45%.
+# branch of the top to two clock gates and a partition, 154 ps here, routed
+# 176 um long and read 336 ps at sign-off at a margin of 45%. A level may set
+# the margin before sourcing this script: the top takes 60, the partition,
+# whose test-mode wires are short, the default of 45.
 
-set ::test_mode_slew_margin 60
+if {![info exists ::test_mode_slew_margin]} {
+  set ::test_mode_slew_margin 45
+}
 set ::test_mode_slew_ps 200.0
 
 proc tm_pin_name {iterm} {

@@ -111,7 +111,9 @@ source [file join [file dirname [info script]] clock_align.tcl]
 # scan chains in leaf order, ahead of hold repair
 source [file join [file dirname [info script]] .. scan_reorder.tcl]
 
-# test-mode nets, which no later repair sees
+# test-mode nets, which no later repair sees; the top's branches run up to
+# 176 um, so they aim at 60% under the limit (see the script)
+set ::test_mode_slew_margin 60
 source [file join [file dirname [info script]] .. test_mode_nets.tcl]
 
 estimate_parasitics -placement
