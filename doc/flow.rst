@@ -913,11 +913,14 @@ itself.
   ``flow/ftl_quad/test_mode_nets.tcl``, run after the tree, lifts the case
   analysis, holds every net outside the test-mode cone (the port's net and the
   nets behind its buffers and inverters) from the design repair, repairs the
-  cone against 45% of the slew limit at the placement estimate, and keeps its
+  cone against a share of the slew limit at the placement estimate, and keeps its
   drivers and nets from later repair. On the build of e9e8220: 3 of 11 nets
   over 200 ps before (worst 414 ps), none after (worst 169 ps), with 4 buffers
   and 3 resized cells; routed, the cone's worst load reads 267 ps with the
-  flow's extraction (runs record 09).
+  flow's extraction (runs record 09). With the grid of runs record 19 one
+  branch to two clock gates and ``u_chan1/test_mode`` read 154 ps at the
+  placement estimate and 336 ps at sign-off, routed 176 um long, so the cone
+  is now repaired against 60% of the limit.
 - Shift-mode hold at the flash receive inputs: 68 inputs read up to 74.5 ps
   short of hold at SS. At the top every register of an ``fl<n>_rclk`` domain
   lies inside a partition, which sign-off reads by its Liberty view, so the

@@ -230,3 +230,13 @@ clocks). Records of the runs that decided something are beside this file.
      - 0 router violations
      - 10,569 um2, 68.1% / 10,869 um2, 58.9%
      - 18
+   * - top, port setup from a partition's clock pin, grid to the partitions' edge (325948e)
+     - top
+     - final, GDS
+     - +10.4 ps; flat +5.7 ps
+     - 0; flat 0
+     - +3.4 ps; flat +3.5 ps
+     - none
+     - 0 router violations
+     - 11,037 um2, 59.4%
+     - 19
