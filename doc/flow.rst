@@ -212,7 +212,7 @@ the partitions' north edge reached M6 and M7 only 4 to 6 um further north.
 That is where the top's VSS drop peaked on the build of 5935046 (14.2 mV,
 2.029% against the top's 2.0% share). With the straps down to 0.9 um from
 the partitions' edge the same layout read 1.843%, and with the M5 straps at
-the partitions' 2.16 um pitch in place of 4.32 um, 1.614% (runs record 19).
+the partitions' 2.16 um pitch in place of 4.32 um, 1.614% (runs record 20).
 
 Scan
 ----
@@ -650,7 +650,7 @@ had been left in place because the top alone saw the path met. Timed from
 path read -5.4 ps in the top alone, and the 8.5 ps left to flat are what the
 15 ps cover. The hold repair in the same pass keeps the
 setup that this view sees, so it no longer slows those paths again, as it did
-in the trial of runs record 15 (runs record 19).
+in the trial of runs record 15 (runs record 20).
 
 Partition results
 ~~~~~~~~~~~~~~~~~
@@ -956,11 +956,15 @@ itself.
   ``flow/test_mode_nets.tcl``, run after the tree at both levels, lifts the case
   analysis, holds every net outside the test-mode cone (the port's net and the
   nets behind its buffers and inverters) from the design repair, repairs the
-  cone against 45% of the slew limit at the placement estimate, and keeps its
+  cone against a share of the slew limit at the placement estimate, and keeps its
   drivers and nets from later repair. On the build of e9e8220: 3 of 11 nets
   over 200 ps before (worst 414 ps), none after (worst 169 ps), with 4 buffers
   and 3 resized cells; routed, the cone's worst load reads 267 ps with the
-  flow's extraction (runs record 09).
+  flow's extraction (runs record 09). With the grid of runs record 20 one
+  branch to two clock gates and ``u_chan1/test_mode`` read 154 ps at the
+  placement estimate and 336 ps at sign-off, routed 176 um long, so the top's
+  cone is now repaired against 60% of the limit; the partition's, whose
+  wires are short, keeps 45%.
 - Shift-mode hold at the flash receive inputs: 68 inputs read up to 74.5 ps
   short of hold at SS. At the top every register of an ``fl<n>_rclk`` domain
   lies inside a partition, which sign-off reads by its Liberty view, so the

@@ -240,3 +240,13 @@ clocks). Records of the runs that decided something are beside this file.
      - 0 router violations
      - 10,396 um2, 67.0% / 10,804 um2
      - 19
+   * - top, port setup from a partition's clock pin, grid to the partitions' edge (325948e)
+     - top
+     - final, GDS
+     - +10.4 ps; flat +5.7 ps
+     - 0; flat 0
+     - +3.4 ps; flat +3.5 ps
+     - none
+     - 0 router violations
+     - 11,037 um2, 59.4%
+     - 20
