@@ -73,5 +73,6 @@ export PRE_CTS_TCL = $(dir $(DESIGN_CONFIG))cts.tcl
 export POST_CTS_TCL = $(dir $(DESIGN_CONFIG))cts_post.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 40 -verbose
 export POST_GLOBAL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))../route_report.tcl
-export POST_DETAIL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))../../tools/route_repair.tcl
+# The constraints are read again on the routed tree before the routed repair.
+export POST_DETAIL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))route_post.tcl
 export ADDITIONAL_GDS = $(WORK_HOME)/../../ftl_channel/final/ftl_channel.gds
