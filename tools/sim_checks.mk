@@ -113,7 +113,7 @@ IDLE_WINDOWS_LOG ?=
 power-activity-partitions: $(SIM_CELL_MODELS) $(call sim_layout_dep,ftl_channel)
 power-activity-quad: $(SIM_CELL_MODELS) $(call sim_layout_dep,ftl_quad)
 power-activity-partitions power-activity-quad: power-activity-%:
-	$(call run_if_changed,$(call power_activity_dir,$*)/.stamp,$(power_activity_inputs),$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) power-activity-run-$*,$@)
+	$(call run_if_changed,$(call power_activity_dir,$*)/.stamp,$(call power_activity_inputs,$*),$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) power-activity-run-$*,$@)
 
 power-activity-run-partitions power-activity-run-quad: power-activity-run-%:
 	@rm -rf $(call power_activity_dir,$*) && mkdir -p $(call power_activity_dir,$*)
