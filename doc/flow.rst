@@ -652,6 +652,20 @@ path read -5.4 ps in the top alone, and the 8.5 ps left to flat are what the
 setup that this view sees, so it no longer slows those paths again, as it did
 in the trial of runs record 15 (runs record 20).
 
+Routing can still move the mean. On the new partition (runs record 21) the
+top's gated branches grew in routing beyond the tree's estimates: the park
+buffer's branch, which spans 220 um of the north strip, came out 50 ps later
+at FF, and the top's own registers spread from 46 to 92 ps. Sign-off, which
+reads the constraints on the routed layout, took another reference register
+than the flow's last reading after the tree, and six ``axi_rdata`` inputs
+missed hold by up to 15.4 ps at SS. So after detailed routing the top's hook
+``flow/ftl_quad/route_post.tcl`` extracts the layout, reads the constraints
+again on it, gives the core-clock ports the post-tree hold margins and 25 ps
+more output setup (the flat credit gap above), and only then runs the routed
+repair. On b46c154: sign-off slack 42 of 42 (+4.1 ps setup, +4.1 ps hold),
+flat setup +2.7 ps and flat hold +4.4 ps (FF). The branch growth itself is
+answered by repair after routing, not at its cause.
+
 Partition results
 ~~~~~~~~~~~~~~~~~
 

@@ -250,3 +250,13 @@ clocks). Records of the runs that decided something are beside this file.
      - 0 router violations
      - 11,037 um2, 59.4%
      - 20
+   * - both levels merged, port budgets read again after routing (b46c154)
+     - both
+     - final, GDS
+     - +34.7 ps / +4.1 ps; flat +2.7 ps
+     - 0 / 0; flat 0
+     - +10.8 ps / +2.9 ps; flat +4.4 ps
+     - none
+     - 0 router violations
+     - 10,396 um2, 67.4% / 10,999 um2, 59.9%
+     - 21
