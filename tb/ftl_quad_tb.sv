@@ -4260,6 +4260,64 @@ module ftl_quad_tb;
     drain(20000.0, "a program after an erase");
   endtask
 
+  // Read order across dies from the ports alone. A data-out of die 0 that
+  // the held decoder pauses keeps the bus, array reads of five other dies
+  // fill the operation FIFO and register behind it, and two hits of dies 1
+  // and 5 arrive 20 cycles apart meanwhile. Both are settled queue heads when
+  // the bus frees, so the array read of die 1, whose load was accepted first
+  // and so reached the rd_ pins first, must go first.
+  task automatic read_age_order(int channel);
+    longint lpns;
+    logic [31:0] pas [];
+    int dies [8] = '{0, 2, 3, 4, 6, 7, 1, 5};
+    int baseline;
+    int first_seen;
+    int second_seen;
+
+    lpns = fresh_lpns(8);
+    pas = new[8];
+    for (int k = 0; k < 8; k++) begin
+      pas[k] = fresh_pa(channel, dies[k]);
+    end
+    warm(lpns, 8, 1 << channel, pas);
+    decoder_hold = 1'b1;
+    baseline = bus_event_count[channel][EVENT_DATA_OUT];
+    void'(load(lpns));
+    wait_bus_event(channel, EVENT_DATA_OUT, baseline, 3000.0, "data-out ahead of the age order");
+    cycles(40);
+    for (int k = 1; k < 6; k++) begin
+      void'(load(lpns + k));
+    end
+    wait_queues(2000.0);
+    cycles(20);
+    monitor_record = 1'b1;
+    bus_events[channel].delete();
+    void'(load(lpns + 6));
+    wait_queues(2000.0);
+    cycles(20);
+    void'(load(lpns + 7));
+    wait_queues(2000.0);
+    cycles(40);
+    decoder_hold = 1'b0;
+    drain(10000.0, "reads in age order");
+    first_seen = -1;
+    second_seen = -1;
+    foreach (bus_events[channel][j]) begin
+      if (bus_events[channel][j].kind == EVENT_ARRAY_READ && bus_events[channel][j].row == int'(pas[6][26:0])) begin
+        first_seen = j;
+      end
+      if (bus_events[channel][j].kind == EVENT_ARRAY_READ && bus_events[channel][j].row == int'(pas[7][26:0])) begin
+        second_seen = j;
+      end
+    end
+    monitor_record = 1'b0;
+    if (first_seen < 0 || second_seen < 0) begin
+      fail($sformatf("reads in age order: array reads of dies 1 and 5 not seen on channel %0d", channel));
+    end else if (second_seen < first_seen) begin
+      fail($sformatf("channel %0d: array read of die 5 granted before the older queue head of die 1", channel));
+    end
+  endtask
+
   // long decoder stall and work that meets an idle block
   task automatic test_stall_idle();
     longint lpns;
@@ -4288,6 +4346,8 @@ module ftl_quad_tb;
     drain(20000.0, "decoder stall");
     decoder_ready_percent = 100;
     $display("FIGURE stalled_codeword_words %0d", words_checked);
+    set_xfer(32);
+    read_age_order(2);
 
     // R9: each port meets an idle block
     set_xfer(8);
