@@ -4503,6 +4503,7 @@ module ftl_quad_tb;
     longint lpns;
     logic [31:0] value;
     int baseline;
+    int second_baseline;
     int tag;
     bit slverr;
     bit done;
@@ -4514,12 +4515,18 @@ module ftl_quad_tb;
     bring_up();
     warm_spread(lpns);
     background_traffic(48, 6, lpns);
+    // Die 5 of channel 1 erases through the reset as well. Each die has a
+    // timer of its own, so a die found busy by a poll must be polled again
+    // after one unit, whichever die it is.
     void'(erase_block(fresh_pa(0, 3)));
+    void'(erase_block(fresh_pa(1, 5)));
     baseline = bus_event_count[0][EVENT_ERASE];
+    second_baseline = bus_event_count[1][EVENT_ERASE];
     wait_bus_event(0, EVENT_ERASE, baseline, 20000.0, "erase before the core reset");
+    wait_bus_event(1, EVENT_ERASE, second_baseline, 20000.0, "second erase before the core reset");
     cycles(30);
 
-    // R10, R11: core reset while die 3 of channel 0 erases
+    // R10, R11: core reset while die 3 of channel 0 and die 5 of channel 1 erase
     for (int n = 0; n < 4; n++) begin
       open_cut_window(n, CORE_RESET_NS);
     end
@@ -4552,8 +4559,9 @@ module ftl_quad_tb;
     end
     bring_up();
     apb_expect(REG_T_READ, 32'hFFFF, 32'(t_read), "T_READ after reconfiguration");
-    // a read to the die that was erasing: it must be polled first
+    // a read to each die that was erasing: it must be polled first
     void'(load(find_lpn(0, 3)));
+    void'(load(find_lpn(1, 5)));
     drain(20000.0, "after a core reset");
 
     // mid-traffic again, with reads on every channel and fresh stimulus
