@@ -4260,62 +4260,90 @@ module ftl_quad_tb;
     drain(20000.0, "a program after an erase");
   endtask
 
-  // Read order across dies from the ports alone. A data-out of die 0 that
-  // the held decoder pauses keeps the bus, array reads of five other dies
-  // fill the operation FIFO and register behind it, and two hits of dies 1
-  // and 5 arrive 20 cycles apart meanwhile. Both are settled queue heads when
-  // the bus frees, so the array read of die 1, whose load was accepted first
-  // and so reached the rd_ pins first, must go first.
-  task automatic read_age_order(int channel);
+  // Read order across dies from the ports alone, on channels 2 and 3 at once.
+  // On each, a data-out of die 0 that the held decoder pauses keeps the bus,
+  // and array reads of five other dies fill the operation FIFO and register
+  // behind it. Two hits of the two remaining dies then arrive, the older one
+  // first. Both are settled queue heads when the bus frees, and nothing else
+  // requests, so the array read of the die whose load was accepted first, and
+  // so reached the rd_ pins first, must go first. On channel 2 the heads of
+  // dies 1 and 5 are one arrival apart. On channel 3 fifteen reads queued
+  // behind the fillers' reads arrive between the heads of dies 7 and 3, so
+  // that their stamps differ by 16.
+  task automatic read_age_order();
     longint lpns;
     logic [31:0] pas [];
-    int dies [8] = '{0, 2, 3, 4, 6, 7, 1, 5};
-    int baseline;
-    int first_seen;
-    int second_seen;
+    int dies [2][8] = '{'{0, 2, 3, 4, 6, 7, 1, 5}, '{0, 1, 2, 4, 5, 6, 7, 3}};
+    int baseline [2];
+    int older_seen;
+    int younger_seen;
+    int channel;
 
-    lpns = fresh_lpns(8);
-    pas = new[8];
-    for (int k = 0; k < 8; k++) begin
-      pas[k] = fresh_pa(channel, dies[k]);
+    lpns = fresh_lpns(16);
+    pas = new[16];
+    for (int k = 0; k < 16; k++) begin
+      pas[k] = fresh_pa(2 + k / 8, dies[k / 8][k % 8]);
     end
-    warm(lpns, 8, 1 << channel, pas);
+    warm(lpns, 16, 12, pas);
     decoder_hold = 1'b1;
-    baseline = bus_event_count[channel][EVENT_DATA_OUT];
-    void'(load(lpns));
-    wait_bus_event(channel, EVENT_DATA_OUT, baseline, 3000.0, "data-out ahead of the age order");
+    for (int c = 0; c < 2; c++) begin
+      baseline[c] = bus_event_count[2 + c][EVENT_DATA_OUT];
+      void'(load(lpns + 8 * c));
+    end
+    for (int c = 0; c < 2; c++) begin
+      wait_bus_event(2 + c, EVENT_DATA_OUT, baseline[c], 3000.0, "data-out ahead of the age order");
+    end
     cycles(40);
-    for (int k = 1; k < 6; k++) begin
-      void'(load(lpns + k));
+    for (int c = 0; c < 2; c++) begin
+      for (int k = 1; k < 6; k++) begin
+        void'(load(lpns + 8 * c + k));
+      end
     end
     wait_queues(2000.0);
     cycles(20);
     monitor_record = 1'b1;
-    bus_events[channel].delete();
-    void'(load(lpns + 6));
+    bus_events[2].delete();
+    bus_events[3].delete();
+    for (int c = 0; c < 2; c++) begin
+      void'(load(lpns + 8 * c + 6));
+    end
     wait_queues(2000.0);
     cycles(20);
-    void'(load(lpns + 7));
+    for (int k = 0; k < 15; k++) begin
+      void'(load(lpns + 9 + k % 5));
+    end
+    wait_queues(2000.0);
+    cycles(20);
+    for (int c = 0; c < 2; c++) begin
+      void'(load(lpns + 8 * c + 7));
+    end
     wait_queues(2000.0);
     cycles(40);
     decoder_hold = 1'b0;
     drain(10000.0, "reads in age order");
-    first_seen = -1;
-    second_seen = -1;
-    foreach (bus_events[channel][j]) begin
-      if (bus_events[channel][j].kind == EVENT_ARRAY_READ && bus_events[channel][j].row == int'(pas[6][26:0])) begin
-        first_seen = j;
+    for (int c = 0; c < 2; c++) begin
+      channel = 2 + c;
+      older_seen = -1;
+      younger_seen = -1;
+      foreach (bus_events[channel][j]) begin
+        if (bus_events[channel][j].kind == EVENT_ARRAY_READ) begin
+          if (bus_events[channel][j].row == int'(pas[8 * c + 6][26:0]) && older_seen < 0) begin
+            older_seen = j;
+          end
+          if (bus_events[channel][j].row == int'(pas[8 * c + 7][26:0]) && younger_seen < 0) begin
+            younger_seen = j;
+          end
+        end
       end
-      if (bus_events[channel][j].kind == EVENT_ARRAY_READ && bus_events[channel][j].row == int'(pas[7][26:0])) begin
-        second_seen = j;
+      if (older_seen < 0 || younger_seen < 0) begin
+        fail($sformatf("reads in age order: array reads of dies %0d and %0d not seen on channel %0d",
+                       dies[c][6], dies[c][7], channel));
+      end else if (younger_seen < older_seen) begin
+        fail($sformatf("channel %0d: array read of die %0d granted before the older queue head of die %0d",
+                       channel, dies[c][7], dies[c][6]));
       end
     end
     monitor_record = 1'b0;
-    if (first_seen < 0 || second_seen < 0) begin
-      fail($sformatf("reads in age order: array reads of dies 1 and 5 not seen on channel %0d", channel));
-    end else if (second_seen < first_seen) begin
-      fail($sformatf("channel %0d: array read of die 5 granted before the older queue head of die 1", channel));
-    end
   endtask
 
   // long decoder stall and work that meets an idle block
@@ -4347,7 +4375,7 @@ module ftl_quad_tb;
     decoder_ready_percent = 100;
     $display("FIGURE stalled_codeword_words %0d", words_checked);
     set_xfer(32);
-    read_age_order(2);
+    read_age_order();
 
     // R9: each port meets an idle block
     set_xfer(8);
