@@ -4260,6 +4260,92 @@ module ftl_quad_tb;
     drain(20000.0, "a program after an erase");
   endtask
 
+  // Read order across dies from the ports alone, on channels 2 and 3 at once.
+  // On each, a data-out of die 0 that the held decoder pauses keeps the bus,
+  // and array reads of five other dies fill the operation FIFO and register
+  // behind it. Two hits of the two remaining dies then arrive, the older one
+  // first. Both are settled queue heads when the bus frees, and nothing else
+  // requests, so the array read of the die whose load was accepted first, and
+  // so reached the rd_ pins first, must go first. On channel 2 the heads of
+  // dies 1 and 5 are one arrival apart. On channel 3 fifteen reads queued
+  // behind the fillers' reads arrive between the heads of dies 7 and 3, so
+  // that their stamps differ by 16.
+  task automatic read_age_order();
+    longint lpns;
+    logic [31:0] pas [];
+    int dies [2][8] = '{'{0, 2, 3, 4, 6, 7, 1, 5}, '{0, 1, 2, 4, 5, 6, 7, 3}};
+    int baseline [2];
+    int older_seen;
+    int younger_seen;
+    int channel;
+
+    lpns = fresh_lpns(16);
+    pas = new[16];
+    for (int k = 0; k < 16; k++) begin
+      pas[k] = fresh_pa(2 + k / 8, dies[k / 8][k % 8]);
+    end
+    warm(lpns, 16, 12, pas);
+    decoder_hold = 1'b1;
+    for (int c = 0; c < 2; c++) begin
+      baseline[c] = bus_event_count[2 + c][EVENT_DATA_OUT];
+      void'(load(lpns + 8 * c));
+    end
+    for (int c = 0; c < 2; c++) begin
+      wait_bus_event(2 + c, EVENT_DATA_OUT, baseline[c], 3000.0, "data-out ahead of the age order");
+    end
+    cycles(40);
+    for (int c = 0; c < 2; c++) begin
+      for (int k = 1; k < 6; k++) begin
+        void'(load(lpns + 8 * c + k));
+      end
+    end
+    wait_queues(2000.0);
+    cycles(20);
+    monitor_record = 1'b1;
+    bus_events[2].delete();
+    bus_events[3].delete();
+    for (int c = 0; c < 2; c++) begin
+      void'(load(lpns + 8 * c + 6));
+    end
+    wait_queues(2000.0);
+    cycles(20);
+    for (int k = 0; k < 15; k++) begin
+      void'(load(lpns + 9 + k % 5));
+    end
+    wait_queues(2000.0);
+    cycles(20);
+    for (int c = 0; c < 2; c++) begin
+      void'(load(lpns + 8 * c + 7));
+    end
+    wait_queues(2000.0);
+    cycles(40);
+    decoder_hold = 1'b0;
+    drain(10000.0, "reads in age order");
+    for (int c = 0; c < 2; c++) begin
+      channel = 2 + c;
+      older_seen = -1;
+      younger_seen = -1;
+      foreach (bus_events[channel][j]) begin
+        if (bus_events[channel][j].kind == EVENT_ARRAY_READ) begin
+          if (bus_events[channel][j].row == int'(pas[8 * c + 6][26:0]) && older_seen < 0) begin
+            older_seen = j;
+          end
+          if (bus_events[channel][j].row == int'(pas[8 * c + 7][26:0]) && younger_seen < 0) begin
+            younger_seen = j;
+          end
+        end
+      end
+      if (older_seen < 0 || younger_seen < 0) begin
+        fail($sformatf("reads in age order: array reads of dies %0d and %0d not seen on channel %0d",
+                       dies[c][6], dies[c][7], channel));
+      end else if (younger_seen < older_seen) begin
+        fail($sformatf("channel %0d: array read of die %0d granted before the older queue head of die %0d",
+                       channel, dies[c][7], dies[c][6]));
+      end
+    end
+    monitor_record = 1'b0;
+  endtask
+
   // long decoder stall and work that meets an idle block
   task automatic test_stall_idle();
     longint lpns;
@@ -4288,6 +4374,8 @@ module ftl_quad_tb;
     drain(20000.0, "decoder stall");
     decoder_ready_percent = 100;
     $display("FIGURE stalled_codeword_words %0d", words_checked);
+    set_xfer(32);
+    read_age_order();
 
     // R9: each port meets an idle block
     set_xfer(8);
@@ -4443,6 +4531,7 @@ module ftl_quad_tb;
     longint lpns;
     logic [31:0] value;
     int baseline;
+    int second_baseline;
     int tag;
     bit slverr;
     bit done;
@@ -4454,12 +4543,18 @@ module ftl_quad_tb;
     bring_up();
     warm_spread(lpns);
     background_traffic(48, 6, lpns);
+    // Die 5 of channel 1 erases through the reset as well. Each die has a
+    // timer of its own, so a die found busy by a poll must be polled again
+    // after one unit, whichever die it is.
     void'(erase_block(fresh_pa(0, 3)));
+    void'(erase_block(fresh_pa(1, 5)));
     baseline = bus_event_count[0][EVENT_ERASE];
+    second_baseline = bus_event_count[1][EVENT_ERASE];
     wait_bus_event(0, EVENT_ERASE, baseline, 20000.0, "erase before the core reset");
+    wait_bus_event(1, EVENT_ERASE, second_baseline, 20000.0, "second erase before the core reset");
     cycles(30);
 
-    // R10, R11: core reset while die 3 of channel 0 erases
+    // R10, R11: core reset while die 3 of channel 0 and die 5 of channel 1 erase
     for (int n = 0; n < 4; n++) begin
       open_cut_window(n, CORE_RESET_NS);
     end
@@ -4492,8 +4587,9 @@ module ftl_quad_tb;
     end
     bring_up();
     apb_expect(REG_T_READ, 32'hFFFF, 32'(t_read), "T_READ after reconfiguration");
-    // a read to the die that was erasing: it must be polled first
+    // a read to each die that was erasing: it must be polled first
     void'(load(find_lpn(0, 3)));
+    void'(load(find_lpn(1, 5)));
     drain(20000.0, "after a core reset");
 
     // mid-traffic again, with reads on every channel and fresh stimulus
