@@ -15,7 +15,12 @@ Two builds are named here:
   of e49742d, with the frozen outlines), built from an empty build folder with
   3 threads by ``make handoff``, and the project's own checks run on it;
 - build I, the integrator's main build with the flow of e9e8220 (6 threads),
-  whose figures the README and runs record 09 give.
+  whose figures runs record 09 gives;
+- build J, the main build at commit b46c154 (8 threads; the partition's
+  ``rclk`` region, the top's grid without partition halos, and the port
+  budgets read again after routing), whose figures the README and runs record
+  21 give. Only the delivered figures below were taken again on it; the other
+  tables are of build H.
 
 Figures are those of build H unless a table says otherwise. The top's port
 buffers, the request port and the arbiter are being changed on other branches,
@@ -393,26 +398,32 @@ Delivered figures
      - limit
      - build H (commit a289093)
      - build I (flow of e9e8220)
+     - build J (commit b46c154)
      - check
    * - rx spread per channel, SS / FF
      - 80 ps
      - 17.8 / 6.9 ps, each channel
      - 17.8 / 6.9 ps, each channel
+     - 7.5, 7.5, 7.5, 7.3 / 2.4, 2.3, 2.4, 2.3 ps (channels 0 to 3)
      - ``make own-rx-window-ftl_quad``
    * - tx against the forwarded clock at the pins, per channel, SS / FF
      - 100 ps
      - -30.5 to -27.9 / -17.5 to -14.8 ps, each channel
      - -28.0 to -21.0 / -15.1 to -11.8 ps, each channel
+     - -32.9 to +7.8, -32.8 to +7.8, -33.0 to +7.8, -33.2 to +7.4 / -17.4 to +4.5,
+       -17.3 to +4.5, -17.4 to +4.5, -17.5 to +4.3 ps (channels 0 to 3)
      - ``make own-tx-skew-ftl_quad``
    * - idle over full-load standard-cell power, typical corner
      - 15%
      - 12.2% (6.00 of 49.09 mW)
      - 12.7% (6.19 of 48.77 mW)
+     - 12.2% (6.15 of 50.21 mW)
      - ``make idle-power-quad``
 
-The idle ratio takes full load from the workload run's load window, 1860.5 to
-2674.9 ns, in which 896 hits arrive at one a core cycle while all four channels
-stream codewords, and idle from its idle window, 8973.1 to 10973.1 ns, 2 us with
+The idle ratio takes full load from the workload run's load window (build H:
+1860.5 to 2674.9 ns; build J: 2030.7 to 2845.1 ns), in which 896 hits arrive at one a core cycle while all four channels
+stream codewords, and idle from its idle window (build H: 8973.1 to 10973.1 ns; build J: 9272.4
+to 11272.4 ns), 2 us with
 every clock running and no traffic after the block has been reset and enabled
 again (bench ``+test=workload``, seed 1, on the routed netlists of both levels).
 SRAM power is left out of both.
