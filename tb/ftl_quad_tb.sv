@@ -5110,8 +5110,13 @@ module ftl_quad_tb;
     $finish;
   endtask
 
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
+  // run control
+  // Each run's test has a process of its own, which reads the run's name,
+  // seeds, powers up, runs the test, drains and finishes, as a single process
+  // did for every run before. The simulator then builds one function a test
+  // rather than one for the whole bench, whose build took most of the
+  // bench's build time.
+  task automatic run_start();
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
@@ -5123,23 +5128,123 @@ module ftl_quad_tb;
     load_case_map(test_name == "mapcache" || test_name == "flash");
     $display("run %s, core period %0.3f ns, seed %0d", test_name, core_period, seed);
     power_up();
-    case (test_name)
-      "workload": test_workload();
-      "mapcache": test_mapcache();
-      "latency": test_latency();
-      "flash": test_flash();
-      "stall_idle": test_stall_idle();
-      "park": test_park();
-      "reset_core": test_reset_core();
-      "reset_tx": test_reset_tx();
-      "reset_rx": test_reset_rx();
-      "reset_apb": test_reset_apb();
-      "reset_min": test_reset_min();
-      "cache_order": test_cache_order();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+  endtask
+
+  task automatic run_end();
     drain(50000.0, "end of run");
     finish_run();
+  endtask
+
+  function automatic string run_name();
+    string name;
+    void'($value$plusargs("test=%s", name));
+    return name;
+  endfunction
+
+  initial begin
+    if (!(run_name() inside {"workload", "mapcache", "latency", "flash", "stall_idle", "park", "reset_core", "reset_tx", "reset_rx", "reset_apb", "reset_min", "cache_order"})) begin
+      test_name = run_name();
+      fail($sformatf("unknown test %s", test_name));
+      run_start();
+      run_end();
+    end
+  end
+
+  initial begin
+    if (run_name() == "workload") begin
+      test_name = run_name();
+      run_start();
+      test_workload();
+      run_end();
+    end
+  end
+  initial begin
+    if (run_name() == "mapcache") begin
+      test_name = run_name();
+      run_start();
+      test_mapcache();
+      run_end();
+    end
+  end
+  initial begin
+    if (run_name() == "latency") begin
+      test_name = run_name();
+      run_start();
+      test_latency();
+      run_end();
+    end
+  end
+  initial begin
+    if (run_name() == "flash") begin
+      test_name = run_name();
+      run_start();
+      test_flash();
+      run_end();
+    end
+  end
+  initial begin
+    if (run_name() == "stall_idle") begin
+      test_name = run_name();
+      run_start();
+      test_stall_idle();
+      run_end();
+    end
+  end
+  initial begin
+    if (run_name() == "park") begin
+      test_name = run_name();
+      run_start();
+      test_park();
+      run_end();
+    end
+  end
+  initial begin
+    if (run_name() == "reset_core") begin
+      test_name = run_name();
+      run_start();
+      test_reset_core();
+      run_end();
+    end
+  end
+  initial begin
+    if (run_name() == "reset_tx") begin
+      test_name = run_name();
+      run_start();
+      test_reset_tx();
+      run_end();
+    end
+  end
+  initial begin
+    if (run_name() == "reset_rx") begin
+      test_name = run_name();
+      run_start();
+      test_reset_rx();
+      run_end();
+    end
+  end
+  initial begin
+    if (run_name() == "reset_apb") begin
+      test_name = run_name();
+      run_start();
+      test_reset_apb();
+      run_end();
+    end
+  end
+  initial begin
+    if (run_name() == "reset_min") begin
+      test_name = run_name();
+      run_start();
+      test_reset_min();
+      run_end();
+    end
+  end
+  initial begin
+    if (run_name() == "cache_order") begin
+      test_name = run_name();
+      run_start();
+      test_cache_order();
+      run_end();
+    end
   end
 
 endmodule
