@@ -3434,13 +3434,16 @@ module ftl_quad_tb;
 
   // ---------------------------------------------------------------------------
   // counterexamples of the map-cache models, each as a port-level test
+  // The port monitor takes a write on the edge that the slave takes it, so
+  // its own count of unanswered writes is checked as well.
   task automatic wait_writes(real limit_ns, string what);
     realtime start;
     start = $realtime;
-    while ((pending_updates.size() > 0 || u_dram.pending_writes() > 0) && $realtime - start < limit_ns) begin
+    while ((pending_updates.size() > 0 || u_dram.pending_writes() > 0 || write_outstanding != '0) &&
+           $realtime - start < limit_ns) begin
       cycles(10);
     end
-    if (pending_updates.size() > 0 || u_dram.pending_writes() > 0) begin
+    if (pending_updates.size() > 0 || u_dram.pending_writes() > 0 || write_outstanding != '0) begin
       fail($sformatf("%s: map-table writes still unanswered after %0.0f ns", what, limit_ns));
     end
   endtask
