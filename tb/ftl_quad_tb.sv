@@ -3617,10 +3617,50 @@ module ftl_quad_tb;
     end
   endtask
 
+  // With no write answered, the command router sends updates while a write
+  // entry is free, so exactly WRITES of them are outstanding at the slave
+  // before the first response (specification, section Lookup pipeline). The
+  // last free entry is taken by an update that comes alone, some cycles after
+  // the others.
+  task automatic writes_fill_entries();
+    localparam int WRITES = 8;
+    longint lpns;
+    int peak;
+    u_dram.hold_writes = 1'b1;
+    lpns = fresh_lpns(16);
+    for (int k = 0; k < WRITES - 1; k++) begin
+      map_update(lpns + k, fresh_pa(k % 4, 2));
+    end
+    wait_queues(1000.0);
+    cycles(30);
+    for (int k = WRITES - 1; k < WRITES + 2; k++) begin
+      map_update(lpns + k, fresh_pa(k % 4, 2));
+    end
+    peak = 0;
+    repeat (200) begin
+      @(posedge core_clk);
+      if (u_dram.outstanding_writes() > peak) begin
+        peak = u_dram.outstanding_writes();
+      end
+    end
+    if (peak != WRITES) begin
+      fail($sformatf("%0d map-table writes outstanding while none is answered, expected %0d", peak, WRITES));
+    end
+    u_dram.hold_writes = 1'b0;
+    wait_queues(2000.0);
+    wait_writes(4000.0, "writes held at the slave");
+    for (int k = 0; k < WRITES + 2; k++) begin
+      void'(load(lpns + k));
+    end
+    drain(5000.0, "writes held at the slave");
+  endtask
+
   task automatic test_cache_order();
     xfer_words = 4;
     t_read = 1;
     bring_up();
+
+    writes_fill_entries();
 
     // 7: two updates of one LPN, with a slave that lands writes in response order
     u_dram.apply_at_response = 1'b1;

@@ -68,10 +68,12 @@ module tb_axi_dram #(
   int slverr_writes = 0;
   int message_limit = 50;
 
-  // While hold_reads is 1 no read is answered. While apply_at_response is 1
-  // a write reaches memory when its response is sent, and responses of
-  // different IDs are picked at random, so writes may land out of order.
+  // While hold_reads is 1 no read is answered, and while hold_writes is 1 no
+  // write. While apply_at_response is 1 a write reaches memory when its
+  // response is sent, and responses of different IDs are picked at random,
+  // so writes may land out of order.
   bit hold_reads = 0;
+  bit hold_writes = 0;
   bit apply_at_response = 0;
 
   // cycles in which a due read waited for an earlier write
@@ -381,7 +383,7 @@ module tb_axi_dram #(
   function automatic int pick_write();
     int candidates[$];
     foreach (writes[index]) begin
-      if (writes[index].has_data && !writes[index].sent && writes[index].due <= cycle) begin
+      if (writes[index].has_data && !writes[index].sent && writes[index].due <= cycle && !hold_writes) begin
         candidates.push_back(index);
       end
     end
