@@ -4202,6 +4202,28 @@ module ftl_quad_tb;
       pas[k] = fresh_pa(k % 4, k / 4);
     end
     warm(die_lpns, 32, 15, pas);
+
+    // An erase behind queued reads in each slot of each die of every channel.
+    // The first steps above cover dies 2n and 2n + 1 of channel n; here the
+    // other 24 dies take four rounds of two loads and then an erase, so that
+    // each round takes one slot of every die and the four turn its ring once.
+    // The loads of a round are accepted before its erases, which therefore
+    // find reads of their die queued and must run once those reads have left.
+    for (int round = 0; round < DIE_SLOTS; round++) begin
+      for (int k = 0; k < 64; k++) begin
+        if ((k / 4) % 8 / 2 != k % 4) begin
+          void'(load(die_lpns + k % 32));
+        end
+      end
+      wait_queues(2000.0);
+      for (int k = 0; k < 32; k++) begin
+        if ((k / 4) / 2 != k % 4) begin
+          void'(erase_block(fresh_pa(k % 4, k / 4)));
+        end
+      end
+    end
+    drain(10000.0, "erases behind reads in every slot");
+
     for (int round = 0; round < 8; round++) begin
       for (int k = 0; k < 8; k++) begin
         void'(load(die_lpns + 4 * round + k % 4));
