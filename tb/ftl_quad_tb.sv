@@ -4140,6 +4140,34 @@ module ftl_quad_tb;
     apb_write(REG_T_ERASE, 32'(t_erase));
     cycles(10);
 
+    // An erase behind queued reads in each slot of each die of every channel.
+    // The four rounds after the read-queue sweep cover dies 2n and 2n + 1 of
+    // channel n; here the other 24 dies take four rounds of two loads and then
+    // an erase, so that each round takes one slot of every die and the four
+    // turn its ring once. The loads of a round are accepted before its
+    // erases, which therefore find reads of their die queued and must run
+    // once those reads have left. Their completions are popped while the
+    // read-queue sweep runs on the other dies.
+    erase_lpns = fresh_lpns(32);
+    pas = new[32];
+    for (int k = 0; k < 32; k++) begin
+      pas[k] = fresh_pa(k % 4, k / 4);
+    end
+    warm(erase_lpns, 32, 15, pas);
+    for (int round = 0; round < DIE_SLOTS; round++) begin
+      for (int k = 0; k < 64; k++) begin
+        if ((k / 4) % 8 / 2 != k % 4) begin
+          void'(load(erase_lpns + k % 32));
+        end
+      end
+      wait_queues(2000.0);
+      for (int k = 0; k < 32; k++) begin
+        if ((k / 4) / 2 != k % 4) begin
+          void'(erase_block(fresh_pa(k % 4, k / 4)));
+        end
+      end
+    end
+
     // one read more than a queue holds to each die, so that every entry takes one
     reads = fresh_lpns(64);
     pas = new[8];
@@ -4202,27 +4230,6 @@ module ftl_quad_tb;
       pas[k] = fresh_pa(k % 4, k / 4);
     end
     warm(die_lpns, 32, 15, pas);
-
-    // An erase behind queued reads in each slot of each die of every channel.
-    // The first steps above cover dies 2n and 2n + 1 of channel n; here the
-    // other 24 dies take four rounds of two loads and then an erase, so that
-    // each round takes one slot of every die and the four turn its ring once.
-    // The loads of a round are accepted before its erases, which therefore
-    // find reads of their die queued and must run once those reads have left.
-    for (int round = 0; round < DIE_SLOTS; round++) begin
-      for (int k = 0; k < 64; k++) begin
-        if ((k / 4) % 8 / 2 != k % 4) begin
-          void'(load(die_lpns + k % 32));
-        end
-      end
-      wait_queues(2000.0);
-      for (int k = 0; k < 32; k++) begin
-        if ((k / 4) / 2 != k % 4) begin
-          void'(erase_block(fresh_pa(k % 4, k / 4)));
-        end
-      end
-    end
-    drain(10000.0, "erases behind reads in every slot");
 
     for (int round = 0; round < 8; round++) begin
       for (int k = 0; k < 8; k++) begin
