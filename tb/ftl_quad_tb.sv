@@ -3891,6 +3891,35 @@ module ftl_quad_tb;
     apb_write(REG_T_ERASE, 32'(t_erase));
   endtask
 
+  // Program work of two dies that become ready in the same decision, the
+  // older on the lower die. A transmit reset of channel 1 holds every grant
+  // but the polls while an erase of die 0 and then one of die 6 arrive, so
+  // both are ready at once after the polls, and die 0's must reach the bus
+  // first (interface document, section Ordering).
+  task automatic work_ready_together();
+    int first_die;
+    bus_events[1].delete();
+    monitor_record = 1'b1;
+    fork
+      pulse_tx_reset(1, CHANNEL_RESET_NS);
+    join_none
+    #(CHANNEL_RESET_NS + 2.0);
+    void'(erase_block(fresh_pa(1, 0)));
+    void'(erase_block(fresh_pa(1, 6)));
+    drain(5000.0, "two erases ready in one decision");
+    monitor_record = 1'b0;
+    first_die = -1;
+    foreach (bus_events[1][k]) begin
+      if (bus_events[1][k].kind == EVENT_ERASE && first_die < 0) begin
+        first_die = bus_events[1][k].die;
+      end
+    end
+    if (first_die != 0) begin
+      fail($sformatf("channel 1: the first erase after the polls was of die %0d, expected the older of die 0", first_die));
+    end
+    bus_events[1].delete();
+  endtask
+
   task automatic test_flash();
     longint lpns;
     logic [31:0] pas [];
@@ -4056,6 +4085,7 @@ module ftl_quad_tb;
         apb_write(REG_T_ERASE, 32'(t_erase));
       end
     end
+    work_ready_together();
     suspended_reads_per_die();
     t_prog = 6;
     set_model_times();
