@@ -3434,13 +3434,16 @@ module ftl_quad_tb;
 
   // ---------------------------------------------------------------------------
   // counterexamples of the map-cache models, each as a port-level test
+  // The port monitor takes a write on the edge that the slave takes it, so
+  // its own count of unanswered writes is checked as well.
   task automatic wait_writes(real limit_ns, string what);
     realtime start;
     start = $realtime;
-    while ((pending_updates.size() > 0 || u_dram.pending_writes() > 0) && $realtime - start < limit_ns) begin
+    while ((pending_updates.size() > 0 || u_dram.pending_writes() > 0 || write_outstanding != '0) &&
+           $realtime - start < limit_ns) begin
       cycles(10);
     end
-    if (pending_updates.size() > 0 || u_dram.pending_writes() > 0) begin
+    if (pending_updates.size() > 0 || u_dram.pending_writes() > 0 || write_outstanding != '0) begin
       fail($sformatf("%s: map-table writes still unanswered after %0.0f ns", what, limit_ns));
     end
   endtask
@@ -3614,10 +3617,50 @@ module ftl_quad_tb;
     end
   endtask
 
+  // With no write answered, the command router sends updates while a write
+  // entry is free, so exactly WRITES of them are outstanding at the slave
+  // before the first response (specification, section Lookup pipeline). The
+  // last free entry is taken by an update that comes alone, some cycles after
+  // the others.
+  task automatic writes_fill_entries();
+    localparam int WRITES = 8;
+    longint lpns;
+    int peak;
+    u_dram.hold_writes = 1'b1;
+    lpns = fresh_lpns(16);
+    for (int k = 0; k < WRITES - 1; k++) begin
+      map_update(lpns + k, fresh_pa(k % 4, 2));
+    end
+    wait_queues(1000.0);
+    cycles(30);
+    for (int k = WRITES - 1; k < WRITES + 2; k++) begin
+      map_update(lpns + k, fresh_pa(k % 4, 2));
+    end
+    peak = 0;
+    repeat (200) begin
+      @(posedge core_clk);
+      if (u_dram.outstanding_writes() > peak) begin
+        peak = u_dram.outstanding_writes();
+      end
+    end
+    if (peak != WRITES) begin
+      fail($sformatf("%0d map-table writes outstanding while none is answered, expected %0d", peak, WRITES));
+    end
+    u_dram.hold_writes = 1'b0;
+    wait_queues(2000.0);
+    wait_writes(4000.0, "writes held at the slave");
+    for (int k = 0; k < WRITES + 2; k++) begin
+      void'(load(lpns + k));
+    end
+    drain(5000.0, "writes held at the slave");
+  endtask
+
   task automatic test_cache_order();
     xfer_words = 4;
     t_read = 1;
     bring_up();
+
+    writes_fill_entries();
 
     // 7: two updates of one LPN, with a slave that lands writes in response order
     u_dram.apply_at_response = 1'b1;
@@ -3848,6 +3891,35 @@ module ftl_quad_tb;
     apb_write(REG_T_ERASE, 32'(t_erase));
   endtask
 
+  // Program work of two dies that become ready in the same decision, the
+  // older on the lower die. A transmit reset of channel 1 holds every grant
+  // but the polls while an erase of die 0 and then one of die 6 arrive, so
+  // both are ready at once after the polls, and die 0's must reach the bus
+  // first (interface document, section Ordering).
+  task automatic work_ready_together();
+    int first_die;
+    bus_events[1].delete();
+    monitor_record = 1'b1;
+    fork
+      pulse_tx_reset(1, CHANNEL_RESET_NS);
+    join_none
+    #(CHANNEL_RESET_NS + 2.0);
+    void'(erase_block(fresh_pa(1, 0)));
+    void'(erase_block(fresh_pa(1, 6)));
+    drain(5000.0, "two erases ready in one decision");
+    monitor_record = 1'b0;
+    first_die = -1;
+    foreach (bus_events[1][k]) begin
+      if (bus_events[1][k].kind == EVENT_ERASE && first_die < 0) begin
+        first_die = bus_events[1][k].die;
+      end
+    end
+    if (first_die != 0) begin
+      fail($sformatf("channel 1: the first erase after the polls was of die %0d, expected the older of die 0", first_die));
+    end
+    bus_events[1].delete();
+  endtask
+
   task automatic test_flash();
     longint lpns;
     logic [31:0] pas [];
@@ -4013,6 +4085,7 @@ module ftl_quad_tb;
         apb_write(REG_T_ERASE, 32'(t_erase));
       end
     end
+    work_ready_together();
     suspended_reads_per_die();
     t_prog = 6;
     set_model_times();
@@ -4097,6 +4170,34 @@ module ftl_quad_tb;
     apb_write(REG_T_ERASE, 32'(t_erase));
     cycles(10);
 
+    // An erase behind queued reads in each slot of each die of every channel.
+    // The four rounds after the read-queue sweep cover dies 2n and 2n + 1 of
+    // channel n; here the other 24 dies take four rounds of two loads and then
+    // an erase, so that each round takes one slot of every die and the four
+    // turn its ring once. The loads of a round are accepted before its
+    // erases, which therefore find reads of their die queued and must run
+    // once those reads have left. Their completions are popped while the
+    // read-queue sweep runs on the other dies.
+    erase_lpns = fresh_lpns(32);
+    pas = new[32];
+    for (int k = 0; k < 32; k++) begin
+      pas[k] = fresh_pa(k % 4, k / 4);
+    end
+    warm(erase_lpns, 32, 15, pas);
+    for (int round = 0; round < DIE_SLOTS; round++) begin
+      for (int k = 0; k < 64; k++) begin
+        if ((k / 4) % 8 / 2 != k % 4) begin
+          void'(load(erase_lpns + k % 32));
+        end
+      end
+      wait_queues(2000.0);
+      for (int k = 0; k < 32; k++) begin
+        if ((k / 4) / 2 != k % 4) begin
+          void'(erase_block(fresh_pa(k % 4, k / 4)));
+        end
+      end
+    end
+
     // one read more than a queue holds to each die, so that every entry takes one
     reads = fresh_lpns(64);
     pas = new[8];
@@ -4159,6 +4260,7 @@ module ftl_quad_tb;
       pas[k] = fresh_pa(k % 4, k / 4);
     end
     warm(die_lpns, 32, 15, pas);
+
     for (int round = 0; round < 8; round++) begin
       for (int k = 0; k < 8; k++) begin
         void'(load(die_lpns + 4 * round + k % 4));
