@@ -1,35 +1,35 @@
 name,figure,value
 ftl_channel,bench_codewords_checked,10
-ftl_channel,bench_cycles,12407
-ftl_channel,bench_hit_to_bus_busy_max_ns,31.675
-ftl_channel,bench_hit_to_bus_quiet_max_ns,31.705
-ftl_channel,bench_hit_to_bus_quiet_min_cycles,33.07
-ftl_channel,bench_hit_to_bus_quiet_min_ns,30.065
-ftl_channel,bench_idle_end_ns,10973.1
-ftl_channel,bench_idle_start_ns,8973.1
-ftl_channel,bench_load_end_ns,2674.9
-ftl_channel,bench_load_start_ns,1860.5
+ftl_channel,bench_cycles,12692
+ftl_channel,bench_hit_to_bus_busy_max_ns,31.635
+ftl_channel,bench_hit_to_bus_quiet_max_ns,31.785
+ftl_channel,bench_hit_to_bus_quiet_min_cycles,33.03
+ftl_channel,bench_hit_to_bus_quiet_min_ns,30.025
+ftl_channel,bench_idle_end_ns,11272.4
+ftl_channel,bench_idle_start_ns,9272.4
+ftl_channel,bench_load_end_ns,2845.1
+ftl_channel,bench_load_start_ns,2030.7
 ftl_channel,bench_lookups_per_kcycle,1000
-ftl_channel,bench_park_longest_stall_cycles,323
-ftl_channel,bench_parked_hits_longest_stall_cycles,676
+ftl_channel,bench_park_longest_stall_cycles,324
+ftl_channel,bench_parked_hits_longest_stall_cycles,677
 ftl_channel,bench_rx_beats_per_kcycle,1000
 ftl_channel,bench_scan_axi_reads_per_32_lpns,16
 ftl_channel,bench_stalled_codeword_words,512
-ftl_channel,bench_suspends_channel2,1
-ftl_channel,cell_area_um2,10379.7
+ftl_channel,bench_suspends_channel2,25
+ftl_channel,cell_area_um2,10395.6
 ftl_channel,core_area_um2,15517.6
-ftl_channel,die_area_um2,16697
+ftl_channel,die_area_um2,16696.3
 ftl_channel,excepted_endpoints,1608
 ftl_channel,exceptions,14
-ftl_channel,hold_slack_ns,0.003591
+ftl_channel,hold_slack_ns,0.010756
 ftl_channel,max_delays_ns,1.3
 ftl_channel,multicycles,-1
 ftl_channel,period_ns,0.909
-ftl_channel,power_mw,5.08698
-ftl_channel,setup_slack_ns,0.055889
-ftl_channel,synth_cells,43117
-ftl_channel,timed_endpoints,76935
-ftl_channel,wire_length_um,330315
+ftl_channel,power_mw,5.00591
+ftl_channel,setup_slack_ns,0.034717
+ftl_channel,synth_cells,44239
+ftl_channel,timed_endpoints,78475
+ftl_channel,wire_length_um,399438
 ftl_quad,bench_codewords_checked,10
 ftl_quad,bench_cycles,12407
 ftl_quad,bench_hit_to_bus_busy_max_ns,31.675
