@@ -4,6 +4,65 @@ Sign-off report excerpts
 Short excerpts of the sign-off's own output, as it printed them; the lines
 about each check's notes are left out except where they qualify a result.
 
+``ftl_channel``, whole run, commit 95bfef4
+-------------------------------------------
+
+Run: ``signoff run signoff/ftl_channel.toml -j 8 --record`` from a clean checkout
+of 95bfef4 with the main build's partition (the layout of runs record 19, DEF
+equal to that of b46c154), 05:38 to 06:13 on this machine. The verdict lines,
+as printed; the notes are left out, and the figures went to runs/signoff.csv.
+
+::
+
+   signoff 1.6d: ftl_channel (block, asap7); logs in build/signoff/ftl_channel
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   N/A   macros       the layout holds no macro
+   PASS  placement    4 of 4 items passed, 30 s
+   PASS  size         2 of 2 items passed, 42 s
+   PASS  structure    6 of 6 items passed, 52 s
+   PASS  design       14 of 14 items passed, 87 s
+   PASS  lvs          7 of 7 items passed, 211 s
+   PASS  equiv        5 of 5 items passed, 264 s
+   PASS  parasitics   3 of 3 items passed, 275 s
+   PASS  electrical   13 of 13 items passed, 275 s
+   PASS  slack        36 of 36 items passed, 278 s
+   PASS  corners      11 of 11 items passed, 278 s
+   PASS  grid         7 of 7 items passed, 398 s
+   PASS  crossings    5 of 5 items passed, 405 s
+   PASS  exceptions   3 of 3 items passed, 947 s
+   PASS  constrained  19 of 19 items passed, 947 s
+   PASS  clocks       22 of 22 items passed, 947 s
+   PASS  sdc          24 of 24 items passed, 948 s
+   PASS  bench        17 of 17 items passed, 1327 s
+   PASS  rtl          5 of 5 items passed, 1366 s
+   PASS  coverage     3 of 3 items passed, 1482 s
+   PASS  drc          3 of 3 items passed, 1527 s
+   PASS  power        5 of 5 items passed, 1594 s
+   PASS  ir           2 of 2 items passed, 1691 s
+   PASS  gatesim      24 of 24 items passed, 1723 s
+   PASS  routing      5 of 5 items passed, 1750 s
+   PASS  mutants      2 of 2 items passed, 2099 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       31 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ftl_channel: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Notes that qualify the results, as printed:
+
+::
+
+   drc: the deck ran on 36 of the die's 171 windows; --seed draws others
+   drc: 28144 markers lie in 11 rules that stock blocks break too, and are not judged
+   lvs: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+   mutants: survivors 6, 15, 16 and 30 (all), 101 and 106 (control); 12 and 91 set aside by rule, without proof
+   exceptions: not proved here, and so in need of the project's proof or assertion: the multicycle paths,
+     or false paths inside one clock, at constraints/ftl_channel_func.sdc:78, constraints/ftl_channel_func.sdc:80
+
+
 ``ftl_quad``, whole run, main build at e9e8220
 ----------------------------------------------
 
