@@ -31,33 +31,33 @@ ftl_channel,synth_cells,44239
 ftl_channel,timed_endpoints,78475
 ftl_channel,wire_length_um,399438
 ftl_quad,bench_codewords_checked,10
-ftl_quad,bench_cycles,12407
-ftl_quad,bench_hit_to_bus_busy_max_ns,31.675
-ftl_quad,bench_hit_to_bus_quiet_max_ns,31.705
-ftl_quad,bench_hit_to_bus_quiet_min_cycles,33.07
-ftl_quad,bench_hit_to_bus_quiet_min_ns,30.065
-ftl_quad,bench_idle_end_ns,10973.1
-ftl_quad,bench_idle_start_ns,8973.1
-ftl_quad,bench_load_end_ns,2674.9
-ftl_quad,bench_load_start_ns,1860.5
+ftl_quad,bench_cycles,12692
+ftl_quad,bench_hit_to_bus_busy_max_ns,31.635
+ftl_quad,bench_hit_to_bus_quiet_max_ns,31.785
+ftl_quad,bench_hit_to_bus_quiet_min_cycles,33.03
+ftl_quad,bench_hit_to_bus_quiet_min_ns,30.025
+ftl_quad,bench_idle_end_ns,11272.4
+ftl_quad,bench_idle_start_ns,9272.4
+ftl_quad,bench_load_end_ns,2845.1
+ftl_quad,bench_load_start_ns,2030.7
 ftl_quad,bench_lookups_per_kcycle,1000
-ftl_quad,bench_park_longest_stall_cycles,323
+ftl_quad,bench_park_longest_stall_cycles,324
 ftl_quad,bench_parked_hits_longest_stall_cycles,676
 ftl_quad,bench_rx_beats_per_kcycle,1000
 ftl_quad,bench_scan_axi_reads_per_32_lpns,16
 ftl_quad,bench_stalled_codeword_words,512
-ftl_quad,bench_suspends_channel2,2
-ftl_quad,cell_area_um2,10812
-ftl_quad,core_area_um2,26677.6
+ftl_quad,bench_suspends_channel2,25
+ftl_quad,cell_area_um2,10999
+ftl_quad,core_area_um2,99885.7
 ftl_quad,die_area_um2,104677
 ftl_quad,excepted_endpoints,1000
 ftl_quad,exceptions,14
-ftl_quad,hold_slack_ns,-0.07449
+ftl_quad,hold_slack_ns,0.004055
 ftl_quad,max_delays_ns,1.7
 ftl_quad,multicycles,-1
 ftl_quad,period_ns,0.909
-ftl_quad,power_mw,88.7534
-ftl_quad,setup_slack_ns,0.012693
-ftl_quad,synth_cells,58090
-ftl_quad,timed_endpoints,61392
-ftl_quad,wire_length_um,925293
+ftl_quad,power_mw,108.791
+ftl_quad,setup_slack_ns,0.004103
+ftl_quad,synth_cells,59621
+ftl_quad,timed_endpoints,61796
+ftl_quad,wire_length_um,1.01919e+06

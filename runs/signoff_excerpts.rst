@@ -4,6 +4,58 @@ Sign-off report excerpts
 Short excerpts of the sign-off's own output, as it printed them; the lines
 about each check's notes are left out except where they qualify a result.
 
+``ftl_quad``, whole run, commit 40c5bac
+----------------------------------------
+
+Run: ``signoff run signoff/ftl_quad.toml -j 8 --record`` from a clean checkout of
+40c5bac (both benches merged, split by test), with the top layout of the main
+build of b46c154 (runs record 21) and the partition's layout and whole run above
+in the same build folder, 06:14 to 07:30 on this machine. The verdict lines, as
+printed, shortened to 220 characters; the notes are left out, and the figures
+went to runs/signoff.csv.
+
+::
+
+   signoff 1.6d: ftl_quad (block, asap7); logs in build/signoff/ftl_quad
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 41 s
+   PASS  size         2 of 2 items passed, 46 s
+   PASS  structure    7 of 7 items passed, 51 s
+   PASS  grid         7 of 7 items passed, 51 s
+   PASS  equiv        6 of 6 items passed, 148 s
+   PASS  design       14 of 14 items passed, 163 s
+   PASS  crossings    6 of 6 items passed, 191 s
+   PASS  macros       15 of 15 items passed, 612 s
+   PASS  lvs          7 of 7 items passed, 890 s
+   PASS  parasitics   3 of 3 items passed, 922 s
+   PASS  electrical   13 of 13 items passed, 922 s
+   PASS  slack        42 of 42 items passed, 926 s
+   PASS  corners      11 of 11 items passed, 926 s
+   PASS  rtl          6 of 6 items passed, 1432 s
+   PASS  coverage     3 of 3 items passed, 1458 s
+   PASS  bench        24 of 24 items passed, 1609 s
+   PASS  power        12 of 12 items passed, 1952 s
+   PASS  routing      5 of 5 items passed, 2063 s
+   PASS  ir           2 of 2 items passed, 2281 s
+   PASS  gatesim      24 of 24 items passed, 2335 s
+   PASS  exceptions   3 of 3 items passed, 3780 s
+   FAIL  clocks       14 of 16 items passed, 3780 s
+           fail slew/func/TT: 67.899 ps (at most 60), u_lookup.stage2[12]$_SDFF_PP0_/CLK; 5 of 14209 pins over
+           fail slew/shift/TT: 67.899 ps (at most 60), u_lookup.stage2[12]$_SDFF_PP0_/CLK; 5 of 14209 pins over
+   PASS  constrained  19 of 19 items passed, 3780 s
+   PASS  sdc          31 of 31 items passed, 3782 s
+   PASS  drc          3 of 3 items passed, 3923 s
+   OPEN  mutants      1 of 2 items passed, 4459 s
+           fail all: 73.333 % (at least 85), 22 of 30 caught (1 others proved equivalent, 1 set aside); see build/signoff/ftl_quad/mutants/mutants.csv [open: the bench catches 22 of 30 mutants over all modules (73.3%, ba...
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       31 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL ftl_quad (not signed off): 27 passed; failed: clocks; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+
 ``ftl_channel``, whole run, commit 95bfef4
 -------------------------------------------
 
