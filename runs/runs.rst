@@ -260,3 +260,13 @@ clocks). Records of the runs that decided something are beside this file.
      - 0 router violations
      - 10,396 um2, 67.4% / 10,999 um2, 59.9%
      - 21
+   * - the top's clock leaf drivers sized on the routed slew, 35 ps of routed output margin
+     - top
+     - final, GDS
+     - +4.1 ps; flat +8.7 ps
+     - 0; flat 0
+     - +2.9 ps; flat +4.3 ps
+     - none
+     - 0 router violations
+     - 11,195 um2 (own floorplan check), 59.9%
+     - 22

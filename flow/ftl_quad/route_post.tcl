@@ -13,14 +13,18 @@
 #
 # So the routed layout is extracted, the constraints are read again on it,
 # and the core-clock ports get the margins that the post-tree repair gives
-# them (30 ps more hold at the outputs, 25 ps at the inputs), with 25 ps more
+# them (30 ps more hold at the outputs, 25 ps at the inputs), with 35 ps more
 # setup at the outputs, since timed flat the reference register lies inside a
-# partition and leaves these outputs about 21 ps less reconvergence credit
-# than the top alone sees (axi_wstrb[14], build of bfa49fc: +4.1 ps at
-# sign-off, -16.8 ps flat). The routed repair (tools/route_repair.tcl) runs
+# partition and leaves these outputs less reconvergence credit than the top
+# alone sees. The gap was 20.9 ps at axi_wstrb[14] on the build of bfa49fc
+# (+4.1 ps at sign-off, -16.8 ps flat), and 27.4 ps at axi_wdata[60] once the
+# clock leaf drivers were sized (+23.6 ps alone, -3.8 ps flat, repaired with
+# 25 ps here); the rest covers the repair's quicker extraction. The routed repair (tools/route_repair.tcl) runs
 # against that, and the constraints are read once more after it.
 
 set ::clock_tree_built 1
+source [file join [file dirname [info script]] clock_slew.tcl]
+
 set routed_spef [file join $::env(RESULTS_DIR) 5_2_route_budgets.spef]
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $routed_spef
@@ -59,7 +63,7 @@ foreach line [split [read $handle] "\n"] {
 }
 close $handle
 file delete $sdc_copy
-set route_setup_margin 25.0
+set route_setup_margin 35.0
 foreach port $core_outputs {
   set name [get_name $port]
   if {![dict exists $budgets $name]} {
