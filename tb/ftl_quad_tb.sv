@@ -3704,6 +3704,25 @@ module ftl_quad_tb;
   endtask
 
   // R6: hit latency, measured at the ports
+  // A lone erase on each die in turn, on every channel at once, each one
+  // with nothing else open on its channel. The dies go 0, 1, 3, 6, 2, 7, 5,
+  // 4, so that each completion comes 1 to 7 dies after the one before it:
+  // whichever die the completion pick served last, the next die's
+  // completion must still leave (interface document, section Ordering).
+  task automatic lone_completions();
+    int order [8] = '{0, 1, 3, 6, 2, 7, 5, 4};
+    t_erase = 1;
+    set_model_times();
+    apb_write(REG_T_ERASE, 32'(t_erase));
+    cycles(10);
+    foreach (order[k]) begin
+      for (int n = 0; n < 4; n++) begin
+        void'(erase_block(fresh_pa(n, order[k])));
+      end
+      drain(3000.0, $sformatf("lone erase of die %0d", order[k]));
+    end
+  endtask
+
   task automatic test_latency();
     longint hits;
     logic [31:0] pas [];
@@ -3806,6 +3825,8 @@ module ftl_quad_tb;
     $display("FIGURE hit_to_bus_quiet_max_ns %0.3f", quiet_max);
     $display("FIGURE hit_to_bus_busy_max_ns %0.3f", busy_max);
     $display("FIGURE hit_to_bus_quiet_min_cycles %0.2f", quiet_min / core_period);
+
+    lone_completions();
   endtask
 
   // flash scheduling: status reads between codewords, timers, suspend,
@@ -5122,7 +5143,7 @@ module ftl_quad_tb;
     case (name)
       "workload": return 25000.0;
       "mapcache": return 45000.0;
-      "latency": return 20000.0;
+      "latency": return 30000.0;
       "flash": return 130000.0;
       "stall_idle": return 20000.0;
       "park": return 30000.0;
