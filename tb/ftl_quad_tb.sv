@@ -4469,6 +4469,134 @@ module ftl_quad_tb;
     monitor_record = 1'b0;
   endtask
 
+  // PROG_EVERY at its floor with one active die a channel. Writes of 0 and
+  // 1 read back as 2. Then a long program of die 5 on every channel, and
+  // reads of that die alone: the suspended program waits from the end of its
+  // suspend, so the count starts there, and each suspend must let at least
+  // one array read of the die through before its resume (design review, A4
+  // and A5).
+  task automatic single_die_at_prog_every_floor();
+    longint lpns;
+    logic [31:0] pas [];
+    int events [4];
+    int suspends [4];
+    lpns = fresh_lpns(8);
+    pas = new[8];
+    for (int k = 0; k < 8; k++) begin
+      pas[k] = fresh_pa(k % 4, 5);
+    end
+    warm(lpns, 8, 15, pas);
+    for (int written = 0; written < 2; written++) begin
+      apb_write(REG_PROG_EVERY, 32'(written));
+      apb_expect(REG_PROG_EVERY, 32'hF, 32'd2, $sformatf("PROG_EVERY written as %0d", written));
+    end
+    prog_every = 2;
+    t_prog = 8;
+    set_model_times();
+    apb_write(REG_T_PROG, 32'(t_prog));
+    cycles(10);
+    for (int n = 0; n < 4; n++) begin
+      events[n] = bus_event_count[n][EVENT_PROGRAM];
+      suspends[n] = bus_event_count[n][EVENT_SUSPEND];
+      bus_events[n].delete();
+      void'(program_page(fresh_pa(n, 5), 1'b0));
+    end
+    for (int n = 0; n < 4; n++) begin
+      wait_bus_event(n, EVENT_PROGRAM, events[n], 5000.0, "long program of a single die");
+    end
+    monitor_record = 1'b1;
+    cycles(20);
+    for (int k = 0; k < 4; k++) begin
+      for (int n = 0; n < 4; n++) begin
+        void'(load(lpns + n + 4 * (k % 2)));
+      end
+    end
+    drain(20000.0, "a single die's reads and program at PROG_EVERY 2");
+    monitor_record = 1'b0;
+    for (int n = 0; n < 4; n++) begin
+      int reads_in_suspend;
+      bit suspended;
+      if (bus_event_count[n][EVENT_SUSPEND] == suspends[n]) begin
+        fail($sformatf("channel %0d: reads during a long program never suspended it at PROG_EVERY 2", n));
+      end
+      suspended = 1'b0;
+      reads_in_suspend = 0;
+      foreach (bus_events[n][j]) begin
+        if (bus_events[n][j].die != 5) begin
+          continue;
+        end
+        if (bus_events[n][j].kind == EVENT_SUSPEND) begin
+          suspended = 1'b1;
+          reads_in_suspend = 0;
+        end else if (bus_events[n][j].kind == EVENT_ARRAY_READ && suspended) begin
+          reads_in_suspend++;
+        end else if (bus_events[n][j].kind == EVENT_RESUME && suspended) begin
+          if (reads_in_suspend == 0) begin
+            fail($sformatf("channel %0d: die 5 resumed with no array read since its suspend at PROG_EVERY 2", n));
+          end
+          suspended = 1'b0;
+        end
+      end
+      bus_events[n].delete();
+    end
+    prog_every = 8;
+    apb_write(REG_PROG_EVERY, 32'(prog_every));
+    t_prog = 2;
+    set_model_times();
+    apb_write(REG_T_PROG, 32'(t_prog));
+  endtask
+
+  // The front is the oldest waiting program work, not the lowest die that
+  // has some. On channel 1 a long program of die 3 is suspended for 20
+  // reads of its own die while 20 erases each of dies 1 and 2, all younger,
+  // arrive, and die 0 stays idle. With PROG_EVERY = 4 the count runs out
+  // while die 3 reads. Only the grant of die 3's resume may restart it, so
+  // die 3 takes no further array read once it has run out
+  // (check_front_read). A count restarted by the younger erases lets die 3
+  // read on (design review, A2).
+  task automatic oldest_work_over_lower_dies();
+    longint lpns;
+    logic [31:0] pas [];
+    int programs;
+    int suspends;
+    lpns = fresh_lpns(4);
+    pas = new[4];
+    for (int k = 0; k < 4; k++) begin
+      pas[k] = fresh_pa(1, 3);
+    end
+    warm(lpns, 4, 2, pas);
+    prog_every = 4;
+    apb_write(REG_PROG_EVERY, 32'(prog_every));
+    t_prog = 12;
+    t_erase = 2;
+    set_model_times();
+    apb_write(REG_T_PROG, 32'(t_prog));
+    apb_write(REG_T_ERASE, 32'(t_erase));
+    cycles(10);
+    programs = bus_event_count[1][EVENT_PROGRAM];
+    suspends = bus_event_count[1][EVENT_SUSPEND];
+    void'(program_page(fresh_pa(1, 3), 1'b0));
+    wait_bus_event(1, EVENT_PROGRAM, programs, 5000.0, "long program of die 3");
+    cycles(20);
+    for (int k = 0; k < 40; k++) begin
+      if (k < 20) begin
+        void'(load(lpns + k % 4));
+      end
+      void'(erase_block(fresh_pa(1, 1 + k % 2)));
+    end
+    drain(30000.0, "oldest program work over younger work of lower dies");
+    if (bus_event_count[1][EVENT_SUSPEND] == suspends) begin
+      fail("channel 1: reads of die 3 never suspended its long program");
+    end
+    prog_every = 8;
+    apb_write(REG_PROG_EVERY, 32'(prog_every));
+    t_prog = 2;
+    t_erase = 3;
+    set_model_times();
+    apb_write(REG_T_PROG, 32'(t_prog));
+    apb_write(REG_T_ERASE, 32'(t_erase));
+  endtask
+
   // long decoder stall and work that meets an idle block
   task automatic test_stall_idle();
     longint lpns;
@@ -4519,6 +4647,9 @@ module ftl_quad_tb;
       map_update(fresh_lpns(2), fresh_pa(n, 2));
       drain(10000.0, "work after idle");
     end
+
+    single_die_at_prog_every_floor();
+    oldest_work_over_lower_dies();
   endtask
 
   // full park buffer with every MSHR busy and AXI data returning
@@ -5145,7 +5276,7 @@ module ftl_quad_tb;
       "mapcache": return 45000.0;
       "latency": return 30000.0;
       "flash": return 130000.0;
-      "stall_idle": return 20000.0;
+      "stall_idle": return 40000.0;
       "park": return 30000.0;
       "cache_order": return 25000.0;
       "reset_apb": return 15000.0;
