@@ -3703,7 +3703,6 @@ module ftl_quad_tb;
     waiter_behind_parked_hits(1, 3);
   endtask
 
-  // R6: hit latency, measured at the ports
   // A lone erase on each die in turn, on every channel at once, each one
   // with nothing else open on its channel. The dies go 0, 1, 3, 6, 2, 7, 5,
   // 4, so that each completion comes 1 to 7 dies after the one before it:
@@ -3723,6 +3722,7 @@ module ftl_quad_tb;
     end
   endtask
 
+  // R6: hit latency, measured at the ports
   task automatic test_latency();
     longint hits;
     logic [31:0] pas [];
