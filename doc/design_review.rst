@@ -219,7 +219,7 @@ a292ec9 and the bench of 9f8c539 do about them.
      - ``PROG_EVERY`` = 8, die A suspended with reads streaming in, dies B to H programming. The count runs out while A reads, the due grant goes to B's program or C's status read and restarts the count, and A's next read beats its resume, for ever.
      - high
      - As A1: only a grant of the front restarts the count, and the front's die takes no read once the count has run out, so its resume wins its next decision.
-     - bench ``test=flash`` (die 6 of channel 1 suspended under 32 reads while 21 programs arrive) passes, but it passes on the arbiter of b8dff29 too, so no run shows the fault. Open as a miss of the bench
+     - bench ``test=stall_idle`` (die 3 of channel 1 suspended under 20 of its own reads while 40 younger erases of dies 1 and 2 arrive, ``PROG_EVERY`` = 4); the arbiter of b8dff29 fails it (``oldest_work_starves``, 12 array reads of die 3 while its resume waits), and ``test=flash``'s earlier step passes on both
    * - A3
      - Stamps 0, 400 and 800 (mod 1024) each rank older than the next, and no read wins; stamps 1024 apart compare equal, and both win. The same for command stamps.
      - high
@@ -229,12 +229,12 @@ a292ec9 and the bench of 9f8c539 do about them.
      - Only die A is active, suspended, with ``PROG_EVERY`` = 2. Its resume cannot be granted while A reads; if program work that is due blocks reads, nothing is granted.
      - medium
      - When program work is due and none is ready, the oldest ready read is granted and the count holds (specification, section Arbiter).
-     - the ``PROG_EVERY`` and oldest-work checks of ``test=flash`` pass with it; no run has a single active die at ``PROG_EVERY`` = 2
+     - bench ``test=stall_idle`` (one active die a channel at ``PROG_EVERY`` = 2, a long program of die 5 under reads of die 5 alone: each suspend lets an array read through before the resume). No failing run on a bad arbiter was made for it
    * - A5
      - ``PROG_EVERY`` 0 underflows ``PROG_EVERY`` - 1 and 1 starves reads.
      - medium
      - Writes below 2 are taken as 2, as the register block already did; the register table of the interface document says so.
-     - open: no run writes 0 or 1
+     - bench ``test=stall_idle`` (writes of 0 and 1 to ``PROG_EVERY`` read back 2). No failing run on a bad register block was made for it
    * - A6
      - The specification counts read-class or urgent grants and the interface read grants; neither says what a reset does to the count, and a status read repeated after a receive reset has no class.
      - medium
