@@ -65,9 +65,13 @@ design_includes = $(shell $(PYTHON) -c 'import json,sys; d=json.load(open(sys.ar
 include_files = $(foreach dir,$(call design_includes,$(1)),$(wildcard $(PROJECT_ROOT)/$(dir)/*))
 
 # Content stamps: a stage runs when the hash of its inputs and command differs
-# from the one stored beside its results, whatever the files' dates say.
+# from the one stored beside its results, whatever the files' dates say. The
+# checkout's own path is taken out of the file order and the command text, so
+# that a build folder moved to another checkout stays up to date.
 # $(1) stamp file, $(2) input files, $(3) command text, $(4) target name
-content_hash = { cat $(sort $(2)) /dev/null | sha256sum; echo '$(subst ','\'',$(3))' | sha256sum; } | sha256sum | cut -c1-64
+stamp_root = @root@
+stamp_files = $(foreach file,$(sort $(subst $(PROJECT_ROOT)/,$(stamp_root)/,$(1))),$(subst $(stamp_root)/,$(PROJECT_ROOT)/,$(file)))
+content_hash = { cat $(call stamp_files,$(2)) /dev/null | sha256sum; echo '$(subst ','\'',$(subst $(PROJECT_ROOT),$(stamp_root),$(3)))' | sha256sum; } | sha256sum | cut -c1-64
 define run_if_changed
 	@mkdir -p $(dir $(1))
 	@hash=$$($(call content_hash,$(1),$(2),$(3))); \
