@@ -11,7 +11,7 @@ ftl_channel,bench_load_end_ns,2845.1
 ftl_channel,bench_load_start_ns,2030.7
 ftl_channel,bench_lookups_per_kcycle,1000
 ftl_channel,bench_park_longest_stall_cycles,324
-ftl_channel,bench_parked_hits_longest_stall_cycles,677
+ftl_channel,bench_parked_hits_longest_stall_cycles,676
 ftl_channel,bench_rx_beats_per_kcycle,1000
 ftl_channel,bench_scan_axi_reads_per_32_lpns,16
 ftl_channel,bench_stalled_codeword_words,512
@@ -47,17 +47,17 @@ ftl_quad,bench_rx_beats_per_kcycle,1000
 ftl_quad,bench_scan_axi_reads_per_32_lpns,16
 ftl_quad,bench_stalled_codeword_words,512
 ftl_quad,bench_suspends_channel2,25
-ftl_quad,cell_area_um2,10999
+ftl_quad,cell_area_um2,10999.5
 ftl_quad,core_area_um2,99885.7
 ftl_quad,die_area_um2,104677
 ftl_quad,excepted_endpoints,1000
 ftl_quad,exceptions,14
-ftl_quad,hold_slack_ns,0.004055
+ftl_quad,hold_slack_ns,0.004054
 ftl_quad,max_delays_ns,1.7
 ftl_quad,multicycles,-1
 ftl_quad,period_ns,0.909
-ftl_quad,power_mw,108.791
+ftl_quad,power_mw,108.795
 ftl_quad,setup_slack_ns,0.004103
 ftl_quad,synth_cells,59621
 ftl_quad,timed_endpoints,61796
-ftl_quad,wire_length_um,1.01919e+06
+ftl_quad,wire_length_um,1.01918e+06

@@ -1,11 +1,6 @@
 include = "signoff/ftl_quad.limits.toml"
 design = "designs/ftl_quad.json"
 
-# The top holds about 280,000 cells with its partitions. The mutant check's
-# equivalence proofs on it ended undecided at the default time-out, which
-# leaves a mutant that changes no output counted as a survivor.
-patience = 3
-
 # the partition's views: build/ftl_channel/views from the routed partition, or
 # build/ftl_channel/abstract from the placed one in an early run
 [vars]
