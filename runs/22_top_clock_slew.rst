@@ -138,7 +138,10 @@ Results
 The second column is the build with the 35 ps margin unless marked. Every own
 check passes on it (``make own-checks``). The sign-off clock check took 38
 minutes on 8 cores on the first build; on the second build the clock check was
-left to the whole run, since the leaf buffers sized are the same six.
+left to the whole run, since the leaf buffers sized are the same six. The
+whole run of ``make signoff`` on a clean checkout of 8f698f1, whose final DEFs
+equal this build's, passed the top's clock check (16 of 16, worst 50.3 ps at
+TT) and slack (42 of 42, setup +4.1 ps, hold +4.1 ps).
 
 Not run on this layout before the whole sign-off: gate-level simulation, DRC,
 LVS and the mutant check, which the layout does not change.

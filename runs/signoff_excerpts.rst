@@ -4,6 +4,108 @@ Sign-off report excerpts
 Short excerpts of the sign-off's own output, as it printed them; the lines
 about each check's notes are left out except where they qualify a result.
 
+``make signoff`` on a clean checkout of 8f698f1
+-----------------------------------------------
+
+Run: ``make signoff FLOW_THREADS=8 SIGNOFF_CORES=8 SIGNOFF_ARGS=--record`` in a
+fresh checkout of 8f698f1 with an empty build folder, 09:46 to 11:56 on this
+machine. It built both levels to GDS and their views (about 13 minutes; the
+final DEFs equal those of the main build of 28a3166 byte for byte), ran the
+partition's whole sign-off, then the top's, then ``make own-checks``. The
+verdict lines as printed, shortened to 220 characters; the notes are left out
+and the figures went to runs/signoff.csv.
+
+``ftl_channel``:
+
+::
+
+   signoff 1.6d: ftl_channel (block, asap7); logs in build/signoff/ftl_channel
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   N/A   macros       the layout holds no macro
+   PASS  placement    4 of 4 items passed, 20 s
+   PASS  size         2 of 2 items passed, 33 s
+   PASS  structure    6 of 6 items passed, 38 s
+   PASS  grid         7 of 7 items passed, 56 s
+   PASS  design       14 of 14 items passed, 94 s
+   PASS  equiv        5 of 5 items passed, 172 s
+   PASS  lvs          7 of 7 items passed, 176 s
+   PASS  parasitics   3 of 3 items passed, 245 s
+   PASS  electrical   13 of 13 items passed, 246 s
+   PASS  slack        36 of 36 items passed, 252 s
+   PASS  corners      11 of 11 items passed, 253 s
+   PASS  crossings    5 of 5 items passed, 345 s
+   PASS  rtl          5 of 5 items passed, 925 s
+   PASS  exceptions   3 of 3 items passed, 1111 s
+   PASS  constrained  19 of 19 items passed, 1111 s
+   PASS  clocks       22 of 22 items passed, 1112 s
+   PASS  sdc          24 of 24 items passed, 1112 s
+   PASS  routing      5 of 5 items passed, 1285 s
+   PASS  bench        17 of 17 items passed, 1287 s
+   PASS  coverage     3 of 3 items passed, 1450 s
+   PASS  drc          3 of 3 items passed, 1469 s
+   PASS  power        5 of 5 items passed, 1492 s
+   PASS  ir           2 of 2 items passed, 1601 s
+   PASS  gatesim      24 of 24 items passed, 1814 s
+   PASS  mutants      2 of 2 items passed, 2099 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       31 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ftl_channel: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+``ftl_quad``:
+
+::
+
+   signoff 1.6d: ftl_quad (block, asap7); logs in build/signoff/ftl_quad
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 37 s
+   PASS  size         2 of 2 items passed, 47 s
+   PASS  grid         7 of 7 items passed, 50 s
+   PASS  structure    7 of 7 items passed, 54 s
+   PASS  crossings    6 of 6 items passed, 153 s
+   PASS  design       14 of 14 items passed, 154 s
+   PASS  equiv        6 of 6 items passed, 530 s
+   PASS  macros       15 of 15 items passed, 560 s
+   PASS  lvs          7 of 7 items passed, 900 s
+   PASS  rtl          6 of 6 items passed, 1130 s
+   PASS  bench        24 of 24 items passed, 1461 s
+   PASS  electrical   13 of 13 items passed, 1511 s
+   PASS  parasitics   3 of 3 items passed, 1514 s
+   PASS  slack        42 of 42 items passed, 1518 s
+   PASS  corners      11 of 11 items passed, 1520 s
+   PASS  routing      5 of 5 items passed, 1634 s
+   PASS  coverage     3 of 3 items passed, 1728 s
+   PASS  power        12 of 12 items passed, 1851 s
+   PASS  gatesim      24 of 24 items passed, 2066 s
+   PASS  ir           2 of 2 items passed, 2092 s
+   PASS  drc          3 of 3 items passed, 3730 s
+   PASS  exceptions   3 of 3 items passed, 4173 s
+   PASS  constrained  19 of 19 items passed, 4173 s
+   PASS  clocks       16 of 16 items passed, 4173 s
+   PASS  sdc          31 of 31 items passed, 4174 s
+   OPEN  mutants      1 of 2 items passed, 4314 s
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent, 1 set aside); see build/signoff/ftl_quad/mutants/mutants.csv [open: the bench catches 24 of 30 mutants over all modules (80%, bar 85%) an
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       31 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN ftl_quad (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+
+Notes that qualify the results, as printed: at both levels LVS traced the
+GDS's metal and vias to the cells' pins, since ASAP7 has no LVS deck, and the
+DRC deck ran on a sample of windows (36 of the partition's 171, 216 of the top's 1,080). The
+partition's bench runs took 53 s in all and the top's 42 s, over the 40 s that
+the bench check aims at. The top's survivors are 5, 7, 13, 19, 23 and 26 over
+all modules and 90, 92, 94 and 105 in control logic (verification document,
+section Mutants); the partition's are 6, 15, 16 and 30, and 101 and 106.
+
 ``ftl_quad``, whole run, commit 40c5bac
 ----------------------------------------
 
