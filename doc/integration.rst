@@ -9,32 +9,51 @@ its 16 channels. This document is for the engineer who places them. The ports
 and what is seen at them are in the interface document, and the budgets behind
 the figures below in the specification and the constraints document.
 
-Two builds are named here:
-
-- build H, the hand-off build: this repository at commit a289093 (main's flow
-  of e49742d, with the frozen outlines), built from an empty build folder with
-  3 threads by ``make handoff``, and the project's own checks run on it;
-- build I, the integrator's main build with the flow of e9e8220 (6 threads),
-  whose figures runs record 09 gives;
-- build J, the main build at commit b46c154 (8 threads; the partition's
-  ``rclk`` region, the top's grid without partition halos, and the port
-  budgets read again after routing), whose figures the README and runs record
-  21 give. Only the delivered figures below were taken again on it; the other
-  tables are of build H.
-
-Figures are those of build H unless a table says otherwise. The top's port
-buffers, the request port and the arbiter are being changed on other branches,
-so each topic has its own short table, and a new build refreshes it with the
-commands under Rebuilding.
+Every figure here comes from one build, build K. It is a clean checkout of
+commit 8f698f1, built from an empty build folder with 8 threads by ``make
+signoff``, which builds both levels to GDS and views and then runs the sign-off
+of both levels and ``make own-checks``. ``make handoff`` and ``make
+handoff-read`` then ran in the same checkout. The final DEFs of build K are
+byte-identical to those of the main build at 28a3166. Each table names the
+report or check that gave its figures.
 
 Every figure that depends on the SRAMs' timing or power is an estimate, because
 the kit gives the SRAMs a typical view only (paths through them carry a 10%
 derate each way). Such figures are marked *est.*
 
+Changes since build H
+---------------------
+
+The previous issue of these notes described build H (commit a289093). Since
+then:
+
+- Every port of the top that switches has a buffer of its own between pin and
+  logic (runs record 15). The flash ports' buffers stand in a band of rows in
+  the south core margin, straight above their pins, so the top's core now
+  starts 2.16 um above the die's south edge. Sign-off's port-buffer item, which
+  failed on 428 ports, passes.
+- ``req_ready`` comes from a flop, and a request taken while the lookup
+  pipeline is busy waits in a one-entry skid register at the pins (runs record
+  10, interface document, section Request port).
+- The partition's arbiter grants program work oldest first across dies and
+  bounds the wait of every program work, the resume of a suspended die
+  included (runs records 14 and 17). A steady stream of reads to a suspended
+  die can no longer hold its resume.
+- The partition's ``rclk`` domain is placed in a region above its port (runs
+  record 19), which takes its tree from over 380 ps to about 200 ps.
+- The top's grid reaches the partitions' edge, with no halo around them, and
+  its M5 straps come every 2.16 um (runs record 20).
+- The top reads its constraints again on the extracted routed layout and
+  repairs against them, so the port budgets count from the routed clock
+  arrival (runs record 21). Flat timing, which failed on build H, passes.
+- The top's clock leaf buffers are sized on the routed slew, and the
+  core-clock outputs get 35 ps of routed setup margin (runs record 22).
+
 Outline and pins
 ----------------
 
-The outlines are frozen.
+The outlines are frozen. Positions are from the origin, read from build K's
+final DEF and LEF in ``build/handoff``.
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +65,7 @@ The outlines are frozen.
      - orientation
    * - ``ftl_quad``
      - 391.608 x 267.300 um
-     - 4.32 um margin on every side
+     - 4.32 um margin on the west, north and east edges, 2.16 um on the south
      - M1 to M7 signals, M8 and M9 power
      - R0 (the partitions are laid for it)
    * - ``ftl_channel``
@@ -57,9 +76,9 @@ The outlines are frozen.
 
 Every signal pin lies on the outline. Pins on the north and south edges are on
 M5 (vertical), those on the west edge on M4 (horizontal). The east edge has no
-pins. Positions below are from the origin, counted from the final DEF of build H.
+pins.
 
-.. list-table:: Pins of ``ftl_quad``
+.. list-table:: Pins of ``ftl_quad`` (build K, ``build/handoff/ftl_quad/ftl_quad.def``)
    :header-rows: 1
 
    * - edge, layer
@@ -70,54 +89,66 @@ pins. Positions below are from the origin, counted from the final DEF of build H
      - x 19.692 to 157.452 um
    * - north, M5
      - ``core_rst_n``, ``core_clk``
-     - x 157.548, 168.108 um
+     - x 157.548, 167.052 um
    * - north, M5
-     - ``req_*`` (64), ``cmd_*`` (98)
-     - x 172.908 to 264.684 um
+     - ``req_*`` (64)
+     - x 172.908 to 218.700 um
+   * - north, M5
+     - ``cmd_*`` (98)
+     - x 218.796 to 264.684 um
    * - north, M5
      - ``pd_*`` (67)
-     - x 292.716 to 302.988 um
+     - x 290.892 to 302.892 um
    * - north, M5
      - ``dec_*`` (85)
-     - x 341.676 to 371.916 um
+     - x 341.388 to 371.916 um
    * - south, M5
      - ``fl0_*`` to ``fl3_*`` (42 each)
-     - x 16.476 to 86.652, 113.244 to 183.420, 210.012 to 280.188, 306.780 to 376.956 um
+     - x 16.860 to 89.532, 113.628 to 186.300, 210.396 to 283.068, 307.164 to 379.836 um
+   * - west, M4
+     - ``scan_in[15:0]``, ``scan_en``, ``scan_in[18]``
+     - y 195.372 to 197.004 um
+   * - west, M4
+     - ``apb_*`` (82), ``pclk``, ``presetn``, ``test_mode``
+     - y 198.348 to 217.260 um
    * - west, M4
      - ``scan_out[18:0]``
-     - y 137.100 to 153.996 um
+     - y 244.716 to 252.972 um
    * - west, M4
-     - ``scan_in[15:0]``
-     - y 192.588 to 194.028 um
-   * - west, M4
-     - ``apb_*`` (82), ``pclk``, ``presetn``, ``test_mode``, ``scan_en``
-     - y 198.924 to 217.548 um
-   * - west, M4
-     - ``scan_in[16]``, ``scan_in[17]``, ``scan_in[18]``
-     - y 0.972, 0.876 and 0.780 um, at the south-west corner
+     - ``scan_in[16]``, ``scan_in[17]``
+     - y 262.956 and 262.860 um
 
-Each flash pin stands straight below the partition pin that it feeds, on the
-same M5 track, so the four channels' pins repeat with the partitions' 96.768 um
-pitch. The chip's PHY for channel n belongs south of the span of ``fl<n>_*``.
-The three top-level scan inputs at the south-west corner were placed there by
-the pin placer, away from the other west pins; their wires run up the west
-margin to the scan logic at y = 195 um.
+Each flash pin stands straight below the partition pin that its port buffer
+feeds, on the same M5 track (all 168 checked), so the four channels' pins
+repeat with the partitions' 96.768 um pitch. The chip's PHY for channel n
+belongs south of the span of ``fl<n>_*``. The west pins are held to the band
+from 195.32 um (the partitions' top edge and the SRAM halo) to the core's north
+edge. Within it the pin placer put ``scan_in[16]`` and ``scan_in[17]``, the
+inputs of the top's own ``core_clk`` chains, at its north end, about 46 um above the
+APB pins.
+
+Against build H, the spans of ``axi_*``, ``req_*`` with ``cmd_*`` and
+``core_rst_n`` are unchanged. Those of ``core_clk``, ``pd_*``, ``dec_*`` and
+the flash pins moved by up to 2.88 um, and the west pins were placed again
+inside the band above.
 
 The top's LEF obstructs M1 to M9 over the whole outline, so the chip routes
 nothing across a quad in the kit's nine metal layers. The quad's own M8 and M9
 straps are its supply pins (see Power). The partition's LEF obstructs M1 to M5,
 and the top routes over the partitions on M6 and M7.
 
-Keep-outs inside the quad, which its LEF covers: no cells within the 4.32 um
-margin, placement blockages on the four channels between partitions (8.428 um
-each) and on the strips at both ends of the partition row, and a 2 um halo
-around each SRAM. Outside the outline the quad needs room for its pin wires on
-M4 and M5 on the north, south and west edges.
+Keep-outs inside the quad, which its LEF covers: no cells in the core margins,
+placement blockages on the three channels between partitions (8.428 um each)
+and on the 2.16 um strips at both ends of the partition row, up to the
+partitions' north edge at 193.32 um, and a 2 um halo around each SRAM. Under
+the partitions the core holds a band of seven rows (y 2.16 to 4.05 um) for the
+flash port buffers. Outside the outline the quad needs room for its pin wires
+on M4 and M5 on the north, south and west edges.
 
 Power
 -----
 
-.. list-table::
+.. list-table:: Supply straps (build K, final DEF and LEF)
    :header-rows: 1
 
    * - grid
@@ -126,29 +157,31 @@ Power
    * - supply pins of ``ftl_quad``
      - M8 (horizontal), M9 (vertical)
      - 1.6 um wide, each net every 20 um: VDD at 11.72 + 20k um, VSS at 8.52 + 20k um,
-       13 M8 and 19 M9 straps per net over the core box
+       13 M8 and 19 M9 straps per net over the core box. One more M8 strap of
+       each net, 0.4 um wide, runs along the core's south edge (centre y = 2.996
+       um for VDD, 3.476 um for VSS)
    * - inside the top
      - M1, M2 rails; M5, M6, M7
-     - 0.12 um on a 4.32 um pitch, 0.288 um on 5.4 um, 0.544 um on 10.8 um
+     - 0.12 um on a 2.16 um pitch, 0.288 um on 5.4 um, 0.544 um on 10.8 um
    * - over the partitions
      - M6, M7
-     - down to the partitions' M5 straps
+     - down to the partitions' M5 straps, up to their edge
    * - supply pins of ``ftl_channel``
      - M5
      - 39 straps per net, 0.12 um wide on a 2.16 um pitch
 
 The top grid is meant to be fed at bumps on a 40 um pitch, one of each net in
 every 40 um square at a crossing of that net's M8 and M9 straps, which is how
-the drop below was solved. Supply names are ``VDD`` and ``VSS``, one domain,
-0.7 V typical.
+the drop below was solved (70 bumps per net). Supply names are ``VDD`` and
+``VSS``, one domain, 0.7 V typical.
 
 The specification's 3% static drop is the quad's own, from the bump to the
 cells, shared as 1% inside a partition and 2% in the top. Everything above the
-bumps is the chip's. Of the 3%, the quad uses the figures below, so 0.97% of it
-is unused on the worse rail; that margin is the quad's, not a share already
+bumps is the chip's. Of the 3%, the quad uses the figures below, so 1.13% of it
+is unused on the worse rail. That margin is the quad's, not a share already
 given to the chip.
 
-.. list-table:: Static drop, typical corner, activity 0.2, 2 mW per SRAM (``make own-ir-drop``, build H)
+.. list-table:: Static drop, typical corner, activity 0.2, 2 mW per SRAM (``make own-ir-drop``; main build at 28a3166, layouts equal to build K's)
    :header-rows: 1
 
    * - level
@@ -157,20 +190,23 @@ given to the chip.
      - VSS
      - share
    * - ``ftl_channel``
-     - 55.9 mW
-     - 0.224%
-     - 0.273%
+     - 56.4 mW
+     - 0.337%
+     - 0.313%
      - 1%
-   * - ``ftl_quad`` (top, 70 bumps)
-     - 308.3 mW *est.*
-     - 1.600% *est.*
-     - 1.757% *est.*
+   * - ``ftl_quad`` (top, 70 bumps per net)
+     - 312.7 mW *est.*
+     - 1.486% *est.*
+     - 1.557% *est.*
      - 2%
    * - together
      -
-     - 1.824% *est.*
-     - 2.030% *est.*
+     - 1.823% *est.*
+     - 1.870% *est.*
      - 3%
+
+The top's power is that of the whole quad: its own cells (55.1 mW), the four
+partitions and 16 SRAMs at 2 mW each.
 
 Clocks
 ------
