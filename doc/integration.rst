@@ -216,7 +216,7 @@ the top's clock pin to the clock pins of the registers and SRAMs, late
 arrivals. For ``core_clk`` this is the window that the chip balances against the
 decoder and the transaction layer, whose interfaces it times.
 
-.. list-table:: Insertion from the quad's pins (``make own-clock-tree-ftl_quad``, build H)
+.. list-table:: Insertion from the quad's pins (``own-clock-tree-ftl_quad`` of the main build at 28a3166, layouts equal to build K's; the top alone and ``pclk`` from build K's final-stage reports)
    :header-rows: 1
 
    * - clock
@@ -224,35 +224,37 @@ decoder and the transaction layer, whose interfaces it times.
      - FF
      - skew, SS
      - limit
-   * - ``core_clk``, all 84,687 pins of the quad
-     - 525.0 to 630.2 ps
-     - 307.9 to 381.5 ps
-     - 105.1 ps
+   * - ``core_clk``, all 86,280 pins of the quad
+     - 471.4 to 588.2 ps
+     - 284.4 to 376.3 ps
+     - 116.8 ps
      - 650 ps, skew 120 ps
-   * - ``core_clk``, top registers alone (final stage)
-     - 591.6 to 630.2 ps
-     - 333.8 to 381.5 ps
-     - 38.5 ps
+   * - ``core_clk``, the top's 14,068 pins alone
+     - 489.0 to 588.2 ps
+     - 284.4 to 376.3 ps
+     - 99.2 ps
      -
-   * - ``pclk`` (final stage)
-     - 189.0 to 199.2 ps
-     - 112.8 to 120.4 ps
-     - 10.2 ps
+   * - ``pclk``, 141 pins
+     - 214.3 to 219.9 ps
+     - 133.9 to 142.2 ps
+     - 5.6 ps
      -
    * - ``fl<n>_txclk``, tree / launch leaf
-     - 235.6 to 240.1 / 245.7 to 249.6 ps
-     - 137.0 to 142.8 / 152.0 to 156.1 ps
-     - 4.5 / 3.8 ps
+     - 237.2 to 266.6 / 264.8 to 266.7 ps
+     - 150.2 to 160.6 / 165.1 to 166.7 ps
+     - 28.8 / 1.2 ps
      - 380 ps, skew 60 ps
    * - ``fl<n>_rclk``, tree / capture leaf
-     - 318.8 to 330.6 / 63.0 to 63.7 ps
-     - 186.9 to 195.3 / 33.3 to 34.0 ps
-     - 11.8 / 0.7 ps
+     - 211.6 to 230.5 / 107.0 to 109.0 ps
+     - 123.1 to 130.1 / 53.7 to 55.4 ps
+     - 18.4 / 1.4 ps
      - 380 ps, skew 60 ps
 
-The receive capture flops are clocked about 260 ps before the rest of ``rclk``
-on purpose (flow document, section Clock tree and routing), so they have their
-own line.
+The ranges of the flash clocks cover all four channels. The receive capture
+flops are clocked about 100 to 125 ps before the rest of ``rclk`` at SS on
+purpose (flow document, section Clock tree and routing), so they have their own
+line. Inside each partition ``core_clk`` spreads by 46.3 ps at SS, against its
+60 ps limit.
 
 .. list-table:: Root clock gates
    :header-rows: 1
@@ -278,13 +280,13 @@ own line.
        flops' clock path, so the forwarded clock runs in reset and when idle
 
 The ``core_clk`` and ``pclk`` root gates open one edge after their registered
-enable, and the port registers and
-gate-enable logic hang on ungated branches, so a transfer that arrives on an
-idle block is taken in its first cycle. The SRAM clock pins are on the ungated
-``core_clk`` branch. With ``test_mode`` = 1 every clock gate is open and every
-reset synchronizer passes its raw reset through, so scan controls the resets.
+enable, and the port registers and gate-enable logic hang on ungated branches,
+so a transfer that arrives on an idle block is taken in its first cycle. The
+SRAM clock pins are on the ungated ``core_clk`` branch. With ``test_mode`` = 1
+every clock gate is open and every reset synchronizer passes its raw reset
+through, so scan controls the resets.
 
-Idle and full-load standard-cell power, the second of the delivered figures
+Idle and full-load standard-cell power, the third of the delivered figures
 below, come from the bench's ``workload`` run on the routed netlists of both
 levels.
 
@@ -293,7 +295,7 @@ Resets
 
 Each domain has its own active-low reset, asserted asynchronously and released
 through a two-flop synchronizer in that domain. The interface document, section
-Resets, gives what each does alone; in short:
+Resets, gives what each does alone. In short:
 
 .. list-table::
    :header-rows: 1
@@ -303,16 +305,16 @@ Resets, gives what each does alone; in short:
      - alone, it
    * - ``core_rst_n``
      - 200 ns
-     - clears the map cache (a sweep of 256 sets after release), every queue, slot, MSHR and credit, the registers (``ENABLE`` 0) and every channel's transmit and receive domains; sets ``STATUS.CORE_RESET``
+     - clears the map cache (a sweep of 256 sets after release), every queue, slot, MSHR and credit, the registers (``ENABLE`` 0) and every channel's transmit and receive domains, and sets ``STATUS.CORE_RESET``
    * - ``presetn``
      - 200 ns
-     - resets the APB bridge and the ``pclk`` domain, sets ``STATUS.CORE_RESET``; registers keep their values
+     - resets the APB bridge and the ``pclk`` domain and sets ``STATUS.CORE_RESET``. Registers keep their values
    * - ``fl<n>_txrst_n``
      - 40 ns
-     - resets channel n's transmit domain; operations in flight complete as aborted, queued reads and slots stay
+     - resets channel n's transmit domain. Operations in flight complete as aborted, while queued reads and slots stay
    * - ``fl<n>_rxrst_n``
      - 40 ns
-     - resets channel n's receive domain; reads in their data-out end with status 1
+     - resets channel n's receive domain. Reads in their data-out end with status 1
 
 No port accepts a transfer while the logic behind it is in reset. Power-up, as
 the project's four-state reset check runs it (``reset-x-*``, documented in the
@@ -330,15 +332,26 @@ reads on a channel start only after its dies answer ready.
 Port budgets
 ------------
 
-The constraints document gives the budgets; the specification's section Timing
-budgets derives them. Each core-clock and APB budget is the time outside the
-quad, counted from the mean clock arrival at the quad's registers, which lies
-inside the insertion window above. The hand-off SDC names the register nearest
-that mean at each corner (``set_input_delay -reference_pin``), so the chip times
-the port from that register's clock pin. In build H these are
-``u_lookup.u_wthru.axi_wdata[0]`` at SS and ``u_lookup.u_credit.count[126]`` at
-FF for ``core_clk``, and ``u_apb.apb_prdata[14]`` for ``pclk``, in the netlist's
-flat names.
+The constraints document gives the budgets, and the specification's section
+Timing budgets derives them. Each core-clock and APB budget is the time outside
+the quad, counted from the mean clock arrival at the quad's registers, which
+lies inside the insertion window above. The hand-off SDC names the register
+nearest that mean at each corner (``set_input_delay -reference_pin``), so the
+chip times the port from that register's clock pin. In build K's hand-off SDC
+these are:
+
+.. list-table:: Reference registers of the port budgets (``build/handoff/ftl_quad/ftl_quad_func_*.sdc``)
+   :header-rows: 1
+
+   * - clock
+     - SS and TT
+     - FF
+   * - ``core_clk``
+     - ``u_cpl_queue.g_landing[1].landing[0]$_SDFFE_PP0P_``
+     - ``u_bound2.cw_word_first[13]$_DFF_P_``
+   * - ``pclk``
+     - ``u_clkrst.u_pclk_core_reset.stage2$_DFF_PN0_``
+     - the same
 
 .. list-table::
    :header-rows: 1
@@ -368,29 +381,35 @@ flat names.
      - 4 ns
      - the port's domain clock
 
-The ready outputs count in their interface's budget. Every core-clock port has a
-register at the pin, but the top's ports have no buffer between pin and logic
-(see Known limitations), so the chip drives and loads them as the constraints
-assume: a ``BUFx2`` driver and 4 fF.
+The ready outputs count in their interface's budget. Every port of the top that
+switches has a buffer of its own next to the pin, and every core-clock port a
+register behind it. The budgets hold for the driver and load that the
+constraints assume at every port, a ``BUFx2_ASAP7_75t_R`` driver and 4 fF.
 
-.. list-table:: Slack of the quad's own side (build H, final stage and flat timing)
+.. list-table:: Slack of the quad's own side (build K: final stage and read-back for the top alone, ``own-flat-timing`` over the hierarchy)
    :header-rows: 1
 
    * - check
      - top alone
-     - over the hierarchy (``own-flat-timing``)
+     - over the hierarchy
    * - setup, SS, functional
-     - +29.2 ps *est.*
-     - -5.1 ps at ``req_ready`` *est.*
+     - +4.1 ps at the forwarded-clock outputs, +10.9 ps on ``core_clk`` *est.*
+     - +8.7 ps *est.*
    * - hold, FF, functional
-     - +5.4 ps *est.*
-     - -3.5 ps from ``dec_ready`` *est.*
+     - +2.9 ps on ``pclk``, +4.3 ps on ``core_clk`` *est.*
+     - +4.3 ps *est.*
+   * - hold, SS, functional
+     - +8.5 ps *est.*
+     - +20.8 ps *est.*
    * - setup, SS, shift
-     - +151.4 ps
-     - +151.4 ps
+     - +175.5 ps
+     - +148.9 ps
    * - hold, FF, shift
-     - +6.5 ps
-     - -3.5 ps
+     - +2.9 ps
+     - +4.3 ps
+
+The flat column is of the main build at 28a3166, whose layouts equal build
+K's.
 
 Flash pins
 ----------
@@ -400,11 +419,12 @@ Received data (``fl<n>_rx_dq``, ``fl<n>_rx_dv``) must be stable from 200 ps
 before to 200 ps after each rising edge of ``fl<n>_rclk`` at the pins. Driven
 outputs (``fl<n>_tx_dq``, ``fl<n>_tx_ctrl``) change within 100 ps of the rising
 edge of ``fl<n>_txclk_fwd`` at its pin, which the quad drives from ``txclk``
-through a clock gate and buffers beside the launch flops. The PHY sees each
-channel's pins as one source-synchronous group, and the chip must keep the
-group's wires matched between the quad's pins and the PHY.
+through a clock gate and buffers beside the launch flops. Each flash port,
+clocks included, passes one ``BUFx2`` port buffer straight above its pin. The
+PHY sees each channel's pins as one source-synchronous group, and the chip must
+keep the group's wires matched between the quad's pins and the PHY.
 
-.. list-table:: Flash pins, per channel (build H; the four channels agree to 0.1 ps)
+.. list-table:: Flash pins, over the four channels (``own-rx-window-ftl_quad``, ``own-flat-timing`` and ``own-tx-skew-ftl_quad`` of the main build at 28a3166, layouts equal to build K's)
    :header-rows: 1
 
    * - figure
@@ -412,16 +432,16 @@ group's wires matched between the quad's pins and the PHY.
      - FF
      - limit
    * - receive: data delay less capture-clock insertion, 17 bits
-     - -42.3 to -24.5 ps
-     - -18.3 to -11.3 ps
+     - -54.4 to -46.5 ps
+     - -23.8 to -21.3 ps
      - -175 to +100 ps
    * - receive: setup / hold slack from the pins, flat
-     - +150.5 / +132.0 ps
-     - hold +160.1 ps
+     - +171.0 / +116.4 ps
+     - hold +151.5 ps
      - no negative slack
    * - transmit: 20 outputs against the forwarded edge at the pins
-     - -30.5 to -27.9 ps
-     - -17.5 to -14.8 ps
+     - -33.2 to +7.8 ps
+     - -17.5 to +4.5 ps
      - within 100 ps
 
 Delivered figures
