@@ -447,42 +447,35 @@ keep the group's wires matched between the quad's pins and the PHY.
 Delivered figures
 -----------------
 
-.. list-table::
+.. list-table:: Delivered figures (own checks of the main build at 28a3166, layouts equal to build K's)
    :header-rows: 1
 
    * - figure
      - limit
-     - build H (commit a289093)
-     - build I (flow of e9e8220)
-     - build J (commit b46c154)
+     - measured
      - check
    * - rx spread per channel, SS / FF
      - 80 ps
-     - 17.8 / 6.9 ps, each channel
-     - 17.8 / 6.9 ps, each channel
      - 7.5, 7.5, 7.5, 7.3 / 2.4, 2.3, 2.4, 2.3 ps (channels 0 to 3)
      - ``make own-rx-window-ftl_quad``
    * - tx against the forwarded clock at the pins, per channel, SS / FF
      - 100 ps
-     - -30.5 to -27.9 / -17.5 to -14.8 ps, each channel
-     - -28.0 to -21.0 / -15.1 to -11.8 ps, each channel
      - -32.9 to +7.8, -32.8 to +7.8, -33.0 to +7.8, -33.2 to +7.4 / -17.4 to +4.5,
        -17.3 to +4.5, -17.4 to +4.5, -17.5 to +4.3 ps (channels 0 to 3)
      - ``make own-tx-skew-ftl_quad``
    * - idle over full-load standard-cell power, typical corner
      - 15%
-     - 12.2% (6.00 of 49.09 mW)
-     - 12.7% (6.19 of 48.77 mW)
-     - 12.2% (6.15 of 50.21 mW)
+     - 12.3% (6.151 of 50.213 mW)
      - ``make idle-power-quad``
 
-The idle ratio takes full load from the workload run's load window (build H:
-1860.5 to 2674.9 ns; build J: 2030.7 to 2845.1 ns), in which 896 hits arrive at one a core cycle while all four channels
-stream codewords, and idle from its idle window (build H: 8973.1 to 10973.1 ns; build J: 9272.4
-to 11272.4 ns), 2 us with
-every clock running and no traffic after the block has been reset and enabled
-again (bench ``+test=workload``, seed 1, on the routed netlists of both levels).
-SRAM power is left out of both.
+The idle ratio takes full load from the workload run's load window (2030.7 to
+2845.1 ns), in which 896 hits arrive at one a core cycle while all four
+channels stream codewords, and idle from its idle window (9272.4 to 11272.4
+ns), 2 us with every clock running and no traffic after the block has been
+reset and enabled again (bench ``+test=workload``, seed 1, on the routed
+netlists of both levels). SRAM power is left out of both. Of the idle power the
+top draws 3.017 of 20.444 mW (14.8%) and each partition 0.783 of 7.43 to 7.46 mW
+(10.5%).
 
 Scan and test
 -------------
@@ -492,17 +485,21 @@ reset is held released, and each domain shifts its own chains on its own clock.
 In functional mode ``scan_en`` and ``test_mode`` are 0. Data enter at
 ``scan_in[k]`` and leave at ``scan_out[k]``.
 
-.. list-table:: Chains (``make scan-shift-ftl_quad``, build H)
+.. list-table:: Chains (``make scan-shift-ftl_quad`` of the main build at 28a3166, layouts equal to build K's)
    :header-rows: 1
 
    * - chains
      - clock
      - flops each
      - data at ``scan_out``
-   * - 0, 1 of ``u_chan<n>`` (top 4n, 4n + 1)
+   * - 0 of ``u_chan<n>`` (top 4n)
      - ``core_clk``
-     - 8,803
+     - 8,995
      - inverted
+   * - 1 of ``u_chan<n>`` (top 4n + 1)
+     - ``core_clk``
+     - 8,996
+     - as shifted in
    * - 2 of ``u_chan<n>`` (top 4n + 2)
      - ``fl<n>_txclk``
      - 193
@@ -513,28 +510,31 @@ In functional mode ``scan_en`` and ``test_mode`` are 0. Data enter at
      - as shifted in
    * - 16
      - ``core_clk``
-     - 7,004
-     - as shifted in
+     - 7,031
+     - inverted
    * - 17
      - ``core_clk``
-     - 7,005
+     - 7,031
      - inverted
    * - 18
      - ``pclk``
-     - 85
+     - 133
      - inverted
 
 All 19 chains shifted random data through exactly their length in the routed
-netlists. Synchronizer flops and the flops with an asynchronous reset are on no
-chain. The longest chain needs 8,803 shift cycles, 88 us at 100 MHz.
+netlists, over 9,252 shift cycles with no mismatch. Every one of the top's
+14,195 scan flops is on a chain. Synchronizer flops and the flops with an
+asynchronous reset are on no chain. The longest chain needs 8,996 shift
+cycles, 90 us at 100 MHz.
 
 Views
 -----
 
 ``make handoff`` writes the set into ``build/handoff/ftl_channel`` and
 ``build/handoff/ftl_quad``, with ``build/handoff/MANIFEST.txt`` listing each file
-with its level, view, corner or mode, size, SHA-256, the commit and whether the
-tree was clean, and the content stamps of the stages that made it.
+with its level, view, corner or mode, size and SHA-256, the commit and whether the
+tree was clean, and the content stamps of the stages that made it. Build K's
+manifest lists 32 views of commit 8f698f1 with a clean tree.
 
 .. list-table::
    :header-rows: 1
@@ -565,40 +565,42 @@ tree was clean, and the content stamps of the stages that made it.
 The corners are SS (0.63 V, 100 C) for setup, FF for hold and TT for power. The
 SDC is written per corner because each port budget refers to the register
 nearest the mean clock arrival of that corner. Written once with both corners
-loaded, one register served both and the top's ``core_clk`` hold at FF read
+loaded, one register served both, and the top's ``core_clk`` hold at FF read
 3.3 ps more than the final stage.
 
 ``make handoff-read`` reads every view back in fresh sessions, from the
-hand-off folder alone, into ``build/handoff_read/summary.txt``. Results on build H:
+hand-off folder alone, into ``build/handoff_read/summary.txt``. It passed every
+item on build K:
 
-.. list-table:: Read-back (build H)
+.. list-table:: Read-back (build K, ``build/handoff_read/summary.txt``)
    :header-rows: 1
 
    * - what was read
      - result
    * - the top's netlist and SPEF with the partition's LEF and Liberty, the
        project's functional constraints
-     - setup +29.2 ps (SS), hold +5.4 ps (FF) *est.*, equal to the final stage
+     - setup +4.1 ps (SS), hold +2.9 ps (FF) *est.*, equal to the final stage
        in all 15 clock groups
    * - the same with the hand-off SDC, func, SS / FF / TT
-     - setup +29.2 ps, hold +5.4 ps, equal to the final stage; TT setup +46.2,
-       hold +11.6 ps *est.*
+     - setup +4.1 ps, hold +8.5 ps (SS) and +2.9 ps (FF), equal to the final
+       stage; TT setup +20.7 ps, hold +11.7 ps *est.*
    * - the same, shift, SS / FF
-     - setup +151.4 ps, hold +20.8 ps (SS) and +6.5 ps (FF)
+     - setup +175.5 ps, hold +20.8 ps (SS) and +2.9 ps (FF)
    * - the partition's netlist, SPEF and hand-off SDC, func, SS / FF
-     - setup +63.9 ps, hold +8.0 ps, equal to the final stage in all 5 groups
+     - setup +29.4 ps, hold +19.5 ps (SS) and +10.8 ps (FF), equal to the
+       final stage in all 5 groups
    * - the same, shift, SS / FF
-     - setup +183.1 ps, hold +22.1 ps (SS) and +8.0 ps (FF)
+     - setup +148.9 ps, hold +19.5 ps (SS) and +10.8 ps (FF)
    * - every session
-     - no error, no loaded net without parasitics
+     - no error, no loaded driver without parasitics
    * - each LEF with its three Liberty files
      - ``ftl_quad`` 1,018 signal pins and ``ftl_channel`` 410, the same in the
        LEF and every Liberty
    * - ``ftl_channel.gds`` in KLayout
-     - top cell ``ftl_channel``, 227 cells, extent 0 to 88.340 x 189.000 um,
-       equal to the LEF outline
+     - top cell ``ftl_channel``, 223 cells, every one with shapes, extent 0 to
+       88.340 x 189.000 um, equal to the LEF outline
    * - ``ftl_quad.gds`` in KLayout
-     - top cell ``ftl_quad``, 302 cells, extent 0 to 391.608 x 267.300 um,
+     - top cell ``ftl_quad``, 321 cells, extent 0 to 391.608 x 267.300 um,
        equal to the outline; ``ftl_channel`` placed 4 times; the SRAM cells
        ``fakeram7_256x34`` and ``fakeram_256x64`` are empty
 
