@@ -627,38 +627,58 @@ earlier than the top's own registers. The top alone meets both (+29.2 and
 Rebuilding
 ----------
 
-From a clean checkout, with the tools named in the README of ``tools/``::
+Build K was made from a clean checkout, with the tools named in the README of
+``tools/``, by::
 
-   make handoff FLOW_THREADS=3       # both levels to GDS, views, SDC and manifest
-   make handoff-read FLOW_THREADS=3  # read-back into build/handoff_read
-   make own-rx-window-ftl_quad own-tx-skew-ftl_quad idle-power-quad
-   make own-clock-tree-ftl_quad own-flat-timing own-ir-drop scan-shift-ftl_quad
+   make signoff        # both levels to GDS and views, sign-off of both, make own-checks
+   make handoff        # views, SDC of each mode and corner, and the manifest
+   make handoff-read   # read-back into build/handoff_read
 
-On build H, ``make handoff`` took 10.3 minutes from an empty build folder at 3
-threads, and ``make handoff-read`` under a minute. ``make handoff-bad`` checks
-that an empty view stops the packer, and ``make handoff-read-bad`` that the
-read-back fails on the summaries of the first hand-off SDC, whose FF hold
-differed from the final stage by 3.3 ps. CI runs both. Runs repeat exactly only
-at the same thread count. Each table above names the target that refreshes it.
+``FLOW_THREADS`` is 8 unless set, and runs repeat exactly only at the same
+thread count. In ``make signoff`` the layout stages of build K took 134 s for
+the partition (placement 38.6 s, clock tree 34.7 s, global route 10.3 s,
+detailed route 32.9 s, final stage 17.7 s) and 342 s for the top (71.8, 62.3,
+95.0, 72.9 and 39.6 s), by the stage times in its log. Synthesis and the views
+are not timed there. On the built layouts ``make handoff`` then took 47 s and
+``make handoff-read`` 46 s. ``make handoff-bad`` checks that an empty view stops
+the packer, and ``make handoff-read-bad`` that the read-back fails on the
+summaries of the first hand-off SDC, whose FF hold differed from the final
+stage by 3.3 ps. CI runs both. Each table above names the target that
+refreshes it.
 
 Known limitations
 -----------------
 
-- Not signed off; see Sign-off status and the README's open items.
+- The quad is not signed off. See Sign-off status and the README's open items.
 - The SRAMs have typical views only, so timing through them and the drop are
-  estimates, and the GDS holds them as empty cells: the chip's layout must
+  estimates, and the GDS holds them as empty cells. The chip's layout must
   take the SRAM macros' own layouts by their cell names.
 - The three Liberty files of a level share one library name (``ftl_channel``,
   ``ftl_quad``), so a session that loads several corners must load them as
   separate corners.
-- The top's ports have no buffer between pin and logic (428 ports), so their
-  timing depends on the driver and load that the constraints assume.
-- Flat timing fails on build H by 5.1 ps of setup and 3.5 ps of hold, as above.
-- Three scan inputs lie at the south-west corner, apart from the other west
-  pins.
+- The 7-cycle rule for a hit load counts from the edge that moves the request
+  out of the skid entry, not from the pin handshake, so no port shows it
+  (design review, row P1). Lookups also wait behind a map update that waits for
+  a write-tracking entry, so a steady stream of updates can hold lookups near
+  zero (row P2). Both are open. The map-cache unit bench, which times hits
+  from the handshake, fails on them.
+- The read and work picks of the arbiter have no fallback when arrival stamps
+  wrap (design review, row A3). The specification, section Arbiter, gives the
+  bound under which this cannot occur, and no run holds a request that long.
 - A waiter whose map line is evicted again before it replays fetches the line
-  once more; whether that can repeat without bound under adversarial traffic is
+  once more. Whether that can repeat without bound under adversarial traffic is
   open (specification, section Lookup pipeline).
-- A suspended die counts as waiting program work only while it is suspended,
-  so a steady stream of reads to that die can hold its resume without bound
-  (README, open items).
+- The top's mutant check is under its bar: the bench catches 24 of 30 mutants
+  (80%, bar 85%) and 16 of 20 in control logic. The rules that only a
+  partition's pins show (the 7-cycle hit latency, age order across dies) are
+  checked by ``make bench-hit-latency`` and ``make bench-arbiter``, outside
+  the sign-off's runs.
+- Margins are thin: ``core_clk`` skew over the hierarchy is 116.8 ps of 120 ps,
+  the top alone holds +2.9 ps at FF and flat setup +8.7 ps. The top's gated
+  clock branches grow in routing past the tree's estimates, and the flow
+  answers that by repair after routing (runs record 21), not at its cause.
+- ``scan_in[16]`` and ``scan_in[17]`` lie at the north end of the west edge,
+  apart from the other west pins.
+- The bench's twelve runs take about 42 to 50 s of CPU at the sign-off's bench
+  check, over its aim of 40 s (verification document, section Runs).
+- Release 1.0 has not been made.
