@@ -40,7 +40,8 @@ then:
   included (runs records 14 and 17). A steady stream of reads to a suspended
   die can no longer hold its resume.
 - The partition's ``rclk`` domain is placed in a region above its port (runs
-  record 19), which takes its tree from over 380 ps to about 200 ps.
+  record 19). The ``rclk`` tree now reaches its registers 211.6 to 230.5 ps
+  after the quad's pins at SS, against 318.8 to 330.6 ps on build H.
 - The top's grid reaches the partitions' edge, with no halo around them, and
   its M5 straps come every 2.16 um (runs record 20).
 - The top reads its constraints again on the extracted routed layout and
