@@ -182,7 +182,7 @@ bumps is the chip's. Of the 3%, the quad uses the figures below, so 1.13% of it
 is unused on the worse rail. That margin is the quad's, not a share already
 given to the chip.
 
-.. list-table:: Static drop, typical corner, activity 0.2, 2 mW per SRAM (``make own-ir-drop``; main build at 28a3166, layouts equal to build K's)
+.. list-table:: Static drop, typical corner, activity 0.2, 2 mW per SRAM (``own-ir-drop``, build K)
    :header-rows: 1
 
    * - level
@@ -217,7 +217,7 @@ the top's clock pin to the clock pins of the registers and SRAMs, late
 arrivals. For ``core_clk`` this is the window that the chip balances against the
 decoder and the transaction layer, whose interfaces it times.
 
-.. list-table:: Insertion from the quad's pins (``own-clock-tree-ftl_quad`` of the main build at 28a3166, layouts equal to build K's; the top alone and ``pclk`` from build K's final-stage reports)
+.. list-table:: Insertion from the quad's pins (build K: ``own-clock-tree-ftl_quad``, and the final-stage reports for the top alone and ``pclk``)
    :header-rows: 1
 
    * - clock
@@ -409,9 +409,6 @@ constraints assume at every port, a ``BUFx2_ASAP7_75t_R`` driver and 4 fF.
      - +2.9 ps
      - +4.3 ps
 
-The flat column is of the main build at 28a3166, whose layouts equal build
-K's.
-
 Flash pins
 ----------
 
@@ -425,7 +422,7 @@ clocks included, passes one ``BUFx2`` port buffer straight above its pin. The
 PHY sees each channel's pins as one source-synchronous group, and the chip must
 keep the group's wires matched between the quad's pins and the PHY.
 
-.. list-table:: Flash pins, over the four channels (``own-rx-window-ftl_quad``, ``own-flat-timing`` and ``own-tx-skew-ftl_quad`` of the main build at 28a3166, layouts equal to build K's)
+.. list-table:: Flash pins, over the four channels (build K: ``own-rx-window-ftl_quad``, ``own-flat-timing``, ``own-tx-skew-ftl_quad``)
    :header-rows: 1
 
    * - figure
@@ -448,7 +445,7 @@ keep the group's wires matched between the quad's pins and the PHY.
 Delivered figures
 -----------------
 
-.. list-table:: Delivered figures (own checks of the main build at 28a3166, layouts equal to build K's)
+.. list-table:: Delivered figures (build K's own checks)
    :header-rows: 1
 
    * - figure
@@ -486,7 +483,7 @@ reset is held released, and each domain shifts its own chains on its own clock.
 In functional mode ``scan_en`` and ``test_mode`` are 0. Data enter at
 ``scan_in[k]`` and leave at ``scan_out[k]``.
 
-.. list-table:: Chains (``make scan-shift-ftl_quad`` of the main build at 28a3166, layouts equal to build K's)
+.. list-table:: Chains (``scan-shift-ftl_quad``, build K)
    :header-rows: 1
 
    * - chains
