@@ -605,22 +605,86 @@ item on build K:
 Sign-off status
 ---------------
 
-**The quad is not signed off.** The README gives the last whole runs: the
-partition at 427da1d and the top on build I, both SIGNOFF FAIL with 24 checks
-passing. The open items stand in ``signoff/pending``: mutants (20 of 30 at each
-level against a bar of 85%), gate-level simulation (the bench changes that
-answer it have not been run at either level), 428 top ports without a buffer,
-the shift-mode hold at the flash receive inputs (an item of the sign-off itself,
-which the flat check covers), and the levels check on the partition's rewritten
-GDS.
+**The quad is not signed off.** Build K's ``make signoff`` ran the whole
+sign-off of the partition and then of the top, on the same GDS, and then the
+project's own checks. The partition passed. The top's run ended SIGNOFF OPEN
+with its mutant check under the bar, which is the one row of
+``signoff/pending``. ``make signoff`` asks for SIGNOFF PASS at both levels, so
+it fails on this run.
 
-Build H adds one more. On main's flow of e49742d the flat timing check fails
-where build I passed: functional setup -5.1 ps at ``req_ready`` and hold -3.5 ps
-at FF on nine paths from ``dec_ready`` into the codeword merge. The top's
-registers now sit 591.6 to 630.2 ps down the tree against 525.0 to 587.6 ps for
-the partitions' (SS), so the mean arrival from which the budgets count lies
-earlier than the top's own registers. The top alone meets both (+29.2 and
-+5.4 ps). Sign-off has not been run on build H.
+.. list-table:: Whole runs of build K (``build/signoff-results.txt``, ``build/signoff/NAME/report.json``)
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - checks
+     - open or failed
+     - run time
+   * - ``ftl_channel``
+     - SIGNOFF PASS
+     - 27 passed, 7 not applicable
+     - none
+     - 2,099 s
+   * - ``ftl_quad``
+     - SIGNOFF OPEN (not signed off)
+     - 28 passed, 5 not applicable, 1 open
+     - mutants: the bench catches 24 of 30 mutants (80%, bar 85%). The 16 of
+       20 in control logic pass their bar of 70%
+     - 4,314 s
+   * - own checks
+     - pass
+     - 16 of 16 passed
+     - none
+     -
+
+.. list-table:: Main figures of the whole runs
+   :header-rows: 1
+
+   * - check
+     - ``ftl_channel``
+     - ``ftl_quad``
+   * - slack
+     - 36 of 36, setup +34.7 ps (SS), hold +10.8 ps (FF)
+     - 42 of 42, setup +4.1 ps (SS, at ``fl1_tx_dq[15]``), hold +4.1 ps (FF) *est.*
+   * - electrical
+     - 13 of 13
+     - 13 of 13, no port without a buffer
+   * - clocks, worst register clock pin slew at TT (limit 60 ps)
+     - 22 of 22, 46.5 ps
+     - 16 of 16, 50.3 ps
+   * - gate-level simulation
+     - 24 of 24
+     - 24 of 24
+   * - coverage, lines / branches
+     - 97.4% / 95.9%
+     - 98.2% / 97.2%
+   * - mutants, all / control logic
+     - 26 of 30 / 17 of 20
+     - 24 of 30 (open) / 16 of 20
+   * - DRC
+     - no violation in the 36 of 171 windows drawn
+     - no violation in the 216 of 1,080 windows drawn
+   * - LVS
+     - 7 of 7
+     - 7 of 7, the SRAMs taken as their LEF pins, the partition traced to its pins
+   * - static drop (sign-off's own check), worse rail
+     - 0.109%
+     - 0.876% *est.*
+
+The top's six surviving mutants and why none shows at a port are in the
+verification document, section Mutants. The rules that only a partition's pins
+show (the 7-cycle hit latency, age order across dies) are checked by ``make
+bench-hit-latency`` and ``make bench-arbiter``, outside the sign-off's runs.
+
+What the whole runs leave out, by their own notes: DRC judges only the windows
+it draws, and leaves aside the markers of the rules that stock blocks break too
+(28,144 in the partition, 219,569 at the top). ASAP7 has no LVS deck, so LVS
+traces metal and vias to the cells' pins and extracts no device. The kit has no
+antenna rules. Equivalence is proved with ``scan_en`` and ``test_mode`` at 0.
+The top is timed on the partition's Liberty views, not flat, which the own flat
+check covers. The bench's runs took 53 s (partition) and 42 s (top) against
+the sign-off's aim of 40 s. Every own check passed, with the same figures as on
+the main build at 28a3166.
 
 Rebuilding
 ----------
@@ -647,7 +711,8 @@ refreshes it.
 Known limitations
 -----------------
 
-- The quad is not signed off. See Sign-off status and the README's open items.
+- The quad is not signed off. The top's whole run on build K is SIGNOFF OPEN
+  on its mutant check (see Sign-off status).
 - The SRAMs have typical views only, so timing through them and the drop are
   estimates, and the GDS holds them as empty cells. The chip's layout must
   take the SRAM macros' own layouts by their cell names.
@@ -666,17 +731,15 @@ Known limitations
 - A waiter whose map line is evicted again before it replays fetches the line
   once more. Whether that can repeat without bound under adversarial traffic is
   open (specification, section Lookup pipeline).
-- The top's mutant check is under its bar: the bench catches 24 of 30 mutants
-  (80%, bar 85%) and 16 of 20 in control logic. The rules that only a
-  partition's pins show (the 7-cycle hit latency, age order across dies) are
-  checked by ``make bench-hit-latency`` and ``make bench-arbiter``, outside
-  the sign-off's runs.
+- The top's mutant check is under its bar: on build K the bench catches 24 of
+  30 mutants (80%, bar 85%) and 16 of 20 in control logic. The six survivors
+  are judged by reading and private runs, and none is proved harmless.
 - Margins are thin: ``core_clk`` skew over the hierarchy is 116.8 ps of 120 ps,
   the top alone holds +2.9 ps at FF and flat setup +8.7 ps. The top's gated
   clock branches grow in routing past the tree's estimates, and the flow
   answers that by repair after routing (runs record 21), not at its cause.
 - ``scan_in[16]`` and ``scan_in[17]`` lie at the north end of the west edge,
   apart from the other west pins.
-- The bench's twelve runs take about 42 to 50 s of CPU at the sign-off's bench
-  check, over its aim of 40 s (verification document, section Runs).
+- The bench's twelve runs took 53 s at the partition and 42 s at the top in
+  build K's whole runs, over the sign-off's aim of 40 s.
 - Release 1.0 has not been made.
