@@ -119,14 +119,14 @@ pins.
      - ``scan_in[16]``, ``scan_in[17]``
      - y 262.956 and 262.860 um
 
-Each flash pin stands straight below the partition pin that its port buffer
-feeds, on the same M5 track (all 168 checked), so the four channels' pins
-repeat with the partitions' 96.768 um pitch. The chip's PHY for channel n
-belongs south of the span of ``fl<n>_*``. The west pins are held to the band
-from 195.32 um (the partitions' top edge and the SRAM halo) to the core's north
-edge. Within it the pin placer put ``scan_in[16]`` and ``scan_in[17]``, the
-inputs of the top's own ``core_clk`` chains, at its north end, about 46 um above the
-APB pins.
+Each flash pin stands straight below the partition pin that it reaches
+through its port buffer, on the same M5 track (all 168 checked), so the four
+channels' pins repeat with the partitions' 96.768 um pitch. The chip's PHY for
+channel n belongs south of the span of ``fl<n>_*``. The west pins are held to
+the band from 195.32 um (the partitions' top edge and the SRAM halo) to the
+core's north edge. Within it the pin placer put ``scan_in[16]`` and
+``scan_in[17]``, the inputs of the top's own ``core_clk`` chains, at its north
+end, about 46 um above the APB pins.
 
 Against build H, the spans of ``axi_*``, ``req_*`` with ``cmd_*`` and
 ``core_rst_n`` are unchanged. Those of ``core_clk``, ``pd_*``, ``dec_*`` and
@@ -230,7 +230,7 @@ decoder and the transaction layer, whose interfaces it times.
      - 284.4 to 376.3 ps
      - 116.8 ps
      - 650 ps, skew 120 ps
-   * - ``core_clk``, the top's 14,068 pins alone
+   * - ``core_clk``, the top's own tree alone (14,068 pins)
      - 489.0 to 588.2 ps
      - 284.4 to 376.3 ps
      - 99.2 ps
@@ -387,27 +387,36 @@ switches has a buffer of its own next to the pin, and every core-clock port a
 register behind it. The budgets hold for the driver and load that the
 constraints assume at every port, a ``BUFx2_ASAP7_75t_R`` driver and 4 fF.
 
-.. list-table:: Slack of the quad's own side (build K: final stage and read-back for the top alone, ``own-flat-timing`` over the hierarchy)
+.. list-table:: Slack of the quad's own side (build K: final stage and read-back for the top alone, the top's whole sign-off run, ``own-flat-timing`` over the hierarchy)
    :header-rows: 1
 
    * - check
      - top alone
+     - sign-off, top
      - over the hierarchy
    * - setup, SS, functional
      - +4.1 ps at the forwarded-clock outputs, +10.9 ps on ``core_clk`` *est.*
+     - +4.1 ps *est.*
      - +8.7 ps *est.*
    * - hold, FF, functional
      - +2.9 ps on ``pclk``, +4.3 ps on ``core_clk`` *est.*
+     - +4.1 ps *est.*
      - +4.3 ps *est.*
    * - hold, SS, functional
      - +8.5 ps *est.*
+     - +8.6 ps *est.*
      - +20.8 ps *est.*
    * - setup, SS, shift
      - +175.5 ps
+     - +194.4 ps
      - +148.9 ps
    * - hold, FF, shift
      - +2.9 ps
+     - +4.1 ps
      - +4.3 ps
+
+Sign-off times the top on the partition's Liberty views with its own
+extraction, so its figures differ a little from the flow's.
 
 Flash pins
 ----------
