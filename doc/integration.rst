@@ -736,8 +736,9 @@ Known limitations
   zero (row P2). Both are open. The map-cache unit bench, which times hits
   from the handshake, fails on them.
 - The read and work picks of the arbiter have no fallback when arrival stamps
-  wrap (design review, row A3). The specification, section Arbiter, gives the
-  bound under which this cannot occur, and no run holds a request that long.
+  wrap (design review, row A3). It takes a request that waits while 1024 later
+  reads or 256 later commands of its channel arrive (specification, section
+  Partition, Arbiter), and no run holds a request that long.
 - A waiter whose map line is evicted again before it replays fetches the line
   once more. Whether that can repeat without bound under adversarial traffic is
   open (specification, section Lookup pipeline).
