@@ -9,13 +9,13 @@ its 16 channels. This document is for the engineer who places them. The ports
 and what is seen at them are in the interface document, and the budgets behind
 the figures below in the specification and the constraints document.
 
-Every figure here comes from one build, build K. It is a clean checkout of
-commit 8f698f1, built from an empty build folder with 8 threads by ``make
-signoff``, which builds both levels to GDS and views and then runs the sign-off
-of both levels and ``make own-checks``. ``make handoff`` and ``make
-handoff-read`` then ran in the same checkout. The final DEFs of build K are
-byte-identical to those of the main build at 28a3166. Each table names the
-report or check that gave its figures.
+Every figure here comes from one build, build K, except where a comparison
+names build H. Build K is a clean checkout of commit 8f698f1, built from an
+empty build folder with 8 threads by ``make signoff``, which builds both levels
+to GDS and views and then runs the sign-off of both levels and ``make
+own-checks``. ``make handoff`` and ``make handoff-read`` then ran in the same
+checkout. The final DEFs of build K are byte-identical to those of the main
+build at 28a3166. Each table names the report or check that gave its figures.
 
 Every figure that depends on the SRAMs' timing or power is an estimate, because
 the kit gives the SRAMs a typical view only (paths through them carry a 10%
