@@ -9,32 +9,52 @@ its 16 channels. This document is for the engineer who places them. The ports
 and what is seen at them are in the interface document, and the budgets behind
 the figures below in the specification and the constraints document.
 
-Two builds are named here:
-
-- build H, the hand-off build: this repository at commit a289093 (main's flow
-  of e49742d, with the frozen outlines), built from an empty build folder with
-  3 threads by ``make handoff``, and the project's own checks run on it;
-- build I, the integrator's main build with the flow of e9e8220 (6 threads),
-  whose figures runs record 09 gives;
-- build J, the main build at commit b46c154 (8 threads; the partition's
-  ``rclk`` region, the top's grid without partition halos, and the port
-  budgets read again after routing), whose figures the README and runs record
-  21 give. Only the delivered figures below were taken again on it; the other
-  tables are of build H.
-
-Figures are those of build H unless a table says otherwise. The top's port
-buffers, the request port and the arbiter are being changed on other branches,
-so each topic has its own short table, and a new build refreshes it with the
-commands under Rebuilding.
+Every figure here comes from one build, build K, except where a comparison
+names build H. Build K is a clean checkout of commit 8f698f1, built from an
+empty build folder with 8 threads by ``make signoff``, which builds both levels
+to GDS and views and then runs the sign-off of both levels and ``make
+own-checks``. ``make handoff`` and ``make handoff-read`` then ran in the same
+checkout. The final DEFs of build K are byte-identical to those of the main
+build at 28a3166. Each table names the report or check that gave its figures.
 
 Every figure that depends on the SRAMs' timing or power is an estimate, because
 the kit gives the SRAMs a typical view only (paths through them carry a 10%
 derate each way). Such figures are marked *est.*
 
+Changes since build H
+---------------------
+
+The previous issue of these notes described build H (commit a289093). Since
+then:
+
+- Every port of the top that switches has a buffer of its own between pin and
+  logic (runs record 15). The flash ports' buffers stand in a band of rows in
+  the south core margin, straight above their pins, so the top's core now
+  starts 2.16 um above the die's south edge. Sign-off's port-buffer item, which
+  failed on 428 ports, passes.
+- ``req_ready`` comes from a flop, and a request taken while the lookup
+  pipeline is busy waits in a one-entry skid register at the pins (runs record
+  10, interface document, section Request port).
+- The partition's arbiter grants program work oldest first across dies and
+  bounds the wait of every program work, the resume of a suspended die
+  included (runs records 14 and 17). A steady stream of reads to a suspended
+  die can no longer hold its resume.
+- The partition's ``rclk`` domain is placed in a region above its port (runs
+  record 19). The ``rclk`` tree now reaches its registers 211.6 to 230.5 ps
+  after the quad's pins at SS, against 318.8 to 330.6 ps on build H.
+- The top's grid reaches the partitions' edge, with no halo around them, and
+  its M5 straps come every 2.16 um (runs record 20).
+- The top reads its constraints again on the extracted routed layout and
+  repairs against them, so the port budgets count from the routed clock
+  arrival (runs record 21). Flat timing, which failed on build H, passes.
+- The top's clock leaf buffers are sized on the routed slew, and the
+  core-clock outputs get 35 ps of routed setup margin (runs record 22).
+
 Outline and pins
 ----------------
 
-The outlines are frozen.
+The outlines are frozen. Positions are from the origin, read from build K's
+final DEF and LEF in ``build/handoff``.
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +66,7 @@ The outlines are frozen.
      - orientation
    * - ``ftl_quad``
      - 391.608 x 267.300 um
-     - 4.32 um margin on every side
+     - 4.32 um margin on the west, north and east edges, 2.16 um on the south
      - M1 to M7 signals, M8 and M9 power
      - R0 (the partitions are laid for it)
    * - ``ftl_channel``
@@ -57,9 +77,9 @@ The outlines are frozen.
 
 Every signal pin lies on the outline. Pins on the north and south edges are on
 M5 (vertical), those on the west edge on M4 (horizontal). The east edge has no
-pins. Positions below are from the origin, counted from the final DEF of build H.
+pins.
 
-.. list-table:: Pins of ``ftl_quad``
+.. list-table:: Pins of ``ftl_quad`` (build K, ``build/handoff/ftl_quad/ftl_quad.def``)
    :header-rows: 1
 
    * - edge, layer
@@ -70,54 +90,66 @@ pins. Positions below are from the origin, counted from the final DEF of build H
      - x 19.692 to 157.452 um
    * - north, M5
      - ``core_rst_n``, ``core_clk``
-     - x 157.548, 168.108 um
+     - x 157.548, 167.052 um
    * - north, M5
-     - ``req_*`` (64), ``cmd_*`` (98)
-     - x 172.908 to 264.684 um
+     - ``req_*`` (64)
+     - x 172.908 to 218.700 um
+   * - north, M5
+     - ``cmd_*`` (98)
+     - x 218.796 to 264.684 um
    * - north, M5
      - ``pd_*`` (67)
-     - x 292.716 to 302.988 um
+     - x 290.892 to 302.892 um
    * - north, M5
      - ``dec_*`` (85)
-     - x 341.676 to 371.916 um
+     - x 341.388 to 371.916 um
    * - south, M5
      - ``fl0_*`` to ``fl3_*`` (42 each)
-     - x 16.476 to 86.652, 113.244 to 183.420, 210.012 to 280.188, 306.780 to 376.956 um
+     - x 16.860 to 89.532, 113.628 to 186.300, 210.396 to 283.068, 307.164 to 379.836 um
+   * - west, M4
+     - ``scan_in[15:0]``, ``scan_en``, ``scan_in[18]``
+     - y 195.372 to 197.004 um
+   * - west, M4
+     - ``apb_*`` (82), ``pclk``, ``presetn``, ``test_mode``
+     - y 198.348 to 217.260 um
    * - west, M4
      - ``scan_out[18:0]``
-     - y 137.100 to 153.996 um
+     - y 244.716 to 252.972 um
    * - west, M4
-     - ``scan_in[15:0]``
-     - y 192.588 to 194.028 um
-   * - west, M4
-     - ``apb_*`` (82), ``pclk``, ``presetn``, ``test_mode``, ``scan_en``
-     - y 198.924 to 217.548 um
-   * - west, M4
-     - ``scan_in[16]``, ``scan_in[17]``, ``scan_in[18]``
-     - y 0.972, 0.876 and 0.780 um, at the south-west corner
+     - ``scan_in[16]``, ``scan_in[17]``
+     - y 262.956 and 262.860 um
 
-Each flash pin stands straight below the partition pin that it feeds, on the
-same M5 track, so the four channels' pins repeat with the partitions' 96.768 um
-pitch. The chip's PHY for channel n belongs south of the span of ``fl<n>_*``.
-The three top-level scan inputs at the south-west corner were placed there by
-the pin placer, away from the other west pins; their wires run up the west
-margin to the scan logic at y = 195 um.
+Each flash pin stands straight below the partition pin that it reaches
+through its port buffer, on the same M5 track (all 168 checked), so the four
+channels' pins repeat with the partitions' 96.768 um pitch. The chip's PHY for
+channel n belongs south of the span of ``fl<n>_*``. The west pins are held to
+the band from 195.32 um (the partitions' top edge and the SRAM halo) to the
+core's north edge. Within it the pin placer put ``scan_in[16]`` and
+``scan_in[17]``, the inputs of the top's own ``core_clk`` chains, at its north
+end, about 46 um above the APB pins.
+
+Against build H, the spans of ``axi_*``, ``req_*`` with ``cmd_*`` and
+``core_rst_n`` are unchanged. Those of ``core_clk``, ``pd_*``, ``dec_*`` and
+the flash pins moved by up to 2.88 um, and the west pins were placed again
+inside the band above.
 
 The top's LEF obstructs M1 to M9 over the whole outline, so the chip routes
 nothing across a quad in the kit's nine metal layers. The quad's own M8 and M9
 straps are its supply pins (see Power). The partition's LEF obstructs M1 to M5,
 and the top routes over the partitions on M6 and M7.
 
-Keep-outs inside the quad, which its LEF covers: no cells within the 4.32 um
-margin, placement blockages on the four channels between partitions (8.428 um
-each) and on the strips at both ends of the partition row, and a 2 um halo
-around each SRAM. Outside the outline the quad needs room for its pin wires on
-M4 and M5 on the north, south and west edges.
+Keep-outs inside the quad, which its LEF covers: no cells in the core margins,
+placement blockages on the three channels between partitions (8.428 um each)
+and on the 2.16 um strips at both ends of the partition row, up to the
+partitions' north edge at 193.32 um, and a 2 um halo around each SRAM. Under
+the partitions the core holds a band of seven rows (y 2.16 to 4.05 um) for the
+flash port buffers. Outside the outline the quad needs room for its pin wires
+on M4 and M5 on the north, south and west edges.
 
 Power
 -----
 
-.. list-table::
+.. list-table:: Supply straps (build K, final DEF and LEF)
    :header-rows: 1
 
    * - grid
@@ -126,29 +158,31 @@ Power
    * - supply pins of ``ftl_quad``
      - M8 (horizontal), M9 (vertical)
      - 1.6 um wide, each net every 20 um: VDD at 11.72 + 20k um, VSS at 8.52 + 20k um,
-       13 M8 and 19 M9 straps per net over the core box
+       13 M8 and 19 M9 straps per net over the core box. One more M8 strap of
+       each net, 0.4 um wide, runs along the core's south edge (centre y = 2.996
+       um for VDD, 3.476 um for VSS)
    * - inside the top
      - M1, M2 rails; M5, M6, M7
-     - 0.12 um on a 4.32 um pitch, 0.288 um on 5.4 um, 0.544 um on 10.8 um
+     - 0.12 um on a 2.16 um pitch, 0.288 um on 5.4 um, 0.544 um on 10.8 um
    * - over the partitions
      - M6, M7
-     - down to the partitions' M5 straps
+     - down to the partitions' M5 straps, up to their edge
    * - supply pins of ``ftl_channel``
      - M5
      - 39 straps per net, 0.12 um wide on a 2.16 um pitch
 
 The top grid is meant to be fed at bumps on a 40 um pitch, one of each net in
 every 40 um square at a crossing of that net's M8 and M9 straps, which is how
-the drop below was solved. Supply names are ``VDD`` and ``VSS``, one domain,
-0.7 V typical.
+the drop below was solved (70 bumps per net). Supply names are ``VDD`` and
+``VSS``, one domain, 0.7 V typical.
 
 The specification's 3% static drop is the quad's own, from the bump to the
 cells, shared as 1% inside a partition and 2% in the top. Everything above the
-bumps is the chip's. Of the 3%, the quad uses the figures below, so 0.97% of it
-is unused on the worse rail; that margin is the quad's, not a share already
+bumps is the chip's. Of the 3%, the quad uses the figures below, so 1.13% of it
+is unused on the worse rail. That margin is the quad's, not a share already
 given to the chip.
 
-.. list-table:: Static drop, typical corner, activity 0.2, 2 mW per SRAM (``make own-ir-drop``, build H)
+.. list-table:: Static drop, typical corner, activity 0.2, 2 mW per SRAM (``own-ir-drop``, build K)
    :header-rows: 1
 
    * - level
@@ -157,20 +191,23 @@ given to the chip.
      - VSS
      - share
    * - ``ftl_channel``
-     - 55.9 mW
-     - 0.224%
-     - 0.273%
+     - 56.4 mW
+     - 0.337%
+     - 0.313%
      - 1%
-   * - ``ftl_quad`` (top, 70 bumps)
-     - 308.3 mW *est.*
-     - 1.600% *est.*
-     - 1.757% *est.*
+   * - ``ftl_quad`` (top, 70 bumps per net)
+     - 312.7 mW *est.*
+     - 1.486% *est.*
+     - 1.557% *est.*
      - 2%
    * - together
      -
-     - 1.824% *est.*
-     - 2.030% *est.*
+     - 1.823% *est.*
+     - 1.870% *est.*
      - 3%
+
+The top's power is that of the whole quad: its own cells (55.1 mW), the four
+partitions and 16 SRAMs at 2 mW each.
 
 Clocks
 ------
@@ -180,7 +217,7 @@ the top's clock pin to the clock pins of the registers and SRAMs, late
 arrivals. For ``core_clk`` this is the window that the chip balances against the
 decoder and the transaction layer, whose interfaces it times.
 
-.. list-table:: Insertion from the quad's pins (``make own-clock-tree-ftl_quad``, build H)
+.. list-table:: Insertion from the quad's pins (build K: ``own-clock-tree-ftl_quad``, and the final-stage reports for the top alone and ``pclk``)
    :header-rows: 1
 
    * - clock
@@ -188,35 +225,37 @@ decoder and the transaction layer, whose interfaces it times.
      - FF
      - skew, SS
      - limit
-   * - ``core_clk``, all 84,687 pins of the quad
-     - 525.0 to 630.2 ps
-     - 307.9 to 381.5 ps
-     - 105.1 ps
+   * - ``core_clk``, all 86,280 pins of the quad
+     - 471.4 to 588.2 ps
+     - 284.4 to 376.3 ps
+     - 116.8 ps
      - 650 ps, skew 120 ps
-   * - ``core_clk``, top registers alone (final stage)
-     - 591.6 to 630.2 ps
-     - 333.8 to 381.5 ps
-     - 38.5 ps
+   * - ``core_clk``, the top's own tree alone (14,068 pins)
+     - 489.0 to 588.2 ps
+     - 284.4 to 376.3 ps
+     - 99.2 ps
      -
-   * - ``pclk`` (final stage)
-     - 189.0 to 199.2 ps
-     - 112.8 to 120.4 ps
-     - 10.2 ps
+   * - ``pclk``, 141 pins
+     - 214.3 to 219.9 ps
+     - 133.9 to 142.2 ps
+     - 5.6 ps
      -
    * - ``fl<n>_txclk``, tree / launch leaf
-     - 235.6 to 240.1 / 245.7 to 249.6 ps
-     - 137.0 to 142.8 / 152.0 to 156.1 ps
-     - 4.5 / 3.8 ps
+     - 237.2 to 266.6 / 264.8 to 266.7 ps
+     - 150.2 to 160.6 / 165.1 to 166.7 ps
+     - 28.8 / 1.2 ps
      - 380 ps, skew 60 ps
    * - ``fl<n>_rclk``, tree / capture leaf
-     - 318.8 to 330.6 / 63.0 to 63.7 ps
-     - 186.9 to 195.3 / 33.3 to 34.0 ps
-     - 11.8 / 0.7 ps
+     - 211.6 to 230.5 / 107.0 to 109.0 ps
+     - 123.1 to 130.1 / 53.7 to 55.4 ps
+     - 18.4 / 1.4 ps
      - 380 ps, skew 60 ps
 
-The receive capture flops are clocked about 260 ps before the rest of ``rclk``
-on purpose (flow document, section Clock tree and routing), so they have their
-own line.
+The ranges of the flash clocks cover all four channels. The receive capture
+flops are clocked about 100 to 125 ps before the rest of ``rclk`` at SS on
+purpose (flow document, section Clock tree and routing), so they have their own
+line. Inside each partition ``core_clk`` spreads by 46.3 ps at SS, against its
+60 ps limit.
 
 .. list-table:: Root clock gates
    :header-rows: 1
@@ -242,13 +281,13 @@ own line.
        flops' clock path, so the forwarded clock runs in reset and when idle
 
 The ``core_clk`` and ``pclk`` root gates open one edge after their registered
-enable, and the port registers and
-gate-enable logic hang on ungated branches, so a transfer that arrives on an
-idle block is taken in its first cycle. The SRAM clock pins are on the ungated
-``core_clk`` branch. With ``test_mode`` = 1 every clock gate is open and every
-reset synchronizer passes its raw reset through, so scan controls the resets.
+enable, and the port registers and gate-enable logic hang on ungated branches,
+so a transfer that arrives on an idle block is taken in its first cycle. The
+SRAM clock pins are on the ungated ``core_clk`` branch. With ``test_mode`` = 1
+every clock gate is open and every reset synchronizer passes its raw reset
+through, so scan controls the resets.
 
-Idle and full-load standard-cell power, the second of the delivered figures
+Idle and full-load standard-cell power, the third of the delivered figures
 below, come from the bench's ``workload`` run on the routed netlists of both
 levels.
 
@@ -257,7 +296,7 @@ Resets
 
 Each domain has its own active-low reset, asserted asynchronously and released
 through a two-flop synchronizer in that domain. The interface document, section
-Resets, gives what each does alone; in short:
+Resets, gives what each does alone. In short:
 
 .. list-table::
    :header-rows: 1
@@ -267,16 +306,16 @@ Resets, gives what each does alone; in short:
      - alone, it
    * - ``core_rst_n``
      - 200 ns
-     - clears the map cache (a sweep of 256 sets after release), every queue, slot, MSHR and credit, the registers (``ENABLE`` 0) and every channel's transmit and receive domains; sets ``STATUS.CORE_RESET``
+     - clears the map cache (a sweep of 256 sets after release), every queue, slot, MSHR and credit, the registers (``ENABLE`` 0) and every channel's transmit and receive domains, and sets ``STATUS.CORE_RESET``
    * - ``presetn``
      - 200 ns
-     - resets the APB bridge and the ``pclk`` domain, sets ``STATUS.CORE_RESET``; registers keep their values
+     - resets the APB bridge and the ``pclk`` domain and sets ``STATUS.CORE_RESET``. Registers keep their values
    * - ``fl<n>_txrst_n``
      - 40 ns
-     - resets channel n's transmit domain; operations in flight complete as aborted, queued reads and slots stay
+     - resets channel n's transmit domain. Operations in flight complete as aborted, while queued reads and slots stay
    * - ``fl<n>_rxrst_n``
      - 40 ns
-     - resets channel n's receive domain; reads in their data-out end with status 1
+     - resets channel n's receive domain. Reads in their data-out end with status 1
 
 No port accepts a transfer while the logic behind it is in reset. Power-up, as
 the project's four-state reset check runs it (``reset-x-*``, documented in the
@@ -294,15 +333,26 @@ reads on a channel start only after its dies answer ready.
 Port budgets
 ------------
 
-The constraints document gives the budgets; the specification's section Timing
-budgets derives them. Each core-clock and APB budget is the time outside the
-quad, counted from the mean clock arrival at the quad's registers, which lies
-inside the insertion window above. The hand-off SDC names the register nearest
-that mean at each corner (``set_input_delay -reference_pin``), so the chip times
-the port from that register's clock pin. In build H these are
-``u_lookup.u_wthru.axi_wdata[0]`` at SS and ``u_lookup.u_credit.count[126]`` at
-FF for ``core_clk``, and ``u_apb.apb_prdata[14]`` for ``pclk``, in the netlist's
-flat names.
+The constraints document gives the budgets, and the specification's section
+Timing budgets derives them. Each core-clock and APB budget is the time outside
+the quad, counted from the mean clock arrival at the quad's registers, which
+lies inside the insertion window above. The hand-off SDC names the register
+nearest that mean at each corner (``set_input_delay -reference_pin``), so the
+chip times the port from that register's clock pin. In build K's hand-off SDC
+these are:
+
+.. list-table:: Reference registers of the port budgets (``build/handoff/ftl_quad/ftl_quad_func_*.sdc``)
+   :header-rows: 1
+
+   * - clock
+     - SS and TT
+     - FF
+   * - ``core_clk``
+     - ``u_cpl_queue.g_landing[1].landing[0]$_SDFFE_PP0P_``
+     - ``u_bound2.cw_word_first[13]$_DFF_P_``
+   * - ``pclk``
+     - ``u_clkrst.u_pclk_core_reset.stage2$_DFF_PN0_``
+     - the same
 
 .. list-table::
    :header-rows: 1
@@ -332,29 +382,41 @@ flat names.
      - 4 ns
      - the port's domain clock
 
-The ready outputs count in their interface's budget. Every core-clock port has a
-register at the pin, but the top's ports have no buffer between pin and logic
-(see Known limitations), so the chip drives and loads them as the constraints
-assume: a ``BUFx2`` driver and 4 fF.
+The ready outputs count in their interface's budget. Every port of the top that
+switches has a buffer of its own next to the pin, and every core-clock port a
+register behind it. The budgets hold for the driver and load that the
+constraints assume at every port, a ``BUFx2_ASAP7_75t_R`` driver and 4 fF.
 
-.. list-table:: Slack of the quad's own side (build H, final stage and flat timing)
+.. list-table:: Slack of the quad's own side (build K: final stage and read-back for the top alone, the top's whole sign-off run, ``own-flat-timing`` over the hierarchy)
    :header-rows: 1
 
    * - check
      - top alone
-     - over the hierarchy (``own-flat-timing``)
+     - sign-off, top
+     - over the hierarchy
    * - setup, SS, functional
-     - +29.2 ps *est.*
-     - -5.1 ps at ``req_ready`` *est.*
+     - +4.1 ps at the forwarded-clock outputs, +10.9 ps on ``core_clk`` *est.*
+     - +4.1 ps *est.*
+     - +8.7 ps *est.*
    * - hold, FF, functional
-     - +5.4 ps *est.*
-     - -3.5 ps from ``dec_ready`` *est.*
+     - +2.9 ps on ``pclk``, +4.3 ps on ``core_clk`` *est.*
+     - +4.1 ps *est.*
+     - +4.3 ps *est.*
+   * - hold, SS, functional
+     - +8.5 ps *est.*
+     - +8.6 ps *est.*
+     - +20.8 ps *est.*
    * - setup, SS, shift
-     - +151.4 ps
-     - +151.4 ps
+     - +175.5 ps
+     - +194.4 ps
+     - +148.9 ps
    * - hold, FF, shift
-     - +6.5 ps
-     - -3.5 ps
+     - +2.9 ps
+     - +4.1 ps
+     - +4.3 ps
+
+Sign-off times the top on the partition's Liberty views with its own
+extraction, so its figures differ a little from the flow's.
 
 Flash pins
 ----------
@@ -364,11 +426,12 @@ Received data (``fl<n>_rx_dq``, ``fl<n>_rx_dv``) must be stable from 200 ps
 before to 200 ps after each rising edge of ``fl<n>_rclk`` at the pins. Driven
 outputs (``fl<n>_tx_dq``, ``fl<n>_tx_ctrl``) change within 100 ps of the rising
 edge of ``fl<n>_txclk_fwd`` at its pin, which the quad drives from ``txclk``
-through a clock gate and buffers beside the launch flops. The PHY sees each
-channel's pins as one source-synchronous group, and the chip must keep the
-group's wires matched between the quad's pins and the PHY.
+through a clock gate and buffers beside the launch flops. Each flash port,
+clocks included, passes one ``BUFx2`` port buffer straight above its pin. The
+PHY sees each channel's pins as one source-synchronous group, and the chip must
+keep the group's wires matched between the quad's pins and the PHY.
 
-.. list-table:: Flash pins, per channel (build H; the four channels agree to 0.1 ps)
+.. list-table:: Flash pins, over the four channels (build K: ``own-rx-window-ftl_quad``, ``own-flat-timing``, ``own-tx-skew-ftl_quad``)
    :header-rows: 1
 
    * - figure
@@ -376,57 +439,50 @@ group's wires matched between the quad's pins and the PHY.
      - FF
      - limit
    * - receive: data delay less capture-clock insertion, 17 bits
-     - -42.3 to -24.5 ps
-     - -18.3 to -11.3 ps
+     - -54.4 to -46.5 ps
+     - -23.8 to -21.3 ps
      - -175 to +100 ps
    * - receive: setup / hold slack from the pins, flat
-     - +150.5 / +132.0 ps
-     - hold +160.1 ps
+     - +171.0 / +116.4 ps
+     - hold +151.5 ps
      - no negative slack
    * - transmit: 20 outputs against the forwarded edge at the pins
-     - -30.5 to -27.9 ps
-     - -17.5 to -14.8 ps
+     - -33.2 to +7.8 ps
+     - -17.5 to +4.5 ps
      - within 100 ps
 
 Delivered figures
 -----------------
 
-.. list-table::
+.. list-table:: Delivered figures (build K's own checks)
    :header-rows: 1
 
    * - figure
      - limit
-     - build H (commit a289093)
-     - build I (flow of e9e8220)
-     - build J (commit b46c154)
+     - measured
      - check
    * - rx spread per channel, SS / FF
      - 80 ps
-     - 17.8 / 6.9 ps, each channel
-     - 17.8 / 6.9 ps, each channel
      - 7.5, 7.5, 7.5, 7.3 / 2.4, 2.3, 2.4, 2.3 ps (channels 0 to 3)
      - ``make own-rx-window-ftl_quad``
    * - tx against the forwarded clock at the pins, per channel, SS / FF
      - 100 ps
-     - -30.5 to -27.9 / -17.5 to -14.8 ps, each channel
-     - -28.0 to -21.0 / -15.1 to -11.8 ps, each channel
      - -32.9 to +7.8, -32.8 to +7.8, -33.0 to +7.8, -33.2 to +7.4 / -17.4 to +4.5,
        -17.3 to +4.5, -17.4 to +4.5, -17.5 to +4.3 ps (channels 0 to 3)
      - ``make own-tx-skew-ftl_quad``
    * - idle over full-load standard-cell power, typical corner
      - 15%
-     - 12.2% (6.00 of 49.09 mW)
-     - 12.7% (6.19 of 48.77 mW)
-     - 12.2% (6.15 of 50.21 mW)
+     - 12.3% (6.151 of 50.213 mW)
      - ``make idle-power-quad``
 
-The idle ratio takes full load from the workload run's load window (build H:
-1860.5 to 2674.9 ns; build J: 2030.7 to 2845.1 ns), in which 896 hits arrive at one a core cycle while all four channels
-stream codewords, and idle from its idle window (build H: 8973.1 to 10973.1 ns; build J: 9272.4
-to 11272.4 ns), 2 us with
-every clock running and no traffic after the block has been reset and enabled
-again (bench ``+test=workload``, seed 1, on the routed netlists of both levels).
-SRAM power is left out of both.
+The idle ratio takes full load from the workload run's load window (2030.7 to
+2845.1 ns), in which 896 hits arrive at one a core cycle while all four
+channels stream codewords, and idle from its idle window (9272.4 to 11272.4
+ns), 2 us with every clock running and no traffic after the block has been
+reset and enabled again (bench ``+test=workload``, seed 1, on the routed
+netlists of both levels). SRAM power is left out of both. Of the idle power the
+top draws 3.017 of 20.444 mW (14.8%) and each partition 0.783 of 7.43 to 7.46 mW
+(10.5%).
 
 Scan and test
 -------------
@@ -436,17 +492,21 @@ reset is held released, and each domain shifts its own chains on its own clock.
 In functional mode ``scan_en`` and ``test_mode`` are 0. Data enter at
 ``scan_in[k]`` and leave at ``scan_out[k]``.
 
-.. list-table:: Chains (``make scan-shift-ftl_quad``, build H)
+.. list-table:: Chains (``scan-shift-ftl_quad``, build K)
    :header-rows: 1
 
    * - chains
      - clock
      - flops each
      - data at ``scan_out``
-   * - 0, 1 of ``u_chan<n>`` (top 4n, 4n + 1)
+   * - 0 of ``u_chan<n>`` (top 4n)
      - ``core_clk``
-     - 8,803
+     - 8,995
      - inverted
+   * - 1 of ``u_chan<n>`` (top 4n + 1)
+     - ``core_clk``
+     - 8,996
+     - as shifted in
    * - 2 of ``u_chan<n>`` (top 4n + 2)
      - ``fl<n>_txclk``
      - 193
@@ -457,28 +517,31 @@ In functional mode ``scan_en`` and ``test_mode`` are 0. Data enter at
      - as shifted in
    * - 16
      - ``core_clk``
-     - 7,004
-     - as shifted in
+     - 7,031
+     - inverted
    * - 17
      - ``core_clk``
-     - 7,005
+     - 7,031
      - inverted
    * - 18
      - ``pclk``
-     - 85
+     - 133
      - inverted
 
 All 19 chains shifted random data through exactly their length in the routed
-netlists. Synchronizer flops and the flops with an asynchronous reset are on no
-chain. The longest chain needs 8,803 shift cycles, 88 us at 100 MHz.
+netlists, over 9,252 shift cycles with no mismatch. Every one of the top's
+14,195 scan flops is on a chain. Synchronizer flops and the flops with an
+asynchronous reset are on no chain. The longest chain needs 8,996 shift
+cycles, 90 us at 100 MHz.
 
 Views
 -----
 
 ``make handoff`` writes the set into ``build/handoff/ftl_channel`` and
 ``build/handoff/ftl_quad``, with ``build/handoff/MANIFEST.txt`` listing each file
-with its level, view, corner or mode, size, SHA-256, the commit and whether the
-tree was clean, and the content stamps of the stages that made it.
+with its level, view, corner or mode, size and SHA-256, the commit and whether the
+tree was clean, and the content stamps of the stages that made it. Build K's
+manifest lists 32 views of commit 8f698f1 with a clean tree.
 
 .. list-table::
    :header-rows: 1
@@ -509,98 +572,185 @@ tree was clean, and the content stamps of the stages that made it.
 The corners are SS (0.63 V, 100 C) for setup, FF for hold and TT for power. The
 SDC is written per corner because each port budget refers to the register
 nearest the mean clock arrival of that corner. Written once with both corners
-loaded, one register served both and the top's ``core_clk`` hold at FF read
+loaded, one register served both, and the top's ``core_clk`` hold at FF read
 3.3 ps more than the final stage.
 
 ``make handoff-read`` reads every view back in fresh sessions, from the
-hand-off folder alone, into ``build/handoff_read/summary.txt``. Results on build H:
+hand-off folder alone, into ``build/handoff_read/summary.txt``. It passed every
+item on build K:
 
-.. list-table:: Read-back (build H)
+.. list-table:: Read-back (build K, ``build/handoff_read/summary.txt``)
    :header-rows: 1
 
    * - what was read
      - result
    * - the top's netlist and SPEF with the partition's LEF and Liberty, the
        project's functional constraints
-     - setup +29.2 ps (SS), hold +5.4 ps (FF) *est.*, equal to the final stage
+     - setup +4.1 ps (SS), hold +2.9 ps (FF) *est.*, equal to the final stage
        in all 15 clock groups
    * - the same with the hand-off SDC, func, SS / FF / TT
-     - setup +29.2 ps, hold +5.4 ps, equal to the final stage; TT setup +46.2,
-       hold +11.6 ps *est.*
+     - setup +4.1 ps, hold +8.5 ps (SS) and +2.9 ps (FF), equal to the final
+       stage; TT setup +20.7 ps, hold +11.7 ps *est.*
    * - the same, shift, SS / FF
-     - setup +151.4 ps, hold +20.8 ps (SS) and +6.5 ps (FF)
+     - setup +175.5 ps, hold +20.8 ps (SS) and +2.9 ps (FF)
    * - the partition's netlist, SPEF and hand-off SDC, func, SS / FF
-     - setup +63.9 ps, hold +8.0 ps, equal to the final stage in all 5 groups
+     - setup +29.4 ps, hold +19.5 ps (SS) and +10.8 ps (FF), equal to the
+       final stage in all 5 groups
    * - the same, shift, SS / FF
-     - setup +183.1 ps, hold +22.1 ps (SS) and +8.0 ps (FF)
+     - setup +148.9 ps, hold +19.5 ps (SS) and +10.8 ps (FF)
    * - every session
-     - no error, no loaded net without parasitics
+     - no error, no loaded driver without parasitics
    * - each LEF with its three Liberty files
      - ``ftl_quad`` 1,018 signal pins and ``ftl_channel`` 410, the same in the
        LEF and every Liberty
    * - ``ftl_channel.gds`` in KLayout
-     - top cell ``ftl_channel``, 227 cells, extent 0 to 88.340 x 189.000 um,
-       equal to the LEF outline
+     - top cell ``ftl_channel``, 223 cells, every one with shapes, extent 0 to
+       88.340 x 189.000 um, equal to the LEF outline
    * - ``ftl_quad.gds`` in KLayout
-     - top cell ``ftl_quad``, 302 cells, extent 0 to 391.608 x 267.300 um,
+     - top cell ``ftl_quad``, 321 cells, extent 0 to 391.608 x 267.300 um,
        equal to the outline; ``ftl_channel`` placed 4 times; the SRAM cells
        ``fakeram7_256x34`` and ``fakeram_256x64`` are empty
 
 Sign-off status
 ---------------
 
-**The quad is not signed off.** The README gives the last whole runs: the
-partition at 427da1d and the top on build I, both SIGNOFF FAIL with 24 checks
-passing. The open items stand in ``signoff/pending``: mutants (20 of 30 at each
-level against a bar of 85%), gate-level simulation (the bench changes that
-answer it have not been run at either level), 428 top ports without a buffer,
-the shift-mode hold at the flash receive inputs (an item of the sign-off itself,
-which the flat check covers), and the levels check on the partition's rewritten
-GDS.
+**The quad is not signed off.** Build K's ``make signoff`` ran the whole
+sign-off of the partition and then of the top, on the same GDS, and then the
+project's own checks. The partition passed. The top's run ended SIGNOFF OPEN
+with its mutant check under the bar, which is the one row of
+``signoff/pending``. ``make signoff`` asks for SIGNOFF PASS at both levels, so
+it fails on this run.
 
-Build H adds one more. On main's flow of e49742d the flat timing check fails
-where build I passed: functional setup -5.1 ps at ``req_ready`` and hold -3.5 ps
-at FF on nine paths from ``dec_ready`` into the codeword merge. The top's
-registers now sit 591.6 to 630.2 ps down the tree against 525.0 to 587.6 ps for
-the partitions' (SS), so the mean arrival from which the budgets count lies
-earlier than the top's own registers. The top alone meets both (+29.2 and
-+5.4 ps). Sign-off has not been run on build H.
+.. list-table:: Whole runs of build K (``build/signoff-results.txt``, ``build/signoff/NAME/report.json``)
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - checks
+     - open or failed
+     - run time
+   * - ``ftl_channel``
+     - SIGNOFF PASS
+     - 27 passed, 7 not applicable
+     - none
+     - 2,099 s
+   * - ``ftl_quad``
+     - SIGNOFF OPEN (not signed off)
+     - 28 passed, 5 not applicable, 1 open
+     - mutants: the bench catches 24 of 30 mutants (80%, bar 85%). The 16 of
+       20 in control logic pass their bar of 70%
+     - 4,314 s
+   * - own checks
+     - pass
+     - 16 of 16 passed
+     - none
+     -
+
+.. list-table:: Main figures of the whole runs
+   :header-rows: 1
+
+   * - check
+     - ``ftl_channel``
+     - ``ftl_quad``
+   * - slack
+     - 36 of 36, setup +34.7 ps (SS), hold +10.8 ps (FF)
+     - 42 of 42, setup +4.1 ps (SS, at ``fl1_tx_dq[15]``), hold +4.1 ps (FF) *est.*
+   * - electrical
+     - 13 of 13
+     - 13 of 13, no port without a buffer
+   * - clocks, worst register clock pin slew at TT (limit 60 ps)
+     - 22 of 22, 46.5 ps
+     - 16 of 16, 50.3 ps
+   * - gate-level simulation
+     - 24 of 24
+     - 24 of 24
+   * - coverage, lines / branches
+     - 97.4% / 95.9%
+     - 98.2% / 97.2%
+   * - mutants, all / control logic
+     - 26 of 30 / 17 of 20
+     - 24 of 30 (open) / 16 of 20
+   * - DRC
+     - no violation in the 36 of 171 windows drawn
+     - no violation in the 216 of 1,080 windows drawn
+   * - LVS
+     - 7 of 7
+     - 7 of 7, the SRAMs taken as their LEF pins, the partition traced to its pins
+   * - static drop (sign-off's own check), worse rail
+     - 0.109%
+     - 0.876% *est.*
+
+The top's six surviving mutants and why none shows at a port are in the
+verification document, section Mutants. The rules that only a partition's pins
+show (the 7-cycle hit latency, age order across dies) are checked by ``make
+bench-hit-latency`` and ``make bench-arbiter``, outside the sign-off's runs.
+
+What the whole runs leave out, by their own notes: DRC judges only the windows
+it draws, and leaves aside the markers of the rules that stock blocks break too
+(28,144 in the partition, 219,569 at the top). ASAP7 has no LVS deck, so LVS
+traces metal and vias to the cells' pins and extracts no device. The kit has no
+antenna rules. Equivalence is proved with ``scan_en`` and ``test_mode`` at 0.
+The top is timed on the partition's Liberty views, not flat, which the own flat
+check covers. The bench's runs took 53 s (partition) and 42 s (top) against
+the sign-off's aim of 40 s. Every own check passed, with the same figures as on
+the main build at 28a3166.
 
 Rebuilding
 ----------
 
-From a clean checkout, with the tools named in the README of ``tools/``::
+Build K was made from a clean checkout, with the tools named in the README of
+``tools/``, by::
 
-   make handoff FLOW_THREADS=3       # both levels to GDS, views, SDC and manifest
-   make handoff-read FLOW_THREADS=3  # read-back into build/handoff_read
-   make own-rx-window-ftl_quad own-tx-skew-ftl_quad idle-power-quad
-   make own-clock-tree-ftl_quad own-flat-timing own-ir-drop scan-shift-ftl_quad
+   make signoff        # both levels to GDS and views, sign-off of both, make own-checks
+   make handoff        # views, SDC of each mode and corner, and the manifest
+   make handoff-read   # read-back into build/handoff_read
 
-On build H, ``make handoff`` took 10.3 minutes from an empty build folder at 3
-threads, and ``make handoff-read`` under a minute. ``make handoff-bad`` checks
-that an empty view stops the packer, and ``make handoff-read-bad`` that the
-read-back fails on the summaries of the first hand-off SDC, whose FF hold
-differed from the final stage by 3.3 ps. CI runs both. Runs repeat exactly only
-at the same thread count. Each table above names the target that refreshes it.
+``FLOW_THREADS`` is 8 unless set, and runs repeat exactly only at the same
+thread count. In ``make signoff`` the layout stages of build K took 134 s for
+the partition (placement 38.6 s, clock tree 34.7 s, global route 10.3 s,
+detailed route 32.9 s, final stage 17.7 s) and 342 s for the top (71.8, 62.3,
+95.0, 72.9 and 39.6 s), by the stage times in its log. Synthesis and the views
+are not timed there. The whole sign-off then took 2,099 s for the partition and
+4,314 s for the top. On the built layouts ``make handoff`` took 47 s and ``make
+handoff-read`` 46 s. ``make handoff-bad`` checks that an empty view stops
+the packer, and ``make handoff-read-bad`` that the read-back fails on the
+summaries of the first hand-off SDC, whose FF hold differed from the final
+stage by 3.3 ps. CI runs both. Each table above names the target that
+refreshes it.
 
 Known limitations
 -----------------
 
-- Not signed off; see Sign-off status and the README's open items.
+- The quad is not signed off. The top's whole run on build K is SIGNOFF OPEN
+  on its mutant check (see Sign-off status).
 - The SRAMs have typical views only, so timing through them and the drop are
-  estimates, and the GDS holds them as empty cells: the chip's layout must
+  estimates, and the GDS holds them as empty cells. The chip's layout must
   take the SRAM macros' own layouts by their cell names.
 - The three Liberty files of a level share one library name (``ftl_channel``,
   ``ftl_quad``), so a session that loads several corners must load them as
   separate corners.
-- The top's ports have no buffer between pin and logic (428 ports), so their
-  timing depends on the driver and load that the constraints assume.
-- Flat timing fails on build H by 5.1 ps of setup and 3.5 ps of hold, as above.
-- Three scan inputs lie at the south-west corner, apart from the other west
-  pins.
+- The 7-cycle rule for a hit load counts from the edge that moves the request
+  out of the skid entry, not from the pin handshake, so no port shows it
+  (design review, row P1). Lookups also wait behind a map update that waits for
+  a write-tracking entry, so a steady stream of updates can hold lookups near
+  zero (row P2). Both are open. The map-cache unit bench, which times hits
+  from the handshake, fails on them.
+- The read and work picks of the arbiter have no fallback when arrival stamps
+  wrap (design review, row A3). It takes a request that waits while 1024 later
+  reads or 256 later commands of its channel arrive (specification, section
+  Partition, Arbiter), and no run holds a request that long.
 - A waiter whose map line is evicted again before it replays fetches the line
-  once more; whether that can repeat without bound under adversarial traffic is
+  once more. Whether that can repeat without bound under adversarial traffic is
   open (specification, section Lookup pipeline).
-- A suspended die counts as waiting program work only while it is suspended,
-  so a steady stream of reads to that die can hold its resume without bound
-  (README, open items).
+- The top's mutant check is under its bar: on build K the bench catches 24 of
+  30 mutants (80%, bar 85%) and 16 of 20 in control logic. The six survivors
+  are judged by reading and private runs, and none is proved harmless.
+- Margins are thin: ``core_clk`` skew over the hierarchy is 116.8 ps of 120 ps,
+  the top alone holds +2.9 ps at FF and flat setup +8.7 ps. The top's gated
+  clock branches grow in routing past the tree's estimates, and the flow
+  answers that by repair after routing (runs record 21), not at its cause.
+- ``scan_in[16]`` and ``scan_in[17]`` lie at the north end of the west edge,
+  apart from the other west pins.
+- The bench's twelve runs took 53 s at the partition and 42 s at the top in
+  build K's whole runs, over the sign-off's aim of 40 s.
+- Release 1.0 has not been made.
