@@ -519,9 +519,11 @@ branch of ``rclk`` sits behind its root gate far from the south pins. Left to it
 receive bits far outside their window. After the tree we take these flops off
 it and hang them on a buffer of their own (``rx_capture_leaf``), placed beside
 their pins and fed from the clock port, and remove the tree cells that this
-leaves idle. The capture flops are clocked about 190 ps before the rest of
-``rclk`` at the slow corner on purpose, and the paths from them into the
-packer get hold buffers. The 20 launch flops and the forwarded-clock gate go
+leaves idle. The capture flops are clocked about 105 to 120 ps before the
+rest of ``rclk`` at the slow corner on purpose (80.2 to 81.6 ps against 185.0
+to 203.2 ps in the partition built by ``make signoff`` on 8f698f1; it was about
+190 ps before the ``rclk`` region of runs record 19), and the paths from them
+into the packer get hold buffers. The 20 launch flops and the forwarded-clock gate go
 the same way onto one leaf net (``tx_launch_leaf``), but its buffer is fed
 from the net that fed the tree's own leaf for most of them, so they keep the
 tree's insertion. Fed from the port instead, they were clocked 115 ps before
