@@ -4,6 +4,102 @@ Sign-off report excerpts
 Short excerpts of the sign-off's own output, as it printed them; the lines
 about each check's notes are left out except where they qualify a result.
 
+Release runs, ``signoff run --release``
+---------------------------------------
+
+Run on the build of the ``make signoff`` below, in the same checkout, with 8
+cores: ``signoff run signoff/ftl_channel.toml --release -j 8 --out
+build/signoff/ftl_channel.release`` at 8f698f1 (2,229 s), and ``signoff run
+signoff/ftl_quad.toml --release -j 8 --out build/signoff/ftl_quad.release`` at
+ebb8f5c (4,052 s), whose sign-off inputs differ from 8f698f1 only in the pending
+row's text, the figures of runs/signoff.csv and the ``patience`` setting taken
+out. The release bars let no item stay open, so the top fails on its mutant
+check.
+
+``ftl_channel``:
+
+::
+
+   signoff 1.6d: ftl_channel (block, asap7); logs in build/signoff/ftl_channel.release
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   N/A   macros       the layout holds no macro
+   PASS  placement    4 of 4 items passed, 31 s
+   PASS  size         2 of 2 items passed, 40 s
+   PASS  structure    6 of 6 items passed, 43 s
+   PASS  design       14 of 14 items passed, 118 s
+   PASS  lvs          7 of 7 items passed, 203 s
+   PASS  parasitics   3 of 3 items passed, 275 s
+   PASS  electrical   13 of 13 items passed, 276 s
+   PASS  corners      11 of 11 items passed, 276 s
+   PASS  slack        36 of 36 items passed, 279 s
+   PASS  crossings    5 of 5 items passed, 378 s
+   PASS  equiv        5 of 5 items passed, 428 s
+   PASS  grid         7 of 7 items passed, 448 s
+   PASS  rtl          5 of 5 items passed, 707 s
+   PASS  routing      5 of 5 items passed, 1363 s
+   PASS  coverage     3 of 3 items passed, 1552 s
+   PASS  bench        17 of 17 items passed, 1700 s
+   PASS  exceptions   3 of 3 items passed, 1799 s
+   PASS  constrained  19 of 19 items passed, 1799 s
+   PASS  clocks       22 of 22 items passed, 1799 s
+   PASS  sdc          24 of 24 items passed, 1800 s
+   PASS  drc          3 of 3 items passed, 1827 s
+   PASS  gatesim      24 of 24 items passed, 1854 s
+   PASS  power        5 of 5 items passed, 1899 s
+   PASS  ir           2 of 2 items passed, 1979 s
+   PASS  mutants      2 of 2 items passed, 2221 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       33 of 33 items passed, 0 s
+   SIGNOFF PASS ftl_channel: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+``ftl_quad``:
+
+::
+
+   signoff 1.6d: ftl_quad (block, asap7); logs in build/signoff/ftl_quad.release
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 38 s
+   PASS  size         2 of 2 items passed, 43 s
+   PASS  grid         7 of 7 items passed, 52 s
+   PASS  structure    7 of 7 items passed, 52 s
+   PASS  design       14 of 14 items passed, 160 s
+   PASS  crossings    6 of 6 items passed, 164 s
+   PASS  equiv        6 of 6 items passed, 495 s
+   PASS  rtl          6 of 6 items passed, 618 s
+   PASS  electrical   13 of 13 items passed, 811 s
+   PASS  parasitics   3 of 3 items passed, 811 s
+   PASS  slack        42 of 42 items passed, 814 s
+   PASS  corners      11 of 11 items passed, 814 s
+   PASS  lvs          7 of 7 items passed, 859 s
+   PASS  coverage     3 of 3 items passed, 982 s
+   PASS  bench        24 of 24 items passed, 1322 s
+   PASS  power        12 of 12 items passed, 1798 s
+   PASS  macros       15 of 15 items passed, 2046 s
+   PASS  ir           2 of 2 items passed, 2179 s
+   PASS  routing      5 of 5 items passed, 2250 s
+   PASS  gatesim      24 of 24 items passed, 2364 s
+   PASS  constrained  19 of 19 items passed, 3372 s
+   PASS  clocks       16 of 16 items passed, 3372 s
+   PASS  exceptions   3 of 3 items passed, 3372 s
+   PASS  sdc          31 of 31 items passed, 3373 s
+   PASS  drc          3 of 3 items passed, 3470 s
+   FAIL  mutants      1 of 2 items passed, 4044 s
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent, 1 set aside); see build/signoff/ftl_quad.release/mutants/mutants.csv [open: the bench catches 24 of 30 mutants over all modules (80%, bar
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       33 of 33 items passed, 0 s
+   SIGNOFF FAIL ftl_quad (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults
+   Command exited with non-zero status 1
+
 ``make signoff`` on a clean checkout of 8f698f1
 -----------------------------------------------
 
