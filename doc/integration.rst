@@ -619,7 +619,10 @@ sign-off of the partition and then of the top, on the same GDS, and then the
 project's own checks. The partition passed. The top's run ended SIGNOFF OPEN
 with its mutant check under the bar, which is the one row of
 ``signoff/pending``. ``make signoff`` asks for SIGNOFF PASS at both levels, so
-it fails on this run.
+it fails on this run. Release 1.0 is made from build K with this miss listed
+(README, section Release 1.0). With the release bars, which let no item stay
+open, ``signoff run --release`` on build K gave SIGNOFF PASS at the partition
+(28 checks) and SIGNOFF FAIL at the top (29 passed, mutants failed).
 
 .. list-table:: Whole runs of build K (``build/signoff-results.txt``, ``build/signoff/NAME/report.json``)
    :header-rows: 1
