@@ -24,7 +24,7 @@ derate each way). Such figures are marked *est.*
 Changes since build H
 ---------------------
 
-The previous issue of these notes described build H (commit a289093). Since
+The previous edition of these notes described build H (commit a289093). Since
 then:
 
 - Every port of the top that switches has a buffer of its own between pin and
