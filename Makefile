@@ -5,7 +5,7 @@ include tools/tools.mk
 CI_STEPS_EXTRA :=
 CI_BACKGROUND_STEPS :=
 OWN_CHECKS :=
--include tools/own_checks.mk tools/sim_checks.mk tools/verify.mk tools/handoff.mk
+-include tools/own_checks.mk tools/sim_checks.mk tools/verify.mk tools/handoff.mk tools/eco.mk
 
 LEVELS := ftl_channel ftl_quad
 SIGNOFF ?= signoff

@@ -1,0 +1,23 @@
+# Functional ECO 1 (eco/eco1/, doc/flow.rst, section Functional ECO 1).
+#
+# The released rtl/ and tb/ stay as they are. eco1-src copies them under
+# the build folder and applies each patch of eco/eco1/ in name order, with
+# no fuzz, so that a patch that no longer fits stops the build. The ECO
+# design files (designs/*_eco1.json) name the patched copy.
+
+ECO1_DIR := $(BUILD_DIR)/eco1
+ECO1_SRC := $(ECO1_DIR)/src
+ECO1_PATCHES = $(sort $(wildcard $(PROJECT_ROOT)/eco/eco1/*.patch))
+
+.PHONY: eco1-src
+eco1-src:
+	@rm -rf $(ECO1_SRC).new && mkdir -p $(ECO1_SRC).new
+	@cp -r $(PROJECT_ROOT)/rtl $(PROJECT_ROOT)/tb $(ECO1_SRC).new/
+	@for p in $(ECO1_PATCHES); do \
+	  patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d $(ECO1_SRC).new < $$p \
+	    || { echo "eco1-src: $$p does not apply"; exit 1; }; \
+	  echo "eco1-src: applied $$(basename $$p)"; \
+	done
+	@if [ -d $(ECO1_SRC) ] && diff -r -q $(ECO1_SRC) $(ECO1_SRC).new > /dev/null; then \
+	  rm -rf $(ECO1_SRC).new; echo "eco1-src: unchanged"; \
+	else rm -rf $(ECO1_SRC) && mv $(ECO1_SRC).new $(ECO1_SRC); fi
