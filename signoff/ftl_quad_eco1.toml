@@ -1,0 +1,97 @@
+# Functional ECO 1 of ftl_quad on the routed database of release 1.0 (doc/flow.rst,
+# section Functional ECO 1). The patched RTL and bench are built under the
+# build folder by make eco1-src from eco/eco1/.
+include = "signoff/ftl_quad_eco1.limits.toml"
+design = "designs/ftl_quad_eco1.json"
+
+# the partition's views: build/ftl_channel/views from the routed partition, or
+# build/ftl_channel/abstract from the placed one in an early run
+[vars]
+build = "build"
+views = "build/eco1/ftl_channel/views"
+
+[files]
+synth = "$build/eco1/ftl_quad/synth/ftl_quad.v"
+def = "$build/eco1/ftl_quad/final/ftl_quad.def"
+gds = "$build/eco1/ftl_quad/final/ftl_quad.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ftl_quad_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ftl_quad_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/models/fakeram7_256x34.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "ftl_channel"
+lef = "$views/ftl_channel.lef"
+gds = "$build/eco1/ftl_channel/final/ftl_channel.gds"
+lib = { slow = "$views/ftl_channel_slow.lib", fast = "$views/ftl_channel_fast.lib", typical = "$views/ftl_channel_typical.lib" }
+report = "build/signoff/ftl_channel_eco1/report.json"
+
+# scan ports in functional mode, where nothing outside uses them: a token budget
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after placement"
+
+# Clock-domain crossings of the top (doc/specification.rst, section Clocks and
+# resets); those inside the partitions are listed in the partition's own
+# configuration.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.acknowledge_toggle", "u_bridge.request_toggle", "u_regs.core_irq"]
+reason = "APB bridge request and acknowledge toggles, and the interrupt level into the pclk domain, each through a two-stage ftl_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fl*_txrst_n", "fl*_rxrst_n"]
+to = ["u_chan*.core_rst_n", "u_chan*.txrst_n", "u_chan*.rxrst_n"]
+reason = "raw resets pass to the partitions, which assert them at once and release them through reset synchronizers in each of their domains (the partition's own crossing entries)"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "presetn"]
+reason = "resets assert at once and release through two-stage reset synchronizers (ftl_reset_sync) in each top domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.response", "u_bridge.held_addr", "u_bridge.held_wdata", "u_bridge.held_write"]
+reason = "APB bridge: the held request and response words are taken on the other clock only after the request or acknowledge toggle has passed its two-stage synchronizer, and are held until the toggle returns"
+
+# Ports that the interface fixes or leaves unread (doc/interface.rst, sections
+# Request, Command and AXI4)
+[[allow]]
+what = "constant_output"
+names = ["axi_arlen", "axi_arsize", "axi_arburst", "axi_awlen", "axi_awsize", "axi_awburst", "axi_wlast"]
+reason = "every map read is one 16-byte INCR beat (ARLEN 0, ARSIZE 4) and every map write one 4-byte INCR beat (AWLEN 0, AWSIZE 2, WLAST 1), as the interface fixes them"
+
+[[allow]]
+what = "unread_input"
+names = ["req_addr[0]", "req_addr[1]", "req_addr[2]", "req_addr[3]", "req_addr[4]", "req_addr[5]", "req_addr[6]", "req_addr[7]", "req_addr[8]", "req_addr[9]", "req_addr[10]", "req_addr[11]", "cmd_data[0]", "cmd_data[1]", "cmd_data[2]", "cmd_data[3]", "cmd_data[4]", "cmd_data[5]", "cmd_data[6]", "cmd_data[7]", "cmd_data[8]", "cmd_data[9]", "axi_rlast", "axi_bid[3]"]
+reason = "req_addr[11:0] is the offset inside a 4 KiB page and cmd_data[9:0] is reserved, both ignored by the interface; every map read is a single beat, so RLAST carries nothing; the write-tracking unit has eight entries, so AWID[3] is always 0 and BID[3] is not read"
+
+# The ECO starts from the frozen level's routed database as make rebuilds it.
+[frozen]
+start = "$build/ftl_quad/final/ftl_quad.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = []
+reason = "FILLED LATER"
