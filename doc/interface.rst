@@ -119,9 +119,12 @@ pulse is not supported.
 Top ports (``ftl_quad``)
 ------------------------
 
-Every core-side, AXI4, APB and scan port has a register at the pin. The column "at
-the pin" of each port table gives what the port audit (``make port-audit``) finds in
-the synthesized netlist: an output comes from a flop (through at most the inverter
+Every core-side, AXI4 and APB port has a register at the pin. The scan and test
+ports have none of their own: once the chains are stitched, ``scan_in`` and
+``scan_out`` are the ends of the chains, and ``scan_en`` (to every scan flop) and
+``test_mode`` (to every clock gate and reset synchronizer) are not registered.
+The column "at the pin" of each port table gives what the port audit
+(``make port-audit``) finds in the synthesized netlist: an output comes from a flop (through at most the inverter
 of the flop's inverted output), and an input reaches its flops through the logic
 levels given, before the port buffer that the layout flow adds. Constant outputs,
 unread inputs and the scan ports before stitching are named as such. The figures
@@ -368,8 +371,10 @@ must treat the missing ones as their AXI4 defaults.
 
    * - ports
      - at the pin
-   * - ``axi_arvalid``, ``axi_araddr``, ``axi_arid``, ``axi_rready``, ``axi_awvalid``, ``axi_awaddr``, ``axi_awid``, ``axi_wvalid``, ``axi_wdata``, ``axi_wstrb``, ``axi_bready``
+   * - ``axi_arvalid``, ``axi_araddr[39:4]``, ``axi_arid``, ``axi_rready``, ``axi_awvalid``, ``axi_awaddr[39:2]``, ``axi_awid[2:0]``, ``axi_wvalid``, ``axi_wdata``, ``axi_wstrb``, ``axi_bready``
      - from a flop
+   * - ``axi_awid[3]``, ``axi_araddr[3:0]``, ``axi_awaddr[1:0]``
+     - constant 0, from a flop that keeps its reset value: write IDs use 3 bits, and each address is aligned to its size
    * - ``axi_arlen``, ``axi_arsize``, ``axi_arburst``, ``axi_awlen``, ``axi_awsize``, ``axi_awburst``, ``axi_wlast``
      - constant, as the table above gives them
    * - ``axi_arready``, ``axi_rvalid``, ``axi_rdata``, ``axi_rid``, ``axi_rresp``, ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_bid[2:0]``, ``axi_bresp``
@@ -436,7 +441,7 @@ The APB inputs are registered at the pins on the ungated ``pclk`` and decoded on
      - ``CTRL``
      - RW
      - 0
-     - bit 0 ``ENABLE``: the request, command and program-data ports may accept. Bit 1 ``CPL_IRQ_EN``
+     - bit 0 ``ENABLE``: the request, command and program-data ports may take transfers. Bit 1 ``CPL_IRQ_EN``
    * - 0x004
      - ``STATUS``
      - RW1C / RO
@@ -512,17 +517,32 @@ Register accesses meet core traffic on these registers, with these outcomes:
 - A ``CPL_POP`` read returns the head and removes it on one core edge. A
   completion that arrives on that edge joins the queue behind it, so none is
   lost or read twice. A pop of an empty queue reads 0 and changes nothing.
-- A new ``MAP_BASE`` applies to map-table reads issued and writes allocated
-  after the write reaches the core domain. Those already outstanding keep the
-  old base, and the map cache keeps the lines that it holds, so the base should
-  change only while ``ENABLE`` is 0 and no miss or write is outstanding.
+- ``MAP_BASE`` is written after a core reset and before the write that sets
+  ``ENABLE``, and at no other time. The block forms each map-table address in
+  two steps, the low part when a read is picked or a write allocated and the
+  high part when its address is registered for the AXI4 port, so a change while
+  a read or write waits can send it to an address made of both bases. Between
+  the writes of ``MAP_BASE_LO`` and ``MAP_BASE_HI`` the base is neither the old
+  one nor the new one. The map cache also keeps the lines that it read through
+  the old base, so moving the map table takes a core reset.
 - A new ``T_READ``, ``T_PROG``, ``T_ERASE`` or ``T_SUSPEND`` applies to operations
   whose issue event comes after it reaches the partition. A die that is already
   busy keeps the time that it started with.
 - A write to ``CTRL`` takes effect in the core domain before the APB access
-  completes. Once a write that clears ``ENABLE`` has completed, the request,
-  command and program-data ports accept nothing more, and every transfer that
-  they had accepted completes as usual.
+  completes. ``ENABLE`` gates only ``req_ready``, ``cmd_ready`` and
+  ``pd_ready``, which follow it one ``core_clk`` edge later. A port can
+  therefore take one more transfer on the first edge after a write that clears
+  ``ENABLE`` reaches the core domain, and none after it. That edge comes before
+  the access completes unless ``pclk`` runs more than three times as fast as
+  ``core_clk``, since the acknowledge returns through two synchronizer flops and
+  the ``apb_pready`` register.
+- Nothing behind the ports looks at ``ENABLE``, so every transfer already taken
+  completes as usual. A request in the skid entry moves into the pipeline in its
+  turn, is accepted there and delivers its codeword. ``req_ready`` stays 0
+  meanwhile, so the port does not show that accepting edge. A program whose page
+  has begun but not ended waits for the rest of its data until ``ENABLE`` is set
+  again, and once granted it holds its channel's bus in the meantime, so
+  software clears ``ENABLE`` only between pages.
 
 Flash channel ports (per channel, n = 0 to 3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -923,7 +943,7 @@ Resets
    * - reset alone
      - effect
    * - ``core_rst_n``
-     - Everything but the ``pclk`` domain and ``STATUS.CORE_RESET`` is reset: the map cache sweeps all 256 sets of both banks to invalid after release (``SWEEP_DONE`` is 0 meanwhile), every MSHR, park entry, queue, slot, FIFO and credit is cleared, nothing already accepted completes, and the register file returns to its reset values, ``ENABLE`` 0 among them. The transmit and receive domains of every channel are reset too. AXI valids are 0 during reset, and the AXI4 slave is reset with it. An APB access that waits for the core domain completes with ``apb_pslverr`` = 1. After release every die is unknown and is polled with status reads until ready before it gets any other operation.
+     - Everything but the ``pclk`` domain and ``STATUS.CORE_RESET`` is reset: the map cache sweeps all 256 sets of both banks to invalid after release (``SWEEP_DONE`` is 0 meanwhile), every MSHR, park entry, queue, slot, FIFO and credit is cleared, nothing already taken completes, and the register file returns to its reset values, ``ENABLE`` 0 among them. The transmit and receive domains of every channel are reset too. AXI valids are 0 during reset, and the AXI4 slave is reset with it. An APB access that waits for the core domain completes with ``apb_pslverr`` = 1. After release every die is unknown and is polled with status reads until ready before it gets any other operation.
    * - ``fl<n>_txrst_n``
      - The transmit domain of channel n is reset, and with it both sides of its operation, event and program-data FIFOs. Every operation of the channel that was granted and not finished completes as aborted: a program or erase with completion status 2, a read with one ``dec_`` word of status 2. Every program of the channel whose data had begun to arrive is aborted (status 2), and the partition drops the rest of that page up to ``pd_last``. Reads still in queues and slots not yet granted stay, and run after every die of the channel has been polled ready. Other channels and the map cache go on.
    * - ``fl<n>_rxrst_n``
@@ -932,11 +952,11 @@ Resets
      - The APB bridge and the ``pclk`` domain are reset and ``STATUS.CORE_RESET`` is set. The core-side half of the bridge is reset too; the registers keep their values. An APB access in flight gets no response. If it had already reached the core domain it has taken effect: a write has changed its register, and a ``CPL_POP`` read has removed its entry, which is then lost.
 
 While a port's logic is in reset, or the logic on the other side of a crossing it
-feeds is, it accepts nothing: ``req_ready``, ``cmd_ready`` and ``pd_ready`` are 0
+feeds is, it takes nothing: ``req_ready``, ``cmd_ready`` and ``pd_ready`` are 0
 from the sixth ``core_clk`` rising edge after ``core_rst_n`` falls until ``ENABLE``
 is set after the reset, and ``apb_pready`` is held 0 while the bridge is in reset.
 The ready registers reset synchronously behind the reset synchronizer and its
-local copies, so a transfer may still be accepted in the first five edges; the
+local copies, so a transfer may still be taken in the first five edges; the
 reset then discards it. An access in the first cycle after a reset ends
 is taken or refused by these rules, never half taken.
 
@@ -951,19 +971,21 @@ Ordering
    * - two loads of one LPN
      - both translate to the same PA (if no update comes between); their reads are queued in the order their translations finish
    * - a load and a later map update of its LPN
-     - a load accepted before the edge that accepts the update's command gets the old PA if it hits and its die has a credit, and may get either PA if it misses or parks, since a miss takes the update merged into its fill and a parked load is looked up again when it replays. A load accepted on that edge or in the 8 core cycles after it may get either PA (the order is free). A load accepted later gets the new PA
+     - a load accepted before the edge that accepts the update's command gets the old PA if it hits and does not park, and may get either PA, or that of a still later update, if it misses or parks (see loads that miss or park). A load accepted on that edge or in the 8 core cycles after it may get either PA (the order is free). A load accepted later gets the new PA, as the next row gives
    * - a map update and a later load of its LPN
-     - a load accepted more than 8 core cycles after the update's command gets the new PA, whether it hits, misses or waits on a fill
+     - a load accepted more than 8 core cycles after the update's command gets the new PA, whether it hits, misses or waits on a fill, unless it misses or parks and a later update of its LPN comes before its last lookup (see loads that miss or park)
    * - two map updates of one LPN
      - the later one wins, in the cache and in DRAM
+   * - loads that miss or park, and later map updates of their LPN
+     - a load that misses, or parks (for lack of a credit, or behind a parked load of its die), is looked up again each time it replays: from the park buffer, or from its MSHR once the line is filled, and again after each further fetch if the line was evicted before the replay. Its read is queued once, with the PA of its LPN at its last lookup: the PA that the rows above give it, or that of any later update of its LPN whose command is taken before the first word of the load's codeword leaves on the decoder port
    * - a map update during a fill of its line
      - the fill merges the update over the DRAM data; the cache ends with the update
    * - a fill and a lookup or update of the same set
      - the pipeline orders them; each sees the other's write if it is later
    * - a load in the skid entry and a map update of its LPN
-     - the update goes first if the command router offers it before the load's accepting edge, and the load then gets the new PA. The rows above, which count from the accepting edge, give the outcome
+     - the update goes first if the command router offers it before the load's accepting edge, and the load then gets the new PA, or a later one if it misses or parks (see loads that miss or park). The rows above, which count from the accepting edge, give the outcome
    * - a load in the skid entry and a fill of its line
-     - a fill offered before the load's accepting edge goes first, and the load hits the written line (through the bypass or the SRAM) with the filled PA, any update merged into the fill included. A fill that arrives later finds the load in the pipeline or among the MSHR's waiters, and it gets the same PA
+     - a fill offered before the load's accepting edge goes first, and the load hits the written line (through the bypass or the SRAM) with the filled PA, any update merged into the fill included. A fill that arrives later finds the load in the pipeline or among the MSHR's waiters, and it gets the same PA. A load that then parks may get a later PA (see loads that miss or park)
    * - loads to one die
      - reads of one die leave its queue in queue order. A miss lets later hits to the same die pass it, so reads are queued in the order their translations finish, and a load parked for lack of credit lets no later load of that die pass it
    * - reads of different dies of one channel
