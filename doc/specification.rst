@@ -163,9 +163,9 @@ the port shows the accepting edge: it is the last edge before ``req_ready`` is 1
 again. For example, a request taken while a fill holds edge 0 goes into the skid
 entry, and ``req_ready`` is 0 in the next cycle. If the fill leaves on the next edge,
 that edge moves the request into the pin register and accepts it, and ``req_ready``
-is 1 after it. Because ``req_ready`` falls for one cycle after the skid entry fills,
-a stream of requests loses one cycle for each time edge 0 holds a request, and none
-while edge 0 takes one every cycle.
+is 1 after it. Because ``req_ready`` is 0 from the edge that fills the skid entry to
+the edge that empties it, a stream of requests loses one cycle for each cycle in which
+edge 0 holds it back, and none while edge 0 takes one every cycle.
 
 .. list-table::
    :header-rows: 1
@@ -318,6 +318,21 @@ configuration outputs to the partitions are in the core domain. ``STATUS.CORE_RE
 is a ``pclk`` flop set by the core reset synchronized into ``pclk`` and by
 ``presetn``. ``CPL_POP`` pops the completion queue (32 entries), which the four
 partitions fill over ``cpl_*``, each with its own 4 credits.
+
+``CTRL.ENABLE`` feeds only the ready registers of the request, command and
+program-data ports, one edge after the register changes, and nothing behind them
+reads it. When it is cleared, a request in the skid entry still goes into the
+pipeline at its turn and completes, and the two routers and the partitions go on
+with what they hold. ``req_ready`` stays 0 meanwhile, so the port does not show that
+request's accepting edge. A program whose page was cut short waits for the rest of
+its data, holding its channel's bus once it is granted, until ``ENABLE`` is set again.
+
+The miss and write-through units add ``MAP_BASE`` into each map-table address in two
+parts, to keep the adders short: the low part when a read is picked or a write
+allocated, and the rest when the AXI address register loads. A base that changes
+between the two gives an address made of both, and the cache keeps the lines read
+through the old base. Software therefore writes ``MAP_BASE`` only between a core
+reset and the write that sets ``ENABLE`` (see the interface document, section APB).
 
 Partition
 ---------
@@ -628,9 +643,9 @@ The die queues hold 896 reads (32 dies at 28 entries) and four channels drain ab
 only be shown in a burst. The workload starts with empty queues and all four
 channels streaming codewords of reads issued before the window, then sends hits
 spread over the 32 dies, up to their queue capacity. ``lookups_per_kcycle`` is the
-hits accepted per 1000 core cycles in that window, and ``rx_beats_per_kcycle`` the
-least of the four channels' captured beats per 1000 ``rclk`` cycles in the same
-window. The flash-bound steady rate is one read per channel per
+hits taken at the request port per 1000 core cycles in that window, and
+``rx_beats_per_kcycle`` the least of the four channels' captured beats per 1000
+``rclk`` cycles in the same window. The flash-bound steady rate is one read per channel per
 ``4 * XFER_WORDS`` + 7 bus cycles plus the array-read time where it cannot be hidden,
 about 1.4 reads per 1000 core cycles for the quad at the default settings.
 
