@@ -124,11 +124,12 @@ ports have none of their own: once the chains are stitched, ``scan_in`` and
 ``scan_out`` are the ends of the chains, and ``scan_en`` (to every scan flop) and
 ``test_mode`` (to every clock gate and reset synchronizer) are not registered.
 The column "at the pin" of each port table gives what the port audit
-(``make port-audit``) finds in the synthesized netlist: an output comes from a flop (through at most the inverter
-of the flop's inverted output), and an input reaches its flops through the logic
-levels given, before the port buffer that the layout flow adds. Constant outputs,
-unread inputs and the scan ports before stitching are named as such. The figures
-are of commit 579cc96 (both levels' netlists of ``make port-audit``).
+(``make port-audit``) finds in the synthesized netlist: an output comes from a
+flop (through at most the inverter of the flop's inverted output), and an input
+reaches its flops through the logic levels given, before the port buffer that
+the layout flow adds. Constant outputs, unread inputs and the scan ports before
+stitching are named as such. The figures are of commit 579cc96 (both levels'
+netlists of ``make port-audit``).
 
 Request port
 ~~~~~~~~~~~~
