@@ -176,8 +176,8 @@ specification and interface documents alone.
    * - P4
      - ``CTRL.ENABLE`` is cleared while a request sits in the skid entry; whether it drains, and when software may change ``MAP_BASE``, is not stated.
      - moderate
-     - Open in the documents. The RTL drains the skid entry whatever ``ENABLE`` says, since ``ENABLE`` only gates ``req_ready``.
-     - none
+     - The RTL drains the skid entry whatever ``ENABLE`` says, since ``ENABLE`` only gates the readies. The interface (section APB) and the specification (section APB block) now say so, and that ``MAP_BASE`` is written only between a core reset and the write that sets ``ENABLE``, because map-table addresses are added from it in two parts.
+     - documents only; no bench step clears ``ENABLE`` in mid-traffic or writes ``MAP_BASE`` after traffic has begun
    * - P5
      - A decoder that waits for ``dec_valid`` before it raises ``dec_ready`` would never see a word if the output stage loaded only on ``dec_ready``.
      - serious
@@ -186,13 +186,13 @@ specification and interface documents alone.
    * - P6
      - A load in the skid entry behind an update, which then parks and replays after a second update of its LPN, gets the second PA, while the new row says it gets the first.
      - moderate
-     - Open in the documents: the row should say either PA for a load that parks or is fetched again.
+     - The interface's Ordering table has a row for loads that miss or park: such a load gets the PA of its LPN at its last lookup, which is the PA that the other rows give or that of any later update taken before the first word of its codeword. The rows that gave such loads the new PA point to it.
      - the bench accepts either PA for a load that misses or parks (verification document, What the bench does not check)
    * - P7
      - Wording: "``req_ready`` falls for one cycle", "accepted" still meaning the handshake in places, scan ports said to have a register at the pin, ``axi_awid[3]`` listed as from a flop although constant.
      - minor
-     - Open.
-     - none
+     - Fixed in both documents. ``axi_araddr[3:0]`` and ``axi_awaddr[1:0]``, constant in the same way, are listed with ``axi_awid[3]``.
+     - documents only
 
 Review of the arbiter change
 ----------------------------
