@@ -146,7 +146,7 @@ Request port
    * - ``req_ready``
      - out
      - 1
-     - the request is taken on this edge; a register, 1 exactly when the skid entry is empty
+     - the request is taken and accepted on this edge; a register, 1 only when the lookup pipeline's edge 0 is free for it
      - from a flop
    * - ``req_addr``
      - in
@@ -165,26 +165,21 @@ of channel ``PA[31:30]`` with in-die address ``PA[26:0]``. Its codeword later
 leaves on the decoder port under ``req_tag``. Tags need not be unique, but the
 bench uses unique tags to match codewords with requests.
 
-A request is taken on an edge where ``req_valid`` and ``req_ready`` are both 1. It
-is accepted on the edge that writes it into the lookup pipeline's pin register. That
-is the edge that takes it when the pipeline takes a request on that edge. Otherwise
-the request waits in a one-entry skid register and is accepted on the edge that
-moves it into the pin register. ``req_ready`` comes from a register and is 1 exactly
-when the skid entry is empty, the invalidate sweep after a core reset is done and
-``CTRL.ENABLE`` is 1. So, with ``ENABLE`` set, the accepting edge of a request is the
-last edge, at or after the one that takes it, before ``req_ready`` is 1 again. For
-example, a request taken at edge n while the pipeline holds goes into the skid
-entry and ``req_ready`` is 0 after edge n. If ``req_ready`` is 1 again after edge
-n + 2, the request was accepted at edge n + 2. A request waits in the skid entry
-behind fills, map updates offered by the command router, replays, and a park-buffer
-reservation (see the specification, section Lookup pipeline), so it can wait there
-while the park buffer is full. A core reset discards a request in the skid entry,
-as it discards an accepted one.
+A request is taken on an edge where ``req_valid`` and ``req_ready`` are both 1, and
+it is accepted on that edge: the edge writes it into the lookup pipeline's pin
+register. ``req_ready`` comes from a register. It is 1 only when the invalidate
+sweep after a core reset is done, ``CTRL.ENABLE`` is 1, a park-buffer entry can be
+reserved for the request, and the pipeline's edge 0 is free for it on the next edge
+(see the specification, section Lookup pipeline). While fills, map updates or
+replays wait for edge 0, ``req_ready`` is 0 on every other edge at least. A request
+never waits inside the block before it is accepted, so ``req_ready`` may be 1 or 0
+in the cycle after any handshake. A core reset discards accepted requests, as
+listed under Resets.
 
 Every timing and ordering rule of this document that names the edge that accepts a
-load means this accepting edge. A load that hits, and whose die has a queue credit,
-is sampled at its partition's ``rd_`` pins within 6 core cycles of its accepting
-edge and is written into its die queue on the next edge, within 7.
+load means this edge. A load that hits, and whose die has a queue credit, is sampled
+at its partition's ``rd_`` pins within 6 core cycles of the edge that takes it and is
+written into its die queue on the next edge, within 7.
 
 Command port
 ~~~~~~~~~~~~
@@ -205,7 +200,7 @@ Command port
    * - ``cmd_ready``
      - out
      - 1
-     - the command is accepted on this edge
+     - the command is taken on this edge. 0 in the cycle after each command taken, and while a map update waits in the router
      - from a flop
    * - ``cmd_data``
      - in
@@ -238,6 +233,16 @@ Command port
 Commands are taken in order. A map update enters the lookup pipeline and is
 written through to the DRAM map table. A program or erase goes to a slot of its
 die. An illegal opcode is accepted and dropped, and sets ``STATUS.CMD_ERROR``.
+
+``cmd_ready`` is 0 in the cycle after each edge that takes a command. After a map
+update is taken it stays 0 until the update is accepted, which is the edge that
+writes it into the lookup pipeline, behind every earlier command. So the edge that
+accepts a map update is the last edge before ``cmd_ready`` is 1 again. For example,
+an update taken at edge n behind an erase that waits 200 cycles for a slot is
+accepted some edge after n + 200, and ``cmd_ready`` is 0 from edge n on until the
+edge after it. An update also waits while every write-tracking entry is taken, and
+loads go on meanwhile. The ordering rules that name the edge that accepts an update
+mean this edge.
 
 An erase is held in the command router until every earlier map update has taken
 effect in the map cache and no earlier load translated to the erased die is still
@@ -951,19 +956,17 @@ Ordering
    * - two loads of one LPN
      - both translate to the same PA (if no update comes between); their reads are queued in the order their translations finish
    * - a load and a later map update of its LPN
-     - a load accepted before the edge that accepts the update's command gets the old PA if it hits and its die has a credit, and may get either PA if it misses or parks, since a miss takes the update merged into its fill and a parked load is looked up again when it replays. A load accepted on that edge or in the 8 core cycles after it may get either PA (the order is free). A load accepted later gets the new PA
+     - a load accepted before the edge that takes the update's command gets the old PA if it hits and its die has a credit, and may get either PA if it misses or parks, since a miss takes the update merged into its fill and a parked load is looked up again when it replays. A load accepted on that edge, or after it and before the edge at which ``cmd_ready`` is 1 again, may get either PA (the order is free). A load accepted later gets the new PA
    * - a map update and a later load of its LPN
-     - a load accepted more than 8 core cycles after the update's command gets the new PA, whether it hits, misses or waits on a fill
+     - a load accepted on or after the first edge at which ``cmd_ready`` is 1 again after the update's command gets the new PA, whether it hits, misses or waits on a fill
    * - two map updates of one LPN
      - the later one wins, in the cache and in DRAM
    * - a map update during a fill of its line
      - the fill merges the update over the DRAM data; the cache ends with the update
    * - a fill and a lookup or update of the same set
      - the pipeline orders them; each sees the other's write if it is later
-   * - a load in the skid entry and a map update of its LPN
-     - the update goes first if the command router offers it before the load's accepting edge, and the load then gets the new PA. The rows above, which count from the accepting edge, give the outcome
-   * - a load in the skid entry and a fill of its line
-     - a fill offered before the load's accepting edge goes first, and the load hits the written line (through the bypass or the SRAM) with the filled PA, any update merged into the fill included. A fill that arrives later finds the load in the pipeline or among the MSHR's waiters, and it gets the same PA
+   * - a load and a fill of its line
+     - a fill that enters the pipeline before the load's accepting edge goes first, and the load hits the written line (through the bypass or the SRAM) with the filled PA, any update merged into the fill included. A fill that enters later finds the load in the pipeline or among the MSHR's waiters, and it gets the same PA
    * - loads to one die
      - reads of one die leave its queue in queue order. A miss lets later hits to the same die pass it, so reads are queued in the order their translations finish, and a load parked for lack of credit lets no later load of that die pass it
    * - reads of different dies of one channel

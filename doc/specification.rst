@@ -152,20 +152,25 @@ A load that hits, and whose die has a credit, reaches its die queue within 7 cor
 cycles of the edge that accepts it. The pipeline takes 6, which leaves one cycle for
 one SRAM write bubble.
 
-The edge that accepts a request is the edge that writes it into the pin register
-(edge 0 below). A request is taken at the port on an edge where ``req_valid`` and
-``req_ready`` are both 1. If edge 0 takes a request on that edge, it goes straight
-into the pin register and is accepted on that edge. Otherwise it waits in a
-one-entry skid register beside the pins, and is accepted on the edge that moves it
-from there into the pin register. ``req_ready`` is a register that is 1 exactly when
-the skid entry is empty (with ``CTRL.ENABLE`` set and the invalidate sweep done), so
-the port shows the accepting edge: it is the last edge before ``req_ready`` is 1
-again. For example, a request taken while a fill holds edge 0 goes into the skid
-entry, and ``req_ready`` is 0 in the next cycle. If the fill leaves on the next edge,
-that edge moves the request into the pin register and accepts it, and ``req_ready``
-is 1 after it. Because ``req_ready`` falls for one cycle after the skid entry fills,
-a stream of requests loses one cycle for each time edge 0 holds a request, and none
-while edge 0 takes one every cycle.
+A request is accepted on the edge that takes it at the port, where ``req_valid`` and
+``req_ready`` are both 1, and that edge writes it into the pin register (edge 0
+below). ``req_ready`` is a register that promises the next edge to the port. It is 1
+only when all of these hold after the edge that sets it:
+
+- the invalidate sweep is done and ``CTRL.ENABLE`` is set;
+- a park entry can be reserved for one more request;
+- no cache write will be pending for either bank in the next cycle, so the
+  operation at edge 0 leaves it in that cycle;
+- no fill, map update or replay waited for edge 0 in the cycle that set it while
+  ``req_ready`` was 1.
+
+So edge 0 is free on every edge at which ``req_ready`` is 1, and a request there has
+it ahead of every other operation. Other operations take edge 0 only on edges at
+which ``req_ready`` is 0. The last rule makes the two share edge 0: while fills,
+updates or replays wait, ``req_ready`` is 0 on every other edge at least, and
+neither side waits without bound. For example, a fill whose data arrives while
+requests stream in takes the edge after the next one, and the request stream
+loses that one edge.
 
 .. list-table::
    :header-rows: 1
@@ -196,27 +201,31 @@ Write slot. Each bank's SRAMs are single-ported. A write at edge 4 and a read at
 edge 1 to the same bank in one cycle conflict. The write takes the bank unless the
 operation waiting at edge 0 for that bank has already waited one cycle; then the
 write waits one cycle in the write register and the lookup goes ahead. Waiting
-writes stay visible to the bypass.
+writes stay visible to the bypass. A request meets at most one such bubble. No write
+is pending in the cycle before its edge 0, so the write register is empty on that
+edge. A write that arrives in the request's first cycle takes the bank at once and
+leaves the write register empty, and in the next cycle the request has waited and
+goes first.
 
 Bypass. An operation at edges 1 to 3 whose set and bank match a write at edge 4 (or
 a waiting write) takes the written tag and data word in place of the SRAM read, so
 it never sees a stale line.
 
-Input order. Each cycle edge 0 takes, in this priority: a fill whose AXI data has
-arrived, a map update from the command router, a replay from an MSHR's waiters, a
-replay from the park buffer, a new request. The new request is the skid entry when
-it holds one, else the request at the pins. It waits behind any map update that the
-command router offers, also one that waits for a write-tracking entry. So a request
-in the skid entry and a map update of the same LPN are ordered by the edge that
-accepts the request: an update that reaches edge 0 before it goes first, and the
-request sees its PA. A fill of the request's line also goes first, and the request
-then hits the filled line through the bypass or the SRAM. A fill that arrives after
-the request's accepting edge finds the request at edges 1 to 3 or in the MSHR's
-waiters, and the request gets the filled PA either way. A new request is accepted
-only when a park entry can be reserved for it. The reservation holds until the lookup leaves
+Input order. Edge 0 takes the request at the port on an edge at which ``req_ready``
+is 1. On the other edges it takes, in this priority: a fill whose AXI data has
+arrived, a map update from the command router that has a free write-tracking
+entry, a replay from an MSHR's waiters, a replay from the park buffer. A map update
+is accepted on the edge that takes it into edge 0 (see Command router). Until then
+it orders nothing, so an update that waits for a write entry holds back no request,
+of its own LPN or any other. A request taken before an update of its LPN gets the
+old PA if it hits, and one taken after it sees the update through the bypass or the
+SRAM. A fill of a request's line that reaches edge 0 first is seen the same way. A
+fill behind the request finds it at edges 1 to 3 or among the MSHR's waiters, and
+the request gets the filled PA either way. A new request is accepted only when a
+park entry can be reserved for it. The reservation holds until the lookup leaves
 edge 3 towards its die queue or becomes an MSHR waiter, so at most ``PARK`` new
 lookups are between edge 0 and edge 3 or parked at once. Replays keep the
-reservation of the load they carry. So requests stall only at the input, and fills,
+reservation of the load they carry. So requests stall only at the port, and fills,
 updates and replays always advance, which removes the hang in which a full park
 buffer blocks the fills that would empty it.
 
@@ -246,8 +255,9 @@ Map updates. An update enters the pipeline from the command router. At edge 3:
   written to the cache if it hits.
 
 Every update is also written through to DRAM by the write-through unit, which holds
-``WRITES`` = 8 outstanding writes and a table of their beat addresses. The command
-router sends an update only when a write entry is free.
+``WRITES`` = 8 outstanding writes and a table of their beat addresses. The lookup
+takes an update only when a write entry is free, and the update waits at the head
+of the command router until then.
 
 Model results. The rules above were checked in two Murphi models of the map cache
 before the RTL was written (see the document on the map-cache models for their
@@ -286,7 +296,13 @@ Command router
 
 Commands are taken in order. Program and erase need a slot credit of their die; map
 updates need a free write entry and a free edge-0 slot. A program's channel is also
-pushed into the program-data router's order queue. An erase waits until no earlier
+pushed into the program-data router's order queue. ``cmd_ready`` is 0 in the cycle
+after each edge that takes a command, since the command is not decoded before that
+edge. It then stays 0 while a map update is in the router, until the lookup takes the
+update into edge 0. So the port shows the edge that accepts a map update: the last
+edge before ``cmd_ready`` is 1 again. Map updates pass the router one at a time, at
+most one in four cycles (pin register, second stage, queue, and edge 0 with the
+ready register). An erase waits until no earlier
 update is in the pipeline and no load already translated to its die is still at
 edges 3 to 5 or parked. The router looks at a per-die count of such loads.
 
@@ -633,6 +649,19 @@ least of the four channels' captured beats per 1000 ``rclk`` cycles in the same
 window. The flash-bound steady rate is one read per channel per
 ``4 * XFER_WORDS`` + 7 bus cycles plus the array-read time where it cannot be hidden,
 about 1.4 reads per 1000 core cycles for the quad at the default settings.
+
+Map updates share edge 0 with the requests. The workload run also sends 256 hits,
+eight to each die, while map updates of other sets stream in at the command port,
+and the DRAM model answers the writes at its own latency (4 to 40 cycles). The
+command router passes at most one map update in four cycles, so at most 250 in
+1000 cycles enter the pipeline. Each update costs the request port at most two
+edges: the one that writes the update into edge 0, and the one after the cycle in
+which its cache write is set up at edge 3, since ``req_ready`` is 0 while a write
+will be pending. An update that waits for a write-tracking entry costs none. So
+with a hit offered every cycle and a credit for each, at least
+1000 - 2 x 250 = 500 hits are accepted per 1000 cycles. ``lookups_under_updates_per_kcycle``
+is the hits accepted per 1000 core cycles from the first hit until either stream
+ends, and it must be at least 500.
 
 Verification
 ------------

@@ -382,7 +382,6 @@ module tb_lookup;
   logic [LPN_W-1:0] upd_queue_lpn[$];
   logic [31:0] upd_queue_pa[$];
   logic [TAG_W-1:0] next_tag = 16'h0001;
-  bit upd_presented = 1'b0;
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -393,17 +392,14 @@ module tb_lookup;
         accept_history[req_tag] = history.exists(req_addr[45:12]) ? history[req_addr[45:12]].size() : 0;
         void'(req_queue_lpn.pop_front());
       end
-      // An update counts from the first edge that sees it offered, as the
-      // command router's acceptance; loads accepted later must see it.
-      if (upd_valid && !upd_presented) begin
+      // An update counts from the edge that takes it into the pipeline, which
+      // is the edge that accepts its command; loads accepted later must see
+      // it. An update that waits for a write entry holds back no load.
+      if (upd_valid && upd_ready) begin
         cache_truth[upd_lpn] = upd_pa;
         history[upd_lpn].push_back(upd_pa);
-        upd_presented = 1'b1;
-      end
-      if (upd_valid && upd_ready) begin
         void'(upd_queue_lpn.pop_front());
         void'(upd_queue_pa.pop_front());
-        upd_presented = 1'b0;
       end
       // updates are accepted after loads of the same edge
       if (req_valid && req_ready) begin
@@ -616,7 +612,8 @@ module tb_lookup;
       errors++;
     end
 
-    // an update that waits for a write entry holds back later loads of its LPN
+    // an update that waits for a write entry: loads of its LPN go on with the
+    // old PA until the update is taken, and later ones see it
     hold_writes = 1;
     for (int i = 0; i < WRITES; i++) update(34'h5000 + 34'(i * 64), 32'h1000_0000 + 32'(i));
     repeat (40) @(posedge clk);
@@ -762,7 +759,6 @@ module tb_lookup;
     req_queue_lpn.delete();
     upd_queue_lpn.delete();
     upd_queue_pa.delete();
-    upd_presented = 1'b0;
     accept_cycle.delete();
     direct_hit.delete();
     reads.delete();
