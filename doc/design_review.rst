@@ -161,18 +161,18 @@ specification and interface documents alone.
    * - P1
      - A hit load is taken at the pins at edge n while a fill holds edge 0, waits in the skid entry behind three map updates, and reaches its die queue at n + 10. The 7-cycle rule holds only from the internal accepting edge, which no port shows.
      - serious
-     - Open. The proposed fix is a predictive ``req_ready``, 1 only when no fill, update, replay or reservation will claim edge 0 at the next edge, so that the handshake edge is the accepting edge. Not built.
-     - ``make bench-hit-latency`` checks 6 cycles from the accepting edge to the ``rd_`` pins (worst 6 in ``latency``, 5 in ``workload``). The map-cache unit bench (``tests/unit/lookup/run.sh``) checks from the handshake edge and fails on 579cc96: hits with a credit up to 3,748 cycles, a third of the skid entry's waiting behind updates that wait for a write entry (P2)
+     - Fixed in ECO 1. ``req_ready`` promises the next edge 0 to the port: it is 1 only when edge 0 will be free, no cache write will be pending and no other operation waited while it was 1, and other operations take edge 0 only on the edges it leaves. The skid entry is removed, so the handshake edge is the accepting edge, and a write register that is empty on that edge limits the hit to one write bubble (specification, section Lookup pipeline).
+     - bench ``test=latency`` times each hit from the handshake, beside fills, updates and an update 0 to 7 cycles ahead (fails on 1.0, passes on ECO 1); the map-cache unit bench (``tests/unit/lookup/run.sh``) fails on 1.0 (hits with a credit up to 3,748 cycles from the handshake) and passes on ECO 1 (worst 7); verification document, section Functional ECO 1
    * - P2
      - Eight map updates take every write-tracking entry, and the ninth waits for a write response. Every request waits behind it, so a steady stream of updates at the write-through rate holds lookups near zero.
      - serious
-     - Open, and not new with this change: the earlier combinational ``req_ready`` also fell while an update was offered. Holding only requests of the waiting update's LPN would keep the ordering rule. Not built.
-     - none; the ``workload`` run carries no map updates during its measured window
+     - Fixed in ECO 1. A map update is accepted on the edge that takes it into edge 0, which the command port shows (P3), so an update that waits for a write entry orders no load and holds back none. It holds back only the commands behind it, which are taken in order.
+     - bench ``test=workload``, ``lookups_under_updates_per_kcycle`` at least 500 with map updates streaming (specification, section Throughput); fails on 1.0, passes on ECO 1
    * - P3
      - An update taken behind an erase that waits in the command router is not offered, so a hit load of its LPN accepted nine cycles later gets the old PA, while the ordering table counts eight cycles from the command.
      - moderate
-     - Open: the ordering rows for commands still count from the handshake. A predictive ``cmd_ready`` or an accepting edge for commands is the proposed fix.
-     - none
+     - Fixed in ECO 1 with an accepting edge that the port shows: ``cmd_ready`` is 0 for a cycle after each command and while a map update is in the router, so an update is accepted by the last edge before ``cmd_ready`` is 1 again, and the ordering rows count from that edge.
+     - bench ``test=cache_order``, an update behind an erase held for a slot and loads of its LPN after ``cmd_ready`` is 1 again; fails on 1.0, passes on ECO 1
    * - P4
      - ``CTRL.ENABLE`` is cleared while a request sits in the skid entry; whether it drains, and when software may change ``MAP_BASE``, is not stated.
      - moderate

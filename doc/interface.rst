@@ -125,7 +125,10 @@ the synthesized netlist: an output comes from a flop (through at most the invert
 of the flop's inverted output), and an input reaches its flops through the logic
 levels given, before the port buffer that the layout flow adds. Constant outputs,
 unread inputs and the scan ports before stitching are named as such. The figures
-are of commit 579cc96 (both levels' netlists of ``make port-audit``).
+are of commit 579cc96 (both levels' netlists of ``make port-audit``). ECO 1 changes
+only ``cmd_valid``, which reaches the ``cmd_ready`` flop through 2 levels. Its
+synthesized top passes the audit (846 port bits, none failing), run on the patched
+RTL against the partition views of the 1.0 build.
 
 Request port
 ~~~~~~~~~~~~
@@ -196,7 +199,7 @@ Command port
      - in
      - 1
      - a command is offered
-     - through 1 level
+     - through 2 levels (ECO 1)
    * - ``cmd_ready``
      - out
      - 1

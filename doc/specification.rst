@@ -285,7 +285,11 @@ pipeline and read the cache again, so they see every update since, and a waiter
 whose line was evicted again stays a waiter and the line is fetched once more. The
 interface allows either address for such loads. The models do not cover the RTL's
 re-read, so a waiter that loses its line repeatedly under adversarial traffic is
-an open liveness question that no model or test has settled.
+an open liveness question that no model or test has settled, and ECO 1 leaves it
+open. A waiter can also wait without bound without losing its line: it replays
+only while no hit of its die is parked, so hits to that die that keep arriving
+faster than the die frees queue entries keep one parked at all times and hold the
+waiter back.
 
 Channel decode and credits. The channel is ``PA[31:30]``, the die ``PA[29:27]``. The
 top holds ``RQ_DEPTH`` read credits for each of the 32 dies. A lookup at edge 3

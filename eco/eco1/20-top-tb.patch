@@ -1,5 +1,5 @@
 diff --git a/tb/ftl_quad_tb.sv b/tb/ftl_quad_tb.sv
-index d96623d..427250e 100644
+index d96623d..b9db108 100644
 --- a/tb/ftl_quad_tb.sv
 +++ b/tb/ftl_quad_tb.sv
 @@ -449,6 +449,7 @@ module ftl_quad_tb;
@@ -286,7 +286,7 @@ index d96623d..427250e 100644
      real quiet_min;
      real quiet_max;
      real busy_max;
-@@ -3792,12 +3926,29 @@ module ftl_quad_tb;
+@@ -3792,16 +3926,76 @@ module ftl_quad_tb;
  
      // A map update of the hit's bank, sent 0 to 7 cycles ahead of the hit, so
      // that at some offset its cache write meets the hit's read and the hit
@@ -318,7 +318,54 @@ index d96623d..427250e 100644
        drain(5000.0, "hit latency beside an update");
        cycles(20);
      end
-@@ -3818,7 +3969,18 @@ module ftl_quad_tb;
+ 
++    // Two hits while every write entry is taken and a ninth map update waits
++    // for one, with the write responses held for 150 cycles: the update must
++    // not hold the hits back.
++    for (int k = 0; k < 2; k++) begin
++      int baseline;
++      int tag;
++      realtime seen;
++      longint lpns;
++      u_dram.hold_writes = 1'b1;
++      lpns = fresh_lpns(16);
++      for (int n = 0; n < 9; n++) begin
++        map_update(lpns + n, fresh_pa(2, n % 8));
++      end
++      cycles(60);
++      fork
++        begin
++          cycles(150);
++          u_dram.hold_writes = 1'b0;
++        end
++      join_none
++      baseline = bus_event_count[0][EVENT_ARRAY_READ];
++      bus_events[0].delete();
++      tag = load(hits + 8 + k);
++      wait_queues(2000.0);
++      wait_bus_event(0, EVENT_ARRAY_READ, baseline, 2000.0, "hit latency beside a waiting update");
++      seen = $realtime;
++      foreach (bus_events[0][j]) begin
++        if (bus_events[0][j].kind == EVENT_ARRAY_READ) begin
++          seen = bus_events[0][j].time_ns;
++          break;
++        end
++      end
++      if (loads.exists(tag)) begin
++        beside.push_back(seen - loads[tag].accept_time);
++      end
++      while (u_dram.hold_writes) begin
++        @(posedge core_clk);
++      end
++      drain(5000.0, "hit latency beside a waiting update");
++      wait_writes(4000.0, "hit latency beside a waiting update");
++      cycles(20);
++    end
++
+     // every hit was held to the rd_ pin bound
+     if (read_port_probes != 0 && hit_checks - checks_before < 32) begin
+       fail($sformatf("latency: %0d of the 32 hits were checked at the rd_ pins", hit_checks - checks_before));
+@@ -3818,7 +4012,18 @@ module ftl_quad_tb;
      foreach (busy[k]) begin
        busy_max = (busy[k] > busy_max) ? busy[k] : busy_max;
        if (busy[k] > bound) begin
@@ -327,13 +374,13 @@ index d96623d..427250e 100644
 +                       k, busy[k], bound));
 +      end
 +    end
-+    if (beside.size() != 8) begin
-+      fail($sformatf("latency: %0d of the 8 hits beside an update were timed", beside.size()));
++    if (beside.size() != 10) begin
++      fail($sformatf("latency: %0d of the 10 hits beside an update were timed", beside.size()));
 +    end
 +    foreach (beside[k]) begin
 +      busy_max = (beside[k] > busy_max) ? beside[k] : busy_max;
 +      if (beside[k] > bound) begin
-+        fail($sformatf("hit %0d cycles behind an update took %0.3f ns to the bus from the edge that took it, bound %0.3f ns",
++        fail($sformatf("hit %0d beside an update took %0.3f ns to the bus from the edge that took it, bound %0.3f ns",
 +                       k, beside[k], bound));
        end
      end
