@@ -49,26 +49,35 @@ index 24b6523..0af7dd5 100644
    end
  
 diff --git a/rtl/top/ftl_lookup.sv b/rtl/top/ftl_lookup.sv
-index 5754d24..6db8384 100644
+index 5754d24..dfacf30 100644
 --- a/rtl/top/ftl_lookup.sv
 +++ b/rtl/top/ftl_lookup.sv
-@@ -1,8 +1,10 @@
+@@ -1,13 +1,14 @@
 -// Lookup pipeline of the map cache. Edge 0 takes one operation a cycle (fill,
 -// map update, MSHR replay, park replay or request, in that order) into the
 -// request pin register, which addresses the bank's SRAMs for the read at edge
 -// 1. A request taken at the pins while edge 0 holds waits in a one-entry skid,
 -// so req_ready comes from a flop. Edge 2 registers the way compares, edge 3
+-// decides hit, park, miss, fill and update writes, and edge 4 drives the
+-// partition read ports and the SRAM write. One write register per bank lets a
+-// lookup that already waited a cycle go ahead of a write, and a bypass from
+-// that register and from edge 4 keeps every operation at edges 1 to 3 on the
+-// newest line.
 +// Lookup pipeline of the map cache. Edge 0 takes one operation a cycle into
 +// the request pin register, which addresses the bank's SRAMs for the read at
 +// edge 1. req_ready is a flop that promises the next edge to the pins: it is 1
 +// only when edge 0 will be free and no write will meet that edge's read, and
 +// otherwise a fill, map update, MSHR replay or park replay (in that order)
 +// takes the edge, so a request is accepted on the edge that takes it. Edge 2
-+// registers the way compares, edge 3
- // decides hit, park, miss, fill and update writes, and edge 4 drives the
- // partition read ports and the SRAM write. One write register per bank lets a
- // lookup that already waited a cycle go ahead of a write, and a bypass from
-@@ -149,7 +151,6 @@ module ftl_lookup
++// registers the way compares, edge 3 decides hit, park, miss, fill and update
++// writes, and edge 4 drives the partition read ports and the SRAM write. One
++// write register per bank lets a lookup that already waited a cycle go ahead
++// of a write, and a bypass from that register and from edge 4 keeps every
++// operation at edges 1 to 3 on the newest line.
+ module ftl_lookup
+   import ftl_pkg::*;
+ (
+@@ -149,7 +150,6 @@ module ftl_lookup
    logic [SET_W-1:0]         sweep_set;
    logic [PW:0]              reservations;
    logic [PW:0]              reservations_next;
@@ -76,7 +85,7 @@ index 5754d24..6db8384 100644
    logic                     reserve_valid;
    logic [4:0]               reserve_die;
    logic [1:0]               round_robin [2];
-@@ -267,71 +268,57 @@ module ftl_lookup
+@@ -267,71 +267,57 @@ module ftl_lookup
    logic                     take_park;
    logic                     take_request;
    logic                     update_offered;
@@ -179,7 +188,7 @@ index 5754d24..6db8384 100644
    end
  
    always_comb begin
-@@ -362,13 +349,8 @@ module ftl_lookup
+@@ -362,13 +348,8 @@ module ftl_lookup
        incoming.holds_reservation = 1'b1;
        incoming.reserved = park_candidate_credit_wait;
        incoming.reserved_die = park_candidate_die;
@@ -194,7 +203,7 @@ index 5754d24..6db8384 100644
    end
  
    always_comb begin
-@@ -866,28 +848,20 @@ module ftl_lookup
+@@ -866,28 +847,20 @@ module ftl_lookup
    // reservations and credits
  
    // The count takes a new request one edge late, from a flop, so that the
@@ -227,7 +236,7 @@ index 5754d24..6db8384 100644
      end
    end
  
-@@ -1084,7 +1058,6 @@ module ftl_lookup
+@@ -1084,7 +1057,6 @@ module ftl_lookup
  
    assign busy = ~sweep_done | stage0.valid | stage1.valid | stage2.valid | stage3_write.valid
                | stage3_go | held_write[0].valid | held_write[1].valid | (reservations != '0) | request_counted
@@ -235,7 +244,7 @@ index 5754d24..6db8384 100644
                | |rd_valid | |shadow_valid | park_busy | miss_busy | wthru_busy
                | credits_outstanding | axi_error;
  
-@@ -1099,6 +1072,8 @@ module ftl_lookup
+@@ -1099,6 +1071,8 @@ module ftl_lookup
        assert (held_tag_equal == (held2.word[CACHE_TAG_W-1:0] == tag2));
      end
      if (pipe_rst_n) begin

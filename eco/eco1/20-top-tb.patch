@@ -1,5 +1,5 @@
 diff --git a/tb/ftl_quad_tb.sv b/tb/ftl_quad_tb.sv
-index d96623d..b9db108 100644
+index d96623d..b233a20 100644
 --- a/tb/ftl_quad_tb.sv
 +++ b/tb/ftl_quad_tb.sv
 @@ -449,6 +449,7 @@ module ftl_quad_tb;
@@ -140,7 +140,7 @@ index d96623d..b9db108 100644
        if (requests_taken == 0) begin
          first_request_cycle = core_cycle;
        end
-@@ -3197,6 +3206,84 @@ module ftl_quad_tb;
+@@ -3197,6 +3206,81 @@ module ftl_quad_tb;
      void'(load(warm_first));
      void'(load(warm_first + 40));
      drain(20000.0, "workload after idle");
@@ -151,14 +151,13 @@ index d96623d..b9db108 100644
 +  // Hits offered every cycle while map updates of other sets stream in
 +  // faster than the write-through unit drains them, with the DRAM model's
 +  // own write latency. An update that waits for a write entry must not hold
-+  // the hits back (specification, section Lookup pipeline, for the bound).
++  // the hits back (specification, section Throughput, for the bound).
 +  localparam real LOOKUPS_UNDER_UPDATES_MIN = 500.0;
 +
 +  task automatic lookups_under_updates();
 +    longint hit_first;
 +    longint update_first;
 +    logic [31:0] pas [];
-+    int hits;
 +    int requests_before;
 +    int commands_before;
 +    int commands_in_window;
@@ -187,11 +186,9 @@ index d96623d..b9db108 100644
 +
 +    // 8 hits a die, well inside the queue credits
 +    requests_before = requests_taken;
-+    hits = 0;
 +    for (int round = 0; round < 8; round++) begin
 +      for (int d = 0; d < 32; d++) begin
 +        void'(load(hit_first + d + 32 * (round % 2)));
-+        hits++;
 +      end
 +    end
 +    while (requests_taken == requests_before) begin
@@ -225,7 +222,7 @@ index d96623d..b9db108 100644
    endtask
  
    // map cache: registers, illegal commands, scan, update and fill races
-@@ -3701,6 +3788,52 @@ module ftl_quad_tb;
+@@ -3701,6 +3785,52 @@ module ftl_quad_tb;
  
      // 4 and 6, on channel 1
      waiter_behind_parked_hits(1, 3);
@@ -278,7 +275,7 @@ index d96623d..b9db108 100644
    endtask
  
    // A lone erase on each die in turn, on every channel at once, each one
-@@ -3728,6 +3861,7 @@ module ftl_quad_tb;
+@@ -3728,6 +3858,7 @@ module ftl_quad_tb;
      logic [31:0] pas [];
      real quiet [$];
      real busy [$];
@@ -286,7 +283,7 @@ index d96623d..b9db108 100644
      real quiet_min;
      real quiet_max;
      real busy_max;
-@@ -3792,16 +3926,76 @@ module ftl_quad_tb;
+@@ -3792,16 +3923,76 @@ module ftl_quad_tb;
  
      // A map update of the hit's bank, sent 0 to 7 cycles ahead of the hit, so
      // that at some offset its cache write meets the hit's read and the hit
@@ -365,7 +362,7 @@ index d96623d..b9db108 100644
      // every hit was held to the rd_ pin bound
      if (read_port_probes != 0 && hit_checks - checks_before < 32) begin
        fail($sformatf("latency: %0d of the 32 hits were checked at the rd_ pins", hit_checks - checks_before));
-@@ -3818,7 +4012,18 @@ module ftl_quad_tb;
+@@ -3818,7 +4009,18 @@ module ftl_quad_tb;
      foreach (busy[k]) begin
        busy_max = (busy[k] > busy_max) ? busy[k] : busy_max;
        if (busy[k] > bound) begin
