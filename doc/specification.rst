@@ -658,10 +658,12 @@ Map updates share edge 0 with the requests. The workload run also sends 256 hits
 eight to each die, while map updates of other sets stream in at the command port,
 and the DRAM model answers the writes at its own latency (4 to 40 cycles). The
 command router passes at most one map update in four cycles, so at most 250 in
-1000 cycles enter the pipeline. Each update costs the request port at most two
-edges: the one that writes the update into edge 0, and the one after the cycle in
-which its cache write is set up at edge 3, since ``req_ready`` is 0 while a write
-will be pending. An update that waits for a write-tracking entry costs none. So
+1000 cycles enter the pipeline. Their cache writes are four cycles apart or more,
+so none has to wait in the write register, and each update costs the request port
+at most two edges: the one that writes the update into edge 0, and the one after
+the cycle in which its cache write is set up at edge 3, since ``req_ready`` is 0
+while a write will be pending. An update that waits for a write-tracking entry
+costs none. So
 with a hit offered every cycle and a credit for each, at least
 1000 - 2 x 250 = 500 hits are accepted per 1000 cycles. ``lookups_under_updates_per_kcycle``
 is the hits accepted per 1000 core cycles from the first hit until either stream
