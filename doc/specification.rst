@@ -448,9 +448,10 @@ the grant-order FIFO has room and no receive reset holds the channel.
 
 The order is free in these cases, and only in these:
 
-- Ages are kept as arrival counts modulo 1024 for reads and 256 for commands. A
-  request that has waited while more than 512 later reads, or 128 later commands, of
-  its channel arrived may be ordered as younger than those.
+- Two requests that have both waited while more than 1024 later reads, or 256
+  later commands, of their channel arrived may be ordered either way between
+  themselves. Each of them still goes ahead of every younger request that has not
+  waited that long.
 - Once program work is due, the front's die takes no array read or suspend, so a
   younger read of another die may go ahead of its queue head.
 - A die's read-class request may be granted ahead of older ones in its first two
@@ -458,21 +459,52 @@ The order is free in these cases, and only in these:
   die becomes idle or suspended again after a data-out, because the read age matrix
   follows a die's change of front two cycles late.
 
-Stamps that wrap are not handled beyond that bound. Three requests whose stamps lie
-more than a third of the range apart can each rank older than the next, so that none
-wins, and two stamps a whole range apart compare equal, so that both win. It takes a
-request that waits while a whole range of later reads (1024) or commands (256) of its
-channel arrives, for example the queue head of a die held behind a long program with
-``SUSPEND_MAX`` = 0 while the other dies read. The front falls back to the lowest
-waiting die when it finds no oldest die or two, and the arbiter asserts in
-simulation that each decision grants at most one die, but the read and work picks
-have no fallback. This is open.
+Ages are kept as arrival stamps that count modulo 1024 for reads and 256 for
+commands, so a request can wait while its channel's count wraps, for example the
+queue head of a die held behind a long erase and a long program with
+``SUSPEND_MAX`` = 0 while the other dies read. We therefore rank a front by two
+keys. The first is the number of wraps of the count since the front arrived,
+capped at two. The second is its stamp as a plain number, lower first. Ties go
+to the lower die.
+
+- Fronts with no wrap since they arrived carry stamps of the current turn of the
+  count, and fronts with one wrap carry stamps of the turn before. Within each
+  group the plain stamp order is the arrival order.
+- A front with one wrap arrived before the last wrap, so it is older than every
+  front with none, and a front with two is older than both.
+- Only among fronts with two wraps can the order be wrong, and each of those has
+  waited while more than a whole turn of later requests arrived.
+
+These ranks are a total order, so every set of requests has exactly one oldest, a
+decision never finds no winner or two, and the arbiter's lowest-die fallback for
+the front never acts. For example, a held read with stamp 300 from the turn before
+ranks ahead of a read with stamp 900 from the current turn. Release 1.0 compared
+stamp differences modulo 1024 instead, which ranked that held read as younger
+(300 - 900 is 424) and ranked stamps 0, 400 and 800 each older than the next, so
+that no read won.
+
+The wrap count of a front comes from counts, not from flags on each entry. Reads
+and slots of a die leave in arrival order, so the entries stamped before a wrap
+are always the die's oldest ones. Each die's read queue counts its entries from
+before the last wrap and from before the wrap ahead of it, and at each wrap the
+first count moves into the second and the queue's occupancy into the first. The
+read in flight keeps the wrap count that its head had, advanced at each wrap, and
+the slots keep the same two counts over each die's open slots. This takes 176
+flops per partition (two 5-bit counts and a 2-bit count per die in the read
+queues, two 3-bit counts per die in the slots and a 2-bit wrap count per die in
+each matrix) and no comparator beyond the pairwise compare. An aged flag per entry
+would take 256 flops and a stamp comparator on each of the 224 read entries and
+32 slots, and an age per front that saturates would lose the order of entries
+that wait behind a held head.
 
 The decision is one core cycle from the die-state flops back to themselves. Age
 across dies comes from two registered 8 x 8 age matrices, so that loop holds no stamp
-comparator. The read matrix is built from the arrival stamps of the dies' reads in
-flight or queue heads. The program-work matrix is built from the arrival stamps that
-each slot keeps, taken from the die's oldest open slot. The slots give the matrix the
+comparator. The read matrix is built from the arrival stamps and wrap counts of the
+dies' reads in flight or queue heads. The program-work matrix is built from the
+arrival stamps that each slot keeps and the wrap counts of the slots, taken from the
+die's oldest open slot. The stamps and wrap counts are registered before the
+pairwise compare, which replaces the release 1.0 stamp subtraction with a compare
+of about the same depth, so the path into the matrix flops gains little. The slots give the matrix the
 front that a die will have after each edge, so the matrix changes at the same edge as
 the registered readiness of the slots and is current whenever a die can request
 program work. Reads within a die leave in queue order, and the slots of a die are
