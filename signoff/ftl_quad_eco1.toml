@@ -95,3 +95,11 @@ start = "$build/ftl_quad/final/ftl_quad.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = []
 reason = "FILLED LATER"
+
+# Lookups while map updates stream in faster than the write-through unit drains
+# them (bench run workload): the command router passes at most one update in
+# four cycles and each takes at most two request edges, so at least
+# 1000 - 2 x 250 lookups per 1000 cycles (specification, section Throughput).
+[[goal]]
+figure = "bench_lookups_under_updates_per_kcycle"
+min = 500
