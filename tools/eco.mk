@@ -11,13 +11,13 @@ ECO1_PATCHES = $(sort $(wildcard $(PROJECT_ROOT)/eco/eco1/*.patch))
 
 .PHONY: eco1-src
 eco1-src:
-	@rm -rf $(ECO1_SRC).new && mkdir -p $(ECO1_SRC).new
-	@cp -r $(PROJECT_ROOT)/rtl $(PROJECT_ROOT)/tb $(ECO1_SRC).new/
-	@for p in $(ECO1_PATCHES); do \
-	  patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d $(ECO1_SRC).new < $$p \
-	    || { echo "eco1-src: $$p does not apply"; exit 1; }; \
+	@mkdir -p $(ECO1_DIR) && tmp=$$(mktemp -d $(ECO1_DIR)/src.XXXXXX) && \
+	cp -r $(PROJECT_ROOT)/rtl $(PROJECT_ROOT)/tb $$tmp/ && \
+	for p in $(ECO1_PATCHES); do \
+	  patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d $$tmp < $$p \
+	    || { echo "eco1-src: $$p does not apply"; rm -rf $$tmp; exit 1; }; \
 	  echo "eco1-src: applied $$(basename $$p)"; \
-	done
-	@if [ -d $(ECO1_SRC) ] && diff -r -q $(ECO1_SRC) $(ECO1_SRC).new > /dev/null; then \
-	  rm -rf $(ECO1_SRC).new; echo "eco1-src: unchanged"; \
-	else rm -rf $(ECO1_SRC) && mv $(ECO1_SRC).new $(ECO1_SRC); fi
+	done; \
+	if [ -d $(ECO1_SRC) ] && diff -r -q $(ECO1_SRC) $$tmp > /dev/null; then \
+	  rm -rf $$tmp; echo "eco1-src: unchanged"; \
+	else rm -rf $(ECO1_SRC) && mv $$tmp $(ECO1_SRC); fi
