@@ -51,24 +51,29 @@ eq-mutants-ftl_quad:
 	    --gatesyn $(GATESYN) --laypnr $(LAYPNR) --eqcheck $(EQCHECK) || status=1; \
 	done; exit $$status
 
-# Coverage and mutants of each level, by the sign-off's own checks, each run
-# in a folder of its own. They build the bench apart, so function-checks runs
-# the four at once, VERIFY_CORES cores each.
+# Function checks by the sign-off's own checks, each run in a folder of its
+# own. The frozen levels' RTL and bench are locked as released, so CI runs
+# their lock, design and bench checks, and their mutants and coverage stand
+# from release 1.0's whole runs. The ECO levels get all five. The runs build
+# the bench apart, so function-checks runs them at once, VERIFY_CORES cores each.
 VERIFY_CORES ?= 3
-.PHONY: function-checks $(addprefix coverage-,$(FLOW_LEVELS)) $(addprefix mutants-,$(FLOW_LEVELS))
-$(addprefix coverage-,$(FLOW_LEVELS)): coverage-%:
+VERIFY_FROZEN := $(FLOW_LEVELS)
+VERIFY_ECO := $(addsuffix _eco1,$(FLOW_LEVELS))
+.PHONY: function-checks $(addprefix coverage-,$(VERIFY_ECO)) $(addprefix mutants-,$(VERIFY_ECO))
+$(addprefix coverage-,$(VERIFY_ECO)): coverage-%:
 	@mkdir -p $(BUILD_DIR)/signoff
 	/usr/bin/time -f "coverage-$*: %e s" $(SIGNOFF) run signoff/$*.toml --only coverage -j $(VERIFY_CORES) \
 	  --out $(BUILD_DIR)/signoff/$*.coverage > $(BUILD_DIR)/signoff/$*.coverage.log 2>&1; \
 	  status=$$?; cat $(BUILD_DIR)/signoff/$*.coverage.log; exit $$status
 
-$(addprefix mutants-,$(FLOW_LEVELS)): mutants-%:
+$(addprefix mutants-,$(VERIFY_ECO)): mutants-%:
 	@mkdir -p $(BUILD_DIR)/signoff
 	/usr/bin/time -f "mutants-$*: %e s" $(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants -j $(VERIFY_CORES) \
 	  --out $(BUILD_DIR)/signoff/$*.mutants > $(BUILD_DIR)/signoff/$*.mutants.log 2>&1; \
 	  status=$$?; cat $(BUILD_DIR)/signoff/$*.mutants.log; exit $$status
 
-function-checks:
-	$(MAKE) --no-print-directory -k -j 4 $(addprefix coverage-,$(FLOW_LEVELS)) $(addprefix mutants-,$(FLOW_LEVELS))
+function-checks: eco1-src
+	$(MAKE) --no-print-directory -k -j 6 SIGNOFF_CORES=$(VERIFY_CORES) $(addprefix bench-,$(VERIFY_FROZEN)) \
+	  $(addprefix coverage-,$(VERIFY_ECO)) $(addprefix mutants-,$(VERIFY_ECO))
 
 CI_BACKGROUND_STEPS += function-checks
