@@ -55,27 +55,42 @@ early-ftl_quad: place-ftl_quad abstract-ftl_channel
 	$(SIGNOFF) run signoff/ftl_quad.toml --early $(BUILD_DIR)/ftl_quad/placed.def \
 	  -D views=build/ftl_channel/abstract -j $(SIGNOFF_CORES)
 
-# everything CI runs; sign-off's lock, design, bench, coverage and mutant
-# checks of each level run inside function-checks (tools/verify.mk), which
-# needs only the sources and so runs beside the flow's steps. Each step's
-# time goes into ci-results.txt.
-CI_STEPS := cases-check final-ftl_channel final-ftl_quad early-ftl_channel early-ftl_quad \
+# Everything CI runs. The steps go side by side, as far as their inputs
+# allow: CI_AFTER_STEP names the steps whose results a step reads, and a step
+# without an entry waits for the frozen flow of both levels. Each step writes
+# its log to build/ci/STEP.log and its result and time to ci-results.txt;
+# the logs of failed steps are printed at the end. sign-off's function checks
+# (tools/verify.mk) need only the sources and start at once.
+CI_JOBS ?= 6
+CI_STEPS := cases-check final-ftl_channel views-ftl_channel final-ftl_quad early-ftl_channel early-ftl_quad \
   check-floorplan check-floorplan-bad check-routed check-routed-bad
+CI_ALL_STEPS = $(CI_STEPS) $(CI_STEPS_EXTRA) $(CI_BACKGROUND_STEPS)
+CI_AFTER_DEFAULT := final-ftl_quad
+CI_AFTER_cases-check :=
+CI_AFTER_final-ftl_channel :=
+CI_AFTER_views-ftl_channel := final-ftl_channel
+CI_AFTER_final-ftl_quad := views-ftl_channel
+CI_AFTER_early-ftl_channel := final-ftl_channel
+CI_AFTER_check-floorplan-bad :=
+CI_AFTER_check-routed-bad :=
+ci_after = $(if $(filter undefined,$(origin CI_AFTER_$(1))),$(CI_AFTER_DEFAULT),$(CI_AFTER_$(1)))
+
 ci:
-	@mkdir -p $(BUILD_DIR) && rm -f $(BUILD_DIR)/ci-results.txt
-	@for step in $(CI_BACKGROUND_STEPS); do \
-	  ( start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step > $(BUILD_DIR)/ci-$$step.log 2>&1; then result=pass; else result=fail; fi; \
-	    echo "$$result $$step $$(( $$(date +%s) - start )) s" >> $(BUILD_DIR)/ci-results.txt ) & \
-	done; \
-	for step in $(CI_STEPS) $(CI_STEPS_EXTRA); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then result=pass; else result=fail; fi; \
-	  echo "$$result $$step $$(( $$(date +%s) - start )) s" >> $(BUILD_DIR)/ci-results.txt; \
-	done; \
-	wait; \
-	for step in $(CI_BACKGROUND_STEPS); do echo "== $$step"; tail -60 $(BUILD_DIR)/ci-$$step.log; done
+	@rm -rf $(BUILD_DIR)/ci && mkdir -p $(BUILD_DIR)/ci && rm -f $(BUILD_DIR)/ci-results.txt
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(CI_JOBS) $(addprefix ci-step-,$(CI_ALL_STEPS)); \
+	echo "ci: all steps ended after $$(( $$(date +%s) - start )) s"
+	@for step in $$(grep '^fail' $(BUILD_DIR)/ci-results.txt | cut -d' ' -f2); do \
+	  echo "== $$step (failed)"; tail -60 $(BUILD_DIR)/ci/$$step.log; done
 	@$(MAKE) --no-print-directory ci-summary
+
+define ci_step
+.PHONY: ci-step-$(1)
+ci-step-$(1): $(addprefix ci-step-,$(call ci_after,$(1)))
+	@echo "ci: $(1) starts"; start=$$$$(date +%s); \
+	if $$(MAKE) --no-print-directory -j1 $(1) > $$(BUILD_DIR)/ci/$(1).log 2>&1; then result=pass; else result=fail; fi; \
+	echo "$$$$result $(1) $$$$(( $$$$(date +%s) - start )) s" | tee -a $$(BUILD_DIR)/ci-results.txt
+endef
 
 ci-summary:
 	@cat $(BUILD_DIR)/ci-results.txt
@@ -259,3 +274,15 @@ picture-routed: views-ftl_channel final-ftl_quad
 
 clean:
 	rm -rf $(BUILD_DIR)/*
+
+# CI steps that need only the sources or kept cases
+CI_AFTER_function-checks :=
+CI_AFTER_bench-hit-latency :=
+CI_AFTER_bench-hit-latency-bad :=
+CI_AFTER_port-audit-bad :=
+CI_AFTER_handoff-read-bad :=
+CI_AFTER_eq-bad := final-ftl_channel
+CI_AFTER_eq-ftl_channel := final-ftl_channel
+
+# CI steps, once every include has added its own
+$(foreach step,$(sort $(CI_ALL_STEPS)),$(eval $(call ci_step,$(step))))
