@@ -253,3 +253,46 @@ index 5754d24..dfacf30 100644
        // a lookup that holds a reservation finds a park entry
        assert (!(park_now && !stage2.from_park && park_full));
        // only a lookup with a reservation parks
+diff --git a/rtl/top/ftl_quad.sv b/rtl/top/ftl_quad.sv
+index 9952315..aab900f 100644
+--- a/rtl/top/ftl_quad.sv
++++ b/rtl/top/ftl_quad.sv
+@@ -155,6 +155,7 @@ module ftl_quad
+ 
+   // lookup
+   logic                                   ports_enable;
++  logic                                   ports_live;
+   logic [AXI_ADDR_W-1:4]                  map_base;
+   logic                                   sweep_done;
+   logic                                   axi_error;
+@@ -343,6 +344,12 @@ module ftl_quad
+   assign core_bridge_rst_n = core_rst_sync_n & core_presetn_n;
+   assign pclk_bridge_rst_n = pclk_rst_sync_n & pclk_core_rst_n;
+ 
++  // The port ready registers take the synchronized reset itself, which
++  // asserts at once, so that every ready is 0 from the first edge after
++  // core_rst_n falls. Their units' reset registers assert on that edge too,
++  // and a ready that took only them would stay 1 for one cycle of reset.
++  assign ports_live = ports_enable & core_rst_sync_n;
++
+   // map cache and lookup pipeline
+   ftl_lookup u_lookup (
+     .clk(core_clk),
+@@ -352,7 +359,7 @@ module ftl_quad
+     .req_ready(req_ready),
+     .req_addr(req_addr),
+     .req_tag(req_tag),
+-    .ports_enable(ports_enable),
++    .ports_enable(ports_live),
+     .map_base(map_base),
+     .sweep_done(sweep_done),
+     .axi_error(axi_error),
+@@ -400,7 +407,7 @@ module ftl_quad
+     .axi_bresp(axi_bresp)
+   );
+ 
+-  assign ports_open = ports_enable & sweep_done;
++  assign ports_open = ports_live & sweep_done;
+ 
+   // command router
+   ftl_cmd_router u_cmd_router (

@@ -1,5 +1,5 @@
 diff --git a/tb/ftl_quad_tb.sv b/tb/ftl_quad_tb.sv
-index d96623d..b233a20 100644
+index d96623d..9bf81dc 100644
 --- a/tb/ftl_quad_tb.sv
 +++ b/tb/ftl_quad_tb.sv
 @@ -449,6 +449,7 @@ module ftl_quad_tb;
@@ -122,6 +122,19 @@ index d96623d..b233a20 100644
    endfunction
  
    function automatic void check_hits_done();
+@@ -1101,10 +1110,10 @@ module ftl_quad_tb;
+     $display("FIGURE hit_to_rd_pins_max_cycles %0d", hit_pin_cycles_max);
+   endfunction
+ 
+-  localparam int READY_RESET_EDGES = 5;
++  localparam int READY_RESET_EDGES = 1;
+ 
+   // the valids stay up for this many edges after core_rst_n falls
+-  int reset_valid_edges = READY_RESET_EDGES + 1;
++  int reset_valid_edges = 6;
+   bit reset_flushed = 1'b1;
+   int reset_edge_transfers = 0;
+   int reset_edge_offers = 0;
 @@ -1136,6 +1145,7 @@ module ftl_quad_tb;
      @(posedge core_clk);
      check_ready_rules();
@@ -382,3 +395,75 @@ index d96623d..b233a20 100644
        end
      end
      $display("FIGURE hit_to_bus_quiet_min_ns %0.3f", quiet_min);
+@@ -4864,12 +5066,71 @@ module ftl_quad_tb;
+       fail("no transfer was offered in the edges after a core reset fell");
+     end
+ 
++    handshake_in_reset_first_cycle();
++
+     core_reset_across_access();
+ 
+     // a die suspended through a core reset
+     suspend_through_reset(3, 1'b1);
+   endtask
+ 
++  // ---------------------------------------------------------------------------
++  // Handshakes in the first cycles of a core reset, from idle with every
++  // ready at 1. A load offered before the fall may be taken on the first edge
++  // after it, and the reset discards it. A load, a map update and program
++  // data offered after that edge must find every ready at 0 (interface
++  // document, section Resets).
++  task automatic handshake_in_reset_first_cycle();
++    longint lpn;
++    bit first_taken;
++    int late;
++    realtime start;
++
++    lpn = fresh_lpns(4);
++    wait_queues(2000.0);
++    start = $realtime;
++    while (!(req_ready === 1'b1 && cmd_ready === 1'b1 && pd_ready === 1'b1) && $realtime - start < 2000.0) begin
++      @(posedge core_clk);
++    end
++    if (!(req_ready === 1'b1 && cmd_ready === 1'b1 && pd_ready === 1'b1)) begin
++      fail("reset first cycle: the readies never stood at 1 together before the reset");
++    end
++    $display("[%0t] core reset from idle, handshakes offered in its first cycles", $realtime);
++    for (int n = 0; n < 4; n++) begin
++      open_cut_window(n, CORE_RESET_NS);
++    end
++    core_reset_begin();
++    start = $realtime;
++    void'(load(lpn));
++    #(core_period * 0.45);
++    first_taken = req_valid && req_ready === 1'b1;
++    late = 0;
++    for (int edge_count = 1; edge_count <= 6; edge_count++) begin
++      @(posedge core_clk);
++      if (edge_count == 1) begin
++        void'(load(lpn + 1));
++        map_update(lpn + 2, fresh_pa(1, 2));
++        void'(program_page(fresh_pa(1, 3), 1'b1));
++      end
++      #(core_period * 0.75);
++      if (req_ready === 1'b1 || cmd_ready === 1'b1 || pd_ready === 1'b1) begin
++        late++;
++        fail($sformatf("reset first cycle: a ready is 1 after edge %0d of the core reset (req %b cmd %b pd %b, valids %b%b%b)",
++                       edge_count, req_ready, cmd_ready, pd_ready, req_valid, cmd_valid, pd_valid));
++      end
++    end
++    $display("reset first cycle: load before the fall %s on the first edge, no ready at 1 after it in %0d edges",
++             first_taken ? "taken" : "not taken", 6 - late);
++    while ($realtime - start < CORE_RESET_NS) begin
++      #(1.0);
++    end
++    core_rst_n = 1'b1;
++    bring_up();
++    void'(load(lpn));
++    void'(load(lpn + 2));
++    drain(10000.0, "after the reset from idle");
++  endtask
++
+   // ---------------------------------------------------------------------------
+   // core reset in each core cycle of a bridge access
+   // Eight resets back to back, each falling one core cycle later into an
