@@ -492,6 +492,13 @@ module tb_lookup;
   int seen_back = 0;
   int seen_refetch = 0;
   int seen_waited = 0;
+  int seen_two_owed = 0;
+  int fill_waiting = 0;
+  int fill_wait_max = 0;
+  int seen_owed_after_lookup = 0;
+  int seen_owed_after_request = 0;
+  logic [1:0] moved_for_lookup = '0;
+  logic moved_for_request = 1'b0;
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -505,6 +512,27 @@ module tb_lookup;
       for (int b = 0; b < 2; b++) begin
         if (dut.stage3_write_here[b] && !dut.write_now[b]) seen_held++;
         if (dut.read_pending[b] && dut.stage0_waited && !dut.hold_room[b]) seen_fallback++;
+        if (dut.held_write[b].valid && dut.stage3_write_here[b]) seen_two_owed++;
+        if (moved_for_lookup[b] && dut.held_write[b].valid && dut.stage3_write_here[b]) begin
+          seen_owed_after_lookup++;
+          if (moved_for_request) seen_owed_after_request++;
+        end
+        moved_for_lookup[b] <= dut.read_wins[b] && dut.stage0_waited && dut.stage0.kind == 0 && dut.stage3_write_here[b];
+      end
+      moved_for_request <= dut.stage0.kind == 0 && !dut.stage0.from_mshr && !dut.stage0.from_park;
+      // An MSHR waiter's replay holds a credit reservation and no park
+      // entry, so it leaves at edge 3 even when a later hit of its die has
+      // parked since the replay issued.
+      if (dut.park_now && dut.stage2.from_mshr) begin
+        $display("ERROR %0d: MSHR waiter tag %h parked", cycle, dut.stage2.tag);
+        errors++;
+      end
+      // cycles a fill waits for edge 0 while a stream of loads takes its turns
+      if (dut.fill_candidate_valid && !dut.take_fill) begin
+        fill_waiting++;
+        if (fill_waiting > fill_wait_max) fill_wait_max = fill_waiting;
+      end else begin
+        fill_waiting = 0;
       end
       if (dut.back_on_hit) seen_back++;
       if (dut.back_on_miss) seen_refetch++;
@@ -528,6 +556,9 @@ module tb_lookup;
              seen_park, seen_park_miss, seen_join, seen_record, seen_bypass_edge4, seen_bypass_held, seen_bypass_edge1);
     $display("coverage: held writes %0d, second wait %0d, waited %0d, waiter back %0d, refetch %0d",
              seen_held, seen_fallback, seen_waited, seen_back, seen_refetch);
+    $display("coverage: longest wait of a fill for edge 0 %0d cycles", fill_wait_max);
+    $display("coverage: two writes owed to one bank %0d, after a lookup that waited went first %0d (a port request %0d)",
+             seen_two_owed, seen_owed_after_lookup, seen_owed_after_request);
   end
 
   //--------------------------------------------------------------------------
@@ -717,6 +748,60 @@ module tb_lookup;
     end
     wait_idle(50000);
 
+    // Map updates and loads of two sets of bank 0 on back-to-back edges, with
+    // the updates' PAs on four dies that drain slowly, so that parked hits
+    // hold the reservations and fills, updates and replays take edge 0 in a
+    // row. The edge-4 register and the write register of the bank then both
+    // hold a write, and every write must still reach the cache: each LPN
+    // reads back its last update.
+    begin
+      int owed_before;
+      int trace_before;
+      int request_before;
+      logic [LPN_W-1:0] lpns[$];
+      owed_before = seen_two_owed;
+      trace_before = seen_owed_after_lookup;
+      request_before = seen_owed_after_request;
+      drain_rate = 1;
+      strict_values = 0;
+      for (int t = 0; t < 4; t++) begin
+        for (int set = 0; set < 2; set++) begin
+          for (int half = 0; half < 2; half++) begin
+            lpns.push_back(34'(((t + 16) << 10) | ((set + 8'h30) << 2) | half));
+          end
+        end
+      end
+      for (int i = 0; i < 4000; i++) begin
+        logic [LPN_W-1:0] lpn;
+        lpn = lpns[$urandom % lpns.size()];
+        if (($urandom % 5) < 2) begin
+          update(lpn, {5'($urandom % 4), 27'($urandom)});
+        end else begin
+          request(lpn);
+        end
+      end
+      while (req_queue_lpn.size() > 0 || upd_queue_lpn.size() > 0) begin
+        @(posedge clk);
+      end
+      drain_rate = 30;
+      wait_idle(50000);
+      strict_values = 1;
+      foreach (lpns[i]) request(lpns[i]);
+      wait_idle(20000);
+      foreach (lpns[i]) begin
+        if (dram_read(lpns[i]) != truth(lpns[i])) begin
+          $display("ERROR: DRAM lpn %h holds %h, last update %h", lpns[i], dram_read(lpns[i]), truth(lpns[i]));
+          errors++;
+        end
+      end
+      $display("test two writes owed to one bank: %0d cycles with both write places of a bank taken, %0d of them right after a lookup that waited went first (%0d a port request)",
+               seen_two_owed - owed_before, seen_owed_after_lookup - trace_before, seen_owed_after_request - request_before);
+      if (seen_two_owed == owed_before) begin
+        $display("ERROR: no cycle with two writes owed to one bank");
+        errors++;
+      end
+    end
+
     // random traffic over a few sets with updates
     strict_values = 0;
     drain_rate = 20;
@@ -789,6 +874,14 @@ module tb_lookup;
     $display("test reset: %0d AXI reads for %0d loads of one cached LPN after reset", ar_count - ar_before, WAITERS);
     if (ar_count - ar_before != 1) begin
       $display("ERROR: the cache was not swept");
+      errors++;
+    end
+
+    // the order of the write slot's trace: a lookup that waited goes first,
+    // its write moves to the write register, and the next write arrives
+    if (seen_owed_after_lookup == 0 || seen_owed_after_request == 0) begin
+      $display("ERROR: two writes owed to one bank right after a waiting lookup went first: %0d times, %0d with a port request",
+               seen_owed_after_lookup, seen_owed_after_request);
       errors++;
     end
 
