@@ -245,3 +245,56 @@ a292ec9 and the bench of 9f8c539 do about them.
      - medium
      - The specification adds the case that the front's block makes free. Bounds from bus events to readiness are not stated.
      - open; the bench's own margins (verification document, Port checks) stand in
+
+Review of ECO 1
+---------------
+
+The changed specification of ECO 1 was reviewed from the requirements and that
+specification alone. The rows give its findings on the request and command ports,
+the write slot and the park buffer, and what the top's RTL and bench patches of ECO
+1 do about them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Fills of bank 0 enter edge 0 at edges E - 3 and E - 2, a map update of bank 0 at E - 1 and a lookup of bank 0 at E. The first fill writes while the lookup waits, the lookup then goes and the second fill takes the write register, and in the next cycle that fill and the update both need the bank. "The write waits one cycle" leaves the update nowhere, and a lost update leaves a stale PA in the cache. A request taken when a reservation frees meets the same case.
+     - serious
+     - No fault in the RTL. The edge-4 register and the bank's write register form a two-entry queue, written oldest first: the older write is done and the newer one moves into the write register, so no write is lost. A write is done at most two cycles after it reaches edge 4, the bypass covers both places, and the write rule of ``req_ready`` counts both, so a request from the port still meets at most one bubble. The specification (section Lookup pipeline, Write slot) now describes the queue, with this trace as its example.
+     - map-cache unit bench: map updates and loads of two sets of bank 0 on back-to-back edges under parked-hit pressure, each LPN read back afterwards; over the whole run 74 cycles owe two writes to one bank, 7 of them right after a waiting lookup went first (3 with a request from the port), and the bench fails if none does. A variant of the RTL that drops the newer write fails it (3 loads with a PA never held)
+   * - R2
+     - ``req_ready`` was formed before the core reset reached the lookup's reset register, so it is 1 in the first cycle of reset, and a request taken on the second edge is cleared by that edge. ``cmd_ready`` and ``pd_ready`` do the same. An update taken before the reset and not yet accepted is dropped, and ``cmd_ready`` rising after the reset looks like its acceptance.
+     - serious
+     - Fixed in ECO 1. The ready registers reset synchronously (no ASAP7 scan flop has an asynchronous reset) and saw the reset only through their units' reset registers, one edge late. ``ENABLE`` now reaches the three ready registers through an AND with the synchronized core reset, which asserts at once, so every ready is 0 from the first edge after ``core_rst_n`` falls. A transfer on that first edge is accepted before its unit is in reset, which then discards it with the rest. The change is one gate and no register, and ``req_ready`` stays a register output. The interface (sections Command port and Resets) and the specification say that a core reset discards an update not yet accepted and that ``cmd_ready`` rising after it marks no acceptance.
+     - bench ``test=reset_core``: a core reset from idle with every ready at 1, a load offered before the fall and a load, a map update and program data after the first edge; and in every run the bench holds the three readies to 0 from the second edge of each core reset. Fails on 1.0 and on the ECO 1 patches before this fix (readies at 1 after the first edge, transfers taken on the second), passes on ECO 1
+   * - R5
+     - The fill example is wrong. A fill costs the request port two edges, its own (F) and F + 4 through the write rule, and the request taken at F + 3 takes 7 cycles. A fill whose edge is held by a request that meets a write bubble waits two edges more, since the last rule of ``req_ready`` looks only at cycles in which ``req_ready`` was 1.
+     - minor
+     - No fault in the RTL; the example was wrong. The specification (section Lookup pipeline) gives the two edges, the 7-cycle request and the held edge, and words the last rule as the RTL forms it. The rule is kept as it is: a request holds edge 0 for at most one extra cycle, so neither side waits without bound.
+     - map-cache unit bench, which prints the longest wait of a fill for edge 0 (5 cycles); bench ``test=latency`` (hits beside fills and updates within one bubble)
+   * - R6
+     - MSHR waiter W issues at t and reserves the last credit of die 3. Hit H of die 3, accepted at t - 1, finds no credit at edge 3 and parks, and W, which holds no park reservation, would park at edge 3 because its die already has a parked entry.
+     - moderate
+     - No fault in the RTL: the case cannot arise, and a waiter never parks. A waiter is offered only while no hit of its die is parked and its die keeps a credit for every lookup ahead of it that holds none, and four more for the two registered cycles before it issues, so W never takes the last credit and H finds one. At edge 3 a waiter's replay is outside the park rules: it leaves with its credit, or goes back among the waiters if its line now translates to another die. A park replay that carries a credit is outside them too. The specification (sections Park buffer and Miss unit) now says so.
+     - map-cache unit bench, which checks at edge 3 that no MSHR waiter parks, over every step including random traffic under credit pressure. The reviewer's trace itself was not driven, since the offer rule keeps it from arising
+   * - R7
+     - The terms of ``req_ready`` that depend on events at the setting edge are undefined: whether the park count takes the request taken on that edge and the reservations released on it, and whether an update at edge 3 that matches an MSHR and misses, and so writes nothing, counts as a pending write.
+     - minor
+     - No fault in the RTL. The specification (section Lookup pipeline) gives each term for the cycle right after the setting edge, as the RTL forms it: the count takes every request up to and including the setting edge and none of the lookups that left edge 3 before it, and every fill or update that leaves edge 3 on the setting edge counts as a write, also one that writes nothing.
+     - bench ``test=latency`` and the map-cache unit bench (hits timed from the handshake); the RTL asserts that edge 0 is free on every edge at which ``req_ready`` is 1
+   * - R8
+     - "A request taken before an update of its LPN gets the old PA if it hits" is false for a parked hit, which replays after the update and can get the new PA.
+     - minor
+     - No fault in the RTL. The specification (section Lookup pipeline, Input order) now says "if it hits and does not park", and that a load that parks or misses may get the old PA, the new one or a later one, as the interface's Ordering table already did.
+     - the bench accepts either PA for a load that misses or parks (verification document, What the bench does not check); the map-cache unit bench checks every load against the values of its LPN since its acceptance
+   * - R9
+     - The update throughput run does not say what state it starts from. If its hits followed the burst that fills every die queue, they would park and the rate would be flash-bound, so the check of at least 500 would fail on a correct design.
+     - minor
+     - No fault in the bench: the phase starts after every load of the burst has delivered its codeword, so each die has all 28 credits and the channels are idle, and it sends eight hits a die to LPNs that are already cached. The specification (section Throughput) now says so.
+     - bench ``test=workload``, ``lookups_under_updates_per_kcycle`` 741.3 against at least 500

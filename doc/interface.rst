@@ -132,7 +132,8 @@ stitching are named as such. The figures are of commit 579cc96 (both levels'
 netlists of ``make port-audit``). ECO 1 changes only ``cmd_valid``, which reaches
 the ``cmd_ready`` flop through 2 levels. Its synthesized top passes the audit (846
 port bits, none failing), run on the patched RTL against the partition views of the
-1.0 build.
+1.0 build, also with the reset gate in front of the three ready registers (commit
+2cb546c).
 
 Request port
 ~~~~~~~~~~~~
@@ -249,7 +250,8 @@ an update taken at edge n behind an erase that waits 200 cycles for a slot is
 accepted some edge after n + 200, and ``cmd_ready`` is 0 from edge n on until the
 edge after it. An update also waits while every write-tracking entry is taken, and
 loads go on meanwhile. The ordering rules that name the edge that accepts an update
-mean this edge.
+mean this edge. A core reset discards an update that was taken and not yet accepted,
+and ``cmd_ready`` rising after the reset marks no acceptance (see Resets).
 
 An erase is held in the command router until every earlier map update has taken
 effect in the map cache and no earlier load translated to the erased die is still
@@ -961,12 +963,22 @@ Resets
 
 While a port's logic is in reset, or the logic on the other side of a crossing it
 feeds is, it takes nothing: ``req_ready``, ``cmd_ready`` and ``pd_ready`` are 0
-from the sixth ``core_clk`` rising edge after ``core_rst_n`` falls until ``ENABLE``
+from the first ``core_clk`` rising edge after ``core_rst_n`` falls until ``ENABLE``
 is set after the reset, and ``apb_pready`` is held 0 while the bridge is in reset.
-The ready registers reset synchronously behind the reset synchronizer and its
-local copies, so a transfer may still be taken in the first five edges; the
-reset then discards it. An access in the first cycle after a reset ends
-is taken or refused by these rules, never half taken.
+The three ready registers take the synchronized core reset itself, which asserts
+at once, while the units behind them take it through reset registers of their own
+that assert on that same first edge. A transfer can therefore be taken only on the
+first edge, from readies set before the fall, and there it is accepted before its
+unit is in reset, which then discards it like every other accepted transfer: a
+load never completes, a program or erase never runs, and a map update that has
+not been written through may leave either PA in the DRAM map table. A map update
+that was taken at the command port but not yet accepted is discarded too, and
+``cmd_ready`` rising after the reset marks no acceptance. Every transfer from the
+second edge on waits for ``ENABLE``. An access in the first cycle after a reset
+ends is taken or refused by these rules, never half taken. Reset assertion is
+asynchronous, so a fall of ``core_rst_n`` within the setup and hold window of an
+edge can be seen by some of these registers on that edge and by others on the
+next, and the rule holds only for a fall outside that window.
 
 Ordering
 --------

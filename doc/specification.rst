@@ -154,23 +154,42 @@ one SRAM write bubble.
 
 A request is accepted on the edge that takes it at the port, where ``req_valid`` and
 ``req_ready`` are both 1, and that edge writes it into the pin register (edge 0
-below). ``req_ready`` is a register that promises the next edge to the port. It is 1
-only when all of these hold after the edge that sets it:
+below). ``req_ready`` is a register that promises the next edge to the port. We
+call the edge that loads it the setting edge. ``req_ready`` is 1 in the cycle right
+after the setting edge only when all of these hold:
 
-- the invalidate sweep is done and ``CTRL.ENABLE`` is set;
-- a park entry can be reserved for one more request;
-- no cache write will be pending for either bank in the next cycle, so the
-  operation at edge 0 leaves it in that cycle;
-- no fill, map update or replay waited for edge 0 in the cycle that set it while
-  ``req_ready`` was 1.
+- the invalidate sweep is done, ``CTRL.ENABLE`` is set and the synchronized core
+  reset is not asserted. That reset asserts at once, so ``req_ready`` is 0 from the
+  first edge after ``core_rst_n`` falls;
+- fewer than ``PARK`` reservations are held after the setting edge, counting every
+  request taken up to and including that edge and none of the lookups that left
+  edge 3 before it, so that a request taken on the next edge can reserve a park
+  entry;
+- in the cycle right after the setting edge, neither bank's write register holds a
+  write and no fill or map update is at edge 4, so the operation at edge 0 leaves
+  it in that cycle. A fill or update that leaves edge 3 on the setting edge counts,
+  also when it writes nothing (an update that matches an MSHR and misses), since
+  the rule is formed before the edge-3 compares decide;
+- no fill, map update or replay was waiting for edge 0 in the cycle right before
+  the setting edge while ``req_ready`` was 1, that is, while the edge at the end of
+  that cycle was promised to the port.
 
 So edge 0 is free on every edge at which ``req_ready`` is 1, and a request there has
 it ahead of every other operation. Other operations take edge 0 only on edges at
-which ``req_ready`` is 0. The last rule makes the two share edge 0: while fills,
-updates or replays wait, ``req_ready`` is 0 on every other edge at least, and
-neither side waits without bound. For example, a fill whose data arrives while
-requests stream in takes the edge after the next one, and the request stream
-loses that one edge.
+which ``req_ready`` is 0 and the operation at edge 0 leaves. The last rule makes the
+two share edge 0: while fills, updates or replays wait, ``req_ready`` is 0 on every
+other edge at least. A request meets at most one write bubble (see Write slot), so
+it holds edge 0 for at most one extra cycle, and neither side waits without bound.
+
+For example, take a fill whose data arrives while a request is offered in every
+cycle. It waits for an edge F at which ``req_ready`` is 0 and takes it. The request
+stream loses edge F and also edge F + 4, because the fill is at edge 4 in the cycle
+right after edge F + 3, and the request taken on edge F + 3 meets the fill's write
+and takes 7 cycles. The fill can also find edge 0 held on the edge meant for it, by
+a request that meets the write of an earlier fill or update. ``req_ready`` was 0 in
+that cycle, so the last rule does not hold it at 0 for the next one, and the fill
+takes the edge at which ``req_ready`` is 0 again, two edges later. In the map-cache
+unit bench the longest wait of a fill for edge 0 is 5 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -197,15 +216,36 @@ The compare at edge 2 cannot move later, so the SRAM wrappers add no logic on
 update, fill. A fill or update reads its set at edge 1, chooses its way at edge 3 and
 writes tag and data at edge 4.
 
-Write slot. Each bank's SRAMs are single-ported. A write at edge 4 and a read at
-edge 1 to the same bank in one cycle conflict. The write takes the bank unless the
-operation waiting at edge 0 for that bank has already waited one cycle; then the
-write waits one cycle in the write register and the lookup goes ahead. Waiting
-writes stay visible to the bypass. A request meets at most one such bubble. No write
-is pending in the cycle before its edge 0, so the write register is empty on that
-edge. A write that arrives in the request's first cycle takes the bank at once and
-leaves the write register empty, and in the next cycle the request has waited and
-goes first.
+Write slot. Each bank's SRAMs are single-ported, so a write at edge 4 and the
+edge-1 read of the operation at edge 0 conflict when both are in one bank. A bank
+can owe two writes at once: one in the edge-4 register and one in the bank's write
+register, which holds a write that had to wait. The two form a queue that is
+written oldest first. In each cycle the bank does one of these:
+
+- the operation at edge 0 reads when no write of its bank is owed, or when it has
+  already waited one cycle and the write register is empty. A write in the edge-4
+  register then moves into the write register;
+- otherwise the oldest write owed is done, from the write register if it holds one,
+  else from the edge-4 register. A write in the edge-4 register behind it moves into
+  the write register, and the operation at edge 0 waits.
+
+So a write is done at most two cycles after it reaches edge 4: one cycle behind
+the older write, and one more while an operation that has already waited reads.
+An operation at edge 0 can wait more than one cycle when both places hold writes of its bank, which needs
+fills, updates or replays on the edges in a row ahead of it. For example, fills of
+bank 0 enter edge 0 at edges E - 3 and E - 2, a map update of bank 0 at E - 1 and a
+lookup of bank 0 at E. In the cycle after E the first fill writes and the lookup
+waits. In the next cycle the lookup has waited and reads, and the second fill moves
+into the write register. In the cycle after that the second fill writes and the
+update moves into the write register behind it. The update writes in the next
+cycle, or one cycle later if an operation that has waited reads first. The
+bypass covers both places, and the third rule of ``req_ready`` counts both, so a
+request from the port meets at most one bubble. No write is owed in the cycle
+before its edge 0, so the write register is empty on that edge. A write that
+arrives in the request's first cycle takes the bank at once and leaves the write
+register empty, and in the next cycle the request has waited and goes first. The
+example above is also a request's case when a reservation frees while the three
+writes are on their way, and the request then meets the one bubble.
 
 Bypass. An operation at edges 1 to 3 whose set and bank match a write at edge 4 (or
 a waiting write) takes the written tag and data word in place of the SRAM read, so
@@ -218,10 +258,12 @@ entry, a replay from an MSHR's waiters, a replay from the park buffer. A map upd
 is accepted on the edge that takes it into edge 0 (see Command router). Until then
 it orders nothing, so an update that waits for a write entry holds back no request,
 of its own LPN or any other. A request taken before an update of its LPN gets the
-old PA if it hits, and one taken after it sees the update through the bypass or the
-SRAM. A fill of a request's line that reaches edge 0 first is seen the same way. A
-fill behind the request finds it at edges 1 to 3 or among the MSHR's waiters, and
-the request gets the filled PA either way. A new request is accepted only when a
+old PA if it hits and does not park, and one taken after it sees the update through
+the bypass or the SRAM. A fill of a request's line that reaches edge 0 first is
+seen the same way. A fill behind the request finds it at edges 1 to 3 or among the
+MSHR's waiters, and the request gets the filled PA either way. A load that parks or
+misses is looked up again each time it replays, so it may get the old PA, the new
+one or that of a later update (interface document, section Ordering). A new request is accepted only when a
 park entry can be reserved for it. The reservation holds until the lookup leaves
 edge 3 towards its die queue or becomes an MSHR waiter, so at most ``PARK`` new
 lookups are between edge 0 and edge 3 or parked at once. Replays keep the
@@ -235,7 +277,12 @@ place, none free), or when its die already has a parked entry (so that a parked 
 lets no later load of that die pass it). A parked entry holds the request and why it
 waits. It replays, oldest first, when its die has a credit (the credit is reserved
 when the replay issues) or when an MSHR becomes free. A replay runs the whole
-pipeline again, so it sees every update since.
+pipeline again, so it sees every update since. The three rules apply to new
+requests and to replays that carry no credit. A replay that carries a credit and
+still hits its die leaves edge 3 with that credit, although its own entry counts
+the die as parked until then, and one whose load now translates to another die is
+decided by the three rules again and parks in its own entry if it must. MSHR
+waiters never park (see Miss unit).
 
 Miss unit (``MSHRS`` = 16). A miss at edge 3 joins the MSHR of its line as a waiter,
 or allocates a free MSHR. An MSHR holds the line address (LPN[33:1]), up to
@@ -243,8 +290,15 @@ or allocates a free MSHR. An MSHR holds the line address (LPN[33:1]), up to
 since allocation. It issues one AXI read for its line, but only when no write of the
 same 16-byte beat is outstanding. The AXI data is merged with the recorded updates
 and enters the pipeline as a fill. Once the fill has written, the MSHR's waiters
-replay one at a time, each only when its die has a credit, reserved at issue, so a
-waiter never parks. The MSHR is freed after its last waiter has replayed.
+replay one at a time. A waiter is offered only while no hit of its die is parked
+and its die keeps a credit for every lookup ahead of it that holds none, and four
+more, and the credit is reserved when the replay issues. The four cover the
+lookups and replays that can take a credit of the die in the two registered cycles
+between the offer and the issue. So every lookup ahead of the replay finds a
+credit, no hit of the die parks before the replay reaches edge 3, and the replay
+leaves there with its credit. A replay whose line now translates to another die
+goes back among the waiters. So a waiter never parks and never takes a park entry.
+The MSHR is freed after its last waiter has replayed.
 
 Map updates. An update enters the pipeline from the command router. At edge 3:
 
@@ -304,7 +358,8 @@ pushed into the program-data router's order queue. ``cmd_ready`` is 0 in the cyc
 after each edge that takes a command, since the command is not decoded before that
 edge. It then stays 0 while a map update is in the router, until the lookup takes the
 update into edge 0. So the port shows the edge that accepts a map update: the last
-edge before ``cmd_ready`` is 1 again. Map updates pass the router one at a time, at
+edge before ``cmd_ready`` is 1 again. A core reset discards an update that the
+router holds, and ``cmd_ready`` rising after the reset marks no acceptance. Map updates pass the router one at a time, at
 most one in four cycles (pin register, second stage, queue, and edge 0 with the
 ready register). An erase waits until no earlier
 update is in the pipeline and no load already translated to its die is still at
@@ -341,7 +396,10 @@ partitions fill over ``cpl_*``, each with its own 4 credits.
 
 ``CTRL.ENABLE`` feeds only the ready registers of the request, command and
 program-data ports, one edge after the register changes, and nothing behind them
-reads it. When it is cleared, every request already taken is in the pipeline,
+reads it. It reaches them through an AND with the synchronized core reset, which
+asserts at once, so the three readies are 0 from the first edge after
+``core_rst_n`` falls, although the units behind them take the reset through
+registers of their own (interface document, section Resets). When it is cleared, every request already taken is in the pipeline,
 since a request is accepted on the edge that takes it, and completes; the two
 routers and the partitions go on with what they hold. A program whose page was cut short waits for the rest of
 its data, holding its channel's bus once it is granted, until ``ENABLE`` is set again.
@@ -702,7 +760,11 @@ about 1.4 reads per 1000 core cycles for the quad at the default settings.
 
 Map updates share edge 0 with the requests. The workload run also sends 256 hits,
 eight to each die, while map updates of other sets stream in at the command port,
-and the DRAM model answers the writes at its own latency (4 to 40 cycles). The
+and the DRAM model answers the writes at its own latency (4 to 40 cycles). This
+phase starts after every load of the burst has delivered its codeword, so every die
+has all 28 credits and the channels are idle, and its hits are to LPNs that the
+updates before it have placed in the cache. No hit can then park for a credit, and
+the rate is bound by edge 0 alone. The
 command router passes at most one map update in four cycles, so at most 250 in
 1000 cycles enter the pipeline. Their cache writes are four cycles apart or more,
 so none has to wait in the write register, and each update costs the request port
