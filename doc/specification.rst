@@ -188,8 +188,9 @@ right after edge F + 3, and the request taken on edge F + 3 meets the fill's wri
 and takes 7 cycles. The fill can also find edge 0 held on the edge meant for it, by
 a request that meets the write of an earlier fill or update. ``req_ready`` was 0 in
 that cycle, so the last rule does not hold it at 0 for the next one, and the fill
-takes the edge at which ``req_ready`` is 0 again, two edges later. In the map-cache
-unit bench the longest wait of a fill for edge 0 is 5 cycles.
+takes the edge at which ``req_ready`` is 0 again, two edges later. The longest wait
+of a fill for edge 0 in the map-cache unit bench is 5 cycles (verification
+document, section Functional ECO 1).
 
 .. list-table::
    :header-rows: 1
