@@ -282,7 +282,7 @@ the write slot and the park buffer, and what the top's RTL and bench patches of 
      - MSHR waiter W issues at t and reserves the last credit of die 3. Hit H of die 3, accepted at t - 1, finds no credit at edge 3 and parks, and W, which holds no park reservation, would park at edge 3 because its die already has a parked entry.
      - moderate
      - No fault in the RTL: the case cannot arise, and a waiter never parks. A waiter is offered only while no hit of its die is parked and its die keeps a credit for every lookup ahead of it that holds none, and four more for the two registered cycles before it issues, so W never takes the last credit and H finds one. At edge 3 a waiter's replay is outside the park rules: it leaves with its credit, or goes back among the waiters if its line now translates to another die. A park replay that carries a credit is outside them too. The specification (sections Park buffer and Miss unit) now says so.
-     - map-cache unit bench, which checks at edge 3 that no MSHR waiter parks, over every step including random traffic under credit pressure. The reviewer's trace itself was not driven, since the offer rule keeps it from arising
+     - map-cache unit bench, which checks at edge 3 that no MSHR waiter parks, over every step including random traffic under credit pressure. The trace itself was not driven, since the offer rule keeps it from arising
    * - R7
      - The terms of ``req_ready`` that depend on events at the setting edge are undefined: whether the park count takes the request taken on that edge and the reservations released on it, and whether an update at edge 3 that matches an MSHR and misses, and so writes nothing, counts as a pending write.
      - minor
