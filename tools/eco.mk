@@ -21,3 +21,97 @@ eco1-src:
 	@if [ -d $(ECO1_SRC) ] && diff -r -q $(ECO1_SRC) $(ECO1_SRC).new > /dev/null; then \
 	  rm -rf $(ECO1_SRC).new; echo "eco1-src: unchanged"; \
 	else rm -rf $(ECO1_SRC) && mv $(ECO1_SRC).new $(ECO1_SRC); fi
+
+# ---------------------------------------------------------------------------
+# Logical patch (doc/flow.rst, section Functional ECO 1: the logical patch)
+#
+# eco1-synth-LEVEL synthesizes the patched RTL with the frozen synthesis
+# script. eco1-plan-LEVEL compares the routed 1.0 database with that netlist
+# point by point and writes the edit (build/eco1/LEVEL/edit.tcl) with its
+# lists. eco1-eq-LEVEL applies the edit to the routed database in laypnr and
+# proves the result equal to the patched RTL and to the new netlist.
+
+ECO1_THREADS ?= 4
+ECO1_LEVELS := ftl_channel ftl_quad
+eco1_dir = $(ECO1_DIR)/$(1)
+eco1_synth_dir = $(ECO1_DIR)/$(1)/synth
+eco1_json = $(DESIGNS_DIR)/$(1)_eco1.json
+
+# The top reads the ECO partition's views once they exist, else those of 1.0.
+ECO1_VIEWS_DIR = $(if $(wildcard $(ECO1_DIR)/$(PARTITION)/views/.stamp),$(ECO1_DIR)/$(PARTITION)/views,$(VIEWS_DIR))
+ECO1_MACRO_LIBS_ftl_channel :=
+ECO1_MACRO_LIBS_ftl_quad = $(SRAM_LIBS) $(ECO1_VIEWS_DIR)/$(PARTITION)_slow.lib
+ECO1_BLACKBOXES_ftl_channel :=
+ECO1_BLACKBOXES_ftl_quad := $(PARTITION)
+
+eco1_synth_inputs = $(addprefix $(PROJECT_ROOT)/,$(call design_files,$(1)_eco1)) $(call eco1_json,$(1)) \
+  $(call design_sdc,$(1)) $(SIGNOFF_SDC_DIR)/sdc.tcl $(SYNTH_SCRIPT) $(CELL_LIBS) $(ECO1_MACRO_LIBS_$(1))
+eco1_synth_command = cd $(PROJECT_ROOT) && SYNTH_THREADS=$(ECO1_THREADS) SYNTH_BLACKBOXES='$(ECO1_BLACKBOXES_$(1))' \
+  $(GATESYN) $(SYNTH_SCRIPT) $(1) $(call eco1_json,$(1)) $(call eco1_synth_dir,$(1)) $(ECO1_MACRO_LIBS_$(1)) \
+  > $(call eco1_synth_dir,$(1))/synth.log 2>&1 || { tail -30 $(call eco1_synth_dir,$(1))/synth.log; exit 1; }
+
+.PHONY: $(addprefix eco1-synth-,$(ECO1_LEVELS))
+$(addprefix eco1-synth-,$(ECO1_LEVELS)): eco1-synth-%: eco1-src
+	@mkdir -p $(call eco1_synth_dir,$*)
+	$(call run_if_changed,$(call eco1_synth_dir,$*)/.stamp,$(call eco1_synth_inputs,$*),$(call eco1_synth_command,$*),$@)
+
+eco1-synth-ftl_quad: views-$(PARTITION)
+
+# The plan: the routed database dumped by laypnr, compared with the new
+# netlist by tools/eco_plan.py (yosys-abc proves the points that stay).
+ECO1_ABC ?= yosys-abc
+ECO1_PLAN_ARGS ?=
+eco1_plan_dir = $(ECO1_DIR)/$(1)/plan
+eco1_routed_db = $(BUILD_DIR)/$(1)/final/$(1).odb
+eco1_plan_inputs = $(BUILD_DIR)/$(1)/final/.stamp $(call eco1_synth_dir,$(1))/.stamp $(call eco1_json,$(1)) \
+  $(TOOLS_DIR)/eco_plan.py $(TOOLS_DIR)/eco_logic.py $(PROJECT_ROOT)/flow/eco/dump_netlist.tcl \
+  $(PROJECT_ROOT)/flow/sync_instances.py $(CELL_LIBS)
+
+# $(1) level, $(2) output folder, $(3) further words for eco_plan.py
+eco1_plan_command = mkdir -p $(2) $(call eco1_plan_dir,$(1)) && \
+  cd $(PROJECT_ROOT) && $(PYTHON) flow/sync_instances.py $(call eco1_json,$(1)) $(call eco1_plan_dir,$(1))/sync_instances.txt && \
+  cd $(call eco1_plan_dir,$(1)) && printf 'read_db %s\nsource %s\ndump_netlist %s\n' $(call eco1_routed_db,$(1)) \
+    $(PROJECT_ROOT)/flow/eco/dump_netlist.tcl $(call eco1_plan_dir,$(1))/routed.tsv > dump.tcl && \
+  $(LAYPNR) -exit -no_init -threads 1 dump.tcl > dump.log 2>&1 && \
+  $(PYTHON) $(TOOLS_DIR)/eco_plan.py --level $(1) --routed $(call eco1_plan_dir,$(1))/routed.tsv \
+    --new $(call eco1_synth_dir,$(1))/$(1).v $(addprefix --lib ,$(CELL_LIBS)) \
+    --sync $(call eco1_plan_dir,$(1))/sync_instances.txt --abc $(ECO1_ABC) --out $(2) $(3) > $(2)/plan.log 2>&1; \
+  status=$$?; cat $(2)/plan.log; exit $$status
+
+.PHONY: $(addprefix eco1-plan-,$(ECO1_LEVELS))
+$(addprefix eco1-plan-,$(ECO1_LEVELS)): eco1-plan-%: eco1-synth-% final-%
+	$(call run_if_changed,$(call eco1_plan_dir,$*)/.stamp,$(call eco1_plan_inputs,$*),$(call eco1_plan_command,$*,$(call eco1_dir,$*),$(ECO1_PLAN_ARGS)),$@)
+	@grep -E "^(points_changed|registers_|cells_|nets_)" $(call eco1_dir,$*)/plan.txt
+
+# The proof: the routed database with the edit applied in laypnr, written as
+# Verilog, against the patched RTL and, register by register, against the
+# new netlist. Only eqcheck's exit 0 passes.
+eco1_findings = $(firstword $(wildcard $(EQ_JOB_DIR)/$(1)_eco1.findings) $(EQ_JOB_DIR)/$(1).findings)
+# $(1) level, $(2) job, $(3) work folder, $(4) netlist, $(5) further words
+eco1_equivalence = cd $(PROJECT_ROOT) && $(PYTHON) $(TOOLS_DIR)/equivalence.py --root $(PROJECT_ROOT) \
+  --level $(1) --build $(ECO1_DIR) --netlist $(4) --out $(3) --design designs/$(1)_eco1.json \
+  --job $(2) --findings $(call eco1_findings,$(1)) \
+  $(addprefix --lib ,$(EQ_LIBS_$(1))) $(addprefix --blackbox ,$(EQ_BLACKBOXES_$(1))) --remove-port scan_out \
+  --threads $(ECO1_THREADS) --wall $(EQ_WALL_S) --gatesyn $(GATESYN) --laypnr $(LAYPNR) --eqcheck $(EQCHECK) $(5)
+
+# $(1) level, $(2) folder of the edit
+eco1_apply = cd $(2) && ECO_DATABASE=$(call eco1_routed_db,$(1)) ECO_EDIT=$(2)/edit.tcl ECO_NETLIST=$(2)/edited.v \
+  $(LAYPNR) -exit -no_init -threads 1 $(PROJECT_ROOT)/flow/eco/apply_edit.tcl > $(2)/apply.log 2>&1 \
+  || { tail -5 $(2)/apply.log; exit 1; }
+
+.PHONY: $(addprefix eco1-eq-,$(ECO1_LEVELS)) eco1-eq-bad
+$(addprefix eco1-eq-,$(ECO1_LEVELS)): eco1-eq-%: eco1-plan-%
+	$(call eco1_apply,$*,$(call eco1_dir,$*))
+	@status=0; \
+	$(call eco1_equivalence,$*,$(EQ_JOB_DIR)/$*.yaml,$(call eco1_dir,$*)/eq_rtl,$(call eco1_dir,$*)/edited.v) || status=1; \
+	$(call eco1_equivalence,$*,$(EQ_JOB_DIR)/$*_netlist.yaml,$(call eco1_dir,$*)/eq_synth,$(call eco1_dir,$*)/edited.v,\
+	  --golden-netlist $(call eco1_synth_dir,$*)/$*.v) || status=1; \
+	exit $$status
+
+# bad case: the partition's plan without its first changed point must fail
+# against the patched RTL
+eco1-eq-bad: eco1-plan-$(PARTITION)
+	$(call eco1_plan_command,$(PARTITION),$(call eco1_dir,$(PARTITION))/bad,--skip-point first)
+	$(call eco1_apply,$(PARTITION),$(call eco1_dir,$(PARTITION))/bad)
+	$(call eco1_equivalence,$(PARTITION),$(EQ_JOB_DIR)/$(PARTITION).yaml,$(call eco1_dir,$(PARTITION))/bad/eq_rtl,\
+	  $(call eco1_dir,$(PARTITION))/bad/edited.v,--expect-difference)

@@ -79,6 +79,9 @@ def main():
     parser.add_argument("--job", required=True, help="job file without libraries and budgets")
     parser.add_argument("--findings", required=True, help="reference findings that the job allows for")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--netlist", help="compare this netlist in place of the flow's last one")
+    parser.add_argument("--golden-netlist",
+                        help="compare against this netlist (ports as the RTL's) in place of the RTL")
     parser.add_argument("--rtl-patch", help="a bad case: the reference is built from the RTL with this patch")
     parser.add_argument("--expect-difference", action="store_true",
                         help="pass only when eqcheck finds the designs different (exit 1)")
@@ -111,10 +114,14 @@ def main():
     inputs = os.path.join(work, "in")
     os.makedirs(inputs)
 
-    stage = last_stage(build, level) if args.stage == "last" else args.stage
-    if stage is None:
-        return finish(f"no netlist: {level} has no finished stage in {build}", 5)
-    source, stamp = stage_files(build, level, stage)
+    if args.netlist:
+        stage = "given"
+        source = os.path.realpath(args.netlist)
+    else:
+        stage = last_stage(build, level) if args.stage == "last" else args.stage
+        if stage is None:
+            return finish(f"no netlist: {level} has no finished stage in {build}", 5)
+        source, stamp = stage_files(build, level, stage)
     if not os.path.isfile(source):
         return finish(f"no netlist: {source} is missing", 5, source, stage)
     print(f"equivalence {level}: the last stage is {stage}, {source}")
@@ -164,6 +171,17 @@ def main():
     if run(command, os.path.join(work, "ref.log"), cwd=rtl_root):
         return finish("no reference: gatesyn ref failed (ref.log)", 4, source, stage)
 
+    # Against a netlist, the reference keeps only its boxes from the RTL.
+    if args.golden_netlist:
+        with open(args.golden_netlist) as handle:
+            golden = handle.read()
+        try:
+            golden = eq_netlist.strip_ports(golden, level, args.remove_port)
+        except SystemExit as error:
+            return finish(f"golden netlist refused: {error}", 4, source, stage)
+        with open(os.path.join(inputs, "ref.v"), "w") as handle:
+            handle.write(golden)
+
     # The job lets x of the reference take any value only for the findings
     # listed beside it, so a new one stops the check.
     with open(os.path.join(inputs, "ref.findings")) as handle:
@@ -179,7 +197,7 @@ def main():
     # The synthesis stages guide the search. They hold no black box, so where
     # the level has one its module goes into a copy of each stage.
     stages = os.path.join(build, level, "synth", "stages")
-    hints = os.path.isdir(stages)
+    hints = os.path.isdir(stages) and not args.golden_netlist
     if hints and args.blackbox:
         shutil.copytree(stages, os.path.join(inputs, "stages"))
         with open(os.path.join(inputs, "ref.v.boxes")) as handle:

@@ -1,0 +1,937 @@
+#!/usr/bin/env python3
+"""Plan the logical patch of a functional ECO on a routed database.
+
+The routed netlist (a dump of the database by flow/eco/dump_netlist.tcl) is
+compared with the resynthesized netlist point by point: the data pins of
+every register (matched by the RTL name that synthesis gave it), the enables
+of clock gates, the input pins of macros and the output ports. Both netlists
+go into one and-inverter graph whose inputs are register outputs, input ports
+and macro outputs. A point whose two functions differ under random simulation
+has changed. Every other point whose two functions are not the same graph node
+is proved by SAT sweeping in yosys-abc, and a point that is not proved counts
+as changed.
+
+For each changed point the fan-in cone of the new netlist is copied, cut where
+a net of the routed netlist is proved to carry the same function (register
+outputs, port buffers and macro pins among them), and the nearest such net is
+taken. New registers are scan twins of what synthesis gave, clocked and
+scan-enabled like a register of the same clock that they connect to, and put
+into the scan chain just ahead of it. Removed registers leave their chain
+joined. Logic that the change leaves without a load is removed, but never the
+clock tree, port buffers, ties that still drive, taps or fill.
+
+The result is an odb Tcl script (edit.tcl) with its lists of new and removed
+cells and of the nets whose connections change.
+"""
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import eco_logic as el
+
+PREFIX = "eco1_"
+SCAN_PINS = {"SI", "SE"}
+WIDTH = 4096
+
+
+def log(message):
+    print(f"eco-plan: {message}", flush=True)
+
+
+class Functions:
+    """Literal of each net of one netlist, built on demand."""
+
+    def __init__(self, netlist, aig, constants):
+        self.netlist = netlist
+        self.aig = aig
+        self.constants = constants
+        self.memo = {}
+        self.trees = {}
+
+    def tree(self, master, pin):
+        key = (master, pin)
+        if key not in self.trees:
+            self.trees[key] = el.parse_function(self.netlist.cells[master]["function"][pin])
+        return self.trees[key]
+
+    def leaf(self, net):
+        netlist = self.netlist
+        driver = netlist.driver.get(net)
+        if driver is None:
+            return self.aig.input(f"undriven:{netlist.side}:{net}")
+        inst, pin = driver
+        if inst == "port":
+            name = el.plain_name(pin)
+            if name in self.constants:
+                return self.constants[name]
+            return self.aig.input(f"port:{name}")
+        kind = netlist.kind(inst)
+        if kind == "seq":
+            return self.aig.input(f"reg:{el.register_key(inst)}/{pin}")
+        if kind == "icg":
+            return self.aig.input(f"icg:{el.plain_name(inst)}/{pin}")
+        if kind == "macro":
+            return self.aig.input(f"macro:{el.plain_name(inst)}/{pin}")
+        if kind == "tie":
+            return 1 if netlist.cells[netlist.masters[inst]]["function"][pin] == "1" else 0
+        return None
+
+    def literal(self, net):
+        if net in self.memo:
+            return self.memo[net]
+        netlist = self.netlist
+        stack = [net]
+        active = set()
+        while stack:
+            current = stack[-1]
+            if current in self.memo:
+                stack.pop()
+                continue
+            value = self.leaf(current)
+            if value is not None:
+                self.memo[current] = value
+                stack.pop()
+                continue
+            inst, pin = netlist.driver[current]
+            master = netlist.masters[inst]
+            cell = netlist.cells[master]
+            outputs = [p for p in cell["function"] if cell["pins"].get(p) == "output"]
+            names = set()
+            for output in outputs:
+                names |= set(re.findall(r"[A-Za-z_]\w*", cell["function"][output]))
+            pins = netlist.insts[inst]
+            missing = [pins.get(name) for name in names if pins.get(name) is not None
+                       and pins.get(name) not in self.memo]
+            if missing:
+                if current in active:
+                    self.memo[current] = self.aig.input(f"loop:{netlist.side}:{current}")
+                    stack.pop()
+                    continue
+                active.add(current)
+                stack.extend(missing)
+                continue
+            literals = {}
+            for name in names:
+                net_in = pins.get(name)
+                literals[name] = self.aig.input(f"open:{netlist.side}:{inst}/{name}") if net_in is None \
+                    else self.memo[net_in]
+            for output in outputs:
+                out_net = pins.get(output)
+                if out_net is not None:
+                    self.memo[out_net] = self.aig.build(self.tree(master, output), literals)
+            if current not in self.memo:
+                self.memo[current] = self.aig.input(f"loop:{netlist.side}:{current}")
+            stack.pop()
+        return self.memo[net]
+
+
+def points_of(netlist):
+    """Compared points: key -> (instance or 'port', pin) and the net on it."""
+    points = {}
+    for inst, pins in netlist.insts.items():
+        kind = netlist.kind(inst)
+        master = netlist.masters[inst]
+        if kind == "seq":
+            cell = netlist.cells[master]
+            for pin, direction in cell["pins"].items():
+                if direction == "input" and pin not in cell["clocks"] and pin not in SCAN_PINS:
+                    points[f"reg:{el.register_key(inst)}/{pin}"] = ((inst, pin), pins.get(pin))
+        elif kind == "icg":
+            cell = netlist.cells[master]
+            for pin, direction in cell["pins"].items():
+                if direction == "input" and pin not in cell["clocks"]:
+                    points[f"icg:{el.plain_name(inst)}/{pin}"] = ((inst, pin), pins.get(pin))
+        elif kind == "macro":
+            for pin, net in pins.items():
+                if netlist.pin_direction(master, pin) == "input":
+                    points[f"macro:{el.plain_name(inst)}/{pin}"] = ((inst, pin), net)
+    for name, (direction, net) in netlist.ports.items():
+        if direction == "OUTPUT" and not name.startswith("scan_out"):
+            points[f"port:{el.plain_name(name)}"] = (("port", name), net)
+    return points
+
+
+def run_abc(aig, outputs, work, tag, abc):
+    """Indices of the outputs (literals) that SAT sweeping proves constant 0."""
+    if not outputs:
+        return set()
+    source = os.path.join(work, f"{tag}.aig")
+    result = os.path.join(work, f"{tag}_swept.aig")
+    aig.write_aiger(source, outputs)
+    script = f"&r {source}; &fraig -C 100000; &w {result}"
+    with open(os.path.join(work, f"{tag}_abc.log"), "w") as handle:
+        code = subprocess.run([abc, "-q", script], stdout=handle, stderr=subprocess.STDOUT).returncode
+    if code or not os.path.isfile(result):
+        raise SystemExit(f"eco-plan: yosys-abc failed on {source} ({tag}_abc.log)")
+    swept = el.read_aiger_outputs(result)
+    if len(swept) != len(outputs):
+        raise SystemExit(f"eco-plan: yosys-abc returned {len(swept)} outputs for {len(outputs)}")
+    return {index for index, literal in enumerate(swept) if literal == 0}
+
+
+def clock_root(netlist, net):
+    """Clock gate instance or port that a clock pin's net comes from, through buffers and inverters."""
+    seen = 0
+    while net is not None and seen < 200:
+        seen += 1
+        driver = netlist.driver.get(net)
+        if driver is None:
+            return f"undriven {net}"
+        inst, pin = driver
+        if inst == "port":
+            return f"port {el.plain_name(pin)}"
+        kind = netlist.kind(inst)
+        if kind == "icg":
+            return f"icg {el.plain_name(inst)}"
+        if kind != "comb":
+            return f"{kind} {el.plain_name(inst)}"
+        cell = netlist.cells[netlist.masters[inst]]
+        inputs = [p for p, d in cell["pins"].items() if d == "input"]
+        if len(inputs) != 1:
+            return f"gate {el.plain_name(inst)}"
+        net = netlist.insts[inst].get(inputs[0])
+    return "unknown"
+
+
+def read_sync_names(path):
+    if not path or not os.path.isfile(path):
+        return set()
+    with open(path) as handle:
+        return {line.strip() for line in handle if line.strip()}
+
+
+def is_sync(name, sync_names):
+    for part in re.split(r"[./]", el.plain_name(name))[:-1]:
+        if re.sub(r"\[\d+\]$", "", part) in sync_names:
+            return True
+    return False
+
+
+def tcl_word(name):
+    return "{" + name + "}"
+
+
+def odb_name(plain):
+    """Database form of a new register's name: brackets escaped, as the flow's instances hold them."""
+    return plain.replace("[", "\\[").replace("]", "\\]")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--routed", required=True, help="dump of the routed database (dump_netlist.tcl)")
+    parser.add_argument("--new", required=True, help="resynthesized netlist")
+    parser.add_argument("--lib", action="append", default=[])
+    parser.add_argument("--sync", help="synchronizer instances of the level (floorplan/sync_instances.txt)")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--abc", default="yosys-abc")
+    parser.add_argument("--skip-point", action="append", default=[],
+                        help="leave this changed point as it is (for the bad case); 'first' takes the first")
+    parser.add_argument("--seed", type=int, default=1)
+    args = parser.parse_args()
+
+    start = time.time()
+    os.makedirs(args.out, exist_ok=True)
+    work = os.path.join(args.out, "work")
+    os.makedirs(work, exist_ok=True)
+
+    cells = el.read_liberty(args.lib)
+    routed = el.read_dump(args.routed)
+    new = el.read_verilog(args.new, args.level)
+    new.directions = routed.directions
+    for netlist in (routed, new):
+        netlist.index(cells)
+        unknown = sorted({netlist.masters[i] for i in netlist.insts
+                          if netlist.masters[i] not in cells and not any(
+                              (netlist.masters[i], p) in routed.directions for p in netlist.insts[i])})
+        if unknown and netlist is new:
+            raise SystemExit(f"eco-plan: masters of the new netlist without Liberty or database pins: {unknown[:5]}")
+    log(f"routed {len(routed.insts)} instances, new {len(new.insts)} instances ({time.time() - start:.0f} s)")
+
+    # physical cells and their nets stay out of it
+    for netlist in (routed, new):
+        for inst in list(netlist.insts):
+            if netlist.masters[inst] not in cells and getattr(netlist, "mtype", {}).get(inst, "BLOCK") != "BLOCK":
+                netlist.cells.setdefault(netlist.masters[inst], {"pins": {}, "function": {}, "kind": "phys",
+                                                                 "clocks": set()})
+
+    aig = el.Aig()
+    constants = {"scan_en": 0}
+    functions = {"routed": Functions(routed, aig, constants), "new": Functions(new, aig, constants)}
+    routed_points = points_of(routed)
+    new_points = points_of(new)
+
+    # registers by RTL name
+    routed_regs = {}
+    for inst in routed.insts:
+        if routed.kind(inst) == "seq":
+            routed_regs.setdefault(el.register_key(inst), []).append(inst)
+    new_regs = {}
+    for inst in new.insts:
+        if new.kind(inst) == "seq":
+            new_regs.setdefault(el.register_key(inst), []).append(inst)
+    for key, insts in list(routed_regs.items()) + list(new_regs.items()):
+        if len(insts) > 1:
+            raise SystemExit(f"eco-plan: register name {key} is held by {len(insts)} instances")
+    added_regs = sorted(set(new_regs) - set(routed_regs))
+    removed_regs = sorted(set(routed_regs) - set(new_regs))
+
+    # clock of every register that stays
+    clock_changes = []
+    for key in sorted(set(new_regs) & set(routed_regs)):
+        r_inst = routed_regs[key][0]
+        n_inst = new_regs[key][0]
+        r_clock = clock_root(routed, routed.insts[r_inst].get("CLK"))
+        n_clock = clock_root(new, new.insts[n_inst].get("CLK"))
+        if r_clock != n_clock:
+            clock_changes.append(f"{key}: {r_clock} -> {n_clock}")
+
+    # functions of every point
+    compared = sorted(set(routed_points) & set(new_points))
+    pairs = []
+    for key in compared:
+        r_net = routed_points[key][1]
+        n_net = new_points[key][1]
+        r_lit = functions["routed"].literal(r_net) if r_net else aig.input(f"open:routed:{key}")
+        n_lit = functions["new"].literal(n_net) if n_net else aig.input(f"open:new:{key}")
+        pairs.append((key, r_lit, n_lit))
+    log(f"{len(compared)} points in both, graph of {len(aig.fanins)} nodes ({time.time() - start:.0f} s)")
+
+    mask = (1 << WIDTH) - 1
+    values = aig.simulate(WIDTH, args.seed)
+    differ = []
+    pending = []
+    for key, r_lit, n_lit in pairs:
+        if r_lit == n_lit:
+            continue
+        if aig.value(values, r_lit, mask) != aig.value(values, n_lit, mask):
+            differ.append(key)
+        else:
+            pending.append((key, r_lit, n_lit))
+    proved = run_abc(aig, [aig.xor2(r, n) for _, r, n in pending], work, "points", args.abc)
+    unproved = [pending[i][0] for i in range(len(pending)) if i not in proved]
+    changed = sorted(differ + unproved)
+    log(f"points: {len(differ)} differ in simulation, {len(pending)} proved by sweeping of which "
+        f"{len(proved)} equal, {len(unproved)} not proved ({time.time() - start:.0f} s)")
+
+    skipped = []
+    for skip in args.skip_point:
+        target = changed[0] if skip == "first" and changed else skip
+        if target in changed:
+            changed.remove(target)
+            skipped.append(target)
+
+    only_new = sorted(k for k in set(new_points) - set(routed_points) if not k.startswith("reg:"))
+    only_routed = sorted(k for k in set(routed_points) - set(new_points) if not k.startswith("reg:"))
+    problems = []
+    if clock_changes:
+        problems.append(f"{len(clock_changes)} registers change clock: {clock_changes[:5]}")
+    if only_new:
+        problems.append(f"points of the new netlist with no place in the routed one: {only_new[:5]}")
+    if only_routed:
+        problems.append(f"points of the routed netlist that the new one lacks: {only_routed[:5]}")
+
+    # nets of the routed netlist that a cone may end on, by function
+    r_func = functions["routed"]
+    for net in routed.driver:
+        r_func.literal(net)
+    for net in new.driver:
+        functions["new"].literal(net)
+    values = aig.simulate(WIDTH, args.seed)
+    port_nets = {net for _, net in routed.ports.values() if net is not None}
+    removed_reg_insts = {routed_regs[k][0] for k in removed_regs}
+
+    def usable(net):
+        if net in port_nets:
+            # an input port without a buffer (scan_en, test_mode) may be taken as it is
+            direction = None
+            for name, (d, n) in routed.ports.items():
+                if n == net:
+                    direction = d
+            if direction != "INPUT":
+                return False
+            loads = routed.loads.get(net, [])
+            return not any(inst != "port" and routed.kind(inst) == "comb" and routed.dont_touch.get(inst)
+                           for inst, _ in loads)
+        if routed.net_type.get(net) in ("CLOCK", "POWER", "GROUND", "RESET_NOT_USED"):
+            return False
+        driver = routed.driver.get(net)
+        if driver is None:
+            return False
+        inst, pin = driver
+        if inst in removed_reg_insts:
+            return False
+        kind = routed.kind(inst)
+        literal = r_func.memo.get(net)
+        if literal in (0, 1) and kind != "tie":
+            return False
+        if kind in ("icg",):
+            return False
+        return True
+
+    by_literal = {}
+    by_signature = {}
+    for net, literal in r_func.memo.items():
+        if not usable(net):
+            continue
+        by_literal.setdefault(literal, []).append(net)
+        by_signature.setdefault(aig.value(values, literal, mask), []).append(net)
+
+    def distance(net, target):
+        driver = routed.driver.get(net)
+        if driver is None or driver[0] == "port" or target is None:
+            return 0
+        x, y = routed.location.get(driver[0], (0, 0))
+        return abs(x - target[0]) + abs(y - target[1])
+
+    n_func = functions["new"]
+
+    # cone walk of the new netlist, first to find candidates to prove
+    def cone_nets(root):
+        seen = set()
+        stack = [root]
+        order = []
+        while stack:
+            net = stack.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            order.append(net)
+            literal = n_func.literal(net)
+            if literal in by_literal:
+                continue
+            driver = new.driver.get(net)
+            if driver is None or driver[0] == "port":
+                continue
+            inst, _ = driver
+            if new.kind(inst) != "comb":
+                continue
+            for pin, net_in in new.insts[inst].items():
+                if new.pin_direction(new.masters[inst], pin) == "input":
+                    stack.append(net_in)
+        return order
+
+    roots = [new_points[k][1] for k in changed]
+    for key in added_regs:
+        inst = new_regs[key][0]
+        cell = cells[new.masters[inst]]
+        for pin, direction in cell["pins"].items():
+            if direction == "input" and pin not in cell["clocks"]:
+                roots.append(new.insts[inst].get(pin))
+    candidate_pairs = []
+    seen_nets = set()
+    for root in roots:
+        for net in cone_nets(root):
+            if net in seen_nets:
+                continue
+            seen_nets.add(net)
+            literal = n_func.literal(net)
+            if literal in by_literal or literal in (0, 1):
+                continue
+            signature = aig.value(values, literal, mask)
+            for candidate in by_signature.get(signature, [])[:4]:
+                candidate_pairs.append((net, candidate, literal, r_func.memo[candidate]))
+    proved_pairs = run_abc(aig, [aig.xor2(a, b) for _, _, a, b in candidate_pairs], work, "matches", args.abc)
+    matches = {}
+    for index, (net, candidate, _, _) in enumerate(candidate_pairs):
+        if index in proved_pairs:
+            matches.setdefault(net, []).append(candidate)
+    log(f"cone nets {len(seen_nets)}, {len(candidate_pairs)} candidate matches, {len(proved_pairs)} proved "
+        f"({time.time() - start:.0f} s)")
+
+    # the edit, kept as operations on the routed netlist
+    new_nets = []
+    new_insts = []
+    moves = []
+    counter = {"net": 0, "inst": 0}
+    implemented = {}
+
+    def new_net_name():
+        counter["net"] += 1
+        name = f"{PREFIX}n{counter['net']}"
+        new_nets.append(name)
+        return name
+
+    def new_inst_name():
+        counter["inst"] += 1
+        return f"{PREFIX}g{counter['inst']}"
+
+    # new registers first, so that cones can end on their outputs
+    sync_names = read_sync_names(args.sync)
+    register_plan = {}
+    for key in added_regs:
+        inst = new_regs[key][0]
+        master = new.masters[inst]
+        synchronizer = is_sync(inst, sync_names)
+        match = re.match(r"DFFHQNx([123])_ASAP7_75t_(\w+)$", master)
+        if match and not synchronizer:
+            master = f"SDFHx{match.group(1)}_ASAP7_75t_{match.group(2)}"
+        outputs = {}
+        for pin, net in new.insts[inst].items():
+            if new.pin_direction(new.masters[inst], pin) == "output" and net is not None:
+                outputs[pin] = new_net_name()
+                implemented[net] = outputs[pin]
+        register_plan[key] = {"new_inst": inst, "name": odb_name(el.plain_name(inst)), "master": master,
+                              "outputs": outputs, "scan": master.startswith("SDFH"), "pins": {}}
+
+    def implement(root, target):
+        """Routed net carrying the new netlist's net `root`, copying gates where none exists."""
+        stack = [root]
+        while stack:
+            net = stack[-1]
+            if net in implemented:
+                stack.pop()
+                continue
+            literal = n_func.literal(net)
+            choices = list(by_literal.get(literal, [])) + matches.get(net, [])
+            if choices:
+                implemented[net] = min(choices, key=lambda n: (distance(n, target), n))
+                stack.pop()
+                continue
+            driver = new.driver.get(net)
+            if driver is None:
+                raise SystemExit(f"eco-plan: net {net} of the new netlist has no driver and no routed twin")
+            inst, pin = driver
+            if inst == "port":
+                raise SystemExit(f"eco-plan: port {pin} has no usable net in the routed netlist")
+            kind = new.kind(inst)
+            if kind not in ("comb", "tie"):
+                raise SystemExit(f"eco-plan: {kind} {inst} of the new netlist has no routed twin")
+            inputs = [n for p, n in new.insts[inst].items()
+                      if new.pin_direction(new.masters[inst], p) == "input" and n is not None]
+            missing = [n for n in inputs if n not in implemented]
+            if missing:
+                stack.extend(missing)
+                continue
+            name = new_inst_name()
+            pins = {}
+            for pin_name, pin_net in new.insts[inst].items():
+                if pin_net is None:
+                    continue
+                if new.pin_direction(new.masters[inst], pin_name) == "output":
+                    if pin_net not in implemented:
+                        implemented[pin_net] = new_net_name()
+                    pins[pin_name] = implemented[pin_net]
+                else:
+                    pins[pin_name] = implemented[pin_net]
+            new_insts.append({"name": name, "master": new.masters[inst], "pins": pins, "from": inst,
+                              "near": target})
+            stack.pop()
+        return implemented[root]
+
+    def point_location(key):
+        owner = routed_points[key][0][0]
+        if owner == "port":
+            net = routed_points[key][1]
+            driver = routed.driver.get(net)
+            return routed.location.get(driver[0]) if driver and driver[0] != "port" else None
+        return routed.location.get(owner)
+
+    # changed points
+    for key in changed:
+        (owner, pin), old_net = routed_points[key]
+        target = point_location(key)
+        net = implement(new_points[key][1], target)
+        if net == old_net:
+            continue
+        if owner == "port":
+            driver = routed.driver.get(old_net)
+            # the port keeps its buffer: the buffer's input moves
+            if driver and driver[0] != "port" and routed.kind(driver[0]) == "comb" and \
+                    len(routed.loads.get(old_net, [])) == 1:
+                buffer_inst, _ = driver
+                cell = cells[routed.masters[buffer_inst]]
+                inputs = [p for p, d in cell["pins"].items() if d == "input"]
+                if len(inputs) == 1 and cell["function"].get([p for p, d in cell["pins"].items()
+                                                              if d == "output"][0]) == inputs[0]:
+                    buffer_in = routed.insts[buffer_inst][inputs[0]]
+                    moves.append((buffer_inst, inputs[0], buffer_in, implement(new_points[key][1], target)))
+                    continue
+            moves.append(("port", pin, old_net, net))
+        else:
+            moves.append((owner, pin, old_net, net))
+
+    # new registers: data, clock and scan enable, and a place in a chain
+    def neighbour(key):
+        inst = new_regs[key][0]
+        clock_net = new.insts[inst].get("CLK")
+        same_clock = []
+        for other_key, (other,) in new_regs.items():
+            if other_key in routed_regs and new.insts[other].get("CLK") == clock_net:
+                same_clock.append(other_key)
+        same_clock_set = set(same_clock)
+        # registers in the cone of its data, then those that it feeds
+        frontier = [new.insts[inst].get("D")]
+        seen = set()
+        for _ in range(8):
+            following = []
+            for net in frontier:
+                if net is None or net in seen:
+                    continue
+                seen.add(net)
+                driver = new.driver.get(net)
+                if driver is None or driver[0] == "port":
+                    continue
+                if new.kind(driver[0]) == "seq":
+                    other_key = el.register_key(driver[0])
+                    if other_key in same_clock_set and routed.masters[routed_regs[other_key][0]].startswith("SDFH"):
+                        return other_key
+                    continue
+                if new.kind(driver[0]) == "comb":
+                    following += [n for p, n in new.insts[driver[0]].items()
+                                  if new.pin_direction(new.masters[driver[0]], p) == "input"]
+            frontier = following
+        frontier = [n for p, n in new.insts[inst].items() if new.pin_direction(new.masters[inst], p) == "output"]
+        seen = set()
+        for _ in range(8):
+            following = []
+            for net in frontier:
+                if net is None or net in seen:
+                    continue
+                seen.add(net)
+                for load, pin in new.loads.get(net, []):
+                    if load == "port":
+                        continue
+                    if new.kind(load) == "seq":
+                        other_key = el.register_key(load)
+                        if other_key in same_clock_set and \
+                                routed.masters[routed_regs[other_key][0]].startswith("SDFH"):
+                            return other_key
+                    elif new.kind(load) == "comb":
+                        following += [n for p, n in new.insts[load].items()
+                                      if new.pin_direction(new.masters[load], p) == "output"]
+            frontier = following
+        chained = [k for k in sorted(same_clock) if routed.masters[routed_regs[k][0]].startswith("SDFH")]
+        return chained[0] if chained else None
+
+    scan_moves = []
+    for key in added_regs:
+        plan = register_plan[key]
+        friend = neighbour(key)
+        if friend is None:
+            raise SystemExit(f"eco-plan: new register {key} has no register of its clock in the routed netlist")
+        friend_inst = routed_regs[friend][0]
+        plan["neighbour"] = friend_inst
+        plan["near"] = routed.location.get(friend_inst)
+        inst = plan["new_inst"]
+        cell = cells[new.masters[inst]]
+        for pin, direction in cell["pins"].items():
+            if direction == "input" and pin not in cell["clocks"]:
+                plan["pins"][pin] = implement(new.insts[inst][pin], plan["near"])
+        plan["pins"]["CLK"] = routed.insts[friend_inst]["CLK"]
+        plan["pins"].update(plan["outputs"])
+        if plan["scan"]:
+            plan["pins"]["SE"] = routed.insts[friend_inst]["SE"]
+            # ahead of its neighbour: SI from the neighbour's predecessor, the neighbour's SI from it
+            predecessor = routed.insts[friend_inst]["SI"]
+            for other in register_plan.values():
+                if other is not plan and other.get("neighbour") == friend_inst and "chain_in" in other:
+                    predecessor = other["outputs"]["QN"]
+            plan["pins"]["SI"] = predecessor
+            plan["chain_in"] = predecessor
+            scan_moves.append((friend_inst, "SI", routed.insts[friend_inst]["SI"], plan["outputs"]["QN"]))
+
+    # a neighbour taken by several new registers ends up behind the last of them
+    final_scan = {}
+    for inst, pin, old, net in scan_moves:
+        final_scan[(inst, pin)] = (old if (inst, pin) not in final_scan else final_scan[(inst, pin)][0], net)
+    scan_edits = [(inst, pin, old, net) for (inst, pin), (old, net) in final_scan.items()]
+
+    # removed registers: the chain is joined around each
+    removal = []
+    for key in removed_regs:
+        inst = routed_regs[key][0]
+        removal.append(inst)
+        pins = routed.insts[inst]
+        if "SI" in pins and "QN" in pins:
+            chain_in = pins["SI"]
+            for load, pin in routed.loads.get(pins["QN"], []):
+                if load != "port" and pin == "SI":
+                    scan_edits.append((load, "SI", pins["QN"], chain_in))
+                elif load == "port" and pin.startswith("scan_out"):
+                    scan_edits.append(("port", pin, pins["QN"], chain_in))
+                elif load != "port" and routed.dont_touch.get(load) and routed.kind(load) == "comb":
+                    # a scan_out port buffer
+                    for port_pin, net in routed.insts[load].items():
+                        if net == pins["QN"]:
+                            scan_edits.append((load, port_pin, pins["QN"], chain_in))
+
+    # apply to the model and sweep
+    loads = {net: list(items) for net, items in routed.loads.items()}
+    touched = set()
+
+    def move(inst, pin, old, net):
+        if old is not None and (inst, pin) in loads.get(old, []):
+            loads[old].remove((inst, pin))
+        if old is not None:
+            touched.add(old)
+        loads.setdefault(net, []).append((inst, pin))
+        touched.add(net)
+
+    for inst, pin, old, net in moves + scan_edits:
+        move(inst, pin, old, net)
+    for item in new_insts:
+        for pin, net in item["pins"].items():
+            if new.pin_direction(item["master"], pin) == "input":
+                loads.setdefault(net, []).append((item["name"], pin))
+                touched.add(net)
+    for plan in register_plan.values():
+        for pin, net in plan["pins"].items():
+            if pin not in plan["outputs"]:
+                loads.setdefault(net, []).append((plan["name"], pin))
+                touched.add(net)
+
+    removed = set()
+    lost = []
+
+    def drop_inst(inst):
+        removed.add(inst)
+        for pin, net in routed.insts[inst].items():
+            if net is None:
+                continue
+            if routed.pin_direction(routed.masters[inst], pin) == "input":
+                if (inst, pin) in loads.get(net, []):
+                    loads[net].remove((inst, pin))
+                lost.append(net)
+            touched.add(net)
+
+    for inst in removal:
+        drop_inst(inst)
+    for inst, pin, old, net in moves + scan_edits:
+        lost.append(old)
+
+    def removable(inst):
+        if inst in removed or inst == "port":
+            return False
+        kind = routed.kind(inst)
+        if kind not in ("comb", "tie"):
+            return False
+        if routed.dont_touch.get(inst):
+            return False
+        for pin, net in routed.insts[inst].items():
+            if net is None:
+                continue
+            if routed.net_type.get(net) == "CLOCK":
+                return False
+            if net in port_nets:
+                return False
+        return True
+
+    while lost:
+        net = lost.pop()
+        if net is None or loads.get(net):
+            continue
+        driver = routed.driver.get(net)
+        if driver is None or driver[0] == "port":
+            continue
+        inst = driver[0]
+        if not removable(inst):
+            continue
+        outputs = [n for p, n in routed.insts[inst].items()
+                   if n is not None and routed.pin_direction(routed.masters[inst], p) == "output"]
+        if any(loads.get(n) for n in outputs):
+            continue
+        drop_inst(inst)
+
+    # nets left with no pin at all
+    removed_nets = []
+    kept_touched = []
+    for net in sorted(touched):
+        if net in new_nets:
+            continue
+        driver = routed.driver.get(net)
+        driver_alive = driver is not None and (driver[0] == "port" or driver[0] not in removed)
+        if not loads.get(net) and not driver_alive:
+            removed_nets.append(net)
+        else:
+            kept_touched.append(net)
+
+    # outputs
+    edit = os.path.join(args.out, "edit.tcl")
+    with open(edit, "w") as handle:
+        handle.write(f"# Logical patch of {args.level}, written by tools/eco_plan.py from the routed database\n")
+        handle.write(f"# and {os.path.basename(args.new)}; source it on the loaded routed database.\n")
+        if skipped:
+            handle.write(f"# Bad case: changed points left as they are: {', '.join(skipped)}\n")
+        handle.write(EDIT_PROCS)
+        handle.write("\n# new nets\n")
+        for net in new_nets:
+            handle.write(f"eco1_new_net {tcl_word(net)}\n")
+        handle.write("\n# new registers\n")
+        for key in added_regs:
+            plan = register_plan[key]
+            handle.write(f"eco1_new_inst {plan['master']} {tcl_word(plan['name'])}\n")
+            for pin in sorted(plan["pins"]):
+                handle.write(f"eco1_connect {tcl_word(plan['name'])} {pin} {tcl_word(plan['pins'][pin])}\n")
+        handle.write("\n# new logic\n")
+        for item in new_insts:
+            handle.write(f"eco1_new_inst {item['master']} {tcl_word(item['name'])}\n")
+            for pin in sorted(item["pins"]):
+                handle.write(f"eco1_connect {tcl_word(item['name'])} {pin} {tcl_word(item['pins'][pin])}\n")
+        handle.write("\n# changed points\n")
+        for inst, pin, old, net in moves:
+            if inst == "port":
+                handle.write(f"eco1_move_port {tcl_word(pin)} {tcl_word(old)} {tcl_word(net)}\n")
+            else:
+                handle.write(f"eco1_move {tcl_word(inst)} {pin} {tcl_word(old)} {tcl_word(net)}\n")
+        handle.write("\n# scan chains\n")
+        for inst, pin, old, net in scan_edits:
+            if inst == "port":
+                handle.write(f"eco1_move_port {tcl_word(pin)} {tcl_word(old)} {tcl_word(net)}\n")
+            else:
+                handle.write(f"eco1_move {tcl_word(inst)} {pin} {tcl_word(old)} {tcl_word(net)}\n")
+        handle.write("\n# removed registers and the logic left without a load\n")
+        for inst in sorted(removed):
+            handle.write(f"eco1_remove_inst {tcl_word(inst)}\n")
+        for net in removed_nets:
+            handle.write(f"eco1_remove_net {tcl_word(net)}\n")
+        handle.write(f"\nutl::info FLW 950 \"eco1 edit: {len(new_insts) + len(added_regs)} cells added, "
+                     f"{len(removed)} removed, {len(new_nets)} nets added, {len(removed_nets)} removed\"\n")
+
+    with open(os.path.join(args.out, "new_cells.txt"), "w") as handle:
+        for key in added_regs:
+            plan = register_plan[key]
+            handle.write(f"{plan['name']} {plan['master']}\n")
+        for item in new_insts:
+            handle.write(f"{item['name']} {item['master']}\n")
+    with open(os.path.join(args.out, "removed_cells.txt"), "w") as handle:
+        for inst in sorted(removed):
+            handle.write(f"{inst} {routed.masters[inst]}\n")
+    with open(os.path.join(args.out, "touched_nets.txt"), "w") as handle:
+        for net in new_nets + kept_touched:
+            handle.write(f"{net}\n")
+    with open(os.path.join(args.out, "removed_nets.txt"), "w") as handle:
+        for net in removed_nets:
+            handle.write(f"{net}\n")
+
+    added_by_master = {}
+    for item in new_insts:
+        added_by_master[item["master"]] = added_by_master.get(item["master"], 0) + 1
+    with open(os.path.join(args.out, "plan.txt"), "w") as handle:
+        handle.write(f"level {args.level}\n")
+        handle.write(f"points_compared {len(compared)}\n")
+        handle.write(f"points_differ_in_simulation {len(differ)}\n")
+        handle.write(f"points_proved_equal {len(proved)}\n")
+        handle.write(f"points_not_proved {len(unproved)}\n")
+        handle.write(f"points_changed {len(changed)}\n")
+        handle.write(f"points_skipped {len(skipped)}\n")
+        handle.write(f"registers_added {len(added_regs)}\n")
+        handle.write(f"registers_removed {len(removed_regs)}\n")
+        handle.write(f"cells_added {len(new_insts) + len(added_regs)}\n")
+        handle.write(f"cells_removed {len(removed)}\n")
+        handle.write(f"nets_added {len(new_nets)}\n")
+        handle.write(f"nets_removed {len(removed_nets)}\n")
+        handle.write(f"nets_touched {len(kept_touched)}\n")
+        handle.write(f"matches_proved {len(proved_pairs)} of {len(candidate_pairs)}\n")
+        for problem in problems:
+            handle.write(f"problem {problem}\n")
+        for key in changed:
+            handle.write(f"changed {key}\n")
+        for key in skipped:
+            handle.write(f"skipped {key}\n")
+        for key in unproved:
+            handle.write(f"not_proved {key}\n")
+        for key in added_regs:
+            plan = register_plan[key]
+            handle.write(f"register_added {key} {plan['master']} beside {plan['neighbour']}\n")
+        for key in removed_regs:
+            handle.write(f"register_removed {key}\n")
+        for master in sorted(added_by_master):
+            handle.write(f"added_master {master} {added_by_master[master]}\n")
+    log(f"{len(changed)} changed points, {len(added_regs)} registers added, {len(removed_regs)} removed; "
+        f"{len(new_insts) + len(added_regs)} cells added, {len(removed)} removed "
+        f"({time.time() - start:.0f} s)")
+    for problem in problems:
+        log(f"problem: {problem}")
+    return 1 if problems else 0
+
+
+EDIT_PROCS = r"""
+set eco1_block [ord::get_db_block]
+
+proc eco1_inst {name} {
+  set inst [$::eco1_block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco1: no instance $name"
+  }
+  return $inst
+}
+
+proc eco1_net {name} {
+  set net [$::eco1_block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco1: no net $name"
+  }
+  return $net
+}
+
+proc eco1_new_net {name} {
+  if {[$::eco1_block findNet $name] ne "NULL"} {
+    error "eco1: net $name exists already"
+  }
+  odb::dbNet_create $::eco1_block $name
+}
+
+proc eco1_new_inst {master name} {
+  set cell [[ord::get_db] findMaster $master]
+  if {$cell eq "NULL"} {
+    error "eco1: no master $master"
+  }
+  if {[$::eco1_block findInst $name] ne "NULL"} {
+    error "eco1: instance $name exists already"
+  }
+  odb::dbInst_create $::eco1_block $cell $name
+}
+
+proc eco1_connect {inst pin net} {
+  set iterm [[eco1_inst $inst] findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco1: $inst has no pin $pin"
+  }
+  $iterm connect [eco1_net $net]
+}
+
+# Moves a pin from the net that the plan found on it to another.
+proc eco1_move {inst pin old net} {
+  set iterm [[eco1_inst $inst] findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco1: $inst has no pin $pin"
+  }
+  set current [$iterm getNet]
+  if {$current eq "NULL" || [$current getName] ne $old} {
+    error "eco1: $inst/$pin is not on $old"
+  }
+  $iterm disconnect
+  $iterm connect [eco1_net $net]
+}
+
+proc eco1_move_port {name old net} {
+  set bterm [$::eco1_block findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL" || [[$bterm getNet] getName] ne $old} {
+    error "eco1: port $name is not on $old"
+  }
+  $bterm disconnect
+  $bterm connect [eco1_net $net]
+}
+
+proc eco1_remove_inst {name} {
+  odb::dbInst_destroy [eco1_inst $name]
+}
+
+proc eco1_remove_net {name} {
+  set net [eco1_net $name]
+  if {[llength [$net getITerms]] || [llength [$net getBTerms]]} {
+    error "eco1: net $name still has pins"
+  }
+  odb::dbNet_destroy $net
+}
+"""
+
+
+if __name__ == "__main__":
+    sys.exit(main())
