@@ -108,10 +108,13 @@ $(addprefix eco1-eq-,$(ECO1_LEVELS)): eco1-eq-%: eco1-plan-%
 	  --golden-netlist $(call eco1_synth_dir,$*)/$*.v) || status=1; \
 	exit $$status
 
-# bad case: the partition's plan without its first changed point must fail
-# against the patched RTL
+# Bad case: the partition's plan without its first changed point must be
+# found different from the new netlist. Against the patched RTL, in mode
+# replace with free registers, the same edit ended with no answer after
+# 806 s, which eco1-eq-LEVEL also fails on, so the register-by-register
+# proof is the one that shows the fault.
 eco1-eq-bad: eco1-plan-$(PARTITION)
 	$(call eco1_plan_command,$(PARTITION),$(call eco1_dir,$(PARTITION))/bad,--skip-point first)
 	$(call eco1_apply,$(PARTITION),$(call eco1_dir,$(PARTITION))/bad)
-	$(call eco1_equivalence,$(PARTITION),$(EQ_JOB_DIR)/$(PARTITION).yaml,$(call eco1_dir,$(PARTITION))/bad/eq_rtl,\
-	  $(call eco1_dir,$(PARTITION))/bad/edited.v,--expect-difference)
+	$(call eco1_equivalence,$(PARTITION),$(EQ_JOB_DIR)/$(PARTITION)_netlist.yaml,$(call eco1_dir,$(PARTITION))/bad/eq_synth,\
+	  $(call eco1_dir,$(PARTITION))/bad/edited.v,--golden-netlist $(call eco1_synth_dir,$(PARTITION))/$(PARTITION).v --expect-difference)

@@ -37,6 +37,7 @@ import eco_logic as el
 PREFIX = "eco1_"
 SCAN_PINS = {"SI", "SE"}
 WIDTH = 4096
+INVERTER = "INVx1_ASAP7_75t_R"
 
 
 def log(message):
@@ -403,7 +404,7 @@ def main():
             seen.add(net)
             order.append(net)
             literal = n_func.literal(net)
-            if literal in by_literal:
+            if literal in by_literal or (literal ^ 1) in by_literal:
                 continue
             driver = new.driver.get(net)
             if driver is None or driver[0] == "port":
@@ -431,16 +432,23 @@ def main():
                 continue
             seen_nets.add(net)
             literal = n_func.literal(net)
-            if literal in by_literal or literal in (0, 1):
+            if literal in by_literal or (literal ^ 1) in by_literal or literal in (0, 1):
                 continue
             signature = aig.value(values, literal, mask)
             for candidate in by_signature.get(signature, [])[:4]:
                 candidate_pairs.append((net, candidate, literal, r_func.memo[candidate]))
+            for candidate in by_signature.get(signature ^ mask, [])[:4]:
+                candidate_pairs.append((net, candidate, literal, r_func.memo[candidate] ^ 1))
     proved_pairs = run_abc(aig, [aig.xor2(a, b) for _, _, a, b in candidate_pairs], work, "matches", args.abc)
+    # a routed net that carries the complement serves through one inverter
     matches = {}
-    for index, (net, candidate, _, _) in enumerate(candidate_pairs):
+    complement_matches = {}
+    for index, (net, candidate, _, routed_literal) in enumerate(candidate_pairs):
         if index in proved_pairs:
-            matches.setdefault(net, []).append(candidate)
+            if routed_literal == r_func.memo[candidate]:
+                matches.setdefault(net, []).append(candidate)
+            else:
+                complement_matches.setdefault(net, []).append(candidate)
     log(f"cone nets {len(seen_nets)}, {len(candidate_pairs)} candidate matches, {len(proved_pairs)} proved "
         f"({time.time() - start:.0f} s)")
 
@@ -450,6 +458,7 @@ def main():
     moves = []
     counter = {"net": 0, "inst": 0}
     implemented = {}
+    inverted = {}
 
     def new_net_name():
         counter["net"] += 1
@@ -491,6 +500,17 @@ def main():
             choices = list(by_literal.get(literal, [])) + matches.get(net, [])
             if choices:
                 implemented[net] = min(choices, key=lambda n: (distance(n, target), n))
+                stack.pop()
+                continue
+            choices = [] if literal in (0, 1) else \
+                list(by_literal.get(literal ^ 1, [])) + complement_matches.get(net, [])
+            if choices:
+                source = min(choices, key=lambda n: (distance(n, target), n))
+                if source not in inverted:
+                    inverted[source] = new_net_name()
+                    new_insts.append({"name": new_inst_name(), "master": INVERTER,
+                                      "pins": {"A": source, "Y": inverted[source]}, "from": None, "near": target})
+                implemented[net] = inverted[source]
                 stack.pop()
                 continue
             driver = new.driver.get(net)
