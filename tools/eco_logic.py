@@ -231,6 +231,25 @@ class Aig:
             values[node] = va & vb
         return values
 
+    def extend(self, values, width, seed=0):
+        """Values of the nodes made since `values` was computed."""
+        generator = random.Random(seed + len(values))
+        mask = (1 << width) - 1
+        for node in range(len(values), len(self.fanins)):
+            pair = self.fanins[node]
+            if pair is None:
+                values.append(generator.getrandbits(width))
+                continue
+            a, b = pair
+            va = values[a >> 1]
+            if a & 1:
+                va ^= mask
+            vb = values[b >> 1]
+            if b & 1:
+                vb ^= mask
+            values.append(va & vb)
+        return values
+
     def value(self, values, literal, mask):
         word = values[literal >> 1]
         return word ^ mask if literal & 1 else word
@@ -403,6 +422,7 @@ def read_verilog(path, top):
     end = text.find("endmodule", start.end())
     body = text[text.find(";", start.end()) + 1:end]
     netlist = Netlist("new")
+    buses = {}
     statement = re.compile(r"((?:\\\S+\s)|[^;\\])*;", re.S)
     position = 0
     instance = re.compile(r"\s*(\S+)\s+(\\\S+\s|\S+)\s*\((.*)\)\s*;\s*$", re.S)
@@ -421,12 +441,18 @@ def read_verilog(path, top):
                 name = plain_name(name.strip())
                 if declaration.group(2) is not None:
                     high, low = int(declaration.group(2)), int(declaration.group(3))
+                    buses[name] = (max(high, low), min(high, low))
                     for bit in range(min(high, low), max(high, low) + 1):
                         netlist.ports[f"{name}[{bit}]"] = (direction, f"{name}[{bit}]")
                 else:
                     netlist.ports[name] = (direction, name)
             continue
         if head in ("wire", "reg", "supply0", "supply1", ""):
+            declaration = re.match(r"\w+\s*\[(\d+):(\d+)\]\s*(.*);", text_statement, re.S)
+            if declaration:
+                high, low = int(declaration.group(1)), int(declaration.group(2))
+                for name in declaration.group(3).split(","):
+                    buses[plain_name(name.strip())] = (max(high, low), min(high, low))
             continue
         if head == "assign":
             raise SystemExit(f"{path}: assign statements are not read: {text_statement[:80]}")
@@ -441,7 +467,21 @@ def read_verilog(path, top):
             net = net.strip()
             if not net:
                 continue
+            if net.startswith("{"):
+                # a bus pin: the concatenation lists its bits from the highest
+                bits = [bit.strip() for bit in net.strip("{} ").split(",")]
+                for index, bit in enumerate(bits):
+                    pin_bit = f"{pin}[{len(bits) - 1 - index}]"
+                    if re.fullmatch(r"1'b[01]", bit) or ":" in bit:
+                        raise SystemExit(f"{path}: {bit} on {name}/{pin_bit} is not read")
+                    netlist.add_pin(name, pin_bit, plain_name(bit))
+                continue
             if re.fullmatch(r"1'b[01]", net):
                 raise SystemExit(f"{path}: constant {net} on {name}/{pin} is not read")
+            if net in buses:
+                high, low = buses[net]
+                for bit in range(low, high + 1):
+                    netlist.add_pin(name, f"{pin}[{bit}]", f"{net}[{bit}]")
+                continue
             netlist.add_pin(name, pin, plain_name(net))
     return netlist

@@ -175,6 +175,165 @@ def run_abc(aig, outputs, work, tag, abc):
     return {index for index, literal in enumerate(swept) if literal == 0}
 
 
+def substitute(aig, values, mask, routed, new, r_func, n_func, routed_points, new_points, changed, work, abc,
+               limit=80, tries=6, cone_limit=4000):
+    """Routed nets whose function the patch replaces, each moved to a net of the new netlist.
+
+    A net of a changed point's routed cone whose function the new netlist
+    lacks, while all its inputs keep theirs, is where the patch enters. It is
+    tried against the new nets closest to it in simulation; a replacement is
+    kept when every point that the net reaches then equals the new netlist,
+    proved by sweeping. Returns (routed net, new net) pairs, the points they
+    settle, the nets whose function they change and the simulation values.
+    """
+    def signature(literal):
+        return aig.value(values, literal, mask)
+
+    new_signatures = set()
+    for literal in n_func.memo.values():
+        word = signature(literal)
+        new_signatures.add(word)
+        new_signatures.add(word ^ mask)
+    routed_signatures = set()
+    for literal in r_func.memo.values():
+        word = signature(literal)
+        routed_signatures.add(word)
+        routed_signatures.add(word ^ mask)
+    point_of_pin = {owner_pin: key for key, (owner_pin, _) in routed_points.items()}
+
+    def inputs_of(netlist, net):
+        driver = netlist.driver.get(net)
+        if driver is None or driver[0] == "port" or netlist.kind(driver[0]) != "comb":
+            return []
+        inst = driver[0]
+        return [n for p, n in netlist.insts[inst].items()
+                if n is not None and netlist.pin_direction(netlist.masters[inst], p) == "input"]
+
+    def walk(netlist, roots, cap):
+        seen = []
+        marked = set()
+        stack = list(roots)
+        while stack and len(seen) < cap:
+            net = stack.pop()
+            if net is None or net in marked:
+                continue
+            marked.add(net)
+            seen.append(net)
+            stack.extend(inputs_of(netlist, net))
+        return seen
+
+    stale = set()
+    for net in walk(routed, [routed_points[k][1] for k in changed], 200000):
+        if signature(r_func.memo[net]) not in new_signatures:
+            stale.add(net)
+    entries = sorted(net for net in stale if not any(n in stale for n in inputs_of(routed, net)))
+    fresh = [net for net in walk(new, [new_points[k][1] for k in changed], 50000)
+             if signature(n_func.memo[net]) not in routed_signatures]
+
+    def fanout(start):
+        cone = []
+        marked = {start}
+        stack = [start]
+        while stack:
+            net = stack.pop()
+            for inst, pin in routed.loads.get(net, []):
+                if inst == "port" or routed.kind(inst) != "comb":
+                    continue
+                for out_pin, out_net in routed.insts[inst].items():
+                    if out_net is not None and out_net not in marked and \
+                            routed.pin_direction(routed.masters[inst], out_pin) == "output":
+                        marked.add(out_net)
+                        cone.append(out_net)
+                        stack.append(out_net)
+                        if len(cone) > cone_limit:
+                            return None
+        return cone
+
+    def relit(start, literal, cone):
+        over = {start: literal}
+        members = set(cone)
+        for root in cone:
+            stack = [root]
+            while stack:
+                net = stack[-1]
+                if net in over:
+                    stack.pop()
+                    continue
+                inst, _ = routed.driver[net]
+                master = routed.masters[inst]
+                cell = routed.cells[master]
+                pins = routed.insts[inst]
+                missing = [n for p, n in pins.items() if n in members and n not in over
+                           and routed.pin_direction(master, p) == "input"]
+                if missing:
+                    stack.extend(missing)
+                    continue
+                literals = {}
+                for name in re.findall(r"[A-Za-z_]\w*", " ".join(cell["function"].values())):
+                    net_in = pins.get(name)
+                    if net_in is None:
+                        literals[name] = aig.input(f"open:routed:{inst}/{name}")
+                    else:
+                        literals[name] = over[net_in] if net_in in over else r_func.memo[net_in]
+                for out_pin, out_net in pins.items():
+                    if out_net is not None and out_pin in cell["function"] and \
+                            routed.pin_direction(master, out_pin) == "output":
+                        over[out_net] = aig.build(el.parse_function(cell["function"][out_pin]), literals)
+                stack.pop()
+        return over
+
+    substitutions = []
+    fixed = set()
+    frozen = set()
+    changed_set = set(changed)
+    attempt = 0
+    for start in entries[:limit]:
+        if start in frozen:
+            continue
+        cone = fanout(start)
+        if cone is None:
+            continue
+        word = signature(r_func.memo[start])
+        ranked = sorted(fresh, key=lambda n: (bin(word ^ signature(n_func.memo[n])).count("1"), n))[:tries]
+        for candidate in ranked:
+            over = relit(start, n_func.memo[candidate], cone)
+            values = aig.extend(values, WIDTH)
+            affected = {}
+            for net in [start] + cone:
+                for inst, pin in routed.loads.get(net, []):
+                    key = point_of_pin.get((inst, pin)) if inst != "port" else point_of_pin.get(("port", pin))
+                    if key is not None:
+                        affected[key] = over[net]
+            if not any(k in changed_set for k in affected):
+                continue
+            pending = []
+            good = True
+            for key, literal in affected.items():
+                if key not in new_points:
+                    continue
+                target = n_func.memo[new_points[key][1]]
+                if literal == target:
+                    continue
+                if signature(literal) != signature(target):
+                    good = False
+                    break
+                pending.append(aig.xor2(literal, target))
+            if not good:
+                continue
+            attempt += 1
+            proved = run_abc(aig, pending, work, f"substitute{attempt}", abc)
+            values = aig.extend(values, WIDTH)
+            if len(proved) != len(pending):
+                continue
+            substitutions.append((start, candidate))
+            fixed |= {k for k in affected if k in changed_set}
+            frozen |= set(cone) | {start}
+            for net in cone:
+                r_func.memo[net] = over[net]
+            break
+    return substitutions, fixed, frozen, values
+
+
 def clock_root(netlist, net):
     """Clock gate instance or port that a clock pin's net comes from, through buffers and inverters."""
     seen = 0
@@ -375,10 +534,18 @@ def main():
             return False
         return True
 
+    n_func = functions["new"]
+    substitutions, fixed, frozen_nets, values = substitute(
+        aig, values, mask, routed, new, r_func, n_func, routed_points, new_points,
+        [k for k in changed if k in routed_points], work, args.abc)
+    changed = [k for k in changed if k not in fixed]
+    log(f"{len(substitutions)} routed nets take a new function in place, which settles {len(fixed)} points; "
+        f"{len(changed)} points left for cones ({time.time() - start:.0f} s)")
+
     by_literal = {}
     by_signature = {}
     for net, literal in r_func.memo.items():
-        if not usable(net):
+        if net in frozen_nets or not usable(net):
             continue
         by_literal.setdefault(literal, []).append(net)
         by_signature.setdefault(aig.value(values, literal, mask), []).append(net)
@@ -389,8 +556,6 @@ def main():
             return 0
         x, y = routed.location.get(driver[0], (0, 0))
         return abs(x - target[0]) + abs(y - target[1])
-
-    n_func = functions["new"]
 
     # cone walk of the new netlist, first to find candidates to prove
     def cone_nets(root):
@@ -417,7 +582,7 @@ def main():
                     stack.append(net_in)
         return order
 
-    roots = [new_points[k][1] for k in changed]
+    roots = [new_points[k][1] for k in changed] + [target for _, target in substitutions]
     for key in added_regs:
         inst = new_regs[key][0]
         cell = cells[new.masters[inst]]
@@ -575,6 +740,16 @@ def main():
             moves.append(("port", pin, old_net, net))
         else:
             moves.append((owner, pin, old_net, net))
+
+    # routed nets that take their new function in place: their loads move
+    point_pins = {routed_points[k][0] for k in changed}
+    for replaced, candidate in substitutions:
+        driver = routed.driver.get(replaced)
+        target = routed.location.get(driver[0]) if driver and driver[0] != "port" else None
+        net = implement(candidate, target)
+        for inst, pin in list(routed.loads.get(replaced, [])):
+            if (inst, pin) not in point_pins:
+                moves.append((inst, pin, replaced, net))
 
     # new registers: data, clock and scan enable, and a place in a chain
     def neighbour(key):
@@ -848,6 +1023,10 @@ def main():
         handle.write(f"nets_removed {len(removed_nets)}\n")
         handle.write(f"nets_touched {len(kept_touched)}\n")
         handle.write(f"matches_proved {len(proved_pairs)} of {len(candidate_pairs)}\n")
+        handle.write(f"nets_substituted {len(substitutions)}\n")
+        handle.write(f"points_settled_by_substitution {len(fixed)}\n")
+        for replaced, candidate in substitutions:
+            handle.write(f"substituted {replaced} by {candidate}\n")
         for problem in problems:
             handle.write(f"problem {problem}\n")
         for key in changed:
