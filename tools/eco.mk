@@ -100,8 +100,19 @@ eco1_apply = cd $(2) && ECO_DATABASE=$(call eco1_routed_db,$(1)) ECO_EDIT=$(2)/e
   || { tail -5 $(2)/apply.log; exit 1; }
 
 .PHONY: $(addprefix eco1-eq-,$(ECO1_LEVELS)) eco1-eq-bad
-$(addprefix eco1-eq-,$(ECO1_LEVELS)): eco1-eq-%: eco1-plan-%
+# Scan chains of the patched netlist, traced from each scan_in to its
+# scan_out; at the top the partition's chains come from its 1.0 netlist,
+# since the ECO keeps the partition's pins.
+ECO1_CHAIN_BLOCK_ftl_channel :=
+ECO1_CHAIN_BLOCK_ftl_quad = --block $(call eco1_dir,ftl_quad)/chains_partition.json
+eco1_chains = $(if $(ECO1_CHAIN_BLOCK_$(1)),$(PYTHON) $(SIM_CHECKS_DIR)/scan_chains.py $(BUILD_DIR)/$(PARTITION)/final/$(PARTITION).v \
+    --models $(SIM_CELL_MODELS) $(SRAM_MODELS) --out $(call eco1_dir,$(1))/chains_partition.json > /dev/null &&) \
+  $(PYTHON) $(SIM_CHECKS_DIR)/scan_chains.py $(2)/edited.v --models $(SIM_CELL_MODELS) $(SRAM_MODELS) \
+    $(ECO1_CHAIN_BLOCK_$(1)) --out $(2)/chains.json > $(2)/chains.txt; status=$$?; cat $(2)/chains.txt; exit $$status
+
+$(addprefix eco1-eq-,$(ECO1_LEVELS)): eco1-eq-%: eco1-plan-% $(SIM_CELL_MODELS)
 	$(call eco1_apply,$*,$(call eco1_dir,$*))
+	$(call eco1_chains,$*,$(call eco1_dir,$*))
 	@status=0; \
 	$(call eco1_equivalence,$*,$(EQ_JOB_DIR)/$*.yaml,$(call eco1_dir,$*)/eq_rtl,$(call eco1_dir,$*)/edited.v) || status=1; \
 	$(call eco1_equivalence,$*,$(EQ_JOB_DIR)/$*_netlist.yaml,$(call eco1_dir,$*)/eq_synth,$(call eco1_dir,$*)/edited.v,\

@@ -753,17 +753,26 @@ def main():
 
     # new registers: data, clock and scan enable, and a place in a chain
     def neighbour(key):
+        """A chained register of the same clock gate that the new one connects to, of its own module if any."""
         inst = new_regs[key][0]
         clock_net = new.insts[inst].get("CLK")
-        same_clock = []
+        chained = set()
         for other_key, (other,) in new_regs.items():
-            if other_key in routed_regs and new.insts[other].get("CLK") == clock_net:
-                same_clock.append(other_key)
-        same_clock_set = set(same_clock)
+            if other_key in routed_regs and other_key not in removed_regs and \
+                    new.insts[other].get("CLK") == clock_net and \
+                    routed.masters[routed_regs[other_key][0]].startswith("SDFH"):
+                chained.add(other_key)
+        found = {}
+
+        def note(other_key, depth):
+            if other_key in chained and other_key not in found:
+                found[other_key] = depth
+
         # registers in the cone of its data, then those that it feeds
-        frontier = [new.insts[inst].get("D")]
+        frontier = [n for p, n in new.insts[inst].items()
+                    if new.pin_direction(new.masters[inst], p) == "input" and p != "CLK"]
         seen = set()
-        for _ in range(8):
+        for depth in range(8):
             following = []
             for net in frontier:
                 if net is None or net in seen:
@@ -773,17 +782,14 @@ def main():
                 if driver is None or driver[0] == "port":
                     continue
                 if new.kind(driver[0]) == "seq":
-                    other_key = el.register_key(driver[0])
-                    if other_key in same_clock_set and routed.masters[routed_regs[other_key][0]].startswith("SDFH"):
-                        return other_key
-                    continue
-                if new.kind(driver[0]) == "comb":
+                    note(el.register_key(driver[0]), depth)
+                elif new.kind(driver[0]) == "comb":
                     following += [n for p, n in new.insts[driver[0]].items()
                                   if new.pin_direction(new.masters[driver[0]], p) == "input"]
             frontier = following
         frontier = [n for p, n in new.insts[inst].items() if new.pin_direction(new.masters[inst], p) == "output"]
         seen = set()
-        for _ in range(8):
+        for depth in range(8):
             following = []
             for net in frontier:
                 if net is None or net in seen:
@@ -793,16 +799,25 @@ def main():
                     if load == "port":
                         continue
                     if new.kind(load) == "seq":
-                        other_key = el.register_key(load)
-                        if other_key in same_clock_set and \
-                                routed.masters[routed_regs[other_key][0]].startswith("SDFH"):
-                            return other_key
+                        note(el.register_key(load), depth)
                     elif new.kind(load) == "comb":
                         following += [n for p, n in new.insts[load].items()
                                       if new.pin_direction(new.masters[load], p) == "output"]
             frontier = following
-        chained = [k for k in sorted(same_clock) if routed.masters[routed_regs[k][0]].startswith("SDFH")]
-        return chained[0] if chained else None
+
+        def shared(other_key):
+            mine = key.split(".")
+            theirs = other_key.split(".")
+            count = 0
+            while count < min(len(mine), len(theirs)) - 1 and mine[count] == theirs[count]:
+                count += 1
+            return count
+
+        if found:
+            return min(found, key=lambda k: (-shared(k), found[k], k))
+        if chained:
+            return min(chained, key=lambda k: (-shared(k), k))
+        return None
 
     scan_moves = []
     for key in added_regs:
