@@ -53,6 +53,7 @@ class Functions:
         self.constants = constants
         self.memo = {}
         self.trees = {}
+        self.alias = {}
 
     def tree(self, master, pin):
         key = (master, pin)
@@ -73,7 +74,8 @@ class Functions:
             return self.aig.input(f"port:{name}")
         kind = netlist.kind(inst)
         if kind == "seq":
-            return self.aig.input(f"reg:{el.register_key(inst)}/{pin}")
+            key = el.register_key(inst)
+            return self.aig.input(f"reg:{self.alias.get(key, key)}/{pin}")
         if kind == "icg":
             return self.aig.input(f"icg:{el.plain_name(inst)}/{pin}")
         if kind == "macro":
@@ -131,7 +133,7 @@ class Functions:
         return self.memo[net]
 
 
-def points_of(netlist):
+def points_of(netlist, alias=None):
     """Compared points: key -> (instance or 'port', pin) and the net on it."""
     points = {}
     for inst, pins in netlist.insts.items():
@@ -141,7 +143,9 @@ def points_of(netlist):
             cell = netlist.cells[master]
             for pin, direction in cell["pins"].items():
                 if direction == "input" and pin not in cell["clocks"] and pin not in SCAN_PINS:
-                    points[f"reg:{el.register_key(inst)}/{pin}"] = ((inst, pin), pins.get(pin))
+                    key = el.register_key(inst)
+                    key = alias.get(key, key) if alias else key
+                    points[f"reg:{key}/{pin}"] = ((inst, pin), pins.get(pin))
         elif kind == "icg":
             cell = netlist.cells[master]
             for pin, direction in cell["pins"].items():
@@ -176,7 +180,7 @@ def run_abc(aig, outputs, work, tag, abc):
 
 
 def substitute(aig, values, mask, routed, new, r_func, n_func, routed_points, new_points, changed, work, abc,
-               limit=80, tries=6, cone_limit=4000):
+               removed_outputs, limit=80, tries=6, cone_limit=4000):
     """Routed nets whose function the patch replaces, each moved to a net of the new netlist.
 
     A net of a changed point's routed cone whose function the new netlist
@@ -282,6 +286,22 @@ def substitute(aig, values, mask, routed, new, r_func, n_func, routed_points, ne
                 stack.pop()
         return over
 
+    def reads_removed(blocked):
+        """Nets that a removed register still reaches through gates once `blocked` has no loads."""
+        reached = set()
+        stack = [net for net in removed_outputs if net != blocked]
+        while stack:
+            net = stack.pop()
+            for inst, pin in routed.loads.get(net, []):
+                if inst == "port" or routed.kind(inst) != "comb" or pin == "SI":
+                    continue
+                for out_pin, out_net in routed.insts[inst].items():
+                    if out_net is not None and out_net != blocked and out_net not in reached and \
+                            routed.pin_direction(routed.masters[inst], out_pin) == "output":
+                        reached.add(out_net)
+                        stack.append(out_net)
+        return reached
+
     substitutions = []
     fixed = set()
     frozen = set()
@@ -292,6 +312,8 @@ def substitute(aig, values, mask, routed, new, r_func, n_func, routed_points, ne
             continue
         cone = fanout(start)
         if cone is None:
+            continue
+        if removed_outputs and reads_removed(start) & set(cone):
             continue
         word = signature(r_func.memo[start])
         ranked = sorted(fresh, key=lambda n: (bin(word ^ signature(n_func.memo[n])).count("1"), n))[:tries]
@@ -420,12 +442,6 @@ def main():
                 netlist.cells.setdefault(netlist.masters[inst], {"pins": {}, "function": {}, "kind": "phys",
                                                                  "clocks": set()})
 
-    aig = el.Aig()
-    constants = {"scan_en": 0}
-    functions = {"routed": Functions(routed, aig, constants), "new": Functions(new, aig, constants)}
-    routed_points = points_of(routed)
-    new_points = points_of(new)
-
     # registers by RTL name
     routed_regs = {}
     for inst in routed.insts:
@@ -438,6 +454,55 @@ def main():
     for key, insts in list(routed_regs.items()) + list(new_regs.items()):
         if len(insts) > 1:
             raise SystemExit(f"eco-plan: register name {key} is held by {len(insts)} instances")
+
+    # A register that the patch renames keeps its flop under the new name: a
+    # removed and an added register of one module and one clock pair up by
+    # the longest shared start and end of their names. Any pairing is sound,
+    # since the paired flop's data cone is compared and rebuilt like any
+    # other; a good one only keeps the change small.
+    alias = {}
+    renamed = []
+    added = sorted(set(new_regs) - set(routed_regs))
+    removed = sorted(set(routed_regs) - set(new_regs))
+    if added and removed:
+        def module(key):
+            return key.rsplit(".", 1)[0] if "." in key else ""
+
+        def likeness(one, two):
+            start = 0
+            while start < min(len(one), len(two)) and one[start] == two[start]:
+                start += 1
+            end = 0
+            while end < min(len(one), len(two)) - start and one[-1 - end] == two[-1 - end]:
+                end += 1
+            return start + end
+
+        new_clock = {k: clock_root(new, new.insts[new_regs[k][0]].get("CLK")) for k in added}
+        routed_clock = {k: clock_root(routed, routed.insts[routed_regs[k][0]].get("CLK")) for k in removed}
+        options = []
+        for old in removed:
+            for key in added:
+                if module(old) == module(key) and routed_clock[old] == new_clock[key] and \
+                        routed.kind(routed_regs[old][0]) == new.kind(new_regs[key][0]):
+                    options.append((-likeness(old, key), old, key))
+        taken = set()
+        for _, old, key in sorted(options):
+            if old in alias or key in taken:
+                continue
+            alias[old] = key
+            taken.add(key)
+            renamed.append((routed_regs[old][0], odb_name(el.plain_name(new_regs[key][0]))))
+        for old, key in alias.items():
+            routed_regs[key] = routed_regs.pop(old)
+        if alias:
+            log(f"{len(alias)} removed registers take the names of added ones, such as {sorted(alias.items())[:3]}")
+
+    aig = el.Aig()
+    constants = {"scan_en": 0}
+    functions = {"routed": Functions(routed, aig, constants), "new": Functions(new, aig, constants)}
+    functions["routed"].alias = alias
+    routed_points = points_of(routed, alias)
+    new_points = points_of(new)
     added_regs = sorted(set(new_regs) - set(routed_regs))
     removed_regs = sorted(set(routed_regs) - set(new_regs))
 
@@ -478,6 +543,31 @@ def main():
     changed = sorted(differ + unproved)
     log(f"points: {len(differ)} differ in simulation, {len(pending)} proved by sweeping of which "
         f"{len(proved)} equal, {len(unproved)} not proved ({time.time() - start:.0f} s)")
+
+    # A point that still reads a removed register through its routed gates
+    # is rebuilt even where its function no longer depends on it (a rotate
+    # that only reorders, say), or the register could not go.
+    point_of_pin = {owner_pin: key for key, (owner_pin, _) in routed_points.items()}
+    reading = set()
+    stack = [routed.insts[routed_regs[k][0]].get(pin) for k in removed_regs
+             for pin in ("QN", "Q") if routed.insts[routed_regs[k][0]].get(pin)]
+    seen = set(stack)
+    while stack:
+        net = stack.pop()
+        for load, pin in routed.loads.get(net, []):
+            key = point_of_pin.get(("port", pin) if load == "port" else (load, pin))
+            if key is not None and key in new_points and key not in changed:
+                reading.add(key)
+            if load != "port" and routed.kind(load) == "comb" and pin != "SI":
+                for out_pin, out_net in routed.insts[load].items():
+                    if out_net is not None and out_net not in seen and \
+                            routed.pin_direction(routed.masters[load], out_pin) == "output":
+                        seen.add(out_net)
+                        stack.append(out_net)
+    changed = sorted(set(changed) | reading)
+    reads_removed = seen
+    if reading:
+        log(f"{len(reading)} points read a removed register only through gates and are rebuilt")
 
     skipped = []
     for skip in args.skip_point:
@@ -535,9 +625,11 @@ def main():
         return True
 
     n_func = functions["new"]
+    removed_outputs = [routed.insts[routed_regs[k][0]].get(pin) for k in removed_regs
+                       for pin in ("QN", "Q") if routed.insts[routed_regs[k][0]].get(pin)]
     substitutions, fixed, frozen_nets, values = substitute(
         aig, values, mask, routed, new, r_func, n_func, routed_points, new_points,
-        [k for k in changed if k in routed_points], work, args.abc)
+        [k for k in changed if k in routed_points and k not in reading], work, args.abc, removed_outputs)
     changed = [k for k in changed if k not in fixed]
     log(f"{len(substitutions)} routed nets take a new function in place, which settles {len(fixed)} points; "
         f"{len(changed)} points left for cones ({time.time() - start:.0f} s)")
@@ -545,7 +637,7 @@ def main():
     by_literal = {}
     by_signature = {}
     for net, literal in r_func.memo.items():
-        if net in frozen_nets or not usable(net):
+        if net in frozen_nets or net in reads_removed or not usable(net):
             continue
         by_literal.setdefault(literal, []).append(net)
         by_signature.setdefault(aig.value(values, literal, mask), []).append(net)
@@ -819,7 +911,74 @@ def main():
             return min(chained, key=lambda k: (-shared(k), k))
         return None
 
-    scan_moves = []
+    # Scan chains. A shift path may pass buffers and inverters (hold repair),
+    # so a flop's successor is the scan input that its output reaches through
+    # them, and a scan_out port or its buffer ends a chain. Each such pin gets
+    # the net it holds once the edit is done.
+    removal = [routed_regs[k][0] for k in removed_regs]
+    removed_set = set(removal)
+    scan_out_nets = {net for name, (direction, net) in routed.ports.items()
+                     if direction == "OUTPUT" and name.startswith("scan_out")}
+
+    def pass_cell(inst):
+        if inst == "port" or routed.kind(inst) != "comb":
+            return False
+        return bool(re.match(r"(BUF|HB|INV|CKINV)", routed.masters[inst]))
+
+    def source_flop(net):
+        for _ in range(1000):
+            driver = routed.driver.get(net)
+            if driver is None or driver[0] == "port":
+                return None
+            inst = driver[0]
+            if routed.masters[inst].startswith("SDFH"):
+                return inst
+            if not pass_cell(inst):
+                return None
+            net = [n for p, n in routed.insts[inst].items()
+                   if routed.pin_direction(routed.masters[inst], p) == "input"][0]
+        return None
+
+    def successors(net):
+        found = []
+        stack = [net]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for load, pin in routed.loads.get(current, []):
+                if load == "port":
+                    if pin.startswith("scan_out"):
+                        found.append(("port", pin))
+                    continue
+                if pin == "SI" and routed.masters[load].startswith("SDFH"):
+                    found.append((load, pin))
+                elif pass_cell(load):
+                    outputs = [n for p, n in routed.insts[load].items()
+                               if routed.pin_direction(routed.masters[load], p) == "output"]
+                    if any(n in scan_out_nets for n in outputs):
+                        found.append((load, pin))
+                    else:
+                        stack.extend(outputs)
+        return found
+
+    final_chain = {}
+    for inst in removal:
+        pins = routed.insts[inst]
+        if not (pins.get("SI") and pins.get("QN")):
+            continue
+        for load, pin in successors(pins["QN"]):
+            if load in removed_set:
+                continue
+            current = routed.ports[pin][1] if load == "port" else routed.insts[load][pin]
+            final_chain.setdefault((load, pin), current)
+            final_chain[(load, pin)] = pins["SI"]
+
+    def chain_net(inst):
+        return final_chain.get((inst, "SI"), routed.insts[inst]["SI"])
+
     for key in added_regs:
         plan = register_plan[key]
         friend = neighbour(key)
@@ -838,38 +997,26 @@ def main():
         if plan["scan"]:
             plan["pins"]["SE"] = routed.insts[friend_inst]["SE"]
             # ahead of its neighbour: SI from the neighbour's predecessor, the neighbour's SI from it
-            predecessor = routed.insts[friend_inst]["SI"]
-            for other in register_plan.values():
-                if other is not plan and other.get("neighbour") == friend_inst and "chain_in" in other:
-                    predecessor = other["outputs"]["QN"]
-            plan["pins"]["SI"] = predecessor
-            plan["chain_in"] = predecessor
-            scan_moves.append((friend_inst, "SI", routed.insts[friend_inst]["SI"], plan["outputs"]["QN"]))
+            plan["pins"]["SI"] = chain_net(friend_inst)
+            final_chain[(friend_inst, "SI")] = plan["outputs"]["QN"]
 
-    # a neighbour taken by several new registers ends up behind the last of them
-    final_scan = {}
-    for inst, pin, old, net in scan_moves:
-        final_scan[(inst, pin)] = (old if (inst, pin) not in final_scan else final_scan[(inst, pin)][0], net)
-    scan_edits = [(inst, pin, old, net) for (inst, pin), (old, net) in final_scan.items()]
+    def resolve(net):
+        for _ in range(len(removal) + 1):
+            flop = source_flop(net)
+            if flop not in removed_set:
+                return net
+            net = routed.insts[flop]["SI"]
+        raise SystemExit("eco-plan: the removed flops form a loop of scan chain")
 
-    # removed registers: the chain is joined around each
-    removal = []
-    for key in removed_regs:
-        inst = routed_regs[key][0]
-        removal.append(inst)
-        pins = routed.insts[inst]
-        if "SI" in pins and "QN" in pins:
-            chain_in = pins["SI"]
-            for load, pin in routed.loads.get(pins["QN"], []):
-                if load != "port" and pin == "SI":
-                    scan_edits.append((load, "SI", pins["QN"], chain_in))
-                elif load == "port" and pin.startswith("scan_out"):
-                    scan_edits.append(("port", pin, pins["QN"], chain_in))
-                elif load != "port" and routed.dont_touch.get(load) and routed.kind(load) == "comb":
-                    # a scan_out port buffer
-                    for port_pin, net in routed.insts[load].items():
-                        if net == pins["QN"]:
-                            scan_edits.append((load, port_pin, pins["QN"], chain_in))
+    for plan in register_plan.values():
+        if plan["scan"]:
+            plan["pins"]["SI"] = resolve(plan["pins"]["SI"])
+    scan_edits = []
+    for (inst, pin), net in sorted(final_chain.items()):
+        net = resolve(net)
+        current = routed.ports[pin][1] if inst == "port" else routed.insts[inst][pin]
+        if net != current:
+            scan_edits.append((inst, pin, current, net))
 
     # apply to the model and sweep
     loads = {net: list(items) for net, items in routed.loads.items()}
@@ -948,6 +1095,13 @@ def main():
             continue
         drop_inst(inst)
 
+    # every net that keeps a load keeps its driver
+    for net in sorted(touched):
+        driver = routed.driver.get(net)
+        if driver is not None and driver[0] != "port" and driver[0] in removed and loads.get(net):
+            problems.append(f"net {net} keeps {len(loads[net])} loads, such as {loads[net][:2]}, "
+                            f"after its driver {driver[0]} is removed")
+
     # nets left with no pin at all
     removed_nets = []
     kept_touched = []
@@ -1000,6 +1154,10 @@ def main():
             handle.write(f"eco1_remove_inst {tcl_word(inst)}\n")
         for net in removed_nets:
             handle.write(f"eco1_remove_net {tcl_word(net)}\n")
+        if renamed:
+            handle.write("\n# registers that the patch renames\n")
+            for inst, name in renamed:
+                handle.write(f"eco1_rename_inst {tcl_word(inst)} {tcl_word(name)}\n")
         handle.write(f"\nutl::info FLW 950 \"eco1 edit: {len(new_insts) + len(added_regs)} cells added, "
                      f"{len(removed)} removed, {len(new_nets)} nets added, {len(removed_nets)} removed\"\n")
 
@@ -1032,6 +1190,7 @@ def main():
         handle.write(f"points_skipped {len(skipped)}\n")
         handle.write(f"registers_added {len(added_regs)}\n")
         handle.write(f"registers_removed {len(removed_regs)}\n")
+        handle.write(f"registers_renamed {len(renamed)}\n")
         handle.write(f"cells_added {len(new_insts) + len(added_regs)}\n")
         handle.write(f"cells_removed {len(removed)}\n")
         handle.write(f"nets_added {len(new_nets)}\n")
@@ -1055,6 +1214,8 @@ def main():
             handle.write(f"register_added {key} {plan['master']} beside {plan['neighbour']}\n")
         for key in removed_regs:
             handle.write(f"register_removed {key}\n")
+        for inst, name in renamed:
+            handle.write(f"register_renamed {inst} {name}\n")
         for master in sorted(added_by_master):
             handle.write(f"added_master {master} {added_by_master[master]}\n")
     log(f"{len(changed)} changed points, {len(added_regs)} registers added, {len(removed_regs)} removed; "
@@ -1135,6 +1296,13 @@ proc eco1_move_port {name old net} {
 
 proc eco1_remove_inst {name} {
   odb::dbInst_destroy [eco1_inst $name]
+}
+
+proc eco1_rename_inst {name new_name} {
+  if {[$::eco1_block findInst $new_name] ne "NULL"} {
+    error "eco1: instance $new_name exists already"
+  }
+  [eco1_inst $name] rename $new_name
 }
 
 proc eco1_remove_net {name} {
