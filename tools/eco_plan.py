@@ -380,6 +380,26 @@ def clock_root(netlist, net):
     return "unknown"
 
 
+def clock_port(netlist, net, memo={}):
+    """The port at the root of a clock pin's net, through clock gates."""
+    key = (netlist.side, net)
+    if key in memo:
+        return memo[key]
+    if "icg_names" not in memo:
+        memo["icg_names"] = {}
+    names = memo["icg_names"].setdefault(netlist.side, {el.plain_name(i): i for i in netlist.insts
+                                                        if netlist.kind(i) == "icg"})
+    current = net
+    root = "unknown"
+    for _ in range(20):
+        root = clock_root(netlist, current)
+        if not root.startswith("icg ") or root[4:] not in names:
+            break
+        current = netlist.insts[names[root[4:]]].get("CLK")
+    memo[key] = root
+    return root
+
+
 def read_sync_names(path):
     if not path or not os.path.isfile(path):
         return set()
@@ -506,7 +526,15 @@ def main():
     added_regs = sorted(set(new_regs) - set(routed_regs))
     removed_regs = sorted(set(routed_regs) - set(new_regs))
 
-    # clock of every register that stays
+    # clock gates, and the clock of every register that stays
+    routed_icgs = {el.plain_name(i): i for i in routed.insts if routed.kind(i) == "icg"}
+    new_icgs = {el.plain_name(i): i for i in new.insts if new.kind(i) == "icg"}
+    added_icgs = sorted(set(new_icgs) - set(routed_icgs))
+    removed_icgs = sorted(set(routed_icgs) - set(new_icgs))
+    routed_roots = {}
+    for inst in routed.insts:
+        if routed.kind(inst) in ("seq", "icg") and routed.insts[inst].get("CLK"):
+            routed_roots.setdefault(clock_root(routed, routed.insts[inst]["CLK"]), []).append(inst)
     clock_changes = []
     for key in sorted(set(new_regs) & set(routed_regs)):
         r_inst = routed_regs[key][0]
@@ -514,7 +542,7 @@ def main():
         r_clock = clock_root(routed, routed.insts[r_inst].get("CLK"))
         n_clock = clock_root(new, new.insts[n_inst].get("CLK"))
         if r_clock != n_clock:
-            clock_changes.append(f"{key}: {r_clock} -> {n_clock}")
+            clock_changes.append((key, r_clock, n_clock))
 
     # functions of every point
     compared = sorted(set(routed_points) & set(new_points))
@@ -576,11 +604,12 @@ def main():
             changed.remove(target)
             skipped.append(target)
 
-    only_new = sorted(k for k in set(new_points) - set(routed_points) if not k.startswith("reg:"))
+    only_new = sorted(k for k in set(new_points) - set(routed_points)
+                      if not k.startswith("reg:") and k.split("/")[0][4:] not in added_icgs)
     only_routed = sorted(k for k in set(routed_points) - set(new_points) if not k.startswith("reg:"))
     problems = []
-    if clock_changes:
-        problems.append(f"{len(clock_changes)} registers change clock: {clock_changes[:5]}")
+    if removed_icgs:
+        problems.append(f"clock gates that the new netlist lacks: {removed_icgs[:5]}")
     if only_new:
         problems.append(f"points of the new netlist with no place in the routed one: {only_new[:5]}")
     if only_routed:
@@ -809,6 +838,48 @@ def main():
             return routed.location.get(driver[0]) if driver and driver[0] != "port" else None
         return routed.location.get(owner)
 
+    # New clock gates take their clock from a leaf of the tree that their
+    # own clock comes from; registers behind them are clocked by them.
+    icg_plan = {}
+    for name in added_icgs:
+        inst = new_icgs[name]
+        outputs = {}
+        for pin, net in new.insts[inst].items():
+            if new.pin_direction(new.masters[inst], pin) == "output" and net is not None:
+                outputs[pin] = new_net_name()
+        icg_plan[name] = {"new_inst": inst, "name": odb_name(name), "master": new.masters[inst],
+                          "outputs": outputs, "pins": {}, "root": clock_root(new, new.insts[inst].get("CLK"))}
+
+    def clock_net(root, like):
+        """A routed clock net of the tree behind `root`, taken from the register named most like `like`."""
+        if root.startswith("icg ") and root[4:] in icg_plan:
+            return icg_plan[root[4:]]["outputs"]["GCLK"]
+        sinks = [i for i in routed_roots.get(root, []) if i not in removed_reg_insts]
+        if not sinks:
+            raise SystemExit(f"eco-plan: no routed register or clock gate is clocked from {root}")
+
+        def likeness(inst):
+            name = el.plain_name(inst)
+            count = 0
+            while count < min(len(name), len(like)) and name[count] == like[count]:
+                count += 1
+            return count
+
+        return routed.insts[max(sorted(sinks), key=likeness)]["CLK"]
+
+    for name, plan in icg_plan.items():
+        plan["pins"]["CLK"] = clock_net(plan["root"], name)
+        plan["pins"].update(plan["outputs"])
+        inst = plan["new_inst"]
+        cell = cells[new.masters[inst]]
+        for pin, direction in cell["pins"].items():
+            if direction == "input" and pin not in cell["clocks"] and new.insts[inst].get(pin):
+                plan["pins"][pin] = implement(new.insts[inst][pin], None)
+
+    for key, r_clock, n_clock in clock_changes:
+        inst = routed_regs[key][0]
+        moves.append((inst, "CLK", routed.insts[inst]["CLK"], clock_net(n_clock, key)))
+
     # changed points
     for key in changed:
         (owner, pin), old_net = routed_points[key]
@@ -847,13 +918,21 @@ def main():
     def neighbour(key):
         """A chained register of the same clock gate that the new one connects to, of its own module if any."""
         inst = new_regs[key][0]
-        clock_net = new.insts[inst].get("CLK")
+        gate_net = new.insts[inst].get("CLK")
         chained = set()
         for other_key, (other,) in new_regs.items():
             if other_key in routed_regs and other_key not in removed_regs and \
-                    new.insts[other].get("CLK") == clock_net and \
+                    new.insts[other].get("CLK") == gate_net and \
                     routed.masters[routed_regs[other_key][0]].startswith("SDFH"):
                 chained.add(other_key)
+        if not chained:
+            # behind a new clock gate: any chained register of the same clock port
+            port = clock_port(new, gate_net)
+            for other_key, (other,) in new_regs.items():
+                if other_key in routed_regs and other_key not in removed_regs and \
+                        routed.masters[routed_regs[other_key][0]].startswith("SDFH") and \
+                        clock_port(new, new.insts[other].get("CLK")) == port:
+                    chained.add(other_key)
         found = {}
 
         def note(other_key, depth):
@@ -992,7 +1071,10 @@ def main():
         for pin, direction in cell["pins"].items():
             if direction == "input" and pin not in cell["clocks"]:
                 plan["pins"][pin] = implement(new.insts[inst][pin], plan["near"])
-        plan["pins"]["CLK"] = routed.insts[friend_inst]["CLK"]
+        plan["pins"]["CLK"] = clock_net(clock_root(new, new.insts[inst].get("CLK")), key)
+        if plan["pins"]["CLK"] != routed.insts[friend_inst]["CLK"] and \
+                clock_root(new, new.insts[inst].get("CLK")) == clock_root(routed, routed.insts[friend_inst]["CLK"]):
+            plan["pins"]["CLK"] = routed.insts[friend_inst]["CLK"]
         plan["pins"].update(plan["outputs"])
         if plan["scan"]:
             plan["pins"]["SE"] = routed.insts[friend_inst]["SE"]
@@ -1037,7 +1119,7 @@ def main():
             if new.pin_direction(item["master"], pin) == "input":
                 loads.setdefault(net, []).append((item["name"], pin))
                 touched.add(net)
-    for plan in register_plan.values():
+    for plan in list(register_plan.values()) + list(icg_plan.values()):
         for pin, net in plan["pins"].items():
             if pin not in plan["outputs"]:
                 loads.setdefault(net, []).append((plan["name"], pin))
@@ -1132,6 +1214,13 @@ def main():
             handle.write(f"eco1_new_inst {plan['master']} {tcl_word(plan['name'])}\n")
             for pin in sorted(plan["pins"]):
                 handle.write(f"eco1_connect {tcl_word(plan['name'])} {pin} {tcl_word(plan['pins'][pin])}\n")
+        if icg_plan:
+            handle.write("\n# new clock gates\n")
+        for name in added_icgs:
+            plan = icg_plan[name]
+            handle.write(f"eco1_new_inst {plan['master']} {tcl_word(plan['name'])}\n")
+            for pin in sorted(plan["pins"]):
+                handle.write(f"eco1_connect {tcl_word(plan['name'])} {pin} {tcl_word(plan['pins'][pin])}\n")
         handle.write("\n# new logic\n")
         for item in new_insts:
             handle.write(f"eco1_new_inst {item['master']} {tcl_word(item['name'])}\n")
@@ -1158,13 +1247,15 @@ def main():
             handle.write("\n# registers that the patch renames\n")
             for inst, name in renamed:
                 handle.write(f"eco1_rename_inst {tcl_word(inst)} {tcl_word(name)}\n")
-        handle.write(f"\nutl::info FLW 950 \"eco1 edit: {len(new_insts) + len(added_regs)} cells added, "
+        handle.write(f"\nutl::info FLW 950 \"eco1 edit: {len(new_insts) + len(added_regs) + len(added_icgs)} cells added, "
                      f"{len(removed)} removed, {len(new_nets)} nets added, {len(removed_nets)} removed\"\n")
 
     with open(os.path.join(args.out, "new_cells.txt"), "w") as handle:
         for key in added_regs:
             plan = register_plan[key]
             handle.write(f"{plan['name']} {plan['master']}\n")
+        for name in added_icgs:
+            handle.write(f"{icg_plan[name]['name']} {icg_plan[name]['master']}\n")
         for item in new_insts:
             handle.write(f"{item['name']} {item['master']}\n")
     with open(os.path.join(args.out, "removed_cells.txt"), "w") as handle:
@@ -1191,7 +1282,9 @@ def main():
         handle.write(f"registers_added {len(added_regs)}\n")
         handle.write(f"registers_removed {len(removed_regs)}\n")
         handle.write(f"registers_renamed {len(renamed)}\n")
-        handle.write(f"cells_added {len(new_insts) + len(added_regs)}\n")
+        handle.write(f"cells_added {len(new_insts) + len(added_regs) + len(added_icgs)}\n")
+        handle.write(f"clock_gates_added {len(added_icgs)}\n")
+        handle.write(f"registers_reclocked {len(clock_changes)}\n")
         handle.write(f"cells_removed {len(removed)}\n")
         handle.write(f"nets_added {len(new_nets)}\n")
         handle.write(f"nets_removed {len(removed_nets)}\n")
@@ -1219,7 +1312,7 @@ def main():
         for master in sorted(added_by_master):
             handle.write(f"added_master {master} {added_by_master[master]}\n")
     log(f"{len(changed)} changed points, {len(added_regs)} registers added, {len(removed_regs)} removed; "
-        f"{len(new_insts) + len(added_regs)} cells added, {len(removed)} removed "
+        f"{len(new_insts) + len(added_regs) + len(added_icgs)} cells added, {len(removed)} removed "
         f"({time.time() - start:.0f} s)")
     for problem in problems:
         log(f"problem: {problem}")
@@ -1263,12 +1356,25 @@ proc eco1_new_inst {master name} {
   odb::dbInst_create $::eco1_block $cell $name
 }
 
+# The flow keeps some nets and cells from its repairs (port buffers, the
+# test-mode tree); the edit lifts that for the one connection and puts it back.
+proc eco1_join {iterm net} {
+  set inst [$iterm getInst]
+  set held_net [$net isDoNotTouch]
+  set held_inst [$inst isDoNotTouch]
+  $net setDoNotTouch 0
+  $inst setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch $held_net
+  $inst setDoNotTouch $held_inst
+}
+
 proc eco1_connect {inst pin net} {
   set iterm [[eco1_inst $inst] findITerm $pin]
   if {$iterm eq "NULL"} {
     error "eco1: $inst has no pin $pin"
   }
-  $iterm connect [eco1_net $net]
+  eco1_join $iterm [eco1_net $net]
 }
 
 # Moves a pin from the net that the plan found on it to another.
@@ -1281,8 +1387,14 @@ proc eco1_move {inst pin old net} {
   if {$current eq "NULL" || [$current getName] ne $old} {
     error "eco1: $inst/$pin is not on $old"
   }
+  set held_net [$current isDoNotTouch]
+  set held_inst [[$iterm getInst] isDoNotTouch]
+  $current setDoNotTouch 0
+  [$iterm getInst] setDoNotTouch 0
   $iterm disconnect
-  $iterm connect [eco1_net $net]
+  $current setDoNotTouch $held_net
+  [$iterm getInst] setDoNotTouch $held_inst
+  eco1_join $iterm [eco1_net $net]
 }
 
 proc eco1_move_port {name old net} {
