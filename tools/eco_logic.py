@@ -211,6 +211,27 @@ class Aig:
             return self.or2(left, right)
         return self.xor2(left, right)
 
+    @staticmethod
+    def random_word(generator, width):
+        """Random bits, a quarter of them even and the rest in blocks that lean to 0 or to 1.
+
+        Wide ANDs and ORs, as in enables and compares, are nearly constant
+        under even bits; the leaning blocks let them change.
+        """
+        block = width // 8
+        word = generator.getrandbits(2 * block)
+        shift = 2 * block
+        for ands in (3, 5, 8):
+            low = generator.getrandbits(block)
+            for _ in range(ands - 1):
+                low &= generator.getrandbits(block)
+            high = generator.getrandbits(block)
+            for _ in range(ands - 1):
+                high |= generator.getrandbits(block)
+            word |= (low << shift) | (high << (shift + block))
+            shift += 2 * block
+        return word & ((1 << width) - 1)
+
     def simulate(self, width, seed):
         """Random words of `width` bits for every input; returns the value of every node."""
         generator = random.Random(seed)
@@ -219,7 +240,7 @@ class Aig:
         for node in range(1, len(self.fanins)):
             pair = self.fanins[node]
             if pair is None:
-                values[node] = generator.getrandbits(width)
+                values[node] = self.random_word(generator, width)
                 continue
             a, b = pair
             va = values[a >> 1]
@@ -238,7 +259,7 @@ class Aig:
         for node in range(len(values), len(self.fanins)):
             pair = self.fanins[node]
             if pair is None:
-                values.append(generator.getrandbits(width))
+                values.append(self.random_word(generator, width))
                 continue
             a, b = pair
             va = values[a >> 1]

@@ -38,6 +38,7 @@ PREFIX = "eco1_"
 SCAN_PINS = {"SI", "SE"}
 WIDTH = 4096
 INVERTER = "INVx1_ASAP7_75t_R"
+RECTIFY_POINTS = 400
 
 
 def log(message):
@@ -678,6 +679,142 @@ def main():
         x, y = routed.location.get(driver[0], (0, 0))
         return abs(x - target[0]) + abs(y - target[1])
 
+    # One gate at the point: where the new function is the old one ANDed,
+    # ORed or XORed with a net that the routed netlist has, or that a small
+    # cone of the new netlist gives, the point keeps its old cone behind
+    # that gate. Candidates come from simulation, and sweeping proves each.
+    def copy_cost(net, limit=12):
+        count = 0
+        stack = [net]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current in seen or current is None:
+                continue
+            seen.add(current)
+            literal = n_func.literal(current)
+            if literal in by_literal or (literal ^ 1) in by_literal:
+                continue
+            driver = new.driver.get(current)
+            if driver is not None and driver[0] != "port" and new.kind(driver[0]) == "seq" and \
+                    el.register_key(driver[0]) in added_set:
+                continue
+            if driver is None or driver[0] == "port" or new.kind(driver[0]) not in ("comb", "tie"):
+                return limit + 1
+            count += 1
+            if count > limit:
+                return count
+            stack.extend(n for p, n in new.insts[driver[0]].items()
+                         if new.pin_direction(new.masters[driver[0]], p) == "input")
+        return count
+
+    added_set = set(added_regs)
+    new_by_signature = {}
+    for net, literal in n_func.memo.items():
+        new_by_signature.setdefault(aig.value(values, literal, mask), []).append(net)
+    rectify_tries = []
+    for key in changed[:RECTIFY_POINTS]:
+        (owner, pin), old_net = routed_points[key]
+        if owner == "port" or old_net is None or old_net not in r_func.memo:
+            continue
+        old_word = aig.value(values, r_func.memo[old_net], mask)
+        new_word = aig.value(values, n_func.literal(new_points[key][1]), mask)
+        options = []
+        if old_word & ~new_word & mask == 0:
+            options.append(("or", new_word & ~old_word & mask, ~new_word & mask))
+        if ~old_word & new_word & mask == 0:
+            options.append(("and", new_word, old_word & ~new_word & mask))
+        options.append(("xor", old_word ^ new_word, ~(old_word ^ new_word) & mask))
+        found = []
+        for kind, ones, zeros in options:
+            for table, side in ((by_signature, "routed"), (new_by_signature, "new")):
+                for word, nets in table.items():
+                    for invert, value in ((False, word), (True, word ^ mask)):
+                        if value & zeros == 0 and ~value & ones & mask == 0:
+                            for net in nets[:2]:
+                                if side == "routed":
+                                    cost = 1 + invert
+                                else:
+                                    cost = 1 + invert + copy_cost(net)
+                                found.append((cost, kind, side, net, invert))
+        found.sort()
+        for cost, kind, side, net, invert in found[:3]:
+            if cost > 6:
+                break
+            rectify_tries.append((key, kind, side, net, invert))
+
+    def gate_literal(kind, a, b):
+        if kind == "or":
+            return aig.or2(a, b)
+        if kind == "and":
+            return aig.and2(a, b)
+        return aig.xor2(a, b)
+
+    rectify_miters = []
+    for key, kind, side, net, invert in rectify_tries:
+        y = (r_func.memo[net] if side == "routed" else n_func.literal(net)) ^ (1 if invert else 0)
+        a = r_func.memo[routed_points[key][1]]
+        rectify_miters.append(aig.xor2(gate_literal(kind, a, y), n_func.literal(new_points[key][1])))
+    rectify_proved = run_abc(aig, rectify_miters, work, "rectify", args.abc)
+    rectify = {}
+    for index, (key, kind, side, net, invert) in enumerate(rectify_tries):
+        if index in rectify_proved and key not in rectify:
+            rectify[key] = (kind, side, net, invert)
+
+    # Where simulation cannot tell (a wide enable is 1 under almost every
+    # pattern), the nets just behind the new point and the new registers
+    # in its cone are tried as the second input, by proof alone.
+    def near_nets(root, depth_limit=4, leaf_depth=12):
+        leaves = []
+        found = []
+        frontier = [root]
+        seen = {root}
+        for depth in range(leaf_depth):
+            following = []
+            for net in frontier:
+                driver = new.driver.get(net)
+                if driver is None or driver[0] == "port":
+                    continue
+                if new.kind(driver[0]) == "seq":
+                    if el.register_key(driver[0]) in added_set:
+                        leaves.append(net)
+                    continue
+                if new.kind(driver[0]) != "comb":
+                    continue
+                for p, n in new.insts[driver[0]].items():
+                    if n is not None and n not in seen and new.pin_direction(new.masters[driver[0]], p) == "input":
+                        seen.add(n)
+                        following.append(n)
+                        if depth < depth_limit and n_func.literal(n) not in by_literal:
+                            found.append(n)
+            frontier = following
+        return leaves + found
+
+    second_tries = []
+    for key in changed[:RECTIFY_POINTS]:
+        (owner, pin), old_net = routed_points[key]
+        if key in rectify or owner == "port" or old_net is None or old_net not in r_func.memo:
+            continue
+        for net in near_nets(new_points[key][1])[:12]:
+            if copy_cost(net) > 4:
+                continue
+            for kind in ("or", "and", "xor"):
+                for invert in (False, True):
+                    second_tries.append((key, kind, "new", net, invert))
+    second_miters = []
+    for key, kind, side, net, invert in second_tries:
+        y = n_func.literal(net) ^ (1 if invert else 0)
+        a = r_func.memo[routed_points[key][1]]
+        second_miters.append(aig.xor2(gate_literal(kind, a, y), n_func.literal(new_points[key][1])))
+    second_proved = run_abc(aig, second_miters, work, "rectify_proof", args.abc)
+    for index, (key, kind, side, net, invert) in enumerate(second_tries):
+        if index in second_proved and key not in rectify:
+            rectify[key] = (kind, side, net, invert)
+    rectify_tries += second_tries
+    rectify_proved |= {index + len(rectify_tries) - len(second_tries) for index in second_proved}
+    log(f"{len(rectify)} of {len(changed)} points keep their cone behind one gate "
+        f"({len(rectify_tries)} tried, {time.time() - start:.0f} s)")
+
     # cone walk of the new netlist, first to find candidates to prove
     def cone_nets(root):
         seen = set()
@@ -703,7 +840,8 @@ def main():
                     stack.append(net_in)
         return order
 
-    roots = [new_points[k][1] for k in changed] + [target for _, target in substitutions]
+    roots = [new_points[k][1] for k in changed if k not in rectify] + [target for _, target in substitutions] + \
+        [net for kind, side, net, invert in rectify.values() if side == "new"]
     for key in added_regs:
         inst = new_regs[key][0]
         cell = cells[new.masters[inst]]
@@ -745,6 +883,7 @@ def main():
     counter = {"net": 0, "inst": 0}
     implemented = {}
     inverted = {}
+    serving = ["-"]
 
     def new_net_name():
         counter["net"] += 1
@@ -826,7 +965,7 @@ def main():
                 else:
                     pins[pin_name] = implemented[pin_net]
             new_insts.append({"name": name, "master": new.masters[inst], "pins": pins, "from": inst,
-                              "near": target})
+                              "near": target, "for": serving[0]})
             stack.pop()
         return implemented[root]
 
@@ -881,9 +1020,24 @@ def main():
         moves.append((inst, "CLK", routed.insts[inst]["CLK"], clock_net(n_clock, key)))
 
     # changed points
+    gate_masters = {"or": "OR2x2_ASAP7_75t_R", "and": "AND2x2_ASAP7_75t_R", "xor": "XOR2x1_ASAP7_75t_R"}
     for key in changed:
         (owner, pin), old_net = routed_points[key]
         target = point_location(key)
+        serving[0] = key
+        if key in rectify:
+            kind, side, source, invert = rectify[key]
+            other = source if side == "routed" else implement(source, target)
+            if invert:
+                inverted_net = new_net_name()
+                new_insts.append({"name": new_inst_name(), "master": INVERTER,
+                                  "pins": {"A": other, "Y": inverted_net}, "from": None, "near": target})
+                other = inverted_net
+            net = new_net_name()
+            new_insts.append({"name": new_inst_name(), "master": gate_masters[kind],
+                              "pins": {"A": old_net, "B": other, "Y": net}, "from": None, "near": target})
+            moves.append((owner, pin, old_net, net))
+            continue
         net = implement(new_points[key][1], target)
         if net == old_net:
             continue
@@ -1060,6 +1214,7 @@ def main():
 
     for key in added_regs:
         plan = register_plan[key]
+        serving[0] = f"reg:{key}"
         friend = neighbour(key)
         if friend is None:
             raise SystemExit(f"eco-plan: new register {key} has no register of its clock in the routed netlist")
@@ -1291,6 +1446,12 @@ def main():
         handle.write(f"nets_touched {len(kept_touched)}\n")
         handle.write(f"matches_proved {len(proved_pairs)} of {len(candidate_pairs)}\n")
         handle.write(f"nets_substituted {len(substitutions)}\n")
+        handle.write(f"points_behind_one_gate {len(rectify)}\n")
+        for index, (key, kind, side, source, invert) in enumerate(rectify_tries):
+            handle.write(f"one_gate_tried {key} {kind} {'not ' if invert else ''}{side} {source} "
+                         f"{'proved' if index in rectify_proved else 'not proved'}\n")
+        for key, (kind, side, source, invert) in sorted(rectify.items()):
+            handle.write(f"behind_one_gate {key} {kind} {'not ' if invert else ''}{side} {source}\n")
         handle.write(f"points_settled_by_substitution {len(fixed)}\n")
         for replaced, candidate in substitutions:
             handle.write(f"substituted {replaced} by {candidate}\n")
@@ -1309,6 +1470,11 @@ def main():
             handle.write(f"register_removed {key}\n")
         for inst, name in renamed:
             handle.write(f"register_renamed {inst} {name}\n")
+        served = {}
+        for item in new_insts:
+            served[item.get("for", "-")] = served.get(item.get("for", "-"), 0) + 1
+        for key in sorted(served):
+            handle.write(f"cells_for {key} {served[key]}\n")
         for master in sorted(added_by_master):
             handle.write(f"added_master {master} {added_by_master[master]}\n")
     log(f"{len(changed)} changed points, {len(added_regs)} registers added, {len(removed_regs)} removed; "
