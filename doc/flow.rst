@@ -995,3 +995,185 @@ itself.
   view is one for all modes, so its hold arc from these pins stays. The item is
   pending as one of the sign-off (its reason starts with "tool:"), and the flat
   check stands in for it; the design is unchanged.
+
+Functional ECO 1: the logical patch
+-----------------------------------
+
+ECO 1 changes the RTL of both levels after release 1.0, and the change is made
+on the routed 1.0 databases rather than by a new layout. The logical patch
+decides which cells to add, which to remove and which pins to move; the
+placement, routing and repair of those cells follow it on the same database.
+The patch is derived from two netlists and proved, so no part of it is written
+by hand from the RTL difference.
+
+We resynthesize the patched RTL of the level (``designs/NAME_eco1.json``) with
+the frozen synthesis script, unchanged. That netlist is sign-off's
+``files.synth`` of the ECO, and it is also the source of every new cell. The
+top is synthesized against the ECO partition's views once they exist, else
+against those of 1.0, which have the same pins. A patch module written and
+synthesized alone would have needed its cut points chosen by hand and a second
+reference for the equivalence check. Comparing the whole new netlist with the
+routed one finds the cut points by proof, works the same way at both levels,
+and leaves the resynthesized netlist as the one reference.
+
+Comparison
+~~~~~~~~~~
+
+The routed database is dumped by laypnr (``flow/eco/dump_netlist.tcl``), so
+that names are exactly those the edit later finds. Both netlists go into one
+and-inverter graph (``tools/eco_plan.py``). Its inputs are register outputs,
+matched by the RTL name that synthesis gave each register, input ports and
+macro outputs; ``scan_en`` is 0, as in the equivalence jobs. Port buffers, repair
+buffers, resized cells and the clock tree of the routed netlist are only
+functions of these inputs, so they drop out of the comparison.
+
+The compared points are the data pins of every register, the enable pins of
+every clock gate, the input pins of every macro (SRAMs, and the partitions at
+the top) and every output port but ``scan_out``. A point whose two functions
+differ under simulation has changed. Simulation takes 4,096 patterns, a quarter
+of them even and the rest in blocks whose inputs lean to 0 or to 1, because
+wide enables and compares are nearly constant under even patterns. Every other
+point whose two functions are not the same graph node is proved by SAT
+sweeping in yosys-abc (``&fraig``), and a point that the sweep does not prove
+is taken as changed. A point taken as changed when it is not only costs cells,
+since its new cone is correct either way.
+
+A register of the new netlist with no routed register of its name is new, and
+a routed register with no new one of its name is removed. A removed and a new
+register of the same module and clock gate are first paired up by the longest
+shared start and end of their names, so that a renamed register keeps its flop
+under the new name. Any such pairing is sound, because the paired flop's data
+pin is compared and rebuilt like any other.
+
+The patch
+~~~~~~~~~
+
+Each changed point gets the cheapest of three repairs, tried in this order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - repair
+     - when
+     - cells
+   * - net in place
+     - a routed net in the point's cone whose function the new netlist lacks,
+       while its inputs keep theirs, is where the change enters; moving all its
+       loads to the new netlist's net nearest it in simulation makes every
+       point that it reaches equal to the new netlist, proved by sweeping
+     - that net's cone
+   * - one gate at the point
+     - the new function is the old one ANDed, ORed or XORed with one net that
+       the routed netlist has or that at most four copied gates give; the
+       point keeps its old cone behind that gate
+     - 1 or 2, and the copied gates
+   * - cone copy
+     - otherwise
+     - the new cone down to where it meets the routed netlist
+
+A cone is copied from the new netlist gate by gate, from the point back, and
+stops at every net for which the routed netlist has a net of the same function:
+register outputs, port buffer outputs, macro pins, and any inner net that
+sweeping proves equal. Of several such nets the one whose driver lies nearest
+the point is taken, and a routed net of the complementary function serves
+through one inverter. Nets that the flow keeps for itself are never taken:
+clock nets, ports that have a buffer, constants other than ties, and every net
+that still reads a removed register.
+
+New registers are the scan twins (``SDFHx1`` to ``x3``) of the flops that
+synthesis gave, synchronizer flops aside. A new register is clocked from the
+leaf of the clock tree that feeds the routed register of the same clock gate
+named most like it, takes that register's ``scan_en`` net, and joins the scan
+chain just ahead of a register of the same clock that it connects to, preferably
+one of its own module: its ``SI`` takes that register's scan input, and that
+register's ``SI`` takes the new flop's output. A new clock gate is copied from
+the new netlist and clocked from a leaf of the tree that its own clock comes
+from. A register that the patch moves to another clock gate is reclocked from
+that gate's tree.
+
+A removed register leaves its chain joined: the scan input of its successor
+(or its ``scan_out`` buffer) takes the removed flop's own scan input, through
+any run of removed flops. The successor is found through the buffers and
+inverters that hold repair put on shift paths. A point that reads a removed
+register only through gates, with a function that no longer depends on it (a
+rotate that only reorders, for example), is rebuilt too, so that nothing
+drives a net of a removed flop.
+
+Once the pins have moved, every cell left without a load is removed, and the
+cells behind it in turn. Clock-tree cells, clock gates, taps and fill, cells
+that the flow keeps (port buffers), ties that still drive and registers are
+never removed this way; registers go only when the new netlist lacks them.
+
+New combinational cells and nets are named ``eco1_g<N>`` and ``eco1_n<N>``. New
+registers and clock gates keep the names that synthesis gave them, so that the
+register-by-register comparison of sign-off and of the check below, and any
+later ECO, find them by their RTL names.
+
+Outputs and proof
+~~~~~~~~~~~~~~~~~
+
+``make eco1-plan-NAME`` writes ``build/eco1/NAME/edit.tcl``, an odb script for
+the loaded routed database, with ``new_cells.txt`` (instance and master),
+``removed_cells.txt``, ``touched_nets.txt`` (nets that remain and whose pins
+change, new ones first), ``removed_nets.txt`` and ``plan.txt`` (the counts and
+every changed point with its repair). Each step of the script finds its
+objects by name and stops when one is missing or a pin is not on the net that
+the plan found there, so that a plan applied to another database fails at once.
+New cells are left unplaced, with their supply pins unconnected; placing them
+and joining their supplies is the physical step's work. Connections to nets and
+cells that the flow holds from repair, such as the test-mode nets and port
+buffers, lift that hold for the one connection and set it again.
+
+``make eco1-eq-NAME`` loads the routed database in laypnr, sources the script,
+writes the netlist without fill, decap and tap cells, traces every scan chain
+from ``scan_in`` to ``scan_out`` (``checks/sim/scan_chains.py``, with the
+partition's chains from its 1.0 netlist at the top) and runs two proofs with
+``tools/equivalence.py``. Against the patched RTL the job is that of the
+level's own equivalence step (mode replace, registers free). Against the
+resynthesized netlist it is register by register (mode strict, registers
+paired, ``tools/eq/NAME_netlist.yaml``). Only eqcheck's exit 0 passes, for both.
+
+``make eco1-eq-bad`` plans the partition with its first changed point left as
+it is and must find the result different from the new netlist. On the first
+development patch below that proof ended NOT-EQUIVALENT (exit 1) in 4.2 s.
+Against the patched RTL, in mode replace, the same bad edit ended with no
+answer after 806 s (exit 2); ``eco1-eq-NAME`` fails on that too, but the
+register-by-register proof is the one that names the fault.
+
+The development patches in ``tests/cases/eco1_test`` are not part of the ECO.
+They change one next-state function and add a register in the arbiter, add a
+register behind a new clock gate whose output widens the root enable of the
+partition, and change an enable, rename a register and add one in the top's
+completion queue. Runs on the routed 1.0 databases as make rebuilds them from
+the frozen scripts, with ``make eco1-eq-NAME ECO1_PATCHES=...``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, patches
+     - changed points
+     - cells added / removed
+     - plan
+     - proofs (RTL, netlist)
+   * - ``ftl_channel``, ``channel_arbiter``, ``channel_gate``
+     - 7, 2 new registers, 1 new clock gate
+     - 38 / 12
+     - 41 s
+     - 16.5 s, 4.3 s
+   * - ``ftl_quad``, ``top_cpl_queue``
+     - 2, 1 new register, 2 renamed
+     - 12 / 6
+     - 60 s
+     - 18.0 s, 3.5 s
+
+On the top's patch, the rename alone made 705 points change when registers
+were paired by name only (1,050 cells added and 1,143 removed), and the
+completion queue's enable made the root-gate enable's cone copy 99 cells before
+a routed net could take the new function in place.
+
+The plan does not weigh timing: copied cells keep the drive strengths that
+synthesis chose at ideal wires, and a gate at the point adds a level in front
+of the register. Setup and hold of the changed paths are repaired in the
+physical step. A clock gate that the new netlist lacks, or a point of the new
+netlist with no place in the routed one (a new port), stops the plan with
+exit 1, since neither occurs in this ECO.
