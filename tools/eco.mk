@@ -129,3 +129,13 @@ eco1-eq-bad: eco1-plan-$(PARTITION)
 	$(call eco1_apply,$(PARTITION),$(call eco1_dir,$(PARTITION))/bad)
 	$(call eco1_equivalence,$(PARTITION),$(EQ_JOB_DIR)/$(PARTITION)_netlist.yaml,$(call eco1_dir,$(PARTITION))/bad/eq_synth,\
 	  $(call eco1_dir,$(PARTITION))/bad/edited.v,--golden-netlist $(call eco1_synth_dir,$(PARTITION))/$(PARTITION).v --expect-difference)
+
+# the planned change of both levels, the bound of the ECO configurations' goals
+.PHONY: eco1-plan eco1-eq
+eco1-plan: $(addprefix eco1-plan-,$(ECO1_LEVELS))
+	@for level in $(ECO1_LEVELS); do \
+	  printf '%s: ' $$level; \
+	  grep -E "^(cells_added|cells_removed|registers_added|registers_removed|points_changed) " \
+	    $(ECO1_DIR)/$$level/plan.txt | tr '\n' ' '; echo; \
+	done
+eco1-eq: $(addprefix eco1-eq-,$(ECO1_LEVELS))

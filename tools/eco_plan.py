@@ -38,7 +38,7 @@ PREFIX = "eco1_"
 SCAN_PINS = {"SI", "SE"}
 WIDTH = 4096
 INVERTER = "INVx1_ASAP7_75t_R"
-RECTIFY_POINTS = 400
+RECTIFY_POINTS = 200
 
 
 def log(message):
