@@ -585,7 +585,7 @@ def main():
         net = stack.pop()
         for load, pin in routed.loads.get(net, []):
             key = point_of_pin.get(("port", pin) if load == "port" else (load, pin))
-            if key is not None and key in new_points and key not in changed:
+            if key is not None and key in new_points:
                 reading.add(key)
             if load != "port" and routed.kind(load) == "comb" and pin != "SI":
                 for out_pin, out_net in routed.insts[load].items():
@@ -593,10 +593,11 @@ def main():
                             routed.pin_direction(routed.masters[load], out_pin) == "output":
                         seen.add(out_net)
                         stack.append(out_net)
+    gate_only = reading - set(changed)
     changed = sorted(set(changed) | reading)
     reads_removed = seen
-    if reading:
-        log(f"{len(reading)} points read a removed register only through gates and are rebuilt")
+    if gate_only:
+        log(f"{len(gate_only)} points read a removed register only through gates and are rebuilt")
 
     skipped = []
     for skip in args.skip_point:
@@ -713,7 +714,8 @@ def main():
     for net, literal in n_func.memo.items():
         new_by_signature.setdefault(aig.value(values, literal, mask), []).append(net)
     rectify_tries = []
-    for key in changed[:RECTIFY_POINTS]:
+    # a point that reads a removed register keeps nothing of its old cone
+    for key in [k for k in changed if k not in reading][:RECTIFY_POINTS]:
         (owner, pin), old_net = routed_points[key]
         if owner == "port" or old_net is None or old_net not in r_func.memo:
             continue
@@ -791,7 +793,7 @@ def main():
         return leaves + found
 
     second_tries = []
-    for key in changed[:RECTIFY_POINTS]:
+    for key in [k for k in changed if k not in reading][:RECTIFY_POINTS]:
         (owner, pin), old_net = routed_points[key]
         if key in rectify or owner == "port" or old_net is None or old_net not in r_func.memo:
             continue
