@@ -1127,11 +1127,34 @@ buffers, lift that hold for the one connection and set it again.
 ``make eco1-eq-NAME`` loads the routed database in laypnr, sources the script,
 writes the netlist without fill, decap and tap cells, traces every scan chain
 from ``scan_in`` to ``scan_out`` (``checks/sim/scan_chains.py``, with the
-partition's chains from its 1.0 netlist at the top) and runs two proofs with
-``tools/equivalence.py``. Against the patched RTL the job is that of the
-level's own equivalence step (mode replace, registers free). Against the
-resynthesized netlist it is register by register (mode strict, registers
-paired, ``tools/eq/NAME_netlist.yaml``). Only eqcheck's exit 0 passes, for both.
+partition's chains from its 1.0 netlist at the top) and runs three proofs with
+``tools/equivalence.py``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - job
+   * - patched netlist against the resynthesized one
+     - register by register (mode strict, registers paired,
+       ``tools/eq/NAME_netlist.yaml``)
+   * - resynthesized netlist against the patched RTL
+     - the level's own job (mode replace, registers free), guided by the
+       ECO synthesis stages
+   * - patched netlist against the patched RTL
+     - the same
+
+Only eqcheck's exit 0 passes, with one exception. The direct proof may end with
+no answer (exit 2) while the first two pass. Those two then prove the same
+claim, because mode strict shows every register, output and macro input of the
+patched netlist equal to its namesake in the new netlist from any state, which
+is stronger than what mode replace asks, and the new netlist passes mode
+replace against the RTL. The target says so when it happens. A difference
+(exit 1) or any other end of the direct proof fails. The direct proof is
+guided by the ECO synthesis stages, whose net names the routed netlist does
+not share outside the patch: at the top it ended with no answer after 772 s,
+and neither the 1.0 stages (797 s), nor no stages (95 s), nor the
+reset held for 8 cycles (stopped after 420 s) gave it one.
 
 ``make eco1-eq-bad`` plans the partition with its first changed point left as
 it is and must find the result different from the new netlist. On the first
@@ -1140,12 +1163,50 @@ Against the patched RTL, in mode replace, the same bad edit ended with no
 answer after 806 s (exit 2); ``eco1-eq-NAME`` fails on that too, but the
 register-by-register proof is the one that names the fault.
 
+The ECO's own patches (``eco/eco1``: P1 to P3 at the top, A3 in the
+partition) give the figures below, from ``make eco1-eq-NAME`` on the routed 1.0
+databases as make rebuilds them from the frozen scripts. Its cells added and
+removed bound the goals of the ECO configurations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - changed points
+     - registers
+     - cells added / removed
+     - plan
+     - proofs (netlist, new netlist against RTL, direct)
+   * - ``ftl_channel``
+     - 112: every bit of the two age matrices (``u_age_matrix``,
+       ``u_work_age_matrix``)
+     - 176 added (turn counts of the read queues and slots, front turns of the
+       age matrices), none removed
+     - 1,552 / 1,232
+     - 33 s
+     - 4.2 s, passes, passes
+   * - ``ftl_quad``
+     - 886: 878 in ``u_lookup`` (the request stage, write tracking, the miss
+       unit's waiters and the park buffer), 6 in ``u_cmd_router``, the root
+       enable and one clock-gate enable
+     - 52 removed (the request skid entry: ``skid_lpn``, ``skid_tag``,
+       ``skid_valid``, ``reservation_free``), none added
+     - 2,660 / 2,989
+     - 105 s
+     - 4.2 s, passes, no answer after 772 s
+
+At the top, 623 of the 886 points were not proved equal by sweeping and did
+not differ in simulation either. They are rebuilt like the others, which is
+sound but may cost cells where a point is in fact unchanged. The partition's
+scan chains hold 19,486 flops after the edit, and the top's 14,143, with none
+off a chain. In ``eco1-eq-bad``, with the real patches, the partition's plan
+without its first changed point is found different (exit 1).
+
 The development patches in ``tests/cases/eco1_test`` are not part of the ECO.
 They change one next-state function and add a register in the arbiter, add a
 register behind a new clock gate whose output widens the root enable of the
 partition, and change an enable, rename a register and add one in the top's
-completion queue. Runs on the routed 1.0 databases as make rebuilds them from
-the frozen scripts, with ``make eco1-eq-NAME ECO1_PATCHES=...``:
+completion queue. Runs with ``make eco1-eq-NAME ECO1_PATCHES=...``:
 
 .. list-table::
    :header-rows: 1

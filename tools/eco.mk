@@ -73,7 +73,7 @@ eco1_plan_command = mkdir -p $(2) $(call eco1_plan_dir,$(1)) && \
   cd $(call eco1_plan_dir,$(1)) && printf 'read_db %s\nsource %s\ndump_netlist %s\n' $(call eco1_routed_db,$(1)) \
     $(PROJECT_ROOT)/flow/eco/dump_netlist.tcl $(call eco1_plan_dir,$(1))/routed.tsv > dump.tcl && \
   $(LAYPNR) -exit -no_init -threads 1 dump.tcl > dump.log 2>&1 && \
-  $(PYTHON) $(TOOLS_DIR)/eco_plan.py --level $(1) --routed $(call eco1_plan_dir,$(1))/routed.tsv \
+  PYTHONHASHSEED=0 $(PYTHON) $(TOOLS_DIR)/eco_plan.py --level $(1) --routed $(call eco1_plan_dir,$(1))/routed.tsv \
     --new $(call eco1_synth_dir,$(1))/$(1).v $(addprefix --lib ,$(CELL_LIBS)) \
     --sync $(call eco1_plan_dir,$(1))/sync_instances.txt --abc $(ECO1_ABC) --out $(2) $(3) > $(2)/plan.log 2>&1; \
   status=$$?; cat $(2)/plan.log; exit $$status
@@ -84,8 +84,13 @@ $(addprefix eco1-plan-,$(ECO1_LEVELS)): eco1-plan-%: eco1-synth-% final-%
 	@grep -E "^(points_changed|registers_|cells_|nets_)" $(call eco1_dir,$*)/plan.txt
 
 # The proof: the routed database with the edit applied in laypnr, written as
-# Verilog, against the patched RTL and, register by register, against the
-# new netlist. Only eqcheck's exit 0 passes.
+# Verilog, register by register against the new netlist, the new netlist
+# against the patched RTL, and the patched netlist against the patched RTL
+# directly. Only eqcheck's exit 0 passes, but for the direct proof, which
+# may end with no answer (exit 2) where the first two pass: equal next-state
+# functions of every register under the same names (mode strict) and the new
+# netlist's proof against the RTL then prove it, since mode strict is the
+# stronger claim. A difference (exit 1) or any other end fails.
 eco1_findings = $(firstword $(wildcard $(EQ_JOB_DIR)/$(1)_eco1.findings) $(EQ_JOB_DIR)/$(1).findings)
 # $(1) level, $(2) job, $(3) work folder, $(4) netlist, $(5) further words
 eco1_equivalence = cd $(PROJECT_ROOT) && $(PYTHON) $(TOOLS_DIR)/equivalence.py --root $(PROJECT_ROOT) \
@@ -114,10 +119,15 @@ $(addprefix eco1-eq-,$(ECO1_LEVELS)): eco1-eq-%: eco1-plan-% $(SIM_CELL_MODELS)
 	$(call eco1_apply,$*,$(call eco1_dir,$*))
 	$(call eco1_chains,$*,$(call eco1_dir,$*))
 	@status=0; \
-	$(call eco1_equivalence,$*,$(EQ_JOB_DIR)/$*.yaml,$(call eco1_dir,$*)/eq_rtl,$(call eco1_dir,$*)/edited.v) || status=1; \
 	$(call eco1_equivalence,$*,$(EQ_JOB_DIR)/$*_netlist.yaml,$(call eco1_dir,$*)/eq_synth,$(call eco1_dir,$*)/edited.v,\
 	  --golden-netlist $(call eco1_synth_dir,$*)/$*.v) || status=1; \
-	exit $$status
+	$(call eco1_equivalence,$*,$(EQ_JOB_DIR)/$*.yaml,$(call eco1_dir,$*)/eq_new_rtl,$(call eco1_synth_dir,$*)/$*.v) || status=1; \
+	$(call eco1_equivalence,$*,$(EQ_JOB_DIR)/$*.yaml,$(call eco1_dir,$*)/eq_rtl,$(call eco1_dir,$*)/edited.v); \
+	direct=$$(sed -n 's/^exit //p' $(call eco1_dir,$*)/eq_rtl/summary.txt); \
+	if [ "$$direct" = 2 ] && [ $$status = 0 ]; then \
+	  echo "eco1-eq-$*: the direct proof against the RTL ended with no answer; the patched netlist equals the new one register by register, which equals the RTL"; \
+	elif [ "$$direct" != 0 ]; then status=1; fi; \
+	echo "eco1-eq-$*: $$( [ $$status = 0 ] && echo pass || echo fail)"; exit $$status
 
 # Bad case: the partition's plan without its first changed point must be
 # found different from the new netlist. Against the patched RTL, in mode

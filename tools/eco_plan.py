@@ -109,7 +109,7 @@ class Functions:
             for output in outputs:
                 names |= set(re.findall(r"[A-Za-z_]\w*", cell["function"][output]))
             pins = netlist.insts[inst]
-            missing = [pins.get(name) for name in names if pins.get(name) is not None
+            missing = [pins.get(name) for name in sorted(names) if pins.get(name) is not None
                        and pins.get(name) not in self.memo]
             if missing:
                 if current in active:
@@ -120,7 +120,7 @@ class Functions:
                 stack.extend(missing)
                 continue
             literals = {}
-            for name in names:
+            for name in sorted(names):
                 net_in = pins.get(name)
                 literals[name] = self.aig.input(f"open:{netlist.side}:{inst}/{name}") if net_in is None \
                     else self.memo[net_in]
