@@ -1195,9 +1195,11 @@ removed bound the goals of the ECO configurations.
      - 105 s
      - 4.2 s, passes, no answer after 772 s
 
-At the top, 623 of the 886 points were not proved equal by sweeping and did
-not differ in simulation either. They are rebuilt like the others, which is
-sound but may cost cells where a point is in fact unchanged. The partition's
+At the top, 623 of the 886 points did not differ in simulation and were not
+proved equal by sweeping. They do differ: one SAT call on each of the pending
+points (``&sat -a`` in yosys-abc, run by hand on the plan's miter) found a
+counterexample for exactly these 623, and sweeping with ten times the conflict
+limit proved no further point. The partition's
 scan chains hold 19,486 flops after the edit, and the top's 14,143, with none
 off a chain. In ``eco1-eq-bad``, with the real patches, the partition's plan
 without its first changed point is found different (exit 1).
