@@ -1,9 +1,9 @@
 diff --git a/tb/eco1_arbiter_steps.svh b/tb/eco1_arbiter_steps.svh
 new file mode 100644
-index 0000000..5ab181c
+index 0000000..7bd1364
 --- /dev/null
 +++ b/tb/eco1_arbiter_steps.svh
-@@ -0,0 +1,415 @@
+@@ -0,0 +1,400 @@
 +// Arbiter steps of functional ECO 1: requests that wait while the arrival
 +// stamps of their channel wrap (design review, A3). Included into the body of
 +// ftl_quad_tb, whose helpers they use.
@@ -287,45 +287,34 @@ index 0000000..5ab181c
 +  endtask
 +
 +  // Held program. On channel 1 a program of die 5 arrives first, and its
-+  // data is held back, so it cannot be granted while 420 erases of six other
-+  // dies arrive after it (the command stamps turn every 256). Before the last
-+  // 12 erases (four each for dies 3, 4 and 6), reads of dies 7, 0, 1 and 2
-+  // start and keep a read ready in most decisions, so program work is granted
-+  // only when it is due and those erases wait ready. Then the program's data
-+  // arrives. The program is the oldest program work of the channel, so once
-+  // it is ready no erase or status read of the younger erases may reach the
-+  // bus ahead of it.
++  // data is held back, so it cannot be granted while 408 erases of six other
++  // dies arrive after it and complete (the command stamps turn every 256). A
++  // transmit reset of the channel then holds every grant but the polls, and
++  // meanwhile 12 more erases of dies 3, 4 and 6 arrive and the program's data
++  // begins, so that once the polls are done the program and those erases are
++  // ready together. The program is the oldest program work of the channel and
++  // must be the first program or erase on the bus after the polls, and no
++  // younger erase or status read may reach the bus ahead of it once it is
++  // ready.
 +  task automatic held_program_in_age_order();
 +    localparam int CHANNEL = 1;
 +    localparam int HELD = 5;
 +    localparam int LATER = 420;
 +    int erasers [6] = '{0, 1, 2, 3, 4, 6};
 +    int last_erasers [3] = '{3, 4, 6};
-+    int readers [4] = '{7, 0, 1, 2};
-+    longint lpns;
-+    logic [31:0] pas [];
-+    int open_tags [4][$];
 +    int tag;
-+    int programs;
 +    int program_at;
++    int first_work;
++    int last_poll;
 +    int misses;
 +    int first;
-+    int reads;
 +    realtime ready;
 +    realtime start;
 +    logic [31:0] pa;
 +
-+    lpns = fresh_lpns(16);
-+    pas = new[16];
-+    for (int k = 0; k < 16; k++) begin
-+      pas[k] = fresh_pa(CHANNEL, readers[k % 4]);
-+    end
-+    warm(lpns, 16, 2, pas);
 +    t_erase = 1;
-+    prog_every = 4;
 +    set_model_times();
 +    apb_write(REG_T_ERASE, 32'(t_erase));
-+    apb_write(REG_PROG_EVERY, 32'(prog_every));
 +    cycles(10);
 +
 +    // the program's command goes first, its data only after the erases
@@ -337,86 +326,82 @@ index 0000000..5ab181c
 +    pa = fresh_pa(CHANNEL, HELD);
 +    command_queue.push_back(command_word(4'd1, tag, pa, 0));
 +    wait_queues(2000.0);
-+    bus_events[CHANNEL].delete();
-+    monitor_record = 1'b1;
 +    for (int k = 0; k < LATER - 12; k++) begin
 +      void'(erase_block(fresh_pa(CHANNEL, erasers[k % 6])));
 +    end
 +    wait_queues(60000.0);
-+    if (command_queue.size() != 0) begin
-+      fail($sformatf("held program: %0d erases still waiting at the command port", command_queue.size()));
++    start = $realtime;
++    while (operations.size() > 1 && $realtime - start < 20000.0) begin
++      cycles(20);
++    end
++    if (operations.size() != 1) begin
++      fail($sformatf("held program: %0d operations open before the reset, expected the program alone", operations.size()));
 +    end
 +
-+    // reads until the program is on the bus, the last erases among them and
-+    // the program's data 500 ns after those
-+    programs = bus_event_count[CHANNEL][EVENT_PROGRAM];
-+    reads = 0;
-+    ready = 0.0;
-+    start = $realtime;
-+    while (bus_event_count[CHANNEL][EVENT_PROGRAM] == programs && $realtime - start < 20000.0) begin
-+      for (int r = 0; r < 4; r++) begin
-+        for (int j = open_tags[r].size() - 1; j >= 0; j--) begin
-+          if (!load_open(open_tags[r][j])) begin
-+            open_tags[r].delete(j);
-+          end
-+        end
-+        if (open_tags[r].size() < 4) begin
-+          open_tags[r].push_back(load(lpns + r + 4 * (reads % 4)));
-+          reads++;
-+        end
-+      end
-+      if (reads == 4) begin
-+        for (int k = 0; k < 12; k++) begin
-+          void'(erase_block(fresh_pa(CHANNEL, last_erasers[k % 3])));
-+        end
-+        start = $realtime;
-+      end
-+      if (command_queue.size() != 0 || cmd_valid) begin
-+        start = $realtime;
-+      end
-+      if (ready == 0.0 && $realtime - start > 500.0) begin
-+        push_program_data(tag);
-+        while (!(pd_valid && pd_ready)) begin
-+          @(posedge core_clk);
-+        end
-+        ready = $realtime + 60 * core_period;
-+      end
-+      cycles(2);
++    // the last erases and the data meet the polls after a transmit reset
++    bus_events[CHANNEL].delete();
++    monitor_record = 1'b1;
++    fork
++      pulse_tx_reset(CHANNEL, CHANNEL_RESET_NS);
++    join_none
++    #(CHANNEL_RESET_NS + 2.0);
++    for (int k = 0; k < 12; k++) begin
++      void'(erase_block(fresh_pa(CHANNEL, last_erasers[k % 3])));
 +    end
++    push_program_data(tag);
++    while (!(pd_valid && pd_ready)) begin
++      @(posedge core_clk);
++    end
++    ready = $realtime + 60 * core_period;
 +    drain(30000.0, "held program and the erases after it");
 +    monitor_record = 1'b0;
 +
 +    program_at = -1;
++    first_work = -1;
++    last_poll = -1;
 +    foreach (bus_events[CHANNEL][j]) begin
++      if (bus_events[CHANNEL][j].kind inside {EVENT_PROGRAM, EVENT_ERASE} && first_work < 0) begin
++        first_work = j;
++      end
++      if (bus_events[CHANNEL][j].kind == EVENT_STATUS && first_work < 0) begin
++        last_poll = j;
++      end
 +      if (bus_events[CHANNEL][j].kind == EVENT_PROGRAM && bus_events[CHANNEL][j].die == HELD && program_at < 0) begin
 +        program_at = j;
 +      end
 +    end
 +    misses = 0;
-+    first = first_checked_event(CHANNEL, ready);
-+    for (int j = first; j < program_at; j++) begin
-+      if (bus_events[CHANNEL][j].die != HELD
-+          && bus_events[CHANNEL][j].kind inside {EVENT_ERASE, EVENT_STATUS, EVENT_PROGRAM}) begin
++    if (program_at < 0) begin
++      fail("held program: the program of die 5 never reached the bus");
++    end else if (last_poll >= 0 && bus_events[CHANNEL][last_poll].time_ns > ready) begin
++      // ready before the polls were done, so the first grant after them is due
++      if (first_work != program_at) begin
 +        misses++;
-+        if (misses <= 4) begin
-+          fail($sformatf("channel %0d: %s of die %0d at %0.1f ns ahead of the older program of die %0d, ready since %0.1f ns",
-+                         CHANNEL, (bus_events[CHANNEL][j].kind == EVENT_ERASE) ? "erase" : "status read",
-+                         bus_events[CHANNEL][j].die, bus_events[CHANNEL][j].time_ns, HELD, ready));
++        fail($sformatf("channel %0d: erase of die %0d at %0.1f ns was the first program work after the polls, ahead of the older program of die %0d, ready since %0.1f ns",
++                       CHANNEL, bus_events[CHANNEL][first_work].die, bus_events[CHANNEL][first_work].time_ns, HELD,
++                       ready));
++      end
++    end else begin
++      first = first_checked_event(CHANNEL, ready);
++      for (int j = first; j < program_at; j++) begin
++        if (bus_events[CHANNEL][j].die != HELD
++            && bus_events[CHANNEL][j].kind inside {EVENT_ERASE, EVENT_STATUS, EVENT_PROGRAM}) begin
++          misses++;
++          if (misses <= 4) begin
++            fail($sformatf("channel %0d: %s of die %0d at %0.1f ns ahead of the older program of die %0d, ready since %0.1f ns",
++                           CHANNEL, (bus_events[CHANNEL][j].kind == EVENT_ERASE) ? "erase" : "status read",
++                           bus_events[CHANNEL][j].die, bus_events[CHANNEL][j].time_ns, HELD, ready));
++          end
 +        end
 +      end
 +    end
-+    $display("held program: %0d later commands, %0d reads of dies 7, 0, 1 and 2, program on the bus %0.1f ns after it was ready, %0d younger operations ahead of it",
-+             LATER, reads, (program_at >= 0) ? bus_events[CHANNEL][program_at].time_ns - ready : -1.0, misses);
-+    if (program_at < 0) begin
-+      fail("held program: the program of die 5 never reached the bus");
-+    end
++    $display("held program: %0d later commands, ready %0.1f ns before the last poll, %0d younger operations ahead of it",
++             LATER, (last_poll >= 0) ? bus_events[CHANNEL][last_poll].time_ns - ready : 0.0, misses);
 +    bus_events[CHANNEL].delete();
 +
 +    t_erase = 3;
-+    prog_every = 8;
 +    set_model_times();
 +    apb_write(REG_T_ERASE, 32'(t_erase));
-+    apb_write(REG_PROG_EVERY, 32'(prog_every));
 +    cycles(10);
 +  endtask
 diff --git a/tb/ftl_quad_tb.sv b/tb/ftl_quad_tb.sv
