@@ -21,3 +21,201 @@ eco1-src:
 	@if [ -d $(ECO1_SRC) ] && diff -r -q $(ECO1_SRC) $(ECO1_SRC).new > /dev/null; then \
 	  rm -rf $(ECO1_SRC).new; echo "eco1-src: unchanged"; \
 	else rm -rf $(ECO1_SRC) && mv $(ECO1_SRC).new $(ECO1_SRC); fi
+
+# ---------------------------------------------------------------------------
+# ECO 1 physical flow on the routed databases of release 1.0 (doc/flow.rst,
+# section Functional ECO 1: the physical flow). Each level starts from its
+# final database as make rebuilt it, takes the logical patch's edit script,
+# and goes through its stages in the layout flow's setting, each stage in a
+# session of its own with a content stamp. The partition comes first; the
+# top reads the partition ECO's views and GDS.
+
+ECO1_LEVELS := ftl_channel ftl_quad
+# The edit of each level, from the logical patch (eco1-plan-LEVEL) unless a
+# folder with edit.tcl and new_cells.txt is named on make's command line.
+ECO1_EDIT_DIR_ftl_channel ?= $(ECO1_DIR)/ftl_channel
+ECO1_EDIT_DIR_ftl_quad ?= $(ECO1_DIR)/ftl_quad
+eco1_edit_dep = $(if $(filter file,$(origin ECO1_EDIT_DIR_$(1))),eco1-plan-$(1))
+eco1_edit_inputs = $(ECO1_EDIT_DIR_$(1))/edit.tcl $(ECO1_EDIT_DIR_$(1))/new_cells.txt
+
+eco1_dir = $(ECO1_DIR)/$(1)
+eco1_orfs_work = $(ECO1_DIR)/$(1)/orfs
+eco1_results = $(call eco1_orfs_work,$(1))/results/asap7/$(1)/$(ORFS_VARIANT)
+ECO1_VIEWS_DIR := $(ECO1_DIR)/$(PARTITION)/views
+ECO1_PARTITION_LEF = $(ECO1_VIEWS_DIR)/$(PARTITION).lef
+ECO1_PARTITION_SLOW_LIB = $(ECO1_VIEWS_DIR)/$(PARTITION)_slow.lib
+ECO1_PARTITION_FAST_LIB = $(ECO1_VIEWS_DIR)/$(PARTITION)_fast.lib
+ECO1_PARTITION_TYPICAL_LIB = $(ECO1_VIEWS_DIR)/$(PARTITION)_typical.lib
+
+# The top's sessions read the partition ECO's views. Its GDS comes from the
+# top's configuration, relative to the flow's work folder, so it is the
+# partition ECO's own there.
+ECO1_ORFS_VIEWS_ftl_quad = ADDITIONAL_LEFS='$(SRAM_LEFS) $(ECO1_PARTITION_LEF) $(filter-out %_L_1x_220121a.lef,$(CELL_LEFS))' \
+  ADDITIONAL_LIBS='$(SRAM_LIBS) $(ECO1_PARTITION_SLOW_LIB)' \
+  FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(ECO1_PARTITION_FAST_LIB)'
+ECO1_TIMING_LIBS_ftl_channel = $(CELL_LIBS)
+ECO1_TIMING_LIBS_ftl_quad = $(CELL_LIBS) $(SRAM_LIBS) $(ECO1_PARTITION_SLOW_LIB)
+ECO1_TIMING_FAST_LIBS_ftl_channel = $(FAST_CELL_LIBS)
+ECO1_TIMING_FAST_LIBS_ftl_quad = $(FAST_CELL_LIBS) $(SRAM_LIBS) $(ECO1_PARTITION_FAST_LIB)
+ECO1_TYPICAL_LIBS_ftl_channel = $(TYPICAL_CELL_LIBS)
+ECO1_TYPICAL_LIBS_ftl_quad = $(TYPICAL_CELL_LIBS) $(SRAM_LIBS) $(ECO1_PARTITION_TYPICAL_LIB)
+ECO1_VIEW_INPUTS_ftl_channel :=
+ECO1_VIEW_INPUTS_ftl_quad = $(ECO1_VIEWS_DIR)/.stamp
+
+eco1_orfs_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(call orfs_config,$(1)) \
+  WORK_HOME=$(call eco1_orfs_work,$(1)) FLOW_VARIANT=$(ORFS_VARIANT) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
+  SYNTH_NETLIST_FILES=$(call synth_dir,$(1))/$(1).v $(ECO1_ORFS_VIEWS_$(1)) $(ORFS_TOOL_$(1)) $(ORFS_EXTRA) \
+  -o $(call eco1_results,$(1))/1_2_yosys.v -o $(call eco1_results,$(1))/1_2_yosys.sdc
+
+# $(1) level, $(2) script in flow/eco, $(3) log name, $(4) environment
+eco1_session = $(4) $(call eco1_orfs_make,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco/$(2) \
+  RUN_LOG_NAME_STEM=$(3) > $(call eco1_dir,$(1))/$(3).log 2>&1 \
+  || { grep -E "ERROR|Error" $(call eco1_dir,$(1))/$(3).log | tail -20; exit 1; }
+
+ECO1_COMMON_SCRIPTS := $(PROJECT_ROOT)/flow/eco/eco_load.tcl
+eco1_level_inputs = $(call orfs_config,$(1)) $(call design_sdc,$(1)) $(ECO1_COMMON_SCRIPTS) $(ECO1_VIEW_INPUTS_$(1))
+
+# The work folder of the ECO holds the level's floorplan settings, which the
+# flow's configuration reads, and no copy of the synthesis results.
+.PHONY: $(addprefix eco1-setup-,$(ECO1_LEVELS))
+$(addprefix eco1-setup-,$(ECO1_LEVELS)): eco1-setup-%: final-%
+	@mkdir -p $(call eco1_results,$*)
+	@rm -rf $(call eco1_dir,$*)/floorplan && cp -r $(call floorplan_dir,$*) $(call eco1_dir,$*)/floorplan
+
+eco1-setup-ftl_quad: eco1-views-$(PARTITION)
+
+# edit and placement, from the level's final database
+.PHONY: $(addprefix eco1-place-,$(ECO1_LEVELS)) $(addprefix eco1-place-run-,$(ECO1_LEVELS))
+$(foreach level,$(ECO1_LEVELS),$(eval eco1-place-$(level): eco1-setup-$(level) $(call eco1_edit_dep,$(level))))
+$(addprefix eco1-place-,$(ECO1_LEVELS)): eco1-place-%:
+	$(call run_if_changed,$(call eco1_dir,$*)/place/.stamp,$(call final_dir,$*)/.stamp $(call final_dir,$*)/$*.odb \
+	  $(call eco1_edit_inputs,$*) $(PROJECT_ROOT)/flow/eco/eco_place.tcl $(call eco1_level_inputs,$*),$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco1-place-run-$*,$@)
+
+$(addprefix eco1-place-run-,$(ECO1_LEVELS)): eco1-place-run-%:
+	rm -rf $(call eco1_dir,$*)/place $(call eco1_dir,$*)/[1234]_*.odb && mkdir -p $(call eco1_dir,$*)/place
+	$(call eco1_session,$*,eco_place.tcl,eco1_place,ECO_START=$(call final_dir,$*)/$*.odb \
+	  ECO_EDIT=$(ECO1_EDIT_DIR_$*)/edit.tcl ECO_NEW_CELLS=$(ECO1_EDIT_DIR_$*)/new_cells.txt \
+	  ECO_OUT=$(call eco1_dir,$*)/1_place.odb ECO_REPORT_DIR=$(call eco1_dir,$*)/place)
+	@grep -h "FLW-110[148]" $(call eco1_dir,$*)/eco1_place.log
+	@cat $(call eco1_dir,$*)/place/clock_leaves.txt
+
+# detailed route of the nets that the edit left without wires
+.PHONY: $(addprefix eco1-route-,$(ECO1_LEVELS)) $(addprefix eco1-route-run-,$(ECO1_LEVELS))
+$(addprefix eco1-route-,$(ECO1_LEVELS)): eco1-route-%: eco1-place-%
+	$(call run_if_changed,$(call eco1_dir,$*)/route/.stamp,$(call eco1_dir,$*)/place/.stamp \
+	  $(PROJECT_ROOT)/flow/eco/eco_route.tcl $(call eco1_level_inputs,$*),$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco1-route-run-$*,$@)
+
+$(addprefix eco1-route-run-,$(ECO1_LEVELS)): eco1-route-run-%:
+	rm -rf $(call eco1_dir,$*)/route $(call eco1_dir,$*)/[234]_*.odb && mkdir -p $(call eco1_dir,$*)/route
+	$(call eco1_session,$*,eco_route.tcl,eco1_route,ECO_START=$(call eco1_dir,$*)/1_place.odb \
+	  ECO_OUT=$(call eco1_dir,$*)/2_route.odb ECO_REPORT_DIR=$(call eco1_dir,$*)/route)
+	@cat $(call eco1_dir,$*)/route/violations.txt
+	@grep -qx "router violations: 0" $(call eco1_dir,$*)/route/violations.txt
+
+# Timing repair on extracted parasitics by the level's own hook after
+# detailed routing, as in the flow.
+.PHONY: $(addprefix eco1-repair-,$(ECO1_LEVELS)) $(addprefix eco1-repair-run-,$(ECO1_LEVELS))
+$(addprefix eco1-repair-,$(ECO1_LEVELS)): eco1-repair-%: eco1-route-%
+	$(call run_if_changed,$(call eco1_dir,$*)/repair/.stamp,$(call eco1_dir,$*)/route/.stamp \
+	  $(PROJECT_ROOT)/flow/eco/eco_repair.tcl $(call flow_scripts,$*) $(call eco1_level_inputs,$*),$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco1-repair-run-$*,$@)
+
+$(addprefix eco1-repair-run-,$(ECO1_LEVELS)): eco1-repair-run-%:
+	rm -rf $(call eco1_dir,$*)/repair $(call eco1_dir,$*)/[34]_*.odb && mkdir -p $(call eco1_dir,$*)/repair
+	$(call eco1_session,$*,eco_repair.tcl,eco1_repair,ECO_START=$(call eco1_dir,$*)/2_route.odb \
+	  ECO_OUT=$(call eco1_dir,$*)/3_repair.odb ECO_SDC=$(call eco1_dir,$*)/repair/3_repair.sdc)
+	@grep -h "RCX-0910" $(call eco1_dir,$*)/eco1_repair.log | tail -1
+
+# Fill, then the flow's own final stage and GDS merge from the filled
+# database, and timing with the extracted parasitics.
+eco1_final_dir = $(call eco1_dir,$(1))/final
+eco1_stage_timing = for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(ECO1_TIMING_LIBS_$(1))"; else libs="$(ECO1_TIMING_FAST_LIBS_$(1))"; fi; \
+	  DATABASE=$(2) LIBS="$$libs" SDC=$(call design_sdc,$(1)) REPORT_DIR=$(4) CORNER=$$corner PARASITICS=$(3) \
+	    SET_RC_TCL=$(SET_RC_TCL) \
+	    $(LAYPNR) -threads $(FLOW_THREADS) -exit -no_init $(PROJECT_ROOT)/flow/stage_timing.tcl > $(4)_$$corner.log 2>&1 \
+	    || { tail -20 $(4)_$$corner.log; exit 1; }; \
+	done; cat $(4)/summary_slow.txt $(4)/summary_fast.txt
+
+.PHONY: $(addprefix eco1-final-,$(ECO1_LEVELS)) $(addprefix eco1-final-run-,$(ECO1_LEVELS))
+$(addprefix eco1-final-,$(ECO1_LEVELS)): eco1-final-%: eco1-repair-%
+	$(call run_if_changed,$(call eco1_final_dir,$*)/.stamp,$(call eco1_dir,$*)/repair/.stamp \
+	  $(PROJECT_ROOT)/flow/eco/eco_fill.tcl $(PROJECT_ROOT)/flow/stage_timing.tcl $(PROJECT_ROOT)/flow/timing_summary.tcl \
+	  $(call flow_scripts,$*) $(call eco1_level_inputs,$*),$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco1-final-run-$*,$@)
+
+$(addprefix eco1-final-run-,$(ECO1_LEVELS)): eco1-final-run-%:
+	rm -rf $(call eco1_final_dir,$*) $(call eco1_dir,$*)/fill $(call eco1_dir,$*)/timing_final* $(call eco1_dir,$*)/4_*.odb \
+	  $(call eco1_results,$*)/5_* $(call eco1_results,$*)/6_*
+	mkdir -p $(call eco1_final_dir,$*) $(call eco1_dir,$*)/fill
+	$(call eco1_session,$*,eco_fill.tcl,eco1_fill,ECO_START=$(call eco1_dir,$*)/3_repair.odb \
+	  ECO_FILL=$(call eco1_dir,$*)/place/fill.txt ECO_CELLS=$(call eco1_dir,$*)/place/start_cells.txt \
+	  ECO_OUT=$(call eco1_dir,$*)/4_fill.odb ECO_REPORT_DIR=$(call eco1_dir,$*)/fill)
+	cp $(call eco1_dir,$*)/4_fill.odb $(call eco1_results,$*)/5_route.odb
+	cp $(call eco1_dir,$*)/repair/3_repair.sdc $(call eco1_results,$*)/5_route.sdc
+	/usr/bin/time -f "eco1-final-$*: %e s, %M kB peak" -o $(call eco1_final_dir,$*)/time.txt \
+	  $(call eco1_orfs_make,$*) do-finish do-gds > $(call eco1_final_dir,$*)/orfs.log 2>&1 \
+	  || { grep -E "ERROR|Error" $(call eco1_final_dir,$*)/orfs.log | tail -20; exit 1; }
+	for kind in odb def v spef gds; do cp $(call eco1_results,$*)/6_final.$$kind $(call eco1_final_dir,$*)/$*.$$kind || exit 1; done
+	@cat $(call eco1_final_dir,$*)/time.txt $(call eco1_dir,$*)/fill/fill_summary.txt
+	$(call eco1_stage_timing,$*,$(call eco1_final_dir,$*)/$*.odb,$(call eco1_final_dir,$*)/$*.spef,$(call eco1_dir,$*)/timing_final)
+
+# The partition ECO's LEF and timing views, one corner a session, from the
+# constraints without drivers, as views-run writes those of release 1.0.
+.PHONY: eco1-views-$(PARTITION) eco1-views-run
+eco1-views-$(PARTITION): eco1-final-$(PARTITION)
+	$(call run_if_changed,$(ECO1_VIEWS_DIR)/.stamp,$(call eco1_final_dir,$(PARTITION))/.stamp $(call orfs_config,$(PARTITION)) $(call design_sdc,$(PARTITION)),$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco1-views-run,$@)
+
+eco1-views-run:
+	rm -rf $(ECO1_VIEWS_DIR) && mkdir -p $(ECO1_VIEWS_DIR)
+	cp $(call eco1_results,$(PARTITION))/6_final.odb $(call eco1_results,$(PARTITION))/6_9_views.odb
+	cp $(call eco1_results,$(PARTITION))/6_final.spef $(call eco1_results,$(PARTITION))/6_9_views.spef
+	cp $(call design_sdc,$(PARTITION)) $(call eco1_results,$(PARTITION))/6_9_views.sdc
+	for corner in slow fast typical; do \
+	  FTL_ABSTRACT_VIEW=1 $(call eco1_orfs_make,$(PARTITION)) ABSTRACT_SOURCE=6_9_views CORNERS=$$corner \
+	    TYPICAL_LIB_FILES='$(TYPICAL_CELL_LIBS)' \
+	    do-generate_abstract > $(ECO1_VIEWS_DIR)/$$corner.log 2>&1 || { tail -5 $(ECO1_VIEWS_DIR)/$$corner.log; exit 1; }; \
+	done
+	cp $(call eco1_results,$(PARTITION))/$(PARTITION).lef $(call eco1_results,$(PARTITION))/$(PARTITION)_slow.lib \
+	  $(call eco1_results,$(PARTITION))/$(PARTITION)_fast.lib $(call eco1_results,$(PARTITION))/$(PARTITION)_typical.lib \
+	  $(ECO1_VIEWS_DIR)/
+	@if cmp -s $(VIEWS_DIR)/$(PARTITION).lef $(ECO1_VIEWS_DIR)/$(PARTITION).lef; then \
+	  echo "eco1-views: the partition's LEF is that of release 1.0"; \
+	else echo "eco1-views: the partition's LEF differs from release 1.0"; fi
+
+# Figures against release 1.0: cells added, removed, resized and moved, nets
+# rerouted, timing before and after at both corners, and the clock arrivals
+# on the leaves that took new flops, before and after.
+# $(1) level, $(2) database, $(3) SPEF, $(4) corner, $(5) output
+eco1_leaf_timing = DATABASE=$(2) PARASITICS=$(3) CORNER=$(4) OUT=$(5) SDC=$(call design_sdc,$(1)) SET_RC_TCL=$(SET_RC_TCL) \
+  LIBS="$(if $(filter slow,$(4)),$(6),$(7))" LEAVES=$(call eco1_dir,$(1))/place/clock_leaves.txt \
+  $(LAYPNR) -threads $(FLOW_THREADS) -exit -no_init $(PROJECT_ROOT)/flow/eco/eco_leaf_timing.tcl > $(5:.txt=.log) 2>&1 \
+  || { tail -20 $(5:.txt=.log); exit 1; }
+
+.PHONY: $(addprefix eco1-,$(ECO1_LEVELS)) $(addprefix eco1-figures-,$(ECO1_LEVELS))
+$(addprefix eco1-figures-,$(ECO1_LEVELS)): eco1-figures-%: eco1-final-%
+	@rm -rf $(call eco1_dir,$*)/leaves && mkdir -p $(call eco1_dir,$*)/leaves
+	@for corner in slow fast; do \
+	  $(call eco1_leaf_timing,$*,$(call final_dir,$*)/$*.odb,$(call final_dir,$*)/$*.spef,$$corner,$(call eco1_dir,$*)/leaves/before_$$corner.txt,$(TIMING_LIBS_$*),$(TIMING_FAST_LIBS_$*)); \
+	  $(call eco1_leaf_timing,$*,$(call eco1_final_dir,$*)/$*.odb,$(call eco1_final_dir,$*)/$*.spef,$$corner,$(call eco1_dir,$*)/leaves/after_$$corner.txt,$(ECO1_TIMING_LIBS_$*),$(ECO1_TIMING_FAST_LIBS_$*)); \
+	done
+	$(PYTHON) $(PROJECT_ROOT)/flow/eco/eco_figures.py --level $* \
+	  --run "make eco1-$* at $$(git -C $(PROJECT_ROOT) rev-parse --short HEAD), edit $(ECO1_EDIT_DIR_$*)" \
+	  --start $(call final_dir,$*)/$*.def --eco $(call eco1_final_dir,$*)/$*.def \
+	  --place $(call eco1_dir,$*)/place --fill $(call eco1_dir,$*)/fill \
+	  --before $(BUILD_DIR)/$*/timing_final --after $(call eco1_dir,$*)/timing_final \
+	  --leaves $(foreach when,before after,$(foreach corner,slow fast,$(call eco1_dir,$*)/leaves/$(when)_$(corner).txt)) \
+	  --out $(call eco1_dir,$*)/figures.txt
+
+eco1-ftl_channel: eco1-figures-ftl_channel eco1-views-ftl_channel
+eco1-ftl_quad: eco1-figures-ftl_quad
+
+# picture of the new cells among their neighbours, from the final DEF
+ECO1_PICTURE_LEFS_ftl_channel = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)
+ECO1_PICTURE_LEFS_ftl_quad = $(ECO1_PICTURE_LEFS_ftl_channel) $(SRAM_LEFS) $(ECO1_PARTITION_LEF)
+.PHONY: $(addprefix eco1-picture-,$(ECO1_LEVELS))
+$(addprefix eco1-picture-,$(ECO1_LEVELS)): eco1-picture-%: eco1-final-%
+	QT_QPA_PLATFORM=offscreen LEFS="$(ECO1_PICTURE_LEFS_$*)" DEF=$(call eco1_final_dir,$*)/$*.def \
+	  CELLS=$(call eco1_dir,$*)/place/new_cells.txt MARGIN=4 IMAGE=$(call eco1_dir,$*)/eco_cells.png WIDTH=800 \
+	  openroad -no_init -gui $(PROJECT_ROOT)/flow/eco/eco_picture.tcl > $(call eco1_dir,$*)/picture.log 2>&1 \
+	  || { tail -5 $(call eco1_dir,$*)/picture.log; exit 1; }

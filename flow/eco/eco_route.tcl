@@ -1,0 +1,54 @@
+# Detailed routing of the nets that the ECO left without wires
+# Environment: ECO_START (placed database), ECO_OUT, ECO_REPORT_DIR.
+
+source [file join [file dirname [info script]] eco_load.tcl]
+eco_load $::env(ECO_START)
+set report_dir $::env(ECO_REPORT_DIR)
+file mkdir $report_dir
+set drc_report $report_dir/route_drc.rpt
+
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that the edit did not touch, next to one that it did. The wires of the
+# nets that it names are removed as well and the route is run again.
+set attempts 0
+set retried {}
+while {1} {
+  incr attempts
+  if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
+    break
+  }
+  if {![string match *DRT-1231* $message] || $attempts > 3} {
+    error $message
+  }
+  set names {}
+  foreach {all name} [regexp -all -inline {net ([^ ,;]+)} $message] {
+    lappend names $name
+  }
+  if {[llength $names] == 0} {
+    error "DRT-1231 names no net: $message"
+  }
+  utl::warn FLW 1110 "pin access failed on [llength $names] nets, their wires are removed: $names"
+  global_route -start_incremental
+  eco_destroy_wires $names
+  global_route -end_incremental
+  lappend retried {*}$names
+}
+eco_write_lines $report_dir/access_retries.txt $retried
+
+# router violations left
+set violations 0
+if {[file exists $drc_report]} {
+  set handle [open $drc_report]
+  foreach line [split [read $handle] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr violations
+    }
+  }
+  close $handle
+}
+eco_write_lines $report_dir/violations.txt [list "router violations: $violations"]
+utl::info FLW 1111 "router violations: $violations"
+if {![design_is_routed]} {
+  error "the design has unrouted nets"
+}
+write_db $::env(ECO_OUT)
