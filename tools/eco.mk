@@ -186,9 +186,10 @@ eco1-views-run:
 # Figures against release 1.0: cells added, removed, resized and moved, nets
 # rerouted, timing before and after at both corners, and the clock arrivals
 # on the leaves that took new flops, before and after.
-# $(1) level, $(2) database, $(3) SPEF, $(4) corner, $(5) output
+# $(1) level, $(2) database, $(3) SPEF, $(4) corner (a shell word), $(5) output,
+# $(6) slow libraries, $(7) fast libraries
 eco1_leaf_timing = DATABASE=$(2) PARASITICS=$(3) CORNER=$(4) OUT=$(5) SDC=$(call design_sdc,$(1)) SET_RC_TCL=$(SET_RC_TCL) \
-  LIBS="$(if $(filter slow,$(4)),$(6),$(7))" LEAVES=$(call eco1_dir,$(1))/place/clock_leaves.txt \
+  LIBS="$$(if [ $(4) = slow ]; then echo '$(6)'; else echo '$(7)'; fi)" LEAVES=$(call eco1_dir,$(1))/place/clock_leaves.txt \
   $(LAYPNR) -threads $(FLOW_THREADS) -exit -no_init $(PROJECT_ROOT)/flow/eco/eco_leaf_timing.tcl > $(5:.txt=.log) 2>&1 \
   || { tail -20 $(5:.txt=.log); exit 1; }
 
@@ -219,3 +220,48 @@ $(addprefix eco1-picture-,$(ECO1_LEVELS)): eco1-picture-%: eco1-final-%
 	  CELLS=$(call eco1_dir,$*)/place/new_cells.txt MARGIN=4 IMAGE=$(call eco1_dir,$*)/eco_cells.png WIDTH=800 \
 	  openroad -no_init -gui $(PROJECT_ROOT)/flow/eco/eco_picture.tcl > $(call eco1_dir,$*)/picture.log 2>&1 \
 	  || { tail -5 $(call eco1_dir,$*)/picture.log; exit 1; }
+
+# The placement stage must refuse a new scan flop that joins no chain.
+ECO1_BAD_CASE := $(PROJECT_ROOT)/tests/cases/eco1_edit_bad
+.PHONY: eco1-place-bad
+eco1-place-bad: final-$(PARTITION)
+	@rm -rf $(BUILD_DIR)/eco1_bad
+	@if $(MAKE) --no-print-directory eco1-setup-$(PARTITION) eco1-place-run-$(PARTITION) ECO1_DIR=$(BUILD_DIR)/eco1_bad \
+	  ECO1_EDIT_DIR_$(PARTITION)=$(ECO1_BAD_CASE)/$(PARTITION) > $(BUILD_DIR)/eco1_bad.log 2>&1; then \
+	  echo "eco1-place-bad: the placement stage took a new flop outside every scan chain"; exit 1; \
+	elif grep -q "FLW-1102" $(BUILD_DIR)/eco1_bad/$(PARTITION)/eco1_place.log; then \
+	  echo "eco1-place-bad: failed as expected (FLW-1102)"; \
+	else echo "eco1-place-bad: failed, but not on the scan chain"; tail -5 $(BUILD_DIR)/eco1_bad.log; exit 1; fi
+
+# The project's own checks on the ECO layouts: the scan shift through every
+# chain of each level's ECO netlist, and the layout checks of
+# tools/own_checks.mk with the ECO's final folder as their input.
+ECO1_SIM_DIR = $(ECO1_DIR)/sim
+ECO1_CHECKS_OUT = $(ECO1_DIR)/checks
+ECO1_LAYOUT_CHECKS := own-flat-timing $(foreach level,$(FLOW_LEVELS),own-rx-window-$(level) own-tx-skew-$(level) own-clock-tree-$(level)) \
+  own-floorplan-final own-slvt own-ir-drop
+
+.PHONY: $(addprefix eco1-scan-shift-,$(ECO1_LEVELS)) eco1-layout-checks eco1-own-checks
+eco1-scan-shift-ftl_channel: eco1-final-ftl_channel
+eco1-scan-shift-ftl_quad: eco1-final-ftl_channel eco1-final-ftl_quad
+$(addprefix eco1-scan-shift-,$(ECO1_LEVELS)): eco1-scan-shift-%:
+	$(MAKE) --no-print-directory scan-shift-$* SIM_LAYOUT_DIR=$(ECO1_DIR) SIM_DIR=$(ECO1_SIM_DIR)
+
+eco1-layout-checks: eco1-final-ftl_channel eco1-final-ftl_quad
+	@mkdir -p $(ECO1_CHECKS_OUT) && rm -f $(ECO1_DIR)/layout-checks.txt
+	@for step in $(ECO1_LAYOUT_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$step CHECKS_INPUT=$(ECO1_DIR) CHECKS_OUT=$(ECO1_CHECKS_OUT); then \
+	    echo "pass $$step" >> $(ECO1_DIR)/layout-checks.txt; \
+	  else echo "fail $$step" >> $(ECO1_DIR)/layout-checks.txt; fi; \
+	done
+	@cat $(ECO1_DIR)/layout-checks.txt
+	@! grep -q '^fail' $(ECO1_DIR)/layout-checks.txt
+
+eco1-own-checks:
+	@rm -f $(ECO1_DIR)/own-checks.txt
+	@for step in eco1-scan-shift-ftl_channel eco1-scan-shift-ftl_quad eco1-layout-checks; do \
+	  if $(MAKE) --no-print-directory $$step; then echo "pass $$step" >> $(ECO1_DIR)/own-checks.txt; \
+	  else echo "fail $$step" >> $(ECO1_DIR)/own-checks.txt; fi; \
+	done
+	@cat $(ECO1_DIR)/own-checks.txt
+	@! grep -q '^fail' $(ECO1_DIR)/own-checks.txt

@@ -35,6 +35,7 @@ foreach inst [$block getInsts] {
 # fillers of the start that nothing covers
 set restored 0
 set dropped 0
+set dropped_names {}
 foreach line [eco_read_lines $::env(ECO_FILL)] {
   lassign $line name master_name x y orient status
   set master [$db findMaster $master_name]
@@ -51,6 +52,7 @@ foreach line [eco_read_lines $::env(ECO_FILL)] {
   }
   if {!$free} {
     incr dropped
+    lappend dropped_names $name
     continue
   }
   set inst [odb::dbInst_create $block $master $name]
@@ -70,5 +72,6 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 1121 "new fill: $added cells"
+eco_write_lines $report_dir/dropped.txt $dropped_names
 eco_write_lines $report_dir/fill_summary.txt [list "kept $restored" "dropped $dropped" "added $added"]
 write_db $::env(ECO_OUT)
