@@ -995,3 +995,151 @@ itself.
   view is one for all modes, so its hold arc from these pins stays. The item is
   pending as one of the sign-off (its reason starts with "tool:"), and the flat
   check stands in for it; the design is unchanged.
+
+Functional ECO 1: the physical flow
+-----------------------------------
+
+The ECO is made on each level's routed database of release 1.0, as make
+rebuilds it from the frozen scripts, and never builds a floorplan, a global
+placement or a clock tree again. The logical patch is an odb script
+(``build/eco1/LEVEL/edit.tcl``) with the list of the cells that it adds. The
+physical flow loads the routed database, runs that script, places the new
+cells beside their connections, routes the nets that changed, repairs timing
+on extracted parasitics, fills the rows again and writes the ECO's final
+database, DEF, netlist, SPEF and GDS to ``build/eco1/LEVEL/final/``. The
+partition goes first, and the top's ECO reads the partition ECO's LEF,
+Liberty and GDS. ``make eco1-LEVEL`` runs it all.
+
+We start from ``build/LEVEL/final/LEVEL.odb`` rather than the routed result of
+the route stage. The final database is the one that sign-off read and that was
+handed off, and sign-off's frozen table of the ECO compares with its DEF. It
+differs from the routed result only by fill and the supply connections, which
+the ECO takes out and puts back the same way, so the figures below count
+against the layout that shipped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - what it does
+     - saved
+   * - place
+     - ``flow/eco/eco_place.tcl``
+     - records and removes the fill, opens an incremental global route, runs
+       the edit and holds its new cells to its list, places them, moves each
+       new flop to its clock leaf, removes the wires of every net whose pins
+       changed or moved, and closes the incremental global route
+     - ``1_place.odb``
+   * - route
+     - ``flow/eco/eco_route.tcl``
+     - detailed route of the nets without wires; the stage fails on any
+       router violation
+     - ``2_route.odb``
+   * - repair
+     - ``flow/eco/eco_repair.tcl``
+     - the level's own step after detailed routing (the partition's routed
+       repair, the top's ``flow/ftl_quad/route_post.tcl``), at both corners
+     - ``3_repair.odb``
+   * - fill and final
+     - ``flow/eco/eco_fill.tcl``, then the flow's final stage
+     - fill as below, then the flow's own final report and GDS merge, and the
+       stage timing of both corners
+     - ``4_fill.odb``, ``final/LEVEL.*``, ``timing_final/``
+   * - partition views
+     - flow
+     - LEF and slow, fast and typical Liberty, one corner a session, as for
+       release 1.0
+     - ``build/eco1/ftl_channel/views/``
+   * - figures
+     - ``flow/eco/eco_figures.py``, ``flow/eco/eco_leaf_timing.tcl``
+     - cells added, removed, resized and moved, nets rerouted, timing before
+       and after, clock arrivals on the leaves that took new flops
+     - ``figures.txt``
+
+Each stage runs in a session of its own under the flow's make (its ``run``
+target in the ECO's own work folder ``build/eco1/LEVEL/orfs``), so it reads
+the same libraries, corners and settings as the level's flow, and it keeps a
+content stamp as the flow's stages do. A new edit reruns everything from the
+placement, and a changed repair script reruns only the repair and what
+follows.
+
+The edit must create exactly the cells that ``new_cells.txt`` names, and each
+new scan flop must already sit in a chain with its scan enable, as the logical
+patch stitches it next to a register it connects to. The placement stage stops
+otherwise (FLW-1100, FLW-1102). ``make eco1-place-bad`` gives it a new flop
+outside every chain (``tests/cases/eco1_edit_bad``) and passes only when the
+stage stops on FLW-1102.
+
+Placement
+~~~~~~~~~
+
+Each new cell is put at the mean place of its connections: for an input pin
+the driver of its net, for an output pin the loads of its net. Every net counts
+once, so a wide input net does not pull a cell away from its other
+connections, and clock, supply and scan-enable nets (over 32 pins) are left
+out. A cell whose nets meet only other new cells waits until those are placed.
+Every other cell is set LOCKED for the legalizer and PLACED again after it, so
+only the new cells take sites; the stage reports any other cell that moved.
+The fill is removed first, since it covers all the free sites.
+
+A new flop comes with the clock net of a register beside it. Once it is
+placed, it moves to the nearest leaf net of the same clock: the stage climbs
+from its clock net through the tree's buffers to the first cell that is not a
+buffer (a clock gate or the clock port), lists the nets below it that clock
+registers, and takes the one whose registers lie nearest on average. The flash
+leaves (``rx_capture_leaf``, ``tx_launch_leaf``) are never chosen, since they
+serve the pin timing of their own flops. The leaf's fanout before and after
+and the arrivals of its other registers, before and after, go into the
+figures, because the one more load and the leaf's new wire make them a little
+later.
+
+Routing and repair
+~~~~~~~~~~~~~~~~~~
+
+Edits, placement and the removal of wires all happen inside one incremental
+global route (``global_route -start_incremental`` and
+``-end_incremental``), so the guides of every touched net are laid again and
+the others keep theirs. Every net whose pins changed or whose cells moved
+loses its wires (``odb::dbWire_destroy``), and the detailed router lays them
+again from the guides. The router may still move a few neighbouring wires,
+and the figures count those nets apart. If it stops on a pin without an
+access point (DRT-1231) on a net next to the change, the route stage removes
+that net's wires too and routes again, up to three times.
+
+Timing is repaired after routing and not before. On a routed database only
+the extracted parasitics give the true slack, and estimates over the untouched
+layout would show misses that the 1.0 layout does not have, which a repair
+would then mend by changing frozen cells. Release 1.0 meets every target on
+extracted parasitics, so every miss that the routed repair finds is one that
+the ECO made, and the repair only touches the paths through the change. It is
+the level's own step after detailed routing, with its margins (hold 4 ps above
+zero, slew and capacitance 20% under their limits, and at the top the port
+budgets read again on the routed tree and the clock leaf drivers sized on
+their routed slew), so an ECO layout is held to what the 1.0 layout was held
+to. The repair routes its own changes incrementally.
+
+Fill
+~~~~
+
+Every filler of the start goes back to its place unless a cell of the ECO now
+covers it, and new fill (``eco1_fill_*``) takes the gaps that are left. Only
+the fillers under new, moved or resized cells change, so sign-off's comparison
+of placements sees the ECO's own cells and those fillers
+(``build/eco1/LEVEL/fill/dropped.txt``) and nothing else. The flow's final
+stage then connects the supplies, writes the DEF and netlist, extracts the
+SPEF and merges the GDS, at the top with the partition ECO's GDS.
+
+The top's database holds the partition's abstract from release 1.0. The
+partition ECO's LEF is compared with that of release 1.0 when its views are
+written, and on the trial below the two were the same file. The top's
+sessions read the partition ECO's Liberty.
+
+Checks on the ECO layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco1-scan-shift-LEVEL`` runs the scan-shift check on the ECO netlists
+(``build/eco1/sim/``), and ``make eco1-layout-checks`` runs the layout checks
+of the own-check list (flat timing, receive window, transmit skew, clock
+trees, floorplan, SLVT share, IR drop) with ``build/eco1`` as their input and
+``build/eco1/checks`` for their reports. ``make eco1-own-checks`` runs both.
