@@ -1143,3 +1143,64 @@ Checks on the ECO layouts
 of the own-check list (flat timing, receive window, transmit skew, clock
 trees, floorplan, SLVT share, IR drop) with ``build/eco1`` as their input and
 ``build/eco1/checks`` for their reports. ``make eco1-own-checks`` runs both.
+
+Trial edit
+~~~~~~~~~~
+
+Until the logical patch exists, the flow was run on the trial edit of
+``tests/cases/eco1_edit``, which puts one new scan flop and three gates into
+the D cone of one register on each level and replaces the gate that drove D
+(five cells added and one removed a level). It changes the function, so only
+its layout figures count. The figures come from ``make eco1-ftl_quad`` with
+that edit at c77ffcb, 6 threads, on the 1.0 databases rebuilt from the frozen
+scripts (identical DEF files to the main build of that day).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``ftl_channel``
+     - ``ftl_quad``
+   * - cells added, removed, resized, moved (fill apart)
+     - 5, 1, 0, 0
+     - 5, 1, 0, 0
+   * - fillers of the start dropped, new fill
+     - 10, 10
+     - 8, 5
+   * - nets rerouted with changed pins, with the same pins, new
+     - 8, 1, 4
+     - 7, 31, 4
+   * - setup WNS at SS, before and after
+     - +29.4 ps, +29.4 ps
+     - +4.1 ps, +4.1 ps
+   * - hold WNS at FF, before and after
+     - +10.8 ps, +10.8 ps
+     - +2.9 ps, +2.9 ps
+   * - new flop's leaf, fanout
+     - 18 to 19
+     - 29 to 30
+   * - other registers of that leaf at SS, before and after
+     - 335.3 to 335.7 ps, 338.1 to 339.5 ps
+     - 530.4 to 531.4 ps, 530.8 to 532.0 ps
+   * - run time of the stages (place, route, repair, fill and final)
+     - 11 s, 10 s, 11 s, 32 s
+     - 13 s, 13 s, 35 s, 60 s
+
+The one more load and the leaf's new wire put the partition leaf's registers
+up to 3.8 ps later, still inside the partition's spread (316.3 to 362.6 ps at
+SS). The rerouted wire also changes the load that the leaf buffer's driver
+sees, and 4,387 of the partition's 18,050 ``core_clk`` pins came 0.1 ps earlier.
+Over the hierarchy (``make eco1-layout-checks``, against the same checks on the
+1.0 databases) the ``core_clk`` skew read 116.9 ps against 116.8 ps, because
+its earliest register, ``u_chan1/u_arbiter.op_addr[9]``, moved from 471.4 to
+471.3 ps. Flat timing read setup +8.9 ps (+8.7 ps on 1.0) and hold +4.3 ps at
+FF (+4.3 ps). Every layout check and both scan-shift checks passed, and the
+chains that took the new flops grew by one (8,996 and 7,032 flops).
+
+Sign-off's frozen check on the partition's trial layout (``signoff run
+signoff/ftl_channel_eco1.toml --only frozen``, with an empty ``except``) kept
+ports, pins, pin order and outline; the clock tree failed only on the new
+flop and the placement only on the removed gate. Its figures were 5 cells
+added, 1 removed, 0 resized, 0 moved and 13 nets rerouted, the same as ours.
+The router moved no other net on the partition and 31 at the top, where the
+new cells lie among denser wiring.
