@@ -70,9 +70,11 @@ eco1_orfs_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(call eco1_results,$(1))/1_2_yosys.v -o $(call eco1_results,$(1))/1_2_yosys.sdc
 
 # $(1) level, $(2) script in flow/eco, $(3) log name, $(4) environment
-eco1_session = $(4) $(call eco1_orfs_make,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco/$(2) \
+eco1_session = $(4) /usr/bin/time -f "$(3) $(1): %e s, %M kB peak" -o $(call eco1_dir,$(1))/$(3).time \
+  $(call eco1_orfs_make,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco/$(2) \
   RUN_LOG_NAME_STEM=$(3) > $(call eco1_dir,$(1))/$(3).log 2>&1 \
-  || { grep -E "ERROR|Error" $(call eco1_dir,$(1))/$(3).log | tail -20; exit 1; }
+  || { grep -E "ERROR|Error" $(call eco1_dir,$(1))/$(3).log | tail -20; exit 1; }; \
+  cat $(call eco1_dir,$(1))/$(3).time
 
 ECO1_COMMON_SCRIPTS := $(PROJECT_ROOT)/flow/eco/eco_load.tcl
 eco1_level_inputs = $(call orfs_config,$(1)) $(call design_sdc,$(1)) $(ECO1_COMMON_SCRIPTS) $(ECO1_VIEW_INPUTS_$(1))
