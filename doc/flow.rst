@@ -1153,7 +1153,8 @@ the D cone of one register on each level and replaces the gate that drove D
 (five cells added and one removed a level). It changes the function, so only
 its layout figures count. The figures come from ``make eco1-ftl_quad`` with
 that edit at c77ffcb, 6 threads, on the 1.0 databases rebuilt from the frozen
-scripts (identical DEF files to the main build of that day).
+scripts (identical DEF files to the main build of that day); a second run at
+a2f9315 gave the same figures and the run times below.
 
 .. list-table::
    :header-rows: 1
@@ -1182,9 +1183,9 @@ scripts (identical DEF files to the main build of that day).
    * - other registers of that leaf at SS, before and after
      - 335.3 to 335.7 ps, 338.1 to 339.5 ps
      - 530.4 to 531.4 ps, 530.8 to 532.0 ps
-   * - run time of the stages (place, route, repair, fill and final)
-     - 11 s, 10 s, 11 s, 32 s
-     - 13 s, 13 s, 35 s, 60 s
+   * - run time of the sessions place, route, repair, fill and final
+     - 9.2, 9.9, 9.7, 6.8 and 19.6 s
+     - 11.4, 10.4, 30.2, 7.4 and 37.6 s
 
 The one more load and the leaf's new wire put the partition leaf's registers
 up to 3.8 ps later, still inside the partition's spread (316.3 to 362.6 ps at

@@ -7,6 +7,34 @@ set report_dir $::env(ECO_REPORT_DIR)
 file mkdir $report_dir
 set drc_report $report_dir/route_drc.rpt
 
+# Nets that a message names, directly or by an instance pin
+proc eco_message_nets {message} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach word [split $message " \t\n,;:()'\""] {
+    set word [string trim $word "."]
+    if {$word eq ""} {
+      continue
+    }
+    set net [$block findNet $word]
+    if {$net ne "NULL" && ![eco_supply_net $net]} {
+      lappend names $word
+      continue
+    }
+    set cut [string last / $word]
+    if {$cut > 0} {
+      set inst [$block findInst [string range $word 0 [expr {$cut - 1}]]]
+      if {$inst ne "NULL"} {
+        set iterm [$inst findITerm [string range $word [expr {$cut + 1}] end]]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && ![eco_supply_net [$iterm getNet]]} {
+          lappend names [[$iterm getNet] getName]
+        }
+      }
+    }
+  }
+  lsort -unique $names
+}
+
 # The router can stop on a pin without an access point (DRT-1231) on a net
 # that the edit did not touch, next to one that it did. The wires of the
 # nets that it names are removed as well and the route is run again.
@@ -20,10 +48,7 @@ while {1} {
   if {![string match *DRT-1231* $message] || $attempts > 3} {
     error $message
   }
-  set names {}
-  foreach {all name} [regexp -all -inline {net ([^ ,;]+)} $message] {
-    lappend names $name
-  }
+  set names [eco_message_nets $message]
   if {[llength $names] == 0} {
     error "DRT-1231 names no net: $message"
   }
