@@ -103,31 +103,36 @@ $(addprefix eco1-place-run-,$(ECO1_LEVELS)): eco1-place-run-%:
 	@grep -h "FLW-110[148]" $(call eco1_dir,$*)/eco1_place.log
 	@cat $(call eco1_dir,$*)/place/clock_leaves.txt
 
-# detailed route of the nets that the edit left without wires
-.PHONY: $(addprefix eco1-route-,$(ECO1_LEVELS)) $(addprefix eco1-route-run-,$(ECO1_LEVELS))
-$(addprefix eco1-route-,$(ECO1_LEVELS)): eco1-route-%: eco1-place-%
-	$(call run_if_changed,$(call eco1_dir,$*)/route/.stamp,$(call eco1_dir,$*)/place/.stamp \
-	  $(PROJECT_ROOT)/flow/eco/eco_route.tcl $(call eco1_level_inputs,$*),$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco1-route-run-$*,$@)
-
-$(addprefix eco1-route-run-,$(ECO1_LEVELS)): eco1-route-run-%:
-	rm -rf $(call eco1_dir,$*)/route $(call eco1_dir,$*)/[234]_*.odb && mkdir -p $(call eco1_dir,$*)/route
-	$(call eco1_session,$*,eco_route.tcl,eco1_route,ECO_START=$(call eco1_dir,$*)/1_place.odb \
-	  ECO_OUT=$(call eco1_dir,$*)/2_route.odb ECO_REPORT_DIR=$(call eco1_dir,$*)/route)
-	@cat $(call eco1_dir,$*)/route/violations.txt
-	@grep -qx "router violations: 0" $(call eco1_dir,$*)/route/violations.txt
-
-# Timing repair on extracted parasitics by the level's own hook after
-# detailed routing, as in the flow.
+# Repair of the new logic on global-route estimates, every cell of the start
+# held, as the flow's global-route stage repairs.
 .PHONY: $(addprefix eco1-repair-,$(ECO1_LEVELS)) $(addprefix eco1-repair-run-,$(ECO1_LEVELS))
-$(addprefix eco1-repair-,$(ECO1_LEVELS)): eco1-repair-%: eco1-route-%
-	$(call run_if_changed,$(call eco1_dir,$*)/repair/.stamp,$(call eco1_dir,$*)/route/.stamp \
-	  $(PROJECT_ROOT)/flow/eco/eco_repair.tcl $(call flow_scripts,$*) $(call eco1_level_inputs,$*),$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco1-repair-run-$*,$@)
+$(addprefix eco1-repair-,$(ECO1_LEVELS)): eco1-repair-%: eco1-place-%
+	$(call run_if_changed,$(call eco1_dir,$*)/repair/.stamp,$(call eco1_dir,$*)/place/.stamp \
+	  $(PROJECT_ROOT)/flow/eco/eco_repair.tcl $(call eco1_level_inputs,$*),$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco1-repair-run-$*,$@)
 
 $(addprefix eco1-repair-run-,$(ECO1_LEVELS)): eco1-repair-run-%:
-	rm -rf $(call eco1_dir,$*)/repair $(call eco1_dir,$*)/[34]_*.odb && mkdir -p $(call eco1_dir,$*)/repair
-	$(call eco1_session,$*,eco_repair.tcl,eco1_repair,ECO_START=$(call eco1_dir,$*)/2_route.odb \
-	  ECO_OUT=$(call eco1_dir,$*)/3_repair.odb ECO_SDC=$(call eco1_dir,$*)/repair/3_repair.sdc)
-	@grep -h "RCX-0910" $(call eco1_dir,$*)/eco1_repair.log | tail -1
+	rm -rf $(call eco1_dir,$*)/repair $(call eco1_dir,$*)/[234]_*.odb && mkdir -p $(call eco1_dir,$*)/repair
+	$(call eco1_session,$*,eco_repair.tcl,eco1_repair,ECO_START=$(call eco1_dir,$*)/1_place.odb \
+	  ECO_NEW_CELLS=$(call eco1_dir,$*)/place/new_cells.txt ECO_CHANGED_NETS=$(call eco1_dir,$*)/place/changed_nets.txt \
+	  ECO_OUT=$(call eco1_dir,$*)/2_repair.odb ECO_REPORT_DIR=$(call eco1_dir,$*)/repair)
+	@grep -h "FLW-1115" $(call eco1_dir,$*)/eco1_repair.log
+
+# Detailed route of the nets that the edit left without wires, then the
+# level's own step after detailed routing (its repair on extracted
+# parasitics), as in the flow.
+.PHONY: $(addprefix eco1-route-,$(ECO1_LEVELS)) $(addprefix eco1-route-run-,$(ECO1_LEVELS))
+$(addprefix eco1-route-,$(ECO1_LEVELS)): eco1-route-%: eco1-repair-%
+	$(call run_if_changed,$(call eco1_dir,$*)/route/.stamp,$(call eco1_dir,$*)/repair/.stamp \
+	  $(PROJECT_ROOT)/flow/eco/eco_route.tcl $(call flow_scripts,$*) $(call eco1_level_inputs,$*),$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco1-route-run-$*,$@)
+
+$(addprefix eco1-route-run-,$(ECO1_LEVELS)): eco1-route-run-%:
+	rm -rf $(call eco1_dir,$*)/route $(call eco1_dir,$*)/[34]_*.odb && mkdir -p $(call eco1_dir,$*)/route
+	$(call eco1_session,$*,eco_route.tcl,eco1_route,ECO_START=$(call eco1_dir,$*)/2_repair.odb \
+	  ECO_OUT=$(call eco1_dir,$*)/3_route.odb ECO_SDC=$(call eco1_dir,$*)/route/3_route.sdc \
+	  ECO_REPORT_DIR=$(call eco1_dir,$*)/route)
+	@grep -h "FLW-111[12]\|RCX-0910" $(call eco1_dir,$*)/eco1_route.log
+	@cat $(call eco1_dir,$*)/route/violations.txt
+	@grep -qx "router violations: 0" $(call eco1_dir,$*)/route/violations.txt
 
 # Fill, then the flow's own final stage and GDS merge from the filled
 # database, and timing with the extracted parasitics.
@@ -141,8 +146,8 @@ eco1_stage_timing = for corner in slow fast; do \
 	done; cat $(4)/summary_slow.txt $(4)/summary_fast.txt
 
 .PHONY: $(addprefix eco1-final-,$(ECO1_LEVELS)) $(addprefix eco1-final-run-,$(ECO1_LEVELS))
-$(addprefix eco1-final-,$(ECO1_LEVELS)): eco1-final-%: eco1-repair-%
-	$(call run_if_changed,$(call eco1_final_dir,$*)/.stamp,$(call eco1_dir,$*)/repair/.stamp \
+$(addprefix eco1-final-,$(ECO1_LEVELS)): eco1-final-%: eco1-route-%
+	$(call run_if_changed,$(call eco1_final_dir,$*)/.stamp,$(call eco1_dir,$*)/route/.stamp \
 	  $(PROJECT_ROOT)/flow/eco/eco_fill.tcl $(PROJECT_ROOT)/flow/stage_timing.tcl $(PROJECT_ROOT)/flow/timing_summary.tcl \
 	  $(call flow_scripts,$*) $(call eco1_level_inputs,$*),$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco1-final-run-$*,$@)
 
@@ -150,11 +155,11 @@ $(addprefix eco1-final-run-,$(ECO1_LEVELS)): eco1-final-run-%:
 	rm -rf $(call eco1_final_dir,$*) $(call eco1_dir,$*)/fill $(call eco1_dir,$*)/timing_final* $(call eco1_dir,$*)/4_*.odb \
 	  $(call eco1_results,$*)/5_* $(call eco1_results,$*)/6_*
 	mkdir -p $(call eco1_final_dir,$*) $(call eco1_dir,$*)/fill
-	$(call eco1_session,$*,eco_fill.tcl,eco1_fill,ECO_START=$(call eco1_dir,$*)/3_repair.odb \
+	$(call eco1_session,$*,eco_fill.tcl,eco1_fill,ECO_START=$(call eco1_dir,$*)/3_route.odb \
 	  ECO_FILL=$(call eco1_dir,$*)/place/fill.txt ECO_CELLS=$(call eco1_dir,$*)/place/start_cells.txt \
 	  ECO_OUT=$(call eco1_dir,$*)/4_fill.odb ECO_REPORT_DIR=$(call eco1_dir,$*)/fill)
 	cp $(call eco1_dir,$*)/4_fill.odb $(call eco1_results,$*)/5_route.odb
-	cp $(call eco1_dir,$*)/repair/3_repair.sdc $(call eco1_results,$*)/5_route.sdc
+	cp $(call eco1_dir,$*)/route/3_route.sdc $(call eco1_results,$*)/5_route.sdc
 	/usr/bin/time -f "eco1-final-$*: %e s, %M kB peak" -o $(call eco1_final_dir,$*)/time.txt \
 	  $(call eco1_orfs_make,$*) do-finish do-gds > $(call eco1_final_dir,$*)/orfs.log 2>&1 \
 	  || { grep -E "ERROR|Error" $(call eco1_final_dir,$*)/orfs.log | tail -20; exit 1; }

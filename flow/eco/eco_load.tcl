@@ -45,11 +45,14 @@ proc eco_supply_net {net} {
   expr {[$net getSigType] in {POWER GROUND}}
 }
 
-# instance pin names of a net, sorted, with its ports
+# Instance pins of a net, sorted, with its ports. An instance goes by its id,
+# master and place, so that a renamed register keeps its pins while a new
+# cell that takes a removed cell's id does not.
 proc eco_net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set inst [$iterm getInst]
+    lappend pins "[$inst getId]:[[$inst getMaster] getName]:[join [$inst getLocation] :]/[[$iterm getMTerm] getName]"
   }
   foreach bterm [$net getBTerms] {
     lappend pins "port/[$bterm getName]"

@@ -40,19 +40,64 @@ foreach net [$block getNets] {
 }
 set insts_before [dict create]
 foreach inst [$block getInsts] {
-  dict set insts_before [$inst getName] [[$inst getMaster] getName]
+  dict set insts_before [$inst getId] [list [$inst getName] [[$inst getMaster] getName]]
 }
 
 # Edits are made inside one incremental session of the global router, so
 # that it routes again every net that they touch.
 global_route -start_incremental
-source $::env(ECO_EDIT)
 
-# new and removed cells against the edit's own list
-set new_insts {}
+# The flow keeps some nets and cells from its repairs (the test-mode cone,
+# the port buffers), and the database then refuses any edit of them. The edit
+# may connect new pins there, so the hold is lifted for it and put back.
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend held_nets [$net getName]
+  }
+}
+set held_insts {}
 foreach inst [$block getInsts] {
-  if {![dict exists $insts_before [$inst getName]]} {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held_insts [$inst getName]
+  }
+}
+source $::env(ECO_EDIT)
+foreach name $held_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 1
+  }
+}
+foreach name $held_insts {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setDoNotTouch 1
+  }
+}
+
+# New, removed and renamed cells, by instance id, against the edit's own
+# list of new cells. A register that the patch renames keeps its flop. The
+# database gives the ids of removed cells to new ones, so a kept cell must
+# also keep its master and stay placed.
+set new_insts {}
+set new_ids [dict create]
+set renamed {}
+set kept_ids [dict create]
+foreach inst [$block getInsts] {
+  set id [$inst getId]
+  if {![dict exists $insts_before $id] || ![$inst isPlaced]
+      || [lindex [dict get $insts_before $id] 1] ne [[$inst getMaster] getName]} {
     lappend new_insts $inst
+    dict set new_ids $id 1
+  } else {
+    dict set kept_ids $id 1
+    set old_name [lindex [dict get $insts_before $id] 0]
+    if {$old_name ne [$inst getName]} {
+      lappend renamed "$old_name [$inst getName]"
+    }
   }
 }
 set listed {}
@@ -64,12 +109,12 @@ if {$created ne [lsort $listed]} {
   utl::error FLW 1100 "the edit made [llength $created] cells, its list names [llength $listed]"
 }
 set removed {}
-dict for {name master} $insts_before {
-  if {[$block findInst $name] eq "NULL"} {
-    lappend removed "$name $master"
+dict for {id entry} $insts_before {
+  if {![dict exists $kept_ids $id]} {
+    lappend removed [join $entry " "]
   }
 }
-utl::info FLW 1101 "edit: [llength $new_insts] cells added, [llength $removed] removed"
+utl::info FLW 1101 "edit: [llength $new_insts] cells added, [llength $removed] removed, [llength $renamed] renamed"
 
 # Nets that lost every pin go with their wires.
 foreach net [$block getNets] {
@@ -151,7 +196,12 @@ proc eco_connection_places {inst wide_net} {
   return $places
 }
 
-set unplaced $new_insts
+set unplaced {}
+foreach inst $new_insts {
+  if {![$inst isPlaced]} {
+    lappend unplaced $inst
+  }
+}
 set placement_lines {}
 while {[llength $unplaced]} {
   set waiting {}
@@ -180,13 +230,44 @@ while {[llength $unplaced]} {
   set unplaced $waiting
 }
 
+# The first places count only the cells placed before each one, so a chain
+# of new gates could zigzag between its two ends. Each new cell goes again to
+# the mean place of its connections, all of them placed now, until the
+# places settle (the frozen cells hold the ends).
+set relax_moves {}
+for {set round 0} {$round < 30} {incr round} {
+  set largest 0
+  foreach inst [dict keys $centroid] {
+    set inst [$block findInst $inst]
+    set places [eco_connection_places $inst $wide_net]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach place $places {
+      set sum_x [expr {$sum_x + [lindex $place 0]}]
+      set sum_y [expr {$sum_y + [lindex $place 1]}]
+    }
+    set master [$inst getMaster]
+    set x [expr {round($sum_x / [llength $places] - [$master getWidth] / 2.0)}]
+    set y [expr {round($sum_y / [llength $places] - [$master getHeight] / 2.0)}]
+    lassign [$inst getLocation] old_x old_y
+    set largest [expr {max($largest, abs($x - $old_x) + abs($y - $old_y))}]
+    $inst setLocation $x $y
+    dict set centroid [$inst getName] [list $x $y]
+  }
+  lappend relax_moves [expr {$largest / double($dbu)}]
+  if {$largest < $dbu} {
+    break
+  }
+}
+utl::info FLW 1109 "placement settled in [llength $relax_moves] rounds, the last moved a cell by [format %.2f [lindex $relax_moves end]] um"
+
 # Every other cell is locked while the legalizer runs, so that only the new
 # cells take sites; each gets its own status back afterwards.
 set held {}
 set places_before [dict create]
 foreach inst [$block getInsts] {
-  dict set places_before [$inst getName] [$inst getLocation]
-  if {[lsearch -exact $new_insts $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+  dict set places_before [$inst getId] [$inst getLocation]
+  if {![dict exists $new_ids [$inst getId]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
@@ -200,13 +281,16 @@ check_placement -verbose
 set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[lsearch -exact $new_insts $inst] >= 0} {
+  if {[dict exists $new_ids [$inst getId]]} {
+    if {![dict exists $centroid $name]} {
+      continue
+    }
     lassign [dict get $centroid $name] x y
     lassign [$inst getLocation] place_x place_y
     set distance [expr {(abs($place_x - $x) + abs($place_y - $y)) / double($dbu)}]
     lappend placement_lines [format "%s %s %.3f %.3f %.3f" $name [[$inst getMaster] getName] \
       [expr {$place_x / double($dbu)}] [expr {$place_y / double($dbu)}] $distance]
-  } elseif {[dict get $places_before $name] ne [$inst getLocation]} {
+  } elseif {[dict get $places_before [$inst getId]] ne [$inst getLocation]} {
     lappend moved $name
   }
 }
@@ -362,6 +446,7 @@ global_route -end_incremental
 
 eco_write_lines $report_dir/new_cells.txt $placement_lines
 eco_write_lines $report_dir/removed_cells.txt $removed
+eco_write_lines $report_dir/renamed_cells.txt $renamed
 eco_write_lines $report_dir/moved_cells.txt $moved
 eco_write_lines $report_dir/changed_nets.txt $changed
 eco_write_lines $report_dir/clock_leaves.txt $clock_lines

@@ -1,5 +1,8 @@
-# Detailed routing of the nets that the ECO left without wires
-# Environment: ECO_START (placed database), ECO_OUT, ECO_REPORT_DIR.
+# Detailed routing of the nets that the ECO left without wires, then the
+# level's own step after detailed routing (its repair on extracted
+# parasitics), as the flow's detailed-route stage runs it.
+# Environment: ECO_START (repaired database), ECO_OUT, ECO_SDC (constraints
+# as read at the end), ECO_REPORT_DIR.
 
 source [file join [file dirname [info script]] eco_load.tcl]
 eco_load $::env(ECO_START)
@@ -60,20 +63,33 @@ while {1} {
 }
 eco_write_lines $report_dir/access_retries.txt $retried
 
-# router violations left
-set violations 0
-if {[file exists $drc_report]} {
-  set handle [open $drc_report]
-  foreach line [split [read $handle] "\n"] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr violations
+# Router violations left, read from the router's report, once after the
+# route and once after the repair, which routes its own changes.
+proc eco_router_violations {report} {
+  set violations 0
+  if {[file exists $report]} {
+    set handle [open $report]
+    foreach line [split [read $handle] "\n"] {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr violations
+      }
     }
+    close $handle
   }
-  close $handle
+  return $violations
 }
-eco_write_lines $report_dir/violations.txt [list "router violations: $violations"]
-utl::info FLW 1111 "router violations: $violations"
+set violations [eco_router_violations $drc_report]
+utl::info FLW 1111 "router violations after the route: $violations"
+
+source $::env(POST_DETAIL_ROUTE_TCL)
+
+set repair_report $report_dir/repair_drc.rpt
+detailed_route -check_only -output_drc $repair_report
+set after_repair [eco_router_violations $repair_report]
+utl::info FLW 1112 "router violations after the repair: $after_repair"
+eco_write_lines $report_dir/violations.txt [list "router violations: [expr {$violations + $after_repair}]"]
 if {![design_is_routed]} {
   error "the design has unrouted nets"
 }
 write_db $::env(ECO_OUT)
+write_sdc $::env(ECO_SDC)
