@@ -1031,16 +1031,20 @@ against the layout that shipped.
        new flop to its clock leaf, removes the wires of every net whose pins
        changed or moved, and closes the incremental global route
      - ``1_place.odb``
-   * - route
-     - ``flow/eco/eco_route.tcl``
-     - detailed route of the nets without wires; the stage fails on any
-       router violation
-     - ``2_route.odb``
    * - repair
      - ``flow/eco/eco_repair.tcl``
-     - the level's own step after detailed routing (the partition's routed
-       repair, the top's ``flow/ftl_quad/route_post.tcl``), at both corners
-     - ``3_repair.odb``
+     - sizes and buffers the new logic on global-route estimates, as the
+       flow's global-route stage repairs, with every cell of the start and
+       every untouched net held; new repeaters are legalized with the other
+       cells locked
+     - ``2_repair.odb``
+   * - route
+     - ``flow/eco/eco_route.tcl``
+     - detailed route of the nets without wires, then the level's own step
+       after detailed routing (the partition's routed repair, the top's
+       ``flow/ftl_quad/route_post.tcl``) at both corners; the stage fails on
+       any router violation after either
+     - ``3_route.odb``
    * - fill and final
      - ``flow/eco/eco_fill.tcl``, then the flow's final stage
      - fill as below, then the flow's own final report and GDS merge, and the
@@ -1064,6 +1068,13 @@ content stamp as the flow's stages do. A new edit reruns everything from the
 placement, and a changed repair script reruns only the repair and what
 follows.
 
+The flow holds some nets and cells from every repair (the test-mode cone and
+the port buffers), and the database refuses edits of them, so the placement
+stage lifts that hold while the edit runs and puts it back. A register that
+the patch renames keeps its flop and its place; cells are told apart by their
+database ids, with their masters and places, since the database gives the id
+of a removed cell to the next new one.
+
 The edit must create exactly the cells that ``new_cells.txt`` names, and each
 new scan flop must already sit in a chain with its scan enable, as the logical
 patch stitches it next to a register it connects to. The placement stage stops
@@ -1079,6 +1090,10 @@ the driver of its net, for an output pin the loads of its net. Every net counts
 once, so a wide input net does not pull a cell away from its other
 connections, and clock, supply and scan-enable nets (over 32 pins) are left
 out. A cell whose nets meet only other new cells waits until those are placed.
+Since each first place counts only the cells placed before it, a chain of new
+gates could zigzag between its ends, so every new cell then goes again to the
+mean of its connections, all placed now, until no cell moves by a micron
+(four rounds on the trials).
 Every other cell is set LOCKED for the legalizer and PLACED again after it, so
 only the new cells take sites; the stage reports any other cell that moved.
 The fill is removed first, since it covers all the free sites.
@@ -1107,17 +1122,28 @@ and the figures count those nets apart. If it stops on a pin without an
 access point (DRT-1231) on a net next to the change, the route stage removes
 that net's wires too and routes again, up to three times.
 
-Timing is repaired after routing and not before. On a routed database only
-the extracted parasitics give the true slack, and estimates over the untouched
-layout would show misses that the 1.0 layout does not have, which a repair
-would then mend by changing frozen cells. Release 1.0 meets every target on
-extracted parasitics, so every miss that the routed repair finds is one that
-the ECO made, and the repair only touches the paths through the change. It is
-the level's own step after detailed routing, with its margins (hold 4 ps above
-zero, slew and capacitance 20% under their limits, and at the top the port
-budgets read again on the routed tree and the clock leaf drivers sized on
-their routed slew), so an ECO layout is held to what the 1.0 layout was held
-to. The repair routes its own changes incrementally.
+Timing is repaired twice, each time only where the change needs it. Before
+routing, the new cells are sized and their nets buffered on global-route
+estimates (``repair_design`` and a setup repair with the flow's margins),
+while every cell of the start and every net that the edit did not touch is
+held with ``set_dont_touch``. Estimates over the untouched layout would show
+misses that the 1.0 layout does not have, and an unheld repair would mend
+them by changing frozen cells. This step is needed because the new logic can
+span the die. On a trial patch of the logical patch's own at the top, an AND
+tree whose inputs lie 80 um apart came out of placement with 330 ps slews on
+its weakest gates and missed setup by 212.6 ps once routed; the routed repair
+alone reached -7.5 ps and then took its round back, since it still missed.
+With the repair before routing (6 buffers and 3 resized cells) the same patch
+routed at -0.4 ps, and the routed repair closed it to +4.1 ps, the release's
+own figure.
+
+After detailed routing, the level's own step runs as in the flow, with its
+margins (hold 4 ps above zero, slew and capacitance 20% under their limits,
+and at the top the port budgets read again on the routed tree and the clock
+leaf drivers sized on their routed slew), so an ECO layout is held to what the
+1.0 layout was held to. Release 1.0 meets every target on extracted
+parasitics, so every miss that this repair finds is one that the ECO made. It
+routes its own changes incrementally.
 
 Fill
 ~~~~
@@ -1152,9 +1178,11 @@ Until the logical patch exists, the flow was run on the trial edit of
 the D cone of one register on each level and replaces the gate that drove D
 (five cells added and one removed a level). It changes the function, so only
 its layout figures count. The figures come from ``make eco1-ftl_quad`` with
-that edit at c77ffcb, 6 threads, on the 1.0 databases rebuilt from the frozen
-scripts (identical DEF files to the main build of that day); a second run at
-a2f9315 gave the same figures and the run times below.
+that edit at 248cc62, 6 threads, on the 1.0 databases rebuilt from the frozen
+scripts (identical DEF files to the main build of that day). The checks below
+ran on the layouts of c77ffcb, whose flow had no repair before routing and no
+settling of the new cells; its partition layout was the same, and its top
+differed by the places of the five new cells.
 
 .. list-table::
    :header-rows: 1
@@ -1167,10 +1195,10 @@ a2f9315 gave the same figures and the run times below.
      - 5, 1, 0, 0
    * - fillers of the start dropped, new fill
      - 10, 10
-     - 8, 5
+     - 7, 3
    * - nets rerouted with changed pins, with the same pins, new
      - 8, 1, 4
-     - 7, 31, 4
+     - 7, 18, 4
    * - setup WNS at SS, before and after
      - +29.4 ps, +29.4 ps
      - +4.1 ps, +4.1 ps
@@ -1183,9 +1211,9 @@ a2f9315 gave the same figures and the run times below.
    * - other registers of that leaf at SS, before and after
      - 335.3 to 335.7 ps, 338.1 to 339.5 ps
      - 530.4 to 531.4 ps, 530.8 to 532.0 ps
-   * - run time of the sessions place, route, repair, fill and final
-     - 9.2, 9.9, 9.7, 6.8 and 19.6 s
-     - 11.4, 10.4, 30.2, 7.4 and 37.6 s
+   * - run time of the sessions place, repair, route, fill and final
+     - 11.6, 14.9, 10.9, 9.0 and 20.6 s
+     - 10.7, 18.7, 37.6, 8.2 and 42.9 s
 
 The one more load and the leaf's new wire put the partition leaf's registers
 up to 3.8 ps later, still inside the partition's spread (316.3 to 362.6 ps at
@@ -1203,5 +1231,6 @@ signoff/ftl_channel_eco1.toml --only frozen``, with an empty ``except``) kept
 ports, pins, pin order and outline; the clock tree failed only on the new
 flop and the placement only on the removed gate. Its figures were 5 cells
 added, 1 removed, 0 resized, 0 moved and 13 nets rerouted, the same as ours.
-The router moved no other net on the partition and 31 at the top, where the
-new cells lie among denser wiring.
+The router moved one other net on the partition and 18 at the top (31 on
+c77ffcb), where the new cells lie among denser wiring. Neither repair changed
+a cell on the trial.
