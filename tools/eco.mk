@@ -130,7 +130,7 @@ $(addprefix eco1-route-run-,$(ECO1_LEVELS)): eco1-route-run-%:
 	$(call eco1_session,$*,eco_route.tcl,eco1_route,ECO_START=$(call eco1_dir,$*)/2_repair.odb \
 	  ECO_OUT=$(call eco1_dir,$*)/3_route.odb ECO_SDC=$(call eco1_dir,$*)/route/3_route.sdc \
 	  ECO_REPORT_DIR=$(call eco1_dir,$*)/route)
-	@grep -h "FLW-111[12]\|RCX-0910" $(call eco1_dir,$*)/eco1_route.log
+	@grep -h "FLW-111[123]\|RCX-0910" $(call eco1_dir,$*)/eco1_route.log
 	@cat $(call eco1_dir,$*)/route/violations.txt
 	@grep -qx "router violations: 0" $(call eco1_dir,$*)/route/violations.txt
 

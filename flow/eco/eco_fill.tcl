@@ -13,7 +13,7 @@ file mkdir $report_dir
 # cells that stand where no cell of the start stood, by the y of each row
 set start_places [dict create]
 foreach line [eco_read_lines $::env(ECO_CELLS)] {
-  lassign $line name master x y
+  lassign [eco_words $line] name master x y
   dict set start_places $name [list $master $x $y]
 }
 set row_height [[lindex [$block getRows] 0] getSite]
@@ -37,7 +37,7 @@ set restored 0
 set dropped 0
 set dropped_names {}
 foreach line [eco_read_lines $::env(ECO_FILL)] {
-  lassign $line name master_name x y orient status
+  lassign [eco_words $line] name master_name x y orient status
   set master [$db findMaster $master_name]
   set x_max [expr {$x + [$master getWidth]}]
   set free 1

@@ -16,11 +16,12 @@ set check [expr {$::env(CORNER) eq "slow" ? "max" : "min"}]
 set out [open $::env(OUT) w]
 set handle [open $::env(LEAVES)]
 foreach line [split [read $handle] "\n"] {
-  if {[llength $line] < 5} {
+  set words [regexp -all -inline {\S+} $line]
+  if {[llength $words] < 5} {
     continue
   }
-  set flop [lindex $line 0]
-  set leaf [lindex $line 4]
+  set flop [lindex $words 0]
+  set leaf [lindex $words 4]
   set net [get_nets -quiet $leaf]
   if {$net eq ""} {
     puts $out "$leaf absent"
@@ -33,7 +34,7 @@ foreach line [split [read $handle] "\n"] {
       continue
     }
     set arrival [get_property $pin arrival_${check}_rise]
-    if {[get_full_name [get_cells -of_objects $pin]] eq $flop} {
+    if {[string map {\\ ""} [get_full_name [get_cells -of_objects $pin]]] eq [string map {\\ ""} $flop]} {
       set own $arrival
     } else {
       lappend arrivals $arrival

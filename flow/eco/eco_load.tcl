@@ -41,6 +41,12 @@ proc eco_read_lines {path} {
   return $lines
 }
 
+# The words of a line as written, since names keep their backslashes
+# (u_queue.count\[3\]) and a Tcl list would take them away.
+proc eco_words {line} {
+  regexp -all -inline {\S+} $line
+}
+
 proc eco_supply_net {net} {
   expr {[$net getSigType] in {POWER GROUND}}
 }

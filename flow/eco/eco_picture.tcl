@@ -13,10 +13,11 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set box {}
 set handle [open $::env(CELLS)]
 foreach line [split [read $handle] "\n"] {
-  if {[llength $line] < 2} {
+  set words [regexp -all -inline {\S+} $line]
+  if {[llength $words] < 2} {
     continue
   }
-  set inst [$block findInst [lindex $line 0]]
+  set inst [$block findInst [lindex $words 0]]
   if {$inst eq "NULL"} {
     continue
   }

@@ -102,7 +102,7 @@ foreach inst [$block getInsts] {
 }
 set listed {}
 foreach line [eco_read_lines $::env(ECO_NEW_CELLS)] {
-  lappend listed [lindex $line 0]
+  lappend listed [lindex [eco_words $line] 0]
 }
 set created [lsort [lmap inst $new_insts {$inst getName}]]
 if {$created ne [lsort $listed]} {
@@ -163,11 +163,11 @@ proc eco_pin_centre {iterms} {
   list [expr {$sum_x / $count}] [expr {$sum_y / $count}]
 }
 
-proc eco_connection_places {inst wide_net} {
+proc eco_connection_places {inst wide_net {clocks 0}} {
   set places {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [eco_supply_net $net] || [$net getSigType] eq "CLOCK"} {
+    if {$net eq "NULL" || [eco_supply_net $net] || (!$clocks && [$net getSigType] eq "CLOCK")} {
       continue
     }
     if {[llength [$net getITerms]] > $wide_net} {
@@ -196,6 +196,18 @@ proc eco_connection_places {inst wide_net} {
   return $places
 }
 
+# A cell that meets only wide nets, or only clocks, goes by those.
+proc eco_cell_places {inst wide_net} {
+  set places [eco_connection_places $inst $wide_net]
+  if {[llength $places] == 0} {
+    set places [eco_connection_places $inst 1000000]
+  }
+  if {[llength $places] == 0} {
+    set places [eco_connection_places $inst 1000000 1]
+  }
+  return $places
+}
+
 set unplaced {}
 foreach inst $new_insts {
   if {![$inst isPlaced]} {
@@ -206,7 +218,7 @@ set placement_lines {}
 while {[llength $unplaced]} {
   set waiting {}
   foreach inst $unplaced {
-    set places [eco_connection_places $inst $wide_net]
+    set places [eco_cell_places $inst $wide_net]
     if {[llength $places] == 0} {
       lappend waiting $inst
       continue
@@ -239,7 +251,10 @@ for {set round 0} {$round < 30} {incr round} {
   set largest 0
   foreach inst [dict keys $centroid] {
     set inst [$block findInst $inst]
-    set places [eco_connection_places $inst $wide_net]
+    set places [eco_cell_places $inst $wide_net]
+    if {[llength $places] == 0} {
+      continue
+    }
     set sum_x 0.0
     set sum_y 0.0
     foreach place $places {
@@ -299,7 +314,8 @@ utl::info FLW 1104 "placement: [llength $new_insts] new cells placed, [llength $
 # Clock leaves
 # A new flop takes the nearest leaf net of its own clock domain: the nets
 # below the same root (the first driver above its clock net that is not a
-# buffer) that clock registers. The flash leaves are kept for their flops.
+# buffer) that clock registers of the start. The flash leaves are kept for
+# their flops.
 proc eco_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -371,7 +387,17 @@ proc eco_sink_centre {net} {
   list [expr {$sum_x / $count}] [expr {$sum_y / $count}]
 }
 
-set clock_lines {}
+# Each leaf takes at most two new flops, so that no leaf buffer sees much
+# more load than the tree builder sized it for; a flop whose nearest leaf is
+# full takes the nearest one with room. On the first patch of the partition,
+# 176 new flops taken by the nearest leaf alone put up to 26 on one leaf of
+# 18 registers, and the partition's core_clk skew rose from 46.3 to 70.6 ps
+# at SS against its 60 ps.
+set leaf_room 2
+set leaf_cache [dict create]
+set leaf_taken [dict create]
+set leaf_start [dict create]
+set assigned {}
 foreach inst $new_insts {
   set clock_pin ""
   foreach iterm [$inst getITerms] {
@@ -387,10 +413,32 @@ foreach inst $new_insts {
     utl::error FLW 1105 "new flop [$inst getName] has no clock net"
   }
   set root [eco_clock_root $given]
+  set root_name [$root getName]
+  if {![dict exists $leaf_cache $root_name]} {
+    set leaves {}
+    foreach leaf [eco_clock_leaves $root] {
+      set registers 0
+      foreach iterm [$leaf getITerms] {
+        if {[eco_register_clock_pin $iterm] && ![dict exists $new_ids [[$iterm getInst] getId]]} {
+          incr registers
+        }
+      }
+      if {$registers == 0} {
+        continue
+      }
+      lappend leaves [list $leaf {*}[eco_sink_centre $leaf]]
+      dict set leaf_start [$leaf getName] $registers
+      dict set leaf_taken [$leaf getName] 0
+    }
+    dict set leaf_cache $root_name $leaves
+  }
   lassign [$clock_pin getAvgXY] found pin_x pin_y
   set best ""
-  foreach leaf [eco_clock_leaves $root] {
-    lassign [eco_sink_centre $leaf] x y
+  foreach entry [dict get $leaf_cache $root_name] {
+    lassign $entry leaf x y
+    if {[dict get $leaf_taken [$leaf getName]] >= $leaf_room} {
+      continue
+    }
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $leaf
@@ -398,22 +446,24 @@ foreach inst $new_insts {
     }
   }
   if {$best eq ""} {
-    utl::error FLW 1106 "no leaf net below [$root getName] for [$inst getName]"
+    utl::error FLW 1106 "no leaf net with room below $root_name for [$inst getName]"
   }
+  dict incr leaf_taken [$best getName]
   if {$best ne $given} {
     $clock_pin disconnect
     $clock_pin connect $best
   }
-  set fanout 0
-  foreach iterm [$best getITerms] {
-    if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-      incr fanout
-    }
-  }
+  lappend assigned [list $inst $root $best $best_distance $given]
+}
+set clock_lines {}
+foreach entry $assigned {
+  lassign $entry inst root best best_distance given
+  set name [$best getName]
   set driver [eco_driver $best]
   lappend clock_lines [format "%s root %s leaf %s driver %s %s fanout %d to %d distance %.2f um given %s" \
-    [$inst getName] [$root getName] [$best getName] [[$driver getInst] getName] \
-    [[[$driver getInst] getMaster] getName] [expr {$fanout - 1}] $fanout \
+    [$inst getName] [$root getName] $name [[$driver getInst] getName] \
+    [[[$driver getInst] getMaster] getName] [dict get $leaf_start $name] \
+    [expr {[dict get $leaf_start $name] + [dict get $leaf_taken $name]}] \
     [expr {$best_distance / double($dbu)}] [$given getName]]
 }
 foreach line $clock_lines {

@@ -15,7 +15,7 @@ file mkdir $report_dir
 
 set new_cells [dict create]
 foreach line [eco_read_lines $::env(ECO_NEW_CELLS)] {
-  dict set new_cells [lindex $line 0] 1
+  dict set new_cells [lindex [eco_words $line] 0] 1
 }
 set open_nets [dict create]
 foreach name [eco_read_lines $::env(ECO_CHANGED_NETS)] {
@@ -25,8 +25,10 @@ foreach name [eco_read_lines $::env(ECO_CHANGED_NETS)] {
 # what the repair may not touch
 set held_insts {}
 set masters_before [dict create]
+set places_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  dict set places_before [$inst getName] [$inst getLocation]
   if {![dict exists $new_cells [$inst getName]] && ![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
     lappend held_insts $inst
@@ -48,7 +50,10 @@ foreach net [$block getNets] {
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design_helper
-repair_timing_helper -setup
+# The repair also moves held cells aside along late paths (446 at the top on
+# the first patch), even when asked to move none, so every cell of the start
+# goes back to its place below before the legalizer runs.
+repair_timing_helper -setup -skip_cell_moves
 
 foreach inst $held_insts {
   $inst setDoNotTouch 0
@@ -59,6 +64,7 @@ foreach net $held_nets {
 
 # new repeaters take free sites, every other cell locked
 set locked {}
+set moved {}
 set added {}
 set resized {}
 foreach inst [$block getInsts] {
@@ -68,6 +74,10 @@ foreach inst [$block getInsts] {
   } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
     lappend resized "$name [dict get $masters_before $name] [[$inst getMaster] getName]"
   } elseif {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_cells $name]} {
+    if {[dict get $places_before $name] ne [$inst getLocation]} {
+      lappend moved $name
+      $inst setLocation {*}[dict get $places_before $name]
+    }
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -91,9 +101,10 @@ foreach net [$block getNets] {
 }
 eco_destroy_wires $changed
 global_route -end_incremental
-utl::info FLW 1115 "repair before routing: [llength $added] cells added, [llength $resized] resized, [llength $changed] nets changed"
+utl::info FLW 1115 "repair before routing: [llength $added] cells added, [llength $resized] resized, [llength $moved] start cells put back, [llength $changed] nets changed"
 
 eco_write_lines $report_dir/added_cells.txt $added
 eco_write_lines $report_dir/resized_cells.txt $resized
+eco_write_lines $report_dir/moved_cells.txt $moved
 eco_write_lines $report_dir/changed_nets.txt $changed
 write_db $::env(ECO_OUT)

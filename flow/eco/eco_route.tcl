@@ -81,7 +81,30 @@ proc eco_router_violations {report} {
 set violations [eco_router_violations $drc_report]
 utl::info FLW 1111 "router violations after the route: $violations"
 
+set places_before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set places_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
 source $::env(POST_DETAIL_ROUTE_TCL)
+set moved {}
+set changed_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places_before $name]} {
+    lappend changed_cells "added $name [[$inst getMaster] getName]"
+    continue
+  }
+  lassign [dict get $places_before $name] master place
+  if {$master ne [[$inst getMaster] getName]} {
+    lappend changed_cells "resized $name $master [[$inst getMaster] getName]"
+  }
+  if {$place ne [$inst getLocation]} {
+    lappend moved $name
+    lappend changed_cells "moved $name"
+  }
+}
+eco_write_lines $report_dir/repair_changes.txt $changed_cells
+utl::info FLW 1113 "routed repair: [llength $changed_cells] changes, [llength $moved] cells moved"
 
 set repair_report $report_dir/repair_drc.rpt
 detailed_route -check_only -output_drc $repair_report
