@@ -117,17 +117,22 @@ $(addprefix eco1-repair-run-,$(ECO1_LEVELS)): eco1-repair-run-%:
 	  ECO_OUT=$(call eco1_dir,$*)/2_repair.odb ECO_REPORT_DIR=$(call eco1_dir,$*)/repair)
 	@grep -h "FLW-1115" $(call eco1_dir,$*)/eco1_repair.log
 
+# The top's hook after detailed routing sizes clock leaf drivers on their
+# routed slew; the partition's ECO borrows that step (flow/eco/eco_route.tcl).
+ECO1_CLOCK_SLEW_ftl_channel := $(PROJECT_ROOT)/flow/ftl_quad/clock_slew.tcl
+ECO1_CLOCK_SLEW_ftl_quad :=
+
 # Detailed route of the nets that the edit left without wires, then the
 # level's own step after detailed routing (its repair on extracted
 # parasitics), as in the flow.
 .PHONY: $(addprefix eco1-route-,$(ECO1_LEVELS)) $(addprefix eco1-route-run-,$(ECO1_LEVELS))
 $(addprefix eco1-route-,$(ECO1_LEVELS)): eco1-route-%: eco1-repair-%
 	$(call run_if_changed,$(call eco1_dir,$*)/route/.stamp,$(call eco1_dir,$*)/repair/.stamp \
-	  $(PROJECT_ROOT)/flow/eco/eco_route.tcl $(call flow_scripts,$*) $(call eco1_level_inputs,$*),$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco1-route-run-$*,$@)
+	  $(PROJECT_ROOT)/flow/eco/eco_route.tcl $(ECO1_CLOCK_SLEW_$*) $(call flow_scripts,$*) $(call eco1_level_inputs,$*),$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco1-route-run-$*,$@)
 
 $(addprefix eco1-route-run-,$(ECO1_LEVELS)): eco1-route-run-%:
 	rm -rf $(call eco1_dir,$*)/route $(call eco1_dir,$*)/[34]_*.odb && mkdir -p $(call eco1_dir,$*)/route
-	$(call eco1_session,$*,eco_route.tcl,eco1_route,ECO_START=$(call eco1_dir,$*)/2_repair.odb \
+	$(call eco1_session,$*,eco_route.tcl,eco1_route,ECO_CLOCK_SLEW=$(ECO1_CLOCK_SLEW_$*) ECO_START=$(call eco1_dir,$*)/2_repair.odb \
 	  ECO_OUT=$(call eco1_dir,$*)/3_route.odb ECO_SDC=$(call eco1_dir,$*)/route/3_route.sdc \
 	  ECO_REPORT_DIR=$(call eco1_dir,$*)/route)
 	@grep -h "FLW-111[123]\|RCX-0910" $(call eco1_dir,$*)/eco1_route.log

@@ -53,7 +53,11 @@ repair_design_helper
 # The repair also moves held cells aside along late paths (446 at the top on
 # the first patch), even when asked to move none, so every cell of the start
 # goes back to its place below before the legalizer runs.
-repair_timing_helper -setup -skip_cell_moves
+# The new logic aims 20 ps past zero: the routed repair later works on its
+# own quicker extraction, and on the first patch of the top a path through the
+# new cells that it left at +1.6 ps read -0.2 ps in the final timing. Only the
+# new cells can take the margin, since all others are held.
+repair_timing_helper -setup -skip_cell_moves -setup_margin 20
 
 foreach inst $held_insts {
   $inst setDoNotTouch 0

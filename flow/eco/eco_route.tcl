@@ -2,7 +2,8 @@
 # level's own step after detailed routing (its repair on extracted
 # parasitics), as the flow's detailed-route stage runs it.
 # Environment: ECO_START (repaired database), ECO_OUT, ECO_SDC (constraints
-# as read at the end), ECO_REPORT_DIR.
+# as read at the end), ECO_REPORT_DIR, ECO_CLOCK_SLEW (a clock slew step to
+# run before the level's own, if any).
 
 source [file join [file dirname [info script]] eco_load.tcl]
 eco_load $::env(ECO_START)
@@ -84,6 +85,14 @@ utl::info FLW 1111 "router violations after the route: $violations"
 set places_before [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set places_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+# The partition has no clock slew step of its own after routing, since its
+# leaves met the limit as built. The new flops load some leaves more, and on
+# the first patch 124 clock pins came out over sign-off's 60 ps at TT, so the
+# top's step (leaf drivers sized on their routed slew) runs here first.
+if {[env_var_exists_and_non_empty ECO_CLOCK_SLEW]} {
+  set ::clock_tree_built 1
+  source $::env(ECO_CLOCK_SLEW)
 }
 source $::env(POST_DETAIL_ROUTE_TCL)
 set moved {}
