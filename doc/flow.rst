@@ -1240,3 +1240,242 @@ of the register. Setup and hold of the changed paths are repaired in the
 physical step. A clock gate that the new netlist lacks, or a point of the new
 netlist with no place in the routed one (a new port), stops the plan with
 exit 1, since neither occurs in this ECO.
+
+Functional ECO 1: the physical flow
+-----------------------------------
+
+The ECO is made on each level's routed database of release 1.0, as make
+rebuilds it from the frozen scripts, and never builds a floorplan, a global
+placement or a clock tree again. The logical patch is an odb script
+(``build/eco1/LEVEL/edit.tcl``) with the list of the cells that it adds. The
+physical flow loads the routed database, runs that script, places the new
+cells beside their connections, routes the nets that changed, repairs timing
+on extracted parasitics, fills the rows again and writes the ECO's final
+database, DEF, netlist, SPEF and GDS to ``build/eco1/LEVEL/final/``. The
+partition goes first, and the top's ECO reads the partition ECO's LEF,
+Liberty and GDS. ``make eco1-LEVEL`` runs it all.
+
+We start from ``build/LEVEL/final/LEVEL.odb`` rather than the routed result of
+the route stage. The final database is the one that sign-off read and that was
+handed off, and sign-off's frozen table of the ECO compares with its DEF. It
+differs from the routed result only by fill and the supply connections, which
+the ECO takes out and puts back the same way, so the figures below count
+against the layout that shipped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - what it does
+     - saved
+   * - place
+     - ``flow/eco/eco_place.tcl``
+     - records and removes the fill, opens an incremental global route, runs
+       the edit and holds its new cells to its list, places them, moves each
+       new flop to its clock leaf, removes the wires of every net whose pins
+       changed or moved, and closes the incremental global route
+     - ``1_place.odb``
+   * - repair
+     - ``flow/eco/eco_repair.tcl``
+     - sizes and buffers the new logic on global-route estimates, as the
+       flow's global-route stage repairs, with every cell of the start and
+       every untouched net held; new repeaters are legalized with the other
+       cells locked
+     - ``2_repair.odb``
+   * - route
+     - ``flow/eco/eco_route.tcl``
+     - detailed route of the nets without wires, then the level's own step
+       after detailed routing (the partition's routed repair, the top's
+       ``flow/ftl_quad/route_post.tcl``) at both corners; the stage fails on
+       any router violation after either
+     - ``3_route.odb``
+   * - fill and final
+     - ``flow/eco/eco_fill.tcl``, then the flow's final stage
+     - fill as below, then the flow's own final report and GDS merge, and the
+       stage timing of both corners
+     - ``4_fill.odb``, ``final/LEVEL.*``, ``timing_final/``
+   * - partition views
+     - flow
+     - LEF and slow, fast and typical Liberty, one corner a session, as for
+       release 1.0
+     - ``build/eco1/ftl_channel/views/``
+   * - figures
+     - ``flow/eco/eco_figures.py``, ``flow/eco/eco_leaf_timing.tcl``
+     - cells added, removed, resized and moved, nets rerouted, timing before
+       and after, clock arrivals on the leaves that took new flops
+     - ``figures.txt``
+
+Each stage runs in a session of its own under the flow's make (its ``run``
+target in the ECO's own work folder ``build/eco1/LEVEL/orfs``), so it reads
+the same libraries, corners and settings as the level's flow, and it keeps a
+content stamp as the flow's stages do. A new edit reruns everything from the
+placement, and a changed repair script reruns only the repair and what
+follows.
+
+The flow holds some nets and cells from every repair (the test-mode cone and
+the port buffers), and the database refuses edits of them, so the placement
+stage lifts that hold while the edit runs and puts it back. A register that
+the patch renames keeps its flop and its place; cells are told apart by their
+database ids, with their masters and places, since the database gives the id
+of a removed cell to the next new one.
+
+The edit must create exactly the cells that ``new_cells.txt`` names, and each
+new scan flop must already sit in a chain with its scan enable, as the logical
+patch stitches it next to a register it connects to. The placement stage stops
+otherwise (FLW-1100, FLW-1102). ``make eco1-place-bad`` gives it a new flop
+outside every chain (``tests/cases/eco1_edit_bad``) and passes only when the
+stage stops on FLW-1102.
+
+Placement
+~~~~~~~~~
+
+Each new cell is put at the mean place of its connections: for an input pin
+the driver of its net, for an output pin the loads of its net. Every net counts
+once, so a wide input net does not pull a cell away from its other
+connections, and clock, supply and scan-enable nets (over 32 pins) are left
+out. A cell whose nets meet only other new cells waits until those are placed.
+Since each first place counts only the cells placed before it, a chain of new
+gates could zigzag between its ends, so every new cell then goes again to the
+mean of its connections, all placed now, until no cell moves by a micron
+(four rounds on the trials).
+Every other cell is set LOCKED for the legalizer and PLACED again after it, so
+only the new cells take sites; the stage reports any other cell that moved.
+The fill is removed first, since it covers all the free sites.
+
+A new flop comes with the clock net of a register beside it. Once it is
+placed, it moves to the nearest leaf net of the same clock: the stage climbs
+from its clock net through the tree's buffers to the first cell that is not a
+buffer (a clock gate or the clock port), lists the nets below it that clock
+registers, and takes the one whose registers lie nearest on average. The flash
+leaves (``rx_capture_leaf``, ``tx_launch_leaf``) are never chosen, since they
+serve the pin timing of their own flops. The leaf's fanout before and after
+and the arrivals of its other registers, before and after, go into the
+figures, because the one more load and the leaf's new wire make them a little
+later.
+
+Routing and repair
+~~~~~~~~~~~~~~~~~~
+
+Edits, placement and the removal of wires all happen inside one incremental
+global route (``global_route -start_incremental`` and
+``-end_incremental``), so the guides of every touched net are laid again and
+the others keep theirs. Every net whose pins changed or whose cells moved
+loses its wires (``odb::dbWire_destroy``), and the detailed router lays them
+again from the guides. The router may still move a few neighbouring wires,
+and the figures count those nets apart. If it stops on a pin without an
+access point (DRT-1231) on a net next to the change, the route stage removes
+that net's wires too and routes again, up to three times.
+
+Timing is repaired twice, each time only where the change needs it. Before
+routing, the new cells are sized and their nets buffered on global-route
+estimates (``repair_design`` and a setup repair with the flow's margins),
+while every cell of the start and every net that the edit did not touch is
+held with ``set_dont_touch``. Estimates over the untouched layout would show
+misses that the 1.0 layout does not have, and an unheld repair would mend
+them by changing frozen cells. This step is needed because the new logic can
+span the die. On a trial patch of the logical patch's own at the top, an AND
+tree whose inputs lie 80 um apart came out of placement with 330 ps slews on
+its weakest gates and missed setup by 212.6 ps once routed; the routed repair
+alone reached -7.5 ps and then took its round back, since it still missed.
+With the repair before routing (6 buffers and 3 resized cells) the same patch
+routed at -0.4 ps, and the routed repair closed it to +4.1 ps, the release's
+own figure.
+
+After detailed routing, the level's own step runs as in the flow, with its
+margins (hold 4 ps above zero, slew and capacitance 20% under their limits,
+and at the top the port budgets read again on the routed tree and the clock
+leaf drivers sized on their routed slew), so an ECO layout is held to what the
+1.0 layout was held to. Release 1.0 meets every target on extracted
+parasitics, so every miss that this repair finds is one that the ECO made. It
+routes its own changes incrementally.
+
+Fill
+~~~~
+
+Every filler of the start goes back to its place unless a cell of the ECO now
+covers it, and new fill (``eco1_fill_*``) takes the gaps that are left. Only
+the fillers under new, moved or resized cells change, so sign-off's comparison
+of placements sees the ECO's own cells and those fillers
+(``build/eco1/LEVEL/fill/dropped.txt``) and nothing else. The flow's final
+stage then connects the supplies, writes the DEF and netlist, extracts the
+SPEF and merges the GDS, at the top with the partition ECO's GDS.
+
+The top's database holds the partition's abstract from release 1.0. The
+partition ECO's LEF is compared with that of release 1.0 when its views are
+written, and on the trial below the two were the same file. The top's
+sessions read the partition ECO's Liberty.
+
+Checks on the ECO layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco1-scan-shift-LEVEL`` runs the scan-shift check on the ECO netlists
+(``build/eco1/sim/``), and ``make eco1-layout-checks`` runs the layout checks
+of the own-check list (flat timing, receive window, transmit skew, clock
+trees, floorplan, SLVT share, IR drop) with ``build/eco1`` as their input and
+``build/eco1/checks`` for their reports. ``make eco1-own-checks`` runs both.
+
+Trial edit
+~~~~~~~~~~
+
+Until the logical patch exists, the flow was run on the trial edit of
+``tests/cases/eco1_edit``, which puts one new scan flop and three gates into
+the D cone of one register on each level and replaces the gate that drove D
+(five cells added and one removed a level). It changes the function, so only
+its layout figures count. The figures come from ``make eco1-ftl_quad`` with
+that edit at 248cc62, 6 threads, on the 1.0 databases rebuilt from the frozen
+scripts (identical DEF files to the main build of that day). The checks below
+ran on the layouts of c77ffcb, whose flow had no repair before routing and no
+settling of the new cells; its partition layout was the same, and its top
+differed by the places of the five new cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``ftl_channel``
+     - ``ftl_quad``
+   * - cells added, removed, resized, moved (fill apart)
+     - 5, 1, 0, 0
+     - 5, 1, 0, 0
+   * - fillers of the start dropped, new fill
+     - 10, 10
+     - 7, 3
+   * - nets rerouted with changed pins, with the same pins, new
+     - 8, 1, 4
+     - 7, 18, 4
+   * - setup WNS at SS, before and after
+     - +29.4 ps, +29.4 ps
+     - +4.1 ps, +4.1 ps
+   * - hold WNS at FF, before and after
+     - +10.8 ps, +10.8 ps
+     - +2.9 ps, +2.9 ps
+   * - new flop's leaf, fanout
+     - 18 to 19
+     - 29 to 30
+   * - other registers of that leaf at SS, before and after
+     - 335.3 to 335.7 ps, 338.1 to 339.5 ps
+     - 530.4 to 531.4 ps, 530.8 to 532.0 ps
+   * - run time of the sessions place, repair, route, fill and final
+     - 11.6, 14.9, 10.9, 9.0 and 20.6 s
+     - 10.7, 18.7, 37.6, 8.2 and 42.9 s
+
+The one more load and the leaf's new wire put the partition leaf's registers
+up to 3.8 ps later, still inside the partition's spread (316.3 to 362.6 ps at
+SS). The rerouted wire also changes the load that the leaf buffer's driver
+sees, and 4,387 of the partition's 18,050 ``core_clk`` pins came 0.1 ps earlier.
+Over the hierarchy (``make eco1-layout-checks``, against the same checks on the
+1.0 databases) the ``core_clk`` skew read 116.9 ps against 116.8 ps, because
+its earliest register, ``u_chan1/u_arbiter.op_addr[9]``, moved from 471.4 to
+471.3 ps. Flat timing read setup +8.9 ps (+8.7 ps on 1.0) and hold +4.3 ps at
+FF (+4.3 ps). Every layout check and both scan-shift checks passed, and the
+chains that took the new flops grew by one (8,996 and 7,032 flops).
+
+Sign-off's frozen check on the partition's trial layout (``signoff run
+signoff/ftl_channel_eco1.toml --only frozen``, with an empty ``except``) kept
+ports, pins, pin order and outline; the clock tree failed only on the new
+flop and the placement only on the removed gate. Its figures were 5 cells
+added, 1 removed, 0 resized, 0 moved and 13 nets rerouted, the same as ours.
+The router moved one other net on the partition and 18 at the top (31 on
+c77ffcb), where the new cells lie among denser wiring. Neither repair changed
+a cell on the trial.
