@@ -98,8 +98,101 @@ from = ["u_flash_if.u_pd_fifo.entries", "u_flash_if.u_op_fifo.entries", "u_flash
 reason = "dual-clock FIFO words, written on the write clock and read through a mux whose select is the read pointer, with the read valid from the synchronized Gray write pointer"
 
 # The ECO starts from the frozen level's routed database as make rebuilds it.
+# Kept: ports, pins, their order, the outline and the clock tree. The tree's
+# exceptions are the 176 registers that the ECO adds, each on an existing
+# leaf, and the leaf buffers that its repair upsizes for their load (the list
+# is written by flow/eco/frozen_except.py from the ECO's reports). Placement
+# is not kept: the ECO removes the 1,232 cells of the logic that it replaces,
+# and legalization moves start cells beside the new ones; the goals below
+# bound both counts instead.
 [frozen]
 start = "$build/ftl_channel/final/ftl_channel.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = []
-reason = "FILLED LATER"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = [
+  "u_age_matrix.front_turns*",
+  "u_read_queue.early_turn_count*",
+  "u_read_queue.past_turn_count*",
+  "u_read_queue.popped_turns*",
+  "u_slots.early_turn_count*",
+  "u_slots.past_turn_count*",
+  "u_work_age_matrix.front_turns*",
+  "clkbuf_leaf_102__019433_",
+  "clkbuf_leaf_104__019433_",
+  "clkbuf_leaf_106__019433_",
+  "clkbuf_leaf_110__019433_",
+  "clkbuf_leaf_111__019433_",
+  "clkbuf_leaf_112__019433_",
+  "clkbuf_leaf_113__019433_",
+  "clkbuf_leaf_115__019433_",
+  "clkbuf_leaf_116__019433_",
+  "clkbuf_leaf_117__019433_",
+  "clkbuf_leaf_118__019433_",
+  "clkbuf_leaf_119__019433_",
+  "clkbuf_leaf_120__019433_",
+  "clkbuf_leaf_122__019433_",
+  "clkbuf_leaf_123__019433_",
+  "clkbuf_leaf_124__019433_",
+  "clkbuf_leaf_125__019433_",
+  "clkbuf_leaf_154__019433_",
+  "clkbuf_leaf_157__019433_",
+  "clkbuf_leaf_158__019433_",
+  "clkbuf_leaf_162__019433_",
+  "clkbuf_leaf_163__019433_",
+  "clkbuf_leaf_164__019433_",
+  "clkbuf_leaf_1__019666_",
+  "clkbuf_leaf_40__019433_",
+  "clkbuf_leaf_42__019433_",
+  "clkbuf_leaf_43__019433_",
+  "clkbuf_leaf_44__019433_",
+  "clkbuf_leaf_46__019433_",
+  "clkbuf_leaf_47__019433_",
+  "clkbuf_leaf_50__019433_",
+  "clkbuf_leaf_51__019433_",
+  "clkbuf_leaf_54__019433_",
+  "clkbuf_leaf_56__019433_",
+  "clkbuf_leaf_57__019433_",
+  "clkbuf_leaf_59__019433_",
+  "clkbuf_leaf_60__019433_",
+  "clkbuf_leaf_61__019433_",
+  "clkbuf_leaf_62__019433_",
+  "clkbuf_leaf_66__019433_",
+  "clkbuf_leaf_68__019433_",
+  "clkbuf_leaf_71__019433_",
+  "clkbuf_leaf_72__019433_",
+  "clkbuf_leaf_73__019433_",
+  "clkbuf_leaf_74__019433_",
+  "clkbuf_leaf_75__019433_",
+  "clkbuf_leaf_79__019433_",
+  "clkbuf_leaf_80__019433_",
+  "clkbuf_leaf_81__019433_",
+  "clkbuf_leaf_82__019433_",
+  "clkbuf_leaf_83__019433_",
+  "clkbuf_leaf_90__019433_",
+  "clkbuf_leaf_91__019433_",
+  "clkbuf_leaf_92__019433_",
+  "clkbuf_leaf_93__019433_",
+  "clkbuf_leaf_94__019433_",
+  "clkbuf_leaf_95__019433_",
+  "clkbuf_leaf_96__019433_",
+  "clkbuf_leaf_99__019433_",
+]
+reason = "the clock tree takes the ECO's new registers and upsizes the leaf buffers that drive them; placement loses the replaced logic's cells"
+
+# Bounds of the ECO from its plan (make eco1-plan-ftl_channel: 1,552 cells
+# added, 1,232 removed, 2,172 nets changed), with room for the repair's
+# buffers and the nets that the router moves beside the changed ones.
+[[goal]]
+figure = "cells_added"
+max = 1950
+
+[[goal]]
+figure = "cells_removed"
+max = 1232
+
+[[goal]]
+figure = "cells_moved"
+max = 500
+
+[[goal]]
+figure = "nets_rerouted"
+max = 6000

@@ -1,0 +1,41 @@
+#!/usr/bin/env python3
+"""Names for the [frozen] except list of an ECO configuration.
+
+The clock tree of the start database stays, but for the registers that the
+ECO adds (each joins a clock leaf) and the clock buffers that the ECO's
+repair resizes for the added load. Both lists come from the ECO's own
+reports: place/new_cells.txt and route/repair_changes.txt.
+"""
+import argparse
+import re
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--eco", required=True, help="build/eco1/LEVEL")
+    args = parser.parse_args()
+
+    groups = set()
+    with open(f"{args.eco}/place/new_cells.txt") as handle:
+        for line in handle:
+            name, master = line.split()[:2]
+            if master.startswith(("SDF", "DFF", "ICG")):
+                base = re.sub(r"\\\[.*", "", name)
+                groups.add(base.replace("\\", "") + "*")
+
+    buffers = []
+    with open(f"{args.eco}/route/repair_changes.txt") as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) >= 2 and words[0] == "resized" and words[1].startswith("clkbuf"):
+                buffers.append(words[1])
+
+    names = sorted(groups) + sorted(set(buffers))
+    print("except = [")
+    for name in names:
+        print(f'  "{name}",')
+    print("]")
+
+
+if __name__ == "__main__":
+    main()
