@@ -398,10 +398,30 @@ eco1-layout-checks: eco1-final-ftl_channel eco1-final-ftl_quad
 	@cat $(ECO1_DIR)/layout-checks.txt
 	@! grep -q '^fail' $(ECO1_DIR)/layout-checks.txt
 
-eco1-own-checks:
-	@rm -f $(ECO1_DIR)/own-checks.txt
-	@for step in eco1-scan-shift-ftl_channel eco1-scan-shift-ftl_quad eco1-layout-checks; do \
-	  if $(MAKE) --no-print-directory $$step; then echo "pass $$step" >> $(ECO1_DIR)/own-checks.txt; \
+# The whole list of own checks (OWN_CHECKS) on the ECO: layout checks on the
+# ECO layouts, scan shift through their chains, four-state reset of the
+# patched RTL and of the ECO netlists, and idle power from the patched bench's
+# activity. The design files for these checks name the RTL relative to the
+# patched copy, as the released ones do relative to the checkout.
+ECO1_DESIGNS_DIR = $(ECO1_DIR)/designs
+ECO1_CHECK_VARS = CHECKS_INPUT=$(ECO1_DIR) CHECKS_OUT=$(ECO1_CHECKS_OUT) SIM_LAYOUT_DIR=$(ECO1_DIR) \
+  SIM_DIR=$(ECO1_SIM_DIR) SIM_RTL_ROOT=$(ECO1_SRC) DESIGNS_DIR=$(ECO1_DESIGNS_DIR)
+
+.PHONY: eco1-designs
+eco1-designs: eco1-src
+	@mkdir -p $(ECO1_DESIGNS_DIR)
+	@for level in $(ECO1_LEVELS); do \
+	  $(PYTHON) -c 'import json,sys; d=json.load(open(sys.argv[1])); prefix="build/eco1/src/"; \
+	    d["files"]=[f[len(prefix):] if f.startswith(prefix) else f for f in d["files"]]; \
+	    json.dump(d, open(sys.argv[2], "w"), indent=2)' \
+	    $(DESIGNS_DIR)/$${level}_eco1.json $(ECO1_DESIGNS_DIR)/$$level.json || exit 1; \
+	done
+
+eco1-own-checks: eco1-designs eco1-final-ftl_channel eco1-final-ftl_quad
+	@test -n "$(strip $(OWN_CHECKS))" || { echo "eco1-own-checks: no checks are defined"; exit 1; }
+	@mkdir -p $(ECO1_CHECKS_OUT) && rm -f $(ECO1_DIR)/own-checks.txt
+	@for step in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$step $(ECO1_CHECK_VARS); then echo "pass $$step" >> $(ECO1_DIR)/own-checks.txt; \
 	  else echo "fail $$step" >> $(ECO1_DIR)/own-checks.txt; fi; \
 	done
 	@cat $(ECO1_DIR)/own-checks.txt
