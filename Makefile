@@ -106,24 +106,28 @@ check-routed:
 check-routed-bad:
 	! $(PYTHON) flow/check_routed.py --build tests/cases/routed_bad --pending /dev/null ftl_channel
 
-# Whole sign-off on one build. Both levels are built to their views first,
-# then the partition is judged and the top after it, since the top's levels
-# check reads the partition's run on the same GDS. The own checks follow.
+# Whole sign-off on one build: what release 1.1 ships. Both frozen levels are
+# built to their views first, then the ECO of the partition and of the top on
+# their routed databases. The ECO partition is judged and the ECO top after
+# it, since the top's levels check reads the partition's run on the same GDS.
+# The own checks follow, on the ECO layouts. make signoff-ftl_channel and
+# make signoff-ftl_quad judge the frozen levels alone.
 # SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
+SIGNOFF_LEVELS := ftl_channel_eco1 ftl_quad_eco1
 .PHONY: signoff-build
-signoff-build: views-ftl_channel views-ftl_quad
+signoff-build: views-ftl_channel views-ftl_quad eco1-ftl_channel eco1-ftl_quad
 
 signoff: signoff-build
 	@rm -f $(BUILD_DIR)/signoff-results.txt
-	@for level in $(LEVELS); do \
+	@for level in $(SIGNOFF_LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > $(BUILD_DIR)/signoff-$$level.log 2>&1; \
 	  status=$$?; tail -40 $(BUILD_DIR)/signoff-$$level.log; \
 	  echo "$$level: exit $$status, $$(grep '^SIGNOFF ' $(BUILD_DIR)/signoff-$$level.log | tail -1)" >> $(BUILD_DIR)/signoff-results.txt; \
 	done
-	@$(MAKE) --no-print-directory own-checks; echo "own-checks: exit $$?" >> $(BUILD_DIR)/signoff-results.txt
+	@$(MAKE) --no-print-directory eco1-own-checks; echo "own-checks on the ECO layouts: exit $$?" >> $(BUILD_DIR)/signoff-results.txt
 	@cat $(BUILD_DIR)/signoff-results.txt
-	@test $$(grep -c 'SIGNOFF PASS' $(BUILD_DIR)/signoff-results.txt) -eq 2 && grep -q 'own-checks: exit 0' $(BUILD_DIR)/signoff-results.txt
+	@test $$(grep -c 'SIGNOFF PASS' $(BUILD_DIR)/signoff-results.txt) -eq 2 && grep -q 'own-checks on the ECO layouts: exit 0' $(BUILD_DIR)/signoff-results.txt
 
 # Port audit of the synthesized netlists: every output of the listed
 # interfaces from a flop, every input into flops through at most
