@@ -130,6 +130,23 @@ $(addprefix eco1-eq-,$(ECO1_LEVELS)): eco1-eq-%: eco1-plan-% $(SIM_CELL_MODELS)
 	elif [ "$$direct" != 0 ]; then status=1; fi; \
 	echo "eco1-eq-$*: $$( [ $$status = 0 ] && echo pass || echo fail)"; exit $$status
 
+# The ECO's final netlist, after its repair and routing, against the new
+# netlist register by register, the new netlist against the patched RTL, and
+# the final netlist against the patched RTL directly, with the same reading of
+# a direct proof that ends with no answer as above.
+.PHONY: $(addprefix eco1-eq-final-,$(ECO1_LEVELS))
+$(addprefix eco1-eq-final-,$(ECO1_LEVELS)): eco1-eq-final-%: eco1-final-%
+	@status=0; \
+	$(call eco1_equivalence,$*,$(EQ_JOB_DIR)/$*_netlist.yaml,$(call eco1_dir,$*)/eq_final_synth,$(call eco1_final_dir,$*)/$*.v,\
+	  --golden-netlist $(call eco1_synth_dir,$*)/$*.v) || status=1; \
+	$(call eco1_equivalence,$*,$(EQ_JOB_DIR)/$*.yaml,$(call eco1_dir,$*)/eq_new_rtl,$(call eco1_synth_dir,$*)/$*.v) || status=1; \
+	$(call eco1_equivalence,$*,$(EQ_JOB_DIR)/$*.yaml,$(call eco1_dir,$*)/eq_final_rtl,$(call eco1_final_dir,$*)/$*.v); \
+	direct=$$(sed -n 's/^exit //p' $(call eco1_dir,$*)/eq_final_rtl/summary.txt); \
+	if [ "$$direct" = 2 ] && [ $$status = 0 ]; then \
+	  echo "eco1-eq-final-$*: the direct proof against the RTL ended with no answer; the final netlist equals the new one register by register, which equals the RTL"; \
+	elif [ "$$direct" != 0 ]; then status=1; fi; \
+	echo "eco1-eq-final-$*: $$( [ $$status = 0 ] && echo pass || echo fail)"; exit $$status
+
 # Bad case: the partition's plan without its first changed point must be
 # found different from the new netlist. Against the patched RTL, in mode
 # replace with free registers, the same edit ended with no answer after
