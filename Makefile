@@ -55,6 +55,50 @@ early-ftl_quad: place-ftl_quad abstract-ftl_channel
 	$(SIGNOFF) run signoff/ftl_quad.toml --early $(BUILD_DIR)/ftl_quad/placed.def \
 	  -D views=build/ftl_channel/abstract -j $(SIGNOFF_CORES)
 
+# The ECO layouts: sign-off's early checks on their DEFs (the top against the
+# partition ECO's views, as its configuration names them), and the floorplan
+# check on their final DEFs, read as the placed ones are.
+.PHONY: eco1-early eco1-early-ftl_channel eco1-early-ftl_quad eco1-check-floorplan
+eco1-early: eco1-early-ftl_channel eco1-early-ftl_quad
+eco1-early-ftl_channel: eco1-ftl_channel
+	$(SIGNOFF) run signoff/ftl_channel_eco1.toml --early $(BUILD_DIR)/eco1/ftl_channel/final/ftl_channel.def \
+	  -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/ftl_channel_eco1.early
+eco1-early-ftl_quad: eco1-ftl_quad
+	$(SIGNOFF) run signoff/ftl_quad_eco1.toml --early $(BUILD_DIR)/eco1/ftl_quad/final/ftl_quad.def \
+	  -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/ftl_quad_eco1.early
+
+eco1-check-floorplan: eco1-ftl_channel eco1-ftl_quad
+	@for level in $(LEVELS); do \
+	  mkdir -p $(BUILD_DIR)/eco1/floorplan_check/$$level && \
+	  ln -sfn $(BUILD_DIR)/eco1/$$level/final/$$level.def $(BUILD_DIR)/eco1/floorplan_check/$$level/placed.def && \
+	  ln -sfn $(BUILD_DIR)/eco1/$$level/floorplan $(BUILD_DIR)/eco1/floorplan_check/$$level/floorplan || exit 1; \
+	done
+	$(PYTHON) flow/check_floorplan.py --build $(BUILD_DIR)/eco1/floorplan_check $(LEVELS)
+
+# The map-cache unit bench and the hit-latency runs on the patched RTL
+.PHONY: eco1-unit-lookup eco1-bench-hit-latency
+eco1-unit-lookup: eco1-src
+	RTL_ROOT=$(BUILD_DIR)/eco1/src BUILD_DIR=$(BUILD_DIR)/eco1 tests/unit/lookup/run.sh
+
+eco1-bench-hit-latency: eco1-designs
+	$(MAKE) --no-print-directory bench-hit-latency $(ECO1_CHECK_VARS)
+
+CI_STEPS_EXTRA += eco1-ftl_channel eco1-ftl_quad eco1-early-ftl_channel eco1-early-ftl_quad eco1-check-floorplan \
+  eco1-eq-final-ftl_channel eco1-eq-final-ftl_quad eco1-eq-bad eco1-place-bad eco1-unit-lookup eco1-bench-hit-latency
+CI_STEPS_EXTRA += eco1-src
+CI_AFTER_eco1-src :=
+CI_AFTER_eco1-ftl_channel := views-ftl_channel eco1-src
+CI_AFTER_eco1-ftl_quad := final-ftl_quad eco1-ftl_channel
+CI_AFTER_eco1-early-ftl_channel := eco1-ftl_channel
+CI_AFTER_eco1-eq-final-ftl_channel := eco1-ftl_channel
+CI_AFTER_eco1-early-ftl_quad := eco1-ftl_quad
+CI_AFTER_eco1-check-floorplan := eco1-ftl_quad
+CI_AFTER_eco1-eq-final-ftl_quad := eco1-ftl_quad
+CI_AFTER_eco1-eq-bad := eco1-ftl_channel
+CI_AFTER_eco1-place-bad := eco1-ftl_channel
+CI_AFTER_eco1-unit-lookup := eco1-src
+CI_AFTER_eco1-bench-hit-latency := eco1-src
+
 # Everything CI runs. The steps go side by side, as far as their inputs
 # allow: CI_AFTER_STEP names the steps whose results a step reads, and a step
 # without an entry waits for the frozen flow of both levels. Each step writes
@@ -280,7 +324,7 @@ clean:
 	rm -rf $(BUILD_DIR)/*
 
 # CI steps that need only the sources or kept cases
-CI_AFTER_function-checks :=
+CI_AFTER_function-checks := eco1-src
 CI_AFTER_bench-hit-latency :=
 CI_AFTER_bench-hit-latency-bad :=
 CI_AFTER_port-audit-bad :=
