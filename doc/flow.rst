@@ -1104,7 +1104,11 @@ from its clock net through the tree's buffers to the first cell that is not a
 buffer (a clock gate or the clock port), lists the nets below it that clock
 registers, and takes the one whose registers lie nearest on average. The flash
 leaves (``rx_capture_leaf``, ``tx_launch_leaf``) are never chosen, since they
-serve the pin timing of their own flops. The leaf's fanout before and after
+serve the pin timing of their own flops. Each leaf takes at most two new flops,
+and a flop whose nearest leaf is full takes the nearest one with room. The
+partition's patch adds 176 flops in one cluster, and on the nearest leaf alone
+up to 26 went onto one leaf of 18 registers, which took the partition's
+``core_clk`` skew from 46.3 to 70.6 ps at SS against its 60 ps. The leaf's fanout before and after
 and the arrivals of its other registers, before and after, go into the
 figures, because the one more load and the leaf's new wire make them a little
 later.
@@ -1135,7 +1139,22 @@ its weakest gates and missed setup by 212.6 ps once routed; the routed repair
 alone reached -7.5 ps and then took its round back, since it still missed.
 With the repair before routing (6 buffers and 3 resized cells) the same patch
 routed at -0.4 ps, and the routed repair closed it to +4.1 ps, the release's
-own figure.
+own figure. The repair aims 20 ps past zero on the new cells, the only ones
+that it may change: on the first real patch of the top, a path through the
+new logic that the routed repair left at +1.6 ps on its own quicker
+extraction read -0.2 ps in the final timing. It also moves held cells aside
+on late paths even when asked to move none (505 at the top), so every cell of
+the start is put back before the legalizer runs.
+
+The partition's patch spreads its new flops over 88 leaves, up to 38 um from
+their registers, and those leaves came out slow: with the routed repair alone,
+sign-off's clock check found 124 clock pins over the 60 ps slew limit at TT
+(67.0 ps at worst). The top's step after detailed routing
+(``flow/ftl_quad/clock_slew.tcl``, runs record 22) sizes each leaf buffer
+whose registers see over 70 ps at SS to the smallest buffer of its threshold
+voltage that meets it, and the partition's ECO now runs that step before its
+routed repair. The 1.0 partition has no such step, since its worst clock pin
+read 46.5 ps at TT.
 
 After detailed routing, the level's own step runs as in the flow, with its
 margins (hold 4 ps above zero, slew and capacitance 20% under their limits,
@@ -1234,3 +1253,55 @@ added, 1 removed, 0 resized, 0 moved and 13 nets rerouted, the same as ours.
 The router moved one other net on the partition and 18 at the top (31 on
 c77ffcb), where the new cells lie among denser wiring. Neither repair changed
 a cell on the trial.
+
+First patches of ECO 1
+~~~~~~~~~~~~~~~~~~~~~~
+
+The logical patch of both levels, as its plan stood at 19:40 on the day of the
+run (the partition 1,552 cells added and 1,232 removed, 176 of the new cells
+flops of the arbiter's age logic; the top 2,660 added and 2,989 removed, with
+52 flops of the request skid entry gone), went through ``make eco1-ftl_quad``
+at ca03912, 6 threads. Cells are counted
+with fill apart, and they include what the repairs added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``ftl_channel``
+     - ``ftl_quad``
+   * - cells added, removed
+     - 1,706, 1,232
+     - 3,517, 2,989
+   * - cells of the start resized, moved
+     - 59, 52 (clock leaf buffers and their neighbours)
+     - 17, 57
+   * - fillers of the start dropped
+     - 2,074 of 52,506
+     - 2,513 of 35,858
+   * - nets rerouted with changed pins, with the same pins, new
+     - 628, 1,243, 1,707
+     - 4,477, 12,324, 3,519
+   * - setup WNS at SS, before and after
+     - +29.4 ps, +25.6 ps
+     - +4.1 ps, -0.6 ps
+   * - hold WNS at FF, before and after
+     - +10.8 ps, +10.8 ps
+     - +2.9 ps, +2.9 ps
+   * - ``core_clk`` insertion and skew at SS, before and after
+     - 316.3 to 362.7 ps (46.3 ps), 316.8 to 364.8 ps (48.1 ps)
+     - 489.0 to 588.2 ps, 490.7 to 591.6 ps (the top's registers)
+   * - run time of the sessions place, repair, route, fill and final
+     - 7.6, 21.8, 23.6, 5.4 and 15.2 s
+     - 9.4, 21.1, 234.5, 5.9 and 34.8 s
+
+Both levels routed with no router violation. The top misses setup by 0.6 ps
+in the final timing on one path through the new logic, from
+``u_bound0.cpl_valid_first`` through a tree of six new AND gates to
+``u_clkrst.core_enable_q``, which the routed repair had left at +0.8 ps on its
+own extraction; that miss stays open. The router moved the wires of many nets
+whose pins did not change (12,324 at the top, 43 of them clock nets), because
+it makes way for the new wires in rows that are already full; sign-off's
+frozen check counts them in ``nets_rerouted``. The top's own registers came up
+to 3.4 ps later at SS, which counts against the 120 ps of ``core_clk`` skew over
+the hierarchy (116.8 ps on 1.0).
