@@ -1305,3 +1305,28 @@ it makes way for the new wires in rows that are already full; sign-off's
 frozen check counts them in ``nets_rerouted``. The top's own registers came up
 to 3.4 ps later at SS, which counts against the 120 ps of ``core_clk`` skew over
 the hierarchy (116.8 ps on 1.0).
+
+On these layouts every own layout check passed but flat timing, which found
+the same 0.6 ps setup miss at ``u_clkrst.core_enable_q`` (flat hold +5.0 ps at
+FF against +4.3 ps on 1.0, +20.6 ps at SS), and both scan-shift checks passed
+(``make eco1-own-checks``). The ``core_clk`` skew over the hierarchy read
+119.5 ps (472.1 to 591.6 ps at SS) against 116.8 ps on 1.0 and the limit of
+120 ps, so the ECO gives away 2.7 ps of that margin, through the top's later
+registers; this stays open with the setup miss. Inside the partition every
+clock met its limits (``core_clk`` 48.1 ps of skew at SS), drop stayed at 1.85%
+(VDD) and 1.91% (VSS) over both levels, utilization at 68.0% and 60.0%, and the
+SLVT share at 7.2% over the hierarchy. Sign-off's slack, electrical, clocks,
+placement and routing checks passed on the partition ECO (``signoff run
+signoff/ftl_channel_eco1.toml --only slack,electrical,clocks,placement,routing``:
+36, 13, 22, 4 and 5 items, setup +34.7 ps and hold +10.8 ps as sign-off reads
+them). Before the clock slew step the same run failed its clocks check on 124
+pins.
+
+Sign-off's frozen check on the partition ECO (``--only frozen``, with the
+configuration's empty ``except``) kept ports, pins, pin order and outline. Its
+clock tree failed on 235 changes, the 176 new flops and the 59 leaf buffers
+that the clock slew step sized, and its placement on 1,284, the 1,232 removed
+cells and the 52 neighbours that the legalizer moved beside those buffers. Its
+figures were 1,706 cells added, 1,232 removed, 59 resized, 52 moved and 4,809
+nets rerouted; ours count the same cells, and the same nets once the removed
+ones are added.
