@@ -268,17 +268,22 @@ $(addprefix eco1-repair-run-,$(ECO1_LEVELS)): eco1-repair-run-%:
 ECO1_CLOCK_SLEW_ftl_channel := $(PROJECT_ROOT)/flow/ftl_quad/clock_slew.tcl
 ECO1_CLOCK_SLEW_ftl_quad :=
 
+# The top holds its clock tree cells in place through the routed repair, and
+# takes a last setup round aimed a little above zero (tools/eco_route_close.tcl).
+ECO1_ROUTE_VARS_ftl_channel :=
+ECO1_ROUTE_VARS_ftl_quad = ECO_HOLD_CLOCK_CELLS=1 ECO_CLOSE_TCL=$(TOOLS_DIR)/eco_route_close.tcl
+
 # Detailed route of the nets that the edit left without wires, then the
 # level's own step after detailed routing (its repair on extracted
 # parasitics), as in the flow.
 .PHONY: $(addprefix eco1-route-,$(ECO1_LEVELS)) $(addprefix eco1-route-run-,$(ECO1_LEVELS))
 $(addprefix eco1-route-,$(ECO1_LEVELS)): eco1-route-%: eco1-repair-%
 	$(call run_if_changed,$(call eco1_dir,$*)/route/.stamp,$(call eco1_dir,$*)/repair/.stamp \
-	  $(PROJECT_ROOT)/flow/eco/eco_route.tcl $(ECO1_CLOCK_SLEW_$*) $(call flow_scripts,$*) $(call eco1_level_inputs,$*),$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco1-route-run-$*,$@)
+	  $(PROJECT_ROOT)/flow/eco/eco_route.tcl $(ECO1_CLOCK_SLEW_$*) $(TOOLS_DIR)/eco_route_close.tcl $(call flow_scripts,$*) $(call eco1_level_inputs,$*),$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco1-route-run-$*,$@)
 
 $(addprefix eco1-route-run-,$(ECO1_LEVELS)): eco1-route-run-%:
 	rm -rf $(call eco1_dir,$*)/route $(call eco1_dir,$*)/[34]_*.odb && mkdir -p $(call eco1_dir,$*)/route
-	$(call eco1_session,$*,eco_route.tcl,eco1_route,ECO_CLOCK_SLEW=$(ECO1_CLOCK_SLEW_$*) ECO_START=$(call eco1_dir,$*)/2_repair.odb \
+	$(call eco1_session,$*,eco_route.tcl,eco1_route,ECO_CLOCK_SLEW=$(ECO1_CLOCK_SLEW_$*) $(ECO1_ROUTE_VARS_$*) ECO_START=$(call eco1_dir,$*)/2_repair.odb \
 	  ECO_OUT=$(call eco1_dir,$*)/3_route.odb ECO_SDC=$(call eco1_dir,$*)/route/3_route.sdc \
 	  ECO_REPORT_DIR=$(call eco1_dir,$*)/route)
 	@grep -h "FLW-111[123]\|RCX-0910" $(call eco1_dir,$*)/eco1_route.log
