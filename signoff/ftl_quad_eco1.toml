@@ -90,11 +90,37 @@ names = ["req_addr[0]", "req_addr[1]", "req_addr[2]", "req_addr[3]", "req_addr[4
 reason = "req_addr[11:0] is the offset inside a 4 KiB page and cmd_data[9:0] is reserved, both ignored by the interface; every map read is a single beat, so RLAST carries nothing; the write-tracking unit has eight entries, so AWID[3] is always 0 and BID[3] is not read"
 
 # The ECO starts from the frozen level's routed database as make rebuilds it.
+# Kept: ports, pins, their order, the outline and the clock tree. The tree's
+# exceptions are the 52 registers of the request skid entry that the ECO
+# removes (the list is written by flow/eco/frozen_except.py from the ECO's
+# reports). Placement is not kept: the ECO removes the 2,992 cells of the
+# logic that it replaces, and legalization moves start cells beside the new
+# ones; the goals below bound both counts instead.
 [frozen]
 start = "$build/ftl_quad/final/ftl_quad.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = []
-reason = "FILLED LATER"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = [
+  "u_lookup.reservation_free*",
+  "u_lookup.skid_lpn*",
+  "u_lookup.skid_tag*",
+  "u_lookup.skid_valid*",
+]
+reason = "the clock tree loses the removed skid entry's registers; placement loses the replaced logic's cells"
+
+# Bounds of the ECO from its plan (make eco1-plan-ftl_quad: 2,731 cells added,
+# 2,992 removed, 4,399 nets touched), with room for the repair's buffers and
+# the nets that the router moves beside the changed ones.
+[[goal]]
+figure = "cells_added"
+max = 4100
+
+[[goal]]
+figure = "cells_removed"
+max = 2992
+
+[[goal]]
+figure = "cells_moved"
+max = 800
 
 # Lookups while map updates stream in faster than the write-through unit drains
 # them (bench run workload): the command router passes at most one update in

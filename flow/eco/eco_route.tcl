@@ -94,7 +94,41 @@ if {[env_var_exists_and_non_empty ECO_CLOCK_SLEW]} {
   set ::clock_tree_built 1
   source $::env(ECO_CLOCK_SLEW)
 }
+
+# Clock tree cells stay where the tree put them. The routed repair may size
+# them, and legalization then moves their neighbours: on the first top ECO it
+# had moved one leaf buffer by 0.16 um, which the frozen clock tree forbids.
+set clock_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![env_var_equals ECO_HOLD_CLOCK_CELLS 1] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  set drives_clock [string match clkbuf_* [$inst getName]]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set drives_clock 1
+    }
+  }
+  if {$drives_clock} {
+    $inst setPlacementStatus FIRM
+    lappend clock_cells $inst
+  }
+}
+if {[llength $clock_cells]} {
+  utl::info FLW 1116 "[llength $clock_cells] clock tree cells held in place"
+}
+
 source $::env(POST_DETAIL_ROUTE_TCL)
+
+# The level's routed repair aims at zero setup slack. Where the ECO leaves a
+# path a little short (0.4 ps at the top's first ECO), one more round aims a
+# few picoseconds above it.
+if {[env_var_exists_and_non_empty ECO_CLOSE_TCL]} {
+  source $::env(ECO_CLOSE_TCL)
+}
+foreach inst $clock_cells {
+  $inst setPlacementStatus PLACED
+}
 set moved {}
 set changed_cells {}
 foreach inst [[ord::get_db_block] getInsts] {

@@ -2,9 +2,10 @@
 """Names for the [frozen] except list of an ECO configuration.
 
 The clock tree of the start database stays, but for the registers that the
-ECO adds (each joins a clock leaf) and the clock buffers that the ECO's
-repair resizes for the added load. Both lists come from the ECO's own
-reports: place/new_cells.txt and route/repair_changes.txt.
+ECO adds or removes (each joins or leaves a clock leaf) and the clock
+buffers that the ECO's repair resizes for the changed load. The lists come
+from the ECO's own reports: place/new_cells.txt, place/removed_cells.txt and
+route/repair_changes.txt.
 """
 import argparse
 import re
@@ -16,12 +17,14 @@ def main():
     args = parser.parse_args()
 
     groups = set()
-    with open(f"{args.eco}/place/new_cells.txt") as handle:
-        for line in handle:
-            name, master = line.split()[:2]
-            if master.startswith(("SDF", "DFF", "ICG")):
-                base = re.sub(r"\\\[.*", "", name)
-                groups.add(base.replace("\\", "") + "*")
+    for listing in ("new_cells.txt", "removed_cells.txt"):
+        with open(f"{args.eco}/place/{listing}") as handle:
+            for line in handle:
+                name, master = line.split()[:2]
+                if master.startswith(("SDF", "DFF", "ICG")):
+                    base = re.sub(r"\\\[.*", "", name)
+                    base = re.sub(r"\$.*", "", base)
+                    groups.add(base.replace("\\", "") + "*")
 
     buffers = []
     with open(f"{args.eco}/route/repair_changes.txt") as handle:
