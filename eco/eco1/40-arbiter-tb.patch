@@ -1,9 +1,9 @@
 diff --git a/tb/eco1_arbiter_steps.svh b/tb/eco1_arbiter_steps.svh
 new file mode 100644
-index 0000000..7bd1364
+index 0000000..de9c10c
 --- /dev/null
 +++ b/tb/eco1_arbiter_steps.svh
-@@ -0,0 +1,400 @@
+@@ -0,0 +1,524 @@
 +// Arbiter steps of functional ECO 1: requests that wait while the arrival
 +// stamps of their channel wrap (design review, A3). Included into the body of
 +// ftl_quad_tb, whose helpers they use.
@@ -50,9 +50,14 @@ index 0000000..7bd1364
 +  // seven other dies take at least 1,100 reads. Die 2 gets one read after
 +  // every 100 reads of the others, so its held reads lie up to 1,100 arrivals
 +  // behind the newest and the read stamps (1024 a turn) wrap under them.
-+  // Once die 2 is idle with a held read at its head, that read is the oldest
-+  // of the channel and must win each decision, so no read or data-out of a
-+  // younger read of another die may reach the bus ahead of it.
++  // Before the program ends the other dies drain, and a transmit reset of the
++  // channel holds every grant but the polls while one more read of each other
++  // die arrives (die 6 first and die 3 last). Die 2 is polled busy until its
++  // program is done, so once the polls end every die is idle with its head
++  // settled, and the array reads up to the first data-out go out exactly in
++  // age order, the held read of die 2 first. After that the others read on,
++  // and while die 2 is idle with a held read at its head, no read or data-out
++  // of a younger read of another die may reach the bus ahead of it.
 +  task automatic held_reads_in_age_order();
 +    localparam int CHANNEL = 0;
 +    localparam int HELD = 2;
@@ -61,6 +66,7 @@ index 0000000..7bd1364
 +    localparam int OTHER_EXTRA = 600;
 +    localparam int OUTSTANDING = 3;
 +    int others [7] = '{0, 1, 3, 4, 5, 6, 7};
++    int last_readers [7] = '{6, 0, 1, 4, 5, 7, 3};
 +    longint held_lpns;
 +    longint other_lpns;
 +    logic [31:0] held_pas [];
@@ -77,8 +83,17 @@ index 0000000..7bd1364
 +    int held_seen;
 +    int misses;
 +    realtime free_at;
-+    bit held_open;
 +    realtime start;
++    int phase;
++    realtime program_end;
++    realtime reset_at;
++    longint read_ages [int];
++    int burst_first;
++    int burst_reads;
++    int burst_misses;
++    longint held_waited;
++    longint held_head;
++    longint burst_index;
 +
 +    held_lpns = fresh_lpns(HELD_READS);
 +    other_lpns = fresh_lpns(3 * 7);
@@ -118,14 +133,19 @@ index 0000000..7bd1364
 +    bus_events[CHANNEL].delete();
 +    monitor_record = 1'b1;
 +
-+    // reads, at most OUTSTANDING a die for the others
++    // reads, at most OUTSTANDING a die for the others: the hold, the others
++    // drained, the reset with one more read of each, and the rest
 +    pushes = 0;
 +    other_pushes = 0;
 +    held_pushes = 0;
-+    held_open = 1'b1;
++    phase = 0;
++    program_end = NEVER;
++    reset_at = NEVER;
 +    start = $realtime;
-+    while ((other_pushes < OTHER_READS || held_open) && other_pushes < OTHER_READS + OTHER_EXTRA
-+           && $realtime - start < 120000.0) begin
++    while (phase < 3 && other_pushes < OTHER_READS + OTHER_EXTRA && $realtime - start < 120000.0) begin
++      bit others_open;
++      bit held_open;
++      others_open = 1'b0;
 +      for (int k = 0; k < 7; k++) begin
 +        int die;
 +        die = others[k];
@@ -134,7 +154,8 @@ index 0000000..7bd1364
 +            open_tags[die].delete(j);
 +          end
 +        end
-+        if (open_tags[die].size() < OUTSTANDING) begin
++        others_open = others_open || open_tags[die].size() != 0;
++        if (phase != 1 && open_tags[die].size() < OUTSTANDING) begin
 +          int pick;
 +          held_read_t entry;
 +          if (held_pushes < HELD_READS && other_pushes >= 100 * held_pushes) begin
@@ -162,7 +183,45 @@ index 0000000..7bd1364
 +          held_open = 1'b1;
 +        end
 +      end
-+      held_open = held_open || held_pushes < HELD_READS;
++
++      if (phase == 0 && other_pushes >= OTHER_READS && held_pushes == HELD_READS) begin
++        phase = 1;
++      end else if (phase == 1 && !others_open) begin
++        // one read of each other die meets the polls of a transmit reset
++        foreach (bus_events[CHANNEL][j]) begin
++          if (bus_events[CHANNEL][j].kind == EVENT_PROGRAM && bus_events[CHANNEL][j].die == HELD) begin
++            program_end = bus_events[CHANNEL][j].time_ns + t_prog * 64 * core_period;
++          end
++        end
++        if (program_end < $realtime + 500 * core_period) begin
++          fail($sformatf("held reads: the program of die %0d ends less than 500 cycles after the other dies have taken %0d reads",
++                         HELD, other_pushes));
++        end
++        reset_at = $realtime;
++        fork
++          pulse_tx_reset(CHANNEL, CHANNEL_RESET_NS);
++        join_none
++        #(CHANNEL_RESET_NS + 2.0);
++        foreach (last_readers[n]) begin
++          held_read_t entry;
++          int k;
++          k = 0;
++          while (others[k] != last_readers[n]) begin
++            k++;
++          end
++          entry.die = last_readers[n];
++          entry.index = pushes++;
++          entry.row = int'(other_pas[k][26:0]);
++          entry.tag = load(other_lpns + k);
++          pushed.push_back(entry);
++          open_tags[entry.die].push_back(entry.tag);
++          other_pushes++;
++        end
++        burst_index = pushes - 1;
++        phase = 2;
++      end else if (phase == 2 && !held_open) begin
++        phase = 3;
++      end
 +      cycles(6);
 +    end
 +    drain(20000.0, "held reads");
@@ -201,6 +260,9 @@ index 0000000..7bd1364
 +            end
 +          endcase
 +        end
++        if (bus.kind == EVENT_DATA_OUT) begin
++          read_ages[j] = inflight[bus.die];
++        end
 +        if (bus.kind != EVENT_ARRAY_READ) begin
 +          continue;
 +        end
@@ -213,6 +275,7 @@ index 0000000..7bd1364
 +                         per_die[bus.die][popped[bus.die]].row));
 +        end
 +        inflight[bus.die] = per_die[bus.die][popped[bus.die]].index;
++        read_ages[j] = inflight[bus.die];
 +        popped[bus.die]++;
 +        if (bus.die != HELD) begin
 +          if (!released) begin
@@ -263,8 +326,69 @@ index 0000000..7bd1364
 +        held_seen++;
 +      end
 +    end
++
++    // After the polls every die is idle with its head settled, so the array
++    // reads up to the first data-out are granted exactly oldest first.
++    burst_first = -1;
++    burst_reads = 0;
++    burst_misses = 0;
++    held_waited = 0;
++    foreach (bus_events[CHANNEL][j]) begin
++      if (bus_events[CHANNEL][j].time_ns > reset_at && bus_events[CHANNEL][j].kind == EVENT_ARRAY_READ) begin
++        burst_first = j;
++        break;
++      end
++    end
++    held_head = -1;
++    foreach (bus_events[CHANNEL][j]) begin
++      if (bus_events[CHANNEL][j].time_ns > reset_at && bus_events[CHANNEL][j].kind == EVENT_ARRAY_READ) begin
++        if (burst_first < 0) begin
++          burst_first = j;
++        end
++        if (bus_events[CHANNEL][j].die == HELD && read_ages.exists(j)) begin
++          held_head = read_ages[j];
++          break;
++        end
++      end
++    end
++    if (burst_first < 0 || held_head < 0 || !read_ages.exists(burst_first)) begin
++      fail("held reads: no array read of the held die after the transmit reset");
++    end else begin
++      longint youngest;
++      int youngest_die;
++      youngest = -1;
++      youngest_die = -1;
++      for (int j = burst_first; j < bus_events[CHANNEL].size() && bus_events[CHANNEL][j].kind != EVENT_DATA_OUT; j++) begin
++        if (bus_events[CHANNEL][j].kind != EVENT_ARRAY_READ || !read_ages.exists(j)) begin
++          continue;
++        end
++        if (read_ages[j] < youngest) begin
++          burst_misses++;
++          if (burst_misses <= 4) begin
++            fail($sformatf("channel %0d: after the polls the array read of die %0d (arrival %0d) went ahead of the older one of die %0d (arrival %0d)",
++                           CHANNEL, youngest_die, youngest, bus_events[CHANNEL][j].die, read_ages[j]));
++          end
++        end
++        if (read_ages[j] > youngest) begin
++          youngest = read_ages[j];
++          youngest_die = bus_events[CHANNEL][j].die;
++        end
++        burst_reads++;
++      end
++      if (bus_events[CHANNEL][burst_first].die != HELD) begin
++        fail($sformatf("channel %0d: the first array read after the polls is of die %0d (arrival %0d), ahead of the held read of die %0d (arrival %0d)",
++                       CHANNEL, bus_events[CHANNEL][burst_first].die, read_ages[burst_first], HELD, held_head));
++      end
++      held_waited = burst_index - held_head;
++    end
 +    $display("held reads: %0d reads of the other dies while die %0d was held, %0d of %0d held reads granted, %0d younger reads granted ahead of them",
 +             other_reads_held, HELD, held_seen, HELD_READS, misses);
++    $display("held reads: after the transmit reset %0d array reads up to the first data-out, %0d of them out of age order; the held read had waited for %0d later reads",
++             burst_reads, burst_misses, held_waited);
++    if (held_waited < 1024) begin
++      fail($sformatf("held reads: the held read of die %0d waited for only %0d later reads, a whole turn of 1024 wanted", HELD,
++                     held_waited));
++    end
 +    if (other_reads_held < OTHER_READS) begin
 +      fail($sformatf("held reads: only %0d reads of the other dies during the hold, %0d wanted", other_reads_held,
 +                     OTHER_READS));
@@ -405,10 +529,10 @@ index 0000000..7bd1364
 +    cycles(10);
 +  endtask
 diff --git a/tb/ftl_quad_tb.sv b/tb/ftl_quad_tb.sv
-index d96623d..2292998 100644
+index 9bf81dc..ddcb6e9 100644
 --- a/tb/ftl_quad_tb.sv
 +++ b/tb/ftl_quad_tb.sv
-@@ -5276,7 +5276,7 @@ module ftl_quad_tb;
+@@ -5537,7 +5537,7 @@ module ftl_quad_tb;
        "mapcache": return 45000.0;
        "latency": return 30000.0;
        "flash": return 130000.0;
@@ -417,7 +541,7 @@ index d96623d..2292998 100644
        "park": return 30000.0;
        "cache_order": return 25000.0;
        "reset_apb": return 15000.0;
-@@ -5441,6 +5441,8 @@ module ftl_quad_tb;
+@@ -5702,6 +5702,8 @@ module ftl_quad_tb;
        test_name = run_name();
        run_start();
        test_stall_idle();
@@ -426,7 +550,7 @@ index d96623d..2292998 100644
        run_end();
      end
    end
-@@ -5501,4 +5503,5 @@ module ftl_quad_tb;
+@@ -5762,4 +5764,5 @@ module ftl_quad_tb;
      end
    end
  
