@@ -1,9 +1,9 @@
 diff --git a/tb/eco1_arbiter_steps.svh b/tb/eco1_arbiter_steps.svh
 new file mode 100644
-index 0000000..de9c10c
+index 0000000..8a7d6f5
 --- /dev/null
 +++ b/tb/eco1_arbiter_steps.svh
-@@ -0,0 +1,524 @@
+@@ -0,0 +1,526 @@
 +// Arbiter steps of functional ECO 1: requests that wait while the arrival
 +// stamps of their channel wrap (design review, A3). Included into the body of
 +// ftl_quad_tb, whose helpers they use.
@@ -47,9 +47,11 @@ index 0000000..de9c10c
 +
 +  // Held reads. Die 2 of channel 0 runs a long erase and then a long
 +  // program with SUSPEND_MAX = 0, so its reads wait behind both, while the
-+  // seven other dies take at least 1,100 reads. Die 2 gets one read after
-+  // every 100 reads of the others, so its held reads lie up to 1,100 arrivals
-+  // behind the newest and the read stamps (1024 a turn) wrap under them.
++  // seven other dies take at least 1,100 reads. Die 2 gets two reads at the
++  // start, since it takes one between its erase and its program, and then one
++  // after every 100 reads of the others, so its held reads lie up to 1,100
++  // arrivals behind the newest and the read stamps (1024 a turn) wrap under
++  // them.
 +  // Before the program ends the other dies drain, and a transmit reset of the
 +  // channel holds every grant but the polls while one more read of each other
 +  // die arrives (die 6 first and die 3 last). Die 2 is polled busy until its
@@ -158,7 +160,7 @@ index 0000000..de9c10c
 +        if (phase != 1 && open_tags[die].size() < OUTSTANDING) begin
 +          int pick;
 +          held_read_t entry;
-+          if (held_pushes < HELD_READS && other_pushes >= 100 * held_pushes) begin
++          if (held_pushes < HELD_READS && (held_pushes < 2 || other_pushes >= 100 * (held_pushes - 1))) begin
 +            entry.die = HELD;
 +            entry.index = pushes++;
 +            entry.row = int'(held_pas[held_pushes][26:0]);
