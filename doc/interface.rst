@@ -1007,11 +1007,11 @@ Ordering
    * - loads to one die
      - reads of one die leave its queue in queue order. A miss lets later hits to the same die pass it, so reads are queued in the order their translations finish, and a load parked for lack of credit lets no later load of that die pass it
    * - reads of different dies of one channel
-     - oldest first, by arrival at the partition's ``rd_`` pins: an array read or a suspend has the age of its die's queue head, a data-out that of the read it returns. Free only where the specification (section Arbiter) leaves it free: a request in its first two cycles, and two reads that have both waited while more than 1024 later reads of the channel arrived. A read that waits longer than that still goes ahead of every younger read that has not
+     - oldest first, by arrival at the partition's ``rd_`` pins: an array read or a suspend has the age of its die's queue head, a data-out that of the read it returns. Free only where the specification (section Arbiter) leaves it free: a request in its first two cycles after its die's front changes (a queue head loaded, or the die idle or suspended again after a data-out), and two reads that have both seen two wraps of the channel's read stamps. A wrap is the edge that takes the read stamped 1023, and every read then in the partition has seen it, the one taken on that edge included, so each of two such reads has waited while at least 1024 later reads arrived. A read that waits that long still goes ahead of every younger read that has seen fewer wraps
    * - reads of different channels
      - free; each channel has its own arbiter and bus
    * - program work of different dies of one channel
-     - oldest first, by arrival at the partition's ``pe_`` pins, which is command order within a channel. A resume and a status read of a program or erase have the age of that program or erase. Free only between two commands that have both waited while more than 256 later commands of the channel arrived. A command that waits longer than that still goes ahead of every younger one that has not
+     - oldest first, by arrival at the partition's ``pe_`` pins, which is command order within a channel. A resume and a status read of a program or erase have the age of that program or erase. There are no free cycles after a die's front changes, since the program-work age matrix ranks a die by its new front from the first cycle in which its new work can be requested. Free only between two commands that have both seen two wraps of the channel's command stamps (the edge that takes the command stamped 255, counted as for reads), so each has waited while at least 256 later commands arrived. A command that waits that long still goes ahead of every younger one that has seen fewer wraps
    * - programs of one channel
      - data-in in program-command order; program and erase slots of one die are granted in arrival order
    * - erase and earlier loads of its die

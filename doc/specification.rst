@@ -541,16 +541,19 @@ the grant-order FIFO has room and no receive reset holds the channel.
 
 The order is free in these cases, and only in these:
 
-- Two requests that have both waited while more than 1024 later reads, or 256
-  later commands, of their channel arrived may be ordered either way between
-  themselves. Each of them still goes ahead of every younger request that has not
-  waited that long.
+- Two requests of one class that have both seen two wraps of their channel's
+  arrival count (see below) may be ordered either way between themselves. Each of
+  them has waited while at least 1024 later reads, or 256 later commands, arrived,
+  and each still goes ahead of every younger request that has seen fewer wraps.
 - Once program work is due, the front's die takes no array read or suspend, so a
   younger read of another die may go ahead of its queue head.
 - A die's read-class request may be granted ahead of older ones in its first two
   cycles, counted from the cycle in which its queue head is loaded or in which the
   die becomes idle or suspended again after a data-out, because the read age matrix
   follows a die's change of front two cycles late.
+
+Program work has no free cycles: a die's program work is always ranked by the
+front that it serves (see the timing of the matrices below).
 
 Ages are kept as arrival stamps that count modulo 1024 for reads and 256 for
 commands, so a request can wait while its channel's count wraps, for example the
@@ -560,13 +563,23 @@ keys. The first is the number of wraps of the count since the front arrived,
 capped at two. The second is its stamp as a plain number, lower first. Ties go
 to the lower die.
 
+A wrap is the edge that takes the read stamped 1023 at the ``rd_`` pins, or the
+command stamped 255 at the ``pe_`` pins. Every read of the channel that is in the
+partition after that edge has seen the wrap: the queued reads, the read taken on
+that edge, and each die's read in flight, also one whose head is popped on that
+edge. The read stamped 0 that follows is the first of the new turn, with no wrap.
+Slots count in the same way for commands. For example, die 2's queue is empty and
+the read stamped 1023 arrives at wrap edge W. From W it ranks as (1 wrap, 1023), so
+it goes ahead of a later read of die 3 stamped 5, which ranks as (0, 5), once die
+2's new head has passed its first two cycles.
+
 - Fronts with no wrap since they arrived carry stamps of the current turn of the
   count, and fronts with one wrap carry stamps of the turn before. Within each
   group the plain stamp order is the arrival order.
 - A front with one wrap arrived before the last wrap, so it is older than every
   front with none, and a front with two is older than both.
 - Only among fronts with two wraps can the order be wrong, and each of those has
-  waited while more than a whole turn of later requests arrived.
+  waited while at least a whole turn of later requests arrived.
 
 These ranks are a total order, so every set of requests has exactly one oldest, a
 decision never finds no winner or two, and the arbiter's lowest-die fallback for
@@ -579,10 +592,14 @@ that no read won.
 The wrap count of a front comes from counts, not from flags on each entry. Reads
 and slots of a die leave in arrival order, so the entries stamped before a wrap
 are always the die's oldest ones. Each die's read queue counts its entries from
-before the last wrap and from before the wrap ahead of it, and at each wrap the
-first count moves into the second and the queue's occupancy into the first. The
-read in flight keeps the wrap count that its head had, advanced at each wrap, and
-the slots keep the same two counts over each die's open slots. This takes 176
+before the last wrap and from before the wrap ahead of it. At each wrap edge the
+first count, less a head popped on that edge, moves into the second, and the
+queue's occupancy after that edge's write and pop moves into the first, so the read
+taken on the wrap edge is counted and a popped head is not. The read in flight
+takes its head's wrap count when it is popped, one more if it is popped on a wrap
+edge, and adds one at each later wrap. The slots keep the same two counts over each
+die's open slots, with a command written and a slot completed on the wrap edge
+counted in the same way. This takes 176
 flops per partition (two 5-bit counts and a 2-bit count per die in the read
 queues, two 3-bit counts per die in the slots and a 2-bit wrap count per die in
 each matrix) and no comparator beyond the pairwise compare. An aged flag per entry
@@ -595,13 +612,31 @@ across dies comes from two registered 8 x 8 age matrices, so that loop holds no 
 comparator. The read matrix is built from the arrival stamps and wrap counts of the
 dies' reads in flight or queue heads. The program-work matrix is built from the
 arrival stamps that each slot keeps and the wrap counts of the slots, taken from the
-die's oldest open slot. The stamps and wrap counts are registered before the
-pairwise compare, which replaces the release 1.0 stamp subtraction with a compare
-of about the same depth, so the path into the matrix flops gains little. The slots give the matrix the
-front that a die will have after each edge, so the matrix changes at the same edge as
-the registered readiness of the slots and is current whenever a die can request
-program work. Reads within a die leave in queue order, and the slots of a die are
-granted in arrival order.
+die's oldest open slot. Each matrix has two register stages: a front register per
+die takes the stamp and wrap count, and the pairwise compare of those registers is
+registered again. The compare replaces the release 1.0 stamp subtraction and has
+about the same depth, so the path into the matrix flops gains little.
+
+The two matrices differ in what their front registers take. The read matrix takes
+the head register and the read in flight as they are, so a decision ranks a die by
+its read front of two edges before, which the free cycles above cover. The slots
+instead give the front that a die will have after each edge. When a slot event at
+edge E (a command written into a die that has no open slot, or the completion of
+the die's oldest open slot) changes a die's front, the front register takes the new
+front at E and the matrix ranks the die by it from E + 1. The readiness flops of the
+slots (program ready and erase ready) follow the slot state one edge late as well,
+so new program work of that die can first be requested from E + 1. A status read or
+resume serves the slot that has been the die's front since its grant. So no die
+requests program work while the matrix still ranks it by an older front, and
+program work is granted strictly oldest first among the ready requests. For
+example, die 2's status read completes the slot stamped 10 at edge E, and its next
+slot is an erase stamped 200, while die 5's status read of an erase stamped 100 is
+ready. In the cycle after E die 2 requests no program work, and from E + 1 its erase
+is ready and ranked by stamp 200, so die 5 goes first. A wrap adds one to the wrap
+count of every front of its class at the same edge, up to two, so the lag of the
+matrices changes no order at a wrap except between fronts that then both have two.
+Reads within a die leave in queue order, and the slots of a die are granted in
+arrival order.
 
 Sequencer (``txclk``). It pops one operation at a time from the operation FIFO and
 drives its bus sequence. It pushes an issue event when the last command byte of an
