@@ -108,8 +108,9 @@ except = [
 reason = "the clock tree loses the removed skid entry's registers; placement loses the replaced logic's cells"
 
 # Bounds of the ECO from its plan (make eco1-plan-ftl_quad: 2,731 cells added,
-# 2,992 removed, 4,399 nets touched), with room for the repair's buffers and
-# the nets that the router moves beside the changed ones.
+# 2,992 removed; 7,132 nets changed at placement), with room for the repair's
+# buffers and for the nets that the router moves beside the changed ones,
+# about two and a half more for each at the top's density.
 [[goal]]
 figure = "cells_added"
 max = 4100
@@ -129,3 +130,7 @@ max = 800
 [[goal]]
 figure = "bench_lookups_under_updates_per_kcycle"
 min = 500
+
+[[goal]]
+figure = "nets_rerouted"
+max = 25000
