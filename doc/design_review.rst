@@ -199,7 +199,8 @@ Review of the arbiter change
 
 The change that grants program work oldest first across dies, from a second age
 matrix, had a review of its own. The rows give its findings and what the arbiter of
-a292ec9 and the bench of 9f8c539 do about them.
+a292ec9 and the bench of 9f8c539 do about them. Row A3 stayed open there and is
+fixed in ECO 1.
 
 .. list-table::
    :header-rows: 1
@@ -223,8 +224,8 @@ a292ec9 and the bench of 9f8c539 do about them.
    * - A3
      - Stamps 0, 400 and 800 (mod 1024) each rank older than the next, and no read wins; stamps 1024 apart compare equal, and both win. The same for command stamps.
      - high
-     - The front falls back to the lowest waiting die. The arbiter asserts that each decision grants at most one die and that the front is one-hot. The read and work picks have no fallback and no aged bit.
-     - open; the specification (section Arbiter) states the case and the bound under which it cannot occur. No run holds a request that long
+     - Fixed in ECO 1. Each front carries the number of wraps of its channel's arrival count since it arrived, capped at two and kept as per-die counts in the read queues and slots, and both matrices rank by wraps and then by plain stamp. The ranks are a total order, so every decision has exactly one oldest, and a read or program work held over a whole turn of stamps still goes ahead of every younger request. Only two fronts that both have two wraps may be ordered either way. The decision loop gains no term: the wrap counts are registered beside the stamps before the pairwise compare. The front's lowest-die fallback stays as a guard, with the assertions.
+     - bench ``test=stall_idle``: a read of die 2 of channel 0 held behind a long erase and a long program (``SUSPEND_MAX`` = 0) while the other seven dies take 1,100 reads, and a program of die 5 of channel 1 held while 420 later commands arrive (verification document, section Functional ECO 1 arbiter). Both fail on the 1.0 partition RTL ("channel 0: array read of die 4 (arrival 1128) at 73816.0 ns ahead of the older held read of die 2 (arrival 203)", 15 younger reads ahead of the held ones; "channel 1: erase of die 3 at 112022.0 ns was the first program work after the polls, ahead of the older program of die 5") and pass on ECO 1 ("held reads: ... 0 younger reads granted ahead of them", "8 array reads up to the first data-out, 0 of them out of age order; the held read had waited for 1115 later reads", "held program: 420 later commands, ... 0 younger operations ahead of it"). The held-reads step also fails with the two mutants of the wrap logic that sign-off drew (a per-die wrap count that drops on the wrong pop, the wrap compare of dies 2 and 6 inverted)
    * - A4
      - Only die A is active, suspended, with ``PROG_EVERY`` = 2. Its resume cannot be granted while A reads; if program work that is due blocks reads, nothing is granted.
      - medium
@@ -251,8 +252,8 @@ Review of ECO 1
 
 The changed specification of ECO 1 was reviewed from the requirements and that
 specification alone. The rows give its findings on the request and command ports,
-the write slot and the park buffer, and what the top's RTL and bench patches of ECO
-1 do about them.
+the write slot, the park buffer and the arbiter's ages, and what the RTL and bench
+patches of ECO 1 do about them.
 
 .. list-table::
    :header-rows: 1
@@ -273,6 +274,16 @@ the write slot and the park buffer, and what the top's RTL and bench patches of 
      - serious
      - Fixed in ECO 1. The ready registers reset synchronously (no ASAP7 scan flop has an asynchronous reset) and saw the reset only through their units' reset registers, one edge late. ``ENABLE`` now reaches the three ready registers through an AND with the synchronized core reset, which asserts at once, so every ready is 0 from the first edge after ``core_rst_n`` falls. A transfer on that first edge is accepted before its unit is in reset, which then discards it with the rest. The change is one gate and no register, and ``req_ready`` stays a register output. The interface (sections Command port and Resets) and the specification say that a core reset discards an update not yet accepted and that ``cmd_ready`` rising after it marks no acceptance.
      - bench ``test=reset_core``: a core reset from idle with every ready at 1, a load offered before the fall and a load, a map update and program data after the first edge; and in every run the bench holds the three readies to 0 from the second edge of each core reset. Fails on 1.0 and on the ECO 1 patches before this fix (readies at 1 after the first edge, transfers taken on the second), passes on ECO 1
+   * - R3
+     - The program-work matrix is said to register its fronts before the compare and also to change at the same edge as the slots' readiness. At edge E die 2's status read completes the slot stamped 10, and its next slot is an erase stamped 200. Die 5's erase stamped 100 is ready and no read is. If the matrix still ranked die 2 by stamp 10 in the cycle after E, die 2's erase would go ahead of the older one, and program work has no free cycles.
+     - moderate
+     - No fault in the RTL; the text was unclear. The slots give the matrix the front that a die will have after each edge, so the front register takes die 2's new front at E and the registered compare ranks it from E + 1. The slots' readiness flops also follow the slot state one edge late, so die 2 requests no program work in the cycle after E, and its erase is ready from E + 1, ranked by stamp 200, and die 5 goes first. The specification (section Arbiter) now gives the two register stages of each matrix, when each front register takes a new front, and that program work has no free cycles. The interface's Ordering table says the same.
+     - read from the RTL (the slots' next front and their readiness flops). Bench ``test=stall_idle``: in the held-program step a program and 12 younger erases become ready in one decision after the polls of a transmit reset, and the program must be the first program work on the bus; fails on 1.0, passes on ECO 1. The trace itself, a front change beside older waiting work, is not driven
+   * - R4
+     - The edge that counts as a wrap, and whether the transfer on that edge counts, are not defined. Die 2's queue is empty and the read stamped 1023 arrives at edge W, where the count rolls over. Counted after the wrap it ranks (0 wraps, 1023), behind die 3's later read (0, 5); counted before it ranks (1, 1023), oldest of all. Two designs that follow the text can grant in different orders.
+     - moderate
+     - No fault in the RTL; the text was incomplete. A wrap is the edge that takes the read stamped 1023 (the command stamped 255), and every read in the partition after that edge has seen it: the queued reads, the read taken on that edge, which the occupancy moved into the first count includes, and the read in flight, also a head popped on that edge, which leaves the counts and takes one more wrap. So die 2's read ranks (1, 1023) from W and goes ahead of die 3's read once its new head has passed its two free cycles. The slots count commands the same way. The specification (section Arbiter) and the interface's Ordering table now state the wrap edge, and state the free order between two fronts that both have two wraps (each has waited while at least a whole turn of later requests arrived).
+     - bench ``test=stall_idle``: the held-reads step's order after the polls, where a held read that has seen a wrap must leave first (see row A3). An arrival and a departure exactly on the wrap edge are not driven, since the bench does not see the partition's arrival count
    * - R5
      - The fill example is wrong. A fill costs the request port two edges, its own (F) and F + 4 through the write rule, and the request taken at F + 3 takes 7 cycles. A fill whose edge is held by a request that meets a write bubble waits two edges more, since the last rule of ``req_ready`` looks only at cycles in which ``req_ready`` was 1.
      - minor
