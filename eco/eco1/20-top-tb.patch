@@ -1,5 +1,5 @@
 diff --git a/tb/ftl_quad_tb.sv b/tb/ftl_quad_tb.sv
-index d96623d..9bf81dc 100644
+index d96623d..44373d2 100644
 --- a/tb/ftl_quad_tb.sv
 +++ b/tb/ftl_quad_tb.sv
 @@ -449,6 +449,7 @@ module ftl_quad_tb;
@@ -235,12 +235,41 @@ index d96623d..9bf81dc 100644
    endtask
  
    // map cache: registers, illegal commands, scan, update and fill races
-@@ -3701,6 +3785,52 @@ module ftl_quad_tb;
+@@ -3701,6 +3785,81 @@ module ftl_quad_tb;
  
      // 4 and 6, on channel 1
      waiter_behind_parked_hits(1, 3);
 +
 +    update_behind_held_erase();
++
++    erases_beside_slot_returns(1);
++  endtask
++
++  // Erases to the eight dies of one channel, first paced at uneven gaps so
++  // that the command router sends an erase of one die in the same cycles as
++  // slots of other dies of that channel come back, then eight a die at once
++  // so that every die's slots fill. Each die's count must take its own sends
++  // and returns only: a die sent more erases than its four slots overwrites
++  // one, and a die left without a count holds its erases, which the
++  // completions show (specification, section Commands).
++  task automatic erases_beside_slot_returns(int channel);
++    int saved_erase;
++    saved_erase = t_erase;
++    t_erase = 1;
++    set_model_times();
++    apb_write(REG_T_ERASE, 32'(t_erase));
++    cycles(10);
++    for (int k = 0; k < 48; k++) begin
++      void'(erase_block(fresh_pa(channel, k % 8)));
++      cycles(17 + (k * 7) % 11);
++    end
++    for (int k = 0; k < 48; k++) begin
++      void'(erase_block(fresh_pa(channel, k % 8)));
++    end
++    drain(20000.0, "erases beside slot returns");
++    t_erase = saved_erase;
++    set_model_times();
++    apb_write(REG_T_ERASE, 32'(t_erase));
 +  endtask
 +
 +  // A map update taken behind an erase that waits in the command router for
@@ -288,7 +317,7 @@ index d96623d..9bf81dc 100644
    endtask
  
    // A lone erase on each die in turn, on every channel at once, each one
-@@ -3728,6 +3858,7 @@ module ftl_quad_tb;
+@@ -3728,6 +3887,7 @@ module ftl_quad_tb;
      logic [31:0] pas [];
      real quiet [$];
      real busy [$];
@@ -296,7 +325,7 @@ index d96623d..9bf81dc 100644
      real quiet_min;
      real quiet_max;
      real busy_max;
-@@ -3792,16 +3923,76 @@ module ftl_quad_tb;
+@@ -3792,16 +3952,76 @@ module ftl_quad_tb;
  
      // A map update of the hit's bank, sent 0 to 7 cycles ahead of the hit, so
      // that at some offset its cache write meets the hit's read and the hit
@@ -375,7 +404,7 @@ index d96623d..9bf81dc 100644
      // every hit was held to the rd_ pin bound
      if (read_port_probes != 0 && hit_checks - checks_before < 32) begin
        fail($sformatf("latency: %0d of the 32 hits were checked at the rd_ pins", hit_checks - checks_before));
-@@ -3818,7 +4009,18 @@ module ftl_quad_tb;
+@@ -3818,7 +4038,18 @@ module ftl_quad_tb;
      foreach (busy[k]) begin
        busy_max = (busy[k] > busy_max) ? busy[k] : busy_max;
        if (busy[k] > bound) begin
@@ -395,7 +424,7 @@ index d96623d..9bf81dc 100644
        end
      end
      $display("FIGURE hit_to_bus_quiet_min_ns %0.3f", quiet_min);
-@@ -4864,12 +5066,71 @@ module ftl_quad_tb;
+@@ -4864,12 +5095,71 @@ module ftl_quad_tb;
        fail("no transfer was offered in the edges after a core reset fell");
      end
  
