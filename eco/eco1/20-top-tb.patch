@@ -1,5 +1,5 @@
 diff --git a/tb/ftl_quad_tb.sv b/tb/ftl_quad_tb.sv
-index d96623d..44373d2 100644
+index d96623d..615a37d 100644
 --- a/tb/ftl_quad_tb.sv
 +++ b/tb/ftl_quad_tb.sv
 @@ -449,6 +449,7 @@ module ftl_quad_tb;
@@ -424,7 +424,51 @@ index d96623d..44373d2 100644
        end
      end
      $display("FIGURE hit_to_bus_quiet_min_ns %0.3f", quiet_min);
-@@ -4864,12 +5095,71 @@ module ftl_quad_tb;
+@@ -4689,6 +4920,43 @@ module ftl_quad_tb;
+                      request_stall_longest));
+     end
+     $display("FIGURE park_longest_stall_cycles %0d", request_stall_longest);
++    replays_at_last_die();
++  endtask
++
++  // Misses of the last die (channel 3, die 7), each with waiters, taken
++  // behind hits that fill that die's read queue: the replays of the filled
++  // MSHRs must wait for the die's credits. A replay let through without one
++  // sends the die more reads than its queue holds, and a read is lost or
++  // answered out of its place (specification, section Read credits).
++  task automatic replays_at_last_die();
++    longint hits;
++    longint misses [3];
++    logic [31:0] pas [];
++    int saved_read;
++    saved_read = t_read;
++    t_read = 1;
++    set_model_times();
++    apb_write(REG_T_READ, 32'(t_read));
++    hits = fresh_lpns(8);
++    pas = new[2];
++    pas[0] = fresh_pa(3, 7);
++    pas[1] = fresh_pa(3, 7);
++    warm(hits, 2, 8, pas);
++    foreach (misses[k]) begin
++      misses[k] = find_lpn(3, 7);
++    end
++    foreach (misses[k]) begin
++      for (int w = 0; w < 3; w++) begin
++        void'(load(misses[k]));
++      end
++    end
++    for (int k = 0; k < 26; k++) begin
++      void'(load(hits + k % 2));
++    end
++    drain(10000.0, "replays at the last die");
++    t_read = saved_read;
++    set_model_times();
++    apb_write(REG_T_READ, 32'(t_read));
+   endtask
+ 
+   // traffic used around resets
+@@ -4864,12 +5132,71 @@ module ftl_quad_tb;
        fail("no transfer was offered in the edges after a core reset fell");
      end
  
