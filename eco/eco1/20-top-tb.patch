@@ -1,5 +1,5 @@
 diff --git a/tb/ftl_quad_tb.sv b/tb/ftl_quad_tb.sv
-index d96623d..615a37d 100644
+index d96623d..04fef94 100644
 --- a/tb/ftl_quad_tb.sv
 +++ b/tb/ftl_quad_tb.sv
 @@ -449,6 +449,7 @@ module ftl_quad_tb;
@@ -424,11 +424,34 @@ index d96623d..615a37d 100644
        end
      end
      $display("FIGURE hit_to_bus_quiet_min_ns %0.3f", quiet_min);
-@@ -4689,6 +4920,43 @@ module ftl_quad_tb;
+@@ -4689,6 +4920,66 @@ module ftl_quad_tb;
                       request_stall_longest));
      end
      $display("FIGURE park_longest_stall_cycles %0d", request_stall_longest);
 +    replays_at_last_die();
++    join_at_ninth_mshr();
++  endtask
++
++  // Nine misses of nine map lines at once take the MSHRs 0 to 8, and one more
++  // load of the ninth line joins the ninth MSHR as its second waiter. That
++  // waiter's replay must leave with its own tag. The round is played again
++  // with new lines, at most three times, until the joining tag has bit 1
++  // set, so that a tag bit held at 0 shows as an unknown tag at the decoder
++  // port (specification, section Misses).
++  task automatic join_at_ninth_mshr();
++    longint lines;
++    int tag;
++    for (int round = 0; round < 3; round++) begin
++      lines = fresh_lpns(32);
++      for (int k = 0; k < 9; k++) begin
++        void'(load(lines + 2 * k));
++      end
++      tag = load(lines + 16);
++      drain(5000.0, "a join at the ninth MSHR");
++      if (tag[1]) begin
++        break;
++      end
++    end
 +  endtask
 +
 +  // Misses of the last die (channel 3, die 7), each with waiters, taken
@@ -468,7 +491,7 @@ index d96623d..615a37d 100644
    endtask
  
    // traffic used around resets
-@@ -4864,12 +5132,71 @@ module ftl_quad_tb;
+@@ -4864,12 +5155,71 @@ module ftl_quad_tb;
        fail("no transfer was offered in the edges after a core reset fell");
      end
  
