@@ -1,5 +1,5 @@
 diff --git a/tb/ftl_quad_tb.sv b/tb/ftl_quad_tb.sv
-index d96623d..9bf81dc 100644
+index d96623d..04fef94 100644
 --- a/tb/ftl_quad_tb.sv
 +++ b/tb/ftl_quad_tb.sv
 @@ -449,6 +449,7 @@ module ftl_quad_tb;
@@ -235,12 +235,41 @@ index d96623d..9bf81dc 100644
    endtask
  
    // map cache: registers, illegal commands, scan, update and fill races
-@@ -3701,6 +3785,52 @@ module ftl_quad_tb;
+@@ -3701,6 +3785,81 @@ module ftl_quad_tb;
  
      // 4 and 6, on channel 1
      waiter_behind_parked_hits(1, 3);
 +
 +    update_behind_held_erase();
++
++    erases_beside_slot_returns(1);
++  endtask
++
++  // Erases to the eight dies of one channel, first paced at uneven gaps so
++  // that the command router sends an erase of one die in the same cycles as
++  // slots of other dies of that channel come back, then eight a die at once
++  // so that every die's slots fill. Each die's count must take its own sends
++  // and returns only: a die sent more erases than its four slots overwrites
++  // one, and a die left without a count holds its erases, which the
++  // completions show (specification, section Commands).
++  task automatic erases_beside_slot_returns(int channel);
++    int saved_erase;
++    saved_erase = t_erase;
++    t_erase = 1;
++    set_model_times();
++    apb_write(REG_T_ERASE, 32'(t_erase));
++    cycles(10);
++    for (int k = 0; k < 48; k++) begin
++      void'(erase_block(fresh_pa(channel, k % 8)));
++      cycles(17 + (k * 7) % 11);
++    end
++    for (int k = 0; k < 48; k++) begin
++      void'(erase_block(fresh_pa(channel, k % 8)));
++    end
++    drain(20000.0, "erases beside slot returns");
++    t_erase = saved_erase;
++    set_model_times();
++    apb_write(REG_T_ERASE, 32'(t_erase));
 +  endtask
 +
 +  // A map update taken behind an erase that waits in the command router for
@@ -288,7 +317,7 @@ index d96623d..9bf81dc 100644
    endtask
  
    // A lone erase on each die in turn, on every channel at once, each one
-@@ -3728,6 +3858,7 @@ module ftl_quad_tb;
+@@ -3728,6 +3887,7 @@ module ftl_quad_tb;
      logic [31:0] pas [];
      real quiet [$];
      real busy [$];
@@ -296,7 +325,7 @@ index d96623d..9bf81dc 100644
      real quiet_min;
      real quiet_max;
      real busy_max;
-@@ -3792,16 +3923,76 @@ module ftl_quad_tb;
+@@ -3792,16 +3952,76 @@ module ftl_quad_tb;
  
      // A map update of the hit's bank, sent 0 to 7 cycles ahead of the hit, so
      // that at some offset its cache write meets the hit's read and the hit
@@ -375,7 +404,7 @@ index d96623d..9bf81dc 100644
      // every hit was held to the rd_ pin bound
      if (read_port_probes != 0 && hit_checks - checks_before < 32) begin
        fail($sformatf("latency: %0d of the 32 hits were checked at the rd_ pins", hit_checks - checks_before));
-@@ -3818,7 +4009,18 @@ module ftl_quad_tb;
+@@ -3818,7 +4038,18 @@ module ftl_quad_tb;
      foreach (busy[k]) begin
        busy_max = (busy[k] > busy_max) ? busy[k] : busy_max;
        if (busy[k] > bound) begin
@@ -395,7 +424,74 @@ index d96623d..9bf81dc 100644
        end
      end
      $display("FIGURE hit_to_bus_quiet_min_ns %0.3f", quiet_min);
-@@ -4864,12 +5066,71 @@ module ftl_quad_tb;
+@@ -4689,6 +4920,66 @@ module ftl_quad_tb;
+                      request_stall_longest));
+     end
+     $display("FIGURE park_longest_stall_cycles %0d", request_stall_longest);
++    replays_at_last_die();
++    join_at_ninth_mshr();
++  endtask
++
++  // Nine misses of nine map lines at once take the MSHRs 0 to 8, and one more
++  // load of the ninth line joins the ninth MSHR as its second waiter. That
++  // waiter's replay must leave with its own tag. The round is played again
++  // with new lines, at most three times, until the joining tag has bit 1
++  // set, so that a tag bit held at 0 shows as an unknown tag at the decoder
++  // port (specification, section Misses).
++  task automatic join_at_ninth_mshr();
++    longint lines;
++    int tag;
++    for (int round = 0; round < 3; round++) begin
++      lines = fresh_lpns(32);
++      for (int k = 0; k < 9; k++) begin
++        void'(load(lines + 2 * k));
++      end
++      tag = load(lines + 16);
++      drain(5000.0, "a join at the ninth MSHR");
++      if (tag[1]) begin
++        break;
++      end
++    end
++  endtask
++
++  // Misses of the last die (channel 3, die 7), each with waiters, taken
++  // behind hits that fill that die's read queue: the replays of the filled
++  // MSHRs must wait for the die's credits. A replay let through without one
++  // sends the die more reads than its queue holds, and a read is lost or
++  // answered out of its place (specification, section Read credits).
++  task automatic replays_at_last_die();
++    longint hits;
++    longint misses [3];
++    logic [31:0] pas [];
++    int saved_read;
++    saved_read = t_read;
++    t_read = 1;
++    set_model_times();
++    apb_write(REG_T_READ, 32'(t_read));
++    hits = fresh_lpns(8);
++    pas = new[2];
++    pas[0] = fresh_pa(3, 7);
++    pas[1] = fresh_pa(3, 7);
++    warm(hits, 2, 8, pas);
++    foreach (misses[k]) begin
++      misses[k] = find_lpn(3, 7);
++    end
++    foreach (misses[k]) begin
++      for (int w = 0; w < 3; w++) begin
++        void'(load(misses[k]));
++      end
++    end
++    for (int k = 0; k < 26; k++) begin
++      void'(load(hits + k % 2));
++    end
++    drain(10000.0, "replays at the last die");
++    t_read = saved_read;
++    set_model_times();
++    apb_write(REG_T_READ, 32'(t_read));
+   endtask
+ 
+   // traffic used around resets
+@@ -4864,12 +5155,71 @@ module ftl_quad_tb;
        fail("no transfer was offered in the edges after a core reset fell");
      end
  
