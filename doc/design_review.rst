@@ -309,3 +309,50 @@ patches of ECO 1 do about them.
      - minor
      - No fault in the bench: the phase starts after every load of the burst has delivered its codeword, so each die has all 28 credits and the channels are idle, and it sends eight hits a die to LPNs that are already cached. The specification (section Throughput) now says so.
      - bench ``test=workload``, ``lookups_under_updates_per_kcycle`` 741.3 against at least 500
+
+Found while building ECO 1
+--------------------------
+
+These came up while the ECO's RTL, bench and layout were made, not from a
+review. They are open in release 1.1 unless the row says otherwise, since the
+RTL patches were frozen for the layout ECO before they were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The command router holds an erase at its queue head until its die's load-pending flag has been clear for 3 cycles, and every load of that die sets the flag, not only loads taken before the erase. Under a steady load of one die its loads keep parking, the flag never clears, and since the router takes commands in order every later command of all four channels waits behind the erase. In 1.0 and in ECO 1.
+     - serious
+     - Open. The erase should wait only for loads of its die taken before it.
+     - a private run only (400 loads of die 2 on channel 1 behind an erase of die 2: an erase of die 6 took 54,529 ns to reach the bus, against 31.5 ns alone); no bench step, since a failing step would have to stay in the bench
+   * - F2
+     - ``axi_rready`` and ``axi_bready`` are 1 in the first cycle of a core reset, the same class as R2, so a response offered on that edge is taken while the units behind them reset.
+     - moderate
+     - Open. The interface relies on the DRAM controller being reset with ``core_rst_n``.
+     - none
+   * - F3
+     - The ready registers reset synchronously, since no scan flop of the kit has an asynchronous reset, so each port can still take one transfer on the first edge after ``core_rst_n`` falls. That transfer is discarded.
+     - minor
+     - Stated in the interface document (section Resets).
+     - bench ``test=reset_core`` (``handshake_in_reset_first_cycle``)
+   * - F4
+     - An MSHR waiter whose line is evicted again and again before it replays, or whose die keeps a hit parked, replays only while no hit of its die is parked, so a steady stream of hits to that die could hold it back without bound.
+     - moderate
+     - Open: no RTL bound and no bench step under traffic that evicts the line.
+     - none (the map-cache unit bench checks that no waiter parks)
+   * - F5
+     - When no request arrives, fills, updates and replays take edge 0 only on every other edge, since ``req_ready`` is 1 and promises the next edge to the port.
+     - minor
+     - None: a throughput cost of the predictive ``req_ready``, not a fault. The specification (section Lookup pipeline) gives the sharing rule.
+     - map-cache unit bench (longest fill wait 5 cycles)
+   * - F6
+     - When a decision finds no oldest request, the arbiter still loads a resume of die 0. Only a wrong order (a mutant) leads there, and only the flash model stops the run.
+     - minor
+     - Open: no assertion in the arbiter.
+     - the flash model's check of resumes
