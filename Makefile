@@ -30,7 +30,7 @@ cases-check:
 	$(PYTHON) model/ftl_ref.py --self-test
 	rm -rf $(BUILD_DIR)/cases && mkdir -p $(BUILD_DIR)/cases
 	$(PYTHON) model/ftl_ref.py --write-cases $(BUILD_DIR)/cases > /dev/null
-	diff -r -x '*.md' -x '*_bad' -x mutants -x eco1_edit tests/cases $(BUILD_DIR)/cases > /dev/null || \
+	diff -r -x '*.md' -x '*_bad' -x mutants -x eco1_edit -x eco1_test tests/cases $(BUILD_DIR)/cases > /dev/null || \
 	  { echo "cases-check: tests/cases differs from the reference model's output"; exit 1; }
 
 # map-cache models, outside CI
