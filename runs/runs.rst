@@ -270,3 +270,13 @@ clocks). Records of the runs that decided something are beside this file.
      - 0 router violations
      - 11,195 um2 (own floorplan check), 59.9%
      - 22
+   * - functional ECO 1 on the routed 1.0 partition (``make eco1-ftl_channel``, f7397a3)
+     - ``ftl_channel``
+     - ECO: place, repair, route, fill, final, GDS, views
+     - +25.6 ps
+     - 0
+     - +10.8 ps
+     - none (over adjusted capacity only, free tracks left)
+     - 0 router violations
+     - 10,486 um2; 1,706 cells added, 1,232 removed
+     - 23

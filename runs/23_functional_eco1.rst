@@ -1,0 +1,183 @@
+Run 23: functional ECO 1 on the routed 1.0 databases
+====================================================
+
+Build: the main build at 8 threads. The 1.0 databases of both levels were
+rebuilt there by make from the frozen scripts, and the ECO was made on them by
+``make eco1-ftl_channel`` at f7397a3, then ``make eco1-ftl_quad`` on that
+partition. Figures are from ``build/eco1/LEVEL/figures.txt`` and the final-stage
+reports in ``build/eco1/LEVEL/timing_final/``. Setup is at SS with 5% OCV, hold
+at FF, both on extracted parasitics.
+
+Cause
+-----
+
+Release 1.0 broke rules of its own specification in five rows of the design
+review, four found in the review of the request-port and arbiter changes and
+one in the review of ECO 1 itself:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - level
+     - fault in 1.0
+   * - P1
+     - top
+     - the 7-cycle hit rule counts from the edge that moves a request out of the
+       skid entry, which no port shows; the map-cache unit bench times hits up to
+       3,748 cycles from the handshake
+   * - P2
+     - top
+     - a map update that waits for a write-tracking entry holds back every request,
+       so steady updates hold lookups near zero (4.6 per 1000 cycles in
+       ``workload``)
+   * - P3
+     - top
+     - ``cmd_ready`` returns to 1 while an update still waits behind an erase, so
+       loads taken after it get the old PA
+   * - A3
+     - partition
+     - stamps compared modulo 1024 (reads) and 256 (commands) rank a request
+       that waited through a whole stamp range as younger, and can leave a
+       decision with no oldest request
+   * - R2
+     - top
+     - ``req_ready``, ``cmd_ready`` and ``pd_ready`` stay 1 in the first cycle of a
+       core reset, and a transfer taken on the second edge is cleared by it
+
+Method
+------
+
+The logical patch is derived, not written by hand (flow document, section
+Functional ECO 1: the logical patch). The patched RTL of each level is
+synthesized with the frozen script, and that netlist is compared with the
+routed 1.0 netlist point by point, by simulation and then SAT sweeping. Each
+changed point gets a new cone copied from the new netlist down to nets that the
+routed one already has, and new registers are scan flops stitched into the
+chain beside a register that they connect to. The result is an odb script that
+finds every object by name. In the partition the change is the two age matrices
+of the arbiter, with 176 new flops that count wraps of the arrival stamps. At the
+top it is the request stage, write tracking, the miss unit's waiters, the park
+buffer and the command router, and the 52 flops of the request skid entry go.
+Three proofs (the patched netlist against the new one register by register,
+the new one and the patched netlist against the patched RTL) judge the plan.
+
+The physical flow runs that script on the final 1.0 database and never builds a
+floorplan, a global placement or a clock tree again (flow document, section
+Functional ECO 1: the physical flow). New cells are placed at the mean of their
+connections with every other cell locked, and each new flop moves to the
+nearest leaf of its clock with room, at most two new flops a leaf. The new
+logic is repaired on global-route estimates with the start held, the nets whose
+pins changed are routed again incrementally, the level's own steps after
+detailed routing run as in the 1.0 flow (at the partition now also the clock
+leaf sizing of runs record 22), and the start's fill goes back wherever no new
+cell covers it.
+
+Partition
+---------
+
+::
+
+    cells (fill apart)
+      added    1706
+      removed  1232
+      resized  59
+      moved    52
+    fill: 52506 cells at the start, 50432 kept in place, 2776 new or moved
+    nets
+      rerouted 1871 of 51327 (628 with changed pins, 1243 with the same pins)
+
+Of the 1,706 cells added, 1,552 are the plan's and the rest the repairs'. The
+59 resized cells are all clock leaf buffers (58 ``BUFx2`` to ``BUFx4f`` and one
+``BUFx4f`` to ``BUFx5``), sized for the new flops on their leaves, and the 52
+moved cells are their neighbours, moved by the legalizer. The 176 new flops sit
+on 89 leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - ECO 1
+   * - cells added / removed / resized / moved
+     -
+     - 1,706 / 1,232 / 59 / 52
+   * - nets rerouted (changed pins, same pins); new; removed
+     -
+     - 1,871 (628, 1,243); 1,707; 1,232
+   * - cells, standard-cell area (final stage, fill apart)
+     - 51,001, 10,396 um2
+     - 51,475, 10,486 um2
+   * - setup WNS at SS: all / ``core_clk`` / ``rclk`` / ``txclk`` / ``txclk_fwd``
+     - +29.4 / +29.4 / +124.8 / +327.3 / +34.3 ps
+     - +25.6 / +25.6 / +124.8 / +327.1 / +34.3 ps
+   * - hold WNS at FF: all / ``core_clk`` / ``rclk`` / ``txclk`` / ``txclk_fwd``
+     - +10.8 / +12.5 / +14.6 / +10.8 / +57.8 ps
+     - the same
+   * - failing total, setup and hold
+     - 0
+     - 0
+   * - ``core_clk`` insertion and skew at SS
+     - 316.3 to 362.7 ps, 46.3 ps
+     - 316.8 to 364.8 ps, 48.1 ps
+   * - ``core_clk`` insertion and skew at FF
+     - 198.1 to 223.5 ps, 25.4 ps
+     - 197.2 to 225.5 ps, 28.3 ps
+   * - ``txclk`` and ``rclk`` trees at SS
+     - 210.5 to 239.3 ps; 185.0 to 203.2 ps
+     - 210.5 to 239.5 ps; 185.0 to 203.2 ps
+   * - rx spread at SS / FF (17 bits, data less insertion)
+     - 7.5 / 2.7 ps
+     - the same
+   * - ``core_clk`` tree pins
+     - 18,049
+     - 18,225
+
+On the 89 leaves that took new flops, the other registers' arrivals at SS
+moved by -7.0 to +15.9 ps: later on leaves that took two loads and kept their
+buffer, earlier on those whose buffer was sized up. The latest of them
+(352.8 ps) stays inside the partition's spread.
+
+Sign-off's frozen table and goals on this layout (``signoff run
+signoff/ftl_channel_eco1.toml --only frozen,goals`` on the same build, with the
+configuration of 2e3a1f0) kept ports, pins, pin order, outline and the clock
+tree apart from the 235 listed exceptions:
+
+::
+
+    PASS  frozen       6 of 6 items passed, 108 s
+            note: clock_tree: frozen.except allows 235 changes
+    ERROR goals        4 of 5 items passed, 0 s
+            error die_area_um2: this run measured no figure die_area_um2; it has cells_added, cells_moved, cells_removed, cells_resized, nets_rerouted
+
+Its figures are the same as ours but for ``nets_rerouted``, 4,809 against our
+1,871, because it also counts the 1,707 new and 1,232 removed nets. The goals
+on the ECO's own figures passed: cells added 1,706 (at most 1,950), removed
+1,232 (at most 1,232), moved 52 (at most 500), nets rerouted 4,809 (at most
+6,000). The goal that errs is the die area of the locked limits, which only the
+checks left out of this run measure.
+
+Top
+---
+
+The top's ECO had not ended when this record was written; its figures are
+left out.
+
+What failed or went unchecked
+-----------------------------
+
+- On the first real patch, with each new flop on its nearest leaf, 26 flops
+  went onto one leaf of 18 registers and the partition's ``core_clk`` skew read
+  70.6 ps at SS against its 60 ps (c026cb3, which limits a leaf to two new
+  flops). With that limit, sign-off's clock check found 124 of the partition's
+  clock pins over the 60 ps slew limit at TT, on leaves whose new loads lie far
+  from their buffer (ca03912, which gives the partition's ECO the top's clock
+  leaf sizing before its routed repair). The layout above is the one with both
+  changes.
+- The partition's setup margin fell from +29.4 to +25.6 ps on ``core_clk``,
+  on paths through the new age logic.
+- The die-area goal erred in the frozen run above because that run measures
+  no die area; the whole run judges it.
+- Not run on these layouts when this record was written: the whole sign-off
+  of either ECO level, the own checks on the ECO layouts, and the hand-off
+  views.
