@@ -21,6 +21,94 @@ Every figure that depends on the SRAMs' timing or power is an estimate, because
 the kit gives the SRAMs a typical view only (paths through them carry a 10%
 derate each way). Such figures are marked *est.*
 
+Changes in release 1.1
+----------------------
+
+Release 1.1 is functional ECO 1, made on the routed databases of release 1.0 as
+make rebuilds them from the frozen scripts (``make eco1-ftl_channel`` and ``make
+eco1-ftl_quad``; the flow document's two sections on functional ECO 1). It fixes
+the faults of design review rows P1, P2, P3 and R2 at the top and A3 in the
+partition. No floorplan, global placement or clock tree is built again: the new
+cells are placed beside their connections and the changed nets routed again.
+
+Nothing changes at the pins. The outline, the pins, their layers, places and
+order stay as in release 1.0, and sign-off's frozen check of each ECO level
+compares them with the 1.0 layout. On the partition it found no change in ports,
+pins, pin order or outline (``signoff run signoff/ftl_channel_eco1.toml --only
+frozen,goals`` at 2e3a1f0, on the ECO layout of f7397a3), and the ECO
+partition's LEF is byte for byte that of release 1.0. The top's frozen check had
+not run when these notes were written.
+
+What the chip sees at the ports does change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - release 1.0
+     - release 1.1
+   * - ``req_ready``
+     - 1 while a one-entry skid register at the pins is empty; a request taken
+       there could wait before the lookup pipeline took it, and the 7-cycle hit
+       rule counted from that later edge
+     - a promise of the lookup pipeline's first edge: 1 only when edge 0 is free
+       for the request on the next edge, so the handshake edge is the edge that
+       accepts it and the 7-cycle rule counts from the handshake. The skid
+       register is gone. While fills, map updates or replays wait for edge 0,
+       ``req_ready`` is 0 on every other edge at least
+   * - ``cmd_ready``
+     - 1 while the router's command queue has room, so a map update could wait
+       there behind an erase long after it was taken
+     - 0 in the cycle after each command taken, and while a taken map update waits
+       in the router. Commands are therefore taken at most every other cycle and
+       map updates one at a time, and the edge that accepts an update is the last
+       one before ``cmd_ready`` is 1 again
+   * - ``req_ready``, ``cmd_ready``, ``pd_ready`` in a core reset
+     - still 1 in the first cycle of the reset, so a transfer could be taken on
+       its second edge
+     - 0 from the first ``core_clk`` edge after ``core_rst_n`` falls
+   * - map updates under loads
+     - an update that waits for a write-tracking entry holds back every request
+     - such an update holds back only the commands behind it, and loads go on
+
+The interface document gives the new rules in its sections Request port,
+Command port, Resets and Ordering. Inside the partition the arbiter still grants
+oldest first, and a request that waits through a whole stamp range (1024 later
+reads or 256 later commands of its channel) now keeps its place. At the pins
+this shows only in the order of codewords and completions after such a wait.
+
+The partition's timing views of release 1.1 are written again from its ECO
+layout (``build/eco1/ftl_channel/views``), and the top's ECO is timed on them.
+Its figures against release 1.0, from ``make eco1-ftl_channel`` at f7397a3 on
+the main build (``build/eco1/ftl_channel/figures.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, ``ftl_channel``
+     - release 1.0, rebuilt
+     - release 1.1
+   * - cells added, removed, resized, moved (fill apart)
+     -
+     - 1,706, 1,232, 59 clock leaf buffers, 52
+   * - setup at SS / hold at FF, final stage
+     - +29.4 / +10.8 ps
+     - +25.6 / +10.8 ps
+   * - ``core_clk`` insertion and skew at SS
+     - 316.3 to 362.7 ps, 46.3 ps
+     - 316.8 to 364.8 ps, 48.1 ps
+   * - ``txclk`` and ``rclk`` trees at SS
+     - 210.5 to 239.3 ps, 185.0 to 203.2 ps
+     - 210.5 to 239.5 ps, 185.0 to 203.2 ps
+   * - rx spread at SS / FF
+     - 7.5 / 2.7 ps
+     - the same
+
+The top's ECO, its whole sign-off, the own checks on the ECO layouts and ``make
+handoff`` on the ECO databases had not run when these notes were written.
+Every figure in the sections below is build K's, of release 1.0, unless its
+table names release 1.1.
+
 Changes since build H
 ---------------------
 
@@ -32,9 +120,9 @@ then:
   the south core margin, straight above their pins, so the top's core now
   starts 2.16 um above the die's south edge. Sign-off's port-buffer item, which
   failed on 428 ports, passes.
-- ``req_ready`` comes from a flop, and a request taken while the lookup
-  pipeline is busy waits in a one-entry skid register at the pins (runs record
-  10, interface document, section Request port).
+- ``req_ready`` comes from a flop, and in release 1.0 a request taken while
+  the lookup pipeline is busy waits in a one-entry skid register at the pins
+  (runs record 10). Release 1.1 removes that register (see above).
 - The partition's arbiter grants program work oldest first across dies and
   bounds the wait of every program work, the resume of a suspended die
   included (runs records 14 and 17). A steady stream of reads to a suspended
@@ -732,16 +820,12 @@ Known limitations
 - The three Liberty files of a level share one library name (``ftl_channel``,
   ``ftl_quad``), so a session that loads several corners must load them as
   separate corners.
-- The 7-cycle rule for a hit load counts from the edge that moves the request
-  out of the skid entry, not from the pin handshake, so no port shows it
-  (design review, row P1). Lookups also wait behind a map update that waits for
-  a write-tracking entry, so a steady stream of updates can hold lookups near
-  zero (row P2). Both are open. The map-cache unit bench, which times hits
-  from the handshake, fails on them.
-- The read and work picks of the arbiter have no fallback when arrival stamps
-  wrap (design review, row A3). It takes a request that waits while 1024 later
-  reads or 256 later commands of its channel arrive (specification, section
-  Partition, Arbiter), and no run holds a request that long.
+- Release 1.0 only: the 7-cycle rule for a hit load counts from the edge that
+  moves the request out of the skid entry, not from the pin handshake (design
+  review, row P1), lookups wait behind a map update that waits for a
+  write-tracking entry (row P2), and the arbiter's read and work picks have no
+  fallback when arrival stamps wrap (row A3). Release 1.1 fixes all three (see
+  Changes in release 1.1).
 - A waiter whose map line is evicted again before it replays fetches the line
   once more. Whether that can repeat without bound under adversarial traffic is
   open (specification, section Lookup pipeline).
@@ -756,4 +840,5 @@ Known limitations
   apart from the other west pins.
 - The bench's twelve runs took 53 s at the partition and 42 s at the top in
   build K's whole runs, over the sign-off's aim of 40 s.
-- Release 1.0 has not been made.
+- Release 1.1 has not been made. Its whole sign-off and hand-off views are
+  not yet run.
