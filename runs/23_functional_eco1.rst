@@ -3,10 +3,11 @@ Run 23: functional ECO 1 on the routed 1.0 databases
 
 Build: the main build at 8 threads. The 1.0 databases of both levels were
 rebuilt there by make from the frozen scripts, and the ECO was made on them by
-``make eco1-ftl_channel`` at f7397a3, then ``make eco1-ftl_quad`` on that
-partition. Figures are from ``build/eco1/LEVEL/figures.txt`` and the final-stage
-reports in ``build/eco1/LEVEL/timing_final/``. Setup is at SS with 5% OCV, hold
-at FF, both on extracted parasitics.
+``make eco1-ftl_channel`` at f7397a3, then ``make eco1-ftl_quad`` at cf37fe6 on
+that partition ECO, which the second run did not rebuild. Figures are from
+``build/eco1/LEVEL/figures.txt`` and the final-stage reports in
+``build/eco1/LEVEL/timing_final/``. Setup is at SS with 5% OCV, hold at FF,
+both on extracted parasitics.
 
 Cause
 -----
@@ -160,8 +161,72 @@ checks left out of this run measure.
 Top
 ---
 
-The top's ECO had not ended when this record was written; its figures are
-left out.
+::
+
+    cells (fill apart)
+      added    3562
+      removed  2992
+      resized  25
+      moved    40
+    fill: 35858 cells at the start, 33287 kept in place, 4201 new or moved
+    nets
+      rerouted 16113 of 77701 (4403 with changed pins, 11710 with the same pins)
+
+The plan added 2,731 cells and removed 2,992, the 52 flops of the request skid
+entry among them, and added no register; the repairs added the rest. Of the
+rerouted nets, 11,710 kept their pins: the router moved their wires to make
+way for the new ones in rows that are already full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - ECO 1
+   * - cells added / removed / resized / moved
+     -
+     - 3,562 / 2,992 / 25 / 40
+   * - nets rerouted (changed pins, same pins); new; removed
+     -
+     - 16,113 (4,403, 11,710); 3,564; 2,993
+   * - cells, standard-cell area (final stage, fill apart)
+     - 75,507, 10,999 um2
+     - 76,077, 11,042 um2
+   * - setup WNS at SS: all / ``core_clk`` / forwarded clocks
+     - +4.1 / +10.9 / +4.1 ps
+     - -0.4 / -0.4 / +4.0 ps
+   * - setup failing total at SS
+     - 0
+     - -0.4 ps (one endpoint)
+   * - hold WNS at FF: all / ``core_clk`` / ``pclk``
+     - +2.9 / +4.3 / +2.9 ps
+     - +2.9 / +5.1 / +2.9 ps
+   * - the top's own ``core_clk`` tree at SS (insertion, skew)
+     - 489.0 to 588.2 ps, 99.2 ps
+     - 490.5 to 591.3 ps, 100.7 ps
+   * - the same at FF
+     - 284.4 to 376.3 ps, 91.9 ps
+     - 284.9 to 377.9 ps, 93.0 ps
+   * - ``core_clk`` tree pins of the top
+     - 14,068
+     - 14,016
+   * - ``pclk`` tree at SS
+     - 214.3 to 219.9 ps
+     - 212.5 to 218.4 ps
+
+The top misses setup by 0.4 ps at one endpoint in the final timing:
+
+::
+
+    u_lookup.stage0[61]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_R) 1330.34 1330.72   -0.39 (VIOLATED)
+
+The path starts at ``u_lookup.u_miss.waiter_tag_value[107]``, passes three
+buffers of the start with slews up to 182 ps, and ends in seven new gates
+(``eco1_g672`` to ``eco1_g679``). The routed repair had found 32 endpoints
+failing by up to 17.4 ps on its own extraction and ended at +0.567 ps, which
+the final stage's extraction reads as -0.39 ps. An earlier run of the real
+patches, with the flow of ca03912, had ended at -0.6 ps on a path into
+``u_clkrst.core_enable_q``, which now has +6.2 ps.
 
 What failed or went unchecked
 -----------------------------
@@ -174,10 +239,18 @@ What failed or went unchecked
   from their buffer (ca03912, which gives the partition's ECO the top's clock
   leaf sizing before its routed repair). The layout above is the one with both
   changes.
+- The top misses setup by 0.4 ps at ``u_lookup.stage0[61]`` (above). That
+  fails the flow's own check of no negative slack at the final stage, and
+  sign-off's slack check on the ECO top can be expected to judge the same path.
+  Open.
 - The partition's setup margin fell from +29.4 to +25.6 ps on ``core_clk``,
   on paths through the new age logic.
+- The top's latest register came 3.1 ps later at SS (588.2 to 591.3 ps),
+  against the 116.8 of 120 ps of ``core_clk`` skew over the hierarchy on 1.0.
+  The own clock-tree check over the hierarchy had not run on the ECO layouts.
 - The die-area goal erred in the frozen run above because that run measures
   no die area; the whole run judges it.
 - Not run on these layouts when this record was written: the whole sign-off
-  of either ECO level, the own checks on the ECO layouts, and the hand-off
-  views.
+  of the ECO top, sign-off's frozen check of the top, the own checks on the
+  ECO layouts and the hand-off views. The whole sign-off of the ECO partition
+  was running.

@@ -280,3 +280,13 @@ clocks). Records of the runs that decided something are beside this file.
      - 0 router violations
      - 10,486 um2; 1,706 cells added, 1,232 removed
      - 23
+   * - functional ECO 1 on the routed 1.0 top, on the partition ECO (``make eco1-ftl_quad``, cf37fe6)
+     - ``ftl_quad``
+     - ECO: place, repair, route, fill, final, GDS
+     - -0.4 ps (``u_lookup.stage0[61]``)
+     - -0.4 ps
+     - +2.9 ps
+     - none (over adjusted capacity only, free tracks left)
+     - 0 router violations
+     - 11,042 um2; 3,562 cells added, 2,992 removed
+     - 23
