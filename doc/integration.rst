@@ -104,10 +104,38 @@ the main build (``build/eco1/ftl_channel/figures.txt``):
      - 7.5 / 2.7 ps
      - the same
 
-The top's ECO, its whole sign-off, the own checks on the ECO layouts and ``make
-handoff`` on the ECO databases had not run when these notes were written.
-Every figure in the sections below is build K's, of release 1.0, unless its
-table names release 1.1.
+The top's ECO was made on the partition ECO by ``make eco1-ftl_quad`` at
+cf37fe6 on the same build (``build/eco1/ftl_quad/figures.txt``). It misses
+setup by 0.4 ps at one register of the lookup pipeline, which is open (runs
+record 23):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, ``ftl_quad`` alone
+     - release 1.0, rebuilt
+     - release 1.1
+   * - cells added, removed, resized, moved (fill apart)
+     -
+     - 3,562, 2,992, 25, 40
+   * - setup at SS / hold at FF, final stage
+     - +4.1 / +2.9 ps
+     - -0.4 (``u_lookup.stage0[61]``) / +2.9 ps
+   * - setup at SS at the forwarded-clock outputs
+     - +4.1 ps
+     - +4.0 ps
+   * - the top's own ``core_clk`` tree at SS
+     - 489.0 to 588.2 ps, 99.2 ps
+     - 490.5 to 591.3 ps, 100.7 ps
+   * - ``pclk`` tree at SS
+     - 214.3 to 219.9 ps
+     - 212.5 to 218.4 ps
+
+The whole sign-off of both ECO levels, the top's frozen check, the own checks
+on the ECO layouts (insertion and skew over the hierarchy, flat timing, flash
+pins, drop) and ``make handoff`` on the ECO databases had not run when these
+notes were written. Every figure in the sections below is build K's, of
+release 1.0, unless its table names release 1.1.
 
 Changes since build H
 ---------------------
