@@ -57,7 +57,8 @@ changed point gets a new cone copied from the new netlist down to nets that the
 routed one already has, and new registers are scan flops stitched into the
 chain beside a register that they connect to. The result is an odb script that
 finds every object by name. In the partition the change is the two age matrices
-of the arbiter, with 176 new flops that count wraps of the arrival stamps. At the
+of the arbiter, with 176 new flops in the read queues, slots and matrices that
+count wraps of the arrival stamps. At the
 top it is the request stage, write tracking, the miss unit's waiters, the park
 buffer and the command router, and the 52 flops of the request skid entry go.
 Three proofs (the patched netlist against the new one register by register,
@@ -151,12 +152,17 @@ tree apart from the 235 listed exceptions:
     ERROR goals        4 of 5 items passed, 0 s
             error die_area_um2: this run measured no figure die_area_um2; it has cells_added, cells_moved, cells_removed, cells_resized, nets_rerouted
 
-Its figures are the same as ours but for ``nets_rerouted``, 4,809 against our
-1,871, because it also counts the 1,707 new and 1,232 removed nets. The goals
-on the ECO's own figures passed: cells added 1,706 (at most 1,950), removed
-1,232 (at most 1,232), moved 52 (at most 500), nets rerouted 4,809 (at most
-6,000). The goal that errs is the die area of the locked limits, which only the
-checks left out of this run measure.
+The frozen run's figures are the same as ours but for ``nets_rerouted``,
+4,809 against our 1,871, because it also counts the 1,707 new and 1,232
+removed nets. The goals on the ECO's own figures passed: cells added 1,706 (at
+most 1,950), removed 1,232 (at most 1,232), moved 52 (at most 500), nets
+rerouted 4,809 (at most 6,000). The goal that errs is the die area of the
+locked limits, which only the checks left out of this run measure.
+
+``make eco1-eq-final-ftl_channel`` (cfd2ffe) proved the partition's final ECO
+netlist equal to the new netlist register by register (EQUIVALENT, 7.9 s) and
+to the patched RTL (EQUIVALENT, 27.7 s).
+
 
 Top
 ---
