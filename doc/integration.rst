@@ -33,11 +33,12 @@ cells are placed beside their connections and the changed nets routed again.
 
 Nothing changes at the pins. The outline, the pins, their layers, places and
 order stay as in release 1.0, and sign-off's frozen check of each ECO level
-compares them with the 1.0 layout. On the partition it found no change in ports,
-pins, pin order or outline (``signoff run signoff/ftl_channel_eco1.toml --only
-frozen,goals`` at 2e3a1f0, on the ECO layout of f7397a3), and the ECO
-partition's LEF is byte for byte that of release 1.0. The top's frozen check had
-not run when these notes were written.
+compares them with the 1.0 layout. It found no change in ports, pins, pin
+order or outline at either level (``signoff run signoff/ftl_channel_eco1.toml
+--only frozen,goals`` at 2e3a1f0 on the partition ECO of f7397a3, and ``signoff
+run signoff/ftl_quad_eco1.toml --only frozen`` on the top ECO of cf37fe6, with
+a frozen table not yet committed). The ECO partition's LEF is byte for byte
+that of release 1.0.
 
 What the chip sees at the ports does change:
 
@@ -131,7 +132,7 @@ record 23):
      - 214.3 to 219.9 ps
      - 212.5 to 218.4 ps
 
-The whole sign-off of both ECO levels, the top's frozen check, the own checks
+The whole sign-off of both ECO levels, the own checks
 on the ECO layouts (insertion and skew over the hierarchy, flat timing, flash
 pins, drop) and ``make handoff`` on the ECO databases had not run when these
 notes were written. Every figure in the sections below is build K's, of

@@ -234,6 +234,19 @@ the final stage's extraction reads as -0.39 ps. An earlier run of the real
 patches, with the flow of ca03912, had ended at -0.6 ps on a path into
 ``u_clkrst.core_enable_q``, which now has +6.2 ps.
 
+Sign-off's frozen check on this layout (``signoff run
+signoff/ftl_quad_eco1.toml --only frozen``, on the same build with a frozen
+table not yet committed, whose exceptions are the 52 removed flops) kept ports,
+pins, pin order and outline, and failed on one clock buffer that the ECO moved:
+
+::
+
+    FAIL  frozen       5 of 6 items passed, 151 s
+            fail clock_tree: 1 changes: clkbuf_leaf_3__015482_ (was BUFx2_ASAP7_75t_SL on clkbuf_0__015482_.Y at 344.196 257.04 R0, is BUFx2_ASAP7_75t_SL on clkbuf_0__015482_.Y at 344.358 256.77 MX)
+
+It counted 22,670 nets rerouted, our 16,113 with the 3,564 new and 2,993
+removed nets.
+
 What failed or went unchecked
 -----------------------------
 
@@ -249,6 +262,10 @@ What failed or went unchecked
   fails the flow's own check of no negative slack at the final stage, and
   sign-off's slack check on the ECO top can be expected to judge the same path.
   Open.
+- The top's frozen check fails on the leaf buffer ``clkbuf_leaf_3__015482_``,
+  which moved by 0.16 um and one row down (R0 to MX). It is one of the 40
+  moved cells of our figures, and the flow does not keep clock cells out of
+  the moves of its repairs. Open.
 - The partition's setup margin fell from +29.4 to +25.6 ps on ``core_clk``,
   on paths through the new age logic.
 - The top's latest register came 3.1 ps later at SS (588.2 to 591.3 ps),
@@ -257,6 +274,6 @@ What failed or went unchecked
 - The die-area goal erred in the frozen run above because that run measures
   no die area; the whole run judges it.
 - Not run on these layouts when this record was written: the whole sign-off
-  of the ECO top, sign-off's frozen check of the top, the own checks on the
+  of the ECO top, the own checks on the
   ECO layouts and the hand-off views. The whole sign-off of the ECO partition
   was running.
