@@ -264,8 +264,7 @@ What failed or went unchecked
   Open.
 - The top's frozen check fails on the leaf buffer ``clkbuf_leaf_3__015482_``,
   which moved by 0.16 um and one row down (R0 to MX). It is one of the 40
-  moved cells of our figures, and the flow does not keep clock cells out of
-  the moves of its repairs. Open.
+  moved cells of our figures; which step moved it was not traced. Open.
 - The partition's setup margin fell from +29.4 to +25.6 ps on ``core_clk``,
   on paths through the new age logic.
 - The top's latest register came 3.1 ps later at SS (588.2 to 591.3 ps),
