@@ -164,6 +164,30 @@ netlist equal to the new netlist register by register (EQUIVALENT, 7.9 s) and
 to the patched RTL (EQUIVALENT, 27.7 s).
 
 
+The whole sign-off of the ECO partition (``signoff run
+signoff/ftl_channel_eco1.toml -j 8`` on the same build, at 2e3a1f0) ended in
+2,503 s:
+
+::
+
+    FAIL  mutants      1 of 2 items passed, 2503 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside); see /var/cache/mimulus-build/signoff/ftl_channel_eco1/mutants/mutants.csv
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for ftl_channel_eco1: run once with --record, and commit it
+    SIGNOFF FAIL ftl_channel_eco1 (not signed off): 27 passed; failed: mutants, record; not applicable: macros, antenna, rebuilt, levels, faults
+
+Every other check passed: slack 36 of 36 (setup +34.7 ps, hold +10.8 ps as
+sign-off reads them), electrical 13 of 13, clocks 22 of 22, frozen 6 of 6,
+goals 5 of 5 (the die area 16,696 um2 among them), equivalence and the RTL
+check 5 of 5 each, bench 17 of 17 (its runs 70 s), gate-level simulation 24 of
+24, coverage 3 of 3, DRC on 36 of the 171 windows, LVS 7 of 7, grid, drop,
+power and routing. Release 1.0's partition caught 26 of 30 mutants. Two of the
+five survivors here lie in the ECO's new logic: an inverted pop term of the
+read queues' turn count (``u_read_queue.g_die[3].past_after_pop``) and the
+inverted compare of front turns in the read age matrix
+(``u_age_matrix.older_next``). The ECO's bench steps do not tell either from
+the design.
+
 Top
 ---
 
@@ -258,13 +282,17 @@ What failed or went unchecked
   from their buffer (ca03912, which gives the partition's ECO the top's clock
   leaf sizing before its routed repair). The layout above is the one with both
   changes.
-- The top misses setup by 0.4 ps at ``u_lookup.stage0[61]`` (above). That
-  fails the flow's own check of no negative slack at the final stage, and
-  sign-off's slack check on the ECO top can be expected to judge the same path.
-  Open.
+- The partition's whole sign-off fails its mutant check (25 of 30 against a
+  bar of 85%), with two survivors in the new wrap counts, and its record
+  check, since ``runs/signoff.csv`` has no row of ``ftl_channel_eco1`` yet.
+  The mutant miss now stands in ``signoff/pending``.
+- The top misses setup by 0.4 ps at ``u_lookup.stage0[61]`` (above), which
+  fails the flow's rule of no negative slack at the final stage. Sign-off's
+  slack check had not run on the ECO top. Open.
 - The top's frozen check fails on the leaf buffer ``clkbuf_leaf_3__015482_``,
   which moved by 0.16 um and one row down (R0 to MX). It is one of the 40
-  moved cells of our figures; which step moved it was not traced. Open.
+  moved cells of our figures; which step moved it was not traced. Open on
+  this layout.
 - The partition's setup margin fell from +29.4 to +25.6 ps on ``core_clk``,
   on paths through the new age logic.
 - The top's latest register came 3.1 ps later at SS (588.2 to 591.3 ps),
@@ -273,6 +301,4 @@ What failed or went unchecked
 - The die-area goal erred in the frozen run above because that run measures
   no die area; the whole run judges it.
 - Not run on these layouts when this record was written: the whole sign-off
-  of the ECO top, the own checks on the
-  ECO layouts and the hand-off views. The whole sign-off of the ECO partition
-  was running.
+  of the ECO top, the own checks on the ECO layouts and the hand-off views.
