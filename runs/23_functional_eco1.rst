@@ -58,9 +58,9 @@ routed one already has, and new registers are scan flops stitched into the
 chain beside a register that they connect to. The result is an odb script that
 finds every object by name. In the partition the change is the two age matrices
 of the arbiter, with 176 new flops in the read queues, slots and matrices that
-count wraps of the arrival stamps. At the
-top it is the request stage, write tracking, the miss unit's waiters, the park
-buffer and the command router, and the 52 flops of the request skid entry go.
+count wraps of the arrival stamps. At the top it is the request stage, write
+tracking, the miss unit's waiters, the park buffer and the command router, and
+the 52 flops of the request skid entry go.
 Three proofs (the patched netlist against the new one register by register,
 the new one and the patched netlist against the patched RTL) judge the plan.
 
