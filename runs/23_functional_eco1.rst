@@ -185,8 +185,10 @@ power and routing. Release 1.0's partition caught 26 of 30 mutants. Two of the
 five survivors here lie in the ECO's new logic: an inverted pop term of the
 read queues' turn count (``u_read_queue.g_die[3].past_after_pop``) and the
 inverted compare of front turns in the read age matrix
-(``u_age_matrix.older_next``). The ECO's bench steps do not tell either from
-the design.
+(``u_age_matrix.older_next``). The held-reads step of the bench patch was made
+to catch such mutants after this run (3e0b7d6: the array reads after the hold
+must leave exactly in age order, and the held read must have waited for a
+whole turn of 1024 later reads).
 
 Top
 ---
@@ -283,7 +285,8 @@ What failed or went unchecked
   leaf sizing before its routed repair). The layout above is the one with both
   changes.
 - The partition's whole sign-off fails its mutant check (25 of 30 against a
-  bar of 85%), with two survivors in the new wrap counts, and its record
+  bar of 85%), with two survivors in the new wrap counts that the bench then
+  took on, and its record
   check, since ``runs/signoff.csv`` has no row of ``ftl_channel_eco1`` yet.
   The mutant miss now stands in ``signoff/pending``.
 - The top misses setup by 0.4 ps at ``u_lookup.stage0[61]`` (above), which
