@@ -862,7 +862,15 @@ Known limitations
   Changes in release 1.1).
 - A waiter whose map line is evicted again before it replays fetches the line
   once more. Whether that can repeat without bound under adversarial traffic is
-  open (specification, section Lookup pipeline).
+  open (specification, section Lookup pipeline; design review, row F4).
+- In both releases an erase waits in the command router while loads of its die
+  keep arriving, and every later command of the quad waits behind it, so a
+  steady read load of one die can hold programs and erases of all four
+  channels (design review, row F1). Open.
+- ``axi_rready`` and ``axi_bready`` are 1 in the first cycle of a core reset,
+  so a response offered on that edge is taken while the units behind them
+  reset. The chip must reset the DRAM controller with ``core_rst_n``, as the
+  interface document assumes (design review, row F2).
 - The top's mutant check is under its bar: on build K the bench catches 24 of
   30 mutants (80%, bar 85%) and 16 of 20 in control logic. The six survivors
   are judged by reading and private runs, and none is proved harmless.
