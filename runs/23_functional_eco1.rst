@@ -190,6 +190,23 @@ to catch such mutants after this run (3e0b7d6: the array reads after the hold
 must leave exactly in age order, and the held read must have waited for a
 whole turn of 1024 later reads).
 
+The second whole run (``signoff run signoff/ftl_channel_eco1.toml -j 8
+--record`` on the same layout and build, with the patches of 9acdf2a, which
+hold that step) caught 27 of 30 mutants (90%) and 18 of 20 in control logic
+(90%), against bars of 85% and 70%; neither wrap-count mutant survived. It
+still ended SIGNOFF FAIL, on the pending row alone:
+
+::
+
+    FAIL  mutants      2 of 3 items passed, 2480 s
+            fail pending/*: nothing fails under the pending row ftl_channel_eco1:mutants: remove the row
+    SIGNOFF FAIL ftl_channel_eco1 (not signed off): 27 passed; failed: mutants; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+Its other figures: slack 36 of 36 (setup +34.7 ps at ``tx_dq[15]``, hold
++10.8 ps), clocks 22 of 22 (worst clock pin 48.7 ps at TT, limit
+60), coverage 97.4% of lines and 95.5% of branches, drop 0.107% (VSS), bench
+17 of 17 with its runs taking 86 s against the aim of 40 s.
+
 Top
 ---
 
@@ -284,11 +301,12 @@ What failed or went unchecked
   from their buffer (ca03912, which gives the partition's ECO the top's clock
   leaf sizing before its routed repair). The layout above is the one with both
   changes.
-- The partition's whole sign-off fails its mutant check (25 of 30 against a
-  bar of 85%), with two survivors in the new wrap counts that the bench then
-  took on, and its record
-  check, since ``runs/signoff.csv`` has no row of ``ftl_channel_eco1`` yet.
-  The mutant miss now stands in ``signoff/pending``.
+- The partition's first whole sign-off failed its mutant check (25 of 30
+  against a bar of 85%), with two survivors in the new wrap counts, and its
+  record check. With the bench that took on those survivors, the second run
+  caught 27 of 30 and failed only because ``signoff/pending`` still lists the
+  mutant row, which must now go; its figures were written to
+  ``runs/signoff.csv``, to be committed.
 - The top misses setup by 0.4 ps at ``u_lookup.stage0[61]`` (above), which
   fails the flow's rule of no negative slack at the final stage. Sign-off's
   slack check had not run on the ECO top. Open.
