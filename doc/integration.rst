@@ -132,12 +132,13 @@ record 23):
      - 214.3 to 219.9 ps
      - 212.5 to 218.4 ps
 
-The first whole sign-off of the ECO partition on the same build (``signoff
-run signoff/ftl_channel_eco1.toml`` at 2e3a1f0) passed 27 checks, slack 36 of
-36 (setup +34.7 ps, hold +10.8 ps) and clocks 22 of 22 among them, and ended
-SIGNOFF FAIL on its mutant check (25 of 30 caught, bar 85%, now a row of
-``signoff/pending``) and on its record check, since no figures of it are
-recorded yet (runs record 23). The whole sign-off of the ECO top, the own
+The whole sign-off of the ECO partition on the same build, with the patches of
+9acdf2a (``signoff run signoff/ftl_channel_eco1.toml --record``), passed 27
+checks, slack 36 of 36 (setup +34.7 ps, hold +10.8 ps), clocks 22 of 22 and
+mutants 27 of 30 among them. It ended SIGNOFF FAIL only because
+``signoff/pending`` still lists a mutant row from the run before it, which
+caught 25 of 30 before the bench took on two survivors in the new wrap counts
+(runs record 23). The whole sign-off of the ECO top, the own
 checks on the ECO layouts (insertion and skew over the hierarchy, flat timing,
 flash pins, drop) and ``make handoff`` on the ECO databases had not run when
 these notes were written. Every figure in the sections below is build K's, of
