@@ -346,6 +346,31 @@ eco1-views-run:
 	  echo "eco1-views: the partition's LEF is that of release 1.0"; \
 	else echo "eco1-views: the partition's LEF differs from release 1.0"; fi
 
+# The top ECO's own hand-off views from its final database, one corner a
+# session, with the partition ECO's views beside it, as views-run-ftl_quad
+# writes those of release 1.0.
+ECO1_TOP_VIEWS_DIR := $(ECO1_DIR)/ftl_quad/views
+.PHONY: eco1-views-ftl_quad eco1-views-run-ftl_quad
+eco1-views-ftl_quad: eco1-final-ftl_quad
+	$(call run_if_changed,$(ECO1_TOP_VIEWS_DIR)/.stamp,$(call eco1_final_dir,ftl_quad)/.stamp $(ECO1_VIEWS_DIR)/.stamp $(call orfs_config,ftl_quad) $(call design_sdc,ftl_quad),$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco1-views-run-ftl_quad,$@)
+
+eco1-views-run-ftl_quad:
+	rm -rf $(ECO1_TOP_VIEWS_DIR) && mkdir -p $(ECO1_TOP_VIEWS_DIR)
+	cp $(call eco1_results,ftl_quad)/6_final.odb $(call eco1_results,ftl_quad)/6_9_views.odb
+	cp $(call eco1_results,ftl_quad)/6_final.spef $(call eco1_results,ftl_quad)/6_9_views.spef
+	cp $(call design_sdc,ftl_quad) $(call eco1_results,ftl_quad)/6_9_views.sdc
+	for corner in slow fast typical; do \
+	  FTL_ABSTRACT_VIEW=1 $(call eco1_orfs_make,ftl_quad) ABSTRACT_SOURCE=6_9_views CORNERS=$$corner \
+	    TYPICAL_LIB_FILES='$(ECO1_TYPICAL_LIBS_ftl_quad)' \
+	    do-generate_abstract > $(ECO1_TOP_VIEWS_DIR)/$$corner.log 2>&1 || { tail -5 $(ECO1_TOP_VIEWS_DIR)/$$corner.log; exit 1; }; \
+	done
+	cp $(call eco1_results,ftl_quad)/ftl_quad.lef $(call eco1_results,ftl_quad)/ftl_quad_slow.lib \
+	  $(call eco1_results,ftl_quad)/ftl_quad_fast.lib $(call eco1_results,ftl_quad)/ftl_quad_typical.lib \
+	  $(ECO1_TOP_VIEWS_DIR)/
+	@if cmp -s $(TOP_VIEWS_DIR)/ftl_quad.lef $(ECO1_TOP_VIEWS_DIR)/ftl_quad.lef; then \
+	  echo "eco1-views-ftl_quad: the top's LEF is that of release 1.0"; \
+	else echo "eco1-views-ftl_quad: the top's LEF differs from release 1.0"; fi
+
 # Figures against release 1.0: cells added, removed, resized and moved, nets
 # rerouted, timing before and after at both corners, and the clock arrivals
 # on the leaves that took new flops, before and after.

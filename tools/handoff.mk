@@ -11,18 +11,37 @@ HANDOFF_SDC_LIBS_ftl_channel_typical = $(TYPICAL_CELL_LIBS)
 HANDOFF_SDC_LIBS_ftl_quad_slow = $(TIMING_LIBS_ftl_quad)
 HANDOFF_SDC_LIBS_ftl_quad_fast = $(TIMING_FAST_LIBS_ftl_quad)
 HANDOFF_SDC_LIBS_ftl_quad_typical = $(TOP_TYPICAL_LIBS)
+
+# $(1) level, $(2) final database, $(3) output folder, $(4) prefix of the
+# library lists (its names end in _LEVEL_CORNER), $(5) target name
+handoff_sdc_command = mkdir -p $(3) && \
+	$(foreach corner,slow fast typical,for mode in func shift; do \
+	  DATABASE=$(2) LIBS="$($(4)_$(1)_$(corner))" \
+	    SDC=$(PROJECT_ROOT)/constraints/$(1)_$$mode.sdc OUT=$(3)/$(1)_$${mode}_$(corner).sdc \
+	    $(LAYPNR) -threads $(FLOW_THREADS) -exit -no_init $(PROJECT_ROOT)/flow/handoff_sdc.tcl \
+	    > $(3)/$${mode}_$(corner).log 2>&1 \
+	    || { tail -5 $(3)/$${mode}_$(corner).log; exit 1; }; \
+	  test -s $(3)/$(1)_$${mode}_$(corner).sdc || { echo "$(5): no $$mode $(corner) SDC written"; exit 1; }; \
+	  echo "$(5): $$mode $(corner), $$(wc -l < $(3)/$(1)_$${mode}_$(corner).sdc) lines"; \
+	done;) true
+
 .PHONY: $(addprefix handoff-sdc-,$(FLOW_LEVELS))
 $(addprefix handoff-sdc-,$(FLOW_LEVELS)): handoff-sdc-%: final-%
-	@mkdir -p $(call handoff_sdc_dir,$*)
-	@$(foreach corner,slow fast typical,for mode in func shift; do \
-	  DATABASE=$(call final_dir,$*)/$*.odb LIBS="$(HANDOFF_SDC_LIBS_$*_$(corner))" \
-	    SDC=$(PROJECT_ROOT)/constraints/$*_$$mode.sdc OUT=$(call handoff_sdc_dir,$*)/$*_$${mode}_$(corner).sdc \
-	    $(LAYPNR) -threads $(FLOW_THREADS) -exit -no_init $(PROJECT_ROOT)/flow/handoff_sdc.tcl \
-	    > $(call handoff_sdc_dir,$*)/$${mode}_$(corner).log 2>&1 \
-	    || { tail -5 $(call handoff_sdc_dir,$*)/$${mode}_$(corner).log; exit 1; }; \
-	  test -s $(call handoff_sdc_dir,$*)/$*_$${mode}_$(corner).sdc || { echo "handoff-sdc-$*: no $$mode $(corner) SDC written"; exit 1; }; \
-	  echo "handoff-sdc-$*: $$mode $(corner), $$(wc -l < $(call handoff_sdc_dir,$*)/$*_$${mode}_$(corner).sdc) lines"; \
-	done;)
+	@$(call handoff_sdc_command,$*,$(call final_dir,$*)/$*.odb,$(call handoff_sdc_dir,$*),HANDOFF_SDC_LIBS,$@)
+
+# The same on the ECO's final databases (release 1.1), the top with the
+# partition ECO's views.
+ECO1_HANDOFF_SDC_LIBS_ftl_channel_slow = $(ECO1_TIMING_LIBS_ftl_channel)
+ECO1_HANDOFF_SDC_LIBS_ftl_channel_fast = $(ECO1_TIMING_FAST_LIBS_ftl_channel)
+ECO1_HANDOFF_SDC_LIBS_ftl_channel_typical = $(ECO1_TYPICAL_LIBS_ftl_channel)
+ECO1_HANDOFF_SDC_LIBS_ftl_quad_slow = $(ECO1_TIMING_LIBS_ftl_quad)
+ECO1_HANDOFF_SDC_LIBS_ftl_quad_fast = $(ECO1_TIMING_FAST_LIBS_ftl_quad)
+ECO1_HANDOFF_SDC_LIBS_ftl_quad_typical = $(ECO1_TYPICAL_LIBS_ftl_quad)
+.PHONY: eco1-handoff-sdc-ftl_channel eco1-handoff-sdc-ftl_quad
+eco1-handoff-sdc-ftl_channel: eco1-final-ftl_channel
+eco1-handoff-sdc-ftl_quad: eco1-final-ftl_quad eco1-views-ftl_channel
+eco1-handoff-sdc-ftl_channel eco1-handoff-sdc-ftl_quad: eco1-handoff-sdc-%:
+	@$(call handoff_sdc_command,$*,$(call eco1_final_dir,$*)/$*.odb,$(call eco1_dir,$*)/handoff_sdc,ECO1_HANDOFF_SDC_LIBS,$@)
 
 # Read-back, every session fresh. Each level's netlist and SPEF, the top
 # through the partition's LEF and Liberty of its own set, timed with the
@@ -66,6 +85,8 @@ handoff_gds_session = $(HANDOFF_KLAYOUT_PYTHON) $(PROJECT_ROOT)/checks/handoff_g
 .PHONY: handoff-read
 handoff-read:
 	@test -f $(HANDOFF_DIR)/MANIFEST.txt || { echo "handoff-read: no hand-off set in $(HANDOFF_DIR) (make handoff)"; exit 1; }
+	@grep -qx "release $(HANDOFF_RELEASE)" $(HANDOFF_DIR)/MANIFEST.txt || \
+	  { echo "handoff-read: the set in $(HANDOFF_DIR) is not that of release $(HANDOFF_RELEASE)"; exit 1; }
 	@rm -rf $(HANDOFF_READ_DIR) && mkdir -p $(HANDOFF_READ_DIR)
 	@status=0; \
 	$(foreach level,$(FLOW_LEVELS),$(foreach corner,$(HANDOFF_READ_CORNERS),$(call handoff_read_session,$(level),source,$(corner),$(PROJECT_ROOT)/constraints/$(level)_func.sdc);)) \
@@ -75,7 +96,7 @@ handoff-read:
 	$(call handoff_views_session,ftl_channel,ftl_quad); \
 	$(call handoff_gds_session,ftl_channel,); \
 	$(call handoff_gds_session,ftl_quad,--block ftl_channel 4 $(foreach ram,$(SRAM_MASTERS),--abstract $(ram))); \
-	$(PYTHON) $(PROJECT_ROOT)/checks/handoff_compare.py --read $(HANDOFF_READ_DIR) --build $(BUILD_DIR) \
+	$(PYTHON) $(PROJECT_ROOT)/checks/handoff_compare.py --read $(HANDOFF_READ_DIR) --build $(HANDOFF_BUILD) \
 	  --levels $(FLOW_LEVELS) --modes func shift --corners $(HANDOFF_READ_CORNERS) --also ftl_quad func typical || status=1; \
-	grep -h "^commit\|^tree" $(HANDOFF_DIR)/MANIFEST.txt >> $(HANDOFF_READ_DIR)/summary.txt; \
+	grep -h "^release\|^commit\|^tree" $(HANDOFF_DIR)/MANIFEST.txt >> $(HANDOFF_READ_DIR)/summary.txt; \
 	exit $$status
