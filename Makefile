@@ -243,18 +243,26 @@ signoff-%:
 # modes at each of those corners, with a manifest. The top's set also holds
 # the partition's LEF and Liberty that it was built with. Each view is a
 # variable, so that a test can point one at a bad file.
+#
+# Release 1.1's set comes from the ECO's databases (build/eco1), whose
+# folders hold each level's views as the frozen flow's do. make handoff-1.0
+# writes release 1.0's set from the frozen databases to build/handoff-1.0.
+HANDOFF_RELEASE ?= 1.1
+HANDOFF_BUILD_1.0 = $(BUILD_DIR)
+HANDOFF_BUILD_1.1 = $(ECO1_DIR)
+HANDOFF_BUILD = $(HANDOFF_BUILD_$(HANDOFF_RELEASE))
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 HANDOFF_CORNERS := slow fast typical
 HANDOFF_MODES := func shift
 define handoff_level_views
-HANDOFF_GDS_$(1) ?= $(BUILD_DIR)/$(1)/final/$(1).gds
-HANDOFF_NETLIST_$(1) ?= $(BUILD_DIR)/$(1)/final/$(1).v
-HANDOFF_DEF_$(1) ?= $(BUILD_DIR)/$(1)/final/$(1).def
-HANDOFF_SPEF_$(1) ?= $(BUILD_DIR)/$(1)/final/$(1).spef
-HANDOFF_LEF_$(1) ?= $(BUILD_DIR)/$(1)/views/$(1).lef
-$(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIB_$(corner)_$(1) ?= $(BUILD_DIR)/$(1)/views/$(1)_$(corner).lib
+HANDOFF_GDS_$(1) ?= $$(HANDOFF_BUILD)/$(1)/final/$(1).gds
+HANDOFF_NETLIST_$(1) ?= $$(HANDOFF_BUILD)/$(1)/final/$(1).v
+HANDOFF_DEF_$(1) ?= $$(HANDOFF_BUILD)/$(1)/final/$(1).def
+HANDOFF_SPEF_$(1) ?= $$(HANDOFF_BUILD)/$(1)/final/$(1).spef
+HANDOFF_LEF_$(1) ?= $$(HANDOFF_BUILD)/$(1)/views/$(1).lef
+$(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIB_$(corner)_$(1) ?= $$(HANDOFF_BUILD)/$(1)/views/$(1)_$(corner).lib
 )
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),HANDOFF_SDC_$(mode)_$(corner)_$(1) ?= $(BUILD_DIR)/$(1)/handoff_sdc/$(1)_$(mode)_$(corner).sdc
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),HANDOFF_SDC_$(mode)_$(corner)_$(1) ?= $$(HANDOFF_BUILD)/$(1)/handoff_sdc/$(1)_$(mode)_$(corner).sdc
 ))
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_level_views,$(level))))
@@ -266,15 +274,23 @@ handoff_set = --view $(1) $(1) gds - $(HANDOFF_GDS_$(1)) --view $(1) $(1) netlis
   --view $(1) $(1) def - $(HANDOFF_DEF_$(1)) --view $(1) $(1) spef - $(HANDOFF_SPEF_$(1)) \
   $(call handoff_abstract,$(1),$(1)) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),--view $(1) $(1) sdc $(mode)/$(corner) $(HANDOFF_SDC_$(mode)_$(corner)_$(1))))
-HANDOFF_STAMPS := $(foreach level,$(LEVELS),--stamp $(level)/final $(BUILD_DIR)/$(level)/final/.stamp \
-  --stamp $(level)/views $(BUILD_DIR)/$(level)/views/.stamp)
+HANDOFF_STAMPS = $(foreach level,$(LEVELS),--stamp $(level)/final $(HANDOFF_BUILD)/$(level)/final/.stamp \
+  --stamp $(level)/views $(HANDOFF_BUILD)/$(level)/views/.stamp)
 
-.PHONY: handoff handoff-pack handoff-bad handoff-read-bad
-handoff: $(addprefix views-,$(LEVELS)) $(addprefix handoff-sdc-,$(LEVELS))
-	$(MAKE) --no-print-directory handoff-pack
+.PHONY: handoff handoff-pack handoff-bad handoff-read-bad handoff-1.0 handoff-read-1.0
+handoff: $(addprefix eco1-views-,$(LEVELS)) $(addprefix eco1-handoff-sdc-,$(LEVELS))
+	$(MAKE) --no-print-directory handoff-pack HANDOFF_RELEASE=1.1
+
+handoff-1.0: $(addprefix views-,$(LEVELS)) $(addprefix handoff-sdc-,$(LEVELS))
+	$(MAKE) --no-print-directory handoff-pack HANDOFF_RELEASE=1.0 HANDOFF_DIR=$(BUILD_DIR)/handoff-1.0
+
+handoff-read-1.0:
+	$(MAKE) --no-print-directory handoff-read HANDOFF_RELEASE=1.0 HANDOFF_DIR=$(BUILD_DIR)/handoff-1.0 \
+	  HANDOFF_READ_DIR=$(BUILD_DIR)/handoff_read-1.0
 
 handoff-pack:
-	@$(PYTHON) flow/handoff.py --out $(HANDOFF_DIR) --root $(CURDIR) --build $(BUILD_DIR) $(HANDOFF_STAMPS) \
+	@$(PYTHON) flow/handoff.py --out $(HANDOFF_DIR) --root $(CURDIR) --build $(HANDOFF_BUILD) \
+	  --release $(HANDOFF_RELEASE) $(HANDOFF_STAMPS) \
 	  $(foreach level,$(LEVELS),$(call handoff_set,$(level))) $(call handoff_abstract,ftl_quad,ftl_channel)
 	@cat $(HANDOFF_DIR)/MANIFEST.txt
 

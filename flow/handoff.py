@@ -26,6 +26,7 @@ def main():
     parser.add_argument("--out", required=True, help="hand-off folder, replaced as a whole")
     parser.add_argument("--root", required=True, help="the project's checkout")
     parser.add_argument("--build", required=True, help="the build folder the views come from")
+    parser.add_argument("--release", required=True, help="the release that the views belong to")
     parser.add_argument("--stamp", nargs=2, action="append", default=[], metavar=("STAGE", "FILE"),
                         help="content stamp of a stage that made views")
     parser.add_argument("--view", nargs=5, action="append", default=[],
@@ -74,6 +75,7 @@ def main():
 
     with open(os.path.join(staging, "MANIFEST.txt"), "w") as manifest:
         manifest.write("# Mimulus-FTL hand-off views, written by flow/handoff.py\n")
+        manifest.write(f"release {args.release}\n")
         manifest.write(f"commit  {commit}\n")
         manifest.write(f"tree    {tree}\n")
         manifest.write(f"build   {os.path.realpath(args.build)}\n")
