@@ -138,10 +138,11 @@ checks, slack 36 of 36 (setup +34.7 ps, hold +10.8 ps), clocks 22 of 22 and
 mutants 27 of 30 among them. It ended SIGNOFF FAIL only because
 ``signoff/pending`` still lists a mutant row from the run before it, which
 caught 25 of 30 before the bench took on two survivors in the new wrap counts
-(runs record 23). The whole sign-off of the ECO top, the own
+(runs record 23). The whole sign-off of the ECO top and the own
 checks on the ECO layouts (insertion and skew over the hierarchy, flat timing,
-flash pins, drop) and ``make handoff`` on the ECO databases had not run when
-these notes were written. Every figure in the sections below is build K's, of
+flash pins, drop) had not run when these notes were written. ``make handoff``
+writes release 1.1's views from the ECO databases, and their read-back passed
+(section Views). Every figure in the sections below is build K's, of
 release 1.0, unless its table names release 1.1.
 
 Changes since build H
@@ -660,37 +661,43 @@ cycles, 90 us at 100 MHz.
 Views
 -----
 
-``make handoff`` writes the set into ``build/handoff/ftl_channel`` and
-``build/handoff/ftl_quad``, with ``build/handoff/MANIFEST.txt`` listing each file
-with its level, view, corner or mode, size and SHA-256, the commit and whether the
-tree was clean, and the content stamps of the stages that made it. Build K's
-manifest lists 32 views of commit 8f698f1 with a clean tree.
+``make handoff`` writes release 1.1's set into ``build/handoff/ftl_channel`` and
+``build/handoff/ftl_quad``, from the ECO's databases in ``build/eco1``. Its
+manifest, ``build/handoff/MANIFEST.txt``, names the release and lists each file
+with its level, view, corner or mode, size and SHA-256, the commit and whether
+the tree was clean, and the content stamps of the ECO stages that made it (each
+level's ECO final stage and views). ``make handoff-1.0`` writes release 1.0's
+set in the same form from the frozen databases into ``build/handoff-1.0``, and
+``make handoff-read-1.0`` reads that one back. Both sets list 32 views.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - files, per level
-     - made from
+     - made from, in release 1.1
    * - layout
      - ``NAME.gds``, ``NAME.def``
-     - the final database; the top's GDS holds the partition's
+     - the ECO's final database; the top's GDS holds the partition ECO's
    * - abstract
      - ``NAME.lef``
-     - the routed database
+     - the ECO's final database (``make eco1-views-ftl_channel`` and ``make
+       eco1-views-ftl_quad``)
    * - timing
      - ``NAME_slow.lib``, ``NAME_fast.lib``, ``NAME_typical.lib``
-     - the routed database with its SPEF, each corner in a session of its own,
-       from the functional constraints without driving cells
+     - the same database with its SPEF, each corner in a session of its own,
+       from the functional constraints without driving cells; the top's with
+       the partition ECO's views
    * - netlist, parasitics
      - ``NAME.v``, ``NAME.spef``
-     - the final stage; one extraction, since ASAP7 has one set of rules
+     - the ECO's final stage; one extraction, since ASAP7 has one set of rules
    * - constraints
      - ``NAME_func_CORNER.sdc``, ``NAME_shift_CORNER.sdc``, CORNER slow, fast, typical
-     - the mode's constraints read on the final layout at that corner and written out
+     - the mode's constraints read on the ECO's final layout at that corner and
+       written out
    * - the partition's views in the top's set
      - ``ftl_channel.lef``, ``ftl_channel_*.lib``
-     - the views that the top was built with
+     - the partition ECO's views, which the top's ECO was built and timed with
 
 The corners are SS (0.63 V, 100 C) for setup, FF for hold and TT for power. The
 SDC is written per corner because each port budget refers to the register
@@ -698,41 +705,76 @@ nearest the mean clock arrival of that corner. Written once with both corners
 loaded, one register served both, and the top's ``core_clk`` hold at FF read
 3.3 ps more than the final stage.
 
-``make handoff-read`` reads every view back in fresh sessions, from the
-hand-off folder alone, into ``build/handoff_read/summary.txt``. It passed every
-item on build K:
+For chip integration the two sets differ only inside the outline. Both LEF
+files of 1.1 are byte for byte those of 1.0, and the top's six SDC files are
+too. In the partition's SDC the budgets are the same, but the ``core_clk``
+port budgets refer to ``u_read_queue.g_die[7].g_entry[16].stored[14]`` in
+place of ``u_read_queue.g_die[3].head_stored[13]``, since the ECO's new flops
+move the mean arrival. The Liberty files carry the ECO's timing.
 
-.. list-table:: Read-back (build K, ``build/handoff_read/summary.txt``)
+``make handoff-read`` reads every view of the set back in fresh sessions, from
+the hand-off folder alone, into ``build/handoff_read/summary.txt``, and compares
+the functional timing with the final stage of the build that the set came
+from. It fails when the manifest names another release. Both sets passed
+every item. The 1.1 set is from ``make handoff`` (294 s, the top's views and
+both levels' SDC written) and ``make handoff-read`` (44 s) at baf8717, on the
+ECO databases as ``make eco1-ftl_channel eco1-ftl_quad`` rebuilt them there on a
+copy of the main build. Their DEF, netlist and SPEF are byte for byte those of
+the main build, and the GDS differ only in their time stamps. The 1.0 set is
+from ``make handoff-1.0`` and ``make handoff-read-1.0`` (47 s and 41 s) on the
+same build, and gives build K's figures.
+
+.. list-table:: Read-back (``build/handoff_read/summary.txt``, ``build/handoff_read-1.0/summary.txt``)
    :header-rows: 1
 
    * - what was read
-     - result
+     - release 1.0
+     - release 1.1
    * - the top's netlist and SPEF with the partition's LEF and Liberty, the
        project's functional constraints
      - setup +4.1 ps (SS), hold +2.9 ps (FF) *est.*, equal to the final stage
        in all 15 clock groups
+     - setup +3.3 ps (SS), hold +2.9 ps (FF) *est.*, equal to the ECO's final
+       stage in all 15 clock groups
    * - the same with the hand-off SDC, func, SS / FF / TT
      - setup +4.1 ps, hold +8.5 ps (SS) and +2.9 ps (FF), equal to the final
        stage; TT setup +20.7 ps, hold +11.7 ps *est.*
+     - setup +3.3 ps, hold +8.5 ps (SS) and +2.9 ps (FF), equal to the final
+       stage; TT setup +20.7 ps, hold +11.7 ps *est.*
    * - the same, shift, SS / FF
      - setup +175.5 ps, hold +20.8 ps (SS) and +2.9 ps (FF)
+     - setup +175.7 ps, hold +20.7 ps (SS) and +2.9 ps (FF)
    * - the partition's netlist, SPEF and hand-off SDC, func, SS / FF
      - setup +29.4 ps, hold +19.5 ps (SS) and +10.8 ps (FF), equal to the
        final stage in all 5 groups
+     - setup +25.6 ps, hold +19.5 ps (SS) and +10.8 ps (FF), equal to the
+       final stage in all 5 groups
    * - the same, shift, SS / FF
      - setup +148.9 ps, hold +19.5 ps (SS) and +10.8 ps (FF)
+     - setup +149.6 ps, hold +19.5 ps (SS) and +10.8 ps (FF)
    * - every session
      - no error, no loaded driver without parasitics
+     - the same
    * - each LEF with its three Liberty files
      - ``ftl_quad`` 1,018 signal pins and ``ftl_channel`` 410, the same in the
        LEF and every Liberty
+     - the same
    * - ``ftl_channel.gds`` in KLayout
      - top cell ``ftl_channel``, 223 cells, every one with shapes, extent 0 to
        88.340 x 189.000 um, equal to the LEF outline
+     - the same with 259 cells
    * - ``ftl_quad.gds`` in KLayout
      - top cell ``ftl_quad``, 321 cells, extent 0 to 391.608 x 267.300 um,
        equal to the outline; ``ftl_channel`` placed 4 times; the SRAM cells
        ``fakeram7_256x34`` and ``fakeram_256x64`` are empty
+     - the same with 373 cells
+
+The kept bad cases still fail as expected on the same build: ``make
+handoff-bad`` (an empty fast Liberty of the partition stops the packer and no
+set is written) and ``make handoff-read-bad`` (the 3.3 ps hold difference of
+the first hand-off SDC fails the read-back). ``make handoff-read
+HANDOFF_RELEASE=1.0`` on the 1.1 set stopped at the manifest's release, as it
+should.
 
 Sign-off status
 ---------------
