@@ -77,7 +77,7 @@ eco1_plan_command = mkdir -p $(2) $(call eco1_plan_dir,$(1)) && \
   PYTHONHASHSEED=0 $(PYTHON) $(TOOLS_DIR)/eco_plan.py --level $(1) --routed $(call eco1_plan_dir,$(1))/routed.tsv \
     --new $(call eco1_synth_dir,$(1))/$(1).v $(addprefix --lib ,$(CELL_LIBS)) \
     --sync $(call eco1_plan_dir,$(1))/sync_instances.txt --abc $(ECO1_ABC) --out $(2) $(3) > $(2)/plan.log 2>&1; \
-  status=$$?; cat $(2)/plan.log; exit $$status
+  status=$$?; cat $(2)/plan.log; test $$status = 0
 
 .PHONY: $(addprefix eco1-plan-,$(ECO1_LEVELS))
 $(addprefix eco1-plan-,$(ECO1_LEVELS)): eco1-plan-%: eco1-synth-% final-%
