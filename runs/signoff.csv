@@ -30,6 +30,39 @@ ftl_channel,setup_slack_ns,0.034717
 ftl_channel,synth_cells,44239
 ftl_channel,timed_endpoints,78475
 ftl_channel,wire_length_um,399438
+ftl_channel_eco1,bench_codewords_checked,20
+ftl_channel_eco1,bench_cycles,15275
+ftl_channel_eco1,bench_hit_to_bus_busy_max_ns,32.76
+ftl_channel_eco1,bench_hit_to_bus_quiet_max_ns,31.855
+ftl_channel_eco1,bench_hit_to_bus_quiet_min_cycles,33.36
+ftl_channel_eco1,bench_hit_to_bus_quiet_min_ns,30.325
+ftl_channel_eco1,bench_idle_end_ns,11332.5
+ftl_channel_eco1,bench_idle_start_ns,9332.5
+ftl_channel_eco1,bench_load_end_ns,2896.1
+ftl_channel_eco1,bench_load_start_ns,2081.6
+ftl_channel_eco1,bench_lookups_per_kcycle,1000
+ftl_channel_eco1,bench_lookups_under_updates_per_kcycle,741.3
+ftl_channel_eco1,bench_park_longest_stall_cycles,193
+ftl_channel_eco1,bench_parked_hits_longest_stall_cycles,674
+ftl_channel_eco1,bench_rx_beats_per_kcycle,1000
+ftl_channel_eco1,bench_scan_axi_reads_per_32_lpns,16
+ftl_channel_eco1,bench_stalled_codeword_words,512
+ftl_channel_eco1,bench_suspends_channel2,25
+ftl_channel_eco1,bench_updates_under_lookups_per_kcycle,232.6
+ftl_channel_eco1,cell_area_um2,10486.1
+ftl_channel_eco1,core_area_um2,15517.6
+ftl_channel_eco1,die_area_um2,16696.3
+ftl_channel_eco1,excepted_endpoints,1608
+ftl_channel_eco1,exceptions,14
+ftl_channel_eco1,hold_slack_ns,0.010756
+ftl_channel_eco1,max_delays_ns,1.3
+ftl_channel_eco1,multicycles,-1
+ftl_channel_eco1,period_ns,0.909
+ftl_channel_eco1,power_mw,5.31684
+ftl_channel_eco1,setup_slack_ns,0.034717
+ftl_channel_eco1,synth_cells,44834
+ftl_channel_eco1,timed_endpoints,79179
+ftl_channel_eco1,wire_length_um,414603
 ftl_quad,bench_codewords_checked,10
 ftl_quad,bench_cycles,12692
 ftl_quad,bench_hit_to_bus_busy_max_ns,31.635
