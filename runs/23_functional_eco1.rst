@@ -4,9 +4,11 @@ Run 23: functional ECO 1 on the routed 1.0 databases
 Build: the main build at 8 threads. The 1.0 databases of both levels were
 rebuilt there by make from the frozen scripts, and the ECO was made on them by
 ``make eco1-ftl_channel`` at f7397a3, then ``make eco1-ftl_quad`` at cf37fe6 on
-that partition ECO, which the second run did not rebuild. Figures are from
+that partition ECO, which the second run did not rebuild. The top's ECO was
+then made again with the route stage of 8178a71 (section Top). Figures are from
 ``build/eco1/LEVEL/figures.txt`` and the final-stage reports in
-``build/eco1/LEVEL/timing_final/``. Setup is at SS with 5% OCV, hold at FF,
+``build/eco1/LEVEL/timing_final/``, those of the final top ECO from a copy of
+the build that holds the same layout. Setup is at SS with 5% OCV, hold at FF,
 both on extracted parasitics.
 
 Cause
@@ -207,88 +209,155 @@ Its other figures: slack 36 of 36 (setup +34.7 ps at ``tx_dq[15]``, hold
 60), coverage 97.4% of lines and 95.5% of branches, drop 0.107% (VSS), bench
 17 of 17 with its runs taking 86 s against the aim of 40 s.
 
+The third whole run (``signoff run signoff/ftl_channel_eco1.toml -j 8
+--record`` on the same layout and build at 19c6219, where the pending row is
+gone) passed:
+
+::
+
+    PASS  slack        36 of 36 items passed, 245 s
+    PASS  frozen       6 of 6 items passed, 178 s
+    PASS  clocks       22 of 22 items passed, 1065 s
+    PASS  coverage     3 of 3 items passed, 1181 s
+    PASS  bench        17 of 17 items passed, 1797 s
+            note: the runs took 74 s in all; over 40 s makes gatesim and mutants slow
+    PASS  mutants      2 of 2 items passed, 2696 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   record       33 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ftl_channel_eco1: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+The mutant check caught 27 of 30 over all modules and 18 of 20 in control
+logic (``mutants.csv`` of that run), with the same survivors as the
+``--only`` run of 3284ecd (verification document, section Mutants). The 28
+passed checks include lock. The 33 figures are committed in
+``runs/signoff.csv``.
+
 Top
 ---
+
+The first top ECO (``make eco1-ftl_quad`` at cf37fe6) missed setup by 0.4 ps
+and moved one clock leaf buffer. Its figures are in the first column of the
+table below and its failures at the end of this record. The final top ECO
+was made with the route stage of 8178a71: the routed repair holds the cells of
+the clock tree in place (``ECO_HOLD_CLOCK_CELLS``, which 9d44c58 gave the
+route stage), and a last setup round on extracted parasitics aims 3 ps above
+zero with the hold margin of the flow (``tools/eco_route_close.tcl``). Its
+figures are from ``make eco1-ftl_quad`` at baf8717 in a copy of the main build
+(``eco1/ftl_quad/figures.txt`` there), whose final DEF, netlist and SPEF are
+md5-identical to the main build's:
 
 ::
 
     cells (fill apart)
       added    3562
       removed  2992
-      resized  25
-      moved    40
+      resized  30
+      moved    20
     fill: 35858 cells at the start, 33287 kept in place, 4201 new or moved
     nets
-      rerouted 16113 of 77701 (4403 with changed pins, 11710 with the same pins)
+      rerouted 16082 of 77701 (4403 with changed pins, 11679 with the same pins)
+      new      3564
+      removed  2993
 
 The plan added 2,731 cells and removed 2,992, the 52 flops of the request skid
-entry among them, and added no register; the repairs added the rest. Of the
-rerouted nets, 11,710 kept their pins: the router moved their wires to make
-way for the new ones in rows that are already full.
+entry among them, and added no register. The repairs added the rest. Of the
+rerouted nets, 11,679 kept their pins, since the router moved their wires to
+make way for the new ones in rows that are already full. Among them are 33
+clock nets of the top.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.0
-     - ECO 1
+     - first ECO, cf37fe6
+     - final ECO, 8178a71
    * - cells added / removed / resized / moved
      -
      - 3,562 / 2,992 / 25 / 40
+     - 3,562 / 2,992 / 30 / 20
    * - nets rerouted (changed pins, same pins); new; removed
      -
      - 16,113 (4,403, 11,710); 3,564; 2,993
+     - 16,082 (4,403, 11,679); 3,564; 2,993
    * - cells, standard-cell area (final stage, fill apart)
      - 75,507, 10,999 um2
      - 76,077, 11,042 um2
+     - not read
    * - setup WNS at SS: all / ``core_clk`` / forwarded clocks
      - +4.1 / +10.9 / +4.1 ps
      - -0.4 / -0.4 / +4.0 ps
+     - +3.3 / +3.3 / +4.0 ps
    * - setup failing total at SS
      - 0
      - -0.4 ps (one endpoint)
+     - 0
    * - hold WNS at FF: all / ``core_clk`` / ``pclk``
      - +2.9 / +4.3 / +2.9 ps
+     - +2.9 / +5.1 / +2.9 ps
      - +2.9 / +5.1 / +2.9 ps
    * - the top's own ``core_clk`` tree at SS (insertion, skew)
      - 489.0 to 588.2 ps, 99.2 ps
      - 490.5 to 591.3 ps, 100.7 ps
+     - 490.6 to 591.3 ps, 100.7 ps
    * - the same at FF
      - 284.4 to 376.3 ps, 91.9 ps
+     - 284.9 to 377.9 ps, 93.0 ps
      - 284.9 to 377.9 ps, 93.0 ps
    * - ``core_clk`` tree pins of the top
      - 14,068
      - 14,016
+     - 14,016
    * - ``pclk`` tree at SS
      - 214.3 to 219.9 ps
      - 212.5 to 218.4 ps
+     - 212.5 to 218.4 ps
+   * - router violations
+     - 0
+     - 0
+     - 0
 
-The top misses setup by 0.4 ps at one endpoint in the final timing:
-
-::
-
-    u_lookup.stage0[61]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_R) 1330.34 1330.72   -0.39 (VIOLATED)
-
-The path starts at ``u_lookup.u_miss.waiter_tag_value[107]``, passes three
-buffers of the start with slews up to 182 ps, and ends in seven new gates
-(``eco1_g672`` to ``eco1_g679``). The routed repair had found 32 endpoints
-failing by up to 17.4 ps on its own extraction and ended at +0.567 ps, which
-the final stage's extraction reads as -0.39 ps. An earlier run of the real
-patches, with the flow of ca03912, had ended at -0.6 ps on a path into
-``u_clkrst.core_enable_q``, which now has +6.2 ps.
-
-Sign-off's frozen check on this layout (``signoff run
-signoff/ftl_quad_eco1.toml --only frozen``, on the same build with a frozen
-table not yet committed, whose exceptions are the 52 removed flops) kept ports,
-pins, pin order and outline, and failed on one clock buffer that the ECO moved:
+The worst setup endpoint of the final ECO is now in the miss unit, and the
+endpoint that failed in the first ECO has 9 ps:
 
 ::
 
-    FAIL  frozen       5 of 6 items passed, 151 s
-            fail clock_tree: 1 changes: clkbuf_leaf_3__015482_ (was BUFx2_ASAP7_75t_SL on clkbuf_0__015482_.Y at 344.196 257.04 R0, is BUFx2_ASAP7_75t_SL on clkbuf_0__015482_.Y at 344.358 256.77 MX)
+    u_lookup.u_miss.waiter_flight[35]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_R) 1357.45 1354.11    3.35 (MET)
+    u_lookup.stage0[61]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_R) 1330.35 1321.35    9.00 (MET)
 
-It counted 22,670 nets rerouted, our 16,113 with the 3,564 new and 2,993
-removed nets.
+Sign-off's frozen check on the final top ECO (``signoff run
+signoff/ftl_quad_eco1.toml --only frozen``, with the frozen table of 9d44c58,
+whose clock-tree exceptions are the 52 removed skid registers) passed 6 of 6
+items. Ports, pins, pin order, outline and the clock tree are kept. It counts
+22,639 nets rerouted, our 16,082 with the 3,564 new and 2,993 removed nets.
+
+On the ECO layouts of both levels the own clock-tree check over the hierarchy
+(``own-clock-tree-ftl_quad``) reads the ``core_clk`` tree at 471.9 to 591.3 ps
+at SS, a skew of 119.4 ps of the 120 ps target, against 471.4 to 588.2 ps and
+116.8 ps on release 1.0. The check passes, but 2.6 ps of the margin is gone.
+The top's detailed route rerouted 33 of its clock nets among the nets that kept
+their pins, and the gated ``u_lookup.u_park`` branch arrives 3.1 ps later. The
+flat timing check over the hierarchy (``own-flat-timing``) on the ECO layouts
+gives setup +3.3 ps and hold +5.1 ps at FF (release 1.0: +4.3 ps).
+
+The ECO flow repeats exactly. ``make eco1-ftl_channel eco1-ftl_quad`` in a copy
+of the build gave DEF, netlist and SPEF md5-identical to those of the main
+build, and GDS files that differ only in their time stamps.
+
+Sign-off's mutant check of the ECO top (``signoff run
+signoff/ftl_quad_eco1.toml --only lock,design,bench,mutants -j 4`` in a separate
+checkout of main at 19c6219, with the final bench) caught 24 of 30 mutants over
+all modules, against a bar of 26, and 16 of 20 in control logic, which passes.
+The check ends OPEN on its row of ``signoff/pending``. An earlier mutant run
+caught 23 of 30, and the bench steps of cd7d153, bf9592f and 3cb926c in
+``eco/eco1/20-top-tb.patch`` catch three of its survivors, in the command
+router (94), the lookup credit (13) and the MSHR waiters (90). The survivors
+are listed in the verification document, section Mutants.
+
+The whole sign-off of the ECO top, ``signoff run signoff/ftl_quad_eco1.toml -j
+8 --record`` on the main build:
+
+.. top whole run verdict
 
 What failed or went unchecked
 -----------------------------
@@ -304,22 +373,36 @@ What failed or went unchecked
 - The partition's first whole sign-off failed its mutant check (25 of 30
   against a bar of 85%), with two survivors in the new wrap counts, and its
   record check. With the bench that took on those survivors, the second run
-  caught 27 of 30 and failed only because ``signoff/pending`` still lists the
-  mutant row, which must now go; its figures were written to
-  ``runs/signoff.csv``, to be committed.
-- The top misses setup by 0.4 ps at ``u_lookup.stage0[61]`` (above), which
-  fails the flow's rule of no negative slack at the final stage. Sign-off's
-  slack check had not run on the ECO top. Open.
-- The top's frozen check fails on the leaf buffer ``clkbuf_leaf_3__015482_``,
-  which moved by 0.16 um and one row down (R0 to MX). It is one of the 40
-  moved cells of our figures; which step moved it was not traced. Open on
-  this layout.
+  caught 27 of 30 and failed only because ``signoff/pending`` still listed the
+  mutant row. The row was removed (19c6219), and the third run passed.
+- The first top ECO missed setup by 0.4 ps at ``u_lookup.stage0[61]``. The
+  path started at ``u_lookup.u_miss.waiter_tag_value[107]``, passed three
+  buffers of the start with slews up to 182 ps, and ended in seven new gates
+  (``eco1_g672`` to ``eco1_g679``). The routed repair had found 32 endpoints
+  failing by up to 17.4 ps on its own extraction and ended at +0.567 ps, which
+  the final stage's extraction read as -0.39 ps. The last setup round of
+  8178a71, aimed 3 ps above zero, closes it at +3.3 ps.
+- Sign-off's frozen check of the first top ECO failed on one moved clock leaf
+  buffer:
+
+  ::
+
+      FAIL  frozen       5 of 6 items passed, 151 s
+              fail clock_tree: 1 changes: clkbuf_leaf_3__015482_ (was BUFx2_ASAP7_75t_SL on clkbuf_0__015482_.Y at 344.196 257.04 R0, is BUFx2_ASAP7_75t_SL on clkbuf_0__015482_.Y at 344.358 256.77 MX)
+
+  It was one of the 40 moved cells. The route stage of 8178a71 holds the
+  clock tree's cells through the routed repair, and the final ECO moves 20
+  cells and passes the frozen check.
 - The partition's setup margin fell from +29.4 to +25.6 ps on ``core_clk``,
   on paths through the new age logic.
-- The top's latest register came 3.1 ps later at SS (588.2 to 591.3 ps),
-  against the 116.8 of 120 ps of ``core_clk`` skew over the hierarchy on 1.0.
-  The own clock-tree check over the hierarchy had not run on the ECO layouts.
-- The die-area goal erred in the frozen run above because that run measures
-  no die area; the whole run judges it.
-- Not run on these layouts when this record was written: the whole sign-off
-  of the ECO top, the own checks on the ECO layouts and the hand-off views.
+- The ``core_clk`` skew over the hierarchy grew from 116.8 to 119.4 ps of
+  120 ps. No margin may be given away, so this stays open. The top's clock
+  nets rerouted by the detailed route and the later ``u_lookup.u_park``
+  branch are the cause.
+- The ECO top's mutant check catches 24 of 30 over all modules (bar 26). It
+  stays open in ``signoff/pending``.
+- The bench check's twelve runs took 74 s in the partition's third whole run,
+  against the aim of 40 s.
+- Not run: ``make signoff`` on a clean checkout, ``signoff run --release`` at
+  either ECO level, and a timed ``.ci/run`` on a clean checkout since CI was
+  changed to run its steps side by side. Release 1.1 is therefore not made.

@@ -290,3 +290,13 @@ clocks). Records of the runs that decided something are beside this file.
      - 0 router violations
      - 11,042 um2; 3,562 cells added, 2,992 removed
      - 23
+   * - functional ECO 1 on the routed 1.0 top, clock cells held and a last setup round (``make eco1-ftl_quad``, 8178a71)
+     - ``ftl_quad``
+     - ECO: place, repair, route, fill, final, GDS
+     - +3.3 ps; flat +3.3 ps
+     - 0; flat 0
+     - +2.9 ps; flat +5.1 ps
+     - not read
+     - 0 router violations
+     - 3,562 cells added, 2,992 removed, 20 moved
+     - 23
