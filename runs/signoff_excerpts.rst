@@ -4,6 +4,60 @@ Sign-off report excerpts
 Short excerpts of the sign-off's own output, as it printed them; the lines
 about each check's notes are left out except where they qualify a result.
 
+``ftl_channel_eco1``, whole run, main build at 19c6219
+------------------------------------------------------
+
+Run: ``signoff run signoff/ftl_channel_eco1.toml -j 8 --record`` on the main
+build at 19c6219, on the partition ECO of runs record 23, the third whole run
+of that layout. The verdict lines as printed, shortened to 220 characters; the
+notes are left out and the figures went to runs/signoff.csv.
+
+::
+
+   signoff 1.6d: ftl_channel_eco1 (block, asap7); logs in /var/cache/mimulus-build/signoff/ftl_channel_eco1
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   N/A   macros       the layout holds no macro
+   PASS  placement    4 of 4 items passed, 28 s
+   PASS  size         2 of 2 items passed, 52 s
+   PASS  grid         7 of 7 items passed, 54 s
+   PASS  structure    6 of 6 items passed, 70 s
+   PASS  design       14 of 14 items passed, 164 s
+   PASS  frozen       6 of 6 items passed, 178 s
+   PASS  parasitics   3 of 3 items passed, 227 s
+   PASS  electrical   13 of 13 items passed, 229 s
+   PASS  crossings    5 of 5 items passed, 242 s
+   PASS  corners      11 of 11 items passed, 243 s
+   PASS  slack        36 of 36 items passed, 245 s
+   PASS  lvs          7 of 7 items passed, 317 s
+   PASS  equiv        5 of 5 items passed, 507 s
+   PASS  rtl          5 of 5 items passed, 574 s
+   PASS  routing      5 of 5 items passed, 1052 s
+   PASS  exceptions   3 of 3 items passed, 1063 s
+   PASS  constrained  19 of 19 items passed, 1065 s
+   PASS  clocks       22 of 22 items passed, 1065 s
+   PASS  sdc          24 of 24 items passed, 1065 s
+   PASS  coverage     3 of 3 items passed, 1181 s
+   PASS  bench        17 of 17 items passed, 1797 s
+   PASS  drc          3 of 3 items passed, 1908 s
+   PASS  power        5 of 5 items passed, 2173 s
+   PASS  ir           2 of 2 items passed, 2296 s
+   PASS  gatesim      24 of 24 items passed, 2307 s
+   PASS  mutants      2 of 2 items passed, 2696 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       33 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ftl_channel_eco1: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+Notes that qualify the results, as printed: the bench's runs took 74 s in
+all, over the 40 s that the bench check aims at. The frozen check allows the
+235 clock-tree changes of ``frozen.except``, and the DRC deck ran on 36 of the
+die's 171 windows. The mutant check's survivors are 5, 15 and 16 over all
+modules and 101 and 109 in control logic (verification document, section
+Mutants).
+
 Release runs, ``signoff run --release``
 ---------------------------------------
 
