@@ -33,12 +33,14 @@ cells are placed beside their connections and the changed nets routed again.
 
 Nothing changes at the pins. The outline, the pins, their layers, places and
 order stay as in release 1.0, and sign-off's frozen check of each ECO level
-compares them with the 1.0 layout. It found no change in ports, pins, pin
-order or outline at either level (``signoff run signoff/ftl_channel_eco1.toml
---only frozen,goals`` at 2e3a1f0 on the partition ECO of f7397a3, and ``signoff
-run signoff/ftl_quad_eco1.toml --only frozen`` on the top ECO of cf37fe6, with
-a frozen table not yet committed). The ECO partition's LEF is byte for byte
-that of release 1.0.
+compares them with the 1.0 layout. It passes 6 of 6 items at both levels, so
+ports, pins, pin order, outline and the clock tree are kept, apart from the
+listed exceptions. At the partition it ran in the whole sign-off on the main
+build at 19c6219 (``signoff run signoff/ftl_channel_eco1.toml -j 8 --record``),
+and at the top as ``signoff run signoff/ftl_quad_eco1.toml --only frozen`` on
+the final top ECO, whose clock-tree exceptions are the 52 removed registers of
+the request skid entry. The ECO partition's LEF is byte for byte that of
+release 1.0.
 
 What the chip sees at the ports does change:
 
@@ -105,10 +107,11 @@ the main build (``build/eco1/ftl_channel/figures.txt``):
      - 7.5 / 2.7 ps
      - the same
 
-The top's ECO was made on the partition ECO by ``make eco1-ftl_quad`` at
-cf37fe6 on the same build (``build/eco1/ftl_quad/figures.txt``). It misses
-setup by 0.4 ps at one register of the lookup pipeline, which is open (runs
-record 23):
+The top's ECO is made on the partition ECO by ``make eco1-ftl_quad``, with a
+route stage that holds the clock tree's cells and ends in a last setup round
+(runs record 23). Its figures are from ``make eco1-ftl_quad`` at baf8717 in a
+copy of the main build whose final DEF, netlist and SPEF are md5-identical to
+the main build's (``build/eco1/ftl_quad/figures.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -118,32 +121,66 @@ record 23):
      - release 1.1
    * - cells added, removed, resized, moved (fill apart)
      -
-     - 3,562, 2,992, 25, 40
+     - 3,562, 2,992, 30, 20
+   * - nets rerouted, by the flow's count
+     -
+     - 16,082 of 77,701
    * - setup at SS / hold at FF, final stage
      - +4.1 / +2.9 ps
-     - -0.4 (``u_lookup.stage0[61]``) / +2.9 ps
+     - +3.3 / +2.9 ps
+   * - setup at SS, ``core_clk``
+     - +10.9 ps
+     - +3.3 ps
    * - setup at SS at the forwarded-clock outputs
      - +4.1 ps
      - +4.0 ps
    * - the top's own ``core_clk`` tree at SS
      - 489.0 to 588.2 ps, 99.2 ps
-     - 490.5 to 591.3 ps, 100.7 ps
+     - 490.6 to 591.3 ps, 100.7 ps
    * - ``pclk`` tree at SS
      - 214.3 to 219.9 ps
      - 212.5 to 218.4 ps
+   * - router violations
+     - 0
+     - 0
 
-The whole sign-off of the ECO partition on the same build, with the patches of
-9acdf2a (``signoff run signoff/ftl_channel_eco1.toml --record``), passed 27
-checks, slack 36 of 36 (setup +34.7 ps, hold +10.8 ps), clocks 22 of 22 and
-mutants 27 of 30 among them. It ended SIGNOFF FAIL only because
-``signoff/pending`` still lists a mutant row from the run before it, which
-caught 25 of 30 before the bench took on two survivors in the new wrap counts
-(runs record 23). The whole sign-off of the ECO top and the own
-checks on the ECO layouts (insertion and skew over the hierarchy, flat timing,
-flash pins, drop) had not run when these notes were written. ``make handoff``
-writes release 1.1's views from the ECO databases, and their read-back passed
-(section Views). Every figure in the sections below is build K's, of
-release 1.0, unless its table names release 1.1.
+Over the hierarchy, on the ECO layouts of both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, quad
+     - release 1.0
+     - release 1.1
+     - check
+   * - ``core_clk`` insertion and skew at SS, top port to every register and SRAM
+     - 471.4 to 588.2 ps, 116.8 ps
+     - 471.9 to 591.3 ps, 119.4 ps (target 120 ps)
+     - ``own-clock-tree-ftl_quad``
+   * - flat setup at SS / hold at FF
+     - +8.7 / +4.3 ps
+     - +3.3 / +5.1 ps
+     - ``own-flat-timing``
+
+The skew over the hierarchy still meets its target, but 2.6 ps of its margin
+is gone. The top's detailed route rerouted 33 of its clock nets, and the gated
+``u_lookup.u_park`` branch arrives 3.1 ps later. It is listed as open (section
+Known limitations).
+
+The ECO partition's whole sign-off on the main build at 19c6219 (``signoff run
+signoff/ftl_channel_eco1.toml -j 8 --record``) gave **SIGNOFF PASS
+ftl_channel_eco1** with 28 checks passed, slack 36 of 36, clocks 22 of 22,
+frozen 6 of 6, goals 5 of 5 and mutants 27 of 30 among them. The ECO flow
+repeats exactly: ``make eco1-ftl_channel eco1-ftl_quad`` in a copy of the build
+gave DEF, netlist and SPEF md5-identical to the main build's, and GDS files
+that differ only in their time stamps. The whole sign-off of the ECO top
+(``signoff run signoff/ftl_quad_eco1.toml -j 8 --record`` on the main build):
+
+.. top whole run verdict
+
+``make handoff`` writes release 1.1's views from the ECO databases, and their
+read-back passed (section Views). Every figure in the sections below is build
+K's, of release 1.0, unless its table names release 1.1.
 
 Changes since build H
 ---------------------
@@ -925,5 +962,8 @@ Known limitations
   apart from the other west pins.
 - The bench's twelve runs took 53 s at the partition and 42 s at the top in
   build K's whole runs, over the sign-off's aim of 40 s.
-- Release 1.1 has not been made. Its whole sign-off and hand-off views are
-  not yet run.
+- In release 1.1 the ``core_clk`` skew over the hierarchy is 119.4 ps of
+  120 ps (runs record 23), against 116.8 ps in release 1.0.
+- Release 1.1 has not been made. ``make signoff`` has not run on a clean
+  checkout, nor ``signoff run --release`` at either ECO level, so its figures
+  come from the whole runs on the main build.
