@@ -236,8 +236,8 @@ Top
 ---
 
 The first top ECO (``make eco1-ftl_quad`` at cf37fe6) missed setup by 0.4 ps
-and moved one clock leaf buffer. Its figures are in the first column of the
-table below and its failures at the end of this record. The final top ECO
+and moved one clock leaf buffer. Its figures are in the column "first ECO" of
+the table below, and its failures at the end of this record. The final top ECO
 was made with the route stage of 8178a71: the routed repair holds the cells of
 the clock tree in place (``ECO_HOLD_CLOCK_CELLS``, which 9d44c58 gave the
 route stage), and a last setup round on extracted parasitics aims 3 ps above
