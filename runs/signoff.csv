@@ -94,3 +94,36 @@ ftl_quad,setup_slack_ns,0.004103
 ftl_quad,synth_cells,59621
 ftl_quad,timed_endpoints,61796
 ftl_quad,wire_length_um,1.01918e+06
+ftl_quad_eco1,bench_codewords_checked,20
+ftl_quad_eco1,bench_cycles,15275
+ftl_quad_eco1,bench_hit_to_bus_busy_max_ns,32.76
+ftl_quad_eco1,bench_hit_to_bus_quiet_max_ns,31.855
+ftl_quad_eco1,bench_hit_to_bus_quiet_min_cycles,33.36
+ftl_quad_eco1,bench_hit_to_bus_quiet_min_ns,30.325
+ftl_quad_eco1,bench_idle_end_ns,11332.5
+ftl_quad_eco1,bench_idle_start_ns,9332.5
+ftl_quad_eco1,bench_load_end_ns,2896.1
+ftl_quad_eco1,bench_load_start_ns,2081.6
+ftl_quad_eco1,bench_lookups_per_kcycle,1000
+ftl_quad_eco1,bench_lookups_under_updates_per_kcycle,741.3
+ftl_quad_eco1,bench_park_longest_stall_cycles,193
+ftl_quad_eco1,bench_parked_hits_longest_stall_cycles,674
+ftl_quad_eco1,bench_rx_beats_per_kcycle,1000
+ftl_quad_eco1,bench_scan_axi_reads_per_32_lpns,16
+ftl_quad_eco1,bench_stalled_codeword_words,512
+ftl_quad_eco1,bench_suspends_channel2,25
+ftl_quad_eco1,bench_updates_under_lookups_per_kcycle,232.6
+ftl_quad_eco1,cell_area_um2,11041.7
+ftl_quad_eco1,core_area_um2,99885.7
+ftl_quad_eco1,die_area_um2,104677
+ftl_quad_eco1,excepted_endpoints,1000
+ftl_quad_eco1,exceptions,14
+ftl_quad_eco1,hold_slack_ns,0.004672
+ftl_quad_eco1,max_delays_ns,1.7
+ftl_quad_eco1,multicycles,-1
+ftl_quad_eco1,period_ns,0.909
+ftl_quad_eco1,power_mw,110.312
+ftl_quad_eco1,setup_slack_ns,0.0041
+ftl_quad_eco1,synth_cells,59272
+ftl_quad_eco1,timed_endpoints,61588
+ftl_quad_eco1,wire_length_um,1.07908e+06

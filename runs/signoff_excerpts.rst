@@ -58,6 +58,53 @@ die's 171 windows. The mutant check's survivors are 5, 15 and 16 over all
 modules and 101 and 109 in control logic (verification document, section
 Mutants).
 
+``ftl_quad_eco1``, whole run, main build at bc9033b
+----------------------------------------------------
+
+Run: ``signoff run signoff/ftl_quad_eco1.toml -j 8 --record`` on the main build
+at bc9033b, on the top ECO of runs record 23 (route stage of 8178a71), after the
+partition's third whole run. The verdict lines as printed, shortened to 220
+characters; the notes are left out and the figures went to runs/signoff.csv.
+
+::
+
+   signoff 1.6d: ftl_quad_eco1 (block, asap7); logs in /var/cache/mimulus-build/signoff/ftl_quad_eco1
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 38 s
+   PASS  grid         7 of 7 items passed, 46 s
+   PASS  size         2 of 2 items passed, 61 s
+   PASS  structure    7 of 7 items passed, 82 s
+   PASS  design       14 of 14 items passed, 221 s
+   PASS  frozen       6 of 6 items passed, 260 s
+   PASS  parasitics   3 of 3 items passed, 352 s
+   PASS  electrical   13 of 13 items passed, 353 s
+   PASS  slack        42 of 42 items passed, 360 s
+   PASS  corners      11 of 11 items passed, 377 s
+   PASS  crossings    6 of 6 items passed, 672 s
+   PASS  lvs          7 of 7 items passed, 858 s
+   PASS  equiv        6 of 6 items passed, 985 s
+   PASS  macros       15 of 15 items passed, 1136 s
+   PASS  coverage     3 of 3 items passed, 1360 s
+   PASS  power        12 of 12 items passed, 1520 s
+   PASS  rtl          6 of 6 items passed, 1583 s
+   PASS  bench        24 of 24 items passed, 1613 s
+   PASS  ir           2 of 2 items passed, 1648 s
+   PASS  gatesim      24 of 24 items passed, 2054 s
+   PASS  routing      5 of 5 items passed, 2104 s
+   PASS  exceptions   3 of 3 items passed, 2869 s
+   PASS  constrained  19 of 19 items passed, 2869 s
+   PASS  clocks       16 of 16 items passed, 2869 s
+   PASS  sdc          31 of 31 items passed, 2870 s
+   PASS  drc          3 of 3 items passed, 3323 s
+   OPEN  mutants      1 of 2 items passed, 3862 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        8 of 8 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       33 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN ftl_quad_eco1 (not signed off): 29 passed; open: mutants; not applicable: antenna, rebuilt, faults, record
+
 Release runs, ``signoff run --release``
 ---------------------------------------
 
