@@ -283,7 +283,7 @@ Program-data port
    * - ``pd_data``
      - in
      - 64
-     - data, first beat of a page first
+     - four data-in beats, the first in bits 15:0; the first word of a page first
      - through 1 level
    * - ``pd_last``
      - in
@@ -296,7 +296,8 @@ Program data arrives in the order of the program commands, a whole page
 router steers each page to the channel of its program. A page whose length does
 not equal ``XFER_WORDS`` is an error of the sender, and the block is not required
 to recover from it. Data for a program may arrive before or after its command is
-accepted; the router holds beats whose command has not arrived (``pd_ready`` low).
+accepted. The router takes up to 6 beats ahead of their program command, and then
+holds ``pd_ready`` low until that command has left the command router for its slot.
 
 Decoder port
 ~~~~~~~~~~~~
@@ -456,7 +457,7 @@ The APB inputs are registered at the pins on the ungated ``pclk`` and decoded on
    * - 0x004
      - ``STATUS``
      - RW1C / RO
-     - 0x1 after any reset
+     - ``CORE_RESET`` 1 after any reset. A core reset clears ``CMD_ERROR`` and ``AXI_ERROR``, and ``presetn`` keeps them (0x101 once the sweep after power-up is done)
      - bit 0 ``CORE_RESET`` (sticky, W1C, in the ``pclk`` domain), bit 1 ``CMD_ERROR`` (W1C), bit 2 ``AXI_ERROR`` (W1C), bit 8 ``SWEEP_DONE`` (RO), bit 9 ``CPL_NONEMPTY`` (RO)
    * - 0x008
      - ``MAP_BASE_LO``
@@ -497,7 +498,7 @@ The APB inputs are registered at the pins on the ungated ``pclk`` and decoded on
      - ``PROG_EVERY``
      - RW
      - 8
-     - the ``PROG_EVERY`` count of each channel's arbiter (specification, section Arbiter), bits 3:0, 2 to 15. A write of 0 or 1 is taken as 2
+     - the ``PROG_EVERY`` count of each channel's arbiter (specification, section Arbiter), bits 3:0, 2 to 15. A write of 0 or 1 is taken as 2 and reads back as 2
    * - 0x028
      - ``SUSPEND_MAX``
      - RW
@@ -518,7 +519,8 @@ The APB inputs are registered at the pins on the ungated ``pclk`` and decoded on
 (``CPL_NONEMPTY`` and ``CTRL.CPL_IRQ_EN``). ``CORE_RESET`` is set when ``core_rst_n``
 is asserted and also by ``presetn``, so software always sees that the core has been
 reset. A write to ``T_*``, ``XFER_WORDS``, ``PROG_EVERY`` or ``SUSPEND_MAX`` reaches
-the partitions within 8 core cycles of the APB write's completion.
+the partitions within 8 core cycles of the APB write's completion. A write to
+``CPL_POP`` or ``CPL_COUNT`` completes with ``apb_pslverr`` = 0 and has no effect.
 
 Register accesses meet core traffic on these registers, with these outcomes:
 
@@ -694,8 +696,10 @@ bit 2 suspended (a program or erase is suspended), bit 0 fail (the last program 
 erase failed). After a core or transmit reset the block does not know what a die
 was doing, so it polls every die. A die that reads ready with the suspended bit set
 gets a resume and is polled again until it reads ready and not suspended; the
-result of the operation that was resumed is discarded. A status read is the only command
-allowed to a busy die. A die that is suspended takes array reads and data-outs,
+result of the operation that was resumed is discarded. A busy die takes only a status
+read, and a suspend while it runs a program or erase. The flash ignores a suspend that
+arrives after the program or erase has finished, and the resume that follows it. A die
+that is suspended takes array reads and data-outs,
 a status read and resume. Data-in and data-out beats may pause (held cycles),
 so the sequencer can wait for program data or for codeword FIFO space without
 breaking the operation. A die's busy times are those in the ``T_*`` registers
@@ -869,7 +873,7 @@ ready crosses the boundary combinationally.
    * - ``cpl_credit``
      - in
      - 1
-     - the top freed one completion entry for this channel
+     - the top moved one completion of this channel into the completion queue
      - through 1 level
    * - ``crd_rd_valid``
      - out

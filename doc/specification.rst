@@ -392,8 +392,10 @@ request/acknowledge handshake, with a toggle synchronized each way, and the data
 stable while the toggle crosses. The registers, the completion queue and the
 configuration outputs to the partitions are in the core domain. ``STATUS.CORE_RESET``
 is a ``pclk`` flop set by the core reset synchronized into ``pclk`` and by
-``presetn``. ``CPL_POP`` pops the completion queue (32 entries), which the four
-partitions fill over ``cpl_*``, each with its own 4 credits.
+``presetn``. ``CPL_POP`` pops the completion queue, which the four partitions fill
+over ``cpl_*``. Each partition's completions land in a four-entry buffer of its own,
+which its 4 credits cover, and move from there into the 32-entry queue, which any
+one channel can fill.
 
 ``CTRL.ENABLE`` feeds only the ready registers of the request, command and
 program-data ports, one edge after the register changes, and nothing behind them
