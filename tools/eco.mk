@@ -473,3 +473,53 @@ eco1-own-checks: eco1-designs eco1-final-ftl_channel eco1-final-ftl_quad
 	done
 	@cat $(ECO1_DIR)/own-checks.txt
 	@! grep -q '^fail' $(ECO1_DIR)/own-checks.txt
+
+# ---------------------------------------------------------------------------
+# Functional fixes staged for release 1.1 (eco/eco1-fixes/README.rst), not
+# laid out. eco1-fixes-bench runs the bench on ECO 1's patches with the
+# staged top RTL patch in place of eco/eco1/10-top-rtl.patch and the staged
+# bench patch after them: every run must pass. eco1-fixes-bench-bad runs the
+# staged bench on ECO 1's own RTL: it must fail, in the three runs that hold
+# the fixes' steps and with each fault's message.
+ECO1_FIXES_DIR := $(BUILD_DIR)/eco1-fixes
+ECO1_FIXES_RTL := $(PROJECT_ROOT)/eco/eco1-fixes/10-top-rtl.patch
+ECO1_FIXES_TB := $(PROJECT_ROOT)/eco/eco1-fixes/50-top-tb-fixes.patch
+ECO1_FIXES_JOBS ?= 6
+
+# $(1) folder, $(2) patches in order
+eco1_patched_tree = rm -rf $(1) && mkdir -p $(1) && cp -r $(PROJECT_ROOT)/rtl $(PROJECT_ROOT)/tb $(1)/ && \
+	for p in $(2); do \
+	  patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d $(1) < $$p \
+	    || { echo "$@: $$p does not apply"; exit 1; }; \
+	done
+
+.PHONY: eco1-fixes-bench eco1-fixes-bench-bad
+eco1-fixes-bench:
+	$(call eco1_patched_tree,$(ECO1_FIXES_DIR)/src,$(ECO1_FIXES_RTL) $(filter-out %/10-top-rtl.patch,$(ECO1_PATCHES)) $(ECO1_FIXES_TB))
+	checks/sim/bench_runs.sh $(ECO1_FIXES_DIR)/src $(ECO1_FIXES_DIR)/bench $(ECO1_FIXES_JOBS)
+
+# The messages that each fault gives on ECO 1's RTL (eco/eco1-fixes/README.rst)
+ECO1_FIXES_BAD_MESSAGES := \
+  "run_test_cache_order.log|update behind a held erase: cmd_ready is 1" \
+  "run_test_cache_order.log|erase behind a miss: load of LPN" \
+  "run_test_cache_order.log|erase behind a parked miss: load of LPN" \
+  "run_test_cache_order.log|erase behind steady loads: the program" \
+  "run_test_cache_order.log|miss behind steady hits: load of uncached LPN" \
+  "run_test_reset_apb.log|presetn with no access in flight changed CPL_COUNT" \
+  "run_test_reset_apb.log|presetn with no access in flight cleared STATUS" \
+  "run_test_reset_core.log|core reset: axi_arvalid still 1 after the first core_clk edge" \
+  "run_test_reset_core.log|core reset: dec_valid still 1 after the first core_clk edge" \
+  "run_test_reset_core.log|core reset: axi_rready still 1 after the first core_clk edge"
+
+eco1-fixes-bench-bad:
+	$(call eco1_patched_tree,$(ECO1_FIXES_DIR)/base_src,$(ECO1_PATCHES) $(ECO1_FIXES_TB))
+	@if checks/sim/bench_runs.sh $(ECO1_FIXES_DIR)/base_src $(ECO1_FIXES_DIR)/bench_bad $(ECO1_FIXES_JOBS); then \
+	  echo "eco1-fixes-bench-bad: every run passed on ECO 1's RTL"; exit 1; fi
+	@for entry in $(ECO1_FIXES_BAD_MESSAGES); do \
+	  log=$${entry%%|*}; text=$${entry#*|}; \
+	  grep -qF "$$text" $(ECO1_FIXES_DIR)/bench_bad/$$log \
+	    || { echo "eco1-fixes-bench-bad: $$log lacks '$$text'"; exit 1; }; \
+	done
+	@grep '^fail' $(ECO1_FIXES_DIR)/bench_bad/summary.txt | cut -d' ' -f2 | sort | tr '\n' ' ' | grep -qx 'test_cache_order test_reset_apb test_reset_core ' \
+	  || { echo "eco1-fixes-bench-bad: other runs failed too:"; cat $(ECO1_FIXES_DIR)/bench_bad/summary.txt; exit 1; }
+	@echo "eco1-fixes-bench-bad: fails as it must, in cache_order, reset_apb and reset_core, with each fault's message"

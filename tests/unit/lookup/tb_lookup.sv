@@ -27,6 +27,12 @@ module tb_lookup;
   logic [LPN_W-1:0] upd_lpn = '0;
   logic [PA_W-1:0] upd_pa = '0;
   logic update_in_flight;
+  // the erase hold's load epoch of the functional fixes staged for release
+  // 1.1 (eco/eco1-fixes), never flipped here; the lookup of ECO 1 has none
+  logic epoch_flip = 1'b0;
+  logic old_loads;
+  logic [4:0] erase_die = '0;
+  logic erase_loads_pending;
   logic [CHANNELS*DIES-1:0] die_load_pending;
   logic [CHANNELS-1:0] crd_rd_valid = '0;
   logic [CHANNELS-1:0][2:0] crd_rd_die = '0;
