@@ -126,8 +126,14 @@ set_max_delay 900 -from [get_ports {core_rst_n presetn fl*_txrst_n fl*_rxrst_n}]
 # Assertion is asynchronous, so no hold relation exists.
 set_false_path -hold -from [get_ports {core_rst_n presetn fl*_txrst_n fl*_rxrst_n}]
 # Assertion is asynchronous and held for the minimum reset length, so its passage
-# through a synchronizer's asynchronous clear is no single-cycle path. Release is
-# timed from the synchronizer's own clock edge.
+# through a synchronizer's asynchronous clear is no single-cycle path: what the
+# registers behind a cleared synchronizer take on the first edge after the fall is
+# discarded, since the same reset holds them from the next edge on or gives its
+# own outcome first on that edge. Not so for presetn alone at the APB bridge: it
+# clears the core half's request synchronizer, and the register file and
+# completion queue behind it, which presetn does not reset, can take the last
+# access again on that edge (design review, row X2). Release is timed from the
+# synchronizer's own clock edge.
 set_disable_timing -from RESETN -to QN [get_cells -hierarchical -filter "ref_name =~ DFFASRHQN*"]
 
 # clock-domain crossings

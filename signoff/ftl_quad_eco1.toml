@@ -75,7 +75,7 @@ reason = "resets assert at once and release through two-stage reset synchronizer
 [[crossing]]
 scheme = "qualified"
 from = ["u_bridge.response", "u_bridge.held_addr", "u_bridge.held_wdata", "u_bridge.held_write"]
-reason = "APB bridge: the held request and response words are taken on the other clock only after the request or acknowledge toggle has passed its two-stage synchronizer, and are held until the toggle returns"
+reason = "APB bridge: the held request and response words are taken on the other clock only after the request or acknowledge toggle has passed its two-stage synchronizer, and are held until the toggle returns; except on the first core edge after presetn alone falls, when the cleared request synchronizer makes the core half take the held words of the last access again (design review, row X2)"
 
 # Ports that the interface fixes or leaves unread (doc/interface.rst, sections
 # Request, Command and AXI4)
