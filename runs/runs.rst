@@ -300,3 +300,13 @@ clocks). Records of the runs that decided something are beside this file.
      - 0 router violations
      - 3,562 cells added, 2,992 removed, 20 moved
      - 23
+   * - functional fixes on the ECO 1 RTL (staged), the top's ECO, staged RTL patch, repair at ``-area_per_period`` 20 (main build, last trial of runs record 24)
+     - ``ftl_quad``
+     - ECO: place, repair, route
+     - -318.7 ps before routing (``u_cmd_router.slot_credit``)
+     - not read
+     - not read
+     - 229% near x 115, y 201 um
+     - 63,612 router violations, does not close
+     - 4,583 cells added, 3,894 removed by the plan, 583 by the repair
+     - 24
