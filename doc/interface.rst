@@ -933,7 +933,9 @@ ready crosses the boundary combinationally.
 
 Credits. After a core reset the top holds ``RQ_DEPTH`` read credits and ``SLOTS``
 slot credits for each die, and ``PD_DEPTH`` program-data credits for each channel.
-The partition holds ``CW_CREDITS`` = 8 codeword credits and 4 completion credits.
+The partition holds ``CW_CREDITS`` = 8 codeword credits and 4 completion credits;
+the completion credits cover a four-entry buffer of the partition's own at the
+top, in front of the 32-entry completion queue, which any one channel can fill.
 A sender spends a credit for each word it sends and never sends without one. A
 ``txclk`` or ``rclk`` reset does not touch credits at the boundary. The partition
 keeps its own accounting straight through them: slots freed by aborts return their
