@@ -234,19 +234,29 @@ $(addprefix eco1-setup-,$(ECO1_LEVELS)): eco1-setup-%: final-%
 
 eco1-setup-ftl_quad: eco1-views-$(PARTITION)
 
-# edit and placement, from the level's final database
+# edit and placement, from the level's final database. At the top the
+# start's logic in the lookup's strip between the partitions and the SRAM row
+# is placed again with the edit (flow/eco/eco_place.tcl, runs record 24), and
+# the repair before routing spends more area for slack (eco_repair.tcl).
+ECO1_STRIP_ftl_channel :=
+ECO1_STRIP_ftl_quad := 190:222
+ECO1_STRIP_DENSITY := 0.8
+ECO1_REPAIR_TCL_ftl_channel :=
+ECO1_REPAIR_TCL_ftl_quad := $(TOOLS_DIR)/eco_repair_effort.tcl
+eco1_stage_env = ECO_STRIP=$(ECO1_STRIP_$(1)) ECO_STRIP_DENSITY=$(ECO1_STRIP_DENSITY) \
+  ECO_REPAIR_TCL=$(ECO1_REPAIR_TCL_$(1))
 .PHONY: $(addprefix eco1-place-,$(ECO1_LEVELS)) $(addprefix eco1-place-run-,$(ECO1_LEVELS))
 $(foreach level,$(ECO1_LEVELS),$(eval eco1-place-$(level): eco1-setup-$(level) $(call eco1_edit_dep,$(level))))
 $(addprefix eco1-place-,$(ECO1_LEVELS)): eco1-place-%:
 	$(call run_if_changed,$(call eco1_dir,$*)/place/.stamp,$(call final_dir,$*)/.stamp $(call final_dir,$*)/$*.odb \
-	  $(call eco1_edit_inputs,$*) $(PROJECT_ROOT)/flow/eco/eco_place.tcl $(call eco1_level_inputs,$*),$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco1-place-run-$*,$@)
+	  $(call eco1_edit_inputs,$*) $(PROJECT_ROOT)/flow/eco/eco_place.tcl $(call eco1_level_inputs,$*),$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco1-place-run-$* $(call eco1_stage_env,$*),$@)
 
 $(addprefix eco1-place-run-,$(ECO1_LEVELS)): eco1-place-run-%:
 	rm -rf $(call eco1_dir,$*)/place $(call eco1_dir,$*)/[1234]_*.odb && mkdir -p $(call eco1_dir,$*)/place
 	$(call eco1_session,$*,eco_place.tcl,eco1_place,ECO_START=$(call final_dir,$*)/$*.odb \
 	  ECO_EDIT=$(ECO1_EDIT_DIR_$*)/edit.tcl ECO_NEW_CELLS=$(ECO1_EDIT_DIR_$*)/new_cells.txt \
-	  ECO_OUT=$(call eco1_dir,$*)/1_place.odb ECO_REPORT_DIR=$(call eco1_dir,$*)/place)
-	@grep -h "FLW-110[148]" $(call eco1_dir,$*)/eco1_place.log
+	  $(call eco1_stage_env,$*) ECO_OUT=$(call eco1_dir,$*)/1_place.odb ECO_REPORT_DIR=$(call eco1_dir,$*)/place)
+	@grep -h "FLW-11\(0[148]\|19\)" $(call eco1_dir,$*)/eco1_place.log
 	@cat $(call eco1_dir,$*)/place/clock_leaves.txt
 
 # Repair of the new logic on global-route estimates, every cell of the start
@@ -254,13 +264,13 @@ $(addprefix eco1-place-run-,$(ECO1_LEVELS)): eco1-place-run-%:
 .PHONY: $(addprefix eco1-repair-,$(ECO1_LEVELS)) $(addprefix eco1-repair-run-,$(ECO1_LEVELS))
 $(addprefix eco1-repair-,$(ECO1_LEVELS)): eco1-repair-%: eco1-place-%
 	$(call run_if_changed,$(call eco1_dir,$*)/repair/.stamp,$(call eco1_dir,$*)/place/.stamp \
-	  $(PROJECT_ROOT)/flow/eco/eco_repair.tcl $(call eco1_level_inputs,$*),$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco1-repair-run-$*,$@)
+	  $(PROJECT_ROOT)/flow/eco/eco_repair.tcl $(ECO1_REPAIR_TCL_$*) $(call eco1_level_inputs,$*),$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco1-repair-run-$* $(call eco1_stage_env,$*),$@)
 
 $(addprefix eco1-repair-run-,$(ECO1_LEVELS)): eco1-repair-run-%:
 	rm -rf $(call eco1_dir,$*)/repair $(call eco1_dir,$*)/[234]_*.odb && mkdir -p $(call eco1_dir,$*)/repair
 	$(call eco1_session,$*,eco_repair.tcl,eco1_repair,ECO_START=$(call eco1_dir,$*)/1_place.odb \
 	  ECO_NEW_CELLS=$(call eco1_dir,$*)/place/new_cells.txt ECO_CHANGED_NETS=$(call eco1_dir,$*)/place/changed_nets.txt \
-	  ECO_OUT=$(call eco1_dir,$*)/2_repair.odb ECO_REPORT_DIR=$(call eco1_dir,$*)/repair)
+	  $(call eco1_stage_env,$*) ECO_OUT=$(call eco1_dir,$*)/2_repair.odb ECO_REPORT_DIR=$(call eco1_dir,$*)/repair)
 	@grep -h "FLW-1115" $(call eco1_dir,$*)/eco1_repair.log
 
 # The top's hook after detailed routing sizes clock leaf drivers on their
@@ -475,31 +485,17 @@ eco1-own-checks: eco1-designs eco1-final-ftl_channel eco1-final-ftl_quad
 	@! grep -q '^fail' $(ECO1_DIR)/own-checks.txt
 
 # ---------------------------------------------------------------------------
-# Functional fixes staged for release 1.1 (eco/eco1-fixes/README.rst), not
-# laid out. eco1-fixes-bench runs the bench on ECO 1's patches with the
-# staged top RTL patch in place of eco/eco1/10-top-rtl.patch and the staged
-# bench patch after them: every run must pass. eco1-fixes-bench-bad runs the
-# staged bench on ECO 1's own RTL: it must fail, in the three runs that hold
-# the fixes' steps and with each fault's message.
-ECO1_FIXES_DIR := $(BUILD_DIR)/eco1-fixes
-ECO1_FIXES_RTL := $(PROJECT_ROOT)/eco/eco1-fixes/10-top-rtl.patch
-ECO1_FIXES_TB := $(PROJECT_ROOT)/eco/eco1-fixes/50-top-tb-fixes.patch
-ECO1_FIXES_JOBS ?= 6
+# The bench steps of the functional fixes on the top RTL patch before them
+# (eco/eco1-before-fixes/10-top-rtl.patch, the top patch of ECO 1 up to
+# 82fd0a2, outside the build): the ECO's bench must fail there, in the three
+# runs that hold the steps (cache_order, reset_apb, reset_core) alone, each
+# log with its faults' messages. The ECO's own RTL passes the same bench in
+# sign-off's bench check.
+ECO1_BEFORE_DIR := $(BUILD_DIR)/eco1-before-fixes
+ECO1_BEFORE_RTL := $(PROJECT_ROOT)/eco/eco1-before-fixes/10-top-rtl.patch
+ECO1_BEFORE_JOBS ?= 6
 
-# $(1) folder, $(2) patches in order
-eco1_patched_tree = rm -rf $(1) && mkdir -p $(1) && cp -r $(PROJECT_ROOT)/rtl $(PROJECT_ROOT)/tb $(1)/ && \
-	for p in $(2); do \
-	  patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d $(1) < $$p \
-	    || { echo "$@: $$p does not apply"; exit 1; }; \
-	done
-
-.PHONY: eco1-fixes-bench eco1-fixes-bench-bad
-eco1-fixes-bench:
-	$(call eco1_patched_tree,$(ECO1_FIXES_DIR)/src,$(ECO1_FIXES_RTL) $(filter-out %/10-top-rtl.patch,$(ECO1_PATCHES)) $(ECO1_FIXES_TB))
-	checks/sim/bench_runs.sh $(ECO1_FIXES_DIR)/src $(ECO1_FIXES_DIR)/bench $(ECO1_FIXES_JOBS)
-
-# The messages that each fault gives on ECO 1's RTL (eco/eco1-fixes/README.rst)
-ECO1_FIXES_BAD_MESSAGES := \
+ECO1_BEFORE_MESSAGES := \
   "run_test_cache_order.log|update behind a held erase: cmd_ready is 1" \
   "run_test_cache_order.log|erase behind a miss: load of LPN" \
   "run_test_cache_order.log|erase behind a parked miss: load of LPN" \
@@ -511,15 +507,20 @@ ECO1_FIXES_BAD_MESSAGES := \
   "run_test_reset_core.log|core reset: dec_valid still 1 after the first core_clk edge" \
   "run_test_reset_core.log|core reset: axi_rready still 1 after the first core_clk edge"
 
-eco1-fixes-bench-bad:
-	$(call eco1_patched_tree,$(ECO1_FIXES_DIR)/base_src,$(ECO1_PATCHES) $(ECO1_FIXES_TB))
-	@if checks/sim/bench_runs.sh $(ECO1_FIXES_DIR)/base_src $(ECO1_FIXES_DIR)/bench_bad $(ECO1_FIXES_JOBS); then \
-	  echo "eco1-fixes-bench-bad: every run passed on ECO 1's RTL"; exit 1; fi
-	@for entry in $(ECO1_FIXES_BAD_MESSAGES); do \
-	  log=$${entry%%|*}; text=$${entry#*|}; \
-	  grep -qF "$$text" $(ECO1_FIXES_DIR)/bench_bad/$$log \
-	    || { echo "eco1-fixes-bench-bad: $$log lacks '$$text'"; exit 1; }; \
+.PHONY: eco1-bench-before-fixes
+eco1-bench-before-fixes:
+	@rm -rf $(ECO1_BEFORE_DIR)/src && mkdir -p $(ECO1_BEFORE_DIR)/src && cp -r $(PROJECT_ROOT)/rtl $(PROJECT_ROOT)/tb $(ECO1_BEFORE_DIR)/src/ && \
+	for p in $(ECO1_BEFORE_RTL) $(filter-out %/10-top-rtl.patch,$(ECO1_PATCHES)); do \
+	  patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d $(ECO1_BEFORE_DIR)/src < $$p \
+	    || { echo "$@: $$p does not apply"; exit 1; }; \
 	done
-	@grep '^fail' $(ECO1_FIXES_DIR)/bench_bad/summary.txt | cut -d' ' -f2 | sort | tr '\n' ' ' | grep -qx 'test_cache_order test_reset_apb test_reset_core ' \
-	  || { echo "eco1-fixes-bench-bad: other runs failed too:"; cat $(ECO1_FIXES_DIR)/bench_bad/summary.txt; exit 1; }
-	@echo "eco1-fixes-bench-bad: fails as it must, in cache_order, reset_apb and reset_core, with each fault's message"
+	@if checks/sim/bench_runs.sh $(ECO1_BEFORE_DIR)/src $(ECO1_BEFORE_DIR)/bench $(ECO1_BEFORE_JOBS); then \
+	  echo "$@: every run passed on the RTL before the fixes"; exit 1; fi
+	@for entry in $(ECO1_BEFORE_MESSAGES); do \
+	  log=$${entry%%|*}; text=$${entry#*|}; \
+	  grep -qF "$$text" $(ECO1_BEFORE_DIR)/bench/$$log \
+	    || { echo "$@: $$log lacks '$$text'"; exit 1; }; \
+	done
+	@grep '^fail' $(ECO1_BEFORE_DIR)/bench/summary.txt | cut -d' ' -f2 | sort | tr '\n' ' ' | grep -qx 'test_cache_order test_reset_apb test_reset_core ' \
+	  || { echo "$@: other runs failed too:"; cat $(ECO1_BEFORE_DIR)/bench/summary.txt; exit 1; }
+	@echo "$@: fails as it must, in cache_order, reset_apb and reset_core, with each fault's message"

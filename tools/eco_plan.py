@@ -1301,6 +1301,9 @@ def main():
     for inst, pin, old, net in moves + scan_edits:
         lost.append(old)
 
+    # Port buffers stay: a cell that drives a port, or a one-input cell on
+    # an input port. A gate that reads an unbuffered input port (test_mode)
+    # among others goes like any other once nothing reads it.
     def removable(inst):
         if inst in removed or inst == "port":
             return False
@@ -1309,12 +1312,14 @@ def main():
             return False
         if routed.dont_touch.get(inst):
             return False
+        inputs = [p for p, n in routed.insts[inst].items()
+                  if n is not None and routed.pin_direction(routed.masters[inst], p) == "input"]
         for pin, net in routed.insts[inst].items():
             if net is None:
                 continue
             if routed.net_type.get(net) == "CLOCK":
                 return False
-            if net in port_nets:
+            if net in port_nets and (pin not in inputs or len(inputs) == 1):
                 return False
         return True
 

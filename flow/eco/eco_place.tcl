@@ -276,6 +276,60 @@ for {set round 0} {$round < 30} {incr round} {
 }
 utl::info FLW 1109 "placement settled in [llength $relax_moves] rounds, the last moved a cell by [format %.2f [lindex $relax_moves end]] um"
 
+# With ECO_STRIP (its lower and upper edge in um, as LOW:HIGH), the start's logic cells in
+# that band (not registers, clock-tree cells, cells on a clock net or held
+# cells) are placed again with the new cells by an incremental global
+# placement at ECO_STRIP_DENSITY, every other cell held. At the top the edit
+# of the functional fixes has no room in the lookup's strip otherwise (runs
+# record 24); the moved cells' nets are routed again.
+if {[env_var_exists_and_non_empty ECO_STRIP]} {
+  lassign [split $::env(ECO_STRIP) :] strip_lo strip_hi
+  set strip_held {}
+  set strip_free 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $new_ids [$inst getId]] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set master [$inst getMaster]
+    lassign [$inst getLocation] ix iy
+    set y_um [expr {$iy / double($dbu)}]
+    set free [expr {$y_um >= $strip_lo && $y_um <= $strip_hi && ![$master isSequential]
+                    && ![$inst isDoNotTouch] && ![string match clkbuf_* [$inst getName]]
+                    && [$master getType] eq "CORE"}]
+    if {$free} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set free 0
+        }
+      }
+    }
+    if {$free} {
+      incr strip_free
+    } else {
+      $inst setPlacementStatus LOCKED
+      lappend strip_held $inst
+    }
+  }
+  utl::info FLW 1119 "strip $strip_lo to $strip_hi um: $strip_free cells of the start placed again with the new ones"
+  set strip_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set strip_before [$inst getName] [$inst getLocation]
+  }
+  global_placement -incremental -skip_io -density $::env(ECO_STRIP_DENSITY) -routability_driven
+  foreach inst $strip_held {
+    $inst setPlacementStatus PLACED
+  }
+  # the start's cells that moved are legalized with the new ones below
+  set strip_ids [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_ids [$inst getId]]
+        && [dict get $strip_before [$inst getName]] ne [$inst getLocation]} {
+      dict set new_ids [$inst getId] 1
+      dict set strip_ids [$inst getId] 1
+    }
+  }
+}
+
 # Every other cell is locked while the legalizer runs, so that only the new
 # cells take sites; each gets its own status back afterwards.
 set held {}
@@ -307,6 +361,13 @@ foreach inst [$block getInsts] {
       [expr {$place_x / double($dbu)}] [expr {$place_y / double($dbu)}] $distance]
   } elseif {[dict get $places_before [$inst getId]] ne [$inst getLocation]} {
     lappend moved $name
+  }
+}
+if {[info exists strip_ids]} {
+  foreach inst [$block getInsts] {
+    if {[dict exists $strip_ids [$inst getId]]} {
+      lappend moved [$inst getName]
+    }
   }
 }
 utl::info FLW 1104 "placement: [llength $new_insts] new cells placed, [llength $moved] other cells moved"

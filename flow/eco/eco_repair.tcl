@@ -57,6 +57,10 @@ repair_design_helper
 # own quicker extraction, and on the first patch of the top a path through the
 # new cells that it left at +1.6 ps read -0.2 ps in the final timing. Only the
 # new cells can take the margin, since all others are held.
+# ECO_REPAIR_TCL, if given, sets the repair's own settings for the level
+if {[env_var_exists_and_non_empty ECO_REPAIR_TCL]} {
+  source $::env(ECO_REPAIR_TCL)
+}
 repair_timing_helper -setup -skip_cell_moves -setup_margin 20
 
 foreach inst $held_insts {

@@ -27,8 +27,8 @@ module tb_lookup;
   logic [LPN_W-1:0] upd_lpn = '0;
   logic [PA_W-1:0] upd_pa = '0;
   logic update_in_flight;
-  // the erase hold's load epoch of the functional fixes staged for release
-  // 1.1 (eco/eco1-fixes), never flipped here; the lookup of ECO 1 has none
+  // the erase hold's load epoch of release 1.1, never flipped here; the
+  // lookup of release 1.0 has none of these ports
   logic epoch_flip = 1'b0;
   logic old_loads;
   logic [4:0] erase_die = '0;
