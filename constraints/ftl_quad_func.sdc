@@ -129,10 +129,10 @@ set_false_path -hold -from [get_ports {core_rst_n presetn fl*_txrst_n fl*_rxrst_
 # through a synchronizer's asynchronous clear is no single-cycle path: what the
 # registers behind a cleared synchronizer take on the first edge after the fall is
 # discarded, since the same reset holds them from the next edge on or gives its
-# own outcome first on that edge. Not so for presetn alone at the APB bridge: it
-# clears the core half's request synchronizer, and the register file and
-# completion queue behind it, which presetn does not reset, can take the last
-# access again on that edge (design review, row X2). Release is timed from the
+# own outcome first on that edge. The APB bridge's core-side request synchronizer
+# takes only the core reset, which also resets the register file and completion
+# queue behind it; its pclk-side acknowledge synchronizer feeds the APB slave,
+# which answers a core reset with PSLVERR first. Release is timed from the
 # synchronizer's own clock edge.
 set_disable_timing -from RESETN -to QN [get_cells -hierarchical -filter "ref_name =~ DFFASRHQN*"]
 

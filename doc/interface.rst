@@ -177,8 +177,9 @@ A request is taken on an edge where ``req_valid`` and ``req_ready`` are both 1, 
 it is accepted on that edge: the edge writes it into the lookup pipeline's pin
 register. ``req_ready`` comes from a register. It is 1 only when the invalidate
 sweep after a core reset is done, ``CTRL.ENABLE`` is 1, a park-buffer entry can be
-reserved for the request, and the pipeline's edge 0 is free for it on the next edge
-(see the specification, section Lookup pipeline). While fills, map updates or
+reserved for the request, the pipeline's edge 0 is free for it on the next edge,
+and no load that missed is held for (a waiter whose die keeps a hit parked; see the
+specification, sections Lookup pipeline and Miss unit). While fills, map updates or
 replays wait for edge 0, ``req_ready`` is 0 on every other edge at least. A request
 never waits inside the block before it is accepted, so ``req_ready`` may be 1 or 0
 in the cycle after any handshake. A core reset discards accepted requests, as
@@ -254,8 +255,13 @@ mean this edge. A core reset discards an update that was taken and not yet accep
 and ``cmd_ready`` rising after the reset marks no acceptance (see Resets).
 
 An erase is held in the command router until every earlier map update has taken
-effect in the map cache and no earlier load translated to the erased die is still
-in the top (pipeline or park buffer). In the partition the erase is not granted
+effect in the map cache and no earlier load that is translated to the erased die,
+or not translated yet (waiting for its map entry in an MSHR, or parked for one), is
+still in the top (pipeline, park buffer or miss unit). The hold counts every load
+accepted before the erase, and may count loads accepted while the erase waits in
+the router, until it has reached the head of the queue and no load counted for an
+earlier erase is left. It counts no load accepted after that, so a steady stream of
+loads of its die does not hold it. In the partition the erase is not granted
 before every read of its die that was queued ahead of it has finished its
 data-out. A load therefore never reads a block that an erase behind it removes.
 
@@ -965,16 +971,19 @@ Resets
    * - ``fl<n>_rxrst_n``
      - The receive domain of channel n is reset, and with it both sides of its codeword FIFO. Each data-out and status read of the channel that was granted and not wholly received ends: a read with one ``dec_`` word of status 1 (after any good words already delivered), a status read by polling again. The sequencer stops its current data-out, and new data-outs wait until the receive side is out of reset. Nothing else of the channel is lost.
    * - ``presetn``
-     - The APB bridge and the ``pclk`` domain are reset and ``STATUS.CORE_RESET`` is set. The core-side half of the bridge is reset too; the registers keep their values. An APB access in flight gets no response. If it had already reached the core domain it has taken effect: a write has changed its register, and a ``CPL_POP`` read has removed its entry, which is then lost.
+     - The ``pclk`` domain and the ``pclk`` side of the APB bridge are reset and ``STATUS.CORE_RESET`` is set. Nothing in the core domain is reset: the registers and the completion queue keep their values, and the core domain makes no access but those of APB transfers. An APB access in flight gets no response, and is made in the core domain all the same, once: a write changes its register, and a ``CPL_POP`` read removes its entry, which is then lost. The first access after the reset waits (``apb_pready`` 0) until that access has been made.
 
 While a port's logic is in reset, or the logic on the other side of a crossing it
 feeds is, it takes nothing: ``req_ready``, ``cmd_ready`` and ``pd_ready`` are 0
 from the first ``core_clk`` rising edge after ``core_rst_n`` falls until ``ENABLE``
 is set after the reset, and ``apb_pready`` is held 0 while the bridge is in reset.
-The three ready registers take the synchronized core reset itself, which asserts
+Nor does it offer anything: ``axi_arvalid``, ``axi_awvalid``, ``axi_wvalid`` and
+``dec_valid`` are 0 from that same first edge, and so are ``axi_rready`` and
+``axi_bready``, until the logic behind them is out of reset. These port registers
+take the synchronized core reset itself, which asserts
 at once, while the units behind them take it through reset registers of their own
 that assert on that same first edge. A transfer can therefore be taken only on the
-first edge, from readies set before the fall, and there it is accepted before its
+first edge, from readies and valids set before the fall, and there it is accepted before its
 unit is in reset, which then discards it like every other accepted transfer: a
 load never completes, a program or erase never runs, and a map update that has
 not been written through may leave either PA in the DRAM map table. A map update

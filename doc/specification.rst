@@ -293,7 +293,16 @@ same 16-byte beat is outstanding. The AXI data is merged with the recorded updat
 and enters the pipeline as a fill. Once the fill has written, the MSHR's waiters
 replay one at a time. A waiter is offered only while no hit of its die is parked
 and its die keeps a credit for every lookup ahead of it that holds none, and four
-more, and the credit is reserved when the replay issues. The four cover the
+more, and the credit is reserved when the replay issues. A waiter whose line is
+filled and whose die has a credit but a parked hit is held for, one waiter at a
+time: while none is, a turn pointer visits one of the 64 waiters a cycle and marks
+it if it is such a waiter, and while a waiter is marked ``req_ready`` stays 0, until
+it has replayed or its line is fetched again. No load parks behind it then but those
+already in the pipeline, so the at most ``PARK`` = 8 parked loads of its die leave
+as the die returns credits, and it replays; fills, updates and other replays go on
+meanwhile. So a waiter whose line stays filled is marked within 64 cycles of the end
+of each earlier mark, and each mark ends once the parked loads of its die and the
+waiters picked ahead of it have left, however fast hits of that die were offered. The four cover the
 lookups and replays that can take a credit of the die in the two registered cycles
 between the offer and the issue. So every lookup ahead of the replay finds a
 credit, no hit of the die parks before the replay reaches edge 3, and the replay
@@ -340,11 +349,8 @@ pipeline and read the cache again, so they see every update since, and a waiter
 whose line was evicted again stays a waiter and the line is fetched once more. The
 interface allows either address for such loads. The models do not cover the RTL's
 re-read, so a waiter that loses its line repeatedly under adversarial traffic is
-an open liveness question that no model or test has settled, and ECO 1 leaves it
-open. A waiter can also wait without bound without losing its line: it replays
-only while no hit of its die is parked, so hits to that die that keep arriving
-faster than the die frees queue entries keep one parked at all times and hold the
-waiter back.
+an open liveness question that no model or test has settled. A waiter that keeps
+its line has the bound given under Miss unit.
 
 Channel decode and credits. The channel is ``PA[31:30]``, the die ``PA[29:27]``. The
 top holds ``RQ_DEPTH`` read credits for each of the 32 dies. A lookup at edge 3
@@ -363,8 +369,19 @@ edge before ``cmd_ready`` is 1 again. A core reset discards an update that the
 router holds, and ``cmd_ready`` rising after the reset marks no acceptance. Map updates pass the router one at a time, at
 most one in four cycles (pin register, second stage, queue, and edge 0 with the
 ready register). An erase waits until no earlier
-update is in the pipeline and no load already translated to its die is still at
-edges 3 to 5 or parked. The router looks at a per-die count of such loads.
+update is in the pipeline, and no load of the old epoch that is translated to its
+die, or not translated yet, is still in the top. Every load takes the lookup's
+current load epoch (one bit) at its accepting edge and keeps it while it is at
+edges 0 to 5, parked or an MSHR waiter. An erase at the router's head flips the
+epoch once no load of the other epoch is left, so that every load accepted before
+the erase is of the old epoch and none accepted after the flip is; the erase then
+waits for the old epoch's loads of its die, and for all of them that are at edges
+0 to 2, parked for an MSHR or waiting in one, which have no die yet. The router
+gives the lookup the die of its head command, the lookup returns one flag for that
+die and one for any load of the old epoch, and the router counts three clear cycles
+from the flip, as the flags come through a register. Loads accepted after the flip
+never hold the erase, so it waits at most for the loads in the top at the flip,
+and the flip at most for those of the epoch before.
 
 Program-data router
 -------------------

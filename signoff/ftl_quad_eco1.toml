@@ -70,12 +70,12 @@ reason = "raw resets pass to the partitions, which assert them at once and relea
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "presetn"]
-reason = "resets assert at once and release through two-stage reset synchronizers (ftl_reset_sync) in each top domain"
+reason = "resets assert at once and release through two-stage reset synchronizers (ftl_reset_sync): core_rst_n in the core and pclk domains, presetn in the pclk domain alone"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_bridge.response", "u_bridge.held_addr", "u_bridge.held_wdata", "u_bridge.held_write"]
-reason = "APB bridge: the held request and response words are taken on the other clock only after the request or acknowledge toggle has passed its two-stage synchronizer, and are held until the toggle returns; except on the first core edge after presetn alone falls, when the cleared request synchronizer makes the core half take the held words of the last access again (design review, row X2)"
+reason = "APB bridge: the held request and response words are taken on the other clock only after the request or acknowledge toggle has passed its two-stage synchronizer, and are held until the toggle returns; presetn resets neither toggle nor the held words. A core reset clears both toggle synchronizers at once: what the core side takes on the first edge after its fall goes into the register file and completion queue, which that reset clears on the next edge, and the pclk side answers the access in flight with PSLVERR on its first edge"
 
 # Ports that the interface fixes or leaves unread (doc/interface.rst, sections
 # Request, Command and AXI4)
@@ -91,37 +91,117 @@ reason = "req_addr[11:0] is the offset inside a 4 KiB page and cmd_data[9:0] is 
 
 # The ECO starts from the frozen level's routed database as make rebuilds it.
 # Kept: ports, pins, their order, the outline and the clock tree. The tree's
-# exceptions are the 52 registers of the request skid entry that the ECO
-# removes (the list is written by flow/eco/frozen_except.py from the ECO's
-# reports). Placement is not kept: the ECO removes the 2,992 cells of the
-# logic that it replaces, and legalization moves start cells beside the new
-# ones; the goals below bound both counts instead.
+# exceptions are the registers that the ECO adds, removes or renames (the
+# request skid entry, the router's load-pending flags, the load epochs and the
+# starved-waiter turn) and the clock leaf buffers that its repair sizes for the
+# changed loads; the lists come from flow/eco/frozen_except.py on the ECO's
+# reports, with the renamed registers of place/renamed_cells.txt. Placement is
+# not kept: the ECO removes the cells of the logic that it replaces, and places
+# the start's logic of the lookup's strip again with the new cells; the goals
+# below bound these counts instead.
 [frozen]
 start = "$build/ftl_quad/final/ftl_quad.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = [
+  "u_clkrst.u_core_presetn.stage1*",
+  "u_clkrst.u_core_presetn.stage2*",
+  "u_cmd_router.die_load_pending_q*",
+  "u_cmd_router.epoch_flip*",
+  "u_cmd_router.erase_die*",
+  "u_cmd_router.erase_flipped*",
+  "u_cmd_router.erase_loads_q*",
+  "u_cmd_router.old_loads_q*",
+  "u_lookup.load_epoch*",
+  "u_lookup.pipe_any_old_q*",
+  "u_lookup.pipe_erase_die_old_q*",
+  "u_lookup.pipe_old_q*",
+  "u_lookup.rd_epoch*",
   "u_lookup.reservation_free*",
+  "u_lookup.shadow_epoch*",
   "u_lookup.skid_lpn*",
   "u_lookup.skid_tag*",
   "u_lookup.skid_valid*",
+  "u_lookup.stage0*",
+  "u_lookup.stage1*",
+  "u_lookup.stage2*",
+  "u_lookup.stage3_epoch*",
+  "u_lookup.u_miss.mark_mshr*",
+  "u_lookup.u_miss.mark_turn*",
+  "u_lookup.u_miss.mark_valid*",
+  "u_lookup.u_miss.mark_waiter*",
+  "u_lookup.u_miss.old_loads*",
+  "u_lookup.u_miss.turn_die_q*",
+  "u_lookup.u_miss.turn_q*",
+  "u_lookup.u_miss.turn_ready_q*",
+  "u_lookup.u_miss.waiter_epoch_value*",
+  "u_lookup.u_park.candidate_epoch*",
+  "u_lookup.u_park.epoch*",
+  "u_lookup.u_park.old_erase_die*",
+  "u_lookup.u_park.old_translated*",
+  "u_lookup.u_park.old_untranslated*",
+  "u_lookup.u_park.write_epoch*",
+  "clkbuf_leaf_0__015483_",
+  "clkbuf_leaf_104_core_clk",
+  "clkbuf_leaf_10__015483_",
+  "clkbuf_leaf_11__015483_",
+  "clkbuf_leaf_12__015483_",
+  "clkbuf_leaf_13__015483_",
+  "clkbuf_leaf_14__015483_",
+  "clkbuf_leaf_15__015483_",
+  "clkbuf_leaf_16__015483_",
+  "clkbuf_leaf_17__015483_",
+  "clkbuf_leaf_18__015483_",
+  "clkbuf_leaf_19__015483_",
+  "clkbuf_leaf_20__015483_",
+  "clkbuf_leaf_21__015483_",
+  "clkbuf_leaf_22__015483_",
+  "clkbuf_leaf_23__015483_",
+  "clkbuf_leaf_24__015483_",
+  "clkbuf_leaf_25__015483_",
+  "clkbuf_leaf_26__015483_",
+  "clkbuf_leaf_28__015483_",
+  "clkbuf_leaf_29__015483_",
+  "clkbuf_leaf_32__015483_",
+  "clkbuf_leaf_34__015483_",
+  "clkbuf_leaf_35__015483_",
+  "clkbuf_leaf_37__015483_",
+  "clkbuf_leaf_38__015483_",
+  "clkbuf_leaf_41__015483_",
+  "clkbuf_leaf_42__015483_",
+  "clkbuf_leaf_43__015483_",
+  "clkbuf_leaf_44__015483_",
+  "clkbuf_leaf_45__015483_",
+  "clkbuf_leaf_46__015483_",
+  "clkbuf_leaf_47__015483_",
+  "clkbuf_leaf_48__015483_",
+  "clkbuf_leaf_49__015483_",
+  "clkbuf_leaf_50__015483_",
+  "clkbuf_leaf_51__015483_",
+  "clkbuf_leaf_52__015483_",
+  "clkbuf_leaf_55__015483_",
+  "clkbuf_leaf_9__015483_",
 ]
-reason = "the clock tree loses the removed skid entry's registers; placement loses the replaced logic's cells"
+reason = "the clock tree gains and loses the registers that the ECO adds, removes or renames, and the repair sizes leaf buffers for their loads; placement loses the replaced logic's cells and moves the strip's logic"
 
-# Bounds of the ECO from its plan (make eco1-plan-ftl_quad: 2,731 cells added,
-# 2,992 removed; 7,132 nets changed at placement), with room for the repair's
-# buffers and for the nets that the router moves beside the changed ones,
-# about two and a half more for each at the top's density.
+# Bounds of the ECO from its plan (make eco1-plan-ftl_quad: 4,583 cells added,
+# 3,894 removed), and from its placement, which places the 36,429 start cells
+# of the lookup's strip again with the new ones and changes 53,101 nets:
+# cells added at about one and a half times the plan, for the repairs' buffers
+# (2,234 before routing on the first build); removed at the plan's count and
+# the few buffers that the repairs take out; moved at the strip's count with
+# room for legalization; nets rerouted at the placement's count, with room for
+# those that sign-off counts beside them (it counted about 15% more on ECO 1).
 [[goal]]
 figure = "cells_added"
-max = 4100
+max = 7000
 
 [[goal]]
 figure = "cells_removed"
-max = 2992
+max = 3950
 
 [[goal]]
 figure = "cells_moved"
-max = 800
+max = 37000
 
 # Lookups while map updates stream in faster than the write-through unit drains
 # them (bench run workload): the command router passes at most one update in
@@ -133,4 +213,4 @@ min = 500
 
 [[goal]]
 figure = "nets_rerouted"
-max = 25000
+max = 65000
