@@ -336,6 +336,14 @@ picture-routed: views-ftl_channel final-ftl_quad
 	QT_QPA_PLATFORM=offscreen LEFS="$(ROUTED_PICTURE_LEFS)" DEF=$(BUILD_DIR)/ftl_quad/final/ftl_quad.def \
 	  IMAGE=$(CURDIR)/doc/images/ftl_quad_routed.png WIDTH=900 openroad -exit -no_init flow/picture.tcl > $(BUILD_DIR)/picture_routed.log 2>&1
 
+# layout picture of the routed top of release 1.1 (the ECO, with the
+# functional fixes), drawn from its final DEF
+ECO1_PICTURE_LEFS := $(filter-out %/ftl_channel.lef,$(PICTURE_LEFS)) $(BUILD_DIR)/eco1/ftl_channel/views/ftl_channel.lef
+.PHONY: eco1-picture-routed
+eco1-picture-routed: eco1-final-ftl_quad
+	QT_QPA_PLATFORM=offscreen LEFS="$(ECO1_PICTURE_LEFS)" DEF=$(BUILD_DIR)/eco1/ftl_quad/final/ftl_quad.def \
+	  IMAGE=$(CURDIR)/doc/images/ftl_quad_eco1_routed.png WIDTH=900 openroad -exit -no_init flow/picture.tcl > $(BUILD_DIR)/picture_eco1_routed.log 2>&1
+
 clean:
 	rm -rf $(BUILD_DIR)/*
 
