@@ -4,6 +4,98 @@ Sign-off report excerpts
 Short excerpts of the sign-off's own output, as it printed them; the lines
 about each check's notes are left out except where they qualify a result.
 
+``ftl_channel_eco1`` and ``ftl_quad_eco1``, whole runs with the functional fixes
+--------------------------------------------------------------------------------
+
+Runs: ``signoff run signoff/ftl_channel_eco1.toml -j 8 --record``, then
+``signoff run signoff/ftl_quad_eco1.toml -j 8 --record``, one after the other on
+the main build with the patches of f4bd04c (the top's configuration as at
+a02f4b8), on the ECO layouts of runs record 24. The verdict lines as printed,
+shortened to 220 characters, with the failing items' lines; the notes are left
+out and the figures went to runs/signoff.csv.
+
+::
+
+   signoff 1.6d: ftl_channel_eco1 (block, asap7); logs in /var/cache/mimulus-build/signoff/ftl_channel_eco1
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   N/A   macros       the layout holds no macro
+   PASS  placement    4 of 4 items passed, 40 s
+   PASS  size         2 of 2 items passed, 60 s
+   PASS  structure    6 of 6 items passed, 74 s
+   PASS  frozen       6 of 6 items passed, 220 s
+   PASS  design       14 of 14 items passed, 229 s
+   PASS  parasitics   3 of 3 items passed, 269 s
+   PASS  electrical   13 of 13 items passed, 271 s
+   PASS  corners      11 of 11 items passed, 275 s
+   PASS  slack        36 of 36 items passed, 283 s
+   PASS  lvs          7 of 7 items passed, 318 s
+   PASS  grid         7 of 7 items passed, 556 s
+   PASS  equiv        5 of 5 items passed, 584 s
+   PASS  crossings    5 of 5 items passed, 707 s
+   PASS  bench        17 of 17 items passed, 1234 s
+   PASS  routing      5 of 5 items passed, 1343 s
+   PASS  coverage     3 of 3 items passed, 1402 s
+   PASS  exceptions   3 of 3 items passed, 1427 s
+   PASS  constrained  19 of 19 items passed, 1428 s
+   PASS  clocks       22 of 22 items passed, 1428 s
+   PASS  sdc          24 of 24 items passed, 1428 s
+   PASS  rtl          5 of 5 items passed, 1582 s
+   PASS  drc          3 of 3 items passed, 2036 s
+   PASS  gatesim      24 of 24 items passed, 2170 s
+   PASS  power        5 of 5 items passed, 2262 s
+   PASS  ir           2 of 2 items passed, 2362 s
+   PASS  mutants      2 of 2 items passed, 2657 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       33 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ftl_channel_eco1: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+::
+
+   signoff 1.6d: ftl_quad_eco1 (block, asap7); logs in /var/cache/mimulus-build/signoff/ftl_quad_eco1
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 1 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 54 s
+   PASS  grid         7 of 7 items passed, 64 s
+   PASS  size         2 of 2 items passed, 74 s
+   PASS  structure    7 of 7 items passed, 102 s
+   PASS  design       14 of 14 items passed, 230 s
+   PASS  crossings    6 of 6 items passed, 256 s
+   PASS  frozen       6 of 6 items passed, 289 s
+   PASS  parasitics   3 of 3 items passed, 386 s
+   PASS  electrical   13 of 13 items passed, 387 s
+   PASS  slack        42 of 42 items passed, 403 s
+   PASS  corners      11 of 11 items passed, 416 s
+   PASS  equiv        6 of 6 items passed, 427 s
+   PASS  lvs          7 of 7 items passed, 1025 s
+   PASS  coverage     3 of 3 items passed, 1424 s
+   PASS  macros       15 of 15 items passed, 1544 s
+   PASS  routing      5 of 5 items passed, 1787 s
+   PASS  rtl          6 of 6 items passed, 1862 s
+   PASS  bench        24 of 24 items passed, 1884 s
+   PASS  power        12 of 12 items passed, 2069 s
+   PASS  gatesim      24 of 24 items passed, 2131 s
+   PASS  ir           2 of 2 items passed, 2258 s
+   PASS  exceptions   3 of 3 items passed, 3232 s
+   FAIL  clocks       14 of 16 items passed, 3232 s
+           fail slew/func/TT: 74.063 ps (at most 60), u_lookup.u_miss.waiter_epoch_value[55]$_SDFFE_PP0P_/CLK; 7 of 14251 pins over
+           fail slew/shift/TT: 74.063 ps (at most 60), u_lookup.u_miss.waiter_epoch_value[55]$_SDFFE_PP0P_/CLK; 7 of 14251 pins over
+   PASS  constrained  19 of 19 items passed, 3232 s
+   PASS  sdc          31 of 31 items passed, 3234 s
+   PASS  drc          3 of 3 items passed, 3936 s
+   OPEN  mutants      0 of 2 items passed, 4533 s
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent, 1 set aside); see /var/cache/mimulus-build/signoff/ftl_quad_eco1/mutants/mutants.csv [open: the bench catches 24 of 30 mutants over all m
+           fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent, 1 set aside); see /var/cache/mimulus-build/signoff/ftl_quad_eco1/mutants/mutants.csv [open: the bench catches 24 of 30 mutants over a
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        8 of 8 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       33 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL ftl_quad_eco1 (not signed off): 28 passed; failed: clocks; open: mutants; not applicable: antenna, rebuilt, faults, record
+
 ``ftl_channel_eco1``, whole run, main build at 19c6219
 ------------------------------------------------------
 
