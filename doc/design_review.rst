@@ -314,9 +314,9 @@ Found while building ECO 1
 --------------------------
 
 These came up while the ECO's RTL, bench and layout were made, not from a
-review. They are open in release 1.1 as laid out unless the row says otherwise;
-fixes of F1, F2 and the second half of F4 are staged, not laid out (section
-Functional fixes of release 1.1).
+review. F1, F2 and the second half of F4 are fixed in release 1.1 (section
+Functional fixes of release 1.1); the rest are open unless the row says
+otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -330,13 +330,13 @@ Functional fixes of release 1.1).
    * - F1
      - The command router holds an erase at its queue head until its die's load-pending flag has been clear for 3 cycles, and every load of that die sets the flag, not only loads taken before the erase. Under a steady load of one die its loads keep parking, the flag never clears, and since the router takes commands in order every later command of all four channels waits behind the erase. In 1.0 and in ECO 1.
      - serious
-     - Open. A fix by load epochs is staged, not laid out (row X4).
-     - the staged bench step ``erase_behind_steady_loads`` (row X4)
+     - Fixed in release 1.1 by load epochs (row X4).
+     - bench ``test=cache_order`` (``erase_behind_steady_loads``)
    * - F2
      - ``axi_rready`` and ``axi_bready`` are 1 in the first cycle of a core reset, the same class as R2, so a response offered on that edge is taken while the units behind them reset.
      - moderate
-     - Open. A fix with the valids is staged, not laid out (row X6).
-     - the staged bench step ``valids_low_from_first_reset_edge`` (row X6)
+     - Fixed in release 1.1 with the valids (row X6): both readies take the synchronized core reset.
+     - bench ``test=reset_core`` (``valids_low_from_first_reset_edge``)
    * - F3
      - The ready registers reset synchronously, since no scan flop of the kit has an asynchronous reset, so each port can still take one transfer on the first edge after ``core_rst_n`` falls. That transfer is discarded.
      - minor
@@ -345,8 +345,8 @@ Functional fixes of release 1.1).
    * - F4
      - An MSHR waiter whose line is evicted again and again before it replays, or whose die keeps a hit parked, replays only while no hit of its die is parked, so a steady stream of hits to that die could hold it back without bound.
      - moderate
-     - Open. A bound on the wait behind parked hits of its die is staged, not laid out (row X5); the waiter whose line is evicted again and again has no bound and no bench step either way.
-     - the staged bench step ``miss_behind_steady_hits`` (row X5); the map-cache unit bench checks that no waiter parks
+     - The wait behind parked hits of its die is bounded in release 1.1 (row X5). Open: the waiter whose line is evicted again and again has no bound and no bench step.
+     - bench ``test=cache_order`` (``miss_behind_steady_hits``); the map-cache unit bench checks that no waiter parks
    * - F5
      - When no request arrives, fills, updates and replays take edge 0 only on every other edge, since ``req_ready`` is 1 and promises the next edge to the port.
      - minor
@@ -362,12 +362,10 @@ Functional fixes of release 1.1
 -------------------------------
 
 Faults of the ECO 1 RTL on legal input at the pins, found after the review above.
-Each is open in release 1.1 as laid out. Its fix is staged in ``eco/eco1-fixes``
-(an RTL patch in place of ECO 1's top patch, and a bench patch), not laid out:
-the top's layout ECO with the fixes has not closed (runs record 24). Each fault has
-a staged bench step that drives only the pins, fails on the ECO 1 RTL and passes
-with the staged fix (verification document, section Functional fixes staged for
-release 1.1).
+Each is fixed in the ECO's top RTL patch and laid out with the rest of ECO 1, and
+each has a bench step in the ECO's bench patch that drives only the pins, fails on
+the top patch before the fix (``eco/eco1-before-fixes``) and passes with it
+(verification document, section Functional fixes of release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -382,35 +380,35 @@ release 1.1).
      - ``cmd_ready`` rose while a map update still waited in the command router, when the router's read index had wrapped past the update's entry: the occupancy offset of each entry was taken three bits wide, so an entry below the read index counted as empty. A load accepted after ``cmd_ready`` rose got the old PA.
      - serious
      - The offset is taken modulo the queue depth before it is compared. No other queue of the design forms an offset so.
-     - staged bench ``test=cache_order`` (``update_behind_wrapped_router``)
+     - bench ``test=cache_order`` (``update_behind_wrapped_router``)
    * - X2
      - ``presetn`` alone made the last APB access again in the core domain: the core half's request synchronizer cleared at once while its acknowledge toggle cleared on the next edge, so the two differed for a cycle and the held access was made. A repeated ``CPL_POP`` lost a completion; a repeated write of ones to ``STATUS`` cleared error flags.
      - serious
-     - The core half of the bridge takes only the core reset; ``presetn`` resets the ``pclk`` side's waiting flag alone, and a new access waits until an access started before ``presetn`` has been made (once). With it, the staged text of the top's crossing exception and of the functional constraints' reset-arc comment (``eco/eco1-fixes/docs.patch``) says what then holds; as laid out, neither holds for the bridge under ``presetn``.
-     - staged bench ``test=reset_apb`` (``presetn_after_last_access``)
+     - The core half of the bridge takes only the core reset; ``presetn`` resets the ``pclk`` side's waiting flag alone, and a new access waits until an access started before ``presetn`` has been made (once). The top's crossing exception and the functional constraints' reset-arc comment say what holds for this bridge.
+     - bench ``test=reset_apb`` (``presetn_after_last_access``)
    * - X3
      - An erase passed an earlier load that waited for its map entry (an MSHR waiter, or parked for lack of an MSHR): the hold saw only translated loads, and the load then read the erased page.
      - serious
      - The hold counts loads not yet translated too, by load epoch (row X4).
-     - staged bench ``test=cache_order`` (``erase_behind_waiting_load``, both cases)
+     - bench ``test=cache_order`` (``erase_behind_waiting_load``, both cases)
    * - X4
      - An erase behind a steady load of its die held every later command (F1).
      - serious
      - Every load carries a one-bit load epoch; the head erase flips it once no load of the other epoch is left and waits only for loads of the old epoch that are translated to its die or not translated. Loads after the flip never hold it.
-     - staged bench ``test=cache_order`` (``erase_behind_steady_loads``)
+     - bench ``test=cache_order`` (``erase_behind_steady_loads``)
    * - X5
      - A load that missed waited without bound while hits of its die kept one parked (F4).
      - serious
      - One such waiter at a time is marked, found by a turn pointer, and ``req_ready`` stays 0 until it has replayed, so the parked hits of its die leave and it replays. The specification (section Miss unit) gives the bound.
-     - staged bench ``test=cache_order`` (``miss_behind_steady_hits``)
+     - bench ``test=cache_order`` (``miss_behind_steady_hits``)
    * - X6
      - ``axi_arvalid``, ``axi_awvalid``, ``axi_wvalid`` and ``dec_valid`` (and ``axi_rready`` and ``axi_bready``, F2) stayed 1 up to the second ``core_clk`` edge after ``core_rst_n`` fell, since their registers took the units' reset registers.
      - moderate
      - These registers take the synchronized core reset itself, as the input readies do.
-     - staged bench ``test=reset_core`` (``valids_low_from_first_reset_edge``)
+     - bench ``test=reset_core`` (``valids_low_from_first_reset_edge``)
    * - X7
      - The top bench allowed one ``presetn`` to lose two completions: the pulse and the completion poller each counted the loss of a ``CPL_POP`` in flight, and the drain deleted the programs and erases left unchecked.
      - serious (bench)
-     - Staged in the bench patch: the loss is counted once, only for a ``CPL_POP`` read on the bus when ``presetn`` falls, and every program or erase left after the drain is checked against that count and named. Release 1.0's and ECO 1's benches keep the old accounting (verification document).
-     - staged bench ``test=reset_apb``, whose presetn step fails on the ECO 1 RTL without X2's fix
+     - The loss is counted once, only for a ``CPL_POP`` read on the bus when ``presetn`` falls, and every program or erase left after the drain is checked against that count and named. Release 1.0's bench keeps the old accounting (verification document).
+     - bench ``test=reset_apb``, whose presetn step fails on the ECO 1 RTL without X2's fix
 

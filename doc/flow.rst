@@ -1245,8 +1245,9 @@ Functional ECO 1: the physical flow
 -----------------------------------
 
 The ECO is made on each level's routed database of release 1.0, as make
-rebuilds it from the frozen scripts, and never builds a floorplan, a global
-placement or a clock tree again. The logical patch is an odb script
+rebuilds it from the frozen scripts, and never builds a floorplan or a clock
+tree again; the top places the logic of the lookup's strip again with its edit
+(section Functional fixes: how the edit grew). The logical patch is an odb script
 (``build/eco1/LEVEL/edit.tcl``) with the list of the cells that it adds. The
 physical flow loads the routed database, runs that script, places the new
 cells beside their connections, routes the nets that changed, repairs timing
@@ -1575,3 +1576,42 @@ cells and the 52 neighbours that the legalizer moved beside those buffers. Its
 figures were 1,706 cells added, 1,232 removed, 59 resized, 52 moved and 4,809
 nets rerouted; ours count the same cells, and the same nets once the removed
 ones are added.
+
+Functional fixes: how the edit grew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The functional fixes of release 1.1 (design review, section Functional fixes of
+release 1.1) changed only the top's RTL patch, so the partition's ECO is as
+above. At the top they grew the logical patch from 2,731 cells added and 2,992
+removed (887 changed points) to 4,583 added and 3,894 removed (about 1,100
+points): the load epochs of the erase hold reach the command router's slot
+credits and every part of the lookup that holds a load, and the starved-waiter
+turn of the miss unit is a 64-way pick. Two earlier forms of the fixes gave
+15,695 and 8,176 cells added, and were rewritten for a smaller edit (runs record
+24): the epoch is the top bit of the pipeline operation, so no other bit is
+renamed, and the flags are registered in each unit, so the new cones start at
+flops.
+
+Placed as before, beside their connections, those cells fill the lookup's strip
+between the partitions' top edge (193 um) and the SRAM row (219 um) from about
+62% to 92% of its area where they gather, global routing leaves hot spots of
+230 to 350% there, the repair before routing stops 300 ps or more short, and
+detailed routing does not close (63,612 violations at its end). At the top the
+place stage therefore places the start's logic cells of that band (y 190 to 222
+um; not registers, clock-tree cells, cells on a clock net or held cells) again
+together with the new cells, by an incremental global placement at density 0.8
+with every other cell held (``ECO1_STRIP_ftl_quad`` and ``ECO1_STRIP_DENSITY``
+in ``tools/eco.mk``, ``ECO_STRIP`` in ``flow/eco/eco_place.tcl``); the nets of
+the moved cells are routed again. The repair before routing is set at the top to spend
+more area for slack (``tools/eco_repair_effort.tcl``), since it may size only the
+new cells. The plan also removes a gate that reads an unbuffered input port
+(``test_mode``) among other inputs once nothing reads it, where it kept every
+such gate before: the fixes remove a reset synchronizer whose bypass cell reads
+``test_mode``. With these, the repair before routing ends 16.7 ps short, as ECO 1
+alone did, and the top routes with no router violation (runs record 24). The
+clock tree's cells and the registers do not move, so the clock tree keeps its
+place; the moved cells count in the ECO's figures and goals. The new flops join
+the nearest leaves of their clocks, and on the miss unit's gated clock seven
+register clock pins of those leaves stay over the clock slew limit at sign-off's typical corner after the
+route stage sizes the leaf drivers (worst 74.1 ps against 60 ps): open (runs
+record 24).

@@ -27,9 +27,10 @@ Changes in release 1.1
 Release 1.1 is functional ECO 1, made on the routed databases of release 1.0 as
 make rebuilds them from the frozen scripts (``make eco1-ftl_channel`` and ``make
 eco1-ftl_quad``; the flow document's two sections on functional ECO 1). It fixes
-the faults of design review rows P1, P2, P3 and R2 at the top and A3 in the
-partition. No floorplan, global placement or clock tree is built again: the new
-cells are placed beside their connections and the changed nets routed again.
+the faults of design review rows P1, P2, P3, R2 and X1 to X6 at the top and A3
+in the partition. No floorplan or clock tree is built again: the new cells are
+placed beside their connections, at the top together with the logic of the
+lookup's strip, and the changed nets routed again.
 
 Nothing changes at the pins. The outline, the pins, their layers, places and
 order stay as in release 1.0, and sign-off's frozen check of each ECO level
@@ -73,6 +74,27 @@ What the chip sees at the ports does change:
    * - map updates under loads
      - an update that waits for a write-tracking entry holds back every request
      - such an update holds back only the commands behind it, and loads go on
+   * - ``cmd_ready`` after an update queued behind a held command
+     - could rise with the update still queued once the router's queue index
+       had wrapped past it
+     - 0 until the update is accepted
+   * - ``presetn`` alone
+     - the core domain could make the last APB access again, losing a
+       completion or clearing an error flag
+     - nothing in the core domain changes; an access in flight is made once with
+       no response, and the next one waits for it (``apb_pready`` 0)
+   * - erases and loads
+     - an erase could pass an earlier load that waited for its map entry, and an
+       erase behind a steady load of its die held every later command
+     - an erase waits for every earlier load of its die, translated or not, and
+       never for loads taken after it reaches the router's head
+   * - a load that misses, under steady hits of its die
+     - could wait without bound
+     - is delivered within a bound (specification, section Miss unit);
+       ``req_ready`` is 0 while such a load is held for
+   * - AXI valids, ``dec_valid``, ``axi_rready``, ``axi_bready`` in a core reset
+     - still 1 up to the second edge of the reset
+     - 0 from the first ``core_clk`` edge after ``core_rst_n`` falls
 
 The interface document gives the new rules in its sections Request port,
 Command port, Resets and Ordering. Inside the partition the arbiter still grants
@@ -109,9 +131,10 @@ the main build (``build/eco1/ftl_channel/figures.txt``):
 
 The top's ECO is made on the partition ECO by ``make eco1-ftl_quad``, with a
 route stage that holds the clock tree's cells and ends in a last setup round
-(runs record 23). Its figures are from ``make eco1-ftl_quad`` at baf8717 in a
-copy of the main build whose final DEF, netlist and SPEF are md5-identical to
-the main build's (``build/eco1/ftl_quad/figures.txt``):
+(runs records 23 and 24). With the functional fixes its place stage also places
+the logic of the lookup's strip again with the new cells. Its figures are from
+``make eco1-ftl_quad`` at f4bd04c on the main build
+(``build/eco1/ftl_quad/figures.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -121,30 +144,28 @@ the main build's (``build/eco1/ftl_quad/figures.txt``):
      - release 1.1
    * - cells added, removed, resized, moved (fill apart)
      -
-     - 3,562, 2,992, 30, 20
+     - 6,373, 3,915, 64, 35,988
    * - nets rerouted, by the flow's count
      -
-     - 16,082 of 77,701
+     - 51,129 of 77,701
    * - setup at SS / hold at FF, final stage
      - +4.1 / +2.9 ps
-     - +3.3 / +2.9 ps
+     - +4.0 / +3.0 ps
    * - setup at SS, ``core_clk``
      - +10.9 ps
-     - +3.3 ps
-   * - setup at SS at the forwarded-clock outputs
-     - +4.1 ps
-     - +4.0 ps
+     - +4.5 ps
    * - the top's own ``core_clk`` tree at SS
      - 489.0 to 588.2 ps, 99.2 ps
-     - 490.6 to 591.3 ps, 100.7 ps
+     - 489.1 to 589.1 ps, 100.0 ps
    * - ``pclk`` tree at SS
      - 214.3 to 219.9 ps
-     - 212.5 to 218.4 ps
+     - 211.5 to 217.4 ps
    * - router violations
      - 0
      - 0
 
-Over the hierarchy, on the ECO layouts of both levels:
+Over the hierarchy, on the ECO layouts of both levels (``make eco1-own-checks``
+on the same build):
 
 .. list-table::
    :header-rows: 1
@@ -155,38 +176,31 @@ Over the hierarchy, on the ECO layouts of both levels:
      - check
    * - ``core_clk`` insertion and skew at SS, top port to every register and SRAM
      - 471.4 to 588.2 ps, 116.8 ps
-     - 471.9 to 591.3 ps, 119.4 ps (target 120 ps)
+     - 471.4 to 589.1 ps, 117.6 ps (target 120 ps)
      - ``own-clock-tree-ftl_quad``
    * - flat setup at SS / hold at FF
      - +8.7 / +4.3 ps
-     - +3.3 / +5.1 ps
+     - +4.5 / +4.6 ps
      - ``own-flat-timing``
 
-The skew over the hierarchy still meets its target, but 2.6 ps of its margin
-is gone. The top's detailed route rerouted 33 of its clock nets, and the gated
-``u_lookup.u_park`` branch arrives 3.1 ps later. It is listed as open (section
-Known limitations).
+The skew over the hierarchy meets its target with 2.4 ps to spare, 0.8 ps less
+than in release 1.0.
 
-The ECO partition's whole sign-off on the main build at 19c6219 (``signoff run
-signoff/ftl_channel_eco1.toml -j 8 --record``) gave **SIGNOFF PASS
-ftl_channel_eco1** with 28 checks passed, slack 36 of 36, clocks 22 of 22,
-frozen 6 of 6, goals 5 of 5 and mutants 27 of 30 among them. The ECO flow
-repeats exactly: ``make eco1-ftl_channel eco1-ftl_quad`` in a copy of the build
-gave DEF, netlist and SPEF md5-identical to the main build's, and GDS files
-that differ only in their time stamps. The whole sign-off of the ECO top
-(``signoff run signoff/ftl_quad_eco1.toml -j 8 --record`` on the main build):
+The whole sign-offs of the ECO levels with the functional fixes, one after the
+other on the main build (runs record 24): **SIGNOFF PASS ftl_channel_eco1**, 28
+checks passed (slack 36 of 36, clocks 22 of 22, frozen 6 of 6, goals 5 of 5,
+mutants 27 of 30); **SIGNOFF FAIL ftl_quad_eco1**, 28 checks passed, failed on
+clocks (7 of 14,251 register clock pins over the 60 ps slew limit at TT, worst
+74.1 ps) and open on mutants (24 of 30, 13 of 20 in control logic). Slack 42 of
+42 (setup +4.1 ps, hold +2.5 ps), levels, frozen 6 of 6, goals 8 of 8, DRC,
+LVS and gate-level runs 24 of 24 pass at the top. The top of release 1.1 is
+therefore not signed off (section Known limitations).
 
-**SIGNOFF OPEN ftl_quad_eco1**, at bc9033b in 3,862 s: 29 checks passed (lock
-among them), open only on mutants, 24 of 30 over all modules (bar 26) on its row
-of ``signoff/pending``, with 16 of 20 in control logic; N/A antenna, rebuilt,
-faults, record (33 figures written to ``runs/signoff.csv``). Slack 42 of 42
-(setup +4.1 ps, hold +4.7 ps; release 1.0: +4.1 and +4.1 ps), clocks 16 of 16,
-levels 1 of 1 (the partition's PASS on the same GDS and RTL), frozen 6 of 6,
-goals 8 of 8 (``lookups_under_updates_per_kcycle`` 741.3, at least 500), DRC,
-LVS, gate-level runs 24 of 24, power and IR.
+The hand-off views of release 1.1 were last written and read back from ECO 1's
+databases before the functional fixes (section Views); they are not yet written
+from the layouts above.
 
-``make handoff`` writes release 1.1's views from the ECO databases, and their
-read-back passed (section Views). Every figure in the sections below is build
+Every figure in the sections below is build
 K's, of release 1.0, unless its table names release 1.1.
 
 Changes since build H
@@ -934,7 +948,10 @@ Known limitations
 -----------------
 
 - The quad is not signed off. The top's whole run on build K is SIGNOFF OPEN
-  on its mutant check (see Sign-off status).
+  on its mutant check (see Sign-off status). In release 1.1 the top's whole
+  run fails its clock check (7 register clock pins of the miss unit over the
+  60 ps slew limit at TT, worst 74.1 ps) and is open on its mutant check, and
+  its hold at sign-off is +2.5 ps, against +4.7 ps before the functional fixes.
 - The SRAMs have typical views only, so timing through them and the drop are
   estimates, and the GDS holds them as empty cells. The chip's layout must
   take the SRAM macros' own layouts by their cell names.
@@ -950,14 +967,13 @@ Known limitations
 - A waiter whose map line is evicted again before it replays fetches the line
   once more. Whether that can repeat without bound under adversarial traffic is
   open (specification, section Lookup pipeline; design review, row F4).
-- In both releases an erase waits in the command router while loads of its die
+- In release 1.0 an erase waits in the command router while loads of its die
   keep arriving, and every later command of the quad waits behind it, so a
   steady read load of one die can hold programs and erases of all four
-  channels (design review, row F1). Open.
-- ``axi_rready`` and ``axi_bready`` are 1 in the first cycle of a core reset,
-  so a response offered on that edge is taken while the units behind them
-  reset. The chip must reset the DRAM controller with ``core_rst_n``, as the
-  interface document assumes (design review, row F2).
+  channels (design review, row F1); release 1.1 fixes it (row X4).
+- In release 1.0 ``axi_rready`` and ``axi_bready`` are 1 in the first cycle of a
+  core reset, so a response offered on that edge is taken while the units
+  behind them reset (design review, row F2); release 1.1 fixes it (row X6).
 - The top's mutant check is under its bar: on build K the bench catches 24 of
   30 mutants (80%, bar 85%) and 16 of 20 in control logic. The six survivors
   are judged by reading and private runs, and none is proved harmless.

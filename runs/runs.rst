@@ -310,3 +310,13 @@ clocks). Records of the runs that decided something are beside this file.
      - 63,612 router violations, does not close
      - 4,583 cells added, 3,894 removed by the plan, 583 by the repair
      - 24
+   * - functional fixes, the top's ECO with the lookup strip's logic placed again (``make eco1-ftl_quad`` at f4bd04c)
+     - ``ftl_quad``
+     - ECO: place, repair, route, fill, final, GDS
+     - +4.0 ps (final stage); +4.1 ps at sign-off
+     - 0
+     - +3.0 ps (final stage); +2.5 ps at sign-off
+     - not read
+     - 0 router violations
+     - 6,373 cells added, 3,915 removed, 64 resized, 35,988 moved
+     - 24
