@@ -132,8 +132,9 @@ set_false_path -hold -from [get_ports {core_rst_n presetn fl*_txrst_n fl*_rxrst_
 # own outcome first on that edge. The APB bridge's core-side request synchronizer
 # takes only the core reset, which also resets the register file and completion
 # queue behind it; its pclk-side acknowledge synchronizer feeds the APB slave,
-# which answers a core reset with PSLVERR first. Release is timed from the
-# synchronizer's own clock edge.
+# which answers a core reset with PSLVERR first. Release 1.0's bridge also clears
+# its request synchronizer under presetn alone, which this does not cover (design
+# review, row X2). Release is timed from the synchronizer's own clock edge.
 set_disable_timing -from RESETN -to QN [get_cells -hierarchical -filter "ref_name =~ DFFASRHQN*"]
 
 # clock-domain crossings
