@@ -3,9 +3,10 @@
 
 The clock tree of the start database stays, but for the registers that the
 ECO adds or removes (each joins or leaves a clock leaf) and the clock
-buffers that the ECO's repair resizes for the changed load. The lists come
-from the ECO's own reports: place/new_cells.txt, place/removed_cells.txt and
-route/repair_changes.txt.
+buffers that the ECO adds for new flops far from every leaf (at levels that
+run that stage) or that its repair resizes for the changed load. The lists
+come from the ECO's own reports: place/new_cells.txt, place/removed_cells.txt,
+clock/added_buffers.txt (with --clock-buffers) and route/repair_changes.txt.
 """
 import argparse
 import re
@@ -14,6 +15,8 @@ import re
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--eco", required=True, help="build/eco1/LEVEL")
+    parser.add_argument("--clock-buffers", action="store_true",
+                        help="the level runs the leaf buffer stage: read clock/added_buffers.txt")
     args = parser.parse_args()
 
     groups = set()
@@ -27,6 +30,11 @@ def main():
                     groups.add(base.replace("\\", "") + "*")
 
     buffers = []
+    if args.clock_buffers:
+        with open(f"{args.eco}/clock/added_buffers.txt") as handle:
+            for line in handle:
+                if line.strip():
+                    buffers.append(line.split()[0])
     with open(f"{args.eco}/route/repair_changes.txt") as handle:
         for line in handle:
             words = line.split()
