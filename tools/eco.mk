@@ -259,16 +259,45 @@ $(addprefix eco1-place-run-,$(ECO1_LEVELS)): eco1-place-run-%:
 	@grep -h "FLW-11\(0[148]\|19\)" $(call eco1_dir,$*)/eco1_place.log
 	@cat $(call eco1_dir,$*)/place/clock_leaves.txt
 
+# Leaf buffers for the new flops that lie far from every leaf with room
+# (flow/eco/eco_clock_leaves.tcl), at the top only: its functional fixes put
+# 64 new flops together, away from their root's registers (runs record 25).
+# The partition's new flops met the clock limits on the leaves they took.
+ECO1_LEAF_REACH_ftl_channel :=
+ECO1_LEAF_REACH_ftl_quad := 20
+ECO1_LEAF_LOADS := 16
+ECO1_LEAF_MIN := 4
+ECO1_CLOCK_LEVELS := $(foreach level,$(ECO1_LEVELS),$(if $(ECO1_LEAF_REACH_$(level)),$(level)))
+eco1_clock_env = ECO_LEAF_REACH=$(ECO1_LEAF_REACH_$(1)) ECO_LEAF_LOADS=$(ECO1_LEAF_LOADS) ECO_LEAF_MIN=$(ECO1_LEAF_MIN)
+# the placed database that the repair starts from, with its stamp, and the
+# list of the new flops' leaves
+eco1_placed = $(call eco1_dir,$(1))/$(if $(ECO1_LEAF_REACH_$(1)),1_clock.odb,1_place.odb)
+eco1_placed_stamp = $(call eco1_dir,$(1))/$(if $(ECO1_LEAF_REACH_$(1)),clock,place)/.stamp
+eco1_leaves_file = $(call eco1_dir,$(1))/$(if $(ECO1_LEAF_REACH_$(1)),clock,place)/clock_leaves.txt
+
+.PHONY: $(addprefix eco1-clock-,$(ECO1_CLOCK_LEVELS)) $(addprefix eco1-clock-run-,$(ECO1_CLOCK_LEVELS))
+$(addprefix eco1-clock-,$(ECO1_CLOCK_LEVELS)): eco1-clock-%: eco1-place-%
+	$(call run_if_changed,$(call eco1_dir,$*)/clock/.stamp,$(call eco1_dir,$*)/place/.stamp \
+	  $(PROJECT_ROOT)/flow/eco/eco_clock_leaves.tcl $(call eco1_level_inputs,$*),$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco1-clock-run-$* $(call eco1_clock_env,$*),$@)
+
+$(addprefix eco1-clock-run-,$(ECO1_CLOCK_LEVELS)): eco1-clock-run-%:
+	rm -rf $(call eco1_dir,$*)/clock $(call eco1_dir,$*)/1_clock.odb $(call eco1_dir,$*)/[234]_*.odb && mkdir -p $(call eco1_dir,$*)/clock
+	$(call eco1_session,$*,eco_clock_leaves.tcl,eco1_clock,ECO_START=$(call eco1_dir,$*)/1_place.odb \
+	  ECO_LEAVES=$(call eco1_dir,$*)/place/clock_leaves.txt $(call eco1_clock_env,$*) \
+	  ECO_OUT=$(call eco1_dir,$*)/1_clock.odb ECO_REPORT_DIR=$(call eco1_dir,$*)/clock)
+	@grep -h "FLW-113[0-3]" $(call eco1_dir,$*)/eco1_clock.log
+
 # Repair of the new logic on global-route estimates, every cell of the start
 # held, as the flow's global-route stage repairs.
 .PHONY: $(addprefix eco1-repair-,$(ECO1_LEVELS)) $(addprefix eco1-repair-run-,$(ECO1_LEVELS))
+$(foreach level,$(ECO1_CLOCK_LEVELS),$(eval eco1-repair-$(level): eco1-clock-$(level)))
 $(addprefix eco1-repair-,$(ECO1_LEVELS)): eco1-repair-%: eco1-place-%
-	$(call run_if_changed,$(call eco1_dir,$*)/repair/.stamp,$(call eco1_dir,$*)/place/.stamp \
+	$(call run_if_changed,$(call eco1_dir,$*)/repair/.stamp,$(call eco1_placed_stamp,$*) \
 	  $(PROJECT_ROOT)/flow/eco/eco_repair.tcl $(ECO1_REPAIR_TCL_$*) $(call eco1_level_inputs,$*),$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco1-repair-run-$* $(call eco1_stage_env,$*),$@)
 
 $(addprefix eco1-repair-run-,$(ECO1_LEVELS)): eco1-repair-run-%:
 	rm -rf $(call eco1_dir,$*)/repair $(call eco1_dir,$*)/[234]_*.odb && mkdir -p $(call eco1_dir,$*)/repair
-	$(call eco1_session,$*,eco_repair.tcl,eco1_repair,ECO_START=$(call eco1_dir,$*)/1_place.odb \
+	$(call eco1_session,$*,eco_repair.tcl,eco1_repair,ECO_START=$(call eco1_placed,$*) \
 	  ECO_NEW_CELLS=$(call eco1_dir,$*)/place/new_cells.txt ECO_CHANGED_NETS=$(call eco1_dir,$*)/place/changed_nets.txt \
 	  $(call eco1_stage_env,$*) ECO_OUT=$(call eco1_dir,$*)/2_repair.odb ECO_REPORT_DIR=$(call eco1_dir,$*)/repair)
 	@grep -h "FLW-1115" $(call eco1_dir,$*)/eco1_repair.log
@@ -387,7 +416,7 @@ eco1-views-run-ftl_quad:
 # $(1) level, $(2) database, $(3) SPEF, $(4) corner (a shell word), $(5) output,
 # $(6) slow libraries, $(7) fast libraries
 eco1_leaf_timing = DATABASE=$(2) PARASITICS=$(3) CORNER=$(4) OUT=$(5) SDC=$(call design_sdc,$(1)) SET_RC_TCL=$(SET_RC_TCL) \
-  LIBS="$$(if [ $(4) = slow ]; then echo '$(6)'; else echo '$(7)'; fi)" LEAVES=$(call eco1_dir,$(1))/place/clock_leaves.txt \
+  LIBS="$$(if [ $(4) = slow ]; then echo '$(6)'; else echo '$(7)'; fi)" LEAVES=$(call eco1_leaves_file,$(1)) \
   $(LAYPNR) -threads $(FLOW_THREADS) -exit -no_init $(PROJECT_ROOT)/flow/eco/eco_leaf_timing.tcl > $(5:.txt=.log) 2>&1 \
   || { tail -20 $(5:.txt=.log); exit 1; }
 
