@@ -6,6 +6,7 @@
 # with their build/eco1/src/ paths taken from the tree. Writes OUT/summary.txt
 # with one line a run (pass or fail, the run, its errors) and exits 1 if a run
 # does not end with BENCH PASS, or if the build or a run cannot be made.
+# BENCH_ONLY, if set, keeps only the runs whose plusargs match it (grep -E).
 # usage: bench_runs.sh TREE OUT [JOBS]
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -33,6 +34,10 @@ for name in names:
 open(f"{out}/files.txt", "w").write("\n".join(files) + "\n")
 open(f"{out}/runs.txt", "w").write("\n".join(quad["bench"]["plusargs"]) + "\n")
 PY
+if [ -n "${BENCH_ONLY:-}" ]; then
+  grep -E -- "$BENCH_ONLY" "$out/runs.txt" > "$out/runs.only" || { echo "bench_runs: no run matches $BENCH_ONLY"; exit 1; }
+  mv "$out/runs.only" "$out/runs.txt"
+fi
 
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --assert \
