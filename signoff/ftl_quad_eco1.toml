@@ -93,9 +93,10 @@ reason = "req_addr[11:0] is the offset inside a 4 KiB page and cmd_data[9:0] is 
 # Kept: ports, pins, their order, the outline and the clock tree. The tree's
 # exceptions are the registers that the ECO adds, removes or renames (the
 # request skid entry, the router's load-pending flags, the load epochs and the
-# starved-waiter turn) and the clock leaf buffers that its repair sizes for the
-# changed loads; the lists come from flow/eco/frozen_except.py on the ECO's
-# reports, with the renamed registers of place/renamed_cells.txt. Placement is
+# starved-waiter turn), the four leaf buffers that it adds for the miss unit's
+# new epoch flops, and the clock leaf buffers that its repair sizes for the
+# changed loads; the lists come from flow/eco/frozen_except.py --clock-buffers
+# on the ECO's reports, with the renamed registers of place/renamed_cells.txt. Placement is
 # not kept: the ECO removes the cells of the logic that it replaces, and places
 # the start's logic of the lookup's strip again with the new cells; the goals
 # below bound these counts instead.
@@ -140,48 +141,18 @@ except = [
   "u_lookup.u_park.old_translated*",
   "u_lookup.u_park.old_untranslated*",
   "u_lookup.u_park.write_epoch*",
-  "clkbuf_leaf_0__015483_",
-  "clkbuf_leaf_104_core_clk",
-  "clkbuf_leaf_10__015483_",
-  "clkbuf_leaf_11__015483_",
-  "clkbuf_leaf_12__015483_",
-  "clkbuf_leaf_13__015483_",
-  "clkbuf_leaf_14__015483_",
-  "clkbuf_leaf_15__015483_",
-  "clkbuf_leaf_16__015483_",
-  "clkbuf_leaf_17__015483_",
-  "clkbuf_leaf_18__015483_",
-  "clkbuf_leaf_19__015483_",
-  "clkbuf_leaf_20__015483_",
-  "clkbuf_leaf_21__015483_",
-  "clkbuf_leaf_22__015483_",
-  "clkbuf_leaf_23__015483_",
-  "clkbuf_leaf_24__015483_",
-  "clkbuf_leaf_25__015483_",
-  "clkbuf_leaf_26__015483_",
+  "clkbuf_eco1_leaf_0__015483_",
+  "clkbuf_eco1_leaf_1__015483_",
+  "clkbuf_eco1_leaf_2__015483_",
+  "clkbuf_eco1_leaf_3__015483_",
   "clkbuf_leaf_28__015483_",
   "clkbuf_leaf_29__015483_",
   "clkbuf_leaf_32__015483_",
   "clkbuf_leaf_34__015483_",
-  "clkbuf_leaf_35__015483_",
   "clkbuf_leaf_37__015483_",
-  "clkbuf_leaf_38__015483_",
   "clkbuf_leaf_41__015483_",
-  "clkbuf_leaf_42__015483_",
-  "clkbuf_leaf_43__015483_",
-  "clkbuf_leaf_44__015483_",
-  "clkbuf_leaf_45__015483_",
-  "clkbuf_leaf_46__015483_",
-  "clkbuf_leaf_47__015483_",
-  "clkbuf_leaf_48__015483_",
-  "clkbuf_leaf_49__015483_",
-  "clkbuf_leaf_50__015483_",
-  "clkbuf_leaf_51__015483_",
-  "clkbuf_leaf_52__015483_",
-  "clkbuf_leaf_55__015483_",
-  "clkbuf_leaf_9__015483_",
 ]
-reason = "the clock tree gains and loses the registers that the ECO adds, removes or renames, and the repair sizes leaf buffers for their loads; placement loses the replaced logic's cells and moves the strip's logic"
+reason = "the clock tree gains and loses the registers that the ECO adds, removes or renames, gains leaf buffers for new flops far from every leaf, and the repair sizes leaf buffers for their loads; placement loses the replaced logic's cells and moves the strip's logic"
 
 # Bounds of the ECO from its plan (make eco1-plan-ftl_quad: 4,583 cells added,
 # 3,894 removed), and from its placement, which places the 36,429 start cells
