@@ -1277,6 +1277,15 @@ against the layout that shipped.
        new flop to its clock leaf, removes the wires of every net whose pins
        changed or moved, and closes the incremental global route
      - ``1_place.odb``
+   * - clock leaves (top only)
+     - ``flow/eco/eco_clock_leaves.tcl``
+     - gathers the new flops that lie more than 20 um from the centre of
+       their leaf's registers in groups of at most 16, and gives each group of
+       at least four a leaf buffer of its own at its centre: a copy of the
+       nearest leaf driver of the same root, driven from that driver's input
+       net; only the new buffers are legalized, and the nets that changed
+       lose their wires
+     - ``1_clock.odb``
    * - repair
      - ``flow/eco/eco_repair.tcl``
      - sizes and buffers the new logic on global-route estimates, as the
@@ -1610,8 +1619,23 @@ such gate before: the fixes remove a reset synchronizer whose bypass cell reads
 ``test_mode``. With these, the repair before routing ends 16.7 ps short, as ECO 1
 alone did, and the top routes with no router violation (runs record 24). The
 clock tree's cells and the registers do not move, so the clock tree keeps its
-place; the moved cells count in the ECO's figures and goals. The new flops join
-the nearest leaves of their clocks, and on the miss unit's gated clock seven
-register clock pins of those leaves stay over the clock slew limit at sign-off's typical corner after the
-route stage sizes the leaf drivers (worst 74.1 ps against 60 ps): open (runs
-record 24).
+place; the moved cells count in the ECO's figures and goals.
+
+Each new flop joins the nearest leaf of its clock that has room for it (two
+new flops a leaf). The 64 epoch flops of the miss unit's waiters lie in about
+20 x 20 um beside the logic that reads them (x 102 to 125 um, y 199 to 221 um),
+where the nearest leaves filled up at once, so 62 of them took leaves whose
+registers' centre lay 25 to 72 um away. The longest of those leaf wires came
+out of routing with up to 74.1 ps of clock slew at sign-off's typical corner
+against the 60 ps limit, after the route stage had sized 40 leaf drivers of
+that gated clock (runs record 24). The top's ECO therefore runs a stage of its
+own after placement (``flow/eco/eco_clock_leaves.tcl``; ``ECO1_LEAF_REACH_ftl_quad``,
+``ECO1_LEAF_LOADS`` and ``ECO1_LEAF_MIN`` in ``tools/eco.mk``): the far flops
+get four leaf buffers of 16 flops each, copies of the nearest leaf driver
+(``BUFx4f``, low threshold) fed from that driver's input net, so that they sit
+at the tree's leaf depth beside their neighbours. The new leaves read 36 to 58
+ps of slew on the stage's own estimates, where the leaves next to them read 71
+to 75 ps. After routing the route stage sized 6 leaf drivers where it had sized
+40, and sign-off reads at most 48.3 ps at TT on every register clock pin (runs
+record 25). The partition's new flops met the clock limits on the leaves that
+they took, so its ECO has no such stage.
