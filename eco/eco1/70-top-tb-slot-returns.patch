@@ -3,7 +3,7 @@ new file mode 100644
 index 0000000..d30fa38
 --- /dev/null
 +++ b/tb/eco1_slot_steps.svh
-@@ -0,0 +1,121 @@
+@@ -0,0 +1,122 @@
 +// Command-router step of functional ECO 1: sends that meet slot returns of
 +// other dies. Included into the body of ftl_quad_tb, whose helpers it uses.
 +
@@ -11,7 +11,8 @@ index 0000000..d30fa38
 +  // channel. A send in the same cycle as another die's return must lower the
 +  // sent die's count, or the die is later sent a fifth operation, which
 +  // overwrites a slot and shows as a completion out of slot order
-+  // (specification, section Commands; interface document, section Credits).
++  // (specification, section Command router; interface document, section
++  // Partition ports).
 +  // Returns come one a cycle only in the burst of aborts after a transmit
 +  // reset, four at a time against the partition's completion credits, and
 +  // eight cycles apart. Each channel gets such a burst with every die full
