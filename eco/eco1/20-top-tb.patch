@@ -251,7 +251,7 @@ index d96623d..04fef94 100644
 +  // so that every die's slots fill. Each die's count must take its own sends
 +  // and returns only: a die sent more erases than its four slots overwrites
 +  // one, and a die left without a count holds its erases, which the
-+  // completions show (specification, section Commands).
++  // completions show (specification, section Command router).
 +  task automatic erases_beside_slot_returns(int channel);
 +    int saved_erase;
 +    saved_erase = t_erase;
