@@ -113,17 +113,17 @@ ftl_quad_eco1,bench_scan_axi_reads_per_32_lpns,16
 ftl_quad_eco1,bench_stalled_codeword_words,512
 ftl_quad_eco1,bench_suspends_channel2,25
 ftl_quad_eco1,bench_updates_under_lookups_per_kcycle,232.6
-ftl_quad_eco1,cell_area_um2,11225.3
+ftl_quad_eco1,cell_area_um2,11239.5
 ftl_quad_eco1,core_area_um2,99885.7
 ftl_quad_eco1,die_area_um2,104677
 ftl_quad_eco1,excepted_endpoints,994
 ftl_quad_eco1,exceptions,14
-ftl_quad_eco1,hold_slack_ns,0.002519
+ftl_quad_eco1,hold_slack_ns,0.001251
 ftl_quad_eco1,max_delays_ns,1.7
 ftl_quad_eco1,multicycles,-1
 ftl_quad_eco1,period_ns,0.909
-ftl_quad_eco1,power_mw,110.361
+ftl_quad_eco1,power_mw,110.319
 ftl_quad_eco1,setup_slack_ns,0.0041
 ftl_quad_eco1,synth_cells,59454
 ftl_quad_eco1,timed_endpoints,61967
-ftl_quad_eco1,wire_length_um,1.02699e+06
+ftl_quad_eco1,wire_length_um,1.02792e+06

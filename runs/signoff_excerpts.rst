@@ -4,6 +4,96 @@ Sign-off report excerpts
 Short excerpts of the sign-off's own output, as it printed them; the lines
 about each check's notes are left out except where they qualify a result.
 
+``ftl_quad_eco1`` and ``ftl_channel_eco1``, whole runs of runs record 25
+-------------------------------------------------------------------------
+
+Runs: ``signoff run signoff/ftl_quad_eco1.toml -j 8 --record`` (4,698 s), then
+``signoff run signoff/ftl_channel_eco1.toml -j 8 --record`` (2,964 s), one after
+the other on the main build at 7922fb7, on the ECO layouts of runs record 25
+(the top with its leaf buffers; the partition as in runs record 24) and with
+bench patches 60 and 70. The verdict lines as printed, shortened to 220
+characters, with the failing items' lines; the notes are left out and the
+figures went to runs/signoff.csv.
+
+::
+
+   signoff 1.6d: ftl_quad_eco1 (block, asap7); logs in /var/cache/mimulus-build/signoff/ftl_quad_eco1
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 1 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 61 s
+   PASS  grid         7 of 7 items passed, 78 s
+   PASS  size         2 of 2 items passed, 79 s
+   PASS  structure    7 of 7 items passed, 107 s
+   PASS  crossings    6 of 6 items passed, 255 s
+   PASS  design       14 of 14 items passed, 328 s
+   PASS  frozen       6 of 6 items passed, 338 s
+   PASS  parasitics   3 of 3 items passed, 791 s
+   PASS  electrical   13 of 13 items passed, 793 s
+   PASS  slack        42 of 42 items passed, 810 s
+   PASS  corners      11 of 11 items passed, 828 s
+   PASS  lvs          7 of 7 items passed, 1136 s
+   PASS  rtl          6 of 6 items passed, 1411 s
+   PASS  equiv        6 of 6 items passed, 1466 s
+   PASS  power        12 of 12 items passed, 1693 s
+   PASS  ir           2 of 2 items passed, 1824 s
+   PASS  bench        24 of 24 items passed, 1944 s
+   PASS  coverage     3 of 3 items passed, 2042 s
+   PASS  macros       15 of 15 items passed, 2141 s
+   PASS  routing      5 of 5 items passed, 2619 s
+   PASS  gatesim      24 of 24 items passed, 2923 s
+   PASS  constrained  19 of 19 items passed, 3442 s
+   PASS  exceptions   3 of 3 items passed, 3443 s
+   PASS  clocks       16 of 16 items passed, 3443 s
+   PASS  sdc          31 of 31 items passed, 3445 s
+   PASS  drc          3 of 3 items passed, 4243 s
+   OPEN  mutants      1 of 2 items passed, 4684 s
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent, 1 set aside); see /var/cache/mimulus-build/signoff/ftl_quad_eco1/mutants/mutants.csv [open: the bench caught 24 of 30 mutants over all mo
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        8 of 8 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       33 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN ftl_quad_eco1 (not signed off): 29 passed; open: mutants; not applicable: antenna, rebuilt, faults, record
+
+::
+
+   signoff 1.6d: ftl_channel_eco1 (block, asap7); logs in /var/cache/mimulus-build/signoff/ftl_channel_eco1
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   N/A   macros       the layout holds no macro
+   PASS  placement    4 of 4 items passed, 38 s
+   PASS  size         2 of 2 items passed, 62 s
+   PASS  grid         7 of 7 items passed, 81 s
+   PASS  structure    6 of 6 items passed, 83 s
+   PASS  frozen       6 of 6 items passed, 216 s
+   PASS  design       14 of 14 items passed, 225 s
+   PASS  parasitics   3 of 3 items passed, 289 s
+   PASS  electrical   13 of 13 items passed, 291 s
+   PASS  corners      11 of 11 items passed, 303 s
+   PASS  slack        36 of 36 items passed, 305 s
+   PASS  equiv        5 of 5 items passed, 352 s
+   PASS  lvs          7 of 7 items passed, 366 s
+   PASS  rtl          5 of 5 items passed, 665 s
+   PASS  routing      5 of 5 items passed, 1140 s
+   PASS  crossings    5 of 5 items passed, 1745 s
+   PASS  bench        17 of 17 items passed, 1845 s
+   PASS  exceptions   3 of 3 items passed, 2194 s
+   PASS  clocks       22 of 22 items passed, 2195 s
+   PASS  constrained  19 of 19 items passed, 2196 s
+   PASS  sdc          24 of 24 items passed, 2196 s
+   PASS  power        5 of 5 items passed, 2225 s
+   PASS  coverage     3 of 3 items passed, 2248 s
+   PASS  ir           2 of 2 items passed, 2405 s
+   PASS  drc          3 of 3 items passed, 2405 s
+   PASS  gatesim      24 of 24 items passed, 2510 s
+   PASS  mutants      2 of 2 items passed, 2950 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       33 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ftl_channel_eco1: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
 ``ftl_channel_eco1`` and ``ftl_quad_eco1``, whole runs with the functional fixes
 --------------------------------------------------------------------------------
 
