@@ -132,8 +132,10 @@ the main build (``build/eco1/ftl_channel/figures.txt``):
 The top's ECO is made on the partition ECO by ``make eco1-ftl_quad``, with a
 route stage that holds the clock tree's cells and ends in a last setup round
 (runs records 23 and 24). With the functional fixes its place stage also places
-the logic of the lookup's strip again with the new cells. Its figures are from
-``make eco1-ftl_quad`` at f4bd04c on the main build
+the logic of the lookup's strip again with the new cells, and a stage after it
+gives the new flops far from every clock leaf with room four leaf buffers of
+their own (runs record 25). Its figures are from ``make eco1-ftl_quad`` at
+b8607dc on the main build
 (``build/eco1/ftl_quad/figures.txt``):
 
 .. list-table::
@@ -144,22 +146,22 @@ the logic of the lookup's strip again with the new cells. Its figures are from
      - release 1.1
    * - cells added, removed, resized, moved (fill apart)
      -
-     - 6,373, 3,915, 64, 35,988
+     - 6,417, 3,915, 17, 35,821
    * - nets rerouted, by the flow's count
      -
-     - 51,129 of 77,701
+     - 50,880 of 77,701
    * - setup at SS / hold at FF, final stage
      - +4.1 / +2.9 ps
-     - +4.0 / +3.0 ps
+     - +3.7 / +3.0 ps
    * - setup at SS, ``core_clk``
      - +10.9 ps
-     - +4.5 ps
+     - +3.7 ps
    * - the top's own ``core_clk`` tree at SS
      - 489.0 to 588.2 ps, 99.2 ps
-     - 489.1 to 589.1 ps, 100.0 ps
+     - 489.2 to 588.1 ps, 98.9 ps
    * - ``pclk`` tree at SS
      - 214.3 to 219.9 ps
-     - 211.5 to 217.4 ps
+     - 211.8 to 217.5 ps
    * - router violations
      - 0
      - 0
@@ -176,25 +178,26 @@ on the same build):
      - check
    * - ``core_clk`` insertion and skew at SS, top port to every register and SRAM
      - 471.4 to 588.2 ps, 116.8 ps
-     - 471.4 to 589.1 ps, 117.6 ps (target 120 ps)
+     - 471.0 to 588.1 ps, 117.1 ps (target 120 ps)
      - ``own-clock-tree-ftl_quad``
    * - flat setup at SS / hold at FF
      - +8.7 / +4.3 ps
-     - +4.5 / +4.6 ps
+     - +3.7 / +4.2 ps
      - ``own-flat-timing``
 
-The skew over the hierarchy meets its target with 2.4 ps to spare, 0.8 ps less
+The skew over the hierarchy meets its target with 2.9 ps to spare, 0.3 ps less
 than in release 1.0.
 
 The whole sign-offs of the ECO levels with the functional fixes, one after the
-other on the main build (runs record 24): **SIGNOFF PASS ftl_channel_eco1**, 28
-checks passed (slack 36 of 36, clocks 22 of 22, frozen 6 of 6, goals 5 of 5,
-mutants 27 of 30); **SIGNOFF FAIL ftl_quad_eco1**, 28 checks passed, failed on
-clocks (7 of 14,251 register clock pins over the 60 ps slew limit at TT, worst
-74.1 ps) and open on mutants (24 of 30, 13 of 20 in control logic). Slack 42 of
-42 (setup +4.1 ps, hold +2.5 ps), levels, frozen 6 of 6, goals 8 of 8, DRC,
-LVS and gate-level runs 24 of 24 pass at the top. The top of release 1.1 is
-therefore not signed off (section Known limitations).
+other on the main build at 7922fb7 (runs record 25): **SIGNOFF OPEN
+ftl_quad_eco1**, 29 checks passed, open on mutants over all modules (24 of 30,
+bar 26; 15 of 20 in control logic, bar 14). Clocks 16 of 16 (every register
+clock pin at or under 48.3 ps at TT), slack 42 of 42 (setup +4.1 ps, hold
++1.3 ps), levels, frozen 6 of 6, goals 8 of 8, DRC, LVS and gate-level runs 24
+of 24 pass at the top. **SIGNOFF PASS ftl_channel_eco1**, 28 checks passed
+(slack 36 of 36, clocks 22 of 22, frozen 6 of 6, goals 5 of 5, mutants 27 of
+30). The top of release 1.1 is therefore not signed off (section Known
+limitations).
 
 The hand-off views of release 1.1 were last written and read back from ECO 1's
 databases before the functional fixes (section Views); they are not yet written
@@ -949,9 +952,9 @@ Known limitations
 
 - The quad is not signed off. The top's whole run on build K is SIGNOFF OPEN
   on its mutant check (see Sign-off status). In release 1.1 the top's whole
-  run fails its clock check (7 register clock pins of the miss unit over the
-  60 ps slew limit at TT, worst 74.1 ps) and is open on its mutant check, and
-  its hold at sign-off is +2.5 ps, against +4.7 ps before the functional fixes.
+  run is SIGNOFF OPEN on its mutant share over all modules (24 of 30, bar
+  26), and its hold at sign-off is +1.3 ps, against +4.7 ps before the
+  functional fixes.
 - The SRAMs have typical views only, so timing through them and the drop are
   estimates, and the GDS holds them as empty cells. The chip's layout must
   take the SRAM macros' own layouts by their cell names.

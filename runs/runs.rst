@@ -320,3 +320,13 @@ clocks). Records of the runs that decided something are beside this file.
      - 0 router violations
      - 6,373 cells added, 3,915 removed, 64 resized, 35,988 moved
      - 24
+   * - functional fixes, the top's ECO with leaf buffers of their own for the far epoch flops (``make eco1-ftl_quad`` from 632e273, b8607dc)
+     - ``ftl_quad``
+     - ECO: place, clock leaves, repair, route, fill, final, GDS
+     - +3.7 ps (final stage); +4.1 ps at sign-off
+     - 0
+     - +3.0 ps (final stage); +1.3 ps at sign-off
+     - not read
+     - 0 router violations
+     - 6,417 cells added, 3,915 removed, 17 resized, 35,821 moved
+     - 25
