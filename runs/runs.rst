@@ -330,3 +330,13 @@ clocks). Records of the runs that decided something are beside this file.
      - 0 router violations
      - 6,417 cells added, 3,915 removed, 17 resized, 35,821 moved
      - 25
+   * - both levels of 1.0 and of ECO 1 from an empty build folder (``make signoff`` in a clean checkout of b30d528)
+     - both
+     - every stage to GDS, and the views
+     - +3.7 ps at the top's final stage, as record 25
+     - 0
+     - +3.0 ps (final stage)
+     - not read
+     - 0 router violations
+     - the ECO figures of record 25, digit for digit
+     - 26
