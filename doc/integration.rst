@@ -188,10 +188,10 @@ on the same build):
 The skew over the hierarchy meets its target with 2.9 ps to spare, 0.3 ps less
 than in release 1.0.
 
-The whole sign-offs of the ECO levels with the functional fixes, one after the
-other on the main build at 7922fb7 (runs record 25): **SIGNOFF OPEN
-ftl_quad_eco1**, 29 checks passed, open on mutants over all modules (24 of 30,
-bar 26; 15 of 20 in control logic, bar 14). Clocks 16 of 16 (every register
+The whole sign-offs of the ECO levels with the functional fixes, from ``make
+signoff`` on a clean checkout of b174843 (runs record 26): **SIGNOFF OPEN
+ftl_quad_eco1**, 29 checks passed, open on mutants over all modules (25 of 30,
+bar 26; 16 of 20 in control logic, bar 14). Clocks 16 of 16 (every register
 clock pin at or under 48.3 ps at TT), slack 42 of 42 (setup +4.1 ps, hold
 +1.3 ps), levels, frozen 6 of 6, goals 8 of 8, DRC, LVS and gate-level runs 24
 of 24 pass at the top. **SIGNOFF PASS ftl_channel_eco1**, 28 checks passed

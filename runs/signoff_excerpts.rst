@@ -4,6 +4,100 @@ Sign-off report excerpts
 Short excerpts of the sign-off's own output, as it printed them; the lines
 about each check's notes are left out except where they qualify a result.
 
+``make signoff`` on a clean checkout of b174843 (runs record 26)
+------------------------------------------------------------------
+
+Run: ``make signoff FLOW_THREADS=8 SIGNOFF_CORES=8 SIGNOFF_ARGS=--record`` in a
+new clone of main whose build folder started empty, at b174843 (bench patches
+60, 70 and 80), the third call of runs record 26 (03:38 to 06:35 on
+2026-12-27): the partition's whole run, the top's, then ``make
+eco1-own-checks``. The verdict lines as printed, shortened to 220 characters;
+the notes are left out and the failing item's line is kept; the figures went to
+runs/signoff.csv.
+
+``ftl_channel_eco1`` (3,640 s):
+
+::
+
+   signoff 1.6d: ftl_channel_eco1 (block, asap7); logs in /var/cache/mimulus-clean/build/signoff/ftl_channel_eco1
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   N/A   macros       the layout holds no macro
+   PASS  placement    4 of 4 items passed, 47 s
+   PASS  size         2 of 2 items passed, 80 s
+   PASS  structure    6 of 6 items passed, 98 s
+   PASS  frozen       6 of 6 items passed, 209 s
+   PASS  design       14 of 14 items passed, 213 s
+   PASS  lvs          7 of 7 items passed, 291 s
+   PASS  parasitics   3 of 3 items passed, 320 s
+   PASS  electrical   13 of 13 items passed, 321 s
+   PASS  equiv        5 of 5 items passed, 321 s
+   PASS  corners      11 of 11 items passed, 326 s
+   PASS  slack        36 of 36 items passed, 327 s
+   PASS  grid         7 of 7 items passed, 429 s
+   PASS  rtl          5 of 5 items passed, 650 s
+   PASS  exceptions   3 of 3 items passed, 1136 s
+   PASS  clocks       22 of 22 items passed, 1137 s
+   PASS  constrained  19 of 19 items passed, 1137 s
+   PASS  sdc          24 of 24 items passed, 1138 s
+   PASS  crossings    5 of 5 items passed, 1266 s
+   PASS  coverage     3 of 3 items passed, 2068 s
+   PASS  routing      5 of 5 items passed, 2198 s
+   PASS  bench        17 of 17 items passed, 2252 s
+   PASS  drc          3 of 3 items passed, 2358 s
+   PASS  power        5 of 5 items passed, 2602 s
+   PASS  ir           2 of 2 items passed, 2723 s
+   PASS  gatesim      24 of 24 items passed, 3406 s
+   PASS  mutants      2 of 2 items passed, 3636 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       33 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ftl_channel_eco1: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+``ftl_quad_eco1`` (about 5,950 s):
+
+::
+
+   signoff 1.6d: ftl_quad_eco1 (block, asap7); logs in /var/cache/mimulus-clean/build/signoff/ftl_quad_eco1
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 1 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 68 s
+   PASS  size         2 of 2 items passed, 83 s
+   PASS  grid         7 of 7 items passed, 93 s
+   PASS  structure    7 of 7 items passed, 111 s
+   PASS  crossings    6 of 6 items passed, 302 s
+   PASS  design       14 of 14 items passed, 346 s
+   PASS  frozen       6 of 6 items passed, 442 s
+   PASS  equiv        6 of 6 items passed, 571 s
+   PASS  parasitics   3 of 3 items passed, 590 s
+   PASS  electrical   13 of 13 items passed, 591 s
+   PASS  slack        42 of 42 items passed, 598 s
+   PASS  corners      11 of 11 items passed, 611 s
+   PASS  rtl          6 of 6 items passed, 902 s
+   PASS  lvs          7 of 7 items passed, 1355 s
+   PASS  bench        24 of 24 items passed, 2177 s
+   PASS  macros       15 of 15 items passed, 2514 s
+   PASS  coverage     3 of 3 items passed, 2606 s
+   PASS  power        12 of 12 items passed, 2922 s
+   PASS  routing      5 of 5 items passed, 2990 s
+   PASS  ir           2 of 2 items passed, 3459 s
+   PASS  exceptions   3 of 3 items passed, 3942 s
+   PASS  clocks       16 of 16 items passed, 3943 s
+   PASS  constrained  19 of 19 items passed, 3943 s
+   PASS  sdc          31 of 31 items passed, 3945 s
+   PASS  gatesim      24 of 24 items passed, 4113 s
+   PASS  drc          3 of 3 items passed, 5593 s
+   OPEN  mutants      1 of 2 items passed, 5950 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside); see /var/cache/mimulus-clean/build/signoff/ftl_quad_eco1/mutants/mutants.csv [open: the bench catches 24 of 30 mutants 
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        8 of 8 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       33 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN ftl_quad_eco1 (not signed off): 29 passed; open: mutants; not applicable: antenna, rebuilt, faults, record
+
 ``ftl_quad_eco1`` and ``ftl_channel_eco1``, whole runs of runs record 25
 -------------------------------------------------------------------------
 
