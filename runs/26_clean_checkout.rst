@@ -40,7 +40,8 @@ The top's draw is fixed by the RTL's text, so it is that of runs record 25. Its
 survivors over all modules were 7, 9, 19, 23, 25 and 31, and in control logic
 92, 93, 107, 108 and 109. Sign-off writes the mutant netlist of the top
 (``mutants/mutated.json``) before it runs the bench: each mutant is a gate on
-one bit, selected by its number. A short script read from it the gate of each
+one bit, selected by its number. A short script, not kept in the repository,
+read from it the gate of each
 survivor and the register that it feeds:
 
 - 7: bit 2 of ``early_next`` of die 4 in ``u_chan3.u_slots`` (``ch_slots.sv:251``),
