@@ -171,7 +171,7 @@ specification and interface documents alone.
    * - P3
      - An update taken behind an erase that waits in the command router is not offered, so a hit load of its LPN accepted nine cycles later gets the old PA, while the ordering table counts eight cycles from the command.
      - moderate
-     - Fixed in ECO 1 with an accepting edge that the port shows: ``cmd_ready`` is 0 for a cycle after each command and while a map update is in the router, so an update is accepted by the last edge before ``cmd_ready`` is 1 again, and the ordering rows count from that edge.
+     - Fixed in ECO 1 with an accepting edge that the port shows: ``cmd_ready`` is 0 for a cycle after each command and while a map update is in the router, so an update is accepted by the last edge before ``cmd_ready`` is 1 again while ``ENABLE`` is 1, and the ordering rows count from that edge. An update accepted while ``ENABLE`` is 0 is written through as usual, with no edge of the port showing its acceptance; no load can be taken then.
      - bench ``test=cache_order``, an update behind an erase held for a slot and loads of its LPN after ``cmd_ready`` is 1 again; fails on 1.0, passes on ECO 1
    * - P4
      - ``CTRL.ENABLE`` is cleared while a request sits in the skid entry; whether it drains, and when software may change ``MAP_BASE``, is not stated.

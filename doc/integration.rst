@@ -66,7 +66,9 @@ What the chip sees at the ports does change:
      - 0 in the cycle after each command taken, and while a taken map update waits
        in the router. Commands are therefore taken at most every other cycle and
        map updates one at a time, and the edge that accepts an update is the last
-       one before ``cmd_ready`` is 1 again
+       one before ``cmd_ready`` is 1 again, while ``ENABLE`` is 1. An update
+       accepted while ``ENABLE`` is 0 is written through as usual, and no edge
+       of the port shows its acceptance
    * - ``req_ready``, ``cmd_ready``, ``pd_ready`` in a core reset
      - still 1 in the first cycle of the reset, so a transfer could be taken on
        its second edge
@@ -952,7 +954,7 @@ Known limitations
 
 - The quad is not signed off. The top's whole run on build K is SIGNOFF OPEN
   on its mutant check (see Sign-off status). In release 1.1 the top's whole
-  run is SIGNOFF OPEN on its mutant share over all modules (24 of 30, bar
+  run is SIGNOFF OPEN on its mutant share over all modules (25 of 30, bar
   26), and its hold at sign-off is +1.3 ps, against +4.7 ps before the
   functional fixes.
 - The SRAMs have typical views only, so timing through them and the drop are

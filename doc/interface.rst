@@ -246,7 +246,9 @@ die. An illegal opcode is accepted and dropped, and sets ``STATUS.CMD_ERROR``.
 ``cmd_ready`` is 0 in the cycle after each edge that takes a command. After a map
 update is taken it stays 0 until the update is accepted, which is the edge that
 writes it into the lookup pipeline, behind every earlier command. So the edge that
-accepts a map update is the last edge before ``cmd_ready`` is 1 again. For example,
+accepts a map update is the last edge before ``cmd_ready`` is 1 again, while
+``ENABLE`` is 1. An update accepted while ``ENABLE`` is 0 is written through as
+usual, and no edge of the port shows its acceptance. For example,
 an update taken at edge n behind an erase that waits 200 cycles for a slot is
 accepted some edge after n + 200, and ``cmd_ready`` is 0 from edge n on until the
 edge after it. An update also waits while every write-tracking entry is taken, and

@@ -365,7 +365,9 @@ pushed into the program-data router's order queue. ``cmd_ready`` is 0 in the cyc
 after each edge that takes a command, since the command is not decoded before that
 edge. It then stays 0 while a map update is in the router, until the lookup takes the
 update into edge 0. So the port shows the edge that accepts a map update: the last
-edge before ``cmd_ready`` is 1 again. A core reset discards an update that the
+edge before ``cmd_ready`` is 1 again, while ``ENABLE`` is 1. An update accepted while
+``ENABLE`` is 0 is written through as usual, and no edge of the port shows its
+acceptance. A core reset discards an update that the
 router holds, and ``cmd_ready`` rising after the reset marks no acceptance. Map updates pass the router one at a time, at
 most one in four cycles (pin register, second stage, queue, and edge 0 with the
 ready register). An erase waits until no earlier
